@@ -1,0 +1,553 @@
+==============================
+Eddy-PIC specification
+==============================
+
+Eddy-PIC is a four-antenna space-time rake receiver with two-stage parallel
+interference cancellation (PIC) for one WCDMA uplink sector in IHP SG13G2.
+It serves twelve users of four fingers each. The core clock is 122.88 MHz
+(8.138 ns), 32 cycles per chip and 16 per half-chip, so one 256-chip block of
+air time is 8,192 cycles. The design has two levels. The top, ``eddy_pic``,
+holds the sample banks, crossbar, residual update, covariance, solver,
+sequencer and register port. Four copies of one hardened engine,
+``eddy_engine``, despread, combine, decide and respread.
+
+Ports, registers and word formats are specified in the Eddy-PIC interface
+document. This document specifies the processing, schedule, budgets,
+clocking and floorplan.
+
+1 Data flow
+===========
+
+Samples enter as one 64-bit word per half-chip (four antennas, I and Q, 8
+bits each) and are written into eight sample banks, which then hold the
+residual. Each engine reads one residual word per cycle for one finger-chip,
+despreads DPDCH and DPCCH on all four antennas, combines its fingers, makes
+decisions and respreads the change of each symbol into its regeneration
+ring. The top drains the four rings, filters the sum with the chip pulse,
+subtracts it from the residual in the banks, accumulates the 4x4 spatial
+covariance of the updated residual, inverts it and sends the inverse to the
+engines, which turn it into new combining weights.
+
+1.1 Levels and units
+--------------------
+
+The engine's units are listed in the following table.
+
+=================  ==============================================================
+Unit               Function
+=================  ==============================================================
+``eng_ring``       two RM_IHPSG13_2P_512x32_c2_bm_bist (antennas 0-1 and 2-3),
+                   read-add-write with forwarding, written flags, drain
+``eng_respread``   regeneration amplitudes times code chips into the ring
+``eng_despread``   one finger-chip per cycle, four antennas, DPDCH and DPCCH,
+                   finger accumulator file, stage-2 add-back
+``eng_combine``    weighted finger sum per symbol, decision, soft output
+``eng_weight``     w = X h per finger from the broadcast inverse
+``eng_chest``      channel estimates from the DPCCH sums, DPCCH decision
+``eng_code``       long scrambling codes, despread and respread states,
+                   block-start states, OVSF chips
+``eng_state``      RM_IHPSG13_1P_256x64_c2_bm_bist: weights, estimates,
+                   decisions, per-block configuration, symbol queue
+``eng_seq``        segment order, bank-slot rotation, request addresses, passes
+``eng_cfg``        shadow registers, commit, block configuration sets, latency
+                   monitor, status
+=================  ==============================================================
+
+The top's units are listed in the following table.
+
+=================  ==============================================================
+Unit               Function
+=================  ==============================================================
+``top_bank``       eight RM_IHPSG13_1P_512x64_c2_bm_bist with a data register
+                   beside each DOUT
+``top_xbar``       slot rotation, ingress registers, owner select, return
+                   registers
+``top_resid``      join of the four drain streams, pulse filter, residual
+                   read-modify-write
+``top_cov``        4x4 Hermitian covariance of the updated residual
+``top_solve``      inverse of the loaded covariance, broadcast to the engines
+``top_seq``        flywheel, block count, period and pass timing, valid bits
+``top_smp``        sample writes through a 16-word FIFO
+``top_sym``        merge of the four symbol streams
+``top_cfg``        register port on ``cfg_clk``, crossing, core register bus
+=================  ==============================================================
+
+The engine is sized by the parameter ``FINGERS`` (F, 8 to 14, set to 12). An
+engine serves floor(F/4) users. Engine e serves the users numbered 4e + u
+at the symbol port.
+
+2 Pass schedule
+===============
+
+A symbol at SF 256 is decided only at the end of its block, so its change
+can't be respread in the pass that despreads it. The stages of consecutive
+blocks are therefore interleaved. Every period of 8,192 cycles holds two
+passes. Each pass despreads one stage of one block, while the ring takes the
+changes decided in the previous pass. The passes of period m are listed in
+the following table.
+
+======  ===========================  ============================  ==========================
+Pass    Despread (reads residual)    Respread, then drain          Weights from
+======  ===========================  ============================  ==========================
+A       stage 1 of block m           stage-2 change of block m-2   covariance of pass B of
+                                                                   period m-1
+B       stage 2 of block m-1         stage-1 change of block m     covariance of pass A of
+                                                                   period m
+======  ===========================  ============================  ==========================
+
+2.1 Period timing
+-----------------
+
+Period m starts in the cycle after the sample of half-chip 256 of block m+1
+is accepted, which is about 4,096 cycles after the strobe that opens block
+m+1. Every sample that pass A reads (up to half-chip 254 of block m+1) is
+then in its bank. Pass A starts with the period. Pass B starts once every
+engine has raised ``ctl_done`` and the top has written the last residual word
+of pass A's drain. If pass B of period m-1 has not ended when period m is
+due, period m starts when it ends and ``STATUS.overrun`` is set.
+
+2.2 Order of residual reads and writes
+--------------------------------------
+
+Positions are counted in half-chips from the start of a block, so relative
+position q of block b is the bank address h = (512 b + q) mod 4096. The
+residual is read and written in the following order, which the reference
+model follows exactly.
+
+1. The samples of block b+1 are in the banks before period b starts, except
+   for half-chips 256 to 511, which are written during period b and are read
+   and updated only after it.
+2. In pass A of period m, the drain updates positions -7 to 774 of block
+   m-2, and the despread reads positions 0 to 765 of block m. The two sets
+   are disjoint.
+3. In pass B of period m, the drain updates positions -7 to 774 of block m,
+   and the despread reads positions 0 to 765 of block m-1. The overlap,
+   positions -7 to 253 of block m, is updated by the drain before the
+   despread reads it.
+4. Between passes, every write of the earlier pass precedes every read of
+   the later one.
+
+Rule 3 holds without an interlock. A finger at delay d reads relative
+position 505 of block m-1 or beyond only from segment (505 - d)/16, at least
+15 segment rounds after the drain of pass B has passed the same address,
+which is more than 960 cycles at F = 8. The margin is positive for every
+delay spread up to 255 half-chips, the largest that the delay field allows.
+
+2.3 Blocks in flight and validity
+---------------------------------
+
+``top_seq`` keeps a valid bit for each of the last eight blocks. Block b is
+valid when its stage 1 ran after the last core reset. A pass whose despread
+block is not valid despreads nothing and sends no symbols. A pass whose
+respread block is not valid respreads nothing and drains zeros. After a core
+reset the first strobe opens block 0, so period 0 is the first that runs.
+
+3 Cycle budget
+==============
+
+The cycle count of one pass with F fingers and a delay spread of at most 255
+half-chips is derived below. The despread path and the respread path run in
+parallel, and the pass takes the longer of the two.
+
+==================================================  ========  ========  ========  ========
+Item                                                F = 8     F = 12    F = 13    F = 14
+==================================================  ========  ========  ========  ========
+solve (four reciprocals of 16 cycles, 108 products)  190       190       190       190
+broadcast of the inverse                            16        16        16        16
+weights, 16 products per finger                     128       192       208       224
+despread, F x 256 finger-chips                      2,048     3,072     3,328     3,584
+decision tail and pipeline                          24        24        24        24
+despread path                                       2,406     3,494     3,766     4,038
+respread, F x 256 read-add-writes                   2,048     3,072     3,328     3,584
+drain, 384 bubbles of two positions                 384       384       384       384
+join, pulse filter and bank write flush             36        36        36        36
+respread path                                       2,468     3,492     3,748     4,004
+pass, the longer path                               2,468     3,494     3,766     4,038
+period, two passes                                  4,936     6,988     7,532     8,076
+margin against 8,192 cycles                         39.7%     14.7%     8.1%      1.4%
+==================================================  ========  ========  ========  ========
+
+A drain bubble is a cycle in which the respread issues no ring read. It frees
+port A for one position and, three cycles later, port B for the next, so one
+bubble gives one beat of two positions (section 5.4). The period's cycle
+count is reported in ``PERIOD_MAX``, and the sustained workload prints it as
+``FIGURE block_cycles``.
+
+3.1 State SRAM accesses
+-----------------------
+
+The state SRAM takes one access a cycle. Its busiest case is SF 8 in stage 2,
+in which each finger-segment of 8 cycles needs the finger's weights (2
+words), its stage-1 amplitudes for the add-back (1 word) and, once a symbol
+round, the decision and queue words of its user. That is at most 4 of 8
+cycles, or 50%, against a limit of 75%. One finger's four antennas are packed
+into one 64-bit word for the channel estimates.
+
+4 Processing
+============
+
+This section defines every arithmetic step exactly. The reference model and
+the RTL follow it bit for bit.
+
+4.1 Conventions
+---------------
+
+All values are integers. ``rnd(x, n)`` is floor((x + 2^(n-1)) / 2^n) for
+n >= 1, which is an arithmetic shift right after adding half an LSB.
+``sat(x, n)`` clamps x to [-(2^(n-1) - 1), 2^(n-1) - 1], so every saturation
+is symmetric and negation never overflows. A complex value is a pair (I, Q),
+and complex products are exact before any ``rnd``. ``conj`` negates Q.
+
+4.2 Bank mapping
+----------------
+
+A half-chip address h (12 bits) lies in bank h[3:1] at word {h[11:4], h[0]}.
+Both samples of a chip share a bank, and the 8 chips of a finger's segment
+visit every bank once. Block b occupies h = 512 (b mod 8) to 512 (b mod 8) +
+511. Sample n of a block (from 0) is written at h = 512 (b mod 8) + n.
+
+4.3 Codes
+---------
+
+Each user has a long scrambling code. Two 25-bit registers X and Y hold the
+sequences x and y, with X[k] = x(i+k) and Y[k] = y(i+k) at chip i. One step
+to chip i+1 shifts each register down by one bit and enters at bit 24 the
+bits X[3] xor X[0] and Y[3] xor Y[2] xor Y[1] xor Y[0]. At the start of a
+frame, X[23:0] is the user's code number, X[24] is 1 and Y is all ones. At
+chip i,
+
+* b1(i) = X[0] xor Y[0],
+* b2(i) = X[4] xor X[7] xor X[18] xor Y[4] xor Y[6] xor Y[17],
+* s1(i) = +1 if b1(i) is 0, else -1,
+* s2(i) = s1(i) x (-1)^i x (+1 if b2(2 floor(i/2)) is 0, else -1),
+* the code chip is S(i) = s1(i) + j s2(i).
+
+A frame is 150 blocks (38,400 chips). Chip k of frame block n is i = 256 n +
+k, and the parity (-1)^i is (-1)^k. The DPCCH channelization code is
+C(256,0), every chip +1. The DPDCH channelization code is C(SF,SF/4), whose
+chip k is +1 when k[1] is 0 and -1 when it is 1, at every SF.
+
+4.4 User and finger state per block
+-----------------------------------
+
+The configuration of block b, cfg(b), is the set taken at the strobe that
+opened b (section 4.9). For each local user u, in increasing block order
+and before block b's stage 1, the engine updates the user's frame state.
+
+* If ``enable`` of u in cfg(b) is 0, u is idle, and its estimate is cleared.
+* Otherwise, if b mod 4096 equals ``USER_FRAME_u`` in cfg(b), u runs with
+  frame block 0, and X and Y are loaded as at a frame start.
+* Otherwise, if u was running at b-1, its frame block steps by one. At 150
+  it returns to 0 with X and Y loaded as at a frame start. Between frame
+  starts the code continues, so block b starts at the state in which block
+  b-1 ended.
+* Otherwise u stays idle.
+
+A user is active in block b when it runs. It is warm in block b when it is
+active and its estimate is valid at the start of block b's stage 1. The
+estimate of u becomes valid at the end of any pass in which u was active in
+the despread. It is cleared at a core reset, while u is idle, and at a block
+whose configuration marks u (section 4.9). A finger takes part in block b
+when its ``enable`` is 1 in cfg(b) and its ``user`` is active in b. For a
+warm user, stage 1 and stage 2 both run, both changes are respread and its
+symbols are sent. For an active user that is not warm, only stage 1 runs, to
+form the estimate, and nothing of that block is respread or sent.
+
+4.5 Despread
+------------
+
+For finger f of user u with delay d in block b, chip k (0 to 255) of antenna
+a is the residual component pair x at h = (512 (b mod 8) + d + 2k) mod 4096.
+The despread product is p = x conj(S(k)), so
+
+* pI = xI s1 + xQ s2,
+* pQ = xQ s1 - xI s2.
+
+The DPDCH sum of symbol j, over chips j SF to (j+1) SF - 1, is Yd(j) = sum of
+cd(k) p. The DPCCH sum over the block is Yc = sum of p. Both are kept to 20
+bits and cannot overflow. In stage 2 the finger's own stage-1 signal is
+added back before anything reads the sums:
+
+* Yd(j) += 2 SF g1d(j),
+* Yc += 512 g1c,
+
+where g1d(j) and g1c are the finger's stage-1 amplitudes of section 4.8,
+exactly those respread.
+
+4.6 Weights
+-----------
+
+At the start of each pass, after the broadcast, the engine computes for each
+finger f and antenna i
+
+    w(f, i) = sat(rnd(sum over l of X(i, l) h(f, l), 8), 12), for I and Q,
+
+where X is the broadcast inverse (X(l, i) = conj(X(i, l)), diagonal terms
+real) and h(f, l) is finger f's latest channel estimate, 0 while the estimate
+is not valid. The latest estimate is the one made at the end of the last
+pass in which the finger's user was active in the despread.
+
+4.7 Combining, decisions and estimates
+--------------------------------------
+
+For symbol j of user u, over the fingers f that take part,
+
+    z(j) = sum over f and a of (wI(f,a) YdI(f,j,a) + wQ(f,a) YdQ(f,j,a)),
+
+which is the real part of conj(w) Yd. The decision is a(j) = +1 when z(j) >= 0
+and -1 otherwise. The soft output of stage 2 is sat(rnd(z(j), zshift), 16),
+or sat(z(j), 16) when ``zshift`` is 0.
+
+The DPCCH symbol of block b has index n mod 10 in its slot, where n is the
+user's frame block. If bit n mod 10 of the pilot mask is 1, the DPCCH symbol
+c is the pilot value. Otherwise
+
+    zc = sum over f and a of (wI(f,a) YcQ(f,a) - wQ(f,a) YcI(f,a)),
+
+and c = +1 when zc >= 0 and -1 otherwise. The channel estimate of finger f
+and antenna a is then
+
+* hI(f,a) = sat(rnd(c YcQ(f,a), 9), 8),
+* hQ(f,a) = sat(rnd(-c YcI(f,a), 9), 8).
+
+The estimate and c are made at the end of each stage, from that stage's sums
+(with the add-back in stage 2), and the estimate becomes the finger's latest.
+
+4.8 Regeneration amplitudes and respread
+----------------------------------------
+
+For a stage with estimate h, decisions a(j) and DPCCH symbol c, finger f's
+amplitudes on antenna a are
+
+* G = (sat(rnd(hI beta, 5), 8), sat(rnd(hQ beta, 5), 8)),
+* gd(j) = a(j) G,
+* gc = c j h = (-c hQ, c hI).
+
+The chip value of chip k is v(k) = sat(A S(k), 8) per component, with
+A = gd(j(k)) cd(k) + gc, so
+
+* vI = sat(AI s1 - AQ s2, 8),
+* vQ = sat(AI s2 + AQ s1, 8).
+
+The stage-1 change of a chip is v1(k). The stage-2 change is v2(k) - v1(k),
+computed from each stage's own amplitudes. A change is added into relative
+position q = d + 2k of the ring with ``sat(ring + change, 8)``. The additions
+run in rounds s = 0 to 31; in each round every finger f in increasing order
+adds its chips 8s to 8s+7. Only the fingers of warm users add anything. The
+ring is empty at the start of each pass.
+
+4.9 Configuration
+-----------------
+
+Register writes change shadow registers. Writing ``COMMIT`` marks the set,
+and the next strobe copies the shadow set into cfg(n) for the block n that
+the strobe opens. Without a commit, cfg(n) equals cfg(n-1). After a core
+reset every set is 0, so all users are idle. cfg(n) is first used by stage 1
+of block n, in period n, about 1.5 blocks after its strobe, so the engine
+holds up to two waiting sets. cfg(n) is then kept with block n's state and
+used for its stage 2 and both respreads. A write to ``USER_*_u`` marks user
+u. A write to ``FINGER_f`` marks the users that the finger's shadow register
+names just before and just after the write. A set carries the marks made
+since the previous commit.
+
+4.10 Drain and residual update
+------------------------------
+
+The drain of engine e gives De(q), q = 0 to 767, the ring content of
+relative position q of the respread block, or 0 where nothing was added. The
+top sums the four engines, U(q) = D0(q) + D1(q) + D2(q) + D3(q) per
+component, with U(q) = 0 outside 0 to 767. The raised-cosine pulse (roll-off
+0.22) sampled at half-chip offsets t gives the taps c(0) = 256, c(±1) = 161,
+c(±3) = -49, c(±5) = 24, c(±7) = -13, and 0 at other even offsets. For q =
+-7 to 774,
+
+    r(q) = rnd(sum over t of c(t) U(q - t), 8)
+
+per component, and the residual at q becomes x = sat(x - r(q), 8) per
+component. The filter puts each finger's chips on the opposite half-chip
+phase too.
+
+4.11 Covariance
+---------------
+
+During each drain, the updated residual x at the even positions q = 0, 2,
+..., 510 of the respread block gives
+
+* R(i,i) += xI(i)^2 + xQ(i)^2,
+* R(i,l) += (xI(i) xI(l) + xQ(i) xQ(l), xQ(i) xI(l) - xI(i) xQ(l)) for i < l,
+
+from R = 0 at the start of the drain. These are 4 real and 6 complex terms
+of 25 bits.
+
+4.12 Solver
+-----------
+
+At the start of each pass, the solver takes the covariance of the previous
+pass (0 after a core reset), with ``load`` and ``rshift`` from ``SOLVE``, and
+forms
+
+* A(i,i) = min(floor(R(i,i) / 2^rshift), 16383) + load,
+* A(i,l) = sat(floor(R(i,l) / 2^rshift), 16) per component for i < l,
+* A(l,i) = conj(A(i,l)).
+
+It then runs the following elimination on complex integers, with M = A and
+B = 2^20 times the identity.
+
+::
+
+    for k = 0 to 3:
+        p(k) = max(MI(k,k), 1)
+        r(k) = floor(2^30 / p(k))
+        for i = 0 to 3, i != k:
+            e = sat(rnd(M(i,k) r(k), 16), 18)                 per component
+            for l = 0 to 3:
+                M(i,l) = sat(M(i,l) - rnd(e M(k,l), 14), 20)  per component
+                B(i,l) = sat(B(i,l) - rnd(e B(k,l), 14), 24)  per component
+    X(i,l) = sat(rnd(B(i,l) r(i), 30), 16)                    per component
+
+Row k of M and B is not changed in step k, so the rows i of one step may be
+done in any order. The broadcast sends XI(i,i) and the upper terms X(i,l),
+i < l (interface, section 3.2). Until a covariance exists the solver sees R =
+0, so the weights come from the diagonal loading alone.
+
+5 Microarchitecture
+===================
+
+5.1 Bank latency
+----------------
+
+The read pipeline has the same registers for every bank, so its latency is 5
+cycles for all eight, against the limit of 8. The stages are the engine
+request register (0), the top's ingress register at the engine's port (1),
+the SRAM input capture (2), the bank data register beside DOUT (3), the
+return register at the engine's port (4) and the engine data register (5).
+The engine issues each request 5 cycles ahead of its use. The latency
+monitor in ``eng_cfg`` matches each response to its request in order and
+records the least and most distance seen for each bank.
+
+5.2 Bank slots
+--------------
+
+In request cycle t, engine e owns bank (t + 2e) mod 8, so the engines own the
+four banks of the parity of t and the top owns the other four. The top's
+sample writes and residual read-modify-writes use its own banks. A sample
+write waits in a 16-word FIFO, which has priority over the residual update,
+so no sample is lost.
+
+5.3 Ring
+--------
+
+Ring position p is the relative position q mod 512. A read-add-write reads
+port A, registers the data, adds, registers the sum and writes port B three
+cycles after the read. A position touched again within that window takes
+the value in flight, and the SRAM's read data is not used in a cycle in
+which port B writes that address. A written flag per position (512 flops)
+is set by a respread write and cleared by a drain read, so a drain read of
+an unwritten position gives 0 and no clearing writes are needed.
+
+5.4 Drain
+---------
+
+The drain reads positions in increasing order in bubbles, cycles in which
+the respread issues no read. A bubble reads position q on port A and, three
+cycles later when port B has no write, position q+1 on port B. Position q may be drained once every round that
+can add to it has written it, that is once round s has completed with q <
+dmin + 16 (s + 1), where dmin is the least delay of the fingers that take
+part, and every position may be drained once the respread is complete. The
+respread of round s must not write position q + 512 before q is drained, so
+it waits while dmax + 16 s + 15 - 512 is not below the drain front. The
+pulse filter in ``top_resid`` extends the update by 7 positions at both ends.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+``clk`` is the core clock (8.138 ns), and ``cfg_clk`` the controller's clock
+(20 ns), asynchronous to ``clk``. Only the register request and acknowledge
+cross between them, each through a two-stage synchronizer. The write data,
+address and read data are held stable while they cross, and are taken under
+the synchronized handshake. Clock gates are ``sg13g2_slgcp_1`` behind the
+``eddy_clock_gate`` wrapper, with the test enable driven by ``scan_en``.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. The top
+sends the synchronized core reset to the engines.
+
+A core reset alone clears every core register: the flywheel, block count,
+valid bits, configuration sets (so every user is idle), estimates, queues,
+status and the core side of the register crossing. Bank, ring and state
+SRAM contents are kept but never read before they are written again. While
+the core is in reset the register port gives no acknowledge, the sample
+port accepts nothing and ``sym_valid`` is 0. The controller must program the
+users again after a core reset. The first strobe after it opens block 0.
+With ``USER_FRAME`` set to F, the user's first active block is F, and its
+first symbols are those of block F+1, sent in pass B of period F+2.
+
+A controller reset alone clears the register port's ``cfg_clk`` side. The
+core keeps running with its configuration. A transfer cut by it may or may
+not have been performed. After the reset the port raises a new request to
+the core only once the returned acknowledge is low.
+
+Each reset must stay low for at least 4 cycles of its own clock. Both
+together need 4 cycles of the slower clock. After a reset ends, the first
+access may come in the next cycle.
+
+6.3 Modes
+---------
+
+The modes are listed in the following table.
+
+==========  =============  ===========  ========================================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ===========  ========================================
+func        0              0            ``clk`` 8.138 ns, ``cfg_clk`` 20 ns
+capture     1              0            both 40 ns (25 MHz)
+shift       1              1            both 40 ns (25 MHz)
+==========  =============  ===========  ========================================
+
+Chains are kept per clock domain, with about 1,000 flops at most in a chain.
+Each engine has six chains. The top brings the engines' chains to
+``scan_in[23:0]`` and ``scan_out[23:0]`` (engine e, chain c at 6e + c), its own
+core chains to bits 24 to 28, and its ``cfg_clk`` chain to bit 29.
+
+7 Floorplan
+===========
+
+The die is about 3,300 x 3,250 um, fixed at RTL freeze from an engine
+utilization of 52% (cells and macros over the engine's core). The engines
+take the corners as ``u_engine0`` (south-west, R0), ``u_engine1`` (north-west,
+MX), ``u_engine2`` (south-east, MY) and ``u_engine3`` (north-east, R180), each
+about 1,120 x 1,600 um. The crossbar edge of each faces the center column,
+and its ports sit at the end of that edge nearest the die's horizontal
+center line. The channels between the two west engines and between the two
+east engines are 40 um at most.
+
+The center column, about 1,040 um wide, holds the banks in one stack, four
+above and four below a crossbar channel of about 150 um at mid-height.
+Banks are paired so that their pin edges face shared channels, with
+orientations R0, MX, R0, MX, (channel), R0, MX, R0, MX from south to north.
+The bank data registers stand in those channels. The south end of the
+column holds ``top_cfg``, ``top_seq`` and the scan and clock entry, and the
+north end holds ``top_solve``.
+
+Inside an engine the three SRAMs stand at the outer corner with their pins
+facing the logic. The despread and ring datapaths lie between them and the
+crossbar edge. The engine routes Metal1 to Metal5 with its grid on Metal5
+and TopMetal1 and its supply pins on TopMetal1. The top routes to TopMetal1
+with its grid on Metal5, TopMetal1 and TopMetal2, and joins the engines'
+pins from TopMetal2. Metal5 straps cross the SRAMs' Metal4 supply pins.
+
+7.1 Budgets
+-----------
+
+The insertion limit of 5.1 ns from the ``clk`` pin to any flop or SRAM is
+split as 1.8 ns for the top's trunk to the engine clock pins and banks, 2.8
+ns inside the engine and 0.5 ns in reserve. Static IR drop of 3% per rail is
+split as 1.5% for the engine and 1.2% for the top, with 0.3% in reserve.
+The engine's port budgets are derived from the top's in the integration
+notes.

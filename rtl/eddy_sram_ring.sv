@@ -1,0 +1,56 @@
+// =============================================================================
+// eddy_sram_ring.sv
+// Ring SRAM wrapper, two-port, 512 words of 32 bits
+// =============================================================================
+
+module eddy_sram_ring (
+  input  logic        clk,
+  input  logic        a_read,
+  input  logic [8:0]  a_addr,
+  output logic [31:0] a_rdata,
+  input  logic        b_enable,
+  input  logic        b_write,
+  input  logic [8:0]  b_addr,
+  input  logic [31:0] b_wdata,
+  output logic [31:0] b_rdata
+);
+
+  // Delay selects tied high as the memory's datasheet requires; BIST ports unused
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (a_read),
+    .A_WEN       (1'b0),
+    .A_REN       (a_read),
+    .A_ADDR      (a_addr),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_rdata),
+    .A_BM        (32'd0),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (b_enable),
+    .B_WEN       (b_write),
+    .B_REN       (b_enable & ~b_write),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_wdata),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_rdata),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
