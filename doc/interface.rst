@@ -51,12 +51,12 @@ has no ready and never stalls. ``smp_block`` is sampled only with
 half-chips). The sample word format is given in the following table, for
 antenna ``a`` from 0 to 3.
 
-===================  ==============================================
-Bits                 Field
-===================  ==============================================
-``[16a+7 : 16a]``    in-phase component of antenna ``a``, signed
-``[16a+15 : 16a+8]`` quadrature component of antenna ``a``, signed
-===================  ==============================================
+======================  ==============================================
+Bits                    Field
+======================  ==============================================
+``[16a+7 : 16a]``       in-phase component of antenna ``a``, signed
+``[16a+15 : 16a+8]``    quadrature component of antenna ``a``, signed
+======================  ==============================================
 
 Every component is an 8-bit two's complement integer. Samples are taken only
 while the core is out of reset and only from the first ``smp_block`` after the
@@ -121,19 +121,19 @@ whose local address is ``cfg_addr[7:0]``.
 The top's registers are listed in the following table. RW registers reset to
 the value shown. W1C bits are cleared by writing 1.
 
-=========  ===============  ====  ==================================================  ========
-Address    Name             Type  Fields                                              Reset
-=========  ===============  ====  ==================================================  ========
-``0x000``  ``ID``           RO    [31:16] 0xED1C, [15:8] FINGERS, [7:0] 1             
-``0x001``  ``SOLVE``        RW    [14:0] ``load`` (diagonal loading), [19:16]         0x6_0400
+=========  ===============  ====  ====================================================  ==========
+Address    Name             Type  Fields                                                Reset
+=========  ===============  ====  ====================================================  ==========
+``0x000``  ``ID``           RO    [31:16] 0xED1C, [15:8] FINGERS, [7:0] 1
+``0x001``  ``SOLVE``        RW    [14:0] ``load`` (diagonal loading), [19:16]           0x0006_0400
                                   ``rshift`` (covariance shift)
-``0x002``  ``BLOCK_COUNT``  RO    [11:0] count of the block opened last
-``0x003``  ``STATUS``       W1C   [0] ``strobe_off``, [1] ``strobe_missing``,          0
+``0x002``  ``BLOCK_COUNT``  RO    [11:0] count of the block opened last                 0
+``0x003``  ``STATUS``       W1C   [0] ``strobe_off``, [1] ``strobe_missing``,           0
                                   [2] ``overrun``, [3] ``fifo_overflow``
-``0x004``  ``PERIOD_MAX``   RO    [13:0] most cycles that one period's two passes    0
+``0x004``  ``PERIOD_MAX``   RO    [13:0] most cycles that one period's two passes       0
                                   took since the core reset
-``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period           0
-=========  ===============  ====  ==================================================  ========
+``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period             0
+=========  ===============  ====  ====================================================  ==========
 
 ``SOLVE`` is read by the solver at the start of every pass. A write takes effect
 at the next pass that starts at least 4 cycles after the core performs it.

@@ -152,7 +152,7 @@ parallel, and the pass takes the longer of the two.
 ==================================================  ========  ========  ========  ========
 Item                                                F = 8     F = 12    F = 13    F = 14
 ==================================================  ========  ========  ========  ========
-solve (four reciprocals of 16 cycles, 108 products)  190       190       190       190
+solve, four reciprocals and 108 products             190       190       190       190
 broadcast of the inverse                            16        16        16        16
 weights, 16 products per finger                     128       192       208       224
 despread, F x 256 finger-chips                      2,048     3,072     3,328     3,584
