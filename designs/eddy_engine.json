@@ -1,0 +1,76 @@
+{
+  "top": "eddy_engine",
+  "files": [
+    "rtl/eddy_clock_gate.sv",
+    "rtl/eddy_sram_ring.sv",
+    "rtl/eddy_sram_state.sv",
+    "rtl/eng_cfg.sv",
+    "rtl/eng_chest.sv",
+    "rtl/eng_code.sv",
+    "rtl/eng_combine.sv",
+    "rtl/eng_despread.sv",
+    "rtl/eng_respread.sv",
+    "rtl/eng_ring.sv",
+    "rtl/eng_seq.sv",
+    "rtl/eng_state.sv",
+    "rtl/eng_weight.sv",
+    "rtl/eddy_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "eddy_pic_tb",
+    "files": [
+      "rtl/eddy_sync.sv",
+      "rtl/eddy_reset_sync.sv",
+      "rtl/eddy_sram_bank.sv",
+      "rtl/top_bank.sv",
+      "rtl/top_cfg.sv",
+      "rtl/top_cov.sv",
+      "rtl/top_resid.sv",
+      "rtl/top_seq.sv",
+      "rtl/top_smp.sv",
+      "rtl/top_solve.sv",
+      "rtl/top_sym.sv",
+      "rtl/top_xbar.sv",
+      "rtl/eddy_pic.sv",
+      "tb/eddy_pic_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "instance": "dut.u_engine0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/eddy_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["constraints/eddy_engine.sdc"]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,59 @@
+# ==============================================================================
+# eddy_engine.toml
+# Sign-off configuration of the hardened Eddy-PIC engine
+# ==============================================================================
+
+include = "signoff/eddy_engine.limits.toml"
+design  = "designs/eddy_engine.json"
+
+[files]
+synth = "build/eddy_engine/synth.v"
+def   = "build/eddy_engine/final.def"
+gds   = "build/eddy_engine/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eddy_engine.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/eddy_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eddy_engine.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The sample banks stand only in the top's RTL, which the bench simulates
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

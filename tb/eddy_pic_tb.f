@@ -1,0 +1,1 @@
+tb/eddy_pic_tb.sv

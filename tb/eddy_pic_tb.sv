@@ -1,0 +1,668 @@
+// =============================================================================
+// eddy_pic_tb.sv
+// Self-checking top-level testbench of Eddy-PIC
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module eddy_pic_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam int          MAX_SAMPLES    = 1 << 17;
+  localparam int          MAX_REGS       = 1 << 12;
+  localparam int          MAX_SYMBOLS    = 1 << 16;
+  localparam int          USERS          = 16;
+  localparam int          ENGINES        = 4;
+  localparam int          BANKS          = 8;
+
+  localparam real         CFG_PERIOD_NS  = 20.0;
+  localparam real         CFG_PHASE_NS   = 3.217;
+  localparam int          RESET_CYCLES   = 8;
+  localparam int          MIN_RESET      = 4;
+  localparam int          LEAD_CYCLES    = 64;
+  localparam int          SAMPLE_SPACING = 16;
+  localparam int          ACK_TIMEOUT    = 2000;
+  localparam int          PENDING_RESET  = 16;
+
+  localparam logic [31:0] ID_VALUE       = 32'hED1C_0C01;
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_SOLVE     = 12'h001;
+  localparam logic [11:0] ADDR_STATUS    = 12'h003;
+  localparam logic [11:0] ADDR_PERIOD    = 12'h004;
+  localparam int          LOCAL_LATENCY  = 'h90;
+  localparam int          BANK_LATENCY   = 5;
+
+  // Fill values that no case line can hold, to find short files
+  localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
+  localparam logic [67:0] NO_SAMPLE      = {4'hF, 64'h0};
+  localparam logic [71:0] NO_OPERATION   = {24'h0, 4'hF, 44'h0};
+  localparam logic [31:0] NO_SYMBOL      = 32'hFFFF_FFFF;
+
+  localparam int          OP_WRITE       = 1;
+  localparam int          OP_READ        = 2;
+  localparam int          OP_CORE_RESET  = 3;
+  localparam int          OP_CFG_RESET   = 4;
+  localparam int          OP_BOTH_RESETS = 5;
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        cfg_clk;
+  logic        cfg_rst_n;
+  logic [63:0] smp_data;
+  logic        smp_valid;
+  logic        smp_block;
+  logic [31:0] sym_data;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        test_mode;
+  logic        scan_en;
+  logic [29:0] scan_in;
+  logic [29:0] scan_out;
+
+  eddy_pic dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .smp_data  (smp_data),
+    .smp_valid (smp_valid),
+    .smp_block (smp_block),
+    .sym_data  (sym_data),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] params  [0:7];
+  logic [67:0] samples [0:MAX_SAMPLES-1];
+  logic [71:0] regs    [0:MAX_REGS-1];
+  logic [31:0] symbols [0:MAX_SYMBOLS-1];
+
+  logic [31:0] expected      [USERS][$];
+  int          expected_line [USERS][$];
+
+  string test_name;
+  string case_dir;
+  int    sample_count;
+  int    reg_count;
+  int    symbol_count;
+  int    tail_cycles;
+  int    ready_mode;
+  int    stall_length;
+  int    stall_line;
+  int    period_bound;
+  int    seed;
+  int    max_errors;
+  bit    cut_sweep;
+  bit    min_reset;
+  bit    pending_access;
+  bit    figures;
+  real   clk_period_ns;
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  bit          armed;
+  bit          resets_done;
+  bit          all_sent;
+  bit          ops_done;
+  int          lines_sent;
+  longint      cycle;
+  longint      cycle_limit;
+  int          stall_left;
+  int          failures;
+  string       first_failure;
+  int          symbols_seen;
+  bit          read_pending;
+  bit          request_in_reset;
+  int          core_reset_edges;
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+
+  function automatic void finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d error(s)", failures);
+      $display("BENCH FAIL: %s", first_failure);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string reason);
+    failures++;
+    if (failures == 1) first_failure = reason;
+    $display("ERROR at %0t ns, cycle %0d: %s", $time, cycle, reason);
+    if (failures >= max_errors) finish_run();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.138;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts at its own phase so that its edges drift against clk
+  initial begin
+    cfg_clk = 1'b0;
+    #(CFG_PHASE_NS);
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Setup and initial reset
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    rst_n            = 1'b0;
+    cfg_rst_n        = 1'b0;
+    smp_data         = '0;
+    smp_valid        = 1'b0;
+    smp_block        = 1'b0;
+    sym_ready        = 1'b0;
+    cfg_req          = 1'b0;
+    cfg_we           = 1'b0;
+    cfg_addr         = '0;
+    cfg_wdata        = '0;
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    armed            = 1'b0;
+    resets_done      = 1'b0;
+    all_sent         = 1'b0;
+    ops_done         = 1'b0;
+    lines_sent       = 0;
+    cycle            = 0;
+    cycle_limit      = 0;
+    stall_left       = 0;
+    failures         = 0;
+    first_failure    = "";
+    symbols_seen     = 0;
+    read_pending     = 1'b0;
+    request_in_reset = 1'b0;
+    core_reset_edges = 0;
+
+    load_case();
+
+    // The other processes start here, once every bench variable has its value
+    fork
+      watchdog();
+      drive_samples();
+      run_operations();
+      end_of_run();
+    join_none
+
+    repeat (min_reset ? MIN_RESET : RESET_CYCLES) @(posedge cfg_clk);
+    armed = 1'b1;
+    cfg_rst_n <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    resets_done = 1'b1;
+  end
+
+  task automatic load_case();
+    string path;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    cut_sweep      = $test$plusargs("cut_sweep");
+    min_reset      = $test$plusargs("min_reset");
+    pending_access = $test$plusargs("pending_access");
+    figures        = (test_name == "workload");
+    void'($urandom(seed));
+
+    path = {case_dir, "/", test_name, "/"};
+    foreach (params[i]) params[i] = NO_PARAM;
+    $readmemh({path, "params.hex"}, params);
+    foreach (params[i]) begin
+      if (params[i] == NO_PARAM) begin
+        fail($sformatf("%sparams.hex is missing or has fewer than 8 lines", path));
+        finish_run();
+      end
+    end
+
+    sample_count = params[0];
+    reg_count    = params[1];
+    symbol_count = params[2];
+    tail_cycles  = params[3];
+    ready_mode   = params[4];
+    stall_length = params[5];
+    stall_line   = params[6];
+    period_bound = params[7];
+    if (sample_count > MAX_SAMPLES || reg_count > MAX_REGS || symbol_count > MAX_SYMBOLS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", test_name));
+      finish_run();
+    end
+
+    if (sample_count > 0) begin
+      samples[sample_count-1] = NO_SAMPLE;
+      $readmemh({path, "samples.hex"}, samples, 0, sample_count - 1);
+      if (samples[sample_count-1] == NO_SAMPLE) fail("samples.hex holds fewer lines than params.hex gives");
+    end
+    if (reg_count > 0) begin
+      regs[reg_count-1] = NO_OPERATION;
+      $readmemh({path, "regs.hex"}, regs, 0, reg_count - 1);
+      if (regs[reg_count-1] == NO_OPERATION) fail("regs.hex holds fewer lines than params.hex gives");
+    end
+    if (symbol_count > 0) begin
+      symbols[symbol_count-1] = NO_SYMBOL;
+      $readmemh({path, "symbols.hex"}, symbols, 0, symbol_count - 1);
+      if (symbols[symbol_count-1] == NO_SYMBOL) fail("symbols.hex holds fewer lines than params.hex gives");
+    end
+    if (failures != 0) finish_run();
+
+    for (int line = 0; line < symbol_count; line++) begin
+      expected[symbols[line][24:21]].push_back(symbols[line]);
+      expected_line[symbols[line][24:21]].push_back(line);
+    end
+
+    cycle_limit = 2 * (longint'(LEAD_CYCLES) + longint'(SAMPLE_SPACING) * sample_count + tail_cycles)
+                + 100_000 + 4_000 * longint'(reg_count);
+    $display("case %s: %0d samples, %0d register operations, %0d symbols, clk %.3f ns",
+             test_name, sample_count, reg_count, symbol_count, clk_period_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+
+  task automatic watchdog();
+    wait (cycle >= cycle_limit);
+    fail($sformatf("watchdog after %0d cycles (%0d of %0d samples sent, %0d symbols checked)",
+                   cycle, lines_sent, sample_count, symbols_seen));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample port
+  // ---------------------------------------------------------------------------
+
+  // Words between samples carry random data and strobes, which the port must ignore
+  task automatic drive_samples();
+    wait (resets_done);
+    repeat (LEAD_CYCLES) @(posedge clk);
+    for (int line = 0; line < sample_count; line++) begin
+      smp_valid <= 1'b1;
+      smp_block <= samples[line][64];
+      smp_data  <= samples[line][63:0];
+      if (ready_mode == 2 && line == stall_line) stall_left = stall_length;
+      @(posedge clk);
+      lines_sent = line + 1;
+      for (int gap = 1; gap < SAMPLE_SPACING; gap++) begin
+        smp_valid <= 1'b0;
+        smp_block <= 1'($urandom);
+        smp_data  <= {$urandom, $urandom};
+        @(posedge clk);
+      end
+    end
+    smp_valid <= 1'b0;
+    all_sent = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Symbol port
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      1:       sym_ready <= ($urandom_range(3) != 0);
+      2:       sym_ready <= (stall_left == 0);
+      default: sym_ready <= 1'b1;
+    endcase
+    if (stall_left > 0) stall_left <= stall_left - 1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && sym_valid && sym_ready) check_symbol(sym_data);
+  end
+
+  function automatic void check_symbol(logic [31:0] word);
+    int user;
+    user = word[24:21];
+    symbols_seen++;
+    if ($isunknown(word)) begin
+      fail($sformatf("symbol word 0x%08x holds unknown bits", word));
+    end else if (expected[user].size() == 0) begin
+      fail($sformatf("symbol 0x%08x of user %0d (block %0d, index %0d) was not expected",
+                     word, user, word[31:25], word[20:16]));
+    end else begin
+      if (word !== expected[user][0]) begin
+        fail($sformatf("symbol of user %0d differs: got 0x%08x, expected 0x%08x (symbols.hex line %0d)",
+                       user, word, expected[user][0], expected_line[user][0]));
+      end
+      void'(expected[user].pop_front());
+      void'(expected_line[user].pop_front());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register transfers
+  // ---------------------------------------------------------------------------
+
+  // Starts at a cfg_clk edge and ends at the edge that sees cfg_ack low again
+  task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                          output logic [31:0] rdata);
+    int waited;
+    cfg_we       <= write;
+    cfg_addr     <= addr;
+    cfg_wdata    <= data;
+    cfg_req      <= 1'b1;
+    read_pending  = !write;
+    waited        = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("no acknowledge for the %s of 0x%03x", write ? "write" : "read", addr));
+        finish_run();
+      end
+    end while (!cfg_ack);
+    rdata      = cfg_rdata;
+    cfg_req   <= 1'b0;
+    waited     = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("acknowledge of 0x%03x stays high", addr));
+        finish_run();
+      end
+    end while (cfg_ack);
+    read_pending = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    transfer(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_compare(input logic [11:0] addr, input logic [31:0] value, input string where);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) fail($sformatf("read of 0x%03x %s: got 0x%08x, expected 0x%08x", addr, where, data, value));
+  endtask
+
+  function automatic logic [11:0] engine_addr(int engine, int offset);
+    return 12'h400 | 12'(engine << 8) | 12'(offset);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // A request raised during a long core reset must wait for the reset's end
+  task automatic core_reset(int length);
+    logic [31:0] data;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    if (pending_access && length >= PENDING_RESET) begin
+      fork
+        repeat (length) @(posedge clk);
+        begin
+          repeat (2) @(posedge cfg_clk);
+          $display("register read raised during the core reset");
+          request_in_reset = 1'b1;
+          reg_read(ADDR_ID, data);
+          request_in_reset = 1'b0;
+          if (data !== ID_VALUE) fail($sformatf("ID read across a core reset gave 0x%08x", data));
+        end
+      join_any
+      @(posedge clk);
+      rst_n <= 1'b1;
+      wait fork;
+    end else begin
+      repeat (length) @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge cfg_clk);
+      reg_compare(ADDR_ID, ID_VALUE, "in the first cycle after a core reset");
+    end
+  endtask
+
+  task automatic cfg_reset(int length);
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    repeat (length) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    @(posedge cfg_clk);
+    reg_compare(ADDR_ID, ID_VALUE, "in the first cycle after a controller reset");
+  endtask
+
+  // Both are held for the given count of cfg_clk cycles, the slower clock
+  task automatic both_resets(int length);
+    @(posedge cfg_clk);
+    rst_n     <= 1'b0;
+    cfg_rst_n <= 1'b0;
+    repeat (length) @(posedge cfg_clk);
+    rst_n     <= 1'b1;
+    cfg_rst_n <= 1'b1;
+    @(posedge cfg_clk);
+    reg_compare(ADDR_ID, ID_VALUE, "in the first cycle after both resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Controller reset in every cycle of a transfer
+  // ---------------------------------------------------------------------------
+
+  // One transfer runs until the controller reset cuts it at cycle offset
+  task automatic cut_transfer(int kind, int offset, logic [31:0] solve_value);
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] value;
+    int          phase;
+
+    write = (kind == 2);
+    addr  = (kind == 0) ? ADDR_ID : ADDR_SOLVE;
+    value = (kind == 0) ? ID_VALUE : solve_value;
+    cfg_we    <= write;
+    cfg_addr  <= addr;
+    cfg_wdata <= solve_value;
+    cfg_req   <= 1'b1;
+    read_pending = !write;
+    phase = 0;
+    for (int step = 0; step < offset && phase < 2; step++) begin
+      @(posedge cfg_clk);
+      if (phase == 0 && cfg_ack) begin
+        if (!write && cfg_rdata !== value)
+          fail($sformatf("read of 0x%03x before a controller reset at offset %0d: got 0x%08x, expected 0x%08x",
+                         addr, offset, cfg_rdata, value));
+        cfg_req <= 1'b0;
+        phase = 1;
+      end else if (phase == 1 && !cfg_ack) begin
+        phase = 2;
+      end
+    end
+    case (phase)
+      0:       $display("controller reset at offset %0d, request pending", offset);
+      1:       $display("controller reset at offset %0d, acknowledged", offset);
+      default: $display("controller reset at offset %0d, transfer complete", offset);
+    endcase
+    cfg_rst_n <= 1'b0;
+    cfg_req   <= 1'b0;
+    read_pending = 1'b0;
+    repeat (MIN_RESET) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    @(posedge cfg_clk);
+  endtask
+
+  task automatic cut_sweep_run();
+    logic [31:0] solve_value;
+    longint      start;
+    int          span;
+
+    @(posedge cfg_clk);
+    start = cycle;
+    reg_read(ADDR_SOLVE, solve_value);
+    span = int'((cycle - start) * clk_period_ns / CFG_PERIOD_NS) + 2;
+    $display("controller reset sweep over %0d cycle offsets", span + 1);
+    for (int offset = 0; offset <= span; offset++) cut_transfer(offset % 3, offset, solve_value);
+    reg_compare(ADDR_SOLVE, solve_value, "after the controller reset sweep");
+    reg_compare(ADDR_ID, ID_VALUE, "after the controller reset sweep");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register operations
+  // ---------------------------------------------------------------------------
+
+  task automatic run_operations();
+    logic [71:0] op;
+    int          start_line;
+    int          kind;
+    wait (resets_done);
+    @(posedge cfg_clk);
+    reg_compare(ADDR_ID, ID_VALUE, "after the first reset");
+    for (int line = 0; line < reg_count; line++) begin
+      op         = regs[line];
+      start_line = op[71:48];
+      kind       = op[47:44];
+      wait (lines_sent > start_line || all_sent);
+      @(posedge cfg_clk);
+      if (kind >= OP_CORE_RESET)
+        $display("reset operation %0d for %0d cycles after sample line %0d", kind, op[31:0], start_line);
+      case (kind)
+        OP_WRITE:       reg_write(op[43:32], op[31:0]);
+        OP_READ:        reg_compare(op[43:32], op[31:0], $sformatf("(regs.hex line %0d)", line));
+        OP_CORE_RESET:  core_reset(op[31:0]);
+        OP_CFG_RESET: begin
+          cfg_reset(op[31:0]);
+          if (cut_sweep) cut_sweep_run();
+        end
+        OP_BOTH_RESETS: both_resets(op[31:0]);
+        default:        fail($sformatf("regs.hex line %0d has an unknown operation %0d", line, kind));
+      endcase
+    end
+    ops_done = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of the run
+  // ---------------------------------------------------------------------------
+
+  task automatic end_of_run();
+    logic [31:0] status;
+    logic [31:0] period;
+    logic [31:0] latency;
+    int          most;
+    int          least;
+    wait (all_sent);
+    repeat (tail_cycles) @(posedge clk);
+    wait (ops_done);
+    @(posedge cfg_clk);
+
+    // No sample lost
+    reg_read(ADDR_STATUS, status);
+    $display("STATUS 0x%08x", status);
+    if (status[3] !== 1'b0) fail("STATUS.fifo_overflow is set: a sample was lost");
+
+    reg_read(ADDR_PERIOD, period);
+    if (period_bound != 0 && period[13:0] > period_bound)
+      fail($sformatf("PERIOD_MAX is %0d, above the bound of %0d", period[13:0], period_bound));
+
+    if (figures) begin
+      most  = 0;
+      least = 15;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          reg_read(engine_addr(engine, LOCAL_LATENCY + bank), latency);
+          if (latency[11:8] > most)  most  = latency[11:8];
+          if (latency[3:0]  < least) least = latency[3:0];
+          if (latency[3:0] != BANK_LATENCY || latency[11:8] != BANK_LATENCY)
+            fail($sformatf("LATENCY_%0d of engine %0d is 0x%03x, not %0d cycles", bank, engine,
+                           latency[11:0], BANK_LATENCY));
+        end
+      end
+      $display("FIGURE block_cycles %0d", period[13:0]);
+      $display("FIGURE bank_latency_cycles %0d", most);
+      $display("FIGURE bank_latency_spread_cycles %0d", most - least);
+    end
+
+    for (int user = 0; user < USERS; user++) begin
+      if (expected[user].size() != 0)
+        fail($sformatf("user %0d: %0d expected symbol(s) never came, first 0x%08x (symbols.hex line %0d)",
+                       user, expected[user].size(), expected[user][0], expected_line[user][0]));
+    end
+    $display("%0d symbols checked in %0d cycles", symbols_seen, cycle);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol checks
+  // ---------------------------------------------------------------------------
+
+  // Symbol word held under backpressure
+  assert property (@(posedge clk) disable iff (!armed || !rst_n)
+                   sym_valid && !sym_ready |=> sym_valid && $stable(sym_data))
+    else fail("sym_data or sym_valid changed while sym_ready was low");
+
+  // No symbol during a core reset
+  assert property (@(posedge clk) disable iff (!armed) !rst_n |-> !sym_valid)
+    else fail("sym_valid is high during a core reset");
+
+  // No acknowledge during a controller reset
+  assert property (@(posedge cfg_clk) disable iff (!armed) !cfg_rst_n |-> !cfg_ack)
+    else fail("cfg_ack is high while cfg_rst_n is low");
+
+  // Four-phase order
+  assert property (@(posedge cfg_clk) disable iff (!armed || !cfg_rst_n) $rose(cfg_ack) |-> cfg_req)
+    else fail("cfg_ack rose without a request");
+
+  assert property (@(posedge cfg_clk) disable iff (!armed || !cfg_rst_n) $fell(cfg_ack) |-> !cfg_req)
+    else fail("cfg_ack fell while cfg_req was high");
+
+  // Read data held while acknowledged
+  assert property (@(posedge cfg_clk) disable iff (!armed || !cfg_rst_n)
+                   cfg_ack && $past(cfg_ack) && read_pending |-> $stable(cfg_rdata))
+    else fail("cfg_rdata changed while cfg_ack was high");
+
+  // The acknowledge returns through two synchronizer stages and a register
+  // after a core reset asserts, so it is judged from the fourth cfg_clk edge.
+  always @(posedge cfg_clk) begin
+    if (!rst_n) core_reset_edges <= core_reset_edges + 1;
+    else        core_reset_edges <= 0;
+    if (armed && cfg_ack && core_reset_edges >= 4)
+      fail("cfg_ack is high while the core is in reset");
+    if (armed && cfg_ack && request_in_reset && !rst_n)
+      fail("a request raised during a core reset was acknowledged before the reset ended");
+  end
+
+endmodule
