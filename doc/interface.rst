@@ -165,7 +165,8 @@ Local address      Name              Type  Fields
                                            distance seen on bank b, in cycles
 =================  ================  ====  ================================================
 
-All shadow registers reset to 0. ``LATENCY_b`` resets to 0xF in [3:0] and 0 in
+All shadow registers reset to 0, and bits outside the listed fields read as
+0. ``LATENCY_b`` resets to 0xF in [3:0] and 0 in
 [11:8]. ``sf_code`` values 6 and 7 act as 5. A ``beta`` of 32 is a gain ratio
 of 1.0. Bit i of the pilot mask is 1 when DPCCH symbol i of a slot is a pilot,
 and bit i of the pilot values gives that pilot (1 for +1, 0 for -1).
@@ -235,8 +236,9 @@ pass only after every engine's ``ctl_done`` and its own drain are complete.
 
 After each solve, the top sends the 16 terms in index order, one a cycle,
 before any engine may start its despread. The order is the real diagonal
-X00, X11, X22, X33 (indices 0 to 3), then the real and imaginary parts of
-X01, X02, X03, X12, X13, X23 (indices 4 to 15). The lower terms are the
+X00, X11, X22, X33 (indices 0 to 3), then X01 real at index 4 and imaginary
+at 5, X02 at 6 and 7, X03 at 8 and 9, X12 at 10 and 11, X13 at 12 and 13, and
+X23 at 14 and 15. The lower terms are the
 conjugates of the upper ones. Index 15 is the last.
 
 3.3 Bank reads

@@ -115,8 +115,9 @@ residual is read and written in the following order, which the reference
 model follows exactly.
 
 1. The samples of block b+1 are in the banks before period b starts, except
-   for half-chips 256 to 511, which are written during period b and are read
-   and updated only after it.
+   for half-chips 257 to 511, which are written during period b. Of these,
+   only 257 to 262 are touched in period b, by the drain of pass B, after
+   they are written.
 2. In pass A of period m, the drain updates positions -7 to 774 of block
    m-2, and the despread reads positions 0 to 765 of block m. The two sets
    are disjoint.
@@ -232,7 +233,8 @@ chip k is +1 when k[1] is 0 and -1 when it is 1, at every SF.
 
 The configuration of block b, cfg(b), is the set taken at the strobe that
 opened b (section 4.9). For each local user u, in increasing block order
-and before block b's stage 1, the engine updates the user's frame state.
+and at the start of pass A of period b, the engine updates the user's frame
+state.
 
 * If ``enable`` of u in cfg(b) is 0, u is idle, and its estimate is cleared.
 * Otherwise, if b mod 4096 equals ``USER_FRAME_u`` in cfg(b), u runs with
@@ -245,8 +247,7 @@ and before block b's stage 1, the engine updates the user's frame state.
 
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
-estimate of u becomes valid at the end of any pass in which u was active in
-the despread. It is cleared at a core reset, while u is idle, and at a block
+estimate of u becomes valid at the end of a pass in which a stage of u ran. It is cleared at a core reset, while u is idle, and at a block
 whose configuration marks u (section 4.9). A finger takes part in block b
 when its ``enable`` is 1 in cfg(b) and its ``user`` is active in b. For a
 warm user, stage 1 and stage 2 both run, both changes are respread and its
@@ -283,9 +284,12 @@ finger f and antenna i
     w(f, i) = sat(rnd(sum over l of X(i, l) h(f, l), 8), 12), for I and Q,
 
 where X is the broadcast inverse (X(l, i) = conj(X(i, l)), diagonal terms
-real) and h(f, l) is finger f's latest channel estimate, 0 while the estimate
-is not valid. The latest estimate is the one made at the end of the last
-pass in which the finger's user was active in the despread.
+real) and h(f, l) is a channel estimate of finger f, 0 while the estimate is
+not valid. In stage 2 of block b it is the finger's stage-1 estimate of
+block b. In stage 1 it is the finger's latest estimate, the one made at the
+end of the last stage of its user that ran. An estimate made for a block
+before the user's last clear does not become the latest, so no stage takes
+weights from another block's configuration.
 
 4.7 Combining, decisions and estimates
 --------------------------------------
@@ -341,14 +345,18 @@ ring is empty at the start of each pass.
 
 Register writes change shadow registers. Writing ``COMMIT`` marks the set,
 and the next strobe copies the shadow set into cfg(n) for the block n that
-the strobe opens. Without a commit, cfg(n) equals cfg(n-1). After a core
+the strobe opens. Without a commit, cfg(n) equals cfg(n-1) and carries no marks. The
+controller must not write a shadow register between ``COMMIT`` and the
+strobe that takes it. After a core
 reset every set is 0, so all users are idle. cfg(n) is first used by stage 1
 of block n, in period n, about 1.5 blocks after its strobe, so the engine
 holds up to two waiting sets. cfg(n) is then kept with block n's state and
 used for its stage 2 and both respreads. A write to ``USER_*_u`` marks user
 u. A write to ``FINGER_f`` marks the users that the finger's shadow register
 names just before and just after the write. A set carries the marks made
-since the previous commit.
+since the previous commit. The first estimate after a mark is made with zero
+weights, so a commit that marks a user must take effect at a block whose
+DPCCH symbol is a pilot.
 
 4.10 Drain and residual update
 ------------------------------

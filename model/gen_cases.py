@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py
+# Writes the testbench case folders under tests/cases
+# =============================================================================
+
+import argparse
+import os
+import sys
+import time
+
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import channel as ch     # noqa: E402
+import eddy_model as em  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
+CORE_CLOCK_LINE = 16          # core cycles per sample line
+TAIL_MARGIN = 2000            # cycles after the last period for the symbols
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+def paths(rng, delays, amplitude):
+    return [ch.Path(d, ch.random_gains(rng, amplitude)) for d in delays]
+
+
+def codes(rng, count):
+    return [int(c) for c in rng.integers(1, 1 << 24, count)]
+
+
+def user_quiet_line(block):
+    """A line of a stream block at which no period is running (F = 12)."""
+    return block * em.BLOCK_LINES + 220
+
+
+# =============================================================================
+# Traffic
+# =============================================================================
+
+WORKLOAD = [
+    # engine, user, SF, delays of the four paths
+    (0, 0, 8,   (0, 6, 17, 40)),
+    (0, 1, 64,  (100, 103, 130, 255)),
+    (0, 2, 256, (5, 60, 68, 200)),
+    (1, 0, 16,  (30, 35, 90, 120)),
+    (1, 1, 8,   (200, 210, 231, 254)),
+    (1, 2, 128, (1, 8, 140, 147)),
+    (2, 0, 32,  (50, 57, 64, 181)),
+    (2, 1, 256, (240, 245, 250, 255)),
+    (2, 2, 8,   (12, 19, 77, 160)),
+    (3, 0, 64,  (70, 77, 99, 222)),
+    (3, 1, 16,  (0, 128, 135, 255)),
+    (3, 2, 8,   (44, 51, 58, 65)),
+]
+
+
+def workload_users(sc, rng, start, amplitude=3.0, table=WORKLOAD):
+    numbers = codes(rng, len(table))
+    for n, (engine, local, sf, delays) in enumerate(table):
+        beta = int(rng.integers(20, 49))
+        sc.user(engine, local, start, sf=sf, code=numbers[n], beta=beta,
+                paths=paths(rng, delays, amplitude),
+                pilot_values=int(rng.integers(0, 1 << 10)))
+
+
+# =============================================================================
+# Cases
+# =============================================================================
+
+
+@case
+def workload():
+    sc = ch.Scenario('workload', blocks=10, noise_power=4.0, seed=101)
+    rng = np.random.default_rng(1)
+    workload_users(sc, rng, start=1)
+    sc.schedule()
+    sc.read(sc.lines - 200, em.ADDR_ID)
+    return sc
+
+
+@case
+def eng_smoke():
+    sc = ch.Scenario('eng_smoke', blocks=6, noise_power=2.0, seed=102)
+    rng = np.random.default_rng(2)
+    table = [(0, 0, 8, (0, 9, 30, 37)), (0, 1, 64, (64, 71, 100, 180)),
+             (0, 2, 256, (2, 120, 127, 255))]
+    workload_users(sc, rng, start=1, amplitude=5.0, table=table)
+    sc.schedule()
+    return sc
+
+
+@case
+def config(blocks=14):
+    sc = ch.Scenario('config', blocks=blocks, noise_power=2.0, seed=103)
+    rng = np.random.default_rng(3)
+    numbers = codes(rng, 8)
+    e0u0 = paths(rng, (10, 15, 60, 90), 4.0)
+    e0u1 = paths(rng, (3, 40, 47, 200), 4.0)
+    e1u0 = paths(rng, (0, 33, 66, 99), 4.0)
+    e2u0 = paths(rng, (120, 127, 160, 255), 4.0)
+    e3u0 = paths(rng, (5, 20, 35, 50), 4.0)
+    e3u1 = paths(rng, (70, 140, 210), 4.0)
+    moved = ch.Path(231, ch.random_gains(rng, 4.0))
+
+    sc.user(0, 0, 1, sf=16, code=numbers[0], beta=32, paths=e0u0)
+    sc.user(0, 1, 1, sf=64, code=numbers[1], beta=24, paths=e0u1)
+    sc.user(1, 0, 1, sf=8, code=numbers[2], beta=40, paths=e1u0)
+    sc.user(2, 0, 1, sf=256, code=numbers[3], beta=16, paths=e2u0)
+    sc.user(3, 0, 3, sf=32, code=numbers[4], beta=32, paths=e3u0)
+    sc.user(3, 1, 3, sf=128, code=numbers[5], beta=32, paths=e3u1)
+
+    # SF change within the frame
+    sc.user(0, 0, 4, sf=32, code=numbers[0], beta=32, frame=1, paths=e0u0)
+
+    # new code with a frame start
+    sc.user(1, 0, 6, sf=8, code=numbers[6], beta=40, paths=e1u0)
+
+    # finger 3 moves from user 0 to user 1 of engine 3
+    sc.user(3, 0, 8, sf=32, code=numbers[4], beta=32, frame=3, paths=e3u0[:3],
+            fingers=[0, 1, 2])
+    sc.user(3, 1, 8, sf=128, code=numbers[5], beta=32, frame=3, paths=e3u1 + [moved],
+            fingers=[4, 5, 6, 3])
+
+    # committed early in block 10, first used by block 11
+    sc.user(0, 1, 11, sf=8, code=numbers[1], beta=24, frame=1, paths=e0u1)
+    sc.place_early(11)
+
+    # release of a user
+    sc.disable(2, 0, 12)
+
+    sc.schedule()
+    sc.write(40, em.ADDR_SOLVE, 0x00050300)
+    sc.read(43, em.ADDR_SOLVE)
+    return sc
+
+
+@case
+def backpressure():
+    sc = ch.Scenario('backpressure', blocks=8, noise_power=4.0, seed=101)
+    rng = np.random.default_rng(1)
+    workload_users(sc, rng, start=1)
+    sc.schedule()
+    sc.ready_pattern = 2
+    sc.ready_low = 2500
+    sc.ready_start = 5 * em.BLOCK_LINES + 470
+    return sc
+
+
+def light_users(sc, rng, start, frame=None, numbers=None):
+    table = [(0, 0, 8, (0, 13, 50, 70)), (1, 1, 64, (7, 30, 100, 255)),
+             (2, 2, 256, (40, 47, 130, 201)), (3, 0, 16, (90, 95, 150, 240))]
+    numbers = numbers or codes(rng, len(table))
+    for n, (engine, local, sf, delays) in enumerate(table):
+        sc.user(engine, local, start, sf=sf, code=numbers[n], beta=32,
+                paths=paths(rng, delays, 4.0), frame=frame)
+    return numbers
+
+
+@case
+def reset_core():
+    sc = ch.Scenario('reset_core', blocks=10, noise_power=2.0, seed=104)
+    rng = np.random.default_rng(4)
+    numbers = light_users(sc, rng, 1)
+    reset = user_quiet_line(5)
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.read(reset, em.ADDR_ID)
+    sc.read(reset, em.engine_address(0, em.LOCAL_USER))
+    sc.read(reset, em.ADDR_BLOCK_COUNT)
+    light_users(sc, np.random.default_rng(4), 6, numbers=numbers)
+    sc.schedule()
+    sc.read(7 * em.BLOCK_LINES + 200, em.engine_address(1, em.LOCAL_USER + 5))
+    return sc
+
+
+@case
+def reset_cfg():
+    sc = ch.Scenario('reset_cfg', blocks=8, noise_power=2.0, seed=105)
+    rng = np.random.default_rng(5)
+    numbers = light_users(sc, rng, 1)
+    sc.user(1, 1, 5, sf=16, code=numbers[1], beta=32, frame=1,
+            paths=sc.users[(1, 1)].segments[0].paths)
+    sc.schedule()
+    reset = 3 * em.BLOCK_LINES + 300
+    sc.reset(reset, em.OP_RESET_CFG, 8)
+    sc.read(reset, em.ADDR_ID)
+    sc.read(reset, em.engine_address(2, em.LOCAL_USER + 9))
+    sc.read(reset, em.engine_address(3, 0))
+    return sc
+
+
+@case
+def reset_min():
+    sc = ch.Scenario('reset_min', blocks=10, noise_power=2.0, seed=106)
+    rng = np.random.default_rng(6)
+    sc.reset(100, em.OP_RESET_BOTH, 4)
+    sc.read(100, em.ADDR_ID)
+    numbers = light_users(sc, rng, 1)
+    sc.reset(2 * em.BLOCK_LINES + 300, em.OP_RESET_CFG, 4)
+    sc.read(2 * em.BLOCK_LINES + 300, em.engine_address(0, 0))
+    reset = user_quiet_line(5)
+    sc.reset(reset, em.OP_RESET_CORE, 4)
+    sc.read(reset, em.engine_address(3, 0))
+    light_users(sc, np.random.default_rng(6), 6, numbers=numbers)
+    sc.schedule()
+    return sc
+
+
+@case
+def r1_parity():
+    sc = ch.Scenario('r1_parity', blocks=6, noise_power=1.0, seed=107)
+    rng = np.random.default_rng(7)
+    r1_users(sc, rng)
+    sc.schedule()
+    return sc
+
+
+def r1_users(sc, rng, amplitude=12.0):
+    numbers = codes(rng, 2)
+    sc.user(0, 0, 1, sf=16, code=numbers[0], beta=32, paths=paths(rng, (20, 80), amplitude))
+    sc.user(1, 0, 1, sf=64, code=numbers[1], beta=32, paths=paths(rng, (51, 131), amplitude))
+
+
+@case
+def r3_single():
+    sc = ch.Scenario('r3_single', blocks=6, noise_power=0.0, seed=108)
+    rng = np.random.default_rng(8)
+    sc.user(2, 1, 1, sf=32, code=codes(rng, 1)[0], beta=40,
+            paths=paths(rng, (17, 30, 99, 180), 6.0))
+    sc.schedule()
+    return sc
+
+
+@case
+def r4_delays():
+    sc = ch.Scenario('r4_delays', blocks=6, noise_power=2.0, seed=109)
+    rng = np.random.default_rng(9)
+    numbers = codes(rng, 3)
+    last = sc.fingers - 1
+    sc.user(0, 0, 1, sf=16, code=numbers[0], beta=32, paths=paths(rng, (0, 255), 6.0),
+            fingers=[0, last])
+    sc.user(3, sc.fingers // 4 - 1, 1, sf=8, code=numbers[1], beta=32,
+            paths=paths(rng, (255, 0), 6.0), fingers=[0, last])
+    sc.user(1, 1, 1, sf=256, code=numbers[2], beta=32, paths=paths(rng, (1, 254), 6.0))
+    sc.schedule()
+    return sc
+
+
+@case
+def r5_slot():
+    sc = ch.Scenario('r5_slot', blocks=12, noise_power=2.0, seed=110)
+    rng = np.random.default_rng(10)
+    numbers = codes(rng, 2)
+    # TFCI at frame blocks 6-7 and TPC at 8-9, of both signs
+    sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
+            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
+    sc.user(2, 2, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
+            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
+    sc.schedule()
+    return sc
+
+
+# =============================================================================
+# Writer
+# =============================================================================
+
+
+def last_period_line(sc):
+    """Line at which the last period that the samples trigger starts."""
+    return (sc.lines - 1 - em.PERIOD_LINE) // em.BLOCK_LINES * em.BLOCK_LINES + 256
+
+
+def run_case(sc, dump=None):
+    ops = [list(op) for op in sc.check_program()]
+    components, strobes, truth, _ = sc.samples()
+    receiver = em.Receiver(sc.fingers)
+    for engine, directory in (dump or {}).items():
+        receiver.attach_dump(directory, engine)
+    mismatches = receiver.run(components, strobes, ops)
+    receiver.close_dumps()
+    if mismatches:
+        raise RuntimeError('%s: read expectations disagree: %r' % (sc.name, mismatches))
+    return components, strobes, ops, receiver, truth
+
+
+def write_case(sc, directory, dump=None, top=True):
+    components, strobes, ops, receiver, _ = run_case(sc, dump)
+    if not top:
+        return receiver
+    os.makedirs(directory, exist_ok=True)
+    words = em.words64(components)
+    samples = [(int(strobe) << 64) | int(word) for strobe, word in zip(strobes, words)]
+    regs = [(line << 48) | (kind << 44) | ((addr & 0xFFF) << 32) | (data & 0xFFFFFFFF)
+            for line, kind, addr, data in ops]
+    # A period takes at most 8,192 cycles, 512 sample lines.
+    tail = max(0, last_period_line(sc) + em.BLOCK_LINES - sc.lines) * CORE_CLOCK_LINE + TAIL_MARGIN
+    if sc.ready_pattern:
+        tail += sc.ready_low
+    params = [len(samples), len(regs), len(receiver.symbols), tail,
+              sc.ready_pattern, sc.ready_low, sc.ready_start, sc.period_bound]
+    em.write_hex(os.path.join(directory, 'params.hex'), params, 8)
+    em.write_hex(os.path.join(directory, 'samples.hex'), samples, 17)
+    em.write_hex(os.path.join(directory, 'regs.hex'), regs, 18)
+    em.write_hex(os.path.join(directory, 'symbols.hex'), receiver.symbols, 8)
+    return receiver
+
+
+DUMPS = {'eng_smoke': (0,), 'workload': (0,)}
+TOP_CASES = ['workload', 'config', 'backpressure', 'reset_core', 'reset_cfg', 'reset_min',
+             'r1_parity', 'r3_single', 'r4_delays', 'r5_slot']
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Generate the case folders.')
+    parser.add_argument('names', nargs='*', help='cases to write (default all)')
+    parser.add_argument('--out', default=CASES_DIR)
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    total = time.time()
+    for name in names:
+        start = time.time()
+        sc = CASES[name]()
+        directory = os.path.join(args.out, name)
+        dump = {e: os.path.join(directory, 'engine%d' % e) for e in DUMPS.get(name, ())}
+        receiver = write_case(sc, directory, dump)
+        print('%-13s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
+              % (name, sc.blocks, sc.lines, len(sc.ops), len(receiver.symbols),
+                 time.time() - start))
+    print('all cases %.1f s' % (time.time() - total))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,315 @@
+# =============================================================================
+# test_model.py
+# Unit tests of the reference model pieces
+# =============================================================================
+
+import os
+import sys
+
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+
+import numpy as np  # noqa: E402
+import pytest       # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import channel as ch     # noqa: E402
+import eddy_model as em  # noqa: E402
+import gen_cases as gc   # noqa: E402
+import review as rv      # noqa: E402
+
+# =============================================================================
+# Rounding and saturation
+# =============================================================================
+
+
+def test_rnd_is_floor_of_half_up():
+    for x in range(-300, 300):
+        for n in (1, 5, 8):
+            assert em.rnd(x, n) == (x + 2 ** (n - 1)) // 2 ** n
+    assert em.rnd(-5, 1) == -2
+    assert em.rnd(5, 1) == 3
+    values = np.arange(-1000, 1000, dtype=np.int64)
+    assert np.array_equal(em.rnd(values, 9), (values + 256) // 512)
+
+
+def test_sat_is_symmetric():
+    assert em.sat(-128, 8) == -127
+    assert em.sat(128, 8) == 127
+    assert em.sat(-127, 8) == -127
+    assert em.sat(1 << 30, 16) == 32767
+    assert np.array_equal(em.sat(np.array([-200, -1, 200]), 8), [-127, -1, 127])
+
+
+# =============================================================================
+# Codes
+# =============================================================================
+
+
+def gf2_mulmod(a, b, poly, degree):
+    result = 0
+    while b:
+        if b & 1:
+            result ^= a
+        b >>= 1
+        a <<= 1
+        if a >> degree & 1:
+            a ^= poly
+    return result
+
+
+def gf2_order_is(poly, degree, order, factors):
+    def power(exponent):
+        result, base = 1, 2
+        while exponent:
+            if exponent & 1:
+                result = gf2_mulmod(result, base, poly, degree)
+            base = gf2_mulmod(base, base, poly, degree)
+            exponent >>= 1
+        return result
+    return power(order) == 1 and all(power(order // f) != 1 for f in factors)
+
+
+def test_lfsr_periods_are_maximal():
+    # x(i+25) = x(i+3) + x(i) and y(i+25) = y(i+3) + y(i+2) + y(i+1) + y(i)
+    order = 2 ** 25 - 1
+    factors = (31, 601, 1801)
+    assert 31 * 601 * 1801 == order
+    assert gf2_order_is((1 << 25) | (1 << 3) | 1, 25, order, factors)
+    assert gf2_order_is((1 << 25) | 0b1111, 25, order, factors)
+
+
+def register_chips(code_number, count):
+    """Chips from the register description of section 4.3, one step a chip."""
+    x = (code_number & 0xFFFFFF) | (1 << 24)
+    y = (1 << 25) - 1
+    bit = lambda value, k: (value >> k) & 1
+    chips = []
+    for i in range(count):
+        b1 = bit(x, 0) ^ bit(y, 0)
+        b2 = bit(x, 4) ^ bit(x, 7) ^ bit(x, 18) ^ bit(y, 4) ^ bit(y, 6) ^ bit(y, 17)
+        chips.append((b1, b2))
+        x = (x >> 1) | ((bit(x, 3) ^ bit(x, 0)) << 24)
+        y = (y >> 1) | ((bit(y, 3) ^ bit(y, 2) ^ bit(y, 1) ^ bit(y, 0)) << 24)
+    s1, s2 = [], []
+    for i, (b1, _) in enumerate(chips):
+        even_b2 = chips[2 * (i // 2)][1]
+        first = 1 - 2 * b1
+        s1.append(first)
+        s2.append(first * (-1) ** i * (1 - 2 * even_b2))
+    return s1, s2
+
+
+@pytest.mark.parametrize('code_number', [0, 1, 0xABCDE5, 0xFFFFFF])
+def test_code_matches_register_loop(code_number):
+    s1, s2 = em.code_chips(code_number)
+    ref1, ref2 = register_chips(code_number, 3000)
+    assert list(s1[:3000]) == ref1
+    assert list(s2[:3000]) == ref2
+
+
+def test_code_zero_first_chips():
+    # X = 2^24, Y all ones: x(0..23) = 0, so b1 = y = 1 for the first 24 chips
+    s1, s2 = em.code_chips(0)
+    assert list(s1[:24]) == [-1] * 24
+    assert s1[24] == 1
+
+
+def test_code_phase_steps_by_quarter_turn():
+    # Chips 2n and 2n+1 share c2, so their phases differ by +-90 degrees.
+    s1, s2 = em.code_chips(12345)
+    ratio = s2 * s1
+    assert np.array_equal(ratio[1::2], -ratio[0::2])
+
+
+def test_dpdch_code_is_orthogonal_to_dpcch():
+    for sf in (8, 16, 32, 64, 128, 256):
+        for j in range(256 // sf):
+            assert em.DPDCH_CHIPS[j * sf:(j + 1) * sf].sum() == 0
+    assert list(em.DPDCH_CHIPS[:8]) == [1, 1, -1, -1, 1, 1, -1, -1]
+
+
+# =============================================================================
+# Solver and filter
+# =============================================================================
+
+
+def test_solver_on_diagonal_matrix():
+    for load, rshift, diagonal in ((1024, 6, (0, 0, 0, 0)), (100, 4, (16000, 3200, 800, 64))):
+        cov = em.zero_covariance()
+        for i in range(4):
+            cov[i][i] = (diagonal[i], 0)
+        x = em.solve(cov, load, rshift)
+        for i in range(4):
+            a = diagonal[i] // 2 ** rshift + load
+            expect = em.sat(em.rnd((1 << 20) * ((1 << 30) // a), 30), 16)
+            assert x[i][i] == (expect, 0)
+            for l in range(4):
+                if l != i:
+                    assert x[i][l] == (0, 0)
+    assert em.solve(em.zero_covariance(), 1024, 6)[0][0] == (1024, 0)
+
+
+def test_solver_tracks_float_inverse():
+    rng = np.random.default_rng(0)
+    x = rng.integers(-60, 60, (256, 8))
+    cov = em.covariance(x)
+    xi, xq = em.inverse_from_terms(em.broadcast_terms(em.solve(cov, 1024, 6)))
+    a = np.zeros((4, 4), complex)
+    for i in range(4):
+        a[i, i] = min(cov[i][i][0] >> 6, 16383) + 1024
+        for l in range(i + 1, 4):
+            a[i, l] = (em.sat(cov[i][l][0] >> 6, 16) + 1j * em.sat(cov[i][l][1] >> 6, 16))
+            a[l, i] = np.conj(a[i, l])
+    assert np.abs(xi + 1j * xq - 2 ** 20 * np.linalg.inv(a)).max() < 2
+
+
+def test_broadcast_order():
+    x = [[(10 * i + l, 100 + 10 * i + l) for l in range(4)] for i in range(4)]
+    terms = em.broadcast_terms(x)
+    assert terms[:4] == [0, 11, 22, 33]
+    assert terms[4:8] == [1, 101, 2, 102]
+    assert terms[14:] == [23, 123]
+
+
+def test_filter_taps_follow_raised_cosine():
+    taps = em.tap_array(em.PULSE_TAPS)
+    assert list(taps) == list(taps[::-1])
+    for t in range(-em.FILTER_REACH, em.FILTER_REACH + 1):
+        expect = 0 if t % 2 == 0 and t else int(round(256 * float(ch.raised_cosine(t / 2.0))))
+        assert taps[t + em.FILTER_REACH] == expect
+
+
+# =============================================================================
+# Engine pieces
+# =============================================================================
+
+
+def test_marks_follow_finger_user_before_and_after():
+    engine = em.Engine(0, 12, em.Options())
+    engine.write(em.LOCAL_FINGER + 5, (1 << 8) | 40)
+    assert engine.marks == 0b011
+    engine.write(em.LOCAL_COMMIT, 0)
+    assert engine.marks == 0 and engine.commit_marks == 0b011
+    engine.write(em.LOCAL_FINGER + 5, (2 << 8) | 40)
+    engine.strobe(7)
+    assert engine.cfg_sets[7].marks == 0b011
+    engine.strobe(8)
+    assert engine.cfg_sets[8].marks == 0
+    assert engine.cfg_sets[8].finger_user[5] == 2
+
+
+def test_ring_saturates_in_round_order():
+    engine = em.Engine(0, 8, em.Options())
+    engine.write(em.LOCAL_USER, (1 << 31) | (32 << 8) | 5)
+    delays = (0, 16, 2)
+    for f, delay in enumerate(delays):
+        engine.write(em.LOCAL_FINGER + f, (1 << 15) | delay)
+    engine.write(em.LOCAL_COMMIT, 0)
+    engine.strobe(0)
+    engine.open_block(0)
+    state = engine.blocks[0]
+    state.warm[0] = True
+    result = em.StageResult()
+    result.fingers = list(range(len(delays)))
+    rng = np.random.default_rng(4)
+    for f in result.fingers:
+        result.h[f] = rng.integers(-120, 121, (4, 2))
+        result.gain[f] = rng.integers(-120, 121, (4, 2))
+    result.decisions = np.ones(1, dtype=np.int64)
+    state.stage[1][0] = result
+    ring = engine.respread(0, 1)
+
+    chips = [engine.chip_values(result, f, 256, *state.chips[0]) for f in result.fingers]
+    by_round = np.zeros_like(ring)
+    by_finger = np.zeros_like(ring)
+    for s in range(32):
+        for f, delay in enumerate(delays):
+            for k in range(8 * s, 8 * s + 8):
+                by_round[delay + 2 * k] = em.sat(by_round[delay + 2 * k] + chips[f][k], 8)
+    for f, delay in enumerate(delays):
+        for k in range(256):
+            by_finger[delay + 2 * k] = em.sat(by_finger[delay + 2 * k] + chips[f][k], 8)
+    assert np.array_equal(ring, by_round)
+    assert not np.array_equal(ring, by_finger)
+
+
+# =============================================================================
+# Cases and checks
+# =============================================================================
+
+
+def test_case_files_reproduce(tmp_path):
+    sc = gc.r3_single()
+    receiver = gc.write_case(sc, str(tmp_path))
+    params, lines, strobes, ops, expected = em.load_case(str(tmp_path))
+    assert params[0] == sc.lines and params[2] == len(expected) > 0
+    again = em.Receiver(sc.fingers)
+    assert again.run(lines, strobes, ops) == []
+    assert again.symbols == receiver.symbols == expected
+
+
+def test_model_check_fails_on_wrong_symbol(tmp_path, monkeypatch):
+    gc.write_case(gc.r3_single(), str(tmp_path))
+    path = tmp_path / 'symbols.hex'
+    words = path.read_text().split()
+    words[3] = '%08x' % (int(words[3], 16) ^ 1)
+    path.write_text('\n'.join(words) + '\n')
+    monkeypatch.setattr(sys, 'argv', ['eddy_model.py', str(tmp_path)])
+    assert em.main() == 1
+
+
+def test_engine_vectors_are_self_sufficient(tmp_path):
+    directory = str(tmp_path / 'engine0')
+    gc.write_case(gc.eng_smoke(), str(tmp_path), dump={0: directory})
+    assert em.replay_engine(directory, 0) == []
+    path = tmp_path / 'engine0' / 'resid_6.hex'
+    rows = path.read_text().split()
+    rows = ['%016x' % (int(row, 16) ^ 0x0101010101010101) for row in rows]
+    path.write_text('\n'.join(rows) + '\n')
+    assert em.replay_engine(directory, 0) != []
+
+
+def test_program_check_rejects_late_commit():
+    sc = ch.Scenario('bad', blocks=4)
+    sc.write(2 * em.BLOCK_LINES - 20, em.engine_address(0, em.LOCAL_COMMIT), 0)
+    with pytest.raises(ValueError):
+        sc.check_program()
+
+
+def test_program_check_rejects_op_near_reset():
+    sc = ch.Scenario('bad', blocks=4)
+    sc.reset(1000, em.OP_RESET_CORE, 8)
+    sc.write(1030, em.engine_address(0, 0), 0)
+    with pytest.raises(ValueError):
+        sc.check_program()
+
+
+def test_r1_bound_rejects_filter_without_opposite_taps():
+    assert rv.r1_parity()
+    assert not rv.r1_parity(fixed=em.EVEN_TAPS)
+
+
+@pytest.mark.parametrize('fingers', [8, 13, 14])
+def test_other_finger_counts(fingers):
+    sc = ch.Scenario('fingers', blocks=6, fingers=fingers, noise_power=1.0, seed=5)
+    rng = np.random.default_rng(5)
+    last = fingers - 1
+    sc.user(0, 0, 1, sf=32, code=77, paths=gc.paths(rng, (3, 140), 6.0), fingers=[0, last])
+    sc.user(3, fingers // 4 - 1, 1, sf=64, code=78, paths=gc.paths(rng, (9, 255), 6.0))
+    sc.read(sc.lines - 100, em.ADDR_ID)
+    sc.schedule()
+    trace = rv.Trace(sc)
+    assert [op[3] for op in trace.ops if op[1] == em.OP_READ] == [em.ID_VALUE | (fingers << 8)]
+    rate, wrong, total = rv.ser(trace.select(stage=2))
+    assert total == 2 * (8 + 4) and wrong == 0
+
+
+def test_core_reset_restarts_block_count():
+    sc = gc.reset_core()
+    trace = rv.Trace(sc)
+    reset = [line for line, kind in sc.resets if kind == em.OP_RESET_CORE][0]
+    assert trace.receiver.origin_line == (reset // em.BLOCK_LINES + 1) * em.BLOCK_LINES
+    reads = [op for op in trace.ops if op[1] == em.OP_READ and op[0] == reset]
+    assert [op[3] for op in reads] == [em.ID_VALUE | (12 << 8), 0, 0]
