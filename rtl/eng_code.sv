@@ -1,0 +1,139 @@
+// =============================================================================
+// eng_code.sv
+// Long scrambling codes and per-round code chips
+// =============================================================================
+
+module eng_code #(
+  parameter int USERS = 3
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      init_valid,
+  input  logic [1:0]                init_slot,
+  input  logic [USERS-1:0]          init_load,
+  input  logic [USERS-1:0][23:0]    init_code,
+
+  input  logic                      desp_load,
+  input  logic [1:0]                desp_slot,
+  input  logic                      desp_step,
+  input  logic                      desp_store,
+  input  logic [1:0]                store_slot,
+
+  input  logic                      resp_load,
+  input  logic [1:0]                resp_slot,
+  input  logic                      resp_step,
+
+  output logic [USERS-1:0][15:0]    desp_chips,
+  output logic [USERS-1:0][15:0]    resp_chips
+);
+
+  // ---------------------------------------------------------------------------
+  // Sequence functions
+  // ---------------------------------------------------------------------------
+
+  // Extends X by 8 chips: bits 0..32 of the x sequence from chip i
+  function automatic logic [32:0] extend_x(input logic [24:0] x);
+    logic [32:0] e;
+    e[24:0] = x;
+    for (int n = 25; n < 33; n++) begin
+      e[n] = e[n-22] ^ e[n-25];
+    end
+    return e;
+  endfunction
+
+  function automatic logic [32:0] extend_y(input logic [24:0] y);
+    logic [32:0] e;
+    e[24:0] = y;
+    for (int n = 25; n < 33; n++) begin
+      e[n] = e[n-22] ^ e[n-23] ^ e[n-24] ^ e[n-25];
+    end
+    return e;
+  endfunction
+
+  // Bit 2i is s1 negative, bit 2i+1 is s2 negative, for chips i = 0..7
+  function automatic logic [15:0] chips_of(input logic [49:0] state);
+    logic [32:0] xe;
+    logic [32:0] ye;
+    logic [15:0] c;
+    logic        b1;
+    logic        b2;
+    xe = extend_x(state[24:0]);
+    ye = extend_y(state[49:25]);
+    for (int i = 0; i < 8; i++) begin
+      b1 = xe[i] ^ ye[i];
+      b2 = xe[(i & 6) + 4] ^ xe[(i & 6) + 7] ^ xe[(i & 6) + 18]
+         ^ ye[(i & 6) + 4] ^ ye[(i & 6) + 6] ^ ye[(i & 6) + 17];
+      c[2*i]   = b1;
+      c[2*i+1] = b1 ^ i[0] ^ b2;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [49:0] step8(input logic [49:0] state);
+    logic [24:0] x;
+    logic [24:0] y;
+    x = state[24:0];
+    y = state[49:25];
+    for (int n = 0; n < 8; n++) begin
+      x = {x[3] ^ x[0], x[24:1]};
+      y = {y[3] ^ y[2] ^ y[1] ^ y[0], y[24:1]};
+    end
+    return {y, x};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Block-start states, one slot per block modulo 4
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][USERS-1:0][49:0] start_state;
+  logic [USERS-1:0][49:0]      desp_state;
+  logic [USERS-1:0][49:0]      resp_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_state <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (desp_store) begin
+          start_state[store_slot][u] <= desp_state[u];
+        end
+        if (init_valid && init_load[u]) begin
+          start_state[init_slot][u] <= {25'h1ff_ffff, 1'b1, init_code[u]};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Running states
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desp_state <= '0;
+      resp_state <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (desp_load) begin
+          desp_state[u] <= start_state[desp_slot][u];
+        end else if (desp_step) begin
+          desp_state[u] <= step8(desp_state[u]);
+        end
+        if (resp_load) begin
+          resp_state[u] <= start_state[resp_slot][u];
+        end else if (resp_step) begin
+          resp_state[u] <= step8(resp_state[u]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      desp_chips[u] = chips_of(desp_state[u]);
+      resp_chips[u] = chips_of(resp_state[u]);
+    end
+  end
+
+endmodule

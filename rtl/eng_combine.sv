@@ -1,0 +1,308 @@
+// =============================================================================
+// eng_combine.sv
+// Weighted finger sum per symbol, decisions and soft output
+// =============================================================================
+
+module eng_combine #(
+  parameter int USERS = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic [1:0]               eng_id,
+  input  logic [11:0]              block,
+  input  logic                     stage2,
+  input  logic [USERS-1:0][2:0]    user_sf,
+  input  logic [USERS-1:0][3:0]    user_zshift,
+  input  logic [USERS-1:0]         user_send,
+
+  input  logic                     seg_done,
+  input  logic [39:0]              seg_ctx,
+  input  logic [159:0]             tail_d,
+
+  input  logic                     w0_valid,
+  input  logic                     w1_valid,
+  input  logic [63:0]              w_data,
+
+  output logic                     lane_valid,
+  output logic [2:0]               lane,
+  output logic [11:0]              lane_w,
+  output logic [39:0]              lane_ctx,
+
+  output logic                     push_req,
+  output logic [31:0]              push_data,
+  input  logic                     push_gnt,
+
+  output logic [USERS-1:0][31:0]   dec,
+  output logic                     busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Lane sequencer
+  // ---------------------------------------------------------------------------
+
+  logic [47:0] w0;
+  logic [47:0] w1;
+  logic        seq_active;
+  logic [2:0]  seq_lane;
+  logic [11:0] w_sel;
+  logic [19:0] yd_sel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w0         <= '0;
+      w1         <= '0;
+      seq_active <= 1'b0;
+      seq_lane   <= '0;
+    end else begin
+      if (w0_valid) begin
+        w0 <= w_data[47:0];
+      end
+      if (w1_valid) begin
+        w1 <= w_data[47:0];
+      end
+      if (seg_done) begin
+        seq_active <= 1'b1;
+        seq_lane   <= 3'd1;
+      end else if (seq_active) begin
+        seq_lane <= seq_lane + 3'd1;
+        if (seq_lane == 3'd7) begin
+          seq_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [2:0] lane_now;
+
+  assign lane_now = seg_done ? 3'd0 : seq_lane;
+  assign w_sel    = lane_now[2] ? w1[12*lane_now[1:0] +: 12] : w0[12*lane_now[1:0] +: 12];
+  assign yd_sel   = tail_d[20*lane_now +: 20];
+
+  assign lane_valid = seg_done || seq_active;
+  assign lane       = lane_now;
+  assign lane_w     = w_sel;
+  assign lane_ctx   = seg_ctx;
+
+  // ---------------------------------------------------------------------------
+  // Multiply and accumulate
+  // ---------------------------------------------------------------------------
+
+  logic        m0_valid;
+  logic        m0_en;
+  logic        m0_end;
+  logic [1:0]  m0_user;
+  logic [4:0]  m0_round;
+  logic [11:0] m0_w;
+  logic [19:0] m0_yd;
+
+  logic        m1_valid;
+  logic        m1_en;
+  logic        m1_end;
+  logic [1:0]  m1_user;
+  logic [4:0]  m1_round;
+  logic [22:0] m1_lo;
+  logic [21:0] m1_hi;
+
+  logic        m2_en;
+  logic        m2_end;
+  logic [1:0]  m2_user;
+  logic [4:0]  m2_round;
+  logic [31:0] m2_prod;
+
+  logic        lane_en;
+  logic        lane_end;
+
+  // Contribution only from a taking part finger whose symbol ends in this segment
+  assign lane_en  = seg_ctx[6] && seg_ctx[22];
+  assign lane_end = seg_ctx[25] && (lane_now == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_valid <= 1'b0;
+      m0_en    <= 1'b0;
+      m0_end   <= 1'b0;
+      m0_user  <= '0;
+      m0_round <= '0;
+      m0_w     <= '0;
+      m0_yd    <= '0;
+      m1_valid <= 1'b0;
+      m1_en    <= 1'b0;
+      m1_end   <= 1'b0;
+      m1_user  <= '0;
+      m1_round <= '0;
+      m1_lo    <= '0;
+      m1_hi    <= '0;
+      m2_en    <= 1'b0;
+      m2_end   <= 1'b0;
+      m2_user  <= '0;
+      m2_round <= '0;
+      m2_prod  <= '0;
+    end else begin
+      m0_valid <= lane_valid;
+      m0_en    <= lane_valid && lane_en;
+      m0_end   <= lane_valid && lane_end;
+      m0_user  <= seg_ctx[5:4];
+      m0_round <= seg_ctx[36:32];
+      m0_w     <= w_sel;
+      m0_yd    <= yd_sel;
+
+      m1_valid <= m0_valid;
+      m1_en    <= m0_en;
+      m1_end   <= m0_end;
+      m1_user  <= m0_user;
+      m1_round <= m0_round;
+      m1_lo    <= 23'($signed(m0_w) * $signed({1'b0, m0_yd[9:0]}));
+      m1_hi    <= 22'($signed(m0_w) * $signed(m0_yd[19:10]));
+
+      m2_en    <= m1_en;
+      m2_end   <= m1_end;
+      m2_user  <= m1_user;
+      m2_round <= m1_round;
+      m2_prod  <= (32'($signed(m1_hi)) <<< 10) + 32'($signed(m1_lo));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-user sums, closed at the end of every round
+  // ---------------------------------------------------------------------------
+
+  logic [USERS-1:0][39:0] z;
+  logic [USERS-1:0][39:0] z_next;
+  logic [USERS-1:0][39:0] z_snap;
+  logic [4:0]             snap_round;
+  logic                   snap_go;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      z_next[u] = z[u];
+      if (m2_en && m2_user == 2'(u)) begin
+        z_next[u] = z[u] + 40'($signed(m2_prod));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z          <= '0;
+      z_snap     <= '0;
+      snap_round <= '0;
+      snap_go    <= 1'b0;
+    end else begin
+      snap_go <= m2_end;
+      if (m2_end) begin
+        z_snap     <= z_next;
+        snap_round <= m2_round;
+        z          <= '0;
+      end else begin
+        z <= z_next;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decisions and soft_value symbols, one user at a time
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    D_IDLE,
+    D_CHECK,
+    D_ROUND,
+    D_SHIFT,
+    D_PUSH
+  } dec_state_t;
+
+  dec_state_t         dstate;
+  logic [1:0]         duser;
+  logic [39:0]        dz;
+  logic [39:0]        dz_round;
+  logic [4:0]         dmask;
+  logic [4:0]         dsym;
+  logic               dsym_end;
+  logic [2:0]         dsf;
+  logic [3:0]         dzs;
+  logic [39:0]        shifted;
+  logic [15:0]        soft_value;
+
+  assign dsf      = user_sf[duser];
+  assign dzs      = user_zshift[duser];
+  assign dmask    = 5'((1 << dsf) - 1);
+  assign dsym_end = (snap_round & dmask) == dmask;
+  assign dsym     = snap_round >> dsf;
+  assign shifted  = $signed(dz_round) >>> dzs;
+
+  always_comb begin
+    if ($signed(shifted) > 40'sd32767) begin
+      soft_value = 16'sd32767;
+    end else if ($signed(shifted) < -40'sd32767) begin
+      soft_value = -16'sd32767;
+    end else begin
+      soft_value = shifted[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dstate    <= D_IDLE;
+      duser     <= '0;
+      dz        <= '0;
+      dz_round  <= '0;
+      dec       <= '0;
+      push_req  <= 1'b0;
+      push_data <= '0;
+    end else begin
+      case (dstate)
+        D_IDLE: begin
+          if (snap_go) begin
+            duser  <= '0;
+            dstate <= D_CHECK;
+          end
+        end
+        D_CHECK: begin
+          dz <= z_snap[duser];
+          if (dsym_end) begin
+            dec[duser][dsym] <= z_snap[duser][39];
+            dstate           <= (stage2 && user_send[duser]) ? D_ROUND : D_CHECK;
+          end
+          if (!(dsym_end && stage2 && user_send[duser])) begin
+            if (duser == 2'(USERS - 1)) begin
+              dstate <= D_IDLE;
+            end else begin
+              duser <= duser + 2'd1;
+            end
+          end
+        end
+        D_ROUND: begin
+          dz_round <= dz + ((dzs == 4'd0) ? 40'd0 : (40'd1 << (dzs - 4'd1)));
+          dstate   <= D_SHIFT;
+        end
+        D_SHIFT: begin
+          push_req  <= 1'b1;
+          push_data <= {block[6:0], eng_id, duser, dsym, soft_value};
+          dstate    <= D_PUSH;
+        end
+        D_PUSH: begin
+          if (push_gnt) begin
+            push_req <= 1'b0;
+            if (duser == 2'(USERS - 1)) begin
+              dstate <= D_IDLE;
+            end else begin
+              duser  <= duser + 2'd1;
+              dstate <= D_CHECK;
+            end
+          end
+        end
+        default: begin
+          dstate <= D_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = lane_valid || m0_valid || m1_valid || m2_en || m2_end || snap_go
+             || (dstate != D_IDLE);
+
+  logic unused_ctx;
+  assign unused_ctx = ^{block[11:7], w_data[63:48], seg_ctx[39:37], seg_ctx[31:26], seg_ctx[24:23], seg_ctx[21:7], seg_ctx[3:0]};
+
+endmodule

@@ -1,0 +1,223 @@
+// =============================================================================
+// eng_state.sv
+// State SRAM, access arbiter and symbol queue
+// =============================================================================
+
+module eng_state (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Despread reads, served in the cycle they are asked
+  input  logic        desp_req,
+  input  logic [7:0]  desp_addr,
+  input  logic [1:0]  desp_tag,
+  output logic        desp_rvalid,
+  output logic [1:0]  desp_rtag,
+
+  // Weight unit
+  input  logic        wgt_req,
+  input  logic        wgt_write,
+  input  logic [7:0]  wgt_addr,
+  input  logic [63:0] wgt_wdata,
+  output logic        wgt_gnt,
+  output logic        wgt_rvalid,
+
+  // Channel estimate writes
+  input  logic        est_req,
+  input  logic [7:0]  est_addr,
+  input  logic [63:0] est_wdata,
+  output logic        est_gnt,
+
+  // Respread amplitude reads
+  input  logic        resp_req,
+  input  logic [7:0]  resp_addr,
+  input  logic        resp_tag,
+  output logic        resp_gnt,
+  output logic        resp_rvalid,
+  output logic        resp_rtag,
+
+  output logic [63:0] rdata,
+
+  // Symbol queue
+  input  logic        push_req,
+  input  logic [31:0] push_data,
+  output logic        push_gnt,
+  input  logic [6:0]  reserve,
+  output logic [6:0]  queue_free,
+
+  output logic        sym_valid,
+  input  logic        sym_ready,
+  output logic [31:0] sym_data
+);
+
+  localparam int QUEUE_SIZE = 96;
+
+  // ---------------------------------------------------------------------------
+  // Queue pointers
+  // ---------------------------------------------------------------------------
+
+  logic [6:0] wr_ptr;
+  logic [6:0] rd_ptr;
+  logic [6:0] stored;
+  logic [6:0] level;
+  logic       pop_req;
+  logic       pop_gnt;
+  logic       pop_busy;
+  logic       pop_half;
+  logic       pop_rvalid;
+  logic       sym_take;
+
+  assign sym_take   = sym_valid && sym_ready;
+  assign queue_free = 7'(QUEUE_SIZE) - level;
+  assign pop_req    = (stored != 7'd0) && !pop_busy && !sym_valid;
+
+  // ---------------------------------------------------------------------------
+  // Arbiter, fixed priority
+  // ---------------------------------------------------------------------------
+
+  logic        mem_enable;
+  logic        mem_write;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_wmask;
+  logic [63:0] mem_rdata;
+
+  always_comb begin
+    wgt_gnt    = 1'b0;
+    est_gnt    = 1'b0;
+    push_gnt   = 1'b0;
+    resp_gnt   = 1'b0;
+    pop_gnt    = 1'b0;
+    mem_enable = 1'b0;
+    mem_write  = 1'b0;
+    mem_addr   = '0;
+    mem_wdata  = '0;
+    mem_wmask  = '1;
+    if (desp_req) begin
+      mem_enable = 1'b1;
+      mem_addr   = desp_addr;
+    end else if (wgt_req) begin
+      wgt_gnt    = 1'b1;
+      mem_enable = 1'b1;
+      mem_write  = wgt_write;
+      mem_addr   = wgt_addr;
+      mem_wdata  = wgt_wdata;
+    end else if (est_req) begin
+      est_gnt    = 1'b1;
+      mem_enable = 1'b1;
+      mem_write  = 1'b1;
+      mem_addr   = est_addr;
+      mem_wdata  = est_wdata;
+    end else if (push_req) begin
+      push_gnt   = 1'b1;
+      mem_enable = 1'b1;
+      mem_write  = 1'b1;
+      mem_addr   = {2'b00, wr_ptr[6:1]};
+      mem_wdata  = {push_data, push_data};
+      mem_wmask  = wr_ptr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end else if (resp_req) begin
+      resp_gnt   = 1'b1;
+      mem_enable = 1'b1;
+      mem_addr   = resp_addr;
+    end else if (pop_req) begin
+      pop_gnt    = 1'b1;
+      mem_enable = 1'b1;
+      mem_addr   = {2'b00, rd_ptr[6:1]};
+    end
+  end
+
+  eddy_sram_state u_sram (
+    .clk   (clk),
+    .enable(mem_enable),
+    .write (mem_write),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .wmask (mem_wmask),
+    .rdata (mem_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read return, two cycles after the grant
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] desp_v;
+  logic [3:0] desp_t;
+  logic [1:0] wgt_v;
+  logic [1:0] resp_v;
+  logic [1:0] resp_t;
+  logic [1:0] pop_v;
+  logic [1:0] pop_h;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desp_v <= '0;
+      desp_t <= '0;
+      wgt_v  <= '0;
+      resp_v <= '0;
+      resp_t <= '0;
+      pop_v  <= '0;
+      pop_h  <= '0;
+      rdata  <= '0;
+    end else begin
+      desp_v <= {desp_v[0], desp_req};
+      desp_t <= {desp_t[1:0], desp_tag};
+      wgt_v  <= {wgt_v[0], wgt_gnt && !wgt_write};
+      resp_v <= {resp_v[0], resp_gnt};
+      resp_t <= {resp_t[0], resp_tag};
+      pop_v  <= {pop_v[0], pop_gnt};
+      pop_h  <= {pop_h[0], rd_ptr[0]};
+      rdata  <= mem_rdata;
+    end
+  end
+
+  assign desp_rvalid = desp_v[1];
+  assign desp_rtag   = desp_t[3:2];
+  assign wgt_rvalid  = wgt_v[1];
+  assign resp_rvalid = resp_v[1];
+  assign resp_rtag   = resp_t[1];
+  assign pop_rvalid  = pop_v[1];
+  assign pop_half    = pop_h[1];
+
+  // ---------------------------------------------------------------------------
+  // Queue state and symbol port
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [6:0] next_ptr(input logic [6:0] ptr);
+    return (ptr == 7'(QUEUE_SIZE - 1)) ? 7'd0 : ptr + 7'd1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr    <= '0;
+      rd_ptr    <= '0;
+      stored    <= '0;
+      level     <= '0;
+      pop_busy  <= 1'b0;
+      sym_valid <= 1'b0;
+      sym_data  <= '0;
+    end else begin
+      if (push_gnt) begin
+        wr_ptr <= next_ptr(wr_ptr);
+      end
+      if (pop_gnt) begin
+        rd_ptr <= next_ptr(rd_ptr);
+      end
+      stored <= stored + 7'(push_gnt) - 7'(pop_gnt);
+      level  <= level + reserve - 7'(sym_take);
+
+      if (pop_gnt) begin
+        pop_busy <= 1'b1;
+      end else if (pop_rvalid) begin
+        pop_busy <= 1'b0;
+      end
+
+      if (pop_rvalid) begin
+        sym_valid <= 1'b1;
+        sym_data  <= pop_half ? rdata[63:32] : rdata[31:0];
+      end else if (sym_take) begin
+        sym_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
