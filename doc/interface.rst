@@ -85,7 +85,8 @@ Bits          Field
 
 Within one user, symbols leave in block order and, within a block, in index
 order. The order between users is free. The receiver may hold ``sym_ready``
-low, and symbols wait in the engines' queues, which hold 96 words each. The
+low, and symbols wait in the engines' queues, which hold 96 symbols each.
+Room for a user's block is reserved at the start of pass B, in user order. The
 passes never wait for the receiver. When a user's stage 2 starts and its
 engine's queue lacks room for all symbols of that user's block, the whole
 block of that user is dropped and the engine's ``STATUS.symbol_drop`` is set.
@@ -96,16 +97,18 @@ as long as ``sym_ready`` is low for no more than 3,000 cycles in any 8,192.
 -----------------
 
 The register port uses a four-phase handshake on ``cfg_clk``. The controller
-drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``,
-holding all four until ``cfg_ack`` is 1. ``cfg_rdata`` is valid while
+drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` no later than it raises
+``cfg_req``, and holds all four until ``cfg_ack`` is 1. ``cfg_rdata`` is valid while
 ``cfg_ack`` is 1. The controller then lowers ``cfg_req``, and the block lowers
 ``cfg_ack``. A new request may be raised once ``cfg_ack`` is 0. One transfer
 takes about 12 ``cfg_clk`` cycles.
 
-While the core is in reset, the port gives no acknowledge, and a pending
-request is served after the core reset ends. While ``cfg_rst_n`` is low,
-``cfg_ack`` is 0. A transfer cut by ``cfg_rst_n`` may or may not have been
-performed. Reads of addresses that the map does not list return 0, and
+While the core is in reset, the port gives no acknowledge (an acknowledge
+already crossing falls within three ``cfg_clk`` cycles of the reset's
+assertion), and a pending request is served after the core reset ends. A
+read cut by a core reset may return 0. While ``cfg_rst_n`` is low, ``cfg_ack``
+is 0. A transfer cut by ``cfg_rst_n`` may or may not have been performed, and
+after that reset the port takes no request for 3 ``cfg_clk`` cycles. Reads of addresses that the map does not list return 0, and
 writes to them are ignored.
 
 2 Register map
@@ -132,7 +135,8 @@ Address    Name             Type  Fields                                        
                                   [2] ``overrun``, [3] ``fifo_overflow``
 ``0x004``  ``PERIOD_MAX``   RO    [13:0] most cycles that one period's two passes       0
                                   took since the core reset
-``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period             0
+``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period, from       0
+                                  pass A's start to pass B's end
 =========  ===============  ====  ====================================================  ==========
 
 ``SOLVE`` is read by the solver at the start of every pass. A write takes effect
@@ -228,14 +232,16 @@ the count of the block that a strobe (or the flywheel) has just opened.
 until the next pass starts. In pass A of period m the despread block is m
 and the respread block is m-2. In pass B they are m-1 and m. The engine
 raises ``ctl_done`` one cycle after it has stored the last decision of the
-pass, and holds it until the next ``ctl_pass_start``. The top starts the next
+pass (two cycles after ``ctl_pass_start`` when the despread block is not
+valid), and holds it until the cycle after the next ``ctl_pass_start``. The top starts the next
 pass only after every engine's ``ctl_done`` and its own drain are complete.
 
 3.2 Inverse covariance broadcast
 --------------------------------
 
 After each solve, the top sends the 16 terms in index order, one a cycle,
-before any engine may start its despread. The order is the real diagonal
+before any engine may start its despread. The broadcast follows
+``ctl_pass_start``, and an engine drops a term that arrives before it. The order is the real diagonal
 X00, X11, X22, X33 (indices 0 to 3), then X01 real at index 4 and imaginary
 at 5, X02 at 6 and 7, X03 at 8 and 9, X12 at 10 and 11, X13 at 12 and 13, and
 X23 at 14 and 15. The lower terms are the

@@ -247,8 +247,11 @@ state.
 
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
-estimate of u becomes valid at the end of a pass in which a stage of u ran. It is cleared at a core reset, while u is idle, and at a block
-whose configuration marks u (section 4.9). A finger takes part in block b
+estimate of u becomes valid at the end of a pass in which a stage of u ran.
+A stage-2 result of a block opened before the user's last clear changes
+neither the latest estimate nor its validity. The estimate is cleared at a
+core reset, while u is idle, and at a block whose configuration marks u
+(section 4.9). A finger takes part in block b
 when its ``enable`` is 1 in cfg(b) and its ``user`` is active in b. For a
 warm user, stage 1 and stage 2 both run, both changes are respread and its
 symbols are sent. For an active user that is not warm, only stage 1 runs, to
@@ -286,7 +289,7 @@ finger f and antenna i
 where X is the broadcast inverse (X(l, i) = conj(X(i, l)), diagonal terms
 real) and h(f, l) is a channel estimate of finger f, 0 while the estimate is
 not valid. In stage 2 of block b it is the finger's stage-1 estimate of
-block b. In stage 1 it is the finger's latest estimate, the one made at the
+block b, or 0 if the finger did not take part in stage 1. In stage 1 it is the finger's latest estimate, the one made at the
 end of the last stage of its user that ran. An estimate made for a block
 before the user's last clear does not become the latest, so no stage takes
 weights from another block's configuration.
@@ -343,9 +346,10 @@ ring is empty at the start of each pass.
 4.9 Configuration
 -----------------
 
-Register writes change shadow registers. Writing ``COMMIT`` marks the set,
-and the next strobe copies the shadow set into cfg(n) for the block n that
-the strobe opens. Without a commit, cfg(n) equals cfg(n-1) and carries no marks. The
+Register writes change shadow registers. Writing ``COMMIT`` marks the set
+and moves the marks made since the previous ``COMMIT`` into it, and the next
+strobe copies the shadow set into cfg(n) for the block n that the strobe
+opens. Without a commit, cfg(n) equals cfg(n-1) and carries no marks. The
 controller must not write a shadow register between ``COMMIT`` and the
 strobe that takes it. After a core
 reset every set is 0, so all users are idle. cfg(n) is first used by stage 1
@@ -431,12 +435,15 @@ the SRAM input capture (2), the bank data register beside DOUT (3), the
 return register at the engine's port (4) and the engine data register (5).
 The engine issues each request 5 cycles ahead of its use. The latency
 monitor in ``eng_cfg`` matches each response to its request in order and
-records the least and most distance seen for each bank.
+records the least and most distance seen for each bank, counted from the
+request register's cycle to the engine data register's, so the nominal value
+is 5.
 
 5.2 Bank slots
 --------------
 
-In request cycle t, engine e owns bank (t + 2e) mod 8, so the engines own the
+The slot counter t (``ctl_slot``) steps by one every cycle. In request cycle
+t, engine e owns bank (t + 2e) mod 8, so the engines own the
 four banks of the parity of t and the top owns the other four. The top's
 sample writes and residual read-modify-writes use its own banks. A sample
 write waits in a 16-word FIFO, which has priority over the residual update,
