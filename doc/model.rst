@@ -62,10 +62,9 @@ Option             Default      Alternative
 =================  ===========  ===============================================
 ``taps``           full filter  ``EVEN_TAPS``, the filter without its
                                 opposite-phase taps
-``estimate_rule``  ``spec``     ``block``, stage 2 of block b takes its
-                                weights from the stage-1 estimate of block b,
-                                and an estimate of a block before the user's
-                                last clear does not become the latest
+``estimate_rule``  ``block``    ``latest``, every stage takes its weights
+                                from the finger's latest estimate, the rule
+                                that R6 shows to mix configurations
 ``addback``        ``rounded``  ``exact``, the add-back from the unrounded
                                 amplitude
 =================  ===========  ===============================================
