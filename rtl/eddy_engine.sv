@@ -90,6 +90,10 @@ module eddy_engine #(
   logic                        desp_rvalid;
   logic [1:0]                  desp_rtag;
   logic [63:0]                 mem_rdata;
+  logic [63:0]                 mem_rgain;
+  logic [7:0]                  gain_beta;
+  logic [7:0]                  desp_beta;
+  logic [7:0]                  resp_beta_fetch;
 
   logic                        rinv_done;
   logic                        wgt_start;
@@ -181,6 +185,7 @@ module eddy_engine #(
   ) u_cfg (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -208,6 +213,7 @@ module eddy_engine #(
   ) u_seq (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .eng_id        (eng_id),
     .ctl_pass_start(ctl_pass_start),
     .ctl_pass_b    (ctl_pass_b),
@@ -289,6 +295,7 @@ module eddy_engine #(
   ) u_code (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .init_valid(init_valid),
     .init_slot (init_slot),
     .init_load (init_load),
@@ -304,6 +311,9 @@ module eddy_engine #(
     .desp_chips(desp_chips),
     .resp_chips(resp_chips)
   );
+
+  // The despread and respread reads never return in the same cycle
+  assign gain_beta = desp_rvalid ? desp_beta : resp_beta_fetch;
 
   eng_state u_state (
     .clk        (clk),
@@ -330,6 +340,8 @@ module eddy_engine #(
     .resp_rvalid(resp_rvalid),
     .resp_rtag  (resp_rtag),
     .rdata      (mem_rdata),
+    .gain_beta  (gain_beta),
+    .rgain      (mem_rgain),
     .push_req   (push_req),
     .push_data  (push_data),
     .push_gnt   (push_gnt),
@@ -356,6 +368,8 @@ module eddy_engine #(
     .tag_ctx       (tag_ctx),
     .h1_valid      (desp_rvalid && desp_rtag == 2'd0),
     .h1_data       (mem_rdata),
+    .g1_data       (mem_rgain),
+    .beta          (desp_beta),
     .bank_rsp_valid(bank_rsp_valid),
     .bank_rsp_data (bank_rsp_data),
     .rot_tail      (rot_tail),
@@ -369,6 +383,7 @@ module eddy_engine #(
   ) u_combine (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .eng_id     (eng_id),
     .block      (desp_block),
     .stage2     (stage2),
@@ -429,6 +444,7 @@ module eddy_engine #(
   ) u_weight (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .pass_start(ctl_pass_start),
     .rinv_valid(rinv_valid),
     .rinv_index(rinv_index),
@@ -456,6 +472,7 @@ module eddy_engine #(
   ) u_respread (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pass_start   (ctl_pass_start),
     .resp_valid   (resp_valid),
     .change       (resp_change),
@@ -477,6 +494,8 @@ module eddy_engine #(
     .mem_rvalid   (resp_rvalid),
     .mem_rtag     (resp_rtag),
     .mem_rdata    (mem_rdata),
+    .mem_rgain    (mem_rgain),
+    .fetch_beta   (resp_beta_fetch),
     .code_load    (resp_load),
     .code_step    (resp_step),
     .chips        (resp_chips),
@@ -494,6 +513,7 @@ module eddy_engine #(
   eng_ring u_ring (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pass_start   (ctl_pass_start),
     .op_valid     (op_valid),
     .op_pos       (op_pos),

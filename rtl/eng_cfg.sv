@@ -9,6 +9,7 @@ module eng_cfg #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        reg_valid,
   input  logic                        reg_write,
@@ -78,35 +79,10 @@ module eng_cfg #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sh_finger      <= '0;
-      sh_ctrl        <= '0;
-      sh_code        <= '0;
-      sh_pilot       <= '0;
-      sh_frame       <= '0;
       mark_acc       <= '0;
       commit_pending <= 1'b0;
       drop_flag      <= 1'b0;
     end else begin
-      for (int f = 0; f < FINGERS; f++) begin
-        if (wr && reg_addr == 8'(f)) begin
-          sh_finger[f] <= {reg_wdata[15], reg_wdata[9:0]};
-        end
-      end
-      for (int u = 0; u < USERS; u++) begin
-        if (wr && reg_addr == 8'(64 + 4*u)) begin
-          sh_ctrl[u] <= {reg_wdata[31], reg_wdata[15:4], reg_wdata[2:0]};
-        end
-        if (wr && reg_addr == 8'(65 + 4*u)) begin
-          sh_code[u] <= reg_wdata[23:0];
-        end
-        if (wr && reg_addr == 8'(66 + 4*u)) begin
-          sh_pilot[u] <= {reg_wdata[25:16], reg_wdata[9:0]};
-        end
-        if (wr && reg_addr == 8'(67 + 4*u)) begin
-          sh_frame[u] <= reg_wdata[11:0];
-        end
-      end
-
       if (ctl_strobe && commit_pending) begin
         mark_acc <= mark_now;
       end else begin
@@ -127,6 +103,71 @@ module eng_cfg #(
     end
   end
 
+  // Shadow registers, one clock gate per register
+  for (genvar f = 0; f < FINGERS; f++) begin : g_finger
+    logic finger_clk;
+
+    eddy_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (wr && reg_addr == 8'(f)),
+      .scan_en  (scan_en),
+      .gated_clk(finger_clk)
+    );
+
+    always_ff @(posedge finger_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sh_finger[f] <= '0;
+      end else begin
+        sh_finger[f] <= {reg_wdata[15], reg_wdata[9:0]};
+      end
+    end
+  end
+
+  for (genvar u = 0; u < USERS; u++) begin : g_user
+    logic [3:0] user_clk;
+
+    for (genvar r = 0; r < 4; r++) begin : g_reg
+      eddy_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (wr && reg_addr == 8'(64 + 4*u + r)),
+        .scan_en  (scan_en),
+        .gated_clk(user_clk[r])
+      );
+    end
+
+    always_ff @(posedge user_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        sh_ctrl[u] <= '0;
+      end else begin
+        sh_ctrl[u] <= {reg_wdata[31], reg_wdata[15:4], reg_wdata[2:0]};
+      end
+    end
+
+    always_ff @(posedge user_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        sh_code[u] <= '0;
+      end else begin
+        sh_code[u] <= reg_wdata[23:0];
+      end
+    end
+
+    always_ff @(posedge user_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        sh_pilot[u] <= '0;
+      end else begin
+        sh_pilot[u] <= {reg_wdata[25:16], reg_wdata[9:0]};
+      end
+    end
+
+    always_ff @(posedge user_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        sh_frame[u] <= '0;
+      end else begin
+        sh_frame[u] <= reg_wdata[11:0];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Waiting sets, taken at the strobe
   // ---------------------------------------------------------------------------
@@ -143,12 +184,21 @@ module eng_cfg #(
   // A strobe without a commit repeats the last set without its marks
   assign set_repeat = {{USERS{1'b0}}, set_new[SET_BITS-USERS-1:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_clk;
+
+  eddy_clock_gate u_gate_set (
+    .clk      (clk),
+    .enable   (ctl_strobe),
+    .scan_en  (scan_en),
+    .gated_clk(set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_new <= '0;
       set_old <= '0;
       tag_new <= '0;
-    end else if (ctl_strobe) begin
+    end else begin
       set_old <= set_new;
       set_new <= commit_pending ? shadow_set : set_repeat;
       tag_new <= ctl_block;

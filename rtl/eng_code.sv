@@ -8,6 +8,7 @@ module eng_code #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      init_valid,
   input  logic [1:0]                init_slot,
@@ -90,16 +91,25 @@ module eng_code #(
   logic [USERS-1:0][49:0]      desp_state;
   logic [USERS-1:0][49:0]      resp_state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_state <= '0;
-    end else begin
-      for (int u = 0; u < USERS; u++) begin
-        if (desp_store) begin
-          start_state[store_slot][u] <= desp_state[u];
-        end
-        if (init_valid && init_load[u]) begin
-          start_state[init_slot][u] <= {25'h1ff_ffff, 1'b1, init_code[u]};
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    for (genvar u = 0; u < USERS; u++) begin : g_user
+      logic slot_init;
+      logic slot_clk;
+
+      assign slot_init = init_valid && init_slot == 2'(k) && init_load[u];
+
+      eddy_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (slot_init || (desp_store && store_slot == 2'(k))),
+        .scan_en  (scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          start_state[k][u] <= '0;
+        end else begin
+          start_state[k][u] <= slot_init ? {25'h1ff_ffff, 1'b1, init_code[u]} : desp_state[u];
         end
       end
     end
@@ -109,22 +119,39 @@ module eng_code #(
   // Running states
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic desp_clk;
+  logic resp_clk;
+
+  eddy_clock_gate u_gate_desp (
+    .clk      (clk),
+    .enable   (desp_load || desp_step),
+    .scan_en  (scan_en),
+    .gated_clk(desp_clk)
+  );
+
+  eddy_clock_gate u_gate_resp (
+    .clk      (clk),
+    .enable   (resp_load || resp_step),
+    .scan_en  (scan_en),
+    .gated_clk(resp_clk)
+  );
+
+  always_ff @(posedge desp_clk or negedge rst_n) begin
     if (!rst_n) begin
       desp_state <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        desp_state[u] <= desp_load ? start_state[desp_slot][u] : step8(desp_state[u]);
+      end
+    end
+  end
+
+  always_ff @(posedge resp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       resp_state <= '0;
     end else begin
       for (int u = 0; u < USERS; u++) begin
-        if (desp_load) begin
-          desp_state[u] <= start_state[desp_slot][u];
-        end else if (desp_step) begin
-          desp_state[u] <= step8(desp_state[u]);
-        end
-        if (resp_load) begin
-          resp_state[u] <= start_state[resp_slot][u];
-        end else if (resp_step) begin
-          resp_state[u] <= step8(resp_state[u]);
-        end
+        resp_state[u] <= resp_load ? start_state[resp_slot][u] : step8(resp_state[u]);
       end
     end
   end

@@ -8,6 +8,7 @@ module eng_combine #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [1:0]               eng_id,
   input  logic [11:0]              block,
@@ -50,17 +51,9 @@ module eng_combine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      w0         <= '0;
-      w1         <= '0;
       seq_active <= 1'b0;
       seq_lane   <= '0;
     end else begin
-      if (w0_valid) begin
-        w0 <= w_data[47:0];
-      end
-      if (w1_valid) begin
-        w1 <= w_data[47:0];
-      end
       if (seg_done) begin
         seq_active <= 1'b1;
         seq_lane   <= 3'd1;
@@ -70,6 +63,39 @@ module eng_combine #(
           seq_active <= 1'b0;
         end
       end
+    end
+  end
+
+  logic w0_clk;
+  logic w1_clk;
+
+  eddy_clock_gate u_gate_w0 (
+    .clk      (clk),
+    .enable   (w0_valid),
+    .scan_en  (scan_en),
+    .gated_clk(w0_clk)
+  );
+
+  eddy_clock_gate u_gate_w1 (
+    .clk      (clk),
+    .enable   (w1_valid),
+    .scan_en  (scan_en),
+    .gated_clk(w1_clk)
+  );
+
+  always_ff @(posedge w0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w0 <= '0;
+    end else begin
+      w0 <= w_data[47:0];
+    end
+  end
+
+  always_ff @(posedge w1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1 <= '0;
+    end else begin
+      w1 <= w_data[47:0];
     end
   end
 

@@ -22,6 +22,8 @@ module eng_despread #(
 
   input  logic              h1_valid,
   input  logic [63:0]       h1_data,
+  input  logic [63:0]       g1_data,
+  output logic [7:0]        beta,
 
   input  logic              bank_rsp_valid,
   input  logic [63:0]       bank_rsp_data,
@@ -35,18 +37,9 @@ module eng_despread #(
 
   localparam int LAT = 5;
 
-  function automatic logic [7:0] gain(input logic [7:0] h, input logic [7:0] beta);
-    logic signed [16:0] prod;
-    logic signed [16:0] rounded;
-    prod    = $signed(h) * $signed({1'b0, beta});
-    rounded = (prod + 17'sd16) >>> 5;
-    if (rounded > 17'sd127) begin
-      return 8'sd127;
-    end else if (rounded < -17'sd127) begin
-      return -8'sd127;
-    end
-    return rounded[7:0];
-  endfunction
+  // Every sum stays within +-130,560 (256 chips of 256 plus an add-back of
+  // 512 x 127), so 18 bits hold it exactly
+  localparam int ACC = 18;
 
   // ---------------------------------------------------------------------------
   // Tag pipeline, aligned with the data register
@@ -64,9 +57,8 @@ module eng_despread #(
       for (int i = 1; i < LAT; i++) begin
         tag_pipe[i] <= tag_pipe[i-1];
       end
-      if (bank_rsp_valid) begin
-        sample <= bank_rsp_data;
-      end
+      // Loaded every cycle, since only a tagged response reaches the sums
+      sample <= bank_rsp_data;
     end
   end
 
@@ -126,41 +118,66 @@ module eng_despread #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_issue <= '0;
       ctx_acc   <= '0;
       seg_ctx   <= '0;
-      g1        <= '0;
-      h1        <= '0;
     end else begin
-      if (tag_first) begin
-        ctx_issue <= tag_ctx;
-      end
       if (p_seg && p_first) begin
         ctx_acc <= ctx_issue;
       end
       if (p_seg && p_last) begin
         seg_ctx <= ctx_acc;
       end
-      if (h1_valid) begin
-        h1 <= h1_data;
-        for (int l = 0; l < 8; l++) begin
-          g1[8*l +: 8] <= gain(h1_data[8*l +: 8], ctx_issue[15:8]);
-        end
-      end
     end
   end
+
+  logic ctx_clk;
+  logic h1_clk;
+
+  eddy_clock_gate u_gate_ctx (
+    .clk      (clk),
+    .enable   (tag_first),
+    .scan_en  (scan_en),
+    .gated_clk(ctx_clk)
+  );
+
+  eddy_clock_gate u_gate_h1 (
+    .clk      (clk),
+    .enable   (h1_valid),
+    .scan_en  (scan_en),
+    .gated_clk(h1_clk)
+  );
+
+  always_ff @(posedge ctx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_issue <= '0;
+    end else begin
+      ctx_issue <= tag_ctx;
+    end
+  end
+
+  always_ff @(posedge h1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h1 <= '0;
+      g1 <= '0;
+    end else begin
+      h1 <= h1_data;
+      g1 <= g1_data;
+    end
+  end
+
+  assign beta = ctx_issue[15:8];
 
   // ---------------------------------------------------------------------------
   // Accumulate
   // ---------------------------------------------------------------------------
 
-  logic [319:0]              head;
-  logic [FINGERS-1:1][319:0] body;
-  logic [319:0]              acc_new;
-  logic [7:0][19:0]          base_d;
-  logic [7:0][19:0]          base_c;
-  logic [7:0][19:0]          add_d;
-  logic [7:0][19:0]          add_c;
+  logic [16*ACC-1:0]              head;
+  logic [FINGERS-1:1][16*ACC-1:0] body;
+  logic [16*ACC-1:0]              acc_new;
+  logic [7:0][ACC-1:0]            base_d;
+  logic [7:0][ACC-1:0]            base_c;
+  logic [7:0][ACC-1:0]            add_d;
+  logic [7:0][ACC-1:0]            add_c;
   logic [4:0]                shift;
   logic                      init;
   logic                      c_stage2;
@@ -179,14 +196,14 @@ module eng_despread #(
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      add_d[l] = 20'($signed(g1[8*l +: 8])) <<< shift;
+      add_d[l] = ACC'($signed(g1[8*l +: 8])) <<< shift;
       if (c_a1_neg) begin
         add_d[l] = -add_d[l];
       end
     end
     for (int a = 0; a < 4; a++) begin
-      add_c[2*a]   = 20'($signed(h1[16*a+8 +: 8])) <<< 9;
-      add_c[2*a+1] = 20'($signed(h1[16*a +: 8])) <<< 9;
+      add_c[2*a]   = ACC'($signed(h1[16*a+8 +: 8])) <<< 9;
+      add_c[2*a+1] = ACC'($signed(h1[16*a +: 8])) <<< 9;
       if (!c_c1_neg) begin
         add_c[2*a] = -add_c[2*a];
       end else begin
@@ -195,20 +212,20 @@ module eng_despread #(
     end
     for (int l = 0; l < 8; l++) begin
       if (init && c_sym_start) begin
-        base_d[l] = c_stage2 ? add_d[l] : 20'd0;
+        base_d[l] = c_stage2 ? add_d[l] : ACC'(0);
       end else begin
-        base_d[l] = head[20*l +: 20];
+        base_d[l] = head[ACC*l +: ACC];
       end
       if (init && c_round0) begin
-        base_c[l] = c_stage2 ? add_c[l] : 20'd0;
+        base_c[l] = c_stage2 ? add_c[l] : ACC'(0);
       end else begin
-        base_c[l] = head[160 + 20*l +: 20];
+        base_c[l] = head[8*ACC + ACC*l +: ACC];
       end
-      acc_new[20*l +: 20]       = base_d[l];
-      acc_new[160 + 20*l +: 20] = base_c[l];
+      acc_new[ACC*l +: ACC]         = base_d[l];
+      acc_new[8*ACC + ACC*l +: ACC] = base_c[l];
       if (p_part) begin
-        acc_new[20*l +: 20]       = base_d[l] + (p_cd_neg ? -20'($signed(prod[l])) : 20'($signed(prod[l])));
-        acc_new[160 + 20*l +: 20] = base_c[l] + 20'($signed(prod[l]));
+        acc_new[ACC*l +: ACC]         = base_d[l] + (p_cd_neg ? -ACC'($signed(prod[l])) : ACC'($signed(prod[l])));
+        acc_new[8*ACC + ACC*l +: ACC] = base_c[l] + ACC'($signed(prod[l]));
       end
     end
   end
@@ -258,7 +275,11 @@ module eng_despread #(
     end
   end
 
-  assign tail = body[FINGERS-1];
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      tail[20*l +: 20] = 20'($signed(body[FINGERS-1][ACC*l +: ACC]));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,5 +288,8 @@ module eng_despread #(
       seg_done <= p_seg && p_last;
     end
   end
+
+  logic unused_valid;
+  assign unused_valid = bank_rsp_valid;
 
 endmodule

@@ -9,6 +9,7 @@ module eng_respread #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        pass_start,
   input  logic                        resp_valid,
@@ -33,6 +34,8 @@ module eng_respread #(
   input  logic                        mem_rvalid,
   input  logic                        mem_rtag,
   input  logic [63:0]                 mem_rdata,
+  input  logic [63:0]                 mem_rgain,
+  output logic [7:0]                  fetch_beta,
 
   output logic                        code_load,
   output logic                        code_step,
@@ -50,27 +53,6 @@ module eng_respread #(
 );
 
   localparam int FB = 4;
-
-  function automatic logic [7:0] gain(input logic [7:0] h, input logic [7:0] beta);
-    logic signed [16:0] prod;
-    logic signed [16:0] rounded;
-    prod    = $signed(h) * $signed({1'b0, beta});
-    rounded = (prod + 17'sd16) >>> 5;
-    if (rounded > 17'sd127) begin
-      return 8'sd127;
-    end else if (rounded < -17'sd127) begin
-      return -8'sd127;
-    end
-    return rounded[7:0];
-  endfunction
-
-  function automatic logic [63:0] gain_word(input logic [63:0] h, input logic [7:0] beta);
-    logic [63:0] g;
-    for (int l = 0; l < 8; l++) begin
-      g[8*l +: 8] = gain(h[8*l +: 8], beta);
-    end
-    return g;
-  endfunction
 
   function automatic logic [7:0] sat8(input logic signed [10:0] x);
     if (x > 11'sd127) begin
@@ -116,22 +98,46 @@ module eng_respread #(
   logic               running;
   logic [FINGERS-1:0] part;
   logic [FINGERS-1:0] part_now;
-  logic [7:0]         dmin_now;
-  logic [7:0]         dmax_now;
   logic [7:0]         dmax;
+  logic               scanning;
+  logic [FB-1:0]      scan_f;
+  logic [7:0]         scan_min;
+  logic [7:0]         scan_max;
+  logic [7:0]         scan_delay;
+  logic [7:0]         scan_min_next;
+  logic [7:0]         scan_max_next;
   logic               stage_change;
 
   always_comb begin
-    dmin_now = 8'hff;
-    dmax_now = 8'h00;
     for (int f = 0; f < FINGERS; f++) begin
       part_now[f] = resp_valid && fing_en[f] && (fing_user[f] < 2'(USERS))
                   && user_warm[fing_user[f]];
-      if (part_now[f] && fing_delay[f] < dmin_now) begin
-        dmin_now = fing_delay[f];
-      end
-      if (part_now[f] && fing_delay[f] > dmax_now) begin
-        dmax_now = fing_delay[f];
+    end
+  end
+
+  // The delay bounds are found one finger a cycle after setup. Until then dmin
+  // stays 0, which holds the drain back, and no round past 0 can issue.
+  assign scan_delay    = fing_delay[scan_f];
+  assign scan_min_next = (part[scan_f] && scan_delay < scan_min) ? scan_delay : scan_min;
+  assign scan_max_next = (part[scan_f] && scan_delay > scan_max) ? scan_delay : scan_max;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanning <= 1'b0;
+      scan_f   <= '0;
+      scan_min <= '0;
+      scan_max <= '0;
+    end else if (setup) begin
+      scanning <= 1'b1;
+      scan_f   <= '0;
+      scan_min <= 8'hff;
+      scan_max <= 8'h00;
+    end else if (scanning) begin
+      scan_f   <= scan_f + FB'(1);
+      scan_min <= scan_min_next;
+      scan_max <= scan_max_next;
+      if (scan_f == FB'(FINGERS - 1)) begin
+        scanning <= 1'b0;
       end
     end
   end
@@ -157,6 +163,8 @@ module eng_respread #(
   logic [FB-1:0] next_f;
   logic [63:0]   next_h1;
   logic [63:0]   next_h2;
+  logic [63:0]   next_g1;
+  logic [63:0]   next_g2;
   logic          walk_step;
   logic          fetch_start;
   logic          fetch_end;
@@ -191,6 +199,10 @@ module eng_respread #(
   logic          cur_c2_neg;
   logic [5:0]    code_round;
   logic          cur_load;
+  logic          seg_free;
+  logic          cur_take;
+  logic          take_h1;
+  logic          take_h2;
   logic          chip_issue;
   logic          alias_ok;
   logic [1:0]    next_user;
@@ -201,11 +213,16 @@ module eng_respread #(
   logic          d1_neg;
   logic          d2_neg;
   logic [8:0]    chip_q;
+  logic [63:0]   value1;
+  logic [63:0]   value2;
 
   assign next_user = fing_user[next_f];
   assign next_sym  = 5'(next_s >> user_sf[next_user]);
-  assign cur_load  = running && !cur_active && next_valid && (code_round == next_s);
-  assign code_step = running && !cur_active && next_valid && (code_round < next_s);
+  // The next segment loads in the cycle that issues the last chip, so the ring
+  // sees one read-add-write in every cycle of a round
+  assign seg_free  = !cur_active || (chip_issue && cur_i == 3'd7);
+  assign code_step = running && seg_free && next_valid && (code_round != next_s);
+  assign cur_load  = running && seg_free && next_valid;
   assign alias_ok  = ({3'd0, dmax} + {1'b0, cur_s[4:0], 4'd0} + 11'd15) < (11'd512 + {1'b0, drain_front});
   assign chip_issue = cur_active && !drain_want && alias_ok;
 
@@ -215,6 +232,8 @@ module eng_respread #(
   assign d1_neg    = cur_a1_neg ^ cur_i[1];
   assign d2_neg    = cur_a2_neg ^ cur_i[1];
   assign chip_q    = {1'b0, cur_delay} + {cur_s[4:0], 4'd0} + {5'd0, cur_i, 1'b0};
+  assign value1    = chip_value(cur_g1, cur_h1, d1_neg, cur_c1_neg, s1_neg, s2_neg);
+  assign value2    = chip_value(cur_g2, cur_h2, d2_neg, cur_c2_neg, s1_neg, s2_neg);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,22 +255,9 @@ module eng_respread #(
       next_valid    <= 1'b0;
       next_s        <= '0;
       next_f        <= '0;
-      next_h1       <= '0;
-      next_h2       <= '0;
+      fetch_beta    <= '0;
       cur_active    <= 1'b0;
-      cur_s         <= '0;
-      cur_f         <= '0;
       cur_i         <= '0;
-      cur_delay     <= '0;
-      cur_user      <= '0;
-      cur_g1        <= '0;
-      cur_h1        <= '0;
-      cur_g2        <= '0;
-      cur_h2        <= '0;
-      cur_a1_neg    <= 1'b0;
-      cur_a2_neg    <= 1'b0;
-      cur_c1_neg    <= 1'b0;
-      cur_c2_neg    <= 1'b0;
       code_round    <= '0;
       rounds_issued <= 6'd32;
       op_valid      <= 1'b0;
@@ -276,13 +282,16 @@ module eng_respread #(
       end else if (setup) begin
         running      <= 1'b1;
         part         <= part_now;
-        dmin         <= (part_now == '0) ? 8'd0 : dmin_now;
-        dmax         <= dmax_now;
         stage_change <= change;
         walk_s       <= (part_now == '0) ? 6'd32 : 6'd0;
         walk_f       <= '0;
         code_round   <= '0;
       end else begin
+        if (scanning && scan_f == FB'(FINGERS - 1)) begin
+          dmin <= (part == '0) ? 8'd0 : scan_min_next;
+          dmax <= scan_max_next;
+        end
+
         // Walk
         if (walk_step) begin
           if (walk_f == FB'(FINGERS - 1)) begin
@@ -296,6 +305,7 @@ module eng_respread #(
           fetch_busy <= 1'b1;
           fetch_s    <= walk_s;
           fetch_f    <= walk_f;
+          fetch_beta <= user_beta[fing_user[walk_f]];
           need_h1    <= 1'b1;
           need_h2    <= stage_change;
           got_h1     <= 1'b0;
@@ -310,11 +320,9 @@ module eng_respread #(
         end
         if (mem_rvalid) begin
           if (mem_rtag) begin
-            next_h2 <= mem_rdata;
-            got_h2  <= 1'b1;
+            got_h2 <= 1'b1;
           end else begin
-            next_h1 <= mem_rdata;
-            got_h1  <= 1'b1;
+            got_h1 <= 1'b1;
           end
         end
         if (fetch_end) begin
@@ -331,19 +339,7 @@ module eng_respread #(
         if (cur_load) begin
           next_valid <= 1'b0;
           cur_active <= 1'b1;
-          cur_s      <= next_s;
-          cur_f      <= next_f;
           cur_i      <= '0;
-          cur_delay  <= fing_delay[next_f];
-          cur_user   <= next_user;
-          cur_g1     <= gain_word(next_h1, user_beta[next_user]);
-          cur_h1     <= next_h1;
-          cur_g2     <= gain_word(next_h2, user_beta[next_user]);
-          cur_h2     <= next_h2;
-          cur_a1_neg <= dec1[next_user][next_sym];
-          cur_a2_neg <= dec2[next_user][next_sym];
-          cur_c1_neg <= c1_neg[next_user];
-          cur_c2_neg <= c2_neg[next_user];
         end else if (chip_issue) begin
           cur_i <= cur_i + 3'd1;
           if (cur_i == 3'd7) begin
@@ -367,13 +363,91 @@ module eng_respread #(
       op_valid  <= chip_issue && !pass_start && !setup;
       op_pos    <= chip_q;
       op_change <= stage_change;
-      if (stage_change) begin
-        op_new <= chip_value(cur_g2, cur_h2, d2_neg, cur_c2_neg, s1_neg, s2_neg);
-        op_old <= chip_value(cur_g1, cur_h1, d1_neg, cur_c1_neg, s1_neg, s2_neg);
-      end else begin
-        op_new <= chip_value(cur_g1, cur_h1, d1_neg, cur_c1_neg, s1_neg, s2_neg);
-        op_old <= '0;
-      end
+      op_new    <= stage_change ? value2 : value1;
+      op_old    <= stage_change ? value1 : 64'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Amplitude registers
+  // ---------------------------------------------------------------------------
+
+  logic h1_clk;
+  logic h2_clk;
+  logic cur_clk;
+
+  assign take_h1  = mem_rvalid && !mem_rtag && !pass_start && !setup;
+  assign take_h2  = mem_rvalid && mem_rtag && !pass_start && !setup;
+  assign cur_take = cur_load && !pass_start && !setup;
+
+  eddy_clock_gate u_gate_h1 (
+    .clk      (clk),
+    .enable   (take_h1),
+    .scan_en  (scan_en),
+    .gated_clk(h1_clk)
+  );
+
+  eddy_clock_gate u_gate_h2 (
+    .clk      (clk),
+    .enable   (take_h2),
+    .scan_en  (scan_en),
+    .gated_clk(h2_clk)
+  );
+
+  eddy_clock_gate u_gate_cur (
+    .clk      (clk),
+    .enable   (cur_take),
+    .scan_en  (scan_en),
+    .gated_clk(cur_clk)
+  );
+
+  always_ff @(posedge h1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_h1 <= '0;
+      next_g1 <= '0;
+    end else begin
+      next_h1 <= mem_rdata;
+      next_g1 <= mem_rgain;
+    end
+  end
+
+  always_ff @(posedge h2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_h2 <= '0;
+      next_g2 <= '0;
+    end else begin
+      next_h2 <= mem_rdata;
+      next_g2 <= mem_rgain;
+    end
+  end
+
+  always_ff @(posedge cur_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_s      <= '0;
+      cur_f      <= '0;
+      cur_delay  <= '0;
+      cur_user   <= '0;
+      cur_g1     <= '0;
+      cur_h1     <= '0;
+      cur_g2     <= '0;
+      cur_h2     <= '0;
+      cur_a1_neg <= 1'b0;
+      cur_a2_neg <= 1'b0;
+      cur_c1_neg <= 1'b0;
+      cur_c2_neg <= 1'b0;
+    end else begin
+      cur_s      <= next_s;
+      cur_f      <= next_f;
+      cur_delay  <= fing_delay[next_f];
+      cur_user   <= next_user;
+      cur_g1     <= next_g1;
+      cur_h1     <= next_h1;
+      cur_g2     <= next_g2;
+      cur_h2     <= next_h2;
+      cur_a1_neg <= dec1[next_user][next_sym];
+      cur_a2_neg <= dec2[next_user][next_sym];
+      cur_c1_neg <= c1_neg[next_user];
+      cur_c2_neg <= c2_neg[next_user];
     end
   end
 

@@ -6,6 +6,7 @@
 module eng_ring (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pass_start,
 
@@ -71,15 +72,15 @@ module eng_ring (
   logic              s1_drain;
   logic [8:0]        s1_pos;
   logic              s1_flag;
-  logic [63:0]       s1_new;
-  logic [63:0]       s1_old;
-  logic              s1_change;
+  logic              s1_flag_b;
+  logic [7:0][8:0]   s1_delta;
   logic [1:0]        s1_idx;
 
   logic              s2_op;
   logic              s2_drain;
   logic [8:0]        s2_pos;
   logic              s2_flag;
+  logic              s2_flag_b;
   logic [7:0][8:0]   s2_delta;
   logic [1:0]        s2_idx;
   logic [63:0]       a_data;
@@ -89,6 +90,7 @@ module eng_ring (
   logic [63:0]       s3_sum;
   logic              s3_drain;
   logic [8:0]        s3_dpos;
+  logic              s3_flag_b;
   logic [1:0]        s3_idx;
 
   logic              s4_op;
@@ -118,24 +120,36 @@ module eng_ring (
   // Written flags
   // ---------------------------------------------------------------------------
 
-  logic flag_a;
-  logic flag_b;
+  // A drain beat clears both positions of its pair when port A reads the even
+  // one. No respread write can reach the odd position before port B reads it,
+  // so its flag is taken at the same time.
+  logic [255:0] written_even;
+  logic [255:0] written_odd;
+  logic         flag_even;
+  logic         flag_odd;
+  logic         flag_a;
 
-  assign flag_a = written[a_addr];
-  assign flag_b = written[s3_dpos];
+  always_comb begin
+    for (int p = 0; p < 256; p++) begin
+      written_even[p] = written[2*p];
+      written_odd[p]  = written[2*p+1];
+    end
+  end
+
+  assign flag_even = written_even[a_addr[8:1]];
+  assign flag_odd  = written_odd[a_addr[8:1]];
+  assign flag_a    = a_addr[0] ? flag_odd : flag_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
     end else begin
-      if (op_valid) begin
-        written[op_pos] <= 1'b1;
-      end
-      if (dr_valid) begin
-        written[dr_pos] <= 1'b0;
-      end
-      if (s3_drain) begin
-        written[s3_dpos] <= 1'b0;
+      for (int p = 0; p < 512; p++) begin
+        if (op_valid && op_pos == 9'(p)) begin
+          written[p] <= 1'b1;
+        end else if (dr_valid && dr_pos[8:1] == 8'(p / 2)) begin
+          written[p] <= 1'b0;
+        end
       end
     end
   end
@@ -208,14 +222,14 @@ module eng_ring (
       s1_drain  <= 1'b0;
       s1_pos    <= '0;
       s1_flag   <= 1'b0;
-      s1_new    <= '0;
-      s1_old    <= '0;
-      s1_change <= 1'b0;
+      s1_flag_b <= 1'b0;
+      s1_delta  <= '0;
       s1_idx    <= '0;
       s2_op     <= 1'b0;
       s2_drain  <= 1'b0;
       s2_pos    <= '0;
       s2_flag   <= 1'b0;
+      s2_flag_b <= 1'b0;
       s2_delta  <= '0;
       s2_idx    <= '0;
       a_data    <= '0;
@@ -224,6 +238,7 @@ module eng_ring (
       s3_sum    <= '0;
       s3_drain  <= 1'b0;
       s3_dpos   <= '0;
+      s3_flag_b <= 1'b0;
       s3_idx    <= '0;
       s4_op     <= 1'b0;
       s4_pos    <= '0;
@@ -243,9 +258,11 @@ module eng_ring (
       s1_drain  <= dr_valid;
       s1_pos    <= a_addr;
       s1_flag   <= flag_a;
-      s1_new    <= op_new;
-      s1_old    <= op_old;
-      s1_change <= op_change;
+      s1_flag_b <= flag_odd;
+      for (int l = 0; l < 8; l++) begin
+        s1_delta[l] <= 9'($signed(op_new[8*l +: 8]))
+                     - (op_change ? 9'($signed(op_old[8*l +: 8])) : 9'd0);
+      end
       s1_idx    <= dr_idx;
 
       a_data    <= a_rdata;
@@ -254,23 +271,22 @@ module eng_ring (
       s2_pos    <= s1_pos;
       s2_flag   <= s1_flag;
       s2_idx    <= s1_idx;
-      for (int l = 0; l < 8; l++) begin
-        s2_delta[l] <= 9'($signed(s1_new[8*l +: 8]))
-                     - (s1_change ? 9'($signed(s1_old[8*l +: 8])) : 9'd0);
-      end
+      s2_flag_b <= s1_flag_b;
+      s2_delta  <= s1_delta;
 
       s3_op    <= s2_op;
       s3_pos   <= s2_pos;
       s3_sum   <= sum;
       s3_drain <= s2_drain;
       s3_dpos  <= s2_pos + 9'd1;
+      s3_flag_b <= s2_flag_b;
       s3_idx   <= s2_idx;
 
       s4_op    <= s3_op;
       s4_pos   <= s3_pos;
       s4_sum   <= s3_sum;
       s4_drain <= s3_drain;
-      s4_flag  <= flag_b;
+      s4_flag  <= s3_flag_b;
       s4_idx   <= s3_idx;
 
       b_data   <= b_rdata;
@@ -331,30 +347,74 @@ module eng_ring (
   logic [DEPTH-1:0]        beat_full;
   logic [1:0]              head_ptr;
   logic                    out_load;
+  logic                    out_clk;
 
   assign beat_pop = regen_valid && regen_ready;
   assign out_load = beat_full[head_ptr] && (!regen_valid || regen_ready);
 
+  for (genvar k = 0; k < DEPTH; k++) begin : g_beat
+    logic even_clk;
+    logic odd_clk;
+
+    eddy_clock_gate u_gate_even (
+      .clk      (clk),
+      .enable   (s2_drain && s2_idx == 2'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(even_clk)
+    );
+
+    eddy_clock_gate u_gate_odd (
+      .clk      (clk),
+      .enable   (s5_drain && s5_idx == 2'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(odd_clk)
+    );
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat[k][63:0] <= '0;
+      end else begin
+        beat[k][63:0] <= s2_flag ? a_data : 64'd0;
+      end
+    end
+
+    always_ff @(posedge odd_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat[k][127:64] <= '0;
+      end else begin
+        beat[k][127:64] <= s5_flag ? b_data : 64'd0;
+      end
+    end
+  end
+
+  eddy_clock_gate u_gate_out (
+    .clk      (clk),
+    .enable   (out_load),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regen_data <= '0;
+    end else begin
+      regen_data <= beat[head_ptr];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat        <= '0;
       beat_full   <= '0;
       head_ptr    <= '0;
       credits     <= '0;
       regen_valid <= 1'b0;
-      regen_data  <= '0;
     end else begin
-      if (s2_drain) begin
-        beat[s2_idx][63:0] <= s2_flag ? a_data : 64'd0;
-      end
       if (s5_drain) begin
-        beat[s5_idx][127:64] <= s5_flag ? b_data : 64'd0;
-        beat_full[s5_idx]    <= 1'b1;
+        beat_full[s5_idx] <= 1'b1;
       end
       if (out_load) begin
         beat_full[head_ptr] <= 1'b0;
         head_ptr            <= head_ptr + 2'd1;
-        regen_data          <= beat[head_ptr];
         regen_valid         <= 1'b1;
       end else if (beat_pop) begin
         regen_valid <= 1'b0;

@@ -9,6 +9,7 @@ module eng_seq #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  eng_id,
 
   input  logic                        ctl_pass_start,
@@ -102,22 +103,36 @@ module eng_seq #(
   localparam int FB = 4;
 
   // ---------------------------------------------------------------------------
-  // Block records: index 0 is block m, 1 is m-1, 2 is m-2 after pass A starts
+  // Block records, rotated at every pass start
   // ---------------------------------------------------------------------------
 
-  logic [2:0][FINGERS-1:0][7:0] r_delay;
-  logic [2:0][FINGERS-1:0][1:0] r_user;
-  logic [2:0][FINGERS-1:0]      r_en;
-  logic [2:0][USERS-1:0][2:0]   r_sf;
-  logic [2:0][USERS-1:0][3:0]   r_zshift;
-  logic [2:0][USERS-1:0][7:0]   r_beta;
-  logic [2:0][USERS-1:0][9:0]   r_pmask;
-  logic [2:0][USERS-1:0][9:0]   r_pvalue;
-  logic [2:0][USERS-1:0][3:0]   r_nmod;
-  logic [2:0][USERS-1:0]        r_active;
-  logic [2:0][USERS-1:0]        r_warm;
-  logic [2:0][USERS-1:0][31:0]  r_dec1;
-  logic [2:0][USERS-1:0]        r_c1_neg;
+  // The despread always reads d_rec and the respread r_rec. Pass A loads block
+  // m into d_rec, pass B moves x_rec (block m-1) there, and the others follow
+  // as r_rec <= d_rec and x_rec <= r_rec, so no record needs a read select.
+  typedef struct packed {
+    logic [FINGERS-1:0][7:0] delay;
+    logic [FINGERS-1:0][1:0] user;
+    logic [FINGERS-1:0]      en;
+    logic [USERS-1:0][2:0]   sf;
+    logic [USERS-1:0][3:0]   zshift;
+    logic [USERS-1:0][7:0]   beta;
+    logic [USERS-1:0][9:0]   pmask;
+    logic [USERS-1:0][9:0]   pvalue;
+    logic [USERS-1:0][3:0]   nmod;
+    logic [USERS-1:0]        active;
+    logic [USERS-1:0]        warm;
+  } record_t;
+
+  record_t                      d_rec;
+  record_t                      r_rec;
+  record_t                      x_rec;
+  record_t                      new_rec;
+  logic [USERS-1:0][31:0]       d_dec1;
+  logic [USERS-1:0]             d_c1_neg;
+  logic [USERS-1:0][31:0]       r_dec1;
+  logic [USERS-1:0]             r_c1_neg;
+  logic [USERS-1:0][31:0]       x_dec1;
+  logic [USERS-1:0]             x_c1_neg;
   logic [USERS-1:0][31:0]       dec2;
   logic [USERS-1:0]             c2_neg;
 
@@ -188,8 +203,6 @@ module eng_seq #(
   logic [11:0] period;
   logic        desp_valid;
   logic [1:0]  resp_block;
-  logic [1:0]  dsel;
-  logic [1:0]  rsel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,33 +225,31 @@ module eng_seq #(
   assign desp_slot   = desp_block[1:0];
   assign resp_slot   = resp_block[1:0];
   assign store_slot  = 2'(period[1:0] + 2'd1);
-  assign dsel        = pass_b ? 2'd1 : 2'd0;
-  assign rsel        = pass_b ? 2'd0 : 2'd2;
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      desp_user[f]  = r_user[dsel][f];
-      desp_stage1[f] = r_en[dsel][f] && (r_user[dsel][f] < 2'(USERS)) && r_active[dsel][r_user[dsel][f]];
-      desp_part[f]  = desp_valid && r_en[dsel][f] && (r_user[dsel][f] < 2'(USERS))
-                    && (pass_b ? r_warm[dsel][r_user[dsel][f]] : r_active[dsel][r_user[dsel][f]]);
-      resp_delay[f] = r_delay[rsel][f];
-      resp_user[f]  = r_user[rsel][f];
-      resp_en[f]    = r_en[rsel][f];
+      desp_user[f]   = d_rec.user[f];
+      desp_stage1[f] = d_rec.en[f] && (d_rec.user[f] < 2'(USERS)) && d_rec.active[d_rec.user[f]];
+      desp_part[f]   = desp_valid && d_rec.en[f] && (d_rec.user[f] < 2'(USERS))
+                     && (pass_b ? d_rec.warm[d_rec.user[f]] : d_rec.active[d_rec.user[f]]);
     end
   end
 
   // A stage-2 estimate of a block older than the user's last clear is not kept
   assign keep_latest = pass_b ? ~cleared : {USERS{1'b1}};
-  assign desp_sf     = r_sf[dsel];
-  assign desp_zshift = r_zshift[dsel];
-  assign desp_pmask  = r_pmask[dsel];
-  assign desp_pvalue = r_pvalue[dsel];
-  assign desp_nmod   = r_nmod[dsel];
-  assign resp_warm   = r_warm[rsel];
-  assign resp_beta   = r_beta[rsel];
-  assign resp_sf     = r_sf[rsel];
-  assign resp_dec1   = r_dec1[rsel];
-  assign resp_c1_neg = r_c1_neg[rsel];
+  assign desp_sf     = d_rec.sf;
+  assign desp_zshift = d_rec.zshift;
+  assign desp_pmask  = d_rec.pmask;
+  assign desp_pvalue = d_rec.pvalue;
+  assign desp_nmod   = d_rec.nmod;
+  assign resp_delay  = r_rec.delay;
+  assign resp_user   = r_rec.user;
+  assign resp_en     = r_rec.en;
+  assign resp_warm   = r_rec.warm;
+  assign resp_beta   = r_rec.beta;
+  assign resp_sf     = r_rec.sf;
+  assign resp_dec1   = r_dec1;
+  assign resp_c1_neg = r_c1_neg;
   assign resp_dec2   = dec2;
   assign resp_c2_neg = c2_neg;
 
@@ -258,8 +269,8 @@ module eng_seq #(
     drop_now    = 1'b0;
     accept      = '0;
     for (int u = 0; u < USERS; u++) begin
-      need = 7'(6'd32 >> r_sf[1][u]);
-      if (ctl_desp_valid && r_warm[1][u]) begin
+      need = 7'(6'd32 >> x_rec.sf[u]);
+      if (ctl_desp_valid && x_rec.warm[u]) begin
         if (need <= room) begin
           accept[u]   = 1'b1;
           room        = room - need;
@@ -410,21 +421,57 @@ module eng_seq #(
 
   assign finish = (phase == P_FINISH) && !ctl_pass_start;
 
+  always_comb begin
+    for (int f = 0; f < FINGERS; f++) begin
+      new_rec.delay[f] = set_finger[f][7:0];
+      new_rec.user[f]  = set_finger[f][9:8];
+      new_rec.en[f]    = set_finger[f][10];
+    end
+    for (int u = 0; u < USERS; u++) begin
+      new_rec.sf[u]     = (set_ctrl[u][2:0] > 3'd5) ? 3'd5 : set_ctrl[u][2:0];
+      new_rec.zshift[u] = set_ctrl[u][6:3];
+      new_rec.beta[u]   = set_ctrl[u][14:7];
+      new_rec.pmask[u]  = set_pilot[u][9:0];
+      new_rec.pvalue[u] = set_pilot[u][19:10];
+      new_rec.nmod[u]   = n_mod[u];
+      new_rec.active[u] = n_running[u];
+      new_rec.warm[u]   = n_running[u] && n_valid[u];
+    end
+  end
+
+  logic rec_clk;
+
+  eddy_clock_gate u_gate_rec (
+    .clk      (clk),
+    .enable   (ctl_pass_start),
+    .scan_en  (scan_en),
+    .gated_clk(rec_clk)
+  );
+
+  always_ff @(posedge rec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_rec    <= '0;
+      r_rec    <= '0;
+      x_rec    <= '0;
+      r_dec1   <= '0;
+      r_c1_neg <= '0;
+      x_dec1   <= '0;
+      x_c1_neg <= '0;
+    end else begin
+      d_rec    <= ctl_pass_b ? x_rec : new_rec;
+      r_rec    <= d_rec;
+      x_rec    <= r_rec;
+      r_dec1   <= d_dec1;
+      r_c1_neg <= d_c1_neg;
+      x_dec1   <= r_dec1;
+      x_c1_neg <= r_c1_neg;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_delay     <= '0;
-      r_user      <= '0;
-      r_en        <= '0;
-      r_sf        <= '0;
-      r_zshift    <= '0;
-      r_beta      <= '0;
-      r_pmask     <= '0;
-      r_pvalue    <= '0;
-      r_nmod      <= '0;
-      r_active    <= '0;
-      r_warm      <= '0;
-      r_dec1      <= '0;
-      r_c1_neg    <= '0;
+      d_dec1      <= '0;
+      d_c1_neg    <= '0;
       dec2        <= '0;
       c2_neg      <= '0;
       running     <= '0;
@@ -433,39 +480,11 @@ module eng_seq #(
       est_valid   <= '0;
       cleared     <= '0;
     end else begin
+      if (ctl_pass_start) begin
+        d_dec1   <= ctl_pass_b ? x_dec1 : '0;
+        d_c1_neg <= ctl_pass_b ? x_c1_neg : '0;
+      end
       if (pass_a_start) begin
-        for (int k = 2; k > 0; k--) begin
-          r_delay[k]  <= r_delay[k-1];
-          r_user[k]   <= r_user[k-1];
-          r_en[k]     <= r_en[k-1];
-          r_sf[k]     <= r_sf[k-1];
-          r_zshift[k] <= r_zshift[k-1];
-          r_beta[k]   <= r_beta[k-1];
-          r_pmask[k]  <= r_pmask[k-1];
-          r_pvalue[k] <= r_pvalue[k-1];
-          r_nmod[k]   <= r_nmod[k-1];
-          r_active[k] <= r_active[k-1];
-          r_warm[k]   <= r_warm[k-1];
-          r_dec1[k]   <= r_dec1[k-1];
-          r_c1_neg[k] <= r_c1_neg[k-1];
-        end
-        for (int f = 0; f < FINGERS; f++) begin
-          r_delay[0][f] <= set_finger[f][7:0];
-          r_user[0][f]  <= set_finger[f][9:8];
-          r_en[0][f]    <= set_finger[f][10];
-        end
-        for (int u = 0; u < USERS; u++) begin
-          r_sf[0][u]     <= (set_ctrl[u][2:0] > 3'd5) ? 3'd5 : set_ctrl[u][2:0];
-          r_zshift[0][u] <= set_ctrl[u][6:3];
-          r_beta[0][u]   <= set_ctrl[u][14:7];
-          r_pmask[0][u]  <= set_pilot[u][9:0];
-          r_pvalue[0][u] <= set_pilot[u][19:10];
-          r_nmod[0][u]   <= n_mod[u];
-          r_active[0][u] <= n_running[u];
-          r_warm[0][u]   <= n_running[u] && n_valid[u];
-          r_dec1[0][u]   <= '0;
-          r_c1_neg[0][u] <= 1'b0;
-        end
         running     <= n_running;
         frame_block <= n_block;
         frame_mod   <= n_mod;
@@ -476,13 +495,13 @@ module eng_seq #(
           if (pass_b) begin
             dec2[u]   <= dec[u];
             c2_neg[u] <= c_neg[u];
-            if (r_warm[1][u] && !cleared[u]) begin
+            if (d_rec.warm[u] && !cleared[u]) begin
               est_valid[u] <= 1'b1;
             end
           end else begin
-            r_dec1[0][u]   <= dec[u];
-            r_c1_neg[0][u] <= c_neg[u];
-            if (r_active[0][u]) begin
+            d_dec1[u]   <= dec[u];
+            d_c1_neg[u] <= c_neg[u];
+            if (d_rec.active[u]) begin
               est_valid[u] <= 1'b1;
             end
           end
@@ -508,8 +527,8 @@ module eng_seq #(
   logic [4:0]    i_sym;
   logic [39:0]   i_ctx;
 
-  assign i_delay = r_delay[dsel][seg_f];
-  assign i_user  = r_user[dsel][seg_f];
+  assign i_delay = d_rec.delay[seg_f];
+  assign i_user  = d_rec.user[seg_f];
   assign i_part  = desp_part[seg_f];
   assign i_real  = (seg_s < 6'd32);
   // The request is registered, so it serves the bank owned in the next cycle
@@ -517,7 +536,7 @@ module eng_seq #(
   assign i_chip  = i_owned - i_delay[3:1];
   assign i_k     = {seg_s[4:0], i_chip};
   assign i_chips = (i_user < 2'(USERS)) ? desp_chips[i_user] : 16'd0;
-  assign i_sf    = (i_user < 2'(USERS)) ? r_sf[dsel][i_user] : 3'd0;
+  assign i_sf    = (i_user < 2'(USERS)) ? d_rec.sf[i_user] : 3'd0;
   assign i_mask  = 5'((1 << i_sf) - 1);
   assign i_sym   = seg_s[4:0] >> i_sf;
 
@@ -527,10 +546,10 @@ module eng_seq #(
     i_ctx[5:4]     = i_user;
     i_ctx[6]       = i_part;
     i_ctx[7]       = pass_b;
-    i_ctx[15:8]    = (i_user < 2'(USERS)) ? r_beta[dsel][i_user] : 8'd0;
+    i_ctx[15:8]    = (i_user < 2'(USERS)) ? d_rec.beta[i_user] : 8'd0;
     i_ctx[18:16]   = i_sf;
-    i_ctx[19]      = (i_user < 2'(USERS)) ? r_dec1[dsel][i_user][i_sym] : 1'b0;
-    i_ctx[20]      = (i_user < 2'(USERS)) ? r_c1_neg[dsel][i_user] : 1'b0;
+    i_ctx[19]      = (i_user < 2'(USERS)) ? d_dec1[i_user][i_sym] : 1'b0;
+    i_ctx[20]      = (i_user < 2'(USERS)) ? d_c1_neg[i_user] : 1'b0;
     i_ctx[21]      = (seg_s[4:0] & i_mask) == 5'd0;
     i_ctx[22]      = (seg_s[4:0] & i_mask) == i_mask;
     i_ctx[23]      = (seg_s == 6'd0);

@@ -1,6 +1,6 @@
 // =============================================================================
 // eng_state.sv
-// State SRAM, access arbiter and symbol queue
+// State SRAM, arbiter, read-word amplitudes and symbol queue
 // =============================================================================
 
 module eng_state (
@@ -37,6 +37,8 @@ module eng_state (
   output logic        resp_rtag,
 
   output logic [63:0] rdata,
+  input  logic [7:0]  gain_beta,
+  output logic [63:0] rgain,
 
   // Symbol queue
   input  logic        push_req,
@@ -177,6 +179,29 @@ module eng_state (
   assign resp_rtag   = resp_t[1];
   assign pop_rvalid  = pop_v[1];
   assign pop_half    = pop_h[1];
+
+  // ---------------------------------------------------------------------------
+  // Amplitudes of the read word, shared by the despread and the respread
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [7:0] gain(input logic [7:0] h, input logic [7:0] beta);
+    logic signed [16:0] prod;
+    logic signed [16:0] rounded;
+    prod    = $signed(h) * $signed({1'b0, beta});
+    rounded = (prod + 17'sd16) >>> 5;
+    if (rounded > 17'sd127) begin
+      return 8'sd127;
+    end else if (rounded < -17'sd127) begin
+      return -8'sd127;
+    end
+    return rounded[7:0];
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      rgain[8*l +: 8] = gain(rdata[8*l +: 8], gain_beta);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Queue state and symbol port

@@ -9,6 +9,7 @@ module eng_weight #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       pass_start,
   input  logic                       rinv_valid,
@@ -42,14 +43,29 @@ module eng_weight #(
 
   logic [15:0][15:0] term;
 
+  for (genvar k = 0; k < 16; k++) begin : g_term
+    logic term_clk;
+
+    eddy_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (rinv_valid && rinv_index == 4'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(term_clk)
+    );
+
+    always_ff @(posedge term_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        term[k] <= '0;
+      end else begin
+        term[k] <= rinv_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term      <= '0;
       rinv_done <= 1'b0;
     end else begin
-      if (rinv_valid) begin
-        term[rinv_index] <= rinv_data;
-      end
       if (pass_start) begin
         rinv_done <= 1'b0;
       end else if (rinv_valid && rinv_index == 4'd15) begin
@@ -121,6 +137,14 @@ module eng_weight #(
   // Complex multiply and accumulate
   // ---------------------------------------------------------------------------
 
+  logic              o_valid;
+  logic              o_last;
+  logic              o_first;
+  logic [1:0]        o_row;
+  logic [15:0]       o_x_re;
+  logic [15:0]       o_x_im;
+  logic [7:0]        o_h_re;
+  logic [7:0]        o_h_im;
   logic              p_valid;
   logic              p_last;
   logic [1:0]        p_row;
@@ -151,6 +175,14 @@ module eng_weight #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      o_valid <= 1'b0;
+      o_last  <= 1'b0;
+      o_first <= 1'b0;
+      o_row   <= '0;
+      o_x_re  <= '0;
+      o_x_im  <= '0;
+      o_h_re  <= '0;
+      o_h_im  <= '0;
       p_valid <= 1'b0;
       p_last  <= 1'b0;
       p_first <= 1'b0;
@@ -163,14 +195,23 @@ module eng_weight #(
       acc_im  <= '0;
       wrow    <= '0;
     end else begin
-      p_valid <= (wstate == W_MAC);
-      p_last  <= (col == 2'd3);
-      p_first <= (col == 2'd0);
-      p_row   <= row;
-      p_rr    <= 24'($signed(x_re) * $signed(h_re));
-      p_ii    <= 24'($signed(x_im) * $signed(h_im));
-      p_ri    <= 24'($signed(x_re) * $signed(h_im));
-      p_ir    <= 24'($signed(x_im) * $signed(h_re));
+      o_valid <= (wstate == W_MAC);
+      o_last  <= (col == 2'd3);
+      o_first <= (col == 2'd0);
+      o_row   <= row;
+      o_x_re  <= x_re;
+      o_x_im  <= x_im;
+      o_h_re  <= h_re;
+      o_h_im  <= h_im;
+
+      p_valid <= o_valid;
+      p_last  <= o_last;
+      p_first <= o_first;
+      p_row   <= o_row;
+      p_rr    <= 24'($signed(o_x_re) * $signed(o_h_re));
+      p_ii    <= 24'($signed(o_x_im) * $signed(o_h_im));
+      p_ri    <= 24'($signed(o_x_re) * $signed(o_h_im));
+      p_ir    <= 24'($signed(o_x_im) * $signed(o_h_re));
       if (p_valid) begin
         acc_re <= sum_re;
         acc_im <= sum_im;
@@ -227,7 +268,7 @@ module eng_weight #(
         end
         W_FLUSH: begin
           flush <= flush + 3'd1;
-          if (flush == 3'd2) begin
+          if (flush == 3'd3) begin
             wstate <= W_WRITE0;
           end
         end
