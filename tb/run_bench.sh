@@ -47,7 +47,9 @@ bench = top["bench"]
 models = []
 for macro in top.get("macros") or []:
     name = macro["name"] if isinstance(macro, dict) else macro
-    models.append(srams / f"{name}.v")
+    # Hardened blocks are simulated as their RTL, which the file list holds
+    if name.startswith("RM_IHPSG13_"):
+        models.append(srams / f"{name}.v")
 if models:
     models += [srams / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                srams / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
