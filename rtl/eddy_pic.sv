@@ -30,7 +30,8 @@ module eddy_pic (
   output logic [29:0] scan_out
 );
 
-  localparam int FINGERS = 12;
+  localparam int FINGERS   = 12;
+  localparam int COV_DEPTH = 4;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -269,6 +270,7 @@ module eddy_pic (
   logic        smp_issue_next;
   logic [2:0]  smp_bank_next;
   logic        resid_write_next;
+  logic [2:0]  resid_bank_next;
   logic        smp_wr_valid;
   logic [11:0] smp_wr_addr;
   logic [63:0] smp_wr_data;
@@ -309,6 +311,7 @@ module eddy_pic (
     .in_accept        (in_accept),
     .slot             (ctl_slot),
     .resid_write_next (resid_write_next),
+    .resid_bank_next  (resid_bank_next),
     .issue_next       (smp_issue_next),
     .issue_bank_next  (smp_bank_next),
     .write_valid      (smp_wr_valid),
@@ -374,17 +377,21 @@ module eddy_pic (
   logic [63:0]       cov_x;
   logic              cov_clear;
   logic              cov_taken;
+  logic              cov_pop;
+  logic              cov_idle;
   logic [15:0][24:0] cov;
   logic [14:0]       solve_load;
   logic [3:0]        solve_rshift;
 
-  top_resid u_resid (
+  top_resid #(
+    .COV_DEPTH (COV_DEPTH)
+  ) u_resid (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .pass_start      (ctl_pass_start),
+    .resp_valid      (ctl_resp_valid),
     .resp_block      (resp_block),
-    .join_enable     (cov_taken),
     .slot            (ctl_slot),
     .regen_valid     (regen_valid),
     .regen_data      (regen_data),
@@ -392,6 +399,7 @@ module eddy_pic (
     .smp_issue_next  (smp_issue_next),
     .smp_bank_next   (smp_bank_next),
     .write_next      (resid_write_next),
+    .write_bank_next (resid_bank_next),
     .rd_valid        (res_rd_valid),
     .rd_addr         (res_rd_addr),
     .wr_valid        (res_wr_valid),
@@ -400,16 +408,23 @@ module eddy_pic (
     .bank_data       (bank_data),
     .cov_valid       (cov_valid),
     .cov_x           (cov_x),
+    .cov_pop         (cov_pop),
+    .cov_idle        (cov_idle),
     .resid_done      (resid_done)
   );
 
-  top_cov u_cov (
+  top_cov #(
+    .DEPTH (COV_DEPTH)
+  ) u_cov (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .clear    (cov_clear),
+    .enable   (cov_taken),
     .in_valid (cov_valid),
     .in_x     (cov_x),
+    .pop      (cov_pop),
+    .idle     (cov_idle),
     .cov      (cov)
   );
 

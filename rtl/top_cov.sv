@@ -3,15 +3,87 @@
 // Spatial covariance of the updated residual
 // =============================================================================
 
-module top_cov (
+module top_cov #(
+  parameter int DEPTH = 4
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              clear,
+  input  logic              enable,
   input  logic              in_valid,
   input  logic [63:0]       in_x,
+  output logic              pop,
+  output logic              idle,
   output logic [15:0][24:0] cov
 );
+
+  localparam int PW = $clog2(DEPTH);
+
+  // ---------------------------------------------------------------------------
+  // Input FIFO
+  // ---------------------------------------------------------------------------
+
+  // The sender holds a credit for every entry, so a push never finds it
+  // full. DEPTH must be a power of two.
+  logic [DEPTH-1:0][63:0] fifo_x;
+  logic [PW-1:0]          write_ptr;
+  logic [PW-1:0]          read_ptr;
+  logic [PW:0]            fill;
+  logic [63:0]            x_hold;
+  logic [2:0]             phase;
+  logic                   busy;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_x;
+
+    eddy_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid & (write_ptr == PW'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_x <= 64'd0;
+      end else begin
+        entry_x <= in_x;
+      end
+    end
+
+    assign fifo_x[i] = entry_x;
+  end
+
+  // The head moves to the operand register for its eight phases, and nothing
+  // is taken before the solver has loaded the previous sum
+  assign pop = enable & (fill != '0) & (~busy | (phase == 3'd7));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      fill      <= '0;
+      x_hold    <= 64'd0;
+      phase     <= 3'd0;
+      busy      <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_ptr <= write_ptr + PW'(1);
+      end
+      fill <= fill + (PW + 1)'(in_valid) - (PW + 1)'(pop);
+      if (pop) begin
+        read_ptr <= read_ptr + PW'(1);
+        x_hold   <= fifo_x[read_ptr];
+        busy     <= 1'b1;
+        phase    <= 3'd0;
+      end else if (busy) begin
+        phase <= phase + 3'd1;
+        busy  <= (phase != 3'd7);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Operand select
@@ -19,9 +91,6 @@ module top_cov (
 
   // Terms in broadcast order: R00..R33, then I and Q of R01, R02, R03, R12,
   // R13, R23. Two terms are formed in each of eight cycles.
-  logic [63:0]     x_hold;
-  logic [2:0]      phase;
-  logic            busy;
   logic [1:0][7:0] op_a;
   logic [1:0][7:0] op_b;
   logic [1:0][7:0] op_c;
@@ -66,23 +135,6 @@ module top_cov (
         op_b[j] = comp_i(x_hold, col);
         op_c[j] = comp_i(x_hold, row);
         op_d[j] = comp_q(x_hold, col);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_hold <= 64'd0;
-      phase  <= 3'd0;
-      busy   <= 1'b0;
-    end else begin
-      if (in_valid) begin
-        x_hold <= in_x;
-        busy   <= 1'b1;
-        phase  <= 3'd0;
-      end else if (busy) begin
-        phase <= phase + 3'd1;
-        busy  <= (phase != 3'd7);
       end
     end
   end
@@ -160,5 +212,7 @@ module top_cov (
 
     assign cov[4 * g +: 4] = group_acc;
   end
+
+  assign idle = (fill == '0) & ~busy & ~prod_valid;
 
 endmodule

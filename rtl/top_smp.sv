@@ -18,6 +18,7 @@ module top_smp (
 
   input  logic [2:0]  slot,
   input  logic        resid_write_next,
+  input  logic [2:0]  resid_bank_next,
   output logic        issue_next,
   output logic [2:0]  issue_bank_next,
 
@@ -122,10 +123,10 @@ module top_smp (
   assign slot_next       = slot + 3'd1;
   assign head_bank       = fifo_addr[read_ptr][3:1];
   assign issue_bank_next = head_bank;
-  // The residual write of the same cycle goes first, as it can't wait
+  // A residual write to the same bank goes first, as it can't wait
   assign issue_next      = (fill != 5'd0)
                          & (head_bank[0] == slot_next[0])
-                         & ~resid_write_next;
+                         & ~(resid_write_next & (resid_bank_next == head_bank));
   assign pop             = issue_next;
 
   always_ff @(posedge clk or negedge rst_n) begin

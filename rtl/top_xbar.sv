@@ -66,16 +66,10 @@ module top_xbar (
     end
   end
 
-  // The top writes one bank a cycle, so all banks share its write data
-  logic        top_write;
-  logic [11:0] top_write_addr;
-  logic [63:0] top_write_data;
-  logic [7:0]  engine_owned;
+  // Each cycle the top can read one bank, write the residual to a second and
+  // write a sample to a third
+  logic [7:0]      engine_owned;
   logic [7:0][1:0] owner;
-
-  assign top_write      = smp_valid | wr_valid;
-  assign top_write_addr = smp_valid ? smp_addr : wr_addr;
-  assign top_write_data = smp_valid ? smp_data : wr_data;
 
   // In pin cycle t+1 engine e holds bank (t + 2e) mod 8
   always_comb begin
@@ -95,12 +89,16 @@ module top_xbar (
         bank_enable[b] = 1'b1;
         bank_write[b]  = 1'b0;
         bank_addr[b]   = {rd_addr[11:4], rd_addr[0]};
-      end else begin
-        bank_enable[b] = top_write & (top_write_addr[3:1] == 3'(b));
+      end else if (wr_hit[b]) begin
+        bank_enable[b] = 1'b1;
         bank_write[b]  = 1'b1;
-        bank_addr[b]   = {top_write_addr[11:4], top_write_addr[0]};
+        bank_addr[b]   = {wr_addr[11:4], wr_addr[0]};
+      end else begin
+        bank_enable[b] = smp_hit[b];
+        bank_write[b]  = 1'b1;
+        bank_addr[b]   = {smp_addr[11:4], smp_addr[0]};
       end
-      bank_wdata[b] = top_write_data;
+      bank_wdata[b] = wr_hit[b] ? wr_data : smp_data;
     end
   end
 
@@ -157,9 +155,6 @@ module top_xbar (
     a_engine_slot: assert property (@(posedge clk) disable iff (!rst_n)
       req_valid[e] |-> (req_addr[e][3:1] == 3'(slot + 3'(2 * e))));
   end
-
-  a_one_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !(smp_valid && wr_valid));
 
   a_top_parity: assert property (@(posedge clk) disable iff (!rst_n)
     ((!smp_valid || smp_addr[1] == slot[0]) &&

@@ -131,12 +131,13 @@ module top_unit_tb;
   logic [3:0][63:0]  rsp_data;
 
   logic              pass_start  = 1'b0;
+  logic              resp_valid  = 1'b0;
   logic [2:0]        resp_block  = 3'd0;
-  logic              join_enable = 1'b0;
   logic [3:0]        regen_valid = 4'd0;
   logic [3:0][127:0] regen_data  = '0;
   logic              regen_ready;
   logic              write_next;
+  logic [2:0]        write_bank;
   logic              rd_valid;
   logic [11:0]       rd_addr;
   logic              wr_valid;
@@ -146,6 +147,9 @@ module top_unit_tb;
   logic [63:0]       cov_x;
   logic              resid_done;
   logic              cov_clear   = 1'b0;
+  logic              cov_enable  = 1'b0;
+  logic              cov_pop;
+  logic              cov_idle;
   logic [15:0][24:0] cov;
 
   logic [7:0]        bank_enable;
@@ -170,6 +174,7 @@ module top_unit_tb;
     .in_accept        (in_valid),
     .slot             (slot),
     .resid_write_next (write_next),
+    .resid_bank_next  (write_bank),
     .issue_next       (smp_issue),
     .issue_bank_next  (smp_bank),
     .write_valid      (smp_wr_valid),
@@ -216,8 +221,8 @@ module top_unit_tb;
     .rst_n          (res_rst_n),
     .scan_en        (1'b0),
     .pass_start     (pass_start),
+    .resp_valid     (resp_valid),
     .resp_block     (resp_block),
-    .join_enable    (join_enable),
     .slot           (slot),
     .regen_valid    (regen_valid),
     .regen_data     (regen_data),
@@ -225,6 +230,7 @@ module top_unit_tb;
     .smp_issue_next (smp_issue),
     .smp_bank_next  (smp_bank),
     .write_next     (write_next),
+    .write_bank_next(write_bank),
     .rd_valid       (rd_valid),
     .rd_addr        (rd_addr),
     .wr_valid       (wr_valid),
@@ -233,6 +239,8 @@ module top_unit_tb;
     .bank_data      (bank_data),
     .cov_valid      (cov_valid),
     .cov_x          (cov_x),
+    .cov_pop        (cov_pop),
+    .cov_idle       (cov_idle),
     .resid_done     (resid_done)
   );
 
@@ -241,19 +249,49 @@ module top_unit_tb;
     .rst_n    (res_rst_n),
     .scan_en  (1'b0),
     .clear    (cov_clear),
+    .enable   (cov_enable),
     .in_valid (cov_valid),
     .in_x     (cov_x),
+    .pop      (cov_pop),
+    .idle     (cov_idle),
     .cov      (cov)
   );
 
   logic [63:0]  bank_init  [4096];
   logic [63:0]  bank_final [4096];
-  logic [127:0] drain_vec  [4 * (1 + 4 * 384)];
-  logic [24:0]  cov_vec    [4 * 16];
+  logic [127:0] drain_vec  [6 * (1 + 4 * 384)];
+  logic [24:0]  cov_vec    [6 * 16];
+
+  localparam int PRELOAD      = 4096 + 2048;
+  localparam int STREAM_LAST  = 2552;
+  localparam int STEADY_FIRST = 288;
+
+  int  stream_addr;
+  bit  streaming;
+
+  // One sample word into the FIFO, at least 8 cycles after the last
+  task automatic send_sample(input logic [63:0] word, input int spacing);
+    @(negedge clk);
+    smp_valid = 1'b1;
+    smp_data  = word;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    repeat (spacing - 2) @(negedge clk);
+    expect_eq("fifo overflow", 128'(overflow), 128'd0);
+  endtask
+
+  // Words of block 4 rewritten with their own value while a drain runs
+  task automatic stream_samples();
+    while (streaming && stream_addr <= STREAM_LAST) begin
+      send_sample(bank_init[stream_addr], 8 + int'($urandom % 9));
+      stream_addr++;
+    end
+  endtask
 
   task automatic run_drains();
     logic [3:0] taken;
     int beat [4];
+    int beat_cycle [384];
     int cycles;
     $readmemh({CASES, "bank_init.hex"}, bank_init);
     $readmemh({CASES, "bank_final.hex"}, bank_final);
@@ -262,30 +300,41 @@ module top_unit_tb;
     repeat (4) @(posedge clk);
     res_rst_n = 1'b1;
 
-    // Bank image through the sample FIFO
-    for (int h = 0; h < 4096; h++) begin
-      @(negedge clk);
-      smp_valid = 1'b1;
-      smp_data  = bank_init[h];
-      @(negedge clk);
-      smp_valid = 1'b0;
-      repeat (h % 3) @(negedge clk);
-      expect_eq("fifo overflow", 128'(overflow), 128'd0);
+    // Bank image through the sample FIFO, then on to block 4 once more
+    for (int n = 0; n < PRELOAD; n++) begin
+      send_sample(bank_init[n % 4096], 2 + n % 3);
     end
+    stream_addr = 2048;
     repeat (40) @(posedge clk);
 
     for (int d = 0; d < int'(params[1]); d++) begin
-      int base;
-      base = d * (1 + 4 * 384);
+      int         base;
+      logic [7:0] flags;
+      bit         full_rate;
+      real        rate_all;
+      real        rate_steady;
+      base      = d * (1 + 4 * 384);
+      flags     = drain_vec[base][11:4];
+      full_rate = flags[1];
       @(negedge clk);
-      cov_clear   = 1'b1;
-      resp_block  = drain_vec[base][2:0];
-      pass_start  = 1'b1;
+      resp_block = drain_vec[base][2:0];
+      resp_valid = ~flags[0];
+      pass_start = 1'b1;
+      cov_enable = 1'b0;
       @(negedge clk);
-      cov_clear   = 1'b0;
-      pass_start  = 1'b0;
-      repeat (3) @(negedge clk);
-      join_enable = 1'b1;
+      pass_start = 1'b0;
+      streaming  = flags[2];
+      fork
+        stream_samples();
+        begin
+          // The solver takes the old sum while the drain has already begun
+          repeat (16) @(negedge clk);
+          cov_clear  = 1'b1;
+          @(negedge clk);
+          cov_clear  = 1'b0;
+          cov_enable = 1'b1;
+        end
+      join_none
       for (int e = 0; e < 4; e++) begin
         beat[e] = 0;
       end
@@ -298,7 +347,7 @@ module top_unit_tb;
         for (int e = 0; e < 4; e++) begin
           if (regen_valid[e] && !taken[e]) begin
             regen_valid[e] = 1'b1;
-          end else if (beat[e] < 384 && ($urandom % 4 != 0)) begin
+          end else if (beat[e] < 384 && (full_rate || $urandom % 4 != 0)) begin
             regen_valid[e] = 1'b1;
             regen_data[e]  = drain_vec[base + 1 + 4 * beat[e] + e];
           end else begin
@@ -309,20 +358,35 @@ module top_unit_tb;
         for (int e = 0; e < 4; e++) begin
           taken[e] = regen_valid[e] & regen_ready;
           if (taken[e]) begin
+            if (e == 0) begin
+              beat_cycle[beat[0]] = cycles;
+            end
             beat[e] = beat[e] + 1;
           end
         end
       end
       @(negedge clk);
-      join_enable = 1'b0;
+      streaming   = 1'b0;
       regen_valid = 4'd0;
+      wait fork;
       expect_eq($sformatf("drain %0d beats", d), 128'(beat[0]), 128'd384);
       expect_eq($sformatf("drain %0d done", d), 128'(resid_done), 128'd1);
-      repeat (20) @(posedge clk);
+      expect_eq($sformatf("drain %0d covariance idle", d), 128'(cov_idle), 128'd1);
       for (int t = 0; t < 16; t++) begin
         expect_eq($sformatf("drain %0d covariance %0d", d, t), 128'(cov[t]), 128'(cov_vec[16 * d + t]));
       end
-      $display("drain %0d: block %0d updated in %0d cycles", d, drain_vec[base][2:0], cycles);
+      rate_all    = real'(beat_cycle[383] - beat_cycle[0]) / 383.0;
+      rate_steady = real'(beat_cycle[383] - beat_cycle[STEADY_FIRST]) / real'(383 - STEADY_FIRST);
+      $display("drain %0d: block %0d, flags %0d, done in %0d cycles, %.2f cycles per beat, %.2f past the covariance",
+               d, drain_vec[base][2:0], flags, cycles, rate_all, rate_steady);
+      // A beat every two cycles once the covariance is behind the drain
+      if (full_rate) begin
+        checks++;
+        if (rate_steady > (flags[2] ? 2.2 : 2.0)) begin
+          errors++;
+          $display("MISMATCH drain %0d: %.2f cycles per beat past the covariance", d, rate_steady);
+        end
+      end
     end
 
     // Read every word back through engine 0 and check the 4-cycle latency

@@ -181,14 +181,15 @@ def main():
         solve_lines += [hexw(load, 15), hexw(rshift, 4)]
         solve_lines += [hexw(v, 16) for v in expect]
 
-    # Residual: a random bank image and drains into blocks of both halves
+    # Residual: a random bank image and drains into blocks of both halves.
+    # Flags: 1 respread block not valid, 2 engines offer every cycle, 4
+    # samples stream into block 4 during the drain, which no drain touches.
     memory = [pack([rng.randint(-128, 127) for _ in range(8)]) for _ in range(4096)]
     init = memory[:]
     drain_lines = []
     cov_lines = []
-    blocks = [0, 5, 7, 2]
-    for n, block in enumerate(blocks):
-        scale = [3, 40, 127, 127][n]
+    plan = [(0, 3, 0), (5, 40, 2), (7, 127, 6), (2, 127, 4), (6, 127, 3), (1, 64, 4)]
+    for block, scale, flags in plan:
         drains = []
         for _ in range(4):
             stream = []
@@ -198,8 +199,11 @@ def main():
                 else:
                     stream.append([rng.randint(-scale, scale) for _ in range(8)])
             drains.append(stream)
-        terms = drain_update(memory, block, drains)
-        drain_lines.append(hexw(block, 128))
+        if flags & 1:
+            terms = [0] * 16
+        else:
+            terms = drain_update(memory, block, drains)
+        drain_lines.append(hexw(block | (flags << 4), 128))
         for j in range(384):
             for e in range(4):
                 beat = pack(drains[e][2 * j]) | (pack(drains[e][2 * j + 1]) << 64)
@@ -207,7 +211,7 @@ def main():
         cov_lines += [hexw(t, 25) for t in terms]
 
     files = {
-        "params.hex": [hexw(len(setups), 32), hexw(len(blocks), 32)],
+        "params.hex": [hexw(len(setups), 32), hexw(len(plan), 32)],
         "solve.hex": solve_lines,
         "bank_init.hex": [hexw(w, 64) for w in init],
         "drain.hex": drain_lines,
