@@ -47,7 +47,8 @@ Unit               Function
 ``eng_code``       long scrambling codes, despread and respread states,
                    block-start states, OVSF chips
 ``eng_state``      RM_IHPSG13_1P_256x64_c2_bm_bist: weights, estimates,
-                   decisions, per-block configuration, symbol queue
+                   decisions, symbol queue; one set of gain units on its
+                   read word for the amplitudes G
 ``eng_seq``        segment order, bank-slot rotation, request addresses, passes
 ``eng_cfg``        shadow registers, commit, block configuration sets, latency
                    monitor, status
@@ -102,8 +103,8 @@ Period m starts in the cycle after the sample of half-chip 256 of block m+1
 is accepted, which is about 4,096 cycles after the strobe that opens block
 m+1. Every sample that pass A reads (up to half-chip 254 of block m+1) is
 then in its bank. Pass A starts with the period. Pass B starts once every
-engine has raised ``ctl_done`` and the top has written the last residual word
-of pass A's drain. If pass B of period m-1 has not ended when period m is
+engine has raised ``ctl_done``, the top has written the last residual word
+of pass A's drain and the covariance has taken its last position. If pass B of period m-1 has not ended when period m is
 due, period m starts when it ends and ``STATUS.overrun`` is set.
 
 2.2 Order of residual reads and writes
@@ -140,39 +141,47 @@ delay spread up to 255 half-chips, the largest that the delay field allows.
 ``top_seq`` keeps a valid bit for each of the last eight blocks. Block b is
 valid when its stage 1 ran after the last core reset. A pass whose despread
 block is not valid despreads nothing and sends no symbols. A pass whose
-respread block is not valid respreads nothing and drains zeros. After a core
+respread block is not valid respreads nothing and drains zeros. The top
+takes its 384 beats, writes no bank word and leaves a covariance of 0, so
+that a sample of -128 is never changed by an update of 0. After a core
 reset the first strobe opens block 0, so period 0 is the first that runs.
 
 3 Cycle budget
 ==============
 
 The cycle count of one pass with F fingers and a delay spread of at most 255
-half-chips is derived below. The despread path and the respread path run in
-parallel, and the pass takes the longer of the two.
+half-chips is derived below from the RTL's own stage costs. The despread
+path and the respread path run in parallel, and the pass takes the longer of
+the two.
 
 ==================================================  ========  ========  ========  ========
 Item                                                F = 8     F = 12    F = 13    F = 14
 ==================================================  ========  ========  ========  ========
-solve, four reciprocals and 108 products             190       190       190       190
-broadcast of the inverse                            16        16        16        16
-weights, 16 products per finger                     128       192       208       224
+solve and broadcast of the inverse                  240       240       240       240
+weights, 25 cycles per finger                       200       300       325       350
 despread, F x 256 finger-chips                      2,048     3,072     3,328     3,584
-decision tail and pipeline                          24        24        24        24
-despread path                                       2,406     3,494     3,766     4,038
+estimate and decision tail                          80        80        80        80
+despread path                                       2,568     3,692     3,973     4,254
 respread, F x 256 read-add-writes                   2,048     3,072     3,328     3,584
 drain, 384 bubbles of two positions                 384       384       384       384
-join, pulse filter and bank write flush             36        36        36        36
-respread path                                       2,468     3,492     3,748     4,004
-pass, the longer path                               2,468     3,494     3,766     4,038
-period, two passes                                  4,936     6,988     7,532     8,076
-margin against 8,192 cycles                         39.7%     14.7%     8.1%      1.4%
+drain tail after the respread                       160       160       160       160
+join, pulse filter and bank write flush             25        25        25        25
+respread path                                       2,617     3,641     3,897     4,153
+pass, the longer path                               2,617     3,692     3,973     4,254
+period, two passes                                  5,234     7,384     7,946     8,508
+margin against 8,192 cycles                         36%       9.9%      3.0%      -3.9%
 ==================================================  ========  ========  ========  ========
+
+The design meets the block rate up to F = 13. At F = 14 the period would run
+316 cycles over, so that size is not offered. ``FINGERS`` is 12, and the
+sustained workload measures 7,387 cycles.
 
 A drain bubble is a cycle in which the respread issues no ring read. It frees
 port A for one position and, three cycles later, port B for the next, so one
-bubble gives one beat of two positions (section 5.4). The period's cycle
-count is reported in ``PERIOD_MAX``, and the sustained workload prints it as
-``FIGURE block_cycles``.
+bubble gives one beat of two positions (section 5.4). The top takes one beat
+every two cycles (section 5.5), so the drain's tail after the respread is
+short. The period's cycle count is reported in ``PERIOD_MAX``, and the
+sustained workload prints it as ``FIGURE block_cycles``.
 
 3.1 State SRAM accesses
 -----------------------
@@ -269,7 +278,8 @@ The despread product is p = x conj(S(k)), so
 
 The DPDCH sum of symbol j, over chips j SF to (j+1) SF - 1, is Yd(j) = sum of
 cd(k) p. The DPCCH sum over the block is Yc = sum of p. Both are kept to 20
-bits and cannot overflow. In stage 2 the finger's own stage-1 signal is
+bits and cannot overflow. Their magnitude never exceeds 130,560, so the
+RTL keeps 18 bits. In stage 2 the finger's own stage-1 signal is
 added back before anything reads the sums:
 
 * Yd(j) += 2 SF g1d(j),
@@ -389,7 +399,9 @@ During each drain, the updated residual x at the even positions q = 0, 2,
 * R(i,l) += (xI(i) xI(l) + xQ(i) xQ(l), xQ(i) xI(l) - xI(i) xQ(l)) for i < l,
 
 from R = 0 at the start of the drain. These are 4 real and 6 complex terms
-of 25 bits.
+of 25 bits. The covariance takes one position every 8 cycles from a 4-entry
+FIFO, and the drain waits only while that FIFO is full. No position enters
+the sum before the solver has loaded the previous one.
 
 4.12 Solver
 -----------
@@ -458,7 +470,9 @@ cycles after the read. A position touched again within that window takes
 the value in flight, and the SRAM's read data is not used in a cycle in
 which port B writes that address. A written flag per position (512 flops)
 is set by a respread write and cleared by a drain read, so a drain read of
-an unwritten position gives 0 and no clearing writes are needed.
+an unwritten position gives 0 and no clearing writes are needed. A drain
+beat clears the flags of both of its positions when port A reads the even
+one, and no respread write reaches the odd position before port B reads it.
 
 5.4 Drain
 ---------
@@ -472,6 +486,20 @@ part, and every position may be drained once the respread is complete. The
 respread of round s must not write position q + 512 before q is drained, so
 it waits while dmax + 16 s + 15 - 512 is not below the drain front. The
 pulse filter in ``top_resid`` extends the update by 7 positions at both ends.
+dmin and dmax are found one finger per cycle after the respread's set-up.
+Until then dmin is 0, so nothing drains early and only round 0 can issue.
+
+5.5 Residual update
+-------------------
+
+Position q of the drain is updated in lane q[1], which uses the banks of
+that parity. A lane reads in one of the top's slots of its bank and writes
+the result two slots (4 cycles) later, so the two lanes update one position
+per cycle and take one drain beat every 2 cycles. The filter output is held
+to 9 bits, which leaves every result unchanged. In one cycle the top can
+read one of its four banks, write the residual to another and write a
+sample to a third. A sample write goes before a residual read of the same
+bank, and a residual write goes before a sample write of the same bank.
 
 6 Clocks, resets and modes
 ==========================
@@ -485,6 +513,8 @@ cross between them, each through a two-stage synchronizer. The write data,
 address and read data are held stable while they cross, and are taken under
 the synchronized handshake. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``eddy_clock_gate`` wrapper, with the test enable driven by ``scan_en``.
+Registers with a shared load enable are clocked through them, such as the
+finger accumulator file, the block records and the solver's matrix.
 
 6.2 Resets
 ----------
