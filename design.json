@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=config",
       "+test=backpressure",
+      "+test=symbol_drop",
       "+test=reset_core",
       "+test=reset_core +pending_access",
       "+test=reset_cfg +cut_sweep",

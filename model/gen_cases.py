@@ -158,6 +158,19 @@ def backpressure():
     return sc
 
 
+@case
+def symbol_drop():
+    sc = ch.Scenario('symbol_drop', blocks=12, noise_power=4.0, seed=101)
+    rng = np.random.default_rng(1)
+    workload_users(sc, rng, start=1)
+    sc.schedule()
+    # Six times the stall that the queues absorb, from within block 3's symbols
+    sc.ready_pattern = 2
+    sc.ready_low = 18000
+    sc.ready_start = 6 * em.BLOCK_LINES + 50
+    return sc
+
+
 def light_users(sc, rng, start, frame=None, numbers=None):
     table = [(0, 0, 8, (0, 13, 50, 70)), (1, 1, 64, (7, 30, 100, 255)),
              (2, 2, 256, (40, 47, 130, 201)), (3, 0, 16, (90, 95, 150, 240))]
@@ -317,8 +330,8 @@ def write_case(sc, directory, dump=None, top=True):
 
 
 DUMPS = {'eng_smoke': (0,), 'workload': (0,)}
-TOP_CASES = ['workload', 'config', 'backpressure', 'reset_core', 'reset_cfg', 'reset_min',
-             'r1_parity', 'r3_single', 'r4_delays', 'r5_slot']
+TOP_CASES = ['workload', 'config', 'backpressure', 'symbol_drop', 'reset_core', 'reset_cfg',
+             'reset_min', 'r1_parity', 'r3_single', 'r4_delays', 'r5_slot']
 
 
 def main():

@@ -33,7 +33,16 @@ module eddy_pic_tb;
   localparam logic [11:0] ADDR_STATUS    = 12'h003;
   localparam logic [11:0] ADDR_PERIOD    = 12'h004;
   localparam int          LOCAL_LATENCY  = 'h90;
+  localparam int          LOCAL_STATUS   = 'h81;
   localparam int          BANK_LATENCY   = 5;
+
+  localparam int          BLOCK_LINES    = 512;
+  localparam int          PERIOD_LINE    = 256;
+  localparam int          BLOCK_TAGS     = 128;
+  localparam int          MAX_USER_BLOCK = 32;
+  localparam int          STALL_LIMIT    = 3000;
+  localparam int          QUEUE_DRAIN    = 4 * 96;
+  localparam int          PERIOD_LIMIT   = 8192;
 
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
@@ -123,6 +132,9 @@ module eddy_pic_tb;
   bit    min_reset;
   bit    pending_access;
   bit    figures;
+  bit    drop_run;
+  int    first_strobe_line;
+  int    stall_end_line;
   real   clk_period_ns;
 
   // ---------------------------------------------------------------------------
@@ -143,6 +155,15 @@ module eddy_pic_tb;
   bit          read_pending;
   bit          request_in_reset;
   int          core_reset_edges;
+  bit          flags_checked;
+
+  // Whole-block accounting of the drop run, per user in symbols.hex order
+  int          block_size  [USERS][$];
+  int          block_taken [USERS];
+  int          drops       [ENGINES];
+  int          dropped_blocks;
+  int          late_blocks;
+  int          late_complete;
 
   // ---------------------------------------------------------------------------
   // Verdict
@@ -216,6 +237,12 @@ module eddy_pic_tb;
     read_pending     = 1'b0;
     request_in_reset = 1'b0;
     core_reset_edges = 0;
+    flags_checked    = 1'b0;
+    dropped_blocks   = 0;
+    late_blocks      = 0;
+    late_complete    = 0;
+    foreach (block_taken[user]) block_taken[user] = 0;
+    foreach (drops[engine]) drops[engine] = 0;
 
     load_case();
 
@@ -225,6 +252,7 @@ module eddy_pic_tb;
       drive_samples();
       run_operations();
       end_of_run();
+      if (drop_run) drop_flags_at_stall();
     join_none
 
     repeat (min_reset ? MIN_RESET : RESET_CYCLES) @(posedge cfg_clk);
@@ -297,7 +325,92 @@ module eddy_pic_tb;
                 + 100_000 + 4_000 * longint'(reg_count);
     $display("case %s: %0d samples, %0d register operations, %0d symbols, clk %.3f ns",
              test_name, sample_count, reg_count, symbol_count, clk_period_ns);
+
+    // A stall beyond the stated limit may drop whole blocks of a user
+    drop_run = (ready_mode == 2 && stall_length > STALL_LIMIT);
+    if (drop_run) begin
+      $display("sym_ready low for %0d cycles from sample line %0d, beyond the limit of %0d: whole-block drop checks",
+               stall_length, stall_line, STALL_LIMIT);
+      load_user_blocks();
+    end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // User blocks of the drop run
+  // ---------------------------------------------------------------------------
+
+  // Block tags stand for block numbers only in a case without core resets and
+  // with fewer than 128 blocks.
+  task automatic load_user_blocks();
+    logic [31:0] word;
+    logic [6:0]  tag;
+    int          index;
+    int          size;
+
+    for (int line = 0; line < reg_count; line++) begin
+      if (regs[line][47:44] == OP_CORE_RESET || regs[line][47:44] == OP_BOTH_RESETS) begin
+        fail("the drop run needs a case without core resets");
+        finish_run();
+      end
+    end
+    if (sample_count >= BLOCK_LINES * BLOCK_TAGS) begin
+      fail("the drop run needs a case of fewer than 128 blocks");
+      finish_run();
+    end
+
+    first_strobe_line = -1;
+    for (int line = 0; line < sample_count && first_strobe_line < 0; line++)
+      if (samples[line][64]) first_strobe_line = line;
+    if (first_strobe_line < 0) begin
+      fail("samples.hex holds no block strobe");
+      finish_run();
+    end
+    stall_end_line = stall_line + (stall_length + QUEUE_DRAIN + SAMPLE_SPACING - 1) / SAMPLE_SPACING;
+
+    // Split each user's symbols into blocks of 256/SF words, index 0 upwards
+    for (int user = 0; user < USERS; user++) begin
+      index = 0;
+      for (int n = 0; n < expected[user].size(); n++) begin
+        word = expected[user][n];
+        if (n == 0 || word[20:16] == 0 || word[31:25] != tag) begin
+          block_size[user].push_back(0);
+          index = 0;
+          late_blocks += after_stall(word[31:25]);
+        end
+        if (word[20:16] != index)
+          fail($sformatf("symbols.hex line %0d: index %0d in block %0d of user %0d, expected %0d",
+                         expected_line[user][n], word[20:16], word[31:25], user, index));
+        block_size[user][block_size[user].size() - 1]++;
+        tag = word[31:25];
+        index++;
+      end
+      for (int n = 0; n < block_size[user].size(); n++) begin
+        size = block_size[user][n];
+        if (size > MAX_USER_BLOCK || (size & (size - 1)) != 0)
+          fail($sformatf("user %0d holds a block of %0d symbols, which is not 256/SF", user, size));
+      end
+    end
+
+    if (late_blocks == 0) fail("the case holds no user block after the stall");
+    if (failures != 0) finish_run();
+    $display("stall over sample lines %0d to %0d with the queue drain, %0d user blocks after it",
+             stall_line, stall_end_line, late_blocks);
+  endtask
+
+  // Room for block b is reserved in pass B of period b+1, which starts at
+  // half-chip 256 of block b+2. Only a period that overlaps the stall and the
+  // drain of four full queues after it can find a queue without room.
+  function automatic int period_line(int block);
+    return first_strobe_line + BLOCK_LINES * (block + 2) + PERIOD_LINE;
+  endfunction
+
+  function automatic bit stall_may_drop(int block);
+    return period_line(block) <= stall_end_line && period_line(block) + BLOCK_LINES > stall_line;
+  endfunction
+
+  function automatic bit after_stall(int block);
+    return period_line(block) > stall_end_line;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Watchdog
@@ -350,7 +463,10 @@ module eddy_pic_tb;
   end
 
   always @(posedge clk) begin
-    if (armed && sym_valid && sym_ready) check_symbol(sym_data);
+    if (armed && sym_valid && sym_ready) begin
+      if (drop_run) check_block_symbol(sym_data);
+      else          check_symbol(sym_data);
+    end
   end
 
   function automatic void check_symbol(logic [31:0] word);
@@ -369,6 +485,91 @@ module eddy_pic_tb;
       end
       void'(expected[user].pop_front());
       void'(expected_line[user].pop_front());
+    end
+  endfunction
+
+  // A block that a later block of its user overtakes counts as dropped. A block
+  // once started must run to its end in index order.
+  function automatic void check_block_symbol(logic [31:0] word);
+    int          user;
+    int          skip;
+    int          offset;
+    logic [31:0] head;
+
+    user = word[24:21];
+    symbols_seen++;
+    if ($isunknown(word)) begin
+      fail($sformatf("symbol word 0x%08x holds unknown bits", word));
+      return;
+    end
+
+    if (block_taken[user] == 0) begin
+      skip   = 0;
+      offset = 0;
+      while (skip < block_size[user].size() && expected[user][offset][31:25] != word[31:25]) begin
+        offset += block_size[user][skip];
+        skip++;
+      end
+      if (skip == block_size[user].size()) begin
+        fail($sformatf("symbol 0x%08x of user %0d (block %0d, index %0d) was not expected",
+                       word, user, word[31:25], word[20:16]));
+        return;
+      end
+      repeat (skip) drop_user_block(user);
+    end
+
+    head = expected[user][0];
+    if (word[31:16] !== head[31:16]) begin
+      fail($sformatf("user %0d sent block %0d index %0d where block %0d index %0d was due: part of a block is missing",
+                     user, word[31:25], word[20:16], head[31:25], head[20:16]));
+    end else if (word !== head) begin
+      fail($sformatf("symbol of user %0d differs: got 0x%08x, expected 0x%08x (symbols.hex line %0d)",
+                     user, word, head, expected_line[user][0]));
+    end
+    void'(expected[user].pop_front());
+    void'(expected_line[user].pop_front());
+    block_taken[user]++;
+
+    if (block_taken[user] == block_size[user][0]) begin
+      if (after_stall(head[31:25])) late_complete++;
+      void'(block_size[user].pop_front());
+      block_taken[user] = 0;
+    end
+  endfunction
+
+  function automatic void drop_user_block(int user);
+    logic [31:0] head;
+    int          size;
+
+    head = expected[user][0];
+    size = block_size[user].pop_front();
+    dropped_blocks++;
+    drops[user / (USERS / ENGINES)]++;
+    $display("block %0d of user %0d dropped, %0d symbols (symbols.hex line %0d)",
+             head[31:25], user, size, expected_line[user][0]);
+    if (!stall_may_drop(head[31:25]))
+      fail($sformatf("block %0d of user %0d is missing, but its pass B lies clear of the stall",
+                     head[31:25], user));
+    repeat (size) begin
+      void'(expected[user].pop_front());
+      void'(expected_line[user].pop_front());
+    end
+  endfunction
+
+  // A block cut short at the end, then every block that never came
+  function automatic void close_user_blocks();
+    for (int user = 0; user < USERS; user++) begin
+      if (block_taken[user] != 0) begin
+        fail($sformatf("block %0d of user %0d: %0d of %0d symbols arrived", expected[user][0][31:25], user,
+                       block_taken[user], block_size[user][0]));
+        repeat (block_size[user][0] - block_taken[user]) begin
+          void'(expected[user].pop_front());
+          void'(expected_line[user].pop_front());
+        end
+        void'(block_size[user].pop_front());
+        block_taken[user] = 0;
+      end
+      while (block_size[user].size() != 0) drop_user_block(user);
     end
   endfunction
 
@@ -587,16 +788,31 @@ module eddy_pic_tb;
     wait (all_sent);
     repeat (tail_cycles) @(posedge clk);
     wait (ops_done);
+    wait (flags_checked || !drop_run);
     @(posedge cfg_clk);
 
-    // No sample lost
+    if (drop_run) begin
+      close_user_blocks();
+      $display("%0d user blocks dropped, %0d of %0d after the stall complete", dropped_blocks,
+               late_complete, late_blocks);
+      if (dropped_blocks == 0) fail("no user block was dropped during a stall beyond the stated limit");
+      if (late_complete != late_blocks)
+        fail($sformatf("only %0d of %0d user blocks after the stall arrived complete", late_complete, late_blocks));
+    end
+
+    // No sample lost, no late period
     reg_read(ADDR_STATUS, status);
     $display("STATUS 0x%08x", status);
     if (status[3] !== 1'b0) fail("STATUS.fifo_overflow is set: a sample was lost");
+    if (status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
 
     reg_read(ADDR_PERIOD, period);
     if (period_bound != 0 && period[13:0] > period_bound)
       fail($sformatf("PERIOD_MAX is %0d, above the bound of %0d", period[13:0], period_bound));
+    if (drop_run && period[13:0] > PERIOD_LIMIT)
+      fail($sformatf("PERIOD_MAX is %0d: the passes waited for the receiver", period[13:0]));
+
+    check_drop_flags();
 
     if (figures) begin
       most  = 0;
@@ -617,12 +833,48 @@ module eddy_pic_tb;
     end
 
     for (int user = 0; user < USERS; user++) begin
-      if (expected[user].size() != 0)
+      if (!drop_run && expected[user].size() != 0)
         fail($sformatf("user %0d: %0d expected symbol(s) never came, first 0x%08x (symbols.hex line %0d)",
                        user, expected[user].size(), expected[user][0], expected_line[user][0]));
     end
     $display("%0d symbols checked in %0d cycles", symbols_seen, cycle);
     finish_run();
+  endtask
+
+  // No engine may flag a drop before the stall begins
+  task automatic drop_flags_at_stall();
+    logic [31:0] status;
+    wait (ops_done && lines_sent > stall_line);
+    @(posedge cfg_clk);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_read(engine_addr(engine, LOCAL_STATUS), status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS.symbol_drop of engine %0d is set before the stall", engine));
+    end
+    flags_checked = 1'b1;
+  endtask
+
+  // STATUS.symbol_drop is set exactly in the engines that dropped a block
+  task automatic check_drop_flags();
+    logic [31:0] status;
+    logic [11:0] addr;
+
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      addr = engine_addr(engine, LOCAL_STATUS);
+      reg_read(addr, status);
+      $display("engine %0d STATUS 0x%08x, %0d user blocks dropped", engine, status, drops[engine]);
+      if (status[1] !== (drops[engine] != 0)) begin
+        fail($sformatf("STATUS.symbol_drop of engine %0d is %b after %0d dropped user blocks",
+                       engine, status[1], drops[engine]));
+      end else if (status[1]) begin
+        reg_write(addr, 32'h0);
+        reg_read(addr, status);
+        if (status[1] !== 1'b1) fail($sformatf("STATUS.symbol_drop of engine %0d cleared by writing 0", engine));
+        reg_write(addr, 32'h2);
+        reg_read(addr, status);
+        if (status[1] !== 1'b0) fail($sformatf("STATUS.symbol_drop of engine %0d stays set after writing 1", engine));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
