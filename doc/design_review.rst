@@ -57,10 +57,10 @@ S1     A commit during block 10 takes effect at the     serious   The set taken 
        strobe opening block 11, but stage 1 of block              serves stage 1 of block n, and up to two waiting    SF first changed in block 11); model check
        10 starts 4,096 cycles later and despreads it              sets are held until their periods start (4.9).
        with the new SF.
-S2     The receiver holds ``sym_ready`` low for         serious   The passes never wait for the receiver. Each        bench run ``backpressure`` (a stall within the
-       several blocks; a full symbol queue stalls                 engine queue holds 96 words; a user's block that    limit loses nothing)
-       the passes, which the strobe can't wait for.               doesn't fit is dropped whole and
-                                                                  ``STATUS.symbol_drop`` is set (interface 1.2).
+S2     The receiver holds ``sym_ready`` low for         serious   The passes never wait for the receiver. Each        bench runs ``backpressure`` (a stall within the
+       several blocks; a full symbol queue stalls                 engine queue holds 96 symbols; a user's block       limit loses nothing) and ``symbol_drop`` (an
+       the passes, which the strobe can't wait for.               that doesn't fit is dropped whole and               18,000-cycle stall drops whole user blocks only,
+                                                                  ``STATUS.symbol_drop`` is set (interface 1.2).      sets the flags and keeps the rate)
 S3     After a core reset or a late commit nothing      serious   Each user's frame starts at a programmed block      bench run ``reset_core`` (reprogramming after a
        ties the long code to the radio frame, so the              count, and a core reset leaves every user idle      core reset, frame start on the block count)
        code restarts at the wrong phase.                          until it is programmed again (4.4, 6.2).
