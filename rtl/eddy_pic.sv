@@ -54,6 +54,20 @@ module eddy_pic (
     .rst_out_n (ctrl_rst_n)
   );
 
+  // One more synchronizer at each engine's port, so that the core reset
+  // crosses the die to two flops only and each engine's own reset tree
+  // starts at its corner. The engines leave reset two cycles after the top.
+  logic [3:0] engine_rst_n;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine_reset
+    eddy_reset_sync u_reset (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (engine_rst_n[engine])
+    );
+  end
+
   // ---------------------------------------------------------------------------
   // Engine nets
   // ---------------------------------------------------------------------------
@@ -98,7 +112,7 @@ module eddy_pic (
 
   eddy_engine u_engine0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:0]),
@@ -136,7 +150,7 @@ module eddy_pic (
 
   eddy_engine u_engine1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:6]),
@@ -174,7 +188,7 @@ module eddy_pic (
 
   eddy_engine u_engine2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[17:12]),
@@ -212,7 +226,7 @@ module eddy_pic (
 
   eddy_engine u_engine3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:18]),
