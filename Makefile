@@ -1,0 +1,11 @@
+# ==============================================================================
+# Makefile
+# Eddy-PIC implementation: synthesis and layout of both levels
+# ==============================================================================
+
+THREADS ?= 6
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := place-engine

@@ -1,0 +1,119 @@
+=============================
+Eddy-PIC integration notes
+=============================
+
+The engine, ``eddy_engine``, is laid out once and placed four times at the
+top, ``eddy_pic``, in the orientations R0, MX, MY and R180. The top sees it as
+a block with one LEF abstract and one Liberty view per corner, written from
+the placed engine. This note gives the engine's port budgets, the floorplan
+that both levels share, the clock and reset entry, and what the top expects
+of the abstract.
+
+1 Engine port budgets
+=====================
+
+1.1 Derivation
+--------------
+
+Every engine port is timed on ``clk`` against the mean clock arrival at the
+engine's registers. On the other side of each port stands one of the top's
+ingress or return registers (specification, section 5.1), placed in the
+crossbar channel at the end of the engine's crossbar edge. A top-to-engine
+path therefore spends the following at the slow corner, with 5% derates.
+
+==============================================  ========
+Item                                            ns
+==============================================  ========
+Clock to output of the top's register           0.45
+Wire from the channel to the engine pin         0.60
+Skew between the top's and the engine's trees   0.50
+Sum                                             1.55
+Budget                                          2.00
+==============================================  ========
+
+The clock-to-output figure is that of ``sg13g2_dfrbpq_1`` at 40 fF and a 0.1
+ns clock slew (0.41 ns) with the late derate. The wire allows up to 600 um on
+Metal3 and Metal4 with one repeater, which covers the port span of 560 um at
+the end of the crossbar edge. The skew share is the 0.5 ns reserve of the
+insertion budget (specification, section 7.1). An engine-to-top path spends
+the same wire and skew and the top register's setup time (about 0.2 ns), so
+the output budget is also 2.0 ns. The engine then has 5.89 ns for the logic
+behind each input (8.138 ns less the budget and 0.25 ns of uncertainty).
+
+``regen_ready`` and ``sym_ready`` are not registered in the top. They are
+formed in ``top_resid`` and ``top_sym`` from the valid outputs of all four
+engines, so the path runs from one engine's register across the centre column
+and back into every engine. Those two inputs get 4.0 ns, which leaves the top
+2.0 ns beyond a registered port for the round trip and the join.
+
+1.2 Budgets
+-----------
+
+The engine's budgets in ``constraints/eddy_engine.sdc`` are listed in the
+following table, by group of ports. The registered inputs are ``rst_n``,
+``eng_id``, ``ctl_*`` (but ``ctl_done``), ``rinv_*``, ``bank_rsp_*``,
+``reg_valid``, ``reg_write``, ``reg_addr`` and ``reg_wdata``. The joined
+inputs are ``regen_ready`` and ``sym_ready``. The outputs are all other
+ports but the test ports (``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``). Minimum delays are 0 on every port.
+
+===================  =========  ==========  ===========
+Group                Direction  func        test modes
+===================  =========  ==========  ===========
+Registered inputs    in         2.0 ns      25%
+Joined inputs        in         4.0 ns      25%
+Outputs              out        2.0 ns      25%
+Test inputs          in         25%         25%
+Test outputs         out        25%         25%
+===================  =========  ==========  ===========
+
+In the test modes the period is 40 ns, so 25% is 10 ns.
+
+2 Floorplan
+===========
+
+The engine is 1,120.32 x 1,598.94 um (2,334 sites by 423 rows), so that the
+mirrored copies stay on the cells' grid and on the tracks of the top. In its
+own frame the crossbar edge is east and every port sits on it above y =
+1,000 um, the end nearest the die's horizontal centre line in the R0 copy.
+The three SRAMs stand at the south-west corner. The two ring SRAMs are turned
+so that their pin edges face one 80 um channel, and the state SRAM lies on
+top of them with its pins facing north into the logic. The SRAMs keep R0 or
+MX, so that their Metal4 supply pins stay upright under the Metal5 straps.
+
+The top die is 3,300.48 x 3,250.80 um. The engines fill the corners, with a
+channel of 37.8 um (10 rows) between the two west engines and between the two
+east engines. The samples enter and the symbols leave through those two
+channels, and every other port is on the south edge within the centre
+column. The eight banks are stacked in the centre column, R0 and MX in
+turn from the south, around a crossbar channel of 150 um on the horizontal
+centre line, with 60 um channels for the bank data registers between the
+pairs that face each other.
+
+3 Clock and reset entry
+=======================
+
+``clk`` enters the top on the south edge and reaches each engine's ``clk``
+pin, at the end of its crossbar edge, from the crossbar channel. The
+engine's tree has 2.8 ns of the 5.1 ns insertion limit, and the top's trunk
+to the engine pins and banks 1.8 ns. The engine takes the synchronized core
+reset from the top as a plain timed input. It holds no synchronizer of its
+own, and its only clock is ``clk``.
+
+4 What the top expects of the engine abstract
+=============================================
+
+The abstract lies in ``build/eddy_engine/abstract``. The top expects the
+following of it.
+
+* ``eddy_engine.lef`` has the engine's outline, its signal pins on Metal2 and
+  Metal3 at the crossbar edge, its supply pins ``VDD`` and ``VSS`` as the
+  TopMetal1 straps, and obstructions up to TopMetal1. The top joins the
+  supply pins from TopMetal2 straps that cross the engine.
+* ``eddy_engine_<corner>.lib`` exists for slow_1p08V_125C, typ_1p20V_25C and
+  fast_1p32V_m40C, each written in a run of its own from the engine's
+  SDC without port drivers, so that each corner has its own clock-to-output
+  and the top's drivers are not counted twice.
+* Until the engine has a clock tree, the views time its clock as ideal. They
+  must be written again from the routed engine before the top's tree is
+  balanced against them.

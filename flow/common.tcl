@@ -1,0 +1,311 @@
+# ==============================================================================
+# common.tcl
+# Kit views, wire values and procedures for both levels
+# ==============================================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out_dir  $::env(OUT_DIR)
+set src_dir  [file dirname [file normalize [info script]]]
+
+# Sign-off reads layouts with the platform's LEF, which lacks some via rules
+# of the kit's, so the layout is built with the same files.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+
+proc sram_lef {master} {
+    set lef $::platform/lef/$master.lef
+    if {[file exists $lef]} { return $lef }
+    return $::kit/sg13g2_sram/lef/$master.lef
+}
+
+# Corner names of the cells and of the SRAMs
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(typ)  typ_1p20V_25C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ)  typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach master $::sram_masters { read_lef [sram_lef $master] }
+    foreach lef $::block_lefs { read_lef $lef }
+}
+
+proc read_libs {corner} {
+    read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+    foreach master $::sram_masters {
+        read_liberty $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
+    }
+    foreach lib [block_libs $corner] { read_liberty $lib }
+}
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+}
+
+proc open_stage {stage {corner slow}} {
+    read_libs $corner
+    read_db $::out_dir/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    write_db $::out_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Tracks and layers
+# ------------------------------------------------------------------------------
+
+# The platform's tracks miss the cells' grid, so every routing layer below the
+# thick metals gets the cells' own pitches.
+proc make_level_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+proc block {} { return [ord::get_db_block] }
+
+proc insts_of_master {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    set dbu    [[[block] getTech] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc snap_up {value pitch} {
+    return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+# Cells and macros over the core, as sign-off counts utilization
+proc utilization {} {
+    set dbu  [[[block] getTech] getDbUnitsPerMicron]
+    set core [[block] getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [expr {100.0 * $used / $core_area}]
+}
+
+proc count_cells {} {
+    set cells 0
+    set macros 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { incr macros } else { incr cells }
+    }
+    return [list $cells $macros]
+}
+
+# One line of figures a stage, read into runs/runs.csv
+proc write_figures {stage} {
+    estimate_parasitics -placement
+    set wns  [sta::worst_slack -max]
+    set tns  [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
+    lassign [count_cells] cells macros
+    set area [expr {[sta::format_area [rsz::design_area] 0]}]
+    set line [format "stage=%s wns=%.3f tns=%.2f hold=%.3f util=%.1f cells=%d macros=%d area=%s" \
+                  $stage $wns $tns $hold [utilization] $cells $macros $area]
+    puts $line
+    set out [open $::out_dir/$stage.figures w]
+    puts $out $line
+    close $out
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The odb cannot swap masters with other pins, so each flop is rebuilt under
+# its own name with the same connections and its scan enable on scan_en.
+proc scan_swap {} {
+    set scan_en [port_net scan_en]
+    set swapped 0
+    foreach {plain scan} $::scan_pairs {
+        set master [[ord::get_db] findMaster $scan]
+        foreach inst [insts_of_master $plain] {
+            set name  [$inst getName]
+            set conns {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} { lappend conns [[$iterm getMTerm] getName] $net }
+                }
+            }
+            odb::dbInst_destroy $inst
+            set new [odb::dbInst_create [block] $master $name]
+            foreach {pin net} $conns { [$new findITerm $pin] connect $net }
+            [$new findITerm SCE] connect $scan_en
+            incr swapped
+        }
+    }
+    puts "scan_swap: $swapped flops swapped"
+    return $swapped
+}
+
+# Clock root of a flop: the port reached back through buffers, inverters and
+# clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set in [$cell findITerm CLK]
+        if {$in eq "NULL"} { set in [$cell findITerm A] }
+        if {$in eq "NULL"} { return "" }
+        set net [$in getNet]
+    }
+    return ""
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Stitch the flops of one clock into chains by location: the flops are cut into
+# vertical strips of equal count, one a chain, each walked in a serpentine of
+# bands of rows. A chain never ends on the first stage of a synchronizer, whose
+# output would reach scan_out before it settles.
+proc scan_stitch {clock chain_ports max_length {band_rows 4}} {
+    set flops {}
+    foreach {plain scan} $::scan_pairs {
+        foreach inst [insts_of_master $scan] {
+            if {[clock_root $inst] eq $clock} { lappend flops [list $inst {*}[inst_center $inst]] }
+        }
+    }
+    set count  [llength $flops]
+    set chains [llength $chain_ports]
+    if {$count == 0} { error "scan_stitch: no flops on $clock" }
+    set length [expr {($count + $chains - 1) / $chains}]
+    # Over-long chains are stitched anyway, so that the layout goes on; the
+    # floorplan check fails on them.
+    if {$length > $max_length} {
+        puts "scan_stitch: WARNING $count flops on $clock need chains of $length, over $max_length"
+    }
+
+    set dbu  [[[block] getTech] getDbUnitsPerMicron]
+    set band [expr {int($band_rows * 3.78 * $dbu)}]
+    set flops [lsort -integer -index 1 $flops]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set keyed {}
+        foreach flop $strip {
+            lassign $flop inst x y
+            set row [expr {$y / $band}]
+            lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+        }
+        set order [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] { lindex $item 0 }]
+
+        set last [lindex $order end]
+        if {[string match *sync*stage1* [$last getName]] && [llength $order] > 1} {
+            set order [lreplace $order end-1 end $last [lindex $order end-1]]
+        }
+
+        lassign [lindex $chain_ports $chain] in_port out_port
+        set previous [port_net $in_port]
+        foreach inst $order {
+            [$inst findITerm SCD] connect $previous
+            set q [$inst findITerm Q]
+            set previous [$q getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create [block] "scan_q_[llength $lengths]_[$inst getName]"]
+                $q connect $previous
+            }
+        }
+        connect_output_port $out_port $previous
+        lappend lengths [llength $order]
+    }
+    puts "scan_stitch: $clock $count flops in chains of $lengths"
+    return $lengths
+}
+
+# Drive an output port from a net, removing the tie cell that held it
+proc connect_output_port {name net} {
+    set bterm [[block] findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL" && $old ne $net} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+        }
+        $bterm disconnect
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $bterm connect $net
+}

@@ -1,0 +1,12 @@
+# ==============================================================================
+# scan_swap.tcl
+# Engine flops swapped for scan flops
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage floorplan
+
+scan_swap
+
+save_stage scan_swap

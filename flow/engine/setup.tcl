@@ -1,0 +1,72 @@
+# ==============================================================================
+# setup.tcl
+# Engine settings shared by its stage scripts
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+
+set design   eddy_engine
+set sdc_file $::env(SDC_FILE)
+
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_lefs   {}
+proc block_libs {corner} { return {} }
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die sides are whole rows and sites, so that the mirrored copies at the top
+# stay on the cells' grid and tracks.
+set site_width   0.48
+set row_height   3.78
+set die_width    [expr {2334 * $site_width}]
+set die_height   [expr {423 * $row_height}]
+set core_margin_x [expr {16 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+
+# SRAM stack at the south-west corner, ring pins facing a shared channel
+set sram_channel  80.0
+set sram_gap      10.0
+set macro_halo    10.0
+
+# Ports on the east edge, north end
+set pin_edge_from 1000.0
+
+# ------------------------------------------------------------------------------
+# Layers and grid
+# ------------------------------------------------------------------------------
+
+set min_layer    Metal2
+set max_layer    Metal5
+set pin_h_layer  Metal3
+set pin_v_layer  Metal2
+
+set strap5_width  2.0
+set strap5_pitch  40.0
+set strap_t1_width 4.0
+set strap_t1_pitch 60.0
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+set place_density 0.60
+set scan_chains   6
+set scan_max_len  1000
+
+# ------------------------------------------------------------------------------
+# Port and chain rules
+# ------------------------------------------------------------------------------
+
+# Every port sits on the crossbar edge, east in the engine's own frame
+proc expected_side {port} { return east }
+
+proc pin_in_span {bterm} {
+    set dbu [[[block] getTech] getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2 >= $::pin_edge_from * $dbu}]
+}
+
+proc own_chain {port} { return 1 }
+proc chain_clock {flop} { return [clock_root $flop] }

@@ -1,0 +1,211 @@
+# ==============================================================================
+# flow.mk
+# Stage rules of the engine and the top
+# ==============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS    = $(KIT)/sg13g2_stdcell
+SRAMS    = $(KIT)/sg13g2_sram
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+# The platform's LEF of an SRAM where it has one, as sign-off reads it
+sram_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef) $(SRAMS)/lef/$(1).lef)
+CELL_LIB = $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+ENGINE_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist
+CORNERS      = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+WRAPPERS   = rtl/eddy_sram_ring.sv rtl/eddy_sram_state.sv rtl/eddy_sram_bank.sv \
+             rtl/eddy_clock_gate.sv rtl/eddy_sync.sv rtl/eddy_reset_sync.sv
+ENGINE_RTL ?= rtl/eddy_engine.sv $(sort $(wildcard rtl/eng_*.sv)) $(WRAPPERS)
+TOP_RTL    ?= rtl/eddy_pic.sv $(sort $(wildcard rtl/top_*.sv)) $(WRAPPERS)
+
+ENGINE_SDC = constraints/eddy_engine.sdc
+TOP_SDC    = constraints/eddy_pic.sdc
+
+ENG = build/eddy_engine
+TOP = build/eddy_pic
+ABS = $(ENG)/abstract
+
+COMMON_TCL = flow/common.tcl
+
+# ------------------------------------------------------------------------------
+# Input sums
+# ------------------------------------------------------------------------------
+
+# A stage is redone only when the content of its inputs changes, not their
+# dates: the inputs are hashed into a .sum file, which is rewritten only when
+# the hash differs, and the stage depends on that file.
+# $(call input_sum,SUM_FILE,INPUT_FILES,SETTINGS_TEXT)
+define input_sum
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Engine synthesis
+# ------------------------------------------------------------------------------
+
+ENGINE_SYN_LIBS = $(CELL_LIB) $(foreach m,$(ENGINE_SRAMS),$(SRAMS)/lib/$(m)_slow_1p08V_125C.lib)
+ENGINE_SYN_LEFS = $(CELL_LEF) $(foreach m,$(ENGINE_SRAMS),$(call sram_lef,$(m)))
+
+$(eval $(call input_sum,$(ENG)/synth.sum,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE)))
+
+$(ENG)/synth.v: $(ENG)/synth.sum
+	SYN_RTL="$(ENGINE_RTL)" SYN_SDC=$(ENGINE_SDC) SYN_LIBS="$(ENGINE_SYN_LIBS)" \
+	SYN_LEFS="$(ENGINE_SYN_LEFS)" SYN_TECH_LEF=$(TECH_LEF) SYN_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) $(SYNTH_SCRIPT) eddy_engine $(ENG) > $(ENG)/synth.log 2>&1 || { tail -20 $(ENG)/synth.log; exit 1; }
+	tail -12 $(ENG)/synth.log
+
+.PHONY: synth-engine
+synth-engine: $(ENG)/synth.v
+
+# ------------------------------------------------------------------------------
+# Engine layout
+# ------------------------------------------------------------------------------
+
+ENGINE_TCL = $(COMMON_TCL) flow/engine/setup.tcl
+
+# $(call layout_stage,LEVEL_DIR,FLOW_DIR,SDC,STAGE,PREVIOUS_RESULT,EXTRA_INPUTS)
+define layout_stage
+$(eval $(call input_sum,$(1)/$(4).sum,$(5) $(3) $(COMMON_TCL) flow/$(2)/setup.tcl flow/$(2)/$(4).tcl $(6),$(THREADS)))
+$(1)/$(4).odb: $(1)/$(4).sum
+	OUT_DIR=$(1) NETLIST=$(1)/synth.v SDC_FILE=$(3) SDC_SCAN_FREE=1 ENGINE_ABSTRACT=$(ABS) \
+	$(PNR) $(PNR_LOG) $(1)/$(4).log flow/$(2)/$(4).tcl > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
+endef
+
+ENGINE_STAGES = floorplan scan_swap pdn global_place scan_stitch detail_place
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),floorplan,$(ENG)/synth.v))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),scan_swap,$(ENG)/floorplan.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),pdn,$(ENG)/scan_swap.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),global_place,$(ENG)/pdn.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),scan_stitch,$(ENG)/global_place.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),detail_place,$(ENG)/scan_stitch.odb))
+
+$(ENG)/placed.def: $(ENG)/detail_place.odb
+	@test -s $@
+
+ENGINE_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(ENGINE_SRAMS),$(call sram_lef,$(m)))
+
+$(ENG)/placed.png: $(ENG)/placed.def scripts/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" PICTURE_PNG=$@ \
+	$(VIEWER) scripts/picture.tcl > $(ENG)/picture.log 2>&1 || { tail -5 $(ENG)/picture.log; exit 1; }
+
+.PHONY: place-engine
+place-engine: $(ENG)/placed.def $(ENG)/placed.png
+	@cat $(ENG)/global_place.figures $(ENG)/detail_place.figures $(ENG)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Engine abstract
+# ------------------------------------------------------------------------------
+
+$(eval $(call input_sum,$(ABS)/abstract.sum,$(ENG)/detail_place.odb $(ENGINE_SDC) $(ENGINE_TCL) flow/engine/abstract.tcl,$(CORNERS)))
+
+$(ABS)/eddy_engine.lef: $(ABS)/abstract.sum
+	@mkdir -p $(ABS)
+	for corner in $(CORNERS); do \
+	    OUT_DIR=$(ENG) SDC_FILE=$(ENGINE_SDC) SDC_NO_DRIVERS=1 VIEW_CORNER=$$corner \
+	    $(PNR) $(PNR_LOG) $(ABS)/abstract_$$corner.log flow/engine/abstract.tcl > /dev/null \
+	    || { tail -20 $(ABS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-engine
+abstract-engine: $(ABS)/eddy_engine.lef
+
+# ------------------------------------------------------------------------------
+# Engine checks for CI
+# ------------------------------------------------------------------------------
+
+$(ENG)/checks.ok: $(ENG)/detail_place.odb flow/engine/checks.tcl
+	OUT_DIR=$(ENG) SDC_FILE=$(ENGINE_SDC) CHECK_STAGE=detail_place \
+	$(PNR) $(PNR_LOG) $(ENG)/checks.log flow/engine/checks.tcl > /dev/null || { grep -E '^(FAIL|checks)' $(ENG)/checks.log; exit 1; }
+	grep -E '^(FAIL|checks)' $(ENG)/checks.log
+	touch $@
+
+$(ENG)/equivalence.ok: $(ENG)/detail_place.odb $(ENG)/synth.v
+	EQ_DIR=$(ENG)/equivalence EQ_TOP=eddy_engine EQ_NETLIST=$(ENG)/placed.v EQ_STAGES=$(ENG)/stages \
+	EQ_RTL="$(ENGINE_RTL)" EQ_LIBS="$(ENGINE_SYN_LIBS)" EQ_CLOCKS=clk EQ_RESET=rst_n \
+	$(EQUIVALENCE)
+	touch $@
+
+$(ENG)/floorplan_check.ok: $(ENG)/placed.def scripts/check_floorplan.tcl $(ENGINE_TCL)
+	CHECK_DEF=$(ENG)/placed.def CHECK_LEVEL=engine CHECK_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	OUT_DIR=$(ENG) SDC_FILE=$(ENGINE_SDC) \
+	$(CHECKER) scripts/check_floorplan.tcl > $(ENG)/floorplan_check.log 2>&1 || { grep -E '^(MISS|ok|floorplan)' $(ENG)/floorplan_check.log; exit 1; }
+	grep -E '^(MISS|ok|floorplan)' $(ENG)/floorplan_check.log
+	touch $@
+
+.PHONY: ci-flow
+ci-flow: $(ENG)/checks.ok $(ENG)/equivalence.ok $(ENG)/floorplan_check.ok
+
+# A check is seen to fail on a deliberately bad floorplan
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	! CHECK_DEF=tests/cases/floorplan_bad/bad.def CHECK_LEVEL=engine \
+	  CHECK_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	  OUT_DIR=/tmp SDC_FILE=$(ENGINE_SDC) $(CHECKER) scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Top synthesis, with the engine as a hardened block
+# ------------------------------------------------------------------------------
+
+ABS_LIBS = $(foreach c,$(CORNERS),$(ABS)/eddy_engine_$(c).lib)
+TOP_SYN_LIBS = $(CELL_LIB) $(SRAMS)/lib/$(TOP_SRAMS)_slow_1p08V_125C.lib $(ABS)/eddy_engine_slow_1p08V_125C.lib
+TOP_SYN_LEFS = $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(ABS)/eddy_engine.lef
+
+$(eval $(call input_sum,$(TOP)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(ABS)/eddy_engine.lef $(ABS_LIBS),$(SYNTH_DONT_USE)))
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	SYN_RTL="$(TOP_RTL)" SYN_SDC=$(TOP_SDC) SYN_LIBS="$(TOP_SYN_LIBS)" \
+	SYN_LEFS="$(TOP_SYN_LEFS)" SYN_TECH_LEF=$(TECH_LEF) SYN_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) $(SYNTH_SCRIPT) eddy_pic $(TOP) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	tail -12 $(TOP)/synth.log
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.v
+
+# ------------------------------------------------------------------------------
+# Top layout
+# ------------------------------------------------------------------------------
+
+TOP_VIEWS = $(ABS)/eddy_engine.lef $(ABS_LIBS)
+
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),floorplan,$(TOP)/synth.v,$(TOP_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_swap,$(TOP)/floorplan.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),pdn,$(TOP)/scan_swap.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_place,$(TOP)/pdn.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_stitch,$(TOP)/global_place.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_place,$(TOP)/scan_stitch.odb))
+
+$(TOP)/placed.def: $(TOP)/detail_place.odb
+	@test -s $@
+
+TOP_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(ABS)/eddy_engine.lef
+
+$(TOP)/placed.png: $(TOP)/placed.def scripts/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_PNG=$@ \
+	$(VIEWER) scripts/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -5 $(TOP)/picture.log; exit 1; }
+
+$(TOP)/floorplan_check.ok: $(TOP)/placed.def scripts/check_floorplan.tcl $(COMMON_TCL) flow/top/setup.tcl
+	CHECK_DEF=$(TOP)/placed.def CHECK_LEVEL=top CHECK_LEFS="$(TOP_PICTURE_LEFS)" \
+	OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ENGINE_ABSTRACT=$(ABS) \
+	$(CHECKER) scripts/check_floorplan.tcl > $(TOP)/floorplan_check.log 2>&1 || { grep -E '^(MISS|ok|floorplan)' $(TOP)/floorplan_check.log; exit 1; }
+	grep -E '^(MISS|ok|floorplan)' $(TOP)/floorplan_check.log
+	touch $@
+
+.PHONY: place-top check-top
+place-top: $(TOP)/placed.def $(TOP)/placed.png
+	@cat $(TOP)/global_place.figures $(TOP)/detail_place.figures $(TOP)/scan_chains.txt
+check-top: $(TOP)/floorplan_check.ok

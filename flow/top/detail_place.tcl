@@ -1,0 +1,29 @@
+# ==============================================================================
+# detail_place.tcl
+# Top-level port buffers, design repair and legal placement
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage scan_stitch
+
+set_routing_layers -signal $min_layer-$max_layer
+estimate_parasitics -placement
+
+# Repair also builds the buffer tree of scan_en, whose fan-out is every flop
+buffer_ports
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_figures detail_place
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out_dir/detail_place_setup.rpt
+report_checks -path_delay min -digits 3 > $out_dir/detail_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/detail_place_drv.rpt
+
+save_stage detail_place
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v

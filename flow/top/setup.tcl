@@ -1,0 +1,83 @@
+# ==============================================================================
+# setup.tcl
+# Top-level settings shared by its stage scripts
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+
+set design   eddy_pic
+set sdc_file $::env(SDC_FILE)
+
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set engine_dir   $::env(ENGINE_ABSTRACT)
+set block_lefs   [list $engine_dir/eddy_engine.lef]
+proc block_libs {corner} {
+    return [list $::engine_dir/eddy_engine_$::cell_corner($corner).lib]
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_width    0.48
+set row_height    3.78
+set die_width     [expr {6876 * $site_width}]
+set die_height    [expr {860 * $row_height}]
+set core_margin_x [expr {16 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+
+# Engines in the corners; the west pair and the east pair are 10 rows apart
+set engine_channel [expr {10 * $row_height}]
+set engine_orients {u_engine0 {R0 west south} u_engine1 {MX west north}
+                    u_engine2 {MY east south} u_engine3 {R180 east north}}
+
+# Bank stack in the centre column, south to north, around the crossbar channel
+set bank_orients    {R0 MX R0 MX R0 MX R0 MX}
+set crossbar_channel 150.0
+set bank_channel     60.0
+set macro_halo       10.0
+
+# ------------------------------------------------------------------------------
+# Layers and grid
+# ------------------------------------------------------------------------------
+
+set min_layer    Metal2
+set max_layer    TopMetal1
+set pin_h_layers {Metal3 Metal5}
+set pin_v_layer  Metal2
+
+set strap5_width   2.0
+set strap5_pitch   40.0
+set strap_t1_width 4.0
+set strap_t1_pitch 60.0
+set strap_t2_width 5.0
+set strap_t2_pitch 60.0
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+set place_density 0.60
+set scan_max_len  1000
+
+# Chains 0 to 23 belong to the engines; the top's own start at 24
+set core_chains {24 25 26 27 28}
+set cfg_chains  {29}
+
+# ------------------------------------------------------------------------------
+# Port and chain rules
+# ------------------------------------------------------------------------------
+
+proc expected_side {port} {
+    if {[string match smp_* $port]} { return west }
+    if {[string match sym_* $port]} { return east }
+    return south
+}
+
+proc pin_in_span {bterm} { return 1 }
+
+proc own_chain {port} {
+    regexp {\[(\d+)\]} $port -> index
+    return [expr {$index >= 24}]
+}
+proc chain_clock {flop} { return [clock_root $flop] }
