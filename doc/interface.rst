@@ -34,8 +34,8 @@ Port                    Dir    Width   Side       Function
 ``cfg_rdata``           out    32      south      read data, valid while ``cfg_ack`` is 1
 ``test_mode``           in     1       south      1 in the capture and shift modes
 ``scan_en``             in     1       south      1 in the shift mode
-``scan_in``             in     30      south      scan chain inputs
-``scan_out``            out    30      south      scan chain outputs
+``scan_in``             in     57      south      scan chain inputs
+``scan_out``            out    57      south      scan chain outputs
 ======================  =====  ======  =========  ==========================================
 
 The sample, symbol and scan ports are timed on ``clk``, the register port on
@@ -189,8 +189,8 @@ Port                   Dir    Width  Function
 ``rst_n``              in     1      synchronized core reset from the top
 ``test_mode``          in     1      test mode
 ``scan_en``            in     1      scan shift enable
-``scan_in``            in     6      scan chain inputs
-``scan_out``           out    6      scan chain outputs
+``scan_in``            in     12     scan chain inputs
+``scan_out``           out    12     scan chain outputs
 ``eng_id``             in     2      engine number, tied at the top
 ``ctl_strobe``         in     1      a block strobe opened block ``ctl_block``
 ``ctl_block``          in     12     count of the block opened last

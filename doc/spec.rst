@@ -556,9 +556,10 @@ shift       1              1            both 40 ns (25 MHz)
 ==========  =============  ===========  ========================================
 
 Chains are kept per clock domain, with about 1,000 flops at most in a chain.
-Each engine has six chains. The top brings the engines' chains to
-``scan_in[23:0]`` and ``scan_out[23:0]`` (engine e, chain c at 6e + c), its own
-core chains to bits 24 to 28, and its ``cfg_clk`` chain to bit 29.
+The engine holds about 11,600 flops at F = 12, so it has twelve chains. The
+top brings the engines' chains to ``scan_in[47:0]`` and ``scan_out[47:0]``
+(engine e, chain c at 12e + c), its eight core chains to bits 48 to 55, and
+its ``cfg_clk`` chain to bit 56.
 
 7 Floorplan
 ===========

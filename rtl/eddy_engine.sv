@@ -10,8 +10,8 @@ module eddy_engine #(
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [5:0]   scan_in,
-  output logic [5:0]   scan_out,
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out,
   input  logic [1:0]   eng_id,
   input  logic         ctl_strobe,
   input  logic [11:0]  ctl_block,
@@ -46,7 +46,7 @@ module eddy_engine #(
   localparam int USERS = FINGERS / 4;
 
   // Chains are stitched in the layout
-  assign scan_out = 6'd0;
+  assign scan_out = 12'd0;
 
   // ---------------------------------------------------------------------------
   // Interconnect

@@ -26,8 +26,8 @@ module eddy_pic (
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [29:0] scan_in,
-  output logic [29:0] scan_out
+  input  logic [56:0] scan_in,
+  output logic [56:0] scan_out
 );
 
   localparam int FINGERS   = 12;
@@ -115,8 +115,8 @@ module eddy_pic (
     .rst_n          (engine_rst_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:0]),
-    .scan_out       (scan_out[5:0]),
+    .scan_in        (scan_in[11:0]),
+    .scan_out       (scan_out[11:0]),
     .eng_id         (2'd0),
     .ctl_strobe     (ctl_strobe),
     .ctl_block      (ctl_block),
@@ -153,8 +153,8 @@ module eddy_pic (
     .rst_n          (engine_rst_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:6]),
-    .scan_out       (scan_out[11:6]),
+    .scan_in        (scan_in[23:12]),
+    .scan_out       (scan_out[23:12]),
     .eng_id         (2'd1),
     .ctl_strobe     (ctl_strobe),
     .ctl_block      (ctl_block),
@@ -191,8 +191,8 @@ module eddy_pic (
     .rst_n          (engine_rst_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[17:12]),
-    .scan_out       (scan_out[17:12]),
+    .scan_in        (scan_in[35:24]),
+    .scan_out       (scan_out[35:24]),
     .eng_id         (2'd2),
     .ctl_strobe     (ctl_strobe),
     .ctl_block      (ctl_block),
@@ -229,8 +229,8 @@ module eddy_pic (
     .rst_n          (engine_rst_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:18]),
-    .scan_out       (scan_out[23:18]),
+    .scan_in        (scan_in[47:36]),
+    .scan_out       (scan_out[47:36]),
     .eng_id         (2'd3),
     .ctl_strobe     (ctl_strobe),
     .ctl_block      (ctl_block),
@@ -263,7 +263,7 @@ module eddy_pic (
   );
 
   // The top's own chains are stitched in the layout
-  assign scan_out[29:24] = 6'd0;
+  assign scan_out[56:48] = 9'd0;
 
   // ---------------------------------------------------------------------------
   // Sequencer and sample writes

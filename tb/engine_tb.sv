@@ -18,7 +18,7 @@ module engine_tb;
 
   logic         clk;
   logic         rst_n;
-  logic [5:0]   scan_out;
+  logic [11:0]  scan_out;
   logic         ctl_strobe;
   logic [11:0]  ctl_block;
   logic         ctl_pass_start;
@@ -60,7 +60,7 @@ module engine_tb;
     .rst_n         (rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (6'd0),
+    .scan_in       (12'd0),
     .scan_out      (scan_out),
     .eng_id        (ENGINE),
     .ctl_strobe    (ctl_strobe),
