@@ -73,7 +73,7 @@
       "+test=r1_parity",
       "+test=r3_single",
       "+test=r4_delays",
-      "+test=r5_slot"
+      "+test=r5_slot +due_period=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -52,7 +52,8 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "instance": "dut.u_engine0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=config", "+test=symbol_drop", "+test=r1_parity",
+                 "+test=r4_delays"]
   },
   "spec": "doc/spec.rst",
   "model": "model/eddy_model.py",

@@ -146,15 +146,22 @@ def config(blocks=14):
     return sc
 
 
+# Engine 3 fills its queue with three SF 8 users
+BACKPRESSURE = WORKLOAD[:9] + [(3, 0, 8, (70, 77, 99, 222)), (3, 1, 8, (0, 128, 135, 255)),
+                               (3, 2, 8, (44, 51, 58, 65))]
+
+
 @case
 def backpressure():
     sc = ch.Scenario('backpressure', blocks=8, noise_power=4.0, seed=101)
     rng = np.random.default_rng(1)
-    workload_users(sc, rng, start=1)
+    workload_users(sc, rng, start=1, table=BACKPRESSURE)
     sc.schedule()
+    # Ends just after pass A of period 5 starts, with block 3's symbols still
+    # queued, so only the room check of pass B may drop a block
     sc.ready_pattern = 2
-    sc.ready_low = 2500
-    sc.ready_start = 5 * em.BLOCK_LINES + 470
+    sc.ready_low = 2900
+    sc.ready_start = 6 * em.BLOCK_LINES + 256 - 170
     return sc
 
 
@@ -236,6 +243,9 @@ def r1_parity():
     rng = np.random.default_rng(7)
     r1_users(sc, rng)
     sc.schedule()
+    # Least loading and most shift, so that the weights saturate at both ends
+    sc.write(40, em.ADDR_SOLVE, 0x000F0001)
+    sc.read(43, em.ADDR_SOLVE)
     return sc
 
 

@@ -32,6 +32,7 @@ module eddy_pic_tb;
   localparam logic [11:0] ADDR_SOLVE     = 12'h001;
   localparam logic [11:0] ADDR_STATUS    = 12'h003;
   localparam logic [11:0] ADDR_PERIOD    = 12'h004;
+  localparam logic [11:0] ADDR_LAST      = 12'h005;
   localparam int          LOCAL_LATENCY  = 'h90;
   localparam int          LOCAL_STATUS   = 'h81;
   localparam int          BANK_LATENCY   = 5;
@@ -43,6 +44,9 @@ module eddy_pic_tb;
   localparam int          STALL_LIMIT    = 3000;
   localparam int          QUEUE_DRAIN    = 4 * 96;
   localparam int          PERIOD_LIMIT   = 8192;
+  localparam int          DUE_READ       = 25;
+  localparam int          DUE_MARGIN     = 5;
+  localparam int          DUE_BAND       = 2;
 
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
@@ -78,8 +82,8 @@ module eddy_pic_tb;
   logic [31:0] cfg_rdata;
   logic        test_mode;
   logic        scan_en;
-  logic [29:0] scan_in;
-  logic [29:0] scan_out;
+  logic [56:0] scan_in;
+  logic [56:0] scan_out;
 
   eddy_pic dut (
     .clk       (clk),
@@ -133,6 +137,9 @@ module eddy_pic_tb;
   bit    pending_access;
   bit    figures;
   bit    drop_run;
+  int    due_period;
+  int    due_line [2];
+  int    due_span [2];
   int    first_strobe_line;
   int    stall_end_line;
   real   clk_period_ns;
@@ -156,6 +163,7 @@ module eddy_pic_tb;
   bit          request_in_reset;
   int          core_reset_edges;
   bit          flags_checked;
+  bit          due_checked;
 
   // Whole-block accounting of the drop run, per user in symbols.hex order
   int          block_size  [USERS][$];
@@ -238,6 +246,7 @@ module eddy_pic_tb;
     request_in_reset = 1'b0;
     core_reset_edges = 0;
     flags_checked    = 1'b0;
+    due_checked      = 1'b0;
     dropped_blocks   = 0;
     late_blocks      = 0;
     late_complete    = 0;
@@ -253,6 +262,7 @@ module eddy_pic_tb;
       run_operations();
       end_of_run();
       if (drop_run) drop_flags_at_stall();
+      if (due_period >= 0) due_time_check();
     join_none
 
     repeat (min_reset ? MIN_RESET : RESET_CYCLES) @(posedge cfg_clk);
@@ -274,6 +284,9 @@ module eddy_pic_tb;
     min_reset      = $test$plusargs("min_reset");
     pending_access = $test$plusargs("pending_access");
     figures        = (test_name == "workload");
+    if (!$value$plusargs("due_period=%d", due_period)) due_period = -1;
+    due_span       = '{0, 0};
+    due_line       = '{0, 0};
     void'($urandom(seed));
 
     path = {case_dir, "/", test_name, "/"};
@@ -432,13 +445,15 @@ module eddy_pic_tb;
     wait (resets_done);
     repeat (LEAD_CYCLES) @(posedge clk);
     for (int line = 0; line < sample_count; line++) begin
+      int spacing;
+      spacing    = line_spacing(line + 1);
       smp_valid <= 1'b1;
       smp_block <= samples[line][64];
       smp_data  <= samples[line][63:0];
       if (ready_mode == 2 && line == stall_line) stall_left = stall_length;
       @(posedge clk);
       lines_sent = line + 1;
-      for (int gap = 1; gap < SAMPLE_SPACING; gap++) begin
+      for (int gap = 1; gap < spacing; gap++) begin
         smp_valid <= 1'b0;
         smp_block <= 1'($urandom);
         smp_data  <= {$urandom, $urandom};
@@ -448,6 +463,25 @@ module eddy_pic_tb;
     smp_valid <= 1'b0;
     all_sent = 1'b1;
   endtask
+
+  // Cycles from the acceptance of line n-1 to that of line n. In the due-time
+  // check the 512 lines after due_line[i] take due_span[i] cycles in all.
+  function automatic int line_spacing(int line);
+    int offset;
+    if (due_period < 0) return SAMPLE_SPACING;
+    foreach (due_line[i]) begin
+      offset = line - due_line[i];
+      if (offset >= 1 && offset <= BLOCK_LINES) begin
+        if (due_span[i] == 0) begin
+          fail("the due-time spacing was not known before its first line");
+          due_period = -1;
+          return SAMPLE_SPACING;
+        end
+        return (offset * due_span[i]) / BLOCK_LINES - ((offset - 1) * due_span[i]) / BLOCK_LINES;
+      end
+    end
+    return SAMPLE_SPACING;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Symbol port
@@ -789,6 +823,7 @@ module eddy_pic_tb;
     repeat (tail_cycles) @(posedge clk);
     wait (ops_done);
     wait (flags_checked || !drop_run);
+    wait (due_checked || due_period < 0);
     @(posedge cfg_clk);
 
     if (drop_run) begin
@@ -875,6 +910,70 @@ module eddy_pic_tb;
         if (status[1] !== 1'b0) fail($sformatf("STATUS.symbol_drop of engine %0d stays set after writing 1", engine));
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Period due times
+  // ---------------------------------------------------------------------------
+
+  // Period K+1 is made due DUE_MARGIN cycles after pass B of period K should
+  // end, and period K+3 as many cycles before that of period K+2, each judged
+  // by the length of the period before. STATUS.overrun must agree with
+  // PERIOD_LAST, which gives the end of pass B.
+  task automatic due_time_check();
+    logic [31:0] last;
+    logic [31:0] status;
+    int          first_line;
+    int          period;
+    int          margin;
+
+    first_line = -1;
+    for (int line = 0; line < sample_count && first_line < 0; line++)
+      if (samples[line][64]) first_line = line;
+    foreach (due_line[i])
+      due_line[i] = first_line + BLOCK_LINES * (due_period + 2 * i + 1) + PERIOD_LINE;
+    for (int line = 0; line < reg_count; line++)
+      if (regs[line][47:44] >= OP_CORE_RESET) first_line = -1;
+    if (first_line < 0 || due_period < 2 || due_line[1] + BLOCK_LINES + 2 * DUE_READ > sample_count) begin
+      fail($sformatf("periods %0d and %0d can't be given due times: the case needs a strobe, no resets and more samples",
+                     due_period + 1, due_period + 3));
+      due_period  = -1;
+      due_checked = 1'b1;
+      return;
+    end
+
+    foreach (due_line[i]) begin
+      period = due_period + 2 * i;
+      wait (lines_sent > due_line[i] - DUE_READ);
+      if (!ops_done) fail($sformatf("the register operations are still running at sample line %0d", lines_sent));
+      wait (ops_done);
+      @(posedge cfg_clk);
+      reg_read(ADDR_STATUS, status);
+      if (status[2] !== 1'b0) fail($sformatf("STATUS.overrun is set before period %0d", period));
+      reg_read(ADDR_LAST, last);
+      due_span[i] = last[13:0] + (i == 0 ? DUE_MARGIN : -DUE_MARGIN);
+      $display("period %0d took %0d cycles: period %0d falls due %0d cycles after period %0d starts",
+               period - 1, last[13:0], period + 1, due_span[i], period);
+
+      wait (lines_sent > due_line[i] + BLOCK_LINES + DUE_READ);
+      @(posedge cfg_clk);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_LAST, last);
+      margin = last[13:0] - due_span[i];
+      $display("period %0d took %0d cycles, STATUS.overrun %0b", period, last[13:0], status[2]);
+      if (margin >= -DUE_BAND && margin <= DUE_BAND)
+        fail($sformatf("period %0d took %0d cycles, too close to the due time to judge STATUS.overrun",
+                       period, last[13:0]));
+      else if ((margin > 0) !== status[2])
+        fail($sformatf("STATUS.overrun is %0b, but period %0d fell due %0d cycles after period %0d started, which took %0d",
+                       status[2], period + 1, due_span[i], period, last[13:0]));
+      if (status[2]) begin
+        reg_write(ADDR_STATUS, 32'h4);
+        reg_read(ADDR_STATUS, status);
+        if (status[2] !== 1'b0) fail("STATUS.overrun stays set after writing 1");
+      end
+    end
+    due_checked = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
