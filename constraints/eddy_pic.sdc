@@ -74,13 +74,13 @@ set symbol_in  [get_ports sym_ready]
 set symbol_out [get_ports {sym_data* sym_valid}]
 set cfg_in     [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_out    [get_ports {cfg_ack cfg_rdata*}]
-# Chain 29 holds the cfg_clk flops, so its scan ports are timed on cfg_clk
+# Chain 56 holds the cfg_clk flops, so its scan ports are timed on cfg_clk
 set core_scan {}
-for {set chain 0} {$chain < 29} {incr chain} { lappend core_scan $chain }
+for {set chain 0} {$chain < 56} {incr chain} { lappend core_scan $chain }
 set test_in      [get_ports [concat {rst_n test_mode scan_en} [lmap chain $core_scan { format {scan_in[%d]} $chain }]]]
 set test_out     [get_ports [lmap chain $core_scan { format {scan_out[%d]} $chain }]]
-set cfg_scan_in  [get_ports {scan_in[29]}]
-set cfg_scan_out [get_ports {scan_out[29]}]
+set cfg_scan_in  [get_ports {scan_in[56]}]
+set cfg_scan_out [get_ports {scan_out[56]}]
 
 # Test ports, and every port in the test modes: 25% of the period
 set core_test [expr {0.25 * $core_period}]

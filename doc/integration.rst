@@ -33,7 +33,7 @@ Budget                                          2.00
 
 The clock-to-output figure is that of ``sg13g2_dfrbpq_1`` at 40 fF and a 0.1
 ns clock slew (0.41 ns) with the late derate. The wire allows up to 600 um on
-Metal3 and Metal4 with one repeater, which covers the port span of 560 um at
+Metal3 and Metal4 with one repeater, which covers the port span of 597 um at
 the end of the crossbar edge. The skew share is the 0.5 ns reserve of the
 insertion budget (specification, section 7.1). An engine-to-top path spends
 the same wire and skew and the top register's setup time (about 0.2 ns), so
@@ -69,26 +69,81 @@ Test outputs         out        25%         25%
 
 In the test modes the period is 40 ns, so 25% is 10 ns.
 
+Every engine output is driven by an ``sg13g2_buf_4`` at its pin. The top's
+wire from an engine pin into the centre column reaches 0.2 pF, ten times the
+20 fF of the budget, and the smallest buffer gave a 1.3 ns slew on it.
+
 2 Floorplan
 ===========
 
-The engine is 1,120.32 x 1,598.94 um (2,334 sites by 423 rows), so that the
-mirrored copies stay on the cells' grid and on the tracks of the top. In its
-own frame the crossbar edge is east and every port sits on it above y =
-1,000 um, the end nearest the die's horizontal centre line in the R0 copy.
-The three SRAMs stand at the south-west corner. The two ring SRAMs are turned
-so that their pin edges face one 80 um channel, and the state SRAM lies on
-top of them with its pins facing north into the logic. The SRAMs keep R0 or
-MX, so that their Metal4 supply pins stay upright under the Metal5 straps.
+2.1 Engine outline
+------------------
 
-The top die is 3,300.48 x 3,250.80 um. The engines fill the corners, with a
-channel of 37.8 um (10 rows) between the two west engines and between the two
-east engines. The samples enter and the symbols leave through those two
-channels, and every other port is on the south edge within the centre
-column. The eight banks are stacked in the centre column, R0 and MX in
-turn from the south, around a crossbar channel of 150 um on the horizontal
-centre line, with 60 um channels for the bank data registers between the
-pairs that face each other.
+The engine's core is sized for 52% utilization (cells and SRAMs over the
+core) once the clock tree and its repair are in. The cell area is that of
+the engine placed on the planned outline (run 004), after the scan swap and
+the design repair; synthesis of the RTL with twelve chains gives the same
+area within 0.1%. The tree and the repair after it are allowed 15% of that
+area, the low end of what they add on this kit, since the placed area
+already holds the scan flops and the repair buffers. The derivation is
+given in the following table.
+
+==============================================  ===========================
+Item                                            Value
+==============================================  ===========================
+Standard cells, placed                          1,092,245 um2
+Clock tree and repair, 15%                      163,837 um2
+Two ring SRAMs and the state SRAM                394,481 um2
+Target utilization                              52%
+Core area needed                                3,174,160 um2
+Core, 3,106 sites by 564 rows                   1,490.88 x 2,131.92 um
+Outline, 16 sites and 2 rows more on each side  1,506.24 x 2,147.04 um
+Aspect ratio, width over height                 0.70
+==============================================  ===========================
+
+The engine placed at 46.9% and routed at 48.4% (runs 012 and 011). Its
+sides are whole sites and rows, so that the mirrored copies stay on the
+cells' grid and on the tracks of the top.
+
+In its own frame the crossbar edge is east, and every port sits on it above
+y = 1,550 um, the end nearest the die's horizontal centre line in the R0
+copy. The three SRAMs stand at the south-west corner. The two ring SRAMs are
+turned so that their pin edges face one 120 um channel, and the state SRAM
+lies on top of them with its pins facing north into the logic. Every register
+that an SRAM output drives is placed under its pin, just outside the
+keep-out, before the design is repaired. The SRAMs keep R0 or MX, so that
+their Metal4 supply pins stay upright under the Metal5 straps.
+
+2.2 Top die
+-----------
+
+The engines fill the corners, with a channel of 37.8 um (10 rows) between
+the two west engines and between the two east engines. The centre column
+between them holds the eight banks and the top's own cells at the engine's
+density. Its width is derived in the following table from the top's first
+placement (run 006).
+
+==============================================  ===========================
+Item                                            Value
+==============================================  ===========================
+Top standard cells, placed                      829,281 um2
+Clock tree and repair, 15%                      124,392 um2
+Eight banks of 784.48 x 191.34 um               1,200,819 um2
+Target utilization                              52%
+Column area needed                              4,143,254 um2
+Column height, 1,146 rows                       4,331.88 um
+Column width, 2,000 sites                       960.00 um
+Die, 8,308 sites by 1,150 rows                  3,987.84 x 4,347.00 um
+==============================================  ===========================
+
+The samples enter and the symbols leave through the two channels between
+the engines, and every other port is on the south edge within the centre
+column. The eight banks are stacked in the centre of the column, R0 and MX
+in turn from the south, around a crossbar channel of 150 um on the
+horizontal centre line, with 60 um channels between the pairs that face each
+other. The bank data registers are placed under the banks' DOUT pins, in
+those channels and at the outer ends of the stack. The top's cells over the
+core, with the engines and banks counted as macros, come to 86.9%.
 
 3 Clock and reset entry
 =======================
@@ -96,9 +151,14 @@ pairs that face each other.
 ``clk`` enters the top on the south edge and reaches each engine's ``clk``
 pin, at the end of its crossbar edge, from the crossbar channel. The
 engine's tree has 2.8 ns of the 5.1 ns insertion limit, and the top's trunk
-to the engine pins and banks 1.8 ns. The engine takes the synchronized core
-reset from the top as a plain timed input. It holds no synchronizer of its
-own, and its only clock is ``clk``.
+to the engine pins and banks 1.8 ns. The routed engine's tree has an
+insertion delay of 1.46 to 1.87 ns at the slow corner (run 011).
+
+The top synchronizes the core reset once more for each engine
+(``g_engine_reset``), so that the long wire from the core reset ends at two
+flops and each engine's own reset tree starts at its corner. The engine takes
+that reset as a plain timed input. It holds no synchronizer of its own, and
+its only clock is ``clk``.
 
 4 What the top expects of the engine abstract
 =============================================

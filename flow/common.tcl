@@ -38,12 +38,14 @@ proc read_lefs {} {
     foreach lef $::block_lefs { read_lef $lef }
 }
 
-proc read_libs {corner} {
-    read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+# With a scene name, the views go to that timing corner of several
+proc read_libs {corner {scene ""}} {
+    set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    read_liberty {*}$to $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
     foreach master $::sram_masters {
-        read_liberty $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
+        read_liberty {*}$to $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
     }
-    foreach lib [block_libs $corner] { read_liberty $lib }
+    foreach lib [block_libs $corner] { read_liberty {*}$to $lib }
 }
 
 proc read_constraints {} {
@@ -53,6 +55,16 @@ proc read_constraints {} {
 
 proc open_stage {stage {corner slow}} {
     read_libs $corner
+    read_db $::out_dir/$stage.odb
+    read_constraints
+}
+
+# From the clock tree on, setup is judged at the slow corner and hold at both
+set corners slow
+proc open_stage_corners {stage} {
+    set ::corners {slow fast}
+    define_corners {*}$::corners
+    foreach corner $::corners { read_libs $corner $corner }
     read_db $::out_dir/$stage.odb
     read_constraints
 }
@@ -104,6 +116,67 @@ proc snap_up {value pitch} {
 }
 
 # ------------------------------------------------------------------------------
+# Registers at SRAM outputs
+# ------------------------------------------------------------------------------
+
+# An SRAM's read data leaves little of the cycle at the slow corner, and the
+# placer pulls its data registers toward their loads. Each register whose D an
+# SRAM output drives, with any single buffers that placement put in between,
+# is set just outside the SRAM's pin edge under its pin, and detailed
+# placement then makes them legal.
+proc place_output_registers {macros} {
+    set dbu   [[[block] getTech] getDbUnitsPerMicron]
+    set core  [[block] getCoreArea]
+    set halo  [expr {round(($::macro_halo + 0.5) * $dbu)}]
+    set row   [expr {round($::row_height * $dbu)}]
+    set moved 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$macro getOrient] in {MX R180}} {
+            set y [expr {[$box yMax] + $halo}]
+        } else {
+            set y [expr {[$box yMin] - $halo - $row}]
+        }
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x
+            if {!$found} continue
+            set chain {}
+            set register ""
+            set net [$iterm getNet]
+            while {$register eq "" && [llength $chain] < 8} {
+                set sinks {}
+                foreach sink [$net getITerms] {
+                    if {![$sink isOutputSignal]} { lappend sinks $sink }
+                }
+                if {[llength $sinks] != 1} break
+                set sink [lindex $sinks 0]
+                set inst [$sink getInst]
+                if {[$inst isFixed]} break
+                lappend chain $inst
+                if {[[$sink getMTerm] getName] eq "D"} {
+                    set register $inst
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    set net [[$inst findITerm X] getNet]
+                    if {$net eq "NULL"} break
+                } else {
+                    break
+                }
+            }
+            if {$register eq ""} continue
+            foreach inst $chain {
+                set width [[$inst getMaster] getWidth]
+                set left  [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
+                $inst setLocation $left $y
+                $inst setPlacementStatus PLACED
+            }
+            incr moved
+        }
+    }
+    puts "place_output_registers: $moved registers moved to their SRAM pins"
+}
+
+# ------------------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------------------
 
@@ -139,14 +212,21 @@ proc count_cells {} {
     set cells 0
     set macros 0
     foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] isBlock]} { incr macros } else { incr cells }
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            incr macros
+        } elseif {![string match sg13g2_fill_* [$master getName]]} {
+            incr cells
+        }
     }
     return [list $cells $macros]
 }
 
-# One line of figures a stage, read into runs/runs.csv
-proc write_figures {stage} {
-    estimate_parasitics -placement
+# One line of figures a stage, read into runs/runs.csv. Extra figures come as
+# name and value pairs. Without a kind of estimate, the parasitics read last
+# stand.
+proc write_figures {stage {parasitics -placement} {extra {}}} {
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
     set wns  [sta::worst_slack -max]
     set tns  [sta::total_negative_slack -max]
     set hold [sta::worst_slack -min]
@@ -154,10 +234,33 @@ proc write_figures {stage} {
     set area [expr {[sta::format_area [rsz::design_area] 0]}]
     set line [format "stage=%s wns=%.3f tns=%.2f hold=%.3f util=%.1f cells=%d macros=%d area=%s" \
                   $stage $wns $tns $hold [utilization] $cells $macros $area]
+    if {[llength $::corners] > 1} {
+        foreach corner $::corners {
+            append line [format " wns_%s=%.3f hold_%s=%.3f" $corner [sta::worst_slack -max -corner $corner] \
+                             $corner [sta::worst_slack -min -corner $corner]]
+        }
+    }
+    foreach {name value} $extra { append line " $name=$value" }
     puts $line
     set out [open $::out_dir/$stage.figures w]
     puts $out $line
     close $out
+}
+
+# Least and most insertion delay at the registers and SRAMs, their spread, and
+# the worst setup skew between a launch and a capture pin (clock gates too),
+# all at the slow corner
+proc clock_figures {} {
+    with_output_to_variable latency { report_clock_latency -corner slow -digits 3 }
+    with_output_to_variable skew { report_clock_skew -corner slow -digits 3 }
+    set figures {}
+    if {[regexp {([0-9.]+)\s+([0-9.]+)\s+latency\s+([0-9.]+)\s+skew} $latency -> low high spread]} {
+        lappend figures latency_min $low latency_max $high spread $spread
+    } else {
+        lappend figures latency_min unknown latency_max unknown spread unknown
+    }
+    lappend figures skew [expr {[regexp {([-0-9.]+)\s+setup skew} $skew -> value] ? $value : "unknown"}]
+    return $figures
 }
 
 # ------------------------------------------------------------------------------

@@ -86,7 +86,7 @@ $(1)/$(4).odb: $(1)/$(4).sum
 	$(PNR) $(PNR_LOG) $(1)/$(4).log flow/$(2)/$(4).tcl > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
-ENGINE_STAGES = floorplan scan_swap pdn global_place scan_stitch detail_place
+ENGINE_STAGES = floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),floorplan,$(ENG)/synth.v))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),scan_swap,$(ENG)/floorplan.odb))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),pdn,$(ENG)/scan_swap.odb))
@@ -97,6 +97,10 @@ $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),detail_place,$(ENG)/scan_
 $(ENG)/placed.def: $(ENG)/detail_place.odb
 	@test -s $@
 
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),cts,$(ENG)/detail_place.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),global_route,$(ENG)/cts.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),detail_route,$(ENG)/global_route.odb))
+
 ENGINE_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(ENGINE_SRAMS),$(call sram_lef,$(m)))
 
 $(ENG)/placed.png: $(ENG)/placed.def scripts/picture.tcl
@@ -106,6 +110,15 @@ $(ENG)/placed.png: $(ENG)/placed.def scripts/picture.tcl
 .PHONY: place-engine
 place-engine: $(ENG)/placed.def $(ENG)/placed.png
 	@cat $(ENG)/global_place.figures $(ENG)/detail_place.figures $(ENG)/scan_chains.txt
+
+# The clock tree and the routes, judged at global route before detailed routing
+.PHONY: cts-engine global-route-engine route-engine
+cts-engine: $(ENG)/cts.odb
+	@cat $(ENG)/cts.figures
+global-route-engine: $(ENG)/global_route.odb
+	@cat $(ENG)/cts.figures $(ENG)/global_route.figures
+route-engine: $(ENG)/detail_route.odb
+	@cat $(ENG)/cts.figures $(ENG)/global_route.figures $(ENG)/detail_route.figures
 
 # ------------------------------------------------------------------------------
 # Engine abstract
@@ -209,3 +222,18 @@ $(TOP)/floorplan_check.ok: $(TOP)/placed.def scripts/check_floorplan.tcl $(COMMO
 place-top: $(TOP)/placed.def $(TOP)/placed.png
 	@cat $(TOP)/global_place.figures $(TOP)/detail_place.figures $(TOP)/scan_chains.txt
 check-top: $(TOP)/floorplan_check.ok
+
+# ------------------------------------------------------------------------------
+# Pictures for the documents
+# ------------------------------------------------------------------------------
+
+# Narrow and with 64 colours, so that the committed copies stay small
+DOC_PICTURE_WIDTH = 800
+doc/images/eddy_pic_placed.png: DOC_PICTURE_WIDTH = 1000
+
+doc/images/%_placed.png: build/%/placed.png
+	@mkdir -p $(@D)
+	magick $< -resize $(DOC_PICTURE_WIDTH)x -colors 64 PNG8:$@
+
+.PHONY: doc-pictures
+doc-pictures: doc/images/eddy_engine_placed.png doc/images/eddy_pic_placed.png

@@ -12,3 +12,31 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 006,2026-12-23,55ef440,eddy_pic,detail_place,-1.028,-2.66,-0.548,,,9195448,86.5,46058
 007,2026-12-23,55ef440,eddy_engine,early_signoff,,,,,,,,
 007,2026-12-23,55ef440,eddy_pic,early_signoff,,,,,,,,
+009,2026-12-24,cfddadc,eddy_engine,synthesis,,,,,,1274840,,44726
+009,2026-12-24,cfddadc,eddy_engine,global_place,0.513,0.00,-0.449,0.099,,1481101,46.6,50263
+009,2026-12-24,cfddadc,eddy_engine,detail_place,0.301,0.00,-0.395,,,1494254,47.0,51930
+010,2026-12-24,cfddadc,eddy_pic,synthesis,,,,,,7825352,,37035
+010,2026-12-24,cfddadc,eddy_pic,global_place,-0.027,-0.03,-0.505,,,14943266,86.8,43170
+010,2026-12-24,cfddadc,eddy_pic,detail_place,0.029,0.00,-0.496,,,14957469,86.9,45017
+010,2026-12-24,cfddadc,eddy_pic,detail_place,-0.250,-0.58,-0.557,,,14960066,86.9,45321
+010,2026-12-24,cfddadc,eddy_engine,detail_place,0.347,0.00,-0.407,,,1496125,47.1,51955
+010,2026-12-24,cfddadc,eddy_pic,detail_place,-0.038,-0.07,-0.484,,,14955479,86.9,44783
+010,2026-12-24,cfddadc,eddy_engine,detail_place,0.392,0.00,-0.391,,,1496179,47.1,51958
+010,2026-12-24,cfddadc,eddy_pic,detail_place,-1.489,-5.17,-0.510,,,14961508,86.9,45098
+010,2026-12-24,cfddadc,eddy_engine,detail_place,0.647,0.00,-0.410,,,1487281,46.8,51152
+010,2026-12-24,cfddadc,eddy_pic,detail_place,0.405,0.00,-0.490,,,14957781,86.9,44794
+011,2026-12-24,cfddadc,eddy_engine,cts,0.482,0.00,0.054,,,1528132,48.1,53957
+011,2026-12-24,cfddadc,eddy_engine,global_route,0.514,0.00,-0.204,42,,1528132,48.1,53957
+011,2026-12-24,cfddadc,eddy_engine,cts,0.572,0.00,0.088,,,1530662,48.2,54434
+011,2026-12-24,cfddadc,eddy_engine,global_route,0.579,0.00,0.100,2,,1539179,48.4,55655
+011,2026-12-24,cfddadc,eddy_engine,detail_route,0.595,0.00,0.058,,0,1539179,48.4,55655
+012,2026-12-24,cfddadc,eddy_pic,detail_place,-0.439,-0.44,-0.490,,,14959895,86.9,44901
+012,2026-12-24,cfddadc,eddy_pic,detail_place,0.385,0.00,-0.490,,,14956920,86.9,44919
+012,2026-12-24,cfddadc,eddy_engine,synthesis,,,,,,1274840,,44726
+012,2026-12-24,cfddadc,eddy_engine,global_place,0.414,0.00,-0.567,0.099,,1480421,46.6,50087
+012,2026-12-24,cfddadc,eddy_engine,detail_place,0.638,0.00,-0.533,,,1489172,46.9,51302
+012,2026-12-24,cfddadc,eddy_pic,synthesis,,,,,,7805549,,36994
+012,2026-12-24,cfddadc,eddy_pic,global_place,-0.395,-1.77,-0.563,0.099,,14941635,86.8,43162
+012,2026-12-24,cfddadc,eddy_pic,detail_place,0.738,0.00,-0.522,,,14959942,86.9,44994
+013,2026-12-24,cfddadc,eddy_engine,early_signoff,,,,,,,,
+013,2026-12-24,cfddadc,eddy_pic,early_signoff,,,,,,,,

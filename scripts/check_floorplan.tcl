@@ -28,7 +28,7 @@ switch -- $level {
         set target(channel)       40.0
         set target(max_layer)     Metal5
         set target(supply_layer)  TopMetal1
-        set target(chains)        {clk 6}
+        set target(chains)        {clk 12}
         set target(chain_max)     1000
         set target(orients)       {R0 MX}
     }
@@ -39,7 +39,7 @@ switch -- $level {
         set target(channel)       40.0
         set target(max_layer)     TopMetal1
         set target(supply_layer)  TopMetal2
-        set target(chains)        {clk 5 cfg_clk 1}
+        set target(chains)        {clk 8 cfg_clk 1}
         set target(chain_max)     1000
         set target(orients)       {R0 MX}
     }
@@ -205,14 +205,18 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 
 # Each chain is traced from its scan input through the SCD pins, and through
-# the buffers that repair and the port buffers put in between
+# the buffers and inverters that repair and the port buffers put in between
 proc net_reach {net} {
     set nets [list $net]
     for {set i 0} {$i < [llength $nets]} {incr i} {
         foreach iterm [[lindex $nets $i] getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm X] getNet]
+            if {![$iterm isInputSignal]} continue
+            switch -glob -- [[$inst getMaster] getName] {
+                sg13g2_buf_* { set out [[$inst findITerm X] getNet] }
+                sg13g2_inv_* { set out [[$inst findITerm Y] getNet] }
+                default      { continue }
+            }
             if {$out ne "NULL" && $out ni $nets} { lappend nets $out }
         }
     }

@@ -42,6 +42,33 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The top's registers at the crossbar edge
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# The top joins the four engines' valid outputs into these two
+[[timing.port]]
+name      = ["regen_ready", "sym_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["capture", "shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -7,15 +7,30 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 open_stage scan_stitch
 
+place_output_registers [insts_of_master RM_IHPSG13_*]
+
 set_routing_layers -signal $min_layer-$max_layer
 estimate_parasitics -placement
 
+# The outputs drive the top's wires into the centre column, several times
+# the 20 fF of the port budget, so they get a stronger buffer.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+
 # Repair also builds the buffer tree of scan_en, whose fan-out is every flop
-buffer_ports
 repair_design
+
+# The SRAM data registers moved after global placement, so the paths around
+# them are repaired again. Hold waits for the clock tree.
+repair_timing -setup
 
 detailed_placement
 improve_placement
+
+# Improvement moves cells by wire length alone, so the worst paths get one
+# more repair on the legal placement.
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 write_figures detail_place

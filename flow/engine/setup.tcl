@@ -20,18 +20,18 @@ proc block_libs {corner} { return {} }
 # stay on the cells' grid and tracks.
 set site_width   0.48
 set row_height   3.78
-set die_width    [expr {2334 * $site_width}]
-set die_height   [expr {423 * $row_height}]
+set die_width    [expr {3138 * $site_width}]
+set die_height   [expr {568 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
 # SRAM stack at the south-west corner, ring pins facing a shared channel
-set sram_channel  80.0
+set sram_channel  120.0
 set sram_gap      10.0
 set macro_halo    10.0
 
 # Ports on the east edge, north end
-set pin_edge_from 1000.0
+set pin_edge_from 1550.0
 
 # ------------------------------------------------------------------------------
 # Layers and grid
@@ -52,8 +52,20 @@ set strap_t1_pitch 60.0
 # ------------------------------------------------------------------------------
 
 set place_density 0.60
-set scan_chains   6
+set scan_chains   12
 set scan_max_len  1000
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer  sg13g2_buf_16
+set hold_margin      0.10
+
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # ------------------------------------------------------------------------------
 # Port and chain rules

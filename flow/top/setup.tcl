@@ -21,8 +21,8 @@ proc block_libs {corner} {
 
 set site_width    0.48
 set row_height    3.78
-set die_width     [expr {6876 * $site_width}]
-set die_height    [expr {860 * $row_height}]
+set die_width     [expr {8308 * $site_width}]
+set die_height    [expr {1150 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
@@ -60,9 +60,9 @@ set strap_t2_pitch 60.0
 set place_density 0.60
 set scan_max_len  1000
 
-# Chains 0 to 23 belong to the engines; the top's own start at 24
-set core_chains {24 25 26 27 28}
-set cfg_chains  {29}
+# Chains 0 to 47 belong to the engines, and the top's own start at 48
+set core_chains {48 49 50 51 52 53 54 55}
+set cfg_chains  {56}
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
@@ -78,6 +78,6 @@ proc pin_in_span {bterm} { return 1 }
 
 proc own_chain {port} {
     regexp {\[(\d+)\]} $port -> index
-    return [expr {$index >= 24}]
+    return [expr {$index >= 48}]
 }
 proc chain_clock {flop} { return [clock_root $flop] }
