@@ -564,16 +564,19 @@ its ``cfg_clk`` chain to bit 56.
 7 Floorplan
 ===========
 
-The die is about 3,300 x 3,250 um, fixed at RTL freeze from an engine
-utilization of 52% (cells and macros over the engine's core). The engines
-take the corners as ``u_engine0`` (south-west, R0), ``u_engine1`` (north-west,
-MX), ``u_engine2`` (south-east, MY) and ``u_engine3`` (north-east, R180), each
-about 1,120 x 1,600 um. The crossbar edge of each faces the center column,
-and its ports sit at the end of that edge nearest the die's horizontal
-center line. The channels between the two west engines and between the two
-east engines are 40 um at most.
+The die is 3,988 x 4,347 um. It follows from an engine utilization of 52%
+(cells and macros over the engine's core), counted on the placed engine's
+cell area with 15% added for the clock tree and repair, and is fixed at RTL
+freeze. The engines take the corners as ``u_engine0`` (south-west, R0),
+``u_engine1`` (north-west, MX), ``u_engine2`` (south-east, MY) and
+``u_engine3`` (north-east, R180), each 1,506 x 2,147 um. The crossbar edge of
+each faces the center column, and its ports sit at the end of that edge
+nearest the die's horizontal center line (above 1,550 um in the engine's own
+frame). The channels between the two west engines and between the two east
+engines are 37.8 um (ten rows), and carry the sample and symbol buses. The
+derivation is in the integration notes, section 2.
 
-The center column, about 1,040 um wide, holds the banks in one stack, four
+The center column, 960 um wide, holds the banks in one stack, four
 above and four below a crossbar channel of about 150 um at mid-height.
 Banks are paired so that their pin edges face shared channels, with
 orientations R0, MX, R0, MX, (channel), R0, MX, R0, MX from south to north.
@@ -582,7 +585,8 @@ column holds ``top_cfg``, ``top_seq`` and the scan and clock entry, and the
 north end holds ``top_solve``.
 
 Inside an engine the three SRAMs stand at the outer corner with their pins
-facing the logic. The despread and ring datapaths lie between them and the
+facing the logic, and the two ring SRAMs face each other across a 120 um
+channel. The despread and ring datapaths lie between them and the
 crossbar edge. The engine routes Metal1 to Metal5 with its grid on Metal5
 and TopMetal1 and its supply pins on TopMetal1. The top routes to TopMetal1
 with its grid on Metal5, TopMetal1 and TopMetal2, and joins the engines'
