@@ -19,7 +19,8 @@ eddy_pic   25 of 30 (83.3%)     13 of 20 (65%)       27 of 30 (90%)       14 of 
 engine     26 of 30             19 of 20             30 of 30             19 of 20
 =========  ===================  ===================  ===================  ===================
 
-The bars are 85% of 30 and 70% of 20. The top's control figure sits exactly
+The bars are 85% of 30 and 70% of 20. Coverage, run with the same
+configurations, passed at both levels (lines and branches at 90% or more). The top's control figure sits exactly
 on its bar, so one more survivor there fails it. The top's run takes about
 16 minutes on 8 cores and the engine's about 3.
 
