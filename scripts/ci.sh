@@ -41,6 +41,12 @@ step model_tests   python3 -m pytest -q model
 step cases_current scripts/check_cases.sh "$out/cases"
 
 # ------------------------------------------------------------------------------
+# Four-state reset check, and its deliberate miss
+# ------------------------------------------------------------------------------
+step reset_xcheck     scripts/reset_xcheck.sh good
+step reset_xcheck_bad scripts/reset_xcheck.sh bad
+
+# ------------------------------------------------------------------------------
 # Sign-off: lock, design and bench at both levels
 # ------------------------------------------------------------------------------
 step signoff_engine signoff run signoff/eddy_engine.toml --only "$only" -j "$cores" --out "$out/signoff_engine"
