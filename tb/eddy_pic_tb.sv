@@ -218,8 +218,8 @@ module eddy_pic_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    rst_n            = 1'b0;
-    cfg_rst_n        = 1'b0;
+    rst_n            = 1'b1;
+    cfg_rst_n        = 1'b1;
     smp_data         = '0;
     smp_valid        = 1'b0;
     smp_block        = 1'b0;
@@ -264,6 +264,17 @@ module eddy_pic_tb;
       if (drop_run) drop_flags_at_stall();
       if (due_period >= 0) due_time_check();
     join_none
+
+    // Both resets fall before the first clock edge while test_mode bypasses
+    // the reset synchronizers, so that every asynchronous clear in the design
+    // sees a falling edge from a random start state, as a level would clear
+    // it at power-up. test_mode returns to 0 while the resets are still low.
+    test_mode = 1'b1;
+    #0.5;
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
 
     repeat (min_reset ? MIN_RESET : RESET_CYCLES) @(posedge cfg_clk);
     armed = 1'b1;
