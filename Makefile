@@ -3,7 +3,7 @@
 # Eddy-PIC implementation: synthesis and layout of both levels
 # ==============================================================================
 
-THREADS ?= 6
+THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk

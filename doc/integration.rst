@@ -5,7 +5,7 @@ Eddy-PIC integration notes
 The engine, ``eddy_engine``, is laid out once and placed four times at the
 top, ``eddy_pic``, in the orientations R0, MX, MY and R180. The top sees it as
 a block with one LEF abstract and one Liberty view per corner, written from
-the placed engine. This note gives the engine's port budgets, the floorplan
+the routed engine. This note gives the engine's port budgets, the floorplan
 that both levels share, the clock and reset entry, and what the top expects
 of the abstract.
 
@@ -154,6 +154,25 @@ engine's tree has 2.8 ns of the 5.1 ns insertion limit, and the top's trunk
 to the engine pins and banks 1.8 ns. The routed engine's tree has an
 insertion delay of 1.46 to 1.87 ns at the slow corner (run 011).
 
+The top's tree balances its registers and banks against the engines'
+registers, whose insertion delay the engine's views carry. The insertion
+delays at the slow corner after the top's detailed route (run 015) are
+listed in the following table.
+
+==============================================  ===========================
+Sink                                            Insertion delay, slow
+==============================================  ===========================
+Engine ``clk`` pins                             1.27 to 1.41 ns
+Engine registers, through both levels           about 2.7 to 3.3 ns
+Top registers, latest                           3.19 ns
+Bank ``A_CLK`` pins                             2.81 to 3.12 ns
+==============================================  ===========================
+
+The banks therefore take more than the trunk's 1.8 ns, though every sink
+stays within the 5.1 ns limit. A bank clocked at 1.8 ns would stand about
+1.3 ns ahead of the registers that drive its inputs, which costs every write
+and address path that much of its setup margin.
+
 The top synchronizes the core reset once more for each engine
 (``g_engine_reset``), so that the long wire from the core reset ends at two
 flops and each engine's own reset tree starts at its corner. The engine takes
@@ -163,17 +182,24 @@ its only clock is ``clk``.
 4 What the top expects of the engine abstract
 =============================================
 
-The abstract lies in ``build/eddy_engine/abstract``. The top expects the
-following of it.
+The abstract lies in ``build/eddy_engine/abstract`` and is written from the
+routed engine (``final.odb``) with its extracted wires and propagated clock.
+The top expects the following of it.
 
 * ``eddy_engine.lef`` has the engine's outline, its signal pins on Metal2 and
   Metal3 at the crossbar edge, its supply pins ``VDD`` and ``VSS`` as the
-  TopMetal1 straps, and obstructions up to TopMetal1. The top joins the
-  supply pins from TopMetal2 straps that cross the engine.
+  TopMetal1 straps, and obstructions over the whole outline on Metal1 to
+  Metal5. TopMetal1 has no obstruction beyond the straps, so the top can
+  route between them across the engine. The top joins the supply pins from
+  TopMetal2 straps that cross the engine.
 * ``eddy_engine_<corner>.lib`` exists for slow_1p08V_125C, typ_1p20V_25C and
   fast_1p32V_m40C, each written in a run of its own from the engine's
   SDC without port drivers, so that each corner has its own clock-to-output
   and the top's drivers are not counted twice.
-* Until the engine has a clock tree, the views time its clock as ideal. They
-  must be written again from the routed engine before the top's tree is
-  balanced against them.
+* The views carry the engine's clock insertion delay as the clock pin's
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.36 to 2.08 ns
+  at the slow corner over the input slew), which the top's tree balances
+  against.
+* ``final.gds`` holds the routed engine under the cell name ``eddy_engine``.
+  The top's GDS takes it in whole, and sign-off accepts it only after the
+  engine's own run on that same file.

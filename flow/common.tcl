@@ -250,9 +250,9 @@ proc write_figures {stage {parasitics -placement} {extra {}}} {
 # Least and most insertion delay at the registers and SRAMs, their spread, and
 # the worst setup skew between a launch and a capture pin (clock gates too),
 # all at the slow corner
-proc clock_figures {} {
-    with_output_to_variable latency { report_clock_latency -corner slow -digits 3 }
-    with_output_to_variable skew { report_clock_skew -corner slow -digits 3 }
+proc clock_figures {{clock clk}} {
+    with_output_to_variable latency { report_clock_latency -clock $clock -corner slow -digits 3 }
+    with_output_to_variable skew { report_clock_skew -clock $clock -corner slow -digits 3 }
     set figures {}
     if {[regexp {([0-9.]+)\s+([0-9.]+)\s+latency\s+([0-9.]+)\s+skew} $latency -> low high spread]} {
         lappend figures latency_min $low latency_max $high spread $spread

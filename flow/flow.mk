@@ -101,6 +101,11 @@ $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),cts,$(ENG)/detail_place.o
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),global_route,$(ENG)/cts.odb))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),detail_route,$(ENG)/global_route.odb))
 
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),final,$(ENG)/detail_route.odb))
+
+$(ENG)/final.def: $(ENG)/final.odb
+	@test -s $@
+
 ENGINE_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(ENGINE_SRAMS),$(call sram_lef,$(m)))
 
 $(ENG)/placed.png: $(ENG)/placed.def scripts/picture.tcl
@@ -121,10 +126,37 @@ route-engine: $(ENG)/detail_route.odb
 	@cat $(ENG)/cts.figures $(ENG)/global_route.figures $(ENG)/detail_route.figures
 
 # ------------------------------------------------------------------------------
+# GDS of a routed level
+# ------------------------------------------------------------------------------
+
+# Bit-cell corners and taps of the SRAMs carry no shapes of their own
+GDS_EMPTY_OK = RM_IHPSG13_2P_BITKIT,RM_IHPSG13_1P_BITKIT
+GDS_MAP      = $(PLATFORM)/sg13g2.map
+CELL_GDS     = $(CELLS)/gds/sg13g2_stdcell.gds
+sram_gds     = $(SRAMS)/gds/$(1).gds
+GDS_WRITER   = env TMPDIR=/tmp $(PYTHON_EXE) flow/def2gds.py
+
+ENGINE_GDS_IN = $(CELL_GDS) $(foreach m,$(ENGINE_SRAMS),$(call sram_gds,$(m)))
+
+$(ENG)/final.gds: $(ENG)/final.def flow/def2gds.py
+	$(GDS_WRITER) --def $< --map $(GDS_MAP) --top eddy_engine --out $@ \
+	    --lef $(ENGINE_PICTURE_LEFS) --gds $(ENGINE_GDS_IN) --allow-empty $(GDS_EMPTY_OK) \
+	    > $(ENG)/gds.log 2>&1 || { tail -5 $(ENG)/gds.log; exit 1; }
+	tail -1 $(ENG)/gds.log
+
+$(ENG)/routed.png: $(ENG)/final.def scripts/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" PICTURE_PNG=$@ \
+	$(VIEWER) scripts/picture.tcl > $(ENG)/picture_routed.log 2>&1 || { tail -5 $(ENG)/picture_routed.log; exit 1; }
+
+.PHONY: final-engine
+final-engine: $(ENG)/final.gds $(ABS)/eddy_engine.lef
+	@cat $(ENG)/final.figures
+
+# ------------------------------------------------------------------------------
 # Engine abstract
 # ------------------------------------------------------------------------------
 
-$(eval $(call input_sum,$(ABS)/abstract.sum,$(ENG)/detail_place.odb $(ENGINE_SDC) $(ENGINE_TCL) flow/engine/abstract.tcl,$(CORNERS)))
+$(eval $(call input_sum,$(ABS)/abstract.sum,$(ENG)/final.odb $(ENGINE_SDC) $(ENGINE_TCL) flow/engine/abstract.tcl,$(CORNERS)))
 
 $(ABS)/eddy_engine.lef: $(ABS)/abstract.sum
 	@mkdir -p $(ABS)
@@ -205,7 +237,38 @@ $(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_place,$(TOP)/scan_stitch
 $(TOP)/placed.def: $(TOP)/detail_place.odb
 	@test -s $@
 
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),cts,$(TOP)/detail_place.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_route,$(TOP)/cts.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_route,$(TOP)/global_route.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),final,$(TOP)/detail_route.odb))
+
+$(TOP)/final.def: $(TOP)/final.odb
+	@test -s $@
+
 TOP_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(ABS)/eddy_engine.lef
+
+# The engines come in as the routed engine's own GDS
+TOP_GDS_IN = $(CELL_GDS) $(call sram_gds,$(TOP_SRAMS)) $(ENG)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(ENG)/final.gds flow/def2gds.py
+	$(GDS_WRITER) --def $< --map $(GDS_MAP) --top eddy_pic --out $@ \
+	    --lef $(TOP_PICTURE_LEFS) --gds $(TOP_GDS_IN) --allow-empty $(GDS_EMPTY_OK) \
+	    > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+	tail -1 $(TOP)/gds.log
+
+$(TOP)/routed.png: $(TOP)/final.def scripts/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_PNG=$@ \
+	$(VIEWER) scripts/picture.tcl > $(TOP)/picture_routed.log 2>&1 || { tail -5 $(TOP)/picture_routed.log; exit 1; }
+
+.PHONY: cts-top global-route-top route-top final-top
+cts-top: $(TOP)/cts.odb
+	@cat $(TOP)/cts.figures
+global-route-top: $(TOP)/global_route.odb
+	@cat $(TOP)/cts.figures $(TOP)/global_route.figures
+route-top: $(TOP)/detail_route.odb
+	@cat $(TOP)/cts.figures $(TOP)/global_route.figures $(TOP)/detail_route.figures
+final-top: $(TOP)/final.gds
+	@cat $(TOP)/final.figures
 
 $(TOP)/placed.png: $(TOP)/placed.def scripts/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_PNG=$@ \
@@ -231,9 +294,50 @@ check-top: $(TOP)/floorplan_check.ok
 DOC_PICTURE_WIDTH = 800
 doc/images/eddy_pic_placed.png: DOC_PICTURE_WIDTH = 1000
 
+doc/images/eddy_pic_routed.png: DOC_PICTURE_WIDTH = 1000
+
 doc/images/%_placed.png: build/%/placed.png
 	@mkdir -p $(@D)
 	magick $< -resize $(DOC_PICTURE_WIDTH)x -colors 64 PNG8:$@
 
+doc/images/%_routed.png: build/%/routed.png
+	@mkdir -p $(@D)
+	magick $< -resize $(DOC_PICTURE_WIDTH)x -colors 64 PNG8:$@
+
 .PHONY: doc-pictures
-doc-pictures: doc/images/eddy_engine_placed.png doc/images/eddy_pic_placed.png
+doc-pictures: doc/images/eddy_engine_placed.png doc/images/eddy_pic_placed.png \
+              doc/images/eddy_engine_routed.png doc/images/eddy_pic_routed.png
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN   = signoff run
+OWN_CHECKS    = scripts/scan_flush.sh scripts/reset_xcheck.sh scripts/flat_timing.sh \
+                scripts/targets.py
+
+.PHONY: layouts signoff signoff-engine signoff-top
+layouts: $(ENG)/final.gds $(ABS)/eddy_engine.lef $(TOP)/final.gds
+
+signoff-engine: $(ENG)/synth.v $(ENG)/final.def $(ENG)/final.gds
+	$(SIGNOFF_RUN) signoff/eddy_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF_RUN) signoff/eddy_pic.toml -j $(SIGNOFF_JOBS)
+
+# Both layouts are built first, and the runs follow one after the other: the
+# top's levels check reads the engine's finished run on the same GDS. The scan
+# flush reads the routed netlists, so it follows the chains as built.
+signoff:
+	$(MAKE) layouts
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-top
+	@for script in $(OWN_CHECKS); do \
+	    if [ -x $$script ]; then \
+	        echo "running $$script"; \
+	        ENGINE_NETLIST=$(ENG)/final.v TOP_NETLIST=$(TOP)/final.v $$script || exit 1; \
+	    else \
+	        echo "not present: $$script"; \
+	    fi; \
+	done

@@ -40,3 +40,17 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 012,2026-12-24,cfddadc,eddy_pic,detail_place,0.738,0.00,-0.522,,,14959942,86.9,44994
 013,2026-12-24,cfddadc,eddy_engine,early_signoff,,,,,,,,
 013,2026-12-24,cfddadc,eddy_pic,early_signoff,,,,,,,,
+014,2026-12-24,810e278,eddy_engine,final,0.595,0.00,0.058,,0,1539179,48.4,55655
+014,2026-12-24,810e278,eddy_engine,signoff,0.599,,0.068,,0,,,
+015,2026-12-24,810e278,eddy_pic,synthesis,,,,,,14398431,,37049
+015,2026-12-24,810e278,eddy_pic,detail_place,0.751,0.00,-0.513,,,14958182,86.9,44781
+015,2026-12-24,810e278,eddy_pic,cts,0.275,0.00,0.074,,,15000035,87.2,47319
+015,2026-12-24,810e278,eddy_pic,global_route,0.364,0.00,-0.057,80167,,15027761,87.3,50227
+015,2026-12-24,810e278,eddy_pic,global_route,-0.298,-0.30,-0.064,54666,,15025967,87.3,49926
+015,2026-12-24,810e278,eddy_pic,global_place,0.353,0.00,-0.504,,,14950840,86.9,43909
+015,2026-12-24,810e278,eddy_pic,detail_place,0.739,0.00,-0.482,,,14961833,86.9,45069
+015,2026-12-24,810e278,eddy_pic,cts,0.544,0.00,0.074,,,14994955,87.1,46616
+015,2026-12-24,810e278,eddy_pic,global_route,0.085,0.00,0.100,49260,,15022017,87.3,49486
+015,2026-12-24,810e278,eddy_pic,detail_route,-0.099,-0.24,-0.041,,47770,15022517,87.3,49578
+016,2026-12-24,810e278,eddy_engine,signoff,0.599,,0.068,,0,,,
+017,2026-12-24,810e278,eddy_pic,signoff,-1.478,,-1.970,,47770,,,

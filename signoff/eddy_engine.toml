@@ -79,6 +79,32 @@ stage  = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules take 24 minutes of the run. They found nothing on this GDS
+# in the first whole run, and are left to the release run.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+# Register word bits that no engine register holds
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no engine register holds bits 30 to 26 of the register word (eng_cfg)"
+
+# The engine's reset comes from the top's synchronizer, which test_mode bypasses
+# at the top, and its clock gates take scan_en, so nothing inside reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept on the engine's port list for the top's uniform scan wiring; no engine logic reads it"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

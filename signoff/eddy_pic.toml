@@ -3,8 +3,11 @@
 # Sign-off configuration of the Eddy-PIC top level
 # ==============================================================================
 
-include = "signoff/eddy_pic.limits.toml"
-design  = "design.json"
+include  = "signoff/eddy_pic.limits.toml"
+design   = "design.json"
+
+# The flat top holds four engines: 17 mm2 of die and over 270,000 cells
+patience = 3
 
 [files]
 synth = "build/eddy_pic/synth.v"
@@ -74,6 +77,19 @@ from   = ["*"]
 to     = ["*stage1*"]
 reason = "register request into clk and acknowledge into cfg_clk, each through a two-stage synchronizer"
 
+# The register port's word is held in cfg_clk while the request crosses, and
+# the read word in clk while the acknowledge crosses back
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.hold_we", "u_cfg.hold_addr", "u_cfg.hold_wdata"]
+reason = "set with cross_req and held until the acknowledge returns; clk reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.core_rdata"]
+to     = ["u_cfg.cfg_rdata"]
+reason = "held in clk while the acknowledge crosses; cfg_clk takes it only on the synchronized acknowledge"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -83,6 +99,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules took 24 minutes on the engine, a fifth of this die, so they
+# are left to the release run.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Power

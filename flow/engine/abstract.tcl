@@ -13,9 +13,12 @@ set corner [lindex [lmap {key value} [array get cell_corner] {
 }] 0]
 if {$corner eq ""} { error "abstract.tcl: unknown corner $corner_name" }
 
-open_stage detail_place $corner
-set_routing_layers -signal $min_layer-$max_layer
-estimate_parasitics -placement
+# The views come from the routed engine with its built tree, so the top sees
+# the engine's clock insertion delay and its extracted wires.
+set ::clock_tree_built 1
+open_stage final $corner
+set_propagated_clock [all_clocks]
+read_spef $out_dir/final.spef
 
 set abstract_dir $out_dir/abstract
 file mkdir $abstract_dir
@@ -25,4 +28,18 @@ write_timing_model -library_name ${design}_$corner_name -cell_name $design \
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
+
+    # TopMetal1 holds only the supply straps, which are pins of their own. The
+    # layer's blanket obstruction is dropped so that the top can route between
+    # the straps across the engine.
+    set file [open $abstract_dir/$design.lef]
+    set text [read $file]
+    close $file
+    set obstruction {\n\s*LAYER TopMetal1 ;\n\s*RECT[^;]*;(?=\n\s*END)}
+    if {![regsub $obstruction $text {} text]} {
+        error "abstract.tcl: no TopMetal1 obstruction in $design.lef"
+    }
+    set file [open $abstract_dir/$design.lef w]
+    puts -nonewline $file $text
+    close $file
 }

@@ -27,6 +27,11 @@ if {[file exists $out_dir/detail_route_drc.rpt]} {
 with_output_to_variable antenna_text { check_antennas }
 set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> count] ? $count : "unknown"}]
 
+# Extraction drops the router's patches, so the routes are saved first
+save_stage detail_route
+write_def $out_dir/routed.def
+write_verilog $out_dir/routed.v
+
 # Timing from the extracted wires, one set of rules for both corners
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out_dir/routed.spef
@@ -36,7 +41,3 @@ write_figures detail_route "" [concat [clock_figures] [list drc $drc antennas $a
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/detail_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/detail_route_hold.rpt
-
-save_stage detail_route
-write_def $out_dir/routed.def
-write_verilog $out_dir/routed.v

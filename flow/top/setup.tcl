@@ -57,12 +57,31 @@ set strap_t2_pitch 60.0
 # Placement and scan
 # ------------------------------------------------------------------------------
 
-set place_density 0.60
+# The crossbar's buses meet at the centre line, so the top's cells are spread
+# thinner than the engine's to leave room for their wires.
+set place_density 0.40
 set scan_max_len  1000
 
 # Chains 0 to 47 belong to the engines, and the top's own start at 48
 set core_chains {48 49 50 51 52 53 54 55}
 set cfg_chains  {56}
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer  sg13g2_buf_16
+set hold_margin      0.10
+
+# The centre column carries the banks' and engines' buses on few tracks, so
+# the top keeps far less room back than the engine does.
+set route_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+
+set antenna_cell     sg13g2_antennanp
+set route_time_limit 900
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
@@ -81,3 +100,24 @@ proc own_chain {port} {
     return [expr {$index >= 48}]
 }
 proc chain_clock {flop} { return [clock_root $flop] }
+
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+# Latest and earliest clock arrival at the engines' clk pins and the banks'
+# A_CLK pins, at the slow corner
+proc trunk_figures {} {
+    set engine {}
+    foreach inst [insts_of_master eddy_engine] {
+        lappend engine [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+    set bank {}
+    foreach inst [insts_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
+        lappend bank [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    }
+    return [list trunk_engine_min [format %.3f [tcl::mathfunc::min {*}$engine]] \
+                 trunk_engine_max [format %.3f [tcl::mathfunc::max {*}$engine]] \
+                 trunk_bank_min [format %.3f [tcl::mathfunc::min {*}$bank]] \
+                 trunk_bank_max [format %.3f [tcl::mathfunc::max {*}$bank]]]
+}

@@ -1,0 +1,63 @@
+# ==============================================================================
+# detail_route.tcl
+# Top-level fill, detailed route and antenna repair
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set ::clock_tree_built 1
+open_stage_corners global_route
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# Decap cells break the kit's Metal1 rules, so the rows get plain fill only
+filler_placement sg13g2_fill_*
+connect_supplies
+
+# The centre column is over its routing capacity, so the route is bounded in
+# time and ends with the violations that are left.
+detailed_route -output_drc $out_dir/detail_route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+
+# A second round only where the routes still break an antenna rule
+with_output_to_variable antenna_text { check_antennas }
+set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> count] ? $count : "unknown"}]
+if {$antennas ne "0"} {
+    puts "antenna violations after routing: $antennas"
+    remove_fillers
+    repair_antennas $antenna_cell -ratio_margin 30
+    filler_placement sg13g2_fill_*
+    connect_supplies
+    detailed_route -output_drc $out_dir/detail_route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+    with_output_to_variable antenna_text { check_antennas }
+    set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> count] ? $count : "unknown"}]
+}
+
+set drc 0
+if {[file exists $out_dir/detail_route_drc.rpt]} {
+    set report [open $out_dir/detail_route_drc.rpt]
+    set drc [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+
+# Extraction drops the router's patches, so the routes are saved first
+save_stage detail_route
+write_def $out_dir/routed.def
+
+# Extraction refuses a layout with shorts. The stage then keeps its routes
+# and reports timing from placement estimates, marked as such in its figures.
+set parasitics extracted
+if {[catch {extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+    puts "no extraction: $message"
+    set parasitics placement
+    estimate_parasitics -placement
+} else {
+    write_spef $out_dir/routed.spef
+    foreach corner $corners { read_spef -corner $corner $out_dir/routed.spef }
+}
+
+write_figures detail_route "" [concat [clock_figures] [trunk_figures] \
+    [list drc $drc antennas $antennas parasitics $parasitics]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out_dir/detail_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/detail_route_hold.rpt
