@@ -23,38 +23,53 @@ The design is **not signed off**. What stands today:
 
 - The RTL of both levels is complete at full size, with all 20 SRAMs, and
   matches the bit-exact reference model in every one of the twelve bench
-  runs, in Verilator and in the four-state simulator.
+  runs, in Verilator and in the four-state simulator, also from random
+  start states.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at both
-  levels.
+  levels, and CI runs it on every landing.
 - Both levels are placed on their floorplans with setup met at the slow
-  corner (run 012). The engine is also routed with no violation (run 011).
+  corner (run 012).
+- The engine is routed, has its GDS and an abstract written from the routed
+  layout, and its whole sign-off run ends SIGNOFF OPEN, open only on
+  gate-level simulation (run 016), which the bench fix in 881c240 has since
+  cleared (`--only gatesim`, 10 of 10). Its GDS was rewritten after that run,
+  so the whole run has to be repeated.
+- The top is routed and has a GDS, but its routing does not close on this
+  floorplan: about 800 engine port nets per side cross an 80 um strip beside
+  the banks, and 47,770 router violations remain (run 015). Its whole
+  sign-off run ends SIGNOFF FAIL on routing, DRC, LVS shorts, antennas,
+  electrical rules and slack (run 017). Every miss stands in
+  `signoff/pending` with its figure and cause.
 - The design is about 2.7 times the planned size (run 000): the engine has
   44,700 cells against 16,000, and the top 37,000 against 15,000. The die
   follows from the 52% engine utilization target and is 3,988 x 4,347 um
-  instead of the plan's 3,300 x 3,250 um.
-- Open: the top's clock tree and routing, GDS of both levels, and the
-  whole sign-off run at both levels; the flat timing, insertion-delay and
-  IR-drop scripts. The RTL is not frozen.
+  instead of the plan's 3,300 x 3,250 um. The top needs a wider centre
+  column (about 1,400 um, an estimate from the congestion map) to route.
+- The RTL is not frozen.
 
 ## Targets and results
 
 The targets are the specification's; each figure names the run that made it
-(records in `runs/`, flow files as committed in 810e278).
+(records in `runs/`; the layout runs use the flow files as committed with
+them).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 7,387 (`FIGURE block_cycles`) | bench `test=workload` |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload` |
+| Block rate, cycles for both stages of a block | 8,192 | 7,387 (`FIGURE block_cycles`) | bench `test=workload`, 016 |
+| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload`, 016 |
 | Engine WNS after detailed placement, slow corner, scan, 5% OCV, 0.25 ns uncertainty | no worse than -0.41 ns | +0.638 ns | 012 |
 | Top WNS after detailed placement, same conditions | no worse than -0.41 ns | +0.738 ns | 012 |
-| Engine after detailed route: WNS slow, hold slow and fast | 0 | +0.595, +0.241, +0.058 ns | 011 |
-| Engine router violations | 0 | 0 | 011 |
-| Engine insertion delay (slow corner, inside the engine) | 2.8 ns of 5.1 | 1.46 to 1.87 ns | 011 |
-| Engine utilization | 52% | 46.9% placed, 48.4% routed | 011, 012 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.599 ns, +0.068 ns | 016 |
+| Engine router violations, DRC, LVS | 0 | 0, passed, passed | 016 |
+| Top router violations | 0 | 47,770 | 015 |
+| Top sign-off setup and hold slack | 0 | -1.478 ns, -1.970 ns (capture) | 017 |
+| Insertion delay, inside the engine | 2.8 ns of 5.1 | 1.46 to 1.87 ns | 011 |
+| Insertion delay, top trunk to the engine clock pins and banks | 1.8 ns of 5.1 | 1.27 to 1.41 ns to the engines, 2.81 to 3.12 ns to the banks | 015 |
+| Insertion delay through both levels | 5.1 ns | about 2.7 to 3.3 ns (router's estimate; the flat run is not yet made) | 015 |
+| Engine utilization | 52% | 48.4% routed | 016 |
 | Channels between engines | at most 40 um | 37.8 um | 012 |
-| Scan chain length | about 1,000 flops | engine 969, top 933 | 012 |
-| Insertion delay through both levels | 5.1 ns | not measured | |
-| Static IR drop | 1.5% engine, 1.2% top | not measured | |
+| Scan chain length | about 1,000 flops | engine 969, top 933; every chain flushed | 012 |
+| Static IR drop | 1.5% engine, 1.2% top | 0.046% engine, 0.11% top (on the unfinished top route) | 016, 017 |
 | Mutants, all and control | 85% of 30, 70% of 20 | top 90%, 70%; engine 100%, 95% | 008 |
 | Coverage, lines and branches | 90% | passed at both levels | 008 |
 
@@ -87,4 +102,7 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/review.py` | the design-review demonstrations on the model |
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own scripts |
+| `scripts/scan_flush.sh`, `scripts/reset_xcheck.sh` | scan flush of the placed netlists, four-state reset check |
+| `scripts/flat_timing.sh`, `python3 scripts/targets.py` | flat timing and insertion delay across both levels, utilization, channels and IR sum |
 | `make ci-flow` | the CI part of the flow |
