@@ -238,9 +238,11 @@ $(TOP)/placed.def: $(TOP)/detail_place.odb
 	@test -s $@
 
 $(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),cts,$(TOP)/detail_place.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_route,$(TOP)/cts.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),test_hold,$(TOP)/cts.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_route,$(TOP)/test_hold.odb))
 $(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_route,$(TOP)/global_route.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),final,$(TOP)/detail_route.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),eco,$(TOP)/detail_route.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),final,$(TOP)/eco.odb))
 
 $(TOP)/final.def: $(TOP)/final.odb
 	@test -s $@

@@ -15,8 +15,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 filler_placement sg13g2_fill_*
 connect_supplies
 
-# The centre column is over its routing capacity, so the route is bounded in
-# time and ends with the violations that are left.
+# Bounded in time, so that a route that does not close ends with its
+# violations on record
 detailed_route -output_drc $out_dir/detail_route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
 
 # A second round only where the routes still break an antenna rule

@@ -6,7 +6,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners detail_route
+open_stage_corners eco
 set_propagated_clock [all_clocks]
 
 # The rows were filled before detailed routing; every cell gets its supplies

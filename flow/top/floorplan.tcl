@@ -57,15 +57,15 @@ set banks [lmap item [lsort -integer -index 0 $banks] { lindex $item 1 }]
 if {[llength $banks] != 8} { error "expected eight banks, found [llength $banks]" }
 lassign [master_size [lindex $banks 0]] bank_w bank_h
 
-# Pairs abut on their plain edges; each pin edge faces a channel. The crossbar
-# channel is centred on the die's horizontal centre line.
+# Pairs face each other on their plain edges; each pin edge faces a channel.
+# The crossbar channel is centred on the die's horizontal centre line.
 set column_lx [expr {$core_lx + $engine_w}]
 set column_ux [expr {$core_ux - $engine_w}]
 set bank_x    [snap [expr {($column_lx + $column_ux - $bank_w) / 2}] $site_width]
 set centre    [expr {$die_height / 2}]
-set low_start [expr {$centre - $crossbar_channel / 2 - 4 * $bank_h - $bank_channel - 4 * $row_height}]
+set low_start [expr {$centre - $crossbar_channel / 2 - 4 * $bank_h - $bank_channel - 2 * $bank_pair_gap - 4 * $row_height}]
 set starts    [list $low_start [expr {$centre + $crossbar_channel / 2}]]
-set gaps      [list 0 0 $bank_channel 0]
+set gaps      [list 0 $bank_pair_gap $bank_channel $bank_pair_gap]
 
 # Rows are counted from the core's edge; each bank starts on a row boundary
 foreach half {0 1} {

@@ -6,7 +6,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners cts
+open_stage_corners test_hold
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer

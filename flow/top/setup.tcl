@@ -21,7 +21,7 @@ proc block_libs {corner} {
 
 set site_width    0.48
 set row_height    3.78
-set die_width     [expr {8308 * $site_width}]
+set die_width     [expr {8808 * $site_width}]
 set die_height    [expr {1150 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
@@ -31,11 +31,17 @@ set engine_channel [expr {10 * $row_height}]
 set engine_orients {u_engine0 {R0 west south} u_engine1 {MX west north}
                     u_engine2 {MY east south} u_engine3 {R180 east north}}
 
-# Bank stack in the centre column, south to north, around the crossbar channel
+# Bank stack in the centre column, south to north, around the crossbar channel.
+# The channel spans the engines' port edges (1,232 um at the die's centre),
+# so that their buses run straight into it and not along the banks' sides.
 set bank_orients    {R0 MX R0 MX R0 MX R0 MX}
-set crossbar_channel 150.0
-set bank_channel     60.0
+set crossbar_channel 1300.0
+set bank_channel     100.0
 set macro_halo       10.0
+
+# The banks' array wells run to their plain edges, and sign-off reads each
+# bank's wells as untied, so a pair must stand NW.b1 (1.8 um) apart
+set bank_pair_gap    1.8
 
 # ------------------------------------------------------------------------------
 # Layers and grid
@@ -76,12 +82,24 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set hold_margin      0.10
 
+# cfg_clk is delayed at its root by these cells, each about this long at the
+# slow corner, to meet clk in the test modes
+set cfg_root_delay   sg13g2_dlygate4sd3_1
+set cfg_root_step    0.60
+
 # The centre column carries the banks' and engines' buses on few tracks, so
 # the top keeps far less room back than the engine does.
 set route_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 set antenna_cell     sg13g2_antennanp
 set route_time_limit 900
+
+# Routed repair aims past sign-off's own reading by these margins. Sign-off's
+# slow corner takes the extraction's capacitance times 1.12, so slew and load
+# keep 15% in hand.
+set eco_setup_margin 0.10
+set eco_hold_margin  0.05
+set eco_slew_margin  15
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
