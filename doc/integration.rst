@@ -119,31 +119,42 @@ their Metal4 supply pins stay upright under the Metal5 straps.
 
 The engines fill the corners, with a channel of 37.8 um (10 rows) between
 the two west engines and between the two east engines. The centre column
-between them holds the eight banks and the top's own cells at the engine's
-density. Its width is derived in the following table from the top's first
-placement (run 006).
+between them holds the eight banks and the top's own cells. Its height is
+that of the two engines, and its width is set by routing, not by
+utilization: at the engine's density the top's cells and banks would need
+only 960 um, but on that width the route failed (run 015). The column is
+derived in the following table.
 
 ==============================================  ===========================
 Item                                            Value
 ==============================================  ===========================
-Top standard cells, placed                      829,281 um2
-Clock tree and repair, 15%                      124,392 um2
+Top standard cells, routed                      about 0.89 mm2
 Eight banks of 784.48 x 191.34 um               1,200,819 um2
-Target utilization                              52%
-Column area needed                              4,143,254 um2
 Column height, 1,146 rows                       4,331.88 um
-Column width, 2,000 sites                       960.00 um
-Die, 8,308 sites by 1,150 rows                  3,987.84 x 4,347.00 um
+Strips beside the banks, each                   about 200 um
+Column width, 2,500 sites                       1,200.00 um
+Die, 8,808 sites by 1,150 rows                  4,227.84 x 4,347.00 um
 ==============================================  ===========================
+
+Each engine brings about 400 ports to its crossbar edge, over 600 um next
+to the die's horizontal centre line. With the banks stacked tight around a
+150 um crossbar channel, those ports faced the banks' sides, and about 800
+nets a side ran along 80 um strips to the channel. The crossbar channel is
+therefore 1,300 um, a little more than the 1,232 um that the four port
+edges span, and the banks stand in two stacks of four below and above it.
+The strips beside the stacks then carry the banks' own buses and the
+configuration and scan nets, an estimated 360 nets a side where they are most
+crowded, on Metal2, Metal4 and TopMetal1. At 80 um they overflowed by
+11,501 tracks, at 200 um by 404, and with 100 um channels between the bank
+pairs by 97 (run 018).
 
 The samples enter and the symbols leave through the two channels between
 the engines, and every other port is on the south edge within the centre
-column. The eight banks are stacked in the centre of the column, R0 and MX
-in turn from the south, around a crossbar channel of 150 um on the
-horizontal centre line, with 60 um channels between the pairs that face each
-other. The bank data registers are placed under the banks' DOUT pins, in
-those channels and at the outer ends of the stack. The top's cells over the
-core, with the engines and banks counted as macros, come to 86.9%.
+column. The banks are R0 and MX in turn from the south. The two banks of a
+pair stand 5.22 um apart, and the pairs' pin edges face 100 um channels.
+The bank data registers are placed under the banks' DOUT pins, in those
+channels and at the outer ends of the stacks. The top's cells over the
+core, with the engines and banks counted as macros, come to 82.4%.
 
 3 Clock and reset entry
 =======================

@@ -54,3 +54,12 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 015,2026-12-24,810e278,eddy_pic,detail_route,-0.099,-0.24,-0.041,,47770,15022517,87.3,49578
 016,2026-12-24,810e278,eddy_engine,signoff,0.599,,0.068,,0,,,
 017,2026-12-24,810e278,eddy_pic,signoff,-1.478,,-1.970,,47770,,,
+018,2026-12-24,5ac5ffe,eddy_pic,global_place,-0.922,-12.89,-0.116,,,14950624,81.9,43948
+018,2026-12-24,5ac5ffe,eddy_pic,detail_place,0.760,0.00,-0.070,,,14980570,82.1,46290
+018,2026-12-24,5ac5ffe,eddy_pic,cts,0.582,0.00,0.084,,,14999638,82.2,47627
+018,2026-12-24,5ac5ffe,eddy_pic,global_route,0.423,0.00,0.100,119,,15025384,82.3,50806
+018,2026-12-24,5ac5ffe,eddy_pic,detail_route,0.393,0.00,0.053,,0,15025411,82.3,50813
+018,2026-12-24,5ac5ffe,eddy_pic,eco,0.393,0.00,0.091,,0,15030541,82.4,51493
+018,2026-12-24,5ac5ffe,eddy_pic,final,0.393,0.00,0.091,,,15030541,82.4,51493
+019,2026-12-24,5ac5ffe,eddy_engine,signoff,0.599,,0.068,,0,,,
+020,2026-12-24,5ac5ffe,eddy_pic,signoff,0.428,,0.094,,0,893891,82.4,51493
