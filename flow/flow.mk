@@ -319,7 +319,7 @@ SIGNOFF_RUN   = signoff run
 OWN_CHECKS    = scripts/scan_flush.sh scripts/reset_xcheck.sh scripts/flat_timing.sh \
                 scripts/targets.py
 
-.PHONY: layouts signoff signoff-engine signoff-top
+.PHONY: layouts signoff signoff-engine signoff-top own-checks
 layouts: $(ENG)/final.gds $(ABS)/eddy_engine.lef $(TOP)/final.gds
 
 signoff-engine: $(ENG)/synth.v $(ENG)/final.def $(ENG)/final.gds
@@ -335,11 +335,14 @@ signoff:
 	$(MAKE) layouts
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+own-checks:
 	@for script in $(OWN_CHECKS); do \
 	    if [ -x $$script ]; then \
 	        echo "running $$script"; \
 	        ENGINE_NETLIST=$(ENG)/final.v TOP_NETLIST=$(TOP)/final.v $$script || exit 1; \
 	    else \
-	        echo "not present: $$script"; \
+	        echo "FAIL: $$script is missing or not executable"; exit 1; \
 	    fi; \
 	done

@@ -54,13 +54,14 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 
-define_corners {*}$corners
+# Each corner becomes a scene once its parasitics are read
 foreach corner $corners {
-    read_liberty -corner $corner [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+    set libraries($corner) [list [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]]
     foreach master $sram_masters {
-        read_liberty -corner $corner \
+        lappend libraries($corner) \
             [need_file $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib]
     }
+    foreach library $libraries($corner) { read_liberty $library }
 }
 
 # ------------------------------------------------------------------------------
@@ -117,18 +118,22 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Read after the SDC, because a load set after the SPEF is timed wrongly
+# Read after the SDC, because a load set after the SPEF is timed wrongly. A
+# second read_spef into a corner replaces the first, so every level's file
+# goes into one named set of parasitics, which the corner's scene then takes.
 foreach corner $corners {
+    set parasitics parasitics_$corner
     if {$level eq "eddy_pic"} {
-        read_spef -corner $corner [need_file $top_spef/$corner.spef]
+        read_spef -name $parasitics [need_file $top_spef/$corner.spef]
     }
     set spef [need_file $engine_spef/$corner.spef]
     if {$engines eq ""} {
-        read_spef -corner $corner $spef
+        read_spef -name $parasitics $spef
     }
     foreach engine $engines {
-        read_spef -corner $corner -path $engine $spef
+        read_spef -name $parasitics -path $engine $spef
     }
+    define_scene $corner -liberty $libraries($corner) -spef $parasitics
 }
 
 # ------------------------------------------------------------------------------

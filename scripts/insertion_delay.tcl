@@ -143,7 +143,7 @@ foreach corner $corners {
         puts "         $other sinks of other clocks left out"
     }
 
-    # Top trunk to the engines' clk pins and the banks
+    # Top trunk to the engines' clk pins
     set trunk       {}
     set trunk_early {}
     foreach engine $engines {
@@ -159,14 +159,26 @@ foreach corner $corners {
             dict lappend entry_late  $corner.$engine [lindex $arrival 2]
         }
     }
-    if {[dict exists $late_in banks]} {
-        lappend trunk       {*}[dict get $late_in banks]
-        lappend trunk_early {*}[dict get $early_in banks]
-    }
     if {[llength $trunk]} {
         lassign [spread $trunk] trunk_min trunk_max
         show $corner "top trunk" [llength $trunk] [lindex [spread $trunk_early] 0] $trunk_max \
             [format %.3f [expr {$trunk_max - $trunk_min}]] $trunk_limit
+    }
+
+    # The top's own registers and the banks are balanced against the engines'
+    # registers, so they share the trunk's and the engine tree's budgets
+    set own       {}
+    set own_early {}
+    foreach group {top banks} {
+        if {[llength $engines] && [dict exists $late_in $group]} {
+            lappend own       {*}[dict get $late_in $group]
+            lappend own_early {*}[dict get $early_in $group]
+        }
+    }
+    if {[llength $own]} {
+        lassign [spread $own] own_min own_max
+        show $corner "top registers, banks" [llength $own] [lindex [spread $own_early] 0] $own_max \
+            [format %.3f [expr {$own_max - $own_min}]] [expr {$trunk_limit + $tree_limit}]
     }
 
     # Each engine's own tree, counted from its entry
