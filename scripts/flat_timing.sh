@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 level=${FLAT_LEVEL:-eddy_pic}
 modes=${FLAT_MODES:-func capture shift}
-timer=${FLAT_TIMER:-sta}
+timer=${FLAT_TIMER:-tools/timer.sh}
 out=${FLAT_OUT:-build/flat_timing/$level}
 mkdir -p "$out"
 
@@ -22,7 +22,7 @@ fi
 declare -A pids
 for mode in $modes; do
     FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_OUT=$out \
-        timeout 3600 "$timer" -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+        timeout 3600 "$timer" scripts/flat_timing.tcl \
         > "$out/$mode.log" 2>&1 &
     pids[$mode]=$!
 done

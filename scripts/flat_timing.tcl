@@ -54,14 +54,13 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 
-# Each corner becomes a scene once its parasitics are read
+define_corners {*}$corners
 foreach corner $corners {
-    set libraries($corner) [list [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]]
+    read_liberty -corner $corner [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
     foreach master $sram_masters {
-        lappend libraries($corner) \
+        read_liberty -corner $corner \
             [need_file $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib]
     }
-    foreach library $libraries($corner) { read_liberty $library }
 }
 
 # ------------------------------------------------------------------------------
@@ -118,22 +117,21 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Read after the SDC, because a load set after the SPEF is timed wrongly. A
-# second read_spef into a corner replaces the first, so every level's file
-# goes into one named set of parasitics, which the corner's scene then takes.
+# Read after the SDC, because a load set after the SPEF is timed wrongly. The
+# timer must add each engine's file to the corner's parasitics: one that
+# replaces them on a second read leaves only the last engine annotated, which
+# the annotation check below fails.
 foreach corner $corners {
-    set parasitics parasitics_$corner
     if {$level eq "eddy_pic"} {
-        read_spef -name $parasitics [need_file $top_spef/$corner.spef]
+        read_spef -corner $corner [need_file $top_spef/$corner.spef]
     }
     set spef [need_file $engine_spef/$corner.spef]
     if {$engines eq ""} {
-        read_spef -name $parasitics $spef
+        read_spef -corner $corner $spef
     }
     foreach engine $engines {
-        read_spef -name $parasitics -path $engine $spef
+        read_spef -corner $corner -path $engine $spef
     }
-    define_scene $corner -liberty $libraries($corner) -spef $parasitics
 }
 
 # ------------------------------------------------------------------------------
