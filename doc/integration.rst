@@ -162,27 +162,31 @@ core, with the engines and banks counted as macros, come to 82.4%.
 ``clk`` enters the top on the south edge and reaches each engine's ``clk``
 pin, at the end of its crossbar edge, from the crossbar channel. The
 engine's tree has 2.8 ns of the 5.1 ns insertion limit, and the top's trunk
-to the engine pins and banks 1.8 ns. The routed engine's tree has an
-insertion delay of 1.46 to 1.87 ns at the slow corner (run 011).
-
-The top's tree balances its registers and banks against the engines'
-registers, whose insertion delay the engine's views carry. The insertion
-delays at the slow corner after the top's detailed route (run 015) are
-listed in the following table.
+to the engine pins 1.8 ns. The top's tree balances its registers and banks
+against the engines' registers, whose insertion delay the engine's views
+carry, so those share the 4.6 ns of the two. The insertion delays at the
+slow corner, timed flat through both levels of the routed design (run 021),
+are listed in the following table.
 
 ==============================================  ===========================
 Sink                                            Insertion delay, slow
 ==============================================  ===========================
-Engine ``clk`` pins                             1.27 to 1.41 ns
-Engine registers, through both levels           about 2.7 to 3.3 ns
-Top registers, latest                           3.19 ns
-Bank ``A_CLK`` pins                             2.81 to 3.12 ns
+Engine ``clk`` pins                             1.06 to 1.23 ns
+Engine registers and SRAMs, within the engine   1.43 to 1.83 ns
+Every flop and SRAM, from the top's ``clk`` pin 2.49 to 3.10 ns
+Top registers and banks                         2.55 to 3.10 ns
 ==============================================  ===========================
 
-The banks therefore take more than the trunk's 1.8 ns, though every sink
-stays within the 5.1 ns limit. A bank clocked at 1.8 ns would stand about
-1.3 ns ahead of the registers that drive its inputs, which costs every write
-and address path that much of its setup margin.
+A bank clocked within the trunk's 1.8 ns would stand about 1.3 ns ahead of
+the registers that drive its inputs, which would cost every write and
+address path that much of its setup margin.
+
+``cfg_clk`` reaches its registers through three delay cells at its root,
+1.7 ns at the slow corner. In the test modes the tester runs both
+clocks at 40 ns and they are timed as one, so the register port's crossings
+need the two trees to arrive together. In the functional mode the delay
+changes nothing, because the crossings are bounded without clock latency
+and the register port's budgets count from the tree's mean arrival.
 
 The top synchronizes the core reset once more for each engine
 (``g_engine_reset``), so that the long wire from the core reset ends at two

@@ -46,15 +46,17 @@ without the scan outputs.
 
 The mutant check passed at the bars, 26 of 30 (86.7%) of all mutants and
 14 of 20 (70%) of the control set, the control figure again exactly on its
-bar. Its ten survivors are listed in the following table. Seven have the
-reasons given in run 008. The other three are new since that run and have
-not been answered by a better test yet.
+bar. Its ten survivors are listed in the following table. Eight have the
+reasons given in run 008. The other two are not in that run's table and
+have not been answered by a better test yet: the engines' reset
+resynchronizers came after run 008, and the sequencer's mutant, which
+survived in run 008's first draw too, has not been analysed.
 
 ==========================================  ==============================================
 Survivor                                    Reason
 ==========================================  ==============================================
-7: bit 64 of ``tail_c`` stuck at 0 in       new; not analysed
-engine 0's channel estimate select
+7: bit 64 of ``tail_c`` stuck at 0 in       run 008 (bit 4 of one DPCCH sum)
+engine 0's DPCCH decision sums
 17: stage 2 of engine 1's reset             new; from the RTL, the engine's reset asserts
 resynchronizer never reset                  one cycle later, and every bench reset is far
                                             longer than that
