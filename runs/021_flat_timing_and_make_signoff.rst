@@ -71,3 +71,17 @@ The scan flush of the routed netlists (12 engine chains, 57 top chains) and
 the four-state reset check passed. The flat timing of that commit was the
 OpenSTA version of section 21.1, and the run was stopped there after 66
 minutes. Its largest process took 9.6 GB.
+
+``make signoff`` was then run in a fresh clone of ``9780daa``, which holds
+the flat timing of section 21.1, and ended with exit status 0 after 63
+minutes. Both whole runs passed as above, with the same setup and hold
+slack (+0.599 and +0.068 ns in the engine, +0.428 and +0.094 ns at the top)
+and the same flat timing, and every own script passed::
+
+    scan flush summary: engine PASS, top PASS
+    reset x-check good: PASS (2 s)
+    FLAT TIMING PASS: eddy_pic
+    TARGETS PASS
+
+The layouts are rebuilt exactly from the committed files: the clean
+checkouts gave the figures of runs 019 and 020.

@@ -8,7 +8,7 @@ Four copies of one hardened engine, `eddy_engine`, despread, combine, decide
 and respread for three users of four fingers each, so the block serves
 twelve users.
 
-![The top placed: four mirrored engines at the corners, the bank stack in the centre column](doc/images/eddy_pic_placed.png)
+![The top routed: four mirrored engines at the corners, two bank stacks around the crossbar channel in the centre column](doc/images/eddy_pic_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes, with the engine's port
@@ -19,33 +19,34 @@ design review table is `doc/design_review.rst`, the verification plan
 
 ## Status
 
-The design is **not signed off**. What stands today:
+Both levels are **signed off** by the project's sign-off command with the
+kit's main DRC rules: `signoff run` ends SIGNOFF PASS for `eddy_engine`
+(run 019) and for `eddy_pic` (run 020), with nothing pending. The release
+run, which adds the kit's extra DRC rules, the density check and the
+release bars, has not been made.
 
-- The RTL of both levels is complete at full size, with all 20 SRAMs, and
-  matches the bit-exact reference model in every one of the twelve bench
-  runs, in Verilator and in the four-state simulator, also from random
-  start states.
-- `signoff run --only lock,design,bench,coverage,mutants` passes at both
-  levels, and CI runs it on every landing.
-- Both levels are placed on their floorplans with setup met at the slow
-  corner (run 012).
-- The engine is routed, has its GDS and an abstract written from the routed
-  layout, and its whole sign-off run ends SIGNOFF OPEN, open only on
-  gate-level simulation (run 016), which the bench fix in 881c240 has since
-  cleared (`--only gatesim`, 10 of 10). Its GDS was rewritten after that run,
-  so the whole run has to be repeated.
-- The top is routed and has a GDS, but its routing does not close on this
-  floorplan: about 800 engine port nets per side cross an 80 um strip beside
-  the banks, and 47,770 router violations remain (run 015). Its whole
-  sign-off run ends SIGNOFF FAIL on routing, DRC, LVS shorts, antennas,
-  electrical rules and slack (run 017). Every miss stands in
-  `signoff/pending` with its figure and cause.
+- **RTL freeze.** The RTL is frozen at commit `cfddadc`; no later commit
+  changes a file under `rtl/`. At 52% engine utilization the engine's
+  outline is 1,506.24 x 2,147.04 um and the die 4,227.84 x 4,347.00 um. The
+  engine placed at 46.9% and routed at 48.4%. The die is 240 um wider than
+  the utilization alone would give, because the top's centre column is
+  sized for routing (run 018). Coverage, at 90% of lines and branches, runs
+  in CI at both levels.
+- The RTL of both levels matches the bit-exact reference model in every one
+  of the twelve bench runs, in Verilator and in the four-state simulator,
+  also from random start states.
+- Flat timing of both levels with each level's extracted parasitics passes
+  in every mode at both corners, and so does the insertion delay through
+  both levels (run 021).
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs
+  both whole sign-off runs and then the own scripts (scan flush, reset
+  check, flat timing, targets). In a fresh clone it ended with every step
+  passed in 63 minutes, with the figures of runs 019 and 020 (run 021).
 - The design is about 2.7 times the planned size (run 000): the engine has
-  44,700 cells against 16,000, and the top 37,000 against 15,000. The die
-  follows from the 52% engine utilization target and is 3,988 x 4,347 um
-  instead of the plan's 3,300 x 3,250 um. The top needs a wider centre
-  column (about 1,400 um, an estimate from the congestion map) to route.
-- The RTL is not frozen.
+  44,700 cells against 16,000, and the top 37,000 against 15,000.
+- Open weaknesses: the top's mutant control figure sits exactly on its bar,
+  and two of the top run's ten surviving mutants have not yet been
+  answered by a better test (run 020).
 
 ## Targets and results
 
@@ -55,23 +56,23 @@ them).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 7,387 (`FIGURE block_cycles`) | bench `test=workload`, 016 |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload`, 016 |
-| Engine WNS after detailed placement, slow corner, scan, 5% OCV, 0.25 ns uncertainty | no worse than -0.41 ns | +0.638 ns | 012 |
-| Top WNS after detailed placement, same conditions | no worse than -0.41 ns | +0.738 ns | 012 |
-| Engine sign-off setup and hold slack, extracted | 0 | +0.599 ns, +0.068 ns | 016 |
-| Engine router violations, DRC, LVS | 0 | 0, passed, passed | 016 |
-| Top router violations | 0 | 47,770 | 015 |
-| Top sign-off setup and hold slack | 0 | -1.478 ns, -1.970 ns (capture) | 017 |
-| Insertion delay, inside the engine | 2.8 ns of 5.1 | 1.46 to 1.87 ns | 011 |
-| Insertion delay, top trunk to the engine clock pins and banks | 1.8 ns of 5.1 | 1.27 to 1.41 ns to the engines, 2.81 to 3.12 ns to the banks | 015 |
-| Insertion delay through both levels | 5.1 ns | about 2.7 to 3.3 ns (router's estimate; the flat run is not yet made) | 015 |
-| Engine utilization | 52% | 48.4% routed | 016 |
-| Channels between engines | at most 40 um | 37.8 um | 012 |
-| Scan chain length | about 1,000 flops | engine 969, top 933; every chain flushed | 012 |
-| Static IR drop | 1.5% engine, 1.2% top | 0.046% engine, 0.11% top (on the unfinished top route) | 016, 017 |
-| Mutants, all and control | 85% of 30, 70% of 20 | top 90%, 70%; engine 100%, 95% | 008 |
-| Coverage, lines and branches | 90% | passed at both levels | 008 |
+| Block rate, cycles for both stages of a block | 8,192 | 7,387 (`FIGURE block_cycles`) | bench `test=workload`, 020 |
+| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload`, 020 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.599 ns, +0.068 ns | 019 |
+| Top sign-off setup and hold slack, extracted, engines by their views | 0 | +0.428 ns, +0.094 ns | 020 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.180 ns (func, slow), +0.054 ns (fast) | 021 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 019, 020 |
+| Insertion delay through both levels | 5.1 ns | 2.49 to 3.10 ns (slow) | 021 |
+| Insertion delay, top trunk to the engine clock pins | 1.8 ns | 1.06 to 1.23 ns (slow) | 021 |
+| Insertion delay, inside the engine | 2.8 ns | 1.43 to 1.83 ns (slow) | 021 |
+| Insertion delay, top registers and banks | 4.6 ns | 2.55 to 3.10 ns (slow) | 021 |
+| Engine utilization | 52% | 48.4% routed (band 47 to 57%) | 021 |
+| Channels between engines | at most 40 um | 37.8 um | 021 |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.046%, 0.048%, 0.094% | 019, 020, 021 |
+| Scan chains | about 1,000 flops, flushed | engine 969, top 933 at most; every chain of the routed netlists flushed | 021 |
+| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70%; engine 100%, 95% | 020, 019 |
+| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 020, 019 |
+| Power, typical | none | 224 mW, engines in (41.2 mW each) | 020 |
 
 ## Required tools
 
@@ -103,6 +104,7 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `python3 model/review.py` | the design-review demonstrations on the model |
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own scripts |
+| `make own-checks` | the own scripts alone, on the routed netlists and sign-off's exports |
 | `scripts/scan_flush.sh`, `scripts/reset_xcheck.sh` | scan flush of the placed netlists, four-state reset check |
 | `scripts/flat_timing.sh`, `python3 scripts/targets.py` | flat timing and insertion delay across both levels, utilization, channels and IR sum |
 | `make ci-flow` | the CI part of the flow |
