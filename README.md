@@ -60,7 +60,7 @@ them).
 | Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload`, 020 |
 | Engine sign-off setup and hold slack, extracted | 0 | +0.599 ns, +0.068 ns | 019 |
 | Top sign-off setup and hold slack, extracted, engines by their views | 0 | +0.428 ns, +0.094 ns | 020 |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.180 ns (func, slow), +0.054 ns (fast) | 021 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.179 ns (func, slow), +0.054 ns (fast) | 021 |
 | Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 019, 020 |
 | Insertion delay through both levels | 5.1 ns | 2.49 to 3.10 ns (slow) | 021 |
 | Insertion delay, top trunk to the engine clock pins | 1.8 ns | 1.06 to 1.23 ns (slow) | 021 |
