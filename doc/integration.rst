@@ -143,10 +143,11 @@ nets a side ran along 80 um strips to the channel. The crossbar channel is
 therefore 1,300 um, a little more than the 1,232 um that the four port
 edges span, and the banks stand in two stacks of four below and above it.
 The strips beside the stacks then carry the banks' own buses and the
-configuration and scan nets, an estimated 360 nets a side where they are most
-crowded, on Metal2, Metal4 and TopMetal1. At 80 um they overflowed by
-11,501 tracks, at 200 um by 404, and with 100 um channels between the bank
-pairs by 97 (run 018).
+configuration and scan nets, an estimated 360 nets a side where they are
+most crowded, on Metal2, Metal4 and TopMetal1. At 80 um they overflowed by
+11,501 tracks and at 200 um by 404. With 100 um channels between the bank
+pairs the overflow was 97 tracks, and 119 once the banks of a pair stood
+5.22 um apart, which the detailed route cleared (run 018).
 
 The samples enter and the symbols leave through the two channels between
 the engines, and every other port is on the south edge within the centre
