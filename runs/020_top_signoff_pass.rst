@@ -47,19 +47,25 @@ without the scan outputs.
 The mutant check passed at the bars, 26 of 30 (86.7%) of all mutants and
 14 of 20 (70%) of the control set, the control figure again exactly on its
 bar. Its ten survivors are listed in the following table. Eight have the
-reasons given in run 008. The other two are not in that run's table and
-have not been answered by a better test yet: the engines' reset
-resynchronizers came after run 008, and the sequencer's mutant, which
-survived in run 008's first draw too, has not been analysed.
+reasons given in run 008. The other two are not in that run's table, and
+were analysed after this run. Neither changes what a port can show, so no
+test can catch them. Each was simulated in a scratch copy of the RTL with
+the mutant switched on for engine 1 alone, and the port traces of the runs
+named in the table came out byte for byte the same.
 
 ==========================================  ==============================================
 Survivor                                    Reason
 ==========================================  ==============================================
 7: bit 64 of ``tail_c`` stuck at 0 in       run 008 (bit 4 of one DPCCH sum)
 engine 0's DPCCH decision sums
-17: stage 2 of engine 1's reset             new; from the RTL, the engine's reset asserts
-resynchronizer never reset                  one cycle later, and every bench reset is far
-                                            longer than that
+17: stage 2 of engine 1's reset             engine 1 enters reset up to one clock late and
+resynchronizer never reset                  leaves it on the same edge as the others; every
+                                            output comes from a top register that the core
+                                            reset clears, and the extra edge can only write
+                                            engine 1's SRAMs, which are not read before
+                                            they are written again (``reset_core``, with
+                                            and without ``+pending_access``,
+                                            ``reset_min``, ``config``)
 18: clock inverted at one clock gate        run 008
 27: ``start_state`` never reset             run 008
 92: ``pass_b`` stuck at 1 for ``c2_neg``    run 008 (``c2_neg`` loaded at the end of pass A)
@@ -67,8 +73,12 @@ resynchronizer never reset                  one cycle later, and every bench res
 reset
 97: ``pass_a_start`` inverted for           run 008 (``cleared`` updated outside pass A)
 ``cleared``
-100: ``seg_s == 32`` stuck at 0 in engine   new; not analysed
-1's sequencer
+100: ``seg_s == 32`` stuck at 0 in engine   the segment and finger counts differ only
+1's sequencer                               outside the despread phase, where every reader
+                                            is gated off by ``issue`` or a valid, and the
+                                            load phase clears both before the next
+                                            despread (``config``, ``r3_single``,
+                                            ``workload``, ``reset_core``)
 105: ``last_issue`` stuck at 0 in the       run 008 (solver held in its broadcast state)
 solver
 107: ``hold_wdata`` load condition stuck    run 008 (``hold_wdata`` follows ``cfg_wdata``)

@@ -44,9 +44,8 @@ release bars, has not been made.
   passed in 63 minutes, with the figures of runs 019 and 020 (run 021).
 - The design is about 2.7 times the planned size (run 000): the engine has
   44,700 cells against 16,000, and the top 37,000 against 15,000.
-- Open weaknesses: the top's mutant control figure sits exactly on its bar,
-  and two of the top run's ten surviving mutants have not yet been
-  answered by a better test (run 020).
+- Open weakness: the top's mutant control figure sits exactly on its bar.
+  Each of its ten survivors is listed with its reason in runs 008 and 020.
 
 ## Targets and results
 
