@@ -64,3 +64,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 019,2026-12-24,5ac5ffe,eddy_engine,signoff,0.599,,0.068,,0,,,
 020,2026-12-24,5ac5ffe,eddy_pic,signoff,0.428,,0.094,,0,893891,82.4,51493
 021,2026-12-24,9780daa,eddy_pic,flat_timing,0.179,0.00,0.054,,,,,
+022,2026-12-24,6b12178,eddy_engine,release,0.599,,0.068,,0,,,
+022,2026-12-24,6b12178,eddy_pic,release,0.428,,0.094,,0,893891,82.4,51493
