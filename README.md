@@ -105,6 +105,6 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own scripts |
 | `make own-checks` | the own scripts alone, on the routed netlists and sign-off's exports |
-| `scripts/scan_flush.sh`, `scripts/reset_xcheck.sh` | scan flush of the placed netlists, four-state reset check |
+| `scripts/scan_flush.sh`, `scripts/reset_xcheck.sh` | scan flush of the placed netlists (routed ones with `ENGINE_NETLIST` and `TOP_NETLIST`), four-state reset check |
 | `scripts/flat_timing.sh`, `python3 scripts/targets.py` | flat timing and insertion delay across both levels, utilization, channels and IR sum |
 | `make ci-flow` | the CI part of the flow |
