@@ -139,6 +139,11 @@ class Scenario:
     # Users and configuration changes
 
     def user(self, engine, local, block, **settings):
+        if not 0 <= local < self.fingers // 4:
+            raise ValueError('%s: engine %d has no local user %d at %d fingers'
+                             % (self.name, engine, local, self.fingers))
+        if any(not 0 <= f < self.fingers for f in settings.get('fingers') or ()):
+            raise ValueError('%s: finger out of range at %d fingers' % (self.name, self.fingers))
         key = (engine, local)
         if key not in self.users:
             self.users[key] = User(engine, local)

@@ -23,6 +23,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
 CORE_CLOCK_LINE = 16          # core cycles per sample line
 TAIL_MARGIN = 2000            # cycles after the last period for the symbols
+PERIOD_START = 256            # period m starts with half-chip 256 of block m+1
+QUIET_MARGIN = 16             # lines kept clear at both ends of a gap between periods
 
 CASES = {}
 
@@ -40,29 +42,69 @@ def codes(rng, count):
     return [int(c) for c in rng.integers(1, 1 << 24, count)]
 
 
-def user_quiet_line(block):
-    """A line of a stream block at which no period is running (F = 12)."""
-    return block * em.BLOCK_LINES + 220
+# =============================================================================
+# Pass timing
+# =============================================================================
+
+# Stage costs of the specification's cycle budget (section 3). The drain tail
+# is the one measured with a finger at delay 0, its worst case.
+SOLVE_CYCLES        = 240
+WEIGHT_CYCLES       = 25          # per finger
+DESPREAD_TAIL       = 80
+DRAIN_IN_RESPREAD   = 256         # beats taken in bubbles of the respread
+DRAIN_TAIL          = 340
+FLUSH_CYCLES        = 25
+
+
+def despread_cycles(fingers):
+    return SOLVE_CYCLES + WEIGHT_CYCLES * fingers + em.CHIPS * fingers + DESPREAD_TAIL
+
+
+def respread_cycles(fingers):
+    return em.CHIPS * fingers + DRAIN_IN_RESPREAD + DRAIN_TAIL + FLUSH_CYCLES
+
+
+def pass_lines(fingers):
+    """Sample lines that one pass takes, rounded up."""
+    cycles = max(despread_cycles(fingers), respread_cycles(fingers))
+    return -(-cycles // CORE_CLOCK_LINE)
+
+
+def period_line(period):
+    """Line at which a period starts, counted from the first strobe."""
+    return (period + 1) * em.BLOCK_LINES + PERIOD_START
+
+
+def pass_b_line(period, fingers=em.DEFAULT_FINGERS):
+    return period_line(period) + pass_lines(fingers)
+
+
+def user_quiet_line(block, fingers=em.DEFAULT_FINGERS):
+    """A line of a stream block at which no period is running.
+
+    The period that starts in the block before ends early in this one, and
+    the next starts at PERIOD_START. The middle of the gap is taken."""
+    end = PERIOD_START + 2 * pass_lines(fingers) - em.BLOCK_LINES + QUIET_MARGIN
+    if end >= PERIOD_START - QUIET_MARGIN:
+        raise ValueError('no line without a period at %d fingers' % fingers)
+    return block * em.BLOCK_LINES + max(end, 0) + (PERIOD_START - max(end, 0)) // 2
 
 
 # =============================================================================
 # Traffic
 # =============================================================================
 
+# Two users an engine, one of them at SF 8 on every engine
 WORKLOAD = [
     # engine, user, SF, delays of the four paths
     (0, 0, 8,   (0, 6, 17, 40)),
     (0, 1, 64,  (100, 103, 130, 255)),
-    (0, 2, 256, (5, 60, 68, 200)),
     (1, 0, 16,  (30, 35, 90, 120)),
     (1, 1, 8,   (200, 210, 231, 254)),
-    (1, 2, 128, (1, 8, 140, 147)),
-    (2, 0, 32,  (50, 57, 64, 181)),
+    (2, 0, 8,   (12, 19, 77, 160)),
     (2, 1, 256, (240, 245, 250, 255)),
-    (2, 2, 8,   (12, 19, 77, 160)),
-    (3, 0, 64,  (70, 77, 99, 222)),
-    (3, 1, 16,  (0, 128, 135, 255)),
-    (3, 2, 8,   (44, 51, 58, 65)),
+    (3, 0, 32,  (70, 77, 99, 222)),
+    (3, 1, 8,   (44, 51, 58, 65)),
 ]
 
 
@@ -82,6 +124,7 @@ def workload_users(sc, rng, start, amplitude=3.0, table=WORKLOAD):
 
 @case
 def workload():
+    """Sustained load: eight users, SF 8 to 256, delays 0 to 255, four periods of output."""
     sc = ch.Scenario('workload', blocks=10, noise_power=4.0, seed=101)
     rng = np.random.default_rng(1)
     workload_users(sc, rng, start=1)
@@ -92,10 +135,10 @@ def workload():
 
 @case
 def eng_smoke():
+    """Engine 0 alone with its two users at SF 8 and 256, for the engine harness."""
     sc = ch.Scenario('eng_smoke', blocks=6, noise_power=2.0, seed=102)
     rng = np.random.default_rng(2)
-    table = [(0, 0, 8, (0, 9, 30, 37)), (0, 1, 64, (64, 71, 100, 180)),
-             (0, 2, 256, (2, 120, 127, 255))]
+    table = [(0, 0, 8, (0, 9, 30, 37)), (0, 1, 256, (2, 120, 127, 255))]
     workload_users(sc, rng, start=1, amplitude=5.0, table=table)
     sc.schedule()
     return sc
@@ -103,6 +146,7 @@ def eng_smoke():
 
 @case
 def config(blocks=14):
+    """SF, code and finger-to-user changes committed mid-traffic, and a user release."""
     sc = ch.Scenario('config', blocks=blocks, noise_power=2.0, seed=103)
     rng = np.random.default_rng(3)
     numbers = codes(rng, 8)
@@ -146,41 +190,46 @@ def config(blocks=14):
     return sc
 
 
-# Engine 3 fills its queue with three SF 8 users
-BACKPRESSURE = WORKLOAD[:9] + [(3, 0, 8, (70, 77, 99, 222)), (3, 1, 8, (0, 128, 135, 255)),
-                               (3, 2, 8, (44, 51, 58, 65))]
+# Engine 3 fills its queue as far as two users can, both at SF 8
+BACKPRESSURE = WORKLOAD[:6] + [(3, 0, 8, (70, 77, 99, 222)), (3, 1, 8, (44, 51, 58, 65))]
 
 
 @case
 def backpressure():
+    """A stall within the stated limit holds a whole block of two SF 8 users."""
     sc = ch.Scenario('backpressure', blocks=8, noise_power=4.0, seed=101)
     rng = np.random.default_rng(1)
     workload_users(sc, rng, start=1, table=BACKPRESSURE)
     sc.schedule()
-    # Ends just after pass A of period 5 starts, with block 3's symbols still
-    # queued, so only the room check of pass B may drop a block
+    # Starts just before pass B of period 4 makes its room check and ends after
+    # its last symbol, so every symbol of block 3 waits in the queues at once
     sc.ready_pattern = 2
     sc.ready_low = 2900
-    sc.ready_start = 6 * em.BLOCK_LINES + 256 - 170
+    sc.ready_start = pass_b_line(4) - 8
+    last_symbol = pass_b_line(4) + -(-despread_cycles(sc.fingers) // CORE_CLOCK_LINE)
+    if sc.ready_start + sc.ready_low // CORE_CLOCK_LINE <= last_symbol:
+        raise ValueError('backpressure: the stall ends before the last symbol of block 3')
     return sc
 
 
 @case
 def symbol_drop():
+    """A stall far beyond the limit drops whole user blocks only."""
     sc = ch.Scenario('symbol_drop', blocks=12, noise_power=4.0, seed=101)
     rng = np.random.default_rng(1)
     workload_users(sc, rng, start=1)
     sc.schedule()
-    # Six times the stall that the queues absorb, from within block 3's symbols
+    # Six times the stall that the queues absorb, from the middle of block 3's
+    # symbols in pass B of period 4
     sc.ready_pattern = 2
     sc.ready_low = 18000
-    sc.ready_start = 6 * em.BLOCK_LINES + 50
+    sc.ready_start = pass_b_line(4) + despread_cycles(sc.fingers) // (2 * CORE_CLOCK_LINE)
     return sc
 
 
 def light_users(sc, rng, start, frame=None, numbers=None):
     table = [(0, 0, 8, (0, 13, 50, 70)), (1, 1, 64, (7, 30, 100, 255)),
-             (2, 2, 256, (40, 47, 130, 201)), (3, 0, 16, (90, 95, 150, 240))]
+             (2, 1, 256, (40, 47, 130, 201)), (3, 0, 16, (90, 95, 150, 240))]
     numbers = numbers or codes(rng, len(table))
     for n, (engine, local, sf, delays) in enumerate(table):
         sc.user(engine, local, start, sf=sf, code=numbers[n], beta=32,
@@ -190,6 +239,7 @@ def light_users(sc, rng, start, frame=None, numbers=None):
 
 @case
 def reset_core():
+    """Core reset alone between periods, users programmed again after it."""
     sc = ch.Scenario('reset_core', blocks=10, noise_power=2.0, seed=104)
     rng = np.random.default_rng(4)
     numbers = light_users(sc, rng, 1)
@@ -206,6 +256,7 @@ def reset_core():
 
 @case
 def reset_cfg():
+    """Controller reset alone in mid-traffic, the core keeps its users."""
     sc = ch.Scenario('reset_cfg', blocks=8, noise_power=2.0, seed=105)
     rng = np.random.default_rng(5)
     numbers = light_users(sc, rng, 1)
@@ -215,13 +266,14 @@ def reset_cfg():
     reset = 3 * em.BLOCK_LINES + 300
     sc.reset(reset, em.OP_RESET_CFG, 8)
     sc.read(reset, em.ADDR_ID)
-    sc.read(reset, em.engine_address(2, em.LOCAL_USER + 9))
+    sc.read(reset, em.engine_address(2, em.LOCAL_USER + 5))
     sc.read(reset, em.engine_address(3, 0))
     return sc
 
 
 @case
 def reset_min():
+    """Both resets at their minimum length, alone and together."""
     sc = ch.Scenario('reset_min', blocks=10, noise_power=2.0, seed=106)
     rng = np.random.default_rng(6)
     sc.reset(100, em.OP_RESET_BOTH, 4)
@@ -239,6 +291,7 @@ def reset_min():
 
 @case
 def r1_parity():
+    """Two users of opposite delay parity, least loading and most shift."""
     sc = ch.Scenario('r1_parity', blocks=6, noise_power=1.0, seed=107)
     rng = np.random.default_rng(7)
     r1_users(sc, rng)
@@ -257,6 +310,7 @@ def r1_users(sc, rng, amplitude=12.0):
 
 @case
 def r3_single():
+    """One user without noise, so stage 2 must repeat stage 1."""
     sc = ch.Scenario('r3_single', blocks=6, noise_power=0.0, seed=108)
     rng = np.random.default_rng(8)
     sc.user(2, 1, 1, sf=32, code=codes(rng, 1)[0], beta=40,
@@ -267,6 +321,7 @@ def r3_single():
 
 @case
 def r4_delays():
+    """Fingers 0 and F-1 at delays 0 and 255."""
     sc = ch.Scenario('r4_delays', blocks=6, noise_power=2.0, seed=109)
     rng = np.random.default_rng(9)
     numbers = codes(rng, 3)
@@ -282,13 +337,14 @@ def r4_delays():
 
 @case
 def r5_slot():
+    """A whole slot with decided TFCI and TPC bits of both signs."""
     sc = ch.Scenario('r5_slot', blocks=12, noise_power=2.0, seed=110)
     rng = np.random.default_rng(10)
     numbers = codes(rng, 2)
     # TFCI at frame blocks 6-7 and TPC at 8-9, of both signs
     sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
             dpcch={6: -1, 7: 1, 8: -1, 9: 1})
-    sc.user(2, 2, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
+    sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
             dpcch={6: 1, 7: -1, 8: 1, 9: -1})
     sc.schedule()
     return sc

@@ -166,9 +166,10 @@ def r2_sf8():
     second = ser(trace.select(stage=2))
     cancel = float(np.mean(list(settled(trace, 1).values())))
     report('R2', second[0] <= first[0],
-           '12 users at SF 8: stage-1 SER %.4f (%d/%d), stage-2 SER %.4f (%d/%d), '
-           'stage-1 cancellation %.1f dB' % (first[0], first[1], first[2], second[0],
-                                             second[1], second[2], cancel))
+           '%d users at SF 8, the full sustained load: stage-1 SER %.4f (%d/%d), '
+           'stage-2 SER %.4f (%d/%d), stage-1 cancellation %.1f dB'
+           % (len(table), first[0], first[1], first[2], second[0], second[1], second[2],
+              cancel))
 
 
 def r3_single():

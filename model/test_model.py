@@ -187,17 +187,19 @@ def test_filter_taps_follow_raised_cosine():
 
 
 def test_marks_follow_finger_user_before_and_after():
-    engine = em.Engine(0, 12, em.Options())
+    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
     engine.write(em.LOCAL_FINGER + 5, (1 << 8) | 40)
     assert engine.marks == 0b011
     engine.write(em.LOCAL_COMMIT, 0)
     assert engine.marks == 0 and engine.commit_marks == 0b011
-    engine.write(em.LOCAL_FINGER + 5, (2 << 8) | 40)
+    engine.write(em.LOCAL_FINGER + 5, 41)
+    assert engine.marks == 0b011
     engine.strobe(7)
     assert engine.cfg_sets[7].marks == 0b011
     engine.strobe(8)
     assert engine.cfg_sets[8].marks == 0
-    assert engine.cfg_sets[8].finger_user[5] == 2
+    assert engine.cfg_sets[8].finger_user[5] == 0
+    assert engine.cfg_sets[8].finger_delay[5] == 41
 
 
 def test_ring_saturates_in_round_order():
@@ -291,7 +293,7 @@ def test_r1_bound_rejects_filter_without_opposite_taps():
     assert not rv.r1_parity(fixed=em.EVEN_TAPS)
 
 
-@pytest.mark.parametrize('fingers', [8, 13, 14])
+@pytest.mark.parametrize('fingers', [12, 13, 14])
 def test_other_finger_counts(fingers):
     sc = ch.Scenario('fingers', blocks=6, fingers=fingers, noise_power=1.0, seed=5)
     rng = np.random.default_rng(5)
@@ -312,4 +314,41 @@ def test_core_reset_restarts_block_count():
     reset = [line for line, kind in sc.resets if kind == em.OP_RESET_CORE][0]
     assert trace.receiver.origin_line == (reset // em.BLOCK_LINES + 1) * em.BLOCK_LINES
     reads = [op for op in trace.ops if op[1] == em.OP_READ and op[0] == reset]
-    assert [op[3] for op in reads] == [em.ID_VALUE | (12 << 8), 0, 0]
+    assert [op[3] for op in reads] == [em.ID_VALUE | (sc.fingers << 8), 0, 0]
+
+
+# =============================================================================
+# Cases at the built size
+# =============================================================================
+
+
+def test_cases_fit_the_finger_count():
+    for name, make in gc.CASES.items():
+        sc = make()
+        assert sc.fingers == em.DEFAULT_FINGERS
+        for engine, local in sc.users:
+            assert local < sc.fingers // 4, name
+    sc = ch.Scenario('bad', blocks=4)
+    with pytest.raises(ValueError):
+        sc.user(2, sc.fingers // 4, 1, sf=8, code=5)
+    with pytest.raises(ValueError):
+        sc.user(2, 0, 1, sf=8, code=5, fingers=[0, sc.fingers])
+
+
+def test_quiet_line_falls_between_periods():
+    for fingers in (8, 12):
+        line = gc.user_quiet_line(5, fingers) - 5 * em.BLOCK_LINES
+        end = gc.PERIOD_START + 2 * gc.pass_lines(fingers) - em.BLOCK_LINES
+        assert end + gc.QUIET_MARGIN <= line <= gc.PERIOD_START - gc.QUIET_MARGIN
+    with pytest.raises(ValueError):
+        gc.user_quiet_line(5, 14)
+
+
+def test_stalls_hold_block_3():
+    sc = gc.backpressure()
+    last_symbol = gc.pass_b_line(4) + gc.despread_cycles(sc.fingers) // gc.CORE_CLOCK_LINE
+    assert sc.ready_start < gc.pass_b_line(4)
+    assert sc.ready_start + sc.ready_low // gc.CORE_CLOCK_LINE > last_symbol
+    assert sc.ready_low < 3000
+    sc = gc.symbol_drop()
+    assert gc.pass_b_line(4) < sc.ready_start < last_symbol

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module eddy_engine #(
-  parameter int FINGERS = 12
+  parameter int FINGERS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

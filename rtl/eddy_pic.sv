@@ -30,7 +30,7 @@ module eddy_pic (
   output logic [56:0] scan_out
 );
 
-  localparam int FINGERS   = 12;
+  localparam int FINGERS   = 8;
   localparam int COV_DEPTH = 4;
 
   // ---------------------------------------------------------------------------

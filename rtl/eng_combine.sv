@@ -4,7 +4,7 @@
 // =============================================================================
 
 module eng_combine #(
-  parameter int USERS = 3
+  parameter int USERS = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

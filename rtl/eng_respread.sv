@@ -4,8 +4,8 @@
 // =============================================================================
 
 module eng_respread #(
-  parameter int FINGERS = 12,
-  parameter int USERS   = 3
+  parameter int FINGERS = 8,
+  parameter int USERS   = 2
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module top_cfg #(
-  parameter int FINGERS = 12
+  parameter int FINGERS = 8
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,

@@ -27,7 +27,7 @@ module eddy_pic_tb;
   localparam int          ACK_TIMEOUT    = 2000;
   localparam int          PENDING_RESET  = 16;
 
-  localparam logic [31:0] ID_VALUE       = 32'hED1C_0C01;
+  localparam logic [31:0] ID_VALUE       = 32'hED1C_0801;
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_SOLVE     = 12'h001;
   localparam logic [11:0] ADDR_STATUS    = 12'h003;

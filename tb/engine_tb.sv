@@ -7,7 +7,7 @@
 
 module engine_tb;
 
-  localparam int     FINGERS    = 12;
+  localparam int     FINGERS    = 8;
   localparam int     MAX_EVENTS = 8192;
   localparam int     MAX_SYMS   = 8192;
   localparam logic [1:0] ENGINE = 2'd0;

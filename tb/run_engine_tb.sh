@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/engine_rtl/sim
+out=${BUILD:-$root/build/engine_rtl/sim}
 case_dir=${1:-tests/cases/eng_smoke/engine0}
 seed=${2:-1}
 stall=${3:-25}

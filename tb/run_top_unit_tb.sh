@@ -11,6 +11,7 @@ BUILD="${BUILD:-$ROOT/build/top_rtl/tb}"
 JOBS="${JOBS:-3}"
 
 cd "$ROOT"
+mkdir -p "$BUILD"
 python3 tests/gen_top_unit.py
 
 verilator --binary --timing --assert -j "$JOBS" \

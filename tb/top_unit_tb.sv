@@ -456,7 +456,7 @@ module top_unit_tb;
   logic             set_overrun = 1'b0;
 
   top_cfg #(
-    .FINGERS (12)
+    .FINGERS (8)
   ) u_cfg (
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (ctrl_rst_n),
@@ -547,7 +547,7 @@ module top_unit_tb;
     ctrl_rst_n = 1'b1;
 
     // Map
-    check_read(12'h000, 32'hED1C_0C01);
+    check_read(12'h000, 32'hED1C_0801);
     check_read(12'h001, 32'h0006_0400);
     write_reg(12'h001, 32'hFFF3_9234);
     check_read(12'h001, 32'h0003_1234);
@@ -608,7 +608,7 @@ module top_unit_tb;
       end
       expect_eq("acknowledge in controller reset", 128'(stray), 128'd0);
       ctrl_rst_n = 1'b1;
-      check_read(12'h000, 32'hED1C_0C01);
+      check_read(12'h000, 32'hED1C_0801);
       check_read(12'h001, 32'h0006_0400);
     end
   endtask
