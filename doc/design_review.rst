@@ -41,7 +41,7 @@ R7     No warm-up after a core reset: period 0          serious   Block valid bi
        respreads never-written state, and X enters                send (2.3, 4.4); weights from the diagonal loading  four-state simulation after reset
        the covariance loop in four-state simulation.              alone until a covariance exists (4.12).
 R8     Four chains of 1,200 flops hold 4,800, and the   minor     Chains of about 1,000 flops at most. The engine     scan flush simulation through every chain;
-       engine has about 5,200 flops at 12 fingers.                as built holds about 11,600 flops, so it has        floorplan check of chain lengths in CI
+       engine has about 5,200 flops at 12 fingers.                as built holds about 9,200 flops at 8 fingers in    floorplan check of chain lengths in CI
                                                                   twelve chains, and the top nine (6.3).
 R9     The drain tail uses all four top bank slots,     minor     16-word sample FIFO with priority over the drain;   bench check that ``STATUS.fifo_overflow`` stays
        and samples arrive every 16 cycles with no                 ``regen_ready`` holds the engines (5.2).            0 in every run

@@ -79,7 +79,7 @@ Bits          Field
 ============  ==========================================================
 ``[15:0]``    soft DPDCH symbol after stage 2, signed
 ``[20:16]``   symbol index within the block, 0 to 256/SF - 1
-``[24:21]``   user, {engine, local user} (engine e serves users 4e to 4e+3)
+``[24:21]``   user, {engine, local user} (engine e serves users 4e and 4e+1)
 ``[31:25]``   block count modulo 128
 ============  ==========================================================
 

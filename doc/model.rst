@@ -38,7 +38,7 @@ File                      Contents
 -------------
 
 ``Receiver`` is the top, ``eddy_pic``, and holds four ``Engine`` objects of
-``FINGERS`` fingers (8 to 14, 12 by default). Samples are taken one line at
+``FINGERS`` fingers (8 to 14, 8 by default). Samples are taken one line at
 a time. The first strobe after a core reset opens block 0, and the flywheel
 opens a block at every 512th sample after it. Period m is run once
 half-chip 262 of block m+1 is in the bank, because period m reads up to
@@ -128,29 +128,38 @@ after a commit, another operation comes within 64 lines of a reset, or two
 operations are fewer than 3 lines apart. Reads placed on a reset's own line
 are exempt and run right after the reset.
 
-Core resets are placed where no period is running, before period 0 or at
-half-chip 220 of a block for a 12-finger engine. The users are programmed
-again before the next strobe, which opens block 0.
+Core resets are placed where no period is running, before period 0 or in
+the middle of the gap between the end of one period and the start of the
+next. The generator takes the period's length from the cycle budget of the
+specification (section 3) and keeps 16 lines clear at both ends of the gap,
+which puts the reset at half-chip 175 of a block at F = 8. A size that leaves
+no such gap is rejected. The users are programmed again before the next
+strobe, which opens block 0.
 
 4.2 Case list
 -------------
 
 The cases that ``gen_cases.py`` writes are listed in the following table.
-Every case uses ``FINGERS`` = 12, and cycles are counted from the first
-sample to the end of the tail given in ``params.hex``.
+Every case uses ``FINGERS`` = 8 and only local users 0 and 1 of each engine,
+and the scenario rejects any other. Cycles are counted from the first sample
+to the end of the tail given in ``params.hex``.
 
 ================  ======  =======  =======  ===========================================
 Case              Blocks  Symbols  Cycles   Content
 ================  ======  =======  =======  ===========================================
-``workload``      10      1,080    88,016   12 users, SF 8 to 256, four paths each,
-                                            delays 0 to 255
+``workload``      10      942      88,016   8 users, two per engine with one at SF 8,
+                                            SF 8 to 256, four paths each, delays 0 to
+                                            255
 ``config``        14      492      120,784  SF change within a frame, new code with a
                                             frame start, finger moved between users,
                                             SF change committed early in block 10 for
                                             block 11, user release, ``SOLVE`` write
-``backpressure``  8       720      74,132   workload traffic, ``sym_ready`` low for
-                                            2,500 cycles from line 3,030
-``reset_core``    10      106      88,016   core reset at line 2,780, reads right
+``backpressure``  8       724      74,532   workload traffic with engine 3's users at
+                                            SF 8, ``sym_ready`` low for 2,900 cycles
+                                            from line 2,975
+``symbol_drop``   12      1,256    122,400  workload traffic, ``sym_ready`` low for
+                                            18,000 cycles from line 3,063
+``reset_core``    10      106      88,016   core reset at line 2,735, reads right
                                             after it, users programmed again
 ``reset_cfg``     8       208      71,632   controller reset at line 1,836, reads
                                             right after it, SF change later
@@ -158,11 +167,10 @@ Case              Blocks  Symbols  Cycles   Content
                                             reset, each for 4 cycles
 ``r1_parity``     6       40       55,248   two users of opposite delay parity
 ``r3_single``     6       16       55,248   one user without noise
-``r4_delays``     6       98       55,248   fingers 0 and 11 at delays 0 and 255
+``r4_delays``     6       98       55,248   fingers 0 and 7 at delays 0 and 255
 ``r5_slot``       12      80       104,400  a whole slot, TFCI and TPC bits of both
                                             signs
-``eng_smoke``     6       74       55,248   three users of engine 0 at SF 8, 64 and
-                                            256
+``eng_smoke``     6       66       55,248   the two users of engine 0 at SF 8 and 256
 ================  ======  =======  =======  ===========================================
 
 5 Engine vectors
@@ -236,11 +244,12 @@ Name       Demonstration                                       Bound
 R1         two users of opposite delay parity, no noise,       at least 10 dB more stage-1
            stage-1 cancellation with and without the           cancellation with the taps
            opposite-phase taps
-R2         12 users at SF 8 with long codes, symbol error      stage 2 not above stage 1
-           rate of both stages against the transmitted bits
+R2         8 users at SF 8 with long codes, the full           stage 2 not above stage 1
+           sustained load, symbol error rate of both stages
+           against the transmitted bits
 R3         one user without noise                              stage-2 decisions equal stage 1,
                                                                stage 2 loses at most 0.5 dB
-R4         fingers 0 and 11 at delays 0 and 255                no wrong symbol, no zero estimate
+R4         fingers 0 and 7 at delays 0 and 255                 no wrong symbol, no zero estimate
 R5         a slot with decided DPCCH bits of both signs        no wrong DPCCH decision, no
                                                                estimate sign flip
 R6         the ``config`` case, with each estimate rule        no stage uses an estimate of

@@ -4,7 +4,7 @@ Eddy-PIC specification
 
 Eddy-PIC is a four-antenna space-time rake receiver with two-stage parallel
 interference cancellation (PIC) for one WCDMA uplink sector in IHP SG13G2.
-It serves twelve users of four fingers each. The core clock is 122.88 MHz
+It serves eight users of four fingers each. The core clock is 122.88 MHz
 (8.138 ns), 32 cycles per chip and 16 per half-chip, so one 256-chip block of
 air time is 8,192 cycles. The design has two levels. The top, ``eddy_pic``,
 holds the sample banks, crossbar, residual update, covariance, solver,
@@ -73,9 +73,12 @@ Unit               Function
 ``top_cfg``        register port on ``cfg_clk``, crossing, core register bus
 =================  ==============================================================
 
-The engine is sized by the parameter ``FINGERS`` (F, 8 to 14, set to 12). An
-engine serves floor(F/4) users. Engine e serves the users numbered 4e + u
-at the symbol port.
+The engine is sized by the parameter ``FINGERS`` (F, 8 to 14), which is set
+to 8. An engine serves floor(F/4) users, two at F = 8, and engine e serves
+the users numbered 4e + u at the symbol port. Eight is the size nearest the
+planned 16,000 cells per engine. Synthesis gives about 39,000 cells per
+engine at F = 8, against 44,700 at F = 12, and about 37,000 for the top's
+own logic (run 000). These measured sizes replace the planned ones.
 
 2 Pass schedule
 ===============
@@ -150,9 +153,13 @@ reset the first strobe opens block 0, so period 0 is the first that runs.
 ==============
 
 The cycle count of one pass with F fingers and a delay spread of at most 255
-half-chips is derived below from the RTL's own stage costs. The despread
-path and the respread path run in parallel, and the pass takes the longer of
-the two.
+half-chips is listed in the following table. The despread path and the
+respread path run in parallel, and the pass takes the longer of the two. The
+despread path and the respread itself follow from the RTL's stage costs. The
+drain rows are as the bench's workload run measures them at F = 8 and F =
+12, with the least delay of an engine at 0, which is their worst case. The
+drain front then reaches only position 512 by the end of the respread, so
+128 beats remain for the tail.
 
 ==================================================  ========  ========  ========  ========
 Item                                                F = 8     F = 12    F = 13    F = 14
@@ -163,25 +170,28 @@ despread, F x 256 finger-chips                      2,048     3,072     3,328   
 estimate and decision tail                          80        80        80        80
 despread path                                       2,568     3,692     3,973     4,254
 respread, F x 256 read-add-writes                   2,048     3,072     3,328     3,584
-drain, 384 bubbles of two positions                 384       384       384       384
-drain tail after the respread                       160       160       160       160
+drain beats in respread bubbles, 8 a round          256       256       256       256
+drain tail, 128 beats and the ring pipeline         340       340       340       340
 join, pulse filter and bank write flush             25        25        25        25
-respread path                                       2,617     3,641     3,897     4,153
-pass, the longer path                               2,617     3,692     3,973     4,254
-period, two passes                                  5,234     7,384     7,946     8,508
-margin against 8,192 cycles                         36%       9.9%      3.0%      -3.9%
+respread path                                       2,669     3,693     3,949     4,205
+pass, the longer path                               2,669     3,693     3,973     4,254
+period, two passes                                  5,338     7,386     7,946     8,508
+margin against 8,192 cycles                         34.8%     9.8%      3.0%      -3.9%
 ==================================================  ========  ========  ========  ========
 
 The design meets the block rate up to F = 13. At F = 14 the period would run
-316 cycles over, so that size is not offered. ``FINGERS`` is 12, and the
-sustained workload measures 7,387 cycles.
+316 cycles over, so that size is not offered. ``FINGERS`` is 8, where the
+respread path is the longer one. The bench's workload run measures 5,324
+cycles a period at F = 8 (pass A 2,669, pass B 2,655), and measured 7,387
+at F = 12.
 
 A drain bubble is a cycle in which the respread issues no ring read. It frees
 port A for one position and, three cycles later, port B for the next, so one
 bubble gives one beat of two positions (section 5.4). The top takes one beat
-every two cycles (section 5.5), so the drain's tail after the respread is
-short. The period's cycle count is reported in ``PERIOD_MAX``, and the
-sustained workload prints it as ``FIGURE block_cycles``.
+every two cycles (section 5.5), so the 128 beats left after the respread
+take 256 cycles of the tail. The period's cycle count is reported in
+``PERIOD_MAX``, and the sustained workload prints it as
+``FIGURE block_cycles``.
 
 3.1 State SRAM accesses
 -----------------------
@@ -556,7 +566,7 @@ shift       1              1            both 40 ns (25 MHz)
 ==========  =============  ===========  ========================================
 
 Chains are kept per clock domain, with about 1,000 flops at most in a chain.
-The engine holds about 11,600 flops at F = 12, so it has twelve chains. The
+The engine holds about 9,200 flops at F = 8 (run 000) in twelve chains. The
 top brings the engines' chains to ``scan_in[47:0]`` and ``scan_out[47:0]``
 (engine e, chain c at 12e + c), its eight core chains to bits 48 to 55, and
 its ``cfg_clk`` chain to bit 56.
