@@ -22,8 +22,10 @@ proc pass {text} { puts "ok:   $text" }
 
 switch -- $level {
     engine {
-        set target(util_min)      40.0
-        set target(util_max)      60.0
+        # 52% routed within one point, less the 1.4 points that the tree and
+        # the routed repairs add after placement
+        set target(util_min)      49.6
+        set target(util_max)      51.6
         set target(halo)          10.0
         set target(channel)       40.0
         set target(max_layer)     Metal5

@@ -22,12 +22,11 @@ def limit(name, default):
 # Limits
 # ------------------------------------------------------------------------------
 
-# The outline was sized for 52% with the clock tree and repair adding 15% to
-# the placed cells. Anything from nothing to 30% added moves the figure by
-# about 5 points either way, so a level outside 47 to 57% no longer fits the
-# derivation of the die.
+# The outline is sized for 52% once routed, from the growth that the clock
+# tree and the repairs were measured to add to the placed cells (integration
+# notes, section 2). The target holds to within one point.
 UTIL_TARGET = limit("UTIL_TARGET_PCT", 52.0)
-UTIL_TOLERANCE = limit("UTIL_TOLERANCE_PCT", 5.0)
+UTIL_TOLERANCE = limit("UTIL_TOLERANCE_PCT", 1.0)
 CHANNEL_MAX = limit("CHANNEL_MAX_UM", 40.0)
 IR_LIMIT = limit("IR_LIMIT_PCT", 3.0)
 IR_BUDGET = {"eddy_engine": limit("IR_ENGINE_BUDGET_PCT", 1.5),

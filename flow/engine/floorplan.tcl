@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan.tcl
-# Engine die, SRAM stack, keep-outs and ports
+# Engine die, SRAMs, keep-outs and ports
 # ==============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -40,18 +40,23 @@ if {[llength $rings] != 2 || [llength $states] != 1} {
 lassign $rings ring0 ring1
 set state [lindex $states 0]
 
-# Ring 0 faces up and ring 1 down into one channel; the state SRAM sits on
-# top of ring 1 with its pins facing the logic to the north.
+# The ring pair stands at the north end beside the ports, so that the drain
+# to regen_* and the respread writes stay short; ring 0 faces down and ring 1
+# up into their channel. The state SRAM feeds logic on both sides of it and
+# stands at mid-height with its pins to the south.
 lassign [master_size $ring0] ring_w ring_h
-lassign [master_size $state] state_w state_h
 
-set y0 $core_ly
-set y1 [snap [expr {$y0 + $ring_h + $sram_channel}] $row_height]
-set y2 [snap [expr {$y1 + $ring_h + $sram_gap}] $row_height]
+proc row_floor {y} { return [expr {$::core_ly + floor(($y - $::core_ly) / $::row_height) * $::row_height}] }
 
-place_macro -macro_name [$ring0 getName] -location [list $core_lx $y0] -orientation MX
-place_macro -macro_name [$ring1 getName] -location [list $core_lx $y1] -orientation R0
-place_macro -macro_name [$state getName] -location [list $core_lx $y2] -orientation MX
+set ring_x  [expr {floor(($core_ux - $ring_w - $ring_port_gap) / $site_width) * $site_width}]
+set ring0_y [row_floor [expr {$core_uy - $ring_h}]]
+set ring1_y [row_floor [expr {$ring0_y - $sram_channel - $ring_h}]]
+set state_x [expr {$core_lx + $state_inset}]
+set state_y [row_floor [expr {$core_ly + ($core_uy - $core_ly) * $state_height}]]
+
+place_macro -macro_name [$ring0 getName] -location [list $ring_x $ring0_y] -orientation R0
+place_macro -macro_name [$ring1 getName] -location [list $ring_x $ring1_y] -orientation MX
+place_macro -macro_name [$state getName] -location [list $state_x $state_y] -orientation R0
 
 foreach inst [insts_of_master RM_IHPSG13_*] { $inst setPlacementStatus FIRM }
 

@@ -17,21 +17,27 @@ proc block_libs {corner} { return {} }
 # ------------------------------------------------------------------------------
 
 # Die sides are whole rows and sites, so that the mirrored copies at the top
-# stay on the cells' grid and tracks.
+# stay on the cells' grid and tracks. The width holds the ring pair, the port
+# strip and the logic west of them; the height then gives 52% utilization
+# once routed (integration notes, section 2).
 set site_width   0.48
 set row_height   3.78
-set die_width    [expr {3138 * $site_width}]
-set die_height   [expr {568 * $row_height}]
+set die_width    [expr {2960 * $site_width}]
+set die_height   [expr {487 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
-# SRAM stack at the south-west corner, ring pins facing a shared channel
+# Ring pair at the north end, pins facing a shared channel, with a strip for
+# the ports' wires between it and the crossbar edge. The state SRAM stands
+# off the west edge so that routes can pass round its end.
 set sram_channel  120.0
-set sram_gap      10.0
+set ring_port_gap 200.0
+set state_inset   60.0
+set state_height  0.45
 set macro_halo    10.0
 
 # Ports on the east edge, north end
-set pin_edge_from 1550.0
+set pin_edge_from [expr {$die_height - 620.0}]
 
 # ------------------------------------------------------------------------------
 # Layers and grid
@@ -51,7 +57,8 @@ set strap_t1_pitch 60.0
 # Placement and scan
 # ------------------------------------------------------------------------------
 
-set place_density 0.60
+# Close to the utilization, so that the cells spread over the whole core
+set place_density 0.50
 set scan_chains   12
 set scan_max_len  1000
 

@@ -21,8 +21,8 @@ proc block_libs {corner} {
 
 set site_width    0.48
 set row_height    3.78
-set die_width     [expr {8808 * $site_width}]
-set die_height    [expr {1150 * $row_height}]
+set die_width     [expr {8452 * $site_width}]
+set die_height    [expr {988 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
@@ -32,7 +32,7 @@ set engine_orients {u_engine0 {R0 west south} u_engine1 {MX west north}
                     u_engine2 {MY east south} u_engine3 {R180 east north}}
 
 # Bank stack in the centre column, south to north, around the crossbar channel.
-# The channel spans the engines' port edges (1,232 um at the die's centre),
+# The channel spans the engines' port edges (1,278 um at the die's centre),
 # so that their buses run straight into it and not along the banks' sides.
 set bank_orients    {R0 MX R0 MX R0 MX R0 MX}
 set crossbar_channel 1300.0
