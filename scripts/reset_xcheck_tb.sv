@@ -15,7 +15,7 @@ module reset_xcheck_tb;
   localparam int  SAMPLE_GAP    = 8;
   localparam int  BLOCK_SAMPLES = 512;
 
-  localparam logic [31:0] ID_VALUE = 32'hED1C_0C01;
+  localparam logic [31:0] ID_VALUE = 32'hED1C_0801;
 
   // Every input is driven from the first cycle on, and the design's own state
   // starts at X
