@@ -7,5 +7,6 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := place-engine
