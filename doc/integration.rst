@@ -2,220 +2,235 @@
 Eddy-PIC integration notes
 =============================
 
-The engine, ``eddy_engine``, is laid out once and placed four times at the
-top, ``eddy_pic``, in the orientations R0, MX, MY and R180. The top sees it as
-a block with one LEF abstract and one Liberty view per corner, written from
-the routed engine. This note gives the engine's port budgets, the floorplan
-that both levels share, the clock and reset entry, and what the top expects
-of the abstract.
+Eddy-PIC is delivered to chip integration as the top's GDS, ``eddy_pic``,
+which holds the four engines and the eight banks, with the top's abstract
+and timing views and the engine's abstract. The block is 4,056.96 x
+3,734.64 um. It takes its signals on the south, west and east edges and its
+supply on TopMetal2 straps, and it shares the core clock with the front end
+and the decoder. The floorplan, the grid and the routing layers of both
+levels are given in the Eddy-PIC floorplan note, and the engine's port
+budgets and the split of the insertion delay in the Eddy-PIC budgets.
 
-1 Engine port budgets
-=====================
+1 Ports and budgets
+===================
 
-1.1 Derivation
---------------
+The top's ports, their edges and layers and their budgets in the functional
+mode are listed in the following table (Eddy-PIC interface, section 1, for
+their function). An input budget is the share of the period that the
+outside may take before the input arrives, and an output budget the share
+that the outside needs after the output leaves. Both count from the mean
+clock arrival at the block's registers (section 2).
 
-Every engine port is timed on ``clk`` against the mean clock arrival at the
-engine's registers. On the other side of each port stands one of the top's
-ingress or return registers (specification, section 5.1), placed in the
-crossbar channel at the end of the engine's crossbar edge. A top-to-engine
-path therefore spends the following at the slow corner, with 5% derates.
+====================================================  =====  ==============  ===========  ============  =======
+Ports                                                 Edge   Layer           Clock        Input         Output
+====================================================  =====  ==============  ===========  ============  =======
+``clk``                                               south  Metal2          clock
+``cfg_clk``                                           south  Metal2          clock
+``rst_n``                                             south  Metal2          ``clk``      asynchronous
+``cfg_rst_n``                                         south  Metal2          ``cfg_clk``  asynchronous
+``smp_data``, ``smp_valid``, ``smp_block``            west   Metal3, Metal5  ``clk``      3.3 ns
+``sym_ready``                                         east   Metal3          ``clk``      3.7 ns
+``sym_data``, ``sym_valid``                           east   Metal3, Metal5  ``clk``                    3.7 ns
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``  south  Metal2          ``cfg_clk``  10.0 ns
+``cfg_ack``, ``cfg_rdata``                            south  Metal2          ``cfg_clk``                10.0 ns
+``test_mode``, ``scan_en``, ``scan_in[55:0]``         south  Metal2          ``clk``      25%
+``scan_out[55:0]``                                    south  Metal2          ``clk``                    25%
+``scan_in[56]``                                       south  Metal2          ``cfg_clk``  25%
+``scan_out[56]``                                      south  Metal2          ``cfg_clk``                25%
+``VDD``, ``VSS``                                      all    TopMetal2       supply
+====================================================  =====  ==============  ===========  ============  =======
 
-==============================================  ========
-Item                                            ns
-==============================================  ========
-Clock to output of the top's register           0.45
-Wire from the channel to the engine pin         0.60
-Skew between the top's and the engine's trees   0.50
-Sum                                             1.55
-Budget                                          2.00
-==============================================  ========
+Minimum delays are 0 on every port, so the outside must not change an input
+before the block's mean clock arrival, and may not require an output to be
+held beyond it. The budgets assume an ``sg13g2_buf_4`` driving each input
+and a load of 20 fF on each output. In the capture and shift modes both
+clocks run at 40 ns, and every port, both resets included, has 25% of the
+period (10 ns) on its clock. In the functional mode ``test_mode`` and
+``scan_en`` are held at 0. The budgets of the sample, symbol and register
+ports and of the test modes are fixed by the specification's limits.
 
-The clock-to-output figure is that of ``sg13g2_dfrbpq_1`` at 40 fF and a 0.1
-ns clock slew (0.41 ns) with the late derate. The wire allows up to 600 um on
-Metal3 and Metal4 with one repeater, which covers the port span of 597 um at
-the end of the crossbar edge. The skew share is the 0.5 ns reserve of the
-insertion budget (specification, section 7.1). An engine-to-top path spends
-the same wire and skew and the top register's setup time (about 0.2 ns), so
-the output budget is also 2.0 ns. The engine then has 5.89 ns for the logic
-behind each input (8.138 ns less the budget and 0.25 ns of uncertainty).
+The south ports lie within the centre column's width (x = 1,428.48 to
+2,628.48 um), the sample ports in the 37.8 um channel between the two west
+engines and the symbol ports in the channel between the two east engines
+(Eddy-PIC floorplan note, section 1.4).
 
-``regen_ready`` and ``sym_ready`` are not registered in the top. They are
-formed in ``top_resid`` and ``top_sym`` from the valid outputs of all four
-engines, so the path runs from one engine's register across the centre column
-and back into every engine. Those two inputs get 4.0 ns, which leaves the top
-2.0 ns beyond a registered port for the round trip and the join.
+2 Clock entry
+=============
 
-1.2 Budgets
+``clk`` enters on the south edge at x = 2,066.9 um. The top's trunk runs
+from there to the four engines' ``clk`` pins, which lie beside the crossbar
+channel, and the top's own tree balances its registers and the banks
+against the engines' registers. The sample and symbol ports are served by
+``top_smp`` and ``top_sym``.
+
+The front end and the decoder share ``clk`` with the block and have no
+synchronizer at the sample or symbol port. Their registers must therefore be
+clocked together with the block's registers, that is later than the block's
+``clk`` pin by the block's insertion delay. A front end clocked earlier
+than that can change its outputs before the block's registers have taken
+them, because the sample port's minimum input delay is 0. One clocked later
+eats into the port's 3.3 ns. The same holds for the decoder at the symbol
+port. The insertion delays from the block's ``clk`` pin are
+listed in the following table. The mean arrival is the one that the port
+budgets count from. The least and most arrivals come from the flat timing
+of both levels, which times the slow and the fast corner only.
+
+====================================================  ==========  ==========  ==========
+Figure, from the block's ``clk`` pin                  Slow, ns    Typ, ns     Fast, ns
+====================================================  ==========  ==========  ==========
+Mean arrival at the top's registers                   TBD         TBD         TBD
+Top registers and banks, least to most                TBD         not timed   TBD
+Every flop and SRAM, least to most                    TBD         not timed   TBD
+====================================================  ==========  ==========  ==========
+
+.. figure-run: TBD
+
+``cfg_clk`` also enters on the south edge. Its tree has four delay cells at
+its root, about 0.6 ns each at the slow corner, which bring it close to
+``clk``'s arrival at the register port's core-side registers. That serves
+the test modes, in which the tester runs both clocks at 40 ns and they are
+timed as one. The controller's registers must be clocked together with the
+register port's registers in the same way as the front end's. The mean
+arrival of ``cfg_clk`` at the top's registers is listed in the following
+table.
+
+====================================================  ==========  ==========  ==========
+Figure, from the block's ``cfg_clk`` pin              Slow, ns    Typ, ns     Fast, ns
+====================================================  ==========  ==========  ==========
+Mean arrival at the register port's registers         TBD         TBD         TBD
+====================================================  ==========  ==========  ==========
+
+.. figure-run: TBD
+
+In the functional mode ``clk`` and ``cfg_clk`` are asynchronous. Only the
+register request and acknowledge cross between them, each through a
+two-stage synchronizer (Eddy-PIC specification, section 6.1).
+
+3 Resets
+========
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port's ``cfg_clk``
+side. Both are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own clock domain, so the chip may drive them
+from any source in the functional mode. The minimum lengths are listed in
+the following table (Eddy-PIC specification, section 6.2).
+
+================================  ==============================  =========  ============
+Reset                             Minimum low time                func       test modes
+================================  ==============================  =========  ============
+``rst_n`` alone                   4 cycles of ``clk``             32.6 ns    160 ns
+``cfg_rst_n`` alone               4 cycles of ``cfg_clk``         80 ns      160 ns
+Both together                     4 cycles of the slower clock    80 ns      160 ns
+================================  ==============================  =========  ============
+
+After a core reset, the first access may come in the next cycle. After
+``cfg_rst_n`` the register port takes no request for 3 ``cfg_clk`` cycles
+(Eddy-PIC interface, section 1.3). The controller must program the users
+again after a core reset. In the capture and shift modes ``rst_n`` is timed
+as an input on ``clk``, so the tester must drive it in step with that
+clock.
+
+Inside the block, the top synchronizes the core reset once more for each
+engine, so that the long wire from the core reset ends at two flops and
+each engine's reset tree starts at its corner. The engine takes that reset
+as a plain timed input, holds no synchronizer of its own, and has ``clk``
+as its only clock.
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the top's TopMetal2 straps, which run horizontally
+across the whole die width. There are 62 straps of each net, 5 um wide at a
+pitch of 60 um, and the straps of the two nets alternate 30 um apart. The
+chip's grid can join them at their ends on the west and east edges. Below
+them the top's TopMetal1 straps, Metal5 straps over the banks and Metal1
+rails complete the grid, and the engines' own TopMetal1 straps are joined
+from TopMetal2 (Eddy-PIC floorplan note, section 3). Neither level holds decoupling cells, because
+the kit's decoupling cells break its Metal1 rules.
+
+4.2 IR drop
 -----------
 
-The engine's budgets in ``constraints/eddy_engine.sdc`` are listed in the
-following table, by group of ports. The registered inputs are ``rst_n``,
-``eng_id``, ``ctl_*`` (but ``ctl_done``), ``rinv_*``, ``bank_rsp_*``,
-``reg_valid``, ``reg_write``, ``reg_addr`` and ``reg_wdata``. The joined
-inputs are ``regen_ready`` and ``sym_ready``. The outputs are all other
-ports but the test ports (``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out``). Minimum delays are 0 on every port.
-
-===================  =========  ==========  ===========
-Group                Direction  func        test modes
-===================  =========  ==========  ===========
-Registered inputs    in         2.0 ns      25%
-Joined inputs        in         4.0 ns      25%
-Outputs              out        2.0 ns      25%
-Test inputs          in         25%         25%
-Test outputs         out        25%         25%
-===================  =========  ==========  ===========
-
-In the test modes the period is 40 ns, so 25% is 10 ns.
-
-Every engine output is driven by an ``sg13g2_buf_4`` at its pin. The top's
-wire from an engine pin into the centre column reaches 0.2 pF, ten times the
-20 fF of the budget, and the smallest buffer gave a 1.3 ns slew on it.
-
-2 Floorplan
-===========
-
-2.1 Engine outline
-------------------
-
-The engine's core is sized for 52% utilization (cells and SRAMs over the
-core) once the clock tree and its repair are in. The cell area is that of
-the engine placed on the planned outline (run 004), after the scan swap and
-the design repair; synthesis of the RTL with twelve chains gives the same
-area within 0.1%. The tree and the repair after it are allowed 15% of that
-area, the low end of what they add on this kit, since the placed area
-already holds the scan flops and the repair buffers. The derivation is
-given in the following table.
-
-==============================================  ===========================
-Item                                            Value
-==============================================  ===========================
-Standard cells, placed                          1,092,245 um2
-Clock tree and repair, 15%                      163,837 um2
-Two ring SRAMs and the state SRAM                394,481 um2
-Target utilization                              52%
-Core area needed                                3,174,160 um2
-Core, 3,106 sites by 564 rows                   1,490.88 x 2,131.92 um
-Outline, 16 sites and 2 rows more on each side  1,506.24 x 2,147.04 um
-Aspect ratio, width over height                 0.70
-==============================================  ===========================
-
-The engine placed at 46.9% and routed at 48.4% (runs 012 and 011). Its
-sides are whole sites and rows, so that the mirrored copies stay on the
-cells' grid and on the tracks of the top.
-
-In its own frame the crossbar edge is east, and every port sits on it above
-y = 1,550 um, the end nearest the die's horizontal centre line in the R0
-copy. The three SRAMs stand at the south-west corner. The two ring SRAMs are
-turned so that their pin edges face one 120 um channel, and the state SRAM
-lies on top of them with its pins facing north into the logic. Every register
-that an SRAM output drives is placed under its pin, just outside the
-keep-out, before the design is repaired. The SRAMs keep R0 or MX, so that
-their Metal4 supply pins stay upright under the Metal5 straps.
-
-2.2 Top die
------------
-
-The engines fill the corners, with a channel of 37.8 um (10 rows) between
-the two west engines and between the two east engines. The centre column
-between them holds the eight banks and the top's own cells. Its height is
-that of the two engines, and its width is set by routing, not by
-utilization: at the engine's density the top's cells and banks would need
-only 960 um, but on that width the route failed (run 015). The column is
-derived in the following table.
-
-==============================================  ===========================
-Item                                            Value
-==============================================  ===========================
-Top standard cells, routed                      about 0.89 mm2
-Eight banks of 784.48 x 191.34 um               1,200,819 um2
-Column height, 1,146 rows                       4,331.88 um
-Strips beside the banks, each                   about 200 um
-Column width, 2,500 sites                       1,200.00 um
-Die, 8,808 sites by 1,150 rows                  4,227.84 x 4,347.00 um
-==============================================  ===========================
-
-Each engine brings about 400 ports to its crossbar edge, over 600 um next
-to the die's horizontal centre line. With the banks stacked tight around a
-150 um crossbar channel, those ports faced the banks' sides, and about 800
-nets a side ran along 80 um strips to the channel. The crossbar channel is
-therefore 1,300 um, a little more than the 1,232 um that the four port
-edges span, and the banks stand in two stacks of four below and above it.
-The strips beside the stacks then carry the banks' own buses and the
-configuration and scan nets, an estimated 360 nets a side where they are
-most crowded, on Metal2, Metal4 and TopMetal1. At 80 um they overflowed by
-11,501 tracks and at 200 um by 404. With 100 um channels between the bank
-pairs the overflow was 97 tracks, and 119 once the banks of a pair stood
-5.22 um apart, which the detailed route cleared (run 018).
-
-The samples enter and the symbols leave through the two channels between
-the engines, and every other port is on the south edge within the centre
-column. The banks are R0 and MX in turn from the south. The two banks of a
-pair stand 5.22 um apart, and the pairs' pin edges face 100 um channels.
-The bank data registers are placed under the banks' DOUT pins, in those
-channels and at the outer ends of the stacks. The top's cells over the
-core, with the engines and banks counted as macros, come to 82.4%.
-
-3 Clock and reset entry
-=======================
-
-``clk`` enters the top on the south edge and reaches each engine's ``clk``
-pin, at the end of its crossbar edge, from the crossbar channel. The
-engine's tree has 2.8 ns of the 5.1 ns insertion limit, and the top's trunk
-to the engine pins 1.8 ns. The top's tree balances its registers and banks
-against the engines' registers, whose insertion delay the engine's views
-carry, so those share the 4.6 ns of the two. The insertion delays at the
-slow corner, timed flat through both levels of the routed design (run 021),
+Static IR drop is limited to 3% of the supply per rail (36 mV at 1.2 V),
+of which the engine has 1.5% and the top 1.2% (Eddy-PIC specification,
+section 7.1). The budgets, the measured drops and the share left to the chip
 are listed in the following table.
 
-==============================================  ===========================
-Sink                                            Insertion delay, slow
-==============================================  ===========================
-Engine ``clk`` pins                             1.06 to 1.23 ns
-Engine registers and SRAMs, within the engine   1.43 to 1.83 ns
-Every flop and SRAM, from the top's ``clk`` pin 2.49 to 3.10 ns
-Top registers and banks                         2.55 to 3.10 ns
-==============================================  ===========================
+===============================  ===============  ==========================
+Part                             Budget           Measured
+===============================  ===============  ==========================
+Engine                           1.5%             0.035% (0.42 mV)
+Top, its own grid                1.2%             TBD
+Both levels                      2.7%             TBD
+Left to the chip                 0.3% (3.6 mV)    3% less both levels
+===============================  ===============  ==========================
 
-A bank clocked within the trunk's 1.8 ns would stand about 1.3 ns ahead of
-the registers that drive its inputs, which would cost every write and
-address path that much of its setup margin.
+.. figure-run: TBD
 
-``cfg_clk`` reaches its registers through three delay cells at its root,
-1.7 ns at the slow corner. In the test modes the tester runs both
-clocks at 40 ns and they are timed as one, so the register port's crossings
-need the two trees to arrive together. In the functional mode the delay
-changes nothing, because the crossings are bounded without clock latency
-and the register port's budgets count from the tree's mean arrival.
+The drops are measured at the typical corner with the power of the
+workload run of the testbench. Each level's run holds its supply pins at the supply along their
+whole length, which at the top are the TopMetal2 straps. The drop along
+those straps from the points where the chip feeds them therefore falls in
+the chip's share.
 
-The top synchronizes the core reset once more for each engine
-(``g_engine_reset``), so that the long wire from the core reset ends at two
-flops and each engine's own reset tree starts at its corner. The engine takes
-that reset as a plain timed input. It holds no synchronizer of its own, and
-its only clock is ``clk``.
+5 What chip integration must still do
+=====================================
 
-4 What the top expects of the engine abstract
+Sign-off judges the block alone. The following remains for the chip, with
+the reason for each.
+
+* Metal fill and density. Neither level has metal fill, so their density
+  rules were not run (run 022). Fill must be added over the whole block and
+  the density rules run over the chip. The slacks of both levels were
+  measured without fill, so the chip must be timed again with the fill's
+  capacitance.
+* The seal ring. The block has none, and the chip's seal ring and its rules
+  belong to the chip.
+* The kit's checks over the whole chip. A release run of over 10,000 cells
+  leaves the kit's extra DRC rules out, so neither level has been checked
+  with them (run 022). They must be run over the merged chip. The top's DRC
+  and LVS also take the engine as a black box, on the strength of the
+  engine's own passing run on the same GDS. The merged GDS has therefore
+  never been checked flat, and the chip's DRC and LVS are the first to see
+  the top's wires and straps over the engines together with the engines'
+  own shapes.
+* Antenna checks across the block's edge. Each top input drives a port
+  buffer, and each top output is driven by one. The block's antenna check
+  saw only the block's own wires, so a chip wire into a block input adds
+  charge to a gate that no check has seen, and a chip gate driven by the
+  block sees the block's wire as well. The chip's antenna check must run
+  across the edge on the merged layout, or the chip must put a diode at
+  each input of the block, as the top does at the inputs of its engines.
+
+6 What the top expects of the engine abstract
 =============================================
 
 The abstract lies in ``build/eddy_engine/abstract`` and is written from the
-routed engine (``final.odb``) with its extracted wires and propagated clock.
-The top expects the following of it.
+routed engine with its extracted wires and propagated clock. The top
+expects the following of it.
 
-* ``eddy_engine.lef`` has the engine's outline, its signal pins on Metal2 and
-  Metal3 at the crossbar edge, its supply pins ``VDD`` and ``VSS`` as the
-  TopMetal1 straps, and obstructions over the whole outline on Metal1 to
-  Metal5. TopMetal1 has no obstruction beyond the straps, so the top can
-  route between them across the engine. The top joins the supply pins from
-  TopMetal2 straps that cross the engine.
+* ``eddy_engine.lef`` has the engine's outline (1,420.80 x 1,840.86 um),
+  its 401 signal pins on Metal3 within the north 620 um of the crossbar
+  edge, its supply pins ``VDD`` and ``VSS`` as the TopMetal1 straps, and
+  obstructions over the whole outline on Metal1 to Metal5. TopMetal1 has no
+  obstruction beyond the straps, so the top can route between them across
+  the engine. The top joins the supply pins from the TopMetal2 straps that
+  cross the engine. The pins carry their antenna areas. The top still puts
+  a diode outside every engine input and beside every gate that an engine
+  output drives.
 * ``eddy_engine_<corner>.lib`` exists for slow_1p08V_125C, typ_1p20V_25C and
-  fast_1p32V_m40C, each written in a run of its own from the engine's
-  SDC without port drivers, so that each corner has its own clock-to-output
-  and the top's drivers are not counted twice.
+  fast_1p32V_m40C, each written in a run of its own from the engine's SDC
+  without port drivers, so that each corner has its own clock-to-output and
+  the top's drivers are not counted twice.
 * The views carry the engine's clock insertion delay as the clock pin's
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.36 to 2.08 ns
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.39 to 2.22 ns
   at the slow corner over the input slew), which the top's tree balances
   against.
 * ``final.gds`` holds the routed engine under the cell name ``eddy_engine``.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
+
+.. figure-run: TBD

@@ -1,0 +1,427 @@
+===========================
+Eddy-PIC floorplan note
+===========================
+
+Eddy-PIC is laid out at two levels. The engine, ``eddy_engine``, is placed
+and routed once. The top, ``eddy_pic``, places four copies of it in the
+corners of the die, mirrored so that every crossbar edge faces a centre
+column, which holds the eight sample banks and the top's own logic. Every
+side at both levels is a whole number of sites (0.48 um) and rows
+(3.78 um), so that the mirrored copies stay on the cells' grid and on the
+top's tracks. The layout figures in this note are the layout tool's own,
+read from the build reports of the layout with ``FINGERS`` set to 8, before
+sign-off.
+
+.. figure-run: TBD
+
+1 Top die
+=========
+
+1.1 Die and core
+----------------
+
+The die and the core are given in the following table. The core stands 16
+sites and 2 rows in from each edge of the die.
+
+=========  ==============  ========================  ============
+Item       Sites x rows    Size, um                  Area, mm2
+=========  ==============  ========================  ============
+Die        8,452 x 988     4,056.96 x 3,734.64       15.15
+Core       8,420 x 984     4,041.60 x 3,719.52       15.03
+=========  ==============  ========================  ============
+
+The aspect ratio, width over height, is 1.086. Cells and macros cover 83.6%
+of the core, with the engines and banks counted as macros.
+
+.. figure-run: TBD
+
+1.2 Engines
+-----------
+
+Each engine is placed so that its crossbar edge faces the centre column and
+its ports lie at the end of that edge nearest the die's horizontal centre
+line (y = 1,867.32 um). The placements are listed in the following table,
+with the origin at the lower-left corner of the placed outline.
+
+=============  ===========  ===========  ======================  ==============
+Instance       Corner       Orientation  Origin, um              Crossbar edge
+=============  ===========  ===========  ======================  ==============
+``u_engine0``  south-west   R0           7.68, 7.56              east
+``u_engine1``  north-west   MX           7.68, 1,886.22          east
+``u_engine2``  south-east   MY           2,628.48, 7.56          west
+``u_engine3``  north-east   R180         2,628.48, 1,886.22      west
+=============  ===========  ===========  ======================  ==============
+
+The west pair and the east pair each stand 10 rows (37.80 um) apart, from
+y = 1,848.42 to 1,886.22 um. These two channels bring the sample and symbol
+buses in from the die's edges. The ports of the south engines lie from
+y = 1,228.42 to 1,848.42 um and those of the north engines from 1,886.22 to
+2,506.22 um, so the four port edges span 1,277.80 um on the two sides of
+the column.
+
+1.3 Centre column and banks
+---------------------------
+
+The centre column lies between the engines, from x = 1,428.48 to
+2,628.48 um (1,200 um), over the whole core height. It holds the eight
+banks (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um) in two stacks of
+four, below and above a crossbar channel at mid-height, and the top's cells
+around them. Every bank stands at x = 1,636.74 um, which leaves strips of
+208 um west and 207 um east of the stacks, measured to the banks' edges.
+The banks are listed in the following table from south to north. An R0 bank
+has its pins on its south edge, an MX bank on its north edge.
+
+======  ===========  ===========  =====================================
+Bank    y, um        Orientation  Pin edge faces
+======  ===========  ===========  =====================================
+0       336.42       R0           the south end of the column
+1       532.98       MX           the lower bank channel
+2       827.82       R0           the lower bank channel
+3       1,024.38     MX           the crossbar channel
+4       2,517.48     R0           the crossbar channel
+5       2,714.04     MX           the upper bank channel
+6       3,008.88     R0           the upper bank channel
+7       3,205.44     MX           the north end of the column
+======  ===========  ===========  =====================================
+
+The spaces along the column are listed in the following table.
+
+============================  ===========  ===========  ===========
+Space                         From y, um   To y, um     Height, um
+============================  ===========  ===========  ===========
+South end of the column       7.56         336.42       328.86
+Between banks 0 and 1         527.76       532.98       5.22
+Lower bank channel            724.32       827.82       103.50
+Between banks 2 and 3         1,019.16     1,024.38     5.22
+Crossbar channel              1,215.72     2,517.48     1,301.76
+Between banks 4 and 5         2,708.82     2,714.04     5.22
+Upper bank channel            2,905.38     3,008.88     103.50
+Between banks 6 and 7         3,200.22     3,205.44     5.22
+North end of the column       3,396.78     3,727.08     330.30
+============================  ===========  ===========  ===========
+
+The crossbar channel is centred on the die's horizontal centre line and
+holds the top's ingress and return registers. The two banks of a pair face
+each other with their plain edges. Sign-off reads each bank's array wells as
+untied, so the NWell spacing rule (1.8 um) applies between them, and the
+second bank then starts on the next row boundary, 5.22 um away. The bank
+channels are set at 100 um and come to 103.50 um on the row grid. The bank
+data registers are placed under the banks' DOUT pins, in the channels and at
+the ends of the stacks.
+
+1.4 Ports
+---------
+
+The top's ports are placed as listed in the following table. Every signal
+pin lies on the die's edge.
+
+====================================================================================  =====  ==============  ===============================================
+Ports                                                                                 Edge   Layer           Span, um
+====================================================================================  =====  ==============  ===============================================
+``clk``, ``rst_n``, ``cfg_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south  Metal2          x = 1,428.48 to 2,628.48, the column's width
+``smp_data``, ``smp_valid``, ``smp_block``                                            west   Metal3, Metal5  y = 1,848.42 to 1,886.22, the west channel
+``sym_data``, ``sym_valid``, ``sym_ready``                                            east   Metal3, Metal5  y = 1,848.42 to 1,886.22, the east channel
+``VDD``, ``VSS``                                                                      all    TopMetal2       straps across the die (section 3)
+====================================================================================  =====  ==============  ===============================================
+
+``clk`` enters at x = 2,066.9 um.
+
+1.5 Layout views
+----------------
+
+The top is shown placed and routed in the following figures.
+
+.. figure:: images/eddy_pic_placed.png
+
+   The top placed, with the four engines in the corners and the two bank
+   stacks around the crossbar channel in the centre column
+
+.. figure:: images/eddy_pic_routed.png
+
+   The top routed
+
+2 Engine
+========
+
+2.1 Outline and core
+--------------------
+
+The engine's outline and core are given in the following table. The core
+stands 16 sites and 2 rows in from each side.
+
+=========  ==============  ========================  ============
+Item       Sites x rows    Size, um                  Area, um2
+=========  ==============  ========================  ============
+Outline    2,960 x 487     1,420.80 x 1,840.86       2,615,494
+Core       2,928 x 483     1,405.44 x 1,825.74       2,565,968
+=========  ==============  ========================  ============
+
+Cells and SRAMs cover 50.6% of the core placed and 52.2% routed.
+
+.. figure-run: TBD
+
+2.2 SRAMs
+---------
+
+The three SRAMs are placed as listed in the following table, in the
+engine's own frame. The ring SRAMs are RM_IHPSG13_2P_512x32_c2_bm_bist
+(685.49 x 219.77 um), the state SRAM is RM_IHPSG13_1P_256x64_c2_bm_bist
+(784.48 x 118.78 um).
+
+==========================  ======  ====================  ===========  ==============
+Instance                    Role    Origin, um            Orientation  Pins face
+==========================  ======  ====================  ===========  ==============
+``u_ring.u_sram_hi``        ring 0  527.60, 1,610.28      R0           south
+``u_ring.u_sram_lo``        ring 1  527.60, 1,270.08      MX           north
+``u_state.u_sram``          state   68.10, 827.82         R0           south
+==========================  ======  ====================  ===========  ==============
+
+Ring 0 stands at the top edge of the core and ring 1 below it, with their
+pin edges facing a channel of 120.43 um, in which the ring's read-add-write
+pipeline is placed. The east end of the pair lies 200.03 um from the core's
+east edge. That strip carries the ports' wires and the drain to
+``regen_*``. The state SRAM stands at 45% of the core's height, 60.42 um
+off the core's west edge. Every register whose D input an SRAM output drives
+is placed under that pin, just outside the keep-out, before the design is
+repaired, because the SRAMs' read data leaves little of the cycle at the
+slow corner.
+
+2.3 Ports
+---------
+
+All 401 signal pins of the engine lie on its crossbar edge, east in its own
+frame, on Metal3, within the north 620 um of that edge (y = 1,220.86 to
+1,840.86 um). ``clk`` sits at y = 1,611.5 um and ``rst_n`` at 1,638.4 um.
+The supply pins are the TopMetal1 straps of section 3.
+
+2.4 Layout views
+----------------
+
+The engine is shown placed and routed in the following figures, in its own
+frame.
+
+.. figure:: images/eddy_engine_placed.png
+
+   The engine placed, with the ring pair at the north end beside the port
+   edge and the state SRAM at mid-height near the west edge
+
+.. figure:: images/eddy_engine_routed.png
+
+   The engine routed
+
+3 Power grid
+============
+
+The grid of each level is listed in the following table. The straps of
+``VDD`` and ``VSS`` alternate, so the pitch is that of one net, and the
+straps of the two nets stand half a pitch apart.
+
+=======  ==========  ==========  ==========  ==========  =============================================
+Level    Layer       Direction   Width, um   Pitch, um   Extent
+=======  ==========  ==========  ==========  ==========  =============================================
+Engine   Metal1      horizontal  0.44        row         rails along every row
+Engine   Metal5      horizontal  2.0         40          over the three SRAMs
+Engine   TopMetal1   vertical    4.0         60          the whole height, 47 straps, the engine's
+                                                         supply pins
+Top      Metal1      horizontal  0.44        row         rails along every row
+Top      Metal5      horizontal  2.0         40          over the eight banks
+Top      TopMetal1   vertical    4.0         60          the whole core height, 135 straps, across
+                                                         the engines too
+Top      TopMetal2   horizontal  5.0         60          the whole die width, 62 straps of each net,
+                                                         the block's supply pins
+=======  ==========  ==========  ==========  ==========  =============================================
+
+The rails are joined to TopMetal1 by stacked vias where the straps cross
+them. The SRAMs' supply pins are upright Metal4 bars, joined by the Metal5
+straps, which in turn are joined to TopMetal1. The Metal5 straps stay over
+the SRAMs, because over the rows they would run along the Metal1 rails and
+block the rails' vias to TopMetal1. Every SRAM and bank keeps R0 or MX, so
+that its Metal4 pins stay upright under the horizontal Metal5 straps. The
+top joins the engines' TopMetal1 pins from the TopMetal2 straps that cross
+them, and its own TopMetal1 straps to TopMetal2 in the same way.
+
+4 Keep-outs and routing layers
+==============================
+
+4.1 Keep-outs
+-------------
+
+The keep-outs and spacing targets of both levels are listed in the
+following table.
+
+==============================================  =========  =========
+Item                                            Engine     Top
+==============================================  =========  =========
+Halo around every SRAM, bank and engine         10 um      10 um
+Space in front of an SRAM's pin edge, least     40 um      40 um
+Channel between the engines, most               none       40 um
+Placement density target                        0.50       0.40
+==============================================  =========  =========
+
+The top places an antenna diode 11 um outside each engine input pin, just
+beyond the halo, and one beside every gate that an engine output drives.
+The rows hold filler cells only, because the kit's decoupling cells break
+its Metal1 rules.
+
+4.2 Routing layers
+------------------
+
+The routing layers are listed in the following table, with the share of
+each layer's tracks held back in global routing.
+
+==========  ==========  ===================================  ===================================
+Layer       Direction   Engine                               Top
+==========  ==========  ===================================  ===================================
+Metal1      horizontal  cell pins and rails                  cell pins and rails
+Metal2      vertical    signals, 65% held back               signals, 30% held back, south pins
+Metal3      horizontal  signals, 50% held back, all ports    signals, 20% held back, west and
+                                                             east pins
+Metal4      vertical    signals, 15% held back               signals, 5% held back
+Metal5      horizontal  signals, 15% held back, SRAM straps  signals, 5% held back, west and
+                                                             east pins, bank straps
+TopMetal1   vertical    supply straps only                   signals, 5% held back, supply
+                                                             straps
+TopMetal2   horizontal  not used                             supply straps only
+==========  ==========  ===================================  ===================================
+
+The engine's abstract obstructs Metal1 to Metal5 over its whole outline and
+leaves TopMetal1 open between its supply straps, so the top can route across
+the engines on TopMetal1. Clock nets use the same layers as signals.
+
+5 Derivation
+============
+
+5.1 Engine outline
+------------------
+
+The engine's core is sized for 52% utilization once routed (cells and SRAMs
+over the core), within one point. The routed area is taken from a first
+layout at ``FINGERS`` = 8 on the previous outline (1,506.24 x 2,147.04 um).
+Its standard cells grew by 3.7% from detailed placement to the routed
+design, from the clock tree and the routed repairs, which is close to the
+4.8% of the earlier engine at ``FINGERS`` = 12 (1,092,245 to 1,144,698 um2,
+runs 004 and 014). The outline's width is set by the floorplan of
+section 5.2, and the height then follows from the area. The derivation is
+given in the following table.
+
+==================================================  ===========================
+Item                                                Value
+==================================================  ===========================
+Standard cells, placed                              904,835 um2
+Standard cells, routed                              938,118 um2
+Two ring SRAMs and the state SRAM                   394,481 um2
+Cells and SRAMs, routed                             1,332,598 um2
+Target utilization, routed                          52%
+Core area needed                                    2,562,688 um2
+Core width, 2,928 sites                             1,405.44 um
+Core height needed                                  1,823.4 um
+Core height, 483 rows                               1,825.74 um
+Outline, 16 sites and 2 rows more on each side      1,420.80 x 1,840.86 um
+Aspect ratio, width over height                     0.77
+==================================================  ===========================
+
+.. figure-run: TBD
+
+Synthesis of the engine gives 38,846 cells, 9,252 of them registers. The
+engine placed at 50.6% (1,298,872 um2) and routed at 52.2%
+(1,338,992 um2). The clock tree and the repairs after it thus add
+1.6 points, and over the floorplan trials they added 1.4 to 1.6. The routed
+target is held at 52 +/- 1%, and the placed engine at 49.6 to 51.6%, which
+is the same band less the 1.4 points that come later.
+
+.. figure-run: TBD
+
+5.2 Engine floorplan
+--------------------
+
+The floorplan follows the engine's data flow. Every port sits on the
+crossbar edge, within its north 620 um, because the port edges of two
+engines and the channel between them (2 x 620 + 37.8 = 1,277.8 um) must fit
+into the top's crossbar channel of 1,300 um. The ring pair stands at the
+north end beside the ports, so that the drain to ``regen_*`` and the
+respread writes into the ring stay short. Its channel of 120 um holds the
+ring's read-add-write pipeline. The state SRAM feeds logic on both sides of
+it, and stands at mid-height near the west edge. A mixed-size global
+placement with the SRAMs free put the state SRAM at the west edge at
+mid-height and the ring pair at the north end, and the fixed placement
+follows it.
+
+The strip east of the ring pair and the state SRAM's place were settled in
+global-route trials on the same netlist, listed in the following table.
+
+======================  ===============================  ==========  ===============
+Strip east of ring, um  State SRAM                       Overflow    Setup slack, ns
+======================  ===============================  ==========  ===============
+120                     R0, flush with the west edge     100         +0.55
+120                     MX, flush with the west edge     255         +0.36
+200                     R0, 60 um off the west edge      1           +0.45
+160                     R0, 60 um off the west edge      3           not recorded
+======================  ===============================  ==========  ===============
+
+.. figure-run: TBD
+
+Flush against the west edge, the state SRAM left no way round its end, and
+global routing overflowed there. In MX its pins faced north, and the
+overflow rose further. The 200 um strip was kept. The cells are spread at a
+placement density of 0.50, close to the utilization, so that they cover the
+whole core. At 0.60 they clustered at the port end and left the west strip
+and the south-east corner empty. The final engine overflowed 5 times in
+global routing and ended detailed routing with no violations, at a setup
+slack of +0.431 ns and a hold slack of +0.078 ns.
+
+.. figure-run: TBD
+
+5.3 Top die
+-----------
+
+The die's height is that of two engines and the channel between them, and
+its width that of two engines and the centre column. The column's length is
+thus set by the engines, and its width by routing.
+
+Each engine brings about 400 ports to its crossbar edge. With the banks
+stacked tight around a 150 um crossbar channel, those ports faced the banks'
+sides, and about 800 nets a side ran along 80 um strips to the channel. The
+crossbar channel was therefore made 1,300 um, a little more than the span
+of the four port edges, and the banks stand in two stacks of four below and
+above it. The strips beside the stacks then carry the banks' own buses and
+the configuration and scan nets. On the previous die, strips of 80 um
+overflowed by 11,501 tracks and strips of 200 um by 404. With 100 um
+channels between the bank pairs the overflow was 97 tracks, and 119 once the
+banks of a pair stood 5.22 um apart, which detailed routing cleared
+(run 018).
+
+The column of 3,719.52 um holds the two bank stacks of 879.30 um, the
+crossbar channel of 1,301.76 um and the top's cells (about 0.90 mm2
+routed), which stand at the ends of the column, in the channels and beside
+the stacks. Its width was set in global-route trials, listed in the
+following table.
+
+==================  ====================  ==========
+Column width, um    Engine width, um      Overflow
+==================  ====================  ==========
+1,043               1,387.20              13,294
+1,200               1,387.20              139
+1,200               1,420.80              62
+==================  ====================  ==========
+
+.. figure-run: TBD
+
+The column of 1,043 um gave a square die, but left strips of only 119 um
+clear beside the lower bank pair, and most of the overflow ran vertically
+in them. At 1,200 um they are about 198 um clear of the halos.
+
+The engine's aspect and the column's width were chosen together. The
+engine's width must hold the ring pair (685.49 um), the 200 um strip east of
+it and the logic west of it. With the column at 1,200 um, a square die would
+need engines of 1,352 x 1,933 um, whose column would be 4.68 mm2 against
+about 3.6 mm2 needed. Flatter engines shorten the column but widen the die.
+At 1,420.80 x 1,840.86 um the column is 4.46 mm2, and about 300 um of its
+north end is sparsely used, against about 600 um at each end on the
+previous die. That is the price of a near-square die, which is 15.15 mm2
+against 18.38 mm2 before (4,227.84 x 4,347.00 um), 17.6% smaller.
+
+The top overflowed 62 times in global routing and ended detailed routing
+with no violations. After the routed repair its setup slack is +0.190 ns
+and its hold slack +0.080 ns.
+
+.. figure-run: TBD
