@@ -23,8 +23,8 @@ def limit(name, default):
 # ------------------------------------------------------------------------------
 
 # The outline is sized for 52% once routed, from the growth that the clock
-# tree and the repairs were measured to add to the placed cells (integration
-# notes, section 2). The target holds to within one point.
+# tree and the repairs were measured to add to the placed cells (floorplan
+# note, section 5.1). The target holds to within one point.
 UTIL_TARGET = limit("UTIL_TARGET_PCT", 52.0)
 UTIL_TOLERANCE = limit("UTIL_TOLERANCE_PCT", 1.0)
 CHANNEL_MAX = limit("CHANNEL_MAX_UM", 40.0)

@@ -19,7 +19,7 @@ proc block_libs {corner} { return {} }
 # Die sides are whole rows and sites, so that the mirrored copies at the top
 # stay on the cells' grid and tracks. The width holds the ring pair, the port
 # strip and the logic west of them; the height then gives 52% utilization
-# once routed (integration notes, section 2).
+# once routed (floorplan note, section 5.1).
 set site_width   0.48
 set row_height   3.78
 set die_width    [expr {2960 * $site_width}]
