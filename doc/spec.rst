@@ -574,37 +574,39 @@ its ``cfg_clk`` chain to bit 56.
 7 Floorplan
 ===========
 
-The die is 4,228 x 4,347 um. Its height and the engines' outline follow
-from an engine utilization of 52% (cells and macros over the engine's core),
-counted on the placed engine's cell area with 15% added for the clock tree
-and repair, and are fixed at RTL freeze. Its width is the two engines and a
-centre column sized for the top's routing. The engines take the corners as
-``u_engine0`` (south-west, R0), ``u_engine1`` (north-west, MX),
-``u_engine2`` (south-east, MY) and ``u_engine3`` (north-east, R180), each
-1,506 x 2,147 um. The crossbar edge of each faces the center column, and its
-ports sit at the end of that edge nearest the die's horizontal center line
-(above 1,550 um in the engine's own frame). The channels between the two
-west engines and between the two east engines are 37.8 um (ten rows), and
-carry the sample and symbol buses. The derivation is in the integration
-notes, section 2.
+The die is 4,057 x 3,735 um. The engine's outline follows from an engine
+utilization of 52% once routed (cells and macros over the engine's core),
+counted on the routed cell area of the engine at ``FINGERS`` = 8, and is
+fixed at RTL freeze. The engines take the corners as ``u_engine0``
+(south-west, R0), ``u_engine1`` (north-west, MX), ``u_engine2`` (south-east,
+MY) and ``u_engine3`` (north-east, R180), each 1,421 x 1,841 um. The
+crossbar edge of each faces the center column, and its ports sit over the
+620 um of that edge nearest the die's horizontal center line. The channels
+between the two west engines and between the two east engines are 37.8 um
+(ten rows), and carry the sample and symbol buses. The die's height is that
+of two engines, and its width that of two engines and the center column.
+The derivation is in the Eddy-PIC floorplan note, section 5.
 
-The center column is 1,200 um wide. It holds the banks in two stacks of
-four, below and above a crossbar channel of 1,300 um at mid-height, which
-spans the engines' port edges so that their buses run straight into it.
-Banks are paired so that their pin edges face shared channels of 100 um,
-with orientations R0, MX, R0, MX, (crossbar channel), R0, MX, R0, MX from
-south to north. The two banks of a pair stand 5.22 um apart, because
-sign-off reads each bank's array wells as untied and their NWell spacing
-rule asks 1.8 um. The bank data registers stand in the channels, and
-strips of about 200 um beside the stacks carry the banks' buses and the
-configuration and scan nets to the crossbar channel. The south end of the
-column holds the scan, clock and register port entry.
+The center column is 1,200 um wide, a width set by the top's routing. It
+holds the banks in two stacks of four, below and above a crossbar channel
+of 1,300 um at mid-height, which spans the engines' port edges so that
+their buses run straight into it. Banks are paired so that their pin edges
+face shared channels of 100 um, with orientations R0, MX, R0, MX, (crossbar
+channel), R0, MX, R0, MX from south to north. The two banks of a pair stand
+5.22 um apart, because sign-off reads each bank's array wells as untied and
+their NWell spacing rule asks 1.8 um. The bank data registers stand in the
+channels, and strips of 208 um beside the stacks carry the banks' buses and
+the configuration and scan nets to the crossbar channel. The south end of
+the column holds the scan, clock and register port entry.
 
-Inside an engine the three SRAMs stand at the outer corner with their pins
-facing the logic, and the two ring SRAMs face each other across a 120 um
-channel. The despread and ring datapaths lie between them and the
-crossbar edge. The engine routes Metal1 to Metal5 with its grid on Metal5
-and TopMetal1 and its supply pins on TopMetal1. The top routes to TopMetal1
+Inside an engine the SRAMs are placed from the data flow. The two ring SRAMs
+stand at the north end beside the ports, facing each other across a 120 um
+channel that holds the ring's read-add-write pipeline, with a 200 um strip
+between them and the crossbar edge for the port wires and the drain to
+``regen_*``. The state SRAM, whose read word feeds logic on both sides of
+it, stands at mid-height 60 um off the west edge, with its pins to the
+south. The engine routes Metal1 to Metal5 with its grid on Metal5 and
+TopMetal1 and its supply pins on TopMetal1. The top routes to TopMetal1
 with its grid on Metal5, TopMetal1 and TopMetal2, and joins the engines'
 pins from TopMetal2. Metal5 straps cross the SRAMs' Metal4 supply pins.
 
@@ -614,7 +616,7 @@ pins from TopMetal2. Metal5 straps cross the SRAMs' Metal4 supply pins.
 The insertion limit of 5.1 ns from the ``clk`` pin to any flop or SRAM is
 split as 1.8 ns for the top's trunk to the engine clock pins, 2.8 ns inside
 the engine and 0.5 ns in reserve. The top's own registers and the banks are
-balanced against the engines' registers, so they share the same 4.6 ns. Static IR drop of 3% per rail is
-split as 1.5% for the engine and 1.2% for the top, with 0.3% in reserve.
-The engine's port budgets are derived from the top's in the integration
-notes.
+balanced against the engines' registers, so they share the same 4.6 ns.
+Static IR drop of 3% per rail is split as 1.5% for the engine and 1.2% for
+the top, with 0.3% in reserve. The engine's port budgets are derived from the top's in the Eddy-PIC
+budgets, section 1.
