@@ -96,8 +96,10 @@ set route_time_limit 900
 
 # Routed repair aims past sign-off's own reading by these margins. Sign-off's
 # slow corner takes the extraction's capacitance times 1.12, so slew and load
-# keep 15% in hand.
-set eco_setup_margin 0.10
+# keep 15% in hand. Setup keeps 0.45 ns because a slow-slew path across the
+# column read 0.37 ns worse in sign-off than here (the held register word,
+# +0.29 ns here and -0.08 ns there).
+set eco_setup_margin 0.45
 set eco_hold_margin  0.05
 set eco_slew_margin  15
 
