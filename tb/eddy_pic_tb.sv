@@ -47,6 +47,9 @@ module eddy_pic_tb;
   localparam int          DUE_READ       = 25;
   localparam int          DUE_MARGIN     = 5;
   localparam int          DUE_BAND       = 2;
+  localparam int          FLAG_LEAD      = 48;
+  localparam int          FLAG_LAG       = 8;
+  localparam int          FLAG_LIMIT     = 64;
 
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
@@ -897,6 +900,7 @@ module eddy_pic_tb;
       if (status[1] !== 1'b0)
         fail($sformatf("STATUS.symbol_drop of engine %0d is set before the stall", engine));
     end
+    drop_flags_at_periods();
     flags_checked = 1'b1;
   endtask
 
@@ -920,6 +924,49 @@ module eddy_pic_tb;
         reg_read(addr, status);
         if (status[1] !== 1'b0) fail($sformatf("STATUS.symbol_drop of engine %0d stays set after writing 1", engine));
       end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drop flags around each period start
+  // ---------------------------------------------------------------------------
+
+  // A block is dropped only as its stage 2 starts in pass B, so no engine's
+  // STATUS.symbol_drop may rise between the idle gap before a period and the
+  // first cycles of its pass A. Pass A takes over 2,500 cycles with blocks
+  // valid, so reads that end within FLAG_LIMIT lines of the start are clear
+  // of pass B.
+  task automatic drop_flags_at_periods();
+    logic [31:0] status;
+    logic [3:0]  was_set;
+    int          start;
+
+    for (int block = 0; period_line(block) <= stall_end_line + BLOCK_LINES; block++) begin
+      start = period_line(block);
+      if (start - FLAG_LEAD <= lines_sent) continue;
+      if (start + FLAG_LIMIT >= sample_count) break;
+
+      wait (lines_sent > start - FLAG_LEAD);
+      @(posedge cfg_clk);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        reg_read(engine_addr(engine, LOCAL_STATUS), status);
+        was_set[engine] = status[1];
+      end
+      if (lines_sent > start)
+        fail($sformatf("the drop flag reads before period %0d ended at sample line %0d, after it started",
+                       block + 1, lines_sent));
+
+      wait (lines_sent > start + FLAG_LAG);
+      @(posedge cfg_clk);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        reg_read(engine_addr(engine, LOCAL_STATUS), status);
+        if (status[1] && !was_set[engine])
+          fail($sformatf("STATUS.symbol_drop of engine %0d rose in pass A of period %0d, where no block is dropped",
+                         engine, block + 1));
+      end
+      if (lines_sent > start + FLAG_LIMIT)
+        fail($sformatf("the drop flag reads in pass A of period %0d ended at sample line %0d, too late to judge",
+                       block + 1, lines_sent));
     end
   endtask
 
