@@ -16,17 +16,17 @@ eddy_engine,timed_endpoints,84849
 eddy_engine,wire_length_um,2.64357e+06
 eddy_pic,bench_bank_latency_cycles,5
 eddy_pic,bench_bank_latency_spread_cycles,0
-eddy_pic,bench_block_cycles,7387
-eddy_pic,cell_area_um2,893891
-eddy_pic,core_area_um2,1.8248e+07
-eddy_pic,die_area_um2,1.83784e+07
+eddy_pic,bench_block_cycles,5324
+eddy_pic,cell_area_um2,903003
+eddy_pic,core_area_um2,1.50328e+07
+eddy_pic,die_area_um2,1.51513e+07
 eddy_pic,excepted_endpoints,286
 eddy_pic,exceptions,18
-eddy_pic,hold_slack_ns,0.094039
+eddy_pic,hold_slack_ns,0.086964
 eddy_pic,max_delays_ns,28
 eddy_pic,period_ns,8.138
-eddy_pic,power_mw,224.052
-eddy_pic,setup_slack_ns,0.427547
-eddy_pic,synth_cells,37037
+eddy_pic,power_mw,189.157
+eddy_pic,setup_slack_ns,0.232491
+eddy_pic,synth_cells,36934
 eddy_pic,timed_endpoints,72297
-eddy_pic,wire_length_um,6.22497e+06
+eddy_pic,wire_length_um,6.20191e+06

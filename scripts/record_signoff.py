@@ -37,15 +37,15 @@ def main():
         header = next(reader)
         if header != ["name", "figure", "value"]:
             sys.exit(f"record_signoff: unexpected header in {TABLE}: {header}")
-        rows = [row for row in reader if row and row[0] != name]
+        rows = [row for row in reader if row]
 
-    written = 0
-    for figure in FIGURES:
-        if figure in figures:
-            rows.append([name, figure, f"{figures[figure]:.6g}"])
-            written += 1
-    if written < 10:
-        sys.exit(f"record_signoff: only {written} figures found in {args.report}")
+    # A run of some checks only updates the figures that it made
+    found = {figure: figures[figure] for figure in FIGURES if figure in figures}
+    if not found:
+        sys.exit(f"record_signoff: no recorded figure in {args.report}")
+    rows = [row for row in rows if not (row[0] == name and row[1] in found)]
+    rows += [[name, figure, f"{value:.6g}"] for figure, value in found.items()]
+    written = len(found)
 
     rows.sort(key=lambda row: (row[0], row[1]))
     with TABLE.open("w", newline="") as stream:
