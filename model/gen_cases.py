@@ -219,10 +219,11 @@ def symbol_drop():
     rng = np.random.default_rng(1)
     workload_users(sc, rng, start=1)
     sc.schedule()
-    # Six times the stall that the queues absorb, from the middle of block 3's
-    # symbols in pass B of period 4
+    # Eight times the stall that the queues absorb, from the middle of block
+    # 3's symbols in pass B of period 4. It must reach every engine, because
+    # only an engine that drops a block has its flag's clear tried.
     sc.ready_pattern = 2
-    sc.ready_low = 18000
+    sc.ready_low = 24000
     sc.ready_start = pass_b_line(4) + despread_cycles(sc.fingers) // (2 * CORE_CLOCK_LINE)
     return sc
 
@@ -340,12 +341,15 @@ def r5_slot():
     """A whole slot with decided TFCI and TPC bits of both signs."""
     sc = ch.Scenario('r5_slot', blocks=12, noise_power=2.0, seed=110)
     rng = np.random.default_rng(10)
-    numbers = codes(rng, 2)
+    numbers = codes(rng, 3)
     # TFCI at frame blocks 6-7 and TPC at 8-9, of both signs
     sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
             dpcch={6: -1, 7: 1, 8: -1, 9: 1})
     sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
             dpcch={6: 1, 7: -1, 8: 1, 9: -1})
+    # A second user of engine 0 on one finger makes a period 5,080 cycles, an
+    # even length with bit 3 set, which the due-time check reads in PERIOD_LAST
+    sc.user(0, 1, 1, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
     sc.schedule()
     return sc
 
