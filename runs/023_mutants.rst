@@ -152,3 +152,56 @@ The engine's survivor 29 was not simulated against a case that would show
 it. Survivors 8 and 90 were tried only on scratch copies, not with new
 cases from the model, and the longer stall was checked against mutant 8
 alone. Coverage and the whole sign-off were not run at F = 8 here.
+
+23.7 New cases for survivors 8 and 90
+=====================================
+
+Two cases were changed in ``ddb8ad4`` and the cases regenerated. The
+``symbol_drop`` stall now lasts 24,000 cycles instead of 18,000, and all
+four engines drop at least one user block (2, 3, 1 and 2 blocks). In
+``r5_slot`` a second user of engine 0 (SF 64, one finger) lengthens each
+period from 5,073 to 5,080 cycles.
+
+Mutant 90 inverts bit 3 of the period counter's next value in every cycle,
+not only at the start of pass A. The count then reads right after an odd
+number of cycles and has bit 3 inverted after an even number. This is why
+the odd periods of the old ``r5_slot`` hid it and the 5,324-cycle periods of
+``workload`` read 5,316. A first try with five fingers on one user gave
+5,081-cycle periods, which are odd, and the sign-off run on that draft
+still listed mutant 90 as a survivor. On a copy of the RTL outside the
+repository with the same change, the final ``r5_slot`` read 5,072 and failed
+with::
+
+    BENCH FAIL: STATUS.overrun is 1, but period 5 fell due 5077 cycles after period 4 started, which took 5072
+
+The mutant check was then run on the top with the committed cases
+(``--only mutants -j 6``, seed 0). The figures are listed in the following
+table.
+
+=========  ====================  ====================  ====================
+Draw       Before the change     Draft cases           ``ddb8ad4``
+=========  ====================  ====================  ====================
+All        25 of 30 (83.3%)      26 of 30 (86.7%)      26 of 30 (86.7%)
+Control    14 of 20 (70%)        14 of 20 (70%)        14 of 20 (70%)
+=========  ====================  ====================  ====================
+
+The ``symbol_drop`` run catches mutant 8, and ``r5_slot`` catches mutant 90.
+The figure over all mutants now passes its bar. The control figure did not
+rise, because the draw of the last run holds one mutant that the two
+earlier runs did not list. It is number 100, ``seg_s == 6'd32`` stuck at 0
+in the despread sequencer (``rtl/eng_seq.sv``, line 376), which was
+survivor 100 of run 020 at F = 12. Every later control mutant moved up by
+one number (``last_issue`` is now 105, ``hold_wdata`` 108, and the mutant set
+aside is 109). The RTL was the same in all three runs. What brought mutant
+100 back into the draw was not found. The control survivors are now 92,
+95, 97, 100, 105 and 108, and the figure still sits exactly on its bar.
+
+Each mutant run took about 17.5 minutes. Every run of the bench passed in
+Verilator and in the four-state simulator, and the workload still prints
+``block_cycles 5324``, ``bank_latency_cycles 5`` and
+``bank_latency_spread_cycles 0``. The generator's tests and the check that
+the committed cases equal a fresh generation passed. Mutant 100 was not
+compared over the runs with and without it, and no case was written for
+it. The longer stall makes the ``symbol_drop`` case 128,400 cycles long
+instead of 122,400. The model's case list still gives the old stall and
+length, and the design review still names an 18,000-cycle stall.
