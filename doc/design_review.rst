@@ -4,7 +4,8 @@ Eddy-PIC design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
-cases S1 to S4. Each finding below has the case that fails, its severity,
+cases S1 to S4, and a review of the signed-off layout at ``FINGERS`` = 12
+added C1 to C7. Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -60,7 +61,7 @@ S1     A commit during block 10 takes effect at the     serious   The set taken 
        with the new SF.
 S2     The receiver holds ``sym_ready`` low for         serious   The passes never wait for the receiver. Each        bench runs ``backpressure`` (a stall within the
        several blocks; a full symbol queue stalls                 engine queue holds 96 symbols; a user's block       limit loses nothing) and ``symbol_drop`` (an
-       the passes, which the strobe can't wait for.               that doesn't fit is dropped whole and               18,000-cycle stall drops whole user blocks only,
+       the passes, which the strobe can't wait for.               that doesn't fit is dropped whole and               24,000-cycle stall drops whole user blocks only,
                                                                   ``STATUS.symbol_drop`` is set (interface 1.2).      sets the flags and keeps the rate)
 S3     After a core reset or a late commit nothing      serious   Each user's frame starts at a programmed block      bench run ``reset_core`` (reprogramming after a
        ties the long code to the radio frame, so the              count, and a core reset leaves every user idle      core reset, frame start on the block count)
@@ -69,6 +70,28 @@ S4     The ring holds 8 bits per component; a weak      serious   Each amplitude
        finger with h x a = 0.4 LSB per chip rounds to             (the sample LSB), and the same rounded value is     ``r3_single``
        0 in the respread but is added back at full                respread, changed and added back (4.5, 4.8).
        value in stage 2.
+C1     The engine synthesizes to 44,700 cells at 12     serious   ``FINGERS`` is 8, the value nearest the planned     run 024 (38,846 cells); every bench run
+       fingers against a plan of 16,000, while the                size, with two users an engine and eight a sector;  bit-exact against the model at eight users in
+       requirements set the sizing parameter to the               the planned sizes are corrected to the measured     both simulators (run 023)
+       value nearest the planned size.                            ones (1.1, 3).
+C2     The engine routes at 48.4% against its 52%       minor     The outline follows from the growth measured at     runs 024 and 028 (52.2% routed); the targets
+       target, since its outline allowed 15% growth               F = 8 (3.7%), and the band is narrowed to 52 +/-    script and the floorplan check
+       for the tree and repair and about 5% came.                 1 points (floorplan note 5.1).
+C3     The engine's logic clusters at the port end      minor     The ring pair stands beside the ports and the       run 024 (ring pair 712 and 729 um from the
+       and its SRAMs stand at the far corner, so the              state SRAM at mid-height off the west edge, and     drain ports against 2,689 and 2,349; state
+       drain, respread writes and state read word                 cells spread at a density of 0.50 (7; floorplan     registers 234 um from their loads against 388)
+       cross the partition.                                       note 5.2).
+C4     About 600 um at each end of the top's centre     minor     The engine's aspect and the column's width are      run 025 (die 4,056.96 x 3,734.64 um, 17.6%
+       column hold no cells, because the die's height             chosen together; the column stays 1,200 um for      smaller; about 300 um sparsely used at the
+       follows the engines and not the column.                    routing (7; floorplan note 5.3).                    north end)
+C5     The kit's extra DRC rules never judged the       minor     A configuration of each level with the extra rules  run 026
+       final layouts: a release run of over 10,000                runs on the released GDS; the working runs leave
+       cells leaves them out.                                     them out with that reason.
+C6     The README's block rate and bank latency come    minor     ``scripts/netlist_bench.sh`` runs the bench on the  run 027 (``FIGURE`` lines on the routed
+       from the RTL only.                                         routed netlists of both levels.                     netlists)
+C7     The top's control mutants sit exactly on their   minor     A bench check of the drop flag in pass A, and       run 023
+       bar (14 of 20).                                            cases that try engine 0's flag clear and a period
+                                                                  length with bit 3 set.
 =====  ===============================================  ========  ==================================================  ==============================================
 
 2 Points settled in the specification

@@ -157,8 +157,8 @@ Case              Blocks  Symbols  Cycles   Content
 ``backpressure``  8       724      74,532   workload traffic with engine 3's users at
                                             SF 8, ``sym_ready`` low for 2,900 cycles
                                             from line 2,975
-``symbol_drop``   12      1,256    122,400  workload traffic, ``sym_ready`` low for
-                                            18,000 cycles from line 3,063
+``symbol_drop``   12      1,256    128,400  workload traffic, ``sym_ready`` low for
+                                            24,000 cycles from line 3,063
 ``reset_core``    10      106      88,016   core reset at line 2,735, reads right
                                             after it, users programmed again
 ``reset_cfg``     8       208      71,632   controller reset at line 1,836, reads
