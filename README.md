@@ -5,74 +5,76 @@ interference cancellation for one WCDMA uplink sector, in IHP SG13G2 at
 122.88 MHz. The top, `eddy_pic`, holds eight 512x64 sample banks, the
 crossbar, the residual update, the covariance and solver, and the sequencer.
 Four copies of one hardened engine, `eddy_engine`, despread, combine, decide
-and respread for three users of four fingers each, so the block serves
-twelve users.
+and respread for two users of four fingers each (`FINGERS` = 8), so the
+block serves eight users.
 
 ![The top routed: four mirrored engines at the corners, two bank stacks around the crossbar channel in the centre column](doc/images/eddy_pic_routed.png)
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the integration notes, with the engine's port
-budgets and the floorplan's derivation, are in `doc/integration.rst`. The
-design review table is `doc/design_review.rst`, the verification plan
-`doc/verification.rst`, and the reference model is described in
-`doc/model.rst`. Every run that decided something has a record in `runs/`.
+The specification is `doc/spec.rst` and the ports and registers are in
+`doc/interface.rst`. For chip integration, the floorplan and the derivation
+of its sizes are in `doc/floorplan.rst`, the engine's port budgets and the
+insertion split in `doc/budgets.rst`, and the block's ports, clock entry,
+resets and supplies in `doc/integration.rst`. The design review table is
+`doc/design_review.rst`, the verification plan `doc/verification.rst`, and
+the reference model is described in `doc/model.rst`. Every run that decided
+something has a record in `runs/`.
 
 ## Status
 
-Both levels are **signed off** by the project's sign-off command:
-`signoff run` ends SIGNOFF PASS for `eddy_engine` (run 019) and for
-`eddy_pic` (run 020), with nothing pending, and so does the release run of
-each (`--release`, run 022). The DRC runs the kit's main rules. A release
-of over 10,000 cells leaves the extra rules out, and the density rules were
-not run, since neither level has metal fill.
+The design was taken to `FINGERS` = 8, the value nearest the planned size,
+on a new engine outline and a smaller die (runs 023 to 027).
 
-- **RTL freeze.** The RTL is frozen at commit `cfddadc`; no later commit
-  changes a file under `rtl/`. At 52% engine utilization the engine's
-  outline is 1,506.24 x 2,147.04 um and the die 4,227.84 x 4,347.00 um. The
-  engine placed at 46.9% and routed at 48.4%. The die is 240 um wider than
-  the utilization alone would give, because the top's centre column is
-  sized for routing (run 018). Coverage, at 90% of lines and branches, runs
-  in CI at both levels.
-- The RTL of both levels matches the bit-exact reference model in every one
-  of the twelve bench runs, in Verilator and in the four-state simulator,
-  also from random start states.
-- Flat timing of both levels with each level's extracted parasitics passes
-  in every mode at both corners, and so does the insertion delay through
-  both levels (run 021).
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs
-  both whole sign-off runs and then the own scripts (scan flush, reset
-  check, flat timing, targets). In a fresh clone it ended with every step
-  passed in 63 minutes, with the figures of runs 019 and 020 (run 021).
-- The design is about 2.7 times the planned size (run 000): the engine has
-  44,700 cells against 16,000, and the top 37,000 against 15,000.
-- Open weakness: the top's mutant control figure sits exactly on its bar.
-  Each of its ten survivors is listed with its reason in runs 008 and 020.
+- **Engine: signed off.** The whole run with the kit's extra rules
+  (`signoff/eddy_engine.extra.toml`) ends SIGNOFF PASS on the engine's
+  present GDS, 862 KLayout rules run (run 026).
+- **Top: not yet signed off on its final layout.** Its first whole run
+  (run 025) passed DRC, LVS, antennas, IR drop and the electrical rules,
+  and failed one setup endpoint (-0.080 ns), the mutants and the record of
+  the old figures. The routed repair's margin was raised (setup +0.232 ns
+  and hold +0.087 ns by sign-off's slack check on the new layout), and the
+  mutant check passes with the new cases (26 of 30, 14 of 20, run 023). No
+  whole run of the top has been made on this layout yet, with or without
+  the extra rules.
+- **Flat timing, the insertion delay through both levels, the scan flush
+  and the reset check** have not been run on the `FINGERS` = 8 layouts.
+  `make signoff` from a clean checkout was started but its result is not
+  recorded.
+- **RTL freeze** is not declared again. The RTL last changed at `cd2ffe2`
+  (the `FINGERS` change). The outlines are the engine's 1,420.80 x 1,840.86
+  um and the die's 4,056.96 x 3,734.64 um (15.15 mm2, against 18.38 mm2 at
+  `FINGERS` = 12).
+- The engine routes at 52.2% of its core (target 52% within 1 point).
+  Its ring SRAMs stand beside the ports and the state SRAM at mid-height,
+  so the drain to the ports is 712 um long instead of 2,689 (run 024).
+- The design is about 2.4 times the planned cell count: the engine has
+  38,800 cells and the top 36,900 (runs 000 and 024).
+- Open weaknesses: the top's mutant control figure sits exactly on its bar
+  (run 023); about 300 um at the north end of the centre column is sparsely
+  used (run 025); density was never checked, since neither level has metal
+  fill.
+- Hand-off views: `make handoff` builds the GDS, LEF, Liberty, netlist,
+  SPEF and SDC of both levels into `build/handoff` and reads them back
+  (`scripts/check_handoff.sh`). Release 1.0 is not cut.
 
 ## Targets and results
 
 The targets are the specification's; each figure names the run that made it
 (records in `runs/`; the layout runs use the flow files as committed with
-them).
+them). Figures of the `FINGERS` = 12 layout are not repeated here.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 7,387 (`FIGURE block_cycles`) | bench `test=workload`, 020 |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0 | bench `test=workload`, 020 |
-| Engine sign-off setup and hold slack, extracted | 0 | +0.599 ns, +0.068 ns | 019 |
-| Top sign-off setup and hold slack, extracted, engines by their views | 0 | +0.428 ns, +0.094 ns | 020 |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.179 ns (func, slow), +0.054 ns (fast) | 021 |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 019, 020 |
-| Insertion delay through both levels | 5.1 ns | 2.49 to 3.10 ns (slow) | 021 |
-| Insertion delay, top trunk to the engine clock pins | 1.8 ns | 1.06 to 1.23 ns (slow) | 021 |
-| Insertion delay, inside the engine | 2.8 ns | 1.43 to 1.83 ns (slow) | 021 |
-| Insertion delay, top registers and banks | 4.6 ns | 2.55 to 3.10 ns (slow) | 021 |
-| Engine utilization | 52% | 48.4% routed (band 47 to 57%) | 021 |
-| Channels between engines | at most 40 um | 37.8 um | 021 |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.046%, 0.048%, 0.094% | 019, 020, 021 |
-| Scan chains | about 1,000 flops, flushed | engine 969, top 933 at most; every chain of the routed netlists flushed | 021 |
-| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70%; engine 100%, 95% | 020, 019 |
-| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 020, 019 |
-| Power, typical | none | 224 mW, engines in (41.2 mW each) | 020 |
+| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027 |
+| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026 |
+| Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels; engine with the extra rules | 025, 026 |
+| Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024 |
+| Channels between engines | at most 40 um | 37.8 um | 025 |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 026, 025 |
+| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70%; engine 93.3%, 95% | 023, 026 |
+| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 025, 026 |
+| Power, typical | none | 189 mW, engines in (33.5 mW each) | 025, 026 |
 
 ## Required tools
 
@@ -108,3 +110,7 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `scripts/scan_flush.sh`, `scripts/reset_xcheck.sh` | scan flush of the placed netlists (routed ones with `ENGINE_NETLIST` and `TOP_NETLIST`), four-state reset check |
 | `scripts/flat_timing.sh`, `python3 scripts/targets.py` | flat timing and insertion delay across both levels, utilization, channels and IR sum |
 | `make ci-flow` | the CI part of the flow |
+| `signoff run signoff/NAME.extra.toml --out build/signoff/NAME.extra` | a whole run with the kit's extra rules, on the GDS to be released |
+| `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
+| `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
+| `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
