@@ -73,6 +73,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+file delete -force $out_dir/global_route_congestion.rpt
 global_route -guide_file $out_dir/route.guide -allow_congestion \
     -congestion_report_file $out_dir/global_route_congestion.rpt
 
@@ -84,12 +85,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# The router writes the report only where it left congestion, so a missing
+# report means none; an older one is removed before routing.
 set overflow 0
-set report [open $out_dir/global_route_congestion.rpt]
-foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} [read $report]] {
-    incr overflow $tracks
+if {[file exists $out_dir/global_route_congestion.rpt]} {
+    set report [open $out_dir/global_route_congestion.rpt]
+    foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} [read $report]] {
+        incr overflow $tracks
+    }
+    close $report
 }
-close $report
 
 write_figures global_route -global_routing \
     [concat [clock_figures] [trunk_figures] [list overflow $overflow diodes $diodes]]
