@@ -365,7 +365,7 @@ global routing overflowed there. In MX its pins faced north, and the
 overflow rose further. The 200 um strip was kept. The cells are spread at a
 placement density of 0.50, close to the utilization, so that they cover the
 whole core. At 0.60 they clustered at the port end and left the west strip
-and the south-east corner empty. The final engine overflowed 5 times in
+and the south-east corner empty. The final engine left no overflow in
 global routing and ended detailed routing with no violations, at a setup
 slack of +0.431 ns and a hold slack of +0.078 ns.
 

@@ -53,7 +53,7 @@ are listed in the following table.
 Figure                          Run 024
 ==============================  =====================
 Utilization placed, routed      50.6%, 52.2%
-Global-route overflow           5
+Global-route overflow           0
 Router violations, antennas     0, 0
 Layout setup, hold (ns)         +0.431, +0.078
 ==============================  =====================
@@ -85,3 +85,8 @@ figures. Setup slack was +0.419 ns and hold +0.090 ns, the IR drop 0.035%
 and 96.6%. The figures were written into ``runs/signoff.csv`` by
 ``scripts/record_signoff.py``, and the extra-rules run (run 026) is the
 engine's next whole run.
+
+The global-route figure of the first reading was 5, taken from a congestion
+report that the first F = 8 layout had left behind: the router writes none
+when it leaves no overflow. The stage scripts now remove an older report
+before routing, and the figure is 0.
