@@ -42,8 +42,9 @@ Inside each engine          2.8 ns    1.542 to 1.978   0.638 to 0.856
 =================
 
 The four-state reset check passed (60,000 cycles, 168,808 checks, 0
-errors). The scan flush traced and flushed the engine's 12 chains of 771
-flops. The targets script passed: the engine at 52.18%, both channels
+errors). The scan flush traced and flushed every chain of the routed netlists:
+the engine's 12 chains of 771 flops and the top's 57 chains (44,557 flops
+in all), with no fault. The targets script passed: the engine at 52.18%, both channels
 37.8 um, and the IR drop 0.035% and 0.063%, 0.098% in all, from runs 026
 and 025 (the top's figure is that of the layout before its last routed
 repair).

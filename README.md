@@ -35,10 +35,14 @@ on a new engine outline and a smaller die (runs 023 to 027).
   mutant check passes with the new cases (26 of 30, 14 of 20, run 023). No
   whole run of the top has been made on this layout yet, with or without
   the extra rules.
-- **Flat timing, the insertion delay through both levels, the scan flush
-  and the reset check** have not been run on the `FINGERS` = 8 layouts.
-  `make signoff` from a clean checkout was started but its result is not
-  recorded.
+- **Flat timing** of both levels with their extracted parasitics passes in
+  every mode at both corners (func setup +0.117 ns, hold +0.071 ns), and so
+  do the insertion delay through both levels (2.95 to 3.66 ns slow, limit
+  5.1 ns), the scan flush of every chain of the routed netlists and the
+  four-state reset check (run 028).
+- `make signoff` from a clean checkout has not completed on this layout:
+  the first try stopped at the engine's global route on a missing
+  congestion report, which `c04af80` mends.
 - **RTL freeze** is not declared again. The RTL last changed at `cd2ffe2`
   (the `FINGERS` change). The outlines are the engine's 1,420.80 x 1,840.86
   um and the die's 4,056.96 x 3,734.64 um (15.15 mm2, against 18.38 mm2 at
@@ -72,6 +76,10 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 | Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024 |
 | Channels between engines | at most 40 um | 37.8 um | 025 |
 | Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 026, 025 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.117 ns (func, slow), +0.071 ns (fast) | 028 |
+| Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028 |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028 |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028 |
 | Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70%; engine 93.3%, 95% | 023, 026 |
 | Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 025, 026 |
 | Power, typical | none | 189 mW, engines in (33.5 mW each) | 025, 026 |
