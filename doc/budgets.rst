@@ -112,18 +112,17 @@ pin.
 2.2 Figures
 -----------
 
-The insertion delays of the layout are listed in the following table. The
-slow figures given so far are the layout tool's, from the final stage of
-each level, and the flat timing run replaces them.
+The insertion delays of the layout, from the flat timing of both levels
+(run 028), are listed in the following table. The bank clock pins are the
+layout tool's figures from the top's final stage.
 
 ==============================================  ==========  ================  ================
 Sinks                                           Limit       Slow, ns          Fast, ns
 ==============================================  ==========  ================  ================
-Engine ``clk`` pins                             1.8 ns      1.52 to 1.58      TBD
-Engine registers and SRAMs, within the engine   2.8 ns      1.57 to 2.01      TBD
-Bank clock pins                                 4.6 ns      3.40 to 3.53      TBD
-Top registers and banks                         4.6 ns      TBD               TBD
-Every flop and SRAM                             5.1 ns      TBD               TBD
+Engine ``clk`` pins                             1.8 ns      1.41 to 1.63      0.58 to 0.67
+Engine registers and SRAMs, within the engine   2.8 ns      1.54 to 1.98      0.64 to 0.86
+Bank clock pins                                 4.6 ns      3.40 to 3.53      not timed
+Top registers and banks                         4.6 ns      3.10 to 3.66      1.24 to 1.49
+Every flop and SRAM                             5.1 ns      2.95 to 3.66      1.22 to 1.52
 ==============================================  ==========  ================  ================
 
-.. figure-run: TBD

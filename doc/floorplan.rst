@@ -9,10 +9,9 @@ column, which holds the eight sample banks and the top's own logic. Every
 side at both levels is a whole number of sites (0.48 um) and rows
 (3.78 um), so that the mirrored copies stay on the cells' grid and on the
 top's tracks. The layout figures in this note are the layout tool's own,
-read from the build reports of the layout with ``FINGERS`` set to 8, before
-sign-off.
+from the layouts with ``FINGERS`` set to 8: the engine's of run 024 and the
+top's of run 025.
 
-.. figure-run: TBD
 
 1 Top die
 =========
@@ -33,7 +32,6 @@ Core       8,420 x 984     4,041.60 x 3,719.52       15.03
 The aspect ratio, width over height, is 1.086. Cells and macros cover 83.6%
 of the core, with the engines and banks counted as macros.
 
-.. figure-run: TBD
 
 1.2 Engines
 -----------
@@ -158,7 +156,6 @@ Core       2,928 x 483     1,405.44 x 1,825.74       2,565,968
 
 Cells and SRAMs cover 50.6% of the core placed and 52.2% routed.
 
-.. figure-run: TBD
 
 2.2 SRAMs
 ---------
@@ -320,7 +317,6 @@ Outline, 16 sites and 2 rows more on each side      1,420.80 x 1,840.86 um
 Aspect ratio, width over height                     0.77
 ==================================================  ===========================
 
-.. figure-run: TBD
 
 Synthesis of the engine gives 38,846 cells, 9,252 of them registers. The
 engine placed at 50.6% (1,298,872 um2) and routed at 52.2%
@@ -329,7 +325,6 @@ engine placed at 50.6% (1,298,872 um2) and routed at 52.2%
 target is held at 52 +/- 1%, and the placed engine at 49.6 to 51.6%, which
 is the same band less the 1.4 points that come later.
 
-.. figure-run: TBD
 
 5.2 Engine floorplan
 --------------------
@@ -358,7 +353,6 @@ Strip east of ring, um  State SRAM                       Overflow    Setup slack
 160                     R0, 60 um off the west edge      3           not recorded
 ======================  ===============================  ==========  ===============
 
-.. figure-run: TBD
 
 Flush against the west edge, the state SRAM left no way round its end, and
 global routing overflowed there. In MX its pins faced north, and the
@@ -369,7 +363,6 @@ and the south-east corner empty. The final engine left no overflow in
 global routing and ended detailed routing with no violations, at a setup
 slack of +0.431 ns and a hold slack of +0.078 ns.
 
-.. figure-run: TBD
 
 5.3 Top die
 -----------
@@ -404,7 +397,6 @@ Column width, um    Engine width, um      Overflow
 1,200               1,420.80              62
 ==================  ====================  ==========
 
-.. figure-run: TBD
 
 The column of 1,043 um gave a square die, but left strips of only 119 um
 clear beside the lower bank pair, and most of the overflow ran vertically
@@ -424,4 +416,3 @@ The top overflowed 62 times in global routing and ended detailed routing
 with no violations. After the routed repair its setup slack is +0.190 ns
 and its hold slack +0.080 ns.
 
-.. figure-run: TBD

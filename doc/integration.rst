@@ -78,12 +78,13 @@ of both levels, which times the slow and the fast corner only.
 ====================================================  ==========  ==========  ==========
 Figure, from the block's ``clk`` pin                  Slow, ns    Typ, ns     Fast, ns
 ====================================================  ==========  ==========  ==========
-Mean arrival at the top's registers                   TBD         TBD         TBD
-Top registers and banks, least to most                TBD         not timed   TBD
-Every flop and SRAM, least to most                    TBD         not timed   TBD
+Mean arrival at the top's registers                   3.38        2.10        1.37
+Top registers and banks, least to most                3.10-3.66   not timed   1.24-1.49
+Every flop and SRAM, least to most                    2.95-3.66   not timed   1.22-1.52
 ====================================================  ==========  ==========  ==========
 
-.. figure-run: TBD
+The mean arrivals come from the top's sign-off run (run 025) and the least
+and most from the flat timing (run 028).
 
 ``cfg_clk`` also enters on the south edge. Its tree has four delay cells at
 its root, about 0.6 ns each at the slow corner, which bring it close to
@@ -97,10 +98,10 @@ table.
 ====================================================  ==========  ==========  ==========
 Figure, from the block's ``cfg_clk`` pin              Slow, ns    Typ, ns     Fast, ns
 ====================================================  ==========  ==========  ==========
-Mean arrival at the register port's registers         TBD         TBD         TBD
+Mean arrival at the register port's registers         3.06        1.91        1.29
 ====================================================  ==========  ==========  ==========
 
-.. figure-run: TBD
+These are the top's sign-off run's figures (run 025).
 
 In the functional mode ``clk`` and ``cfg_clk`` are asynchronous. Only the
 register request and acknowledge cross between them, each through a
@@ -162,13 +163,12 @@ are listed in the following table.
 ===============================  ===============  ==========================
 Part                             Budget           Measured
 ===============================  ===============  ==========================
-Engine                           1.5%             0.035% (0.42 mV)
-Top, its own grid                1.2%             TBD
-Both levels                      2.7%             TBD
+Engine                           1.5%             0.035% (0.42 mV), run 026
+Top, its own grid                1.2%             0.063% (0.76 mV), run 025
+Both levels                      2.7%             0.098%
 Left to the chip                 0.3% (3.6 mV)    3% less both levels
 ===============================  ===============  ==========================
 
-.. figure-run: TBD
 
 The drops are measured at the typical corner with the power of the
 workload run of the testbench. Each level's run holds its supply pins at the supply along their
@@ -233,4 +233,3 @@ expects the following of it.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
 
-.. figure-run: TBD
