@@ -29,14 +29,11 @@ on a new engine outline and a smaller die (runs 023 to 027).
   present GDS, 862 KLayout rules run (run 026).
 - **Top: signed off** by the whole run in a clean checkout of `9563e12`
   (`make signoff`: SIGNOFF PASS for both levels, same GDS as run 028).
-  Before it: Its first whole run
-  (run 025) passed DRC, LVS, antennas, IR drop and the electrical rules,
-  and failed one setup endpoint (-0.080 ns), the mutants and the record of
-  the old figures. The routed repair's margin was raised (setup +0.232 ns
-  and hold +0.087 ns by sign-off's slack check on the new layout), and the
-  mutant check passes with the new cases (26 of 30, 14 of 20, run 023). No
-  whole run of the top has been made on this layout yet, with or without
-  the extra rules.
+  The first whole run of the top (run 025) had failed one setup endpoint
+  (-0.080 ns), the mutants and the record of the old figures. The routed
+  repair's margin was then raised (setup +0.232 ns, hold +0.087 ns) and the
+  mutant cases improved (26 of 30, 14 of 20, run 023). The top's run with
+  the extra rules has not been made.
 - **Flat timing** of both levels with their extracted parasitics passes in
   every mode at both corners (func setup +0.117 ns, hold +0.071 ns), and so
   do the insertion delay through both levels (2.95 to 3.66 ns slow, limit
