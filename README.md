@@ -44,10 +44,12 @@ on a new engine outline and a smaller die (runs 023 to 027).
   not finished when this was written. The first try had stopped at the
   engine's global route on a missing congestion report, which `c04af80`
   mends.
-- **RTL freeze** is not declared again. The RTL last changed at `cd2ffe2`
-  (the `FINGERS` change). The outlines are the engine's 1,420.80 x 1,840.86
-  um and the die's 4,056.96 x 3,734.64 um (15.15 mm2, against 18.38 mm2 at
-  `FINGERS` = 12).
+- **RTL freeze** is declared again at `cd2ffe2` (the `FINGERS` change),
+  the last commit that changed `rtl/`; nothing under `rtl/` has changed
+  since. The frozen outlines are the engine's 1,420.80 x 1,840.86 um and
+  the die's 4,056.96 x 3,734.64 um (15.15 mm2, against 18.38 mm2 at
+  `FINGERS` = 12). The locked limits hold no goal on `die_area_um2` yet, and
+  `signoff lock` passes with them unchanged.
 - The engine routes at 52.2% of its core (target 52% within 1 point).
   Its ring SRAMs stand beside the ports and the state SRAM at mid-height,
   so the drain to the ports is 712 um long instead of 2,689 (run 024).
