@@ -167,6 +167,12 @@ module eddy_pic_tb;
   int          core_reset_edges;
   bit          flags_checked;
   bit          due_checked;
+  bit          periods_checked;
+  bit          bus_busy;
+
+  // Period lengths that PERIOD_LAST gave in the workload, one per period
+  int          periods_read;
+  int          longest_period;
 
   // Whole-block accounting of the drop run, per user in symbols.hex order
   int          block_size  [USERS][$];
@@ -250,6 +256,10 @@ module eddy_pic_tb;
     core_reset_edges = 0;
     flags_checked    = 1'b0;
     due_checked      = 1'b0;
+    periods_checked  = 1'b0;
+    bus_busy         = 1'b0;
+    periods_read     = 0;
+    longest_period   = 0;
     dropped_blocks   = 0;
     late_blocks      = 0;
     late_complete    = 0;
@@ -266,6 +276,7 @@ module eddy_pic_tb;
       end_of_run();
       if (drop_run) drop_flags_at_stall();
       if (due_period >= 0) due_time_check();
+      if (figures) period_lengths();
     join_none
 
     // Both resets fall before the first clock edge while test_mode bypasses
@@ -629,6 +640,10 @@ module eddy_pic_tb;
   task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] data,
                           output logic [31:0] rdata);
     int waited;
+
+    // The workload's period reads share the port with the case's operations
+    wait (!bus_busy);
+    bus_busy      = 1'b1;
     cfg_we       <= write;
     cfg_addr     <= addr;
     cfg_wdata    <= data;
@@ -655,6 +670,7 @@ module eddy_pic_tb;
       end
     end while (cfg_ack);
     read_pending = 1'b0;
+    bus_busy     = 1'b0;
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -830,6 +846,7 @@ module eddy_pic_tb;
   task automatic end_of_run();
     logic [31:0] status;
     logic [31:0] period;
+    logic [31:0] last;
     logic [31:0] latency;
     int          most;
     int          least;
@@ -838,6 +855,7 @@ module eddy_pic_tb;
     wait (ops_done);
     wait (flags_checked || !drop_run);
     wait (due_checked || due_period < 0);
+    wait (periods_checked || !figures);
     @(posedge cfg_clk);
 
     if (drop_run) begin
@@ -864,6 +882,8 @@ module eddy_pic_tb;
     check_drop_flags();
 
     if (figures) begin
+      reg_read(ADDR_LAST, last);
+      check_period_max(period, last, "at the end");
       most  = 0;
       least = 15;
       for (int engine = 0; engine < ENGINES; engine++) begin
@@ -977,9 +997,11 @@ module eddy_pic_tb;
   // Period K+1 is made due DUE_MARGIN cycles after pass B of period K should
   // end, and period K+3 as many cycles before that of period K+2, each judged
   // by the length of the period before. STATUS.overrun must agree with
-  // PERIOD_LAST, which gives the end of pass B.
+  // PERIOD_LAST, which gives the end of pass B. PERIOD_MAX is held to the
+  // overrun too, so that it is judged by the bench's own due time.
   task automatic due_time_check();
     logic [31:0] last;
+    logic [31:0] most;
     logic [31:0] status;
     int          first_line;
     int          period;
@@ -1017,14 +1039,21 @@ module eddy_pic_tb;
       @(posedge cfg_clk);
       reg_read(ADDR_STATUS, status);
       reg_read(ADDR_LAST, last);
+      reg_read(ADDR_PERIOD, most);
       margin = last[13:0] - due_span[i];
-      $display("period %0d took %0d cycles, STATUS.overrun %0b", period, last[13:0], status[2]);
+      $display("period %0d took %0d cycles, STATUS.overrun %0b, PERIOD_MAX %0d", period, last[13:0], status[2],
+               most[13:0]);
       if (margin >= -DUE_BAND && margin <= DUE_BAND)
         fail($sformatf("period %0d took %0d cycles, too close to the due time to judge STATUS.overrun",
                        period, last[13:0]));
       else if ((margin > 0) !== status[2])
         fail($sformatf("STATUS.overrun is %0b, but period %0d fell due %0d cycles after period %0d started, which took %0d",
                        status[2], period + 1, due_span[i], period, last[13:0]));
+      if (status[2] && most[13:0] <= due_span[i] + DUE_BAND)
+        fail($sformatf("PERIOD_MAX is %0d, but STATUS.overrun shows that period %0d took more than the %0d cycles to its due time",
+                       most[13:0], period, due_span[i]));
+      else if (most[13:0] < last[13:0])
+        fail($sformatf("PERIOD_MAX is %0d, below PERIOD_LAST %0d of period %0d", most[13:0], last[13:0], period));
       if (status[2]) begin
         reg_write(ADDR_STATUS, 32'h4);
         reg_read(ADDR_STATUS, status);
@@ -1033,6 +1062,70 @@ module eddy_pic_tb;
     end
     due_checked = 1'b1;
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Period lengths
+  // ---------------------------------------------------------------------------
+
+  // PERIOD_LAST is read in the idle gap before each period of the workload,
+  // when it gives the period before, so every period since the reset is read
+  // once. No period can have taken more cycles than passed between its start
+  // and that read.
+  task automatic period_lengths();
+    logic [31:0] last;
+    logic [31:0] most;
+    int          first_line;
+    int          start;
+    longint      started;
+    longint      elapsed;
+
+    first_line = -1;
+    for (int line = 0; line < sample_count && first_line < 0; line++)
+      if (samples[line][64]) first_line = line;
+    for (int line = 0; line < reg_count; line++)
+      if (regs[line][47:44] >= OP_CORE_RESET) first_line = -1;
+    if (first_line < 0) begin
+      fail("period lengths can't be read: the case needs a strobe and no resets");
+      periods_checked = 1'b1;
+      return;
+    end
+
+    // Period m starts after half-chip 256 of block m+1
+    started = -1;
+    for (int period = 0; ; period++) begin
+      start = first_line + BLOCK_LINES * (period + 1) + PERIOD_LINE;
+      if (start >= sample_count) break;
+
+      if (period > 0) begin
+        wait (lines_sent > start - FLAG_LEAD);
+        @(posedge cfg_clk);
+        elapsed = cycle - started;
+        reg_read(ADDR_LAST, last);
+        reg_read(ADDR_PERIOD, most);
+        if (lines_sent > start)
+          fail($sformatf("the period reads before period %0d ended at sample line %0d, after it started",
+                         period, lines_sent));
+        if (last[13:0] == 0 || last[13:0] > elapsed)
+          fail($sformatf("PERIOD_LAST is %0d before period %0d, but period %0d started %0d cycles earlier",
+                         last[13:0], period, period - 1, elapsed));
+        check_period_max(most, last, $sformatf("before period %0d", period));
+      end
+
+      wait (lines_sent > start);
+      started = cycle;
+    end
+    periods_checked = 1'b1;
+  endtask
+
+  // PERIOD_MAX must be the longest of every PERIOD_LAST read so far
+  function automatic void check_period_max(logic [31:0] most, logic [31:0] last, string where);
+    periods_read++;
+    if (last[13:0] > longest_period) longest_period = last[13:0];
+    $display("PERIOD_LAST %0d, PERIOD_MAX %0d %s", last[13:0], most[13:0], where);
+    if (most[13:0] != longest_period)
+      fail($sformatf("PERIOD_MAX is %0d %s, but the longest of %0d PERIOD_LAST reads is %0d",
+                     most[13:0], where, periods_read, longest_period));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Protocol checks
