@@ -83,7 +83,7 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 | Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028 |
 | Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028 |
 | Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028 |
-| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70%; engine 93.3%, 95% | 023, 026 |
+| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 75% (70% in some draws); engine 93.3%, 95% | 029, 026 |
 | Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 025, 026 |
 | Power, typical | none | 189 mW, engines in (33.5 mW each) | 025, 026 |
 
