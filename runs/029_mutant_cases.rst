@@ -122,8 +122,9 @@ that reads the period registers only once a period has started failed on
 its own timing check (``the period reads before period 1 ended at sample
 line 1283, after it started``). The workload run on the ``reset_core`` case
 failed with ``period lengths can't be read: the case needs a strobe and no
-resets``. With the correct RTL every run passes in Verilator and in the four-state simulator
-(``tb/run_bench.sh`` with and without ``--simulator``), and the workload
+resets``. With the correct RTL every run passes in Verilator and in the
+four-state simulator (``tb/run_bench.sh`` with and without
+``--simulator``), and the workload
 still prints ``block_cycles 5324``, ``bank_latency_cycles 5`` and
 ``bank_latency_spread_cycles 0``.
 
@@ -145,8 +146,8 @@ five runs, so its check was run once with the new checks (``signoff run
 signoff/eddy_engine.toml --only design,bench,mutants -j 6``). It caught 28
 of 30 (93.3%) and 19 of 20 in control logic (95%), the figures of run 026,
 with survivors 26 (``frame_mod``), 29 (``d_rec`` bit 92) and 97
-(``fetch_beta``). It took 3.9 minutes. The generator's tests (29 passed) and the check that the
-committed cases equal a fresh generation (``scripts/check_cases.sh``) passed
-on the unchanged cases. Coverage, gate-level simulation and the whole
+(``fetch_beta``). It took 3.9 minutes. The generator's tests (29 passed)
+and the check that the committed cases equal a fresh generation
+(``scripts/check_cases.sh``) passed on the unchanged cases. Coverage, gate-level simulation and the whole
 sign-off were not run. Mutant 100 of the first run and the change in the
 draw were not looked into further.
