@@ -84,13 +84,13 @@ C3     The engine's logic clusters at the port end      minor     The ring pair 
 C4     About 600 um at each end of the top's centre     minor     The engine's aspect and the column's width are      run 025 (die 4,056.96 x 3,734.64 um, 17.6%
        column hold no cells, because the die's height             chosen together; the column stays 1,200 um for      smaller; about 300 um sparsely used at the
        follows the engines and not the column.                    routing (7; floorplan note 5.3).                    north end)
-C5     The kit's extra DRC rules never judged the       minor     A configuration of each level with the extra rules  run 026
+C5     The kit's extra DRC rules never judged the       minor     A configuration of each level with the extra rules  runs 026 and 030
        final layouts: a release run of over 10,000                runs on the released GDS; the working runs leave
        cells leaves them out.                                     them out with that reason.
 C6     The README's block rate and bank latency come    minor     ``scripts/netlist_bench.sh`` runs the bench on the  run 027 (``FIGURE`` lines on the routed
        from the RTL only.                                         routed netlists of both levels.                     netlists)
-C7     The top's control mutants sit exactly on their   minor     A bench check of the drop flag in pass A, and       run 023
-       bar (14 of 20).                                            cases that try engine 0's flag clear and a period
+C7     The top's control mutants sit exactly on their   minor     A bench check of the drop flag in pass A, and       runs 023 and 029; the draw still
+       bar (14 of 20).                                            cases that try engine 0's flag clear and a period   gives 14 of 20 in some runs (run 030)
                                                                   length with bit 3 set.
 =====  ===============================================  ========  ==================================================  ==============================================
 

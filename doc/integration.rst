@@ -190,13 +190,12 @@ the reason for each.
 * The seal ring. The block has none, and the chip's seal ring and its rules
   belong to the chip.
 * The kit's checks over the whole chip. A release run of over 10,000 cells
-  leaves the kit's extra DRC rules out, so neither level has been checked
-  with them (run 022). They must be run over the merged chip. The top's DRC
-  and LVS also take the engine as a black box, on the strength of the
-  engine's own passing run on the same GDS. The merged GDS has therefore
-  never been checked flat, and the chip's DRC and LVS are the first to see
-  the top's wires and straps over the engines together with the engines'
-  own shapes.
+  leaves the kit's extra DRC rules out, so each level was given a whole run
+  with them on the released GDS (runs 026 and 030). The top's DRC and LVS
+  take the engine as a black box, on the strength of the engine's own
+  passing run on the same GDS. The merged GDS has therefore never been
+  checked flat, and the chip's DRC and LVS are the first to see the top's
+  wires and straps over the engines together with the engines' own shapes.
 * Antenna checks across the block's edge. Each top input drives a port
   buffer, and each top output is driven by one. The block's antenna check
   saw only the block's own wires, so a chip wire into a block input adds

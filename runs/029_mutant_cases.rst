@@ -101,16 +101,16 @@ two copies.
 =================================  ========================  ======================================================
 Change                             Bench before the change   Bench with the checks
 =================================  ========================  ======================================================
-``PERIOD_MAX`` never loads         all 12 runs pass          workload: ``PERIOD_MAX is 0 before period 1, but the
-                                                             longest of 1 PERIOD_LAST reads is 4849``; r5_slot:
-                                                             ``PERIOD_MAX is 0, below PERIOD_LAST 5080 of period 4``
-``PERIOD_MAX`` loads in every      all 12 runs pass          workload: ``PERIOD_MAX is 5320 at the end, but the
-period end                                                   longest of 9 PERIOD_LAST reads is 5324``
-``PERIOD_LAST`` never loads        r5_slot fails             workload: ``PERIOD_LAST is 0 before period 1, but
-                                                             period 0 started 7426 cycles earlier``
-period count never restarts        all 12 runs fail          workload: ``PERIOD_LAST is 16383 before period 1,
-                                                             but period 0 started 7426 cycles earlier``
-mutant 90                          r5_slot fails             r5_slot fails as before, and also logs ``PERIOD_MAX is
+``PERIOD_MAX`` never loads         all 12 runs pass          workload: "PERIOD_MAX is 0 before period 1, but the
+                                                             longest of 1 PERIOD_LAST reads is 4849"; r5_slot:
+                                                             "PERIOD_MAX is 0, below PERIOD_LAST 5080 of period 4"
+``PERIOD_MAX`` loads in every      all 12 runs pass          workload: "PERIOD_MAX is 5320 at the end, but the
+period end                                                   longest of 9 PERIOD_LAST reads is 5324"
+``PERIOD_LAST`` never loads        r5_slot fails             workload: "PERIOD_LAST is 0 before period 1, but
+                                                             period 0 started 7426 cycles earlier"
+period count never restarts        all 12 runs fail          workload: "PERIOD_LAST is 16383 before period 1,
+                                                             but period 0 started 7426 cycles earlier"
+mutant 90                          r5_slot fails             r5_slot fails as before, and also logs "PERIOD_MAX is
                                                              5072, but STATUS.overrun shows that period 4 took more
                                                              than the 5077 cycles to its due time``
 =================================  ========================  ======================================================

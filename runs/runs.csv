@@ -66,3 +66,13 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 021,2026-12-24,9780daa,eddy_pic,flat_timing,0.179,0.00,0.054,,,,,
 022,2026-12-24,6b12178,eddy_engine,release,0.599,,0.068,,0,,,
 022,2026-12-24,6b12178,eddy_pic,release,0.428,,0.094,,0,893891,82.4,51493
+024,2026-12-24,fafafc6,eddy_engine,final,0.431,,0.078,0,,938118,52.2,
+025,2026-12-24,f7218eb,eddy_pic,slack_check,0.232,,0.087,62,0,903756,83.6,51636
+026,2026-12-24,fafafc6,eddy_engine,signoff_extra,0.419,,0.090,0,0,944510,52.2,46931
+028,2026-12-24,f7218eb,eddy_pic,flat_timing,0.117,0.00,0.071,,,,,
+030,2026-12-24,2a4de0e,eddy_pic,signoff_extra,0.232,,0.087,,0,903756,83.6,51636
+030,2026-12-24,fd2c2d0,eddy_engine,signoff,0.419,,0.090,,0,944510,52.2,46931
+030,2026-12-24,fd2c2d0,eddy_pic,signoff,0.232,,0.087,,0,903756,83.6,51636
+030,2026-12-24,fd2c2d0,eddy_pic,flat_timing,0.117,0.00,0.071,,,,,
+030,2026-12-24,fd2c2d0,eddy_engine,release,0.419,,0.090,,0,944510,52.2,46931
+030,2026-12-24,fd2c2d0,eddy_pic,release,0.232,,0.087,,0,903756,83.6,51636

@@ -21,29 +21,18 @@ something has a record in `runs/`.
 
 ## Status
 
-The design was taken to `FINGERS` = 8, the value nearest the planned size,
-on a new engine outline and a smaller die (runs 023 to 027).
+Release 1.0 is cut at `fd2c2d0` (section Release 1.0 below). Both levels
+are signed off at `FINGERS` = 8 on the engine outline and die of runs 024
+and 025, and the hand-off views are built and read back (run 030).
 
-- **Engine: signed off.** The whole run with the kit's extra rules
-  (`signoff/eddy_engine.extra.toml`) ends SIGNOFF PASS on the engine's
-  present GDS, 862 KLayout rules run (run 026).
-- **Top: signed off** by the whole run in a clean checkout of `9563e12`
-  (`make signoff`: SIGNOFF PASS for both levels, same GDS as run 028).
-  The first whole run of the top (run 025) had failed one setup endpoint
-  (-0.080 ns), the mutants and the record of the old figures. The routed
-  repair's margin was then raised (setup +0.232 ns, hold +0.087 ns) and the
-  mutant cases improved (26 of 30, 14 of 20, run 023). The top's run with
-  the extra rules has not been made.
+- **Sign-off.** `make signoff` in a fresh clone ends SIGNOFF PASS at both
+  levels, and so does `signoff run --release`. Each level's whole run with
+  the kit's extra rules passes on the same GDS (runs 026 and 030).
 - **Flat timing** of both levels with their extracted parasitics passes in
   every mode at both corners (func setup +0.117 ns, hold +0.071 ns), and so
-  do the insertion delay through both levels (2.95 to 3.66 ns slow, limit
-  5.1 ns), the scan flush of every chain of the routed netlists and the
-  four-state reset check (run 028).
-- `make signoff` from a clean checkout of `9563e12` rebuilt both GDS files
-  byte for byte and ended SIGNOFF PASS at both levels. Its own checks had
-  not finished when this was written. The first try had stopped at the
-  engine's global route on a missing congestion report, which `c04af80`
-  mends.
+  do the insertion delay through both levels, the scan flush of every chain
+  of the routed netlists, the four-state reset check and the targets script
+  (runs 028 and 030).
 - **RTL freeze** is declared again at `cd2ffe2` (the `FINGERS` change),
   the last commit that changed `rtl/`; nothing under `rtl/` has changed
   since. The frozen outlines are the engine's 1,420.80 x 1,840.86 um and
@@ -55,13 +44,12 @@ on a new engine outline and a smaller die (runs 023 to 027).
   so the drain to the ports is 712 um long instead of 2,689 (run 024).
 - The design is about 2.4 times the planned cell count: the engine has
   38,800 cells and the top 36,900 (runs 000 and 024).
-- Open weaknesses: the top's mutant control figure sits exactly on its bar
-  (run 023); about 300 um at the north end of the centre column is sparsely
-  used (run 025); density was never checked, since neither level has metal
-  fill.
-- Hand-off views: `make handoff` builds the GDS, LEF, Liberty, netlist,
-  SPEF and SDC of both levels into `build/handoff` and reads them back
-  (`scripts/check_handoff.sh`). Release 1.0 is not cut.
+- Open weaknesses: the top's control mutant figure is 14 or 15 of 20 by
+  the draw, on or one above its bar (runs 029 and 030); about 300 um at
+  the north end of the centre column is sparsely used (run 025); density
+  was never checked, since neither level has metal fill; the top's DRC and
+  LVS take the engines as black boxes, so the merged GDS was never checked
+  flat.
 
 ## Targets and results
 
@@ -71,21 +59,48 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027 |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027 |
-| Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026 |
-| Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025 |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels; engine with the extra rules | 025, 026 |
+| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027, 030 |
+| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027, 030 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026, 030 |
+| Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025, 030 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 026, 030 |
 | Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024 |
-| Channels between engines | at most 40 um | 37.8 um | 025 |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 026, 025 |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.117 ns (func, slow), +0.071 ns (fast) | 028 |
-| Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028 |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028 |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028 |
-| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 75% (70% in some draws); engine 93.3%, 95% | 029, 026 |
-| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 025, 026 |
-| Power, typical | none | 189 mW, engines in (33.5 mW each) | 025, 026 |
+| Channels between engines | at most 40 um | 37.8 um | 025, 030 |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 030 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.117 ns (func, slow), +0.071 ns (fast) | 028, 030 |
+| Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028, 030 |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028, 030 |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028, 030 |
+| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70% or 75% by the draw; engine 93.3%, 95% | 029, 030 |
+| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 030 |
+| Power, typical | none | 189 mW, engines in (33.5 mW each) | 030 |
+
+## Release 1.0
+
+Release 1.0 is commit `fd2c2d0`: the RTL of `cd2ffe2`, the layouts of runs
+024 and 025 (GDS sha256 `31cbe920...` for `eddy_engine`, `048fa9bd...` for
+`eddy_pic`) and the bench of run 029. Run 030 records what signed it off,
+in a fresh clone:
+
+| Run | Result |
+|---|---|
+| `make signoff` | SIGNOFF PASS at both levels, all own scripts pass, 50 minutes after a 3-minute layout build |
+| `signoff run signoff/NAME.toml --release` | SIGNOFF PASS at both levels |
+| extra-rules runs on the same GDS | SIGNOFF PASS, 862 rules: engine run 026, top run 030 |
+| `make handoff` and its read-back | 24 files of both levels, read-back PASS, model against flat within 21 ps of a 50 ps tolerance |
+
+To build the hand-off views, run `make signoff` and then `make handoff`.
+The views land in `build/handoff`, one folder a level, with `MANIFEST.txt`
+naming each file, its checksum, the script that wrote it and the commit.
+`scripts/check_handoff.sh` reads them back. The floorplan note, the
+integration notes and the budgets in `doc/` go with them.
+
+Closed: both levels' sign-off, the extra rules, flat timing and insertion
+through both levels, the scan flush, the reset check, the targets, the
+netlist bench, the hand-off views and their read-back, and the notes.
+Open: metal fill and density, the seal ring and the kit's checks over the
+merged chip, which belong to chip integration (integration notes,
+section 5); the weaknesses listed under Status.
 
 ## Required tools
 
