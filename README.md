@@ -44,12 +44,14 @@ and 025, and the hand-off views are built and read back (run 030).
   so the drain to the ports is 712 um long instead of 2,689 (run 024).
 - The design is about 2.4 times the planned cell count: the engine has
   38,800 cells and the top 36,900 (runs 000 and 024).
-- Open weaknesses: the top's control mutant figure is 14 or 15 of 20 by
-  the draw, on or one above its bar (runs 029 and 030); about 300 um at
-  the north end of the centre column is sparsely used (run 025); density
-  was never checked, since neither level has metal fill; the top's DRC and
-  LVS take the engines as black boxes, so the merged GDS was never checked
-  flat.
+- Open weaknesses:
+  - The top's control mutant figure is 14 or 15 of 20, by the draw, so it
+    is on its bar or one above it (runs 029 and 030).
+  - About 300 um at the north end of the centre column is sparsely used
+    (run 025).
+  - Density was never checked, since neither level has metal fill.
+  - The top's DRC and LVS take the engines as black boxes, so the merged
+    GDS was never checked flat.
 
 ## Targets and results
 
@@ -64,7 +66,7 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 | Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026, 030 |
 | Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025, 030 |
 | Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 026, 030 |
-| Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024 |
+| Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024, 030 |
 | Channels between engines | at most 40 um | 37.8 um | 025, 030 |
 | Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 030 |
 | Flat setup and hold slack, both levels extracted, all modes | 0 | +0.117 ns (func, slow), +0.071 ns (fast) | 028, 030 |
@@ -95,12 +97,12 @@ naming each file, its checksum, the script that wrote it and the commit.
 `scripts/check_handoff.sh` reads them back. The floorplan note, the
 integration notes and the budgets in `doc/` go with them.
 
-Closed: both levels' sign-off, the extra rules, flat timing and insertion
-through both levels, the scan flush, the reset check, the targets, the
-netlist bench, the hand-off views and their read-back, and the notes.
-Open: metal fill and density, the seal ring and the kit's checks over the
-merged chip, which belong to chip integration (integration notes,
-section 5); the weaknesses listed under Status.
+The release closes both levels' sign-off, the extra rules, flat timing and
+insertion through both levels, the scan flush, the reset check, the
+targets, the netlist bench, the hand-off views and their read-back, and the
+notes. Metal fill and density, the seal ring and the kit's checks over the
+merged chip stay open, because they belong to chip integration (integration
+notes, section 5). The weaknesses listed under Status stay open too.
 
 ## Required tools
 
