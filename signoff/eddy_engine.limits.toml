@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 32000                          # twice the estimate of 16,000 at 12 fingers
+cells = 32000                          # size ratio 1.5 puts the ceiling at 48,000 cells
 
 [limits]
 ir_drop_pct = 1.5                      # engine share of the 3% per rail
@@ -29,3 +29,12 @@ name           = ["*"]
 modes          = ["capture", "shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# frozen outline, 1,420.80 x 1,840.86 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 2615500

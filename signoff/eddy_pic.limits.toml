@@ -82,3 +82,12 @@ max    = 8
 [[goal]]
 figure = "bench_bank_latency_spread_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+
+# frozen die, 4,056.96 x 3,734.64 um
+[[goal]]
+figure = "die_area_um2"
+max    = 15151300
