@@ -18,6 +18,7 @@ compare_corners="slow_1p08V_125C fast_1p32V_m40C"
 modes="func capture shift"
 python=${PYTHON_EXE:-python3}
 helper="env PYTHONDONTWRITEBYTECODE=1 $python scripts/handoff_check.py"
+layer_map=${HANDOFF_LAYER_MAP:-${FLOW_HOME:-}/platforms/ihp-sg13g2/sg13g2.map}
 
 for tool in "$timer" sta "$python"; do
   if ! command -v "$tool" > /dev/null; then
@@ -35,13 +36,15 @@ fi
 # ------------------------------------------------------------------------------
 
 # The bad run reads copies with one pin taken out of the top's LEF, one loaded
-# net taken out of the engine's slow parasitics and one unknown pin in the
-# top's capture constraints, each entered in the manifest so that only the
-# read-back can find it. It passes only if the check fails on all three.
+# net taken out of the engine's slow parasitics, one unknown pin in the top's
+# capture constraints, one pin of the engine's LEF moved off its metal and one
+# TopMetal1 patch in the engine's GDS that its LEF does not show. Each copy is
+# entered in the manifest so that only the read-back can find it, and the run
+# passes only if the check fails on all five.
 if [ "$mode" = bad ]; then
   bad=${HANDOFF_BAD_DIR:-build/handoff_bad}
   rm -rf "$bad"
-  $helper damage "$views" "$bad" || { echo "FAIL bad: the views could not be damaged"; exit 1; }
+  $helper damage "$views" "$bad" --map "$layer_map" || { echo "FAIL bad: the views could not be damaged"; exit 1; }
   views=$bad
 elif [ "$mode" != good ]; then
   echo "usage: $0 [good|bad]"
@@ -109,6 +112,9 @@ xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _ < "$out/sessions.txt"
 step echo "=== layout"
 step $helper layout "$views" --log "$out/load.log" || failed=1
 
+step echo "=== pins and metal"
+step timeout 900 $helper abstract "$views" --map "$layer_map" || failed=1
+
 step echo "=== sessions"
 while read -r name _; do
   if [ ! -s "$out/$name.log" ]; then
@@ -134,18 +140,20 @@ if [ "$mode" = good ]; then
   exit 1
 fi
 
-# The damaged copies pass only by failing on each of the three faults
+# The damaged copies pass only by failing on each of the five faults
 missed=0
 for fault in "eddy_pic: LEF and netlist ports differ, LEF only \[\], netlist only \['sym_valid'\]" \
              "eddy_engine slow_1p08V_125C: [1-9][0-9]* drivers unannotated" \
-             "while reading sdc eddy_pic capture: .*no_such_register"; do
+             "while reading sdc eddy_pic capture: .*no_such_register" \
+             "eddy_engine Metal3: pin bank_req_addr\[0\] at .* has no label bank_req_addr\[0\] on it" \
+             "eddy_engine TopMetal1: metal outside the LEF's pins and obstructions"; do
   if ! grep -q "^FAULT .*$fault" "$out/check.txt"; then
     echo "unseen: $fault"
     missed=1
   fi
 done
 if [ $failed -eq 1 ] && [ $missed -eq 0 ]; then
-  echo "hand-off read-back bad: PASS, the damaged LEF, SPEF and SDC each failed ($elapsed s)"
+  echo "hand-off read-back bad: PASS, the damaged LEFs, GDS, SPEF and SDC each failed ($elapsed s)"
   exit 0
 fi
 echo "hand-off read-back bad: FAIL, a damaged view went unseen ($elapsed s)"

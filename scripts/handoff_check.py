@@ -263,6 +263,254 @@ def check_layout(args):
 
 
 # ------------------------------------------------------------------------------
+# Pins and metal against the GDS
+# ------------------------------------------------------------------------------
+
+def read_layer_map(path):
+    if not os.path.isfile(path):
+        fault(f"no layer map {path}")
+        return {}
+    metals = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 4 or not (fields[2].isdigit() and fields[3].isdigit()):
+                fault(f"{path}:{number}: unparsed map line: {line.strip()}")
+                continue
+            name, purposes, gds = fields[0], set(fields[1].split(",")), (int(fields[2]), int(fields[3]))
+            if name == "NAME":
+                layer, _, kind = fields[1].partition("/")
+                if kind == "PIN":
+                    metals.setdefault(layer, {})["label"] = gds
+            elif "NET" in purposes:
+                metals.setdefault(name, {})["drawing"] = gds
+            elif purposes == {"PIN", "LEFPIN"}:
+                metals.setdefault(name, {})["pin"] = gds
+            elif purposes == {"FILL"}:
+                metals.setdefault(name, {})["fill"] = gds
+    # Cut layers and markers have no routing purpose and drop out here
+    metals = {name: entry for name, entry in metals.items() if "drawing" in entry}
+    if not metals:
+        fault(f"{path}: no metal layer")
+    for name, entry in metals.items():
+        for purpose in ("pin", "label"):
+            if purpose not in entry:
+                fault(f"{path}: no {purpose} purpose for {name}")
+    return metals
+
+
+LEF_STATEMENTS = {
+    "top": (r"VERSION \S+ ;", r'BUSBITCHARS "\S+" ;', r'DIVIDERCHAR "\S+" ;'),
+    "macro": (r"FOREIGN \S+ 0 0 ;", r"CLASS BLOCK ;"),
+    "pin": (r"DIRECTION (INPUT|OUTPUT|INOUT) ;", r"USE (SIGNAL|POWER|GROUND|CLOCK) ;",
+            r"ANTENNA[A-Z]+ [\d.]+( LAYER \S+)? ;", r"ANTENNAMODEL OXIDE\d ;"),
+}
+
+
+def read_abstract(path, macro, dbu):
+    import klayout.db as db
+
+    if not os.path.isfile(path):
+        fault(f"no LEF {path}")
+        return None
+    pins = {}
+    obstructions = {}
+    size = None
+    state = "top"
+    pin = layer = None
+
+    def units(value, number):
+        scaled = float(value) / dbu
+        if abs(scaled - round(scaled)) > 1e-6:
+            fault(f"{os.path.basename(path)}:{number}: {value} is off the {dbu} um grid")
+        return round(scaled)
+
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        text = " ".join(line.split())
+        if not text or text.startswith("#"):
+            continue
+
+        if state == "top":
+            if text == "UNITS":
+                state = "units"
+                continue
+            if text == "END LIBRARY":
+                state = "end"
+                continue
+            match = re.fullmatch(r"MACRO (\S+)", text)
+            if match and match.group(1) == macro and size is None:
+                state = "macro"
+                continue
+        elif state == "units":
+            match = re.fullmatch(r"DATABASE MICRONS (\d+) ;", text)
+            if match:
+                if abs(1 / int(match.group(1)) - dbu) > 1e-12:
+                    fault(f"{os.path.basename(path)}:{number}: {match.group(1)} units a micron, "
+                          f"the GDS has {round(1 / dbu)}")
+                continue
+            if text == "END UNITS":
+                state = "top"
+                continue
+        elif state == "macro":
+            match = re.fullmatch(r"SIZE ([\d.]+) BY ([\d.]+) ;", text)
+            if match:
+                size = (units(match.group(1), number), units(match.group(2), number))
+                continue
+            match = re.fullmatch(r"PIN (\S+)", text)
+            if match:
+                pin = match.group(1)
+                pins.setdefault(pin, [])
+                state = "pin"
+                continue
+            if text == "OBS":
+                state, layer = "obs", None
+                continue
+            if text == f"END {macro}":
+                state = "top"
+                continue
+        elif state == "pin":
+            if text == "PORT":
+                state, layer = "port", None
+                continue
+            if text == f"END {pin}":
+                state = "macro"
+                continue
+        elif state in ("port", "obs"):
+            match = re.fullmatch(r"LAYER (\S+) ;", text)
+            if match:
+                layer = match.group(1)
+                continue
+            match = re.fullmatch(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", text)
+            if match and layer:
+                box = db.Box(*(units(value, number) for value in match.groups()))
+                target = pins[pin] if state == "port" else obstructions.setdefault(layer, [])
+                target.append((layer, box) if state == "port" else box)
+                continue
+            if text == "END":
+                state = "pin" if state == "port" else "macro"
+                continue
+        if any(re.fullmatch(pattern, text) for pattern in LEF_STATEMENTS.get(state, ())):
+            continue
+        fault(f"{os.path.basename(path)}:{number}: unparsed LEF statement: {text[:100]}")
+
+    if state != "end":
+        fault(f"{os.path.basename(path)}: no END LIBRARY after MACRO {macro}")
+    if size is None:
+        fault(f"{os.path.basename(path)}: no MACRO {macro} with a SIZE")
+        return None
+    return {"size": size, "pins": pins, "obstructions": obstructions}
+
+
+def metal_region(layout, cell, indexes, box=None, skip=None):
+    import klayout.db as db
+
+    region = db.Region()
+    for index in indexes:
+        if index is None:
+            continue
+        if box is None:
+            shapes = db.RecursiveShapeIterator(layout, cell, index)
+        else:
+            shapes = db.RecursiveShapeIterator(layout, cell, index, box, False)
+        if skip:
+            shapes.unselect_cells(skip)
+        region.insert(shapes)
+    return region
+
+
+def check_abstract(args):
+    import klayout.db as db
+
+    metals = read_layer_map(args.map)
+    for level in LEVELS:
+        folder = os.path.join(args.dir, level)
+        gds = os.path.join(folder, f"{level}.gds")
+        if not os.path.isfile(gds):
+            fault(f"no GDS {gds}")
+            continue
+        layout = db.Layout()
+        layout.read(gds)
+        cell = layout.cell(level)
+        if cell is None:
+            fault(f"{level}.gds: no cell {level}")
+            continue
+        dbu = layout.dbu
+        lef = read_abstract(os.path.join(folder, f"{level}.lef"), level, dbu)
+        if lef is None:
+            continue
+
+        # The top's engines are checked in the engine's own GDS
+        skip = BLOCKS.get(level, (None, 0))[0]
+
+        outline = db.Box(0, 0, *lef["size"])
+        used = {layer for shapes in lef["pins"].values() for layer, _ in shapes} | set(lef["obstructions"])
+        for layer in sorted(used - set(metals)):
+            fault(f"{level}.lef: layer {layer} is no metal of the layer map")
+        for name, boxes in lef["pins"].items():
+            if not boxes:
+                fault(f"{level}.lef: pin {name} has no rectangle")
+        blanket = {layer for layer, boxes in lef["obstructions"].items()
+                   if any(box.contains(outline.p1) and box.contains(outline.p2) for box in boxes)}
+
+        for layer, entry in metals.items():
+            index = {purpose: layout.find_layer(*gds_pair) for purpose, gds_pair in entry.items()}
+            shapes = [(name, box) for name, boxes in lef["pins"].items() for on, box in boxes if on == layer]
+            if shapes and (index["drawing"] is None and index.get("pin") is None):
+                fault(f"{level} {layer}: {len(shapes)} pin shapes but no {layer} in the GDS")
+
+            labels = []
+            if index.get("label") is not None:
+                for text in cell.shapes(index["label"]).each():
+                    if text.is_text():
+                        labels.append((text.text_string, db.Point(0, 0) + text.text_trans.disp))
+
+            # Each pin rectangle lies on metal, and each pin carries its own name
+            covered = 0
+            for name, box in shapes:
+                metal = metal_region(layout, cell, (index["drawing"], index.get("pin")), box, skip)
+                bare = db.Region(box) - metal
+                if bare.is_empty():
+                    covered += 1
+                else:
+                    fault(f"{level} {layer}: pin {name} at {box.to_dtype(dbu)} is not covered by metal, "
+                          f"{bare.area() * dbu * dbu:.3f} um2 bare")
+            # A label on one of a pin's rectangles is enough. The GDS writer
+            # labels each supply once, on a single strap.
+            placed = 0
+            for name in sorted({name for name, _ in shapes}):
+                boxes = [box for on, box in shapes if on == name]
+                if not any(text == name and any(box.contains(point) for box in boxes) for text, point in labels):
+                    fault(f"{level} {layer}: pin {name} at {boxes[0].to_dtype(dbu)} has no label {name} on it")
+            for text, point in labels:
+                if any(on == text and box.contains(point) for on, box in shapes):
+                    placed += 1
+                else:
+                    fault(f"{level} {layer}: label {text} at {point.to_dtype(dbu)} lies on no LEF pin {text}")
+
+            # Where the LEF leaves a layer open, every shape of it must be a pin or obstruction
+            if layer in blanket:
+                rest = "under a blanket obstruction"
+            else:
+                metal = metal_region(layout, cell, (index["drawing"], index.get("pin"), index.get("fill")),
+                                     skip=skip)
+                allowed = db.Region([box for _, box in shapes] + lef["obstructions"].get(layer, []))
+                outside = (metal - allowed).merged()
+                rest = f"{metal.count()} metal shapes, {outside.count()} outside"
+                if not outside.is_empty():
+                    first = min(outside.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom))
+                    fault(f"{level} {layer}: metal outside the LEF's pins and obstructions, {outside.count()} "
+                          f"{'piece' if outside.count() == 1 else 'pieces'} of {outside.area() * dbu * dbu:.3f} um2 "
+                          f"in all, first at {first.bbox().to_dtype(dbu)}")
+            print(f"{level:<12} {layer:<10} pin shapes {covered:>4} of {len(shapes):>4} covered   "
+                  f"labels {placed:>4} of {len(labels):>4} on their pins   {rest}")
+    finish("pins and metal")
+
+
+# ------------------------------------------------------------------------------
 # Session logs
 # ------------------------------------------------------------------------------
 
@@ -419,13 +667,25 @@ def compare(args):
 DAMAGED_LEF = "eddy_pic/eddy_pic.lef"
 DAMAGED_SPEF = "eddy_engine/eddy_engine_slow_1p08V_125C.spef"
 DAMAGED_SDC = "eddy_pic/eddy_pic.capture.sdc"
+DAMAGED_ENGINE_LEF = "eddy_engine/eddy_engine.lef"
+DAMAGED_GDS = "eddy_engine/eddy_engine.gds"
+DAMAGED = (DAMAGED_LEF, DAMAGED_SPEF, DAMAGED_SDC, DAMAGED_ENGINE_LEF, DAMAGED_GDS)
+
+MOVED_PIN = "bank_req_addr[0]"
+MOVED_BY_UM = 10.0
+
+# A 15 x 10 um patch in the gap between the VSS strap at x = 22.68 um and the
+# VDD strap at x = 52.68 um, well clear of both
+STRAY_BOX_UM = (30.0, 900.0, 45.0, 910.0)
 
 
 def damage(args):
+    import klayout.db as db
+
     for level in LEVELS:
         os.makedirs(os.path.join(args.bad, level))
         for name in sorted(os.listdir(os.path.join(args.dir, level))):
-            if f"{level}/{name}" not in (DAMAGED_LEF, DAMAGED_SPEF, DAMAGED_SDC):
+            if f"{level}/{name}" not in DAMAGED:
                 os.symlink(os.path.abspath(os.path.join(args.dir, level, name)),
                            os.path.join(args.bad, level, name))
 
@@ -459,12 +719,43 @@ def damage(args):
         stream.write(text + line + "\n")
     print(f"{DAMAGED_SDC}: added {line}")
 
+    with open(os.path.join(args.dir, DAMAGED_ENGINE_LEF)) as stream:
+        text = stream.read()
+    pin = re.search(rf"\n  PIN {re.escape(MOVED_PIN)}\n.*?\n  END {re.escape(MOVED_PIN)}\n", text, re.S)
+    if pin is None:
+        sys.exit(f"damage: no pin {MOVED_PIN} in {DAMAGED_ENGINE_LEF}")
+
+    def north(rect):
+        x0, y0, x1, y1 = (float(value) for value in rect.groups())
+        return f"RECT  {x0:g} {y0 + MOVED_BY_UM:g} {x1:g} {y1 + MOVED_BY_UM:g} ;"
+
+    block, count = re.subn(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", north, pin.group(0))
+    if count == 0:
+        sys.exit(f"damage: pin {MOVED_PIN} in {DAMAGED_ENGINE_LEF} has no rectangle")
+    with open(os.path.join(args.bad, DAMAGED_ENGINE_LEF), "w") as stream:
+        stream.write(text[:pin.start()] + block + text[pin.end():])
+    print(f"{DAMAGED_ENGINE_LEF}: pin {MOVED_PIN} moved {MOVED_BY_UM:g} um north")
+
+    metals = read_layer_map(args.map)
+    if "TopMetal1" not in metals or faults:
+        sys.exit(f"damage: no TopMetal1 in {args.map}")
+    layout = db.Layout()
+    layout.read(os.path.join(args.dir, DAMAGED_GDS))
+    cell = layout.cell("eddy_engine")
+    if cell is None:
+        sys.exit(f"damage: no cell eddy_engine in {DAMAGED_GDS}")
+    cell.shapes(layout.layer(*metals["TopMetal1"]["drawing"])).insert(db.DBox(*STRAY_BOX_UM))
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(os.path.join(args.bad, DAMAGED_GDS), options)
+    print(f"{DAMAGED_GDS}: TopMetal1 box {STRAY_BOX_UM} added to eddy_engine")
+
     # The manifest names the damaged copies, so that only the read-back finds them
     with open(os.path.join(args.dir, "MANIFEST.txt")) as stream:
         lines = stream.read().splitlines()
     for index, line in enumerate(lines):
         fields = line.split()
-        if fields and fields[0] in (DAMAGED_LEF, DAMAGED_SPEF, DAMAGED_SDC):
+        if fields and fields[0] in DAMAGED:
             path = os.path.join(args.bad, fields[0])
             lines[index] = f"{fields[0]}  {os.path.getsize(path)}  {sha256(path)}  damaged copy"
     with open(os.path.join(args.bad, "MANIFEST.txt"), "w") as stream:
@@ -488,6 +779,11 @@ def main():
     command.add_argument("--log")
     command.set_defaults(run=check_layout)
 
+    command = commands.add_parser("abstract")
+    command.add_argument("dir")
+    command.add_argument("--map", required=True)
+    command.set_defaults(run=check_abstract)
+
     command = commands.add_parser("logs")
     command.add_argument("logs", nargs="*")
     command.set_defaults(run=check_logs)
@@ -502,6 +798,7 @@ def main():
     command = commands.add_parser("damage")
     command.add_argument("dir")
     command.add_argument("bad")
+    command.add_argument("--map", required=True)
     command.set_defaults(run=damage)
 
     command = commands.add_parser("compare")
