@@ -193,9 +193,12 @@ the reason for each.
   leaves the kit's extra DRC rules out, so each level was given a whole run
   with them on the released GDS (runs 026 and 030). The top's DRC and LVS
   take the engine as a black box, on the strength of the engine's own
-  passing run on the same GDS. The merged GDS has therefore never been
-  checked flat, and the chip's DRC and LVS are the first to see the top's
-  wires and straps over the engines together with the engines' own shapes.
+  passing run on the same GDS. The top's DRC sees each engine only as its
+  47 TopMetal1 straps and the pins and adjoining metal of its east edge,
+  and its LVS only as its 401 signal pins and 47 straps (run 032). The
+  engines' inner shapes, their vias and the metal along their other three
+  edges have therefore never been checked together with the top's shapes,
+  and the chip's DRC and LVS are the first to check the merged GDS flat.
 * Antenna checks across the block's edge. Each top input drives a port
   buffer, and each top output is driven by one. The block's antenna check
   saw only the block's own wires, so a chip wire into a block input adds
@@ -231,4 +234,12 @@ expects the following of it.
 * ``final.gds`` holds the routed engine under the cell name ``eddy_engine``.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
+
+The hand-off read-back (``scripts/check_handoff.sh``) holds each level's LEF
+to its GDS. Every pin rectangle, the TopMetal1 straps included, must be
+covered by metal of its layer, every pin must carry a label of its name on
+one of its rectangles, and on every
+layer that the LEF leaves without a blanket obstruction (TopMetal1 of the
+engine, TopMetal2 of the top) no metal may lie outside the LEF's pins and
+obstructions (run 032).
 
