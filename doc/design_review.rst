@@ -104,3 +104,133 @@ without loss, and beyond that a user's block is dropped whole (interface
 missing one is replaced by the flywheel and flagged (interface 1.1). Each
 reset must stay low for at least 4 cycles of its own clock (specification
 6.2).
+
+3 Mutants without a test
+========================
+
+The sign-off's mutant check was run at seeds 0, 2 and 3 at both levels
+(run 031). Every survivor that changes no specified state or output within
+a bench run is listed in the following table with its reason. A mutant is
+named by its level, its number and, in parentheses, the seed of its draw.
+"Ports equal" means that a copy of the RTL with the mutant put in by hand
+gave, over all twelve runs, the same changes on every output of the four
+engines (qualified by their valid signals) and of the top as the RTL
+without it. A place is the file and line that the sign-off gives.
+
+===========  =========================  ==============================  ====================================================  ==================================
+Mutant       Place                      Change                          Why no bench run shows it                             What a test would need
+===========  =========================  ==============================  ====================================================  ==================================
+top 7 (0)    rtl/eng_chest.sv:52        bit 64 of tail_c stuck at 0 in  Bit 4 of one term moves zc by at most 16 weight       a non-pilot DPCCH symbol of an
+                                        engine 0's DPCCH decision sum   units, so only a non-pilot DPCCH decision that close  engine-0 user whose zc lies within
+                                                                        to 0 can flip. Ports equal in all twelve runs.        that margin of 0
+top 17 (0)   rtl/eddy_reset_sync.sv:16  stage 2 of engine 1's reset     Engine 1 enters reset at the next clk edge instead    a view of engine 1's registers in
+                                        synchronizer never reset        of at once. A reset lasts at least 4 clk cycles with  the first cycle of a core reset
+                                                                        the clock running, so every flop of the engine is
+                                                                        cleared before the release, which is unchanged.
+top 18 (0)   rtl/eddy_clock_gate.sv:13  clock inverted at the gate of   The registers load half a cycle early from inputs     a timed simulation of the netlist
+                                        h1 and g1 in engine 2's         that are stable through the cycle. Cycle-based
+                                        despread                        simulation loads the same values.
+top 29 (0)   rtl/eng_code.sv:108        engine 0's block-start code     A start state is read only after a frame start has    a read of a start state before any
+                                        states never reset              loaded it.                                            frame start, which the design
+                                                                                                                              never makes
+top 92 (0)   rtl/eng_seq.sv:495         pass_b stuck at 1 where engine  The end of a pass A also loads c2_neg. Only the       a pass A whose respread outlasts
+                                        3 loads c2_neg                  respread of pass A reads it, once a segment, and its  its despread
+                                                                        last segment loaded at least 235 cycles before the
+                                                                        despread ended, in every pass A of every run. Ports
+                                                                        equal in all twelve runs.
+top 95 (0)   rtl/eddy_sync.sv:16        stage 1 of the request          Stage 1 keeps sampling during a core reset, so a      an acknowledge latency after a
+                                        synchronizer never reset        request held across the reset is acknowledged 2 clk   core reset in the interface
+                                                                        cycles sooner, with the same data. The interface
+                                                                        gives no latency for that case.
+top 100 (0)  rtl/eng_seq.sv:376         seg_s == 6'd32 stuck at 0       After the idle last segment the count stays at 32     the request address judged while
+                                        where engine 1 counts segments  instead of 33 until the next despread loads 0. It     no request is valid, which the
+                                        (drawn in some runs)            reaches only bank_req_addr while bank_req_valid is    interface leaves open
+                                                                        0, and the address of a bank that is not enabled.
+top 104 (0)  rtl/top_solve.sv:175       last_issue stuck at 0 where     The solver repeats the 16 terms until the next pass   a count of the terms at an
+                                        the solver leaves its           start. The engines' term registers take the values    engine's inverse port, which only
+                                        broadcast                       they already hold, and a term in the pass-start       an engine-level bench sees
+                                                                        cycle does not complete a broadcast. Ports equal in
+                                                                        all twelve runs.
+top 107 (0)  rtl/top_cfg.sv:73          hold_wdata loaded in every      The controller holds cfg_wdata until cfg_ack (Eddy-   a controller that breaks the hold
+                                        cfg_clk cycle                   PIC interface, section 1.3), and the core takes the   rule, for which no document
+                                                                        held data before it acknowledges, so held and live    defines a result
+                                                                        data agree whenever they are used.
+top 5 (2)    rtl/eng_seq.sv:367         P_LOAD matched as P_IDLE where  seg_f is already 0 at every P_LOAD, because a         none, the load is redundant
+                                        engine 0 clears seg_f           despread ends with it at 0 and a reset clears it.
+top 18 (2)   rtl/eddy_sram_ring.sv:40   port B of engine 0's upper      Port B's read data are not used in a cycle in which   a use of port B's data in a write
+                                        ring SRAM reads while it        it writes (Eddy-PIC specification, section 5.3).      cycle, which the ring never makes
+                                        writes                          Ports equal in all twelve runs.
+top 22 (2)   rtl/top_bank.sv:29         bank data registers never       Each register loads its bank's output in every        a view of the bank data registers
+                                        reset                           cycle, and its data leave only with a read's valid    during a reset
+                                                                        bit.
+top 28 (2)   rtl/eng_seq.sv:451         engine 1's despread record      The records load at every pass start, before any      a use of a record before the first
+                                        never reset (its sf field)      use.                                                  pass
+top 94 (2)   rtl/eng_combine.sv:305     push_data loaded in every       The symbol word is the same when the queue takes it.  a change of the word's fields
+                                        cycle in engine 2               Ports equal in all twelve runs.                       between D_SHIFT and the grant
+top 101 (2)  rtl/eng_weight.sv:51       term 11 of engine 1 loads       Outside the broadcast the index passes 11 only while  weights formed between a solver
+                                        whenever rinv_index is 11       the solver loads, and the broadcast writes term 11    load and its broadcast, which the
+                                                                        again before the weights start. Ports equal in all    sequence never allows
+                                                                        twelve runs.
+top 104 (2)  rtl/eng_chest.sv:68        engine 1's m0_en never reset    It loads in every cycle from an input that is 0       a core reset with the clock
+                                                                        during a reset, so the clock clears it before the     stopped, which the specification
+                                                                        release.                                              does not allow for
+top 107 (2)  rtl/top_cov.sv:194         covariance group 1 clocked      The extra loads changed no covariance term. Ports     a product that reaches group 1
+                                        while prod_phase points into    equal in all twelve runs.                             without a valid position
+                                        it, valid or not
+top 2 (3)    rtl/eng_seq.sv:234         engine 2 reads user 1 as warm   User 1 then despreads in stage 2 of its first, cold   a user whose decisions in its
+                                        for the stage-2 despread        block. Nothing is sent, and its stage-2 estimate      third block depend on which of two
+                                                                        becomes the latest. Engine 2's bank requests change,  estimates of the same channel is
+                                                                        and the top's ports are equal in all twelve runs.     used
+top 7 (3)    rtl/top_solve.sv:187       cov_clear taken without ~start  A pass never starts in the cycle in which the solver  a pass start during the solver's
+                                                                        loads its last term, because passes start only after  load
+                                                                        the broadcast. Ports equal in all twelve runs.
+top 8 (3)    rtl/top_xbar.sv:78         bit 0 of the bank number        The owner is used only for banks that an engine       none, the bit is redundant
+                                        inverted in the owner formula   owns, where b - slot + 1 is even, so bit 0 is lost
+                                                                        in the shift. Ports equal in all twelve runs.
+top 24 (3)   rtl/eddy_reset_sync.sv:27  controller reset inverted       The path is used only in the capture and shift        a functional check in the scan
+                                        while test_mode is 1            modes.                                                modes
+top 27 (3)   rtl/top_resid.sv:207       saturated filter output of 255  Results differ only where r exceeds 255 and the       a case whose regenerated sum
+                                        becomes 223                     residual is above 96. Ports equal in all twelve       passes 255 where the residual is
+                                                                        runs.                                                 above 96
+top 30 (3)   rtl/eng_seq.sv:173         engine 2 reads user 1 as        est_valid of an enabled user that neither runs nor    none, the read is redundant
+                                        running where it forms n_valid  starts its frame is always 0, so n_valid is
+                                                                        unchanged.
+top 32 (3)   rtl/eng_seq.sv:451         engine 3's respread record      The records load at every pass start, before any      a use of a record before the first
+                                        never reset                     use.                                                  pass
+top 91 (3)   rtl/eng_despread.sv:243    engine 3's accumulator head     Outside a segment its input is its own value. Ports   none, the clock gate only saves
+                                        clocked in every cycle          equal in all twelve runs.                             power
+top 94 (3)   rtl/eng_state.sv:101       engine 2 grants an estimate     The weights (before the despread) and the estimates   overlapping weight and estimate
+                                        write over a weight access      (after it) never ask for the state SRAM in the same   phases, which the sequencer never
+                                                                        cycle. Ports equal in all twelve runs.                makes
+top 104 (3)  rtl/eng_seq.sv:173         frame-end test stuck at 0 for   The code reloads at a frame end, after 150 blocks.    a run of over 150 blocks, about
+                                        engine 3's code reload          The longest run holds 14.                             1.23 million cycles
+top 107 (3)  rtl/eng_seq.sv:173         engine 1's frame block set to   As for top 104 (3), the frame end comes after 150     a run of over 150 blocks
+                                        4 instead of 0 at a frame end   blocks.
+eng 26 (0)   rtl/eng_seq.sv:471         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 97 (0)   rtl/eng_respread.sv:272    fetch_beta taken in a pass-     No fetch starts in that cycle, because the walk of    a pass that starts before its
+                                        start cycle                     the pass before has ended. Ports equal in all twelve  respread's walk ends
+                                                                        runs.
+eng 14 (2)   rtl/eng_seq.sv:168         bit 2 of the next frame block   The frame block then counts 0 to 3, and it is read    a run of over 150 blocks
+                                        stuck at 0                      only for the reload at 149.
+eng 24 (2)   rtl/eng_combine.sv:146     m2_en never reset               It loads in every cycle from an input that is 0       a core reset with the clock
+                                                                        during a reset.                                       stopped
+eng 92 (2)   rtl/eng_state.sv:98        the estimate write always       The despread, which comes first, reads nothing while  an estimate write during a
+                                        granted                         the estimates are written. Ports equal in all twelve  despread read
+                                                                        runs.
+eng 93 (2)   rtl/eng_respread.sv:282    running toggles between pass    The walk and the segment loads run on every other     a bound on the period below the
+                                        setups                          cycle. The values are the same, and a period grows    cycle budget, which the
+                                                                        by up to 12 cycles (5,336 in the workload), within    specification does not give
+                                                                        the 5,338 of the cycle budget.
+eng 106 (2)  rtl/eng_cfg.sv:245         lat_min takes every distance    Every bank read returns after exactly 5 cycles, so    a bank read of another latency,
+                                                                        the last distance is the least.                       which the top never makes
+eng 25 (3)   rtl/eng_respread.sv:226    dmax bit 3 stuck at 1 in the    The respread may wait for a drain front up to 8       a respread held by the alias test
+                                        alias test                      positions further, which changed no beat. Ports       for longer than the drain takes
+                                                                        equal in all twelve runs.
+eng 92 (3)   rtl/eng_weight.sv:277      a weight write taken as         The despread reads nothing from the state SRAM        a despread read during the weight
+                                        granted                         during the weight phase. Ports equal in all twelve    phase
+                                                                        runs.
+eng 107 (3)  rtl/eng_seq.sv:213         desp_valid loaded with 1 at     A pass whose despread block is not valid despreads    a length for a pass without a
+                                        every pass start                it anyway. Its record holds no active user, so        valid block, which the
+                                                                        nothing is sent or stored. Only ctl_done comes later  specification gives only at the
+                                                                        and period 0 grows (5,061 against 4,849 cycles).      engine's ctl_done
+===========  =========================  ==============================  ====================================================  ==================================

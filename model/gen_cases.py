@@ -157,6 +157,9 @@ def config(blocks=14):
     e3u0 = paths(rng, (5, 20, 35, 50), 4.0)
     e3u1 = paths(rng, (70, 140, 210), 4.0)
     moved = ch.Path(231, ch.random_gains(rng, 4.0))
+    e0u0_found = paths(rng, (110, 115, 160, 190), 4.0)
+    lent = ch.Path(140, ch.random_gains(rng, 4.0))
+    e3u0_found = paths(rng, (25, 88, 130, 175), 4.0)
 
     sc.user(0, 0, 1, sf=16, code=numbers[0], beta=32, paths=e0u0)
     sc.user(0, 1, 1, sf=64, code=numbers[1], beta=24, paths=e0u1)
@@ -171,14 +174,31 @@ def config(blocks=14):
     # new code with a frame start
     sc.user(1, 0, 6, sf=8, code=numbers[6], beta=40, paths=e1u0)
 
+    # New delays on every finger of a running user. The stage-2 estimates of
+    # block 5 were made at the old delays, so they must not become the latest.
+    sc.user(0, 0, 6, sf=32, code=numbers[0], beta=32, frame=1, paths=e0u0_found)
+    sc.user(3, 0, 6, sf=32, code=numbers[4], beta=32, frame=3, paths=e3u0_found)
+
     # finger 3 moves from user 0 to user 1 of engine 3
-    sc.user(3, 0, 8, sf=32, code=numbers[4], beta=32, frame=3, paths=e3u0[:3],
+    sc.user(3, 0, 8, sf=32, code=numbers[4], beta=32, frame=3, paths=e3u0_found[:3],
             fingers=[0, 1, 2])
     sc.user(3, 1, 8, sf=128, code=numbers[5], beta=32, frame=3, paths=e3u1 + [moved],
             fingers=[4, 5, 6, 3])
 
+    # Finger 1 goes to user 1 of engine 0 as user 0 is released, so that its
+    # stage 2 follows the warm user and not the idle one
+    sc.disable(0, 0, 8)
+    sc.user(0, 1, 8, sf=64, code=numbers[1], beta=24, frame=1, paths=e0u1 + [lent],
+            fingers=[4, 5, 6, 7, 1])
+
+    # Programmed a block ahead of its frame start, so it must stay cold in
+    # its first block
+    sc.user(0, 0, 10, sf=16, code=numbers[7], beta=32, frame=11, paths=e0u0[:3],
+            fingers=[0, 2, 3])
+
     # committed early in block 10, first used by block 11
-    sc.user(0, 1, 11, sf=8, code=numbers[1], beta=24, frame=1, paths=e0u1)
+    sc.user(0, 1, 11, sf=8, code=numbers[1], beta=24, frame=1, paths=e0u1 + [lent],
+            fingers=[4, 5, 6, 7, 1])
     sc.place_early(11)
 
     # release of a user
@@ -332,6 +352,9 @@ def r4_delays():
     sc.user(3, sc.fingers // 4 - 1, 1, sf=8, code=numbers[1], beta=32,
             paths=paths(rng, (255, 0), 6.0), fingers=[0, last])
     sc.user(1, 1, 1, sf=256, code=numbers[2], beta=32, paths=paths(rng, (1, 254), 6.0))
+    # Fingers need not start at 0: two fingers with idle neighbours
+    sc.user(2, 0, 1, sf=32, code=codes(rng, 1)[0], beta=32, paths=paths(rng, (60, 61), 6.0),
+            fingers=[3, 6])
     sc.schedule()
     return sc
 
@@ -390,8 +413,10 @@ def write_case(sc, directory, dump=None, top=True):
     tail = max(0, last_period_line(sc) + em.BLOCK_LINES - sc.lines) * CORE_CLOCK_LINE + TAIL_MARGIN
     if sc.ready_pattern:
         tail += sc.ready_low
+    # PERIOD_MAX is held to the period of the cycle budget, two passes
+    budget = 2 * max(despread_cycles(sc.fingers), respread_cycles(sc.fingers))
     params = [len(samples), len(regs), len(receiver.symbols), tail,
-              sc.ready_pattern, sc.ready_low, sc.ready_start, sc.period_bound]
+              sc.ready_pattern, sc.ready_low, sc.ready_start, min(sc.period_bound, budget)]
     em.write_hex(os.path.join(directory, 'params.hex'), params, 8)
     em.write_hex(os.path.join(directory, 'samples.hex'), samples, 17)
     em.write_hex(os.path.join(directory, 'regs.hex'), regs, 18)

@@ -30,12 +30,20 @@ module eddy_pic_tb;
   localparam logic [31:0] ID_VALUE       = 32'hED1C_0801;
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_SOLVE     = 12'h001;
+  localparam logic [11:0] ADDR_BLOCK     = 12'h002;
   localparam logic [11:0] ADDR_STATUS    = 12'h003;
   localparam logic [11:0] ADDR_PERIOD    = 12'h004;
   localparam logic [11:0] ADDR_LAST      = 12'h005;
   localparam int          LOCAL_LATENCY  = 'h90;
   localparam int          LOCAL_STATUS   = 'h81;
   localparam int          BANK_LATENCY   = 5;
+  localparam int          LOCAL_USER     = 'h40;
+  localparam int          FINGERS        = ID_VALUE[15:8];
+  localparam int          LOCAL_USERS    = FINGERS / 4;
+  localparam logic [31:0] SOLVE_RESET    = 32'h0006_0400;
+  localparam logic [31:0] SOLVE_FIELDS   = 32'h000F_7FFF;
+  localparam logic [31:0] LATENCY_RESET  = 32'h0000_000F;
+  localparam int          ROBIN_WORDS    = 32;
 
   localparam int          BLOCK_LINES    = 512;
   localparam int          PERIOD_LINE    = 256;
@@ -170,6 +178,13 @@ module eddy_pic_tb;
   bit          periods_checked;
   bit          bus_busy;
 
+  // Engines of the first ROBIN_WORDS words after a stall
+  bit          stall_over;
+  int          robin_words;
+  logic [1:0]  robin_last;
+  bit          robin_broken;
+  string       robin_order;
+
   // Period lengths that PERIOD_LAST gave in the workload, one per period
   int          periods_read;
   int          longest_period;
@@ -259,6 +274,11 @@ module eddy_pic_tb;
     periods_checked  = 1'b0;
     bus_busy         = 1'b0;
     periods_read     = 0;
+    stall_over       = 1'b0;
+    robin_words      = 0;
+    robin_order      = "";
+    robin_last       = '0;
+    robin_broken     = 1'b0;
     longest_period   = 0;
     dropped_blocks   = 0;
     late_blocks      = 0;
@@ -519,14 +539,33 @@ module eddy_pic_tb;
       default: sym_ready <= 1'b1;
     endcase
     if (stall_left > 0) stall_left <= stall_left - 1;
+    if (stall_left == 1) stall_over <= 1'b1;
   end
 
   always @(posedge clk) begin
     if (armed && sym_valid && sym_ready) begin
       if (drop_run) check_block_symbol(sym_data);
       else          check_symbol(sym_data);
+      if (stall_over && !drop_run && robin_words < ROBIN_WORDS) count_robin(sym_data[24:23]);
     end
   end
+
+  // A stall within the limit ends with a whole block in every queue, more
+  // than ROBIN_WORDS / ENGINES symbols each, so the round robin must take the
+  // engines in turn. The first two words sat in the output buffer, which was
+  // filled before the stall.
+  function automatic void count_robin(logic [1:0] engine);
+    robin_words++;
+    robin_order = {robin_order, $sformatf("%0d", engine)};
+    if (robin_words > 2 && engine != robin_last + 2'd1 && !robin_broken) begin
+      robin_broken = 1'b1;
+      fail($sformatf("word %0d after the stall came from engine %0d, after engine %0d: not a round robin",
+                     robin_words, engine, robin_last));
+    end
+    robin_last = engine;
+    if (robin_words == ROBIN_WORDS)
+      $display("first %0d words after the stall from engines %s", ROBIN_WORDS, robin_order);
+  endfunction
 
   function automatic void check_symbol(logic [31:0] word);
     int user;
@@ -906,7 +945,11 @@ module eddy_pic_tb;
         fail($sformatf("user %0d: %0d expected symbol(s) never came, first 0x%08x (symbols.hex line %0d)",
                        user, expected[user].size(), expected[user][0], expected_line[user][0]));
     end
+    if (ready_mode == 2 && !drop_run && robin_words < ROBIN_WORDS)
+      fail($sformatf("only %0d words came after the stall, too few to judge the round robin", robin_words));
     $display("%0d symbols checked in %0d cycles", symbols_seen, cycle);
+
+    if (figures) register_sweep();
     finish_run();
   endtask
 
@@ -944,6 +987,83 @@ module eddy_pic_tb;
         reg_read(addr, status);
         if (status[1] !== 1'b0) fail($sformatf("STATUS.symbol_drop of engine %0d stays set after writing 1", engine));
       end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map after the traffic
+  // ---------------------------------------------------------------------------
+
+  // Local addresses of the shadow registers
+  function automatic int shadow_offset(int n);
+    return (n < FINGERS) ? n : LOCAL_USER + n - FINGERS;
+  endfunction
+
+  function automatic logic [31:0] shadow_fields(int offset);
+    if (offset < FINGERS) return 32'h0000_83FF;
+    case ((offset - LOCAL_USER) % 4)
+      0:       return 32'h8000_FFF7;
+      1:       return 32'h00FF_FFFF;
+      2:       return 32'h03FF_03FF;
+      default: return 32'h0000_0FFF;
+    endcase
+  endfunction
+
+  // A value of its own for every register, inverted in the second round
+  function automatic logic [31:0] shadow_pattern(int engine, int offset, int round);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (32'(engine) * 256 + 32'(offset) + 1);
+    return round == 0 ? value : ~value;
+  endfunction
+
+  // Every shadow register takes its own value and reads it back within its
+  // fields, in two rounds of opposite bits, with all other registers written
+  // in between. No commit follows, so the block's configuration stays as it
+  // was. A core reset must then bring every register to its reset value.
+  task automatic register_sweep();
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] expect_value;
+    int          shadows;
+
+    shadows = FINGERS + 4 * LOCAL_USERS;
+    for (int round = 0; round < 2; round++) begin
+      for (int engine = 0; engine < ENGINES; engine++)
+        for (int n = 0; n < shadows; n++)
+          reg_write(engine_addr(engine, shadow_offset(n)), shadow_pattern(engine, shadow_offset(n), round));
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        for (int n = 0; n < shadows; n++) begin
+          addr         = engine_addr(engine, shadow_offset(n));
+          expect_value = shadow_pattern(engine, shadow_offset(n), round) & shadow_fields(shadow_offset(n));
+          reg_read(addr, data);
+          if (data !== expect_value)
+            fail($sformatf("register 0x%03x reads 0x%08x after the sweep wrote 0x%08x, expected 0x%08x",
+                           addr, data, shadow_pattern(engine, shadow_offset(n), round), expect_value));
+        end
+      end
+    end
+    reg_write(ADDR_SOLVE, ~SOLVE_RESET);
+    reg_compare(ADDR_SOLVE, ~SOLVE_RESET & SOLVE_FIELDS, "after the sweep");
+
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge cfg_clk);
+    $display("register sweep of %0d shadow registers an engine done, core reset", shadows);
+
+    reg_compare(ADDR_ID, ID_VALUE, "after the closing core reset");
+    reg_compare(ADDR_SOLVE, SOLVE_RESET, "after the closing core reset");
+    reg_compare(ADDR_BLOCK, 32'h0, "after the closing core reset");
+    reg_compare(ADDR_STATUS, 32'h0, "after the closing core reset");
+    reg_compare(ADDR_PERIOD, 32'h0, "after the closing core reset");
+    reg_compare(ADDR_LAST, 32'h0, "after the closing core reset");
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int n = 0; n < shadows; n++)
+        reg_compare(engine_addr(engine, shadow_offset(n)), 32'h0, "after the closing core reset");
+      reg_compare(engine_addr(engine, LOCAL_STATUS), 32'h0, "after the closing core reset");
+      for (int bank = 0; bank < BANKS; bank++)
+        reg_compare(engine_addr(engine, LOCAL_LATENCY + bank), LATENCY_RESET, "after the closing core reset");
     end
   endtask
 
