@@ -4,8 +4,8 @@ Eddy-PIC design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
-cases S1 to S4, and a review of the signed-off layout at ``FINGERS`` = 12
-added C1 to C7. Each finding below has the case that fails, its severity,
+cases S1 to S4, a review of the signed-off layout at ``FINGERS`` = 12
+added C1 to C7, and a review of release 1.0 added D1 to D4. Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -92,6 +92,24 @@ C6     The README's block rate and bank latency come    minor     ``scripts/netl
 C7     The top's control mutants sit exactly on their   minor     A bench check of the drop flag in pass A, and       runs 023 and 029; the draw still
        bar (14 of 20).                                            cases that try engine 0's flag clear and a period   gives 14 of 20 in some runs (run 030)
                                                                   length with bit 3 set.
+D1     The top's control mutants sit on their bar       minor     Checks added to the bench: case steps that move     run 031 (16 of 20 at the top in the draws of
+       (14 of 20) whenever the draw holds the                     fingers and lend one to another user, a sweep of    seeds 0, 2 and 3); survivors without a test in
+       ``seg_s`` mutant, and six survivors of the                 the shadow registers, a closing core reset, the     section 3
+       release draw have neither a test nor a                     engines' turn after a stall and the period bound.
+       reason.                                                    Each other survivor has a written reason.
+D2     The read-back compared each GDS's top cell       minor     The read-back holds every LEF pin rectangle to      run 032 (the good run passes, the bad run fails
+       and box with its LEF only, so a pin moved in               metal and a label of its name, and every open       on a pin moved 10 um and a 15 x 10 um
+       the engine's LEF, or a TopMetal1 shape that                layer to the LEF's pins and obstructions.           TopMetal1 box)
+       the LEF leaves out, passed it.
+D3     Run 025's column path ran at slews of 1.1 to     minor     None in release 1.0.1. Proposed for the next        run 033 (slews at both corners, the 200 worst
+       1.5 ns with no transition limit, and the                   layout: data slew 0.5 ns, clock slew 0.25 ns, the   endpoints of each level against sign-off)
+       layout tool read it 0.37 ns kinder than                    layout tool's slow capacitance times 1.12 and a
+       sign-off, so a flat 0.45 ns repair margin                  repair margin of 0.05 ns.
+       stood in for correlation.
+D4     The engine holds 9,252 flops, and its 3,316      minor     None in release 1.0.1. Proposed for the next        run 034 (cells, flops and power by unit, and
+       flops behind no clock gate clock through the               release: idle gating of those flops and the state   the engines' idle cycles in the workload)
+       2,867 idle cycles of each period, about 20 of              moved into the state SRAM, for an engine of 24 mW
+       the engine's 33.5 mW.                                      and 44,000 cells.
 =====  ===============================================  ========  ==================================================  ==============================================
 
 2 Points settled in the specification
