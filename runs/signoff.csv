@@ -9,7 +9,7 @@ eddy_engine,excepted_endpoints,0
 eddy_engine,exceptions,6
 eddy_engine,hold_slack_ns,0.090121
 eddy_engine,period_ns,8.138
-eddy_engine,power_mw,33.5459
+eddy_engine,power_mw,32.7359
 eddy_engine,setup_slack_ns,0.419286
 eddy_engine,synth_cells,38843
 eddy_engine,timed_endpoints,84849
