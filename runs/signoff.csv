@@ -25,7 +25,7 @@ eddy_pic,exceptions,18
 eddy_pic,hold_slack_ns,0.086964
 eddy_pic,max_delays_ns,28
 eddy_pic,period_ns,8.138
-eddy_pic,power_mw,189.13
+eddy_pic,power_mw,184.168
 eddy_pic,setup_slack_ns,0.232491
 eddy_pic,synth_cells,36934
 eddy_pic,timed_endpoints,72297
