@@ -45,13 +45,28 @@ and 025, and the hand-off views are built and read back (run 030).
 - The design is about 2.4 times the planned cell count: the engine has
   38,800 cells and the top 36,900 (runs 000 and 024).
 - Open weaknesses:
-  - The top's control mutant figure is 14 or 15 of 20, by the draw, so it
-    is on its bar or one above it (runs 029 and 030).
+  - The top's mutant draw at seed 3 catches 23 of 30 over all mutants,
+    below its bar of 26, because its seven survivors change no output of
+    any bench run. Every survivor of the draws at seeds 0, 2 and 3 has a
+    check or a written reason (design review, section 3; run 031).
+  - The top's draw at seed 0 varies between runs on the same RTL and bench.
+    A draw that holds the `seg_s` mutant gives one control mutant less, and
+    the logs do not show why it is drawn (run 031).
+  - The top's DRC sees each engine only as its 47 TopMetal1 straps and the
+    pins and adjoining metal of its east edge, and its LVS only as its 401
+    pins and 47 straps. The engines' inner shapes and the metal along their
+    other edges were never checked together with the top's, so the merged
+    GDS was never checked flat (run 032).
+  - The constraints set no maximum transition. Top data slews reach 2.0 ns
+    at the slow corner, and the layout tool times the slow corner without
+    sign-off's 1.12 capacitance scale, which the 0.45 ns repair margin
+    covers (run 033). The flow and sign-off also read different copies of
+    the cell library.
+  - Each engine's 3,316 flops behind no clock gate keep clocking through
+    the idle cycles of every period, about 20 of its 33.5 mW (run 034).
   - About 300 um at the north end of the centre column is sparsely used
     (run 025).
   - Density was never checked, since neither level has metal fill.
-  - The top's DRC and LVS take the engines as black boxes, so the merged
-    GDS was never checked flat.
 
 ## Targets and results
 
@@ -142,3 +157,5 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
 | `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
+| `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
+| `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
