@@ -76,3 +76,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 030,2026-12-24,fd2c2d0,eddy_pic,flat_timing,0.117,0.00,0.071,,,,,
 030,2026-12-24,fd2c2d0,eddy_engine,release,0.419,,0.090,,0,944510,52.2,46931
 030,2026-12-24,fd2c2d0,eddy_pic,release,0.232,,0.087,,0,903756,83.6,51636
+035,2026-12-25,0638b5f,eddy_engine,signoff,0.419,,0.090,,0,944511,52.2,46931
+035,2026-12-25,0638b5f,eddy_pic,signoff,0.232,,0.087,,0,903756,83.6,51636
+035,2026-12-25,0638b5f,eddy_pic,flat_timing,0.117,0.00,0.071,,,,,
+035,2026-12-25,0638b5f,eddy_engine,release,0.419,,0.090,,0,944511,52.2,46931
+035,2026-12-25,0638b5f,eddy_pic,release,0.232,,0.087,,0,903756,83.6,51636

@@ -21,29 +21,31 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.0 is cut at `fd2c2d0` (section Release 1.0 below). Both levels
-are signed off at `FINGERS` = 8 on the engine outline and die of runs 024
-and 025, and the hand-off views are built and read back (run 030).
+Release 1.0.1 is tagged `v1.0.1` (section Release 1.0.1 below). It keeps
+the RTL and both layouts of release 1.0 and adds checks and records only.
+Both levels are signed off at `FINGERS` = 8 on the engine outline and die of
+runs 024 and 025, and the hand-off views are built and read back (run 035).
 
 - **Sign-off.** `make signoff` in a fresh clone ends SIGNOFF PASS at both
-  levels, and so does `signoff run --release`. Each level's whole run with
-  the kit's extra rules passes on the same GDS (runs 026 and 030).
+  levels, with the die-area goals, and so does `signoff run --release`. Each
+  level's whole run with the kit's extra rules passed on the same GDS
+  (runs 026 and 030).
 - **Flat timing** of both levels with their extracted parasitics passes in
   every mode at both corners (func setup +0.117 ns, hold +0.071 ns), and so
   do the insertion delay through both levels, the scan flush of every chain
   of the routed netlists, the four-state reset check and the targets script
-  (runs 028 and 030).
+  (runs 028 and 035).
 - **RTL freeze** is declared again at `cd2ffe2` (the `FINGERS` change),
   the last commit that changed `rtl/`; nothing under `rtl/` has changed
   since. The frozen outlines are the engine's 1,420.80 x 1,840.86 um and
-  the die's 4,056.96 x 3,734.64 um (15.15 mm2, against 18.38 mm2 at
-  `FINGERS` = 12). The locked limits hold no goal on `die_area_um2` yet, and
-  `signoff lock` passes with them unchanged.
+  the die's 4,056.96 x 3,734.64 um (15.15 mm2), and the locked limits hold
+  them as `die_area_um2` goals.
 - The engine routes at 52.2% of its core (target 52% within 1 point).
   Its ring SRAMs stand beside the ports and the state SRAM at mid-height,
   so the drain to the ports is 712 um long instead of 2,689 (run 024).
 - The design is about 2.4 times the planned cell count: the engine has
-  38,800 cells and the top 36,900 (runs 000 and 024).
+  38,800 cells and the top 36,900 (runs 000 and 024), broken down by unit
+  in run 034.
 - Open weaknesses:
   - The top's mutant draw at seed 3 catches 23 of 30 over all mutants,
     below its bar of 26, because its seven survivors change no output of
@@ -76,8 +78,8 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027, 030 |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027, 030 |
+| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027, 035 |
+| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027, 035 |
 | Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026, 030 |
 | Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025, 030 |
 | Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 026, 030 |
@@ -88,9 +90,44 @@ them). Figures of the `FINGERS` = 12 layout are not repeated here.
 | Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028, 030 |
 | Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028, 030 |
 | Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028, 030 |
-| Mutants, all and control | 85% of 30, 70% of 20 | top 86.7%, 70% or 75% by the draw; engine 93.3%, 95% | 029, 030 |
-| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 030 |
-| Power, typical | none | 189 mW, engines in (33.5 mW each) | 030 |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | top 86.7%, 80%; engine 96.7%, 95% (seeds 2 and 3 in run 031) | 031, 035 |
+| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 035 |
+| Power, typical, over the workload | none | 184 mW, engines in (32.7 mW each) | 035 |
+
+## Release 1.0.1
+
+Release 1.0.1 is tagged `v1.0.1`. Its design is that of release 1.0: the
+RTL of `cd2ffe2` and the same GDS files (`31cbe920...` and `048fa9bd...`).
+What changed is the bench and its cases, the hand-off read-back, the locked
+limits with the die-area goals, and the records:
+
+- The bench answers the surviving mutants of three draws at each level
+  (run 031). The top's control figure is 16 of 20 in every draw, and each
+  survivor that no check catches has a written reason in the design review,
+  section 3. The workload now ends with a register sweep and a core reset,
+  which lowers its average power (run 035, section 2).
+- The read-back holds every LEF pin and each open layer of both levels to
+  its GDS, and its deliberate miss now includes a moved pin and a TopMetal1
+  shape that the LEF leaves out (run 032).
+- Slews and the layout tool's correlation with sign-off are measured, with
+  limits proposed for the next layout (run 033), and area and power are
+  broken down by unit, with targets proposed for the next release
+  (run 034). Nothing in the flow changed.
+
+Run 035 records what signed it off, in a fresh clone of `0638b5f`; the
+commits after it change only `README.md` and `runs/`.
+
+| Run | Result |
+|---|---|
+| `make signoff` | SIGNOFF PASS at both levels, with the die-area goals, all own scripts pass, 49 minutes after a 3-minute layout build |
+| `signoff run signoff/NAME.toml --release` | SIGNOFF PASS at both levels, the same figures and mutant draws |
+| `make handoff`, `make check-handoff-bad` | 24 files of both levels, read-back PASS with the pin and metal step, model against flat within 21 ps of 50 ps; the five damaged copies each fail |
+| `scripts/netlist_bench.sh` | PASS on the routed netlists, 5,324 cycles a block, latency 5, spread 0 |
+
+Open in this release: the top's draw at seed 3 misses the bar over all
+mutants, and the other weaknesses listed under Status. Metal fill and
+density, the seal ring and the kit's checks over the merged chip stay with
+chip integration, as at release 1.0.
 
 ## Release 1.0
 
