@@ -13,6 +13,7 @@
 # design.json whose plusargs contain it, as in tb/run_bench.sh (test= takes
 # them all); the default is workload. --bad adds the workload on a copy of
 # its case with one expected symbol word changed, which must fail.
+# BENCH_EXTRA_FILES names probe files that are compiled in with the bench.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -150,6 +151,7 @@ sram_files+=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$models/cells.v"
   echo "tb/sg13g2_slgcp_1.sv"
   printf "%s\n" "${sram_files[@]}" "${netlists[@]}"
+  for extra in ${BENCH_EXTRA_FILES:-}; do echo "$extra"; done
   echo "tb/eddy_pic_tb.sv"
 } > "$out/sources.f"
 
