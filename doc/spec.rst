@@ -43,12 +43,15 @@ Unit               Function
                    finger accumulator file, stage-2 add-back
 ``eng_combine``    weighted finger sum per symbol, decision, soft output
 ``eng_weight``     w = X h per finger from the broadcast inverse
-``eng_chest``      channel estimates from the DPCCH sums, DPCCH decision
+``eng_chest``      channel estimates from the DPCCH sums on the combine's
+                   multipliers, DPCCH decision
 ``eng_code``       long scrambling codes, despread and respread states,
-                   block-start states, OVSF chips
+                   block-start states (held in ``eng_state``), OVSF chips
 ``eng_state``      RM_IHPSG13_1P_256x64_c2_bm_bist: weights, estimates,
-                   decisions, symbol queue; one set of gain units on its
-                   read word for the amplitudes G
+                   decisions, symbol queue, waiting configuration sets,
+                   block-start code states, the record of the block between
+                   its stages; one set of gain units on its read word for
+                   the amplitudes G
 ``eng_seq``        segment order, bank-slot rotation, request addresses, passes
 ``eng_cfg``        shadow registers, commit, block configuration sets, latency
                    monitor, status
@@ -169,21 +172,33 @@ weights, 25 cycles per finger                       200       300       325     
 despread, F x 256 finger-chips                      2,048     3,072     3,328     3,584
 estimate and decision tail                          80        80        80        80
 despread path                                       2,568     3,692     3,973     4,254
+state preload, the respread's code states first     32        32        32        32
 respread, F x 256 read-add-writes                   2,048     3,072     3,328     3,584
 drain beats in respread bubbles, 8 a round          256       256       256       256
 drain tail, 128 beats and the ring pipeline         340       340       340       340
 join, pulse filter and bank write flush             25        25        25        25
-respread path                                       2,669     3,693     3,949     4,205
-pass, the longer path                               2,669     3,693     3,973     4,254
-period, two passes                                  5,338     7,386     7,946     8,508
-margin against 8,192 cycles                         34.8%     9.8%      3.0%      -3.9%
+respread path                                       2,701     3,725     3,981     4,237
+pass, the longer path                               2,701     3,725     3,981     4,254
+period, two passes                                  5,402     7,450     7,962     8,508
+margin against 8,192 cycles                         34.1%     9.1%      2.8%      -3.9%
 ==================================================  ========  ========  ========  ========
 
 The design meets the block rate up to F = 13. At F = 14 the period would run
 316 cycles over, so that size is not offered. ``FINGERS`` is 8, where the
-respread path is the longer one. The bench's workload run measures 5,324
-cycles a period at F = 8 (pass A 2,669, pass B 2,655), and measured 7,387
-at F = 12.
+respread path is the longer one, and with the preload it is the longer one
+at F = 13 as well. The preload of section 5.6 runs within the solve and
+broadcast on the despread path, which it does not lengthen. Release 1.0.1
+measured 5,324 cycles a period at F = 8 in the bench's workload run (pass A
+2,669, pass B 2,655), and 7,387 at F = 12.
+
+The preload row is the bound of the whole preload, counted as if the
+respread waited for all of it. At F = 8 a tighter bound applies, because
+the locked testbench cases hold ``PERIOD_MAX`` to 5,338 cycles, the period
+of release 1.0.1's budget and 14 cycles above the period it measured. The
+respread therefore waits only for its own code states, which the preload
+reads in its first cycles, so that they are registered while the respread
+fetches its first amplitudes. A period at F = 8 must stay within 5,338
+cycles in every locked case.
 
 A drain bubble is a cycle in which the respread issues no ring read. It frees
 port A for one position and, three cycles later, port B for the next, so one
@@ -196,12 +211,42 @@ take 256 cycles of the tail. The period's cycle count is reported in
 3.1 State SRAM accesses
 -----------------------
 
-The state SRAM takes one access a cycle. Its busiest case is SF 8 in stage 2,
-in which each finger-segment of 8 cycles needs the finger's weights (2
-words), its stage-1 amplitudes for the add-back (1 word) and, once a symbol
-round, the decision and queue words of its user. That is at most 4 of 8
-cycles, or 50%, against a limit of 75%. One finger's four antennas are packed
-into one 64-bit word for the channel estimates.
+The state SRAM takes one access a cycle, and its share of cycles must stay
+under 75% in each window below. The despread is served in the cycle in
+which it asks, and the other requesters are granted by priority. The symbol
+queue's reads take the lowest priority and use the cycles left over, so
+they are not counted. One finger's four antennas are packed into one 64-bit
+word for the channel estimates.
+
+The busiest windows are a round of the despread at SF 8 (F segments of 8
+cycles) and the preload at a pass start. Their accesses at F = 8 are listed
+in the following table, with the moved block state of section 5.6 counted
+at its least word count.
+
+=============================  ====================================================  ========  =======
+Window, cycles                 Accesses                                              Count     Share
+=============================  ====================================================  ========  =======
+Despread round, pass A, 64     weights, 2 a segment (16), respread amplitudes h1     32        50%
+                               and h2, 2 a segment (16)
+Despread round, pass B, 64     weights (16), stage-1 amplitudes for the add-back     34        53%
+                               (8), respread amplitudes h1 (8), symbol writes, one
+                               a user (2)
+Despread round, pass B, 64,    as above, and the moved state at its bound outside    42        66%
+with moved-state writes        the preload (8)
+Preload, pass A, 32            respread code states (2), despread code states (2),   21        66%
+                               configuration set of block m (4), record of block
+                               m-1 if written here (3), frame-start code states
+                               (2), respread amplitudes h1 and h2 (8)
+Preload, pass B, 32            respread code states (2), despread code states (2),   11        34%
+                               record of block m-1 (3), respread amplitudes h1 (4)
+=============================  ====================================================  ========  =======
+
+Outside the preload the moved state takes at most 8 accesses in any 64
+cycles. Its writes there are the copy of a commit (4 words at F = 8), the
+store of the next block's code states at the end of a stage-1 despread (2
+words) and the record of block m-1 where it is written in period m-1 (3
+words), each once a block. A packing of the moved state into more words
+than the least must keep every window of the table under 75%.
 
 4 Processing
 ============
@@ -511,6 +556,104 @@ read one of its four banks, write the residual to another and write a
 sample to a third. A sample write goes before a residual read of the same
 bank, and a residual write goes before a sample write of the same bank.
 
+5.6 State SRAM
+--------------
+
+The state SRAM in ``eng_state`` is one RM_IHPSG13_1P_256x64_c2_bm_bist. A
+read word reaches its register one cycle after the SRAM has taken the
+address, so it is used two cycles after the request. The SRAM is not reset.
+Its regions are listed in the following table. The estimate and weight
+regions have room for 16 fingers, so their addresses do not depend on F.
+
+============  ======  ===============================  ==============================  ==============================
+Addresses     Words   Contents                         Written                         Read
+============  ======  ===============================  ==============================  ==============================
+0 to 47       48      symbol queue, two symbols of 32  by the combine, one a symbol    by the symbol path
+                      bits to a word
+48 to 63      16      latest channel estimate of each  at the end of each stage        by the weights in stage 1
+                      finger
+64 to 95      32      weights, two words a finger      by the weights after each       by the despread, every segment
+                                                       broadcast
+96 to 111     16      stage-2 estimate of each finger  at the end of stage 2           by the respread of the
+                                                                                       stage-2 change
+112 to 127,   80      moved block state (below),       once a block                    by the preload at a pass start
+192 to 255            at least 17 words
+128 to 191    64      stage-1 estimate of each block   at the end of stage 1           by the weights and the add-back
+                      slot (4) and finger                                              in stage 2, by the respread
+============  ======  ===============================  ==============================  ==============================
+
+5.6.1 Moved block state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three kinds of block state sit idle for most of a period and are held in
+the free words. They are listed in the following table at F = 8.
+
+=================================  =====  =======================================  =======================================
+State                              Bits   Written                                  Read
+=================================  =====  =======================================  =======================================
+Two waiting configuration sets,    468    by the copy of a commit after the        by the preload of pass A of period n,
+cfg(n), 234 bits each                     strobe that opens block n                for block n
+Record of block m-1 between its    160    once, from the record while it still     by the preload of pass B of period m,
+stages (``x_rec``), without its           stands in flops, at the latest in the    into the despread record
+SF, active and warm bits                  preload of pass A of period m
+Block-start code states, four      400    at a frame start, by the preload of      by the preload of each pass, the
+slots of two users x 50 bits              pass A, and at the end of each stage-1   respread's slot first
+                                          despread, for the next block
+=================================  =====  =======================================  =======================================
+
+Together these are 1,028 bits, which need at least 17 words. Rounded up to
+whole words per set, record and slot, they take 19. The despread and
+respread records (``d_rec`` and ``r_rec``) stay in flops, and so do the
+following, because the SRAM is not reset or is read too late for them:
+
+* the active and warm bits and the SF fields of every record, which the
+  reservation of queue room reads in the cycle in which pass B starts
+  (interface, section 1.2),
+* the block tag of each waiting configuration set, and which set, if any,
+  holds cfg(n) for each waiting block,
+* a written bit for each code-state slot and user.
+
+A word of the moved state that has not been written since the core reset is
+never used. Until the first commit after a core reset every cfg(n) is 0, so
+every user is idle. A strobe without a commit writes nothing, and cfg(n) is
+then the last set written, without its marks (section 4.9).
+
+A commit is copied into the state SRAM after its strobe, within 16 cycles.
+cfg(n) is the shadow set as it stood in the strobe's cycle, even when a
+register write reaches the engine during the copy. ``reg_ack`` keeps the
+timing of the interface, section 3.5. Since a register transfer takes
+longer than 16 cycles, a later read returns the written value.
+
+5.6.2 Preload
+~~~~~~~~~~~~~
+
+Each pass starts with a preload that reads the moved state that the pass
+needs and writes the state formed or given up at the pass start. The
+respread's code states are read first, in the first cycles of the pass, and
+the respread and its 8-chip code lookahead wait until they are registered.
+The rest of the preload yields to the respread's amplitude reads. The whole
+preload ends within 32 cycles of ``ctl_pass_start``, so it is over before
+the solve and broadcast end and before anything reads the despread record.
+Its accesses are listed in the following table.
+
+======  ================================================================  ================================================
+Pass    Reads                                                             Writes
+======  ================================================================  ================================================
+A       code states of block m-2 (respread), then of block m              code states of block m for every user at a
+        (despread), configuration set of block m                          frame start, and the record of block m-1 if it
+                                                                          was not written in period m-1
+B       code states of block m (respread), then of block m-1              none
+        (despread), record of block m-1
+======  ================================================================  ================================================
+
+In pass A the user frame state of section 4.4, the record of block m and
+the frame-start code states are formed once the configuration set of block
+m is registered. A code state that the preload writes at a frame start is
+the one that the despread of the same pass uses. The record of block m-1
+stands in flops until pass A of period m starts (as the respread record of
+pass B of period m-1), so it must be written by then or kept there until
+its write is done.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -534,11 +677,12 @@ released through a two-stage synchronizer in their own domain. The top
 sends the synchronized core reset to the engines.
 
 A core reset alone clears every core register: the flywheel, block count,
-valid bits, configuration sets (so every user is idle), estimates, queues,
-status and the core side of the register crossing. Bank, ring and state
-SRAM contents are kept but never read before they are written again. While
-the core is in reset the register port gives no acknowledge, the sample
-port accepts nothing and ``sym_valid`` is 0. The controller must program the
+valid bits, the written bits of the block state held in the state SRAM (so
+every user is idle, section 5.6), estimates, queues, status and the core
+side of the register crossing. Bank, ring and state SRAM contents are kept
+but never read before they are written again. While the core is in reset
+the register port gives no acknowledge, the sample port accepts nothing and
+``sym_valid`` is 0. The controller must program the
 users again after a core reset. The first strobe after it opens block 0.
 With ``USER_FRAME`` set to F, the user's first active block is F, and its
 first symbols are those of block F+1, sent in pass B of period F+2.
