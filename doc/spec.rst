@@ -83,6 +83,36 @@ planned 16,000 cells per engine. Synthesis gives about 39,000 cells per
 engine at F = 8, against 44,700 at F = 12, and about 37,000 for the top's
 own logic (run 000). These measured sizes replace the planned ones.
 
+1.2 Targets of release 1.1
+--------------------------
+
+Release 1.1 keeps the function, the ports, the clocks and the bank latency
+of release 1.0.1, and recovers power and area through idle clock gating
+(section 6.4) and block state held in the state SRAM (section 5.6). The
+figures that it must meet are listed in the following table, at the
+typical corner on the testbench's workload, beside those of release 1.0.1
+(runs 034 and 035).
+
+=========================================  ===============  ===============
+Figure                                     Release 1.0.1    Release 1.1
+=========================================  ===============  ===============
+Engine power                               32.74 mW         at most 24 mW
+Top power, four engines included           184.17 mW        at most 150 mW
+Engine cells placed, without fill          46,924           at most 44,000
+Engine flops                               9,252            at most 8,200
+Engine cell area, without fill and SRAMs   944,473 um2      at most
+                                                            870,000 um2
+``FIGURE block_cycles``                    5,324            at most 8,192
+Bank latency, every bank                   5                equal for all
+                                                            banks, at most 8
+``FIGURE bank_latency_spread_cycles``      0                0
+=========================================  ===============  ===============
+
+At F = 8 the locked testbench cases hold the period to 5,338 cycles
+(section 3). Every other figure of this specification holds as before,
+among them timing at both corners in every mode, the insertion delay, the
+IR-drop split, the engine utilization and the channel width (section 7).
+
 2 Pass schedule
 ===============
 
@@ -667,7 +697,8 @@ address and read data are held stable while they cross, and are taken under
 the synchronized handshake. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``eddy_clock_gate`` wrapper, with the test enable driven by ``scan_en``.
 Registers with a shared load enable are clocked through them, such as the
-finger accumulator file, the block records and the solver's matrix.
+finger accumulator file, the block records and the solver's matrix, and
+the pipelines are gated in idle cycles (section 6.4).
 
 6.2 Resets
 ----------
@@ -709,11 +740,84 @@ capture     1              0            both 40 ns (25 MHz)
 shift       1              1            both 40 ns (25 MHz)
 ==========  =============  ===========  ========================================
 
-Chains are kept per clock domain, with about 1,000 flops at most in a chain.
-The engine holds about 9,200 flops at F = 8 (run 000) in twelve chains. The
+Chains are kept per clock domain, with at most 1,000 flops in a chain, and
+each level's chains are cut to equal lengths from its own flop count. The
 top brings the engines' chains to ``scan_in[47:0]`` and ``scan_out[47:0]``
 (engine e, chain c at 12e + c), its eight core chains to bits 48 to 55, and
-its ``cfg_clk`` chain to bit 56.
+its ``cfg_clk`` chain to bit 56. In the shift mode one bit takes 40 ns. The
+chains are listed in the following table. The engine's figures follow from
+its limit of 8,200 flops (section 1.2), and the top's from its 7,549 flops
+of release 1.0.1 (run 034), 85 of them on ``cfg_clk``.
+
+============  ======  ================================  ==================================
+Chains        Count   Flops a chain                     One load at 25 MHz
+============  ======  ================================  ==================================
+Engine        12      at most 684                       at most 27.36 us
+Top, clk      8       933 in release 1.0.1, at most     37.32 us in release 1.0.1, at
+                      1,000                             most 40.00 us
+Top, cfg_clk  1       85 in release 1.0.1               3.40 us in release 1.0.1
+============  ======  ================================  ==================================
+
+Every chain of the chip shifts at once, so one load of the whole chip takes
+as long as its longest chain, a core chain of the top.
+
+6.4 Idle clock gating
+---------------------
+
+Each engine registers a busy flag. ``ctl_pass_start`` sets it in the cycle
+in which the pulse is taken. It clears once the engine has raised
+``ctl_done`` and every pipeline of the pass has drained:
+
+* the preload and every state SRAM write of the pass,
+* the bank requests and their returns in flight,
+* the despread and the combine up to the last symbol written to the queue,
+* the estimate up to its last state SRAM write,
+* the respread up to the last read-add-write of the ring,
+* the drain up to its 384th beat taken by the top.
+
+``ctl_done`` of the pass before is still 1 in the pass-start cycle, so the
+set takes precedence in that cycle.
+
+The registers that release 1.0.1 loaded in every cycle are gated per unit
+and pipeline group. A group's enable is the busy flag ORed with
+``ctl_pass_start`` and with the group's own stage-valid bits, so the gate
+opens in time for the first edge that a pass needs and closes only when the
+group is empty. A stage-valid bit is never 1 while its group's gate is
+closed. Other registers that share a load enable in a group of at least 16
+bits are gated on that enable. The ring's 512 written flags are gated in 16
+groups of 32 positions, and a group is open only in a cycle that sets or
+clears one of its flags. Every gate's enable is held open while the unit's
+reset is asserted, so that registers cleared through their data path by
+the running clock still clear. No gate stands in series with another.
+Where a group already has a gate, its enable takes the conditions above.
+
+Some paths work in idle cycles and have enables of their own, outside the
+busy flag. They are listed in the following table.
+
+====================================  ==========================================================
+Path                                  Open while
+====================================  ==========================================================
+register bus and its read data        an access is in progress
+latency monitor                       a bank request is issued or outstanding
+drop flag                             ``symbol_drop`` is raised or ``STATUS`` is written
+symbol path (queue read, its state    the queue holds a word or ``sym_valid`` is 1
+SRAM access, ``sym_*`` register)
+commit copy and its state SRAM        a commit is pending or its copy is being written
+writes
+====================================  ==========================================================
+
+``sym_ready`` may stay low past the end of a pass, and after a core reset
+the first strobes fall in idle cycles, which is why the symbol path and the
+commit copy do not wait for the busy flag. In an idle cycle in which none of these paths is
+open, every clock gate of the engine is closed, and only the few registers
+that form the enables, such as the busy flag, stay clocked.
+
+The top gates ``top_resid``, ``top_cov``, ``top_solve`` and the bank data
+registers in the same way, on its pass state (from the pass start that it
+sends to the end of the pass) ORed with their own stage-valid bits. The
+sample path (``top_smp`` and the bank writes) stays clocked, because
+samples arrive in idle cycles too. The clock trees are built again with the
+new gates, and the insertion split of section 7.1 is kept.
 
 7 Floorplan
 ===========
