@@ -833,7 +833,11 @@ crossbar edge of each faces the center column, and its ports sit over the
 between the two west engines and between the two east engines are 37.8 um
 (ten rows), and carry the sample and symbol buses. The die's height is that
 of two engines, and its width that of two engines and the center column.
-The derivation is in the Eddy-PIC floorplan note, section 5.
+The derivation is in the Eddy-PIC floorplan note, section 5. Release 1.1
+derives the engine's outline again by the same rule from its smaller cell
+area, and the die from the engines, the center column and the channels,
+with the arrangement above. The sizes given here are those of release
+1.0.1.
 
 The center column is 1,200 um wide, a width set by the top's routing. It
 holds the banks in two stacks of four, below and above a crossbar channel
@@ -868,3 +872,12 @@ balanced against the engines' registers, so they share the same 4.6 ns.
 Static IR drop of 3% per rail is split as 1.5% for the engine and 1.2% for
 the top, with 0.3% in reserve. The engine's port budgets are derived from the top's in the Eddy-PIC
 budgets, section 1.
+
+Both levels limit the slew on every clock in every mode, at every corner:
+0.5 ns on data paths and 0.25 ns on clock paths. The clock trees are built
+to meet the clock-path limit at the slow corner, and it is measured on the
+final layout at every pin of each tree (buffers, gates, muxes and clock
+pins), at each corner and in each mode. Release 1.0.1, measured in the func
+mode, had every clock pin within it but the input of the ``cfg_clk`` root
+buffer, 0.395 ns at the slow corner behind the root's delay chain (run
+033).
