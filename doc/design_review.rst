@@ -5,7 +5,9 @@ Eddy-PIC design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
 cases S1 to S4, a review of the signed-off layout at ``FINGERS`` = 12
-added C1 to C7, and a review of release 1.0 added D1 to D4. Each finding below has the case that fails, its severity,
+added C1 to C7, a review of release 1.0 added D1 to D4, and a review of the
+release 1.1 change (idle clock gating and block state in the state SRAM)
+added P1 to P5. Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -13,7 +15,7 @@ records and the README.
 1 Findings
 ==========
 
-The findings of both reviews are listed in the following table.
+The findings of these reviews are listed in the following table.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
@@ -110,6 +112,39 @@ D4     The engine holds 9,252 flops, and its 3,316      minor     None in releas
        flops behind no clock gate clock through the               release: idle gating of those flops and the state   the engines' idle cycles in the workload)
        2,867 idle cycles of each period, about 20 of              moved into the state SRAM, for an engine of 24 mW
        the engine's 33.5 mW.                                      and 44,000 cells.
+P1     Idle gating stops the symbol stream. With        serious   The symbol path (queue read, its state SRAM access  bench run with ``sym_ready`` low across a pass
+       ``sym_ready`` low at the end of a pass B, or               and the ``sym_*`` register) has an enable of its    end, on the RTL and the routed netlist; locked
+       eight SF 256 words decided together at its end,            own, open while the queue holds a word or           runs ``backpressure`` and ``symbol_drop``
+       the pass end closes the queue's gate with                  ``sym_valid`` is 1 (6.4).
+       ``sym_valid`` at 1. The top then takes the same
+       word in every cycle until the next pass, or the
+       queue waits 2,867 cycles and drops blocks that
+       release 1.0.1 sent.
+P2     The pass end closes gates with pipelines full.   serious   A group's enable is the busy flag ORed with the     bind checker that no stage-valid bit is set
+       With the last despread request at T and the                group's own stage-valid bits, and the flag clears   while its group's gate is closed; locked
+       pass end taken at T+1 to T+5, the bank and                 only after ``ctl_done`` once every pipeline of the  bench, bit-exact, at both levels and on the
+       engine data registers don't load. The last                 engine has drained (6.4).                           routed netlists
+       finger-chips, symbol, estimate and ring write
+       and the drain tail are lost, and valid bits
+       frozen in closed groups fire in the next pass.
+P3     A commit at a strobe in idle cycles is lost.     serious   The commit copy and its state SRAM writes have an   reset runs with an access in the first cycle
+       After a core reset the registers are written               enable of their own, open while a commit is         after each reset, and a commit in the first
+       and committed, and strobes S0 and S1 come                  pending or being copied. A set not written since    strobes after a core reset; locked runs
+       before any pass. The copy into the waiting set             the core reset reads as 0 (5.6, 6.4).               ``reset_core``, ``reset_min`` and ``config``
+       and its state SRAM write, gated by the busy
+       flag, never happen, and the first block runs
+       with a configuration word that was never
+       written.
+P4     The moved state doesn't fit and isn't ready at   serious   1,028 bits in at least 17 words, with ``d_rec``     specification's cycle and access tables (3,
+       the pass start. 17 words hold 1,088 bits                   and ``r_rec`` kept in flops. A preload of at most   3.1); ``FIGURE block_cycles`` from the
+       against the 1,400 planned, and the respread                32 cycles at each pass start reads the respread's   workload; locked bench bit-exact
+       needs its code states in the first cycle of a              code states first, and the respread and its code
+       pass, while the single-port state SRAM gives               lookahead wait for them. The preload is in the
+       the first word in cycle 2 and the last about               cycle and access tables (3, 3.1, 5.6).
+       cycle 20.
+P5     Six chains per engine, as the plan kept them,    minor     Chains rebalanced from the new flop count: twelve   scan flush of every chain of the routed
+       would hold 1,367 flops each at 8,200 flops,                engine chains of at most 684 flops, 27.36 us a      netlists
+       against about 1,000.                                       load at 25 MHz (6.3).
 =====  ===============================================  ========  ==================================================  ==============================================
 
 2 Points settled in the specification
@@ -122,6 +157,16 @@ without loss, and beyond that a user's block is dropped whole (interface
 missing one is replaced by the flywheel and flagged (interface 1.1). Each
 reset must stay low for at least 4 cycles of its own clock (specification
 6.2).
+
+The plan of release 1.1 left four points open, which the specification
+settles in its sections 3 and 5.6. The reservation of queue room at the
+start of pass B reads each record's SF and warm bits in that cycle, so
+these bits stay in flops. A commit is copied within 16 cycles of its
+strobe, and cfg(n) is the shadow set as it stood in the strobe's cycle.
+Moved state that has not been written since a core reset is never used,
+and every configuration set reads as 0 until the first commit. The
+respread waits only for its own code states, so that a period at F = 8
+stays within the 5,338 cycles that the locked testbench cases allow.
 
 3 Mutants without a test
 ========================
@@ -252,3 +297,15 @@ eng 107 (3)  rtl/eng_seq.sv:213         desp_valid loaded with 1 at     A pass w
                                                                         nothing is sent or stored. Only ctl_done comes later  specification gives only at the
                                                                         and period 0 grows (5,061 against 4,849 cycles).      engine's ctl_done
 ===========  =========================  ==============================  ====================================================  ==================================
+
+4 Further review of release 1.1
+===============================
+
+Findings on release 1.1 from reviewers who had no part in the change are
+entered in the following table, in the form of section 1. It has no rows
+until that review reports.
+
+=====  ===============================================  ========  ==================================================  ==============================================
+ID     Failing case                                     Severity  Fix                                                 Covered by
+=====  ===============================================  ========  ==================================================  ==============================================
+=====  ===============================================  ========  ==================================================  ==============================================
