@@ -53,25 +53,31 @@ module eddy_engine #(
   // ---------------------------------------------------------------------------
 
   logic [11:0]                 set_block;
-  logic [FINGERS-1:0][10:0]    set_finger;
-  logic [USERS-1:0][15:0]      set_ctrl;
-  logic [USERS-1:0][23:0]      set_code;
-  logic [USERS-1:0][19:0]      set_pilot;
-  logic [USERS-1:0][11:0]      set_frame;
+  logic [1:0]                  set_slot;
+  logic                        set_valid;
   logic [USERS-1:0]            set_mark;
   logic                        symbol_drop;
 
-  logic                        init_valid;
-  logic [1:0]                  init_slot;
+  logic                        copy_req;
+  logic [7:0]                  copy_addr;
+  logic [63:0]                 copy_wdata;
+  logic                        copy_gnt;
+  logic                        copy_busy;
+  logic                        load_valid;
+  logic [2:0]                  load_word;
+  logic [63:0]                 load_data;
+  logic                        load_busy;
+  logic                        code_ready;
+  logic [3:0][63:0]            x_image;
+
   logic [USERS-1:0]            init_load;
-  logic                        desp_load;
   logic [1:0]                  desp_slot;
   logic                        desp_step;
   logic                        desp_store;
   logic [1:0]                  store_slot;
   logic [1:0]                  resp_slot;
-  logic                        resp_load;
   logic                        resp_step;
+  logic [USERS-1:0][49:0]      desp_state;
   logic [USERS-1:0][15:0]      desp_chips;
   logic [USERS-1:0][15:0]      resp_chips;
 
@@ -194,13 +200,17 @@ module eddy_engine #(
     .reg_rdata     (reg_rdata),
     .ctl_strobe    (ctl_strobe),
     .ctl_block     (ctl_block),
+    .ctl_pass_start(ctl_pass_start),
+    .ctl_pass_b    (ctl_pass_b),
     .set_block     (set_block),
-    .set_finger    (set_finger),
-    .set_ctrl      (set_ctrl),
-    .set_code      (set_code),
-    .set_pilot     (set_pilot),
-    .set_frame     (set_frame),
+    .set_slot      (set_slot),
+    .set_valid     (set_valid),
     .set_mark      (set_mark),
+    .copy_req      (copy_req),
+    .copy_addr     (copy_addr),
+    .copy_wdata    (copy_wdata),
+    .copy_gnt      (copy_gnt),
+    .copy_busy     (copy_busy),
     .symbol_drop   (symbol_drop),
     .bank_req_valid(bank_req_valid),
     .bank_req_addr (bank_req_addr),
@@ -223,15 +233,13 @@ module eddy_engine #(
     .ctl_slot      (ctl_slot),
     .ctl_done      (ctl_done),
     .set_block     (set_block),
-    .set_finger    (set_finger),
-    .set_ctrl      (set_ctrl),
-    .set_pilot     (set_pilot),
-    .set_frame     (set_frame),
     .set_mark      (set_mark),
-    .init_valid    (init_valid),
-    .init_slot     (init_slot),
+    .load_valid    (load_valid),
+    .load_word     (load_word),
+    .load_data     (load_data),
+    .load_busy     (load_busy),
+    .x_image       (x_image),
     .init_load     (init_load),
-    .desp_load     (desp_load),
     .desp_slot     (desp_slot),
     .desp_step     (desp_step),
     .desp_store    (desp_store),
@@ -296,18 +304,14 @@ module eddy_engine #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .init_valid(init_valid),
-    .init_slot (init_slot),
+    .load_valid(load_valid),
+    .load_word (load_word),
+    .load_data (load_data),
+    .stage2    (stage2),
     .init_load (init_load),
-    .init_code (set_code),
-    .desp_load (desp_load),
-    .desp_slot (desp_slot),
     .desp_step (desp_step),
-    .desp_store(desp_store),
-    .store_slot(store_slot),
-    .resp_load (resp_load),
-    .resp_slot (resp_slot),
     .resp_step (resp_step),
+    .desp_state(desp_state),
     .desp_chips(desp_chips),
     .resp_chips(resp_chips)
   );
@@ -315,7 +319,9 @@ module eddy_engine #(
   // The despread and respread reads never return in the same cycle
   assign gain_beta = desp_rvalid ? desp_beta : resp_beta_fetch;
 
-  eng_state u_state (
+  eng_state #(
+    .USERS(USERS)
+  ) u_state (
     .clk        (clk),
     .rst_n      (rst_n),
     .desp_req   (desp_req),
@@ -323,6 +329,10 @@ module eddy_engine #(
     .desp_tag   (desp_tag),
     .desp_rvalid(desp_rvalid),
     .desp_rtag  (desp_rtag),
+    .copy_req   (copy_req),
+    .copy_addr  (copy_addr),
+    .copy_wdata (copy_wdata),
+    .copy_gnt   (copy_gnt),
     .wgt_req    (wgt_req),
     .wgt_write  (wgt_write),
     .wgt_addr   (wgt_addr),
@@ -342,6 +352,22 @@ module eddy_engine #(
     .rdata      (mem_rdata),
     .gain_beta  (gain_beta),
     .rgain      (mem_rgain),
+    .pass_start (ctl_pass_start),
+    .stage2     (stage2),
+    .desp_slot  (desp_slot),
+    .resp_slot  (resp_slot),
+    .set_slot   (set_slot),
+    .set_valid  (set_valid),
+    .copy_busy  (copy_busy),
+    .desp_store (desp_store),
+    .store_slot (store_slot),
+    .code_state (desp_state),
+    .x_image    (x_image),
+    .load_valid (load_valid),
+    .load_word  (load_word),
+    .load_data  (load_data),
+    .code_ready (code_ready),
+    .load_busy  (load_busy),
     .push_req   (push_req),
     .push_data  (push_data),
     .push_gnt   (push_gnt),
@@ -474,6 +500,7 @@ module eddy_engine #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .pass_start   (ctl_pass_start),
+    .code_ready   (code_ready),
     .resp_valid   (resp_valid),
     .change       (resp_change),
     .slot         (resp_slot),
@@ -496,7 +523,6 @@ module eddy_engine #(
     .mem_rdata    (mem_rdata),
     .mem_rgain    (mem_rgain),
     .fetch_beta   (resp_beta_fetch),
-    .code_load    (resp_load),
     .code_step    (resp_step),
     .chips        (resp_chips),
     .op_valid     (op_valid),

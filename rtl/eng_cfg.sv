@@ -22,13 +22,19 @@ module eng_cfg #(
   input  logic [11:0]                 ctl_block,
 
   // Set of the block that a stage 1 is about to open
+  input  logic                        ctl_pass_start,
+  input  logic                        ctl_pass_b,
   input  logic [11:0]                 set_block,
-  output logic [FINGERS-1:0][10:0]    set_finger,
-  output logic [USERS-1:0][15:0]      set_ctrl,
-  output logic [USERS-1:0][23:0]      set_code,
-  output logic [USERS-1:0][19:0]      set_pilot,
-  output logic [USERS-1:0][11:0]      set_frame,
+  output logic [1:0]                  set_slot,
+  output logic                        set_valid,
   output logic [USERS-1:0]            set_mark,
+
+  // Copy of a committed set into the state SRAM
+  output logic                        copy_req,
+  output logic [7:0]                  copy_addr,
+  output logic [63:0]                 copy_wdata,
+  input  logic                        copy_gnt,
+  output logic                        copy_busy,
 
   input  logic                        symbol_drop,
 
@@ -36,8 +42,6 @@ module eng_cfg #(
   input  logic [11:0]                 bank_req_addr,
   input  logic                        bank_rsp_valid
 );
-
-  localparam int SET_BITS = FINGERS*11 + USERS*(16+24+20+12+1);
 
   // ---------------------------------------------------------------------------
   // Shadow registers
@@ -169,20 +173,31 @@ module eng_cfg #(
   end
 
   // ---------------------------------------------------------------------------
-  // Waiting sets, taken at the strobe
+  // Waiting sets, three slots of four words in the state SRAM
   // ---------------------------------------------------------------------------
 
-  logic [SET_BITS-1:0] shadow_set;
-  logic [SET_BITS-1:0] set_new;
-  logic [SET_BITS-1:0] set_old;
-  logic [11:0]         tag_new;
-  logic [SET_BITS-1:0] set_sel;
-  logic [SET_BITS-1:0] set_repeat;
+  // COMMIT copies the shadow set into the pending slot, which the next strobe
+  // makes the new set. A strobe without a commit repeats the new set without
+  // its marks, so only the slot numbers, marks and valid bits move.
+  logic [3:0][63:0]     set_word;
+  logic [1:0]           slot_new;
+  logic [1:0]           slot_old;
+  logic [1:0]           slot_pend;
+  logic                 valid_new;
+  logic                 valid_old;
+  logic [USERS-1:0]     mark_new;
+  logic [USERS-1:0]     mark_old;
+  logic [11:0]          tag_new;
+  logic                 copy_start;
+  logic [1:0]           copy_word;
+  logic [1:0]           copy_slot;
+  logic                 shadow_write;
+  logic [1:0]           pend_next;
 
-  assign shadow_set = {mark_acc, sh_frame, sh_pilot, sh_code, sh_ctrl, sh_finger};
-
-  // A strobe without a commit repeats the last set without its marks
-  assign set_repeat = {{USERS{1'b0}}, set_new[SET_BITS-USERS-1:0]};
+  assign set_word[0] = {8'd0, sh_frame, sh_ctrl};
+  assign set_word[1] = {16'd0, sh_code};
+  assign set_word[2] = {sh_pilot[0], sh_finger[3], sh_finger[2], sh_finger[1], sh_finger[0]};
+  assign set_word[3] = {sh_pilot[1], sh_finger[7], sh_finger[6], sh_finger[5], sh_finger[4]};
 
   logic set_clk;
 
@@ -195,19 +210,77 @@ module eng_cfg #(
 
   always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_new <= '0;
-      set_old <= '0;
-      tag_new <= '0;
+      slot_new  <= 2'd0;
+      slot_old  <= 2'd0;
+      slot_pend <= 2'd1;
+      valid_new <= 1'b0;
+      valid_old <= 1'b0;
+      mark_new  <= '0;
+      mark_old  <= '0;
+      tag_new   <= '0;
     end else begin
-      set_old <= set_new;
-      set_new <= commit_pending ? shadow_set : set_repeat;
-      tag_new <= ctl_block;
+      slot_old  <= slot_new;
+      valid_old <= valid_new;
+      mark_old  <= mark_new;
+      tag_new   <= ctl_block;
+      if (commit_pending) begin
+        slot_new  <= slot_pend;
+        slot_pend <= pend_next;
+        valid_new <= 1'b1;
+        mark_new  <= mark_acc;
+      end else begin
+        mark_new  <= '0;
+      end
     end
   end
 
-  assign set_sel = (tag_new == set_block) ? set_new : set_old;
+  // A shadow write between COMMIT and its strobe is not allowed, but it
+  // restarts the copy so that the set still matches the shadow registers
+  assign shadow_write = wr && (reg_addr < 8'(FINGERS)
+                      || (reg_addr[7:2] >= 6'd16 && reg_addr[7:2] < 6'(16 + USERS)));
+  assign copy_start   = (wr && reg_addr == 8'h80) || (commit_pending && shadow_write && !ctl_strobe);
 
-  assign {set_mark, set_frame, set_pilot, set_code, set_ctrl, set_finger} = set_sel;
+  // A COMMIT in the cycle of a strobe that takes the previous one copies into
+  // the slot that the strobe leaves pending
+  assign pend_next = (ctl_strobe && commit_pending) ? 2'd3 - slot_pend - slot_new : slot_pend;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_busy <= 1'b0;
+      copy_word <= '0;
+      copy_slot <= '0;
+      set_slot  <= '0;
+      set_valid <= 1'b0;
+      set_mark  <= '0;
+    end else begin
+      if (copy_start) begin
+        copy_busy <= 1'b1;
+        copy_word <= '0;
+        copy_slot <= pend_next;
+      end else if (copy_gnt) begin
+        copy_word <= copy_word + 2'd1;
+        if (copy_word == 2'd3) begin
+          copy_busy <= 1'b0;
+        end
+      end
+
+      if (ctl_pass_start && !ctl_pass_b) begin
+        if (tag_new == set_block) begin
+          set_slot  <= slot_new;
+          set_valid <= valid_new;
+          set_mark  <= mark_new;
+        end else begin
+          set_slot  <= slot_old;
+          set_valid <= valid_old;
+          set_mark  <= mark_old;
+        end
+      end
+    end
+  end
+
+  assign copy_req   = copy_busy;
+  assign copy_addr  = {4'hD, copy_slot, copy_word};
+  assign copy_wdata = set_word[copy_word];
 
   // ---------------------------------------------------------------------------
   // Latency monitor

@@ -10,21 +10,18 @@ module eng_code #(
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  input  logic                      init_valid,
-  input  logic [1:0]                init_slot,
+  // Block-start states from the preload: words 0 and 1 for the respread,
+  // 2 and 3 for the despread, and the user codes in word 5 of pass A
+  input  logic                      load_valid,
+  input  logic [2:0]                load_word,
+  input  logic [63:0]               load_data,
+  input  logic                      stage2,
   input  logic [USERS-1:0]          init_load,
-  input  logic [USERS-1:0][23:0]    init_code,
 
-  input  logic                      desp_load,
-  input  logic [1:0]                desp_slot,
   input  logic                      desp_step,
-  input  logic                      desp_store,
-  input  logic [1:0]                store_slot,
-
-  input  logic                      resp_load,
-  input  logic [1:0]                resp_slot,
   input  logic                      resp_step,
 
+  output logic [USERS-1:0][49:0]    desp_state,
   output logic [USERS-1:0][15:0]    desp_chips,
   output logic [USERS-1:0][15:0]    resp_chips
 );
@@ -84,54 +81,36 @@ module eng_code #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Block-start states, one slot per block modulo 4
-  // ---------------------------------------------------------------------------
-
-  logic [3:0][USERS-1:0][49:0] start_state;
-  logic [USERS-1:0][49:0]      desp_state;
-  logic [USERS-1:0][49:0]      resp_state;
-
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    for (genvar u = 0; u < USERS; u++) begin : g_user
-      logic slot_init;
-      logic slot_clk;
-
-      assign slot_init = init_valid && init_slot == 2'(k) && init_load[u];
-
-      eddy_clock_gate u_gate (
-        .clk      (clk),
-        .enable   (slot_init || (desp_store && store_slot == 2'(k))),
-        .scan_en  (scan_en),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          start_state[k][u] <= '0;
-        end else begin
-          start_state[k][u] <= slot_init ? {25'h1ff_ffff, 1'b1, init_code[u]} : desp_state[u];
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Running states
   // ---------------------------------------------------------------------------
 
-  logic desp_clk;
-  logic resp_clk;
+  // A user whose frame starts in this block takes the frame-start state in
+  // place of the stored one. The preload then writes it back to the block's slot.
+  logic [USERS-1:0][49:0] resp_state;
+  logic [USERS-1:0]       desp_take;
+  logic [USERS-1:0]       init_take;
+  logic [USERS-1:0]       resp_take;
+  logic                   desp_clk;
+  logic                   resp_clk;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      resp_take[u] = load_valid && load_word == 3'(u);
+      desp_take[u] = load_valid && load_word == 3'(2 + u);
+      init_take[u] = load_valid && load_word == 3'd5 && !stage2 && init_load[u];
+    end
+  end
 
   eddy_clock_gate u_gate_desp (
     .clk      (clk),
-    .enable   (desp_load || desp_step),
+    .enable   (desp_step || desp_take != '0 || init_take != '0),
     .scan_en  (scan_en),
     .gated_clk(desp_clk)
   );
 
   eddy_clock_gate u_gate_resp (
     .clk      (clk),
-    .enable   (resp_load || resp_step),
+    .enable   (resp_step || resp_take != '0),
     .scan_en  (scan_en),
     .gated_clk(resp_clk)
   );
@@ -141,7 +120,13 @@ module eng_code #(
       desp_state <= '0;
     end else begin
       for (int u = 0; u < USERS; u++) begin
-        desp_state[u] <= desp_load ? start_state[desp_slot][u] : step8(desp_state[u]);
+        if (desp_take[u]) begin
+          desp_state[u] <= load_data[49:0];
+        end else if (init_take[u]) begin
+          desp_state[u] <= {25'h1ff_ffff, 1'b1, load_data[24*u +: 24]};
+        end else if (desp_step) begin
+          desp_state[u] <= step8(desp_state[u]);
+        end
       end
     end
   end
@@ -151,7 +136,11 @@ module eng_code #(
       resp_state <= '0;
     end else begin
       for (int u = 0; u < USERS; u++) begin
-        resp_state[u] <= resp_load ? start_state[resp_slot][u] : step8(resp_state[u]);
+        if (resp_take[u]) begin
+          resp_state[u] <= load_data[49:0];
+        end else if (resp_step) begin
+          resp_state[u] <= step8(resp_state[u]);
+        end
       end
     end
   end

@@ -12,6 +12,7 @@ module eng_respread #(
   input  logic                        scan_en,
 
   input  logic                        pass_start,
+  input  logic                        code_ready,
   input  logic                        resp_valid,
   input  logic                        change,
   input  logic [1:0]                  slot,
@@ -37,7 +38,6 @@ module eng_respread #(
   input  logic [63:0]                 mem_rgain,
   output logic [7:0]                  fetch_beta,
 
-  output logic                        code_load,
   output logic                        code_step,
   input  logic [USERS-1:0][15:0]      chips,
 
@@ -141,8 +141,6 @@ module eng_respread #(
       end
     end
   end
-
-  assign code_load = setup;
 
   // ---------------------------------------------------------------------------
   // Amplitude prefetch
@@ -266,14 +264,16 @@ module eng_respread #(
       op_old        <= '0;
       op_change     <= 1'b0;
     end else begin
-      setup <= pass_start;
+      // The code states of the block arrive from the preload a few cycles after
+      // the pass start. Until then walk_s holds 0, so no round counts as issued.
+      setup <= code_ready;
 
       // Setup
       if (pass_start) begin
         running       <= 1'b0;
         rounds_issued <= '0;
         dmin          <= '0;
-        walk_s        <= 6'd32;
+        walk_s        <= '0;
         fetch_busy    <= 1'b0;
         need_h1       <= 1'b0;
         need_h2       <= 1'b0;

@@ -22,17 +22,17 @@ module eng_seq #(
 
   // Configuration of the block that stage 1 opens
   output logic [11:0]                 set_block,
-  input  logic [FINGERS-1:0][10:0]    set_finger,
-  input  logic [USERS-1:0][15:0]      set_ctrl,
-  input  logic [USERS-1:0][19:0]      set_pilot,
-  input  logic [USERS-1:0][11:0]      set_frame,
   input  logic [USERS-1:0]            set_mark,
 
+  // Preloaded words and the block record written back
+  input  logic                        load_valid,
+  input  logic [2:0]                  load_word,
+  input  logic [63:0]                 load_data,
+  input  logic                        load_busy,
+  output logic [3:0][63:0]            x_image,
+
   // Codes
-  output logic                        init_valid,
-  output logic [1:0]                  init_slot,
   output logic [USERS-1:0]            init_load,
-  output logic                        desp_load,
   output logic [1:0]                  desp_slot,
   output logic                        desp_step,
   output logic                        desp_store,
@@ -103,12 +103,13 @@ module eng_seq #(
   localparam int FB = 4;
 
   // ---------------------------------------------------------------------------
-  // Block records, rotated at every pass start
+  // Block records
   // ---------------------------------------------------------------------------
 
-  // The despread always reads d_rec and the respread r_rec. Pass A loads block
-  // m into d_rec, pass B moves x_rec (block m-1) there, and the others follow
-  // as r_rec <= d_rec and x_rec <= r_rec, so no record needs a read select.
+  // The despread always reads d_rec and the respread r_rec. At every pass
+  // start r_rec takes d_rec, and the preload then fills d_rec: pass A from the
+  // configuration set, pass B from the record of block m-1 that the previous
+  // pass B wrote from its r_rec.
   typedef struct packed {
     logic [FINGERS-1:0][7:0] delay;
     logic [FINGERS-1:0][1:0] user;
@@ -125,22 +126,34 @@ module eng_seq #(
 
   record_t                      d_rec;
   record_t                      r_rec;
-  record_t                      x_rec;
-  record_t                      new_rec;
   logic [USERS-1:0][31:0]       d_dec1;
   logic [USERS-1:0]             d_c1_neg;
   logic [USERS-1:0][31:0]       r_dec1;
   logic [USERS-1:0]             r_c1_neg;
-  logic [USERS-1:0][31:0]       x_dec1;
-  logic [USERS-1:0]             x_c1_neg;
   logic [USERS-1:0][31:0]       dec2;
   logic [USERS-1:0]             c2_neg;
+
+  // d_rec in three groups of one preload word each
+  logic [USERS-1:0][2:0]        d_sf;
+  logic [USERS-1:0][3:0]        d_zshift;
+  logic [USERS-1:0][7:0]        d_beta;
+  logic [USERS-1:0][3:0]        d_nmod;
+  logic [USERS-1:0]             d_active;
+  logic [USERS-1:0]             d_warm;
+  logic [63:0]                  d_low;
+  logic [63:0]                  d_high;
+
+  // Copy of the fields that the queue reservation reads at the start of pass B
+  logic [USERS-1:0][2:0]        x_sf;
+  logic [USERS-1:0]             x_warm;
 
   // User frame state
   logic [USERS-1:0]             running;
   logic [USERS-1:0][7:0]        frame_block;
   logic [USERS-1:0][3:0]        frame_mod;
 
+  logic [USERS-1:0][15:0]       set_ctrl;
+  logic [USERS-1:0][11:0]       set_frame;
   logic [USERS-1:0]             n_running;
   logic [USERS-1:0][7:0]        n_block;
   logic [USERS-1:0][3:0]        n_mod;
@@ -149,10 +162,21 @@ module eng_seq #(
   logic [USERS-1:0]             n_cleared;
   logic [USERS-1:0]             cleared;
 
-  logic                         pass_a_start;
+  logic                         take_head;
+  logic                         take_dec;
+  logic                         take_low;
+  logic                         take_high;
+  logic                         set_head;
 
-  assign pass_a_start = ctl_pass_start && !ctl_pass_b;
-  assign set_block    = ctl_period;
+  assign take_head = load_valid && load_word == 3'd4;
+  assign take_dec  = load_valid && load_word == 3'd5;
+  assign take_low  = load_valid && load_word == 3'd6;
+  assign take_high = load_valid && load_word == 3'd7;
+  assign set_head  = take_head && !pass_b;
+
+  assign set_block = ctl_period;
+  assign set_ctrl  = load_data[16*USERS-1:0];
+  assign set_frame = load_data[32 +: 12*USERS];
 
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
@@ -165,7 +189,7 @@ module eng_seq #(
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;
-      end else if (ctl_period == set_frame[u]) begin
+      end else if (period == set_frame[u]) begin
         n_running[u] = 1'b1;
         n_block[u]   = 8'd0;
         n_mod[u]     = 4'd0;
@@ -190,10 +214,6 @@ module eng_seq #(
       end
     end
   end
-
-  assign init_valid = pass_a_start;
-  assign init_slot  = ctl_period[1:0];
-  assign init_load  = n_load;
 
   // ---------------------------------------------------------------------------
   // Pass latch and block views
@@ -269,8 +289,8 @@ module eng_seq #(
     drop_now    = 1'b0;
     accept      = '0;
     for (int u = 0; u < USERS; u++) begin
-      need = 7'(6'd32 >> x_rec.sf[u]);
-      if (ctl_desp_valid && x_rec.warm[u]) begin
+      need = 7'(6'd32 >> x_sf[u]);
+      if (ctl_desp_valid && x_warm[u]) begin
         if (need <= room) begin
           accept[u]   = 1'b1;
           room        = room - need;
@@ -336,12 +356,10 @@ module eng_seq #(
       seg_ph      <= '0;
       tail_wait   <= '0;
       wgt_start   <= 1'b0;
-      desp_load   <= 1'b0;
       est_start   <= 1'b0;
       desp_store  <= 1'b0;
     end else begin
       wgt_start  <= 1'b0;
-      desp_load  <= 1'b0;
       est_start  <= 1'b0;
       desp_store <= 1'b0;
       if (ctl_pass_start) begin
@@ -353,15 +371,14 @@ module eng_seq #(
             phase <= desp_valid ? P_BCAST : P_FINISH;
           end
           P_BCAST: begin
-            if (rinv_done) begin
+            if (rinv_done && !load_busy) begin
               wgt_start <= 1'b1;
               phase     <= P_WEIGHTS;
             end
           end
           P_WEIGHTS: begin
             if (wgt_done) begin
-              desp_load <= 1'b1;
-              phase     <= P_LOAD;
+              phase <= P_LOAD;
             end
           end
           P_LOAD: begin
@@ -401,8 +418,10 @@ module eng_seq #(
             end
           end
           P_FINISH: begin
-            ctl_done <= 1'b1;
-            phase    <= P_DONE;
+            if (!load_busy) begin
+              ctl_done <= 1'b1;
+              phase    <= P_DONE;
+            end
           end
           default: begin
           end
@@ -419,27 +438,42 @@ module eng_seq #(
 
   logic finish;
 
-  assign finish = (phase == P_FINISH) && !ctl_pass_start;
+  assign finish = (phase == P_FINISH) && !load_busy && !ctl_pass_start;
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      new_rec.delay[f] = set_finger[f][7:0];
-      new_rec.user[f]  = set_finger[f][9:8];
-      new_rec.en[f]    = set_finger[f][10];
+      d_rec.delay[f] = (f < 4) ? d_low[11*(f%4) +: 8] : d_high[11*(f%4) +: 8];
+      d_rec.user[f]  = (f < 4) ? d_low[11*(f%4)+8 +: 2] : d_high[11*(f%4)+8 +: 2];
+      d_rec.en[f]    = (f < 4) ? d_low[11*(f%4)+10] : d_high[11*(f%4)+10];
     end
-    for (int u = 0; u < USERS; u++) begin
-      new_rec.sf[u]     = (set_ctrl[u][2:0] > 3'd5) ? 3'd5 : set_ctrl[u][2:0];
-      new_rec.zshift[u] = set_ctrl[u][6:3];
-      new_rec.beta[u]   = set_ctrl[u][14:7];
-      new_rec.pmask[u]  = set_pilot[u][9:0];
-      new_rec.pvalue[u] = set_pilot[u][19:10];
-      new_rec.nmod[u]   = n_mod[u];
-      new_rec.active[u] = n_running[u];
-      new_rec.warm[u]   = n_running[u] && n_valid[u];
+    d_rec.pmask[0]  = d_low[44 +: 10];
+    d_rec.pvalue[0] = d_low[54 +: 10];
+    d_rec.pmask[1]  = d_high[44 +: 10];
+    d_rec.pvalue[1] = d_high[54 +: 10];
+    d_rec.sf        = d_sf;
+    d_rec.zshift    = d_zshift;
+    d_rec.beta      = d_beta;
+    d_rec.nmod      = d_nmod;
+    d_rec.active    = d_active;
+    d_rec.warm      = d_warm;
+  end
+
+  // Written by pass B at the preload's end, read by the next pass B
+  always_comb begin
+    x_image[0] = {20'd0, r_c1_neg, r_rec.warm, r_rec.active, r_rec.nmod, r_rec.beta,
+                  r_rec.zshift, r_rec.sf};
+    x_image[1] = r_dec1;
+    x_image[2] = {r_rec.pvalue[0], r_rec.pmask[0], 20'd0, 24'd0};
+    x_image[3] = {r_rec.pvalue[1], r_rec.pmask[1], 20'd0, 24'd0};
+    for (int f = 0; f < FINGERS; f++) begin
+      x_image[2 + f/4][11*(f%4) +: 11] = {r_rec.en[f], r_rec.user[f], r_rec.delay[f]};
     end
   end
 
   logic rec_clk;
+  logic head_clk;
+  logic low_clk;
+  logic high_clk;
 
   eddy_clock_gate u_gate_rec (
     .clk      (clk),
@@ -448,23 +482,78 @@ module eng_seq #(
     .gated_clk(rec_clk)
   );
 
+  eddy_clock_gate u_gate_head (
+    .clk      (clk),
+    .enable   (take_head),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  eddy_clock_gate u_gate_low (
+    .clk      (clk),
+    .enable   (take_low),
+    .scan_en  (scan_en),
+    .gated_clk(low_clk)
+  );
+
+  eddy_clock_gate u_gate_high (
+    .clk      (clk),
+    .enable   (take_high),
+    .scan_en  (scan_en),
+    .gated_clk(high_clk)
+  );
+
   always_ff @(posedge rec_clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_rec    <= '0;
       r_rec    <= '0;
-      x_rec    <= '0;
       r_dec1   <= '0;
       r_c1_neg <= '0;
-      x_dec1   <= '0;
-      x_c1_neg <= '0;
+      x_sf     <= '0;
+      x_warm   <= '0;
     end else begin
-      d_rec    <= ctl_pass_b ? x_rec : new_rec;
       r_rec    <= d_rec;
-      x_rec    <= r_rec;
       r_dec1   <= d_dec1;
       r_c1_neg <= d_c1_neg;
-      x_dec1   <= r_dec1;
-      x_c1_neg <= r_c1_neg;
+      x_sf     <= r_rec.sf;
+      x_warm   <= r_rec.warm;
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_sf     <= '0;
+      d_zshift <= '0;
+      d_beta   <= '0;
+      d_nmod   <= '0;
+      d_active <= '0;
+      d_warm   <= '0;
+    end else if (pass_b) begin
+      {d_warm, d_active, d_nmod, d_beta, d_zshift, d_sf} <= load_data[0 +: 42];
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        d_sf[u]     <= (set_ctrl[u][2:0] > 3'd5) ? 3'd5 : set_ctrl[u][2:0];
+        d_zshift[u] <= set_ctrl[u][6:3];
+        d_beta[u]   <= set_ctrl[u][14:7];
+        d_nmod[u]   <= n_mod[u];
+        d_active[u] <= n_running[u];
+        d_warm[u]   <= n_running[u] && n_valid[u];
+      end
+    end
+  end
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_low <= '0;
+    end else begin
+      d_low <= load_data;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_high <= '0;
+    end else begin
+      d_high <= load_data;
     end
   end
 
@@ -479,17 +568,23 @@ module eng_seq #(
       frame_mod   <= '0;
       est_valid   <= '0;
       cleared     <= '0;
+      init_load   <= '0;
     end else begin
       if (ctl_pass_start) begin
-        d_dec1   <= ctl_pass_b ? x_dec1 : '0;
-        d_c1_neg <= ctl_pass_b ? x_c1_neg : '0;
+        d_dec1   <= '0;
+        d_c1_neg <= '0;
+      end else if (take_head && pass_b) begin
+        d_c1_neg <= load_data[42 +: USERS];
+      end else if (take_dec && pass_b) begin
+        d_dec1 <= load_data;
       end
-      if (pass_a_start) begin
+      if (set_head) begin
         running     <= n_running;
         frame_block <= n_block;
         frame_mod   <= n_mod;
         est_valid   <= n_valid;
         cleared     <= n_cleared;
+        init_load   <= n_load;
       end else if (finish && desp_valid) begin
         for (int u = 0; u < USERS; u++) begin
           if (pass_b) begin

@@ -1,9 +1,11 @@
 // =============================================================================
 // eng_state.sv
-// State SRAM, arbiter, read-word amplitudes and symbol queue
+// State SRAM, arbiter, pass preload and symbol queue
 // =============================================================================
 
-module eng_state (
+module eng_state #(
+  parameter int USERS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -13,6 +15,12 @@ module eng_state (
   input  logic [1:0]  desp_tag,
   output logic        desp_rvalid,
   output logic [1:0]  desp_rtag,
+
+  // Configuration set copy at COMMIT
+  input  logic        copy_req,
+  input  logic [7:0]  copy_addr,
+  input  logic [63:0] copy_wdata,
+  output logic        copy_gnt,
 
   // Weight unit
   input  logic        wgt_req,
@@ -39,6 +47,24 @@ module eng_state (
   output logic [63:0] rdata,
   input  logic [7:0]  gain_beta,
   output logic [63:0] rgain,
+
+  // Pass preload and block state writes
+  input  logic                     pass_start,
+  input  logic                     stage2,
+  input  logic [1:0]               desp_slot,
+  input  logic [1:0]               resp_slot,
+  input  logic [1:0]               set_slot,
+  input  logic                     set_valid,
+  input  logic                     copy_busy,
+  input  logic                     desp_store,
+  input  logic [1:0]               store_slot,
+  input  logic [USERS-1:0][49:0]   code_state,
+  input  logic [3:0][63:0]         x_image,
+  output logic                     load_valid,
+  output logic [2:0]               load_word,
+  output logic [63:0]              load_data,
+  output logic                     code_ready,
+  output logic                     load_busy,
 
   // Symbol queue
   input  logic        push_req,
@@ -84,12 +110,22 @@ module eng_state (
   logic [63:0] mem_wmask;
   logic [63:0] mem_rdata;
 
+  logic        load_req;
+  logic        load_write;
+  logic [7:0]  load_addr;
+  logic [63:0] load_wdata;
+  logic        load_gnt;
+
+  // The copy stands second so that it ends within 8 cycles of COMMIT, and the
+  // preload last so that no access of release 1.0.1 waits for it
   always_comb begin
+    copy_gnt   = 1'b0;
     wgt_gnt    = 1'b0;
     est_gnt    = 1'b0;
     push_gnt   = 1'b0;
     resp_gnt   = 1'b0;
     pop_gnt    = 1'b0;
+    load_gnt   = 1'b0;
     mem_enable = 1'b0;
     mem_write  = 1'b0;
     mem_addr   = '0;
@@ -98,6 +134,12 @@ module eng_state (
     if (desp_req) begin
       mem_enable = 1'b1;
       mem_addr   = desp_addr;
+    end else if (copy_req) begin
+      copy_gnt   = 1'b1;
+      mem_enable = 1'b1;
+      mem_write  = 1'b1;
+      mem_addr   = copy_addr;
+      mem_wdata  = copy_wdata;
     end else if (wgt_req) begin
       wgt_gnt    = 1'b1;
       mem_enable = 1'b1;
@@ -125,6 +167,12 @@ module eng_state (
       pop_gnt    = 1'b1;
       mem_enable = 1'b1;
       mem_addr   = {2'b00, rd_ptr[6:1]};
+    end else if (load_req) begin
+      load_gnt   = 1'b1;
+      mem_enable = 1'b1;
+      mem_write  = load_write;
+      mem_addr   = load_addr;
+      mem_wdata  = load_wdata;
     end
   end
 
@@ -149,6 +197,7 @@ module eng_state (
   logic [1:0] resp_t;
   logic [1:0] pop_v;
   logic [1:0] pop_h;
+  logic [1:0] load_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +208,7 @@ module eng_state (
       resp_t <= '0;
       pop_v  <= '0;
       pop_h  <= '0;
+      load_v <= '0;
       rdata  <= '0;
     end else begin
       desp_v <= {desp_v[0], desp_req};
@@ -168,6 +218,7 @@ module eng_state (
       resp_t <= {resp_t[0], resp_tag};
       pop_v  <= {pop_v[0], pop_gnt};
       pop_h  <= {pop_h[0], rd_ptr[0]};
+      load_v <= {load_v[0], load_gnt && !load_write};
       rdata  <= mem_rdata;
     end
   end
@@ -179,6 +230,115 @@ module eng_state (
   assign resp_rtag   = resp_t[1];
   assign pop_rvalid  = pop_v[1];
   assign pop_half    = pop_h[1];
+
+  // ---------------------------------------------------------------------------
+  // Pass preload
+  // ---------------------------------------------------------------------------
+
+  // Words 0 to 7 are read in this order at every pass start: the respread's
+  // code states, the despread's code states, then the configuration set
+  // (pass A) or the block record (pass B). Pass A then writes the despread's
+  // code states back, and pass B writes the respread's block record.
+  localparam logic [7:0] CODE_BASE = 8'hC0;
+  localparam logic [7:0] SET_BASE  = 8'hD0;
+  localparam logic [7:0] X_BASE    = 8'hE0;
+
+  logic                    load_active;
+  logic [3:0]              load_step;
+  logic [2:0]              load_count;
+  logic                    load_reads;
+  logic [1:0]              store_pending;
+  logic                    x_valid;
+  logic [3:0][USERS-1:0]   code_valid;
+  logic                    word_zero;
+  logic [3:0]              last_step;
+  logic                    write_user;
+
+  assign load_reads = !load_step[3];
+  assign last_step  = stage2 ? 4'd11 : 4'd9;
+  assign write_user = load_active ? load_step[0] : !store_pending[0];
+
+  // The configuration set is read only once its copy has ended
+  always_comb begin
+    load_req   = 1'b0;
+    load_write = 1'b0;
+    load_addr  = '0;
+    load_wdata = '0;
+    if (load_active) begin
+      load_req   = !(load_step[3:2] == 2'b01 && !stage2 && copy_busy);
+      load_write = !load_reads;
+      case (load_step)
+        4'd0, 4'd1: load_addr = CODE_BASE | {5'd0, resp_slot, load_step[0]};
+        4'd2, 4'd3: load_addr = CODE_BASE | {5'd0, desp_slot, load_step[0]};
+        4'd4, 4'd5, 4'd6, 4'd7: load_addr = stage2 ? (X_BASE | {6'd0, load_step[1:0]})
+                                                   : (SET_BASE | {4'd0, set_slot, load_step[1:0]});
+        4'd8, 4'd9: load_addr = stage2 ? (X_BASE | {6'd0, load_step[1:0]})
+                                       : (CODE_BASE | {5'd0, desp_slot, load_step[0]});
+        default: load_addr = X_BASE | {6'd0, load_step[1:0]};
+      endcase
+      load_wdata = stage2 ? x_image[load_step[1:0]] : {14'd0, code_state[write_user]};
+    end else if (store_pending != '0) begin
+      load_req   = 1'b1;
+      load_write = 1'b1;
+      load_addr  = CODE_BASE | {5'd0, store_slot, write_user};
+      load_wdata = {14'd0, code_state[write_user]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_active   <= 1'b0;
+      load_step     <= '0;
+      load_count    <= '0;
+      store_pending <= '0;
+      x_valid       <= 1'b0;
+      code_valid    <= '0;
+    end else begin
+      if (pass_start) begin
+        load_active <= 1'b1;
+        load_step   <= '0;
+      end else if (load_gnt && load_active) begin
+        load_step <= load_step + 4'd1;
+        if (load_step == last_step) begin
+          load_active <= 1'b0;
+        end
+        if (load_step == 4'd11) begin
+          x_valid <= 1'b1;
+        end
+        if (load_write && !stage2) begin
+          code_valid[desp_slot][load_step[0]] <= 1'b1;
+        end
+      end
+
+      if (pass_start) begin
+        load_count <= '0;
+      end else if (load_v[1]) begin
+        load_count <= load_count + 3'd1;
+      end
+
+      if (desp_store) begin
+        store_pending <= '1;
+      end else if (load_gnt && !load_active) begin
+        store_pending[write_user]        <= 1'b0;
+        code_valid[store_slot][write_user] <= 1'b1;
+      end
+    end
+  end
+
+  // Words that no write has reached since the reset read as 0
+  always_comb begin
+    case (load_count)
+      3'd0, 3'd1: word_zero = !code_valid[resp_slot][load_count[0]];
+      3'd2, 3'd3: word_zero = !code_valid[desp_slot][load_count[0]];
+      default:    word_zero = stage2 ? !x_valid : !set_valid;
+    endcase
+  end
+
+  assign load_valid = load_v[1];
+  assign load_word  = load_count;
+  assign load_data  = word_zero ? 64'd0 : rdata;
+  assign code_ready = load_v[1] && load_count == 3'd1;
+  assign load_busy  = load_active || load_v != '0 || store_pending != '0;
 
   // ---------------------------------------------------------------------------
   // Amplitudes of the read word, shared by the despread and the respread
