@@ -176,10 +176,9 @@ module eddy_engine #(
   logic [39:0]                 seg_ctx;
   logic                        rot_tail;
 
-  logic                        lane_valid;
-  logic [2:0]                  lane;
-  logic [11:0]                 lane_w;
-  logic [39:0]                 lane_ctx;
+  logic                        dpcch_valid;
+  logic [1:0]                  dpcch_user;
+  logic [32:0]                 dpcch_prod;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -418,14 +417,13 @@ module eddy_engine #(
     .user_send  (desp_send),
     .seg_done   (seg_done),
     .seg_ctx    (seg_ctx),
-    .tail_d     (tail[159:0]),
+    .tail       (tail),
     .w0_valid   (desp_rvalid && desp_rtag == 2'd1),
     .w1_valid   (desp_rvalid && desp_rtag == 2'd2),
     .w_data     (mem_rdata),
-    .lane_valid (lane_valid),
-    .lane       (lane),
-    .lane_w     (lane_w),
-    .lane_ctx   (lane_ctx),
+    .dpcch_valid(dpcch_valid),
+    .dpcch_user (dpcch_user),
+    .dpcch_prod (dpcch_prod),
     .push_req   (push_req),
     .push_data  (push_data),
     .push_gnt   (push_gnt),
@@ -448,10 +446,9 @@ module eddy_engine #(
     .pilot_mask (desp_pmask),
     .pilot_value(desp_pvalue),
     .slot_symbol(desp_nmod),
-    .lane_valid (lane_valid),
-    .lane       (lane),
-    .lane_w     (lane_w),
-    .lane_ctx   (lane_ctx),
+    .dpcch_valid(dpcch_valid),
+    .dpcch_user (dpcch_user),
+    .dpcch_prod (dpcch_prod),
     .tail_c     (tail[319:160]),
     .est_start  (est_start),
     .rot_tail   (rot_tail),

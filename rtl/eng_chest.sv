@@ -20,10 +20,10 @@ module eng_chest #(
   input  logic [USERS-1:0][9:0]      pilot_value,
   input  logic [USERS-1:0][3:0]      slot_symbol,
 
-  input  logic                       lane_valid,
-  input  logic [2:0]                 lane,
-  input  logic [11:0]                lane_w,
-  input  logic [39:0]                lane_ctx,
+  // DPCCH products from the combine's multiplier
+  input  logic                       dpcch_valid,
+  input  logic [1:0]                 dpcch_user,
+  input  logic [32:0]                dpcch_prod,
   input  logic [159:0]               tail_c,
 
   input  logic                       est_start,
@@ -44,63 +44,17 @@ module eng_chest #(
   // DPCCH decision sums
   // ---------------------------------------------------------------------------
 
-  logic [20:0] y_sel;
-  logic        lane_en;
-
-  assign lane_en = lane_valid && lane_ctx[6] && lane_ctx[24];
-  assign y_sel   = lane[0] ? -21'($signed(tail_c[20*{lane[2:1], 1'b0} +: 20]))
-                           :  21'($signed(tail_c[20*{lane[2:1], 1'b1} +: 20]));
-
-  logic        m0_en;
-  logic [1:0]  m0_user;
-  logic [11:0] m0_w;
-  logic [20:0] m0_y;
-  logic        m1_en;
-  logic [1:0]  m1_user;
-  logic [23:0] m1_lo;
-  logic [21:0] m1_hi;
-  logic        m2_en;
-  logic [1:0]  m2_user;
-  logic [32:0] m2_prod;
-
   logic [USERS-1:0][40:0] zc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_en   <= 1'b0;
-      m0_user <= '0;
-      m0_w    <= '0;
-      m0_y    <= '0;
-      m1_en   <= 1'b0;
-      m1_user <= '0;
-      m1_lo   <= '0;
-      m1_hi   <= '0;
-      m2_en   <= 1'b0;
-      m2_user <= '0;
-      m2_prod <= '0;
-      zc      <= '0;
+      zc <= '0;
+    end else if (pass_start) begin
+      zc <= '0;
     end else begin
-      m0_en   <= lane_en;
-      m0_user <= lane_ctx[5:4];
-      m0_w    <= lane_w;
-      m0_y    <= y_sel;
-
-      m1_en   <= m0_en;
-      m1_user <= m0_user;
-      m1_lo   <= 24'($signed(m0_w) * $signed({1'b0, m0_y[10:0]}));
-      m1_hi   <= 22'($signed(m0_w) * $signed(m0_y[20:11]));
-
-      m2_en   <= m1_en;
-      m2_user <= m1_user;
-      m2_prod <= (33'($signed(m1_hi)) <<< 11) + 33'($signed(m1_lo));
-
-      if (pass_start) begin
-        zc <= '0;
-      end else begin
-        for (int u = 0; u < USERS; u++) begin
-          if (m2_en && m2_user == 2'(u)) begin
-            zc[u] <= zc[u] + 41'($signed(m2_prod));
-          end
+      for (int u = 0; u < USERS; u++) begin
+        if (dpcch_valid && dpcch_user == 2'(u)) begin
+          zc[u] <= zc[u] + 41'($signed(dpcch_prod));
         end
       end
     end
@@ -217,9 +171,6 @@ module eng_chest #(
     end
   end
 
-  assign busy = m0_en || m1_en || m2_en;
-
-  logic unused_ctx;
-  assign unused_ctx = ^{lane_ctx[39:25], lane_ctx[23:7], lane_ctx[3:0]};
+  assign busy = dpcch_valid;
 
 endmodule

@@ -19,16 +19,16 @@ module eng_combine #(
 
   input  logic                     seg_done,
   input  logic [39:0]              seg_ctx,
-  input  logic [159:0]             tail_d,
+  input  logic [319:0]             tail,
 
   input  logic                     w0_valid,
   input  logic                     w1_valid,
   input  logic [63:0]              w_data,
 
-  output logic                     lane_valid,
-  output logic [2:0]               lane,
-  output logic [11:0]              lane_w,
-  output logic [39:0]              lane_ctx,
+  // DPCCH products of the channel estimate, from the same multiplier
+  output logic                     dpcch_valid,
+  output logic [1:0]               dpcch_user,
+  output logic [32:0]              dpcch_prod,
 
   output logic                     push_req,
   output logic [31:0]              push_data,
@@ -47,7 +47,8 @@ module eng_combine #(
   logic        seq_active;
   logic [2:0]  seq_lane;
   logic [11:0] w_sel;
-  logic [19:0] yd_sel;
+  logic [20:0] y_sel;
+  logic        lane_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,15 +101,16 @@ module eng_combine #(
   end
 
   logic [2:0] lane_now;
+  logic       lane_dpcch;
 
-  assign lane_now = seg_done ? 3'd0 : seq_lane;
-  assign w_sel    = lane_now[2] ? w1[12*lane_now[1:0] +: 12] : w0[12*lane_now[1:0] +: 12];
-  assign yd_sel   = tail_d[20*lane_now +: 20];
-
+  // In the DPCCH round lane 2a takes YcQ and lane 2a+1 takes -YcI of antenna a
+  assign lane_now   = seg_done ? 3'd0 : seq_lane;
+  assign lane_dpcch = seg_ctx[24];
+  assign w_sel      = lane_now[2] ? w1[12*lane_now[1:0] +: 12] : w0[12*lane_now[1:0] +: 12];
+  assign y_sel      = !lane_dpcch ? 21'($signed(tail[20*lane_now +: 20]))
+                    : lane_now[0] ? -21'($signed(tail[160 + 20*{lane_now[2:1], 1'b0} +: 20]))
+                    :                21'($signed(tail[160 + 20*{lane_now[2:1], 1'b1} +: 20]));
   assign lane_valid = seg_done || seq_active;
-  assign lane       = lane_now;
-  assign lane_w     = w_sel;
-  assign lane_ctx   = seg_ctx;
 
   // ---------------------------------------------------------------------------
   // Multiply and accumulate
@@ -116,25 +118,28 @@ module eng_combine #(
 
   logic        m0_valid;
   logic        m0_en;
+  logic        m0_dpcch;
   logic        m0_end;
   logic [1:0]  m0_user;
   logic [4:0]  m0_round;
   logic [11:0] m0_w;
-  logic [19:0] m0_yd;
+  logic [20:0] m0_y;
 
   logic        m1_valid;
   logic        m1_en;
+  logic        m1_dpcch;
   logic        m1_end;
   logic [1:0]  m1_user;
   logic [4:0]  m1_round;
-  logic [22:0] m1_lo;
+  logic [23:0] m1_lo;
   logic [21:0] m1_hi;
 
   logic        m2_en;
+  logic        m2_dpcch;
   logic        m2_end;
   logic [1:0]  m2_user;
   logic [4:0]  m2_round;
-  logic [31:0] m2_prod;
+  logic [32:0] m2_prod;
 
   logic        lane_en;
   logic        lane_end;
@@ -147,19 +152,22 @@ module eng_combine #(
     if (!rst_n) begin
       m0_valid <= 1'b0;
       m0_en    <= 1'b0;
+      m0_dpcch <= 1'b0;
       m0_end   <= 1'b0;
       m0_user  <= '0;
       m0_round <= '0;
       m0_w     <= '0;
-      m0_yd    <= '0;
+      m0_y     <= '0;
       m1_valid <= 1'b0;
       m1_en    <= 1'b0;
+      m1_dpcch <= 1'b0;
       m1_end   <= 1'b0;
       m1_user  <= '0;
       m1_round <= '0;
       m1_lo    <= '0;
       m1_hi    <= '0;
       m2_en    <= 1'b0;
+      m2_dpcch <= 1'b0;
       m2_end   <= 1'b0;
       m2_user  <= '0;
       m2_round <= '0;
@@ -167,25 +175,28 @@ module eng_combine #(
     end else begin
       m0_valid <= lane_valid;
       m0_en    <= lane_valid && lane_en;
+      m0_dpcch <= lane_valid && seg_ctx[6] && lane_dpcch;
       m0_end   <= lane_valid && lane_end;
       m0_user  <= seg_ctx[5:4];
       m0_round <= seg_ctx[36:32];
       m0_w     <= w_sel;
-      m0_yd    <= yd_sel;
+      m0_y     <= y_sel;
 
       m1_valid <= m0_valid;
       m1_en    <= m0_en;
+      m1_dpcch <= m0_dpcch;
       m1_end   <= m0_end;
       m1_user  <= m0_user;
       m1_round <= m0_round;
-      m1_lo    <= 23'($signed(m0_w) * $signed({1'b0, m0_yd[9:0]}));
-      m1_hi    <= 22'($signed(m0_w) * $signed(m0_yd[19:10]));
+      m1_lo    <= 24'($signed(m0_w) * $signed({1'b0, m0_y[10:0]}));
+      m1_hi    <= 22'($signed(m0_w) * $signed(m0_y[20:11]));
 
       m2_en    <= m1_en;
+      m2_dpcch <= m1_dpcch;
       m2_end   <= m1_end;
       m2_user  <= m1_user;
       m2_round <= m1_round;
-      m2_prod  <= (32'($signed(m1_hi)) <<< 10) + 32'($signed(m1_lo));
+      m2_prod  <= (33'($signed(m1_hi)) <<< 11) + 33'($signed(m1_lo));
     end
   end
 
@@ -325,10 +336,14 @@ module eng_combine #(
     end
   end
 
+  assign dpcch_valid = m2_dpcch;
+  assign dpcch_user  = m2_user;
+  assign dpcch_prod  = m2_prod;
+
   assign busy = lane_valid || m0_valid || m1_valid || m2_en || m2_end || snap_go
              || (dstate != D_IDLE);
 
   logic unused_ctx;
-  assign unused_ctx = ^{block[11:7], w_data[63:48], seg_ctx[39:37], seg_ctx[31:26], seg_ctx[24:23], seg_ctx[21:7], seg_ctx[3:0]};
+  assign unused_ctx = ^{block[11:7], w_data[63:48], seg_ctx[39:37], seg_ctx[31:26], seg_ctx[23], seg_ctx[21:7], seg_ctx[3:0]};
 
 endmodule

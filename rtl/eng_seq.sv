@@ -390,13 +390,13 @@ module eng_seq #(
           P_DESPREAD: begin
             seg_ph <= seg_ph + 3'd1;
             if (seg_ph == 3'd7) begin
-              if (seg_f == FB'(FINGERS - 1) || seg_s == 6'd32) begin
+              if (seg_f == FB'(FINGERS - 1) || seg_s == 6'd33) begin
                 seg_f <= '0;
                 seg_s <= seg_s + 6'd1;
               end else begin
                 seg_f <= seg_f + FB'(1);
               end
-              if (seg_s == 6'd32) begin
+              if (seg_s == 6'd33) begin
                 desp_store <= !pass_b;
                 tail_wait  <= '0;
                 phase      <= P_TAIL;
@@ -612,6 +612,8 @@ module eng_seq #(
   logic [7:0]    i_delay;
   logic [1:0]    i_user;
   logic          i_part;
+  logic          i_rotate;
+  logic          i_dpcch;
   logic [2:0]    i_owned;
   logic [2:0]    i_chip;
   logic [7:0]    i_k;
@@ -626,6 +628,10 @@ module eng_seq #(
   assign i_user  = d_rec.user[seg_f];
   assign i_part  = desp_part[seg_f];
   assign i_real  = (seg_s < 6'd32);
+  // Round 32 reads no samples. It only turns the accumulator file, one finger
+  // a segment, so that the DPCCH sums pass the shared multiplier.
+  assign i_rotate = (seg_s < 6'd33);
+  assign i_dpcch  = (seg_s == 6'd32);
   // The request is registered, so it serves the bank owned in the next cycle
   assign i_owned = ctl_slot + 3'd1 + {eng_id, 1'b0};
   assign i_chip  = i_owned - i_delay[3:1];
@@ -645,11 +651,11 @@ module eng_seq #(
     i_ctx[18:16]   = i_sf;
     i_ctx[19]      = (i_user < 2'(USERS)) ? d_dec1[i_user][i_sym] : 1'b0;
     i_ctx[20]      = (i_user < 2'(USERS)) ? d_c1_neg[i_user] : 1'b0;
-    i_ctx[21]      = (seg_s[4:0] & i_mask) == 5'd0;
-    i_ctx[22]      = (seg_s[4:0] & i_mask) == i_mask;
+    i_ctx[21]      = i_real && (seg_s[4:0] & i_mask) == 5'd0;
+    i_ctx[22]      = i_real && (seg_s[4:0] & i_mask) == i_mask;
     i_ctx[23]      = (seg_s == 6'd0);
-    i_ctx[24]      = (seg_s == 6'd31);
-    i_ctx[25]      = (seg_f == FB'(FINGERS - 1));
+    i_ctx[24]      = i_dpcch;
+    i_ctx[25]      = i_real && (seg_f == FB'(FINGERS - 1));
     i_ctx[30:26]   = i_sym;
     i_ctx[36:32]   = seg_s[4:0];
   end
@@ -684,9 +690,9 @@ module eng_seq #(
     end else begin
       bank_req_valid <= issue && i_real && i_part;
       bank_req_addr  <= {desp_block[2:0], 9'd0} + {4'd0, i_delay} + {3'd0, i_k, 1'b0};
-      tag_seg        <= issue && i_real;
-      tag_part       <= i_part;
-      tag_first      <= issue && i_real && (seg_ph == 3'd0);
+      tag_seg        <= issue && i_rotate;
+      tag_part       <= i_part && i_real;
+      tag_first      <= issue && i_rotate && (seg_ph == 3'd0);
       tag_last       <= (seg_ph == 3'd7);
       tag_s1_neg     <= i_chips[2*i_chip];
       tag_s2_neg     <= i_chips[2*i_chip+1];
