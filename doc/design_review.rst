@@ -5,7 +5,8 @@ Eddy-PIC design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
 cases S1 to S4, a review of the signed-off layout at ``FINGERS`` = 12
-added C1 to C7, and a review of release 1.0 added D1 to D4. Each finding below has the case that fails, its severity,
+added C1 to C7, a review of release 1.0 added D1 to D4, and the review of
+the plan of release 1.1 added the P rows. Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -110,6 +111,12 @@ D4     The engine holds 9,252 flops, and its 3,316      minor     None in releas
        flops behind no clock gate clock through the               release: idle gating of those flops and the state   the engines' idle cycles in the workload)
        2,867 idle cycles of each period, about 20 of              moved into the state SRAM, for an engine of 24 mW
        the engine's 33.5 mW.                                      and 44,000 cells.
+P4     The state moved into the state SRAM does not     serious   About 1,050 bits in 26 words, with ``d_rec`` and    every bench run, bit-exact (``reset_core``,
+       fit and is not ready at the pass start. 17                 ``r_rec`` kept in flops. A preload at each pass     ``reset_min`` and ``config`` among them);
+       words hold 1,088 bits against the 1,400                    start reads the respread's code states first, the   ``FIGURE block_cycles``; run 036 (state probe
+       stated, and the single-port SRAM gives the                 respread and the weights wait for it, and the       of the workload)
+       respread's first code state in cycle 2 and                 cycle and access tables count it (specification
+       the last word about cycle 20.                              3, 3.1 and 5.6).
 =====  ===============================================  ========  ==================================================  ==============================================
 
 2 Points settled in the specification
@@ -127,7 +134,8 @@ reset must stay low for at least 4 cycles of its own clock (specification
 ========================
 
 The sign-off's mutant check was run at seeds 0, 2 and 3 at both levels
-(run 031). Every survivor that changes no specified state or output within
+(run 031), and at seed 0 at the engine once its state had moved into the
+state SRAM (run 036), whose numbers the engine's seed-0 rows give. Every survivor that changes no specified state or output within
 a bench run is listed in the following table with its reason. A mutant is
 named by its level, its number and, in parentheses, the seed of its draw.
 "Ports equal" means that a copy of the RTL with the mutant put in by hand
@@ -224,7 +232,10 @@ top 104 (3)  rtl/eng_seq.sv:173         frame-end test stuck at 0 for   The code
                                         engine 3's code reload          The longest run holds 14.                             1.23 million cycles
 top 107 (3)  rtl/eng_seq.sv:173         engine 1's frame block set to   As for top 104 (3), the frame end comes after 150     a run of over 150 blocks
                                         4 instead of 0 at a frame end   blocks.
-eng 26 (0)   rtl/eng_seq.sv:471         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 29 (0)   rtl/eng_seq.sv:560         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 96 (0)   rtl/eng_cfg.sv:247         copy_busy never reset           A copy from the reset writes the zero shadow set      none, a set slot is read only
+                                                                        into a slot that no valid set names, and ends after   after its own copy
+                                                                        at most 4 grants, long before the first pass.
 eng 97 (0)   rtl/eng_respread.sv:272    fetch_beta taken in a pass-     No fetch starts in that cycle, because the walk of    a pass that starts before its
                                         start cycle                     the pass before has ended. Ports equal in all twelve  respread's walk ends
                                                                         runs.

@@ -232,8 +232,10 @@ the count of the block that a strobe (or the flywheel) has just opened.
 until the next pass starts. In pass A of period m the despread block is m
 and the respread block is m-2. In pass B they are m-1 and m. The engine
 raises ``ctl_done`` one cycle after it has stored the last decision of the
-pass (two cycles after ``ctl_pass_start`` when the despread block is not
-valid), and holds it until the cycle after the next ``ctl_pass_start``. The top starts the next
+pass and the preload of the state SRAM has ended (11 to 15 cycles after
+``ctl_pass_start`` when the despread block is not valid), and holds it until
+the cycle after the next ``ctl_pass_start``. Passes alternate A and B, and
+the first after a core reset is a pass A. The top starts the next
 pass only after every engine's ``ctl_done`` and its own drain are complete.
 
 3.2 Inverse covariance broadcast
@@ -273,7 +275,10 @@ have the sample word format.
 ----------------
 
 ``reg_valid`` is a one-cycle pulse, and the engine answers with ``reg_ack`` in
-the next cycle. A new access may follow in the cycle after ``reg_ack``.
+the next cycle. A new access may follow in the cycle after ``reg_ack``, except
+after a write to ``COMMIT``, which the engine copies into its state SRAM in
+the 8 cycles that follow it. No access may come in those cycles. The top's
+register crossing spaces the accesses to one engine further apart than that.
 
 3.6 Symbols
 -----------

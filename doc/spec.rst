@@ -41,14 +41,17 @@ Unit               Function
 ``eng_respread``   regeneration amplitudes times code chips into the ring
 ``eng_despread``   one finger-chip per cycle, four antennas, DPDCH and DPCCH,
                    finger accumulator file, stage-2 add-back
-``eng_combine``    weighted finger sum per symbol, decision, soft output
+``eng_combine``    weighted finger sum per symbol, decision, soft output, the
+                   multiplier that the DPCCH decision shares
 ``eng_weight``     w = X h per finger from the broadcast inverse
-``eng_chest``      channel estimates from the DPCCH sums, DPCCH decision
-``eng_code``       long scrambling codes, despread and respread states,
-                   block-start states, OVSF chips
+``eng_chest``      channel estimates from the DPCCH sums, DPCCH decision sums
+``eng_code``       long scrambling codes, despread and respread states, OVSF
+                   chips
 ``eng_state``      RM_IHPSG13_1P_256x64_c2_bm_bist: weights, estimates,
-                   decisions, symbol queue; one set of gain units on its
-                   read word for the amplitudes G
+                   block-start code states, configuration sets, block
+                   record, symbol queue; its arbiter and the pass preload;
+                   one set of gain units on its read word for the
+                   amplitudes G
 ``eng_seq``        segment order, bank-slot rotation, request addresses, passes
 ``eng_cfg``        shadow registers, commit, block configuration sets, latency
                    monitor, status
@@ -167,23 +170,30 @@ Item                                                F = 8     F = 12    F = 13  
 solve and broadcast of the inverse                  240       240       240       240
 weights, 25 cycles per finger                       200       300       325       350
 despread, F x 256 finger-chips                      2,048     3,072     3,328     3,584
+DPCCH decision round, F x 8                         64        96        104       112
 estimate and decision tail                          80        80        80        80
-despread path                                       2,568     3,692     3,973     4,254
+despread path                                       2,632     3,788     4,077     4,366
+preload of the respread's code states               4         4         4         4
 respread, F x 256 read-add-writes                   2,048     3,072     3,328     3,584
 drain beats in respread bubbles, 8 a round          256       256       256       256
 drain tail, 128 beats and the ring pipeline         340       340       340       340
 join, pulse filter and bank write flush             25        25        25        25
-respread path                                       2,669     3,693     3,949     4,205
-pass, the longer path                               2,669     3,693     3,973     4,254
-period, two passes                                  5,338     7,386     7,946     8,508
-margin against 8,192 cycles                         34.8%     9.8%      3.0%      -3.9%
+respread path                                       2,673     3,697     3,953     4,209
+pass, the longer path                               2,673     3,788     4,077     4,366
+period, two passes                                  5,346     7,576     8,154     8,732
+margin against 8,192 cycles                         34.7%     7.5%      0.5%      -6.6%
 ==================================================  ========  ========  ========  ========
 
-The design meets the block rate up to F = 13. At F = 14 the period would run
-316 cycles over, so that size is not offered. ``FINGERS`` is 8, where the
-respread path is the longer one. The bench's workload run measures 5,324
-cycles a period at F = 8 (pass A 2,669, pass B 2,655), and measured 7,387
-at F = 12.
+The design meets the block rate up to F = 13, with 38 cycles to spare at
+that size. At F = 14 the period would run 540 cycles over, so that size is
+not offered. ``FINGERS`` is 8, where the respread path is the longer one.
+The bench's workload run measures 5,333 cycles a period at F = 8. Before
+the state moved into the state SRAM it measured 5,324, and 7,387 at F = 12.
+
+The rest of the preload (section 5.6) runs beside the solve and the
+broadcast, which take longer, so it adds nothing to the despread path. The
+DPCCH decision round passes every finger's DPCCH sums through the combine's
+multiplier once the last symbol of the pass is decided (section 5.7).
 
 A drain bubble is a cycle in which the respread issues no ring read. It frees
 port A for one position and, three cycles later, port B for the next, so one
@@ -196,12 +206,38 @@ take 256 cycles of the tail. The period's cycle count is reported in
 3.1 State SRAM accesses
 -----------------------
 
-The state SRAM takes one access a cycle. Its busiest case is SF 8 in stage 2,
-in which each finger-segment of 8 cycles needs the finger's weights (2
-words), its stage-1 amplitudes for the add-back (1 word) and, once a symbol
-round, the decision and queue words of its user. That is at most 4 of 8
-cycles, or 50%, against a limit of 75%. One finger's four antennas are packed
-into one 64-bit word for the channel estimates.
+The state SRAM takes one access a cycle. A fixed priority decides between
+the requests of a cycle, and the read word is registered two cycles after
+the grant. The accesses are listed in the following table, highest priority
+first, with their count in the busiest 8-cycle finger-segment of a stage-2
+despread at SF 8.
+
+=============================  ===========================================  ===========
+Access                         When                                         Per segment
+=============================  ===========================================  ===========
+despread reads                 weights (2) and stage-1 amplitudes (1) of    3
+                               each finger, served in the cycle asked
+copy of a committed set        4 writes after each ``COMMIT``               0
+weight unit                    one read and two writes a finger, before     0
+                               the despread
+estimate writes                two a finger, after the despread             0
+symbol queue writes            one a decided symbol of a warm user          1
+respread amplitude reads       one or two a segment of the respread         2
+symbol queue reads             one a symbol word                            1
+preload and state writes       10 or 12 at each pass start, and 2 after     0
+                               the despread of pass A
+=============================  ===========================================  ===========
+
+The despread's own load is 3 of 8 cycles in stage 2 and 2 of 8 in stage 1.
+The load is counted over a round of 64 cycles, which holds a symbol of every
+user at SF 8, and must stay under 75% of them. In the sustained workload the
+busiest 64 cycles of a despread take 36 accesses (56%) and the despread as a
+whole 41% of its cycles, on the busiest engine. A single segment can be full
+when the respread and the symbol port ask in it, and the requests that lose
+a cycle wait for the next free one. Nothing of the preload meets a despread
+read, because the despread starts only after the preload has ended. One
+finger's four antennas are packed into one 64-bit word for the channel
+estimates.
 
 4 Processing
 ============
@@ -511,6 +547,104 @@ read one of its four banks, write the residual to another and write a
 sample to a third. A sample write goes before a residual read of the same
 bank, and a residual write goes before a sample write of the same bank.
 
+5.6 State SRAM
+--------------
+
+The state SRAM is one RM_IHPSG13_1P_256x64_c2_bm_bist. Its words are
+assigned as listed in the following table, with f a finger, k a block slot
+(the block count modulo 4), u a local user and s a configuration set slot.
+Addresses are decimal.
+
+=================  ===========================================  ====================  =========================
+Address            Content                                      Written by            Read by
+=================  ===========================================  ====================  =========================
+0 to 47            symbol queue, two 32-bit words a line        combine               symbol port
+48 + f             latest channel estimate                      estimate              weights (stage 1)
+64 + 2f, 65 + 2f   weights, antennas 0 and 1, then 2 and 3      weights               despread
+96 + f             stage-2 channel estimate                     estimate (stage 2)    respread (pass A)
+128 + 16k + f      stage-1 channel estimate of block slot k     estimate (stage 1)    weights, despread,
+                                                                                      respread
+192 + 2k + u       block-start code state of block slot k       preload (pass A),     preload
+                                                                end of the pass-A
+                                                                despread
+208 + 4s + w       word w of configuration set slot s (0 to 2)  copy after COMMIT     preload (pass A)
+224 to 227         record of block m-1                          preload (pass B)      preload (pass B)
+=================  ===========================================  ====================  =========================
+
+The words from 192 on are laid out for F = 8 and two users, as listed in the
+following table. Set word w stands at 208 + 4s + w and record word w at
+224 + w. A code state is {Y, X} of section 4.3. A finger field is
+{``enable``, ``user``, ``delay``} (11 bits), and a user's control field is
+``USER_CTRL_u`` as its shadow register holds it: ``sf_code`` [2:0],
+``zshift`` [6:3], ``beta`` [14:7] and ``enable`` [15].
+
+==========  ===========================================================================
+Word        Bits
+==========  ===========================================================================
+code        [49:0] code state, [63:50] zero
+set 0       [15:0] and [31:16] control of users 0 and 1, [43:32] and [55:44] frame block
+            of users 0 and 1 (``USER_FRAME_u``), [63:56] zero
+set 1       [23:0] and [47:24] code numbers of users 0 and 1, [63:48] zero
+set 2       [43:0] fingers 0 to 3 at 11f, [53:44] pilot mask and [63:54] pilot values of
+            user 0
+set 3       as set 2 for fingers 4 to 7 and user 1
+record 0    [5:0] ``sf_code`` (clamped to 5), [13:6] ``zshift``, [29:14] ``beta``, [37:30]
+            DPCCH symbol index n mod 10, [39:38] active, [41:40] warm, [43:42] stage-1
+            DPCCH decision c negative, each 3, 4, 8, 4, 1, 1 and 1 bits a user
+record 1    [31:0] and [63:32] stage-1 decisions a(j) negative of users 0 and 1
+record 2    as set 2, from the block's record
+record 3    as set 3, from the block's record
+==========  ===========================================================================
+
+A COMMIT write copies the shadow set into the set slot that neither waiting
+set uses, and the strobe that takes the commit makes it the new set. A
+strobe without a commit makes the new set the old one as well, with its
+marks cleared. So the slot numbers, the marks and a valid bit of each
+waiting set stay in flops, with the block count of the new set (``tag_new``).
+The copy ends within 8 cycles of the COMMIT write (interface, section 3.5).
+
+Every pass start is followed by a preload of 8 reads in a fixed order, and
+the data of each is registered two cycles after its grant. The first two
+words are the respread's code states, for the block slot of its block. The
+respread's set-up follows the cycle in which the second is registered, 5
+cycles after ``ctl_pass_start`` when no other access takes the SRAM, which
+is 4 later than without a preload. The despread's code states follow. Pass A
+then reads the configuration set of block m, and pass B the record of block
+m-1 into the despread's block record. In pass A a user whose frame starts
+takes the frame-start state in place of its stored one, and the preload
+writes both users' despread states back to slot m. In pass B it writes the
+respread's record (block m) to addresses 224 to 227 after reading them. The
+preload is over 11 cycles after ``ctl_pass_start`` in pass A and 13 in pass
+B when nothing else takes the SRAM, and within 15 in the sustained workload.
+At the end of the pass-A despread the two despread states are written to
+slot m+1.
+
+The state SRAM has no reset. A valid bit in flops for each code state, each
+waiting set and the record, cleared by a core reset and set by the word's
+write, makes a word that has not been written since the reset read as 0,
+the value that its registers held in release 1.0.1. The configuration set is
+read only once its copy has ended. The weights start only after the
+preload, and ``ctl_done`` rises only once the preload and the state writes
+of the pass have ended.
+
+Fields that logic reads in the cycle of ``ctl_pass_start`` keep a copy in
+flops. These are ``sf_code`` and warm of block m-1 (8 bits), which the room
+check of the symbol queue reads at the start of pass B (interface, section
+1.2).
+
+5.7 Shared multiplier
+---------------------
+
+The combine's multiplier takes a 12-bit weight and a 21-bit operand in two
+partial products and gives the 33-bit product two cycles later. After the
+32 rounds of a pass the despread runs a round of F segments that reads no
+samples and only turns the accumulator file, one finger a segment. In it the
+lane sequencer passes each taking part finger's weights and DPCCH sums
+through the multiplier (YcQ for an I weight, -YcI for a Q weight), and the
+estimate adds the products into zc of section 4.7. The combine's own sums
+take nothing in that round. The sum zc is exact in any order, so the DPCCH
+decision is that of section 4.7.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -566,7 +700,7 @@ shift       1              1            both 40 ns (25 MHz)
 ==========  =============  ===========  ========================================
 
 Chains are kept per clock domain, with about 1,000 flops at most in a chain.
-The engine holds about 9,200 flops at F = 8 (run 000) in twelve chains. The
+The engine holds about 8,100 flops at F = 8 (run 036) in twelve chains. The
 top brings the engines' chains to ``scan_in[47:0]`` and ``scan_out[47:0]``
 (engine e, chain c at 12e + c), its eight core chains to bits 48 to 55, and
 its ``cfg_clk`` chain to bit 56.

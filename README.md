@@ -196,3 +196,4 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
+| `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036) |
