@@ -116,8 +116,8 @@ module eng_state #(
   logic [63:0] load_wdata;
   logic        load_gnt;
 
-  // The copy stands second so that it ends within 8 cycles of COMMIT, and the
-  // preload last so that no access of release 1.0.1 waits for it
+  // The copy ranks second, so that it ends within 8 cycles of COMMIT, and the
+  // preload last, so that it takes no cycle that another access needs
   always_comb begin
     copy_gnt   = 1'b0;
     wgt_gnt    = 1'b0;

@@ -42,9 +42,10 @@ shorter one at F = 8.
 ============================
 
 The figures were taken from ``make synth-engine THREADS=3`` (the log's cell
-and register counts and area, SRAMs included) and ``make place-engine
-THREADS=3`` (``detail_place.figures``). Release 1.0.1 was built the same
-way from an export of ``52bc68c`` in ``build/baseline_src``.
+and register counts and area, SRAMs included), ``make place-engine
+THREADS=3`` (``detail_place.figures``) and ``make cts-engine THREADS=3``
+(``cts.figures``). Release 1.0.1 was built the same way from an export of
+``52bc68c`` in ``build/baseline_src``.
 
 ========================  =============  ==============  =================
 Figure                    ``52bc68c``    ``a9cdb72``     ``5f88115``
@@ -58,6 +59,9 @@ placed area less SRAMs    904,391                        811,055
 utilization               50.6%                          47.0%
 placed setup slack, ns    0.648                          0.640
 placed hold slack, ns     -0.538                         -0.557
+cells after the tree      46,531                         43,164
+area after the tree       1,334,988                      1,241,856
+the same less SRAMs       940,507                        847,375
 ========================  =============  ==============  =================
 
 The registers that synthesis kept, by unit, are listed in the following
@@ -77,11 +81,12 @@ others          5,855        5,855
 
 The targets of release 1.1 (8,200 flops, 44,000 cells and 870,000 um2 of
 cells) are counted on the final layout, which was not built here. In
-release 1.0.1 the clock tree and the routed repair added 2,772 cells and
-40,082 um2 between the placed and the final layout. With the same
-additions the engine would end near 43,500 cells and 851,000 um2, which is
-an estimate. The utilization falls to 47% in the outline of release 1.0.1,
-which the new outline of release 1.1 is to correct.
+release 1.0.1 the routes and their repair added 393 cells and 3,966 um2
+after the clock tree (46,924 cells and 944,473 um2 in the final layout,
+run 034). With the same additions the engine would end near 43,560 cells
+and 851,340 um2, which is an estimate. The utilization falls to 47% in the
+outline of release 1.0.1, which the new outline of release 1.1 is to
+correct.
 
 36.3 Bench and state SRAM load
 ==============================
@@ -122,9 +127,9 @@ change under ``tb/eddy_pic_tb.*`` or ``tests/cases``).
 36.5 Not run
 ============
 
-The clock tree, the routes, timing at the corners, power, equivalence and
-the netlist bench were not run, so the targets on the final layout and the
-power are not measured. The layout was placed only in the outline of
+The routes, sign-off timing at the corners, power, equivalence, the
+gate-level bench and the netlist bench were not run, so the targets on the
+final layout and the power are not measured. The layout was placed only in the outline of
 release 1.0.1. ``runs/signoff.csv`` was not recorded again, and its
 ``synth_cells`` now lies 9% off. The multiplier share adds 104 cycles to the
 despread path at F = 13, which leaves that size 38 cycles of margin by the
