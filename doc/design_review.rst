@@ -232,7 +232,7 @@ top 104 (3)  rtl/eng_seq.sv:173         frame-end test stuck at 0 for   The code
                                         engine 3's code reload          The longest run holds 14.                             1.23 million cycles
 top 107 (3)  rtl/eng_seq.sv:173         engine 1's frame block set to   As for top 104 (3), the frame end comes after 150     a run of over 150 blocks
                                         4 instead of 0 at a frame end   blocks.
-eng 29 (0)   rtl/eng_seq.sv:560         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 28 (0)   rtl/eng_seq.sv:560         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
 eng 96 (0)   rtl/eng_cfg.sv:247         copy_busy never reset           A copy from the reset writes the zero shadow set      none, a set slot is read only
                                                                         into a slot that no valid set names, and ends after   after its own copy
                                                                         at most 4 grants, long before the first pass.

@@ -43,9 +43,15 @@ shorter one at F = 8.
 
 The figures were taken from ``make synth-engine THREADS=3`` (the log's cell
 and register counts and area, SRAMs included), ``make place-engine
-THREADS=3`` (``detail_place.figures``) and ``make cts-engine THREADS=3``
-(``cts.figures``). Release 1.0.1 was built the same way from an export of
-``52bc68c`` in ``build/baseline_src``.
+THREADS=3`` (``detail_place.figures``), ``make cts-engine THREADS=3``
+(``cts.figures``) and ``make build/eddy_engine/final.def THREADS=3``, on
+whose routed layout ``signoff run signoff/eddy_engine.toml --only
+placement`` counted the placed cells and their area without fill and
+SRAMs. Flops were counted in the final netlist. Release 1.0.1 was built the
+same way from an export of ``52bc68c`` in ``build/baseline_src``, and gave
+sign-off's figures of run 035 again. The layout was built on ``5f88115``
+through the clock tree, and again through the routes on ``6ebe6e4``, whose
+RTL differs in one comment, with the same figures up to the tree.
 
 ========================  =============  ==============  =================
 Figure                    ``52bc68c``    ``a9cdb72``     ``5f88115``
@@ -62,6 +68,11 @@ placed hold slack, ns     -0.538                         -0.557
 cells after the tree      46,531                         43,164
 area after the tree       1,334,988                      1,241,856
 the same less SRAMs       940,507                        847,375
+routed placed cells       46,931                         43,351
+routed cell area, um2     944,511                        849,007
+routed flops              9,252                          8,090
+routed setup slack, ns    0.431                          0.494
+routed hold slack, ns     0.078                          0.060
 ========================  =============  ==============  =================
 
 The registers that synthesis kept, by unit, are listed in the following
@@ -79,14 +90,13 @@ u_state         142          163
 others          5,855        5,855
 ==============  ===========  ===========
 
-The targets of release 1.1 (8,200 flops, 44,000 cells and 870,000 um2 of
-cells) are counted on the final layout, which was not built here. In
-release 1.0.1 the routes and their repair added 393 cells and 3,966 um2
-after the clock tree (46,924 cells and 944,473 um2 in the final layout,
-run 034). With the same additions the engine would end near 43,560 cells
-and 851,340 um2, which is an estimate. The utilization falls to 47% in the
-outline of release 1.0.1, which the new outline of release 1.1 is to
-correct.
+The routed engine meets the three targets of release 1.1 that this change
+serves: 8,090 flops against 8,200, 43,351 placed cells against 44,000 and
+849,007 um2 of cells against 870,000. The routes have no overflow, and
+detailed routing left no DRC or antenna fault by the layout tool's count.
+The slacks are the layout tool's, at the slow and fast corners. The
+utilization falls to 48.5% in the outline of release 1.0.1, which the new
+outline of release 1.1 is to correct.
 
 36.3 Bench and state SRAM load
 ==============================
@@ -115,9 +125,10 @@ before. With ``LIMIT=50`` the probe fails, as it must.
 
 ``signoff run signoff/eddy_engine.toml --only
 lock,design,bench,coverage,mutants -j 3 --out build/so_final`` on
-``5f88115`` passes design, bench, coverage (98.8% of lines, 97.2% of
+``6ebe6e4`` passes design, bench, coverage (98.8% of lines, 97.2% of
 branches) and mutants (29 of 30 in all, 18 of 20 in control, seed 0). The
-survivors are ``frame_mod`` and ``copy_busy`` without a reset and a
+same run on ``5f88115`` (``build/so_final_5f88115``) gave the same figures.
+The survivors are ``frame_mod`` and ``copy_busy`` without a reset and a
 fetch taken in a pass-start cycle, none of which any input can show
 (Eddy-PIC design review, section 3). The lock check reports N/A, because
 no ``../shared/lock`` stands beside this checkout. The locked bench, its
@@ -127,9 +138,11 @@ change under ``tb/eddy_pic_tb.*`` or ``tests/cases``).
 36.5 Not run
 ============
 
-The routes, sign-off timing at the corners, power, equivalence, the
-gate-level bench and the netlist bench were not run, so the targets on the
-final layout and the power are not measured. The layout was placed only in the outline of
+Sign-off's timing at the corners, power, DRC, LVS, equivalence and the
+netlist bench were not run on the routed layout, so its power is not
+measured. Sign-off's gate-level check ran on the synthesized netlist alone:
+its five runs pass on the netlist of ``5f88115`` from three random starts
+and from all ones, memories included (``build/so_gatesim``). The layout stands in the outline of
 release 1.0.1. ``runs/signoff.csv`` was not recorded again, and its
 ``synth_cells`` now lies 9% off. The multiplier share adds 104 cycles to the
 despread path at F = 13, which leaves that size 38 cycles of margin by the

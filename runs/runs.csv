@@ -84,3 +84,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 036,2026-12-25,5f88115,eddy_engine,synthesis,,,,,,1049373,,35209
 036,2026-12-25,5f88115,eddy_engine,detail_place,0.640,0.00,-0.557,,,1205536,47.0,40700
 036,2026-12-25,5f88115,eddy_engine,cts,0.484,0.00,0.091,,,1241856,48.4,43164
+036,2026-12-25,6ebe6e4,eddy_engine,final,0.494,0.00,0.060,0,0,849007,48.5,43351
