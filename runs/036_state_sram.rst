@@ -131,9 +131,9 @@ same run on ``5f88115`` (``build/so_final_5f88115``) gave the same figures.
 The survivors are ``frame_mod`` and ``copy_busy`` without a reset and a
 fetch taken in a pass-start cycle, none of which any input can show
 (Eddy-PIC design review, section 3). The lock check reports N/A, because
-no ``../shared/lock`` stands beside this checkout. The locked bench, its
-file list and its cases are unchanged (``git diff 52bc68c`` shows no
-change under ``tb/eddy_pic_tb.*`` or ``tests/cases``).
+it finds no locked copies beside this checkout. The locked bench, its file
+list and its cases are unchanged (``git diff 52bc68c`` shows no change under
+``tb/eddy_pic_tb.*`` or ``tests/cases``).
 
 36.5 Not run
 ============
