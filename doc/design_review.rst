@@ -135,13 +135,12 @@ P3     A commit at a strobe in idle cycles is lost.     serious   The commit cop
        flag, never happen, and the first block runs
        with a configuration word that was never
        written.
-P4     The moved state doesn't fit and isn't ready at   serious   1,028 bits in at least 17 words, with ``d_rec``     specification's cycle and access tables (3,
-       the pass start. 17 words hold 1,088 bits                   and ``r_rec`` kept in flops. A preload of at most   3.1); ``FIGURE block_cycles`` from the
-       against the 1,400 planned, and the respread                32 cycles at each pass start reads the respread's   workload; locked bench bit-exact
-       needs its code states in the first cycle of a              code states first, and the respread and its code
-       pass, while the single-port state SRAM gives               lookahead wait for them. The preload is in the
-       the first word in cycle 2 and the last about               cycle and access tables (3, 3.1, 5.6).
-       cycle 20.
+P4     The state moved into the state SRAM does not     serious   About 1,050 bits in 26 words, with ``d_rec`` and    every bench run, bit-exact (``reset_core``,
+       fit and is not ready at the pass start. 17                 ``r_rec`` kept in flops. A preload at each pass     ``reset_min`` and ``config`` among them);
+       words hold 1,088 bits against the 1,400                    start reads the respread's code states first, the   ``FIGURE block_cycles``; run 036 (state probe
+       stated, and the single-port SRAM gives the                 respread and the weights wait for it, and the       of the workload)
+       respread's first code state in cycle 2 and                 cycle and access tables count it (specification
+       the last word about cycle 20.                              3, 3.1 and 5.6).
 P5     Six chains per engine, as the plan kept them,    minor     Chains rebalanced from the new flop count: twelve   scan flush of every chain of the routed
        would hold 1,367 flops each at 8,200 flops,                engine chains of at most 684 flops, 27.36 us a      netlists
        against about 1,000.                                       load at 25 MHz (6.3).
@@ -172,7 +171,8 @@ stays within the 5,338 cycles that the locked testbench cases allow.
 ========================
 
 The sign-off's mutant check was run at seeds 0, 2 and 3 at both levels
-(run 031). Every survivor that changes no specified state or output within
+(run 031), and at seed 0 at the engine once its state had moved into the
+state SRAM (run 036), whose numbers the engine's seed-0 rows give. Every survivor that changes no specified state or output within
 a bench run is listed in the following table with its reason. A mutant is
 named by its level, its number and, in parentheses, the seed of its draw.
 "Ports equal" means that a copy of the RTL with the mutant put in by hand
@@ -269,7 +269,10 @@ top 104 (3)  rtl/eng_seq.sv:173         frame-end test stuck at 0 for   The code
                                         engine 3's code reload          The longest run holds 14.                             1.23 million cycles
 top 107 (3)  rtl/eng_seq.sv:173         engine 1's frame block set to   As for top 104 (3), the frame end comes after 150     a run of over 150 blocks
                                         4 instead of 0 at a frame end   blocks.
-eng 26 (0)   rtl/eng_seq.sv:471         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 28 (0)   rtl/eng_seq.sv:560         frame_mod never reset           A user runs only from a frame start, which loads 0.   none, no read precedes the load
+eng 96 (0)   rtl/eng_cfg.sv:247         copy_busy never reset           A copy from the reset writes the zero shadow set      none, a set slot is read only
+                                                                        into a slot that no valid set names, and ends after   after its own copy
+                                                                        at most 4 grants, long before the first pass.
 eng 97 (0)   rtl/eng_respread.sv:272    fetch_beta taken in a pass-     No fetch starts in that cycle, because the walk of    a pass that starts before its
                                         start cycle                     the pass before has ended. Ports equal in all twelve  respread's walk ends
                                                                         runs.
