@@ -27,6 +27,14 @@ set_clock_uncertainty -setup 0.25 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk cfg_clk}]
 
 # ------------------------------------------------------------------------------
+# Slew limits
+# ------------------------------------------------------------------------------
+
+set_max_transition 0.5 [current_design]                        ;# past 0.5 ns the router's and sign-off's slack part
+set_max_transition -data_path  0.5  [get_clocks {clk cfg_clk}] ;# the same bound on every clocked data path
+set_max_transition -clock_path 0.25 [get_clocks {clk cfg_clk}] ;# sharp edges keep the insertion split and skew at every corner
+
+# ------------------------------------------------------------------------------
 # Mode pins
 # ------------------------------------------------------------------------------
 

@@ -68,6 +68,14 @@ driver     = "sg13g2_buf_4"
 load_ff    = 20
 
 # ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The SDC's data limit, which sign-off then holds it to
+[timing]
+max_slew_ns = 0.5
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

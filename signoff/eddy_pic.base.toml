@@ -53,6 +53,14 @@ typ_1p20V_25C   = "build/eddy_engine/abstract/eddy_engine_typ_1p20V_25C.lib"
 fast_1p32V_m40C = "build/eddy_engine/abstract/eddy_engine_fast_1p32V_m40C.lib"
 
 # ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The SDC's data limit, which sign-off then holds it to
+[timing]
+max_slew_ns = 0.5
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
