@@ -39,9 +39,11 @@ proc read_lefs {} {
 }
 
 # With a scene name, the views go to that timing corner of several
+# The cells' Liberty is the platform's copy, which sign-off reads too. The
+# kit's own is a later revision with other pin capacitances.
 proc read_libs {corner {scene ""}} {
     set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
-    read_liberty {*}$to $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+    read_liberty {*}$to $::platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
     foreach master $::sram_masters {
         read_liberty {*}$to $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
     }
@@ -71,6 +73,78 @@ proc open_stage_corners {stage} {
 
 proc save_stage {stage} {
     write_db $::out_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Extracted wires
+# ------------------------------------------------------------------------------
+
+set rc_rules $platform/IHP_rcx_patterns.rules
+
+# Sign-off times the slow corner on its extraction with every capacitance
+# times 1.12, so the flow does the same with its own
+set slow_cap_scale 1.12
+
+# The SPEF that a corner reads: the slow one takes a copy whose capacitance
+# unit carries the scale, which the timer applies to every value in the file
+proc corner_spef {name corner} {
+    if {$corner ne "slow"} { return $::out_dir/$name.spef }
+    return $::out_dir/${name}_slow.spef
+}
+
+proc write_scaled_spef {name} {
+    set source $::out_dir/$name.spef
+    set target [corner_spef $name slow]
+    set in  [open $source]
+    set out [open $target w]
+    set scaled 0
+    for {set line_number 0} {$line_number < 40 && [gets $in line] >= 0} {incr line_number} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $::slow_cap_scale}] $unit"
+            set scaled 1
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$scaled} { error "write_scaled_spef: no *C_UNIT line in the header of $source" }
+}
+
+# Extract, write NAME.spef and its scaled copy, and read each corner's file
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::out_dir/$name.spef
+    write_scaled_spef $name
+    foreach corner $::corners { read_spef -corner $corner [corner_spef $name $corner] }
+}
+
+# The routed repair extracts for itself, once for both corners. It is given
+# rules with every capacitance times the slow scale (the coupling and ground
+# columns of each table row), so its setup and slew are read as sign-off reads
+# them. Hold at the fast corner is then read on 12% more load than the
+# corner's own, which the final extraction checks. The resistance tables hold
+# a second distance in that column and stay as they are.
+proc scaled_rules {} {
+    set target $::out_dir/rc_slow.rules
+    set in  [open $::rc_rules]
+    set out [open $target w]
+    set rows 0
+    set resistance_table 0
+    while {[gets $in line] >= 0} {
+        if {[string match "Metal *" $line]} { set resistance_table [string match "* RESOVER*" $line] }
+        if {!$resistance_table &&
+            [regexp {^([0-9.eE+-]+) ([0-9.eE+-]+) ([0-9.eE+-]+) ([0-9.eE+-]+)$} $line -> distance coupling ground resistance]} {
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $::slow_cap_scale}] \
+                          [expr {$ground * $::slow_cap_scale}] $resistance]
+            incr rows
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$rows == 0} { error "scaled_rules: no table rows in $::rc_rules" }
+    return $target
 }
 
 # ------------------------------------------------------------------------------
@@ -261,6 +335,57 @@ proc clock_figures {{clock clk}} {
     }
     lappend figures skew [expr {[regexp {([-0-9.]+)\s+setup skew} $skew -> value] ? $value : "unknown"}]
     return $figures
+}
+
+# ------------------------------------------------------------------------------
+# Clock edges
+# ------------------------------------------------------------------------------
+
+proc worst_pin_slew {pin} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} { set slew [expr {max($slew, [$vertex slew $edge max])}] }
+    }
+    return $slew
+}
+
+# Every clock net whose slowest load edge is over the aim gets a buffer at its
+# driver, which then drives the wire. This mends what the tree builder leaves
+# slow outside its own levels: a clock gate's weak output, or cells put on a
+# clock root by hand. Nets that the tree's own cells drive are left to the
+# builder, since a buffer beside a strong driver gains nothing on a long wire.
+# Call it on fresh parasitics and legalize afterwards.
+proc sharpen_clock_nets {aim buffer_cell tree_cells} {
+    set dbu [[[block] getTech] getDbUnitsPerMicron]
+    set slow {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} continue
+        set driver ""
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            if {[sta::pin_direction $pin] eq "output"} {
+                set driver $pin
+            } else {
+                set worst [expr {max($worst, [worst_pin_slew $pin])}]
+            }
+        }
+        if {$driver eq "" || ![sta::is_clock $driver] || $worst * 1e9 <= $aim} continue
+        set instance [sta::sta_to_db_inst [$driver instance]]
+        if {[[$instance getMaster] getName] in $tree_cells} continue
+        lappend slow [list [$net getName] $instance $worst]
+    }
+    foreach item $slow {
+        lassign $item name instance worst
+        lassign [inst_center $instance] x y
+        insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_sharpen -net_name clock_sharpen_net
+        puts [format "sharpen_clock_nets: %s %.3f ns" $name [expr {$worst * 1e9}]]
+    }
+    puts "sharpen_clock_nets: [llength $slow] clock nets over $aim ns buffered"
+    return [llength $slow]
 }
 
 # ------------------------------------------------------------------------------

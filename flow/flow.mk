@@ -16,7 +16,8 @@ CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
 
 # The platform's LEF of an SRAM where it has one, as sign-off reads it
 sram_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef) $(SRAMS)/lef/$(1).lef)
-CELL_LIB = $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The platform's copy of the cells' Liberty, which sign-off reads too
+CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 ENGINE_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -86,7 +87,7 @@ $(1)/$(4).odb: $(1)/$(4).sum
 	$(PNR) $(PNR_LOG) $(1)/$(4).log flow/$(2)/$(4).tcl > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
-ENGINE_STAGES = floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route
+ENGINE_STAGES = floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route eco
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),floorplan,$(ENG)/synth.v))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),scan_swap,$(ENG)/floorplan.odb))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),pdn,$(ENG)/scan_swap.odb))
@@ -100,8 +101,9 @@ $(ENG)/placed.def: $(ENG)/detail_place.odb
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),cts,$(ENG)/detail_place.odb))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),global_route,$(ENG)/cts.odb))
 $(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),detail_route,$(ENG)/global_route.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),eco,$(ENG)/detail_route.odb))
 
-$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),final,$(ENG)/detail_route.odb))
+$(eval $(call layout_stage,$(ENG),engine,$(ENGINE_SDC),final,$(ENG)/eco.odb))
 
 $(ENG)/final.def: $(ENG)/final.odb
 	@test -s $@
@@ -122,8 +124,8 @@ cts-engine: $(ENG)/cts.odb
 	@cat $(ENG)/cts.figures
 global-route-engine: $(ENG)/global_route.odb
 	@cat $(ENG)/cts.figures $(ENG)/global_route.figures
-route-engine: $(ENG)/detail_route.odb
-	@cat $(ENG)/cts.figures $(ENG)/global_route.figures $(ENG)/detail_route.figures
+route-engine: $(ENG)/eco.odb
+	@cat $(ENG)/cts.figures $(ENG)/global_route.figures $(ENG)/detail_route.figures $(ENG)/eco.figures
 
 # ------------------------------------------------------------------------------
 # GDS of a routed level

@@ -56,7 +56,7 @@ set sram_masters {
 
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+    read_liberty -corner $corner [need_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
     foreach master $sram_masters {
         read_liberty -corner $corner \
             [need_file $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib]

@@ -18,7 +18,7 @@ if {$corner eq ""} { error "abstract.tcl: unknown corner $corner_name" }
 set ::clock_tree_built 1
 open_stage final $corner
 set_propagated_clock [all_clocks]
-read_spef $out_dir/final.spef
+read_spef [corner_spef final $corner]
 
 set abstract_dir $out_dir/abstract
 file mkdir $abstract_dir

@@ -14,6 +14,10 @@ estimate_parasitics -placement
 # Tree
 # ------------------------------------------------------------------------------
 
+# The builder aims at the SDC's clock-path limit, which is tightened for the
+# tree alone and read back with the constraints after it
+set_max_transition -clock_path $clock_tree_slew [all_clocks]
+
 # The cells' fan-out limit of 8 binds the tree too. The skew bound keeps the
 # builder from trading skew for slack.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
@@ -24,6 +28,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+sharpen_clock_nets $clock_slew_aim $clock_sharpen_cell [concat $cts_buffers $cts_root_buffer]
 estimate_parasitics -placement
 
 report_clock_skew -digits 3 > $out_dir/cts_skew.rpt

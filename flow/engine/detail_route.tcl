@@ -32,10 +32,7 @@ save_stage detail_route
 write_def $out_dir/routed.def
 write_verilog $out_dir/routed.v
 
-# Timing from the extracted wires, one set of rules for both corners
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out_dir/routed.spef
-foreach corner $corners { read_spef -corner $corner $out_dir/routed.spef }
+read_extraction routed
 
 write_figures detail_route "" [concat [clock_figures] [list drc $drc antennas $antennas]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

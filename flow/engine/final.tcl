@@ -6,7 +6,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners detail_route
+open_stage_corners eco
 set_propagated_clock [all_clocks]
 
 # The rows were filled before detailed routing; every cell gets its supplies
@@ -21,9 +21,7 @@ write_verilog $out_dir/final.v
 # Figures from the extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out_dir/final.spef
-foreach corner $corners { read_spef -corner $corner $out_dir/final.spef }
+read_extraction final
 
 with_output_to_variable antenna_text { check_antennas }
 set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> count] ? $count : "unknown"}]

@@ -59,6 +59,7 @@ set strap_t1_pitch 60.0
 
 # Close to the utilization, so that the cells spread over the whole core
 set place_density 0.50
+set place_max_slew 2.5
 set scan_chains   12
 set scan_max_len  1000
 
@@ -72,7 +73,21 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set hold_margin      0.10
 
+# The tree is built to sharper edges than the SDC's clock limit of 0.25 ns,
+# because routing and the slow corner's scale add about a third to the slews
+# of placement estimates. Nets that the builder leaves over the aim get a
+# buffer at their driver.
+set clock_tree_slew    0.18
+set clock_slew_aim     0.20
+set clock_sharpen_cell sg13g2_buf_8
+
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# Routed repair reads the slow corner as sign-off does, so it keeps only a
+# small margin past sign-off's reading
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+set eco_slew_margin  5
 
 # ------------------------------------------------------------------------------
 # Port and chain rules

@@ -47,13 +47,10 @@ write_def $out_dir/routed.def
 # Extraction refuses a layout with shorts. The stage then keeps its routes
 # and reports timing from placement estimates, marked as such in its figures.
 set parasitics extracted
-if {[catch {extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+if {[catch {read_extraction routed} message]} {
     puts "no extraction: $message"
     set parasitics placement
     estimate_parasitics -placement
-} else {
-    write_spef $out_dir/routed.spef
-    foreach corner $corners { read_spef -corner $corner $out_dir/routed.spef }
 }
 
 write_figures detail_route "" [concat [clock_figures] [trunk_figures] \

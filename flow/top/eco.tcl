@@ -11,22 +11,13 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-set rules $platform/IHP_rcx_patterns.rules
-
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
-# One extraction read into each corner: timed straight after extraction in a
-# session with two corners, the slow corner's hold came out 1 ns worse than
-# either corner read from the written parasitics.
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::rules
-    write_spef $::out_dir/$name.spef
-    foreach corner $::corners { read_spef -corner $corner $::out_dir/$name.spef }
-}
-
-extract_corners eco_routed
+# Each corner reads the written parasitics: timed straight after extraction in
+# a session with two corners, the slow corner's hold came out 1 ns worse.
+read_extraction eco_routed
 set before_setup [sta::worst_slack -max]
 set before_hold  [sta::worst_slack -min]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $before_setup $before_hold]
@@ -36,7 +27,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns" $before_setup $before_hold]
 # is taken back.
 remove_fillers
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args [list -ext_model_file [scaled_rules]] \
     -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
     -route_args [list -droute_time_limit $route_time_limit]
 filler_placement sg13g2_fill_*
@@ -54,7 +45,7 @@ set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> cou
 
 save_stage eco
 
-extract_corners eco
+read_extraction eco
 write_figures eco "" [concat [clock_figures] [trunk_figures] \
     [list drc $markers antennas $antennas \
           routed_setup [format %.3f $before_setup] routed_hold [format %.3f $before_hold]]]

@@ -24,13 +24,10 @@ write_verilog $out_dir/final.v
 # Extraction refuses a layout with shorts; timing then comes from placement
 # estimates, marked as such in the figures.
 set parasitics extracted
-if {[catch {extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+if {[catch {read_extraction final} message]} {
     puts "no extraction: $message"
     set parasitics placement
     estimate_parasitics -placement
-} else {
-    write_spef $out_dir/final.spef
-    foreach corner $corners { read_spef -corner $corner $out_dir/final.spef }
 }
 
 with_output_to_variable antenna_text { check_antennas }

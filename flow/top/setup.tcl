@@ -82,6 +82,14 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set hold_margin      0.10
 
+# The trees are built to sharper edges than the SDC's clock limit of 0.25 ns,
+# because routing and the slow corner's scale add about a third to the slews
+# of placement estimates. Nets that the builder leaves over the aim get a
+# buffer at their driver.
+set clock_tree_slew    0.18
+set clock_slew_aim     0.20
+set clock_sharpen_cell sg13g2_buf_8
+
 # cfg_clk is delayed at its root by these cells, each about this long at the
 # slow corner, to meet clk in the test modes
 set cfg_root_delay   sg13g2_dlygate4sd3_1
@@ -94,14 +102,12 @@ set route_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1
 set antenna_cell     sg13g2_antennanp
 set route_time_limit 900
 
-# Routed repair aims past sign-off's own reading by these margins. Sign-off's
-# slow corner takes the extraction's capacitance times 1.12, so slew and load
-# keep 15% in hand. Setup keeps 0.45 ns because a slow-slew path across the
-# column read 0.37 ns worse in sign-off than here (the held register word,
-# +0.29 ns here and -0.08 ns there).
-set eco_setup_margin 0.45
+# Routed repair reads the slow corner on the extraction times 1.12, as
+# sign-off does, and with data edges held to 0.5 ns the two agree within
+# 0.05 ns, so that is all the margin it keeps past sign-off's reading.
+set eco_setup_margin 0.05
 set eco_hold_margin  0.05
-set eco_slew_margin  15
+set eco_slew_margin  5
 
 # ------------------------------------------------------------------------------
 # Port and chain rules

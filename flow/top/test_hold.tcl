@@ -50,6 +50,11 @@ while {1} {
     estimate_parasitics -placement
 }
 puts [format "cfg_clk root: %d delay cells, %.3f ns left to clk's arrival" $root_delays $gap]
+
+# The delay cells stand at the port and drive the wire to the root buffer
+# with a weak output
+sharpen_clock_nets $clock_slew_aim $clock_sharpen_cell [concat $cts_buffers $cts_root_buffer]
+estimate_parasitics -placement
 # The functional repairs that follow see no hold between the two clocks and
 # would size these cells back down to buffers, so they are kept as placed
 set before_cells [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
