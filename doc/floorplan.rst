@@ -416,3 +416,68 @@ The top overflowed 62 times in global routing and ended detailed routing
 with no violations. After the routed repair its setup slack is +0.190 ns
 and its hold slack +0.080 ns.
 
+
+
+5.4 Outline from the cell area
+------------------------------
+
+Both outlines follow from one figure, the engine's routed standard-cell area
+A. The engine's core keeps the width W = 1,405.44 um (2,928 sites) that the
+floorplan of section 5.2 sets, and takes the fewest whole rows of 3.78 um
+that hold A and the SRAMs' S = 394,481 um2 at the target utilization
+u = 0.52::
+
+    rows          = ceil((A + S) / (u x W x 3.78 um))
+    engine height = 3.78 um x rows + 2 x 7.56 um
+    engine width  = 1,405.44 um + 2 x 7.68 um = 1,420.80 um
+
+A whole row is 5,313 um2, 0.2 point of utilization, so the rounding keeps
+the routed engine between 51.8% and 52%. The die then holds two engines and
+the column of 1,200 um across, and two engines and the channel of 37.80 um
+between them up::
+
+    die width  = 2 x engine width + 1,200 um + 2 x 7.68 um
+    die height = 2 x engine height + 37.80 um + 2 x 7.56 um
+
+The arrangement of sections 1 and 5.3 is kept. The column's height,
+2 x engine height + 37.80 um, must hold the two bank stacks
+(2 x 879.30 um), the crossbar channel (1,301.76 um) and the top's cells at
+its ends, and the crossbar channel still spans the four port edges
+(1,277.80 um), since the engine's ports stay within the north 620 um of its
+edge. The formula is evaluated in the following table for the area that set
+today's outline, for the present netlist with the slew limits of the
+constraints, and for the ceiling of release 1.1.
+
+======================================  ==========  ==========  ==========
+Item                                    Today's     Present     Release
+                                        outline     netlist     1.1 ceiling
+======================================  ==========  ==========  ==========
+Routed standard cells A, um2            938,118     967,300     870,000
+Core rows                               483         493         458
+Engine outline, um                      1,420.80 x  1,420.80 x  1,420.80 x
+                                        1,840.86    1,878.66    1,746.36
+Engine area, um2 (goal at most          2,615,494   2,669,200   2,481,228
+2,615,500)
+Routed utilization                      51.93%      51.99%      51.97%
+Die, um                                 4,056.96 x  4,056.96 x  4,056.96 x
+                                        3,734.64    3,810.24    3,545.64
+Die area, um2 (goal at most             15,151,285  15,457,991  14,384,520
+15,151,300)
+Column height left for the top's        659         735         470
+cells, um
+======================================  ==========  ==========  ==========
+
+The present netlist's area comes from the layout of run 036, in which the
+slew limits add 2.4% to the routed cells of release 1.0.1 (944,511 um2). Its
+outline would break both die-area goals, so the outline of today stays, and
+the present engine routes at 53.07% until the new netlist arrives.
+
+When a new engine netlist is ready, it is laid out once on the standing
+outline, and A is read from the final stage's figures as the area less the
+SRAMs. Only ``routed_cell_area`` in the engine's settings
+(``flow/engine/setup.tcl``) then changes. The engine's height, its port span
+(``pin_edge_from``) and the top's die follow from it, the top's through the
+size that the engine's abstract gives. Both levels are then built again, and
+the utilization check of ``make signoff`` shows whether the new layout lands
+within 52 +/- 1%. One more round is needed only if the smaller outline
+changes the repairs enough to move A by over 0.4%.

@@ -18,14 +18,21 @@ proc block_libs {corner} { return {} }
 
 # Die sides are whole rows and sites, so that the mirrored copies at the top
 # stay on the cells' grid and tracks. The width holds the ring pair, the port
-# strip and the logic west of them; the height then gives 52% utilization
-# once routed (floorplan note, section 5.1).
-set site_width   0.48
-set row_height   3.78
-set die_width    [expr {2960 * $site_width}]
-set die_height   [expr {487 * $row_height}]
+# strip and the logic west of them. The height gives the target utilization
+# to the routed standard cells and the three SRAMs (floorplan note, section
+# 5.4), and the cell area is the one setting that a new netlist changes.
+set site_width    0.48
+set row_height    3.78
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
+set die_width     [expr {2960 * $site_width}]
+
+set routed_cell_area   938118.0
+set sram_area          394481.0
+set target_utilization 0.52
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_rows  [expr {int(ceil(($routed_cell_area + $sram_area) / $target_utilization / $core_width / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
 
 # Ring pair at the north end, pins facing a shared channel, with a strip for
 # the ports' wires between it and the crossbar edge. The state SRAM stands

@@ -21,8 +21,6 @@ proc block_libs {corner} {
 
 set site_width    0.48
 set row_height    3.78
-set die_width     [expr {8452 * $site_width}]
-set die_height    [expr {988 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
@@ -36,6 +34,19 @@ set engine_orients {u_engine0 {R0 west south} u_engine1 {MX west north}
 # so that their buses run straight into it and not along the banks' sides.
 set bank_orients    {R0 MX R0 MX R0 MX R0 MX}
 set crossbar_channel 1300.0
+set column_width     1200.0
+
+# The die holds two engines and the column across, and two engines and their
+# channel up, so it follows the engine's outline as its abstract gives it
+# (floorplan note, section 5.4)
+set stream [open $engine_dir/eddy_engine.lef]
+set engine_lef [read $stream]
+close $stream
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $engine_lef -> engine_width engine_height]} {
+    error "setup.tcl: no SIZE in $engine_dir/eddy_engine.lef"
+}
+set die_width  [expr {2 * $engine_width + $column_width + 2 * $core_margin_x}]
+set die_height [expr {2 * $engine_height + $engine_channel + 2 * $core_margin_y}]
 set bank_channel     100.0
 set macro_halo       10.0
 
