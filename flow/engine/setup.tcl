@@ -91,10 +91,14 @@ set clock_sharpen_cell sg13g2_buf_8
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # Routed repair reads the slow corner as sign-off does, so it keeps only a
-# small margin past sign-off's reading
+# small margin past sign-off's reading. Sign-off's extraction gives long nets
+# two to six times the resistance, and its slews at their far pins read up to
+# 29% over the flow's own, so the repair holds data edges to three quarters
+# of the SDC's limit.
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
-set eco_slew_margin  5
+set eco_data_slew    0.375
+set eco_cap_margin   5
 
 # ------------------------------------------------------------------------------
 # Port and chain rules

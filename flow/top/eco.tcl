@@ -22,13 +22,17 @@ set before_setup [sta::worst_slack -max]
 set before_hold  [sta::worst_slack -min]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $before_setup $before_hold]
 
+# Data edges to the repair's own limit, tighter than the SDC's
+set_max_transition $eco_data_slew [current_design]
+set_max_transition -data_path $eco_data_slew [all_clocks]
+
 # The rows were filled before routing, so new buffers need the fill taken out
 # first. Each round routes, extracts and times again, and a round that loses
 # is taken back.
 remove_fillers
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file [scaled_rules]] \
-    -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin] \
+    -design_args [list -cap_margin $eco_cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit]
 filler_placement sg13g2_fill_*
 connect_supplies
@@ -44,6 +48,10 @@ with_output_to_variable antenna_text { check_antennas }
 set antennas [expr {[regexp {Found ([0-9]+) net violations} $antenna_text -> count] ? $count : "unknown"}]
 
 save_stage eco
+
+# The SDC's own limits again for the figures
+read_constraints
+set_propagated_clock [all_clocks]
 
 read_extraction eco
 write_figures eco "" [concat [clock_figures] [trunk_figures] \
