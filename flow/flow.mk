@@ -319,7 +319,7 @@ doc-pictures: doc/images/eddy_engine_placed.png doc/images/eddy_pic_placed.png \
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN   = signoff run
 OWN_CHECKS    = scripts/scan_flush.sh scripts/reset_xcheck.sh scripts/flat_timing.sh \
-                scripts/targets.py
+                scripts/clock_slew.sh scripts/targets.py
 
 .PHONY: layouts signoff signoff-engine signoff-top own-checks
 layouts: $(ENG)/final.gds $(ABS)/eddy_engine.lef $(TOP)/final.gds
@@ -338,6 +338,15 @@ signoff:
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
+
+# Clock-tree slews of both finished sign-off runs, and the check seen to fail
+# on a limit that every clock pin breaks
+.PHONY: clock-slew check-clock-slew-bad
+clock-slew:
+	scripts/clock_slew.sh
+
+check-clock-slew-bad:
+	! CLOCK_SLEW_LIMIT=0.05 CLOCK_SLEW_OUT=build/clock_slew_bad scripts/clock_slew.sh
 
 own-checks:
 	@for script in $(OWN_CHECKS); do \
