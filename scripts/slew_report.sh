@@ -13,6 +13,8 @@ timer=${SLEW_TIMER:-tools/timer.sh}
 open_timer=${SLEW_OPEN_TIMER:-openroad}
 jobs=${SLEW_JOBS:-3}
 factors=${SLEW_FACTORS:-1.04 1.06 1.08 1.10 1.12 1.12r2}
+engine_run=${SLEW_ENGINE_RUN:-eddy_engine}
+top_run=${SLEW_TOP_RUN:-eddy_pic.extra}
 levels="eddy_engine eddy_pic"
 corners="slow_1p08V_125C fast_1p32V_m40C"
 
@@ -85,7 +87,9 @@ run_session() {
     local log=$out/logs/$name.$level.$corner.log
     mkdir -p "$folder"
     if [ "$spef" != "-" ]; then export SLEW_SPEF=$spef; else unset SLEW_SPEF; fi
-    SLEW_LEVEL=$level SLEW_VIEW=$view SLEW_CORNER=$corner SLEW_REPORTS=${reports//,/ } SLEW_OUT=$folder \
+    local run=$engine_run
+    [ "$level" = eddy_pic ] && run=$top_run
+    SLEW_SIGNOFF_RUN=$run SLEW_LEVEL=$level SLEW_VIEW=$view SLEW_CORNER=$corner SLEW_REPORTS=${reports//,/ } SLEW_OUT=$folder \
         timeout 3600 "$tool" scripts/slew_report.tcl > "$log" 2>&1 < /dev/null
     local status=$?
     if [ "$status" -ne 0 ] || ! grep -q '^SLEW REPORT DONE' "$log"; then
@@ -121,7 +125,7 @@ fi
 # Summary
 # ------------------------------------------------------------------------------
 
-if ! SLEW_FACTORS="$factors" python3 scripts/slew_summary.py "$out" "$build" > "$out/summary.txt"; then
+if ! SLEW_FACTORS="$factors" SLEW_ENGINE_RUN=$engine_run SLEW_TOP_RUN=$top_run python3 scripts/slew_summary.py "$out" "$build" > "$out/summary.txt"; then
     tail -3 "$out/summary.txt"
     echo "SLEW REPORT FAIL"
     exit 1

@@ -38,8 +38,10 @@ if {![string is integer -strict $paths] || $paths < 1} { fail "SLEW_PATHS must b
 # Sign-off's view takes the libraries, database and parasitics that its own
 # timing run named, one corner a session. The layout tool's view is the
 # final stage as the flow's final report read it: its own database and
-# extraction at both corners in one session, the kit's libraries, and the
-# scan enable free as in every layout stage.
+# extraction at both corners in one session (the slow one on the copy with
+# the capacitance scaled), the cells' Liberty that sign-off reads, and the
+# scan enable free as in every layout stage. A given SLEW_SPEF serves both
+# corners as it is.
 switch -- $view {
     signoff {
         set run_dir [setting SLEW_SIGNOFF_RUN \
@@ -63,7 +65,7 @@ switch -- $view {
         } $level]
         set libs {}
         foreach {scene cell_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-            set scene_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+            set scene_libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
             foreach master $masters {
                 lappend scene_libs $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $scene].lib
             }
@@ -74,6 +76,8 @@ switch -- $view {
         }
         set database [need_file $root/build/$level/final.odb]
         set spef     [need_file [setting SLEW_SPEF $root/build/$level/final.spef]]
+        set slow_spef $spef
+        if {[setting SLEW_SPEF ""] eq ""} { set slow_spef [need_file $root/build/$level/final_slow.spef] }
         set ::env(SDC_SCAN_FREE) 1
     }
     default { fail "unknown view $view" }
@@ -116,7 +120,8 @@ if {$view eq "signoff"} {
     set ::sta_gated_clock_checks_enabled 1
 }
 if {$view eq "layout"} {
-    foreach name [dict keys $libs] { read_spef -corner $name $spef }
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $spef
     set scope [list -scenes $scene]
     set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e9}]
     set hold_wns  [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e9}]

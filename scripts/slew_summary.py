@@ -23,6 +23,7 @@ BANK_EAST   = 2421.22
 BANK_HEIGHT = 191.34
 
 CLOCK_TARGET = 0.15
+KINDER_GOAL  = 0.05
 SLEW_MARKS   = (0.5, 0.75, 1.0)
 SLEW_BANDS   = ((0.5, "up to 0.5 ns"), (0.75, "0.5 to 0.75 ns"), (1.0, "0.75 to 1.0 ns"),
                 (1.25, "1.0 to 1.25 ns"), (float("inf"), "over 1.25 ns"))
@@ -364,6 +365,7 @@ def describe(values):
 
 def correlation_tables(folder, nets):
     rows = []
+    kinder = []
     kind_rows = []
     band_rows = []
     factor_rows = []
@@ -381,6 +383,10 @@ def correlation_tables(folder, nets):
             worst_signoff = signoff[chosen[0]]["slack"] * 1e9
             rows.append([level, corner, check_name, len(matched), f"{worst_signoff:+.3f}",
                          f'{min(check["slack"] for check in layout.values()) * 1e9:+.3f}', *describe(deltas)])
+            if deltas:
+                most = max(range(len(matched)), key=lambda index: deltas[index])
+                kinder.append([level, corner, check_name, f"{max(0.0, deltas[most]):+.3f}",
+                               matched[most] if deltas[most] > 0 else "-"])
             if (corner, check_name) != (SLOW, "setup"):
                 continue
 
@@ -459,6 +465,12 @@ def correlation_tables(folder, nets):
     table(f"Layout tool's slack less sign-off's on sign-off's {WORST} worst endpoints (ns)",
           ["Level", "Corner", "Check", "Matched", "Sign-off worst", "Layout worst", "Mean", "Least", "Most", "Std"],
           rows)
+    table(f"Largest amount by which the layout tool reads an endpoint kinder than sign-off, "
+          f"of sign-off's {WORST} worst (ns, goal {KINDER_GOAL:.2f})",
+          ["Level", "Corner", "Check", "Kinder by", "Endpoint"], kinder)
+    for level, corner, check_name, amount, endpoint in kinder:
+        print(f"kinder: {level} {corner} {check_name} {amount} ns at {endpoint}")
+    print()
     table("Spread by kind of path, setup at the slow corner (ns)",
           ["Level", "Kind", "Endpoints", "Mean", "Least", "Most", "Std"], kind_rows)
     table("Spread by the worst input slew on sign-off's path, setup at the slow corner, the layout tool "
@@ -485,7 +497,10 @@ def main():
         fail("usage: slew_summary.py REPORT_FOLDER BUILD_FOLDER")
     folder = Path(sys.argv[1])
     build = Path(sys.argv[2])
-    run_dirs = {"eddy_engine": build / "signoff" / "eddy_engine", "eddy_pic": build / "signoff" / "eddy_pic.extra"}
+    # An absolute path names a run outside the build's sign-off folder
+    run_dirs = {level: build / "signoff" / os.environ.get(key, default)
+                for level, key, default in (("eddy_engine", "SLEW_ENGINE_RUN", "eddy_engine"),
+                                            ("eddy_pic", "SLEW_TOP_RUN", "eddy_pic.extra"))}
     nets = slew_tables(folder, run_dirs)
     path_nets = correlation_tables(folder, nets)
     parasitic_table(build, run_dirs, path_nets)
