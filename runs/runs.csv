@@ -81,3 +81,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 035,2026-12-25,0638b5f,eddy_pic,flat_timing,0.117,0.00,0.071,,,,,
 035,2026-12-25,0638b5f,eddy_engine,release,0.419,,0.090,,0,944511,52.2,46931
 035,2026-12-25,0638b5f,eddy_pic,release,0.232,,0.087,,0,903756,83.6,51636
+036,2026-12-25,4b0d243,eddy_engine,signoff_timing,0.401,,0.093,369,0,968951,53.1,49855
+036,2026-12-25,4b0d243,eddy_pic,signoff_timing,0.288,,0.057,76,0,1011802,84.3,61478
