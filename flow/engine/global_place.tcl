@@ -10,7 +10,7 @@ open_stage pdn
 set_routing_layers -signal $min_layer-$max_layer
 
 # Buffered against the data limit on its first rough wires, global placement
-# added about 3,000 cells that placed wires no longer need, a point of
+# added about 3,000 cells that placed wires no longer need, half a point of
 # utilization. It works to the cells' own limit, and the SDC's holds from
 # detailed placement on.
 set_max_transition $place_max_slew [current_design]
