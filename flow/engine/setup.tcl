@@ -18,14 +18,21 @@ proc block_libs {corner} { return {} }
 
 # Die sides are whole rows and sites, so that the mirrored copies at the top
 # stay on the cells' grid and tracks. The width holds the ring pair, the port
-# strip and the logic west of them; the height then gives 52% utilization
-# once routed (floorplan note, section 5.1).
-set site_width   0.48
-set row_height   3.78
-set die_width    [expr {2960 * $site_width}]
-set die_height   [expr {487 * $row_height}]
+# strip and the logic west of them. The height gives the target utilization
+# to the routed standard cells and the three SRAMs (floorplan note, section
+# 5.4), and the cell area is the one setting that a new netlist changes.
+set site_width    0.48
+set row_height    3.78
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
+set die_width     [expr {2960 * $site_width}]
+
+set routed_cell_area   938118.0
+set sram_area          394481.0
+set target_utilization 0.52
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_rows  [expr {int(ceil(($routed_cell_area + $sram_area) / $target_utilization / $core_width / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
 
 # Ring pair at the north end, pins facing a shared channel, with a strip for
 # the ports' wires between it and the crossbar edge. The state SRAM stands
@@ -59,6 +66,7 @@ set strap_t1_pitch 60.0
 
 # Close to the utilization, so that the cells spread over the whole core
 set place_density 0.50
+set place_max_slew 2.5
 set scan_chains   12
 set scan_max_len  1000
 
@@ -72,7 +80,25 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set hold_margin      0.10
 
+# The tree is built to sharper edges than the SDC's clock limit of 0.25 ns,
+# because routing and the slow corner's scale add about a third to the slews
+# of placement estimates. Nets that the builder leaves over the aim get a
+# buffer at their driver.
+set clock_tree_slew    0.18
+set clock_slew_aim     0.20
+set clock_sharpen_cell sg13g2_buf_8
+
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# Routed repair reads the slow corner as sign-off does, so it keeps only a
+# small margin past sign-off's reading. Sign-off's extraction gives long nets
+# two to six times the resistance, and its slews at their far pins read up to
+# 29% over the flow's own, so the repair holds data edges to three quarters
+# of the SDC's limit.
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+set eco_data_slew    0.375
+set eco_cap_margin   5
 
 # ------------------------------------------------------------------------------
 # Port and chain rules

@@ -21,8 +21,6 @@ proc block_libs {corner} {
 
 set site_width    0.48
 set row_height    3.78
-set die_width     [expr {8452 * $site_width}]
-set die_height    [expr {988 * $row_height}]
 set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
@@ -36,6 +34,19 @@ set engine_orients {u_engine0 {R0 west south} u_engine1 {MX west north}
 # so that their buses run straight into it and not along the banks' sides.
 set bank_orients    {R0 MX R0 MX R0 MX R0 MX}
 set crossbar_channel 1300.0
+set column_width     1200.0
+
+# The die holds two engines and the column across, and two engines and their
+# channel up, so it follows the engine's outline as its abstract gives it
+# (floorplan note, section 5.4)
+set stream [open $engine_dir/eddy_engine.lef]
+set engine_lef [read $stream]
+close $stream
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $engine_lef -> engine_width engine_height]} {
+    error "setup.tcl: no SIZE in $engine_dir/eddy_engine.lef"
+}
+set die_width  [expr {2 * $engine_width + $column_width + 2 * $core_margin_x}]
+set die_height [expr {2 * $engine_height + $engine_channel + 2 * $core_margin_y}]
 set bank_channel     100.0
 set macro_halo       10.0
 
@@ -82,6 +93,14 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set hold_margin      0.10
 
+# The trees are built to sharper edges than the SDC's clock limit of 0.25 ns,
+# because routing and the slow corner's scale add about a third to the slews
+# of placement estimates. Nets that the builder leaves over the aim get a
+# buffer at their driver.
+set clock_tree_slew    0.18
+set clock_slew_aim     0.20
+set clock_sharpen_cell sg13g2_buf_8
+
 # cfg_clk is delayed at its root by these cells, each about this long at the
 # slow corner, to meet clk in the test modes
 set cfg_root_delay   sg13g2_dlygate4sd3_1
@@ -94,14 +113,16 @@ set route_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 0.05 TopMetal1
 set antenna_cell     sg13g2_antennanp
 set route_time_limit 900
 
-# Routed repair aims past sign-off's own reading by these margins. Sign-off's
-# slow corner takes the extraction's capacitance times 1.12, so slew and load
-# keep 15% in hand. Setup keeps 0.45 ns because a slow-slew path across the
-# column read 0.37 ns worse in sign-off than here (the held register word,
-# +0.29 ns here and -0.08 ns there).
-set eco_setup_margin 0.45
+# Routed repair reads the slow corner on the extraction times 1.12, as
+# sign-off does, and with data edges held to 0.5 ns the two agree within
+# 0.05 ns, so that is all the margin it keeps past sign-off's reading.
+# Sign-off's extraction gives long nets two to six times the resistance, and
+# its slews at their far pins read up to 29% over the flow's own, so the
+# repair holds data edges to three quarters of the SDC's limit.
+set eco_setup_margin 0.05
 set eco_hold_margin  0.05
-set eco_slew_margin  15
+set eco_data_slew    0.375
+set eco_cap_margin   5
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
