@@ -77,7 +77,21 @@ module eng_cfg #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Commit marks and drop flag, open in idle cycles too, because after a core
+  // reset the first strobes come before any pass
+  logic status_enable;
+  logic status_clk;
+
+  assign status_enable = wr || ctl_strobe || symbol_drop || !rst_n;
+
+  eddy_clock_gate u_gate_status (
+    .clk      (clk),
+    .enable   (status_enable),
+    .scan_en  (scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_acc       <= '0;
       commit_pending <= 1'b0;
@@ -225,28 +239,74 @@ module eng_cfg #(
   assign rsp_bank = pending[pend_rd][6:4];
   assign distance = cycle - pending[pend_rd][3:0] + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The cycle count only runs while a request is out, which keeps every
+  // distance as it was with a free-running count
+  logic monitor_enable;
+  logic request_enable;
+  logic response_enable;
+  logic monitor_clk;
+  logic request_clk;
+  logic response_clk;
+
+  assign monitor_enable  = bank_req_valid || bank_rsp_valid || (pend_wr != pend_rd) || !rst_n;
+  assign request_enable  = bank_req_valid || !rst_n;
+  assign response_enable = bank_rsp_valid || !rst_n;
+
+  eddy_clock_gate u_gate_monitor (
+    .clk      (clk),
+    .enable   (monitor_enable),
+    .scan_en  (scan_en),
+    .gated_clk(monitor_clk)
+  );
+
+  eddy_clock_gate u_gate_request (
+    .clk      (clk),
+    .enable   (request_enable),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  eddy_clock_gate u_gate_response (
+    .clk      (clk),
+    .enable   (response_enable),
+    .scan_en  (scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge monitor_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle   <= '0;
-      pending <= '0;
       pend_wr <= '0;
       pend_rd <= '0;
-      lat_min <= {8{4'hf}};
-      lat_max <= '0;
     end else begin
       cycle <= cycle + 4'd1;
       if (bank_req_valid) begin
-        pending[pend_wr] <= {bank_req_addr[3:1], cycle};
-        pend_wr          <= pend_wr + 3'd1;
+        pend_wr <= pend_wr + 3'd1;
       end
       if (bank_rsp_valid) begin
         pend_rd <= pend_rd + 3'd1;
-        if (distance < lat_min[rsp_bank]) begin
-          lat_min[rsp_bank] <= distance;
-        end
-        if (distance > lat_max[rsp_bank]) begin
-          lat_max[rsp_bank] <= distance;
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (bank_req_valid) begin
+      pending[pend_wr] <= {bank_req_addr[3:1], cycle};
+    end
+  end
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_min <= {8{4'hf}};
+      lat_max <= '0;
+    end else if (bank_rsp_valid) begin
+      if (distance < lat_min[rsp_bank]) begin
+        lat_min[rsp_bank] <= distance;
+      end
+      if (distance > lat_max[rsp_bank]) begin
+        lat_max[rsp_bank] <= distance;
       end
     end
   end
@@ -288,7 +348,19 @@ module eng_cfg #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bus_enable;
+  logic bus_clk;
+
+  assign bus_enable = reg_valid || reg_ack || !rst_n;
+
+  eddy_clock_gate u_gate_bus (
+    .clk      (clk),
+    .enable   (bus_enable),
+    .scan_en  (scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
