@@ -175,6 +175,39 @@ module eddy_engine #(
   logic [11:0]                 lane_w;
   logic [39:0]                 lane_ctx;
 
+  logic                        desp_active;
+  logic                        chest_active;
+  logic                        weight_active;
+  logic                        state_active;
+  logic                        resp_active;
+  logic                        ring_active;
+
+  // ---------------------------------------------------------------------------
+  // Pass activity for the clock gates
+  // ---------------------------------------------------------------------------
+
+  // Busy stays set after ctl_done until every pipeline of the engine is empty,
+  // because the respread and the drain outlast the despread path.
+  logic busy;
+  logic pass_busy;
+  logic drained;
+
+  assign drained = ctl_done && !desp_active && !comb_busy && !chest_active && !weight_active
+                && !state_active && !resp_active && !ring_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (ctl_pass_start) begin
+      busy <= 1'b1;
+    end else if (drained) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // The gates open in the cycle that takes the pass start
+  assign pass_busy = busy || ctl_pass_start;
+
   // ---------------------------------------------------------------------------
   // Units
   // ---------------------------------------------------------------------------
@@ -214,6 +247,7 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .pass_busy     (pass_busy),
     .eng_id        (eng_id),
     .ctl_pass_start(ctl_pass_start),
     .ctl_pass_b    (ctl_pass_b),
@@ -318,6 +352,9 @@ module eddy_engine #(
   eng_state u_state (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
+    .active     (state_active),
     .desp_req   (desp_req),
     .desp_addr  (desp_addr),
     .desp_tag   (desp_tag),
@@ -358,6 +395,8 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .pass_busy     (pass_busy),
+    .active        (desp_active),
     .tag_seg       (tag_seg),
     .tag_part      (tag_part),
     .tag_first     (tag_first),
@@ -384,6 +423,7 @@ module eddy_engine #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
     .eng_id     (eng_id),
     .block      (desp_block),
     .stage2     (stage2),
@@ -413,6 +453,9 @@ module eddy_engine #(
   ) u_chest (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
+    .active     (chest_active),
     .pass_start (ctl_pass_start),
     .stage2     (stage2),
     .slot       (desp_slot),
@@ -445,6 +488,8 @@ module eddy_engine #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .pass_busy (pass_busy),
+    .active    (weight_active),
     .pass_start(ctl_pass_start),
     .rinv_valid(rinv_valid),
     .rinv_index(rinv_index),
@@ -473,6 +518,8 @@ module eddy_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .pass_busy    (pass_busy),
+    .active       (resp_active),
     .pass_start   (ctl_pass_start),
     .resp_valid   (resp_valid),
     .change       (resp_change),
@@ -514,6 +561,8 @@ module eddy_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .pass_busy    (pass_busy),
+    .active       (ring_active),
     .pass_start   (ctl_pass_start),
     .op_valid     (op_valid),
     .op_pos       (op_pos),

@@ -9,6 +9,9 @@ module eng_chest #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       pass_busy,
+  output logic                       active,
 
   input  logic                       pass_start,
   input  logic                       stage2,
@@ -78,7 +81,6 @@ module eng_chest #(
       m2_en   <= 1'b0;
       m2_user <= '0;
       m2_prod <= '0;
-      zc      <= '0;
     end else begin
       m0_en   <= lane_en;
       m0_user <= lane_ctx[5:4];
@@ -93,14 +95,30 @@ module eng_chest #(
       m2_en   <= m1_en;
       m2_user <= m1_user;
       m2_prod <= (33'($signed(m1_hi)) <<< 11) + 33'($signed(m1_lo));
+    end
+  end
 
-      if (pass_start) begin
-        zc <= '0;
-      end else begin
-        for (int u = 0; u < USERS; u++) begin
-          if (m2_en && m2_user == 2'(u)) begin
-            zc[u] <= zc[u] + 41'($signed(m2_prod));
-          end
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = pass_start || m2_en || !rst_n;
+
+  eddy_clock_gate u_gate_sum (
+    .clk      (clk),
+    .enable   (sum_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zc <= '0;
+    end else if (pass_start) begin
+      zc <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (m2_en && m2_user == 2'(u)) begin
+          zc[u] <= zc[u] + 41'($signed(m2_prod));
         end
       end
     end
@@ -151,11 +169,40 @@ module eng_chest #(
   assign est_addr = (estate == E_LATEST) ? {4'b0011, ef}
                   : stage2 ? {4'b0110, ef} : {2'b10, slot, ef};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_enable;
+  logic word_enable;
+  logic estimate_clk;
+  logic word_clk;
+
+  assign estimate_enable = pass_busy || est_start || (estate != E_IDLE) || est_done || !rst_n;
+  assign word_enable     = (estate == E_CALC) || !rst_n;
+
+  eddy_clock_gate u_gate_estimate (
+    .clk      (clk),
+    .enable   (estimate_enable),
+    .scan_en  (scan_en),
+    .gated_clk(estimate_clk)
+  );
+
+  eddy_clock_gate u_gate_word (
+    .clk      (clk),
+    .enable   (word_enable),
+    .scan_en  (scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_wdata <= '0;
+    end else begin
+      est_wdata <= word;
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       estate    <= E_IDLE;
       ef        <= '0;
-      est_wdata <= '0;
       est_done  <= 1'b0;
       c_neg     <= '0;
     end else begin
@@ -181,7 +228,6 @@ module eng_chest #(
           estate <= E_CALC;
         end
         E_CALC: begin
-          est_wdata <= word;
           estate    <= fing_part[ef] ? E_LATEST : E_ROT;
           if (!fing_part[ef]) begin
             if (ef == FB'(FINGERS - 1)) begin
@@ -217,7 +263,8 @@ module eng_chest #(
     end
   end
 
-  assign busy = m0_en || m1_en || m2_en;
+  assign busy   = m0_en || m1_en || m2_en;
+  assign active = busy || (estate != E_IDLE) || est_done;
 
   logic unused_ctx;
   assign unused_ctx = ^{lane_ctx[39:25], lane_ctx[23:7], lane_ctx[3:0]};

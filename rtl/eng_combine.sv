@@ -9,6 +9,7 @@ module eng_combine #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     pass_busy,
 
   input  logic [1:0]               eng_id,
   input  logic [11:0]              block,
@@ -49,7 +50,75 @@ module eng_combine #(
   logic [11:0] w_sel;
   logic [19:0] yd_sel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic control_enable;
+  logic m0_enable;
+  logic m1_enable;
+  logic m2_enable;
+  logic sum_enable;
+  logic snap_enable;
+  logic decide_enable;
+  logic control_clk;
+  logic m0_clk;
+  logic m1_clk;
+  logic m2_clk;
+  logic sum_clk;
+  logic snap_clk;
+  logic decide_clk;
+
+  eddy_clock_gate u_gate_control (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  eddy_clock_gate u_gate_m0 (
+    .clk      (clk),
+    .enable   (m0_enable),
+    .scan_en  (scan_en),
+    .gated_clk(m0_clk)
+  );
+
+  eddy_clock_gate u_gate_m1 (
+    .clk      (clk),
+    .enable   (m1_enable),
+    .scan_en  (scan_en),
+    .gated_clk(m1_clk)
+  );
+
+  eddy_clock_gate u_gate_m2 (
+    .clk      (clk),
+    .enable   (m2_enable),
+    .scan_en  (scan_en),
+    .gated_clk(m2_clk)
+  );
+
+  eddy_clock_gate u_gate_sum (
+    .clk      (clk),
+    .enable   (sum_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  eddy_clock_gate u_gate_snap (
+    .clk      (clk),
+    .enable   (snap_enable),
+    .scan_en  (scan_en),
+    .gated_clk(snap_clk)
+  );
+
+  eddy_clock_gate u_gate_decide (
+    .clk      (clk),
+    .enable   (decide_enable),
+    .scan_en  (scan_en),
+    .gated_clk(decide_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_active <= 1'b0;
       seq_lane   <= '0;
@@ -143,46 +212,63 @@ module eng_combine #(
   assign lane_en  = seg_ctx[6] && seg_ctx[22];
   assign lane_end = seg_ctx[25] && (lane_now == 3'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       m0_valid <= 1'b0;
       m0_en    <= 1'b0;
       m0_end   <= 1'b0;
-      m0_user  <= '0;
-      m0_round <= '0;
-      m0_w     <= '0;
-      m0_yd    <= '0;
       m1_valid <= 1'b0;
       m1_en    <= 1'b0;
       m1_end   <= 1'b0;
-      m1_user  <= '0;
-      m1_round <= '0;
-      m1_lo    <= '0;
-      m1_hi    <= '0;
       m2_en    <= 1'b0;
       m2_end   <= 1'b0;
-      m2_user  <= '0;
-      m2_round <= '0;
-      m2_prod  <= '0;
     end else begin
       m0_valid <= lane_valid;
       m0_en    <= lane_valid && lane_en;
       m0_end   <= lane_valid && lane_end;
+      m1_valid <= m0_valid;
+      m1_en    <= m0_en;
+      m1_end   <= m0_end;
+      m2_en    <= m1_en;
+      m2_end   <= m1_end;
+    end
+  end
+
+  // Stage data, loaded only behind a valid lane
+  always_ff @(posedge m0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_user  <= '0;
+      m0_round <= '0;
+      m0_w     <= '0;
+      m0_yd    <= '0;
+    end else begin
       m0_user  <= seg_ctx[5:4];
       m0_round <= seg_ctx[36:32];
       m0_w     <= w_sel;
       m0_yd    <= yd_sel;
+    end
+  end
 
-      m1_valid <= m0_valid;
-      m1_en    <= m0_en;
-      m1_end   <= m0_end;
+  always_ff @(posedge m1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_user  <= '0;
+      m1_round <= '0;
+      m1_lo    <= '0;
+      m1_hi    <= '0;
+    end else begin
       m1_user  <= m0_user;
       m1_round <= m0_round;
       m1_lo    <= 23'($signed(m0_w) * $signed({1'b0, m0_yd[9:0]}));
       m1_hi    <= 22'($signed(m0_w) * $signed(m0_yd[19:10]));
+    end
+  end
 
-      m2_en    <= m1_en;
-      m2_end   <= m1_end;
+  always_ff @(posedge m2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_user  <= '0;
+      m2_round <= '0;
+      m2_prod  <= '0;
+    end else begin
       m2_user  <= m1_user;
       m2_round <= m1_round;
       m2_prod  <= (32'($signed(m1_hi)) <<< 10) + 32'($signed(m1_lo));
@@ -208,21 +294,31 @@ module eng_combine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      z          <= '0;
-      z_snap     <= '0;
-      snap_round <= '0;
-      snap_go    <= 1'b0;
+      snap_go <= 1'b0;
     end else begin
       snap_go <= m2_end;
-      if (m2_end) begin
-        z_snap     <= z_next;
-        snap_round <= m2_round;
-        z          <= '0;
-      end else begin
-        z <= z_next;
-      end
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z <= '0;
+    end else if (m2_end) begin
+      z <= '0;
+    end else begin
+      z <= z_next;
+    end
+  end
+
+  always_ff @(posedge snap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_snap     <= '0;
+      snap_round <= '0;
+    end else begin
+      z_snap     <= z_next;
+      snap_round <= m2_round;
     end
   end
 
@@ -267,7 +363,7 @@ module eng_combine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
       dstate    <= D_IDLE;
       duser     <= '0;
@@ -327,6 +423,15 @@ module eng_combine #(
 
   assign busy = lane_valid || m0_valid || m1_valid || m2_en || m2_end || snap_go
              || (dstate != D_IDLE);
+
+  assign control_enable = pass_busy || lane_valid || m0_valid || m1_valid || m2_en || m2_end
+                       || snap_go || !rst_n;
+  assign m0_enable      = lane_valid || !rst_n;
+  assign m1_enable      = m0_valid || !rst_n;
+  assign m2_enable      = m1_valid || !rst_n;
+  assign sum_enable     = m2_en || m2_end || !rst_n;
+  assign snap_enable    = m2_end || !rst_n;
+  assign decide_enable  = pass_busy || snap_go || (dstate != D_IDLE) || !rst_n;
 
   logic unused_ctx;
   assign unused_ctx = ^{block[11:7], w_data[63:48], seg_ctx[39:37], seg_ctx[31:26], seg_ctx[24:23], seg_ctx[21:7], seg_ctx[3:0]};

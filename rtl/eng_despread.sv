@@ -9,6 +9,8 @@ module eng_despread #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              pass_busy,
+  output logic              active,
 
   // Issue tag, in the cycle of the bank request
   input  logic              tag_seg,
@@ -47,17 +49,59 @@ module eng_despread #(
 
   logic [LAT-1:0][6:0] tag_pipe;
   logic [63:0]       sample;
+  logic [LAT-1:0]    tag_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int i = 0; i < LAT; i++) begin
+      tag_valid[i] = tag_pipe[i][6];
+    end
+  end
+
+  // Pipeline gates
+  logic pipe_enable;
+  logic sample_enable;
+  logic product_enable;
+  logic pipe_clk;
+  logic sample_clk;
+  logic product_clk;
+
+  eddy_clock_gate u_gate_pipe (
+    .clk      (clk),
+    .enable   (pipe_enable),
+    .scan_en  (scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  eddy_clock_gate u_gate_sample (
+    .clk      (clk),
+    .enable   (sample_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  eddy_clock_gate u_gate_product (
+    .clk      (clk),
+    .enable   (product_enable),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_pipe <= '0;
-      sample   <= '0;
     end else begin
       tag_pipe[0] <= {tag_seg, tag_part, tag_first, tag_last, tag_s1_neg, tag_s2_neg, tag_cd_neg};
       for (int i = 1; i < LAT; i++) begin
         tag_pipe[i] <= tag_pipe[i-1];
       end
-      // Loaded every cycle, since only a tagged response reaches the sums
+    end
+  end
+
+  // Only a tagged response reaches the sums
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else begin
       sample <= bank_rsp_data;
     end
   end
@@ -84,14 +128,9 @@ module eng_despread #(
   logic            p_last;
   logic            p_cd_neg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prod     <= '0;
-      p_seg    <= 1'b0;
-      p_part   <= 1'b0;
-      p_first  <= 1'b0;
-      p_last   <= 1'b0;
-      p_cd_neg <= 1'b0;
+      prod <= '0;
     end else begin
       for (int a = 0; a < 4; a++) begin
         prod[2*a]   <= (d_s1_neg ? -10'($signed(sample[16*a +: 8]))   : 10'($signed(sample[16*a +: 8])))
@@ -99,6 +138,17 @@ module eng_despread #(
         prod[2*a+1] <= (d_s1_neg ? -10'($signed(sample[16*a+8 +: 8])) : 10'($signed(sample[16*a+8 +: 8])))
                      - (d_s2_neg ? -10'($signed(sample[16*a +: 8]))   : 10'($signed(sample[16*a +: 8])));
       end
+    end
+  end
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_seg    <= 1'b0;
+      p_part   <= 1'b0;
+      p_first  <= 1'b0;
+      p_last   <= 1'b0;
+      p_cd_neg <= 1'b0;
+    end else begin
       p_seg    <= d_seg;
       p_part   <= d_part && d_seg;
       p_first  <= d_first;
@@ -116,22 +166,45 @@ module eng_despread #(
   logic [63:0] g1;
   logic [63:0] h1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ctx_clk;
+  logic h1_clk;
+  logic first_clk;
+  logic last_clk;
+  logic first_enable;
+  logic last_enable;
+
+  assign first_enable = (p_seg && p_first) || !rst_n;
+  assign last_enable  = (p_seg && p_last) || !rst_n;
+
+  eddy_clock_gate u_gate_first (
+    .clk      (clk),
+    .enable   (first_enable),
+    .scan_en  (scan_en),
+    .gated_clk(first_clk)
+  );
+
+  eddy_clock_gate u_gate_last (
+    .clk      (clk),
+    .enable   (last_enable),
+    .scan_en  (scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_acc   <= '0;
-      seg_ctx   <= '0;
+      ctx_acc <= '0;
     end else begin
-      if (p_seg && p_first) begin
-        ctx_acc <= ctx_issue;
-      end
-      if (p_seg && p_last) begin
-        seg_ctx <= ctx_acc;
-      end
+      ctx_acc <= ctx_issue;
     end
   end
 
-  logic ctx_clk;
-  logic h1_clk;
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_ctx <= '0;
+    end else begin
+      seg_ctx <= ctx_acc;
+    end
+  end
 
   eddy_clock_gate u_gate_ctx (
     .clk      (clk),
@@ -281,15 +354,17 @@ module eng_despread #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pipe_enable    = pass_busy || tag_seg || (tag_valid != '0) || p_seg || seg_done || !rst_n;
+  assign sample_enable  = bank_rsp_valid || !rst_n;
+  assign product_enable = d_seg || !rst_n;
+  assign active         = (tag_valid != '0) || p_seg || seg_done;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_done <= 1'b0;
     end else begin
       seg_done <= p_seg && p_last;
     end
   end
-
-  logic unused_valid;
-  assign unused_valid = bank_rsp_valid;
 
 endmodule

@@ -10,6 +10,8 @@ module eng_respread #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        pass_busy,
+  output logic                        active,
 
   input  logic                        pass_start,
   input  logic                        resp_valid,
@@ -121,7 +123,30 @@ module eng_respread #(
   assign scan_min_next = (part[scan_f] && scan_delay < scan_min) ? scan_delay : scan_min;
   assign scan_max_next = (part[scan_f] && scan_delay > scan_max) ? scan_delay : scan_max;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic control_enable;
+  logic operation_enable;
+  logic control_clk;
+  logic operation_clk;
+
+  eddy_clock_gate u_gate_control (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  eddy_clock_gate u_gate_operation (
+    .clk      (clk),
+    .enable   (operation_enable),
+    .scan_en  (scan_en),
+    .gated_clk(operation_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;
       scan_f   <= '0;
@@ -235,7 +260,26 @@ module eng_respread #(
   assign value1    = chip_value(cur_g1, cur_h1, d1_neg, cur_c1_neg, s1_neg, s2_neg);
   assign value2    = chip_value(cur_g2, cur_h2, d2_neg, cur_c2_neg, s1_neg, s2_neg);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign active           = setup || scanning || fetch_busy || next_valid || cur_active || op_valid
+                         || (running && !walk_done);
+  assign control_enable   = pass_busy || active || !rst_n;
+  assign operation_enable = chip_issue || !rst_n;
+
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_pos    <= '0;
+      op_new    <= '0;
+      op_old    <= '0;
+      op_change <= 1'b0;
+    end else begin
+      op_pos    <= chip_q;
+      op_change <= stage_change;
+      op_new    <= stage_change ? value2 : value1;
+      op_old    <= stage_change ? value1 : 64'd0;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup         <= 1'b0;
       running       <= 1'b0;
@@ -261,10 +305,6 @@ module eng_respread #(
       code_round    <= '0;
       rounds_issued <= 6'd32;
       op_valid      <= 1'b0;
-      op_pos        <= '0;
-      op_new        <= '0;
-      op_old        <= '0;
-      op_change     <= 1'b0;
     end else begin
       setup <= pass_start;
 
@@ -361,10 +401,6 @@ module eng_respread #(
 
       // Ring operation
       op_valid  <= chip_issue && !pass_start && !setup;
-      op_pos    <= chip_q;
-      op_change <= stage_change;
-      op_new    <= stage_change ? value2 : value1;
-      op_old    <= stage_change ? value1 : 64'd0;
     end
   end
 

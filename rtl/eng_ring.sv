@@ -7,6 +7,8 @@ module eng_ring (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         pass_busy,
+  output logic         active,
 
   input  logic         pass_start,
 
@@ -140,15 +142,35 @@ module eng_ring (
   assign flag_odd  = written_odd[a_addr[8:1]];
   assign flag_a    = a_addr[0] ? flag_odd : flag_even;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      for (int p = 0; p < 512; p++) begin
-        if (op_valid && op_pos == 9'(p)) begin
-          written[p] <= 1'b1;
-        end else if (dr_valid && dr_pos[8:1] == 8'(p / 2)) begin
-          written[p] <= 1'b0;
+  // Flags in groups of 32 positions, each clocked only when a flag of its
+  // group is set or cleared
+  for (genvar g = 0; g < 16; g++) begin : g_flag
+    logic        flag_enable;
+    logic        flag_clk;
+    logic [31:0] flags;
+
+    assign written[32*g +: 32] = flags;
+
+    assign flag_enable = (op_valid && op_pos[8:5] == 4'(g)) || (dr_valid && dr_pos[8:5] == 4'(g))
+                      || !rst_n;
+
+    eddy_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (flag_enable),
+      .scan_en  (scan_en),
+      .gated_clk(flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        for (int p = 0; p < 32; p++) begin
+          if (op_valid && op_pos == 9'(32*g + p)) begin
+            flags[p] <= 1'b1;
+          end else if (dr_valid && dr_pos[8:1] == 8'((32*g + p) / 2)) begin
+            flags[p] <= 1'b0;
+          end
         end
       end
     end
@@ -216,46 +238,73 @@ module eng_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic       control_enable;
+  logic [5:1] stage_enable;
+  logic       control_clk;
+  logic [5:1] stage_clk;
+
+  // Each stage's data loads only behind a valid operation or drain read
+  assign control_enable  = pass_busy || active || !rst_n;
+  assign stage_enable[1] = a_read || !rst_n;
+  assign stage_enable[2] = s1_op || s1_drain || !rst_n;
+  assign stage_enable[3] = s2_op || s2_drain || !rst_n;
+  assign stage_enable[4] = s3_op || s3_drain || !rst_n;
+  assign stage_enable[5] = s4_op || s4_drain || !rst_n;
+
+  eddy_clock_gate u_gate_control (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  for (genvar k = 1; k <= 5; k++) begin : g_stage
+    eddy_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (stage_enable[k]),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_op     <= 1'b0;
-      s1_drain  <= 1'b0;
+      s1_op    <= 1'b0;
+      s1_drain <= 1'b0;
+      s2_op    <= 1'b0;
+      s2_drain <= 1'b0;
+      s3_op    <= 1'b0;
+      s3_drain <= 1'b0;
+      s4_op    <= 1'b0;
+      s4_drain <= 1'b0;
+      s5_op    <= 1'b0;
+      s5_drain <= 1'b0;
+    end else begin
+      s1_op    <= op_valid;
+      s1_drain <= dr_valid;
+      s2_op    <= s1_op;
+      s2_drain <= s1_drain;
+      s3_op    <= s2_op;
+      s3_drain <= s2_drain;
+      s4_op    <= s3_op;
+      s4_drain <= s3_drain;
+      s5_op    <= s4_op;
+      s5_drain <= s4_drain;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       s1_pos    <= '0;
       s1_flag   <= 1'b0;
       s1_flag_b <= 1'b0;
       s1_delta  <= '0;
       s1_idx    <= '0;
-      s2_op     <= 1'b0;
-      s2_drain  <= 1'b0;
-      s2_pos    <= '0;
-      s2_flag   <= 1'b0;
-      s2_flag_b <= 1'b0;
-      s2_delta  <= '0;
-      s2_idx    <= '0;
-      a_data    <= '0;
-      s3_op     <= 1'b0;
-      s3_pos    <= '0;
-      s3_sum    <= '0;
-      s3_drain  <= 1'b0;
-      s3_dpos   <= '0;
-      s3_flag_b <= 1'b0;
-      s3_idx    <= '0;
-      s4_op     <= 1'b0;
-      s4_pos    <= '0;
-      s4_sum    <= '0;
-      s4_drain  <= 1'b0;
-      s4_flag   <= 1'b0;
-      s4_idx    <= '0;
-      s5_op     <= 1'b0;
-      s5_pos    <= '0;
-      s5_sum    <= '0;
-      s5_drain  <= 1'b0;
-      s5_flag   <= 1'b0;
-      s5_idx    <= '0;
-      b_data    <= '0;
     end else begin
-      s1_op     <= op_valid;
-      s1_drain  <= dr_valid;
       s1_pos    <= a_addr;
       s1_flag   <= flag_a;
       s1_flag_b <= flag_odd;
@@ -264,38 +313,70 @@ module eng_ring (
                      - (op_change ? 9'($signed(op_old[8*l +: 8])) : 9'd0);
       end
       s1_idx    <= dr_idx;
+    end
+  end
 
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      a_data    <= '0;
+      s2_pos    <= '0;
+      s2_flag   <= 1'b0;
+      s2_flag_b <= 1'b0;
+      s2_delta  <= '0;
+      s2_idx    <= '0;
+    end else begin
       a_data    <= a_rdata;
-      s2_op     <= s1_op;
-      s2_drain  <= s1_drain;
       s2_pos    <= s1_pos;
       s2_flag   <= s1_flag;
       s2_idx    <= s1_idx;
       s2_flag_b <= s1_flag_b;
       s2_delta  <= s1_delta;
+    end
+  end
 
-      s3_op    <= s2_op;
-      s3_pos   <= s2_pos;
-      s3_sum   <= sum;
-      s3_drain <= s2_drain;
-      s3_dpos  <= s2_pos + 9'd1;
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_pos    <= '0;
+      s3_sum    <= '0;
+      s3_dpos   <= '0;
+      s3_flag_b <= 1'b0;
+      s3_idx    <= '0;
+    end else begin
+      s3_pos    <= s2_pos;
+      s3_sum    <= sum;
+      s3_dpos   <= s2_pos + 9'd1;
       s3_flag_b <= s2_flag_b;
-      s3_idx   <= s2_idx;
+      s3_idx    <= s2_idx;
+    end
+  end
 
-      s4_op    <= s3_op;
-      s4_pos   <= s3_pos;
-      s4_sum   <= s3_sum;
-      s4_drain <= s3_drain;
-      s4_flag  <= s3_flag_b;
-      s4_idx   <= s3_idx;
+  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_pos  <= '0;
+      s4_sum  <= '0;
+      s4_flag <= 1'b0;
+      s4_idx  <= '0;
+    end else begin
+      s4_pos  <= s3_pos;
+      s4_sum  <= s3_sum;
+      s4_flag <= s3_flag_b;
+      s4_idx  <= s3_idx;
+    end
+  end
 
-      b_data   <= b_rdata;
-      s5_op    <= s4_op;
-      s5_pos   <= s4_pos;
-      s5_sum   <= s4_sum;
-      s5_drain <= s4_drain;
-      s5_flag  <= s4_flag;
-      s5_idx   <= s4_idx;
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      b_data  <= '0;
+      s5_pos  <= '0;
+      s5_sum  <= '0;
+      s5_flag <= 1'b0;
+      s5_idx  <= '0;
+    end else begin
+      b_data  <= b_rdata;
+      s5_pos  <= s4_pos;
+      s5_sum  <= s4_sum;
+      s5_flag <= s4_flag;
+      s5_idx  <= s4_idx;
     end
   end
 
@@ -303,7 +384,7 @@ module eng_ring (
   // Drain state
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_pos   <= '0;
       drain_active <= 1'b0;
@@ -402,7 +483,11 @@ module eng_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign active = drain_active || dr_valid || op_valid || s1_op || s1_drain || s2_op || s2_drain
+               || s3_op || s3_drain || s4_op || s4_drain || s5_op || s5_drain
+               || (beat_full != '0) || regen_valid || (credits != '0);
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_full   <= '0;
       head_ptr    <= '0;

@@ -10,6 +10,7 @@ module eng_seq #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        pass_busy,
   input  logic [1:0]                  eng_id,
 
   input  logic                        ctl_pass_start,
@@ -204,7 +205,47 @@ module eng_seq #(
   logic        desp_valid;
   logic [1:0]  resp_block;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pass gates
+  logic pass_enable;
+  logic control_enable;
+  logic request_enable;
+  logic context_enable;
+  logic pass_clk;
+  logic control_clk;
+  logic request_clk;
+  logic context_clk;
+
+  assign pass_enable = ctl_pass_start || !rst_n;
+
+  eddy_clock_gate u_gate_pass (
+    .clk      (clk),
+    .enable   (pass_enable),
+    .scan_en  (scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  eddy_clock_gate u_gate_control (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  eddy_clock_gate u_gate_request (
+    .clk      (clk),
+    .enable   (request_enable),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  eddy_clock_gate u_gate_context (
+    .clk      (clk),
+    .enable   (context_enable),
+    .scan_en  (scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_b     <= 1'b0;
       period     <= '0;
@@ -282,7 +323,7 @@ module eng_seq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       desp_send   <= '0;
       reserve     <= '0;
@@ -327,7 +368,10 @@ module eng_seq #(
 
   assign issue = (phase == P_DESPREAD);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign control_enable = pass_busy || wgt_start || desp_load || est_start || desp_store
+                       || symbol_drop || (reserve != '0) || !rst_n;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= P_IDLE;
       ctl_done    <= 1'b0;
@@ -468,22 +512,60 @@ module eng_seq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decisions of the pass, loaded at its start and its finish
+  logic stage1_enable;
+  logic stage2_enable;
+  logic stage1_clk;
+  logic stage2_clk;
+
+  assign stage1_enable = ctl_pass_start || (finish && desp_valid && !pass_b) || !rst_n;
+  assign stage2_enable = (finish && desp_valid && pass_b) || !rst_n;
+
+  eddy_clock_gate u_gate_stage1 (
+    .clk      (clk),
+    .enable   (stage1_enable),
+    .scan_en  (scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  eddy_clock_gate u_gate_stage2 (
+    .clk      (clk),
+    .enable   (stage2_enable),
+    .scan_en  (scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_dec1      <= '0;
-      d_c1_neg    <= '0;
-      dec2        <= '0;
-      c2_neg      <= '0;
+      d_dec1   <= '0;
+      d_c1_neg <= '0;
+    end else if (ctl_pass_start) begin
+      d_dec1   <= ctl_pass_b ? x_dec1 : '0;
+      d_c1_neg <= ctl_pass_b ? x_c1_neg : '0;
+    end else if (finish && desp_valid && !pass_b) begin
+      d_dec1   <= dec;
+      d_c1_neg <= c_neg;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec2   <= '0;
+      c2_neg <= '0;
+    end else if (finish && desp_valid && pass_b) begin
+      dec2   <= dec;
+      c2_neg <= c_neg;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       running     <= '0;
       frame_block <= '0;
       frame_mod   <= '0;
       est_valid   <= '0;
       cleared     <= '0;
     end else begin
-      if (ctl_pass_start) begin
-        d_dec1   <= ctl_pass_b ? x_dec1 : '0;
-        d_c1_neg <= ctl_pass_b ? x_c1_neg : '0;
-      end
       if (pass_a_start) begin
         running     <= n_running;
         frame_block <= n_block;
@@ -493,14 +575,10 @@ module eng_seq #(
       end else if (finish && desp_valid) begin
         for (int u = 0; u < USERS; u++) begin
           if (pass_b) begin
-            dec2[u]   <= dec[u];
-            c2_neg[u] <= c_neg[u];
             if (d_rec.warm[u] && !cleared[u]) begin
               est_valid[u] <= 1'b1;
             end
           end else begin
-            d_dec1[u]   <= dec[u];
-            d_c1_neg[u] <= c_neg[u];
             if (d_rec.active[u]) begin
               est_valid[u] <= 1'b1;
             end
@@ -567,7 +645,18 @@ module eng_seq #(
   logic [FB-1:0] st_prev;
   logic          st_has_prev;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign request_enable = pass_busy || bank_req_valid || tag_seg || st_valid || !rst_n;
+  assign context_enable = (issue && seg_ph == 3'd0) || !rst_n;
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_ctx <= '0;
+    end else begin
+      tag_ctx <= i_ctx;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_req_valid <= 1'b0;
       bank_req_addr  <= '0;
@@ -578,7 +667,6 @@ module eng_seq #(
       tag_s1_neg     <= 1'b0;
       tag_s2_neg     <= 1'b0;
       tag_cd_neg     <= 1'b0;
-      tag_ctx        <= '0;
       st_valid       <= 1'b0;
       st_real        <= 1'b0;
       st_part        <= 1'b0;
@@ -596,9 +684,6 @@ module eng_seq #(
       tag_s1_neg     <= i_chips[2*i_chip];
       tag_s2_neg     <= i_chips[2*i_chip+1];
       tag_cd_neg     <= i_chip[1];
-      if (issue && seg_ph == 3'd0) begin
-        tag_ctx <= i_ctx;
-      end
       st_valid       <= issue;
       st_real        <= i_real;
       st_part        <= i_part;

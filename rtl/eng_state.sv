@@ -6,6 +6,9 @@
 module eng_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        pass_busy,
+  output logic        active,
 
   // Despread reads, served in the cycle they are asked
   input  logic        desp_req,
@@ -150,7 +153,34 @@ module eng_state (
   logic [1:0] pop_v;
   logic [1:0] pop_h;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The symbol path reads in idle cycles too, so the return pipeline stays
+  // open while the queue holds a word or the port holds one
+  logic symbol_open;
+  logic return_enable;
+  logic rdata_enable;
+  logic return_clk;
+  logic rdata_clk;
+
+  assign symbol_open   = (stored != 7'd0) || pop_busy || sym_valid;
+  assign return_enable = pass_busy || symbol_open || (desp_v != '0) || (wgt_v != '0)
+                      || (resp_v != '0) || (pop_v != '0) || !rst_n;
+  assign rdata_enable  = desp_v[0] || wgt_v[0] || resp_v[0] || pop_v[0] || !rst_n;
+
+  eddy_clock_gate u_gate_return (
+    .clk      (clk),
+    .enable   (return_enable),
+    .scan_en  (scan_en),
+    .gated_clk(return_clk)
+  );
+
+  eddy_clock_gate u_gate_rdata (
+    .clk      (clk),
+    .enable   (rdata_enable),
+    .scan_en  (scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       desp_v <= '0;
       desp_t <= '0;
@@ -159,7 +189,6 @@ module eng_state (
       resp_t <= '0;
       pop_v  <= '0;
       pop_h  <= '0;
-      rdata  <= '0;
     end else begin
       desp_v <= {desp_v[0], desp_req};
       desp_t <= {desp_t[1:0], desp_tag};
@@ -168,9 +197,19 @@ module eng_state (
       resp_t <= {resp_t[0], resp_tag};
       pop_v  <= {pop_v[0], pop_gnt};
       pop_h  <= {pop_h[0], rd_ptr[0]};
-      rdata  <= mem_rdata;
     end
   end
+
+  // Only a returned read is ever used, and the SRAM's output holds between reads
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= mem_rdata;
+    end
+  end
+
+  assign active = (desp_v != '0) || (wgt_v != '0) || (resp_v != '0);
 
   assign desp_rvalid = desp_v[1];
   assign desp_rtag   = desp_t[3:2];
@@ -211,7 +250,37 @@ module eng_state (
     return (ptr == 7'(QUEUE_SIZE - 1)) ? 7'd0 : ptr + 7'd1;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_enable;
+  logic symbol_enable;
+  logic queue_clk;
+  logic symbol_clk;
+
+  assign queue_enable  = pass_busy || symbol_open || (reserve != '0) || !rst_n;
+  assign symbol_enable = pop_rvalid || !rst_n;
+
+  eddy_clock_gate u_gate_queue (
+    .clk      (clk),
+    .enable   (queue_enable),
+    .scan_en  (scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  eddy_clock_gate u_gate_symbol (
+    .clk      (clk),
+    .enable   (symbol_enable),
+    .scan_en  (scan_en),
+    .gated_clk(symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_data <= '0;
+    end else begin
+      sym_data <= pop_half ? rdata[63:32] : rdata[31:0];
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr    <= '0;
       rd_ptr    <= '0;
@@ -219,7 +288,6 @@ module eng_state (
       level     <= '0;
       pop_busy  <= 1'b0;
       sym_valid <= 1'b0;
-      sym_data  <= '0;
     end else begin
       if (push_gnt) begin
         wr_ptr <= next_ptr(wr_ptr);
@@ -238,7 +306,6 @@ module eng_state (
 
       if (pop_rvalid) begin
         sym_valid <= 1'b1;
-        sym_data  <= pop_half ? rdata[63:32] : rdata[31:0];
       end else if (sym_take) begin
         sym_valid <= 1'b0;
       end

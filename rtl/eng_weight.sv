@@ -10,6 +10,8 @@ module eng_weight #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       pass_busy,
+  output logic                       active,
 
   input  logic                       pass_start,
   input  logic                       rinv_valid,
@@ -62,7 +64,57 @@ module eng_weight #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic control_enable;
+  logic operand_enable;
+  logic product_enable;
+  logic sum_enable;
+  logic amplitude_enable;
+  logic control_clk;
+  logic operand_clk;
+  logic product_clk;
+  logic sum_clk;
+  logic amplitude_clk;
+
+  eddy_clock_gate u_gate_control (
+    .clk      (clk),
+    .enable   (control_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  eddy_clock_gate u_gate_operand (
+    .clk      (clk),
+    .enable   (operand_enable),
+    .scan_en  (scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  eddy_clock_gate u_gate_product (
+    .clk      (clk),
+    .enable   (product_enable),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  eddy_clock_gate u_gate_sum (
+    .clk      (clk),
+    .enable   (sum_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  eddy_clock_gate u_gate_amplitude (
+    .clk      (clk),
+    .enable   (amplitude_enable),
+    .scan_en  (scan_en),
+    .gated_clk(amplitude_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       rinv_done <= 1'b0;
     end else begin
@@ -173,9 +225,18 @@ module eng_weight #(
   assign sum_re = (p_first ? 27'd0 : acc_re) + 27'($signed(p_rr)) - 27'($signed(p_ii));
   assign sum_im = (p_first ? 27'd0 : acc_im) + 27'($signed(p_ri)) + 27'($signed(p_ir));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       o_valid <= 1'b0;
+      p_valid <= 1'b0;
+    end else begin
+      o_valid <= (wstate == W_MAC);
+      p_valid <= o_valid;
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       o_last  <= 1'b0;
       o_first <= 1'b0;
       o_row   <= '0;
@@ -183,19 +244,7 @@ module eng_weight #(
       o_x_im  <= '0;
       o_h_re  <= '0;
       o_h_im  <= '0;
-      p_valid <= 1'b0;
-      p_last  <= 1'b0;
-      p_first <= 1'b0;
-      p_row   <= '0;
-      p_rr    <= '0;
-      p_ii    <= '0;
-      p_ri    <= '0;
-      p_ir    <= '0;
-      acc_re  <= '0;
-      acc_im  <= '0;
-      wrow    <= '0;
     end else begin
-      o_valid <= (wstate == W_MAC);
       o_last  <= (col == 2'd3);
       o_first <= (col == 2'd0);
       o_row   <= row;
@@ -203,8 +252,19 @@ module eng_weight #(
       o_x_im  <= x_im;
       o_h_re  <= h_re;
       o_h_im  <= h_im;
+    end
+  end
 
-      p_valid <= o_valid;
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_last  <= 1'b0;
+      p_first <= 1'b0;
+      p_row   <= '0;
+      p_rr    <= '0;
+      p_ii    <= '0;
+      p_ri    <= '0;
+      p_ir    <= '0;
+    end else begin
       p_last  <= o_last;
       p_first <= o_first;
       p_row   <= o_row;
@@ -212,12 +272,19 @@ module eng_weight #(
       p_ii    <= 24'($signed(o_x_im) * $signed(o_h_im));
       p_ri    <= 24'($signed(o_x_re) * $signed(o_h_im));
       p_ir    <= 24'($signed(o_x_im) * $signed(o_h_re));
-      if (p_valid) begin
-        acc_re <= sum_re;
-        acc_im <= sum_im;
-        if (p_last) begin
-          wrow[p_row] <= {wsat(sum_im), wsat(sum_re)};
-        end
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_re <= '0;
+      acc_im <= '0;
+      wrow   <= '0;
+    end else if (p_valid) begin
+      acc_re <= sum_re;
+      acc_im <= sum_im;
+      if (p_last) begin
+        wrow[p_row] <= {wsat(sum_im), wsat(sum_re)};
       end
     end
   end
@@ -230,12 +297,27 @@ module eng_weight #(
                    :                        {3'b010, wf, 1'b1};
   assign mem_wdata = (wstate == W_WRITE0) ? {16'd0, wrow[1], wrow[0]} : {16'd0, wrow[3], wrow[2]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign control_enable   = pass_busy || rinv_valid || (wstate != W_IDLE) || o_valid || p_valid
+                         || done || !rst_n;
+  assign operand_enable   = (wstate == W_MAC) || !rst_n;
+  assign product_enable   = o_valid || !rst_n;
+  assign sum_enable       = p_valid || !rst_n;
+  assign amplitude_enable = ((wstate == W_WAIT) && mem_rvalid) || !rst_n;
+  assign active           = (wstate != W_IDLE) || o_valid || p_valid || done;
+
+  always_ff @(posedge amplitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h <= '0;
+    end else begin
+      h <= (stage2 ? fing_stage1[wf] : est_valid[fing_user[wf]]) ? mem_rdata : 64'd0;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       wstate <= W_IDLE;
       wf     <= '0;
       step   <= '0;
-      h      <= '0;
       flush  <= '0;
       done   <= 1'b0;
     end else begin
@@ -254,7 +336,6 @@ module eng_weight #(
         end
         W_WAIT: begin
           if (mem_rvalid) begin
-            h      <= (stage2 ? fing_stage1[wf] : est_valid[fing_user[wf]]) ? mem_rdata : 64'd0;
             step   <= '0;
             wstate <= W_MAC;
           end
