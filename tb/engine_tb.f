@@ -13,6 +13,7 @@ rtl/eng_chest.sv
 rtl/eng_weight.sv
 rtl/eng_seq.sv
 rtl/eddy_engine.sv
+tb/engine_gate_checks.sv
 tb/engine_tb.sv
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v

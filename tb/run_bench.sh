@@ -56,7 +56,11 @@ if models:
 lines = ["-DFUNCTIONAL"]
 lines += [f"-D{d}" for d in (top.get("defines") or []) + (bench.get("defines") or [])]
 lines += [f"-I{d}" for d in (top.get("inc") or []) + (bench.get("inc") or [])]
-lines += ["tb/sg13g2_slgcp_1.sv", *map(str, models), *top["files"], *bench["files"]]
+checks = []
+# The gate checks bind into the engine's units, so they go in wherever those are RTL
+if any(path.endswith("rtl/eng_ring.sv") for path in top["files"]):
+    checks.append("tb/engine_gate_checks.sv")
+lines += ["tb/sg13g2_slgcp_1.sv", *map(str, models), *top["files"], *checks, *bench["files"]]
 (out / "sources.f").write_text("\n".join(lines) + "\n")
 (out / "top").write_text(bench["top"] + "\n")
 (out / "timescale").write_text(bench.get("timescale", "1ns/1ps") + "\n")

@@ -1,0 +1,269 @@
+// =============================================================================
+// engine_gate_checks.sv
+// Engine clock gate checks, bound into the units
+// =============================================================================
+
+// -----------------------------------------------------------------------------
+// One gate
+// -----------------------------------------------------------------------------
+
+// Sampled at the edge: a closed gate must not hold a valid stage, and must not
+// be closed in a cycle in which its registers take a new value.
+module gate_rule #(
+  parameter string NAME = "gate"
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic enable,
+  input logic held,
+  input logic loads
+);
+
+  always @(posedge clk) begin
+    if (rst_n && !enable && held) begin
+      $error("gate check: %s is closed with a valid stage in its group", NAME);
+    end
+    if (rst_n && !enable && loads) begin
+      $error("gate check: %s is closed in a cycle in which its group loads", NAME);
+    end
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Ring written flags against a free-running copy
+// -----------------------------------------------------------------------------
+
+module ring_flag_rule (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         op_valid,
+  input logic [8:0]   op_pos,
+  input logic         dr_valid,
+  input logic [8:0]   dr_pos,
+  input logic [511:0] written
+);
+
+  logic [511:0] expected;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else begin
+      for (int p = 0; p < 512; p++) begin
+        if (op_valid && op_pos == 9'(p)) begin
+          expected[p] <= 1'b1;
+        end else if (dr_valid && dr_pos[8:1] == 8'(p / 2)) begin
+          expected[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && written != expected) begin
+      $error("gate check: ring written flags differ from the free-running copy");
+    end
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Configuration
+// -----------------------------------------------------------------------------
+
+bind eng_cfg gate_rule #(.NAME("u_cfg status")) u_check_status (
+  .clk(clk), .rst_n(rst_n), .enable(status_enable), .held(1'b0),
+  .loads((mark_now != '0) || (ctl_strobe && commit_pending) || (wr && reg_addr == 8'h80)
+         || symbol_drop || (wr && reg_addr == 8'h81 && reg_wdata[1])));
+
+bind eng_cfg gate_rule #(.NAME("u_cfg monitor")) u_check_monitor (
+  .clk(clk), .rst_n(rst_n), .enable(monitor_enable), .held(pend_wr != pend_rd),
+  .loads(bank_req_valid || bank_rsp_valid));
+
+bind eng_cfg gate_rule #(.NAME("u_cfg request")) u_check_request (
+  .clk(clk), .rst_n(rst_n), .enable(request_enable), .held(1'b0), .loads(bank_req_valid));
+
+bind eng_cfg gate_rule #(.NAME("u_cfg response")) u_check_response (
+  .clk(clk), .rst_n(rst_n), .enable(response_enable), .held(1'b0), .loads(bank_rsp_valid));
+
+bind eng_cfg gate_rule #(.NAME("u_cfg bus")) u_check_bus (
+  .clk(clk), .rst_n(rst_n), .enable(bus_enable), .held(reg_ack || reg_rdata != '0),
+  .loads(reg_valid));
+
+// -----------------------------------------------------------------------------
+// Sequencer
+// -----------------------------------------------------------------------------
+
+bind eng_seq gate_rule #(.NAME("u_seq pass")) u_check_pass (
+  .clk(clk), .rst_n(rst_n), .enable(pass_enable), .held(1'b0), .loads(ctl_pass_start));
+
+bind eng_seq gate_rule #(.NAME("u_seq control")) u_check_control (
+  .clk(clk), .rst_n(rst_n), .enable(control_enable),
+  .held(wgt_start || desp_load || est_start || desp_store || symbol_drop || reserve != '0
+        || (phase != P_IDLE && phase != P_DONE)),
+  .loads(ctl_pass_start));
+
+bind eng_seq gate_rule #(.NAME("u_seq request")) u_check_request (
+  .clk(clk), .rst_n(rst_n), .enable(request_enable), .held(bank_req_valid || tag_seg || st_valid),
+  .loads(phase == P_DESPREAD));
+
+bind eng_seq gate_rule #(.NAME("u_seq context")) u_check_context (
+  .clk(clk), .rst_n(rst_n), .enable(context_enable), .held(1'b0),
+  .loads(phase == P_DESPREAD && seg_ph == 3'd0));
+
+bind eng_seq gate_rule #(.NAME("u_seq stage1")) u_check_stage1 (
+  .clk(clk), .rst_n(rst_n), .enable(stage1_enable), .held(1'b0),
+  .loads(ctl_pass_start || (phase == P_FINISH && desp_valid && !pass_b)));
+
+bind eng_seq gate_rule #(.NAME("u_seq stage2")) u_check_stage2 (
+  .clk(clk), .rst_n(rst_n), .enable(stage2_enable), .held(1'b0),
+  .loads(!ctl_pass_start && phase == P_FINISH && desp_valid && pass_b));
+
+// -----------------------------------------------------------------------------
+// State SRAM and symbol queue
+// -----------------------------------------------------------------------------
+
+bind eng_state gate_rule #(.NAME("u_state return")) u_check_return (
+  .clk(clk), .rst_n(rst_n), .enable(return_enable),
+  .held(desp_v != '0 || wgt_v != '0 || resp_v != '0 || pop_v != '0),
+  .loads(desp_req || wgt_gnt || resp_gnt || pop_gnt));
+
+bind eng_state gate_rule #(.NAME("u_state rdata")) u_check_rdata (
+  .clk(clk), .rst_n(rst_n), .enable(rdata_enable), .held(1'b0),
+  .loads(desp_v[0] || wgt_v[0] || resp_v[0] || pop_v[0]));
+
+bind eng_state gate_rule #(.NAME("u_state queue")) u_check_queue (
+  .clk(clk), .rst_n(rst_n), .enable(queue_enable), .held(sym_valid || pop_busy || stored != '0),
+  .loads(push_gnt || pop_gnt || sym_take || reserve != '0));
+
+bind eng_state gate_rule #(.NAME("u_state symbol")) u_check_symbol (
+  .clk(clk), .rst_n(rst_n), .enable(symbol_enable), .held(1'b0), .loads(pop_rvalid));
+
+// -----------------------------------------------------------------------------
+// Despread
+// -----------------------------------------------------------------------------
+
+bind eng_despread gate_rule #(.NAME("u_despread pipe")) u_check_pipe (
+  .clk(clk), .rst_n(rst_n), .enable(pipe_enable), .held(tag_valid != '0 || p_seg || seg_done),
+  .loads(tag_seg));
+
+// A taking part segment in the stage before the data register needs its response
+bind eng_despread gate_rule #(.NAME("u_despread sample")) u_check_sample (
+  .clk(clk), .rst_n(rst_n), .enable(sample_enable), .held(1'b0),
+  .loads(tag_pipe[LAT-2][6] && tag_pipe[LAT-2][5]));
+
+bind eng_despread gate_rule #(.NAME("u_despread product")) u_check_product (
+  .clk(clk), .rst_n(rst_n), .enable(product_enable), .held(1'b0), .loads(d_seg && d_part));
+
+bind eng_despread gate_rule #(.NAME("u_despread first")) u_check_first (
+  .clk(clk), .rst_n(rst_n), .enable(first_enable), .held(1'b0), .loads(p_seg && p_first));
+
+bind eng_despread gate_rule #(.NAME("u_despread last")) u_check_last (
+  .clk(clk), .rst_n(rst_n), .enable(last_enable), .held(1'b0), .loads(p_seg && p_last));
+
+// -----------------------------------------------------------------------------
+// Combine
+// -----------------------------------------------------------------------------
+
+bind eng_combine gate_rule #(.NAME("u_combine control")) u_check_control (
+  .clk(clk), .rst_n(rst_n), .enable(control_enable),
+  .held(seq_active || m0_valid || m1_valid || m2_en || m2_end || snap_go), .loads(seg_done));
+
+bind eng_combine gate_rule #(.NAME("u_combine m0")) u_check_m0 (
+  .clk(clk), .rst_n(rst_n), .enable(m0_enable), .held(1'b0),
+  .loads(lane_valid && (lane_en || lane_end)));
+
+bind eng_combine gate_rule #(.NAME("u_combine m1")) u_check_m1 (
+  .clk(clk), .rst_n(rst_n), .enable(m1_enable), .held(1'b0), .loads(m0_en || m0_end));
+
+bind eng_combine gate_rule #(.NAME("u_combine m2")) u_check_m2 (
+  .clk(clk), .rst_n(rst_n), .enable(m2_enable), .held(1'b0), .loads(m1_en || m1_end));
+
+bind eng_combine gate_rule #(.NAME("u_combine sum")) u_check_sum (
+  .clk(clk), .rst_n(rst_n), .enable(sum_enable), .held(1'b0), .loads(m2_en || m2_end));
+
+bind eng_combine gate_rule #(.NAME("u_combine snap")) u_check_snap (
+  .clk(clk), .rst_n(rst_n), .enable(snap_enable), .held(1'b0), .loads(m2_end));
+
+bind eng_combine gate_rule #(.NAME("u_combine decide")) u_check_decide (
+  .clk(clk), .rst_n(rst_n), .enable(decide_enable), .held(dstate != D_IDLE || push_req),
+  .loads(snap_go));
+
+// -----------------------------------------------------------------------------
+// Channel estimates
+// -----------------------------------------------------------------------------
+
+bind eng_chest gate_rule #(.NAME("u_chest sum")) u_check_sum (
+  .clk(clk), .rst_n(rst_n), .enable(sum_enable), .held(1'b0), .loads(pass_start || m2_en));
+
+bind eng_chest gate_rule #(.NAME("u_chest estimate")) u_check_estimate (
+  .clk(clk), .rst_n(rst_n), .enable(estimate_enable), .held(estate != E_IDLE || est_done),
+  .loads(est_start));
+
+bind eng_chest gate_rule #(.NAME("u_chest word")) u_check_word (
+  .clk(clk), .rst_n(rst_n), .enable(word_enable), .held(1'b0), .loads(estate == E_CALC));
+
+// -----------------------------------------------------------------------------
+// Weights
+// -----------------------------------------------------------------------------
+
+bind eng_weight gate_rule #(.NAME("u_weight control")) u_check_control (
+  .clk(clk), .rst_n(rst_n), .enable(control_enable),
+  .held(wstate != W_IDLE || o_valid || p_valid || done),
+  .loads(start || pass_start || (rinv_valid && rinv_index == 4'd15)));
+
+bind eng_weight gate_rule #(.NAME("u_weight operand")) u_check_operand (
+  .clk(clk), .rst_n(rst_n), .enable(operand_enable), .held(1'b0), .loads(wstate == W_MAC));
+
+bind eng_weight gate_rule #(.NAME("u_weight product")) u_check_product (
+  .clk(clk), .rst_n(rst_n), .enable(product_enable), .held(1'b0), .loads(o_valid));
+
+bind eng_weight gate_rule #(.NAME("u_weight sum")) u_check_sum (
+  .clk(clk), .rst_n(rst_n), .enable(sum_enable), .held(1'b0), .loads(p_valid));
+
+bind eng_weight gate_rule #(.NAME("u_weight amplitude")) u_check_amplitude (
+  .clk(clk), .rst_n(rst_n), .enable(amplitude_enable), .held(1'b0),
+  .loads(wstate == W_WAIT && mem_rvalid));
+
+// -----------------------------------------------------------------------------
+// Respread
+// -----------------------------------------------------------------------------
+
+bind eng_respread gate_rule #(.NAME("u_respread control")) u_check_control (
+  .clk(clk), .rst_n(rst_n), .enable(control_enable),
+  .held(setup || scanning || fetch_busy || next_valid || cur_active || op_valid),
+  .loads(pass_start));
+
+bind eng_respread gate_rule #(.NAME("u_respread operation")) u_check_operation (
+  .clk(clk), .rst_n(rst_n), .enable(operation_enable), .held(1'b0),
+  .loads(chip_issue && !pass_start && !setup));
+
+// -----------------------------------------------------------------------------
+// Ring
+// -----------------------------------------------------------------------------
+
+bind eng_ring gate_rule #(.NAME("u_ring control")) u_check_control (
+  .clk(clk), .rst_n(rst_n), .enable(control_enable),
+  .held(dr_valid || drain_active || s1_op || s1_drain || s2_op || s2_drain || s3_op || s3_drain
+        || s4_op || s4_drain || s5_op || s5_drain || beat_full != '0 || regen_valid),
+  .loads(pass_start || op_valid || beat_issue));
+
+bind eng_ring gate_rule #(.NAME("u_ring stage 1")) u_check_stage1 (
+  .clk(clk), .rst_n(rst_n), .enable(stage_enable[1]), .held(1'b0), .loads(op_valid || dr_valid));
+
+bind eng_ring gate_rule #(.NAME("u_ring stage 2")) u_check_stage2 (
+  .clk(clk), .rst_n(rst_n), .enable(stage_enable[2]), .held(1'b0), .loads(s1_op || s1_drain));
+
+bind eng_ring gate_rule #(.NAME("u_ring stage 3")) u_check_stage3 (
+  .clk(clk), .rst_n(rst_n), .enable(stage_enable[3]), .held(1'b0), .loads(s2_op || s2_drain));
+
+bind eng_ring gate_rule #(.NAME("u_ring stage 4")) u_check_stage4 (
+  .clk(clk), .rst_n(rst_n), .enable(stage_enable[4]), .held(1'b0), .loads(s3_op || s3_drain));
+
+bind eng_ring gate_rule #(.NAME("u_ring stage 5")) u_check_stage5 (
+  .clk(clk), .rst_n(rst_n), .enable(stage_enable[5]), .held(1'b0), .loads(s4_op || s4_drain));
+
+bind eng_ring ring_flag_rule u_check_flags (
+  .clk(clk), .rst_n(rst_n), .op_valid(op_valid), .op_pos(op_pos), .dr_valid(dr_valid),
+  .dr_pos(dr_pos), .written(written));
