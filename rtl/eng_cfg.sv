@@ -292,7 +292,7 @@ module eng_cfg #(
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-    end else if (bank_req_valid) begin
+    end else begin
       pending[pend_wr] <= {bank_req_addr[3:1], cycle};
     end
   end
@@ -301,7 +301,7 @@ module eng_cfg #(
     if (!rst_n) begin
       lat_min <= {8{4'hf}};
       lat_max <= '0;
-    end else if (bank_rsp_valid) begin
+    end else begin
       if (distance < lat_min[rsp_bank]) begin
         lat_min[rsp_bank] <= distance;
       end

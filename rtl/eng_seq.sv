@@ -251,7 +251,7 @@ module eng_seq #(
       period     <= '0;
       desp_valid <= 1'b0;
       resp_valid <= 1'b0;
-    end else if (ctl_pass_start) begin
+    end else begin
       pass_b     <= ctl_pass_b;
       period     <= ctl_period;
       desp_valid <= ctl_desp_valid;
@@ -542,7 +542,7 @@ module eng_seq #(
     end else if (ctl_pass_start) begin
       d_dec1   <= ctl_pass_b ? x_dec1 : '0;
       d_c1_neg <= ctl_pass_b ? x_c1_neg : '0;
-    end else if (finish && desp_valid && !pass_b) begin
+    end else begin
       d_dec1   <= dec;
       d_c1_neg <= c_neg;
     end
@@ -552,7 +552,7 @@ module eng_seq #(
     if (!rst_n) begin
       dec2   <= '0;
       c2_neg <= '0;
-    end else if (finish && desp_valid && pass_b) begin
+    end else begin
       dec2   <= dec;
       c2_neg <= c_neg;
     end

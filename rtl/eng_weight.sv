@@ -280,7 +280,7 @@ module eng_weight #(
       acc_re <= '0;
       acc_im <= '0;
       wrow   <= '0;
-    end else if (p_valid) begin
+    end else begin
       acc_re <= sum_re;
       acc_im <= sum_im;
       if (p_last) begin
