@@ -182,31 +182,12 @@ module eddy_engine #(
   logic                        resp_active;
   logic                        ring_active;
 
-  // ---------------------------------------------------------------------------
-  // Pass activity for the clock gates
-  // ---------------------------------------------------------------------------
+  logic                        units_idle;
+  logic                        pass_busy;
 
-  // Busy stays set after ctl_done until every pipeline of the engine is empty,
-  // because the respread and the drain outlast the despread path.
-  logic busy;
-  logic pass_busy;
-  logic drained;
-
-  assign drained = ctl_done && !desp_active && !comb_busy && !chest_active && !weight_active
-                && !state_active && !resp_active && !ring_active;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else if (ctl_pass_start) begin
-      busy <= 1'b1;
-    end else if (drained) begin
-      busy <= 1'b0;
-    end
-  end
-
-  // The gates open in the cycle that takes the pass start
-  assign pass_busy = busy || ctl_pass_start;
+  // The respread and the drain outlast the despread path
+  assign units_idle = !desp_active && !comb_busy && !chest_active && !weight_active
+                   && !state_active && !resp_active && !ring_active;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -247,6 +228,7 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .units_idle    (units_idle),
     .pass_busy     (pass_busy),
     .eng_id        (eng_id),
     .ctl_pass_start(ctl_pass_start),

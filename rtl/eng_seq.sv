@@ -10,7 +10,8 @@ module eng_seq #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic                        pass_busy,
+  input  logic                        units_idle,
+  output logic                        pass_busy,
   input  logic [1:0]                  eng_id,
 
   input  logic                        ctl_pass_start,
@@ -367,6 +368,22 @@ module eng_seq #(
   logic          issue;
 
   assign issue = (phase == P_DESPREAD);
+
+  // Busy is cleared once the pass is done and every pipeline has drained. The
+  // gates open in the cycle that takes the pass start.
+  logic busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (ctl_pass_start) begin
+      busy <= 1'b1;
+    end else if (ctl_done && units_idle) begin
+      busy <= 1'b0;
+    end
+  end
+
+  assign pass_busy = busy || ctl_pass_start;
 
   assign control_enable = pass_busy || wgt_start || desp_load || est_start || desp_store
                        || symbol_drop || (reserve != '0) || !rst_n;
