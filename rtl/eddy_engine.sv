@@ -180,6 +180,20 @@ module eddy_engine #(
   logic [1:0]                  dpcch_user;
   logic [32:0]                 dpcch_prod;
 
+  logic                        desp_active;
+  logic                        chest_active;
+  logic                        weight_active;
+  logic                        state_active;
+  logic                        resp_active;
+  logic                        ring_active;
+
+  logic                        units_idle;
+  logic                        pass_busy;
+
+  // The respread and the drain outlast the despread path
+  assign units_idle = !desp_active && !comb_busy && !chest_active && !weight_active
+                   && !state_active && !resp_active && !ring_active;
+
   // ---------------------------------------------------------------------------
   // Units
   // ---------------------------------------------------------------------------
@@ -223,6 +237,8 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .units_idle    (units_idle),
+    .pass_busy     (pass_busy),
     .eng_id        (eng_id),
     .ctl_pass_start(ctl_pass_start),
     .ctl_pass_b    (ctl_pass_b),
@@ -323,6 +339,9 @@ module eddy_engine #(
   ) u_state (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
+    .active     (state_active),
     .desp_req   (desp_req),
     .desp_addr  (desp_addr),
     .desp_tag   (desp_tag),
@@ -383,6 +402,8 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .pass_busy     (pass_busy),
+    .active        (desp_active),
     .tag_seg       (tag_seg),
     .tag_part      (tag_part),
     .tag_first     (tag_first),
@@ -409,6 +430,7 @@ module eddy_engine #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
     .eng_id     (eng_id),
     .block      (desp_block),
     .stage2     (stage2),
@@ -437,6 +459,9 @@ module eddy_engine #(
   ) u_chest (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
+    .active     (chest_active),
     .pass_start (ctl_pass_start),
     .stage2     (stage2),
     .slot       (desp_slot),
@@ -468,6 +493,8 @@ module eddy_engine #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .pass_busy (pass_busy),
+    .active    (weight_active),
     .pass_start(ctl_pass_start),
     .rinv_valid(rinv_valid),
     .rinv_index(rinv_index),
@@ -496,6 +523,8 @@ module eddy_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .pass_busy    (pass_busy),
+    .active       (resp_active),
     .pass_start   (ctl_pass_start),
     .code_ready   (code_ready),
     .resp_valid   (resp_valid),
@@ -537,6 +566,8 @@ module eddy_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .pass_busy    (pass_busy),
+    .active       (ring_active),
     .pass_start   (ctl_pass_start),
     .op_valid     (op_valid),
     .op_pos       (op_pos),

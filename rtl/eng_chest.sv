@@ -9,6 +9,9 @@ module eng_chest #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       pass_busy,
+  output logic                       active,
 
   input  logic                       pass_start,
   input  logic                       stage2,
@@ -46,7 +49,19 @@ module eng_chest #(
 
   logic [USERS-1:0][40:0] zc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = pass_start || dpcch_valid || !rst_n;
+
+  eddy_clock_gate u_gate_sum (
+    .clk      (clk),
+    .enable   (sum_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       zc <= '0;
     end else if (pass_start) begin
@@ -105,11 +120,40 @@ module eng_chest #(
   assign est_addr = (estate == E_LATEST) ? {4'b0011, ef}
                   : stage2 ? {4'b0110, ef} : {2'b10, slot, ef};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_enable;
+  logic word_enable;
+  logic estimate_clk;
+  logic word_clk;
+
+  assign estimate_enable = pass_busy || est_start || (estate != E_IDLE) || est_done || !rst_n;
+  assign word_enable     = (estate == E_CALC) || !rst_n;
+
+  eddy_clock_gate u_gate_estimate (
+    .clk      (clk),
+    .enable   (estimate_enable),
+    .scan_en  (scan_en),
+    .gated_clk(estimate_clk)
+  );
+
+  eddy_clock_gate u_gate_word (
+    .clk      (clk),
+    .enable   (word_enable),
+    .scan_en  (scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_wdata <= '0;
+    end else begin
+      est_wdata <= word;
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       estate    <= E_IDLE;
       ef        <= '0;
-      est_wdata <= '0;
       est_done  <= 1'b0;
       c_neg     <= '0;
     end else begin
@@ -135,7 +179,6 @@ module eng_chest #(
           estate <= E_CALC;
         end
         E_CALC: begin
-          est_wdata <= word;
           estate    <= fing_part[ef] ? E_LATEST : E_ROT;
           if (!fing_part[ef]) begin
             if (ef == FB'(FINGERS - 1)) begin
@@ -171,6 +214,7 @@ module eng_chest #(
     end
   end
 
-  assign busy = dpcch_valid;
+  assign busy   = dpcch_valid;
+  assign active = busy || (estate != E_IDLE) || est_done;
 
 endmodule
