@@ -205,6 +205,7 @@ module eddy_engine #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .pass_busy     (pass_busy),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

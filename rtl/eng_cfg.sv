@@ -10,6 +10,7 @@ module eng_cfg #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        pass_busy,
 
   input  logic                        reg_valid,
   input  logic                        reg_write,
@@ -213,11 +214,15 @@ module eng_cfg #(
   assign set_word[2] = {sh_pilot[0], sh_finger[3], sh_finger[2], sh_finger[1], sh_finger[0]};
   assign set_word[3] = {sh_pilot[1], sh_finger[7], sh_finger[6], sh_finger[5], sh_finger[4]};
 
+  // Every strobe moves the sets, with or without a pass
+  logic set_enable;
   logic set_clk;
+
+  assign set_enable = ctl_strobe || !rst_n;
 
   eddy_clock_gate u_gate_set (
     .clk      (clk),
-    .enable   (ctl_strobe),
+    .enable   (set_enable),
     .scan_en  (scan_en),
     .gated_clk(set_clk)
   );
@@ -258,7 +263,20 @@ module eng_cfg #(
   // the slot that the strobe leaves pending
   assign pend_next = (ctl_strobe && commit_pending) ? 2'd3 - slot_pend - slot_new : slot_pend;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The copy runs in idle cycles too, from COMMIT until its last write
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = pass_busy || copy_start || commit_pending || copy_busy || !rst_n;
+
+  eddy_clock_gate u_gate_copy (
+    .clk      (clk),
+    .enable   (copy_enable),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_busy <= 1'b0;
       copy_word <= '0;

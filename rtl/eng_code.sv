@@ -90,6 +90,8 @@ module eng_code #(
   logic [USERS-1:0]       desp_take;
   logic [USERS-1:0]       init_take;
   logic [USERS-1:0]       resp_take;
+  logic                   desp_enable;
+  logic                   resp_enable;
   logic                   desp_clk;
   logic                   resp_clk;
 
@@ -101,16 +103,19 @@ module eng_code #(
     end
   end
 
+  assign desp_enable = desp_step || desp_take != '0 || init_take != '0 || !rst_n;
+  assign resp_enable = resp_step || resp_take != '0 || !rst_n;
+
   eddy_clock_gate u_gate_desp (
     .clk      (clk),
-    .enable   (desp_step || desp_take != '0 || init_take != '0),
+    .enable   (desp_enable),
     .scan_en  (scan_en),
     .gated_clk(desp_clk)
   );
 
   eddy_clock_gate u_gate_resp (
     .clk      (clk),
-    .enable   (resp_step || resp_take != '0),
+    .enable   (resp_enable),
     .scan_en  (scan_en),
     .gated_clk(resp_clk)
   );
