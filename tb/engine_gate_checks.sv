@@ -39,8 +39,8 @@ endmodule
 // Busy flag
 // -----------------------------------------------------------------------------
 
-// Busy must fall in the cycle after the pass is done with every unit empty,
-// and must not fall before.
+// Busy must rise in the cycle after a pass start and only then, fall in the
+// cycle after the pass is done with every unit empty, and not fall before.
 module busy_rule (
   input logic clk,
   input logic rst_n,
@@ -52,18 +52,27 @@ module busy_rule (
 
   logic drained_before;
   logic busy_before;
+  logic start_before;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drained_before <= 1'b0;
       busy_before    <= 1'b0;
+      start_before   <= 1'b0;
     end else begin
       drained_before <= ctl_done && units_empty && !ctl_pass_start;
       busy_before    <= busy;
+      start_before   <= ctl_pass_start;
     end
   end
 
   always @(posedge clk) begin
+    if (rst_n && start_before && !busy) begin
+      $error("gate check: busy did not rise after the pass start");
+    end
+    if (rst_n && !busy_before && busy && !start_before) begin
+      $error("gate check: busy rose without a pass start");
+    end
     if (rst_n && drained_before && busy) begin
       $error("gate check: busy stays set after the pass has drained");
     end
@@ -122,6 +131,15 @@ bind eng_cfg gate_rule #(.NAME("u_cfg status")) u_check_status (
          || symbol_drop || (wr && reg_addr == 8'h81 && reg_wdata[1])),
   .needed(wr || ctl_strobe || symbol_drop));
 
+bind eng_cfg gate_rule #(.NAME("u_cfg set")) u_check_set (
+  .clk(clk), .rst_n(rst_n), .enable(set_enable), .held(1'b0), .loads(ctl_strobe),
+  .needed(ctl_strobe));
+
+bind eng_cfg gate_rule #(.NAME("u_cfg copy")) u_check_copy (
+  .clk(clk), .rst_n(rst_n), .enable(copy_enable), .held(copy_busy),
+  .loads(copy_start || copy_gnt || (ctl_pass_start && !ctl_pass_b)),
+  .needed(pass_busy || copy_start || commit_pending || copy_busy));
+
 bind eng_cfg gate_rule #(.NAME("u_cfg monitor")) u_check_monitor (
   .clk(clk), .rst_n(rst_n), .enable(monitor_enable), .held(pend_wr != pend_rd),
   .loads(bank_req_valid || bank_rsp_valid),
@@ -152,7 +170,7 @@ bind eng_seq gate_rule #(.NAME("u_seq control")) u_check_control (
   .clk(clk), .rst_n(rst_n), .enable(control_enable),
   .held(wgt_start || est_start || desp_store || symbol_drop || reserve != '0
         || (phase != P_IDLE && phase != P_DONE)),
-  .loads(ctl_pass_start),
+  .loads(ctl_pass_start || set_head || finish),
   .needed(pass_busy || wgt_start || est_start || desp_store || symbol_drop || reserve != '0));
 
 bind eng_seq gate_rule #(.NAME("u_seq request")) u_check_request (
@@ -166,11 +184,43 @@ bind eng_seq gate_rule #(.NAME("u_seq context")) u_check_context (
 
 bind eng_seq gate_rule #(.NAME("u_seq stage1")) u_check_stage1 (
   .clk(clk), .rst_n(rst_n), .enable(stage1_enable), .held(1'b0),
-  .loads(ctl_pass_start || (phase == P_FINISH && !load_busy && desp_valid && !pass_b)));
+  .loads(ctl_pass_start || (pass_b && (take_head || take_dec))
+         || (phase == P_FINISH && !load_busy && desp_valid && !pass_b)));
 
 bind eng_seq gate_rule #(.NAME("u_seq stage2")) u_check_stage2 (
   .clk(clk), .rst_n(rst_n), .enable(stage2_enable), .held(1'b0),
   .loads(!ctl_pass_start && phase == P_FINISH && !load_busy && desp_valid && pass_b));
+
+bind eng_seq gate_rule #(.NAME("u_seq rec")) u_check_rec (
+  .clk(clk), .rst_n(rst_n), .enable(rec_enable), .held(1'b0), .loads(ctl_pass_start),
+  .needed(ctl_pass_start));
+
+bind eng_seq gate_rule #(.NAME("u_seq head")) u_check_head (
+  .clk(clk), .rst_n(rst_n), .enable(head_enable), .held(1'b0),
+  .loads(load_valid && load_word == 3'd4), .needed(load_valid && load_word == 3'd4));
+
+bind eng_seq gate_rule #(.NAME("u_seq low")) u_check_low (
+  .clk(clk), .rst_n(rst_n), .enable(low_enable), .held(1'b0),
+  .loads(load_valid && load_word == 3'd6), .needed(load_valid && load_word == 3'd6));
+
+bind eng_seq gate_rule #(.NAME("u_seq high")) u_check_high (
+  .clk(clk), .rst_n(rst_n), .enable(high_enable), .held(1'b0),
+  .loads(load_valid && load_word == 3'd7), .needed(load_valid && load_word == 3'd7));
+
+// -----------------------------------------------------------------------------
+// Code generators
+// -----------------------------------------------------------------------------
+
+bind eng_code gate_rule #(.NAME("u_code desp")) u_check_desp (
+  .clk(clk), .rst_n(rst_n), .enable(desp_enable), .held(1'b0),
+  .loads(desp_step || desp_take != '0 || init_take != '0),
+  .needed(desp_step || (load_valid && (load_word == 3'd2 || load_word == 3'd3))
+          || (load_valid && load_word == 3'd5 && !stage2 && init_load != '0)));
+
+bind eng_code gate_rule #(.NAME("u_code resp")) u_check_resp (
+  .clk(clk), .rst_n(rst_n), .enable(resp_enable), .held(1'b0),
+  .loads(resp_step || resp_take != '0),
+  .needed(resp_step || (load_valid && load_word <= 3'(USERS - 1))));
 
 // -----------------------------------------------------------------------------
 // State SRAM and symbol queue
@@ -178,13 +228,20 @@ bind eng_seq gate_rule #(.NAME("u_seq stage2")) u_check_stage2 (
 
 bind eng_state gate_rule #(.NAME("u_state return")) u_check_return (
   .clk(clk), .rst_n(rst_n), .enable(return_enable),
-  .held(desp_v != '0 || wgt_v != '0 || resp_v != '0 || pop_v != '0),
-  .loads(desp_req || wgt_gnt || resp_gnt || pop_gnt),
-  .needed(pass_busy || desp_v != '0 || wgt_v != '0 || resp_v != '0 || pop_v != '0 || stored != '0 || pop_busy || sym_valid));
+  .held(desp_v != '0 || wgt_v != '0 || resp_v != '0 || pop_v != '0 || load_v != '0),
+  .loads(desp_req || wgt_gnt || resp_gnt || pop_gnt || load_gnt),
+  .needed(pass_busy || desp_v != '0 || wgt_v != '0 || resp_v != '0 || pop_v != '0 || load_v != '0
+          || stored != '0 || pop_busy || sym_valid));
 
 bind eng_state gate_rule #(.NAME("u_state rdata")) u_check_rdata (
   .clk(clk), .rst_n(rst_n), .enable(rdata_enable), .held(1'b0),
-  .loads(desp_v[0] || wgt_v[0] || resp_v[0] || pop_v[0]));
+  .loads(desp_v[0] || wgt_v[0] || resp_v[0] || pop_v[0] || load_v[0]));
+
+bind eng_state gate_rule #(.NAME("u_state preload")) u_check_preload (
+  .clk(clk), .rst_n(rst_n), .enable(preload_enable),
+  .held(load_active || load_v != '0 || store_pending != '0),
+  .loads(pass_start || desp_store || load_gnt || load_v[1]),
+  .needed(pass_busy || load_active || load_v != '0 || store_pending != '0 || desp_store));
 
 bind eng_state gate_rule #(.NAME("u_state queue")) u_check_queue (
   .clk(clk), .rst_n(rst_n), .enable(queue_enable), .held(sym_valid || pop_busy || stored != '0),
@@ -224,18 +281,20 @@ bind eng_despread gate_rule #(.NAME("u_despread last")) u_check_last (
 
 bind eng_combine gate_rule #(.NAME("u_combine control")) u_check_control (
   .clk(clk), .rst_n(rst_n), .enable(control_enable),
-  .held(seq_active || m0_valid || m1_valid || m2_en || m2_end || snap_go), .loads(seg_done),
-  .needed(pass_busy || seg_done || seq_active || m0_valid || m1_valid || m2_en || m2_end || snap_go));
+  .held(seq_active || m0_valid || m1_valid || m2_en || m2_dpcch || m2_end || snap_go),
+  .loads(seg_done),
+  .needed(pass_busy || seg_done || seq_active || m0_valid || m1_valid || m2_en || m2_dpcch || m2_end
+          || snap_go));
 
 bind eng_combine gate_rule #(.NAME("u_combine m0")) u_check_m0 (
   .clk(clk), .rst_n(rst_n), .enable(m0_enable), .held(1'b0),
-  .loads(lane_valid && (lane_en || lane_end)));
+  .loads(lane_valid && (lane_en || lane_end || (seg_ctx[6] && lane_dpcch))));
 
 bind eng_combine gate_rule #(.NAME("u_combine m1")) u_check_m1 (
-  .clk(clk), .rst_n(rst_n), .enable(m1_enable), .held(1'b0), .loads(m0_en || m0_end));
+  .clk(clk), .rst_n(rst_n), .enable(m1_enable), .held(1'b0), .loads(m0_en || m0_dpcch || m0_end));
 
 bind eng_combine gate_rule #(.NAME("u_combine m2")) u_check_m2 (
-  .clk(clk), .rst_n(rst_n), .enable(m2_enable), .held(1'b0), .loads(m1_en || m1_end));
+  .clk(clk), .rst_n(rst_n), .enable(m2_enable), .held(1'b0), .loads(m1_en || m1_dpcch || m1_end));
 
 bind eng_combine gate_rule #(.NAME("u_combine sum")) u_check_sum (
   .clk(clk), .rst_n(rst_n), .enable(sum_enable), .held(1'b0), .loads(m2_en || m2_end));
@@ -340,11 +399,12 @@ bind eddy_engine busy_rule u_check_busy (
   .units_empty(u_despread.tag_valid == '0 && !u_despread.p_seg && !u_despread.seg_done
                && !u_combine.seg_done && !u_combine.seq_active && !u_combine.m0_valid
                && !u_combine.m1_valid && !u_combine.m2_en && !u_combine.m2_end
-               && !u_combine.snap_go && u_combine.dstate == 3'd0
+               && !u_combine.m2_dpcch && !u_combine.snap_go && u_combine.dstate == 3'd0
                && u_chest.estate == 3'd0
                && !u_chest.est_done
                && u_weight.wstate == 3'd0 && !u_weight.o_valid && !u_weight.p_valid && !u_weight.done
                && u_state.desp_v == '0 && u_state.wgt_v == '0 && u_state.resp_v == '0
+               && !u_state.load_active && u_state.load_v == '0 && u_state.store_pending == '0
                && !u_respread.setup && !u_respread.scanning && !u_respread.fetch_busy
                && !u_respread.next_valid && !u_respread.cur_active && !u_respread.op_valid
                && !(u_respread.running && u_respread.walk_s != 6'd32)
