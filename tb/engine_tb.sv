@@ -105,6 +105,8 @@ module engine_tb;
   logic [63:0]  drain   [768];
   logic [31:0]  expect_sym [MAX_SYMS];
   int           n_events;
+  int           last_start;
+  logic         hold_symbols;
   int           n_syms;
   int           pass_index;
   int           errors;
@@ -204,7 +206,7 @@ module engine_tb;
   endfunction
 
   always @(posedge clk) begin
-    sym_ready <= ($urandom_range(99) >= stall_pct);
+    sym_ready <= ($urandom_range(99) >= stall_pct) && !hold_symbols;
     if (sym_valid === 1'b1 && sym_ready) begin
       int user;
       int n;
@@ -278,6 +280,7 @@ module engine_tb;
     beat_base      = 0;
     sym_seen       = 0;
     rst_n          = 1'b0;
+    hold_symbols   = 1'b0;
     ctl_strobe     = 1'b0;
     ctl_block      = '0;
     ctl_pass_start = 1'b0;
@@ -308,6 +311,15 @@ module engine_tb;
     $readmemh({case_dir, "/events.hex"}, events, 0, n_events - 1);
     if (n_syms > 0) begin
       $readmemh({case_dir, "/symbols.hex"}, expect_sym, 0, n_syms - 1);
+    end
+
+    // The symbols of the last pass are held back until the engine is idle, so
+    // that the queue must drain with every pass gate closed
+    last_start = -1;
+    for (int e = 0; e < n_events; e++) begin
+      if (events[e][127:124] == 4'd3) begin
+        last_start = e;
+      end
     end
 
     repeat (4) tick();
@@ -350,6 +362,7 @@ module engine_tb;
           ctl_desp_valid = ev[99];
           ctl_resp_valid = ev[98];
           ctl_pass_b     = ev[97];
+          hold_symbols   = (e == last_start);
           tick();
           ctl_pass_start = 1'b0;
           repeat (20) tick();
@@ -372,6 +385,11 @@ module engine_tb;
                            ctl_done, beat));
           end else begin
             $display("pass %0d ended after %0d cycles", pass_index, timeout);
+          end
+          if (hold_symbols) begin
+            repeat (64) tick();
+            $display("%0d symbols held in the queue past the last pass", n_syms - sym_seen);
+            hold_symbols = 1'b0;
           end
           pass_index++;
           tick();
