@@ -280,6 +280,7 @@ module eddy_pic (
   logic        set_overflow;
   logic [13:0] period_max;
   logic [13:0] period_last;
+  logic        pass_busy;
 
   logic        smp_issue_next;
   logic [2:0]  smp_bank_next;
@@ -306,6 +307,7 @@ module eddy_pic (
     .resp_bank_block    (resp_block),
     .eng_done           (ctl_done),
     .resid_done         (resid_done),
+    .pass_busy          (pass_busy),
     .set_strobe_off     (set_strobe_off),
     .set_strobe_missing (set_strobe_missing),
     .set_overrun        (set_overrun),
@@ -376,6 +378,8 @@ module eddy_pic (
   top_bank u_bank (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .pass_busy   (pass_busy),
     .bank_enable (bank_enable),
     .bank_write  (bank_write),
     .bank_addr   (bank_addr),
@@ -403,6 +407,7 @@ module eddy_pic (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .pass_busy       (pass_busy),
     .pass_start      (ctl_pass_start),
     .resp_valid      (ctl_resp_valid),
     .resp_block      (resp_block),
@@ -430,22 +435,24 @@ module eddy_pic (
   top_cov #(
     .DEPTH (COV_DEPTH)
   ) u_cov (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .clear    (cov_clear),
-    .enable   (cov_taken),
-    .in_valid (cov_valid),
-    .in_x     (cov_x),
-    .pop      (cov_pop),
-    .idle     (cov_idle),
-    .cov      (cov)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .pass_busy (pass_busy),
+    .clear     (cov_clear),
+    .enable    (cov_taken),
+    .in_valid  (cov_valid),
+    .in_x      (cov_x),
+    .pop       (cov_pop),
+    .idle      (cov_idle),
+    .cov       (cov)
   );
 
   top_solve u_solve (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
     .start      (ctl_pass_start),
     .load       (solve_load),
     .rshift     (solve_rshift),

@@ -9,6 +9,7 @@ module top_cov #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              pass_busy,
   input  logic              clear,
   input  logic              enable,
   input  logic              in_valid,
@@ -19,6 +20,20 @@ module top_cov #(
 );
 
   localparam int PW = $clog2(DEPTH);
+
+  // ---------------------------------------------------------------------------
+  // Pass clock
+  // ---------------------------------------------------------------------------
+
+  logic pass_clk;
+  logic pass_enable;
+
+  eddy_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Input FIFO
@@ -40,7 +55,7 @@ module top_cov #(
 
     eddy_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid & (write_ptr == PW'(i))),
+      .enable    ((in_valid & (write_ptr == PW'(i))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -60,7 +75,7 @@ module top_cov #(
   // is taken before the solver has loaded the previous sum
   assign pop = enable & (fill != '0) & (~busy | (phase == 3'd7));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
@@ -148,7 +163,7 @@ module top_cov #(
   logic [1:0][15:0] prod_ab;
   logic [1:0][15:0] prod_cd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_valid <= 1'b0;
       prod_phase <= 3'd0;
@@ -191,7 +206,7 @@ module top_cov #(
 
     eddy_clock_gate u_gate (
       .clk       (clk),
-      .enable    (clear | (prod_valid & (prod_phase[2:1] == 2'(g)))),
+      .enable    (clear | (prod_valid & (prod_phase[2:1] == 2'(g))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (group_clk)
     );
@@ -213,6 +228,7 @@ module top_cov #(
     assign cov[4 * g +: 4] = group_acc;
   end
 
-  assign idle = (fill == '0) & ~busy & ~prod_valid;
+  assign idle        = (fill == '0) & ~busy & ~prod_valid;
+  assign pass_enable = pass_busy | ~idle | ~rst_n;
 
 endmodule

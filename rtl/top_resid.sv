@@ -9,6 +9,7 @@ module top_resid #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              pass_busy,
   input  logic              pass_start,
   input  logic              resp_valid,
   input  logic [2:0]        resp_block,
@@ -44,6 +45,20 @@ module top_resid #(
   localparam int COV_LAST   = 510;
 
   localparam int LW = $clog2(LANE_DEPTH + 1);
+
+  // ---------------------------------------------------------------------------
+  // Pass clock
+  // ---------------------------------------------------------------------------
+
+  logic pass_clk;
+  logic pass_enable;
+
+  eddy_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Join of the four drain streams
@@ -89,7 +104,7 @@ module top_resid #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       half     <= 1'b0;
       pos_in   <= 10'd0;
@@ -114,7 +129,7 @@ module top_resid #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
     end else if (pass_start) begin
@@ -133,7 +148,7 @@ module top_resid #(
 
   eddy_clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (shift_beat | shift_flush),
+    .enable    (shift_beat | shift_flush | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
@@ -158,7 +173,7 @@ module top_resid #(
   logic [7:0][20:0]  f2_far;
   logic [7:0][8:0]   f3_r;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_new  <= 1'b0;
       win_lane <= 1'b0;
@@ -169,7 +184,7 @@ module top_resid #(
   end
 
   // Taps 256, 161, -49, 24, -13 at offsets 0, 1, 3, 5, 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_valid <= 1'b0;
       f2_lane  <= 1'b0;
@@ -232,7 +247,7 @@ module top_resid #(
 
       eddy_clock_gate u_gate (
         .clk       (clk),
-        .enable    (lane_push[l] & (lane_wptr[l] == LW'(i))),
+        .enable    ((lane_push[l] & (lane_wptr[l] == LW'(i))) | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -248,7 +263,7 @@ module top_resid #(
       assign lane_r[l][i] = entry_r;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_wptr[l] <= '0;
         lane_rptr[l] <= '0;
@@ -305,7 +320,7 @@ module top_resid #(
 
   assign lane_pop = {issue & issue_lane, issue & ~issue_lane};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       q_lane <= {11'(Q_FIRST + 1), 11'(Q_FIRST)};
     end else if (pass_start) begin
@@ -315,7 +330,7 @@ module top_resid #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       cov_credit <= 3'd0;
     end else begin
@@ -334,7 +349,7 @@ module top_resid #(
   logic               s2_cov;
   logic [7:0][8:0]    s2_r;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_addr  <= 12'd0;
@@ -354,7 +369,7 @@ module top_resid #(
   // Update and write
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_addr  <= 12'd0;
@@ -399,7 +414,7 @@ module top_resid #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       wd_valid <= 1'b0;
       wd_addr  <= 12'd0;
@@ -429,18 +444,32 @@ module top_resid #(
   assign cov_x           = wd_data;
 
   // ---------------------------------------------------------------------------
+  // Pass clock enable
+  // ---------------------------------------------------------------------------
+
+  // The window holds positions from the first beat until the flush, and the
+  // credits count every filter output from the window to the read issue
+  logic window_open;
+  logic finishing;
+  logic drained;
+
+  assign window_open = (pos_in != 10'd0) & (flush_in != 4'(FLUSH));
+  assign finishing   = drained & ~resid_done;
+  assign pass_enable = pass_busy | ~rst_n | window_open | (credit != '0)
+                     | rd_valid | s1_valid | s2_valid | wd_valid | wr_valid
+                     | (cov_credit != 3'd0) | finishing;
+
+  // ---------------------------------------------------------------------------
   // Pass end
   // ---------------------------------------------------------------------------
 
   // The pass ends once the last position is written and the covariance has
   // taken every sample, so the next solve sees a complete sum
-  logic drained;
-
   assign drained = (flush_in == 4'(FLUSH)) & (credit == '0) & (cov_credit == 3'd0)
                  & ~f2_valid & ~rd_valid & ~s1_valid & ~s2_valid & ~wd_valid & ~wr_valid
                  & cov_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       resid_done <= 1'b0;
     end else if (pass_start) begin

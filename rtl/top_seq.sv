@@ -23,6 +23,7 @@ module top_seq (
 
   input  logic [3:0]  eng_done,
   input  logic        resid_done,
+  output logic        pass_busy,
 
   output logic        set_strobe_off,
   output logic        set_strobe_missing,
@@ -156,6 +157,9 @@ module top_seq (
 
   assign period_a_minus_2 = start_period - 12'd2;
   assign period_b_minus_1 = start_period - 12'd1;
+
+  // High from the cycle of the first pass start to the end of the period
+  assign pass_busy = (state != IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

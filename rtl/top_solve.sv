@@ -7,6 +7,7 @@ module top_solve (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             pass_busy,
   input  logic             start,
   input  logic [14:0]      load,
   input  logic [3:0]       rshift,
@@ -51,10 +52,27 @@ module top_solve (
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Pass clock
+  // ---------------------------------------------------------------------------
+
+  // Every valid bit of the pipeline and the divider is set only while the
+  // state is not idle, and the broadcast's last valid clears one cycle later
+  logic       pass_clk;
+  logic       pass_enable;
+  logic [3:0] state;
+
+  assign pass_enable = pass_busy | ~rst_n | (state != S_IDLE) | rinv_valid;
+
+  eddy_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+  // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  state;
   logic [3:0]  count;
   logic [1:0]  step;
   logic [14:0] load_hold;
@@ -85,7 +103,7 @@ module top_solve (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       half <= 1'b0;
     end else if (start || !issuing) begin
@@ -99,7 +117,7 @@ module top_solve (
 
   assign step_ready = ~pipe_busy & ~ld_valid & ~div_busy & ~div_go & ~div_finish & recip_valid[step];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= S_IDLE;
       count      <= 4'd0;
@@ -262,7 +280,7 @@ module top_solve (
   logic signed [23:0] ld_i;
   logic signed [23:0] ld_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_valid <= 1'b0;
       ld_row   <= 2'd0;
@@ -313,7 +331,7 @@ module top_solve (
 
     eddy_clock_gate u_gate (
       .clk       (clk),
-      .enable    (put_valid & ({put_row, put_col} == 4'(n))),
+      .enable    ((put_valid & ({put_row, put_col} == 4'(n))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -335,7 +353,7 @@ module top_solve (
   logic signed [17:0] e_i [4];
   logic signed [17:0] e_q [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         e_i[i] <= 18'sd0;
@@ -372,7 +390,7 @@ module top_solve (
   assign div_less2 = 24'(div_next) - 24'({div_p, 1'b0});
   assign div_less3 = 24'(div_next) - 24'(div_p3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       div_go      <= 1'b0;
       div_index   <= 2'd0;
@@ -534,7 +552,7 @@ module top_solve (
   assign read_i      = w_i[read_row][read_col];
   assign read_q      = w_q[read_row][read_col];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_half  <= 1'b0;
@@ -585,7 +603,7 @@ module top_solve (
     mul_b[1] = op_b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pp_valid <= 1'b0;
       pp_half  <= 1'b0;
@@ -619,7 +637,7 @@ module top_solve (
   logic               prod_wide;
   logic signed [41:0] prod [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_valid <= 1'b0;
       prod_half  <= 1'b0;
@@ -664,7 +682,7 @@ module top_solve (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       comb_valid <= 1'b0;
       comb_half  <= 1'b0;
@@ -719,7 +737,7 @@ module top_solve (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       real_hold <= 24'sd0;
       wb_valid  <= 1'b0;
@@ -758,7 +776,7 @@ module top_solve (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       rinv_valid <= 1'b0;
       rinv_index <= 4'd0;

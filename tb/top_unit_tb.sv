@@ -40,6 +40,7 @@ module top_unit_tb;
 
   logic              solve_rst_n = 1'b0;
   logic              solve_start = 1'b0;
+  logic              solve_busy  = 1'b0;
   logic [14:0]       solve_load  = 15'd0;
   logic [3:0]        solve_shift = 4'd0;
   logic [15:0][24:0] solve_cov   = '0;
@@ -53,6 +54,7 @@ module top_unit_tb;
     .clk        (clk),
     .rst_n      (solve_rst_n),
     .scan_en    (1'b0),
+    .pass_busy  (solve_busy),
     .start      (solve_start),
     .load       (solve_load),
     .rshift     (solve_shift),
@@ -83,10 +85,14 @@ module top_unit_tb;
       end
       solve_load  = solve_vec[34 * n + 16][14:0];
       solve_shift = solve_vec[34 * n + 17][3:0];
+      // The pass state is high for the start cycle alone, so the solver's
+      // own valid bits must keep its clock running to the last term
       @(negedge clk);
       solve_start = 1'b1;
+      solve_busy  = 1'b1;
       @(negedge clk);
       solve_start = 1'b0;
+      solve_busy  = 1'b0;
       cycles = 1;
       got    = 0;
       while (got < 16 && cycles < 1000) begin
@@ -131,6 +137,7 @@ module top_unit_tb;
   logic [3:0][63:0]  rsp_data;
 
   logic              pass_start  = 1'b0;
+  logic              pass_busy   = 1'b0;
   logic              resp_valid  = 1'b0;
   logic [2:0]        resp_block  = 3'd0;
   logic [3:0]        regen_valid = 4'd0;
@@ -209,6 +216,8 @@ module top_unit_tb;
   top_bank u_bank (
     .clk         (clk),
     .rst_n       (res_rst_n),
+    .scan_en     (1'b0),
+    .pass_busy   (pass_busy),
     .bank_enable (bank_enable),
     .bank_write  (bank_write),
     .bank_addr   (bank_addr),
@@ -220,6 +229,7 @@ module top_unit_tb;
     .clk            (clk),
     .rst_n          (res_rst_n),
     .scan_en        (1'b0),
+    .pass_busy      (pass_busy),
     .pass_start     (pass_start),
     .resp_valid     (resp_valid),
     .resp_block     (resp_block),
@@ -245,16 +255,17 @@ module top_unit_tb;
   );
 
   top_cov u_cov (
-    .clk      (clk),
-    .rst_n    (res_rst_n),
-    .scan_en  (1'b0),
-    .clear    (cov_clear),
-    .enable   (cov_enable),
-    .in_valid (cov_valid),
-    .in_x     (cov_x),
-    .pop      (cov_pop),
-    .idle     (cov_idle),
-    .cov      (cov)
+    .clk       (clk),
+    .rst_n     (res_rst_n),
+    .scan_en   (1'b0),
+    .pass_busy (pass_busy),
+    .clear     (cov_clear),
+    .enable    (cov_enable),
+    .in_valid  (cov_valid),
+    .in_x      (cov_x),
+    .pop       (cov_pop),
+    .idle      (cov_idle),
+    .cov       (cov)
   );
 
   logic [63:0]  bank_init  [4096];
@@ -320,6 +331,7 @@ module top_unit_tb;
       resp_block = drain_vec[base][2:0];
       resp_valid = ~flags[0];
       pass_start = 1'b1;
+      pass_busy  = 1'b1;
       cov_enable = 1'b0;
       @(negedge clk);
       pass_start = 1'b0;
@@ -363,6 +375,11 @@ module top_unit_tb;
             end
             beat[e] = beat[e] + 1;
           end
+        end
+        // The pass state falls with the last beat taken, and the flush,
+        // update and covariance finish on their own valid bits
+        if (beat[0] == 384 && beat[1] == 384 && beat[2] == 384 && beat[3] == 384) begin
+          pass_busy = 1'b0;
         end
       end
       @(negedge clk);
