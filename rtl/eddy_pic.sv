@@ -293,6 +293,7 @@ module eddy_pic (
   top_seq u_seq (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .smp_valid          (in_valid),
     .smp_block          (in_block),
     .smp_accept         (in_accept),
@@ -492,6 +493,7 @@ module eddy_pic (
     .cfg_rdata          (cfg_rdata),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),

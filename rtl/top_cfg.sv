@@ -17,6 +17,7 @@ module top_cfg #(
 
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   output logic [3:0]       reg_valid,
   output logic             reg_write,
@@ -129,16 +130,21 @@ module top_cfg #(
     endcase
   end
 
+  // The gate enables use core signals alone, and the held address and data
+  // select what is loaded only under them
+  logic take_request;
+  logic take_ack;
+  logic request_clk;
+  logic rdata_clk;
+
+  assign take_request = (core_state == C_IDLE) & req_seen & ~cross_ack;
+  assign take_ack     = (core_state == C_WAIT) & reg_ack[engine_busy];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_state  <= C_IDLE;
-      cross_ack   <= 1'b0;
-      core_rdata  <= 32'd0;
-      reg_valid   <= 4'd0;
-      reg_write   <= 1'b0;
-      reg_addr    <= 8'd0;
-      reg_wdata   <= 32'd0;
-      engine_busy <= 2'd0;
+      core_state <= C_IDLE;
+      cross_ack  <= 1'b0;
+      reg_valid  <= 4'd0;
     end else begin
       reg_valid <= 4'd0;
       case (core_state)
@@ -147,14 +153,9 @@ module top_cfg #(
             if (is_engine) begin
               core_state        <= C_WAIT;
               reg_valid[engine] <= 1'b1;
-              engine_busy       <= engine;
-              reg_write         <= hold_we;
-              reg_addr          <= hold_addr[7:0];
-              reg_wdata         <= hold_wdata;
             end else begin
               core_state <= C_DONE;
               cross_ack  <= 1'b1;
-              core_rdata <= is_top ? top_rdata : 32'd0;
             end
           end
         end
@@ -162,7 +163,6 @@ module top_cfg #(
           if (reg_ack[engine_busy]) begin
             core_state <= C_DONE;
             cross_ack  <= 1'b1;
-            core_rdata <= reg_rdata[engine_busy];
           end
         end
         default: begin
@@ -175,24 +175,71 @@ module top_cfg #(
     end
   end
 
+  // Engine request word
+  eddy_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (take_request | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy <= 2'd0;
+      reg_write   <= 1'b0;
+      reg_addr    <= 8'd0;
+      reg_wdata   <= 32'd0;
+    end else if (take_request && is_engine) begin
+      engine_busy <= engine;
+      reg_write   <= hold_we;
+      reg_addr    <= hold_addr[7:0];
+      reg_wdata   <= hold_wdata;
+    end
+  end
+
+  // Read word
+  eddy_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (take_request | take_ack | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rdata <= 32'd0;
+    end else if (take_ack) begin
+      core_rdata <= reg_rdata[engine_busy];
+    end else if (take_request && !is_engine) begin
+      core_rdata <= is_top ? top_rdata : 32'd0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Top registers
   // ---------------------------------------------------------------------------
 
+  logic solve_write;
+
   assign status_clear = (top_write && hold_addr[9:0] == 10'h003) ? hold_wdata[3:0] : 4'd0;
+  assign solve_write  = top_write & (hold_addr[9:0] == 10'h001);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      solve_load   <= 15'h0400;
-      solve_rshift <= 4'd6;
-      status       <= 4'd0;
+      status <= 4'd0;
     end else begin
-      if (top_write && hold_addr[9:0] == 10'h001) begin
-        solve_load   <= hold_wdata[14:0];
-        solve_rshift <= hold_wdata[19:16];
-      end
       status <= (status & ~status_clear)
               | {set_overflow, set_overrun, set_strobe_missing, set_strobe_off};
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_load   <= 15'h0400;
+      solve_rshift <= 4'd6;
+    end else if (solve_write) begin
+      solve_load   <= hold_wdata[14:0];
+      solve_rshift <= hold_wdata[19:16];
     end
   end
 

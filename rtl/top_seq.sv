@@ -6,6 +6,7 @@
 module top_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic        smp_block,
@@ -217,18 +218,32 @@ module top_seq (
   // ---------------------------------------------------------------------------
 
   logic [13:0] period_count;
+  logic        period_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 14'd0;
-      period_last  <= 14'd0;
-      period_max   <= 14'd0;
     end else begin
       if (start_a) begin
         period_count <= 14'd0;
       end else if (period_count != 14'h3FFF) begin
         period_count <= period_count + 14'd1;
       end
+    end
+  end
+
+  eddy_clock_gate u_period_gate (
+    .clk       (clk),
+    .enable    (period_end | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_last <= 14'd0;
+      period_max  <= 14'd0;
+    end else begin
       if (period_end) begin
         period_last <= period_count;
         if (period_count > period_max) begin

@@ -485,6 +485,7 @@ module top_unit_tb;
     .cfg_rdata          (cfg_rdata),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (1'b0),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
