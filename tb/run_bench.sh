@@ -4,11 +4,12 @@
 # Builds the top-level testbench and runs every run
 # =============================================================================
 #
-# Usage: tb/run_bench.sh [--simulator] [--design FILE] [--out DIR] [--jobs N] [RUN ...]
+# Usage: tb/run_bench.sh [--simulator] [--design FILE] [--out DIR] [--jobs N] [--check FILE] [RUN ...]
 #
 # A RUN selects the runs whose plusargs contain it (for example reset_cfg).
 # --simulator runs the bench under the team's simulator through the hook
-# tools/bench_sim.sh instead of Verilator.
+# tools/bench_sim.sh instead of Verilator. --check adds a file of bound
+# checkers to the build and turns assertions on; it may be given again.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -19,6 +20,7 @@ jobs=3
 simulator=0
 hook=${BENCH_SIM_HOOK:-tools/bench_sim.sh}
 selected=()
+checks=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -26,7 +28,8 @@ while [ $# -gt 0 ]; do
     --design)    design=$2; shift ;;
     --out)       out=$2; shift ;;
     --jobs)      jobs=$2; shift ;;
-    -h|--help)   sed -n 7,11p "$0"; exit 0 ;;
+    --check)     checks+=("$2"); shift ;;
+    -h|--help)   sed -n 7,13p "$0"; exit 0 ;;
     *)           selected+=("$1") ;;
   esac
   shift
@@ -65,6 +68,12 @@ period = top["clocks"][0]["period_ns"]
 (out / "period").write_text(f"{period}\n")
 EOF
 
+assert=()
+if [ ${#checks[@]} -gt 0 ]; then
+  printf "%s\n" "${checks[@]}" >> "$out/sources.f"
+  assert=(--assert)
+fi
+
 top=$(cat "$out/top")
 timescale=$(cat "$out/timescale")
 period=$(cat "$out/period")
@@ -92,7 +101,7 @@ if [ $simulator -eq 0 ]; then
   echo "building $top with Verilator"
   verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
-    --top-module "$top" -o bench --Mdir "$out/obj" -j "$jobs" \
+    --top-module "$top" -o bench --Mdir "$out/obj" -j "$jobs" "${assert[@]}" \
     -f "$out/sources.f" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "build failed"; exit 1; }
 elif [ ! -x "$hook" ]; then
   echo "$hook is missing: the simulator's hook is not installed" >&2
