@@ -244,11 +244,9 @@ module top_seq (
       period_last <= 14'd0;
       period_max  <= 14'd0;
     end else begin
-      if (period_end) begin
-        period_last <= period_count;
-        if (period_count > period_max) begin
-          period_max <= period_count;
-        end
+      period_last <= period_count;
+      if (period_count > period_max) begin
+        period_max <= period_count;
       end
     end
   end
