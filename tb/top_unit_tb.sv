@@ -106,6 +106,11 @@ module top_unit_tb;
         end
       end
       expect_eq($sformatf("solve %0d terms", n), 128'(got), 128'd16);
+      // The broadcast ends with its sixteenth term
+      repeat (32) begin
+        @(negedge clk);
+        expect_eq($sformatf("solve %0d term after the last", n), 128'(rinv_valid), 128'd0);
+      end
       if (cycles > most) begin
         most = cycles;
       end
