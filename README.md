@@ -182,6 +182,7 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `tb/run_bench.sh` | every bench run in Verilator (`--simulator` for the four-state simulator) |
 | `tb/run_engine_tb.sh` | the engine alone against the model's engine vectors |
 | `tb/run_top_unit_tb.sh` | solver, residual update and register crossing of the top |
+| `tb/run_gate_checks.sh` | every bench run with the top's clock gate checks bound in (`tb/run_bench.sh --check`), then a copy with a deliberate miss |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/review.py` | the design-review demonstrations on the model |
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
