@@ -28,17 +28,22 @@ fail() { echo "FAIL gate checks: $*"; exit 1; }
 status=0
 tb/run_bench.sh --out "$out" --check tb/top_gate_checks.sv "${args[@]}" || status=1
 
-# Every run must show all eleven groups, or the checks were not bound
+# A check's message fails the run in either simulator, and a run without
+# one must show all eleven groups, or the checks were not bound
 shopt -s nullglob
 logs=("$out"/run.*.log)
 [ ${#logs[@]} -gt 0 ] || fail "no run logs in $out"
 for log in "${logs[@]}"; do
-  groups=$(grep -c "^GATE .* closed [0-9]* of [0-9]* cycles$" "$log" || true)
+  if grep -q "GATE [a-z_0-9 ]*: " "$log"; then
+    grep -m3 "GATE [a-z_0-9 ]*: " "$log"
+    status=1
+    continue
+  fi
+  groups=$(grep -c "^FIGURE gate_[a-z0-9_]*_closed_cycles [0-9]*$" "$log" || true)
   [ "$groups" -eq 11 ] || fail "$log shows $groups of 11 gate groups"
-  grep -q "^GATE .*: " "$log" && grep -m3 "^GATE .*: " "$log"
 done
 
-grep -h "^GATE .* closed" "$out"/run.*workload*.log || true
+grep -h "^FIGURE gate_" "$out"/run.*workload*.log || true
 [ $status -eq 0 ] || fail "a run failed, see $out/summary.txt"
 echo "gate checks: all runs pass"
 

@@ -24,9 +24,11 @@ module top_gate_group #(
   longint cycles;
   longint closed;
   string  label;
+  string  figure;
 
   initial begin
-    label = (INDEX < 0) ? NAME : $sformatf("%s %0d", NAME, INDEX);
+    label  = (INDEX < 0) ? NAME : $sformatf("%s %0d", NAME, INDEX);
+    figure = (INDEX < 0) ? NAME : $sformatf("%s_%0d", NAME, INDEX);
   end
 
   always @(posedge clk) begin
@@ -50,8 +52,10 @@ module top_gate_group #(
     !rst_n |-> gate_open)
     else $error("GATE %s: the gate is closed during reset", label);
 
+  // Figure lines, because the bench's verdict must stay its last other line
   final begin
-    $display("GATE %s closed %0d of %0d cycles", label, closed, cycles);
+    $display("FIGURE gate_%s_cycles %0d", figure, cycles);
+    $display("FIGURE gate_%s_closed_cycles %0d", figure, closed);
   end
 
 endmodule
