@@ -280,6 +280,7 @@ module eddy_pic (
   logic        set_overflow;
   logic [13:0] period_max;
   logic [13:0] period_last;
+  logic        pass_busy;
 
   logic        smp_issue_next;
   logic [2:0]  smp_bank_next;
@@ -292,6 +293,7 @@ module eddy_pic (
   top_seq u_seq (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .smp_valid          (in_valid),
     .smp_block          (in_block),
     .smp_accept         (in_accept),
@@ -306,6 +308,7 @@ module eddy_pic (
     .resp_bank_block    (resp_block),
     .eng_done           (ctl_done),
     .resid_done         (resid_done),
+    .pass_busy          (pass_busy),
     .set_strobe_off     (set_strobe_off),
     .set_strobe_missing (set_strobe_missing),
     .set_overrun        (set_overrun),
@@ -376,6 +379,8 @@ module eddy_pic (
   top_bank u_bank (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .pass_busy   (pass_busy),
     .bank_enable (bank_enable),
     .bank_write  (bank_write),
     .bank_addr   (bank_addr),
@@ -403,6 +408,7 @@ module eddy_pic (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .pass_busy       (pass_busy),
     .pass_start      (ctl_pass_start),
     .resp_valid      (ctl_resp_valid),
     .resp_block      (resp_block),
@@ -430,22 +436,24 @@ module eddy_pic (
   top_cov #(
     .DEPTH (COV_DEPTH)
   ) u_cov (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .clear    (cov_clear),
-    .enable   (cov_taken),
-    .in_valid (cov_valid),
-    .in_x     (cov_x),
-    .pop      (cov_pop),
-    .idle     (cov_idle),
-    .cov      (cov)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .pass_busy (pass_busy),
+    .clear     (cov_clear),
+    .enable    (cov_taken),
+    .in_valid  (cov_valid),
+    .in_x      (cov_x),
+    .pop       (cov_pop),
+    .idle      (cov_idle),
+    .cov       (cov)
   );
 
   top_solve u_solve (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .pass_busy  (pass_busy),
     .start      (ctl_pass_start),
     .load       (solve_load),
     .rshift     (solve_rshift),
@@ -485,6 +493,7 @@ module eddy_pic (
     .cfg_rdata          (cfg_rdata),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
