@@ -13,8 +13,11 @@ set_routing_layers -signal $min_layer-$max_layer
 estimate_parasitics -placement
 
 # The outputs drive the top's wires into the centre column, several times
-# the 20 fF of the port budget, so they get a stronger buffer.
-buffer_ports -inputs
+# the 20 fF of the port budget, so they get a stronger buffer. The inputs
+# fan out from the east edge over the core, and repairs leave port buffers
+# as they are. With the smallest buffer, 133 of the 165 input nets broke the
+# data limit and were buffered again behind it.
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 
 # Repair also builds the buffer tree of scan_en, whose fan-out is every flop
