@@ -40,8 +40,11 @@ report_clock_latency -digits 3 > $out_dir/cts_latency.rpt
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup is met behind the tree with about 0.5 ns in hand, so only failing
+# paths are changed. A full pass resizes and rebuffers thousands of cells on
+# paths that met, and how many it keeps changes from one netlist to the next.
 repair_design
-repair_timing -setup
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
