@@ -22,6 +22,7 @@ buffer_ports -outputs -buffer_cell sg13g2_buf_4
 
 # Repair also builds the buffer tree of scan_en, whose fan-out is every flop
 repair_design
+share_sram_ties [insts_of_master RM_IHPSG13_*]
 
 # The SRAM data registers moved after global placement, so the paths around
 # them are repaired again. Hold waits for the clock tree.

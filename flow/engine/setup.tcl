@@ -115,3 +115,65 @@ proc pin_in_span {bterm} {
 
 proc own_chain {port} { return 1 }
 proc chain_clock {flop} { return [clock_root $flop] }
+
+# ------------------------------------------------------------------------------
+# Tie cells at the SRAMs
+# ------------------------------------------------------------------------------
+
+# Repair gives each constant SRAM pin (the BIST inputs, the unused mask and
+# data bits) a tie cell of its own, 653 cells in all. Neighbouring pins of one
+# SRAM that are tied alike share a cell instead, up to the cells' fan-out
+# limit of 8 and within 20 um of the pin edge, about 31 fF against the
+# library's 0.3 pF. Later repairs part any tie with more than one SRAM pin,
+# so the shared nets are kept under dont_touch.
+set tie_share_pins 8
+set tie_share_span 20.0
+
+proc share_sram_ties {macros} {
+    set dbu  [[[block] getTech] getDbUnitsPerMicron]
+    set span [expr {$::tie_share_span * $dbu}]
+    set removed 0
+    foreach macro $macros {
+        array unset ties
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set tie [$other getInst]
+                set master [[$tie getMaster] getName]
+                if {![string match sg13g2_tie* $master]} continue
+                lassign [$iterm getAvgXY] found x
+                if {$found} { lappend ties($master) [list $x $iterm $tie $net] }
+            }
+        }
+        foreach master [array names ties] {
+            set group {}
+            foreach entry [concat [lsort -integer -index 0 $ties($master)] {{}}] {
+                set first [lindex $group 0 0]
+                if {$entry ne {} && [llength $group] < $::tie_share_pins &&
+                    ($group eq {} || [lindex $entry 0] - $first <= $span)} {
+                    lappend group $entry
+                    continue
+                }
+                if {[llength $group] > 1} {
+                    lassign [lindex $group 0] - - keeper shared
+                    set middle [lindex $group [expr {[llength $group] / 2}] 0]
+                    lassign [$keeper getLocation] - y
+                    $keeper setLocation [expr {$middle - [[$keeper getMaster] getWidth] / 2}] $y
+                    foreach member [lrange $group 1 end] {
+                        lassign $member - iterm tie net
+                        $iterm disconnect
+                        $iterm connect $shared
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $net
+                        incr removed
+                    }
+                    $shared setDoNotTouch 1
+                }
+                set group [expr {$entry eq {} ? {} : [list $entry]}]
+            }
+        }
+    }
+    puts "share_sram_ties: $removed tie cells removed"
+}
