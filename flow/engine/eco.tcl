@@ -36,7 +36,7 @@ set_max_transition -data_path $eco_data_slew [all_clocks]
 remove_fillers
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file [scaled_rules]] \
-    -design_args [list -cap_margin $eco_cap_margin]
+    -hold_args [list -hold_missed_only] -design_args [list -cap_margin $eco_cap_margin]
 filler_placement sg13g2_fill_*
 connect_supplies
 
