@@ -444,33 +444,37 @@ The arrangement of sections 1 and 5.3 is kept. The column's height,
 (2 x 879.30 um), the crossbar channel (1,301.76 um) and the top's cells at
 its ends, and the crossbar channel still spans the four port edges
 (1,277.80 um), since the engine's ports stay within the north 620 um of its
-edge. The formula is evaluated in the following table for the area that set
-today's outline, for the present netlist with the slew limits of the
-constraints, and for the ceiling of release 1.1.
+edge. The formula is evaluated in the following table for the area of
+release 1.0.1, for the interim ceiling of release 1.1 and for the routed
+area of release 1.1, which sets the outline now.
 
 ======================================  ==========  ==========  ==========
-Item                                    Today's     Present     Release
-                                        outline     netlist     1.1 ceiling
+Item                                    Release     Interim     Routed
+                                        1.0.1       1.1         1.1
 ======================================  ==========  ==========  ==========
-Routed standard cells A, um2            938,118     967,300     870,000
-Core rows                               483         493         458
+Routed standard cells A, um2            938,118     870,000     860,700
+Core rows                               483         458         455
 Engine outline, um                      1,420.80 x  1,420.80 x  1,420.80 x
-                                        1,840.86    1,878.66    1,746.36
-Engine area, um2 (goal at most          2,615,494   2,669,200   2,481,228
+                                        1,840.86    1,746.36    1,735.02
+Engine area, um2 (goal at most          2,615,494   2,481,228   2,465,116
 2,615,500)
-Routed utilization                      51.93%      51.99%      51.97%
+Routed utilization                      51.93%      51.97%      51.93%
 Die, um                                 4,056.96 x  4,056.96 x  4,056.96 x
-                                        3,734.64    3,810.24    3,545.64
-Die area, um2 (goal at most             15,151,285  15,457,991  14,384,520
+                                        3,734.64    3,545.64    3,522.96
+Die area, um2 (goal at most             15,151,285  14,384,520  14,292,508
 15,151,300)
-Column height left for the top's        659         735         470
+Column height left for the top's        659         470         447
 cells, um
 ======================================  ==========  ==========  ==========
 
-The present netlist's area comes from the layout of run 037, in which the
-slew limits add 2.4% to the routed cells of release 1.0.1 (944,511 um2). Its
-outline would break both die-area goals, so the outline of today stays, and
-the present engine routes at 53.07% until the new netlist arrives.
+The routed area of release 1.1 was read from the engine's final layout on
+the interim outline (1,255,167 um2 with the SRAMs). Laid out again on the
+outline of 455 rows, the engine's cells take 856,500 um2 and the engine
+routes at 51.75%. A further round from that area gave 453 rows, 859,956 um2
+and 52.13%, so the area moves by about 0.5% from one outline to the next
+with the clock tree and the repairs, whatever the outline. The outline of
+455 rows is kept, since it is inside the target band and its layout has the
+fewer cells.
 
 When a new engine netlist is ready, it is laid out once on the standing
 outline, and A is read from the final stage's figures as the area less the
@@ -479,5 +483,7 @@ SRAMs. Only ``routed_cell_area`` in the engine's settings
 (``pin_edge_from``) and the top's die follow from it, the top's through the
 size that the engine's abstract gives. Both levels are then built again, and
 the utilization check of ``make signoff`` shows whether the new layout lands
-within 52 +/- 1%. One more round is needed only if the smaller outline
-changes the repairs enough to move A by over 0.4%.
+within 52 +/- 1%. One more round is needed only if the utilization falls
+outside that band. A moves by up to 0.5% (about 4,300 um2, most of a row)
+between outlines a few rows apart, so the layout can land a quarter point
+outside 51.8% to 52%, and further rounds do not settle closer to 52%.

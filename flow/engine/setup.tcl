@@ -27,7 +27,7 @@ set core_margin_x [expr {16 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 set die_width     [expr {2960 * $site_width}]
 
-set routed_cell_area   870000.0
+set routed_cell_area   860700.0
 set sram_area          394481.0
 set target_utilization 0.52
 set core_width [expr {$die_width - 2 * $core_margin_x}]
