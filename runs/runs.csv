@@ -87,3 +87,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 036,2026-12-25,6ebe6e4,eddy_engine,final,0.494,0.00,0.060,0,0,849007,48.5,43351
 037,2026-12-25,4b0d243,eddy_engine,signoff_timing,0.401,,0.093,369,0,968951,53.1,49855
 037,2026-12-25,4b0d243,eddy_pic,signoff_timing,0.288,,0.057,76,0,1011802,84.3,61478
+038,2026-12-25,9c6b92e,eddy_engine,final,0.384,0.00,0.095,,0,865467,51.8,45211
+038,2026-12-25,f71fe90,eddy_engine,final,0.319,0.00,0.072,,0,860686,51.6,44487
+038,2026-12-25,0c6b819,eddy_engine,final,0.523,0.00,0.065,,0,856500,51.8,44172
+038,2026-12-25,0c6b819,eddy_engine,signoff_timing,0.595,,0.061,,,856500,51.8,44172
