@@ -53,6 +53,37 @@ proc read_libs {corner {scene ""}} {
 proc read_constraints {} {
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
+    restore_cut_resistances
+}
+
+# Resistance per cut of every via layer, as the technology LEF gives it
+proc lef_cut_resistances {lef} {
+    set stream [open $lef]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach {match name body} [regexp -all -inline -line {^LAYER\s+(\S+)\s*\n((?:.*\n)*?)END\s+\1\s*$} $text] {
+        if {![regexp -line {^\s*TYPE\s+CUT\s*;} $body]} continue
+        if {[regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} { dict set found $name $ohms }
+    }
+    if {[dict size $found] == 0} { error "lef_cut_resistances: no cut layer with a resistance in $lef" }
+    return $found
+}
+set cut_resistances [lef_cut_resistances $tech_lef]
+
+# setRC.tcl gives each via layer a tenth of the LEF's resistance per cut (2
+# ohm against 20 on Via1 to Via4), and the layout tool keeps its values in the
+# database's technology, where extraction reads them. Sign-off extracts with
+# the LEF's values, so the cut layers get them back after every setRC.tcl.
+# Without this a column crossing with a hundred vias read 831 ohm against
+# sign-off's 2,774.
+proc restore_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    dict for {name ohms} $::cut_resistances {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "restore_cut_resistances: no layer $name in the database" }
+        $layer setResistance $ohms
+    }
 }
 
 proc open_stage {stage {corner slow}} {
