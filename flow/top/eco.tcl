@@ -30,7 +30,7 @@ set_max_transition -data_path $eco_data_slew [all_clocks]
 # first. Each round routes, extracts and times again, and a round that loses
 # is taken back.
 remove_fillers
-repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file [scaled_rules]] \
     -design_args [list -cap_margin $eco_cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit]

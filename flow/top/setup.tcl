@@ -116,13 +116,16 @@ set route_time_limit 900
 # Routed repair reads the slow corner on the extraction times 1.12, as
 # sign-off does, and with data edges held to 0.5 ns the two agree within
 # 0.05 ns, so that is all the margin it keeps past sign-off's reading.
-# Sign-off's extraction gives long nets two to six times the resistance, and
-# its slews at their far pins read up to 29% over the flow's own, so the
-# repair holds data edges to three quarters of the SDC's limit.
+# With the LEF's via resistance the flow reads the worst data pins as
+# sign-off does (1.44 ns at both), so data edges keep a tenth of the SDC's
+# limit in hand. A tighter aim buffered about a thousand pins at once and
+# lost setup on the crossings. The column crossings take more rounds than
+# three to close.
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
-set eco_data_slew    0.375
+set eco_data_slew    0.45
 set eco_cap_margin   5
+set eco_rounds       6
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
