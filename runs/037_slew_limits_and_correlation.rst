@@ -329,3 +329,116 @@ outside the repository (``build/round3_top.patch``,
   read the fast corner unscaled, and hold stays positive at both levels.
 - The runtimes come from one build each, on a machine that other work ran
   on too.
+
+37.10 Via resistance in the flow's extraction
+=============================================
+
+The resistance gap of section 37.2 comes from the vias. Every stage of the
+flow sources the platform's ``setRC.tcl`` with the constraints, and its
+``set_layer_rc -via`` lines give Via1 to Via4 2 ohm a cut, TopVia1 0.4 and
+TopVia2 0.22, a tenth of the technology LEF's 20, 4 and 2.2 ohm. The layout
+tool writes these values into the technology layers of its database, and
+extraction takes each cut's resistance from there. Every saved ``.odb``
+kept the low values. Sign-off reads the layout from DEF and the LEF and
+extracts with the LEF's values per cut. The rules file is the same in both
+(byte for byte), it holds one model, so the corner index cannot differ, and
+the capacitance scale and the corners' SPEF files do not touch resistance.
+
+The layout of run 037 was extracted again in the layout tool, with the
+flow's rules, in the ways listed in the following table, and compared with
+sign-off's slow SPEF of that run. Capacitance is given before the slow scale
+of 1.12. The ratio is sign-off's resistance over the extraction's, over the
+nets above 50 ohm (median, with the 10th and 90th percentiles).
+
+=====================================  ========  =========  =======  ======================
+Extraction of run 037's layout         net30549  Resistors  C, pF    Ratio, all nets
+=====================================  ========  =========  =======  ======================
+Flow, from its ``final.odb``           831 ohm   19         0.348    3.12 (1.85 to 5.60)
+Same, LEF's via resistance restored    2,753     65         0.348    1.004 (1.002 to 1.007)
+From DEF and LEF alone                 2,753     65         0.348    1.004
+Sign-off                               2,774     65         0.338    1
+=====================================  ========  =========  =======  ======================
+
+``net30549`` holds 1,832 um of wire (430 um of it on TopMetal1), which the
+rules give 623 ohm, and 104 cuts on Via1 to Via4 and 14 on TopVia1. These
+add 214 ohm at the values of ``setRC.tcl`` and 2,136 ohm at the LEF's, so
+the long crossings, which climb between Metal3 and TopMetal1 every few tens
+of microns, lost two thirds of their resistance. Wire segments and the
+router's patches were read alike in both.
+
+The flow now gives the via layers the LEF's resistance again after each
+``setRC.tcl`` (``restore_cut_resistances`` in ``flow/common.tcl``, values
+read from the technology LEF), at both levels and in the hand-off SPEF. The
+top's routed repair then saw 1,168 pins at or over its aim of 0.375 ns,
+buffered them in one round and ended at -0.408 ns setup, which sign-off
+confirmed (``build/so_top_fix1``: setup -0.294 ns, 20 data pins over). Its
+aim was raised to 0.45 ns and its rounds to six, because the flow now reads
+the worst pins as sign-off does (1.44 ns at ``rebuffer36331/A`` in both).
+The engine's settings are unchanged.
+
+The sign-off figures of the top are listed in the following table. The
+first column is the layout of run 037 (section 37.2), the second the layout
+with the via fix alone, and the third the committed flow at ``ecf42c8``,
+built by ``make layouts THREADS=6``.
+
+=============================  ==============  ===============  ===============
+Top, sign-off                  Run 037         Vias only        Vias and repair
+=============================  ==============  ===============  ===============
+Data pins over 0.5 ns, slow    136             20               0
+Data pins over 0.5 ns, typ     57              8                0
+Data pins over 0.5 ns, fast    25              1                0
+Worst data slew, slow          0.884 ns        1.440 ns         under 0.5 ns
+Setup slack                    +0.288 ns       -0.294 ns        +0.041 ns
+Hold slack                     +0.057 ns       +0.079 ns        +0.079 ns
+Clock pins over 0.25 ns        3               12               12
+Cells, without fill            61,478          63,843           63,542
+=============================  ==============  ===============  ===============
+
+Sign-off's run of the committed top (``build/so_top``)::
+
+    FAIL  electrical   28 of 29 items passed, 204 s
+            fail pending/slew/*: nothing fails under the pending row eddy_pic:electrical:slew/*: remove the row
+    PASS  slack        72 of 72 items passed, 205 s
+    PASS  clocks       24 of 24 items passed, 486 s
+    figures: period_ns=8.138 setup_slack_ns=0.040789 hold_slack_ns=0.079066
+
+The row was taken out of ``signoff/pending``. The engine was laid out again
+with the fix (45,121 cells, against 45,003 on the same commit without it)
+and passes (``build/so_eng``)::
+
+    PASS  electrical   28 of 28 items passed, 147 s
+    PASS  slack        63 of 63 items passed, 148 s
+
+The clock-slew check of the top (``build/clock_slew_top``) reads the trunk
+buffer ``clkbuf_2_0_0_clk/A`` at 0.123 ns at the slow corner, whose net now
+runs 636 um for a span of 522 um (1,317 um in this branch's build before the
+fix). It
+fails on the tree of the residual update's window gate, in every mode::
+
+    OVER eddy_pic     func     slow_1p08V_125C  buffer      0.352 clkbuf_3_1_0__01422_/A (sg13g2_buf_8)
+    OVER eddy_pic     func     slow_1p08V_125C  buffer      0.321 clkbuf_3_0_0__01422_/A (sg13g2_buf_8)
+    OVER eddy_pic     func     slow_1p08V_125C  driver      0.268 clkbuf_2_0_0__01422_/X (sg13g2_buf_8)
+    CLOCK SLEW FAIL: 12 clock pins over 0.25 ns
+
+Its net leaves a buffer in the channel between the fifth and sixth bank and
+crosses both pairs of the north stack, a span of 930 um, on 2,160 um of wire
+(1,015 um of it on Metal5), under the tree's rule of double spacing. The
+flow reads these pins at 0.30 to 0.39 ns, up to a tenth above sign-off. A
+tree with that rule on its root nets alone (``-apply_ndr root_only``, in a
+copy of the flow, ``build/x_c``) left this pin at 0.31 ns, the trunk at
+0.29 ns and 27 data pins over 0.5 ns after the routed repair, and was taken
+back without a sign-off run. The ``clock_slew`` row stays in
+``signoff/pending`` with the new figure.
+
+Not done or unchecked:
+
+- The clock-slew check fails on the gated tree above. Sign-off's own clocks
+  group, which holds clock pins at the typical corner, passes.
+- The layout of this branch before the fix (``build/base``) was built but
+  not signed off, so the first column of the table is the layout of run 037,
+  built on 4 threads.
+- Only the groups slack, electrical and clocks of sign-off were run, and the
+  slew and correlation report of section 37.2 was not run again.
+- The routed repair's extraction reads the capacitance 2.7% above sign-off's
+  on the long crossings (0.348 against 0.338 pF on ``net30549``), which the
+  ratio above does not show.
