@@ -408,8 +408,12 @@ and passes (``build/so_eng``)::
 
     PASS  electrical   28 of 28 items passed, 147 s
     PASS  slack        63 of 63 items passed, 148 s
+    PASS  clocks       15 of 15 items passed, 388 s
+    figures: period_ns=8.138 setup_slack_ns=0.55661 hold_slack_ns=0.071549
 
-The clock-slew check of the top (``build/clock_slew_top``) reads the trunk
+The clock-slew check of both levels on these two runs
+(``build/clock_slew``) reads every clock pin of the engine at 0.161 ns or
+less at the slow corner. At the top it reads the trunk
 buffer ``clkbuf_2_0_0_clk/A`` at 0.123 ns at the slow corner, whose net now
 runs 636 um for a span of 522 um (1,317 um in this branch's build before the
 fix). It
@@ -423,7 +427,7 @@ fails on the tree of the residual update's window gate, in every mode::
 Its net leaves a buffer in the channel between the fifth and sixth bank and
 crosses both pairs of the north stack, a span of 930 um, on 2,160 um of wire
 (1,015 um of it on Metal5), under the tree's rule of double spacing. The
-flow reads these pins at 0.30 to 0.39 ns, up to a tenth above sign-off. A
+flow reads these pins at 0.30 to 0.39 ns, about a tenth above sign-off. A
 tree with that rule on its root nets alone (``-apply_ndr root_only``, in a
 copy of the flow, ``build/x_c``) left this pin at 0.31 ns, the trunk at
 0.29 ns and 27 data pins over 0.5 ns after the routed repair, and was taken
