@@ -44,7 +44,8 @@ Unit               Function
 ``eng_combine``    weighted finger sum per symbol, decision, soft output, the
                    multiplier that the DPCCH decision shares
 ``eng_weight``     w = X h per finger from the broadcast inverse
-``eng_chest``      channel estimates from the DPCCH sums, DPCCH decision sums
+``eng_chest``      channel estimates and the DPCCH decision from the DPCCH
+                   sums, with products from the combine's multiplier
 ``eng_code``       long scrambling codes, despread and respread states, OVSF
                    chips
 ``eng_state``      RM_IHPSG13_1P_256x64_c2_bm_bist: weights, estimates,
@@ -52,9 +53,10 @@ Unit               Function
                    record, symbol queue; its arbiter and the pass preload;
                    one set of gain units on its read word for the
                    amplitudes G
-``eng_seq``        segment order, bank-slot rotation, request addresses, passes
-``eng_cfg``        shadow registers, commit, block configuration sets, latency
-                   monitor, status
+``eng_seq``        segment order, bank-slot rotation, request addresses, passes,
+                   block records, busy flag
+``eng_cfg``        shadow registers, commit copy into the state SRAM, set
+                   bookkeeping, latency monitor, status
 =================  ==============================================================
 
 The top's units are listed in the following table.
@@ -70,7 +72,8 @@ Unit               Function
                    read-modify-write
 ``top_cov``        4x4 Hermitian covariance of the updated residual
 ``top_solve``      inverse of the loaded covariance, broadcast to the engines
-``top_seq``        flywheel, block count, period and pass timing, valid bits
+``top_seq``        flywheel, block count, period and pass timing, pass state,
+                   valid bits
 ``top_smp``        sample writes through a 16-word FIFO
 ``top_sym``        merge of the four symbol streams
 ``top_cfg``        register port on ``cfg_clk``, crossing, core register bus
@@ -81,14 +84,16 @@ to 8. An engine serves floor(F/4) users, two at F = 8, and engine e serves
 the users numbered 4e + u at the symbol port. Eight is the size nearest the
 planned 16,000 cells per engine. Synthesis gives about 39,000 cells per
 engine at F = 8, against 44,700 at F = 12, and about 37,000 for the top's
-own logic (run 000). These measured sizes replace the planned ones.
+own logic (run 000). These measured sizes replace the planned ones. The
+state SRAM map of release 1.1 is laid out for F = 8 (section 5.6).
 
 1.2 Targets of release 1.1
 --------------------------
 
 Release 1.1 keeps the function, the ports, the clocks and the bank latency
 of release 1.0.1, and recovers power and area through idle clock gating
-(section 6.4) and block state held in the state SRAM (section 5.6). The
+(section 6.4), block state held in the state SRAM (section 5.6) and a
+multiplier that the combine and the DPCCH decision share (section 5.7). The
 figures that it must meet are listed in the following table, at the
 typical corner on the testbench's workload, beside those of release 1.0.1
 (runs 034 and 035).
@@ -602,7 +607,9 @@ Address            Content                                      Written by      
 =================  ===========================================  ====================  =========================
 
 The words from 192 on are laid out for F = 8 and two users, as listed in the
-following table. Set word w stands at 208 + 4s + w and record word w at
+following table. Another F needs a new map and a new access table
+(section 3.1), because at F = 12 and F = 13 the pass-A preload would take
+the state SRAM's window to 75% or more. Set word w stands at 208 + 4s + w and record word w at
 224 + w. A code state is {Y, X} of section 4.3. A finger field is
 {``enable``, ``user``, ``delay``} (11 bits), and a user's control field is
 ``USER_CTRL_u`` as its shadow register holds it: ``sf_code`` [2:0],
@@ -755,60 +762,158 @@ as long as its longest chain, a core chain of the top.
 6.4 Idle clock gating
 ---------------------
 
-Each engine registers a busy flag. ``ctl_pass_start`` sets it in the cycle
-in which the pulse is taken. It clears once the engine has raised
-``ctl_done`` and every pipeline of the pass has drained:
+``eng_seq`` holds the engine's busy flag. ``ctl_pass_start`` sets it in the
+cycle in which the pulse is taken, and it clears once ``ctl_done`` is 1 and
+every unit of the engine is empty. A unit is empty when none of the
+following is in flight:
 
-* the preload and every state SRAM write of the pass,
-* the bank requests and their returns in flight,
-* the despread and the combine up to the last symbol written to the queue,
-* the estimate up to its last state SRAM write,
-* the respread up to the last read-add-write of the ring,
-* the drain up to its 384th beat taken by the top.
+* a bank request or its return,
+* a state SRAM read, a preload step or a pending code-state write,
+* the weight sequence,
+* despread, combine or estimate work,
+* a respread step or a ring operation,
+* the drain, until it is complete and no beat is buffered or offered on
+  ``regen_valid``.
 
 ``ctl_done`` of the pass before is still 1 in the pass-start cycle, so the
-set takes precedence in that cycle.
+set takes precedence there. The enables below use ``pass_busy``, the busy
+flag ORed with ``ctl_pass_start``, so that a gate opens in time for the
+first edge that a pass needs.
 
-The registers that release 1.0.1 loaded in every cycle are gated per unit
-and pipeline group. A group's enable is the busy flag ORed with
-``ctl_pass_start`` and with the group's own stage-valid bits, so the gate
-opens in time for the first edge that a pass needs and closes only when the
-group is empty. A stage-valid bit is never 1 while its group's gate is
-closed. Other registers that share a load enable in a group of at least 16
-bits are gated on that enable. The ring's 512 written flags are gated in 16
-groups of 32 positions, and a group is open only in a cycle that sets or
-clears one of its flags. Every gate's enable is held open while the unit's
-reset is asserted, so that registers cleared through their data path by
-the running clock still clear. No gate stands in series with another.
-Where a group already has a gate, its enable takes the conditions above.
+Every register group of the engine is clocked through ``eddy_clock_gate``,
+with the busy flag as the only exception. The gates added in release 1.1
+meet the following rules.
+
+* A control or pipeline group opens on ``pass_busy`` or on one of its own
+  stage-valid bits. A data stage opens only on the valid bit that loads it.
+* A gate is never closed while its group holds a valid stage, or in a cycle
+  in which the group loads.
+* A gate is closed in every cycle in which none of the terms listed for its
+  group is asserted.
+* A group that is loaded by one condition in a pass is gated on that
+  condition alone, because its data path has no hold path.
+* The enable holds the gate open while the core reset is asserted, so that
+  registers cleared through their data path by the running clock still
+  clear. The test enable is ``scan_en``.
+* No gate stands in series with another.
+
+The load-enable gates kept from release 1.0.1 (the shadow registers, the
+combine's weight registers, the despread's context, amplitude and
+accumulator registers, the respread's amplitude and segment registers, the
+ring's beat and output registers and the weight unit's inverse terms) keep
+their enables without a reset term. Their registers reset asynchronously.
+
+The engine holds 118 clock gates, against 62 in release 1.0.1. They are
+listed by unit in the following table.
+
+================  =====  =========================================================
+Unit              Gates  Groups
+================  =====  =========================================================
+``eng_cfg``       23     register bus, status, latency monitor (monitor, request,
+                         response), set bookkeeping, commit copy, 16 shadow
+                         registers
+``eng_seq``       10     pass, control, request, context, records, three parts of
+                         ``d_rec``, stage 1, stage 2
+``eng_state``     5      return, read data, preload, queue, symbol
+``eng_code``      2      despread and respread code states
+``eng_despread``  9      pipe, sample, product, first, last, context, amplitude,
+                         accumulator head and body
+``eng_combine``   9      control, ``m0``, ``m1``, ``m2``, sum, snapshot, decision,
+                         two weight registers
+``eng_chest``     3      sum, estimate, estimate word
+``eng_weight``    21     control, operand, product, sum, amplitude, 16 inverse
+                         terms
+``eng_respread``  5      control, operation, two amplitude registers, segment
+``eng_ring``      31     control, stages 1 to 5, 16 written-flag groups, 8 beat
+                         registers, output
+================  =====  =========================================================
 
 Some paths work in idle cycles and have enables of their own, outside the
 busy flag. They are listed in the following table.
 
-====================================  ==========================================================
-Path                                  Open while
-====================================  ==========================================================
-register bus and its read data        an access is in progress
-latency monitor                       a bank request is issued or outstanding
-drop flag                             ``symbol_drop`` is raised or ``STATUS`` is written
-symbol path (queue read, its state    the queue holds a word or ``sym_valid`` is 1
-SRAM access, ``sym_*`` register)
-commit copy and its state SRAM        a commit is pending or its copy is being written
-writes
-====================================  ==========================================================
+=====================  ===================================  ==================================================
+Path                   Registers                            Open while
+=====================  ===================================  ==================================================
+register bus           bus word and read data               ``reg_valid`` or ``reg_ack`` is 1
+status and drop flag   ``STATUS``                           ``STATUS`` is written, or ``ctl_strobe`` or
+                                                            ``symbol_drop`` is 1
+latency monitor        monitor, request and response        a bank request or response, or a request
+                       registers                            outstanding
+symbol path            state SRAM return and read data,     the queue holds a word, a queue read is in flight
+                       queue pointers, ``sym_*`` register   or ``sym_valid`` is 1 (the queue also on a room
+                                                            reservation)
+set bookkeeping        slot numbers, marks, valid bits,     ``ctl_strobe`` is 1, at every strobe with or
+                       ``tag_new``                          without a pass
+commit copy and set    copy sequencer, pending commit       a ``COMMIT`` write or a restarted copy, a pending
+selection                                                   commit, a copy in progress, or ``pass_busy``
+=====================  ===================================  ==================================================
 
 ``sym_ready`` may stay low past the end of a pass, and after a core reset
-the first strobes fall in idle cycles, which is why the symbol path and the
-commit copy do not wait for the busy flag. In an idle cycle in which none of these paths is
-open, every clock gate of the engine is closed, and only the few registers
-that form the enables, such as the busy flag, stay clocked.
+the first strobes and commits fall in idle cycles. That is why the symbol
+path, the set bookkeeping and the commit copy do not wait for the busy
+flag.
 
-The top gates ``top_resid``, ``top_cov``, ``top_solve`` and the bank data
-registers in the same way, on its pass state (from the pass start that it
-sends to the end of the pass) ORed with their own stage-valid bits. The
-sample path (``top_smp`` and the bank writes) stays clocked, because
-samples arrive in idle cycles too. The clock trees are built again with the
-new gates, and the insertion split of section 7.1 is kept.
+The groups that hold or load state from the state SRAM are gated as listed
+in the following table. Preload words are numbered 0 to 7 in the order of
+section 5.6.
+
+===================  ===============================================  =============================================
+Group                Registers                                        Open while
+===================  ===============================================  =============================================
+preload              ``load_active``, ``load_step``, ``load_count``,  ``pass_busy``, a preload step or read in
+                     valid bits, ``store_pending``                    flight, a pending code-state write, or
+                                                                      ``desp_store``
+records              ``r_rec``, ``r_dec1``, ``r_c1_neg``, ``x_sf``,   ``ctl_pass_start``
+                     ``x_warm``
+despread record      ``d_rec``, in three groups                       the group's preload word (4, 6 or 7) is
+                                                                      registered
+stage-1 decisions    ``d_dec1``, ``d_c1_neg``                         ``ctl_pass_start``, preload words 4 and 5 of
+                                                                      pass B, or the finish of pass A
+code states          ``desp_state``, ``resp_state``                   a code step or a preload code word
+shared multiplier    stage data of ``m0`` to ``m2``                   the stage before holds a valid lane
+===================  ===============================================  =============================================
+
+The DPCCH flags of the shared multiplier belong to the combine's control
+group. The ring's 512 written flags are gated in 16 groups of 32 positions
+(``g_flag[0]`` to ``g_flag[15]``), and a group is open only in a cycle that
+sets or clears one of its flags. The ring stages ``g_stage[1]`` to
+``g_stage[5]`` open on their input valid. In an idle cycle in which none of
+the paths above is open, every clock gate of the engine is closed, and only
+the busy flag and the clock tree up to the gates stay clocked.
+
+The top gates four groups in idle cycles on the pass state of ``top_seq``
+(``state`` other than ``IDLE``, from the cycle in which pass A starts to the
+end of pass B), ORed with the group's own valid bits and the core reset.
+Three more groups are gated on their load enables alone. They are listed in
+the following table, with the flops that ran free in release 1.0.1.
+
+============  ======================  =====  ========================================================
+Unit          Gate                    Flops  Open, besides the pass state and the reset, while
+============  ======================  =====  ========================================================
+``u_resid``   ``u_pass_gate``         816    the window holds positions, filter credits remain, a
+                                             read, stage or write valid bit is set, a covariance
+                                             credit remains, or the drain has ended but is not done
+``u_cov``     ``u_pass_gate``         143    the FIFO is not empty, the operand is busy or a product
+                                             is valid
+``u_solve``   ``u_pass_gate``         942    the solver is not idle or ``rinv_valid`` is 1
+``u_bank``    ``g_bank[b].u_gate``,   512    ``read_pending[b]`` is 1, set when bank b was read in
+              8 gates                        the cycle before
+``u_cfg``     ``u_request_gate``      62     a request is taken (register bus word, solver load and
+                                             shift), without the pass state
+``u_cfg``     ``u_rdata_gate``        32     a request or an acknowledge is taken, without the pass
+                                             state
+``u_seq``     ``u_period_gate``       28     a period ends (``PERIOD_LAST`` and ``PERIOD_MAX``),
+                                             without the pass state
+============  ======================  =====  ========================================================
+
+The 31 gates that ``u_resid``, ``u_cov`` and ``u_solve`` held in release
+1.0.1 keep their load enables, with the core reset added. The sample path
+(``top_smp`` and the bank writes), the crossbar, the symbol merge and the
+flywheel stay on the free-running clock, because samples arrive in idle
+cycles too. The ``cfg_clk`` side of ``top_cfg`` is not gated, because its
+registers are sources of the crossing. The top holds 61 clock gates,
+against 47 in release 1.0.1. The clock trees are built again with the new
+gates, and the insertion split of section 7.1 is kept.
 
 7 Floorplan
 ===========
@@ -866,9 +971,11 @@ budgets, section 1.
 
 Both levels limit the slew on every clock in every mode, at every corner:
 0.5 ns on data paths and 0.25 ns on clock paths. The clock trees are built
-to meet the clock-path limit at the slow corner, and it is measured on the
-final layout at every pin of each tree (buffers, gates, muxes and clock
-pins), at each corner and in each mode. Release 1.0.1, measured in the func
-mode, had every clock pin within it but the input of the ``cfg_clk`` root
-buffer, 0.395 ns at the slow corner behind the root's delay chain (run
-033).
+to 0.18 ns at the slow corner, because routing and the slow scale raise the
+slews of a tree by about a third over its placement estimates. The
+clock-path limit is measured on the final layout at every pin of each tree
+(buffers, gates, muxes and clock pins), at each corner and in each mode.
+Release 1.0.1 had every clock pin within it but the input of the
+``cfg_clk`` root buffer, 0.395 ns at the slow corner behind the root's
+delay chain (run 033). The delay chain now drives the root through a
+buffer of its own, and the root reads 0.055 ns (run 037).
