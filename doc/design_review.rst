@@ -7,7 +7,8 @@ by working concrete cases through it. A second review of the plan added
 cases S1 to S4, a review of the signed-off layout at ``FINGERS`` = 12
 added C1 to C7, a review of release 1.0 added D1 to D4, and a review of the
 release 1.1 change (idle clock gating and block state in the state SRAM)
-added P1 to P5. Each finding below has the case that fails, its severity,
+added P1 to P5, and a review of the specification as changed for it added
+Q1 to Q9 (section 4). Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -112,35 +113,35 @@ D4     The engine holds 9,252 flops, and its 3,316      minor     None in releas
        flops behind no clock gate clock through the               release: idle gating of those flops and the state   the engines' idle cycles in the workload)
        2,867 idle cycles of each period, about 20 of              moved into the state SRAM, for an engine of 24 mW
        the engine's 33.5 mW.                                      and 44,000 cells.
-P1     Idle gating stops the symbol stream. With        serious   The symbol path (queue read, its state SRAM access  bench run with ``sym_ready`` low across a pass
-       ``sym_ready`` low at the end of a pass B, or               and the ``sym_*`` register) has an enable of its    end, on the RTL and the routed netlist; locked
-       eight SF 256 words decided together at its end,            own, open while the queue holds a word or           runs ``backpressure`` and ``symbol_drop``
-       the pass end closes the queue's gate with                  ``sym_valid`` is 1 (6.4).
+P1     Idle gating stops the symbol stream. With        serious   The symbol path (queue read, its state SRAM access  ``scripts/pass_end_stall.sh`` on the RTL and,
+       ``sym_ready`` low at the end of a pass B, or               and the ``sym_*`` register) has an enable of its    with ``--netlist``, on the routed netlists, in
+       eight SF 256 words decided together at its end,            own, open while the queue holds a word or           the locked runs ``backpressure`` and
+       the pass end closes the queue's gate with                  ``sym_valid`` is 1 (6.4).                           ``symbol_drop``
        ``sym_valid`` at 1. The top then takes the same
        word in every cycle until the next pass, or the
        queue waits 2,867 cycles and drops blocks that
        release 1.0.1 sent.
-P2     The pass end closes gates with pipelines full.   serious   A group's enable is the busy flag ORed with the     bind checker that no stage-valid bit is set
-       With the last despread request at T and the                group's own stage-valid bits, and the flag clears   while its group's gate is closed; locked
-       pass end taken at T+1 to T+5, the bank and                 only after ``ctl_done`` once every pipeline of the  bench, bit-exact, at both levels and on the
-       engine data registers don't load. The last                 engine has drained (6.4).                           routed netlists
+P2     The pass end closes gates with pipelines full.   serious   A group's enable is the busy flag ORed with the     ``tb/engine_gate_checks.sv`` and
+       With the last despread request at T and the                group's own stage-valid bits, and the flag clears   ``tb/top_gate_checks.sv`` through
+       pass end taken at T+1 to T+5, the bank and                 only after ``ctl_done`` once every pipeline of the  ``tb/run_gate_checks.sh``, with the locked
+       engine data registers don't load. The last                 engine has drained (6.4).                           bench bit-exact
        finger-chips, symbol, estimate and ring write
        and the drain tail are lost, and valid bits
        frozen in closed groups fire in the next pass.
-P3     A commit at a strobe in idle cycles is lost.     serious   The commit copy and its state SRAM writes have an   reset runs with an access in the first cycle
-       After a core reset the registers are written               enable of their own, open while a commit is         after each reset, and a commit in the first
-       and committed, and strobes S0 and S1 come                  pending or being copied. A set not written since    strobes after a core reset; locked runs
-       before any pass. The copy into the waiting set             the core reset reads as 0 (5.6, 6.4).               ``reset_core``, ``reset_min`` and ``config``
-       and its state SRAM write, gated by the busy
-       flag, never happen, and the first block runs
+P3     A commit at a strobe in idle cycles is lost.     serious   The set bookkeeping is clocked at every strobe,     ``scripts/strobe_probe.sh`` (Q1 in section 4)
+       After a core reset the registers are written               and the commit copy with its state SRAM writes has  and the locked runs ``reset_core``,
+       and committed, and strobes S0 and S1 come                  an enable of its own, open on a ``COMMIT`` write,   ``reset_min`` and ``config``
+       before any pass. The copy into the waiting set             a pending commit or a copy in progress. A set not
+       and its state SRAM write, gated by the busy                written since the core reset reads as 0 (5.6,
+       flag, never happen, and the first block runs               6.4).
        with a configuration word that was never
        written.
-P4     The state moved into the state SRAM does not     serious   About 1,050 bits in 26 words, with ``d_rec`` and    every bench run, bit-exact (``reset_core``,
-       fit and is not ready at the pass start. 17                 ``r_rec`` kept in flops. A preload at each pass     ``reset_min`` and ``config`` among them);
-       words hold 1,088 bits against the 1,400                    start reads the respread's code states first, the   ``FIGURE block_cycles``; run 036 (state probe
-       stated, and the single-port SRAM gives the                 respread and the weights wait for it, and the       of the workload)
-       respread's first code state in cycle 2 and                 cycle and access tables count it (specification
-       the last word about cycle 20.                              3, 3.1 and 5.6).
+P4     The state moved into the state SRAM does not     serious   About 1,050 bits in 24 words, with ``d_rec`` and    ``scripts/state_probe.sh`` and ``FIGURE
+       fit and is not ready at the pass start. 17                 ``r_rec`` kept in flops. A preload at each pass     block_cycles``, with every bench run bit-exact
+       words hold 1,088 bits against the 1,400 stated,            start reads the respread's code states first, the
+       and the single-port SRAM gives the respread's              respread and the weights wait for it, and the
+       first code state in cycle 2 and the last word              cycle and access tables count it (specification 3,
+       about cycle 20.                                            3.1 and 5.6).
 P5     Six chains per engine, as the plan kept them,    minor     Chains rebalanced from the new flop count: twelve   scan flush of every chain of the routed
        would hold 1,367 flops each at 8,200 flops,                engine chains of at most 684 flops, 27.36 us a      netlists
        against about 1,000.                                       load at 25 MHz (6.3).
@@ -160,8 +161,9 @@ reset must stay low for at least 4 cycles of its own clock (specification
 The plan of release 1.1 left four points open, which the specification
 settles in its sections 3 and 5.6. The reservation of queue room at the
 start of pass B reads each record's SF and warm bits in that cycle, so
-these bits stay in flops. A commit is copied within 16 cycles of its
-strobe, and cfg(n) is the shadow set as it stood in the strobe's cycle.
+these bits stay in flops. A commit is copied into a free set slot within 8
+cycles of its ``COMMIT`` write, and the strobe that takes it makes it the
+new set, so cfg(n) is the shadow set as it stood at that strobe.
 Moved state that has not been written since a core reset is never used,
 and every configuration set reads as 0 until the first commit. The
 respread waits only for its own code states, so that a period at F = 8
@@ -210,8 +212,8 @@ top 100 (0)  rtl/eng_seq.sv:376         seg_s == 6'd32 stuck at 0       After th
                                         (drawn in some runs)            reaches only bank_req_addr while bank_req_valid is    interface leaves open
                                                                         0, and the address of a bank that is not enabled.
 top 104 (0)  rtl/top_solve.sv:175       last_issue stuck at 0 where     The solver repeats the 16 terms until the next pass   a count of the terms at an
-                                        the solver leaves its           start. The engines' term registers take the values    engine's inverse port, which only
-                                        broadcast                       they already hold, and a term in the pass-start       an engine-level bench sees
+                                        the solver leaves its           start. The engines' term registers take the values    engine's inverse port, which the
+                                        broadcast                       they already hold, and a term in the pass-start       top unit harness now checks
                                                                         cycle does not complete a broadcast. Ports equal in
                                                                         all twelve runs.
 top 107 (0)  rtl/top_cfg.sv:73          hold_wdata loaded in every      The controller holds cfg_wdata until cfg_ack (Eddy-   a controller that breaks the hold
@@ -301,14 +303,118 @@ eng 107 (3)  rtl/eng_seq.sv:213         desp_valid loaded with 1 at     A pass w
                                                                         and period 0 grows (5,061 against 4,849 cycles).      engine's ctl_done
 ===========  =========================  ==============================  ====================================================  ==================================
 
+The draws at seed 0 were run again on the release 1.1 RTL. At the engine,
+on main at 0b1c3c9, the draw catches 29 of 30 and 17 of 20. At the top, on
+d047ebb (the top's gating that main merges at 38065b9, with the engines of
+release 1.0.1), it catches 26 of 30 and 15 of 20. Their mutants are marked
+1.1 after the seed. Most of their survivors are mutants of the table above
+under new numbers, as listed in the following table, and the reasons given
+there stand.
+
+================  =========================  =============  ============================================================
+Mutant            Place                      Listed as      Note
+================  =========================  =============  ============================================================
+eng 96 (0, 1.1)   rtl/eng_respread.sv:312    eng 97 (0)     ``pass_start`` stuck at 0 where ``fetch_beta`` loads, so it
+                                                            may load in a pass-start cycle
+top 7 (0, 1.1)    rtl/eng_chest.sv:52        top 7 (0)
+top 16 (0, 1.1)   rtl/eddy_reset_sync.sv:16  top 17 (0)
+top 18 (0, 1.1)   rtl/eddy_clock_gate.sv:13  top 18 (0)
+top 29 (0, 1.1)   rtl/eng_code.sv:108        top 29 (0)
+top 92 (0, 1.1)   rtl/eng_seq.sv:495         top 92 (0)
+top 95 (0, 1.1)   rtl/eddy_sync.sv:16        top 95 (0)
+top 100 (0, 1.1)  rtl/eng_seq.sv:376         top 100 (0)    the ``seg_s`` mutant, drawn in some runs of the same draw
+top 105 (0, 1.1)  rtl/top_solve.sv:193       top 104 (0)    caught by the top unit harness (``tb/run_top_unit_tb.sh``),
+                                                            which holds ``rinv_valid`` low for 32 cycles after the last
+                                                            term, and by no sign-off bench
+top 108 (0, 1.1)  rtl/top_cfg.sv:74          top 107 (0)    the load condition of ``hold_wdata`` stuck at 1, so it loads
+                                                            in every ``cfg_clk`` cycle
+================  =========================  =============  ============================================================
+
+The other three survivors of the engine's draw are listed in the following
+table. Sign-off's draws flatten the engine into one module, so the gate
+checks, which bind into its units, cannot be part of them.
+
+================  ========================  ==============================  ====================================================  ==================================
+Mutant            Place                     Change                          Why no bench run shows it                             What a test would need
+================  ========================  ==============================  ====================================================  ==================================
+eng 27 (0, 1.1)   rtl/eng_ring.sv:251       the reset term of the ring's    The ring's control group is clocked in every cycle,   the gate checks, which fail it
+                                            control enable stuck at 1       idle ones included. It has nothing to load there, so  when it is applied by hand
+                                                                            only the power changes.                               (control open with nothing to do)
+eng 92 (0, 1.1)   rtl/eng_state.sv:213      the queue terms of              Outside a pass the symbol path's gates close while    the engine testbench
+                                            ``symbol_open`` inverted        the queue holds words, so those words leave only      (``tb/run_engine_tb.sh``), which
+                                                                            once the next pass opens the gates. The locked bench  holds ``sym_ready`` low past the
+                                                                            checks each user's words and their order, not the     last pass and fails it (33 words
+                                                                            cycle in which they leave.                            held); the gate checks fail it too
+eng 107 (0, 1.1)  rtl/eng_weight.sv:306     ``wstate != W_IDLE`` inverted   The weight unit reads as active while it is idle, so  the busy check of the gate checks,
+                                            in the weight unit's            the busy flag stays set after the first pass and      which fails it when it is applied
+                                            ``active``                      every pass gate stays open, as in release 1.0.1.      by hand
+                                                                            Only the power changes.
+================  ========================  ==============================  ====================================================  ==================================
+
 4 Further review of release 1.1
 ===============================
 
-Findings on release 1.1 from reviewers who had no part in the change are
-entered in the following table, in the form of section 1. It has no rows
-until that review reports.
+The specification as changed for release 1.1 (commit 7614476) was reviewed
+by two reviewers who had no part in the change and were given only the
+requirements and that specification. Their findings, merged, are listed in
+the following table in the form of section 1, with the fix as built.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
 =====  ===============================================  ========  ==================================================  ==============================================
+Q1     A block strobe without a pending commit that     serious   The set bookkeeping (slot numbers, marks, valid     ``scripts/strobe_probe.sh`` with the case that
+       falls in an idle cycle reaches no open gate, so            bits and ``tag_new``) is clocked through a gate     ``scripts/strobe_case.py`` writes from the
+       the set bookkeeping (which set belongs to each             that opens on ``ctl_strobe`` alone, so every        model for this sequence: 16 idle strobes and 8
+       waiting block, and its tag) is not updated.                strobe updates it with or without a pass. The       idle copies checked, 0 mismatches, bit-exact.
+       After a core reset, a commit before strobe 0,              commit copy has a gate of its own, open on a        A copy of the RTL whose set gate also needs
+       none before strobe 1 (both strobes idle, since             ``COMMIT`` write, a pending commit or a copy in     the busy flag fails it, and fails the locked
+       period 0 starts 4,096 cycles after strobe 1)               progress (6.4).                                     runs ``reset_core`` and ``config``. No locked
+       and a changed set committed before strobe 2                                                                    run holds the exact sequence.
+       give block 1 no set or the wrong one, and a
+       user stays idle for 4,096 blocks (about 273 s).
+Q2     The input of the ``cfg_clk`` root buffer reads   serious   The trees are built to 0.18 ns, and the root delay  ``scripts/clock_slew.sh`` in ``make signoff``,
+       0.395 ns at the slow corner, over the 0.25 ns              cells drive the root through a buffer, which now    seen to fail on release 1.0.1's top at 0.395
+       clock-path limit, and the capture and shift                reads 0.055 ns (7.1). Every clock-tree pin is       ns; run 037. The top's trunk buffer
+       modes and the fast corner were never measured.             measured in every mode at every corner, and ``make  ``clkbuf_2_0_0_clk`` at 0.307 ns is still
+                                                                  signoff`` fails on any pin over 0.25 ns.            listed in signoff/pending.
+Q3     A register write that arrives during the commit  minor     None needed as built. The copy ends within 8        run 036 (copy length). No bench run drives the
+       copy (up to 16 cycles in the changed                       cycles of the ``COMMIT`` write, fewer than the 14   fastest phase of the crossing, so this rests
+       specification) can be held, and a read-back can            cycles of the shortest gap, so no access meets a    on the crossing's timing.
+       return the old value. The shortest gap between             copy in progress (5.6, interface 3.5).
+       two register accesses across the crossing is
+       about 113 ns (14 core cycles).
+Q4     At F = 8 the specification cannot show that a    minor     The preload of the respread's code states adds 4    ``FIGURE block_cycles`` 5,333 in the workload,
+       period stays within the locked cases'                      cycles on the respread path. The cycle table's      5 under 5,338, and the ``PERIOD_MAX`` check of
+       ``PERIOD_MAX`` of 5,338 cycles.                            bound at F = 8 is 5,346 because it counts each row  every locked case
+                                                                  at its worst (3). The margin is narrow, and no
+                                                                  cycle may be added.
+Q5     At F = 12 and F = 13 the pass-A preload would    minor     The state SRAM map is laid out for F = 8 and two    ``scripts/state_probe.sh`` at F = 8 (busiest
+       take the state SRAM to 75% of its window or                users, and another F needs a new map and access     64 cycles of a despread 56.2%, fails at a
+       more.                                                      table (1.1, 5.6).                                   limit of 50%)
+Q6     The measures named do not reach 8,200 flops:     minor     The shared multiplier removes the chest's           run 036 (8,090 flops routed) and the merged
+       9,252 less 1,028 is 8,224 before the flops that            multiplier pipeline as well (5.7).                  engine at 0b1c3c9 (8,091)
+       the change adds.
+Q7     ``ctl_done`` is not tied to the pass's last      serious   ``eng_seq`` raises ``ctl_done`` in ``P_FINISH``,    locked runs ``reset_core`` and ``reset_min``,
+       state SRAM write, so the next pass could read              after ``est_done`` and so after the estimate        bit-exact, and the busy fall check of
+       estimates that are not yet written.                        writes, once no preload or state write is pending.  ``tb/engine_gate_checks.sv``
+                                                                  The code states are stored at the end of the
+                                                                  pass-A despread, and the state unit counts as busy
+                                                                  while a preload or a code-state write is pending
+                                                                  (5.6, 6.4).
+Q8     The specification cannot say where the stage-1   minor     They are word 1 of the block record in the state    every bench run, bit-exact
+       decisions are kept.                                        SRAM (5.6).
+Q9     Writing the record in the pass-A preload         minor     The record of block m-1 is written by the pass-B    ``FIGURE block_cycles``;
+       contradicts a respread that waits only for its             preload after it has been read, and not in pass A.  ``scripts/state_probe.sh`` (preload over 11 to
+       code states.                                               The respread waits for its code words only, 4       15 cycles after the pass start)
+                                                                  cycles (5.6).
 =====  ===============================================  ========  ==================================================  ==============================================
+
+Both reviewers also worked through the following and found them sound: the
+sums and margins of the cycle table, the period start after half-chip 256,
+the order of residual reads and writes, the sums of the state SRAM map, the
+sizes of the moved state and the slot counts, the busy flag set in the
+pass-start cycle, the symbol path kept open through a ``sym_ready`` stall,
+the gates held open in reset, the ring's flag groups, the top's sample path
+left clocked, the scan chains (12 chains of 684 flops cover 8,200, and 933
+top flops a chain), the insertion and IR-drop splits, the power split, and
+the die and channel sizes.
