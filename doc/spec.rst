@@ -764,8 +764,7 @@ as long as its longest chain, a core chain of the top.
 
 ``eng_seq`` holds the engine's busy flag. ``ctl_pass_start`` sets it in the
 cycle in which the pulse is taken, and it clears once ``ctl_done`` is 1 and
-every unit of the engine is empty. A unit is empty when none of the
-following is in flight:
+the engine is empty, that is when none of the following is in flight:
 
 * a bank request or its return,
 * a state SRAM read, a preload step or a pending code-state write,
