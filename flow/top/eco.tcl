@@ -34,6 +34,75 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_m
     -extract_args [list -ext_model_file [scaled_rules]] \
     -design_args [list -cap_margin $eco_cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit]
+
+# ------------------------------------------------------------------------------
+# Long wires left over the limit
+# ------------------------------------------------------------------------------
+
+# A net between a bank stack's middle channel and the crossbar channel goes
+# round the two banks in between, three times its span, and the repair's own
+# repeaters can land back at the pins. Each single-load net still over the
+# repair's limit gets a buffer half-way along its wire: where the wire goes
+# round, on the far side of its box level with the middle of its pins, and
+# else at the middle of its pins.
+proc split_long_wires {limit buffer_cell} {
+    set dbu [[[block] getTech] getDbUnitsPerMicron]
+    set found {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} continue
+        set driver ""
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { set load $iterm }
+        }
+        if {$driver eq "" || $load eq ""} continue
+        set pin [get_pins -quiet [$load getName]]
+        if {$pin eq "" || [worst_pin_slew $pin] * 1e9 <= $limit} continue
+        lassign [$driver getAvgXY] - x1 y1
+        lassign [$load getAvgXY] - x2 y2
+        set box [$wire getBBox]
+        set span [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {($y1 + $y2) / 2.0}]
+        if {[odb::dbWire_getLength $wire] > 1.3 * $span} {
+            # The wire goes round across the line of its pins, on the side
+            # of its box that lies further from them
+            if {abs($x2 - $x1) < abs($y2 - $y1)} {
+                set x [expr {abs([$box xMin] - $x) > abs([$box xMax] - $x) ? [$box xMin] : [$box xMax]}]
+            } else {
+                set y [expr {abs([$box yMin] - $y) > abs([$box yMax] - $y) ? [$box yMin] : [$box yMax]}]
+            }
+        }
+        lappend found [list $net $pin [expr {$x / $dbu}] [expr {$y / $dbu}] [worst_pin_slew $pin]]
+    }
+    foreach item $found {
+        lassign $item net pin x y slew
+        odb::dbWire_destroy [$net getWire]
+        insert_buffer -load_pins $pin -buffer_cell $buffer_cell -location [list $x $y] \
+            -buffer_name wire_split -net_name wire_split_net
+        puts [format "split_long_wires: %s %.3f ns, buffer at %.1f %.1f" [$net getName] [expr {$slew * 1e9}] $x $y]
+    }
+    puts "split_long_wires: [llength $found] nets over $limit ns split"
+    return [llength $found]
+}
+
+read_extraction eco_left
+global_route -start_incremental
+set placed {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+}
+if {[split_long_wires $eco_data_slew $long_wire_buffer] > 0} {
+    # Only the new buffers move into legal sites
+    foreach inst $placed { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+
 filler_placement sg13g2_fill_*
 connect_supplies
 

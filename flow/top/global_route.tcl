@@ -65,6 +65,54 @@ detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Clock wires round the banks
+# ------------------------------------------------------------------------------
+
+# The tree builder sizes a clock net by its span, but the router can take a
+# net that crosses a bank stack far round it, so its far loads get slow edges.
+# Each clock net with a load edge over the aim on the global routes gets a
+# buffer beside those loads, which then drives them on a short wire.
+proc split_clock_wires {aim buffer_cell} {
+    set dbu [[[block] getTech] getDbUnitsPerMicron]
+    set split {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} continue
+        set driver ""
+        set slow {}
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            if {[sta::pin_direction $pin] eq "output"} {
+                set driver $pin
+            } elseif {[worst_pin_slew $pin] * 1e9 > $aim} {
+                lappend slow $pin
+                set worst [expr {max($worst, [worst_pin_slew $pin])}]
+            }
+        }
+        if {$driver eq "" || ![sta::is_clock $driver] || [llength $slow] == 0} continue
+        lappend split [list [$net getName] $slow $worst]
+    }
+    foreach item $split {
+        lassign $item name loads worst
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $loads]
+        insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
+            -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+            -buffer_name clock_split -net_name clock_split_net
+        puts [format "split_clock_wires: %s %.3f ns at %d loads" $name [expr {$worst * 1e9}] $count]
+    }
+    puts "split_clock_wires: [llength $split] clock nets over $aim ns split"
+    return [llength $split]
+}
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
@@ -79,6 +127,7 @@ global_route -guide_file $out_dir/route.guide -allow_congestion \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+split_clock_wires $clock_slew_aim $clock_sharpen_cell
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -126,6 +126,7 @@ set eco_hold_margin  0.05
 set eco_data_slew    0.45
 set eco_cap_margin   5
 set eco_rounds       6
+set long_wire_buffer sg13g2_buf_8
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
