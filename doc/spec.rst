@@ -743,17 +743,15 @@ each level's chains are cut to equal lengths from its own flop count. The
 top brings the engines' chains to ``scan_in[47:0]`` and ``scan_out[47:0]``
 (engine e, chain c at 12e + c), its eight core chains to bits 48 to 55, and
 its ``cfg_clk`` chain to bit 56. In the shift mode one bit takes 40 ns. The
-chains are listed in the following table. The engine's figures follow from
-its limit of 8,200 flops (section 1.2), and the top's from its 7,549 flops
-of release 1.0.1 (run 034), 85 of them on ``cfg_clk``.
+chains are listed in the following table, as the layouts of release 1.1
+cut them from the engine's 8,091 flops and the top's 7,557 (run 039).
 
 ============  ======  ================================  ==================================
 Chains        Count   Flops a chain                     One load at 25 MHz
 ============  ======  ================================  ==================================
-Engine        12      at most 684                       at most 27.36 us
-Top, clk      8       933 in release 1.0.1, at most     37.32 us in release 1.0.1, at
-                      1,000                             most 40.00 us
-Top, cfg_clk  1       85 in release 1.0.1               3.40 us in release 1.0.1
+Engine        12      675, the last 666                 27.00 us
+Top, clk      8       934                               37.36 us
+Top, cfg_clk  1       85                                3.40 us
 ============  ======  ================================  ==================================
 
 Every chain of the chip shifts at once, so one load of the whole chip takes

@@ -17,8 +17,8 @@ TOP_UNITS = ["u_bank", "u_xbar", "u_resid", "u_cov", "u_solve", "u_seq", "u_cfg"
              "u_smp", "u_sym"]
 OWN_ROWS = ["resets", "engines", "ties", "clock tree", "repair buffers", "scan", "fill"]
 
-REPAIR = re.compile(r"^(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|input|output)\d")
-CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cfg_clk_delay)")
+REPAIR = re.compile(r"^(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|wire_split|input|output)\d")
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cfg_clk_delay|clock_sharpen|clock_split)")
 FILL = re.compile(r"^(FILLER|ANTENNA|antenna)")
 SEQUENTIAL_MASTER = re.compile(r"^sg13g2_(s?df|dl|slgcp)")
 MACRO_MASTER = re.compile(r"^(RM_IHPSG13_|eddy_engine)")
