@@ -8,9 +8,9 @@ corners of the die, mirrored so that every crossbar edge faces a centre
 column, which holds the eight sample banks and the top's own logic. Every
 side at both levels is a whole number of sites (0.48 um) and rows
 (3.78 um), so that the mirrored copies stay on the cells' grid and on the
-top's tracks. The layout figures in this note are the layout tool's own,
-from the layouts with ``FINGERS`` set to 8: the engine's of run 024 and the
-top's of run 025.
+top's tracks. The layout figures in this note are those of the release 1.1
+layouts with ``FINGERS`` set to 8, read from their DEF files and sign-off
+reports (run 039). The engine's outline of 455 rows was set in run 038.
 
 
 1 Top die
@@ -25,12 +25,12 @@ sites and 2 rows in from each edge of the die.
 =========  ==============  ========================  ============
 Item       Sites x rows    Size, um                  Area, mm2
 =========  ==============  ========================  ============
-Die        8,452 x 988     4,056.96 x 3,734.64       15.15
-Core       8,420 x 984     4,041.60 x 3,719.52       15.03
+Die        8,452 x 932     4,056.96 x 3,522.96       14.29
+Core       8,420 x 928     4,041.60 x 3,507.84       14.18
 =========  ==============  ========================  ============
 
-The aspect ratio, width over height, is 1.086. Cells and macros cover 83.6%
-of the core, with the engines and banks counted as macros.
+The aspect ratio, width over height, is 1.152. Cells and macros cover 85.1%
+of the core, with the engines and banks counted as macros (run 039).
 
 
 1.2 Engines
@@ -38,24 +38,24 @@ of the core, with the engines and banks counted as macros.
 
 Each engine is placed so that its crossbar edge faces the centre column and
 its ports lie at the end of that edge nearest the die's horizontal centre
-line (y = 1,867.32 um). The placements are listed in the following table,
+line (y = 1,761.48 um). The placements are listed in the following table,
 with the origin at the lower-left corner of the placed outline.
 
 =============  ===========  ===========  ======================  ==============
 Instance       Corner       Orientation  Origin, um              Crossbar edge
 =============  ===========  ===========  ======================  ==============
 ``u_engine0``  south-west   R0           7.68, 7.56              east
-``u_engine1``  north-west   MX           7.68, 1,886.22          east
+``u_engine1``  north-west   MX           7.68, 1,780.38          east
 ``u_engine2``  south-east   MY           2,628.48, 7.56          west
-``u_engine3``  north-east   R180         2,628.48, 1,886.22      west
+``u_engine3``  north-east   R180         2,628.48, 1,780.38      west
 =============  ===========  ===========  ======================  ==============
 
 The west pair and the east pair each stand 10 rows (37.80 um) apart, from
-y = 1,848.42 to 1,886.22 um. These two channels bring the sample and symbol
-buses in from the die's edges. The ports of the south engines lie from
-y = 1,228.42 to 1,848.42 um and those of the north engines from 1,886.22 to
-2,506.22 um, so the four port edges span 1,277.80 um on the two sides of
-the column.
+y = 1,742.58 to 1,780.38 um, measured between the placed outlines. These
+two channels bring the sample and symbol buses in from the die's edges. The
+port zones of the south engines lie from y = 1,122.58 to 1,742.58 um and
+those of the north engines from 1,780.38 to 2,400.38 um, so the four port
+edges span 1,277.80 um on the two sides of the column.
 
 1.3 Centre column and banks
 ---------------------------
@@ -72,14 +72,14 @@ has its pins on its south edge, an MX bank on its north edge.
 ======  ===========  ===========  =====================================
 Bank    y, um        Orientation  Pin edge faces
 ======  ===========  ===========  =====================================
-0       336.42       R0           the south end of the column
-1       532.98       MX           the lower bank channel
-2       827.82       R0           the lower bank channel
-3       1,024.38     MX           the crossbar channel
-4       2,517.48     R0           the crossbar channel
-5       2,714.04     MX           the upper bank channel
-6       3,008.88     R0           the upper bank channel
-7       3,205.44     MX           the north end of the column
+0       230.58       R0           the south end of the column
+1       427.14       MX           the lower bank channel
+2       721.98       R0           the lower bank channel
+3       918.54       MX           the crossbar channel
+4       2,411.64     R0           the crossbar channel
+5       2,608.20     MX           the upper bank channel
+6       2,903.04     R0           the upper bank channel
+7       3,099.60     MX           the north end of the column
 ======  ===========  ===========  =====================================
 
 The spaces along the column are listed in the following table.
@@ -87,18 +87,19 @@ The spaces along the column are listed in the following table.
 ============================  ===========  ===========  ===========
 Space                         From y, um   To y, um     Height, um
 ============================  ===========  ===========  ===========
-South end of the column       7.56         336.42       328.86
-Between banks 0 and 1         527.76       532.98       5.22
-Lower bank channel            724.32       827.82       103.50
-Between banks 2 and 3         1,019.16     1,024.38     5.22
-Crossbar channel              1,215.72     2,517.48     1,301.76
-Between banks 4 and 5         2,708.82     2,714.04     5.22
-Upper bank channel            2,905.38     3,008.88     103.50
-Between banks 6 and 7         3,200.22     3,205.44     5.22
-North end of the column       3,396.78     3,727.08     330.30
+South end of the column       7.56         230.58       223.02
+Between banks 0 and 1         421.92       427.14       5.22
+Lower bank channel            618.48       721.98       103.50
+Between banks 2 and 3         913.32       918.54       5.22
+Crossbar channel              1,109.88     2,411.64     1,301.76
+Between banks 4 and 5         2,602.98     2,608.20     5.22
+Upper bank channel            2,799.54     2,903.04     103.50
+Between banks 6 and 7         3,094.38     3,099.60     5.22
+North end of the column       3,290.94     3,515.40     224.46
 ============================  ===========  ===========  ===========
 
-The crossbar channel is centred on the die's horizontal centre line and
+The crossbar channel is centred within 0.72 um on the die's horizontal
+centre line, and it
 holds the top's ingress and return registers. The two banks of a pair face
 each other with their plain edges. Sign-off reads each bank's array wells as
 untied, so the NWell spacing rule (1.8 um) applies between them, and the
@@ -117,12 +118,12 @@ pin lies on the die's edge.
 Ports                                                                                 Edge   Layer           Span, um
 ====================================================================================  =====  ==============  ===============================================
 ``clk``, ``rst_n``, ``cfg_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south  Metal2          x = 1,428.48 to 2,628.48, the column's width
-``smp_data``, ``smp_valid``, ``smp_block``                                            west   Metal3, Metal5  y = 1,848.42 to 1,886.22, the west channel
-``sym_data``, ``sym_valid``, ``sym_ready``                                            east   Metal3, Metal5  y = 1,848.42 to 1,886.22, the east channel
+``smp_data``, ``smp_valid``, ``smp_block``                                            west   Metal3, Metal5  y = 1,742.58 to 1,780.38, the west channel
+``sym_data``, ``sym_valid``, ``sym_ready``                                            east   Metal3, Metal5  y = 1,742.58 to 1,780.38, the east channel
 ``VDD``, ``VSS``                                                                      all    TopMetal2       straps across the die (section 3)
 ====================================================================================  =====  ==============  ===============================================
 
-``clk`` enters at x = 2,066.9 um.
+``clk`` enters at x = 1,968.00 um and ``rst_n`` at x = 1,997.28 um.
 
 1.5 Layout views
 ----------------
@@ -150,11 +151,12 @@ stands 16 sites and 2 rows in from each side.
 =========  ==============  ========================  ============
 Item       Sites x rows    Size, um                  Area, um2
 =========  ==============  ========================  ============
-Outline    2,960 x 487     1,420.80 x 1,840.86       2,615,494
-Core       2,928 x 483     1,405.44 x 1,825.74       2,565,968
+Outline    2,960 x 459     1,420.80 x 1,735.02       2,465,116
+Core       2,928 x 455     1,405.44 x 1,719.90       2,417,216
 =========  ==============  ========================  ============
 
-Cells and SRAMs cover 50.6% of the core placed and 52.2% routed.
+The outline was set in run 038 (section 5.4). Cells and SRAMs cover 50.4%
+of the core placed and 51.7% routed (run 039).
 
 
 2.2 SRAMs
@@ -168,9 +170,9 @@ engine's own frame. The ring SRAMs are RM_IHPSG13_2P_512x32_c2_bm_bist
 ==========================  ======  ====================  ===========  ==============
 Instance                    Role    Origin, um            Orientation  Pins face
 ==========================  ======  ====================  ===========  ==============
-``u_ring.u_sram_hi``        ring 0  527.60, 1,610.28      R0           south
-``u_ring.u_sram_lo``        ring 1  527.60, 1,270.08      MX           north
-``u_state.u_sram``          state   68.10, 827.82         R0           south
+``u_ring.u_sram_hi``        ring 0  527.60, 1,504.44      R0           south
+``u_ring.u_sram_lo``        ring 1  527.60, 1,164.24      MX           north
+``u_state.u_sram``          state   68.10, 778.68         R0           south
 ==========================  ======  ====================  ===========  ==============
 
 Ring 0 stands at the top edge of the core and ring 1 below it, with their
@@ -187,8 +189,9 @@ slow corner.
 ---------
 
 All 401 signal pins of the engine lie on its crossbar edge, east in its own
-frame, on Metal3, within the north 620 um of that edge (y = 1,220.86 to
-1,840.86 um). ``clk`` sits at y = 1,611.5 um and ``rst_n`` at 1,638.4 um.
+frame, on Metal3, within the north 620 um of that edge (y = 1,115.02 to
+1,735.02 um). ``clk`` sits at y = 1,451.94 um and ``rst_n`` at 1,228.50 um,
+both at x = 1,420.80 um (run 039).
 The supply pins are the TopMetal1 straps of section 3.
 
 2.4 Layout views
@@ -224,8 +227,8 @@ Top      Metal1      horizontal  0.44        row         rails along every row
 Top      Metal5      horizontal  2.0         40          over the eight banks
 Top      TopMetal1   vertical    4.0         60          the whole core height, 135 straps, across
                                                          the engines too
-Top      TopMetal2   horizontal  5.0         60          the whole die width, 62 straps of each net,
-                                                         the block's supply pins
+Top      TopMetal2   horizontal  5.0         60          the whole die width, 58 straps of ``VDD``
+                                                         and 59 of ``VSS``, the block's supply pins
 =======  ==========  ==========  ==========  ==========  =============================================
 
 The rails are joined to TopMetal1 by stacked vias where the straps cross
@@ -292,38 +295,39 @@ the engines on TopMetal1. Clock nets use the same layers as signals.
 ------------------
 
 The engine's core is sized for 52% utilization once routed (cells and SRAMs
-over the core), within one point. The routed area is taken from a first
-layout at ``FINGERS`` = 8 on the previous outline (1,506.24 x 2,147.04 um).
-Its standard cells grew by 3.7% from detailed placement to the routed
-design, from the clock tree and the routed repairs, which is close to the
-4.8% of the earlier engine at ``FINGERS`` = 12 (1,092,245 to 1,144,698 um2,
-runs 004 and 014). The outline's width is set by the floorplan of
-section 5.2, and the height then follows from the area. The derivation is
-given in the following table.
+over the core), within one point. The outline's width is set by the
+floorplan of section 5.2, and the height then follows from the routed area
+by the rule of section 5.4. The standard cells grow from detailed placement
+to the routed design, from the clock tree and the routed repairs, by 3.7%
+in release 1.0.1 and by 3.9% in release 1.1. The derivation of both
+releases is compared in the following table. Release 1.1 takes its routed
+area from the engine's layout on the interim outline (run 038) and was laid
+out on the result (run 039).
 
-==================================================  ===========================
-Item                                                Value
-==================================================  ===========================
-Standard cells, placed                              904,835 um2
-Standard cells, routed                              938,118 um2
-Two ring SRAMs and the state SRAM                   394,481 um2
-Cells and SRAMs, routed                             1,332,598 um2
-Target utilization, routed                          52%
-Core area needed                                    2,562,688 um2
-Core width, 2,928 sites                             1,405.44 um
-Core height needed                                  1,823.4 um
-Core height, 483 rows                               1,825.74 um
-Outline, 16 sites and 2 rows more on each side      1,420.80 x 1,840.86 um
-Aspect ratio, width over height                     0.77
-==================================================  ===========================
+==================================================  ===============  ===============
+Item                                                Release 1.0.1    Release 1.1
+==================================================  ===============  ===============
+Standard cells, routed, as derived                  938,118 um2      860,700 um2
+Two ring SRAMs and the state SRAM                   394,481 um2      394,481 um2
+Cells and SRAMs, routed, as derived                 1,332,599 um2    1,255,181 um2
+Target utilization, routed                          52%              52%
+Core area needed                                    2,562,690 um2    2,413,810 um2
+Core width, 2,928 sites                             1,405.44 um      1,405.44 um
+Core height needed                                  1,823.4 um       1,717.5 um
+Core height in whole rows                           1,825.74 um      1,719.90 um
+                                                    (483 rows)       (455 rows)
+Outline, 16 sites and 2 rows more on each side      1,420.80 x       1,420.80 x
+                                                    1,840.86 um      1,735.02 um
+Aspect ratio, width over height                     0.77             0.82
+==================================================  ===============  ===============
 
-
-Synthesis of the engine gives 38,846 cells, 9,252 of them registers. The
-engine placed at 50.6% (1,298,872 um2) and routed at 52.2%
-(1,338,992 um2). The clock tree and the repairs after it thus add
-1.6 points, and over the floorplan trials they added 1.4 to 1.6. The routed
-target is held at 52 +/- 1%, and the placed engine at 49.6 to 51.6%, which
-is the same band less the 1.4 points that come later.
+Synthesis of the release 1.1 engine gives 35,216 cells, 8,091 of them
+registers. The engine placed at 50.4% (1,218,467 um2 with the SRAMs) and
+routed at 51.7% (1,250,569 um2), so the clock tree and the repairs after it
+add 1.3 points (run 039). In release 1.0.1 they added 1.6 points, and over
+the floorplan trials 1.4 to 1.6. The routed target is held at 52 +/- 1%,
+and the placed engine at 49.6 to 51.6%, which is the same band less the
+1.4 points that come later.
 
 
 5.2 Engine floorplan
@@ -342,7 +346,8 @@ mid-height and the ring pair at the north end, and the fixed placement
 follows it.
 
 The strip east of the ring pair and the state SRAM's place were settled in
-global-route trials on the same netlist, listed in the following table.
+global-route trials on the netlist of release 1.0.1, listed in the following
+table.
 
 ======================  ===============================  ==========  ===============
 Strip east of ring, um  State SRAM                       Overflow    Setup slack, ns
@@ -359,9 +364,10 @@ global routing overflowed there. In MX its pins faced north, and the
 overflow rose further. The 200 um strip was kept. The cells are spread at a
 placement density of 0.50, close to the utilization, so that they cover the
 whole core. At 0.60 they clustered at the port end and left the west strip
-and the south-east corner empty. The final engine left no overflow in
-global routing and ended detailed routing with no violations, at a setup
-slack of +0.431 ns and a hold slack of +0.078 ns.
+and the south-east corner empty. The release 1.1 engine overflowed 76 times
+in global routing and ended detailed routing with no violations. Sign-off
+gives it a setup slack of +0.617 ns and a hold slack of +0.029 ns
+(run 039).
 
 
 5.3 Top die
@@ -383,11 +389,11 @@ channels between the bank pairs the overflow was 97 tracks, and 119 once the
 banks of a pair stood 5.22 um apart, which detailed routing cleared
 (run 018).
 
-The column of 3,719.52 um holds the two bank stacks of 879.30 um, the
-crossbar channel of 1,301.76 um and the top's cells (about 0.90 mm2
-routed), which stand at the ends of the column, in the channels and beside
-the stacks. Its width was set in global-route trials, listed in the
-following table.
+The column of 3,507.84 um holds the two bank stacks of 879.30 um, the
+crossbar channel of 1,301.76 um and the top's cells (1.00 mm2 routed,
+run 039), which stand at the ends of the column, in the channels and beside
+the stacks. Its width was set in global-route trials on the die of release
+1.0.1, listed in the following table.
 
 ==================  ====================  ==========
 Column width, um    Engine width, um      Overflow
@@ -407,14 +413,16 @@ engine's width must hold the ring pair (685.49 um), the 200 um strip east of
 it and the logic west of it. With the column at 1,200 um, a square die would
 need engines of 1,352 x 1,933 um, whose column would be 4.68 mm2 against
 about 3.6 mm2 needed. Flatter engines shorten the column but widen the die.
-At 1,420.80 x 1,840.86 um the column is 4.46 mm2, and about 300 um of its
-north end is sparsely used, against about 600 um at each end on the
-previous die. That is the price of a near-square die, which is 15.15 mm2
-against 18.38 mm2 before (4,227.84 x 4,347.00 um), 17.6% smaller.
+With the engines of release 1.0.1 (1,420.80 x 1,840.86 um) the column was
+4.46 mm2 and the die 15.15 mm2, against 18.38 mm2 on the die before it
+(4,227.84 x 4,347.00 um). With the shorter engines of release 1.1
+(1,420.80 x 1,735.02 um, section 5.4) the column is 4.21 mm2, its ends are
+223.02 and 224.46 um long, and the die is 14.29 mm2, 5.7% smaller than in
+release 1.0.1.
 
-The top overflowed 62 times in global routing and ended detailed routing
-with no violations. After the routed repair its setup slack is +0.190 ns
-and its hold slack +0.080 ns.
+The release 1.1 top overflowed 25 times in global routing and ended
+detailed routing with no violations. After the routed repair sign-off gives
+it a setup slack of +0.146 ns and a hold slack of +0.040 ns (run 039).
 
 
 
@@ -469,12 +477,14 @@ cells, um
 
 The routed area of release 1.1 was read from the engine's final layout on
 the interim outline (1,255,167 um2 with the SRAMs). Laid out again on the
-outline of 455 rows, the engine's cells take 856,500 um2 and the engine
-routes at 51.75%. A further round from that area gave 453 rows, 859,956 um2
-and 52.13%, so the area moves by about 0.5% from one outline to the next
-with the clock tree and the repairs, whatever the outline. The outline of
-455 rows is kept, since it is inside the target band and its layout has the
-fewer cells.
+outline of 455 rows, the engine's cells took 856,500 um2 and the engine
+routed at 51.75% (run 038). A further round from that area gave 453 rows,
+859,956 um2 and 52.13%, so the area moves by about 0.5% from one outline to
+the next with the clock tree and the repairs, whatever the outline. The
+outline of 455 rows is kept, since it is inside the target band and its
+layout has the fewer cells. The release 1.1 layout on it has 856,088 um2 of
+standard cells and routes at 51.74% (run 039), 0.19 point below the
+formula's 51.93%.
 
 When a new engine netlist is ready, it is laid out once on the standing
 outline, and A is read from the final stage's figures as the area less the
