@@ -4,12 +4,13 @@ Eddy-PIC integration notes
 
 Eddy-PIC is delivered to chip integration as the top's GDS, ``eddy_pic``,
 which holds the four engines and the eight banks, with the top's abstract
-and timing views and the engine's abstract. The block is 4,056.96 x
-3,734.64 um. It takes its signals on the south, west and east edges and its
-supply on TopMetal2 straps, and it shares the core clock with the front end
-and the decoder. The floorplan, the grid and the routing layers of both
-levels are given in the Eddy-PIC floorplan note, and the engine's port
-budgets and the split of the insertion delay in the Eddy-PIC budgets.
+and timing views and the engine's abstract. In release 1.1 the block is
+4,056.96 x 3,522.96 um (14.29 mm2). It takes its signals on the south, west
+and east edges and its supply on TopMetal2 straps, and it shares the core
+clock with the front end and the decoder. The floorplan, the grid and the
+routing layers of both levels are given in the Eddy-PIC floorplan note, and
+the engine's port budgets and the split of the insertion delay in the
+Eddy-PIC budgets.
 
 1 Ports and budgets
 ===================
@@ -51,13 +52,15 @@ ports and of the test modes are fixed by the specification's limits.
 
 The south ports lie within the centre column's width (x = 1,428.48 to
 2,628.48 um), the sample ports in the 37.8 um channel between the two west
-engines and the symbol ports in the channel between the two east engines
-(Eddy-PIC floorplan note, section 1.4).
+engines (y = 1,742.58 to 1,780.38 um) and the symbol ports in the channel
+between the two east engines, at the same height (Eddy-PIC floorplan note,
+section 1.4).
 
 2 Clock entry
 =============
 
-``clk`` enters on the south edge at x = 2,066.9 um. The top's trunk runs
+``clk`` enters on the south edge at x = 1,968.00 um and ``rst_n`` at
+x = 1,997.28 um (run 039). The top's trunk runs
 from there to the four engines' ``clk`` pins, which lie beside the crossbar
 channel, and the top's own tree balances its registers and the banks
 against the engines' registers. The sample and symbol ports are served by
@@ -72,19 +75,18 @@ them, because the sample port's minimum input delay is 0. One clocked later
 eats into the port's 3.3 ns. The same holds for the decoder at the symbol
 port. The insertion delays from the block's ``clk`` pin are
 listed in the following table. The mean arrival is the one that the port
-budgets count from. The least and most arrivals come from the flat timing
-of both levels, which times the slow and the fast corner only.
+budgets count from.
 
 ====================================================  ==========  ==========  ==========
 Figure, from the block's ``clk`` pin                  Slow, ns    Typ, ns     Fast, ns
 ====================================================  ==========  ==========  ==========
-Mean arrival at the top's registers                   3.38        2.10        1.37
-Top registers and banks, least to most                3.10-3.66   not timed   1.24-1.49
-Every flop and SRAM, least to most                    2.95-3.66   not timed   1.22-1.52
+Mean arrival at the top's registers                   3.68        2.27        1.47
 ====================================================  ==========  ==========  ==========
 
-The mean arrivals come from the top's sign-off run (run 025) and the least
-and most from the flat timing (run 028).
+The mean arrivals come from the top's sign-off run on the release 1.1
+layouts (run 039). The least and most arrivals over every flop and SRAM
+come from the flat timing of both levels, which has not been run on these
+layouts, so they are not given here.
 
 ``cfg_clk`` also enters on the south edge. Its tree has four delay cells at
 its root, about 0.6 ns each at the slow corner, which bring it close to
@@ -98,10 +100,10 @@ table.
 ====================================================  ==========  ==========  ==========
 Figure, from the block's ``cfg_clk`` pin              Slow, ns    Typ, ns     Fast, ns
 ====================================================  ==========  ==========  ==========
-Mean arrival at the register port's registers         3.06        1.91        1.29
+Mean arrival at the register port's registers         2.83        1.79        1.22
 ====================================================  ==========  ==========  ==========
 
-These are the top's sign-off run's figures (run 025).
+These are the top's sign-off run's figures (run 039).
 
 In the functional mode ``clk`` and ``cfg_clk`` are asynchronous. Only the
 register request and acknowledge cross between them, each through a
@@ -144,13 +146,14 @@ as its only clock.
 ---------------
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps, which run horizontally
-across the whole die width. There are 62 straps of each net, 5 um wide at a
-pitch of 60 um, and the straps of the two nets alternate 30 um apart. The
-chip's grid can join them at their ends on the west and east edges. Below
-them the top's TopMetal1 straps, Metal5 straps over the banks and Metal1
-rails complete the grid, and the engines' own TopMetal1 straps are joined
-from TopMetal2 (Eddy-PIC floorplan note, section 3). Neither level holds decoupling cells, because
-the kit's decoupling cells break its Metal1 rules.
+across the whole die width. There are 58 straps of ``VDD`` and 59 of
+``VSS``, 5 um wide at a pitch of 60 um (run 039), and the straps of the two
+nets alternate 30 um apart. The chip's grid can join them at their ends on
+the west and east edges. Below them the top's TopMetal1 straps, Metal5
+straps over the banks and Metal1 rails complete the grid, and the engines'
+own TopMetal1 straps are joined from TopMetal2 (Eddy-PIC floorplan note,
+section 3). Neither level holds decoupling cells, because the kit's
+decoupling cells break its Metal1 rules.
 
 4.2 IR drop
 -----------
@@ -158,7 +161,9 @@ the kit's decoupling cells break its Metal1 rules.
 Static IR drop is limited to 3% of the supply per rail (36 mV at 1.2 V),
 of which the engine has 1.5% and the top 1.2% (Eddy-PIC specification,
 section 7.1). The budgets, the measured drops and the share left to the chip
-are listed in the following table.
+are listed in the following table. The drops were measured on the layouts
+of release 1.0.1, and the IR check has not been run on those of release
+1.1.
 
 ===============================  ===============  ==========================
 Part                             Budget           Measured
@@ -191,7 +196,8 @@ the reason for each.
   belong to the chip.
 * The kit's checks over the whole chip. A release run of over 10,000 cells
   leaves the kit's extra DRC rules out, so each level was given a whole run
-  with them on the released GDS (runs 026 and 030). The top's DRC and LVS
+  with them on the released GDS of release 1.0.1 (runs 026 and 030), and
+  these runs have not been repeated on release 1.1. The top's DRC and LVS
   take the engine as a black box, on the strength of the engine's own
   passing run on the same GDS. The top's DRC sees each engine only as its
   47 TopMetal1 straps and the pins and adjoining metal of its east edge,
@@ -214,7 +220,7 @@ The abstract lies in ``build/eddy_engine/abstract`` and is written from the
 routed engine with its extracted wires and propagated clock. The top
 expects the following of it.
 
-* ``eddy_engine.lef`` has the engine's outline (1,420.80 x 1,840.86 um),
+* ``eddy_engine.lef`` has the engine's outline (1,420.80 x 1,735.02 um),
   its 401 signal pins on Metal3 within the north 620 um of the crossbar
   edge, its supply pins ``VDD`` and ``VSS`` as the TopMetal1 straps, and
   obstructions over the whole outline on Metal1 to Metal5. TopMetal1 has no
@@ -228,9 +234,9 @@ expects the following of it.
   without port drivers, so that each corner has its own clock-to-output and
   the top's drivers are not counted twice.
 * The views carry the engine's clock insertion delay as the clock pin's
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.39 to 2.22 ns
-  at the slow corner over the input slew), which the top's tree balances
-  against.
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.75 to 2.17 ns
+  at the slow corner over the input slew, run 039), which the top's tree
+  balances against.
 * ``final.gds`` holds the routed engine under the cell name ``eddy_engine``.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
