@@ -21,78 +21,75 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.0.1 is tagged `v1.0.1` (section Release 1.0.1 below). It keeps
-the RTL and both layouts of release 1.0 and adds checks and records only.
-Both levels are signed off at `FINGERS` = 8 on the engine outline and die of
-runs 024 and 025, and the hand-off views are built and read back (run 035).
+Release 1.1 is tagged `v1.1` (section Release 1.1 below). It gates the
+clocks of the engines and the top in idle cycles, holds part of each
+engine's block state in its state SRAM, shares a multiplier pipeline, limits
+slew on every clock, times the slow corner as sign-off does, and derives the
+engine outline and the die again from the smaller engine (run 039).
 
-- **Sign-off.** `make signoff` in a fresh clone ends SIGNOFF PASS at both
-  levels, with the die-area goals, and so does `signoff run --release`. Each
-  level's whole run with the kit's extra rules passed on the same GDS
-  (runs 026 and 030).
-- **Flat timing** of both levels with their extracted parasitics passes in
-  every mode at both corners (func setup +0.117 ns, hold +0.071 ns), and so
-  do the insertion delay through both levels, the scan flush of every chain
-  of the routed netlists, the four-state reset check and the targets script
-  (runs 028 and 035).
-- **RTL freeze** is declared again at `cd2ffe2` (the `FINGERS` change),
-  the last commit that changed `rtl/`; nothing under `rtl/` has changed
-  since. The frozen outlines are the engine's 1,420.80 x 1,840.86 um and
-  the die's 4,056.96 x 3,734.64 um (15.15 mm2), and the locked limits hold
-  them as `die_area_um2` goals.
-- The engine routes at 52.2% of its core (target 52% within 1 point).
-  Its ring SRAMs stand beside the ports and the state SRAM at mid-height,
-  so the drain to the ports is 712 um long instead of 2,689 (run 024).
-- The design is about 2.4 times the planned cell count: the engine has
-  38,800 cells and the top 36,900 (runs 000 and 024), broken down by unit
-  in run 034.
+- **Sign-off.** `make signoff` in a fresh clone ends SIGNOFF PASS for the
+  engine. The top passes every check but its mutant draw, which is open
+  (SIGNOFF OPEN): the locked bench catches 23 of 30 and 13 of 20 at seed 0,
+  against bars of 26 and 14 (run 039, section 39.5).
+- **Power and area.** An engine draws 16.16 mW against 32.74 mW, and the
+  top with its four engines 110.2 mW against 184.17 mW. An engine holds
+  8,091 flops and 856,088 um2 of cells. Its 44,131 placed cells miss the
+  release's target of 44,000 by 131, after three attempts (run 038).
+- **Timing and slews.** Both levels meet setup and hold in every mode at
+  both corners with 0.5 ns data and 0.25 ns clock slew limits. Every clock
+  pin is at most 0.176 ns, and the layout tool reads no endpoint more than
+  0.039 ns kinder than sign-off (run 039, sections 39.3 and 39.4).
+- **Outlines.** The engine is 1,420.80 x 1,735.02 um at 51.7% utilization
+  and the die 4,056.96 x 3,522.96 um (14.29 mm2), both under the locked
+  die-area goals (runs 038 and 039).
+- **Bench.** The locked bench of release 1.0.1 passes unchanged on the RTL
+  and on the routed netlists at 5,333 cycles a block, bank latency 5,
+  spread 0. The cases hold a period to 5,338 cycles, so 5 cycles are left.
 - Open weaknesses:
-  - The top's mutant draw at seed 3 catches 23 of 30 over all mutants,
-    below its bar of 26, because its seven survivors change no output of
-    any bench run. Every survivor of the draws at seeds 0, 2 and 3 has a
-    check or a written reason (design review, section 3; run 031).
-  - The top's draw at seed 0 varies between runs on the same RTL and bench.
-    A draw that holds the `seg_s` mutant gives one control mutant less, and
-    the logs do not show why it is drawn (run 031).
-  - The top's DRC sees each engine only as its 47 TopMetal1 straps and the
-    pins and adjoining metal of its east edge, and its LVS only as its 401
-    pins and 47 straps. The engines' inner shapes and the metal along their
-    other edges were never checked together with the top's, so the merged
-    GDS was never checked flat (run 032).
-  - The constraints set no maximum transition. Top data slews reach 2.0 ns
-    at the slow corner, and the layout tool times the slow corner without
-    sign-off's 1.12 capacitance scale, which the 0.45 ns repair margin
-    covers (run 033). The flow and sign-off also read different copies of
-    the cell library.
-  - Each engine's 3,316 flops behind no clock gate keep clocking through
-    the idle cycles of every period, about 20 of its 33.5 mW (run 034).
-  - About 300 um at the north end of the centre column is sparsely used
-    (run 025).
+  - The top's mutant draw misses both bars, as said above. The engines'
+    gating enables and new registers, drawn at the top, change only power
+    or a value before its first load, and their proofs stop undecided on
+    the whole top. A draw that keeps the engine's modules out caught 12 of
+    20 control mutants, so it was not kept (run 039, section 39.5).
+  - The engine's placed cells are 131 over the target (run 038).
+  - The gate checkers, the strobe probe and the pass-end probe run outside
+    sign-off and CI, because sign-off's mutant draws flatten the engine
+    (verification plan, section 4).
+  - A commit's copy into the state SRAM relies on the register crossing's
+    spacing of at least 14 cycles against the copy's 8; no bench case drives
+    the fastest crossing phase (design review, finding Q3).
+  - The top's DRC and LVS see each engine only by its abstract's straps and
+    pins, so the merged GDS was never checked flat (run 032).
   - Density was never checked, since neither level has metal fill.
 
 ## Targets and results
 
 The targets are the specification's; each figure names the run that made it
-(records in `runs/`; the layout runs use the flow files as committed with
-them). Figures of the `FINGERS` = 12 layout are not repeated here.
+(records in `runs/`). The release 1.1 targets of the specification,
+section 1.2, are listed first.
+
+| Target | Limit | Release 1.0.1 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 039 |
+| Top power with four engines | 150 mW | 184.17 mW | 110.2 mW | 039 |
+| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 038, 039 |
+| Engine flops | 8,200 | 9,252 | 8,091 | 039 |
+| Engine cell area | 870,000 um2 | 944,473 um2 | 856,088 um2 | 039 |
+| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 039 |
+
+The requirements' targets are listed in the following table, for release 1.1.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block rate, cycles for both stages of a block | 8,192 | 5,324 (`FIGURE block_cycles`), RTL and routed netlists | bench `test=workload`; 027, 035 |
-| Bank read latency, cycles | at most 8, equal for all banks | 5, spread 0, RTL and routed netlists | bench `test=workload`; 027, 035 |
-| Engine sign-off setup and hold slack, extracted | 0 | +0.419 ns, +0.090 ns | 026, 030 |
-| Top setup and hold slack, sign-off's slack check | 0 | +0.232 ns, +0.087 ns | 025, 030 |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 026, 030 |
-| Engine utilization | 52% within 1 point | 52.2% routed, 50.6% placed | 024, 030 |
-| Channels between engines | at most 40 um | 37.8 um | 025, 030 |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.035%, 0.063% | 030 |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.117 ns (func, slow), +0.071 ns (fast) | 028, 030 |
-| Insertion delay through both levels | 5.1 ns | 2.95 to 3.66 ns (slow), 1.22 to 1.52 ns (fast) | 028, 030 |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.41 to 1.63, 3.10 to 3.66, 1.54 to 1.98 ns (slow) | 028, 030 |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 771, top 57; all flushed on the routed netlists | 028, 030 |
-| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | top 86.7%, 80%; engine 96.7%, 95% (seeds 2 and 3 in run 031) | 031, 035 |
-| Coverage, lines and branches | 90% | top 99.3%, 97.9%; engine 99.0%, 96.6% | 035 |
-| Power, typical, over the workload | none | 184 mW, engines in (32.7 mW each) | 035 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 |
+| Top setup and hold slack, sign-off's slack check | 0 | +0.146 ns, +0.040 ns | 039 |
+| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns and 0.176 ns | 039 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 039 |
+| Engine utilization | 52% within 1 point | 51.7% routed | 038, 039 |
+| Channels between engines | at most 40 um | 37.8 um | 039 |
+| Insertion delay through both levels | 5.1 ns | see run 039, section 39.2 | 039 |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 | 039 |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7%, 65% (open) | 039 |
 
 ## Release 1.0.1
 
@@ -198,3 +195,6 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
 | `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036) |
+| `scripts/clock_slew.sh` | the slew at every clock-tree pin of both layouts in every mode and corner, failing over 0.25 ns; part of `make signoff` |
+| `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists) |
+| `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model |
