@@ -87,9 +87,53 @@ The requirements' targets are listed in the following table, for release 1.1.
 | Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 039 |
 | Engine utilization | 52% within 1 point | 51.7% routed | 038, 039 |
 | Channels between engines | at most 40 um | 37.8 um | 039 |
-| Insertion delay through both levels | 5.1 ns | see run 039, section 39.2 | 039 |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 | 039 |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060% | 039 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039 |
+| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039 |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039 |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85; all flushed on the routed netlists | 039 |
 | Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7%, 65% (open) | 039 |
+| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039 |
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. It recovers power and area and puts the
+timing margins on slew limits and correlated RC, with the function, ports,
+clocks, bank latency and the locked bench of release 1.0.1 unchanged:
+
+- Each engine registers a busy flag and clocks every register group
+  through a gate that opens on it or on the group's own valids, and the
+  top gates its residual update, covariance, solver and bank data
+  registers on its pass state (specification, section 6.4). The engine
+  draws 16.16 mW against 32.74 mW (run 039).
+- Each engine holds its waiting configuration sets, block-start code states
+  and pass-B block record in 24 words of its state SRAM, read by a preload
+  of 11 to 15 cycles at each pass start, and the chest shares the combine's
+  multiplier pipeline (specification, sections 5.6 and 5.7; run 036). The
+  engine holds 8,091 flops against 9,252.
+- Both levels limit slew to 0.5 ns on data and 0.25 ns on clock paths.
+  The flow times routed layouts at the slow corner on its extraction times
+  1.12 with the technology LEF's via resistances and sign-off's Liberty,
+  and its routed repair keeps 0.05 ns of setup in hand (run 037).
+  `scripts/clock_slew.sh` holds every clock-tree pin to 0.25 ns in
+  `make signoff`.
+- The engine outline is 1,420.80 x 1,735.02 um for 52% utilization and the
+  die 4,056.96 x 3,522.96 um (runs 038 and 039; floorplan note, section 5).
+
+The design review gained findings P1 to P5 and the independent review of
+the change, Q1 to Q9, each with its check (design review, section 4).
+Run 039 records what signed it off, in a fresh clone of `80bac6f`:
+
+| Run | Result |
+|---|---|
+| `make signoff` | SIGNOFF PASS for the engine; the top SIGNOFF OPEN on its mutant draw alone (23 of 30, 13 of 20); scan flush, reset check, flat timing, clock slews and targets pass; 49.5 minutes |
+| `scripts/netlist_bench.sh` | PASS on the routed netlists, 5,333 cycles a block, latency 5, spread 0 |
+| `scripts/pass_end_stall.sh --netlist` | PASS: symbol words held across a pass end in every engine of the locked runs `backpressure` and `symbol_drop` |
+
+Open in this release: the top's mutant draw, the engine's placed cells
+(131 over the target) and the other weaknesses listed under Status. Metal
+fill and density, the seal ring and the kit's checks over the merged chip
+stay with chip integration.
 
 ## Release 1.0.1
 
