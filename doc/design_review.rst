@@ -351,6 +351,40 @@ eng 107 (0, 1.1)  rtl/eng_weight.sv:306     ``wstate != W_IDLE`` inverted   The 
                                                                             Only the power changes.
 ================  ========================  ==============================  ====================================================  ==================================
 
+The top's draw at seed 0 on the release RTL (``80bac6f``, run 039) catches
+23 of 30 and 13 of 20, under both bars, and stands open in the pending list.
+Its survivors are listed in the following table. Those marked "not
+analysed" were not put in by hand, and their reasons are not shown.
+
+================  ==========================  ==============================================  ==============================================
+Mutant            Place                       Change                                          Why no bench run shows it
+================  ==========================  ==============================================  ==============================================
+top 3 (0, 1.1)    rtl/eng_seq.sv:406          engine 2's ``pass_busy`` stuck at 1             every gate on the busy flag stays open, so only
+                                                                                              the power changes
+top 14 (0, 1.1)   rtl/eng_chest.sv:86         bit 4 of the signed sum stuck at 0 in engine    not analysed
+                                              0's estimate word
+top 17 (0, 1.1)   rtl/eddy_reset_sync.sv:16   engine 1's reset stage 2 never reset            as top 17 (0)
+top 19 (0, 1.1)   rtl/eddy_engine.sv:194      engine 1's ``units_idle`` held at 0             the busy flag never falls, so every gate on it
+                                                                                              stays open and only the power changes
+top 27 (0, 1.1)   rtl/eng_seq.sv:576          engine 0's ``x_sf`` never reset                 loaded at every pass start before it is read
+top 29 (0, 1.1)   rtl/eng_respread.sv:261     engine 2's respread ``setup`` stuck at 1 in     the busy flag never falls, so only the power
+                                              its ``active``                                  changes
+top 31 (0, 1.1)   rtl/eng_seq.sv:787          engine 0's ``bank_req_addr[2]`` stored          not analysed; the address is taken only with
+                                              inverted                                        ``bank_req_valid``
+top 90 (0, 1.1)   rtl/top_seq.sv:228          bit 3 of ``period_count``'s reset value         not analysed
+                                              inverted
+top 92 (0, 1.1)   rtl/eng_seq.sv:409          the reset term of engine 1's control gate       the group's registers reset asynchronously, so
+                                              held at 0                                       they clear with the gate shut
+top 95 (0, 1.1)   rtl/eddy_sync.sv:16         the register request synchronizer's stage 1     as top 95 (0)
+                                              never reset
+top 97 (0, 1.1)   rtl/eng_respread.sv:264     the reset term of engine 3's operation gate     not analysed
+                                              inverted
+top 104 (0, 1.1)  rtl/top_solve.sv:193        ``last_issue`` stuck at 0 in the solver         as top 104 (0), caught by the top unit harness
+top 107 (0, 1.1)  rtl/top_cfg.sv:74           the load condition of ``hold_wdata`` stuck at   as top 107 (0)
+                                              1
+top 108 (0, 1.1)  rtl/eng_seq.sv:787          engine 3's ``tag_first`` never reset            not analysed
+================  ==========================  ==============================================  ==============================================
+
 4 Further review of release 1.1
 ===============================
 
