@@ -38,8 +38,12 @@ proc need {path} {
 proc begin {name} { puts "BEGIN $name" }
 proc end {name} { puts "END $name" }
 
-proc read_kit_libs {corner} {
-    read_liberty [need $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+# Cells come from the platform's copy of the Liberty (revision 0.1.3), as in
+# the flow that writes the models and in sign-off. The kit's own revision
+# 0.1.4 has other pin capacitances and puts the flat top up to 0.10 ns off
+# its model.
+proc read_cell_libs {corner} {
+    read_liberty [need $::platform/lib/sg13g2_stdcell_$corner.lib]
     foreach master $::sram_masters {
         read_liberty [need $::kit/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib]
     }
@@ -49,7 +53,7 @@ proc view {level suffix} { return [need $::views/$level/$level$suffix] }
 
 # The top's netlist holds the engines as instances of their model
 proc link_level {level corner} {
-    read_kit_libs $corner
+    read_cell_libs $corner
     if {$level eq "eddy_pic"} {
         read_liberty [view eddy_engine _$corner.lib]
     }
@@ -207,7 +211,7 @@ switch -- $step {
     flat {
         # Both levels flat, each with its own parasitics of the corner
         set corner [setting CHECK_CORNER]
-        read_kit_libs $corner
+        read_cell_libs $corner
         read_verilog [view eddy_pic .v]
         read_verilog [view eddy_engine .v]
         link_design eddy_pic
