@@ -242,10 +242,57 @@ the pass-end probe bound in, and passed. In every engine a symbol word was
 held against a low ``sym_ready`` at the rise of ``ctl_done`` and through
 163 to 8,916 idle cycles after it, and then handed over.
 
-39.9 Not run
-============
+39.9 Hand-off views
+===================
+
+``make handoff`` in the clone at ``80bac6f`` built the 24 files of both
+levels, and its read-back failed on model against flat, where release 1.0.1
+was within 21 ps::
+
+    slow_1p08V_125C   setup                  172    -100.1  sym_ready
+    slow_1p08V_125C   clock-to-output min    123     -93.4  scan_out[50]
+    model against flat: FAIL (6 faults)
+
+The read-back timed its flat reference on the kit's cell Liberty (revision
+0.1.4), while the flow has written every view on the platform's copy
+(0.1.3) since run 037, because sign-off reads that one. The two revisions
+differ in pin capacitance. Both ports' worst paths stay inside the top's
+own cells (``u_sym.held[8]`` and the chain through ``u_resid``'s window
+gate), and on the platform's Liberty the flat reference read the same
+slacks as the model to 0.1 ps at ``sym_ready``. The read-back now reads the
+platform's copy, and each model's header names the revision. With the clone
+moved to ``d291453``, which changes no layout input, ``make handoff`` passed
+with model against flat within 8.5 ps at both corners, and
+``make check-handoff-bad`` failed each of the five damaged copies as it
+should.
+
+39.10 Release runs and CI
+=========================
+
+``signoff run signoff/eddy_pic.extra.toml --release`` ran in the clone in
+27.7 minutes and ended ``SIGNOFF FAIL eddy_pic (not signed off): 30 passed;
+failed: mutants``, since a release allows no open item. ``signoff run signoff/eddy_engine.extra.toml --release`` ended
+``SIGNOFF PASS eddy_engine: 30 passed`` in 15.2 minutes, with
+``release: true`` in its report. Neither release run ran the kit's extra
+rules, which sign-off leaves out of a release of over 10,000 cells, so the
+extra rules were run on their own with ``--only drc`` (section 39.11).
+
+``.ci/run`` ran in a fresh clone of ``da436ff`` with an empty home folder
+and ``CI=true``, on 5 cores beside the sign-off runs, and ended with
+``ci: 10 passed, 0 failed`` in 29.3 minutes. The top's sign-off step there
+reads the open mutant draw from the pending list and passes.
+
+Release 1.0.1 stays buildable: a clone checked out at ``v1.0.1``
+(``52bc68c``) rebuilt both levels with ``make layouts`` in 3.5 minutes, and
+both GDS files were byte for byte those of that release (``31cbe920`` and
+``048fa9bd``).
+
+39.12 Not run
+=============
 
 The gate checkers, the strobe probe and the state probe ran on the RTL
 only (verification plan, section 4). No density check or metal fill was
-run, and the merged GDS was not checked flat. The top's ``--release`` run
-cannot pass while its mutant draw is open.
+run, and the merged GDS was not checked flat. The engine's timing views at
+the fast corner are written on its unscaled extraction, while sign-off's
+fast corner takes the capacitance times 0.88; this was seen and not
+followed up.

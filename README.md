@@ -129,6 +129,9 @@ Run 039 records what signed it off, in a fresh clone of `80bac6f`:
 | `make signoff` | SIGNOFF PASS for the engine; the top SIGNOFF OPEN on its mutant draw alone (23 of 30, 13 of 20); scan flush, reset check, flat timing, clock slews and targets pass; 49.5 minutes |
 | `scripts/netlist_bench.sh` | PASS on the routed netlists, 5,333 cycles a block, latency 5, spread 0 |
 | `scripts/pass_end_stall.sh --netlist` | PASS: symbol words held across a pass end in every engine of the locked runs `backpressure` and `symbol_drop` |
+| `signoff run signoff/NAME.extra.toml --release` | SIGNOFF PASS for the engine; SIGNOFF FAIL for the top on its open mutant draw alone, 30 checks passing |
+| `make handoff`, `make check-handoff-bad` | 24 files of both levels, read-back PASS with model against flat within 8.5 ps of 50 ps once its flat reference reads the cells' Liberty that sign-off reads; the five damaged copies each fail |
+| `.ci/run` | 10 passed, 0 failed, in a fresh clone with an empty home folder |
 
 Open in this release: the top's mutant draw, the engine's placed cells
 (131 over the target) and the other weaknesses listed under Status. Metal
