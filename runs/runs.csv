@@ -91,3 +91,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 038,2026-12-25,f71fe90,eddy_engine,final,0.319,0.00,0.072,,0,860686,51.6,44487
 038,2026-12-25,0c6b819,eddy_engine,final,0.523,0.00,0.065,,0,856500,51.8,44172
 038,2026-12-25,0c6b819,eddy_engine,signoff_timing,0.595,,0.061,,,856500,51.8,44172
+039,2026-12-25,80bac6f,eddy_engine,signoff,0.617,,0.029,,0,856088,51.7,44131
+039,2026-12-25,80bac6f,eddy_pic,signoff,0.146,,0.040,,0,1003684,85.1,59741
+039,2026-12-25,80bac6f,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
+039,2026-12-25,d291453,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
+039,2026-12-25,d291453,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
