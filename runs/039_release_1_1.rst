@@ -269,10 +269,11 @@ should.
 39.10 Release runs and CI
 =========================
 
-``signoff run signoff/eddy_pic.extra.toml --release`` ran in the clone in
-27.7 minutes and ended ``SIGNOFF FAIL eddy_pic (not signed off): 30 passed;
-failed: mutants``, since a release allows no open item. ``signoff run signoff/eddy_engine.extra.toml --release`` ended
-``SIGNOFF PASS eddy_engine: 30 passed`` in 15.2 minutes, with
+``signoff run signoff/eddy_pic.extra.toml --release`` ran in the clone at
+``80bac6f`` in 27.7 minutes and ended ``SIGNOFF FAIL eddy_pic (not signed
+off): 30 passed; failed: mutants``, since a release allows no open item.
+``signoff run signoff/eddy_engine.extra.toml --release``, at ``d291453``,
+ended ``SIGNOFF PASS eddy_engine: 30 passed`` in 15.2 minutes, with
 ``release: true`` in its report. Neither release run ran the kit's extra
 rules, which sign-off leaves out of a release of over 10,000 cells, so the
 extra rules were run on their own with ``--only drc`` (section 39.11).

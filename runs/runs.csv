@@ -95,4 +95,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 039,2026-12-25,80bac6f,eddy_pic,signoff,0.146,,0.040,,0,1003684,85.1,59741
 039,2026-12-25,80bac6f,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
 039,2026-12-25,d291453,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
-039,2026-12-25,d291453,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
+039,2026-12-25,80bac6f,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
