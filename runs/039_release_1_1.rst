@@ -288,6 +288,18 @@ Release 1.0.1 stays buildable: a clone checked out at ``v1.0.1``
 both GDS files were byte for byte those of that release (``31cbe920`` and
 ``048fa9bd``).
 
+39.11 Extra rules
+=================
+
+The kit's extra rules were run on the release GDS files in the clone with
+``signoff run signoff/NAME.extra.toml --only drc``. Both passed the deck's
+862 rules, the engine in 19.2 minutes and the top in 30.4 minutes::
+
+    PASS  drc          3 of 3 items passed, 1150 s     (eddy_engine)
+    PASS  drc          3 of 3 items passed, 1824 s     (eddy_pic)
+            note: black boxes, not checked inside: eddy_engine (passed in .../signoff/eddy_engine/report.json)
+            note: density was not checked
+
 39.12 Not run
 =============
 

@@ -84,7 +84,7 @@ The requirements' targets are listed in the following table, for release 1.1.
 | Engine sign-off setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 |
 | Top setup and hold slack, sign-off's slack check | 0 | +0.146 ns, +0.040 ns | 039 |
 | Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns and 0.176 ns | 039 |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels | 039 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 039 |
 | Engine utilization | 52% within 1 point | 51.7% routed | 038, 039 |
 | Channels between engines | at most 40 um | 37.8 um | 039 |
 | Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060% | 039 |
@@ -130,6 +130,7 @@ Run 039 records what signed it off, in a fresh clone of `80bac6f`:
 | `scripts/netlist_bench.sh` | PASS on the routed netlists, 5,333 cycles a block, latency 5, spread 0 |
 | `scripts/pass_end_stall.sh --netlist` | PASS: symbol words held across a pass end in every engine of the locked runs `backpressure` and `symbol_drop` |
 | `signoff run signoff/NAME.extra.toml --release` | SIGNOFF PASS for the engine; SIGNOFF FAIL for the top on its open mutant draw alone, 30 checks passing |
+| `signoff run signoff/NAME.extra.toml --only drc` | the kit's 862 extra rules pass on both GDS files |
 | `make handoff`, `make check-handoff-bad` | 24 files of both levels, read-back PASS with model against flat within 8.5 ps of 50 ps once its flat reference reads the cells' Liberty that sign-off reads; the five damaged copies each fail |
 | `.ci/run` | 10 passed, 0 failed, in a fresh clone with an empty home folder |
 
