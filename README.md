@@ -122,7 +122,11 @@ clocks, bank latency and the locked bench of release 1.0.1 unchanged:
 
 The design review gained findings P1 to P5 and the independent review of
 the change, Q1 to Q9, each with its check (design review, section 4).
-Run 039 records what signed it off, in a fresh clone of `80bac6f`:
+Run 039 records what signed it off, in a fresh clone of `80bac6f`. The
+commits after it change the documents and records, the hand-off read-back
+(`scripts/handoff_check.tcl`, `flow/handoff.mk`) and a row of the
+project's own in `signoff/pending`, and no input of the layouts or of
+`make signoff`'s checks:
 
 | Run | Result |
 |---|---|
