@@ -361,29 +361,71 @@ Mutant            Place                       Change                            
 ================  ==========================  ==============================================  ==============================================
 top 3 (0, 1.1)    rtl/eng_seq.sv:406          engine 2's ``pass_busy`` stuck at 1             every gate on the busy flag stays open, so only
                                                                                               the power changes
-top 14 (0, 1.1)   rtl/eng_chest.sv:86         bit 4 of the signed sum stuck at 0 in engine    not analysed
-                                              0's estimate word
+top 14 (0, 1.1)   rtl/eng_chest.sv:86         bit 4 of the signed sum stuck at 0 in engine    none can: the rounding adds 256, whose low 8
+                                              0's estimate word                               bits are 0, so bits 0 to 7 of the sum never
+                                                                                              carry into bits 9 to 20, the only ones kept.
+                                                                                              ``scripts/mutant_proof.sh`` proves
+                                                                                              ``eng_chest`` with the mutant equivalent to
+                                                                                              the RTL (251 of 251 points), and fails with
+                                                                                              bit 9 instead
 top 17 (0, 1.1)   rtl/eddy_reset_sync.sv:16   engine 1's reset stage 2 never reset            as top 17 (0)
 top 19 (0, 1.1)   rtl/eddy_engine.sv:194      engine 1's ``units_idle`` held at 0             the busy flag never falls, so every gate on it
                                                                                               stays open and only the power changes
-top 27 (0, 1.1)   rtl/eng_seq.sv:576          engine 0's ``x_sf`` never reset                 loaded at every pass start before it is read
+top 27 (0, 1.1)   rtl/eng_seq.sv:576          engine 0's ``x_sf`` never reset                 none can: ``x_sf`` sizes the queue room only
+                                                                                              for a user whose ``x_warm`` is set, and
+                                                                                              ``x_warm``, which is reset, loads in the same
+                                                                                              pass start as ``x_sf``, so the old value is
+                                                                                              never read
 top 29 (0, 1.1)   rtl/eng_respread.sv:261     engine 2's respread ``setup`` stuck at 1 in     the busy flag never falls, so only the power
                                               its ``active``                                  changes
-top 31 (0, 1.1)   rtl/eng_seq.sv:787          engine 0's ``bank_req_addr[2]`` stored          not analysed; the address is taken only with
-                                              inverted                                        ``bank_req_valid``
-top 90 (0, 1.1)   rtl/top_seq.sv:228          bit 3 of ``period_count``'s reset value         not analysed
-                                              inverted
+top 31 (0, 1.1)   rtl/eng_seq.sv:787          engine 0's ``bank_req_addr[2]`` stored          the crossbar takes an engine's bank from the
+                                              inverted, its reset value too                   slot it owns and the row from bits 11 to 4 and
+                                                                                              0, so every sample read is right. Bits 3 to 1
+                                                                                              reach only the RTL's assertion
+                                                                                              ``a_engine_slot``, which the draw leaves out,
+                                                                                              and the bank label of the latency monitor,
+                                                                                              which files each distance under bank b XOR 2.
+                                                                                              Every bank returns in 5 cycles and a segment
+                                                                                              reads all 8 banks in turn, so ``LATENCY_b``
+                                                                                              differs only within the 7 cycles in which
+                                                                                              engine 0's first segment after a reset has
+                                                                                              answered
+top 90 (0, 1.1)   rtl/top_seq.sv:228          bit 3 of ``period_count``'s next value          the count reads n for a period of odd length n
+                                              inverted in every cycle                         and n XOR 8 for an even one. Only the due-time
+                                                                                              check of ``r5_slot`` holds a length to the
+                                                                                              pass timing, and every period of that case
+                                                                                              takes 5,205 cycles on the release 1.1 RTL, an
+                                                                                              odd length. The workload reads 5,268 for 5,276
+                                                                                              with the mutant, and its check gives only an
+                                                                                              upper bound. A test needs a due-time check
+                                                                                              around a period of even length
 top 92 (0, 1.1)   rtl/eng_seq.sv:409          the reset term of engine 1's control gate       the group's registers reset asynchronously, so
                                               held at 0                                       they clear with the gate shut
 top 95 (0, 1.1)   rtl/eddy_sync.sv:16         the register request synchronizer's stage 1     as top 95 (0)
                                               never reset
 top 97 (0, 1.1)   rtl/eng_respread.sv:264     the reset term of engine 3's operation gate     not analysed
                                               inverted
-top 104 (0, 1.1)  rtl/top_solve.sv:193        ``last_issue`` stuck at 0 in the solver         as top 104 (0), caught by the top unit harness
+top 104 (0, 1.1)  rtl/top_solve.sv:193        ``last_issue`` stuck at 0 in the solver         as top 104 (0), caught by the top unit
+                                                                                              harness. The repeated terms carry the values
+                                                                                              that the engines hold, so no port of the top
+                                                                                              shows it
 top 107 (0, 1.1)  rtl/top_cfg.sv:74           the load condition of ``hold_wdata`` stuck at   as top 107 (0)
                                               1
-top 108 (0, 1.1)  rtl/eng_seq.sv:787          engine 3's ``tag_first`` never reset            not analysed
+top 108 (0, 1.1)  rtl/eng_seq.sv:787          engine 3's ``tag_first`` never reset            as top 104 (2): the request group's gate is
+                                                                                              open during a reset, and ``tag_first`` loads 0
+                                                                                              at every clock edge of it because no segment
+                                                                                              is issued
 ================  ==========================  ==============================================  ==============================================
+
+Top 14, 27, 31, 90, 104 and 108 were put into a copy of the RTL by hand
+(``tests/cases/mutants``). ``scripts/mutant_check.sh --survives PATCH all``
+builds the testbench on the copy without the RTL's assertions, as the draw
+reads it, and every one of the twelve runs passes on each of them from the
+simulator's random start and from all ones. Their port traces were not
+compared with those of the RTL. Top 14 and top 27 change no output under
+any input, and top 31 changes a specified register only within 7 cycles
+after a reset, so that no testbench check can bring this draw to 26 of 30.
+With top 17 and top 31 both caught it would reach 25.
 
 4 Further review of release 1.1
 ===============================

@@ -370,8 +370,9 @@ def r5_slot():
             dpcch={6: -1, 7: 1, 8: -1, 9: 1})
     sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
             dpcch={6: 1, 7: -1, 8: 1, 9: -1})
-    # A second user of engine 0 on one finger makes a period 5,080 cycles, an
-    # even length with bit 3 set, which the due-time check reads in PERIOD_LAST
+    # A second user of engine 0 on one finger. It was added for a period of
+    # 5,080 cycles, an even length with bit 3 set for the due-time check, but
+    # the release 1.1 RTL takes 5,205 cycles, an odd length.
     sc.user(0, 1, 1, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
     sc.schedule()
     return sc
