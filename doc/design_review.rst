@@ -425,7 +425,9 @@ simulator's random start and from all ones. Their port traces were not
 compared with those of the RTL. Top 14 and top 27 change no output under
 any input, and top 31 changes a specified register only within 7 cycles
 after a reset, so that no testbench check can bring this draw to 26 of 30.
-With top 17 and top 31 both caught it would reach 25.
+With top 17 and top 31 both caught it would reach 25. The draw was run
+again on ``2eeb944``, which adds these patches and changes no file that the
+draw reads, and it caught 23 of 30 and 13 of 20 with the same 14 survivors.
 
 4 Further review of release 1.1
 ===============================
