@@ -385,6 +385,59 @@ top 107 (0, 1.1)  rtl/top_cfg.sv:74           the load condition of ``hold_wdata
 top 108 (0, 1.1)  rtl/eng_seq.sv:787          engine 3's ``tag_first`` never reset            not analysed
 ================  ==========================  ==============================================  ==============================================
 
+The reset, gating and crossing survivors of that draw were put in by hand,
+each as a patch in ``tests/cases/mutants``, and compared with the RTL by
+``scripts/mutant_ports.sh``. It runs the twelve bench runs on both copies
+with ``tb/port_trace.sv`` bound into the top and the four engines, and
+compares every output in every cycle, each data output qualified by its
+valid signal. None of the eight changes a value that the specification or
+the interface defines at a pin, so no bench check was added for them. The
+results are listed in the following table. "Top equal" and "engines equal"
+count the runs in which the trace of that side is unchanged. The comparison
+covers the twelve runs only, and proves nothing for other inputs.
+
+================  ==========================  ==================================  ==========================================================================
+Mutant            Place                       Change                              Why no check catches it, and the port comparison
+================  ==========================  ==================================  ==========================================================================
+top 3 (0, 1.1)    rtl/eng_seq.sv:406          engine 2's ``pass_busy`` stuck at   Every gate that opens on ``pass_busy`` stays open, so only the power
+                                              1                                   changes. Top and engines equal in 12 of 12 runs. The gate checks pass it
+                                                                                  in both ``reset_core`` runs, because ``pass_busy`` may hold any gate open.
+top 17 (0, 1.1)   rtl/eddy_reset_sync.sv:16   stage 2 of engine 1's reset         Engine 1 enters reset one ``clk`` edge after the top. The top is already
+                                              synchronizer never reset            in reset in that edge and takes nothing from the engine, and the release
+                                                                                  is unchanged. Top equal in 12 of 12 runs. Engine 1's outputs differ in the
+                                                                                  four runs with a core reset (``workload``, both ``reset_core`` runs and
+                                                                                  ``reset_min``), each in exactly one cycle, the first of the reset, in
+                                                                                  which they fall to 0 one cycle late. It was not shown that an SRAM word
+                                                                                  which engine 1 writes in that edge is never read before it is written
+                                                                                  again. That rests on the rule for kept SRAM contents (Eddy-PIC
+                                                                                  specification, section 6.2).
+top 19 (0, 1.1)   rtl/eddy_engine.sv:194      engine 1's ``units_idle`` held at   The busy flag never falls, so every gate on it stays open and only the
+                                              0                                   power changes. Top and engines equal in 12 of 12 runs. The busy check of
+                                                                                  the gate checks fails it in both ``reset_core`` runs.
+top 29 (0, 1.1)   rtl/eng_respread.sv:261     engine 2's respread ``setup``       The respread reads as active, so the busy flag never falls and only the
+                                              stuck at 1 in its ``active``        power changes. Top and engines equal in 12 of 12 runs. The gate checks
+                                                                                  fail it in both ``reset_core`` runs (control open with nothing to do).
+top 92 (0, 1.1)   rtl/eng_seq.sv:409          the reset term of engine 1's        The gate stays shut during a reset. Every register of the group resets
+                                              control gate enable held at 0       asynchronously, so only the gate's latch differs. Top and engines equal
+                                                                                  in 12 of 12 runs.
+top 95 (0, 1.1)   rtl/eddy_sync.sv:16         stage 1 of the register request     Stage 1 samples the request while the core side is in reset, so a request
+                                              synchronizer never reset            that reaches it before the reset's release is acknowledged one ``cfg_clk``
+                                                                                  cycle sooner, with the same data. Engines equal in 12 of 12 runs, top in
+                                                                                  9. The ``ID`` read after a core reset is acknowledged one cycle early in
+                                                                                  ``workload``, in ``reset_core`` with ``pending_access`` and in
+                                                                                  ``reset_min``. The interface gives no latency for that case, so no check
+                                                                                  can judge it.
+top 97 (0, 1.1)   rtl/eng_respread.sv:264     ``!rst_n`` inverted in engine 3's   The operation registers load in every cycle out of reset, and the gate
+                                              ``operation_enable``                is shut in reset, where they are held cleared. The ring's op stages load
+                                                                                  them with ``op_valid`` in the same cycle as before. Its drain stages also
+                                                                                  take them, but their sums are neither written nor forwarded. Top and
+                                                                                  engines equal in 12 of 12 runs.
+top 107 (0, 1.1)  rtl/top_cfg.sv:74           ``hold_wdata`` loaded in every      The controller holds ``cfg_wdata`` until ``cfg_ack``, and the core takes
+                                              ``cfg_clk`` cycle                   the held data before it acknowledges, as for top 107 (0). Top and engines
+                                                                                  equal in 12 of 12 runs, the controller reset sweep of ``reset_cfg``
+                                                                                  included.
+================  ==========================  ==================================  ==========================================================================
+
 4 Further review of release 1.1
 ===============================
 
