@@ -250,3 +250,4 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `scripts/clock_slew.sh` | the slew at every clock-tree pin of both layouts in every mode and corner, failing over 0.25 ns; part of `make signoff` |
 | `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists) |
 | `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model |
+| `scripts/mutant_ports.sh PATCH` | every bench run on the RTL and on a copy with a hand-made mutant from `tests/cases/mutants/`, comparing the outputs of the top and the engines in every cycle |
