@@ -122,6 +122,9 @@ for index in "${!runs[@]}"; do
   printf "base\0%s\0%s\0mutant\0%s\0%s\0" "$index" "${runs[$index]}" "$index" "${runs[$index]}"
 done | xargs -0 -n 3 -P "$jobs" bash -c 'run_one "$1" "$2" "$3"' _
 
+# The two builds take over 300 MB
+rm -rf "$out/base/obj" "$out/mutant/obj"
+
 fi
 
 # -----------------------------------------------------------------------------
