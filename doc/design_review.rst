@@ -393,8 +393,9 @@ compares every output in every cycle, each data output qualified by its
 valid signal. None of the eight changes a value that the specification or
 the interface defines at a pin, so no bench check was added for them. The
 results are listed in the following table. "Top equal" and "engines equal"
-count the runs in which the trace of that side is unchanged. The comparison
-covers the twelve runs only, and proves nothing for other inputs.
+count the runs in which the trace of that side is unchanged. The comparisons
+were made on the release RTL with the scripts of commit be121f9. They cover
+the twelve runs only, and prove nothing for other inputs.
 
 ================  ==========================  ==================================  ==========================================================================
 Mutant            Place                       Change                              Why no check catches it, and the port comparison
