@@ -13,18 +13,77 @@ set corner [lindex [lmap {key value} [array get cell_corner] {
 }] 0]
 if {$corner eq ""} { error "abstract.tcl: unknown corner $corner_name" }
 
+set abstract_dir $out_dir/abstract
+file mkdir $abstract_dir
+
+# ------------------------------------------------------------------------------
+# Corner scale
+# ------------------------------------------------------------------------------
+
+# Each view is timed on the routed extraction with the capacitance scale that
+# sign-off gives its corner
+set cap_scale(slow) $slow_cap_scale
+set cap_scale(typ)  1.00
+set cap_scale(fast) 0.88
+set rc_name(slow)   "max RC"
+set rc_name(typ)    "nominal RC"
+set rc_name(fast)   "min RC"
+
+# The scale goes into a copy's *C_UNIT, which the timer applies to every value.
+# write_scaled_spef of the stages knows only the slow scale, and common.tcl is
+# an input of every layout stage, so the copy is written here.
+proc scaled_spef_copy {source target scale} {
+    set in  [open $source]
+    set out [open $target w]
+    set scaled 0
+    for {set line_number 0} {$line_number < 40 && [gets $in line] >= 0} {incr line_number} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $scale}] $unit"
+            set scaled 1
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$scaled} { error "abstract.tcl: no *C_UNIT line in the header of $source" }
+}
+
+set spef $out_dir/final.spef
+if {$cap_scale($corner) != 1.0} {
+    set spef $abstract_dir/final_$corner_name.spef
+    scaled_spef_copy $out_dir/final.spef $spef $cap_scale($corner)
+}
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+
 # The views come from the routed engine with its built tree, so the top sees
 # the engine's clock insertion delay and its extracted wires.
 set ::clock_tree_built 1
 open_stage final $corner
 set_propagated_clock [all_clocks]
-read_spef [corner_spef final $corner]
+read_spef $spef
 
-set abstract_dir $out_dir/abstract
-file mkdir $abstract_dir
+set view $abstract_dir/${design}_$corner_name.lib
+write_timing_model -library_name ${design}_$corner_name -cell_name $design $view
+if {$spef ne "$out_dir/final.spef"} { file delete $spef }
 
-write_timing_model -library_name ${design}_$corner_name -cell_name $design \
-    $abstract_dir/${design}_$corner_name.lib
+# Corner and scale in the view's comment
+
+set file [open $view]
+set text [read $file]
+close $file
+set comment [format {%s, routed extraction with capacitance times %.2f (%s) as sign-off times this corner} \
+                 $corner_name $cap_scale($corner) $rc_name($corner)]
+if {![regsub -line {^(\s*comment\s*:\s*)"";$} $text "\\1\"$comment\";" text]} {
+    error "abstract.tcl: no empty comment in the header of $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "abstract.tcl: $view, $comment"
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
