@@ -33,7 +33,7 @@ rc_name_fast_1p32V_m40C   = min RC
 
 NOTE_MODE   = Functional mode only. test_mode and scan_en are held at 0 and have no arcs, and the capture and shift modes are not modelled.
 NOTE_DERATE = Setup and hold arcs hold the 5% early and late derates already. Clock-to-output arcs do not, and take the same derates as the cells around them.
-NOTE_RC     = Timed on the parasitics beside this file at the same corner.
+note_rc     = Timed on the parasitics beside this file at the same corner, the flow extraction with capacitance times $(rc_factor_$(1)) ($(rc_name_$(1))).
 NOTE_CELLS  = Standard cells are timed by revision 0.1.3 of the sg13g2_stdcell Liberty, the copy that sign-off reads. Revision 0.1.4 of the kit has other pin capacitances.
 NOTE_RESET  = The set_max_delay bounds and hold false paths of rst_n and cfg_rst_n are left out, so their arcs are plain setup and hold checks, tighter than the constraints.
 NOTE_ENGINE = The engines inside are timed by the eddy_engine models beside this file at the same corner.
@@ -41,9 +41,9 @@ NOTE_SRAM_slow_1p08V_125C = SRAMs are timed by the slow_1p08V_125C views of the 
 NOTE_SRAM_typ_1p20V_25C   = SRAMs are timed by the typ_1p20V_25C views of the kit.
 NOTE_SRAM_fast_1p32V_m40C = SRAMs are timed by the fast_1p32V_m55C views of the kit, at -55 C, because it has none at -40 C.
 
-notes_eddy_engine = --note '$(NOTE_MODE)' --note '$(NOTE_DERATE)' --note '$(NOTE_RC)' --note '$(NOTE_CELLS)' \
+notes_eddy_engine = --note '$(NOTE_MODE)' --note '$(NOTE_DERATE)' --note '$(call note_rc,$(1))' --note '$(NOTE_CELLS)' \
                     --note '$(NOTE_SRAM_$(1))'
-notes_eddy_pic    = --note '$(NOTE_MODE)' --note '$(NOTE_DERATE)' --note '$(NOTE_RC)' --note '$(NOTE_RESET)' \
+notes_eddy_pic    = --note '$(NOTE_MODE)' --note '$(NOTE_DERATE)' --note '$(call note_rc,$(1))' --note '$(NOTE_RESET)' \
                     --note '$(NOTE_ENGINE)' --note '$(NOTE_CELLS)' --note '$(NOTE_SRAM_$(1))'
 
 # ------------------------------------------------------------------------------
