@@ -241,6 +241,26 @@ expects the following of it.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
 
+Each timing view is timed on the routed engine's extraction with the
+capacitance scale that sign-off gives its corner, and its Liberty
+``comment`` names the corner, the scale and the RC. The scales are listed in
+the following table. The hand-off views of both levels are timed on their
+own extraction with the same scales, and each model's header and SPEF name
+them.
+
+===============  ===================  ==========
+Corner           Capacitance scale    RC
+===============  ===================  ==========
+slow_1p08V_125C  1.12                 max RC
+typ_1p20V_25C    1.00                 nominal RC
+fast_1p32V_m40C  0.88                 min RC
+===============  ===================  ==========
+
+In release 1.1 the fast view was timed on the unscaled extraction. On the
+same routed engine, at a slew of 0.1 ns and a load of 10 fF, its
+clock-to-output arcs are now 33 to 80 ps shorter and its clock-tree arcs 27
+to 36 ps shorter (run 040).
+
 The hand-off read-back (``scripts/check_handoff.sh``) holds each level's LEF
 to its GDS. Every pin rectangle, the TopMetal1 straps included, must be
 covered by metal of its layer, every pin must carry a label of its name on
