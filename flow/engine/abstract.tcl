@@ -71,7 +71,6 @@ write_timing_model -library_name ${design}_$corner_name -cell_name $design $view
 if {$spef ne "$out_dir/final.spef"} { file delete $spef }
 
 # Corner and scale in the view's comment
-
 set file [open $view]
 set text [read $file]
 close $file
