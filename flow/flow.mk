@@ -34,6 +34,7 @@ TOP_SDC    = constraints/eddy_pic.sdc
 ENG = build/eddy_engine
 TOP = build/eddy_pic
 ABS = $(ENG)/abstract
+LAYOUT_ABS = $(ABS)/layout
 
 COMMON_TCL = flow/common.tcl
 
@@ -160,13 +161,22 @@ final-engine: $(ENG)/final.gds $(ABS)/eddy_engine.lef
 
 $(eval $(call input_sum,$(ABS)/abstract.sum,$(ENG)/final.odb $(ENGINE_SDC) $(ENGINE_TCL) flow/engine/abstract.tcl,$(CORNERS)))
 
+# Sign-off's views and the top's layout views, one corner and set a session
+SIGNOFF_LIBS = $(foreach c,$(CORNERS),$(ABS)/eddy_engine_$(c).lib)
+LAYOUT_LIBS  = $(foreach c,$(CORNERS),$(LAYOUT_ABS)/eddy_engine_$(c).lib)
+
 $(ABS)/eddy_engine.lef: $(ABS)/abstract.sum
 	@mkdir -p $(ABS)
-	for corner in $(CORNERS); do \
-	    OUT_DIR=$(ENG) SDC_FILE=$(ENGINE_SDC) SDC_NO_DRIVERS=1 VIEW_CORNER=$$corner \
-	    $(PNR) $(PNR_LOG) $(ABS)/abstract_$$corner.log flow/engine/abstract.tcl > /dev/null \
-	    || { tail -20 $(ABS)/abstract_$$corner.log; exit 1; }; \
+	for set in signoff layout; do \
+	    for corner in $(CORNERS); do \
+	        OUT_DIR=$(ENG) SDC_FILE=$(ENGINE_SDC) SDC_NO_DRIVERS=1 VIEW_SET=$$set VIEW_CORNER=$$corner \
+	        $(PNR) $(PNR_LOG) $(ABS)/abstract_$${set}_$$corner.log flow/engine/abstract.tcl > /dev/null \
+	        || { tail -20 $(ABS)/abstract_$${set}_$$corner.log; exit 1; }; \
+	    done; \
 	done
+
+$(SIGNOFF_LIBS) $(LAYOUT_LIBS): $(ABS)/eddy_engine.lef
+	@test -s $@
 
 .PHONY: abstract-engine
 abstract-engine: $(ABS)/eddy_engine.lef

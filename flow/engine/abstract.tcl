@@ -1,6 +1,6 @@
 # ==============================================================================
 # abstract.tcl
-# Engine LEF abstract and timing view of one corner
+# Engine LEF abstract and one timing view
 # ==============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -13,21 +13,32 @@ set corner [lindex [lmap {key value} [array get cell_corner] {
 }] 0]
 if {$corner eq ""} { error "abstract.tcl: unknown corner $corner_name" }
 
-set abstract_dir $out_dir/abstract
+# ------------------------------------------------------------------------------
+# View set and corner scale
+# ------------------------------------------------------------------------------
+
+# Sign-off's views take the capacitance scale that sign-off gives each corner.
+# The top's layout reads views of its own, those that release 1.1 was closed
+# against, whose fast corner is on the unscaled extraction. The layout views
+# stay as they are until a release lays the top out again.
+set view_set $::env(VIEW_SET)
+set view_dir(signoff) $out_dir/abstract
+set view_dir(layout)  $out_dir/abstract/layout
+
+set cap_scale(signoff,slow) $slow_cap_scale
+set cap_scale(signoff,typ)  1.00
+set cap_scale(signoff,fast) 0.88
+set cap_scale(layout,slow)  $slow_cap_scale
+set cap_scale(layout,typ)   1.00
+set cap_scale(layout,fast)  1.00
+
+set purpose(signoff) "as sign-off times this corner"
+set purpose(layout)  "as release 1.1 closed the top, the view that the top's layout reads"
+
+if {![info exists view_dir($view_set)]} { error "abstract.tcl: unknown view set $view_set" }
+set abstract_dir $view_dir($view_set)
 file mkdir $abstract_dir
-
-# ------------------------------------------------------------------------------
-# Corner scale
-# ------------------------------------------------------------------------------
-
-# Each view is timed on the routed extraction with the capacitance scale that
-# sign-off gives its corner
-set cap_scale(slow) $slow_cap_scale
-set cap_scale(typ)  1.00
-set cap_scale(fast) 0.88
-set rc_name(slow)   "max RC"
-set rc_name(typ)    "nominal RC"
-set rc_name(fast)   "min RC"
+set scale $cap_scale($view_set,$corner)
 
 # The scale goes into a copy's *C_UNIT, which the timer applies to every value.
 # write_scaled_spef of the stages knows only the slow scale, and common.tcl is
@@ -50,9 +61,9 @@ proc scaled_spef_copy {source target scale} {
 }
 
 set spef $out_dir/final.spef
-if {$cap_scale($corner) != 1.0} {
+if {$scale != 1.0} {
     set spef $abstract_dir/final_$corner_name.spef
-    scaled_spef_copy $out_dir/final.spef $spef $cap_scale($corner)
+    scaled_spef_copy $out_dir/final.spef $spef $scale
 }
 
 # ------------------------------------------------------------------------------
@@ -74,8 +85,9 @@ if {$spef ne "$out_dir/final.spef"} { file delete $spef }
 set file [open $view]
 set text [read $file]
 close $file
-set comment [format {%s, routed extraction with capacitance times %.2f (%s) as sign-off times this corner} \
-                 $corner_name $cap_scale($corner) $rc_name($corner)]
+set rc_name [expr {$scale > 1.0 ? "max RC" : $scale < 1.0 ? "min RC" : "nominal RC"}]
+set comment [format {%s, routed extraction with capacitance times %.2f (%s) %s} \
+                 $corner_name $scale $rc_name $purpose($view_set)]
 if {![regsub -line {^(\s*comment\s*:\s*)"";$} $text "\\1\"$comment\";" text]} {
     error "abstract.tcl: no empty comment in the header of $view"
 }
@@ -84,7 +96,7 @@ puts -nonewline $file $text
 close $file
 puts "abstract.tcl: $view, $comment"
 
-if {$corner eq "slow"} {
+if {$view_set eq "signoff" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
 
     # TopMetal1 holds only the supply straps, which are pins of their own. The
