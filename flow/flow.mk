@@ -84,7 +84,7 @@ ENGINE_TCL = $(COMMON_TCL) flow/engine/setup.tcl
 define layout_stage
 $(eval $(call input_sum,$(1)/$(4).sum,$(5) $(3) $(COMMON_TCL) flow/$(2)/setup.tcl flow/$(2)/$(4).tcl $(6),$(THREADS)))
 $(1)/$(4).odb: $(1)/$(4).sum
-	OUT_DIR=$(1) NETLIST=$(1)/synth.v SDC_FILE=$(3) SDC_SCAN_FREE=1 ENGINE_ABSTRACT=$(ABS) \
+	OUT_DIR=$(1) NETLIST=$(1)/synth.v SDC_FILE=$(3) SDC_SCAN_FREE=1 ENGINE_ABSTRACT=$(ABS) ENGINE_VIEWS=$(LAYOUT_ABS) \
 	$(PNR) $(PNR_LOG) $(1)/$(4).log flow/$(2)/$(4).tcl > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
@@ -218,8 +218,9 @@ check-floorplan-bad:
 # Top synthesis, with the engine as a hardened block
 # ------------------------------------------------------------------------------
 
-ABS_LIBS = $(foreach c,$(CORNERS),$(ABS)/eddy_engine_$(c).lib)
-TOP_SYN_LIBS = $(CELL_LIB) $(SRAMS)/lib/$(TOP_SRAMS)_slow_1p08V_125C.lib $(ABS)/eddy_engine_slow_1p08V_125C.lib
+# The top's synthesis and layout read the engine's layout views, not sign-off's
+ABS_LIBS = $(LAYOUT_LIBS)
+TOP_SYN_LIBS = $(CELL_LIB) $(SRAMS)/lib/$(TOP_SRAMS)_slow_1p08V_125C.lib $(LAYOUT_ABS)/eddy_engine_slow_1p08V_125C.lib
 TOP_SYN_LEFS = $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(ABS)/eddy_engine.lef
 
 $(eval $(call input_sum,$(TOP)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(ABS)/eddy_engine.lef $(ABS_LIBS),$(SYNTH_DONT_USE)))
@@ -237,24 +238,29 @@ synth-top: $(TOP)/synth.v
 # Top layout
 # ------------------------------------------------------------------------------
 
-TOP_VIEWS = $(ABS)/eddy_engine.lef $(ABS_LIBS)
+# Every stage hashes the engine views it reads: setup.tcl reads the LEF for
+# the die size, the stages to detailed placement time the slow corner, and
+# those from the clock tree on the slow and fast corners.
+TOP_VIEWS       = $(ABS)/eddy_engine.lef $(ABS_LIBS)
+TOP_PLACE_VIEWS = $(ABS)/eddy_engine.lef $(LAYOUT_ABS)/eddy_engine_slow_1p08V_125C.lib
+TOP_HOLD_VIEWS  = $(TOP_PLACE_VIEWS) $(LAYOUT_ABS)/eddy_engine_fast_1p32V_m40C.lib
 
 $(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),floorplan,$(TOP)/synth.v,$(TOP_VIEWS)))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_swap,$(TOP)/floorplan.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),pdn,$(TOP)/scan_swap.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_place,$(TOP)/pdn.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_stitch,$(TOP)/global_place.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_place,$(TOP)/scan_stitch.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_swap,$(TOP)/floorplan.odb,$(TOP_PLACE_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),pdn,$(TOP)/scan_swap.odb,$(TOP_PLACE_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_place,$(TOP)/pdn.odb,$(TOP_PLACE_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),scan_stitch,$(TOP)/global_place.odb,$(TOP_PLACE_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_place,$(TOP)/scan_stitch.odb,$(TOP_PLACE_VIEWS)))
 
 $(TOP)/placed.def: $(TOP)/detail_place.odb
 	@test -s $@
 
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),cts,$(TOP)/detail_place.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),test_hold,$(TOP)/cts.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_route,$(TOP)/test_hold.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_route,$(TOP)/global_route.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),eco,$(TOP)/detail_route.odb))
-$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),final,$(TOP)/eco.odb))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),cts,$(TOP)/detail_place.odb,$(TOP_HOLD_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),test_hold,$(TOP)/cts.odb,$(TOP_HOLD_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),global_route,$(TOP)/test_hold.odb,$(TOP_HOLD_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),detail_route,$(TOP)/global_route.odb,$(TOP_HOLD_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),eco,$(TOP)/detail_route.odb,$(TOP_HOLD_VIEWS)))
+$(eval $(call layout_stage,$(TOP),top,$(TOP_SDC),final,$(TOP)/eco.odb,$(TOP_HOLD_VIEWS)))
 
 $(TOP)/final.def: $(TOP)/final.odb
 	@test -s $@

@@ -76,7 +76,7 @@ $(eval $(call handoff_sum,$(HO_WORK)/eddy_pic.sum,$(HANDOFF_TOP_IN) $(HANDOFF_SC
 
 # The top reads the engine through the engine's own hand-off views
 HANDOFF_ENV_eddy_engine = OUT_DIR=$(HANDOFF_ENGINE_DIR) SDC_FILE=$(ENGINE_SDC) HANDOFF_FLOW=engine
-HANDOFF_ENV_eddy_pic    = OUT_DIR=$(HANDOFF_TOP_DIR) SDC_FILE=$(TOP_SDC) ENGINE_ABSTRACT=$(HO_ENG) HANDOFF_FLOW=top
+HANDOFF_ENV_eddy_pic    = OUT_DIR=$(HANDOFF_TOP_DIR) SDC_FILE=$(TOP_SDC) ENGINE_ABSTRACT=$(HO_ENG) ENGINE_VIEWS=$(HO_ENG) HANDOFF_FLOW=top
 HANDOFF_NEEDS_eddy_engine =
 HANDOFF_NEEDS_eddy_pic    = $(HO_ENG)/eddy_engine.lef $(foreach c,$(CORNERS),$(HO_ENG)/eddy_engine_$(c).lib)
 

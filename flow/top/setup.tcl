@@ -11,8 +11,10 @@ set sdc_file $::env(SDC_FILE)
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set engine_dir   $::env(ENGINE_ABSTRACT)
 set block_lefs   [list $engine_dir/eddy_engine.lef]
+# The timing views come from their own folder, because the top's layout reads
+# the views it was closed against and not those that sign-off reads
 proc block_libs {corner} {
-    return [list $::engine_dir/eddy_engine_$::cell_corner($corner).lib]
+    return [list $::env(ENGINE_VIEWS)/eddy_engine_$::cell_corner($corner).lib]
 }
 
 # ------------------------------------------------------------------------------
