@@ -230,9 +230,11 @@ expects the following of it.
   a diode outside every engine input and beside every gate that an engine
   output drives.
 * ``eddy_engine_<corner>.lib`` exists for slow_1p08V_125C, typ_1p20V_25C and
-  fast_1p32V_m40C, each written in a run of its own from the engine's SDC
-  without port drivers, so that each corner has its own clock-to-output and
-  the top's drivers are not counted twice.
+  fast_1p32V_m40C in two sets, sign-off's in ``build/eddy_engine/abstract``
+  and the layout's in ``build/eddy_engine/abstract/layout``. Each view is
+  written in a run of its own from the engine's SDC without port drivers,
+  so that each corner has its own clock-to-output and the top's drivers are
+  not counted twice.
 * The views carry the engine's clock insertion delay as the clock pin's
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.75 to 2.17 ns
   at the slow corner over the input slew, run 039), which the top's tree
@@ -241,25 +243,48 @@ expects the following of it.
   The top's GDS takes it in whole, and sign-off accepts it only after the
   engine's own run on that same file.
 
-Each timing view is timed on the routed engine's extraction with the
-capacitance scale that sign-off gives its corner, and its Liberty
-``comment`` names the corner, the scale and the RC. The scales are listed in
-the following table. The hand-off views of both levels are timed on their
-own extraction with the same scales, and each model's header and SPEF name
-them.
+Each timing view is timed on the routed engine's extraction with a
+capacitance scale for its corner, and its Liberty ``comment`` names the
+corner, the scale, the RC and the reader. Sign-off's set takes the scales
+that sign-off gives its corners. The layout set keeps the scales that the
+release 1.1 top was closed against, which differ only at the fast corner,
+so that the top is laid out again exactly as in that release. The scales
+of both sets are listed in the following table.
 
-===============  ===================  ==========
-Corner           Capacitance scale    RC
-===============  ===================  ==========
-slow_1p08V_125C  1.12                 max RC
-typ_1p20V_25C    1.00                 nominal RC
-fast_1p32V_m40C  0.88                 min RC
-===============  ===================  ==========
+===============  ===========  ==========  ==========
+Corner           Sign-off     Layout      RC
+===============  ===========  ==========  ==========
+slow_1p08V_125C  1.12         1.12        max RC
+typ_1p20V_25C    1.00         1.00        nominal RC
+fast_1p32V_m40C  0.88         1.00        min RC
+===============  ===========  ==========  ==========
 
-In release 1.1 the fast view was timed on the unscaled extraction. On the
-same routed engine, at a slew of 0.1 ns and a load of 10 fF, its
-clock-to-output arcs are now 33 to 80 ps shorter and its clock-tree arcs 27
-to 36 ps shorter (run 040).
+The set that each reader takes is listed in the following table. The
+hand-off views of both levels are timed on their own extraction with
+sign-off's scales, and each model's header and SPEF name them.
+
+================================  ======================================
+Reader                            Engine views
+================================  ======================================
+Top synthesis                     layout set, slow corner
+Top layout, floorplan to final    layout set, slow and fast corners
+Top sign-off, ``[macro.lib]``     sign-off set, all three corners
+``scripts/slew_report.tcl``       sign-off set, all three corners
+Hand-off models of the top        the engine's hand-off models
+================================  ======================================
+
+Every top stage hashes the engine views that it reads, so a change of a
+layout view redoes the stages that read it, and a change of sign-off's set
+reaches no layout. Synthesis and the floorplan hash the LEF and the three
+layout views, the stages from the scan swap to detailed placement the LEF
+and the slow view,
+and the stages from the clock tree on the LEF and the slow and fast views.
+
+In release 1.1 both sets were one, with the fast view on the unscaled
+extraction. Sign-off's fast view now has clock-to-output arcs 33 to 80 ps
+shorter and clock-tree arcs 27 to 36 ps shorter, at a slew of 0.1 ns and a
+load of 10 fF. Sign-off times the release 1.1 top against it and passes
+(run 040).
 
 The hand-off read-back (``scripts/check_handoff.sh``) holds each level's LEF
 to its GDS. Every pin rectangle, the TopMetal1 straps included, must be
