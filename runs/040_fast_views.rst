@@ -12,12 +12,16 @@ read, was thus timed on the nominal capacitance (run 039, section 39.12).
 
 ``flow/engine/abstract.tcl`` now times every corner's view on a copy of the
 engine's ``final.spef`` whose ``*C_UNIT`` carries the corner's scale, and
-writes the scale into the view's Liberty ``comment``. The layout stages and
-``flow/common.tcl`` are unchanged. The hand-off models were already timed on
-scaled SPEF files, and their RC note now gives the scale too. Every run below
-was made in the working tree on copies of the release 1.1 layouts, whose GDS
-files are byte for byte those of the release (md5 ``c5af21bc...`` and
-``1454b722...``).
+writes the scale into the view's Liberty ``comment``. The hand-off models
+were already timed on scaled SPEF files, and their RC note now gives the
+scale too. Sections 40.1 to 40.5 were run in the working tree on copies of
+the release 1.1 layouts, whose GDS files are byte for byte those of the
+release (md5 ``c5af21bc...`` and ``1454b722...``).
+
+The new fast view would have moved the top's layout (section 40.2). The
+release keeps its layouts, so the top's synthesis and layout now read a set
+of engine views of their own, those that release 1.1 was closed against,
+and sign-off reads the scaled set (section 40.6).
 
 =========  ==========================================================
 Commit     Change
@@ -26,6 +30,9 @@ fa1568f    engine views on the extraction with each corner's scale
 9c9cc4e    ``scripts/view_arcs.py``, arcs of two views compared
 bf75a0e    hand-off models' RC note gives the scale
 296ebd9    ``scripts/slack_moves.py``, endpoints of two timing runs compared
+1787e42    engine layout views beside sign-off's, fast at 1.00
+4c76e6f    top synthesis and layout read the layout views, every top
+           stage hashes the views it reads
 =========  ==========================================================
 
 40.1 The views
@@ -98,7 +105,8 @@ The top's own paths then drift from stage to stage. At global route the
 trunk net ``clknet_1_0_0_clk``, split in release 1.1 at 0.215 ns, stays
 under the 0.20 ns aim and is not split. The relaid top was not signed off,
 and the release 1.1 layouts were put back in ``build/eddy_pic`` for the
-runs below.
+runs below. It is kept as a trial for the next release that lays the top
+out again (section 40.8).
 
 40.3 Sign-off timing
 ====================
@@ -163,13 +171,95 @@ fast corner::
 
     /* Note: Timed on the parasitics beside this file at the same corner, the flow extraction with capacitance times 0.88 (min RC). */
 
-40.6 Open and not run
+40.6 Layout views
+=================
+
+The release keeps the layouts of release 1.1 byte for byte. Sign-off times
+them with the scaled views and passes (section 40.3), so no result of the
+release needs the top laid out again, while the relaid top would need a
+sign-off and hand-off of its own. The engine's timing views are therefore
+written in two sets. Sign-off's set stays in ``build/eddy_engine/abstract``
+with the scales of section 40.1. The layout set goes to
+``build/eddy_engine/abstract/layout`` with the scales that the release 1.1
+top was closed against (1.12, 1.00 and 1.00), and the top's synthesis and
+layout read it through ``ENGINE_VIEWS``. Sign-off, the hand-off and
+``scripts/slew_report.tcl`` keep reading sign-off's set.
+
+Each top stage now hashes the views that it reads, as listed in the
+following table. A change of a layout view redoes the stages that read it,
+and a change of sign-off's set reaches no layout.
+
+==============================  ==========================================
+Top stage                       Engine views hashed
+==============================  ==========================================
+synthesis, floorplan            LEF, slow, typical and fast layout views
+scan_swap to detail_place       LEF, slow layout view
+cts to final                    LEF, slow and fast layout views
+==============================  ==========================================
+
+``make abstract-engine THREADS=4 -o build/eddy_engine/final.odb`` wrote the
+six views in 17 s. Sign-off's three are byte for byte those of section
+40.1, and each layout view equals release 1.1's but for its comment, which
+reads at the fast corner::
+
+    comment : "fast_1p32V_m40C, routed extraction with capacitance times 1.00 (nominal RC) as release 1.1 closed the top, the view that the top's layout reads";
+
+A run with an unknown view set stops with ``abstract.tcl: unknown view set
+bogus``.
+
+40.7 Fresh clone
+================
+
+``git clone`` of ``4c76e6f`` into
+``/var/cache/eddy-pic/wt_fastview/fresh_4c76e6f``, with ``build`` a link to
+an empty folder, ran ``make layouts`` at the pinned 8 threads. The first
+run stopped after 5.4 minutes, when the machine's disk filled as the top's
+detailed route wrote its database::
+
+    [ERROR ODB-0172] cannot write the database: No space left on device (os error 28)
+
+Build folders of the working tree were removed to make room, and
+``make layouts`` went on from that stage and finished in 1.7 minutes. Both
+GDS files are byte for byte those of release 1.1, as listed in the
+following table, and so are the top's ``synth.v``, ``final.def`` and
+``final.odb``.
+
+===================  ==================  ==================
+File                 Fresh clone         Release 1.1
+===================  ==================  ==================
+eddy_engine GDS      ``90a9d8352352``    ``90a9d8352352``
+eddy_pic GDS         ``c145addc5816``    ``c145addc5816``
+===================  ==================  ==================
+
+The values are sha256 prefixes. The top's flow figures are those of
+release 1.1 (setup +0.098 ns, hold +0.088 ns, 59,741 cells).
+
+The hashes were then tried in the clone on the sum files of the top's
+stages. With a comment line added to sign-off's fast view, no stage saw a
+change. With the same line added to the layout's fast view, the sums of
+synthesis, the floorplan and the stages from the clock tree to final
+changed, and those from the scan swap to detailed placement did not. With
+the view put back, ``make layouts`` rebuilt the final stage and the top's
+GDS in 20 s, again ``c145addc5816``.
+
+40.8 Open and not run
 =====================
 
-A fresh clone at ``fa1568f`` or later builds a top GDS other than release
-1.1's, because the top's hold and setup repairs read the new fast view. An
-existing build keeps the release layout, because only the top's synthesis
-and floorplan hash the views. Whether the top is laid out again for a new
-release, and whether the later stages should hash the views too, is left
-open. The relaid top had no sign-off run, and the README's statement that
-no commit after run 039 changes a layout input no longer holds.
+The relaid top of section 40.2 stays a trial (``build/eddy_pic_newfast``,
+md5 ``becb1a9f...``, 60,178 cells, flow setup +0.076 ns and hold +0.089
+ns). It had no sign-off run. A release that lays the top out again must
+set the layout set's fast scale to sign-off's 0.88 in
+``flow/engine/abstract.tcl``, after which the top's stages from the clock
+tree on are redone.
+
+``make signoff`` did not run on the fresh clone. Its timing ran at
+``9c9cc4e`` (section 40.3), and the LEF and the three sign-off views of the
+fresh clone have the sha256 sums that its ``report.json`` lists for its
+inputs (``83be5395...`` fast, ``de9c2cf3...`` slow, ``d2ed53d7...``
+typical). ``make handoff`` did not run after ``4c76e6f``,
+whose only change there gives the top's hand-off flow the engine's hand-off
+models through ``ENGINE_VIEWS``. To free disk space, the working tree's
+``build/handoff``, its copy of the release 1.1 top (``build/eddy_pic``)
+and the layout and parasitics of ``build/so_top_timing`` were removed. In
+the working tree, the top's stage sums changed with the new hash lists, so
+a ``make layouts`` there redoes the top's stages.
