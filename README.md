@@ -124,9 +124,14 @@ The design review gained findings P1 to P5 and the independent review of
 the change, Q1 to Q9, each with its check (design review, section 4).
 Run 039 records what signed it off, in a fresh clone of `80bac6f`. The
 commits after it change the documents and records, the hand-off read-back
-(`scripts/handoff_check.tcl`, `flow/handoff.mk`) and a row of the
-project's own in `signoff/pending`, and no input of the layouts or of
-`make signoff`'s checks:
+(`scripts/handoff_check.tcl`, `flow/handoff.mk`), a row of the project's
+own in `signoff/pending` and the engine's timing views (run 040). Sign-off
+now reads a fast view timed on the extraction times 0.88, as it times that
+corner, and its timing passes on the release 1.1 top. The top's synthesis
+and layout read a set of views of their own, the ones release 1.1 was
+closed against, and a fresh clone of `4c76e6f` builds both GDS files byte
+for byte those of the release (Eddy-PIC integration notes, section 6).
+The release 1.1 runs were the following:
 
 | Run | Result |
 |---|---|
