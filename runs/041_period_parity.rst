@@ -43,7 +43,8 @@ two on every engine                         8        60           5,205 5,226 5,
 
 Period 2 is still shorter in every case, so a run with ``+due_period=3``
 judges a period against a shorter one and ``+due_period=4`` is the least
-that can be used. The case with a least delay of 0 also failed the ``PERIOD_MAX`` bound of 5,338 cycles.
+that can be used. The case with a least delay of 0 also failed the
+``PERIOD_MAX`` bound of 5,338 cycles.
 
 41.3 Findings
 =============
