@@ -3,22 +3,26 @@
 # pass_end_stall.sh
 # Symbol stalls across a pass end, on the RTL or the routed netlists
 # =============================================================================
-# Usage: scripts/pass_end_stall.sh [--netlist] [--out DIR] [--min N]
+# Usage: scripts/pass_end_stall.sh [--netlist] [--bad] [--out DIR] [--min N]
 #
 # Runs backpressure and symbol_drop with scripts/pass_end_probe.sv bound into
 # every engine. Each run must pass, and in each some engine must hold a symbol
 # word against a low sym_ready at the rise of ctl_done, keep it there into the
 # idle cycles after it, and hand it over later, at least --min times (1).
-# --netlist runs the routed netlists through scripts/netlist_bench.sh.
+# --netlist runs the routed netlists through scripts/netlist_bench.sh. --bad
+# runs the workload instead, whose sym_ready never falls, and must find no
+# such stall.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/pass_end_stall
 netlist=0
+bad=0
 least=1
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=1 ;;
+    --bad)     bad=1; out=build/pass_end_stall_bad ;;
     --out)     out=$2; shift ;;
     --min)     least=$2; shift ;;
     *)         echo "unknown option $1" >&2; exit 2 ;;
@@ -29,6 +33,7 @@ done
 probe=scripts/pass_end_probe.sv
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=(backpressure symbol_drop)
+[ $bad -eq 0 ] || runs=(workload)
 
 fail() { echo "FAIL pass-end stall: $*"; exit 1; }
 
@@ -79,6 +84,7 @@ fi
 # -----------------------------------------------------------------------------
 
 status=0
+short=0
 for run in "${runs[@]}"; do
   log=$out/$run.log
   grep -q '^BENCH PASS' "$log" || { echo "FAIL $run: no BENCH PASS in $log"; status=1; continue; }
@@ -99,10 +105,20 @@ for run in "${runs[@]}"; do
   if [ "$best" -lt 0 ]; then
     echo "FAIL $run: unparsed probe line in $log"; status=1
   elif [ "$best" -lt "$least" ]; then
-    echo "FAIL $run: $best stalls across a pass end, $least wanted"; status=1
+    echo "FAIL $run: $best stalls across a pass end, $least wanted"; status=1; short=1
   else
     echo "PASS $run: $best stalls across a pass end in one engine"
   fi
 done
+
+# The workload must pass the bench and fail the probe on its stall count alone
+if [ $bad -eq 1 ]; then
+  log=$out/workload.log
+  grep -q '^BENCH PASS' "$log" || fail "bad: the workload did not pass the bench, see $log"
+  [ "$status" -eq 1 ] || fail "bad: the workload passed the probe"
+  [ "$short" -eq 1 ] || fail "bad: the probe failed the workload for another reason"
+  echo "pass-end stall bad: PASS, the workload shows no stall across a pass end"
+  exit 0
+fi
 [ "$status" -eq 0 ] && echo "pass-end stall: PASS" || echo "pass-end stall: FAIL"
 exit "$status"

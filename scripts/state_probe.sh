@@ -3,12 +3,23 @@
 # state_probe.sh
 # Workload run with the state SRAM probe bound in
 # =============================================================================
+# Usage: scripts/state_probe.sh [--bad] [DIR]
+#
+# --bad holds the workload to a limit of 50%, under the design's load, which
+# the probe must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+bad=0
+if [ "${1:-}" = --bad ]; then
+  bad=1
+  shift
+fi
 out=${1:-build/state_probe}
+[ $bad -eq 0 ] || out=${1:-build/state_probe_bad}
 # Busiest share of a 64-cycle round in the despread, percent (specification, section 3.1)
 limit=${LIMIT:-75}
+[ $bad -eq 0 ] || limit=50
 probe=scripts/state_probe.sv
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -50,6 +61,7 @@ grep "^FIGURE block_cycles\|^PROBE state" "$out/workload.log"
 
 engines=$(grep -c '^PROBE state .* busiest_64 ' "$out/workload.log" || true)
 [ "$engines" -eq 4 ] || fail "$engines engines reported, 4 expected"
+status=0
 awk -v limit="$limit" '
   /^PROBE state .* busiest_64 / {
     for (i = 1; i < NF; i++) if ($i == "busiest_64") share = 100 * $(i + 1) / 64
@@ -58,5 +70,12 @@ awk -v limit="$limit" '
   END {
     printf "busiest 64 cycles of a despread: %.1f%% of cycles, limit %d%%\n", worst, limit
     exit (worst < limit) ? 0 : 1
-  }' "$out/workload.log" || fail "state SRAM load at or over ${limit}%"
+  }' "$out/workload.log" || status=1
+
+if [ $bad -eq 1 ]; then
+  [ $status -eq 1 ] || fail "bad: the load passed a limit of ${limit}%"
+  echo "state probe bad: PASS, the load fails a limit of ${limit}%"
+  exit 0
+fi
+[ $status -eq 0 ] || fail "state SRAM load at or over ${limit}%"
 echo "state probe: log $out/workload.log"

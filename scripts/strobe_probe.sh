@@ -3,14 +3,26 @@
 # strobe_probe.sh
 # Bench runs with the strobe bookkeeping probe bound in
 # =============================================================================
+# Usage: scripts/strobe_probe.sh [--bad] [RUN ...]
+#
+# --bad runs strobe_idle on a copy of the RTL whose set gate also needs the
+# busy flag, which the probe must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+bad=0
+if [ "${1:-}" = --bad ]; then
+  bad=1
+  shift
+fi
 out=${OUT:-build/strobe_probe}
+[ $bad -eq 0 ] || out=${OUT:-build/strobe_probe_bad}
 probe=scripts/strobe_probe.sv
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cases=$out/cases
-if [ $# -gt 0 ]; then
+if [ $bad -eq 1 ]; then
+  runs=("+cases=$cases +test=strobe_idle")
+elif [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=("+test=reset_core" "+test=reset_core +pending_access"
@@ -42,6 +54,15 @@ lines = ["-DFUNCTIONAL", "tb/sg13g2_slgcp_1.sv", *map(str, models), probe,
 pathlib.Path(listing).write_text("\n".join(lines) + "\n")
 PY
 
+# Bad copy: the set bookkeeping is clocked only in a pass, so idle strobes miss it
+if [ $bad -eq 1 ]; then
+  sed 's/assign set_enable = ctl_strobe || !rst_n;/assign set_enable = (ctl_strobe \&\& pass_busy) || !rst_n;/' \
+    rtl/eng_cfg.sv > "$out/eng_cfg.sv"
+  cmp -s rtl/eng_cfg.sv "$out/eng_cfg.sv" && fail "the bad copy of rtl/eng_cfg.sv is unchanged"
+  sed -i "s|^rtl/eng_cfg.sv$|$out/eng_cfg.sv|" "$out/sources.f"
+  grep -q "^$out/eng_cfg.sv$" "$out/sources.f" || fail "design.json lists no rtl/eng_cfg.sv"
+fi
+
 # Case with a commit, none, then a changed commit after a core reset
 python3 scripts/strobe_case.py "$cases" > "$out/case.log" 2>&1 || { cat "$out/case.log"; fail "case not written"; }
 
@@ -50,6 +71,21 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
   --top-module eddy_pic_tb -o bench --Mdir "$out/obj" -j "${JOBS:-4}" \
   -f "$out/sources.f" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build failed"; }
+
+# Bad copy: the idle strobes must show mismatches
+if [ $bad -eq 1 ]; then
+  run=${runs[0]}
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g' -e 's|/|_|g')
+  log="$out/run.$name.log"
+  # shellcheck disable=SC2086
+  "$out/obj/bench" +verilator+seed+1 $run +period_ns=8.138 > "$log" 2>&1 || true
+  engines=$(grep -c '^PROBE strobe .* strobes ' "$log" || true)
+  [ "$engines" -eq 4 ] || fail "bad copy: $engines engines reported, 4 expected, see $log"
+  mismatches=$(awk '/^PROBE strobe .* strobes /{for(i=1;i<NF;i++) if($i=="mismatches") s+=$(i+1)} END{print s+0}' "$log")
+  [ "$mismatches" -gt 0 ] || fail "the copy whose set gate needs the busy flag gave no mismatch"
+  echo "strobe probe bad: PASS, $mismatches mismatches after idle strobes; $(grep -m1 '^BENCH' "$log" || echo 'no bench verdict')"
+  exit 0
+fi
 
 # Runs
 found=0
