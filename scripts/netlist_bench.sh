@@ -4,7 +4,7 @@
 # Top-level testbench on the routed netlists
 # ==============================================================================
 # Usage: scripts/netlist_bench.sh [--top FILE] [--engine FILE] [--cases DIR]
-#                                 [--out DIR] [--jobs N] [--bad] [RUN ...]
+#                                 [--out DIR] [--jobs N] [--bad] [--build-only] [RUN ...]
 #
 # --top and --engine give the routed netlists (default build/eddy_pic/final.v
 # and build/eddy_engine/final.v, or TOP_NETLIST and ENGINE_NETLIST), --cases
@@ -14,6 +14,9 @@
 # them all); the default is workload. --bad adds the workload on a copy of
 # its case with one expected symbol word changed, which must fail.
 # BENCH_EXTRA_FILES names probe files that are compiled in with the bench.
+# BENCH_FILE and BENCH_TOP replace the testbench (tb/eddy_pic_tb.sv,
+# eddy_pic_tb), and --build-only stops once it is built, for a testbench that
+# its own script runs.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -25,7 +28,10 @@ cases=${BENCH_CASES:-tests/cases}
 out=build/netlist_bench
 jobs=4
 bad=0
+build_only=0
 selected=()
+bench_file=${BENCH_FILE:-tb/eddy_pic_tb.sv}
+bench_top=${BENCH_TOP:-eddy_pic_tb}
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -35,7 +41,8 @@ while [ $# -gt 0 ]; do
     --out)     out=$2; shift ;;
     --jobs)    jobs=$2; shift ;;
     --bad)     bad=1 ;;
-    -h|--help) sed -n 6,15p "$0"; exit 0 ;;
+    --build-only) build_only=1 ;;
+    -h|--help) sed -n 6,19p "$0"; exit 0 ;;
     -*)        echo "unknown option $1" >&2; exit 2 ;;
     *)         selected+=("$1") ;;
   esac
@@ -152,7 +159,7 @@ sram_files+=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "tb/sg13g2_slgcp_1.sv"
   printf "%s\n" "${sram_files[@]}" "${netlists[@]}"
   for extra in ${BENCH_EXTRA_FILES:-}; do echo "$extra"; done
-  echo "tb/eddy_pic_tb.sv"
+  echo "$bench_file"
 } > "$out/sources.f"
 
 # ------------------------------------------------------------------------------
@@ -164,7 +171,7 @@ build_flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
              -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
              --x-assign unique --x-initial unique
              -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
-             --top-module eddy_pic_tb -o bench)
+             --top-module "$bench_top" -o bench)
 
 # An unchanged build is reused
 stamp=$( { cat "$out/sources.f"; sha256sum $(cat "$out/sources.f" | grep -v '^-'); \
@@ -174,13 +181,14 @@ if [ -x "$out/obj/bench" ] && [ "$(cat "$out/build.stamp" 2>/dev/null)" = "$stam
   echo "build: reused, inputs unchanged"
 else
   rm -rf "$out/obj" "$out/build.stamp"
-  echo "building eddy_pic_tb on the netlists with Verilator"
+  echo "building $bench_top on the netlists with Verilator"
   verilator "${build_flags[@]}" -j "$jobs" --Mdir "$out/obj" -f "$out/sources.f" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "simulator build"; }
   [ -x "$out/obj/bench" ] || fail "the build wrote no bench"
   echo "$stamp" > "$out/build.stamp"
   echo "build: $((SECONDS - start)) s"
 fi
+[ $build_only -eq 0 ] || exit 0
 
 # ------------------------------------------------------------------------------
 # Runs
