@@ -221,18 +221,25 @@ The test command, which CI runs through `.ci/run`, is
     scripts/ci.sh
 
 It runs the model's tests, holds the committed cases to a fresh generation,
+and runs the four-state reset check. It then runs the checks inside the
+design on the RTL: the top's and the engine's gate checkers, the strobe,
+state and pass-end probes and the register crossing probe. Each is a step
+of its own, and so is its deliberate miss, which must fail. These steps
+take one core each and run side by side on `CI_CORES` cores. After them it
 runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
 equivalence proof and floorplan check, and runs `signoff run --early` on
-both levels. It ends with a line of passed and failed steps. Other commands:
+both levels. A step that cannot run fails. It ends with a line of passed
+and failed steps. Other commands:
 
 | Command | What it does |
 |---|---|
 | `tb/run_bench.sh` | every bench run in Verilator (`--simulator` for the four-state simulator) |
-| `tb/run_engine_tb.sh` | the engine alone against the model's engine vectors |
+| `tb/run_engine_tb.sh` | the engine alone against the model's engine vectors, with the engine's gate checks bound in (`--bad` on a ring gate without its drain term, which must fail) |
 | `tb/run_top_unit_tb.sh` | solver, residual update and register crossing of the top |
-| `tb/run_gate_checks.sh` | every bench run with the top's clock gate checks bound in (`tb/run_bench.sh --check`), then a copy with a deliberate miss |
+| `tb/run_gate_checks.sh` | every bench run with the top's clock gate checks bound in (`tb/run_bench.sh --check`), then a copy with a deliberate miss (`--good` or `--bad` for one part) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `python3 tests/gen_crossing.py` | regenerates `tests/cases/crossing` |
 | `python3 model/review.py` | the design-review demonstrations on the model |
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own scripts |
@@ -246,7 +253,8 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
-| `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036) |
+| `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036; `--bad` holds it to 50%, which must fail) |
 | `scripts/clock_slew.sh` | the slew at every clock-tree pin of both layouts in every mode and corner, failing over 0.25 ns; part of `make signoff` |
-| `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists) |
-| `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model |
+| `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists; `--bad` runs the workload, which has none and must fail) |
+| `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model (`--bad` on a set gate that needs the busy flag, which must fail) |
+| `scripts/crossing_probe.sh` | register writes at the crossing's fastest phase against a commit's copy, with a scan of every `cfg_clk` phase, checked through the symbols and read-backs of `tests/cases/crossing` (`--netlist` on the routed netlists; `--bad` on a copy stretched to about 32 cycles, which must fail) |
