@@ -411,12 +411,12 @@ Q2     The input of the ``cfg_clk`` root buffer reads   serious   The trees are 
        clock-path limit, and the capture and shift                reads 0.055 ns (7.1). Every clock-tree pin is       ns; run 037. The top's trunk buffer
        modes and the fast corner were never measured.             measured in every mode at every corner, and ``make  ``clkbuf_2_0_0_clk`` at 0.307 ns is still
                                                                   signoff`` fails on any pin over 0.25 ns.            listed in signoff/pending.
-Q3     A register write that arrives during the commit  minor     None needed as built. The copy ends within 8        run 036 (copy length). No bench run drives the
-       copy (up to 16 cycles in the changed                       cycles of the ``COMMIT`` write, fewer than the 14   fastest phase of the crossing, so this rests
-       specification) can be held, and a read-back can            cycles of the shortest gap, so no access meets a    on the crossing's timing.
-       return the old value. The shortest gap between             copy in progress (5.6, interface 3.5).
-       two register accesses across the crossing is
-       about 113 ns (14 core cycles).
+Q3     A register write that arrives during the commit  minor     None needed as built. The copy ends within 8        ``scripts/crossing_probe.sh``: the shortest gap
+       copy (up to 16 cycles in the changed                       cycles of the ``COMMIT`` write, fewer than the 14   over every ``cfg_clk`` phase is 17 cycles, and
+       specification) can be held, and a read-back can            cycles of the shortest gap, so no access meets a    writes at that gap after a ``COMMIT``, with the
+       return the old value. The shortest gap between             copy in progress (5.6, interface 3.5).              strobe inside the copy, are read back and the
+       two register accesses across the crossing is                                                                   sets before and after them give every symbol
+       about 113 ns (14 core cycles).                                                                                 bit-exact. A copy of about 32 cycles fails it.
 Q4     At F = 8 the specification cannot show that a    minor     The preload of the respread's code states adds 4    ``FIGURE block_cycles`` 5,333 in the workload,
        period stays within the locked cases'                      cycles on the respread path. The cycle table's      5 under 5,338, and the ``PERIOD_MAX`` check of
        ``PERIOD_MAX`` of 5,338 cycles.                            bound at F = 8 is 5,346 because it counts each row  every locked case
