@@ -69,10 +69,10 @@ lines = ["-DFUNCTIONAL", "tb/sg13g2_slgcp_1.sv", *map(str, models), *top["files"
 pathlib.Path(listing).write_text("\n".join(lines) + "\n")
 PY
 
-  # Bad copy: the copy advances one word in eight cycles, so the write after
-  # the strobe reaches the words not yet copied
+  # Bad copy: the copy asks for the state SRAM once in eight cycles, so its
+  # last word is written after the write that follows the strobe
   if [ "$mode" = bad ]; then
-    perl -0pe 's/(  always_ff \@\(posedge copy_clk or negedge rst_n\) begin)/  logic [2:0] copy_pace;\n  always_ff \@(posedge clk) copy_pace <= copy_pace + 3\x27d1;\n\n$1/; s/end else if \(copy_gnt\) begin/end else if (copy_gnt \&\& copy_pace == 3\x27d7) begin/' \
+    perl -0pe 's/(  always_ff \@\(posedge copy_clk or negedge rst_n\) begin)/  logic [2:0] copy_pace;\n  always_ff \@(posedge clk) copy_pace <= copy_pace + 3\x27d1;\n\n$1/; s/assign copy_req   = copy_busy;/assign copy_req   = copy_busy \&\& copy_pace == 3\x27d7;/' \
       rtl/eng_cfg.sv > "$out/eng_cfg.sv"
     [ "$(diff rtl/eng_cfg.sv "$out/eng_cfg.sv" | grep -c '^>')" -eq 4 ] || fail "the bad copy of rtl/eng_cfg.sv is not as meant"
     sed -i "s|^rtl/eng_cfg.sv$|$out/eng_cfg.sv|" "$out/sources.f"
@@ -105,11 +105,13 @@ grep "^PROBE crossing \(fastest\|pair\|strobe\)\|^FIGURE\|^CROSSING\|^ERROR" "$l
 
 if [ "$mode" = bad ]; then
   grep -q "^CROSSING PASS" "$log" && fail "bad: the copy stretched past the write passed"
-  # The first error must come after the first pair, and the copy must still
-  # have been running when a pair's write arrived
-  first=$(grep -m1 "^ERROR" "$log" || true)
-  block=$(sed -n 's/.*symbol of user [0-9]* block \([0-9]*\) differs.*/\1/p' <<< "$first")
-  [ -n "$block" ] && [ "$block" -ge 4 ] || fail "bad: the first error is not a symbol after the first pair: $first"
+  # The run must be clean up to the first pair and fail on a symbol after
+  # it, and the copy must still have been running when a pair's write arrived
+  first=$(grep -m1 -n "^ERROR" "$log" || true)
+  pair=$(grep -m1 -n "^PROBE crossing pair 0 " "$log" | cut -d: -f1)
+  [ -n "$pair" ] || fail "bad: no pair was driven, see $log"
+  [ -n "$first" ] && [ "${first%%:*}" -gt "$pair" ] || fail "bad: an error came before the first pair: $first"
+  grep -q "symbol of user [0-9]* block [0-9]* differs" <<< "$first" || fail "bad: the first error is not a symbol: $first"
   late=$(awk '/^PROBE crossing pair / && $12 != "-" && $12 + 0 >= $8 + 0 { n++ } END { print n + 0 }' "$log")
   [ "$late" -gt 0 ] || fail "bad: no pair met a copy still running, see $log"
   echo "crossing probe bad: PASS, $(grep -m1 '^CROSSING FAIL' "$log")"

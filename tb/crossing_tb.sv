@@ -82,24 +82,58 @@ module crossing_tb;
   logic [56:0] scan_in;
   logic [56:0] scan_out;
 
+  // Inputs change 0.1 ns after the edge that drives them, as a register
+  // would. A nonblocking assignment at the edge itself races against the
+  // design's flops in Verilator, which could take cfg_req one cfg_clk edge
+  // early. The routed netlist's shell adds the same delay.
+`ifdef NETLIST
+  localparam real INPUT_DELAY_NS = 0.0;
+`else
+  localparam real INPUT_DELAY_NS = 0.1;
+`endif
+
+  logic        rst_n_pin;
+  logic        cfg_rst_n_pin;
+  logic [63:0] smp_data_pin;
+  logic        smp_valid_pin;
+  logic        smp_block_pin;
+  logic        sym_ready_pin;
+  logic        cfg_req_pin;
+  logic        cfg_we_pin;
+  logic [11:0] cfg_addr_pin;
+  logic [31:0] cfg_wdata_pin;
+  logic        test_mode_pin;
+
+  assign #(INPUT_DELAY_NS) rst_n_pin     = rst_n;
+  assign #(INPUT_DELAY_NS) cfg_rst_n_pin = cfg_rst_n;
+  assign #(INPUT_DELAY_NS) smp_data_pin  = smp_data;
+  assign #(INPUT_DELAY_NS) smp_valid_pin = smp_valid;
+  assign #(INPUT_DELAY_NS) smp_block_pin = smp_block;
+  assign #(INPUT_DELAY_NS) sym_ready_pin = sym_ready;
+  assign #(INPUT_DELAY_NS) cfg_req_pin   = cfg_req;
+  assign #(INPUT_DELAY_NS) cfg_we_pin    = cfg_we;
+  assign #(INPUT_DELAY_NS) cfg_addr_pin  = cfg_addr;
+  assign #(INPUT_DELAY_NS) cfg_wdata_pin = cfg_wdata;
+  assign #(INPUT_DELAY_NS) test_mode_pin = test_mode;
+
   eddy_pic dut (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_pin),
     .cfg_clk   (cfg_clk),
-    .cfg_rst_n (cfg_rst_n),
-    .smp_data  (smp_data),
-    .smp_valid (smp_valid),
-    .smp_block (smp_block),
+    .cfg_rst_n (cfg_rst_n_pin),
+    .smp_data  (smp_data_pin),
+    .smp_valid (smp_valid_pin),
+    .smp_block (smp_block_pin),
     .sym_data  (sym_data),
     .sym_valid (sym_valid),
-    .sym_ready (sym_ready),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
+    .sym_ready (sym_ready_pin),
+    .cfg_req   (cfg_req_pin),
+    .cfg_we    (cfg_we_pin),
+    .cfg_addr  (cfg_addr_pin),
+    .cfg_wdata (cfg_wdata_pin),
     .cfg_ack   (cfg_ack),
     .cfg_rdata (cfg_rdata),
-    .test_mode (test_mode),
+    .test_mode (test_mode_pin),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
