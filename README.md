@@ -45,6 +45,11 @@ engine outline and the die again from the smaller engine (run 039).
 - **Bench.** The locked bench of release 1.0.1 passes unchanged on the RTL
   and on the routed netlists at 5,333 cycles a block, bank latency 5,
   spread 0. The cases hold a period to 5,338 cycles, so 5 cycles are left.
+- **Register crossing.** Over every `cfg_clk` phase, two register
+  accesses reach an engine at least 17 cycles apart, against the 8 of a
+  commit's copy. Writes at that spacing after a `COMMIT` are neither lost
+  nor mixed into the copied set, on the RTL and on the routed netlists
+  (`scripts/crossing_probe.sh`; design review, finding Q3).
 - Open weaknesses:
   - The top's mutant draw misses both bars, as said above. The engines'
     gating enables and new registers, drawn at the top, change only power
@@ -52,12 +57,9 @@ engine outline and the die again from the smaller engine (run 039).
     the whole top. A draw that keeps the engine's modules out caught 12 of
     20 control mutants, so it was not kept (run 039, section 39.5).
   - The engine's placed cells are 131 over the target (run 038).
-  - The gate checkers, the strobe probe and the pass-end probe run outside
-    sign-off and CI, because sign-off's mutant draws flatten the engine
-    (verification plan, section 4).
-  - A commit's copy into the state SRAM relies on the register crossing's
-    spacing of at least 14 cycles against the copy's 8; no bench case drives
-    the fastest crossing phase (design review, finding Q3).
+  - The gate checkers and the probes run outside sign-off, because
+    sign-off's mutant draws flatten the engine. CI runs them on the RTL,
+    each beside its deliberate miss (verification plan, section 4).
   - The top's DRC and LVS see each engine only by its abstract's straps and
     pins, so the merged GDS was never checked flat (run 032).
   - Density was never checked, since neither level has metal fill.
