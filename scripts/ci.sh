@@ -103,6 +103,9 @@ launch engine_gate_checks_bad env JOBS=1 tb/run_engine_tb.sh --bad
 collect
 echo "=== checks inside the design: $((SECONDS - start)) s on $cores cores"
 
+# Each build leaves 150 MB of precompiled headers that nothing reads again
+find build -path '*/obj/*.gch' -delete
+
 # ------------------------------------------------------------------------------
 # Sign-off: lock, design and bench at both levels
 # ------------------------------------------------------------------------------
