@@ -45,6 +45,11 @@ engine outline and the die again from the smaller engine (run 039).
 - **Bench.** The locked bench of release 1.0.1 passes unchanged on the RTL
   and on the routed netlists at 5,333 cycles a block, bank latency 5,
   spread 0. The cases hold a period to 5,338 cycles, so 5 cycles are left.
+- **Register crossing.** Over every `cfg_clk` phase, two register
+  accesses reach an engine at least 17 cycles apart, against the 8 of a
+  commit's copy. Writes at that spacing after a `COMMIT` are neither lost
+  nor mixed into the copied set, on the RTL and on the routed netlists
+  (`scripts/crossing_probe.sh`; design review, finding Q3).
 - Open weaknesses:
   - The top's mutant draw misses both bars, as said above. The engines'
     gating enables and new registers, drawn at the top, change only power
@@ -52,12 +57,9 @@ engine outline and the die again from the smaller engine (run 039).
     the whole top. A draw that keeps the engine's modules out caught 12 of
     20 control mutants, so it was not kept (run 039, section 39.5).
   - The engine's placed cells are 131 over the target (run 038).
-  - The gate checkers, the strobe probe and the pass-end probe run outside
-    sign-off and CI, because sign-off's mutant draws flatten the engine
-    (verification plan, section 4).
-  - A commit's copy into the state SRAM relies on the register crossing's
-    spacing of at least 14 cycles against the copy's 8; no bench case drives
-    the fastest crossing phase (design review, finding Q3).
+  - The gate checkers and the probes run outside sign-off, because
+    sign-off's mutant draws flatten the engine. CI runs them on the RTL,
+    each beside its deliberate miss (verification plan, section 4).
   - The top's DRC and LVS see each engine only by its abstract's straps and
     pins, so the merged GDS was never checked flat (run 032).
   - Density was never checked, since neither level has metal fill.
@@ -226,18 +228,25 @@ The test command, which CI runs through `.ci/run`, is
     scripts/ci.sh
 
 It runs the model's tests, holds the committed cases to a fresh generation,
+and runs the four-state reset check. It then runs the checks inside the
+design on the RTL: the top's and the engine's gate checkers, the strobe,
+state and pass-end probes and the register crossing probe. Each is a step
+of its own, and so is its deliberate miss, which must fail. These steps
+take one core each and run side by side on `CI_CORES` cores. After them it
 runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
 equivalence proof and floorplan check, and runs `signoff run --early` on
-both levels. It ends with a line of passed and failed steps. Other commands:
+both levels. A step that cannot run fails. It ends with a line of passed
+and failed steps. Other commands:
 
 | Command | What it does |
 |---|---|
 | `tb/run_bench.sh` | every bench run in Verilator (`--simulator` for the four-state simulator) |
-| `tb/run_engine_tb.sh` | the engine alone against the model's engine vectors |
+| `tb/run_engine_tb.sh` | the engine alone against the model's engine vectors, with the engine's gate checks bound in (`--bad` on a ring gate without its drain term, which must fail) |
 | `tb/run_top_unit_tb.sh` | solver, residual update and register crossing of the top |
-| `tb/run_gate_checks.sh` | every bench run with the top's clock gate checks bound in (`tb/run_bench.sh --check`), then a copy with a deliberate miss |
+| `tb/run_gate_checks.sh` | every bench run with the top's clock gate checks bound in (`tb/run_bench.sh --check`), then a copy with a deliberate miss (`--good` or `--bad` for one part) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `python3 tests/gen_crossing.py` | regenerates `tests/cases/crossing` |
 | `python3 model/review.py` | the design-review demonstrations on the model |
 | `make place-engine`, `make place-top` | the layout flow through detailed placement |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own scripts |
@@ -251,8 +260,9 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
-| `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036) |
+| `scripts/state_probe.sh` | the state SRAM's busiest load in a despread of the workload and the preload's length, failing at 75% (run 036; `--bad` holds it to 50%, which must fail) |
 | `scripts/clock_slew.sh` | the slew at every clock-tree pin of both layouts in every mode and corner, failing over 0.25 ns; part of `make signoff` |
-| `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists) |
-| `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model |
+| `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists; `--bad` runs the workload, which has none and must fail) |
+| `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model (`--bad` on a set gate that needs the busy flag, which must fail) |
+| `scripts/crossing_probe.sh` | register writes at the crossing's fastest phase against a commit's copy, with a scan of every `cfg_clk` phase, checked through the symbols and read-backs of `tests/cases/crossing` (`--netlist` on the routed netlists; `--bad` on a copy stretched to about 32 cycles, which must fail) |
 | `scripts/mutant_ports.sh PATCH` | every bench run on the RTL and on a copy with a hand-made mutant from `tests/cases/mutants/`, comparing the outputs of the top and the engines in every cycle |
