@@ -378,6 +378,26 @@ def r5_slot():
     return sc
 
 
+@case
+def r5_rate():
+    """The slot case with engine 1 full, for periods at sample spacings below 16 cycles."""
+    sc = ch.Scenario('r5_rate', blocks=12, noise_power=2.0, seed=110)
+    rng = np.random.default_rng(10)
+    numbers = codes(rng, 3)
+    sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
+            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
+    sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
+            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
+    sc.user(0, 1, 1, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
+
+    # Eight fingers on engine 1, the first at delay 0, which gives the longest drain tail
+    extra = codes(rng, 2)
+    sc.user(1, 0, 1, sf=8, code=extra[0], beta=32, paths=paths(rng, (0, 6, 17, 40), 5.0))
+    sc.user(1, 1, 1, sf=64, code=extra[1], beta=32, paths=paths(rng, (100, 103, 130, 255), 5.0))
+    sc.schedule()
+    return sc
+
+
 # =============================================================================
 # Writer
 # =============================================================================
