@@ -21,27 +21,28 @@ module rate_probe (
   input logic [2:0]  head_bank
 );
 
-  longint cycle;
-  longint pass_start;
-  longint despread_end;
-  longint respread_end;
-  int     beats_in_respread;
-  int     beats_after;
-  int     writes_in_respread;
-  int     writes_after;
-  int     lost_in_respread;
-  int     lost_after;
-  logic   respread_seen;
-  logic   in_pass;
-  logic   pass_b;
-  logic   period_done;
+  longint      cycle;
+  longint      pass_start;
+  longint      despread_end;
+  longint      respread_end;
+  int          beats_in_respread;
+  int          beats_after;
+  int          writes_in_respread;
+  int          writes_after;
+  int          lost_in_respread;
+  int          lost_after;
+  logic        respread_seen;
+  logic        in_pass;
+  logic        pass_b;
+  logic        period_done;
+  logic [11:0] period_ended;
 
   // A pass can end and the next start in one cycle, so the end is taken first
   always @(posedge clk) begin
     cycle++;
 
     // PERIOD_LAST loads in the cycle of the period's end
-    if (period_done) $display("PROBE period %0d last %0d", period, period_last);
+    if (period_done) $display("PROBE period %0d last %0d", period_ended, period_last);
     period_done = 1'b0;
 
     if (!rst_n) begin
@@ -70,7 +71,8 @@ module rate_probe (
                    respread_end < 0 ? -1 : respread_end - pass_start,
                    beats_in_respread, beats_after, writes_in_respread, writes_after,
                    lost_in_respread, lost_after);
-          period_done = pass_b;
+          period_done  = pass_b;
+          period_ended = period;
         end
       end
       if (start_a || start_b) begin
