@@ -101,10 +101,10 @@ pass                                  2,669        2,678        2,696
 
 The despread path and the respread do not move with the spacing. Only the
 drain tail grows. The residual update reads and writes the banks that the
-top owns in each cycle, the same banks in which the sample FIFO writes, and
-a sample write goes first (``top_resid`` read issue, ``top_smp`` bank write
-issue). Every sample in the pass therefore has a chance to hold back a
-read. The pass grows by about one cycle for each read held back, 27 cycles
+top owns in each cycle, the same banks in which the sample FIFO writes. A
+residual write goes ahead of a sample write, but a sample write goes ahead
+of a residual read to the same bank (``top_smp`` and ``top_resid``, read
+issue), so the more samples a pass takes in, the more of its reads wait. The pass grows by about one cycle for each read held back, 27 cycles
 for 24 more reads at 8 cycles than at 16. The table's drain tail row (340
 cycles and the 25-cycle flush) was measured at the real rate and covers the
 16-cycle tail of 354 cycles. It does not cover the tail at faster rates.
