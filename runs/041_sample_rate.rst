@@ -40,7 +40,9 @@ end of the respread, the drain beats taken before and after it, the sample
 writes and the residual reads that a sample write held back, and
 ``PERIOD_LAST`` at the end of every period.
 
-The due-time run repeats the figures of the earlier run exactly.
+The due-time run repeats the figures of the earlier run exactly, although
+the earlier case's codes and channel gains differ from those of
+``r5_rate`` (its sample, register and symbol files are not the same).
 
 .. code-block:: text
 
