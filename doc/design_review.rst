@@ -554,17 +554,24 @@ the die and channel sizes.
 5 Findings of verification after release 1.1
 ============================================
 
-The following finding came from a measurement of the period against the
-sample spacing (run 041). It is listed in the form of section 1.
+The following findings came from a measurement of the period against the
+sample spacing (run 042). They are listed in the form of section 1.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
 =====  ===============================================  ========  ==================================================  ==============================================
 Q10    ``r5_rate`` with the due-time check, whose       minor     None to the RTL. At the real rate the longest       ``scripts/sample_rate.sh`` on ``r5_rate``
-       samples come about 10.3 cycles apart in                    period is 5,333 cycles, so the block rate is met.   (run 041): 5,333 at most over the eight slot
+       samples come about 10.3 cycles apart in                    period is 5,333 cycles, so the block rate is met.   (run 042): 5,333 at most over the eight slot
        periods 4 and 6, takes 5,376 and 5,385 cycles,             A sample write goes ahead of a residual read to     phases at 16 cycles, 5,390 at 8 cycles with
        above the table's 5,346 and the locked bound               the same bank, which lengthens the drain tail       ``STATUS.overrun`` set. No bound is held at
-       of 5,338. The cycle table does not say at                  when samples come faster. Section 3 is to state     spacings under 16 cycles.
+       of 5,338. The cycle table does not say at                  when samples come faster. Section 3 now states      spacings under 16 cycles.
        which sample rate it holds.                                that the table holds at one sample every 16
                                                                   cycles.
+Q11    ``r5_rate`` at 8 or 9 cycles a sample: blocks    minor     None in release 1.1.1. The specification is to      run 042, section 42.5 (periods 4 and 9 missing
+       come faster than a period runs, and a period               say what happens to a waiting period once this      at 8 cycles, period 8 at 9 cycles); not
+       that falls due while an earlier one waits                  is analysed.                                        analysed further
+       replaces it in ``top_seq``, so that block's
+       symbols are never sent. Section 2.1 says only
+       that a late period starts when the running
+       one ends.
 =====  ===============================================  ========  ==================================================  ==============================================

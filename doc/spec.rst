@@ -219,6 +219,12 @@ period, two passes                                  5,346     7,576     8,154   
 margin against 8,192 cycles                         34.7%     7.5%      0.5%      -6.6%
 ==================================================  ========  ========  ========  ========
 
+The table holds with samples at the real rate, one every 16 cycles.
+Sample writes take the top's bank slots ahead of the drain's residual
+reads, so samples that arrive faster lengthen the drain tail. At the
+8-cycle spacing that the interface allows, a period at F = 8 took up to
+5,390 cycles in run 042.
+
 The design meets the block rate up to F = 13, with 38 cycles to spare at
 that size. At F = 14 the period would run 540 cycles over, so that size is
 not offered. ``FINGERS`` is 8, where the respread path is the longer one.

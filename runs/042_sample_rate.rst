@@ -1,5 +1,5 @@
 =====================================
-041 Sample rate and the cycle table
+042 Sample rate and the cycle table
 =====================================
 
 The cycle table gives a period of 5,346 cycles at F = 8 (Eddy-PIC
@@ -18,7 +18,7 @@ lengthen the drain tail only, up to 5,390 cycles a period at 8 cycles a
 sample. The table is missing the sample rate at which it holds. This is a
 gap in the specification, not a fault of the design.
 
-41.1 Case and command
+42.1 Case and command
 =====================
 
 ``r5_rate`` (``model/gen_cases.py``, committed in ``tests/cases/r5_rate``)
@@ -52,7 +52,7 @@ the earlier case's codes and channel gains differ from those of
    period 6 took 5385 cycles, STATUS.overrun 1, PERIOD_MAX 5385
    BENCH FAIL: PERIOD_MAX is 5385, above the bound of 5338
 
-41.2 Periods against the sample spacing
+42.2 Periods against the sample spacing
 =======================================
 
 The longest ``PERIOD_LAST`` of each run is listed in the following table.
@@ -79,7 +79,7 @@ the eight lead values give 5,331 or 5,333. At 8 cycles the overrun is set as
 specified (Eddy-PIC specification, section 2.1), the final ``STATUS`` reads
 ``0x00000004`` and no sample is lost (``STATUS.fifo_overflow`` is 0).
 
-41.3 Cause
+42.3 Cause
 ==========
 
 The paths of one pass A at three spacings are listed in the following
@@ -111,7 +111,7 @@ for 24 more reads at 8 cycles than at 16. The table's drain tail row (340
 cycles and the 25-cycle flush) was measured at the real rate and covers the
 16-cycle tail of 354 cycles. It does not cover the tail at faster rates.
 
-41.4 Conclusion and proposed wording
+42.4 Conclusion and proposed wording
 ====================================
 
 The block rate is stated for the real rate. There, the longest period is
@@ -127,9 +127,9 @@ specification, after the table.
    Sample writes take the top's bank slots ahead of the drain's residual
    reads, so samples that arrive faster lengthen the drain tail, and at the
    8-cycle spacing that the interface allows a period at F = 8 can take up
-   to 5,390 cycles (run 041).
+   to 5,390 cycles (run 042).
 
-41.5 Open points
+42.5 Open points
 ================
 
 At 8 and 9 cycles a sample some periods never run. At 8 cycles periods 4
