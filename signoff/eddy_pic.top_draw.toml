@@ -12,57 +12,12 @@ include = ["signoff/eddy_pic.limits.toml", "signoff/eddy_pic.base.toml"]
 extra_rules = false
 
 # ------------------------------------------------------------------------------
-# Engine modules
+# Engine
 # ------------------------------------------------------------------------------
+
+# Its submodules go with it: sign-off counts no instance of them once the
+# engine is kept
 
 [[mutants.keep]]
 module = "eddy_engine"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_cfg"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_chest"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_code"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_combine"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_despread"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_respread"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_ring"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_seq"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_state"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eng_weight"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eddy_sram_ring"
-reason = "drawn by the engine's own sign-off"
-
-[[mutants.keep]]
-module = "eddy_sram_state"
 reason = "drawn by the engine's own sign-off"
