@@ -8,5 +8,6 @@ THREADS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/merged_drc.mk
 
 .DEFAULT_GOAL := place-engine
