@@ -218,6 +218,8 @@ def read_summary(path, expected=None):
 # may show there too; only the new place is judged.
 GAP_UM = 0.10
 REACH_UM = 40.0
+WIDTH_UM = 0.20
+LENGTH_UM = (1.0, 10.0)
 
 
 def damage(args):
@@ -266,6 +268,7 @@ def box_um(box, dbu):
 def try_edge(top, metal2, outline, edge, gap, reach):
     import klayout.db as db
 
+    dbu = top.layout().dbu
     left, bottom, right, top_y = outline.left, outline.bottom, outline.right, outline.top
     if edge == "east":
         outside, inside = db.Box(right, bottom, right + reach, top_y), db.Box(right - reach, bottom, right, top_y)
@@ -280,7 +283,10 @@ def try_edge(top, metal2, outline, edge, gap, reach):
     own_inside = db.Region([shape.polygon for shape in top.shapes(metal2).each_touching(inside)])
     engine_wires = (db.Region(top.begin_shapes_rec_touching(metal2, inside)) - own_inside).merged().rectangles()
     pieces = [shape for shape in top.shapes(metal2).each_overlapping(outside)
-              if shape.polygon.is_box() and not outline.overlaps(shape.bbox())]
+              if shape.polygon.is_box() and not outline.overlaps(shape.bbox())
+              and min(shape.bbox().width(), shape.bbox().height()) >= WIDTH_UM / dbu
+              and LENGTH_UM[0] / dbu <= max(shape.bbox().width(), shape.bbox().height())
+              <= LENGTH_UM[1] / dbu]
     pieces.sort(key=lambda shape: (shape.bbox().area(), shape.bbox().left, shape.bbox().bottom))
 
     for shape in pieces[:50]:
