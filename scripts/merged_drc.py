@@ -378,5 +378,9 @@ def main():
     return expect(args)
 
 
+# A crash must not end with status 1, which stands for markers found
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
