@@ -17,17 +17,17 @@ import xml.etree.ElementTree as ElementTree
 # Parts of the main rules
 # ------------------------------------------------------------------------------
 
-# The kit deck's main rules in three runs, split as sign-off splits them. The
-# well rules trace nets, which the tiled mode cannot do, so they run flat in
-# one piece.
+# The kit deck's main rules in two runs that together hold every rule of
+# sign-off's three. Back end, grid, angle, pin and the front-end tables run
+# tiled. The well rules trace nets, which the tiled mode cannot do, so they
+# run deep as in sign-off, on one thread of their own beside the main run.
 FRONT_TABLES = ("activ activfiller cont contbar gatpoly gatpolyfiller latchup "
                 "npnsubstratetie psd pwellblock schottkydiode thickgateox")
-FRONT_ONLY = ["no_feol=true", "no_beol=true", "no_offgrid=true", "no_angle=true",
-              "no_pin=true", "no_forbidden=true"]
+WELL_ONLY = ["no_feol=true", "no_beol=true", "no_offgrid=true", "no_angle=true",
+             "no_pin=true", "no_forbidden=true", "tables=nwell nbulay"]
 PARTS = [
-    ("back", "tiling", ["no_feol=true"]),
-    ("front", "tiling", FRONT_ONLY + ["tables=" + FRONT_TABLES]),
-    ("wells", "flat", FRONT_ONLY + ["tables=nwell nbulay"]),
+    ("main", "tiling", ["no_feol=true", "tables=main " + FRONT_TABLES]),
+    ("wells", "deep", WELL_ONLY),
 ]
 
 SUMMARY_HEADER = "part    mode     threads  rules  markers  seconds"
@@ -80,7 +80,7 @@ def read_markers(path):
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
         fail(f"unreadable report {path}: {error}")
-    rules = [node.findtext("name") for node in root.iter("category")]
+    rules = [node.findtext("name") for node in root.iterfind("categories/category")]
     if not rules:
         fail(f"no rule in report {path}")
     counts = {rule: 0 for rule in rules}
@@ -107,27 +107,30 @@ def value_box(text):
 # Check
 # ------------------------------------------------------------------------------
 
-def run_part(args, name, mode, switches):
+def start_part(args, name, mode, switches, threads):
     report = os.path.join(args.out, f"{name}.lyrdb")
     log = os.path.join(args.out, f"{name}.log")
     command = ["klayout", "-b", "-r", args.deck,
                "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"report={os.path.abspath(report)}",
-               "-rd", f"topcell={args.top}", "-rd", f"threads={args.threads}",
+               "-rd", f"topcell={args.top}", "-rd", f"threads={threads}",
                "-rd", f"run_mode={mode}", "-rd", "log=/dev/null", "-rd", "no_recommended=false"]
     for switch in switches:
         command += ["-rd", switch]
     with open(log + ".cmd", "w") as handle:
         handle.write(" ".join(f"'{word}'" if " " in word else word for word in command) + "\n")
-
-    start = time.time()
     with open(log, "w") as handle:
         process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            fail(f"{name} did not finish in {args.timeout} s, see {log}")
+    return process, report, log, time.time()
+
+
+def finish_part(args, name, started, deadline):
+    process, report, log, start = started
+    try:
+        status = process.wait(timeout=max(1, deadline - time.time()))
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        fail(f"{name} did not finish in {args.timeout} s, see {log}")
     seconds = round(time.time() - start)
 
     if status != 0:
@@ -158,16 +161,24 @@ def check(args):
              f"deck     {args.deck}", "", SUMMARY_HEADER]
     print("\n".join(lines), flush=True)
     parts = [part for part in PARTS if not args.part or part[0] in args.part]
+    threads = {"main": max(1, args.threads - 1), "wells": 1}
+    deadline = time.time() + args.timeout
+    running = {name: start_part(args, name, mode, switches, threads[name]) for name, mode, switches in parts}
     rules = {}
     total_seconds = 0
-    for name, mode, switches in parts:
-        counts, seconds = run_part(args, name, mode, switches)
-        markers = sum(counts.values())
-        lines.append(f"{name:<7} {mode:<8} {args.threads:<8} {len(counts):<6} {markers:<8} {seconds}")
-        print(lines[-1], flush=True)
-        for rule, count in counts.items():
-            rules[rule] = rules.get(rule, 0) + count
-        total_seconds += seconds
+    try:
+        for name, mode, _ in parts:
+            counts, seconds = finish_part(args, name, running[name], deadline)
+            markers = sum(counts.values())
+            lines.append(f"{name:<7} {mode:<8} {threads[name]:<8} {len(counts):<6} {markers:<8} {seconds}")
+            print(lines[-1], flush=True)
+            for rule, count in counts.items():
+                rules[rule] = rules.get(rule, 0) + count
+            total_seconds = max(total_seconds, seconds)
+    finally:
+        for process, _, _, _ in running.values():
+            if process.poll() is None:
+                os.killpg(process.pid, signal.SIGKILL)
 
     markers = sum(rules.values())
     lines.append("")
