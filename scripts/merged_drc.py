@@ -161,20 +161,26 @@ def check(args):
              f"deck     {args.deck}", "", SUMMARY_HEADER]
     print("\n".join(lines), flush=True)
     parts = [part for part in PARTS if not args.part or part[0] in args.part]
+    # With a single thread the parts run one after the other
+    side_by_side = args.threads >= 2
     threads = {"main": max(1, args.threads - 1), "wells": 1}
     deadline = time.time() + args.timeout
-    running = {name: start_part(args, name, mode, switches, threads[name]) for name, mode, switches in parts}
+    running = {}
+    if side_by_side:
+        running = {name: start_part(args, name, mode, switches, threads[name]) for name, mode, switches in parts}
     rules = {}
     total_seconds = 0
     try:
-        for name, mode, _ in parts:
+        for name, mode, switches in parts:
+            if not side_by_side:
+                running[name] = start_part(args, name, mode, switches, threads[name])
             counts, seconds = finish_part(args, name, running[name], deadline)
             markers = sum(counts.values())
             lines.append(f"{name:<7} {mode:<8} {threads[name]:<8} {len(counts):<6} {markers:<8} {seconds}")
             print(lines[-1], flush=True)
             for rule, count in counts.items():
                 rules[rule] = rules.get(rule, 0) + count
-            total_seconds = max(total_seconds, seconds)
+            total_seconds = max(total_seconds, seconds) if side_by_side else total_seconds + seconds
     finally:
         for process, _, _, _ in running.values():
             if process.poll() is None:
