@@ -18,15 +18,15 @@ import xml.etree.ElementTree as ElementTree
 # ------------------------------------------------------------------------------
 
 # The kit deck's main rules in two runs that together hold every rule of
-# sign-off's three. Back end, grid, angle, pin and the front-end tables run
-# tiled. The well rules trace nets, which the tiled mode cannot do, so they
-# run deep as in sign-off, on one thread of their own beside the main run.
+# sign-off's three, side by side. Both run deep, the kit's own default: its
+# tiled mode hands every tile the whole merged supply rails, and spent over
+# 8 minutes on Act.b alone on the merged top.
 FRONT_TABLES = ("activ activfiller cont contbar gatpoly gatpolyfiller latchup "
                 "npnsubstratetie psd pwellblock schottkydiode thickgateox")
 WELL_ONLY = ["no_feol=true", "no_beol=true", "no_offgrid=true", "no_angle=true",
              "no_pin=true", "no_forbidden=true", "tables=nwell nbulay"]
 PARTS = [
-    ("main", "tiling", ["no_feol=true", "tables=main " + FRONT_TABLES]),
+    ("main", "deep", ["no_feol=true", "tables=main " + FRONT_TABLES]),
     ("wells", "deep", WELL_ONLY),
 ]
 
