@@ -18,9 +18,9 @@ import xml.etree.ElementTree as ElementTree
 # ------------------------------------------------------------------------------
 
 # The kit deck's main rules in two runs that together hold every rule of
-# sign-off's three, side by side. Both run deep, the kit's own default: its
-# tiled mode hands every tile the whole merged supply rails, and spent over
-# 8 minutes on Act.b alone on the merged top.
+# sign-off's three, side by side. Both run deep, the kit's own default,
+# because its tiled mode spent over 8 minutes on Act.b alone on the merged
+# top, a rule that takes seconds on the top with abstracts.
 FRONT_TABLES = ("activ activfiller cont contbar gatpoly gatpolyfiller latchup "
                 "npnsubstratetie psd pwellblock schottkydiode thickgateox")
 WELL_ONLY = ["no_feol=true", "no_beol=true", "no_offgrid=true", "no_angle=true",
