@@ -85,13 +85,18 @@ def read_markers(path):
         fail(f"no rule in report {path}")
     counts = {rule: 0 for rule in rules}
     places = []
+    # Deep mode reports a marker once in the cell that holds it, in that
+    # cell's own coordinates, so only the top cell's markers have a place
+    # on the chip
+    top = root.findtext("top-cell")
     for item in root.iter("item"):
         rule = (item.findtext("category") or "").strip("'")
         if rule not in counts:
             fail(f"marker of unknown rule {rule} in {path}")
         counts[rule] += 1
-        boxes = [value_box(value.text or "") for value in item.iter("value")]
-        places.append((rule, [box for box in boxes if box]))
+        if item.findtext("cell") == top:
+            boxes = [value_box(value.text or "") for value in item.iter("value")]
+            places.append((rule, [box for box in boxes if box]))
     return counts, places
 
 

@@ -198,6 +198,22 @@ naming each file, its checksum, the script that wrote it and the commit.
 `scripts/check_handoff.sh` reads them back. The floorplan note, the
 integration notes and the budgets in `doc/` go with them.
 
+`make check-merged-drc` runs the kit's main DRC rules, the 590 that
+sign-off runs on each level, over the top's hand-off GDS with the four
+engines' full layouts in place (`MERGED_GDS`, by default
+`build/handoff/eddy_pic/eddy_pic.gds`). Sign-off's DRC of the top sees each
+engine only by its abstract, so this is the check of the shapes where the
+top's wiring meets an engine. It runs the rules deep, in two KLayout runs
+side by side, and writes a marker database for each and `summary.txt` to
+`build/merged_drc/good`. It fails on any marker, a missing deck or GDS, an
+engine cell without its layout, a crash, a time-out or a summary it cannot
+read. `make check-merged-drc-bad` moves one top Metal2 piece into an
+engine, 0.1 um from the engine's own Metal2, and passes only if the check
+then fails at that place. The check does not cover the kit's extra rules,
+the antenna rules or the seal ring on the merged GDS, and density and metal
+fill are not checked, since neither level has fill. LVS of the merged GDS
+has not been run. @README_RESULT@
+
 The release closes both levels' sign-off, the extra rules, flat timing and
 insertion through both levels, the scan flush, the reset check, the
 targets, the netlist bench, the hand-off views and their read-back, and the
@@ -243,6 +259,7 @@ both levels. It ends with a line of passed and failed steps. Other commands:
 | `signoff run signoff/NAME.extra.toml --out build/signoff/NAME.extra` | a whole run with the kit's extra rules, on the GDS to be released |
 | `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
 | `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
+| `make check-merged-drc`, `make check-merged-drc-bad` | the kit's main DRC rules over the merged top GDS with the engines' layouts, and its deliberate miss (run 040) |
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
