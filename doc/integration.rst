@@ -203,8 +203,10 @@ the reason for each.
   47 TopMetal1 straps and the pins and adjoining metal of its east edge,
   and its LVS only as its 401 signal pins and 47 straps (run 032). The
   engines' inner shapes, their vias and the metal along their other three
-  edges have therefore never been checked together with the top's shapes,
-  and the chip's DRC and LVS are the first to check the merged GDS flat.
+  edges are checked together with the top's shapes only by
+  ``make check-merged-drc``, which runs the kit's main DRC rules over the
+  merged GDS (run 040). The extra rules and LVS have not been run on the
+  merged GDS, and the chip's LVS is the first to compare it whole.
 * Antenna checks across the block's edge. Each top input drives a port
   buffer, and each top output is driven by one. The block's antenna check
   saw only the block's own wires, so a chip wire into a block input adds

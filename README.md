@@ -59,7 +59,10 @@ engine outline and the die again from the smaller engine (run 039).
     spacing of at least 14 cycles against the copy's 8; no bench case drives
     the fastest crossing phase (design review, finding Q3).
   - The top's DRC and LVS see each engine only by its abstract's straps and
-    pins, so the merged GDS was never checked flat (run 032).
+    pins (run 032). `make check-merged-drc` runs the kit's main DRC rules
+    over the merged GDS with the engines' layouts. On release 1.1 its well
+    rules pass, and its main rules had not finished when run 040 was
+    recorded. LVS of the merged GDS has not been run.
   - Density was never checked, since neither level has metal fill.
 
 ## Targets and results
@@ -203,16 +206,19 @@ sign-off runs on each level, over the top's hand-off GDS with the four
 engines' full layouts in place (`MERGED_GDS`, by default
 `build/handoff/eddy_pic/eddy_pic.gds`). Sign-off's DRC of the top sees each
 engine only by its abstract, so this is the check of the shapes where the
-top's wiring meets an engine. It runs the rules deep, in two KLayout runs
-side by side, and writes a marker database for each and `summary.txt` to
-`build/merged_drc/good`. It fails on any marker, a missing deck or GDS, an
+top's wiring meets an engine. It runs the rules in two KLayout runs side
+by side, both in deep mode, which reads every shape of the merged GDS. The
+kit's tiled flat mode was tried first and was far too slow at this size
+(run 040, section 40.1). The runs write a marker database each and
+`summary.txt` to `build/merged_drc/good`. The main rules alone ran for
+more than 45 minutes on one thread. It fails on any marker, a missing deck or GDS, an
 engine cell without its layout, a crash, a time-out or a summary it cannot
 read. `make check-merged-drc-bad` moves one top Metal2 piece into an
 engine, 0.1 um from the engine's own Metal2, and passes only if the check
 then fails at that place. The check does not cover the kit's extra rules,
 the antenna rules or the seal ring on the merged GDS, and density and metal
 fill are not checked, since neither level has fill. LVS of the merged GDS
-has not been run. @README_RESULT@
+has not been run. Run 040 records the first runs on release 1.1.
 
 The release closes both levels' sign-off, the extra rules, flat timing and
 insertion through both levels, the scan flush, the reset check, the
