@@ -124,8 +124,9 @@ width and enclosure markers where the window cuts shapes at its edges::
 =================================
 
 On a test GDS of one engine cell holding a Metal2 wire 0.1 um from a top
-Metal2 wire, the check ran all 590 rules in 10 s and failed with one M2.b
-marker and status 1. Each way in which the check cannot run was seen to end
+Metal2 wire, the check ran all 590 rules in 12 s and failed with status 1
+on two M2.b markers of that one pair, one in the top cell and one in the
+wire's own cell in its own coordinates. Each way in which the check cannot run was seen to end
 with status 2 and an error line, never as a pass or as the markers that the
 damaged copy expects, as listed in the following table. These runs used
 the same test GDS where a layout was needed.

@@ -1,6 +1,6 @@
 # ==============================================================================
 # merged_drc.py
-# Kit DRC of the merged top GDS, flat
+# Kit DRC of the merged top GDS with the engines
 # ==============================================================================
 
 import argparse
@@ -165,7 +165,7 @@ def check(args):
              *(f"block    {block}" for block in blocks),
              f"deck     {args.deck}", "", SUMMARY_HEADER]
     print("\n".join(lines), flush=True)
-    parts = [part for part in PARTS if not args.part or part[0] in args.part]
+    parts = PARTS
     # With a single thread the parts run one after the other
     side_by_side = args.threads >= 2
     threads = {"main": max(1, args.threads - 1), "wells": 1}
@@ -198,10 +198,10 @@ def check(args):
     lines.append(f"MERGED DRC {verdict}: {len(rules)} rules, {markers} markers, {total_seconds} s")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return read_summary(summary, [part[0] for part in parts])
+    return read_summary(summary)
 
 
-def read_summary(path, expected=None):
+def read_summary(path):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -219,7 +219,7 @@ def read_summary(path, expected=None):
             fail(f"unparsed summary line: {line}")
     if verdict is None:
         fail(f"no verdict in {path}")
-    if set(parts) != set(expected or [part[0] for part in PARTS]):
+    if set(parts) != {name for name, _, _ in PARTS}:
         fail(f"summary {path} lacks a part")
     markers = int(verdict.group(3))
     if markers != sum(parts.values()) or markers != sum(rules.values()):
@@ -374,7 +374,6 @@ def main():
     run.add_argument("--block", nargs="+", required=True)
     run.add_argument("--threads", type=int, default=3)
     run.add_argument("--timeout", type=int, default=7200)
-    run.add_argument("--part", nargs="*", default=[])
 
     summary = commands.add_parser("summary")
     summary.add_argument("path")
