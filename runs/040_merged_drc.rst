@@ -21,7 +21,7 @@ that it fails on a damaged copy. Both ran on the release 1.1 layouts (top
 GDS sha256 prefix ``c145addc``, the file of run 039 and of its hand-off) at
 ``25ee9f5``, at the same time, with 3 threads between them. The damaged
 copy's last step, which looks for the marker, reads the reports with the
-driver of ``873fde0``. ``$RELEASE``
+driver of ``4349b88``. ``$RELEASE``
 below stands for the working tree that holds the release 1.1 build, and no
 layout was rebuilt.
 
