@@ -205,7 +205,7 @@ the reason for each.
   engines' inner shapes, their vias and the metal along their other three
   edges are checked together with the top's shapes only by
   ``make check-merged-drc``, which runs the kit's main DRC rules over the
-  merged GDS (run 040). The extra rules and LVS have not been run on the
+  merged GDS (run 043). The extra rules and LVS have not been run on the
   merged GDS, and the chip's LVS is the first to compare it whole.
 * Antenna checks across the block's edge. Each top input drives a port
   buffer, and each top output is driven by one. The block's antenna check

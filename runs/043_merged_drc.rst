@@ -1,5 +1,5 @@
 =====================
-040 Merged DRC
+043 Merged DRC
 =====================
 
 The top's GDS is merged by ``flow/def2gds.py``, which reads the top's DEF
@@ -25,13 +25,13 @@ driver of ``4349b88``. ``$RELEASE``
 below stands for the working tree that holds the release 1.1 build, and no
 layout was rebuilt.
 
-40.1 Rules
+43.1 Rules
 ==========
 
 The deck is the kit's ``ihp-sg13g2.drc``. Sign-off runs it on the top in
 three parts (back end, front-end tables, wells) with ``no_recommended=false``,
 and the check runs the same rules in two parts, listed in the following
-table. The rule names in the two reports of the test run in section 40.4
+table. The rule names in the two reports of the test run in section 43.4
 are exactly the 590 of sign-off's three reports of the top (540, 41 and
 9).
 
@@ -56,7 +56,7 @@ over 8 minutes on Act.b without finishing it, a rule that took 3 s in
 sign-off's run of the top with abstracts. It was stopped there
 (``build/merged_drc/tiled_try``). A flat run without tiles was not tried.
 
-40.2 Good run
+43.2 Good run
 =============
 
 The command was::
@@ -95,7 +95,7 @@ Main rules                 257 s and 238 s,    not finished
                            0 markers
 =========================  ==================  ==================
 
-40.3 Damaged copy
+43.3 Damaged copy
 =================
 
 The damaged copy moves one Metal2 piece of the top, 0.20 x 1.04 um at
@@ -120,7 +120,7 @@ width and enclosure markers where the window cuts shapes at its edges::
 
     M2.b  edge-pair: (1408.415,582.265;1408.85,582.265)|(1408.665,582.365;1408.465,582.365)
 
-40.4 Failures of the check itself
+43.4 Failures of the check itself
 =================================
 
 On a test GDS of one engine cell holding a Metal2 wire 0.1 um from a top
@@ -143,7 +143,7 @@ summary with a word for a marker count      ``unparsed summary line``
 summary without the wells part              ``summary ... lacks a part``
 ==========================================  ==========================================================
 
-40.5 Not covered
+43.5 Not covered
 ================
 
 LVS of the merged GDS was not run, so the engines' pins as drawn are still

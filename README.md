@@ -63,7 +63,7 @@ engine outline and the die again from the smaller engine (run 039).
   - The top's DRC and LVS see each engine only by its abstract's straps and
     pins (run 032). `make check-merged-drc` runs the kit's main DRC rules
     over the merged GDS with the engines' layouts. On release 1.1 its well
-    rules pass, and its main rules had not finished when run 040 was
+    rules pass, and its main rules had not finished when run 043 was
     recorded. LVS of the merged GDS has not been run.
   - Density was never checked, since neither level has metal fill.
 
@@ -216,7 +216,7 @@ engine only by its abstract, so this is the check of the shapes where the
 top's wiring meets an engine. It runs the rules in two KLayout runs side
 by side, both in deep mode, which reads every shape of the merged GDS. The
 kit's tiled flat mode was tried first and was far too slow at this size
-(run 040, section 40.1). The runs write a marker database each and
+(run 043, section 43.1). The runs write a marker database each and
 `summary.txt` to `build/merged_drc/good`. The main rules alone ran for
 more than 45 minutes on one thread. It fails on any marker, a missing deck or GDS, an
 engine cell without its layout, a crash, a time-out or a summary it cannot
@@ -225,7 +225,7 @@ engine, 0.1 um from the engine's own Metal2, and passes only if the check
 then fails at that place. The check does not cover the kit's extra rules,
 the antenna rules or the seal ring on the merged GDS, and density and metal
 fill are not checked, since neither level has fill. LVS of the merged GDS
-has not been run. Run 040 records the first runs on release 1.1.
+has not been run. Run 043 records the first runs on release 1.1.
 
 The release closes both levels' sign-off, the extra rules, flat timing and
 insertion through both levels, the scan flush, the reset check, the
@@ -279,7 +279,7 @@ and failed steps. Other commands:
 | `signoff run signoff/NAME.extra.toml --out build/signoff/NAME.extra` | a whole run with the kit's extra rules, on the GDS to be released |
 | `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
 | `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
-| `make check-merged-drc`, `make check-merged-drc-bad` | the kit's main DRC rules over the merged top GDS with the engines' layouts, and its deliberate miss (run 040) |
+| `make check-merged-drc`, `make check-merged-drc-bad` | the kit's main DRC rules over the merged top GDS with the engines' layouts, and its deliberate miss (run 043) |
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
