@@ -8,7 +8,8 @@ cases S1 to S4, a review of the signed-off layout at ``FINGERS`` = 12
 added C1 to C7, a review of release 1.0 added D1 to D4, and a review of the
 release 1.1 change (idle clock gating and block state in the state SRAM)
 added P1 to P5, and a review of the specification as changed for it added
-Q1 to Q9 (section 4). Each finding below has the case that fails, its severity,
+Q1 to Q9 (section 4). Verification after release 1.1 added Q10 onwards
+(section 5). Each finding below has the case that fails, its severity,
 the fix now in the Eddy-PIC specification (or the reason for none), and the
 test or run that covers it. The status of each test is kept in the runs/
 records and the README.
@@ -554,8 +555,10 @@ the die and channel sizes.
 5 Findings of verification after release 1.1
 ============================================
 
-The following findings came from a measurement of the period against the
-sample spacing (run 042). They are listed in the form of section 1.
+Q10 and Q11 came from a measurement of the period against the sample
+spacing (run 042), and Q12 to Q17 from the survivors of the top's seed-0
+mutant draw (section 3), each put into a copy of the RTL by hand. They are
+listed in the form of section 1.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
@@ -574,4 +577,34 @@ Q11    ``r5_rate`` at 8 or 9 cycles a sample: blocks    minor     None in releas
        symbols are never sent. Section 2.1 says only
        that a late period starts when the running
        one ends.
+Q12    Top mutants 14 and 27 of the seed-0 draw         minor     None: neither can change an output. The rounding    ``scripts/mutant_proof.sh`` proves
+       survive every bench run: bit 4 of engine 0's               adds 256, so bit 4 never carries into bits 9 to     ``eng_chest`` with top 14 equal to the RTL
+       estimate sum stuck at 0, and engine 0's                    20, the only ones kept, and ``x_sf`` is read only   (251 of 251 points) and fails with bit 9;
+       ``x_sf`` without a reset.                                  for a user whose ``x_warm``, which is reset, loads  ``scripts/mutant_check.sh --survives`` passes
+                                                                  with it.                                            all twelve runs on both (section 3)
+Q13    Top mutants 3, 19 and 29 (engine 2's             minor     None: only the power changes, which no port shows.  ``scripts/mutant_ports.sh``: top and engines
+       ``pass_busy`` stuck at 1, engine 1's                       The gate checkers catch 19 and 29; 3 holds gates    equal in 12 of 12 runs for each; the gate
+       ``units_idle`` held at 0, engine 2's respread              open where ``pass_busy`` may.                       checkers, run by hand on each patch, fail 19
+       ``setup`` stuck at 1) hold clock gates open,                                                                   and 29 in both ``reset_core`` runs (section 3)
+       and no output changes.
+Q14    Top control mutants 92, 97 and 107 (the reset    minor     None: each changes only a gate's latch during a     ``scripts/mutant_ports.sh``: top and engines
+       term of engine 1's control gate held at 0, that            reset, or a register that holds the same value      equal in 12 of 12 runs for each, the
+       of engine 3's operation gate inverted,                     when it is read.                                    controller reset sweep of ``reset_cfg``
+       ``hold_wdata`` loaded in every ``cfg_clk``                                                                     included (section 3)
+       cycle) survive.
+Q15    Top mutants 17, 31 and 95 change a value only    minor     None: the interface gives no value or latency for   ``scripts/mutant_ports.sh`` for 17 (top equal
+       in the first cycles after a reset: engine 1's              those cycles, so a check there would judge          in 12 of 12 runs) and 95 (engines equal in 12,
+       outputs fall one cycle late, ``LATENCY_b``                 behaviour that is not specified. Top 17 changes no  top in 9); ``scripts/mutant_check.sh
+       files a distance under bank b XOR 2 for 7                  top output.                                         --survives`` for 31 (section 3)
+       cycles, and an ``ID`` read is acknowledged one
+       ``cfg_clk`` cycle early.
+Q16    Top control mutants 104 and 108 (the solver's    minor     None: the solver's repeated terms carry values      ``tb/run_top_unit_tb.sh`` catches 104 in the
+       ``last_issue`` stuck at 0, engine 3's                      that the engines already hold, and ``tag_first``    solver harness, which holds the result late;
+       ``tag_first`` without a reset) reach no port.              loads 0 at every clock edge of a reset.             ``scripts/mutant_check.sh --survives`` passes
+                                                                                                                      all twelve runs on both (section 3)
+Q17    Top control mutant 90 (bit 3 of                  minor     None to the RTL. Three cases were tried:            run 041 (no case found); the top's control bar
+       ``period_count``'s next value inverted) reads n            despread-bound periods are always odd,              stays open in signoff/pending
+       XOR 8 only for a period of even length, and no             respread-bound lengths drift with the slot
+       case gives such a period under the due-time                spacing, and the crossover is odd as well.
+       check.
 =====  ===============================================  ========  ==================================================  ==============================================
