@@ -484,6 +484,66 @@ top 107 (0, 1.1)  rtl/top_cfg.sv:74           ``hold_wdata`` loaded in every    
                                                                                   included.
 ================  ==========================  ==================================  ==========================================================================
 
+The control survivors of the top's draw with the engine kept out (seed 0,
+``signoff/eddy_pic.top_draw.toml``) that had not been analysed before are
+listed in the following table.
+
+================  ==========================  ==================================  ==========================================================================
+Mutant            Place                       Change                              Why no check catches it, and the port comparison
+================  ==========================  ==================================  ==========================================================================
+keep 99 (0)       rtl/top_solve.sv:751        ``~start`` stuck at 1 where the     ``start`` is the pass start, and all 186 pass starts of the twelve runs
+                                              solver's ``wb_valid`` loads         found the solver idle with its pipeline empty, so ``comb_valid`` is 0
+                                                                                  whenever ``start`` is 1. A start into a busy pipeline would let one old
+                                                                                  term through in the first load cycle. The load then writes all 16 entries
+                                                                                  over it, each step's E terms rewrite ``e_i`` before a U term reads it, and
+                                                                                  a divide that the old term starts (a diagonal term of row 1) is restarted
+                                                                                  by the load's own divide before it ends. A simulation of the solver alone
+                                                                                  against the mutant, not kept in the repository, gave equal outputs over
+                                                                                  12,000 random starts, 1,557 of them while the combine stage held a
+                                                                                  finished term. Top and engines equal in 12 of 12 runs.
+keep 100 (0)      rtl/top_solve.sv:429        ``div_prep`` inverted as the        ``div_p3`` loads in every cycle but the prep cycle, so in a divide's first
+                                              condition of the ``div_p3`` load    digit cycle it holds 3 times the previous divisor, and the right value
+                                                                                  from the second digit on. The first digit compares 3p with a ``div_next``
+                                                                                  of 1, and ``div_p`` is never below 1 (reset to 1, a pivot below 1 taken as
+                                                                                  1, and every pivot a loaded diagonal or a term clamped to 20 bits), so
+                                                                                  both values are at least 3 and give the same digit. Only ``div_p`` = 0,
+                                                                                  which no reset gives, tells the copies apart. No first digit changes in
+                                                                                  the 744 divides of the twelve runs (``div_p`` from 1 to 6,470), and the
+                                                                                  solver-alone simulation of keep 99 gave equal outputs on it too. Top and
+                                                                                  engines equal in 12 of 12 runs.
+keep 107 (0)      rtl/top_bank.sv:46          the enable of bank 6's data         In the SRAM model the output changes only on a read (``A_REN`` is the
+                                              register gate stuck at 1, so the    inverse of ``A_WEN``), and every read opens the gate for the next cycle,
+                                              register loads in every cycle       so after bank 6's first read since a reset both registers hold the same
+                                                                                  value in every cycle. Before it the mutant holds the SRAM's last or
+                                                                                  power-up output and the RTL 0, but bank data are taken only for a read. In
+                                                                                  the twelve runs the SRAM's output differed from the RTL's register in
+                                                                                  12,352 to 38,206 cycles a run with the gate shut, none of them after a
+                                                                                  read since the reset. Only the power changes. Top and engines equal in 12
+                                                                                  of 12 runs.
+keep 108 (0)      rtl/top_seq.sv:85           the hold value of ``primed`` stuck  ``period_due`` also fires at half-chip 256 of block 0, and a period 4095
+                                              at 1, so it is set in the first     runs before period 0 (``workload``: ``clk`` cycles 4,180 to 9,094). Its
+                                              cycle after a reset instead of      pass A marks block 7 valid, so pass B of period 0 despreads block 4095 and
+                                              with the first wrap                 pass A of period 1 respreads it. Symbols are equal in all twelve runs and
+                                                                                  the engines' outputs differ in all twelve. The top's differ in
+                                                                                  ``workload`` only: ``PERIOD_LAST`` and ``PERIOD_MAX``, read before period
+                                                                                  1 (``cfg_clk`` cycles 8,060 and 8,067), give 5,189 for 4,913, which the
+                                                                                  bench's checks allow. Period 0 is the first to run after a core reset
+                                                                                  (Eddy-PIC specification, section 2.3) and ``PERIOD_LAST`` gives the last
+                                                                                  complete period (Eddy-PIC interface, section 2.1), so both registers must
+                                                                                  read 0 until period 0 ends. The bench's period check reads them only
+                                                                                  before periods 1 onwards. A read of both before period 0 starts, expecting
+                                                                                  0, would catch it: the mutant gives 4,913 once period 4095 has ended.
+================  ==========================  ==================================  ==========================================================================
+
+Each of the four was put in by hand (``tests/cases/mutants/keep99.patch``,
+``keep100.patch``, ``keep107.patch`` and ``keep108.patch``) and run on
+commit 51cb1b4. ``scripts/mutant_check.sh --survives`` passes all twelve runs
+on each of them from both starts, and ``scripts/mutant_ports.sh`` finds every
+output equal in 12 of 12 runs for keep 99, 100 and 107. Keep 108 changes
+registers that the interface defines, and the bench was not changed for it.
+The draw's other four control survivors, 90, 92, 94 and 96, are top 90, 95,
+104 and 107 (0, 1.1) in the tables above.
+
 4 Further review of release 1.1
 ===============================
 
