@@ -30,10 +30,19 @@ PARTS = [
     ("wells", "deep", WELL_ONLY),
 ]
 
-SUMMARY_HEADER = "part    mode     threads  rules  markers  seconds"
-SUMMARY_ROW = re.compile(r"^(\w+)\s+(tiling|flat|deep)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+SUMMARY_HEADER = "part    mode     threads  rules  markers  kit  seconds"
+SUMMARY_ROW = re.compile(r"^(\w+)\s+(tiling|flat|deep)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
 RULE_ROW = re.compile(r"^rule\s+(\S+)\s+(\d+)$")
-VERDICT_ROW = re.compile(r"^MERGED DRC (PASS|FAIL): (\d+) rules, (\d+) markers, (\d+) s$")
+KIT_ROW = re.compile(r"^kit\s+(\S+)\s+(\S+)\s+(\d+)$")
+VERDICT_ROW = re.compile(r"^MERGED DRC (PASS|FAIL): (\d+) rules, (\d+) markers, (\d+) in the kit's cells, (\d+) s$")
+
+# Markers inside the kit's own SRAM cells, which sign-off checks as black
+# boxes. Only a rule and cell listed here are set apart, each with its reason;
+# any other marker inside a kit cell counts.
+KIT_MARKERS = [
+    ("metal1_pin_Offgrid", re.compile(r"^RM_IHPSG13_1P_BLDRV(\$\d+)?(:\w+)?$"),
+     "a Metal1 pin box of the 1P SRAMs' bit-line driver starts at x = 0.001 um, 1 nm off the 5 nm grid"),
+]
 
 METAL2 = (10, 0)
 
@@ -84,6 +93,7 @@ def read_markers(path):
     if not rules:
         fail(f"no rule in report {path}")
     counts = {rule: 0 for rule in rules}
+    kit = {}
     places = []
     # Deep mode reports a marker once in the cell that holds it, in that
     # cell's own coordinates, so only the top cell's markers have a place
@@ -93,11 +103,16 @@ def read_markers(path):
         rule = (item.findtext("category") or "").strip("'")
         if rule not in counts:
             fail(f"marker of unknown rule {rule} in {path}")
+        cell = item.findtext("cell") or ""
+        if any(rule == kit_rule and pattern.match(cell) for kit_rule, pattern, _ in KIT_MARKERS):
+            kit_cell = cell.split(":")[0]
+            kit[(rule, kit_cell)] = kit.get((rule, kit_cell), 0) + 1
+            continue
         counts[rule] += 1
-        if item.findtext("cell") == top:
+        if cell == top:
             boxes = [value_box(value.text or "") for value in item.iter("value")]
             places.append((rule, [box for box in boxes if box]))
-    return counts, places
+    return counts, kit, places
 
 
 def value_box(text):
@@ -146,8 +161,8 @@ def finish_part(args, name, started, deadline):
         fail(f"{name} log has no end line, see {log}")
     if re.search(r"^ERROR", text, re.MULTILINE):
         fail(f"{name} log reports an error, see {log}")
-    counts, _ = read_markers(report)
-    return counts, seconds
+    counts, kit, _ = read_markers(report)
+    return counts, kit, seconds
 
 
 def check(args):
@@ -173,32 +188,77 @@ def check(args):
     running = {}
     if side_by_side:
         running = {name: start_part(args, name, mode, switches, threads[name]) for name, mode, switches in parts}
-    rules = {}
+    results = {}
     total_seconds = 0
     try:
         for name, mode, switches in parts:
             if not side_by_side:
                 running[name] = start_part(args, name, mode, switches, threads[name])
-            counts, seconds = finish_part(args, name, running[name], deadline)
-            markers = sum(counts.values())
-            lines.append(f"{name:<7} {mode:<8} {threads[name]:<8} {len(counts):<6} {markers:<8} {seconds}")
-            print(lines[-1], flush=True)
-            for rule, count in counts.items():
-                rules[rule] = rules.get(rule, 0) + count
+            counts, kit, seconds = finish_part(args, name, running[name], deadline)
+            results[name] = (mode, threads[name], counts, kit, seconds)
+            print(part_row(name, *results[name]), flush=True)
             total_seconds = max(total_seconds, seconds) if side_by_side else total_seconds + seconds
     finally:
         for process, _, _, _ in running.values():
             if process.poll() is None:
                 os.killpg(process.pid, signal.SIGKILL)
 
+    return write_summary(summary, lines, results, total_seconds)
+
+
+def part_row(name, mode, threads, counts, kit, seconds):
+    return (f"{name:<7} {mode:<8} {threads:<8} {len(counts):<6} {sum(counts.values()):<8} "
+            f"{sum(kit.values()):<4} {seconds}")
+
+
+def write_summary(summary, lines, results, total_seconds):
+    lines = lines + [part_row(name, *result) for name, result in results.items()]
+    rules, kit = {}, {}
+    for _, _, counts, kit_counts, _ in results.values():
+        for rule, count in counts.items():
+            rules[rule] = rules.get(rule, 0) + count
+        for key, count in kit_counts.items():
+            kit[key] = kit.get(key, 0) + count
     markers = sum(rules.values())
     lines.append("")
     lines += [f"rule     {rule} {count}" for rule, count in sorted(rules.items()) if count]
+    lines += [f"kit      {rule} {cell} {count}" for (rule, cell), count in sorted(kit.items())]
     verdict = "PASS" if markers == 0 else "FAIL"
-    lines.append(f"MERGED DRC {verdict}: {len(rules)} rules, {markers} markers, {total_seconds} s")
+    lines.append(f"MERGED DRC {verdict}: {len(rules)} rules, {markers} markers, "
+                 f"{sum(kit.values())} in the kit's cells, {total_seconds} s")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return read_summary(summary)
+
+
+# A summary judged again from a finished run's marker databases, keeping the
+# run's input lines and times
+def judge(args):
+    summary = os.path.join(args.out, "summary.txt")
+    try:
+        with open(summary) as handle:
+            old = handle.read().splitlines()
+    except OSError:
+        fail(f"no summary {summary} to judge again")
+    head = [line for line in old if line.startswith(("gds ", "top ", "block ", "deck "))]
+    if len(head) < 4:
+        fail(f"summary {summary} lacks its input lines")
+    times, total_seconds = {}, None
+    for line in old:
+        fields = line.split()
+        if fields and fields[0] in {name for name, _, _ in PARTS} and len(fields) >= 6:
+            times[fields[0]] = (fields[1], int(fields[2]), int(fields[-1]))
+        if match := re.match(r"^MERGED DRC \w+: .*, (\d+) s$", line):
+            total_seconds = int(match.group(1))
+    if set(times) != {name for name, _, _ in PARTS} or total_seconds is None:
+        fail(f"summary {summary} lacks a part or its time")
+    results = {}
+    for name, _, _ in PARTS:
+        counts, kit, _ = read_markers(os.path.join(args.out, f"{name}.lyrdb"))
+        mode, threads, seconds = times[name]
+        results[name] = (mode, threads, counts, kit, seconds)
+    os.replace(summary, summary + ".before")
+    return write_summary(summary, head + ["", SUMMARY_HEADER], results, total_seconds)
 
 
 def read_summary(path):
@@ -207,12 +267,14 @@ def read_summary(path):
             lines = handle.read().splitlines()
     except OSError:
         fail(f"no summary {path}")
-    parts, rules, verdict = {}, {}, None
+    parts, rules, kit, verdict = {}, {}, {}, None
     for line in lines:
         if match := SUMMARY_ROW.match(line):
-            parts[match.group(1)] = int(match.group(5))
+            parts[match.group(1)] = (int(match.group(5)), int(match.group(6)))
         elif match := RULE_ROW.match(line):
             rules[match.group(1)] = int(match.group(2))
+        elif match := KIT_ROW.match(line):
+            kit[(match.group(1), match.group(2))] = int(match.group(3))
         elif match := VERDICT_ROW.match(line):
             verdict = match
         elif line and not line.startswith(("gds ", "top ", "block ", "deck ", "part ")):
@@ -221,11 +283,17 @@ def read_summary(path):
         fail(f"no verdict in {path}")
     if set(parts) != {name for name, _, _ in PARTS}:
         fail(f"summary {path} lacks a part")
-    markers = int(verdict.group(3))
-    if markers != sum(parts.values()) or markers != sum(rules.values()):
+    markers, kit_markers = int(verdict.group(3)), int(verdict.group(4))
+    if markers != sum(count for count, _ in parts.values()) or markers != sum(rules.values()):
         fail(f"summary {path} does not add up")
+    if kit_markers != sum(count for _, count in parts.values()) or kit_markers != sum(kit.values()):
+        fail(f"summary {path} does not add up in the kit's cells")
     for rule, count in sorted(rules.items()):
         print(f"  {rule}: {count}")
+    for (rule, cell), count in sorted(kit.items()):
+        reason = next(reason for kit_rule, pattern, reason in KIT_MARKERS
+                      if kit_rule == rule and pattern.match(cell))
+        print(f"  {rule} in the kit's {cell}: {count}, set apart: {reason}")
     print(verdict.group(0))
     return 0 if verdict.group(1) == "PASS" and markers == 0 else 1
 
@@ -348,7 +416,7 @@ def expect(args):
     margin = 0.5
     hits = {}
     for name, _, _ in PARTS:
-        _, places = read_markers(os.path.join(args.out, f"{name}.lyrdb"))
+        _, _, places = read_markers(os.path.join(args.out, f"{name}.lyrdb"))
         for rule, boxes in places:
             for box in boxes:
                 if box[0] <= right + margin and box[2] >= left - margin and \
@@ -385,6 +453,9 @@ def main():
     broken.add_argument("--top", required=True)
     broken.add_argument("--block", nargs="+", required=True)
 
+    again = commands.add_parser("judge")
+    again.add_argument("out")
+
     judged = commands.add_parser("expect")
     judged.add_argument("out")
     judged.add_argument("note")
@@ -396,6 +467,8 @@ def main():
         return read_summary(args.path)
     if args.command == "damage":
         return damage(args)
+    if args.command == "judge":
+        return judge(args)
     return expect(args)
 
 
