@@ -617,8 +617,9 @@ the die and channel sizes.
 
 Q10 and Q11 came from a measurement of the period against the sample
 spacing (run 042), and Q12 to Q17 from the survivors of the top's seed-0
-mutant draw (section 3), each put into a copy of the RTL by hand. They are
-listed in the form of section 1.
+mutant draw (section 3), each put into a copy of the RTL by hand, Q18
+from the draw with the engine kept out, and Q19 from the hand-off GDS
+(run 043). They are listed in the form of section 1.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
@@ -667,4 +668,18 @@ Q17    Top control mutant 90 (bit 3 of                  minor     None to the RT
        XOR 8 only for a period of even length, and no             respread-bound lengths drift with the slot
        case gives such a period under the due-time                spacing, and the crossover is odd as well.
        check.
+Q18    Keep 108 of the top's draw with the engine kept  minor     None to the RTL, which runs period 0 first. The     ``scripts/mutant_ports.sh`` on
+       out (``primed`` set in the first cycle after a             bench is to read both registers before period 0     ``tests/cases/mutants/keep108.patch``: top
+       reset) runs a period 4095 before period 0.                 ends and expect 0 (specification, section 2.3;      ports differ in ``workload`` (design review,
+       ``PERIOD_LAST`` and ``PERIOD_MAX`` then read a             interface, section 2.1). Not added in release       section 3); no bench check yet
+       length before period 0 has ended, and every                1.1.1, whose bench was frozen for its sign-off
+       bench run passes, because the bench holds them             run.
+       only to bounds.
+Q19    The top's hand-off GDS holds the four engines'   minor     ``make check-merged-drc`` runs the kit's 590 main   run 043: no marker in the project's shapes, 32
+       full layouts, but sign-off's DRC of the top                rules over the merged GDS in deep mode, and ``make  in the kit's SRAM cell set apart; the damaged
+       sees each engine only by its abstract, so the              check-merged-drc-bad`` moves a top Metal2 piece     copy fails with M2.b at the moved piece
+       top's shapes were never checked against the                0.1 um from an engine wire, which must fail. The
+       engines' own.                                              off-grid Metal1 pin box of the kit's SRAM cell
+                                                                  ``RM_IHPSG13_1P_BLDRV`` is set apart by rule and
+                                                                  cell. LVS of the merged GDS is not run.
 =====  ===============================================  ========  ==================================================  ==============================================

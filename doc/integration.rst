@@ -196,8 +196,9 @@ the reason for each.
   belong to the chip.
 * The kit's checks over the whole chip. A release run of over 10,000 cells
   leaves the kit's extra DRC rules out, so each level was given a whole run
-  with them on the released GDS of release 1.0.1 (runs 026 and 030), and
-  these runs have not been repeated on release 1.1. The top's DRC and LVS
+  with them on the released GDS of release 1.0.1 (runs 026 and 030) and of
+  release 1.1 (run 039, section 39.11), which release 1.1.1 keeps byte for
+  byte. The top's DRC and LVS
   take the engine as a black box, on the strength of the engine's own
   passing run on the same GDS. The top's DRC sees each engine only as its
   47 TopMetal1 straps and the pins and adjoining metal of its east edge,
@@ -205,8 +206,17 @@ the reason for each.
   engines' inner shapes, their vias and the metal along their other three
   edges are checked together with the top's shapes only by
   ``make check-merged-drc``, which runs the kit's main DRC rules over the
-  merged GDS (run 043). The extra rules and LVS have not been run on the
-  merged GDS, and the chip's LVS is the first to compare it whole.
+  merged GDS. It finds no marker in the top's, the engines' or the
+  standard cells' shapes (run 043). The extra rules and LVS have not been
+  run on the merged GDS, and the chip's LVS is the first to compare it
+  whole.
+* The kit's SRAMs, which sign-off checks as black boxes. Their bit-line
+  driver cell ``RM_IHPSG13_1P_BLDRV``, in both 1P SRAMs of the block, holds
+  a Metal1 pin box that starts at x = 0.001 um, 1 nm off the 5 nm grid, as
+  the kit delivers it. A flat DRC reports it as ``metal1_pin_Offgrid`` in
+  every such driver of the twelve 1P SRAMs. The project's merged DRC sets
+  exactly this rule in this cell apart (run 043, section 43.2), and the
+  chip team must waive it or take a corrected SRAM layout from the kit.
 * Antenna checks across the block's edge. Each top input drives a port
   buffer, and each top output is driven by one. The block's antenna check
   saw only the block's own wires, so a chip wire into a block input adds
