@@ -100,3 +100,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 040,2026-12-25,9c9cc4e,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
 040,2026-12-25,9c9cc4e,eddy_pic,final_trial,0.076,0.00,0.089,,,12065911,85.1,60178
 040,2026-12-25,4c76e6f,eddy_pic,final,0.098,0.00,0.088,,,12064969,85.1,59741
+044,2026-12-25,51cb1b4,eddy_engine,signoff,0.617,,0.029,,0,856088,51.7,44131
+044,2026-12-25,51cb1b4,eddy_pic,signoff,0.146,,0.040,,0,1003684,85.1,59741
+044,2026-12-25,51cb1b4,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
+044,2026-12-25,51cb1b4,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
+044,2026-12-25,51cb1b4,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
