@@ -21,84 +21,162 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.1 is tagged `v1.1` (section Release 1.1 below). It gates the
-clocks of the engines and the top in idle cycles, holds part of each
-engine's block state in its state SRAM, shares a multiplier pipeline, limits
-slew on every clock, times the slow corner as sign-off does, and derives the
-engine outline and the die again from the smaller engine (run 039).
+Release 1.1.1 is tagged `v1.1.1` (section Release 1.1.1 below). Its design
+is that of release 1.1, and both GDS files are byte for byte those of
+run 039. It adds checks and records: sign-off's engine views on each
+corner's capacitance scale, the gate checkers and probes in CI, the
+register crossing probe, the merged GDS checked flat, and a reason for
+every survivor of the top's mutant draw (run 044).
 
 - **Sign-off.** `make signoff` in a fresh clone ends SIGNOFF PASS for the
   engine. The top passes every check but its mutant draw, which is open
-  (SIGNOFF OPEN): the locked bench catches 23 of 30 and 13 of 20 at seed 0,
-  against bars of 26 and 14 (run 039, section 39.5).
+  (SIGNOFF OPEN): the bench catches 23 of 30 and 13 of 20 at seed 0,
+  against bars of 26 and 14 (run 044, section 44.6). Each survivor was put
+  in by hand, and none changes an output that the interface defines in a
+  way that a bench check could judge, so the bars were not reached
+  (design review, findings Q12 to Q17).
 - **Power and area.** An engine draws 16.16 mW against 32.74 mW, and the
   top with its four engines 110.2 mW against 184.17 mW. An engine holds
   8,091 flops and 856,088 um2 of cells. Its 44,131 placed cells miss the
-  release's target of 44,000 by 131, after three attempts (run 038).
+  release 1.1 target of 44,000 by 131, after three attempts (run 038).
 - **Timing and slews.** Both levels meet setup and hold in every mode at
-  both corners with 0.5 ns data and 0.25 ns clock slew limits. Every clock
-  pin is at most 0.176 ns, and the layout tool reads no endpoint more than
-  0.039 ns kinder than sign-off (run 039, sections 39.3 and 39.4).
+  both corners with 0.5 ns data and 0.25 ns clock slew limits, sign-off
+  reading the engine's fast view on the extraction times 0.88. Every clock
+  pin is at most 0.176 ns (runs 040 and 044).
 - **Outlines.** The engine is 1,420.80 x 1,735.02 um at 51.7% utilization
   and the die 4,056.96 x 3,522.96 um (14.29 mm2), both under the locked
-  die-area goals (runs 038 and 039).
-- **Bench.** The locked bench of release 1.0.1 passes unchanged on the RTL
-  and on the routed netlists at 5,333 cycles a block, bank latency 5,
-  spread 0. The cases hold a period to 5,338 cycles, so 5 cycles are left.
+  die-area goals (runs 038 and 044).
+- **Bench.** The bench of release 1.1 passes unchanged on the RTL and on
+  the routed netlists at 5,333 cycles a block, bank latency 5, spread 0.
+  The cases hold a period to 5,338 cycles, so 5 cycles are left. The table
+  holds at the real sample rate (run 042).
 - **Register crossing.** Over every `cfg_clk` phase, two register
   accesses reach an engine at least 17 cycles apart, against the 8 of a
   commit's copy. Writes at that spacing after a `COMMIT` are neither lost
   nor mixed into the copied set, on the RTL and on the routed netlists
-  (`scripts/crossing_probe.sh`; design review, finding Q3).
+  (`scripts/crossing_probe.sh`; design review, finding Q3; run 044).
+- **Merged GDS.** The kit's main DRC rules over the top GDS with the
+  engines' full layouts find no marker in the project's shapes. The kit's
+  1P SRAMs carry one Metal1 pin box 1 nm off the grid, which the check sets
+  apart by name and the chip must waive (run 043).
 - Open weaknesses:
-  - The top's mutant draw misses both bars, as said above. The engines'
-    gating enables and new registers, drawn at the top, change only power
-    or a value before its first load, and their proofs stop undecided on
-    the whole top. A draw that keeps the engine's modules out caught 12 of
-    20 control mutants, so it was not kept (run 039, section 39.5).
+  - The top's mutant draw misses both bars, as said above. The draws at
+    seeds 2 and 3 catch 24 and 22 of 30, and the draw that keeps the
+    engine's modules out catches 12 of 20 control mutants (run 044,
+    section 44.6).
+  - The bench holds `PERIOD_LAST` and `PERIOD_MAX` only to bounds, so a
+    period run before period 0 passes it (design review, finding Q18).
   - The engine's placed cells are 131 over the target (run 038).
+  - The top's bench runs take 61 s in all on this machine, over sign-off's
+    40 s, with the bench of release 1.1 unchanged (run 044, section 44.1).
   - The gate checkers and the probes run outside sign-off, because
     sign-off's mutant draws flatten the engine. CI runs them on the RTL,
     each beside its deliberate miss (verification plan, section 4).
-  - The top's DRC and LVS see each engine only by its abstract's straps and
-    pins (run 032). `make check-merged-drc` runs the kit's main DRC rules
-    over the merged GDS with the engines' layouts. On release 1.1 its well
-    rules pass, and its main rules had not finished when run 043 was
-    recorded. LVS of the merged GDS has not been run.
-  - Density was never checked, since neither level has metal fill.
+  - LVS of the merged GDS has not been run, and density was never
+    checked, since neither level has metal fill.
+  - A waiting period is replaced when blocks come faster than a period
+    runs, which the specification does not yet cover (design review,
+    finding Q11).
 
 ## Targets and results
 
 The targets are the specification's; each figure names the run that made it
-(records in `runs/`). The release 1.1 targets of the specification,
-section 1.2, are listed first.
+(records in `runs/`). Release 1.1.1 has the design of release 1.1, and
+run 044 reproduced every figure below that names it. The release 1.1
+targets of the specification, section 1.2, are listed first.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 039 |
-| Top power with four engines | 150 mW | 184.17 mW | 110.2 mW | 039 |
-| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 038, 039 |
-| Engine flops | 8,200 | 9,252 | 8,091 | 039 |
-| Engine cell area | 870,000 um2 | 944,473 um2 | 856,088 um2 | 039 |
-| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 039 |
+| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 039, 044 |
+| Top power with four engines | 150 mW | 184.17 mW | 110.2 mW | 039, 044 |
+| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 038, 039, 044 |
+| Engine flops | 8,200 | 9,252 | 8,091 | 039, 044 |
+| Engine cell area | 870,000 um2 | 944,473 um2 | 856,088 um2 | 039, 044 |
+| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 039, 044 |
 
-The requirements' targets are listed in the following table, for release 1.1.
+The requirements' targets are listed in the following table, for releases 1.1 and 1.1.1.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Engine sign-off setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 |
-| Top setup and hold slack, sign-off's slack check | 0 | +0.146 ns, +0.040 ns | 039 |
-| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns and 0.176 ns | 039 |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the extra rules too | 039 |
-| Engine utilization | 52% within 1 point | 51.7% routed | 038, 039 |
-| Channels between engines | at most 40 um | 37.8 um | 039 |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060% | 039 |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039 |
-| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039 |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039 |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85; all flushed on the routed netlists | 039 |
-| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7%, 65% (open) | 039 |
-| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039 |
+| Engine sign-off setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039, 044 |
+| Top setup and hold slack, sign-off's slack check | 0 | +0.146 ns, +0.040 ns, also with the engine's fast view on the extraction times 0.88 | 039, 040, 044 |
+| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns (039) and 0.176 ns (039, 044) | 039, 044 |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels (039, 044), with the extra rules too (039) | 039, 044 |
+| Engine utilization | 52% within 1 point | 51.7% routed | 038, 039, 044 |
+| Channels between engines | at most 40 um | 37.8 um | 039, 044 |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060% | 039, 044 |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039, 044 |
+| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039, 044 |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039, 044 |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85; all flushed on the routed netlists | 039, 044 |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7%, 65% (open) | 039, 044 |
+| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039, 044 |
+
+## Release 1.1.1
+
+Release 1.1.1 is tagged `v1.1.1`. Its RTL, constraints and layout scripts
+are those of release 1.1, and a fresh clone builds both GDS files byte for
+byte those of run 039 (`90a9d835...` and `c145addc...`). What changed is
+checks, views and records:
+
+- Sign-off reads the engine's timing views on each corner's capacitance
+  scale (1.12, 1.00 and 0.88), written one corner a run, with the scale in
+  each view's comment. The top's synthesis and layout read the views that
+  release 1.1 was closed against, so that its layout stays as it was
+  (run 040; integration notes, section 6).
+- CI runs the gate checkers, the strobe, state and pass-end probes and the
+  register crossing probe on the RTL, each beside its deliberate miss.
+- `scripts/crossing_probe.sh` drives register writes at the crossing's
+  fastest phase against a commit's copy (design review, finding Q3).
+- `make check-merged-drc` runs the kit's main DRC rules over the merged
+  top GDS (below, and run 043).
+- Every survivor of the top's seed-0 mutant draw, and four of the draw that
+  keeps the engine out, was put into a copy of the RTL by hand
+  (`tests/cases/mutants`), run through the bench, and either proved
+  equivalent or compared with the RTL at every port (design review,
+  section 3, and findings Q12 to Q18). The sample rate at which the cycle
+  table holds is measured in run 042.
+
+`make check-merged-drc` runs the kit's main DRC rules, the 590 that
+sign-off runs on each level, over the top's hand-off GDS with the four
+engines' full layouts in place (`MERGED_GDS`, by default
+`build/handoff/eddy_pic/eddy_pic.gds`). Sign-off's DRC of the top sees each
+engine only by its abstract, so this is the check of the shapes where the
+top's wiring meets an engine. It runs the rules in two KLayout runs side
+by side, both in deep mode, which reads every shape of the merged GDS, and
+writes a marker database for each and `summary.txt` to
+`build/merged_drc/good`. It fails on any marker, a missing deck or GDS, an
+engine cell without its layout, a crash, a time-out or a summary it cannot
+read. `make check-merged-drc-bad` moves one top Metal2 piece into an
+engine, 0.1 um from the engine's own Metal2, and passes only if the check
+then fails at that place. The main rules take about 2.8 hours on one
+thread and 16 GB. Markers of `metal1_pin_Offgrid` inside the kit's SRAM
+cell `RM_IHPSG13_1P_BLDRV`, whose pin box the kit draws off the grid, are
+listed apart with their reason and do not fail it. It does not cover the kit's extra
+rules, the antenna rules or the seal ring on the merged GDS, and density
+and metal fill are not checked, since neither level has fill. LVS of the
+merged GDS has not been run, so the engines' pins as drawn meet the top's
+nets only through the abstract.
+
+Run 044 records what signed it off, in a fresh clone of `51cb1b4`. The
+commits after it change only documents, records and the mutant patches.
+
+| Run | Result |
+|---|---|
+| `make signoff` | SIGNOFF PASS for the engine; the top SIGNOFF OPEN on its mutant draw alone (23 of 30, 13 of 20); scan flush, reset check, flat timing, clock slews and targets pass; 57.2 minutes |
+| `signoff run signoff/NAME.extra.toml --release` | SIGNOFF PASS for the engine; SIGNOFF FAIL for the top on its open mutant draw alone, 29 checks passing |
+| `scripts/netlist_bench.sh` | PASS on the routed netlists, 5,333 cycles a block, latency 5, spread 0 |
+| `scripts/pass_end_stall.sh --netlist`, `scripts/crossing_probe.sh --netlist` | PASS on the routed netlists; fastest crossing gap 17 cycles |
+| `make handoff`, `make check-handoff-bad` | 24 files of both levels, read-back PASS with model against flat within 8.5 ps of 50 ps; the five damaged copies each fail |
+| `make check-merged-drc`, `make check-merged-drc-bad` | no marker in the project's shapes, 32 in the kit's SRAM cell set apart (PASS when judged again with the driver of `b290f8e`); the damaged copy fails with M2.b; 2.8 hours (run 043) |
+| mutant draws at seeds 2 and 3 | engine 29 and 27 of 30, 16 and 16 of 20; top 24 and 22 of 30, 16 and 15 of 20 |
+| `.ci/run` | 22 passed, 0 failed, in a fresh clone with an empty home folder, 46 minutes on 4 cores |
+| `make layouts` at `v1.1` and `v1.0.1` | both GDS files of each byte for byte those of its release |
+
+Open in this release: the top's mutant draw, the engine's placed cells
+(131 over the target) and the other weaknesses listed under Status. Metal
+fill and density, the seal ring and the kit's checks over the merged chip
+stay with chip integration.
 
 ## Release 1.1
 
@@ -207,25 +285,6 @@ The views land in `build/handoff`, one folder a level, with `MANIFEST.txt`
 naming each file, its checksum, the script that wrote it and the commit.
 `scripts/check_handoff.sh` reads them back. The floorplan note, the
 integration notes and the budgets in `doc/` go with them.
-
-`make check-merged-drc` runs the kit's main DRC rules, the 590 that
-sign-off runs on each level, over the top's hand-off GDS with the four
-engines' full layouts in place (`MERGED_GDS`, by default
-`build/handoff/eddy_pic/eddy_pic.gds`). Sign-off's DRC of the top sees each
-engine only by its abstract, so this is the check of the shapes where the
-top's wiring meets an engine. It runs the rules in two KLayout runs side
-by side, both in deep mode, which reads every shape of the merged GDS. The
-kit's tiled flat mode was tried first and was far too slow at this size
-(run 043, section 43.1). The runs write a marker database each and
-`summary.txt` to `build/merged_drc/good`. The main rules alone ran for
-more than 45 minutes on one thread. It fails on any marker, a missing deck or GDS, an
-engine cell without its layout, a crash, a time-out or a summary it cannot
-read. `make check-merged-drc-bad` moves one top Metal2 piece into an
-engine, 0.1 um from the engine's own Metal2, and passes only if the check
-then fails at that place. The check does not cover the kit's extra rules,
-the antenna rules or the seal ring on the merged GDS, and density and metal
-fill are not checked, since neither level has fill. LVS of the merged GDS
-has not been run. Run 043 records the first runs on release 1.1.
 
 The release closes both levels' sign-off, the extra rules, flat timing and
 insertion through both levels, the scan flush, the reset check, the
