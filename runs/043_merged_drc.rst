@@ -17,13 +17,12 @@ engines' shapes.
 
 ``make check-merged-drc`` now runs the kit's main DRC rules over the merged
 GDS with the engines in place, and ``make check-merged-drc-bad`` shows
-that it fails on a damaged copy. Both ran on the release 1.1 layouts (top
-GDS sha256 prefix ``c145addc``, the file of run 039 and of its hand-off) at
-``25ee9f5``, at the same time, with 3 threads between them. The damaged
-copy's last step, which looks for the marker, reads the reports with the
-driver of ``4349b88``. ``$RELEASE``
-below stands for the working tree that holds the release 1.1 build, and no
-layout was rebuilt.
+that it fails on a damaged copy. Both ran in the working tree at
+``c3913d3`` on a fresh build of the release layouts, whose top GDS has the
+sha256 prefix ``c145addc`` of run 039, at the same time, with 3 threads
+between them and ``MERGED_DRC_TIMEOUT=14400``. Earlier runs of the same
+driver, on a build that was later lost, gave the well-rule time and the
+main-rule rates quoted in section 43.1.
 
 43.1 Rules
 ==========
@@ -61,39 +60,51 @@ sign-off's run of the top with abstracts. It was stopped there
 
 The command was::
 
-    make check-merged-drc MERGED_GDS=$RELEASE/build/eddy_pic/final.gds MERGED_DRC_THREADS=2
+    make check-merged-drc MERGED_GDS=build/eddy_pic/final.gds MERGED_DRC_THREADS=2 MERGED_DRC_TIMEOUT=14400
 
-The wells part finished in 878 s with 3.3 GB and no marker in its 9
-rules::
+Both parts finished. The well rules took 769 s with 3.3 GB and no marker,
+and the main rules 9,986 s (2.8 hours) with up to 15.8 GB. The driver
+gives each part the time until it was waited for, so the summary shows
+9,986 s for both. The run failed on 32 markers of one rule::
 
-    KLayout DRC run for tables 'nwell nbulay' completed in 878.3 seconds
+    main    deep     1        581    32       9986
+    wells   deep     1        9      0        9986
+    rule     metal1_pin_Offgrid 32
+    MERGED DRC FAIL: 590 rules, 32 markers, 9986 s
 
-The main part was still running when this record was written. In 43
-minutes it had read the GDS and made the general derivations (6 minutes)
-and finished 30 of its 581 rules, with 5.5 GB. The front-end rules over 20
-million contacts take minutes each (Cnt.a 4, Cnt.c 6), and the filler
-tables, which the deck runs on tiles, took 9 minutes (Activ:filler) and 16
-minutes (GatPoly:filler) although the drawing holds no filler. On the 28
-rules that both had finished, the merged run took 19 times as long as
-sign-off's run of the top with abstracts. At that ratio the main part
-would end about 110 minutes after its start, which is an estimate and not
-a measurement. Its verdict, the marker count of each rule and the time
-will be in ``build/merged_drc/good/summary.txt``, and the markers in
-``main.lyrdb`` and ``wells.lyrdb`` beside it.
+Every marker lies in the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, the
+bit-line driver, 16 in the copy that ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+brings into the engine and 16 in the one of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+in the top's banks (``RM_IHPSG13_1P_BLDRV$1``). They are the four corners
+of one Metal1 pin box, (0.001, 3.900) to (0.601, 4.500) um, in each of
+four orientations. The box starts 1 nm off the 5 nm grid, and it is drawn
+so in both SRAM GDS files of the kit as delivered. No marker lies in the
+top cell, the engine's own cells or the standard cells, so no shape of
+the project's layouts breaks a rule where the top meets an engine.
 
-The good run is compared with the release 1.1 sign-off of the top (run 039)
-in the following table.
+The cause lies in the kit's SRAM layout, which the project does not
+change, so it cannot be fixed in the layout scripts. Sign-off checks the
+kit's SRAMs as black boxes (``black boxes, not checked inside:
+RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the
+kit's)`` in the engine's DRC), and so has never seen it. The driver
+(``b290f8e``) now sets apart a marker of exactly this rule in exactly this
+cell, lists it with its reason in the summary, and counts every other
+marker, inside the kit's cells too. Its new step ``judge`` read the same
+two marker databases again and gave::
 
-=========================  ==================  ==================
-Figure                     Sign-off, top       Merged, this run
-=========================  ==================  ==================
-Engines                    abstract            538,026 instances
-Cont polygons, flat        3,206,957           19,831,298
-Activ polygons, flat       189,811             1,666,695
-Well rules                 274 s, 0 markers    878 s, 0 markers
-Main rules                 257 s and 238 s,    not finished
-                           0 markers
-=========================  ==================  ==================
+    main    deep     1        581    0        32   9986
+    kit      metal1_pin_Offgrid RM_IHPSG13_1P_BLDRV 16
+    kit      metal1_pin_Offgrid RM_IHPSG13_1P_BLDRV$1 16
+    MERGED DRC PASS: 590 rules, 0 markers, 32 in the kit's cells, 9986 s
+
+The whole check was not run again with the new driver, since the KLayout
+runs are those above and take 2.8 hours. A copy of the main part's marker
+database in which one of the kit's markers was given the rule M1.b failed
+the judge step, ``M1.b: 1``, with status 1. The judge step ended with
+status 2 and an error line on a folder without a summary, on a summary
+without the wells part and on a missing marker database. A flat DRC of the chip will report
+the box in each of the 256 bit-line drivers of each of the twelve 1P
+SRAMs of this block, unless the kit's layout is corrected.
 
 43.3 Damaged copy
 =================
@@ -104,21 +115,28 @@ The damaged copy moves one Metal2 piece of the top, 0.20 x 1.04 um at
 wire from (1408.415, 581.975) to (1412.305, 582.265), against the 0.21 um
 of M2.b, and touches no other Metal2. The command was::
 
-    make check-merged-drc-bad MERGED_GDS=$RELEASE/build/eddy_pic/final.gds MERGED_DRC_THREADS=1
+    make check-merged-drc-bad MERGED_GDS=build/eddy_pic/final.gds MERGED_DRC_THREADS=1 MERGED_DRC_TIMEOUT=14400
 
-The run on the damaged copy uses one thread, so its parts run one after
-the other. Its main part was at the same rule as the good run's when this
-record was written, and its verdict will be in
-``build/merged_drc/bad/run/summary.txt``. The target then passes only if
-that run fails and a marker of the top cell lies within 0.5 um of the
-moved piece.
+With one thread the parts ran one after the other, the main rules in
+9,958 s and the well rules in 1,120 s, and the run failed as it should::
 
-A flat copy of a 90 x 60 um window of the damaged GDS around the moved
-piece was checked with the main part's deck and switches as a probe
-(``build/merged_drc/bad_window``). It found the broken spacing, along with
-width and enclosure markers where the window cuts shapes at its edges::
+    main    deep     1        581    34       9958
+    wells   deep     1        9      0        1120
+      M2.b: 2
+      metal1_pin_Offgrid: 32
+    MERGED DRC FAIL: 590 rules, 34 markers, 11078 s
 
-    M2.b  edge-pair: (1408.415,582.265;1408.85,582.265)|(1408.665,582.365;1408.465,582.365)
+Its last step, which looks for the marker, was run with the driver of
+``b290f8e`` and stopped on the old summary's part rows, which have no
+column for the kit's markers. The judge step wrote the summary again from
+the same marker databases, and the last step then passed::
+
+    MERGED DRC FAIL: 590 rules, 2 markers, 32 in the kit's cells, 11078 s
+    MERGED DRC BAD PASS: the damaged copy fails with M2.b x1 at [1408.465, 582.365, 1408.665, 583.405]
+
+The second M2.b marker is the same pair in the engine's own cell, in that
+cell's coordinates. The 32 markers in the kit's SRAM cell are those of the
+good run.
 
 43.4 Failures of the check itself
 =================================
@@ -129,7 +147,8 @@ on two M2.b markers of that one pair, one in the top cell and one in the
 wire's own cell in its own coordinates. Each way in which the check cannot run was seen to end
 with status 2 and an error line, never as a pass or as the markers that the
 damaged copy expects, as listed in the following table. These runs used
-the same test GDS where a layout was needed.
+the same test GDS where a layout was needed, with the driver of
+``4349b88``, before the kit's markers were set apart.
 
 ==========================================  ==========================================================
 Input                                       Result

@@ -159,7 +159,8 @@ merged GDS has not been run, so the engines' pins as drawn meet the top's
 nets only through the abstract.
 
 Run 044 records what signed it off, in a fresh clone of `51cb1b4`. The
-commits after it change only documents, records and the mutant patches.
+commits after it change only documents, records, the mutant patches and
+the merged DRC driver, none of them an input of sign-off or of a layout.
 
 | Run | Result |
 |---|---|
