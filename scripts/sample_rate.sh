@@ -57,7 +57,7 @@ for old, new in fixed.items():
     if bench.count(old) != 1:
         sys.exit(f"bench line not found once: {old.strip()}")
     bench = bench.replace(old, new)
-helper = '''
+plusarg_code = '''
   function automatic int plusarg_int(string name, int fallback);
     int value;
     if (!$value$plusargs({name, "=%d"}, value)) value = fallback;
@@ -69,7 +69,7 @@ helper = '''
 marker = "  localparam int          MAX_SAMPLES"
 if bench.count(marker) != 1:
     sys.exit("bench parameter block not found")
-bench = bench.replace(marker, helper + marker)
+bench = bench.replace(marker, plusarg_code + marker)
 (out / "eddy_pic_tb_spaced.sv").write_text(bench)
 
 spaced = json.loads(json.dumps(design))
