@@ -32,9 +32,10 @@ every survivor of the top's mutant draw (run 044).
   engine. The top passes every check but its mutant draw, which is open
   (SIGNOFF OPEN): the bench catches 23 of 30 and 13 of 20 at seed 0,
   against bars of 26 and 14 (run 044, section 44.6). Each survivor was put
-  in by hand, and none changes an output that the interface defines in a
-  way that a bench check could judge, so the bars were not reached
-  (design review, findings Q12 to Q17).
+  in by hand. Twelve change no output that the interface defines, or only
+  in the first cycles after a reset, which it leaves open, and top 90 needs
+  a period of even length that no case gives, so the bars were not reached
+  after three attempts (design review, findings Q12 to Q17).
 - **Power and area.** An engine draws 16.16 mW against 32.74 mW, and the
   top with its four engines 110.2 mW against 184.17 mW. An engine holds
   8,091 flops and 856,088 um2 of cells. Its 44,131 placed cells miss the
