@@ -32,7 +32,7 @@ every survivor of the top's mutant draw (run 044).
   engine. The top passes every check but its mutant draw, which is open
   (SIGNOFF OPEN): the bench catches 23 of 30 and 13 of 20 at seed 0,
   against bars of 26 and 14 (run 044, section 44.6). Each survivor was put
-  in by hand. Twelve change no output that the interface defines, or only
+  in by hand. Thirteen change no output that the interface defines, or only
   in the first cycles after a reset, which it leaves open, and top 90 needs
   a period of even length that no case gives, so the bars were not reached
   after three attempts (design review, findings Q12 to Q17).
