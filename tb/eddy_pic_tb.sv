@@ -58,6 +58,13 @@ module eddy_pic_tb;
   localparam int          FLAG_LEAD      = 48;
   localparam int          FLAG_LAG       = 8;
   localparam int          FLAG_LIMIT     = 64;
+  localparam int          PASS_CYCLES    = FINGERS * 256;
+  localparam int          PORT_SETTLE    = 6;
+  localparam int          CORE_RELEASE   = 2;
+  localparam int          TOP_SERVE      = 3;
+  localparam int          ENGINE_SERVE   = 5;
+  localparam int          ACK_RETURN     = 3;
+  localparam int          REG_KINDS      = 7;
 
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
@@ -185,6 +192,16 @@ module eddy_pic_tb;
   bit          robin_broken;
   string       robin_order;
 
+  // Reset-phase trials
+  bit          reset_phase;
+  bit          phase_watch;
+  bit          phase_core;
+  bit          phase_cfg;
+  logic [31:0] phase_rdata;
+  bit          phase_acked;
+  realtime     ack_rise_time;
+  int          phase_trials;
+
   // Period lengths that PERIOD_LAST gave in the workload, one per period
   int          periods_read;
   int          longest_period;
@@ -274,6 +291,13 @@ module eddy_pic_tb;
     periods_checked  = 1'b0;
     bus_busy         = 1'b0;
     periods_read     = 0;
+    phase_watch      = 1'b0;
+    phase_core       = 1'b0;
+    phase_cfg        = 1'b0;
+    phase_rdata      = '0;
+    phase_acked      = 1'b0;
+    ack_rise_time    = 0;
+    phase_trials     = 0;
     stall_over       = 1'b0;
     robin_words      = 0;
     robin_order      = "";
@@ -329,6 +353,7 @@ module eddy_pic_tb;
     min_reset      = $test$plusargs("min_reset");
     pending_access = $test$plusargs("pending_access");
     figures        = (test_name == "workload");
+    reset_phase    = (test_name.substr(0, 5) == "reset_");
     if (!$value$plusargs("due_period=%d", due_period)) due_period = -1;
     due_span       = '{0, 0};
     due_line       = '{0, 0};
@@ -949,6 +974,7 @@ module eddy_pic_tb;
       fail($sformatf("only %0d words came after the stall, too few to judge the round robin", robin_words));
     $display("%0d symbols checked in %0d cycles", symbols_seen, cycle);
 
+    if (reset_phase) reset_phase_trials();
     if (figures) register_sweep();
     finish_run();
   endtask
@@ -1189,8 +1215,9 @@ module eddy_pic_tb;
 
   // PERIOD_LAST is read in the idle gap before each period of the workload,
   // when it gives the period before, so every period since the reset is read
-  // once. No period can have taken more cycles than passed between its start
-  // and that read.
+  // once, and both registers read 0 before period 0. No period can have taken
+  // more cycles than passed between its start and that read, nor fewer than
+  // its despreads of F x 256 cycles each, one in period 0 and two after it.
   task automatic period_lengths();
     logic [31:0] last;
     logic [31:0] most;
@@ -1198,6 +1225,7 @@ module eddy_pic_tb;
     int          start;
     longint      started;
     longint      elapsed;
+    int          shortest;
 
     first_line = -1;
     for (int line = 0; line < sample_count && first_line < 0; line++)
@@ -1216,20 +1244,21 @@ module eddy_pic_tb;
       start = first_line + BLOCK_LINES * (period + 1) + PERIOD_LINE;
       if (start >= sample_count) break;
 
-      if (period > 0) begin
-        wait (lines_sent > start - FLAG_LEAD);
-        @(posedge cfg_clk);
-        elapsed = cycle - started;
-        reg_read(ADDR_LAST, last);
-        reg_read(ADDR_PERIOD, most);
-        if (lines_sent > start)
-          fail($sformatf("the period reads before period %0d ended at sample line %0d, after it started",
-                         period, lines_sent));
-        if (last[13:0] == 0 || last[13:0] > elapsed)
-          fail($sformatf("PERIOD_LAST is %0d before period %0d, but period %0d started %0d cycles earlier",
-                         last[13:0], period, period - 1, elapsed));
-        check_period_max(most, last, $sformatf("before period %0d", period));
-      end
+      wait (lines_sent > start - FLAG_LEAD);
+      @(posedge cfg_clk);
+      elapsed  = cycle - started;
+      shortest = (period == 1) ? PASS_CYCLES : 2 * PASS_CYCLES;
+      reg_read(ADDR_LAST, last);
+      reg_read(ADDR_PERIOD, most);
+      if (lines_sent > start)
+        fail($sformatf("the period reads before period %0d ended at sample line %0d, after it started",
+                       period, lines_sent));
+      if (period == 0 && last !== 32'h0)
+        fail($sformatf("PERIOD_LAST is %0d before period 0, which is the first to run", last[13:0]));
+      else if (period > 0 && (last[13:0] < shortest || last[13:0] > elapsed))
+        fail($sformatf("PERIOD_LAST is %0d before period %0d, but period %0d started %0d cycles earlier and takes at least %0d",
+                       last[13:0], period, period - 1, elapsed, shortest));
+      check_period_max(most, last, $sformatf("before period %0d", period));
 
       wait (lines_sent > start);
       started = cycle;
@@ -1246,6 +1275,225 @@ module eddy_pic_tb;
       fail($sformatf("PERIOD_MAX is %0d %s, but the longest of %0d PERIOD_LAST reads is %0d",
                      most[13:0], where, periods_read, longest_period));
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset phase
+  // ---------------------------------------------------------------------------
+
+  // The trials change the resets and the request between clock edges, an odd
+  // number of picoseconds after an edge, so that no edge of either clock
+  // meets them and the edges that follow are counted without a race
+  localparam real PHASE_SKEW_NS = 1.013;
+  localparam real EDGE_STEP_NS  = 0.001;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CFG  = 1;
+  localparam int RESET_BOTH = 2;
+
+  // One register of each kind a trial, the engine, finger and bank moving
+  // with the trial
+  function automatic logic [11:0] phase_addr(int kind, int trial);
+    int engine;
+    engine = trial % ENGINES;
+    case (kind)
+      0:       return ADDR_ID;
+      1:       return ADDR_SOLVE;
+      2:       return (trial % 3 == 0) ? ADDR_BLOCK : (trial % 3 == 1) ? ADDR_PERIOD : ADDR_LAST;
+      3:       return ADDR_STATUS;
+      4:       return engine_addr(engine, shadow_offset(trial % (FINGERS + 4 * LOCAL_USERS)));
+      5:       return engine_addr(engine, LOCAL_STATUS);
+      default: return engine_addr(engine, LOCAL_LATENCY + trial % BANKS);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] phase_reset_value(int kind);
+    case (kind)
+      0:       return ID_VALUE;
+      1:       return SOLVE_RESET;
+      6:       return LATENCY_RESET;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic string reset_label(int reset_kind);
+    case (reset_kind)
+      RESET_CORE: return "core reset";
+      RESET_CFG:  return "controller reset";
+      default:    return "both resets";
+    endcase
+  endfunction
+
+  // Earliest cfg_clk edge at which cfg_ack may rise, counted from the
+  // release: the port takes the request, the core serves it once it has
+  // left reset, and the acknowledge crosses back
+  task automatic predict_ack(bit held, bit engine_reg, output realtime when);
+    fork
+      begin
+        if (phase_core) repeat (CORE_RELEASE) @(posedge clk);
+      end
+      begin
+        if (phase_cfg) repeat (PORT_SETTLE) @(posedge cfg_clk);
+        else if (!held) repeat (2) @(posedge cfg_clk);
+      end
+    join
+    #(EDGE_STEP_NS);
+    repeat (engine_reg ? ENGINE_SERVE : TOP_SERVE) @(posedge clk);
+    #(EDGE_STEP_NS);
+    repeat (ACK_RETURN) @(posedge cfg_clk);
+    when = $realtime;
+  endtask
+
+  task automatic raise_read(logic [11:0] addr);
+    cfg_we       = 1'b0;
+    cfg_addr     = addr;
+    cfg_wdata    = '0;
+    cfg_req      = 1'b1;
+    read_pending = 1'b1;
+  endtask
+
+  // One reset with a read held through it, or raised in the first cfg_clk
+  // cycle after it. Every output is checked in each cycle until the read
+  // is acknowledged.
+  task automatic reset_trial(int reset_kind, int kind, bit held, int trial);
+    logic [11:0] addr;
+    logic [31:0] previous;
+    logic [31:0] expect_value;
+    logic [31:0] data;
+    realtime     earliest;
+    realtime     latest;
+    int          length;
+    int          waited;
+    bit          engine_reg;
+    string       what;
+
+    addr       = phase_addr(kind, trial);
+    engine_reg = (addr[11:10] == 2'd1);
+    what       = $sformatf("read of 0x%03x %s %s", addr, held ? "held through" : "raised after",
+                           reset_label(reset_kind));
+
+    // A value that differs from the reset value where the register is writable
+    if (kind == 1) reg_write(addr, shadow_pattern(trial, 1, 0) & SOLVE_FIELDS);
+    if (kind == 4) reg_write(addr, shadow_pattern(trial % ENGINES, addr[7:0], trial % 2));
+    reg_read(addr, previous);
+    expect_value = (reset_kind == RESET_CFG) ? previous : phase_reset_value(kind);
+
+    wait (!bus_busy);
+    bus_busy    = 1'b1;
+    length      = min_reset ? MIN_RESET : RESET_CYCLES + trial % 5;
+    phase_core  = (reset_kind != RESET_CFG);
+    phase_cfg   = (reset_kind != RESET_CORE);
+    phase_rdata = cfg_rdata;
+    phase_acked = 1'b0;
+
+    if (reset_kind == RESET_CORE) @(posedge clk);
+    else                          @(posedge cfg_clk);
+    #(PHASE_SKEW_NS);
+    if (phase_core) rst_n = 1'b0;
+    if (phase_cfg)  cfg_rst_n = 1'b0;
+    phase_watch = 1'b1;
+
+    fork
+      begin
+        if (held) begin
+          @(posedge cfg_clk);
+          #(PHASE_SKEW_NS);
+          raise_read(addr);
+        end
+      end
+      begin
+        repeat (length) begin
+          if (reset_kind == RESET_CORE) @(posedge clk);
+          else                          @(posedge cfg_clk);
+        end
+        #(PHASE_SKEW_NS);
+      end
+    join
+    if (phase_core) rst_n = 1'b1;
+    if (phase_cfg)  cfg_rst_n = 1'b1;
+
+    fork
+      predict_ack(held, engine_reg, earliest);
+      begin
+        if (!held) begin
+          @(posedge cfg_clk);
+          #(PHASE_SKEW_NS);
+          raise_read(addr);
+        end
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          waited++;
+          if (waited > ACK_TIMEOUT) begin
+            fail($sformatf("no acknowledge for the %s", what));
+            finish_run();
+          end
+        end while (!cfg_ack);
+      end
+    join
+    data         = cfg_rdata;
+    cfg_req     <= 1'b0;
+    phase_watch <= 1'b0;
+
+    latest = earliest + 2.0 * CFG_PERIOD_NS;
+    if (ack_rise_time < earliest - 0.001)
+      fail($sformatf("cfg_ack for the %s rose %.3f ns before its earliest cfg_clk edge", what,
+                     earliest - ack_rise_time));
+    else if (ack_rise_time > latest + 0.001)
+      fail($sformatf("cfg_ack for the %s rose %.3f ns after its earliest cfg_clk edge, more than two cycles",
+                     what, ack_rise_time - earliest));
+    if (data !== expect_value)
+      fail($sformatf("%s: got 0x%08x, expected 0x%08x", what, data, expect_value));
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("acknowledge of the %s stays high", what));
+        finish_run();
+      end
+    end while (cfg_ack);
+    read_pending = 1'b0;
+    bus_busy     = 1'b0;
+    phase_trials++;
+  endtask
+
+  // Each reset alone and both together, at the run's reset length, with a
+  // read of each register kind held through the reset and another raised in
+  // the first cycle after it
+  task automatic reset_phase_trials();
+    int trial;
+    trial = 0;
+    for (int reset_kind = RESET_CORE; reset_kind <= RESET_BOTH; reset_kind++)
+      for (int kind = 0; kind < REG_KINDS; kind++)
+        for (int held = 1; held >= 0; held--) begin
+          reset_trial(reset_kind, kind, held, trial);
+          trial++;
+        end
+    $display("reset phase: %0d trials of each reset alone and both together", phase_trials);
+  endtask
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+    phase_acked   = 1'b1;
+  end
+
+  // The symbol port stays idle and at 0 from a core reset's assertion, and
+  // the read word holds through a core reset and clears in a controller reset
+  always @(posedge clk) begin
+    if (phase_watch && phase_core && (sym_valid !== 1'b0 || sym_data !== 32'h0))
+      fail($sformatf("sym_valid %b, sym_data 0x%08x in the %s phase, expected 0", sym_valid, sym_data,
+                     phase_cfg ? "both-reset" : "core reset"));
+  end
+
+  always @(posedge cfg_clk) begin
+    if (phase_watch && !phase_acked) begin
+      if (phase_cfg && cfg_rdata !== 32'h0)
+        fail($sformatf("cfg_rdata is 0x%08x after a controller reset, before any read", cfg_rdata));
+      else if (!phase_cfg && cfg_rdata !== phase_rdata)
+        fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x in a core reset", phase_rdata, cfg_rdata));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Protocol checks
