@@ -103,13 +103,69 @@ drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` no later than it raises
 ``cfg_ack``. A new request may be raised once ``cfg_ack`` is 0. One transfer
 takes about 12 ``cfg_clk`` cycles.
 
-While the core is in reset, the port gives no acknowledge (an acknowledge
-already crossing falls within three ``cfg_clk`` cycles of the reset's
-assertion), and a pending request is served after the core reset ends. A
-read cut by a core reset may return 0. While ``cfg_rst_n`` is low, ``cfg_ack``
-is 0. A transfer cut by ``cfg_rst_n`` may or may not have been performed, and
-after that reset the port takes no request for 3 ``cfg_clk`` cycles. Reads of addresses that the map does not list return 0, and
-writes to them are ignored.
+Reads of addresses that the map does not list return 0, and writes to them
+are ignored. What a reset does to a transfer is given in section 1.4.
+
+1.4 Resets
+----------
+
+The core reset ``rst_n`` and the controller reset ``cfg_rst_n`` are asserted
+asynchronously and released through two-stage synchronizers, ``rst_n`` on
+``clk`` and ``cfg_rst_n`` on ``cfg_clk``. Edges below are counted from the
+release at the pin: clk edge n is the n-th rising edge of ``clk`` after
+``rst_n`` rises, and cfg_clk edge n that of ``cfg_clk`` after ``cfg_rst_n``
+rises. The top's core logic leaves reset at clk edge 2 and the engines at
+clk edge 4. The minimum lengths are given in the Eddy-PIC specification,
+section 6.2.
+
+The outputs in each cycle of a reset, and from its end until the first
+transfer of their port, are listed in the following table. A value holds
+from the assertion at the pin, because the synchronizers assert at once.
+
+===============  ==============================  ==============================  ==============================
+Output           Core reset alone                Controller reset alone          Both resets
+===============  ==============================  ==============================  ==============================
+``sym_valid``    0 until the first symbol word   unchanged                       0 until the first symbol word
+                 after the reset
+``sym_data``     0 until the first symbol word   unchanged                       0 until the first symbol word
+                 after the reset
+``cfg_ack``      0 from the fourth ``cfg_clk``   0 until the first acknowledge   0 until the first acknowledge
+                 edge after the assertion until  after the reset
+                 the first acknowledge after
+                 the reset
+``cfg_rdata``    unchanged until the first       0 until the first acknowledge   0 until the first acknowledge
+                 acknowledge after the reset     after the reset                 after the reset
+===============  ==============================  ==============================  ==============================
+
+A read cut by a core reset may return 0, and a transfer cut by
+``cfg_rst_n`` may or may not have been performed.
+
+No port takes a transfer while the logic behind it is in reset. The sample
+port accepts nothing while the core is in reset, and the register port's
+timing after a reset is as follows.
+
+* The port takes a request at the first ``cfg_clk`` edge at which
+  ``cfg_req`` is 1 and no earlier transfer is still being acknowledged,
+  but not before cfg_clk edge 6 after a controller reset.
+* The core serves the request at the third ``clk`` edge after both the port
+  has taken it and clk edge 2 of a core reset has passed, or at the fifth
+  for an engine's register.
+* ``cfg_ack`` rises at the third ``cfg_clk`` edge after the core serves.
+
+These are the earliest edges, and the design meets them exactly in
+simulation. A synchronizer can resolve one cycle late, so ``cfg_ack`` may
+rise up to two ``cfg_clk`` cycles later. The rules hold for a request held
+through the reset and for one raised in the first ``cfg_clk`` cycle after it.
+A request held through a core reset alone was taken before the reset ended,
+so it is served at clk edge 5 for a top register.
+
+A read served after a core reset, alone or with the controller reset,
+returns the register's reset value (section 2) until a write or the core's
+own traffic changes it. ``BLOCK_COUNT`` keeps its reset value until the first
+block strobe, ``PERIOD_LAST`` and ``PERIOD_MAX`` until period 0 has ended,
+and ``LATENCY_b`` until the engine's first read of bank b has returned. A
+controller reset alone changes no register, so a read after it returns the
+value that a read before it would have.
 
 2 Register map
 ==============

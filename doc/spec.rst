@@ -244,6 +244,14 @@ take 256 cycles of the tail. The period's cycle count is reported in
 ``PERIOD_MAX``, and the sustained workload prints it as
 ``FIGURE block_cycles``.
 
+A despread walks every finger in all 32 segment rounds, whatever the
+fingers' settings, so it takes at least F x 256 cycles. Pass A despreads
+its block in every period, and pass B despreads block m-1 whenever that
+block is valid. A period therefore takes at least F x 256 cycles, and at
+least 2 x F x 256 (4,096 at F = 8) when block m-1 is valid, as it is in
+every period after period 0 unless a core reset or a dropped period came
+between.
+
 3.1 State SRAM accesses
 -----------------------
 
@@ -715,17 +723,16 @@ A core reset alone clears every core register: the flywheel, block count,
 valid bits, the written bits of the block state held in the state SRAM (so
 every user is idle, section 5.6), estimates, queues, status and the core
 side of the register crossing. Bank, ring and state SRAM contents are kept
-but never read before they are written again. While the core is in reset
-the register port gives no acknowledge, the sample port accepts nothing and
-``sym_valid`` is 0. The controller must program the
+but never read before they are written again. What the ports show during
+and after each reset, and when the register port first acknowledges, is
+given in the Eddy-PIC interface, section 1.4. The controller must program the
 users again after a core reset. The first strobe after it opens block 0.
 With ``USER_FRAME`` set to F, the user's first active block is F, and its
 first symbols are those of block F+1, sent in pass B of period F+2.
 
 A controller reset alone clears the register port's ``cfg_clk`` side. The
-core keeps running with its configuration. A transfer cut by it may or may
-not have been performed. After the reset the port raises a new request to
-the core only once the returned acknowledge is low.
+core keeps running with its configuration. After the reset the port raises
+a new request to the core only once the returned acknowledge is low.
 
 Each reset must stay low for at least 4 cycles of its own clock. Both
 together need 4 cycles of the slower clock. After a reset ends, the first
