@@ -1,0 +1,402 @@
+==========================
+Eddy-PIC release notes
+==========================
+
+A release of Eddy-PIC is the GDS of both levels, ``eddy_engine`` and
+``eddy_pic``, with their hand-off views, built and signed off from one
+commit. The repository carries no tags, so each release is named here by
+the commit of its sign-off run. ``make signoff`` followed by
+``make handoff`` builds the views into ``build/handoff``, one folder a
+level, with ``MANIFEST.txt`` naming each file, its checksum, the script
+that wrote it and the commit. ``scripts/check_handoff.sh`` reads them back.
+The Eddy-PIC floorplan note, the Eddy-PIC integration notes and the
+Eddy-PIC budgets go with them.
+
+A level is signed off only when the sign-off command ends SIGNOFF PASS.
+SIGNOFF OPEN means that every check passed but those listed with their
+reasons in ``signoff/pending``. A release run (``--release``) allows no open
+item, so an open check fails it. The releases are listed in the following
+table, newest first. The GDS values are sha256 prefixes.
+
+=======  ===========  ============  ============  ====  ===========  ============
+Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
+=======  ===========  ============  ============  ====  ===========  ============
+1.1.1    ``51cb1b4``  ``90a9d835``  ``c145addc``  044   SIGNOFF      SIGNOFF OPEN
+                                                        PASS         (mutants)
+1.1      ``80bac6f``  ``90a9d835``  ``c145addc``  039   SIGNOFF      SIGNOFF OPEN
+                                                        PASS         (mutants)
+1.0.1    ``0638b5f``  ``31cbe920``  ``048fa9bd``  035   SIGNOFF      SIGNOFF PASS
+                                                        PASS
+1.0      ``fd2c2d0``  ``31cbe920``  ``048fa9bd``  030   SIGNOFF      SIGNOFF PASS
+                                                        PASS
+=======  ===========  ============  ============  ====  ===========  ============
+
+1 Release 1.1.2
+===============
+
+Release 1.1.2 is being prepared.
+
+2 Release 1.1.1
+===============
+
+Release 1.1.1 was built and signed off from commit ``51cb1b4`` in a fresh
+clone (run 044). Its RTL, constraints and layout scripts are those of
+release 1.1, and both GDS files came out byte for byte those of run 039,
+``90a9d835`` for the engine and ``c145addc`` for the top. The bench of
+release 1.1 is unchanged. The commits after ``51cb1b4`` change documents,
+records, the mutant patches, the merged DRC driver and the sample-rate
+script, none of them an input of sign-off or of a layout.
+
+2.1 Changes
+-----------
+
+Release 1.1.1 changes checks, views and records. The changes are the
+following:
+
+* Sign-off reads the engine's timing views on each corner's capacitance
+  scale (1.12, 1.00 and 0.88), written one corner a run, with the scale in
+  each view's comment. The top's synthesis and layout read the views that
+  release 1.1 was closed against, so that its layout stays as it was
+  (run 040 and Eddy-PIC integration notes, section 6).
+* CI runs the gate checkers, the strobe, state and pass-end probes and the
+  register crossing probe on the RTL, each beside its deliberate miss.
+* ``scripts/crossing_probe.sh`` drives register writes at the crossing's
+  fastest phase against a commit's copy (Eddy-PIC design review, finding
+  Q3).
+* ``make check-merged-drc`` runs the kit's main DRC rules over the merged
+  top GDS (section 2.3 and run 043).
+* Every survivor of the top's seed-0 mutant draw, and four of the draw that
+  keeps the engine out, was put into a copy of the RTL by hand
+  (``tests/cases/mutants``), run through the bench, and either proved
+  equivalent or compared with the RTL at every port (Eddy-PIC design
+  review, section 3 and findings Q12 to Q18).
+* The sample rate at which the cycle table holds was measured (run 042).
+
+2.2 Sign-off
+------------
+
+Sign-off and the own scripts ran at 8 threads in a fresh clone of
+``51cb1b4`` with ``build`` a link to an empty folder. The draws at seeds 2
+and 3 ran in the working tree on commits from ``2ab1bfb`` to ``51cb1b4``,
+which change no RTL, bench or case of the release. The runs are listed in
+the following table (run 044).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS for the engine with 29 checks passing.
+                                                SIGNOFF OPEN for the top on its mutant draw alone, 23 of
+                                                30 and 13 of 20 at seed 0, with 29 checks passing. Scan
+                                                flush, reset check, flat timing, clock slews and targets
+                                                pass. 57.2 minutes.
+Release runs, ``--release``                     SIGNOFF PASS for the engine with 29 checks passing, in
+                                                17.4 minutes. SIGNOFF FAIL for the top on its open mutant
+                                                draw alone, with 29 checks passing, in 33.2 minutes.
+Netlist bench                                   PASS on the routed netlists in 117 s, 5,333 cycles a
+                                                block, bank latency 5, spread 0.
+Pass-end and crossing probes                    ``scripts/pass_end_stall.sh --netlist`` and
+                                                ``scripts/crossing_probe.sh --netlist`` PASS on the routed
+                                                netlists. The fastest crossing gap is 17 cycles over 7
+                                                write pairs, against a copy of 8 cycles.
+Hand-off views and read-back                    24 files of both levels, with the manifest naming
+                                                ``51cb1b41e8cc`` and a clean tree. Read-back PASS, with
+                                                model against flat within 8.5 ps of 50 ps. The five
+                                                damaged copies each fail.
+Merged DRC and its damaged copy                 No marker in the project's shapes, and 32 in the kit's
+                                                SRAM cell set apart (PASS when judged again with the
+                                                driver of ``b290f8e``). The damaged copy fails with M2.b.
+                                                2.8 hours (run 043).
+Mutant draws at seeds 2 and 3                   Engine 29 and 27 of 30, 16 and 16 of 20. Top 24 and 22 of
+                                                30, 16 and 15 of 20.
+``.ci/run``                                     22 passed, 0 failed, in a fresh clone of ``dba891b`` with
+                                                an empty home folder, 46.3 minutes on 4 cores.
+Older releases rebuilt                          ``make layouts`` at ``d029a82`` and ``52bc68c`` gives both
+                                                GDS files of each byte for byte those of releases 1.1 and
+                                                1.0.1, in 5.5 and 3.1 minutes.
+==============================================  ==========================================================
+
+The top's release run wrote its power of 110.227 mW into
+``runs/signoff.csv`` in place of the 110.225 mW of run 039. Every other
+figure equals that of release 1.1.
+
+2.3 Merged DRC
+--------------
+
+Sign-off's DRC of the top sees each engine only by its abstract.
+``make check-merged-drc`` runs the kit's main DRC rules, the 590 that
+sign-off runs on each level, over the top's hand-off GDS with the four
+engines' full layouts in place (``MERGED_GDS``, by default
+``build/handoff/eddy_pic/eddy_pic.gds``), so it checks the shapes where the
+top's wiring meets an engine. It runs the rules in two KLayout runs side by
+side, both in deep mode, which reads every shape of the merged GDS, and
+writes a marker database for each and ``summary.txt`` to
+``build/merged_drc/good``. It fails on any marker, a missing deck or GDS,
+an engine cell without its layout, a crash, a time-out or a summary that it
+cannot read. ``make check-merged-drc-bad`` moves one top Metal2 piece into
+an engine, 0.1 um from the engine's own Metal2, and passes only if the
+check then fails at that place.
+
+The main rules took 9,986 s (2.8 hours) with up to 15.8 GB in run 043. The
+kit draws the Metal1 pin box of its SRAM bit-line driver
+``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid. Markers of
+``metal1_pin_Offgrid`` inside that cell are listed apart with their reason
+and do not fail the check, and chip integration must waive them. The check
+does not cover the kit's extra rules, the antenna rules or the seal ring
+on the merged GDS.
+
+2.4 Open items
+--------------
+
+The following stay open in release 1.1.1:
+
+* The top's mutant draw misses both bars, 23 of 30 and 13 of 20 at seed 0
+  against 26 and 14. The draws at seeds 2 and 3 catch 24 and 22 of 30, and
+  the draw that keeps the engine's modules out catches 12 of 20 control
+  mutants (run 044, section 44.6). The survivors of seeds 2 and 3 were not
+  put in by hand.
+* The engine places 44,131 cells, 131 over the target of 44,000, after
+  three attempts (runs 038 and 039).
+* The bench holds ``PERIOD_LAST`` and ``PERIOD_MAX`` only to bounds, so a
+  period run before period 0 passes it (Eddy-PIC design review, finding
+  Q18).
+* The top's bench runs took 61 s in all on this machine in a run of their
+  own, over sign-off's 40 s, with the bench of release 1.1 unchanged (run 044,
+  section 44.1).
+* The gate checkers and the probes run outside sign-off, because
+  sign-off's mutant draws flatten the engine. CI runs them on the RTL
+  (Eddy-PIC verification plan, section 4).
+* A waiting period is replaced when blocks come faster than a period runs
+  (Eddy-PIC design review, finding Q11).
+* LVS of the merged GDS was not run, so the engines' pins as drawn meet
+  the top's nets only through the abstract. Density and metal fill were not
+  checked, since neither level has fill. The kit's extra rules were not run
+  again, because both GDS files are those of run 039.
+
+Metal fill and density, the seal ring and the kit's checks over the merged
+chip stay with chip integration.
+
+3 Release 1.1
+=============
+
+Release 1.1 was built and signed off from commit ``80bac6f`` in a fresh
+clone (run 039), with GDS files ``90a9d835`` for the engine and
+``c145addc`` for the top. The engine's release run and the hand-off views
+that passed their read-back were made at ``d291453``, which changes no
+layout input. The commits after ``80bac6f`` change documents and records,
+the hand-off read-back (``scripts/handoff_check.tcl`` and
+``flow/handoff.mk``), a row of the project's own in ``signoff/pending`` and
+the engine's timing views (run 040). The record of the release is commit
+``d029a82`` (the local tag ``v1.1``), from which a clone rebuilt both GDS
+files byte for byte in run 044. A fresh clone of ``4c76e6f`` also builds
+both byte for byte (run 040).
+
+3.1 Changes
+-----------
+
+Release 1.1 recovers power and area and puts the timing margins on slew
+limits and correlated RC. The function, ports, clocks, bank latency and the
+locked bench of release 1.0.1 are unchanged. The changes are the following:
+
+* Each engine registers a busy flag and clocks every register group
+  through a gate that opens on it or on the group's own valids. The top
+  gates its residual update, covariance, solver and bank data registers on
+  its pass state (Eddy-PIC specification, section 6.4). The engine draws
+  16.16 mW against 32.74 mW (run 039).
+* Each engine holds its waiting configuration sets, block-start code states
+  and pass-B block record in 24 words of its state SRAM, read by a preload
+  of 11 to 15 cycles at each pass start, and the chest shares the combine's
+  multiplier pipeline (Eddy-PIC specification, sections 5.6 and 5.7, and
+  run 036). The engine holds 8,091 flops against 9,252 (run 039).
+* Both levels limit slew to 0.5 ns on data and 0.25 ns on clock paths. The
+  flow times routed layouts at the slow corner on its extraction times 1.12
+  with the technology LEF's via resistances and sign-off's Liberty, and its
+  routed repair keeps 0.05 ns of setup in hand (runs 037 and 039).
+  ``scripts/clock_slew.sh`` holds every clock-tree pin to 0.25 ns in
+  ``make signoff``.
+* The engine outline is 1,420.80 x 1,735.02 um for 52% utilization and the
+  die 4,056.96 x 3,522.96 um (runs 038 and 039, and Eddy-PIC floorplan
+  note, section 5).
+
+The design review gained findings P1 to P5, and the independent review of
+the change Q1 to Q9, each with its check (Eddy-PIC design review,
+section 4).
+
+3.2 Sign-off
+------------
+
+Sign-off and the own scripts ran at 8 threads in a fresh clone of
+``80bac6f``. The runs are listed in the following table (run 039).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS for the engine with 30 checks passing.
+                                                SIGNOFF OPEN for the top on its mutant draw alone, 23 of
+                                                30 and 13 of 20 at seed 0, with 30 checks passing. Scan
+                                                flush, reset check, flat timing, clock slews and targets
+                                                pass. 49.5 minutes.
+Release runs, ``--release``                     SIGNOFF FAIL for the top at ``80bac6f`` on its open mutant
+                                                draw alone, with 30 checks passing, in 27.7 minutes.
+                                                SIGNOFF PASS for the engine at ``d291453`` with 30 checks
+                                                passing, in 15.2 minutes.
+Extra rules, ``--only drc``                     The kit's 862 extra rules pass on both GDS files, the
+                                                engine in 19.2 minutes and the top in 30.4 minutes.
+Netlist bench                                   PASS on the routed netlists in 83 s, 5,333 cycles a block,
+                                                bank latency 5, spread 0.
+Pass-end probe, ``--netlist``                   PASS. A symbol word is held across a pass end in every
+                                                engine in the locked runs ``backpressure`` and
+                                                ``symbol_drop``.
+Hand-off views and read-back                    24 files of both levels. At ``80bac6f`` model against flat
+                                                failed (-100.1 ps at ``sym_ready``), since the flat
+                                                reference read another revision of the cells' Liberty. At ``d291453``,
+                                                with the flat reference on the Liberty that sign-off
+                                                reads, read-back PASS within 8.5 ps of 50 ps. The five
+                                                damaged copies each fail.
+``.ci/run``                                     10 passed, 0 failed, in a fresh clone of ``da436ff`` with
+                                                an empty home folder, 29.3 minutes on 5 cores.
+Older release rebuilt                           ``make layouts`` at ``52bc68c`` gives both GDS files byte for byte those of release 1.0.1, in
+                                                3.5 minutes.
+==============================================  ==========================================================
+
+3.3 Open items
+--------------
+
+The top's mutant draw stayed open, with 9 of its 14 seed-0 survivors in the
+engines' RTL, which the top's bench simulates (run 039, section 39.5). The
+engine placed 44,131 cells against the target of 44,000 (runs 038 and 039).
+The gate checkers, the strobe probe and the state probe ran on the RTL
+only. No density check or metal fill was run, and the merged GDS was not
+checked flat. The engine's timing views at the fast corner were written on
+its unscaled extraction, while sign-off's fast corner takes the capacitance
+times 0.88 (run 039, section 39.12). Release 1.1.1 added the merged DRC
+(run 043) and the scaled fast views (run 040).
+Metal fill and density, the seal ring and the kit's checks over the merged
+chip stay with chip integration.
+
+4 Release 1.0.1
+===============
+
+Release 1.0.1 was built and signed off from commit ``0638b5f`` in a fresh
+clone (run 035). Its design is that of release 1.0, with the RTL of
+``cd2ffe2`` and the GDS files ``31cbe920`` for the engine and ``048fa9bd``
+for the top. The commits after ``0638b5f`` change only ``README.md`` and
+``runs/``. The record of the release is commit ``52bc68c`` (the local tag
+``v1.0.1``), from which a clone rebuilt both GDS files byte for byte in
+runs 039 and 044.
+
+4.1 Changes
+-----------
+
+Release 1.0.1 changes the bench and its cases, the hand-off read-back, the
+locked limits and the records. The changes are the following:
+
+* The bench answers the surviving mutants of three draws at each level
+  (run 031). The top's control figure is 16 of 20 in every draw, and each
+  survivor that no check catches has a written reason (Eddy-PIC design
+  review, section 3).
+* The workload ends with a register sweep and a core reset, so it runs
+  95,877 cycles against 88,824 and its average power falls (run 035,
+  section 35.2). Power was not measured on the windows of release 1.0, so
+  the power figures of the two releases cannot be compared.
+* The read-back holds every LEF pin and each open layer of both levels to
+  its GDS, and its deliberate miss includes a moved pin and a TopMetal1
+  shape that the LEF leaves out (run 032).
+* The locked limits hold a goal on ``die_area_um2`` at each frozen outline.
+  Both pass, at 2,615,494 um2 against 2,615,500 for the engine and
+  15,151,285 um2 against 15,151,300 for the die (run 035).
+* Slews and the layout tool's correlation with sign-off were measured, with
+  limits proposed for the next layout (run 033), and area and power were
+  broken down by unit, with targets proposed for the next release
+  (run 034). Nothing in the flow changed.
+
+4.2 Sign-off
+------------
+
+Every run was made at 8 threads in a fresh clone with an empty home folder,
+at ``0638b5f``. The runs are listed in the following table (run 035).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS at both levels, the engine with 30 checks and
+                                                the top with 31 passing, die-area goals included. Every
+                                                own script passes. 49 minutes after a layout build of
+                                                177 s.
+Release runs, ``--release``                     SIGNOFF PASS at both levels, with the same figures and
+                                                mutant draws (engine 29 of 30 and 19 of 20, top 26 of 30
+                                                and 16 of 20), the engine in 15.4 minutes and the top in
+                                                27.2 minutes.
+Hand-off views and read-back                    24 files of both levels. Read-back PASS with the pin and
+                                                metal step, model against flat within 21.0 ps of 50 ps.
+                                                The five damaged copies each fail.
+Netlist bench                                   PASS on the routed netlists in 80 s, 5,324 cycles a block,
+                                                bank latency 5, spread 0.
+==============================================  ==========================================================
+
+The engine draws 32.74 mW and the top 184.17 mW with its four engines on
+the longer workload (run 035, section 35.2).
+
+4.3 Open items
+--------------
+
+The top's draw at seed 3 misses the bar over all mutants, with 23 of 30
+(run 031). The kit's extra rules were not run again, because neither GDS
+changed and runs 026 and 030 passed them. The antenna probe of run 030 was
+not repeated. Metal fill and density, the seal ring and the kit's checks
+over the merged chip stay with chip integration, as at release 1.0.
+
+5 Release 1.0
+=============
+
+Release 1.0 is commit ``fd2c2d0``, which the hand-off manifest names as
+``fd2c2d05d2c4`` with a clean tree (run 030). Its RTL is that of
+``cd2ffe2``, its layouts those of runs 024 and 025 (GDS ``31cbe920`` for
+the engine and ``048fa9bd`` for the top), and its bench holds the
+``PERIOD_MAX`` checks of run 029. A fresh clone at ``2a4de0e`` rebuilt both
+levels in 3.1 minutes with both GDS files byte for byte those of runs 024
+and 025, and was then moved to ``fd2c2d0``, which changes only the bench
+and documents.
+
+5.1 Sign-off
+------------
+
+Every run was made at 8 threads in a fresh clone with an empty home folder,
+except the top's extra-rules run, which read the same GDS files in the
+working tree. The runs are listed in the following table (run 030).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS at both levels, the engine with 29 checks and
+                                                the top with 31 passing. Every own script passes.
+                                                50.4 minutes after a layout build of 3.1 minutes.
+Release runs, ``--release``                     SIGNOFF PASS at both levels, the engine in 15.9 minutes
+                                                and the top in 26.3 minutes.
+Extra-rules runs on the same GDS                SIGNOFF PASS with the kit's 862 extra rules, the engine in
+                                                run 026 and the top in run 030 (39.5 minutes).
+Hand-off views and read-back                    24 files of both levels. Read-back PASS in 48 s, model
+                                                against flat within 21.0 ps of a 50 ps tolerance.
+Netlist bench                                   PASS on the routed netlists, 5,324 cycles a block, bank
+                                                latency 5, spread 0.
+``.ci/run``                                     10 passed, 0 failed, in a fresh clone of ``bca94ae`` with
+                                                an empty home folder, in 956 s.
+==============================================  ==========================================================
+
+The top's draw of control mutants varies between runs on the same RTL and
+bench. The plain ``make signoff`` caught 14 of 20, exactly on the bar, and
+the release run and the extra-rules run caught 15 of 20. Over all mutants
+every run caught 26 of 30 (run 030, section 30.6).
+
+5.2 Closed and open
+-------------------
+
+The release closes both levels' sign-off, the extra rules, flat timing and
+insertion through both levels, the scan flush, the reset check, the
+targets, the netlist bench, the hand-off views and their read-back, and the
+notes. Metal fill and density, the seal ring and the kit's checks over the
+merged chip stay open, because they belong to chip integration (Eddy-PIC
+integration notes, section 5). Density was not checked at either level, and
+the merged GDS was never checked flat. An antenna probe without the kit's
+credit for diodes on higher metal found no marker on the top's GDS, but it
+was not shown to fail on a bad input, so it is a probe and no check
+(run 030, section 30.5).
