@@ -4,12 +4,16 @@
 # Builds the top-level testbench and runs every run
 # =============================================================================
 #
-# Usage: tb/run_bench.sh [--simulator] [--design FILE] [--out DIR] [--jobs N] [--check FILE] [RUN ...]
+# Usage: tb/run_bench.sh [--simulator] [--design FILE] [--out DIR] [--jobs N] [--check FILE]
+#                        [--plusargs ARGS] [RUN ...]
 #
 # A RUN selects the runs whose plusargs contain it (for example reset_cfg).
 # --simulator runs the bench under the team's simulator through the hook
 # tools/bench_sim.sh instead of Verilator. --check adds a file of bound
 # checkers to the build and turns assertions on; it may be given again.
+# --plusargs adds a run that design.json does not list, for example
+# "+test=r5_overload +spacing=8 +overload_block=3", and may be given again.
+# Without a RUN, only these runs are made.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -21,6 +25,7 @@ simulator=0
 hook=${BENCH_SIM_HOOK:-tools/bench_sim.sh}
 selected=()
 checks=()
+extra=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -29,7 +34,8 @@ while [ $# -gt 0 ]; do
     --out)       out=$2; shift ;;
     --jobs)      jobs=$2; shift ;;
     --check)     checks+=("$2"); shift ;;
-    -h|--help)   sed -n 7,13p "$0"; exit 0 ;;
+    --plusargs)  extra+=("$2"); shift ;;
+    -h|--help)   sed -n 7,17p "$0"; exit 0 ;;
     *)           selected+=("$1") ;;
   esac
   shift
@@ -91,6 +97,10 @@ if [ ${#selected[@]} -gt 0 ]; then
     done
   done
   runs=("${chosen[@]}")
+fi
+if [ ${#extra[@]} -gt 0 ]; then
+  [ ${#selected[@]} -gt 0 ] || runs=()
+  runs+=("${extra[@]}")
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no run selected" >&2
