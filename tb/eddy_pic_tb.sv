@@ -24,6 +24,7 @@ module eddy_pic_tb;
   localparam int          MIN_RESET      = 4;
   localparam int          LEAD_CYCLES    = 64;
   localparam int          SAMPLE_SPACING = 16;
+  localparam int          MIN_SPACING    = 8;
   localparam int          ACK_TIMEOUT    = 2000;
   localparam int          PENDING_RESET  = 16;
 
@@ -149,6 +150,9 @@ module eddy_pic_tb;
   bit    figures;
   bit    drop_run;
   int    due_period;
+  int    sample_spacing;
+  int    overload_block;
+  int    overload_symbols;
   int    due_line [2];
   int    due_span [2];
   int    first_strobe_line;
@@ -334,6 +338,18 @@ module eddy_pic_tb;
     due_line       = '{0, 0};
     void'($urandom(seed));
 
+    // A period that falls due while another waits replaces it, and every block
+    // after that is despread with stale code states, so an overload run compares
+    // only the blocks before overload_block.
+    if (!$value$plusargs("spacing=%d", sample_spacing)) sample_spacing = SAMPLE_SPACING;
+    if (!$value$plusargs("overload_block=%d", overload_block)) overload_block = -1;
+    overload_symbols = 0;
+    if (sample_spacing < MIN_SPACING) begin
+      fail($sformatf("sample spacing of %0d cycles is below the interface's limit of %0d", sample_spacing,
+                     MIN_SPACING));
+      finish_run();
+    end
+
     path = {case_dir, "/", test_name, "/"};
     foreach (params[i]) params[i] = NO_PARAM;
     $readmemh({path, "params.hex"}, params);
@@ -513,19 +529,19 @@ module eddy_pic_tb;
   // check the 512 lines after due_line[i] take due_span[i] cycles in all.
   function automatic int line_spacing(int line);
     int offset;
-    if (due_period < 0) return SAMPLE_SPACING;
+    if (due_period < 0) return sample_spacing;
     foreach (due_line[i]) begin
       offset = line - due_line[i];
       if (offset >= 1 && offset <= BLOCK_LINES) begin
         if (due_span[i] == 0) begin
           fail("the due-time spacing was not known before its first line");
           due_period = -1;
-          return SAMPLE_SPACING;
+          return sample_spacing;
         end
         return (offset * due_span[i]) / BLOCK_LINES - ((offset - 1) * due_span[i]) / BLOCK_LINES;
       end
     end
-    return SAMPLE_SPACING;
+    return sample_spacing;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -573,6 +589,8 @@ module eddy_pic_tb;
     symbols_seen++;
     if ($isunknown(word)) begin
       fail($sformatf("symbol word 0x%08x holds unknown bits", word));
+    end else if (overload_block >= 0 && word[31:25] >= overload_block) begin
+      overload_symbols++;
     end else if (expected[user].size() == 0) begin
       fail($sformatf("symbol 0x%08x of user %0d (block %0d, index %0d) was not expected",
                      word, user, word[31:25], word[20:16]));
@@ -910,7 +928,11 @@ module eddy_pic_tb;
     reg_read(ADDR_STATUS, status);
     $display("STATUS 0x%08x", status);
     if (status[3] !== 1'b0) fail("STATUS.fifo_overflow is set: a sample was lost");
-    if (status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
+    if (overload_block < 0 && status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
+    if (overload_block >= 0) begin
+      $display("%0d symbols of blocks %0d and later not compared", overload_symbols, overload_block);
+      if (status[2] !== 1'b1) fail("STATUS.overrun is clear in an overload run");
+    end
 
     reg_read(ADDR_PERIOD, period);
     if (period_bound != 0 && period[13:0] > period_bound)
