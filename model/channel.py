@@ -122,6 +122,7 @@ class Scenario:
         self.ready_low = 0
         self.ready_start = 0
         self.period_bound = 8192
+        self.overload_block = None
 
     @property
     def lines(self):

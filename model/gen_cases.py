@@ -25,6 +25,7 @@ CORE_CLOCK_LINE = 16          # core cycles per sample line
 TAIL_MARGIN = 2000            # cycles after the last period for the symbols
 PERIOD_START = 256            # period m starts with half-chip 256 of block m+1
 QUIET_MARGIN = 16             # lines kept clear at both ends of a gap between periods
+OVERLOAD_SPACING = 8          # the interface's fastest sample spacing, in core cycles
 
 CASES = {}
 
@@ -73,6 +74,28 @@ def pass_lines(fingers):
 def period_line(period):
     """Line at which a period starts, counted from the first strobe."""
     return (period + 1) * em.BLOCK_LINES + PERIOD_START
+
+
+def first_replaced_period(spacing, fingers, periods):
+    """First period that a later one replaces while it waits.
+
+    Period m falls due every 512 samples. Every period is taken to run the
+    two passes of the cycle budget."""
+    length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
+    end = 0
+    waiting = None
+    for period in range(periods):
+        due = period * em.BLOCK_LINES * spacing
+        if waiting is not None and end <= due:
+            end += length
+            waiting = None
+        if end <= due:
+            end = due + length
+        elif waiting is None:
+            waiting = period
+        else:
+            return waiting
+    return None
 
 
 def pass_b_line(period, fingers=em.DEFAULT_FINGERS):
@@ -398,6 +421,24 @@ def r5_rate():
     return sc
 
 
+@case
+def r5_overload():
+    """r5_rate at 8 cycles a sample, where blocks come faster than a period runs.
+
+    Once a waiting period m is replaced, the blocks from m-1 on are lost or
+    despread with stale code states (design review, finding Q11), so only the
+    symbols of the blocks before m-1 are expected."""
+    sc = r5_rate()
+    sc.name = 'r5_overload'
+    replaced = first_replaced_period(OVERLOAD_SPACING, sc.fingers, sc.blocks)
+    if replaced is None or replaced < 3:
+        raise ValueError('r5_overload: first replaced period %r leaves no block to compare' % replaced)
+    sc.overload_block = replaced - 1
+    # The cycle table does not hold at this spacing (specification, section 3)
+    sc.period_bound = 0
+    return sc
+
+
 # =============================================================================
 # Writer
 # =============================================================================
@@ -425,6 +466,8 @@ def write_case(sc, directory, dump=None, top=True):
     components, strobes, ops, receiver, _ = run_case(sc, dump)
     if not top:
         return receiver
+    if sc.overload_block is not None:
+        receiver.symbols = [word for word in receiver.symbols if word >> 25 < sc.overload_block]
     os.makedirs(directory, exist_ok=True)
     words = em.words64(components)
     samples = [(int(strobe) << 64) | int(word) for strobe, word in zip(strobes, words)]
