@@ -100,6 +100,8 @@ launch state_probe            env JOBS=1 scripts/state_probe.sh
 launch state_probe_bad        env JOBS=1 scripts/state_probe.sh --bad
 launch engine_gate_checks     env JOBS=1 tb/run_engine_tb.sh
 launch engine_gate_checks_bad env JOBS=1 tb/run_engine_tb.sh --bad
+launch overload               env JOBS=1 scripts/overload.sh
+launch overload_bad           env JOBS=1 scripts/overload.sh --bad
 collect
 echo "=== checks inside the design: $((SECONDS - start)) s on $cores cores"
 
