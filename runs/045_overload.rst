@@ -89,6 +89,16 @@ Block  Passes                               Symbols sent       Signs as expected
 Every symbol sent belongs to a whole block, in index order. The case ends
 with period 10, so blocks 10 and 11 send nothing in either run.
 
+The same probe and replay were run at 9 and 10 cycles a sample
+(``tb/run_bench.sh --check scripts/overload_probe.sv --plusargs "+test=r5_rate
++spacing=9 +max_errors=100000"``, and 10). At 9 cycles period 8 is replaced,
+blocks 2 to 6 are bit-exact, blocks 7 and 8 send nothing and block 9 comes
+whole with 25 of 50 signs as expected, and the replay gives all 300 symbols
+bit-exact. At 10 cycles every period runs, late, ``STATUS.overrun`` is set
+and all 400 symbols equal those of the model at the real rate. A late
+period that replaces none is therefore harmless, as section 2.1 of the
+specification says.
+
 The engine keeps a user's frame position and its code states by period, not
 by block number. ``eng_seq`` advances the frame block and the slot symbol
 (``frame_block``, ``frame_mod``) once at the start of every pass A, so after a replaced period they lag the
@@ -145,9 +155,9 @@ pytest -q model`` pass, and every other case is unchanged.
 45.5 Open points
 ================
 
-Only ``r5_rate`` at 8 cycles was run, on the RTL in Verilator. The routed
-netlists, the team's simulator, other user mixes and the 9-cycle spacing were
-not run. The check compares one block, since the first replaced period
+Only ``r5_rate`` at 8, 9 and 10 cycles was run, on the RTL in Verilator.
+The routed netlists, the team's simulator and other user mixes were not
+run. The check compares one block, since the first replaced period
 leaves only block 2 before it, and it cannot see a wrong schedule after that
 block. The recovery at the next frame start was read from the RTL and not
 run. A fix would advance the frame position and store the code states of a

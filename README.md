@@ -75,10 +75,11 @@ every survivor of the top's mutant draw (run 044).
     each beside its deliberate miss (verification plan, section 4).
   - LVS of the merged GDS has not been run, and density was never
     checked, since neither level has metal fill.
-  - When blocks come faster than a period runs, as at 8 cycles a sample,
-    a waiting period is replaced, the blocks before and of it send nothing
-    and every later block is despread with stale code states, so its
-    symbols are wrong (run 045; design review, finding Q11).
+  - When blocks come faster than a period runs, as at 8 or 9 cycles a
+    sample, a waiting period is replaced, the blocks before and of it
+    send nothing and every later block is despread with stale code
+    states, so its symbols are wrong (run 045; design review, finding
+    Q11).
 
 ## Targets and results
 
