@@ -352,3 +352,12 @@ def test_stalls_hold_block_3():
     assert sc.ready_low < 3000
     sc = gc.symbol_drop()
     assert gc.pass_b_line(4) < sc.ready_start < last_symbol
+
+
+def test_overload_replaces_a_period_only_below_the_block_rate():
+    assert gc.first_replaced_period(16, 8, 12) is None
+    assert gc.first_replaced_period(10, 8, 12) is None
+    assert gc.first_replaced_period(8, 8, 12) == 4
+    sc = gc.r5_overload()
+    assert sc.overload_block == 3
+    assert sc.period_bound == 0
