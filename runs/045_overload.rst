@@ -86,7 +86,8 @@ Block  Passes                               Symbols sent       Signs as expected
 9      never                                none
 =====  ===================================  =================  =================
 
-Every symbol sent belongs to a whole block, in index order. The case ends
+For each of the five users, a block is sent whole, in index order, or
+not at all. The case ends
 with period 10, so blocks 10 and 11 send nothing in either run.
 
 The same probe and replay were run at 9 and 10 cycles a sample
@@ -97,7 +98,11 @@ whole with 25 of 50 signs as expected, and the replay gives all 300 symbols
 bit-exact. At 10 cycles every period runs, late, ``STATUS.overrun`` is set
 and all 400 symbols equal those of the model at the real rate. A late
 period that replaces none is therefore harmless, as section 2.1 of the
-specification says.
+specification says. At 10 cycles a block still comes every 5,120 cycles,
+less than a period, so the delay grows by about 250 cycles a period. With
+periods of the budget's 5,346 cycles, period 24 would be the first
+replaced, beyond the 11 periods of ``r5_rate``. At 11 cycles and more a
+block comes every 5,632 cycles or less often, and no period is replaced.
 
 The engine keeps a user's frame position and its code states by period, not
 by block number. ``eng_seq`` advances the frame block and the slot symbol
@@ -161,5 +166,5 @@ run. The check compares one block, since the first replaced period
 leaves only block 2 before it, and it cannot see a wrong schedule after that
 block. The recovery at the next frame start was read from the RTL and not
 run. A fix would advance the frame position and store the code states of a
-replaced period's block, or the specification would have to limit the
-sample spacing to one at which no period is replaced.
+replaced period's block, or the interface would have to raise the least
+sample spacing to 11 cycles, at which no period is replaced.
