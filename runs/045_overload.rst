@@ -101,8 +101,9 @@ period that replaces none is therefore harmless, as section 2.1 of the
 specification says. At 10 cycles a block still comes every 5,120 cycles,
 less than a period, so the delay grows by about 250 cycles a period. With
 periods of the budget's 5,346 cycles, period 24 would be the first
-replaced, beyond the 11 periods of ``r5_rate``. At 11 cycles and more a
-block comes every 5,632 cycles or less often, and no period is replaced.
+replaced, beyond the 11 periods of ``r5_rate``. At 11 cycles a block comes
+every 5,632 cycles, longer than every period that run 042 measured at 11
+cycles and more (at most 5,362), so no period waits behind another.
 
 The engine keeps a user's frame position and its code states by period, not
 by block number. ``eng_seq`` advances the frame block and the slot symbol
@@ -167,4 +168,5 @@ leaves only block 2 before it, and it cannot see a wrong schedule after that
 block. The recovery at the next frame start was read from the RTL and not
 run. A fix would advance the frame position and store the code states of a
 replaced period's block, or the interface would have to raise the least
-sample spacing to 11 cycles, at which no period is replaced.
+sample spacing to 11 cycles, for which run 042 and this run show no period
+waiting behind another in ``r5_rate``.
