@@ -168,5 +168,5 @@ leaves only block 2 before it, and it cannot see a wrong schedule after that
 block. The recovery at the next frame start was read from the RTL and not
 run. A fix would advance the frame position and store the code states of a
 replaced period's block, or the interface would have to raise the least
-sample spacing to 11 cycles, for which run 042 and this run show no period
-waiting behind another in ``r5_rate``.
+sample spacing to 11 cycles, at which run 042 read ``STATUS.overrun`` clear
+in ``r5_rate``.
