@@ -17,13 +17,13 @@ spacing as a plusarg and checks what can be stated.
 =========
 
 Every run below was made in Verilator on the RTL of release 1.1.1, which
-this branch leaves unchanged, with ``scripts/overload.sh`` (2 jobs, about 65 s
+was not changed, mostly with ``scripts/overload.sh`` (2 jobs, about 65 s
 each, 60 s of it the build). ``--account`` runs ``r5_rate`` with
-``+spacing=8`` and ``scripts/overload_probe.sv`` bound in, which prints
-every due time and period start, the nonzero respread beats of every pass
-and every symbol word sent. ``scripts/overload_replay.py`` then runs the model with
-only the periods that ran and with the engine's code-state slots (45.3),
-and compares every symbol word.
+``+spacing=8`` and ``scripts/overload_probe.sv`` bound in, which prints every
+due time and period start, the nonzero respread beats of every pass and
+every symbol word sent. ``scripts/overload_replay.py`` then runs the model
+with only the periods that ran and with the engine's code-state slots
+(45.3), and compares every symbol word.
 
 .. code-block:: text
 
@@ -59,10 +59,10 @@ Period  Falls due  Pass A starts   Note
 
 From pass A of one period to that of the next, the periods from 1 on take
 5,206 to 5,391 cycles, and each starts in the cycle in which the one before
-ends. The cycle budget of 5,346 cycles a
-period predicts the first replaced period as 4 as well
-(``first_replaced_period`` in ``model/gen_cases.py``), with 904 cycles
-between the due time and the end of period 3 against the 281 measured.
+ends. The cycle budget of 5,346 cycles a period predicts the first replaced
+period as 4 as well (``first_replaced_period`` in ``model/gen_cases.py``),
+with 904 cycles between the due time and the end of period 3 against the
+281 measured.
 
 45.3 Blocks and symbols
 =======================
@@ -86,9 +86,9 @@ Block  Passes                               Symbols sent       Signs as expected
 9      never                                none
 =====  ===================================  =================  =================
 
-For each of the five users, a block is sent whole, in index order, or
-not at all. The case ends
-with period 10, so blocks 10 and 11 send nothing in either run.
+For each of the five users, a block is sent whole, in index order, or not
+at all. The case ends with period 10, so blocks 10 and 11 send nothing in
+either run.
 
 The same probe and replay were run at 9 and 10 cycles a sample
 (``tb/run_bench.sh --check scripts/overload_probe.sv --plusargs "+test=r5_rate
@@ -107,8 +107,8 @@ cycles and more (at most 5,362), so no period waits behind another.
 
 The engine keeps a user's frame position and its code states by period, not
 by block number. ``eng_seq`` advances the frame block and the slot symbol
-(``frame_block``, ``frame_mod``) once at the start of every pass A, so after a replaced period they lag the
-block count by one. Pass A of period m loads the despread's code states from
+(``frame_block``, ``frame_mod``) once at the start of every pass A, so after
+a replaced period they lag the block count by one. Pass A of period m loads the despread's code states from
 slot m mod 4 of the state SRAM, writes them back there and stores them 256
 chips on into slot m+1 mod 4. Period 4 never stored slot 1, so block 5 was
 despread with the code states that period 1 wrote back, those of frame block
@@ -124,7 +124,8 @@ never ran. The probe shows 383 nonzero beats of 384 there, where pass A of
 period 6, whose respread block 4 is not valid, drains zeros. By the RTL the
 engine takes the stage-2 decisions held from its last pass B, those of block
 2, against the stage-1 decisions of block 3. This changes the residual of
-block 3 and of half-chips 0 to 262 of block 4, which no later pass reads, and
+block 3, of half-chips 505 to 511 of block 2 and of half-chips 0 to 262 of
+block 4, which no later pass reads, and
 the covariance for the weights of pass B of period 5, which despreads
 nothing. No symbol sent is changed by it, since the replay, which respreads
 nothing there, gives every symbol bit-exact.
