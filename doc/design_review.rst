@@ -619,7 +619,10 @@ Q10 and Q11 came from a measurement of the period against the sample
 spacing (run 042), and Q12 to Q17 from the survivors of the top's seed-0
 mutant draw (section 3), each put into a copy of the RTL by hand, Q18
 from the draw with the engine kept out, and Q19 from the hand-off GDS
-(run 043). They are listed in the form of section 1.
+(run 043). Release 1.1.2 added Q20 and Q21 from the specification of the
+reset phase and the period registers, Q22 from the analysis of Q11, and
+Q23 from sign-off's own proofs (runs 045 and 046). They are listed in the
+form of section 1.
 
 =====  ===============================================  ========  ==================================================  ==============================================
 ID     Failing case                                     Severity  Fix                                                 Covered by
@@ -682,4 +685,29 @@ Q19    The top's hand-off GDS holds the four engines'   minor     ``make check-m
        engines' own.                                              off-grid Metal1 pin box of the kit's SRAM cell
                                                                   ``RM_IHPSG13_1P_BLDRV`` is set apart by rule and
                                                                   cell. LVS of the merged GDS is not run.
+Q20    Top control mutant 95 of the seed-0 draw (the    minor     None to the RTL. The Eddy-PIC interface, section    the 42 reset trials that end the four reset
+       register request synchronizer's stage 1 without            1.4, gives every output during and after each       runs (run 046): exact on the RTL in both
+       reset) takes a request held through a core                 reset, the register port's earliest acknowledge     simulators, and 95 fails all four; top 17 and
+       reset before the core has left reset and                   after each reset and the value of every register    31 still pass every run (section 3)
+       acknowledges it one cfg_clk edge early at some             read after it. Top 17 changes no top port, and top
+       phases. No document gave the earliest edge, and            31 only a LATENCY_b read served within 7 cycles of
+       top 17 and 31 change a port only in the first              the first bank read after a reset, which no port
+       cycles after a reset as well.                              can time.
+Q21    Keep 108 (Q18): a period runs before period 0,   minor     None to the RTL. Both registers read 0 until        the workload's period reads (run 046): keep
+       and PERIOD_LAST and PERIOD_MAX read 4,913                  period 0 has ended (interface 1.4), and a period    108 fails before period 0, and a copy that
+       before period 0 starts.                                    takes at least its despreads, F x 256 cycles each   halves both registers fails the least length
+                                                                  (specification 3).
+Q22    Q11 analysed (run 045): r5_rate at 8 cycles a    serious   None in release 1.1.2, since no rule of the         scripts/overload.sh in CI (r5_overload at 8
+       sample replaces periods 4 and 9. Blocks 3, 4, 8            specification can state it. The next release is to  cycles: blocks 0 to 2 bit-exact, overrun set)
+       and 9 send nothing, and blocks 5 to 7 are sent             keep the frame position and code states by block    and its deliberate miss; --account replays all
+       whole but despread and respread with code                  number, or to raise the interface's least sample    200 symbols (run 045)
+       states four blocks old, because the engine                 spacing to 11 cycles, at which no period was
+       steps a user's frame position and code-state               replaced (run 045).
+       slot once a period and not once a block.
+Q23    Sign-off's mutant proofs at the top stop at 20   minor     None in the design. The top keeps patience 3, and   run 046; the tool row of signoff/pending
+       CPU seconds, and its set-aside analysis at 82,             the project's own checks stand in:
+       at patience 3 and 10 alike. A proof of the                 scripts/mutant_proof.sh for top 14,
+       unchanged top against itself takes 498, so no              scripts/mutant_ports.sh for top 3, 19 and 29, and
+       survivor of the top is decided.                            scripts/mutant_check.sh --survives for top 27
+                                                                  (section 3).
 =====  ===============================================  ========  ==================================================  ==============================================

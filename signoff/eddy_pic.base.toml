@@ -5,7 +5,10 @@
 
 design   = "design.json"
 
-# The flat top holds four engines: 15 mm2 of die and about 240,000 cells
+# The flat top holds four engines: 15 mm2 of die and about 240,000 cells.
+# A larger patience does not reach the mutant proofs, which stop at 20 CPU
+# seconds at patience 3 and 10 alike, where the unchanged top takes about
+# 500 against itself (run 046), so the top keeps 3.
 patience = 3
 
 [files]
