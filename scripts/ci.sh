@@ -9,17 +9,93 @@ cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
 only=${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
-cores=${CI_CORES:-14}
-passed=0
-failed=0
-failures=()
+cores=${CI_CORES:-$(nproc)}
+begin=$SECONDS
+
+# ------------------------------------------------------------------------------
+# Core shares
+# ------------------------------------------------------------------------------
+
+# The top's mutant draw is the longest step by far, so its sign-off takes two
+# thirds of the cores and the engine's a fifth. The flow and every other step
+# share what is left, and take the cores that the others free as they end.
+top_cores=$((cores * 2 / 3))
+engine_cores=$(((cores + 3) / 5))
+flow_cores=$((cores - top_cores - engine_cores))
+[ "$top_cores" -ge 1 ] || top_cores=1
+[ "$engine_cores" -ge 1 ] || engine_cores=1
+[ "$flow_cores" -ge 1 ] || flow_cores=1
+
+# ------------------------------------------------------------------------------
+# Core pool
+# ------------------------------------------------------------------------------
+
+# One byte in the pipe per free core. A step takes its cores under the lock,
+# so two steps never each hold part of what both wait for.
+pool=$out/pool
+command -v flock >/dev/null || { echo "ci: flock is missing"; exit 1; }
+rm -f "$pool" "$out"/*.status
+mkfifo "$pool" || exit 1
+exec 8<>"$pool"
+printf "%${cores}s" "" | tr ' ' x >&8
+
+take() {
+  local count=$1 token byte
+  [ "$count" -le "$cores" ] || count=$cores
+  {
+    flock 9
+    for ((token = 0; token < count; token++)); do read -r -N 1 -u 8 byte; done
+  } 9>"$out/pool.lock"
+}
+
+give() {
+  local count=$1
+  [ "$count" -le "$cores" ] || count=$cores
+  printf "%${count}s" "" | tr ' ' x >&8
+}
 
 # ------------------------------------------------------------------------------
 # Step runner
 # ------------------------------------------------------------------------------
+
+steps=()
+
+# A count of 0 runs on cores that the caller already holds
+run() {
+  local name=$1 count=$2
+  shift 2
+  [ "$count" -eq 0 ] || take "$count"
+  local start=$SECONDS
+  local status=0
+  echo "=== $name: $* (at $((start - begin)) s)"
+  "$@" >"$out/$name.log" 2>&1 8>&- || status=1
+  [ "$count" -eq 0 ] || give "$count"
+  echo "$status $((SECONDS - start))" >"$out/$name.status"
+  echo "=== $name: ended at $((SECONDS - begin)) s"
+}
+
+launch() {
+  steps+=("$1")
+  run "$@" &
+}
+
+# Takes the cores before it returns, which gives the step its place ahead of
+# every step launched after it
+launch_first() {
+  local name=$1 count=$2
+  shift 2
+  steps+=("$name")
+  take "$count"
+  (
+    run "$name" 0 "$@"
+    give "$count"
+  ) &
+}
+
 report() {
-  local name=$1 status=$2 seconds=$3
+  local name=$1 status=1 seconds=0
   local log="$out/$name.log"
+  read -r status seconds <"$out/$name.status" 2>/dev/null || echo "=== $name: no status"
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: pass ($seconds s)"
@@ -31,98 +107,82 @@ report() {
   fi
 }
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  local status=0
-  echo "=== $name: $*"
-  "$@" >"$out/$name.log" 2>&1 || status=1
-  report "$name" "$status" $((SECONDS - start))
-}
+# ------------------------------------------------------------------------------
+# Sign-off: lock, design and bench at both levels
+# ------------------------------------------------------------------------------
 
-# A group's steps run in the background, at most one a core, and are
-# reported in the order they were started once all have ended
-group=()
-
-launch() {
-  local name=$1
-  shift
-  while [ "$(jobs -rp | wc -l)" -ge "$cores" ]; do wait -n || true; done
-  rm -f "$out/$name.status"
-  echo "=== $name: $*"
-  (
-    start=$SECONDS
-    status=0
-    "$@" >"$out/$name.log" 2>&1 || status=1
-    echo "$status $((SECONDS - start))" > "$out/$name.status"
-  ) &
-  group+=("$name")
-}
-
-collect() {
-  local name status seconds
-  wait
-  for name in "${group[@]}"; do
-    status=1
-    seconds=0
-    read -r status seconds < "$out/$name.status" 2>/dev/null || echo "=== $name: no status"
-    report "$name" "$status" "$seconds"
-  done
-  group=()
-}
+launch_first signoff_top    "$top_cores"    signoff run signoff/eddy_pic.toml    --only "$only" -j "$top_cores"    --out "$out/signoff_top"
+launch_first signoff_engine "$engine_cores" signoff run signoff/eddy_engine.toml --only "$only" -j "$engine_cores" --out "$out/signoff_engine"
 
 # ------------------------------------------------------------------------------
-# Model and generated cases
+# Flow through global placement of the engine, equivalence, targets, and the
+# early sign-off of constraints on every level
 # ------------------------------------------------------------------------------
-step model_tests   python3 -m pytest -q model
-step cases_current scripts/check_cases.sh "$out/cases"
+
+# The top's synthesis reads the engine's abstract, which the same build folder
+# makes, so the flow steps run in order on cores held from first to last
+steps+=(flow_engine early_engine synth_top early_top)
+take "$flow_cores"
+(
+  run flow_engine  0 env THREADS="$flow_cores" make ci-flow
+  run early_engine 0 signoff run signoff/eddy_engine.toml --early build/eddy_engine/placed.def -j "$flow_cores" --out "$out/early_engine"
+  run synth_top    0 env THREADS="$flow_cores" make synth-top
+  run early_top    0 signoff run signoff/eddy_pic.toml    --early build/eddy_pic/synth.v      -j "$flow_cores" --out "$out/early_top"
+  give "$flow_cores"
+) &
 
 # ------------------------------------------------------------------------------
-# Four-state reset check, and its deliberate miss
+# Model and generated cases, four-state reset check and its deliberate miss
 # ------------------------------------------------------------------------------
-step reset_xcheck     scripts/reset_xcheck.sh good
-step reset_xcheck_bad scripts/reset_xcheck.sh bad
+
+launch model_tests      1 python3 -m pytest -q model
+launch cases_current    1 scripts/check_cases.sh "$out/cases"
+launch reset_xcheck     1 scripts/reset_xcheck.sh good
+launch reset_xcheck_bad 1 scripts/reset_xcheck.sh bad
 
 # ------------------------------------------------------------------------------
 # Checks inside the design, each on one core, and their deliberate misses
 # ------------------------------------------------------------------------------
-start=$SECONDS
-launch gate_checks            tb/run_gate_checks.sh --good --jobs 1
-launch gate_checks_bad        tb/run_gate_checks.sh --bad --jobs 1
-launch strobe_probe           env JOBS=1 scripts/strobe_probe.sh
-launch crossing_probe         env JOBS=1 scripts/crossing_probe.sh
-launch crossing_probe_bad     env JOBS=1 scripts/crossing_probe.sh --bad
-launch pass_end_stall         env JOBS=1 scripts/pass_end_stall.sh
-launch pass_end_stall_bad     env JOBS=1 scripts/pass_end_stall.sh --bad
-launch strobe_probe_bad       env JOBS=1 scripts/strobe_probe.sh --bad
-launch state_probe            env JOBS=1 scripts/state_probe.sh
-launch state_probe_bad        env JOBS=1 scripts/state_probe.sh --bad
-launch engine_gate_checks     env JOBS=1 tb/run_engine_tb.sh
-launch engine_gate_checks_bad env JOBS=1 tb/run_engine_tb.sh --bad
-collect
-echo "=== checks inside the design: $((SECONDS - start)) s on $cores cores"
 
-# Each build leaves 150 MB of precompiled headers that nothing reads again
-find build -path '*/obj/*.gch' -delete
+probes=(gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
+        pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
+        engine_gate_checks_bad)
+steps+=("${probes[@]}")
+(
+  run gate_checks            1 tb/run_gate_checks.sh --good --jobs 1 &
+  run gate_checks_bad        1 tb/run_gate_checks.sh --bad --jobs 1 &
+  run strobe_probe           1 env JOBS=1 scripts/strobe_probe.sh &
+  run crossing_probe         1 env JOBS=1 scripts/crossing_probe.sh &
+  run crossing_probe_bad     1 env JOBS=1 scripts/crossing_probe.sh --bad &
+  run pass_end_stall         1 env JOBS=1 scripts/pass_end_stall.sh &
+  run pass_end_stall_bad     1 env JOBS=1 scripts/pass_end_stall.sh --bad &
+  run strobe_probe_bad       1 env JOBS=1 scripts/strobe_probe.sh --bad &
+  run state_probe            1 env JOBS=1 scripts/state_probe.sh &
+  run state_probe_bad        1 env JOBS=1 scripts/state_probe.sh --bad &
+  run engine_gate_checks     1 env JOBS=1 tb/run_engine_tb.sh &
+  run engine_gate_checks_bad 1 env JOBS=1 tb/run_engine_tb.sh --bad &
+  wait
+
+  # Each build leaves 150 MB of precompiled headers that nothing reads again.
+  # The sign-off builds under build/ci are left alone, as they may still be
+  # compiling.
+  find build -path "$out" -prune -o -path '*/obj/*.gch' -print0 | xargs -0 -r rm -f
+) &
+
+wait
+exec 8>&-
+rm -f "$pool" "$out/pool.lock"
 
 # ------------------------------------------------------------------------------
-# Sign-off: lock, design and bench at both levels
+# Verdict
 # ------------------------------------------------------------------------------
-step signoff_engine signoff run signoff/eddy_engine.toml --only "$only" -j "$cores" --out "$out/signoff_engine"
-step signoff_top    signoff run signoff/eddy_pic.toml    --only "$only" -j "$cores" --out "$out/signoff_top"
 
-# ------------------------------------------------------------------------------
-# Flow through global placement of the engine, equivalence, targets
-# ------------------------------------------------------------------------------
-step flow_engine make ci-flow
-
-# ------------------------------------------------------------------------------
-# Early sign-off of constraints on every level
-# ------------------------------------------------------------------------------
-step early_engine signoff run signoff/eddy_engine.toml --early build/eddy_engine/placed.def -j "$cores" --out "$out/early_engine"
-step synth_top    make synth-top
-step early_top    signoff run signoff/eddy_pic.toml    --early build/eddy_pic/synth.v      -j "$cores" --out "$out/early_top"
+echo
+echo "=== all steps: $((SECONDS - begin)) s on $cores cores (top $top_cores, engine $engine_cores, flow $flow_cores)"
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do report "$name"; done
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
