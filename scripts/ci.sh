@@ -17,10 +17,10 @@ begin=$SECONDS
 # ------------------------------------------------------------------------------
 
 # The top's mutant draw is the longest step by far, so its sign-off takes two
-# thirds of the cores and the engine's a fifth. The flow and every other step
-# share what is left, and take the cores that the others free as they end.
+# thirds of the cores and the engine's a quarter. The flow and every other
+# step share what is left, and take the cores that the others free as they end.
 top_cores=$((cores * 2 / 3))
-engine_cores=$(((cores + 3) / 5))
+engine_cores=$(((cores + 2) / 4))
 flow_cores=$((cores - top_cores - engine_cores))
 [ "$top_cores" -ge 1 ] || top_cores=1
 [ "$engine_cores" -ge 1 ] || engine_cores=1
