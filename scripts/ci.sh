@@ -58,8 +58,6 @@ give() {
 # Step runner
 # ------------------------------------------------------------------------------
 
-steps=()
-
 # A count of 0 runs on cores that the caller already holds
 run() {
   local name=$1 count=$2
@@ -74,17 +72,10 @@ run() {
   echo "=== $name: ended at $((SECONDS - begin)) s"
 }
 
+# Takes the cores before it returns, so steps start in the order launched
 launch() {
-  steps+=("$1")
-  run "$@" &
-}
-
-# Takes the cores before it returns, which gives the step its place ahead of
-# every step launched after it
-launch_first() {
   local name=$1 count=$2
   shift 2
-  steps+=("$name")
   take "$count"
   (
     run "$name" 0 "$@"
@@ -107,12 +98,19 @@ report() {
   fi
 }
 
+# Reported in this order, whatever the order they run in
+steps=(model_tests cases_current reset_xcheck reset_xcheck_bad
+       gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
+       pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
+       engine_gate_checks_bad
+       signoff_engine signoff_top flow_engine early_engine synth_top early_top)
+
 # ------------------------------------------------------------------------------
 # Sign-off: lock, design and bench at both levels
 # ------------------------------------------------------------------------------
 
-launch_first signoff_top    "$top_cores"    signoff run signoff/eddy_pic.toml    --only "$only" -j "$top_cores"    --out "$out/signoff_top"
-launch_first signoff_engine "$engine_cores" signoff run signoff/eddy_engine.toml --only "$only" -j "$engine_cores" --out "$out/signoff_engine"
+launch signoff_top    "$top_cores"    signoff run signoff/eddy_pic.toml    --only "$only" -j "$top_cores"    --out "$out/signoff_top"
+launch signoff_engine "$engine_cores" signoff run signoff/eddy_engine.toml --only "$only" -j "$engine_cores" --out "$out/signoff_engine"
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the engine, equivalence, targets, and the
@@ -121,7 +119,6 @@ launch_first signoff_engine "$engine_cores" signoff run signoff/eddy_engine.toml
 
 # The top's synthesis reads the engine's abstract, which the same build folder
 # makes, so the flow steps run in order on cores held from first to last
-steps+=(flow_engine early_engine synth_top early_top)
 take "$flow_cores"
 (
   run flow_engine  0 env THREADS="$flow_cores" make ci-flow
@@ -132,35 +129,28 @@ take "$flow_cores"
 ) &
 
 # ------------------------------------------------------------------------------
-# Model and generated cases, four-state reset check and its deliberate miss
+# Steps of one core each
 # ------------------------------------------------------------------------------
 
-launch model_tests      1 python3 -m pytest -q model
-launch cases_current    1 scripts/check_cases.sh "$out/cases"
-launch reset_xcheck     1 scripts/reset_xcheck.sh good
-launch reset_xcheck_bad 1 scripts/reset_xcheck.sh bad
-
-# ------------------------------------------------------------------------------
-# Checks inside the design, each on one core, and their deliberate misses
-# ------------------------------------------------------------------------------
-
-probes=(gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
-        pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
-        engine_gate_checks_bad)
-steps+=("${probes[@]}")
+# The short steps go first and the probes follow, longest first, so that no
+# long probe starts last.
 (
-  run gate_checks            1 tb/run_gate_checks.sh --good --jobs 1 &
-  run gate_checks_bad        1 tb/run_gate_checks.sh --bad --jobs 1 &
-  run strobe_probe           1 env JOBS=1 scripts/strobe_probe.sh &
-  run crossing_probe         1 env JOBS=1 scripts/crossing_probe.sh &
-  run crossing_probe_bad     1 env JOBS=1 scripts/crossing_probe.sh --bad &
-  run pass_end_stall         1 env JOBS=1 scripts/pass_end_stall.sh &
-  run pass_end_stall_bad     1 env JOBS=1 scripts/pass_end_stall.sh --bad &
-  run strobe_probe_bad       1 env JOBS=1 scripts/strobe_probe.sh --bad &
-  run state_probe            1 env JOBS=1 scripts/state_probe.sh &
-  run state_probe_bad        1 env JOBS=1 scripts/state_probe.sh --bad &
-  run engine_gate_checks     1 env JOBS=1 tb/run_engine_tb.sh &
-  run engine_gate_checks_bad 1 env JOBS=1 tb/run_engine_tb.sh --bad &
+  launch model_tests            1 python3 -m pytest -q model
+  launch cases_current          1 scripts/check_cases.sh "$out/cases"
+  launch reset_xcheck           1 scripts/reset_xcheck.sh good
+  launch reset_xcheck_bad       1 scripts/reset_xcheck.sh bad
+  launch gate_checks            1 tb/run_gate_checks.sh --good --jobs 1
+  launch strobe_probe           1 env JOBS=1 scripts/strobe_probe.sh
+  launch pass_end_stall         1 env JOBS=1 scripts/pass_end_stall.sh
+  launch strobe_probe_bad       1 env JOBS=1 scripts/strobe_probe.sh --bad
+  launch state_probe            1 env JOBS=1 scripts/state_probe.sh
+  launch pass_end_stall_bad     1 env JOBS=1 scripts/pass_end_stall.sh --bad
+  launch gate_checks_bad        1 tb/run_gate_checks.sh --bad --jobs 1
+  launch state_probe_bad        1 env JOBS=1 scripts/state_probe.sh --bad
+  launch crossing_probe         1 env JOBS=1 scripts/crossing_probe.sh
+  launch crossing_probe_bad     1 env JOBS=1 scripts/crossing_probe.sh --bad
+  launch engine_gate_checks     1 env JOBS=1 tb/run_engine_tb.sh
+  launch engine_gate_checks_bad 1 env JOBS=1 tb/run_engine_tb.sh --bad
   wait
 
   # Each build leaves 150 MB of precompiled headers that nothing reads again.
