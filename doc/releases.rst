@@ -21,6 +21,8 @@ table, newest first. The GDS values are sha256 prefixes.
 =======  ===========  ============  ============  ====  ===========  ============
 Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
 =======  ===========  ============  ============  ====  ===========  ============
+1.1.2    ``eb2e2d6``  ``90a9d835``  ``c145addc``  047   SIGNOFF      SIGNOFF OPEN
+                                                        PASS         (mutants)
 1.1.1    ``51cb1b4``  ``90a9d835``  ``c145addc``  044   SIGNOFF      SIGNOFF OPEN
                                                         PASS         (mutants)
 1.1      ``80bac6f``  ``90a9d835``  ``c145addc``  039   SIGNOFF      SIGNOFF OPEN
@@ -34,7 +36,91 @@ Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
 1 Release 1.1.2
 ===============
 
-Release 1.1.2 is being prepared.
+Release 1.1.2 was built and signed off from commit ``eb2e2d6`` in a fresh
+clone (run 047). Its RTL, constraints and layout scripts are those of
+release 1.1.1, and both GDS files came out byte for byte those of runs 039
+and 044, ``90a9d835`` for the engine and ``c145addc`` for the top. The
+bench gained checks of the reset phase and the period registers, and the
+specification states what they check. The commits after ``eb2e2d6``
+change documents, records and CI's step runner, none of them an input of
+sign-off or of a layout.
+
+1.1 Changes
+-----------
+
+Release 1.1.2 specifies the reset phase and the period registers at the
+ports, tests them, analyses the overload case and reads sign-off's own
+proofs. The changes are the following:
+
+* The Eddy-PIC interface, section 1.4, gives every output during and after
+  each reset, the register port's earliest acknowledge after each reset
+  for a request held through it and one raised after it, and the value of
+  every register read after it. The four reset runs end with 42 trials each
+  that check all of it in every cycle (run 046). They catch top mutant 95
+  of the seed-0 draw, so the top's control draw reaches its bar.
+* ``PERIOD_LAST`` and ``PERIOD_MAX`` must read 0 before period 0, and a
+  period takes at least its despreads (specification, section 3). The
+  workload checks both and catches keep 108 (run 046).
+* Blocks that come faster than a period runs were analysed (run 045). A
+  replaced period leaves later blocks with stale code states, which no rule
+  can state, so it stays a finding for the next release (design review,
+  finding Q22). ``scripts/overload.sh`` checks what can be stated, with the
+  bench's new ``+spacing`` plusarg, and CI runs it.
+* Sign-off's mutant proofs at the top stop at 20 CPU seconds at any
+  patience, where the unchanged top needs 498, so the pending row of the
+  top's draw starts with ``tool:`` and names the project's own checks that
+  stand in (run 046).
+* CI runs its steps side by side from a pool of cores (run 047).
+* The README was shortened, and the releases moved into this document.
+
+1.2 Sign-off
+------------
+
+Sign-off and the own scripts ran at 8 threads in a fresh clone of
+``eb2e2d6`` with ``build`` a link to an empty folder. The runs are listed
+in the following table (run 047).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                @@SIGNOFF@@
+Release runs, ``--release``                     @@RELEASE@@
+Netlist bench                                   PASS on the routed netlists, all twelve runs with the reset
+                                                trials, 5,333 cycles a block, bank latency 5, spread 0.
+                                                Its deliberate miss fails.
+Mutant draws at seeds 2 and 3                   Engine 29 and @@E3@@ of 30, 17 and @@E3C@@ of 20. Top 24
+                                                and 22 of 30, 16 and 15 of 20.
+Hand-off views and read-back                    @@HANDOFF@@
+Merged DRC                                      @@DRC@@
+``.ci/run``                                     @@CI@@
+Release 1.1.1 rebuilt                           ``make layouts`` at ``51cb1b4`` gives both GDS files byte
+                                                for byte, in 5.9 minutes.
+==============================================  ==========================================================
+
+1.3 Open items
+--------------
+
+The following stay open in release 1.1.2:
+
+* The top's draw over all modules catches 23 of 30 at seed 0 against a bar
+  of 26. Sign-off's proofs cannot decide any survivor at the top (design
+  review, finding Q23), top 14 and 27 can't change an output, top 3, 19 and
+  29 change only power, and top 17 and 31 differ only in cycles after a
+  reset that no port-level test can aim at (finding Q20). A port-level
+  bench reaches at most 24 of 30.
+* The engine places 44,131 cells, 131 over the target of 44,000 (runs 038
+  and 039).
+* A period replaced under overload leaves later blocks with stale code
+  states (finding Q22).
+* The top's bench runs take about 40 to 67 s in all, by the load, over
+  sign-off's guidance of 40 s. Sizing each case's tail from the cycle
+  budget would save 5.7% of the cycles, but it shortens the watch for a
+  stray symbol after the last one, so it was left for a later release
+  (run 047).
+* CI took 24.5 minutes on 8 cores, over the aim of 20 (run 047).
+* LVS of the merged GDS was not run, and density and metal fill were not
+  checked. The kit's extra rules were not run again, because both GDS files
+  are those of run 039.
 
 2 Release 1.1.1
 ===============

@@ -21,59 +21,68 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.1.1 was signed off from commit `51cb1b4` in run 044. It has the
-design and both GDS files of release 1.1. Every release, with its commit,
-sign-off run and open items, is described in the Eddy-PIC release notes,
-sections 2 to 5.
+Release 1.1.2 was signed off from commit `eb2e2d6` in run 047. It has the
+design and both GDS files of releases 1.1 and 1.1.1, and its bench checks
+the reset phase and the period registers that the specification now
+states. Every release, with its commit, sign-off run and open items, is
+described in the Eddy-PIC release notes.
 
 - The engine ends SIGNOFF PASS. The top ends SIGNOFF OPEN on its mutant
-  draw alone, 23 of 30 and 13 of 20 at seed 0 against bars of 26 and 14
-  (run 044). Every survivor has a written reason (Eddy-PIC design review,
-  sections 3 and 5).
+  draw over all modules alone, 23 of 30 at seed 0 against a bar of 26. Its
+  control draw meets its bar at 14 of 20 (run 047).
+- The open row starts with `tool:`. Sign-off's mutant proofs at the top
+  stop at 20 CPU seconds at any patience, where the unchanged top needs
+  498, so they decide no survivor. The project's own proof and port
+  comparisons stand in for top 3, 14, 19, 27 and 29, and top 17 and 31
+  differ only in cycles after a reset that no port-level test can aim at
+  (run 046; Eddy-PIC design review, findings Q20 and Q23).
 - The engine's 44,131 placed cells are 131 over the target of 44,000,
   after three attempts (runs 038 and 039).
-- The bench holds `PERIOD_LAST` and `PERIOD_MAX` only to bounds (Eddy-PIC
-  design review, finding Q18). The top's bench runs take 61 s against
-  sign-off's 40 s (run 044).
+- A period replaced when samples come faster than about 11 cycles apart
+  leaves later blocks with stale code states, a finding for the next
+  release (run 045; finding Q22).
+- The top's bench runs take 39 to 67 s in all by the load, against
+  sign-off's guidance of 40 s, and CI took 24.5 minutes on 8 cores against
+  its aim of 20 (run 047).
 - The merged GDS passes the kit's main DRC rules, with 32 off-grid pin
-  markers in the kit's SRAM cell for chip integration to waive (run 043).
-  LVS of the merged GDS, density and metal fill were not checked.
+  markers in the kit's SRAM cell for chip integration to waive (runs 043
+  and 047). LVS of the merged GDS, density and metal fill were not checked.
 
 ## Targets and results
 
 The targets are those of the Eddy-PIC specification, and the release 1.1
 targets of its section 1.2 are listed first. Each figure names its run and
-the commit at which the run was made (records in `runs/`). Release 1.1.1
-has the design of release 1.1, and run 044 reproduced every figure below
-that names it.
+the commit at which the run was made (records in `runs/`). Releases 1.1.1
+and 1.1.2 have the design of release 1.1, and runs 044 and 047 reproduced
+every figure below that names them.
 
-| Target | Limit | Release 1.0.1 | Releases 1.1 and 1.1.1 | Runs and commits |
+| Target | Limit | Release 1.0.1 | Releases 1.1 to 1.1.2 | Runs and commits |
 |---|---|---|---|---|
-| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4` |
-| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4` |
-| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4` |
-| Engine flops | 8,200 | 9,252 | 8,091 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4` |
-| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4` |
-| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4` |
+| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Engine flops | 8,200 | 9,252 | 8,091 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
 
 The other requirements are listed in the following table, for releases 1.1
-and 1.1.1.
+to 1.1.2.
 
 | Target | Limit | Result | Runs and commits |
 |---|---|---|---|
-| Engine setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 `80bac6f`, 044 `51cb1b4` |
-| Top setup and hold slack | 0 | +0.146 ns, +0.040 ns, also with the engine's fast view on the extraction times 0.88 | 039 `80bac6f`, 040 `9c9cc4e`, 044 `51cb1b4` |
-| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns (039) and 0.176 ns (039, 044) | 039 `80bac6f`, 044 `51cb1b4` |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels (039, 044), with the extra rules too (039) | 039 `80bac6f`, 044 `51cb1b4` |
-| Engine utilization | 52% within 1 point | 51.7% routed | 039 `80bac6f`, 044 `51cb1b4` |
-| Channels between engines | at most 40 um | 37.8 um | 039 `80bac6f`, 044 `51cb1b4` |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060%, 0.091% in all | 039 `80bac6f`, 044 `51cb1b4` |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039 `80bac6f`, 044 `51cb1b4` |
-| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039 `80bac6f`, 044 `51cb1b4` |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039 `80bac6f`, 044 `51cb1b4` |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85, all flushed on the routed netlists | 039 `80bac6f`, 044 `51cb1b4` |
-| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7%, 65% (open) | 039 `80bac6f`, 044 `51cb1b4` |
-| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039 `80bac6f`, 044 `51cb1b4` |
+| Engine setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Top setup and hold slack | 0 | +0.146 ns, +0.040 ns, also with the engine's fast view on the extraction times 0.88 | 039 `80bac6f`, 040 `9c9cc4e`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns (039) and 0.176 ns (039, 044, 047) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels (039, 044, 047), with the extra rules too (039) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Engine utilization | 52% within 1 point | 51.7% routed | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Channels between engines | at most 40 um | 37.8 um | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060%, 0.091% in all | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85, all flushed on the routed netlists | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7% (open), 70% | 039 `80bac6f`, 044 `51cb1b4` (top 65%), 047 `eb2e2d6` |
+| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
 
 ## Required tools
 
@@ -91,16 +100,18 @@ The test command, which CI runs through `.ci/run`, is
     scripts/ci.sh
 
 It runs the model's tests, holds the committed cases to a fresh generation,
-and runs the four-state reset check. It then runs the checks inside the
-design on the RTL: the top's and the engine's gate checkers, the strobe,
-state and pass-end probes and the register crossing probe. Each is a step
-of its own, and so is its deliberate miss, which must fail. These steps
-take one core each and run side by side on `CI_CORES` cores. After them it
-runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+and runs the four-state reset check. It runs the checks inside the design
+on the RTL: the top's and the engine's gate checkers, the strobe, state and
+pass-end probes, the register crossing probe and the overload run. Each is
+a step of its own, and so is its deliberate miss, which must fail. It runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
 equivalence proof and floorplan check, and runs `signoff run --early` on
-both levels. A step that cannot run fails. It ends with a line of passed
-and failed steps. Other commands:
+both levels. All steps run side by side from a pool of `CI_CORES` cores
+(by default all of them): two thirds for the top's sign-off, a quarter for
+the engine's, the flow on what is left, and the one-core steps as cores
+free up. A step that cannot run fails. It ends with a line of passed and
+failed steps. Other commands:
 
 | Command | What it does |
 |---|---|
@@ -129,4 +140,7 @@ and failed steps. Other commands:
 | `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists; `--bad` runs the workload, which has none and must fail) |
 | `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model (`--bad` on a set gate that needs the busy flag, which must fail) |
 | `scripts/crossing_probe.sh` | register writes at the crossing's fastest phase against a commit's copy, with a scan of every `cfg_clk` phase, checked through the symbols and read-backs of `tests/cases/crossing` (`--netlist` on the routed netlists; `--bad` on a copy stretched to about 32 cycles, which must fail) |
+| `scripts/mutant_check.sh PATCH RUN...` | bench runs on a copy of the RTL with a hand-made mutant from `tests/cases/mutants/`, which must fail (`--survives`: must pass) |
+| `scripts/overload.sh` | `r5_overload` at 8 cycles a sample, blocks before the first replaced period bit-exact and `STATUS.overrun` set (`--bad` must fail; `--account` replays every symbol of `r5_rate` through the model, run 045) |
+| `tb/run_bench.sh --plusargs ARGS` | a bench run that `design.json` does not list, such as `+test=r5_rate +spacing=8` |
 | `scripts/mutant_ports.sh PATCH` | every bench run on the RTL and on a copy with a hand-made mutant from `tests/cases/mutants/`, comparing the outputs of the top and the engines in every cycle |
