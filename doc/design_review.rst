@@ -353,9 +353,12 @@ eng 107 (0, 1.1)  rtl/eng_weight.sv:306     ``wstate != W_IDLE`` inverted   The 
 ================  ========================  ==============================  ====================================================  ==================================
 
 The top's draw at seed 0 on the release RTL (``80bac6f``, run 039) catches
-23 of 30 and 13 of 20, under both bars, and stands open in the pending list.
-Its survivors are listed in the following table. Those marked "not
-analysed" were not put in by hand, and their reasons are not shown.
+23 of 30 and 13 of 20, under both bars. Its survivors are listed in the
+following table. Those marked "not analysed" were not put in by hand, and
+their reasons are not shown. Since release 1.1.2 the reset trials catch
+top 95, and the draw catches 23 of 30 and 14 of 20, so only the draw over
+all modules stands open in the pending list (findings Q20 and Q23, run
+046).
 
 ================  ==========================  ==============================================  ==============================================
 Mutant            Place                       Change                                          Why no bench run shows it

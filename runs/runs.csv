@@ -105,3 +105,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 044,2026-12-25,51cb1b4,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
 044,2026-12-25,51cb1b4,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
 044,2026-12-25,51cb1b4,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
+047,2026-12-25,eb2e2d6,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
+047,2026-12-25,eb2e2d6,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
+047,2026-12-25,eb2e2d6,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741

@@ -25,7 +25,7 @@ eddy_pic,exceptions,18
 eddy_pic,hold_slack_ns,0.040287
 eddy_pic,max_delays_ns,28
 eddy_pic,period_ns,8.138
-eddy_pic,power_mw,110.227
+eddy_pic,power_mw,110.228
 eddy_pic,setup_slack_ns,0.14596
 eddy_pic,synth_cells,37284
 eddy_pic,timed_endpoints,72411
