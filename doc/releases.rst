@@ -88,7 +88,10 @@ Run                                             Result
                                                 alone, 23 of 30 at seed 0, with 29 checks passing and its
                                                 control draw at 14 of 20. Scan flush, reset check, flat
                                                 timing, clock slews and targets pass. 71.7 minutes.
-Release runs, ``--release``                     @@RELEASE@@
+Release runs, ``--release``                     SIGNOFF PASS for the engine with 29 checks passing, in
+                                                18.4 minutes. SIGNOFF FAIL for the top on its open draw
+                                                over all modules alone, with 29 checks passing, in 33.0
+                                                minutes.
 Netlist bench                                   PASS on the routed netlists, all twelve runs with the reset
                                                 trials, 5,333 cycles a block, bank latency 5, spread 0.
                                                 Its deliberate miss fails.
@@ -98,8 +101,12 @@ Hand-off views and read-back                    24 files of both levels, with th
                                                 ``eb2e2d658de3`` and a clean tree. Read-back PASS, with
                                                 model against flat within 8.5 ps of 50 ps. The five
                                                 damaged copies each fail.
-Merged DRC                                      @@DRC@@
-``.ci/run``                                     @@CI@@
+Merged DRC                                      PASS, run once in full with the committed driver: no
+                                                marker in the project's shapes, 32 in the kit's SRAM cell
+                                                set apart, 3.2 hours.
+``.ci/run``                                     24 passed, 0 failed, in a fresh clone of ``4b7c338`` with
+                                                an empty home folder, 30.5 minutes on 6 cores beside the
+                                                release runs.
 Release 1.1.1 rebuilt                           ``make layouts`` at ``51cb1b4`` gives both GDS files byte
                                                 for byte, in 5.9 minutes.
 ==============================================  ==========================================================
@@ -119,9 +126,9 @@ The following stay open in release 1.1.2:
   and 039).
 * A period replaced under overload leaves later blocks with stale code
   states (finding Q22).
-* The top's bench runs took 39.2 s in all in the release run and 67 s
-  under a heavier load (runs 046 and 047), about sign-off's guidance of
-  40 s. Sizing each case's tail from the cycle
+* The top's bench runs took 39.2 s in all in ``make signoff``, 53 s in the
+  release run and 67 s under a heavier load (runs 046 and 047), against
+  sign-off's guidance of 40 s. Sizing each case's tail from the cycle
   budget would save 5.7% of the cycles, but it shortens the watch for a
   stray symbol after the last one, so it was left for a later release
   (run 047).

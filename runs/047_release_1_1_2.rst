@@ -79,7 +79,16 @@ and the IR drop of both levels is 0.091%.
 =================
 
 ``signoff run signoff/eddy_engine.toml --release`` ended ``SIGNOFF PASS
-eddy_engine: 29 passed`` in 18.4 minutes. @@TOPRELEASE@@ The release runs
+eddy_engine: 29 passed`` in 18.4 minutes. ``signoff run signoff/eddy_pic.toml --release`` ended in 33.0 minutes
+with::
+
+    FAIL  mutants      1 of 2 items passed, 1970 s
+    SIGNOFF FAIL eddy_pic (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+A release allows no open item, so the top's open draw over all modules
+fails it, as in runs 039 and 044, and its control draw passes. Every other
+check passed with the figures of section 47.1. The top's bench runs took
+53 s in all here, with the merged DRC and CI's trial beside it. The release runs
 used the configurations without the kit's extra rules, since both GDS
 files are those on which runs 026, 030 and 039 passed them.
 
@@ -90,7 +99,15 @@ files are those on which runs 026, 030 and 039 passed them.
 on the routed netlists of both levels, the reset trials included, and each
 passed, with ``FIGURE`` 5333, 5 and 0 in the workload. The build took 456 s
 and the runs 564 s. The deliberate miss, one expected symbol word changed,
-failed as it should. @@PROBES@@
+failed as it should.
+
+``scripts/pass_end_stall.sh --netlist`` passed the runs ``backpressure`` and
+``symbol_drop`` on the same netlists. In every engine a symbol word was held
+against a low ``sym_ready`` at the rise of ``ctl_done`` and through 163 to
+166 idle cycles (``backpressure``) and 8,916 (``symbol_drop``), as in run
+044. ``scripts/crossing_probe.sh --netlist`` passed with the fastest gap
+of 17 cycles over 7 write pairs after a ``COMMIT``, against a copy of 8
+cycles, and every symbol and read-back bit-exact, as in run 044.
 
 47.5 Hand-off views
 ===================
@@ -163,7 +180,11 @@ the branch that became ``4b7c338``. The top's sign-off step sets the total,
 and its mutant draw takes most of it, since each of its 14 survivors runs
 every bench run. The work is about 12,500 core-seconds, so the aim of 20
 minutes needs 11 or more cores. A run with the machine's 15 was not made.
-@@CI@@
+The trial of the release in a fresh clone of ``4b7c338`` with an empty home
+folder ran with ``CI_CORES=6`` beside the release runs and the merged DRC
+and ended ``ci: 24 passed, 0 failed`` in 1,832 s. The top's sign-off step
+took 1,830 s at ``-j 4`` and set the total, and the new ``overload`` and
+``overload_bad`` steps took 80 and 78 s on one core each.
 
 47.8 Bench time
 ===============
@@ -185,7 +206,22 @@ case except the workload and stays proposed for the next release.
 47.9 Merged DRC
 ===============
 
-@@DRC@@
+``make check-merged-drc`` ran once in full with the committed driver, on
+the top's hand-off GDS of release 1.1.1 (sha256 prefix ``c145addc``, the
+GDS of this release), with ``MERGED_DRC_THREADS=2`` and
+``MERGED_DRC_TIMEOUT=14400``, beside the other runs of this record::
+
+    part    mode     threads  rules  markers  kit  seconds
+    main    deep     1        581    0        32   11508
+    wells   deep     1        9      0        0    11508
+    kit      metal1_pin_Offgrid RM_IHPSG13_1P_BLDRV 16
+    kit      metal1_pin_Offgrid RM_IHPSG13_1P_BLDRV$1 16
+    MERGED DRC PASS: 590 rules, 0 markers, 32 in the kit's cells, 11508 s
+
+The 32 markers in the kit's SRAM cell are those of run 043, set apart with
+their reason, and no marker lies in the project's shapes. The main rules
+took 3.2 hours under this load against 2.8 in run 043. The damaged copy
+was not run again. Its driver steps have not changed since run 043.
 
 47.10 Older release rebuilt
 ===========================
