@@ -66,10 +66,10 @@ proofs. The changes are the following:
   can state, so it stays a finding for the next release (design review,
   finding Q22). ``scripts/overload.sh`` checks what can be stated, with the
   bench's new ``+spacing`` plusarg, and CI runs it.
-* Sign-off's mutant proofs at the top stop at 20 CPU seconds at any
-  patience, where the unchanged top needs 498, so the pending row of the
-  top's draw starts with ``tool:`` and names the project's own checks that
-  stand in (run 046).
+* Sign-off's mutant proofs at the top stop at 20 CPU seconds at patience
+  3 and 10 alike, where the unchanged top needs 498, so the pending row of
+  the top's draw starts with ``tool:`` and names the project's own checks
+  that stand in (run 046).
 * CI runs its steps side by side from a pool of cores (run 047).
 * The README was shortened, and the releases moved into this document.
 

@@ -11,8 +11,8 @@ and the value of every register read after it (section 1.4), and the
 specification gives the least length of a period (section 3). The bench
 checks both. The RTL is unchanged. Top 95 and keep 108 are now caught, and
 the top's control draw reaches 14 of 20, its bar. Sign-off's own proofs at
-the top were read for every survivor, and they cannot decide any of them
-at any patience.
+the top were read for every survivor, and they decided none of them at
+patience 3 or 10.
 
 The bench runs were made in the working tree at ``f72a707`` and
 ``adeda52`` (``tb/run_bench.sh``, Verilator, 4 to 6 jobs beside other runs),
@@ -124,9 +124,11 @@ limit after 26.6 s with nothing printed. Without the limit it ended in
     Networks are equivalent.  Time =   181.15 sec
 
 A proof of the top therefore needs about 25 times the time that sign-off
-gives it, and no survivor of the top can be decided by sign-off at any
-patience. The top keeps ``patience = 3``, with this reason in its
-configuration, and the pending row of the draw over all modules starts with
+gives it, and no survivor of the top was decided by sign-off at patience
+3 or 10. The top keeps ``patience = 3``, with this reason in its
+configuration, so CI's time does not change. The draw at patience 10 took
+1,377 s against 1,304 s at 3 (section 46.3) under a similar load and
+decided no proof. The pending row of the draw over all modules starts with
 ``tool:`` and names the project's own checks that stand in:
 ``scripts/mutant_proof.sh`` (top 14 equivalent), ``scripts/mutant_ports.sh``
 (top 3, 19 and 29 equal at every port) and ``scripts/mutant_check.sh

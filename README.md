@@ -31,8 +31,8 @@ described in the Eddy-PIC release notes.
   draw over all modules alone, 23 of 30 at seed 0 against a bar of 26. Its
   control draw meets its bar at 14 of 20 (run 047).
 - The open row starts with `tool:`. Sign-off's mutant proofs at the top
-  stop at 20 CPU seconds at any patience, where the unchanged top needs
-  498, so they decide no survivor. The project's own proof and port
+  stop at 20 CPU seconds at patience 3 and 10 alike, where the unchanged
+  top needs 498, so they decide no survivor. The project's own proof and port
   comparisons stand in for top 3, 14, 19, 27 and 29, and top 17 and 31
   differ only in cycles after a reset that no port-level test can aim at
   (run 046; Eddy-PIC design review, findings Q20 and Q23).
