@@ -249,7 +249,7 @@ fingers' settings, so it takes at least F x 256 cycles. Pass A despreads
 its block in every period, and pass B despreads block m-1 whenever that
 block is valid. A period therefore takes at least F x 256 cycles, and at
 least 2 x F x 256 (4,096 at F = 8) when block m-1 is valid, as it is in
-every period after period 0 unless a core reset or a dropped period came
+every period after period 0 unless a core reset or a replaced period came
 between.
 
 3.1 State SRAM accesses
