@@ -32,15 +32,15 @@ described in the Eddy-PIC release notes.
   control draw meets its bar at 14 of 20 (run 047).
 - The open row starts with `tool:`. Sign-off's mutant proofs at the top
   stop at 20 CPU seconds at patience 3 and 10 alike, where the unchanged
-  top needs 498, so they decide no survivor. The project's own proof and port
-  comparisons stand in for top 3, 14, 19, 27 and 29, and top 17 and 31
+  top needs 498, so they decide no survivor. The project's own proof and
+  port comparisons stand in for top 3, 14, 19, 27 and 29, and top 17 and 31
   differ only in cycles after a reset that no port-level test can aim at
   (run 046; Eddy-PIC design review, findings Q20 and Q23).
 - The engine's 44,131 placed cells are 131 over the target of 44,000,
   after three attempts (runs 038 and 039).
-- A period replaced when samples come faster than about 11 cycles apart
-  leaves later blocks with stale code states, a finding for the next
-  release (run 045; finding Q22).
+- When samples come less than 11 cycles apart, a waiting period can be
+  replaced, and the blocks after it are sent with stale code states, a
+  finding for the next release (run 045; finding Q22).
 - The top's bench runs take 39 to 67 s in all by the load, against
   sign-off's guidance of 40 s, and CI took 24.5 minutes on 8 cores against
   its aim of 20 (run 047).
