@@ -97,6 +97,8 @@ Netlist bench                                   PASS on the routed netlists, all
                                                 Its deliberate miss fails.
 Mutant draws at seeds 2 and 3                   Engine 29 and 27 of 30, 17 and 16 of 20. Top 24 and 22
                                                 of 30, 16 and 15 of 20.
+Top's draw with the engine kept out             27 of 30 and 14 of 20 at seed 0, both bars, against 12
+                                                of 20 in run 044.
 Hand-off views and read-back                    24 files of both levels, with the manifest naming
                                                 ``eb2e2d658de3`` and a clean tree. Read-back PASS, with
                                                 model against flat within 8.5 ps of 50 ps. The five

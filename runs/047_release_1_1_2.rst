@@ -150,8 +150,18 @@ top      3     22 of 30         15 of 20         22 of 30         15 of 20
 
 The engine's draws meet both bars at every seed, and the top's meet the
 control bar at every seed and miss the bar over all mutants at every seed.
-The draw with the engine kept out (``signoff/eddy_pic.top_draw.toml``) was
-not run again. Its keep 108 is now caught by the workload (run 046).
+The draw with the engine kept out (``signoff/eddy_pic.top_draw.toml``,
+seed 0), which judges the top's own logic as a record, ran in the same
+clone after the release runs in 219 s::
+
+    PASS  mutants      3 of 3 items passed, 219 s
+    ... 'all': 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    ... 'control': 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+It caught 12 of 20 control mutants in run 044. Keep 108 is now caught by
+the workload's period reads and the request synchronizer's stage 1 by the
+reset trials, so the top's own logic meets both bars. Its survivors are
+those of run 044 under the same numbers, less those two.
 
 47.7 CI
 =======
