@@ -64,7 +64,9 @@ reset onwards. The block timing is a flywheel started by that first strobe:
 a block is opened at every 512th accepted sample. A strobe at any other
 count is ignored for timing and sets ``STATUS.strobe_off``. A block that the
 flywheel opens without a strobe sets ``STATUS.strobe_missing``. Samples must
-arrive at least 8 cycles apart.
+arrive at least 8 cycles apart. Below about 11 cycles a period takes longer
+than a block, and the block drops whole blocks by the rules of the
+Eddy-PIC specification, section 2.4.
 
 1.2 Symbol port
 ---------------
@@ -193,7 +195,15 @@ Address    Name             Type  Fields                                        
                                   took since the core reset
 ``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period, from       0
                                   pass A's start to pass B's end
+``0x006``  ``PERIOD_DROPS`` RO    [11:0] periods dropped since the core reset,          0
+                                  held at 4,095
 =========  ===============  ====  ====================================================  ==========
+
+``STATUS.overrun`` is set when a period falls due while the one before it
+still runs, and ``PERIOD_DROPS`` counts the periods that waited too long and
+never ran. Each dropped period m costs the symbols of blocks m-1 and m, and
+the block count in the symbol words shows the gap (Eddy-PIC specification,
+section 2.4).
 
 ``SOLVE`` is read by the solver at the start of every pass. A write takes effect
 at the next pass that starts at least 4 cycles after the core performs it.
@@ -291,7 +301,9 @@ raises ``ctl_done`` one cycle after it has stored the last decision of the
 pass and the preload of the state SRAM has ended (11 to 15 cycles after
 ``ctl_pass_start`` when the despread block is not valid), and holds it until
 the cycle after the next ``ctl_pass_start``. Passes alternate A and B, and
-the first after a core reset is a pass A. The top starts the next
+the first after a core reset is a pass A. ``ctl_period`` of a pass A is
+that of the pass B before it plus one, or plus two when the top has dropped
+the period between (Eddy-PIC specification, section 2.4). The top starts the next
 pass only after every engine's ``ctl_done`` and its own drain are complete.
 
 3.2 Inverse covariance broadcast

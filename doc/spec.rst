@@ -113,8 +113,13 @@ Bank latency, every bank                   5                equal for all
 ``FIGURE bank_latency_spread_cycles``      0                0
 =========================================  ===============  ===============
 
-At F = 8 the locked testbench cases hold the period to 5,338 cycles
-(section 3). Every other figure of this specification holds as before,
+The testbench cases are the project's own. In every case at the real
+sample rate they hold ``PERIOD_MAX`` to the cycle budget of section 3
+without the preload, 2 x 2,669 = 5,338 cycles at F = 8. The specification's
+limit is the block time of 8,192 cycles. The tighter bound makes a change
+that lengthens the period beyond its budget fail a bench run, long before
+the block rate is at risk. Faster samples lengthen the period (section 3),
+so the overload cases hold no such bound. Every other figure of this specification holds as before,
 among them timing at both corners in every mode, the insertion delay, the
 IR-drop split, the engine utilization and the channel width (section 7).
 
@@ -146,7 +151,8 @@ m+1. Every sample that pass A reads (up to half-chip 254 of block m+1) is
 then in its bank. Pass A starts with the period. Pass B starts once every
 engine has raised ``ctl_done``, the top has written the last residual word
 of pass A's drain and the covariance has taken its last position. If pass B of period m-1 has not ended when period m is
-due, period m starts when it ends and ``STATUS.overrun`` is set.
+due, period m waits and starts when it ends, and ``STATUS.overrun`` is set. A
+period that waits too long is dropped (section 2.4).
 
 2.2 Order of residual reads and writes
 --------------------------------------
@@ -181,11 +187,53 @@ delay spread up to 255 half-chips, the largest that the delay field allows.
 
 ``top_seq`` keeps a valid bit for each of the last eight blocks. Block b is
 valid when its stage 1 ran after the last core reset. A pass whose despread
-block is not valid despreads nothing and sends no symbols. A pass whose
-respread block is not valid respreads nothing and drains zeros. The top
-takes its 384 beats, writes no bank word and leaves a covariance of 0, so
-that a sample of -128 is never changed by an update of 0. After a core
-reset the first strobe opens block 0, so period 0 is the first that runs.
+block is not valid despreads nothing and sends no symbols. The respread
+block of pass B is block m, valid when period m runs. The respread block of
+pass A is block m-2, which counts as valid only when blocks m-2 and m-1 are
+both valid, because its stage 2 ran in period m-1. A pass whose respread
+block is not valid respreads nothing and drains zeros. The top takes its 384
+beats, writes no bank word and leaves a covariance of 0, so that a sample of
+-128 is never changed by an update of 0. After a core reset the first strobe
+opens block 0, so period 0 is the first that runs.
+
+2.4 Overload
+------------
+
+Samples may come twice as fast as the real rate (interface, section 1.1). A
+block then comes every 4,096 cycles, less than a period takes (section 3),
+so the periods start later and later until one is dropped. The following
+rules decide which blocks are processed.
+
+1. Period m is dropped when it is still waiting as sample 496 of block m+1
+   is accepted, 240 samples after it fell due. It never runs, and the
+   ``PERIOD_DROPS`` register counts it.
+2. A dropped period m costs two blocks. Block m gets neither stage, and
+   block m-1, whose stage 1 ran in period m-1, gets no stage 2. Neither sends
+   a symbol word. For each user, every other block is sent whole or not at
+   all, as the symbol queue allows (interface, section 1.2).
+3. Period m+1 falls due as usual and processes block m+1 with the frame
+   position, code states and configuration of block m+1 (section 4.4),
+   exactly as if period m had run. Its pass A respreads nothing, because
+   stage 2 of block m-1 never ran, and its pass B despreads nothing, because
+   block m is not valid. Pass A of period m+2 respreads nothing either.
+4. No change of block m, m-1 or the stage-2 change of block m-2 reaches the
+   residual. Positions 0 to 262 of block m+1 therefore keep the signal of
+   block m, which would have been cancelled there. The ring holds nothing of
+   a dropped block, because a pass that respreads nothing drains zeros.
+5. The weights of pass A of period m+1 come from the covariance of the last
+   pass that ran, pass B of period m-1.
+6. Two periods in a row are never dropped. Period m-1 starts before sample
+   496 of block m, or it is dropped itself, and would have to run past
+   sample 496 of block m+2 to drop period m+1 as well. That is 1,024
+   samples, or 8,192 cycles at the least spacing, longer than any period
+   (section 3).
+7. A core reset clears a waiting period, the valid bits and the count. The
+   first strobe after it opens block 0, as after every core reset.
+
+Sample 496 is chosen so that a waiting period starts at least 16 samples
+(128 cycles at the least spacing) before the strobe that opens block m+2.
+Its pass A has then read the configuration set of block m, which that
+strobe's rotation can free for the next commit (section 5.6).
 
 3 Cycle budget
 ==============
@@ -348,6 +396,12 @@ state.
   starts the code continues, so block b starts at the state in which block
   b-1 ended.
 * Otherwise u stays idle.
+
+A dropped block (section 2.4) is never despread, but the frame state steps
+through it. At the start of pass A of period m+1 after a dropped period m,
+the engine applies the update above to block m and then to block m+1, both
+with cfg(m+1). The marks of cfg(m) are taken with those of cfg(m+1), so a
+commit whose block was dropped still clears the estimates that it marks.
 
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
@@ -663,7 +717,12 @@ is 4 later than without a preload. The despread's code states follow. Pass A
 then reads the configuration set of block m, and pass B the record of block
 m-1 into the despread's block record. In pass A a user whose frame starts
 takes the frame-start state in place of its stored one, and the preload
-writes both users' despread states back to slot m. In pass B it writes the
+writes both users' despread states back to slot m. Pass A of the first
+period after a dropped one reads the code states of the dropped block from
+slot m-1 instead, which the pass-A despread of period m-2 stored. A user
+whose frame starts at block m takes the frame-start state. Every user whose
+frame block in block m is not 0 is then stepped 256 chips, in 32 cycles of
+8-chip steps, before the states are written back to slot m. In pass B it writes the
 respread's record (block m) to addresses 224 to 227 after reading them. The
 preload is over 11 cycles after ``ctl_pass_start`` in pass A and 13 in pass
 B when nothing else takes the SRAM, and within 15 in the sustained workload.
