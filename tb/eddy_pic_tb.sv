@@ -35,6 +35,7 @@ module eddy_pic_tb;
   localparam logic [11:0] ADDR_STATUS    = 12'h003;
   localparam logic [11:0] ADDR_PERIOD    = 12'h004;
   localparam logic [11:0] ADDR_LAST      = 12'h005;
+  localparam logic [11:0] ADDR_DROPS     = 12'h006;
   localparam int          LOCAL_LATENCY  = 'h90;
   localparam int          LOCAL_STATUS   = 'h81;
   localparam int          BANK_LATENCY   = 5;
@@ -66,6 +67,7 @@ module eddy_pic_tb;
   localparam int          ENGINE_SERVE   = 5;
   localparam int          ACK_RETURN     = 3;
   localparam int          REG_KINDS      = 7;
+  localparam int          KIND_DROPS     = 7;
 
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
@@ -930,6 +932,7 @@ module eddy_pic_tb;
     logic [31:0] period;
     logic [31:0] last;
     logic [31:0] latency;
+    logic [31:0] drop_count;
     int          most;
     int          least;
     wait (all_sent);
@@ -958,6 +961,11 @@ module eddy_pic_tb;
       $display("%0d symbols of blocks %0d and later not compared", overload_symbols, overload_block);
       if (status[2] !== 1'b1) fail("STATUS.overrun is clear in an overload run");
     end
+
+    reg_read(ADDR_DROPS, drop_count);
+    $display("PERIOD_DROPS %0d", drop_count);
+    if (overload_block < 0 && drop_count !== 32'h0)
+      fail($sformatf("PERIOD_DROPS is %0d: a period was dropped", drop_count));
 
     reg_read(ADDR_PERIOD, period);
     if (period_bound != 0 && period[13:0] > period_bound)
@@ -1106,6 +1114,7 @@ module eddy_pic_tb;
     reg_compare(ADDR_STATUS, 32'h0, "after the closing core reset");
     reg_compare(ADDR_PERIOD, 32'h0, "after the closing core reset");
     reg_compare(ADDR_LAST, 32'h0, "after the closing core reset");
+    reg_compare(ADDR_DROPS, 32'h0, "after the closing core reset");
     for (int engine = 0; engine < ENGINES; engine++) begin
       for (int n = 0; n < shadows; n++)
         reg_compare(engine_addr(engine, shadow_offset(n)), 32'h0, "after the closing core reset");
@@ -1324,7 +1333,8 @@ module eddy_pic_tb;
       3:       return ADDR_STATUS;
       4:       return engine_addr(engine, shadow_offset(trial % (FINGERS + 4 * LOCAL_USERS)));
       5:       return engine_addr(engine, LOCAL_STATUS);
-      default: return engine_addr(engine, LOCAL_LATENCY + trial % BANKS);
+      6:       return engine_addr(engine, LOCAL_LATENCY + trial % BANKS);
+      default: return ADDR_DROPS;
     endcase
   endfunction
 
@@ -1482,7 +1492,8 @@ module eddy_pic_tb;
 
   // Each reset alone and both together, at the run's reset length, with a
   // read of each register kind held through the reset and another raised in
-  // the first cycle after it
+  // the first cycle after it. The trials of PERIOD_DROPS follow the others,
+  // so that these keep their order and timing.
   task automatic reset_phase_trials();
     int trial;
     trial = 0;
@@ -1492,6 +1503,11 @@ module eddy_pic_tb;
           reset_trial(reset_kind, kind, held, trial);
           trial++;
         end
+    for (int reset_kind = RESET_CORE; reset_kind <= RESET_BOTH; reset_kind++)
+      for (int held = 1; held >= 0; held--) begin
+        reset_trial(reset_kind, KIND_DROPS, held, trial);
+        trial++;
+      end
     $display("reset phase: %0d trials of each reset alone and both together", phase_trials);
   endtask
 
