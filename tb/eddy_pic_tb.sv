@@ -160,7 +160,8 @@ module eddy_pic_tb;
   bit    drop_run;
   int    due_period;
   int    sample_spacing;
-  int    overload_block;
+  int    spacing_until;
+  bit    overload;
   int    overload_symbols;
   int    due_line [2];
   int    due_span [2];
@@ -365,11 +366,12 @@ module eddy_pic_tb;
     due_line       = '{0, 0};
     void'($urandom(seed));
 
-    // A period that falls due while another waits replaces it, and every block
-    // after that is despread with stale code states, so an overload run compares
-    // only the blocks before overload_block.
+    // Which blocks an overload run drops depends on the design's timing, so
+    // the bench prints the symbol words there and compares none of them.
+    // They are held to the model with the drops that the run shows.
     if (!$value$plusargs("spacing=%d", sample_spacing)) sample_spacing = SAMPLE_SPACING;
-    if (!$value$plusargs("overload_block=%d", overload_block)) overload_block = -1;
+    if (!$value$plusargs("spacing_until=%d", spacing_until)) spacing_until = -1;
+    overload         = $test$plusargs("overload");
     overload_symbols = 0;
     if (sample_spacing < MIN_SPACING) begin
       fail($sformatf("sample spacing of %0d cycles is below the interface's limit of %0d", sample_spacing,
@@ -556,6 +558,7 @@ module eddy_pic_tb;
   // check the 512 lines after due_line[i] take due_span[i] cycles in all.
   function automatic int line_spacing(int line);
     int offset;
+    if (spacing_until >= 0 && line >= spacing_until) return SAMPLE_SPACING;
     if (due_period < 0) return sample_spacing;
     foreach (due_line[i]) begin
       offset = line - due_line[i];
@@ -616,8 +619,9 @@ module eddy_pic_tb;
     symbols_seen++;
     if ($isunknown(word)) begin
       fail($sformatf("symbol word 0x%08x holds unknown bits", word));
-    end else if (overload_block >= 0 && word[31:25] >= overload_block) begin
+    end else if (overload) begin
       overload_symbols++;
+      $display("SYMBOL 0x%08x", word);
     end else if (expected[user].size() == 0) begin
       fail($sformatf("symbol 0x%08x of user %0d (block %0d, index %0d) was not expected",
                      word, user, word[31:25], word[20:16]));
@@ -956,19 +960,22 @@ module eddy_pic_tb;
     reg_read(ADDR_STATUS, status);
     $display("STATUS 0x%08x", status);
     if (status[3] !== 1'b0) fail("STATUS.fifo_overflow is set: a sample was lost");
-    if (overload_block < 0 && status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
-    if (overload_block >= 0) begin
-      $display("%0d symbols of blocks %0d and later not compared", overload_symbols, overload_block);
+    if (!overload && status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
+    if (overload) begin
+      $display("%0d symbols printed for the replay, none compared", overload_symbols);
       if (status[2] !== 1'b1) fail("STATUS.overrun is clear in an overload run");
     end
 
     reg_read(ADDR_DROPS, drop_count);
     $display("PERIOD_DROPS %0d", drop_count);
-    if (overload_block < 0 && drop_count !== 32'h0)
+    if (!overload && drop_count !== 32'h0)
       fail($sformatf("PERIOD_DROPS is %0d: a period was dropped", drop_count));
 
+    // Faster samples lengthen the period, so an overload run is held only to the block time
     reg_read(ADDR_PERIOD, period);
-    if (period_bound != 0 && period[13:0] > period_bound)
+    if (overload && period[13:0] > PERIOD_LIMIT)
+      fail($sformatf("PERIOD_MAX is %0d, above the block time of %0d cycles", period[13:0], PERIOD_LIMIT));
+    else if (!overload && period_bound != 0 && period[13:0] > period_bound)
       fail($sformatf("PERIOD_MAX is %0d, above the bound of %0d", period[13:0], period_bound));
     if (drop_run && period[13:0] > PERIOD_LIMIT)
       fail($sformatf("PERIOD_MAX is %0d: the passes waited for the receiver", period[13:0]));
@@ -996,7 +1003,7 @@ module eddy_pic_tb;
     end
 
     for (int user = 0; user < USERS; user++) begin
-      if (!drop_run && expected[user].size() != 0)
+      if (!drop_run && !overload && expected[user].size() != 0)
         fail($sformatf("user %0d: %0d expected symbol(s) never came, first 0x%08x (symbols.hex line %0d)",
                        user, expected[user].size(), expected[user][0], expected_line[user][0]));
     end

@@ -12,7 +12,7 @@
 # tools/bench_sim.sh instead of Verilator. --check adds a file of bound
 # checkers to the build and turns assertions on; it may be given again.
 # --plusargs adds a run that design.json does not list, for example
-# "+test=r5_overload +spacing=8 +overload_block=3", and may be given again.
+# "+test=r5_rate +spacing=8 +overload", and may be given again.
 # Without a RUN, only these runs are made.
 
 set -euo pipefail
