@@ -1,73 +1,89 @@
 // =============================================================================
 // overload_probe.sv
-// Period starts, respread beats and symbol words
+// Period timing, drops, core resets and symbol words
 // =============================================================================
 
 module overload_probe (
-  input logic             clk,
-  input logic             rst_n,
-  input logic             period_due,
-  input logic [11:0]      due_period,
-  input logic             start_a,
-  input logic [11:0]      start_period,
-  input logic             pass_end,
-  input logic [1:0]       state,
-  input logic [11:0]      period,
-  input logic             regen_ready,
-  input logic [3:0]       regen_valid,
-  input logic [3:0][127:0] regen_data,
-  input logic             sym_valid,
-  input logic             sym_ready,
-  input logic [31:0]      sym_data
+  input logic        clk,
+  input logic        rst_n,
+  input logic        smp_valid,
+  input logic        smp_block,
+  input logic        period_due,
+  input logic [11:0] due_period,
+  input logic        start_a,
+  input logic [11:0] start_period,
+  input logic        period_end,
+  input logic [11:0] period,
+  input logic        drop,
+  input logic [11:0] drop_period,
+  input logic        sym_valid,
+  input logic        sym_ready,
+  input logic [31:0] sym_data
 );
 
   longint cycle;
-  int     beats;
-  int     nonzero;
+  bit     was_out;
+  bit     started;
+  int     position;
+  int     block;
 
+  // The probe keeps its own flywheel, so that the deadline does not come from
+  // the count that the drop logic reads
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      beats   = 0;
-      nonzero = 0;
+      if (was_out) $display("OVERLOAD reset");
+      was_out  = 1'b0;
+      started  = 1'b0;
+      position = 0;
+      block    = 0;
     end else begin
-      if (regen_ready) begin
-        beats++;
-        for (int e = 0; e < 4; e++) begin
-          if (regen_valid[e] && regen_data[e] != '0) begin
-            nonzero++;
-            break;
-          end
+      was_out = 1'b1;
+
+      if (smp_valid && (started || smp_block)) begin
+        if (!started) begin
+          started  = 1'b1;
+          position = 0;
+        end else if (position == 511) begin
+          position = 0;
+          block++;
+        end else begin
+          position++;
         end
+        if (block >= 1 && position == 496) $display("OVERLOAD deadline %0d %0d", block - 1, cycle);
       end
 
-      // The end of a pass comes before the start in the same cycle
-      if (pass_end) begin
-        $display("PROBE pass %0d %s beats %0d nonzero %0d", period, state == 2'd2 ? "B" : "A", beats, nonzero);
-        beats   = 0;
-        nonzero = 0;
-      end
-      if (period_due) $display("PROBE due %0d at %0d", due_period, cycle);
-      if (start_a) $display("PROBE period %0d at %0d", start_period, cycle);
-      if (sym_valid && sym_ready) $display("PROBE symbol %08x", sym_data);
+      if (period_due) $display("OVERLOAD due %0d %0d", due_period, cycle);
+      if (start_a)    $display("OVERLOAD start %0d %0d", start_period, cycle);
+      if (period_end) $display("OVERLOAD end %0d %0d", period, cycle);
+      if (drop)       $display("OVERLOAD drop %0d", drop_period);
+      if (sym_valid && sym_ready) $display("OVERLOAD symbol 0x%08x", sym_data);
     end
   end
 
 endmodule
 
+// The RTL of release 1.1.2 has no drop logic. Built with OVERLOAD_NO_DROP the
+// probe reports no drop there, and a period that never ran shows in the
+// timing lines alone.
 bind eddy_pic overload_probe u_overload_probe (
   .clk          (clk),
   .rst_n        (core_rst_n),
+  .smp_valid    (u_seq.smp_valid),
+  .smp_block    (u_seq.smp_block),
   .period_due   (u_seq.period_due),
   .due_period   (u_seq.due_period),
   .start_a      (u_seq.start_a),
   .start_period (u_seq.start_period),
-  .pass_end     (u_seq.pass_end),
-  .state        (u_seq.state),
+  .period_end   (u_seq.period_end),
   .period       (u_seq.ctl_period),
-  .regen_ready  (regen_ready),
-  .regen_valid  (regen_valid),
-  .regen_data   (regen_data),
+`ifdef OVERLOAD_NO_DROP
+  .drop         (1'b0),
+  .drop_period  (12'd0),
+`else
+  .drop         (u_seq.drop),
+  .drop_period  (u_seq.pending_period),
+`endif
   .sym_valid    (sym_valid),
   .sym_ready    (sym_ready),
   .sym_data     (sym_data)
