@@ -204,36 +204,36 @@ block then comes every 4,096 cycles, less than a period takes (section 3),
 so the periods start later and later until one is dropped. The following
 rules decide which blocks are processed.
 
-1. Period m is dropped when it is still waiting as sample 496 of block m+1
-   is accepted, 240 samples after it fell due. It never runs, and the
-   ``PERIOD_DROPS`` register counts it.
+1. Period m is dropped when it is still waiting as period m+1 falls due.
+   It never runs, and the ``PERIOD_DROPS`` register counts it. Period m+1
+   then waits in its place, or starts at once if nothing runs.
 2. A dropped period m costs two blocks. Block m gets neither stage, and
    block m-1, whose stage 1 ran in period m-1, gets no stage 2. Neither sends
    a symbol word. For each user, every other block is sent whole or not at
    all, as the symbol queue allows (interface, section 1.2).
-3. Period m+1 falls due as usual and processes block m+1 with the frame
-   position, code states and configuration of block m+1 (section 4.4),
-   exactly as if period m had run. Its pass A respreads nothing, because
-   stage 2 of block m-1 never ran, and its pass B despreads nothing, because
-   block m is not valid. Pass A of period m+2 respreads nothing either.
-4. No change of block m, m-1 or the stage-2 change of block m-2 reaches the
-   residual. Positions 0 to 262 of block m+1 therefore keep the signal of
-   block m, which would have been cancelled there. The ring holds nothing of
-   a dropped block, because a pass that respreads nothing drains zeros.
+3. Period m+1 processes block m+1 with the frame position, code states and
+   configuration of block m+1 (section 4.4), exactly as if period m had run.
+   Its pass A respreads nothing, because stage 2 of block m-1 never ran, and
+   its pass B despreads nothing, because block m is not valid. Pass A of
+   period m+2 respreads nothing either.
+4. No change of blocks m-1 and m, and not the stage-2 change of block m-2,
+   reaches the residual. Positions 0 to 262 of block m+1 therefore keep the
+   signal of block m, which would have been cancelled there. The ring holds
+   nothing of a dropped block, because a pass that respreads nothing drains
+   zeros.
 5. The weights of pass A of period m+1 come from the covariance of the last
    pass that ran, pass B of period m-1.
-6. Two periods in a row are never dropped. Period m-1 starts before sample
-   496 of block m, or it is dropped itself, and would have to run past
-   sample 496 of block m+2 to drop period m+1 as well. That is 1,024
-   samples, or 8,192 cycles at the least spacing, longer than any period
-   (section 3).
+6. Two periods in a row are never dropped. Period m-1 starts before period
+   m falls due, or it is dropped itself, and it would have to run until
+   period m+1 falls due, two blocks later, to let period m be dropped as
+   well as m+1. That is 1,024 samples, or 8,192 cycles at the least
+   spacing, longer than any period (section 3).
 7. A core reset clears a waiting period, the valid bits and the count. The
    first strobe after it opens block 0, as after every core reset.
 
-Sample 496 is chosen so that a waiting period starts at least 16 samples
-(128 cycles at the least spacing) before the strobe that opens block m+2.
-Its pass A has then read the configuration set of block m, which that
-strobe's rotation can free for the next commit (section 5.6).
+A period that waits starts up to 512 samples after it fell due, which is
+after the strobe that opens block m+2. The engine therefore keeps three
+waiting configuration sets (section 4.9).
 
 3 Cycle budget
 ==============
@@ -512,8 +512,9 @@ opens. Without a commit, cfg(n) equals cfg(n-1) and carries no marks. The
 controller must not write a shadow register between ``COMMIT`` and the
 strobe that takes it. After a core
 reset every set is 0, so all users are idle. cfg(n) is first used by stage 1
-of block n, in period n, about 1.5 blocks after its strobe, so the engine
-holds up to two waiting sets. cfg(n) is then kept with block n's state and
+of block n, in period n, about 1.5 blocks after its strobe. A period that
+waits (section 2.4) starts up to 2.5 blocks after that strobe, so the engine
+holds up to three waiting sets. cfg(n) is then kept with block n's state and
 used for its stage 2 and both respreads. A write to ``USER_*_u`` marks user
 u. A write to ``FINGER_f`` marks the users that the finger's shadow register
 names just before and just after the write. A set carries the marks made
@@ -670,7 +671,7 @@ Address            Content                                      Written by      
 192 + 2k + u       block-start code state of block slot k       preload (pass A),     preload
                                                                 end of the pass-A
                                                                 despread
-208 + 4s + w       word w of configuration set slot s (0 to 2)  copy after COMMIT     preload (pass A)
+208 + 4s + w       word w of configuration set slot s (0 to 3)  copy after COMMIT     preload (pass A)
 224 to 227         record of block m-1                          preload (pass B)      preload (pass B)
 =================  ===========================================  ====================  =========================
 
@@ -701,8 +702,9 @@ record 2    as set 2, from the block's record
 record 3    as set 3, from the block's record
 ==========  ===========================================================================
 
-A COMMIT write copies the shadow set into the set slot that neither waiting
-set uses, and the strobe that takes the commit makes it the new set. A
+A COMMIT write copies the shadow set into a set slot that no waiting set
+uses, the lowest free one, and the strobe that takes the commit makes it the
+new set. A
 strobe without a commit makes the new set the old one as well, with its
 marks cleared. So the slot numbers, the marks and a valid bit of each
 waiting set stay in flops, with the block count of the new set (``tag_new``).
@@ -718,11 +720,13 @@ then reads the configuration set of block m, and pass B the record of block
 m-1 into the despread's block record. In pass A a user whose frame starts
 takes the frame-start state in place of its stored one, and the preload
 writes both users' despread states back to slot m. Pass A of the first
-period after a dropped one reads the code states of the dropped block from
-slot m-1 instead, which the pass-A despread of period m-2 stored. A user
-whose frame starts at block m takes the frame-start state. Every user whose
-frame block in block m is not 0 is then stepped 256 chips, in 32 cycles of
-8-chip steps, before the states are written back to slot m. In pass B it writes the
+period m after a dropped period m-1 reads the despread's code states from
+slot m-1 instead, where the pass-A despread of period m-2 stored those of
+block m-1. A user whose frame starts at block m-1 or m takes the frame-start
+state in their place. Each running user whose frame block in block m is not
+0 is then stepped 256 chips, in 32 cycles of 8-chip steps, and only then are
+the states written back to slot m. The steps run beside the solve, so the
+pass takes no longer. In pass B it writes the
 respread's record (block m) to addresses 224 to 227 after reading them. The
 preload is over 11 cycles after ``ctl_pass_start`` in pass A and 13 in pass
 B when nothing else takes the SRAM, and within 15 in the sustained workload.
