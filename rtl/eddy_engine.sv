@@ -53,6 +53,7 @@ module eddy_engine #(
   // ---------------------------------------------------------------------------
 
   logic [11:0]                 set_block;
+  logic                        set_after_drop;
   logic [1:0]                  set_slot;
   logic                        set_valid;
   logic [USERS-1:0]            set_mark;
@@ -72,7 +73,10 @@ module eddy_engine #(
 
   logic [USERS-1:0]            init_load;
   logic [1:0]                  desp_slot;
+  logic [1:0]                  load_slot;
+  logic                        load_hold;
   logic                        desp_step;
+  logic [USERS-1:0]            catch_step;
   logic                        desp_store;
   logic [1:0]                  store_slot;
   logic [1:0]                  resp_slot;
@@ -217,6 +221,7 @@ module eddy_engine #(
     .ctl_pass_start(ctl_pass_start),
     .ctl_pass_b    (ctl_pass_b),
     .set_block     (set_block),
+    .set_after_drop(set_after_drop),
     .set_slot      (set_slot),
     .set_valid     (set_valid),
     .set_mark      (set_mark),
@@ -249,6 +254,7 @@ module eddy_engine #(
     .ctl_slot      (ctl_slot),
     .ctl_done      (ctl_done),
     .set_block     (set_block),
+    .set_after_drop(set_after_drop),
     .set_mark      (set_mark),
     .load_valid    (load_valid),
     .load_word     (load_word),
@@ -257,7 +263,10 @@ module eddy_engine #(
     .x_image       (x_image),
     .init_load     (init_load),
     .desp_slot     (desp_slot),
+    .load_slot     (load_slot),
+    .load_hold     (load_hold),
     .desp_step     (desp_step),
+    .catch_step    (catch_step),
     .desp_store    (desp_store),
     .store_slot    (store_slot),
     .resp_slot     (resp_slot),
@@ -326,6 +335,7 @@ module eddy_engine #(
     .stage2    (stage2),
     .init_load (init_load),
     .desp_step (desp_step),
+    .catch_step(catch_step),
     .resp_step (resp_step),
     .desp_state(desp_state),
     .desp_chips(desp_chips),
@@ -374,6 +384,8 @@ module eddy_engine #(
     .pass_start (ctl_pass_start),
     .stage2     (stage2),
     .desp_slot  (desp_slot),
+    .load_slot  (load_slot),
+    .load_hold  (load_hold),
     .resp_slot  (resp_slot),
     .set_slot   (set_slot),
     .set_valid  (set_valid),

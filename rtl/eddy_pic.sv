@@ -280,6 +280,7 @@ module eddy_pic (
   logic        set_overflow;
   logic [13:0] period_max;
   logic [13:0] period_last;
+  logic [11:0] period_drops;
   logic        pass_busy;
 
   logic        smp_issue_next;
@@ -313,7 +314,8 @@ module eddy_pic (
     .set_strobe_missing (set_strobe_missing),
     .set_overrun        (set_overrun),
     .period_max         (period_max),
-    .period_last        (period_last)
+    .period_last        (period_last),
+    .period_drops       (period_drops)
   );
 
   top_smp u_smp (
@@ -505,6 +507,7 @@ module eddy_pic (
     .block_count        (ctl_block),
     .period_max         (period_max),
     .period_last        (period_last),
+    .period_drops       (period_drops),
     .set_strobe_off     (set_strobe_off),
     .set_strobe_missing (set_strobe_missing),
     .set_overrun        (set_overrun),

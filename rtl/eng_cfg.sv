@@ -26,6 +26,7 @@ module eng_cfg #(
   input  logic                        ctl_pass_start,
   input  logic                        ctl_pass_b,
   input  logic [11:0]                 set_block,
+  input  logic                        set_after_drop,
   output logic [1:0]                  set_slot,
   output logic                        set_valid,
   output logic [USERS-1:0]            set_mark,
@@ -193,15 +194,21 @@ module eng_cfg #(
 
   // COMMIT copies the shadow set into the pending slot, which the next strobe
   // makes the new set. A strobe without a commit repeats the new set without
-  // its marks, so only the slot numbers, marks and valid bits move.
+  // its marks, so only the slot numbers, marks and valid bits move. A late
+  // period may start after the strobe of block m+2, so three sets wait.
   logic [3:0][63:0]     set_word;
   logic [1:0]           slot_new;
   logic [1:0]           slot_old;
+  logic [1:0]           slot_older;
   logic [1:0]           slot_pend;
+  logic [1:0]           slot_free;
   logic                 valid_new;
   logic                 valid_old;
+  logic                 valid_older;
   logic [USERS-1:0]     mark_new;
   logic [USERS-1:0]     mark_old;
+  logic [USERS-1:0]     mark_older;
+  logic [USERS-1:0]     mark_gone;
   logic [11:0]          tag_new;
   logic                 copy_start;
   logic [1:0]           copy_word;
@@ -229,18 +236,26 @@ module eng_cfg #(
 
   always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_new  <= 2'd0;
-      slot_old  <= 2'd0;
-      slot_pend <= 2'd1;
-      valid_new <= 1'b0;
-      valid_old <= 1'b0;
-      mark_new  <= '0;
-      mark_old  <= '0;
-      tag_new   <= '0;
+      slot_new    <= 2'd0;
+      slot_old    <= 2'd0;
+      slot_older  <= 2'd0;
+      slot_pend   <= 2'd1;
+      valid_new   <= 1'b0;
+      valid_old   <= 1'b0;
+      valid_older <= 1'b0;
+      mark_new    <= '0;
+      mark_old    <= '0;
+      mark_older  <= '0;
+      mark_gone   <= '0;
+      tag_new     <= '0;
     end else begin
-      slot_old  <= slot_new;
-      valid_old <= valid_new;
-      mark_old  <= mark_new;
+      slot_old    <= slot_new;
+      slot_older  <= slot_old;
+      valid_old   <= valid_new;
+      valid_older <= valid_old;
+      mark_old    <= mark_new;
+      mark_older  <= mark_old;
+      mark_gone   <= mark_older;
       tag_new   <= ctl_block;
       if (commit_pending) begin
         slot_new  <= slot_pend;
@@ -259,9 +274,20 @@ module eng_cfg #(
                       || (reg_addr[7:2] >= 6'd16 && reg_addr[7:2] < 6'(16 + USERS)));
   assign copy_start   = (wr && reg_addr == 8'h80) || (commit_pending && shadow_write && !ctl_strobe);
 
+  // After a strobe that takes a commit, the pending slot is one that none of
+  // the three waiting sets uses
+  always_comb begin
+    slot_free = 2'd3;
+    for (int n = 2; n >= 0; n--) begin
+      if (slot_pend != 2'(n) && slot_new != 2'(n) && slot_old != 2'(n)) begin
+        slot_free = 2'(n);
+      end
+    end
+  end
+
   // A COMMIT in the cycle of a strobe that takes the previous one copies into
   // the slot that the strobe leaves pending
-  assign pend_next = (ctl_strobe && commit_pending) ? 2'd3 - slot_pend - slot_new : slot_pend;
+  assign pend_next = (ctl_strobe && commit_pending) ? slot_free : slot_pend;
 
   // The copy runs in idle cycles too, from COMMIT until its last write
   logic copy_enable;
@@ -297,14 +323,19 @@ module eng_cfg #(
       end
 
       if (ctl_pass_start && !ctl_pass_b) begin
+        // The marks of a dropped block's set are taken with the next one
         if (tag_new == set_block) begin
           set_slot  <= slot_new;
           set_valid <= valid_new;
-          set_mark  <= mark_new;
-        end else begin
+          set_mark  <= mark_new | (set_after_drop ? mark_old : '0);
+        end else if (tag_new - 12'd1 == set_block) begin
           set_slot  <= slot_old;
           set_valid <= valid_old;
-          set_mark  <= mark_old;
+          set_mark  <= mark_old | (set_after_drop ? mark_older : '0);
+        end else begin
+          set_slot  <= slot_older;
+          set_valid <= valid_older;
+          set_mark  <= mark_older | (set_after_drop ? mark_gone : '0);
         end
       end
     end

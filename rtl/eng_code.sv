@@ -19,6 +19,7 @@ module eng_code #(
   input  logic [USERS-1:0]          init_load,
 
   input  logic                      desp_step,
+  input  logic [USERS-1:0]          catch_step,
   input  logic                      resp_step,
 
   output logic [USERS-1:0][49:0]    desp_state,
@@ -103,7 +104,7 @@ module eng_code #(
     end
   end
 
-  assign desp_enable = desp_step || desp_take != '0 || init_take != '0 || !rst_n;
+  assign desp_enable = desp_step || catch_step != '0 || desp_take != '0 || init_take != '0 || !rst_n;
   assign resp_enable = resp_step || resp_take != '0 || !rst_n;
 
   eddy_clock_gate u_gate_desp (
@@ -129,7 +130,7 @@ module eng_code #(
           desp_state[u] <= load_data[49:0];
         end else if (init_take[u]) begin
           desp_state[u] <= {25'h1ff_ffff, 1'b1, load_data[24*u +: 24]};
-        end else if (desp_step) begin
+        end else if (desp_step || catch_step[u]) begin
           desp_state[u] <= step8(desp_state[u]);
         end
       end

@@ -24,6 +24,7 @@ module eng_seq #(
 
   // Configuration of the block that stage 1 opens
   output logic [11:0]                 set_block,
+  output logic                        set_after_drop,
   input  logic [USERS-1:0]            set_mark,
 
   // Preloaded words and the block record written back
@@ -36,7 +37,10 @@ module eng_seq #(
   // Codes
   output logic [USERS-1:0]            init_load,
   output logic [1:0]                  desp_slot,
+  output logic [1:0]                  load_slot,
+  output logic                        load_hold,
   output logic                        desp_step,
+  output logic [USERS-1:0]            catch_step,
   output logic                        desp_store,
   output logic [1:0]                  store_slot,
   output logic [1:0]                  resp_slot,
@@ -162,7 +166,9 @@ module eng_seq #(
   logic [USERS-1:0]             n_valid;
   logic [USERS-1:0]             n_load;
   logic [USERS-1:0]             n_cleared;
+  logic [USERS-1:0]             n_catch;
   logic [USERS-1:0]             cleared;
+  logic [USERS-1:0]             catch_user;
 
   logic                         take_head;
   logic                         take_dec;
@@ -188,6 +194,7 @@ module eng_seq #(
       n_valid[u]   = est_valid[u];
       n_load[u]    = 1'b0;
       n_cleared[u] = 1'b0;
+      n_catch[u]   = 1'b0;
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;
@@ -196,6 +203,29 @@ module eng_seq #(
         n_block[u]   = 8'd0;
         n_mod[u]     = 4'd0;
         n_load[u]    = 1'b1;
+      end else if (after_drop && period - 12'd1 == set_frame[u]) begin
+        n_running[u] = 1'b1;
+        n_block[u]   = 8'd1;
+        n_mod[u]     = 4'd1;
+        n_load[u]    = 1'b1;
+        n_catch[u]   = 1'b1;
+      end else if (running[u] && after_drop) begin
+        // Two blocks on, through the dropped one
+        n_running[u] = 1'b1;
+        n_catch[u]   = 1'b1;
+        if (frame_block[u] == 8'd148) begin
+          n_block[u] = 8'd0;
+          n_mod[u]   = 4'd0;
+          n_load[u]  = 1'b1;
+          n_catch[u] = 1'b0;
+        end else if (frame_block[u] == 8'd149) begin
+          n_block[u] = 8'd1;
+          n_mod[u]   = 4'd1;
+          n_load[u]  = 1'b1;
+        end else begin
+          n_block[u] = frame_block[u] + 8'd2;
+          n_mod[u]   = (frame_mod[u] >= 4'd8) ? frame_mod[u] - 4'd8 : frame_mod[u] + 4'd2;
+        end
       end else if (running[u]) begin
         n_running[u] = 1'b1;
         if (frame_block[u] == 8'd149) begin
@@ -223,6 +253,7 @@ module eng_seq #(
 
   logic        pass_b;
   logic [11:0] period;
+  logic        after_drop;
   logic        desp_valid;
   logic [1:0]  resp_block;
 
@@ -270,21 +301,27 @@ module eng_seq #(
     if (!rst_n) begin
       pass_b     <= 1'b0;
       period     <= '0;
+      after_drop <= 1'b0;
       desp_valid <= 1'b0;
       resp_valid <= 1'b0;
     end else begin
       pass_b     <= ctl_pass_b;
       period     <= ctl_period;
+      after_drop <= set_after_drop;
       desp_valid <= ctl_desp_valid;
       resp_valid <= ctl_resp_valid;
     end
   end
+
+  // The pass B before a pass A is of period m-2 when the top dropped m-1
+  assign set_after_drop = !ctl_pass_b && (ctl_period - period == 12'd2);
 
   assign stage2      = pass_b;
   assign resp_change = !pass_b;
   assign desp_block  = pass_b ? period - 12'd1 : period;
   assign resp_block  = pass_b ? period[1:0] : period[1:0] - 2'd2;
   assign desp_slot   = desp_block[1:0];
+  assign load_slot   = (after_drop && !pass_b) ? desp_slot - 2'd1 : desp_slot;
   assign resp_slot   = resp_block[1:0];
   assign store_slot  = 2'(period[1:0] + 2'd1);
 
@@ -686,6 +723,7 @@ module eng_seq #(
       est_valid   <= '0;
       cleared     <= '0;
       init_load   <= '0;
+      catch_user  <= '0;
     end else begin
       if (set_head) begin
         running     <= n_running;
@@ -694,6 +732,7 @@ module eng_seq #(
         est_valid   <= n_valid;
         cleared     <= n_cleared;
         init_load   <= n_load;
+        catch_user  <= n_catch;
       end else if (finish && desp_valid) begin
         for (int u = 0; u < USERS; u++) begin
           if (pass_b) begin
@@ -709,6 +748,36 @@ module eng_seq #(
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Code catch-up after a dropped period
+  // ---------------------------------------------------------------------------
+
+  // The code states read for the dropped block are stepped 256 chips, 8 a
+  // cycle, after the preload's frame starts. The write-back to the block's
+  // slot waits for the last step.
+  logic [5:0] catch_left;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_hold  <= 1'b0;
+      catch_left <= '0;
+    end else begin
+      if (ctl_pass_start) begin
+        load_hold  <= set_after_drop;
+        catch_left <= '0;
+      end else if (take_dec && load_hold) begin
+        catch_left <= 6'd32;
+      end else if (catch_left != '0) begin
+        catch_left <= catch_left - 6'd1;
+        if (catch_left == 6'd1) begin
+          load_hold <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign catch_step = (catch_left != '0) ? catch_user : '0;
 
   // ---------------------------------------------------------------------------
   // Despread request order

@@ -55,6 +55,8 @@ module eng_state #(
   input  logic                     pass_start,
   input  logic                     stage2,
   input  logic [1:0]               desp_slot,
+  input  logic [1:0]               load_slot,
+  input  logic                     load_hold,
   input  logic [1:0]               resp_slot,
   input  logic [1:0]               set_slot,
   input  logic                     set_valid,
@@ -304,11 +306,12 @@ module eng_state #(
     load_addr  = '0;
     load_wdata = '0;
     if (load_active) begin
-      load_req   = !(load_step[3:2] == 2'b01 && !stage2 && copy_busy);
+      load_req   = !(load_step[3:2] == 2'b01 && !stage2 && copy_busy)
+                && !(load_step[3] && !stage2 && load_hold);
       load_write = !load_reads;
       case (load_step)
         4'd0, 4'd1: load_addr = CODE_BASE | {5'd0, resp_slot, load_step[0]};
-        4'd2, 4'd3: load_addr = CODE_BASE | {5'd0, desp_slot, load_step[0]};
+        4'd2, 4'd3: load_addr = CODE_BASE | {5'd0, load_slot, load_step[0]};
         4'd4, 4'd5, 4'd6, 4'd7: load_addr = stage2 ? (X_BASE | {6'd0, load_step[1:0]})
                                                    : (SET_BASE | {4'd0, set_slot, load_step[1:0]});
         4'd8, 4'd9: load_addr = stage2 ? (X_BASE | {6'd0, load_step[1:0]})
@@ -381,7 +384,7 @@ module eng_state #(
   always_comb begin
     case (load_count)
       3'd0, 3'd1: word_zero = !code_valid[resp_slot][load_count[0]];
-      3'd2, 3'd3: word_zero = !code_valid[desp_slot][load_count[0]];
+      3'd2, 3'd3: word_zero = !code_valid[load_slot][load_count[0]];
       default:    word_zero = stage2 ? !x_valid : !set_valid;
     endcase
   end

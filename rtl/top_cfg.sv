@@ -31,6 +31,7 @@ module top_cfg #(
   input  logic [11:0]      block_count,
   input  logic [13:0]      period_max,
   input  logic [13:0]      period_last,
+  input  logic [11:0]      period_drops,
   input  logic             set_strobe_off,
   input  logic             set_strobe_missing,
   input  logic             set_overrun,
@@ -126,6 +127,7 @@ module top_cfg #(
       10'h003: top_rdata = {28'd0, status};
       10'h004: top_rdata = {18'd0, period_max};
       10'h005: top_rdata = {18'd0, period_last};
+      10'h006: top_rdata = {20'd0, period_drops};
       default: top_rdata = 32'd0;
     endcase
   end

@@ -30,7 +30,8 @@ module top_seq (
   output logic        set_strobe_missing,
   output logic        set_overrun,
   output logic [13:0] period_max,
-  output logic [13:0] period_last
+  output logic [13:0] period_last,
+  output logic [11:0] period_drops
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
@@ -134,6 +135,7 @@ module top_seq (
   logic        period_end;
   logic [11:0] period_b_minus_1;
   logic [11:0] period_a_minus_2;
+  logic        drop;
 
   // Done flags of the previous pass are still high for a cycle after the start
   assign pass_end   = (state != IDLE) & arm_count[1] & (&eng_done) & resid_done;
@@ -158,6 +160,8 @@ module top_seq (
 
   assign period_a_minus_2 = start_period - 12'd2;
   assign period_b_minus_1 = start_period - 12'd1;
+  // A waiting period is dropped when the next one falls due
+  assign drop             = period_due & pending;
 
   // High from the cycle of the first pass start to the end of the period
   assign pass_busy = (state != IDLE);
@@ -199,7 +203,7 @@ module top_seq (
         ctl_pass_b      <= 1'b0;
         ctl_period      <= start_period;
         ctl_desp_valid  <= 1'b1;
-        ctl_resp_valid  <= valid_bits[period_a_minus_2[2:0]];
+        ctl_resp_valid  <= valid_bits[period_a_minus_2[2:0]] & valid_bits[period_b_minus_1[2:0]];
         resp_bank_block <= period_a_minus_2[2:0];
       end else if (start_b) begin
         state           <= PASS_B;
@@ -210,6 +214,18 @@ module top_seq (
       end else if (period_end) begin
         state <= IDLE;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dropped periods
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_drops <= 12'd0;
+    end else if (drop && period_drops != 12'hFFF) begin
+      period_drops <= period_drops + 12'd1;
     end
   end
 

@@ -213,8 +213,8 @@ bind eng_seq gate_rule #(.NAME("u_seq high")) u_check_high (
 
 bind eng_code gate_rule #(.NAME("u_code desp")) u_check_desp (
   .clk(clk), .rst_n(rst_n), .enable(desp_enable), .held(1'b0),
-  .loads(desp_step || desp_take != '0 || init_take != '0),
-  .needed(desp_step || (load_valid && (load_word == 3'd2 || load_word == 3'd3))
+  .loads(desp_step || catch_step != '0 || desp_take != '0 || init_take != '0),
+  .needed(desp_step || catch_step != '0 || (load_valid && (load_word == 3'd2 || load_word == 3'd3))
           || (load_valid && load_word == 3'd5 && !stage2 && init_load != '0)));
 
 bind eng_code gate_rule #(.NAME("u_code resp")) u_check_resp (
