@@ -27,8 +27,9 @@ module overload_probe (
   int     position;
   int     block;
 
-  // The probe keeps its own flywheel, so that the deadline does not come from
-  // the count that the drop logic reads
+  // A waiting period m is dropped as period m+1 falls due, with sample 256 of
+  // block m+2. The probe counts the samples itself, so that this deadline
+  // does not come from the count that the drop logic reads.
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -50,7 +51,7 @@ module overload_probe (
         end else begin
           position++;
         end
-        if (block >= 1 && position == 496) $display("OVERLOAD deadline %0d %0d", block - 1, cycle);
+        if (block >= 2 && position == 256) $display("OVERLOAD deadline %0d %0d", block - 2, cycle);
       end
 
       if (period_due) $display("OVERLOAD due %0d %0d", due_period, cycle);
