@@ -1,103 +1,333 @@
 #!/usr/bin/env bash
 # =============================================================================
 # overload.sh
-# r5_overload at the interface's fastest sample spacing
+# Overload runs replayed through the model
 # =============================================================================
-# Usage: scripts/overload.sh [--bad | --account] [--out DIR]
+# Usage: scripts/overload.sh [--rtl DIR] [--netlist] [--bad] [--jobs N] [--out DIR] [CASE ...]
 #
-# Runs r5_overload at 8 cycles a sample, where the blocks come faster than a
-# period runs. The run must pass with STATUS.overrun set and the blocks before
-# the first replaced period bit-exact. --bad runs it twice on bad inputs, a
-# case with one symbol of block 2 changed and the real rate of 16 cycles, and
-# each must fail on its own check. --account runs r5_rate at 8 cycles with
-# scripts/overload_probe.sv bound in, and every symbol sent must equal that of
-# scripts/overload_replay.py, which gives the model only the periods that ran.
-set -euo pipefail
+# CASE is rate, return or reset (default all three). --rtl builds the bench
+# on another RTL folder, --netlist compares the routed netlists' ports with
+# the RTL runs (TOP_NETLIST, ENGINE_NETLIST), and --bad must fail on altered
+# inputs.
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/overload
+rtl=rtl
+netlist=0
 bad=0
-account=0
+jobs=${JOBS:-3}
+out=
+cases=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --bad)     bad=1; out=build/overload_bad ;;
-    --account) account=1; out=build/overload_account ;;
+    --rtl)     rtl=$2; shift ;;
+    --netlist) netlist=1 ;;
+    --bad)     bad=1 ;;
+    --jobs)    jobs=$2; shift ;;
     --out)     out=$2; shift ;;
+    -h|--help) sed -n 6,11p "$0"; exit 0 ;;
+    rate|return|reset) cases+=("$1") ;;
     *)         echo "unknown option $1" >&2; exit 2 ;;
   esac
   shift
 done
+[ ${#cases[@]} -gt 0 ] || cases=(rate return reset)
+tag=$(IFS=_; echo "${cases[*]}")
+[ $bad -eq 0 ] || tag=bad_$tag
+out=${out:-build/overload/$tag}
 
 fail() { echo "FAIL overload: $*"; exit 1; }
 
-case_dir=tests/cases/r5_overload
-for file in "$case_dir/params.hex" "$case_dir/symbols.hex" tb/run_bench.sh model/gen_cases.py; do
-  [ -e "$file" ] || fail "missing $file"
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+# The return case keeps 8 cycles a sample up to the start of block 7 of
+# r5_rate, after the deadline of period 4, and 16 cycles from there on
+rate_case=r5_rate
+return_case=r5_rate
+return_line=3584
+
+# The reset case is r5_rate cut after block 7, with a core reset at line
+# 3600, and then r5_rate again, register writes and all. The reset falls in
+# period 5, which follows the drop of period 4 and sends nothing, so that
+# the untimed model agrees with the cut period.
+reset_case=r5_rate_reset
+reset_line=3600
+reset_cut=4096
+
+runs=()
+for name in "${cases[@]}"; do
+  case $name in
+    rate)
+      for spacing in 8 9 10; do
+        [ $bad -eq 1 ] && [ $spacing -ne 8 ] && continue
+        runs+=("rate:+test=$rate_case +spacing=$spacing +overload")
+      done ;;
+    return) runs+=("return:+test=$return_case +spacing=8 +spacing_until=$return_line +overload") ;;
+    reset)  runs+=("reset:+test=$reset_case +spacing=8 +overload +cases=$out/cases") ;;
+  esac
 done
+
+replay=
+for script in scripts/overload_check.py scripts/overload_replay.py; do
+  [ -f "$script" ] && grep -q "deadline" "$script" && { replay=$script; break; }
+done
+[ -n "$replay" ] || fail "no replay command that reads the timing lines"
+[ -s tests/cases/r5_rate/params.hex ] || fail "missing case tests/cases/r5_rate"
+
 rm -rf "$out"
-mkdir -p "$out"
-
-# Blocks from the one before the first replaced period on are not compared
-cut=$(python3 -c 'import sys; sys.path.insert(0, "model"); import gen_cases as g
-print(g.CASES["r5_overload"]().overload_block)') || fail "generator not read"
-good="+test=r5_overload +spacing=8 +overload_block=$cut"
-
-# -----------------------------------------------------------------------------
-# Runs
-# -----------------------------------------------------------------------------
-
-if [ $account -eq 1 ]; then
-  tb/run_bench.sh --out "$out" --jobs "${JOBS:-2}" --check scripts/overload_probe.sv \
-    --plusargs "+test=r5_rate +spacing=8 +max_errors=100000" > "$out/bench.log" 2>&1 || true
-  log=$out/run.test=r5_rate,spacing=8,max_errors=100000.log
-  [ -e "$log" ] || { tail -5 "$out/bench.log"; fail "no log $log"; }
-  grep -m1 '^STATUS ' "$log" || fail "no STATUS read in $log"
-  grep '^PROBE pass \|^PROBE due \|^PROBE period ' "$log"
-  python3 scripts/overload_replay.py "$log" tests/cases/r5_rate || fail "replay"
-  exit 0
-fi
-
-if [ $bad -eq 0 ]; then
-  tb/run_bench.sh --out "$out" --jobs "${JOBS:-2}" --plusargs "$good" > "$out/bench.log" 2>&1 \
-    || { tail -5 "$out/bench.log"; fail "bench run"; }
-  log=$out/run.test=r5_overload,spacing=8,overload_block=$cut.log
-  grep -q '^BENCH PASS' "$log" || fail "no BENCH PASS in $log"
-  grep -m1 '^STATUS ' "$log"
-  grep -m1 'not compared' "$log"
-  echo "overload: PASS"
-  exit 0
-fi
-
-# One symbol of block 2, the last one compared, is off by one
 mkdir -p "$out/cases"
-cp -r "$case_dir" "$out/cases/"
-python3 - "$out/cases/r5_overload/symbols.hex" <<'PY' || fail "bad case not written"
-import sys
-path = sys.argv[1]
-words = [int(line, 16) for line in open(path)]
-index = max(n for n, word in enumerate(words) if word >> 25 == 2)
-words[index] = (words[index] & 0xFFFF0000) | ((words[index] + 1) & 0xFFFF)
-open(path, "w").write("".join("%08x\n" % word for word in words))
-PY
+python3 - tests/cases/r5_rate "$out/cases/$reset_case" "$reset_line" "$reset_cut" <<'EOF' \
+  || fail "reset case not written"
+import os, sys
+source, target = sys.argv[1], sys.argv[2]
+reset_line, cut = int(sys.argv[3]), int(sys.argv[4])
+read = lambda name: open(os.path.join(source, name)).read().split()
+params = [int(word, 16) for word in read('params.hex')]
+samples = read('samples.hex')
+regs = read('regs.hex')
+if len(samples) != params[0] or len(regs) != params[1] or cut > len(samples):
+    sys.exit('r5_rate does not hold the lines that its params.hex gives')
+shifted = ['%018x' % (int(op, 16) + (cut << 48)) for op in regs]
+reset = '%06x3000%08x' % (reset_line, 20)
+os.makedirs(target, exist_ok=True)
+lines = {'samples.hex': samples[:cut] + samples, 'regs.hex': regs + [reset] + shifted}
+params[0], params[1], params[2] = len(lines['samples.hex']), len(lines['regs.hex']), 0
+lines['params.hex'] = ['%08x' % value for value in params]
+# No symbol is expected, because the replay gives them
+lines['symbols.hex'] = []
+for name, words in lines.items():
+    open(os.path.join(target, name), 'w').write(''.join(word + '\n' for word in words))
+EOF
+out=$(cd "$out" && pwd)
 
-tb/run_bench.sh --out "$out" --jobs "${JOBS:-2}" \
-  --plusargs "$good +cases=$out/cases" \
-  --plusargs "+test=r5_overload +spacing=16 +overload_block=$cut" > "$out/bench.log" 2>&1 || true
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+[ -f "$rtl/top_seq.sv" ] || fail "no top_seq.sv in $rtl"
+rtl=$(cd "$rtl" && pwd)
+defines=()
+if ! grep -qw drop "$rtl/top_seq.sv"; then
+  echo "$rtl/top_seq.sv has no drop logic: the probe reports no drop"
+  defines=(OVERLOAD_NO_DROP)
+fi
+python3 - "$rtl" "$out/design.json" "${defines[@]}" <<'EOF' || fail "design description not written"
+import json, os, sys
+rtl, path, defines = sys.argv[1], sys.argv[2], sys.argv[3:]
+top = json.load(open('design.json'))
+top['files'] = [os.path.join(rtl, os.path.basename(f)) if f.startswith('rtl/') else f for f in top['files']]
+missing = [f for f in top['files'] if not os.path.isfile(f)]
+if missing:
+    sys.exit('missing ' + ' '.join(missing))
+top['defines'] = (top.get('defines') or []) + defines
+json.dump(top, open(path, 'w'), indent=2)
+EOF
+
+run_args=()
+for run in "${runs[@]}"; do run_args+=(--plusargs "${run#*:}"); done
+start=$SECONDS
+tb/run_bench.sh --design "$out/design.json" --out "$out/rtl" --jobs "$jobs" \
+  --check scripts/overload_probe.sv "${run_args[@]}" > "$out/bench.log" 2>&1
+[ -x "$out/rtl/obj/bench" ] || { tail -5 "$out/bench.log"; fail "bench build"; }
+echo "bench build and runs: $((SECONDS - start)) s"
+
+# -----------------------------------------------------------------------------
+# Checks of one run
+# -----------------------------------------------------------------------------
+
+log_of() {
+  echo "$1/run.$(sed -e 's/^+//' -e 's/ +/,/g' -e 's|/|_|g' <<< "$2").log"
+}
+
+# Probe lines up to the end of the symbol check, without their prefix. The
+# reset trials that follow in a reset case are left out.
+probe_lines() {
+  awk '/ symbols checked in / { exit } /^OVERLOAD / { sub(/^OVERLOAD /, ""); print }' "$1"
+}
+
+# check NAME PLUSARGS LOG PROBE: prints one line and returns 1 on a failure
+check() {
+  local name=$1 plusargs=$2 log=$3 probe=$4
+  local test case_dir status drops counted resets replay_log problems=()
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$plusargs")
+  case_dir=$(sed -n 's/.*+cases=\([^ ]*\).*/\1/p' <<< "$plusargs")
+  case_dir=${case_dir:-tests/cases}/$test
+  replay_log=${probe%.txt}.replay.log
+
+  if ! grep -q '^BENCH PASS' "$log"; then
+    echo "$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' "$log" || echo 'no verdict')"
+    return 1
+  fi
+  status=$(sed -n 's/^STATUS 0x\([0-9a-f]*\)$/\1/p' "$log")
+  counted=$(sed -n 's/^PERIOD_DROPS \([0-9]*\)$/\1/p' "$log")
+  [ -n "$status" ] && [ -n "$counted" ] || { echo "no STATUS or PERIOD_DROPS read"; return 1; }
+  [ -s "$probe" ] || { echo "the probe printed nothing"; return 1; }
+
+  if ! python3 "$replay" "$case_dir" "$probe" > "$replay_log" 2>&1; then
+    problems+=("replay: $(grep -m1 'FAIL' "$replay_log" || tail -1 "$replay_log")")
+  fi
+
+  # Drops since the last core reset, which clears the count
+  drops=$(awk '$1 == "reset" { n = 0 } $1 == "drop" { n++ } END { print n + 0 }' "$probe")
+  [ "$drops" -le 4095 ] || drops=4095
+  resets=$(grep -c '^reset$' "$probe")
+  (( (0x$status & 0xC) == 0x4 )) || problems+=("STATUS 0x$status, expected overrun set and fifo_overflow clear")
+  [ "$counted" -eq "$drops" ] \
+    || problems+=("PERIOD_DROPS $counted, but the probe saw $drops drops since the last core reset")
+
+  case $name in
+    rate)
+      if [[ $plusargs == *"+spacing=8 "* ]] && ! grep -q '^drop ' "$probe"; then
+        problems+=("no period dropped at 8 cycles a sample")
+      fi ;;
+    return)
+      local first last
+      first=$(grep -m1 -n '^1' "$case_dir/samples.hex" | cut -d: -f1)
+      last=$(awk -v first="$((first - 1))" -v until="$return_line" '
+        $1 == "drop" && first + 512 * ($2 + 2) + 256 >= until { print $2; exit }' "$probe")
+      if ! grep -q '^drop ' "$probe"; then
+        problems+=("no period dropped before the return to 16 cycles")
+      elif [ -n "$last" ]; then
+        problems+=("period $last dropped after the return to 16 cycles at sample line $return_line")
+      fi ;;
+    reset)
+      local cut
+      cut=$(awk '$1 == "reset" { exit } $1 == "drop" { dropped[$2] = 1 } $1 == "start" { last = $2 }
+                 $1 == "end" && $2 == last { last = "" } END { print (last != "" && dropped[last - 1]) ? last : "" }' "$probe")
+      if [ "$resets" -ne 1 ]; then
+        problems+=("$resets core resets in the run, expected 1")
+      elif [ -z "$cut" ]; then
+        problems+=("the core reset did not fall in the period after a drop")
+      elif ! awk '$1 == "reset" { after = 1 } $1 == "drop" && after { found = 1 } END { exit !found }' "$probe"; then
+        problems+=("no period dropped after the core reset")
+      fi ;;
+  esac
+
+  if [ ${#problems[@]} -gt 0 ]; then
+    (IFS=';'; echo "${problems[*]}" | sed 's/;/; /g')
+    return 1
+  fi
+  echo "$(grep -c '^symbol ' "$probe") symbols," \
+    "drops [$(awk '$1 == "drop" { printf "%s%s", sep, $2; sep = " " }' "$probe")]," \
+    "STATUS 0x$status, PERIOD_DROPS $counted, $(tail -1 "$replay_log")"
+}
+
+# -----------------------------------------------------------------------------
+# Runs on the RTL
+# -----------------------------------------------------------------------------
 
 status=0
-for run in "spacing=8,overload_block=$cut,cases=${out//\//_}_cases:symbol of user" \
-           "spacing=16,overload_block=$cut:STATUS.overrun is clear"; do
-  log=$out/run.test=r5_overload,${run%%:*}.log
-  want=${run#*:}
-  [ -e "$log" ] || { echo "FAIL bad: no log $log"; status=1; continue; }
-  line=$(grep -m1 'BENCH FAIL' "$log" || true)
-  if [ -z "$line" ]; then
-    echo "FAIL bad: $log passed the bench"; status=1
-  elif [[ "$line" != *"$want"* ]]; then
-    echo "FAIL bad: $log failed for another reason: $line"; status=1
-  else
-    echo "${run%%:*}: $line"
+for run in "${runs[@]}"; do
+  name=${run%%:*}
+  plusargs=${run#*:}
+  log=$(log_of "$out/rtl" "$plusargs")
+  [ -e "$log" ] || { echo "$name $plusargs: no log"; status=1; continue; }
+  probe=${log%.log}.txt
+  probe_lines "$log" > "$probe"
+  if [ $bad -eq 0 ]; then
+    if line=$(check "$name" "$plusargs" "$log" "$probe"); then line="PASS, $line"; else line="FAIL, $line"; status=1; fi
+    echo "$name, ${plusargs#+test=}: $line"
   fi
 done
-[ $status -eq 0 ] || fail "a bad input was not caught"
-echo "overload bad: PASS, both bad inputs fail the bench"
+
+# -----------------------------------------------------------------------------
+# Altered inputs
+# -----------------------------------------------------------------------------
+
+# Each run is first checked as it is and must pass. Then one drop is left
+# out, one symbol word is changed and PERIOD_DROPS is raised by one, and the
+# return case takes its return one block before its first drop. Each must
+# fail.
+if [ $bad -eq 1 ]; then
+  for run in "${runs[@]}"; do
+    name=${run%%:*}
+    plusargs=${run#*:}
+    log=$(log_of "$out/rtl" "$plusargs")
+    probe=${log%.log}.txt
+    line=$(check "$name" "$plusargs" "$log" "$probe") || { echo "bad: $name must pass unaltered: $line"; status=1; continue; }
+
+    # alter WHAT PROBE LOG REASON: the check must fail for REASON
+    alter() {
+      local what=$1 file=$2 altered_log=$3 reason=$4 result
+      if result=$(check "$name" "$plusargs" "$altered_log" "$file"); then
+        echo "bad: $name with $what passed: $result"; status=1
+      elif [[ $result != *"$reason"* ]]; then
+        echo "bad: $name with $what failed for another reason: $result"; status=1
+      else
+        echo "bad: $name with $what: $result"
+      fi
+    }
+
+    # The last drop goes, and PERIOD_DROPS agrees, so that only the replay can see it
+    altered=${probe%.txt}
+    awk '{ line[NR] = $0 } $1 == "drop" { last = NR } END { for (n = 1; n <= NR; n++) if (n != last) print line[n] }' \
+      "$probe" > "$altered.one_drop_fewer.txt"
+    fewer=$(awk '$1 == "reset" { n = 0 } $1 == "drop" { n++ } END { print n + 0 }' "$altered.one_drop_fewer.txt")
+    sed "s/^PERIOD_DROPS .*/PERIOD_DROPS $fewer/" "$log" > "${log%.log}.drops_lowered.log"
+    alter "one drop fewer" "$altered.one_drop_fewer.txt" "${log%.log}.drops_lowered.log" "replay:"
+
+    python3 - "$probe" "$altered.symbol_changed.txt" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().split('\n')
+symbols = [n for n, line in enumerate(lines) if line.startswith('symbol ')]
+index = symbols[len(symbols) // 2]
+lines[index] = 'symbol 0x%08x' % (int(lines[index].split()[1], 16) ^ 1)
+open(sys.argv[2], 'w').write('\n'.join(lines))
+EOF
+    alter "a symbol word changed" "$altered.symbol_changed.txt" "$log" "replay:"
+
+    awk '/^PERIOD_DROPS / { $2 = $2 + 1 } { print }' "$log" > "${log%.log}.drops_raised.log"
+    alter "PERIOD_DROPS raised by one" "$probe" "${log%.log}.drops_raised.log" "PERIOD_DROPS"
+
+    if [ "$name" = return ]; then
+      first_drop=$(awk '$1 == "drop" { print $2; exit }' "$probe")
+      saved=$return_line
+      return_line=$((512 * first_drop))
+      alter "the return at sample line $return_line" "$probe" "$log" "after the return"
+      return_line=$saved
+    fi
+  done
+fi
+
+# -----------------------------------------------------------------------------
+# Routed netlists
+# -----------------------------------------------------------------------------
+
+# The netlists run the same plusargs from a random start, and their symbol
+# words, STATUS and PERIOD_DROPS must equal those of the RTL runs, which the
+# model checked
+if [ $netlist -eq 1 ]; then
+  start=$SECONDS
+  scripts/netlist_bench.sh --build-only --jobs "$jobs" --out "$out/netlist" > "$out/netlist_build.log" 2>&1 \
+    || { tail -5 "$out/netlist_build.log"; fail "netlist bench build"; }
+  echo "netlist build: $((SECONDS - start)) s"
+  period=$(sed -n 's/.*"period_ns": \([0-9.]*\).*/\1/p' design.json | head -1)
+  printf "%s\n" "${runs[@]}" | xargs -P "$jobs" -I{} bash -c '
+    run=$1; plusargs=${run#*:}
+    name=$(sed -e "s/^+//" -e "s/ +/,/g" -e "s|/|_|g" <<< "$plusargs")
+    "$2/netlist/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $plusargs +period_ns=$3 \
+      > "$2/netlist/run.$name.log" 2>&1' _ {} "$out" "$period"
+  for run in "${runs[@]}"; do
+    name=${run%%:*}
+    plusargs=${run#*:}
+    rtl_log=$(log_of "$out/rtl" "$plusargs")
+    net_log=$(log_of "$out/netlist" "$plusargs")
+    ports() { grep '^SYMBOL \|^STATUS \|^PERIOD_DROPS ' "$1"; }
+    if ! grep -q '^BENCH PASS' "$net_log"; then
+      echo "netlist ${plusargs#+test=}: $(grep -m1 'BENCH FAIL\|%Error' "$net_log" || echo 'no verdict')"; status=1
+    elif ! diff <(ports "$rtl_log") <(ports "$net_log") > "${net_log%.log}.diff"; then
+      echo "netlist ${plusargs#+test=}: differs from the RTL, first $(grep -m1 '^[<>]' "${net_log%.log}.diff")"; status=1
+    else
+      echo "netlist ${plusargs#+test=}: $(grep -c '^SYMBOL ' "$net_log") symbol words, STATUS and PERIOD_DROPS as the RTL"
+    fi
+  done
+fi
+
+if [ $bad -eq 1 ]; then
+  [ $status -eq 0 ] && echo "overload bad: PASS, every altered input fails" || echo "overload bad: FAIL"
+else
+  [ $status -eq 0 ] && echo "overload: PASS" || echo "overload: FAIL"
+fi
+exit $status
