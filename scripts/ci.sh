@@ -102,7 +102,7 @@ report() {
 steps=(model_tests cases_current reset_xcheck reset_xcheck_bad
        gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
        pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
-       engine_gate_checks_bad overload overload_bad
+       engine_gate_checks_bad overload_rate overload_return overload_reset overload_bad
        signoff_engine signoff_top flow_engine early_engine synth_top early_top)
 
 # ------------------------------------------------------------------------------
@@ -151,8 +151,10 @@ take "$flow_cores"
   launch crossing_probe_bad     1 env JOBS=1 scripts/crossing_probe.sh --bad
   launch engine_gate_checks     1 env JOBS=1 tb/run_engine_tb.sh
   launch engine_gate_checks_bad 1 env JOBS=1 tb/run_engine_tb.sh --bad
-  launch overload               1 env JOBS=1 scripts/overload.sh
-  launch overload_bad           1 env JOBS=1 scripts/overload.sh --bad
+  launch overload_rate          1 scripts/overload.sh --jobs 1 rate
+  launch overload_return        1 scripts/overload.sh --jobs 1 return
+  launch overload_reset         1 scripts/overload.sh --jobs 1 reset
+  launch overload_bad           1 scripts/overload.sh --jobs 1 --bad
   wait
 
   # Each build leaves 150 MB of precompiled headers that nothing reads again.
