@@ -57,6 +57,8 @@ module eddy_engine #(
   logic [1:0]                  set_slot;
   logic                        set_valid;
   logic [USERS-1:0]            set_mark;
+  logic [USERS-1:0]            set_carry;
+  logic [USERS-1:0]            set_drop_enable;
   logic                        symbol_drop;
 
   logic                        copy_req;
@@ -225,6 +227,8 @@ module eddy_engine #(
     .set_slot      (set_slot),
     .set_valid     (set_valid),
     .set_mark      (set_mark),
+    .set_carry     (set_carry),
+    .set_drop_enable(set_drop_enable),
     .copy_req      (copy_req),
     .copy_addr     (copy_addr),
     .copy_wdata    (copy_wdata),
@@ -256,6 +260,8 @@ module eddy_engine #(
     .set_block     (set_block),
     .set_after_drop(set_after_drop),
     .set_mark      (set_mark),
+    .set_carry     (set_carry),
+    .set_drop_enable(set_drop_enable),
     .load_valid    (load_valid),
     .load_word     (load_word),
     .load_data     (load_data),

@@ -30,6 +30,8 @@ module eng_cfg #(
   output logic [1:0]                  set_slot,
   output logic                        set_valid,
   output logic [USERS-1:0]            set_mark,
+  output logic [USERS-1:0]            set_carry,
+  output logic [USERS-1:0]            set_drop_enable,
 
   // Copy of a committed set into the state SRAM
   output logic                        copy_req,
@@ -209,6 +211,11 @@ module eng_cfg #(
   logic [USERS-1:0]     mark_old;
   logic [USERS-1:0]     mark_older;
   logic [USERS-1:0]     mark_gone;
+  logic [USERS-1:0]     enable_new;
+  logic [USERS-1:0]     enable_old;
+  logic [USERS-1:0]     enable_older;
+  logic [USERS-1:0]     enable_gone;
+  logic [USERS-1:0]     enable_shadow;
   logic [11:0]          tag_new;
   logic                 copy_start;
   logic [1:0]           copy_word;
@@ -247,8 +254,15 @@ module eng_cfg #(
       mark_old    <= '0;
       mark_older  <= '0;
       mark_gone   <= '0;
+      enable_new   <= '0;
+      enable_old   <= '0;
+      enable_older <= '0;
+      enable_gone  <= '0;
       tag_new     <= '0;
     end else begin
+      enable_old   <= enable_new;
+      enable_older <= enable_old;
+      enable_gone  <= enable_older;
       slot_old    <= slot_new;
       slot_older  <= slot_old;
       valid_old   <= valid_new;
@@ -260,11 +274,18 @@ module eng_cfg #(
       if (commit_pending) begin
         slot_new  <= slot_pend;
         slot_pend <= pend_next;
-        valid_new <= 1'b1;
-        mark_new  <= mark_acc;
+        valid_new  <= 1'b1;
+        mark_new   <= mark_acc;
+        enable_new <= enable_shadow;
       end else begin
         mark_new  <= '0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      enable_shadow[u] = sh_ctrl[u][15];
     end
   end
 
@@ -307,9 +328,11 @@ module eng_cfg #(
       copy_busy <= 1'b0;
       copy_word <= '0;
       copy_slot <= '0;
-      set_slot  <= '0;
-      set_valid <= 1'b0;
-      set_mark  <= '0;
+      set_slot        <= '0;
+      set_valid       <= 1'b0;
+      set_mark        <= '0;
+      set_carry       <= '0;
+      set_drop_enable <= '0;
     end else begin
       if (copy_start) begin
         copy_busy <= 1'b1;
@@ -325,17 +348,23 @@ module eng_cfg #(
       if (ctl_pass_start && !ctl_pass_b) begin
         // The marks of a dropped block's set are taken with the next one
         if (tag_new == set_block) begin
-          set_slot  <= slot_new;
-          set_valid <= valid_new;
-          set_mark  <= mark_new | (set_after_drop ? mark_old : '0);
+          set_slot        <= slot_new;
+          set_valid       <= valid_new;
+          set_mark        <= mark_new | (set_after_drop ? mark_old : '0);
+          set_carry       <= set_after_drop ? mark_old : '0;
+          set_drop_enable <= enable_old;
         end else if (tag_new - 12'd1 == set_block) begin
-          set_slot  <= slot_old;
-          set_valid <= valid_old;
-          set_mark  <= mark_old | (set_after_drop ? mark_older : '0);
+          set_slot        <= slot_old;
+          set_valid       <= valid_old;
+          set_mark        <= mark_old | (set_after_drop ? mark_older : '0);
+          set_carry       <= set_after_drop ? mark_older : '0;
+          set_drop_enable <= enable_older;
         end else begin
-          set_slot  <= slot_older;
-          set_valid <= valid_older;
-          set_mark  <= mark_older | (set_after_drop ? mark_gone : '0);
+          set_slot        <= slot_older;
+          set_valid       <= valid_older;
+          set_mark        <= mark_older | (set_after_drop ? mark_gone : '0);
+          set_carry       <= set_after_drop ? mark_gone : '0;
+          set_drop_enable <= enable_gone;
         end
       end
     end

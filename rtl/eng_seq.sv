@@ -26,6 +26,8 @@ module eng_seq #(
   output logic [11:0]                 set_block,
   output logic                        set_after_drop,
   input  logic [USERS-1:0]            set_mark,
+  input  logic [USERS-1:0]            set_carry,
+  input  logic [USERS-1:0]            set_drop_enable,
 
   // Preloaded words and the block record written back
   input  logic                        load_valid,
@@ -169,6 +171,8 @@ module eng_seq #(
   logic [USERS-1:0]             n_catch;
   logic [USERS-1:0]             cleared;
   logic [USERS-1:0]             catch_user;
+  logic [USERS-1:0]             need_pilot;
+  logic [USERS-1:0]             pilot_now;
 
   logic                         take_head;
   logic                         take_dec;
@@ -186,14 +190,48 @@ module eng_seq #(
   assign set_ctrl  = load_data[16*USERS-1:0];
   assign set_frame = load_data[32 +: 12*USERS];
 
+  // Block m-1 when the top dropped its period, with that block's own enable
+  // bit and this set's frame start
+  logic [USERS-1:0]             d_running;
+  logic [USERS-1:0][7:0]        d_block;
+  logic [USERS-1:0][3:0]        d_mod;
+  logic [USERS-1:0]             d_load;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      d_running[u] = running[u];
+      d_block[u]   = frame_block[u];
+      d_mod[u]     = frame_mod[u];
+      d_load[u]    = 1'b0;
+      if (after_drop) begin
+        if (!set_drop_enable[u]) begin
+          d_running[u] = 1'b0;
+        end else if (period - 12'd1 == set_frame[u]) begin
+          d_running[u] = 1'b1;
+          d_block[u]   = 8'd0;
+          d_mod[u]     = 4'd0;
+          d_load[u]    = 1'b1;
+        end else if (running[u] && frame_block[u] == 8'd149) begin
+          d_block[u] = 8'd0;
+          d_mod[u]   = 4'd0;
+          d_load[u]  = 1'b1;
+        end else if (running[u]) begin
+          d_block[u] = frame_block[u] + 8'd1;
+          d_mod[u]   = (frame_mod[u] == 4'd9) ? 4'd0 : frame_mod[u] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Block m
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
       n_running[u] = 1'b0;
-      n_block[u]   = frame_block[u];
-      n_mod[u]     = frame_mod[u];
-      n_valid[u]   = est_valid[u];
+      n_block[u]   = d_block[u];
+      n_mod[u]     = d_mod[u];
+      n_valid[u]   = est_valid[u] && d_running[u];
       n_load[u]    = 1'b0;
-      n_cleared[u] = 1'b0;
+      n_cleared[u] = after_drop && !d_running[u];
       n_catch[u]   = 1'b0;
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
@@ -203,38 +241,17 @@ module eng_seq #(
         n_block[u]   = 8'd0;
         n_mod[u]     = 4'd0;
         n_load[u]    = 1'b1;
-      end else if (after_drop && period - 12'd1 == set_frame[u]) begin
+      end else if (d_running[u]) begin
         n_running[u] = 1'b1;
-        n_block[u]   = 8'd1;
-        n_mod[u]     = 4'd1;
-        n_load[u]    = 1'b1;
-        n_catch[u]   = 1'b1;
-      end else if (running[u] && after_drop) begin
-        // Two blocks on, through the dropped one
-        n_running[u] = 1'b1;
-        n_catch[u]   = 1'b1;
-        if (frame_block[u] == 8'd148) begin
-          n_block[u] = 8'd0;
-          n_mod[u]   = 4'd0;
-          n_load[u]  = 1'b1;
-          n_catch[u] = 1'b0;
-        end else if (frame_block[u] == 8'd149) begin
-          n_block[u] = 8'd1;
-          n_mod[u]   = 4'd1;
-          n_load[u]  = 1'b1;
-        end else begin
-          n_block[u] = frame_block[u] + 8'd2;
-          n_mod[u]   = (frame_mod[u] >= 4'd8) ? frame_mod[u] - 4'd8 : frame_mod[u] + 4'd2;
-        end
-      end else if (running[u]) begin
-        n_running[u] = 1'b1;
-        if (frame_block[u] == 8'd149) begin
+        if (d_block[u] == 8'd149) begin
           n_block[u] = 8'd0;
           n_mod[u]   = 4'd0;
           n_load[u]  = 1'b1;
         end else begin
-          n_block[u] = frame_block[u] + 8'd1;
-          n_mod[u]   = (frame_mod[u] == 4'd9) ? 4'd0 : frame_mod[u] + 4'd1;
+          n_block[u] = d_block[u] + 8'd1;
+          n_mod[u]   = (d_mod[u] == 4'd9) ? 4'd0 : d_mod[u] + 4'd1;
+          n_load[u]  = d_load[u];
+          n_catch[u] = after_drop;
         end
       end else begin
         n_valid[u]   = 1'b0;
@@ -724,6 +741,7 @@ module eng_seq #(
       cleared     <= '0;
       init_load   <= '0;
       catch_user  <= '0;
+      need_pilot  <= '0;
     end else begin
       if (set_head) begin
         running     <= n_running;
@@ -733,6 +751,7 @@ module eng_seq #(
         cleared     <= n_cleared;
         init_load   <= n_load;
         catch_user  <= n_catch;
+        need_pilot  <= (need_pilot & n_running) | set_carry;
       end else if (finish && desp_valid) begin
         for (int u = 0; u < USERS; u++) begin
           if (pass_b) begin
@@ -740,8 +759,11 @@ module eng_seq #(
               est_valid[u] <= 1'b1;
             end
           end else begin
-            if (d_rec.active[u]) begin
-              est_valid[u] <= 1'b1;
+            // After marks carried from a dropped block, only an estimate made
+            // at a pilot symbol makes the user warm
+            if (d_rec.active[u] && (!need_pilot[u] || pilot_now[u])) begin
+              est_valid[u]  <= 1'b1;
+              need_pilot[u] <= 1'b0;
             end
           end
         end
@@ -778,6 +800,12 @@ module eng_seq #(
   end
 
   assign catch_step = (catch_left != '0) ? catch_user : '0;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      pilot_now[u] = d_rec.pmask[u][d_rec.nmod[u]];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Despread request order
