@@ -64,8 +64,8 @@ reset onwards. The block timing is a flywheel started by that first strobe:
 a block is opened at every 512th accepted sample. A strobe at any other
 count is ignored for timing and sets ``STATUS.strobe_off``. A block that the
 flywheel opens without a strobe sets ``STATUS.strobe_missing``. Samples must
-arrive at least 8 cycles apart. Below about 11 cycles a period takes longer
-than a block, and the block drops whole blocks by the rules of the
+arrive at least 8 cycles apart. Below about 11 cycles a period at F = 8
+takes longer than a block, and whole blocks are dropped by the rules of the
 Eddy-PIC specification, section 2.4.
 
 1.2 Symbol port
@@ -298,8 +298,9 @@ the count of the block that a strobe (or the flywheel) has just opened.
 until the next pass starts. In pass A of period m the despread block is m
 and the respread block is m-2. In pass B they are m-1 and m. The engine
 raises ``ctl_done`` one cycle after it has stored the last decision of the
-pass and the preload of the state SRAM has ended (11 to 15 cycles after
-``ctl_pass_start`` when the despread block is not valid), and holds it until
+pass and the preload of the state SRAM has ended (when the despread block
+is not valid, one cycle after the preload, whose length the Eddy-PIC
+specification gives in section 5.6), and holds it until
 the cycle after the next ``ctl_pass_start``. Passes alternate A and B, and
 the first after a core reset is a pass A. ``ctl_period`` of a pass A is
 that of the pass B before it plus one, or plus two when the top has dropped

@@ -165,7 +165,9 @@ model follows exactly.
 1. The samples of block b+1 are in the banks before period b starts, except
    for half-chips 257 to 511, which are written during period b. Of these,
    only 257 to 262 are touched in period b, by the drain of pass B, after
-   they are written.
+   they are written. A period that waits (section 2.4) starts with more of
+   block b+1 and up to 256 samples of block b+2 written, and no pass of
+   period b touches block b+2.
 2. In pass A of period m, the drain updates positions -7 to 774 of block
    m-2, and the despread reads positions 0 to 765 of block m. The two sets
    are disjoint.
@@ -209,27 +211,37 @@ rules decide which blocks are processed.
    then waits in its place, or starts at once if nothing runs.
 2. A dropped period m costs two blocks. Block m gets neither stage, and
    block m-1, whose stage 1 ran in period m-1, gets no stage 2. Neither sends
-   a symbol word. For each user, every other block is sent whole or not at
-   all, as the symbol queue allows (interface, section 1.2).
+   a symbol word. Every other block is sent as without an overload, for
+   each user whole or not at all, as the symbol queue allows (interface,
+   section 1.2).
 3. Period m+1 processes block m+1 with the frame position, code states and
-   configuration of block m+1 (section 4.4), exactly as if period m had run.
-   Its pass A respreads nothing, because stage 2 of block m-1 never ran, and
-   its pass B despreads nothing, because block m is not valid. Pass A of
-   period m+2 respreads nothing either.
-4. No change of blocks m-1 and m, and not the stage-2 change of block m-2,
-   reaches the residual. Positions 0 to 262 of block m+1 therefore keep the
-   signal of block m, which would have been cancelled there. The ring holds
-   nothing of a dropped block, because a pass that respreads nothing drains
-   zeros.
+   configuration of block m+1 (section 4.4). Its pass A respreads nothing,
+   because stage 2 of block m-1 never ran, and its pass B despreads nothing,
+   because block m is not valid. Pass A of period m+2 respreads nothing
+   either, and no queue room is reserved and no symbol is sent for block m.
+4. The stage-1 change of block m-1 reached the residual in pass B of period
+   m-1, before the drop. Its stage-2 change, that of block m-2 and both
+   changes of block m never do. Positions 0 to 262 of block m+1 therefore
+   keep the signal of block m, which would have been cancelled there. The
+   ring holds nothing of a dropped block, because a pass that respreads
+   nothing drains zeros.
 5. The weights of pass A of period m+1 come from the covariance of the last
-   pass that ran, pass B of period m-1.
-6. Two periods in a row are never dropped. Period m-1 starts before period
-   m falls due, or it is dropped itself, and it would have to run until
-   period m+1 falls due, two blocks later, to let period m be dropped as
-   well as m+1. That is 1,024 samples, or 8,192 cycles at the least
-   spacing, longer than any period (section 3).
+   pass that ran, pass B of period m-1. Pass A of period m+2 respreads
+   nothing and leaves a covariance of 0, so stage 2 of block m+1 is combined
+   with weights from the diagonal loading alone, as after a core reset.
+6. Two periods in a row are never dropped at F = 8. Period m-1 starts
+   before period m falls due, or it is dropped itself, and it would have to
+   run until period m+1 falls due, two blocks later, to let period m be
+   dropped as well as m+1. That is 1,024 samples, or 8,192 cycles at the
+   least spacing, longer than any period (section 3).
 7. A core reset clears a waiting period, the valid bits and the count. The
    first strobe after it opens block 0, as after every core reset.
+
+At F = 8 one period in five is dropped at the least spacing, so three blocks
+in five are sent, and none is dropped from about 11 cycles a sample on. A
+larger F would drop every second period at the least spacing and send no
+block, so the F = 13 of section 3 meets the block rate at the real rate
+only.
 
 A period that waits starts up to 512 samples after it fell due, which is
 after the strobe that opens block m+2. The engine therefore keeps three
@@ -297,7 +309,7 @@ fingers' settings, so it takes at least F x 256 cycles. Pass A despreads
 its block in every period, and pass B despreads block m-1 whenever that
 block is valid. A period therefore takes at least F x 256 cycles, and at
 least 2 x F x 256 (4,096 at F = 8) when block m-1 is valid, as it is in
-every period after period 0 unless a core reset or a replaced period came
+every period after period 0 unless a core reset or a dropped period came
 between.
 
 3.1 State SRAM accesses
@@ -399,9 +411,16 @@ state.
 
 A dropped block (section 2.4) is never despread, but the frame state steps
 through it. At the start of pass A of period m+1 after a dropped period m,
-the engine applies the update above to block m and then to block m+1, both
-with cfg(m+1). The marks of cfg(m) are taken with those of cfg(m+1), so a
-commit whose block was dropped still clears the estimates that it marks.
+the engine applies the update above to block m and then to block m+1. For
+block m it takes ``enable`` of each user from cfg(m), which it keeps in flops
+for every waiting set, and ``USER_FRAME_u`` and the code number from
+cfg(m+1). A frame start of block m, by ``USER_FRAME_u`` or after frame block
+149, therefore counts. The marks of cfg(m) are taken with those of cfg(m+1),
+so a commit whose block was dropped still clears the estimates that it
+marks. Because the controller cannot choose block m+1 to be a pilot, a user
+marked in this way becomes warm only from an estimate made in a stage 1
+whose DPCCH symbol is a pilot (section 4.7), and stays active but not warm
+until then.
 
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
@@ -722,14 +741,15 @@ takes the frame-start state in place of its stored one, and the preload
 writes both users' despread states back to slot m. Pass A of the first
 period m after a dropped period m-1 reads the despread's code states from
 slot m-1 instead, where the pass-A despread of period m-2 stored those of
-block m-1. A user whose frame starts at block m-1 or m takes the frame-start
-state in their place. Each running user whose frame block in block m is not
+block m-1. A user whose frame starts at block m-1 or m, by ``USER_FRAME_u`` or
+after frame block 149, takes the frame-start state in their place. Each running user whose frame block in block m is not
 0 is then stepped 256 chips, in 32 cycles of 8-chip steps, and only then are
 the states written back to slot m. The steps run beside the solve, so the
 pass takes no longer. In pass B it writes the
 respread's record (block m) to addresses 224 to 227 after reading them. The
 preload is over 11 cycles after ``ctl_pass_start`` in pass A and 13 in pass
 B when nothing else takes the SRAM, and within 15 in the sustained workload.
+The first pass A after a dropped period takes about 32 cycles more.
 At the end of the pass-A despread the two despread states are written to
 slot m+1.
 
