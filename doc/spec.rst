@@ -146,7 +146,7 @@ B       stage 2 of block m-1         stage-1 change of block m     covariance of
 -----------------
 
 Period m starts in the cycle after the sample of half-chip 256 of block m+1
-is accepted, which is about 4,096 cycles after the strobe that opens block
+is accepted, which is about 4,096 cycles at the real rate after the strobe that opens block
 m+1. Every sample that pass A reads (up to half-chip 254 of block m+1) is
 then in its bank. Pass A starts with the period. Pass B starts once every
 engine has raised ``ctl_done``, the top has written the last residual word
@@ -211,7 +211,7 @@ rules decide which blocks are processed.
    then waits in its place, or starts at once if nothing runs.
 2. A dropped period m costs two blocks. Block m gets neither stage, and
    block m-1, whose stage 1 ran in period m-1, gets no stage 2. Neither sends
-   a symbol word. Every other block is sent as without an overload, for
+   a symbol word. All other blocks are sent as without an overload, for
    each user whole or not at all, as the symbol queue allows (interface,
    section 1.2).
 3. Period m+1 processes block m+1 with the frame position, code states and
@@ -229,11 +229,10 @@ rules decide which blocks are processed.
    pass that ran, pass B of period m-1. Pass A of period m+2 respreads
    nothing and leaves a covariance of 0, so stage 2 of block m+1 is combined
    with weights from the diagonal loading alone, as after a core reset.
-6. Two periods in a row are never dropped at F = 8. Period m-1 starts
-   before period m falls due, or it is dropped itself, and it would have to
-   run until period m+1 falls due, two blocks later, to let period m be
-   dropped as well as m+1. That is 1,024 samples, or 8,192 cycles at the
-   least spacing, longer than any period (section 3).
+6. Two periods in a row are never dropped at F = 8. To drop periods m and
+   m+1, period m-1 would have to run from before period m falls due (or it
+   is dropped itself) until period m+2 falls due. That is 1,024 samples, or
+   8,192 cycles at the least spacing, longer than any period (section 3).
 7. A core reset clears a waiting period, the valid bits and the count. The
    first strobe after it opens block 0, as after every core reset.
 
@@ -243,9 +242,23 @@ larger F would drop every second period at the least spacing and send no
 block, so the F = 13 of section 3 meets the block rate at the real rate
 only.
 
+When a period ends in the cycle in which the next one falls due while
+another waits, the newly due period starts and the waiting one is dropped.
+``STATUS.overrun`` is set whenever a period falls due while another runs,
+also when the waiting one is dropped then. The pass B of period m+1
+despreads nothing, so it reserves no queue room.
+
+A marked user can lose more than the two blocks. When the commit that marks
+it was taken at the strobe of a dropped block, the user stays cold until a
+block whose DPCCH symbol is a pilot (section 4.4).
+
 A period that waits starts up to 512 samples after it fell due, which is
 after the strobe that opens block m+2. The engine therefore keeps three
-waiting configuration sets (section 4.9).
+waiting configuration sets in four set slots (section 4.9). The set of
+block m leaves the three at the strobe of block m+3, 256 samples after
+period m must have started, so its slot is never written before the
+preload has read it. This holds while a period is shorter than 768 sample
+spacings (6,144 cycles at the least spacing).
 
 3 Cycle budget
 ==============
