@@ -38,6 +38,8 @@ SOLVE_MASK       = 0x000F7FFF
 # Residual reads of period m end at half-chip 253 of block m + 1 and its
 # writes at 262, so the model runs the period once sample 262 is in.
 PERIOD_LINE      = 262
+DEADLINE_LINE    = 496
+DROP_COUNT_MAX   = 4095
 
 # Pulse taps by half-chip offset, the opposite-phase taps at odd offsets
 PULSE_TAPS = {0: 256, 1: 161, -1: 161, 3: -49, -3: -49,
@@ -45,12 +47,13 @@ PULSE_TAPS = {0: 256, 1: 161, -1: 161, 3: -49, -3: -49,
 EVEN_TAPS  = {0: 256}
 
 # Top register addresses
-ADDR_ID          = 0x000
-ADDR_SOLVE       = 0x001
-ADDR_BLOCK_COUNT = 0x002
-ADDR_STATUS      = 0x003
-ADDR_PERIOD_MAX  = 0x004
-ADDR_PERIOD_LAST = 0x005
+ADDR_ID           = 0x000
+ADDR_SOLVE        = 0x001
+ADDR_BLOCK_COUNT  = 0x002
+ADDR_STATUS       = 0x003
+ADDR_PERIOD_MAX   = 0x004
+ADDR_PERIOD_LAST  = 0x005
+ADDR_PERIOD_DROPS = 0x006
 
 # Engine local addresses
 LOCAL_FINGER     = 0x00
@@ -342,6 +345,7 @@ class Engine:
         self.h_latest = np.zeros((self.fingers, ANTENNAS, 2), dtype=np.int64)
         self.h_source = [None] * self.fingers
         self.blocks = {}
+        self.last_opened = None
 
     # Register port
 
@@ -387,9 +391,7 @@ class Engine:
 
     # User and frame state, before stage 1 of a block
 
-    def open_block(self, block):
-        cfg = self.cfg_sets[block]
-        state = BlockState(block, cfg, self.users)
+    def step_users(self, block, cfg, marks):
         for u in range(self.users):
             cleared = False
             if not cfg.user_enable[u]:
@@ -406,11 +408,28 @@ class Engine:
                     self.frame_code[u] = cfg.code[u]
             else:
                 cleared = True
-            if (cfg.marks >> u) & 1:
+            if (marks >> u) & 1:
                 cleared = True
             if cleared:
                 self.est_valid[u] = False
                 self.epoch[u] += 1
+
+    def open_block(self, block):
+        cfg = self.cfg_sets[block]
+        if self.last_opened is not None:
+            gap = (block - self.last_opened) % 4096
+            if gap == 2:
+                # The frame steps through the dropped block with the new
+                # set, and the dropped set's marks still clear.
+                self.step_users(block - 1, cfg, self.cfg_sets[block - 1].marks)
+            elif gap != 1:
+                raise ValueError('engine %d: period %d follows period %d'
+                                 % (self.index, block, self.last_opened))
+        self.last_opened = block
+        self.step_users(block, cfg, cfg.marks)
+
+        state = BlockState(block, cfg, self.users)
+        for u in range(self.users):
             state.active[u] = self.running[u]
             state.warm[u] = self.running[u] and self.est_valid[u]
             state.epoch[u] = self.epoch[u]
@@ -587,13 +606,38 @@ class Options:
         self.addback = addback
 
 
+def drop_pairs(dropped):
+    """Dropped periods as (core resets before the period, period) pairs.
+
+    A bare period number is taken to come before the first core reset."""
+    pairs = set()
+    for item in dropped:
+        if isinstance(item, (int, np.integer)):
+            resets, period = 0, int(item)
+        else:
+            resets, period = (int(v) for v in item)
+        if resets < 0 or period < 0:
+            raise ValueError('dropped period %r is not a period' % (item,))
+        if period == 0:
+            raise ValueError('period 0 after %d core resets cannot be dropped, it never waits'
+                             % resets)
+        pairs.add((resets, period))
+    for resets, period in sorted(pairs):
+        if (resets, period + 1) in pairs:
+            raise ValueError('periods %d and %d after %d core resets are both dropped'
+                             % (period, period + 1, resets))
+    return pairs
+
+
 class Receiver:
     """The eddy_pic top with four engines, run pass by pass."""
 
-    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None):
+    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None, dropped=()):
         if not 8 <= fingers <= 14:
             raise ValueError('FINGERS must be 8 to 14')
         self.fingers = fingers
+        self.dropped = drop_pairs(dropped)
+        self.deadlines_passed = set()
         self.options = options or Options()
         self.observer = observer
         self.engines = [Engine(e, fingers, self.options) for e in range(ENGINES)]
@@ -603,6 +647,8 @@ class Receiver:
         self.pass_index = 0
         self.line = 0
         self.origin_line = 0
+        # The power-on reset is not counted
+        self.core_resets = -1
         self.reset_core()
 
     # Resets and registers
@@ -617,6 +663,8 @@ class Receiver:
         self.block_count = 0
         self.valid = set()
         self.cov = zero_covariance()
+        self.core_resets += 1
+        self.period_drops = 0
 
     def write(self, addr, data):
         addr &= 0xFFF
@@ -638,6 +686,8 @@ class Receiver:
             return self.solve_reg
         if addr == ADDR_BLOCK_COUNT:
             return self.block_count
+        if addr == ADDR_PERIOD_DROPS:
+            return self.period_drops
         return 0
 
     # Samples and blocks
@@ -657,8 +707,14 @@ class Receiver:
                 self.index = 0
                 self.open(self.block)
         self.bank[BLOCK_LINES * (self.block % BANK_BLOCKS) + self.index] = components
-        if self.index == PERIOD_LINE and self.block >= 1:
+        if self.block < 1:
+            return
+        due = (self.core_resets, self.block - 1)
+        if self.index == PERIOD_LINE and due not in self.dropped:
             self.period(self.block - 1)
+        if self.index == DEADLINE_LINE and due in self.dropped:
+            self.deadlines_passed.add(due)
+            self.period_drops = min(self.period_drops + 1, DROP_COUNT_MAX)
 
     def open(self, block):
         self.block_count = block & 0xFFF
@@ -682,7 +738,8 @@ class Receiver:
         desp_block, resp_block = (m - 1, m) if pass_b else (m, m - 2)
         desp_stage, resp_stage = (2, 1) if pass_b else (1, 2)
         desp_valid = desp_block in self.valid
-        resp_valid = resp_block in self.valid
+        # Stage 2 of block m-2 ran in period m-1
+        resp_valid = resp_block in self.valid and (pass_b or m - 1 in self.valid)
         load = self.solve_reg & 0x7FFF
         rshift = (self.solve_reg >> 16) & 0xF
         terms = broadcast_terms(solve(self.cov, load, rshift))
@@ -752,6 +809,11 @@ class Receiver:
                         mismatches.append((op[0], addr, data, value))
                 elif kind in (OP_RESET_CORE, OP_RESET_BOTH):
                     self.reset_core()
+        missed = sorted(self.dropped - self.deadlines_passed)
+        if missed:
+            raise ValueError('dropped periods never reached sample %d of their next block: %s'
+                             % (DEADLINE_LINE, ', '.join('%d after %d core resets' % (m, r)
+                                                         for r, m in missed)))
         return mismatches
 
     def attach_dump(self, directory, engine=0):
