@@ -361,3 +361,258 @@ def test_overload_replaces_a_period_only_below_the_block_rate():
     sc = gc.r5_overload()
     assert sc.overload_block == 3
     assert sc.period_bound == 0
+
+
+# =============================================================================
+# Dropped periods
+# =============================================================================
+
+# Without filter taps no change reaches the residual, and the largest loading
+# and shift make the inverse 32 I whatever the covariance. A block's symbols
+# then depend only on its own samples, state and decisions, so a run with a
+# drop can be held word for word to one without.
+FLAT = em.Options(taps={})
+FLAT_SOLVE = 0x000F7FFF
+
+
+class Sent:
+    """Symbol words by (core resets, user, block, index), and every pass."""
+
+    def __init__(self):
+        self.words = {}
+        self.passes = []
+        self.seen = 0
+
+    def __call__(self, receiver, m, pass_b, desp_block, resp_block, resp_valid):
+        for word in receiver.symbols[self.seen:]:
+            key = (receiver.core_resets, (word >> 21) & 0xF, word >> 25, (word >> 16) & 0x1F)
+            self.words[key] = word
+        self.seen = len(receiver.symbols)
+        self.passes.append((receiver.core_resets, m, 'B' if pass_b else 'A', resp_valid))
+
+    def blocks(self, user, resets=0):
+        return sorted({k[2] for k in self.words if k[:2] == (resets, user)})
+
+
+def drop_scenario(blocks=10):
+    sc = ch.Scenario('drop', blocks=blocks, noise_power=0.5, seed=11)
+    rng = np.random.default_rng(11)
+    sc.user(0, 0, 1, sf=32, code=4321, beta=32, pilot_mask=0x3FF,
+            paths=gc.paths(rng, (5, 60, 131), 5.0))
+    sc.user(1, 1, 1, sf=64, code=8765, beta=24, pilot_mask=0x3FF,
+            paths=gc.paths(rng, (0, 255), 5.0))
+    return sc
+
+
+def run_drops(sc, dropped=(), options=FLAT):
+    if not getattr(sc, 'scheduled', False):
+        sc.schedule()
+        sc.write(40, em.ADDR_SOLVE, FLAT_SOLVE)
+        sc.scheduled = True
+    ops = [list(op) for op in sc.check_program()]
+    components, strobes, _, _ = sc.samples()
+    sent = Sent()
+    receiver = em.Receiver(sc.fingers, options=options, observer=sent, dropped=dropped)
+    receiver.run(components, strobes, ops)
+    return receiver, sent, ops
+
+
+def assert_same_where_sent(plain, dropped):
+    assert dropped.words
+    for key, word in dropped.words.items():
+        assert plain.words.get(key) == word, key
+
+
+def test_dropped_period_sends_nothing_of_its_two_blocks():
+    sc = drop_scenario()
+    _, plain = run_drops(sc)[:2]
+    _, dropped = run_drops(sc, [4])[:2]
+    for user in (0, 5):
+        assert plain.blocks(user) == [2, 3, 4, 5, 6, 7]
+        assert dropped.blocks(user) == [2, 5, 6, 7]
+    assert_same_where_sent(plain, dropped)
+    assert len(dropped.words) == len(plain.words) - 2 * (256 // 32 + 256 // 64)
+
+
+def test_pass_a_respreads_only_after_two_valid_blocks():
+    sent = run_drops(drop_scenario(), [4])[1]
+    passes = {(m, name): valid for _, m, name, valid in sent.passes}
+    assert (4, 'A') not in passes and (4, 'B') not in passes
+    assert [passes[(m, 'A')] for m in (3, 5, 6, 7)] == [True, False, False, True]
+    assert [passes[(m, 'B')] for m in (3, 5, 6, 7)] == [True] * 4
+
+
+def test_weights_after_a_drop_come_from_the_last_pass(monkeypatch):
+    solved = []
+    solve = em.solve
+
+    def recording(cov, load, rshift):
+        solved.append([row[:] for row in cov])
+        return solve(cov, load, rshift)
+
+    monkeypatch.setattr(em, 'solve', recording)
+    sc = drop_scenario()
+    sc.schedule()
+    covariances = {}
+    sent = Sent()
+
+    def observer(receiver, m, pass_b, *rest):
+        sent(receiver, m, pass_b, *rest)
+        covariances[(m, pass_b)] = receiver.cov
+
+    components, strobes, _, _ = sc.samples()
+    receiver = em.Receiver(sc.fingers, observer=observer, dropped=[4])
+    receiver.run(components, strobes, [list(op) for op in sc.check_program()])
+    order = [(m, name == 'B') for _, m, name, _ in sent.passes]
+    assert covariances[(3, True)] != em.zero_covariance()
+    assert solved[order.index((5, False))] == covariances[(3, True)]
+
+
+def test_frame_start_at_a_dropped_block():
+    sc = drop_scenario()
+    sc.user(2, 1, 4, sf=16, code=999, beta=32, pilot_mask=0x3FF,
+            paths=gc.paths(np.random.default_rng(12), (20, 44), 5.0))
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(9) == [5, 6, 7]
+    # Block 5 is the user's first that runs, so it only forms the estimate
+    assert dropped.blocks(9) == [6, 7]
+    assert receiver.engines[2].blocks[5].frame_block[1] == 1
+    assert_same_where_sent(plain, dropped)
+
+
+def frame_engine(code):
+    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
+    engine.write(em.LOCAL_USER + 0, (1 << 31) | (32 << 8) | 2)
+    engine.write(em.LOCAL_USER + 1, code)
+    engine.write(em.LOCAL_USER + 2, 0x3FF)
+    engine.write(em.LOCAL_USER + 3, 1)
+    engine.write(em.LOCAL_COMMIT, 0)
+    return engine
+
+
+@pytest.mark.parametrize('dropped_frame_block', [148, 149, 0])
+def test_frame_blocks_148_and_149_and_the_wrap_at_a_drop(dropped_frame_block):
+    old_code, new_code = 0x1234, 0xABCDE
+    # The frame starts at block 1, so block b has frame block (b - 1) mod 150
+    m = 1 + dropped_frame_block + (em.FRAME_BLOCKS if dropped_frame_block == 0 else 0)
+    engine = frame_engine(old_code)
+    for block in range(m + 4):
+        if block == m + 1:
+            # A new code number for block m+1, which takes effect at a frame start
+            engine.write(em.LOCAL_USER + 1, new_code)
+            engine.write(em.LOCAL_COMMIT, 0)
+        engine.strobe(block)
+        if 1 <= block and block - 1 != m:
+            engine.open_block(block - 1)
+    state = engine.blocks[m + 1]
+    frame_block = (m + 1 - 1) % em.FRAME_BLOCKS
+    assert state.frame_block[0] == frame_block == (dropped_frame_block + 1) % em.FRAME_BLOCKS
+    code = old_code if dropped_frame_block == 148 else new_code
+    s1, s2 = em.code_chips(code)
+    start = em.CHIPS * frame_block
+    assert np.array_equal(state.chips[0][0], s1[start:start + em.CHIPS])
+    assert np.array_equal(state.chips[0][1], s2[start:start + em.CHIPS])
+    assert engine.blocks[m + 2].frame_block[0] == (frame_block + 1) % em.FRAME_BLOCKS
+
+
+def test_marks_of_a_dropped_commit_clear_the_estimate():
+    sc = drop_scenario()
+    # The same settings written again, which marks the user
+    segment = sc.users[(0, 0)].segments[0]
+    sc.user(0, 0, 4, sf=32, code=4321, beta=32, pilot_mask=0x3FF, frame=1, paths=segment.paths)
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(0) == [2, 3, 5, 6, 7]
+    assert dropped.blocks(0) == [2, 6, 7]
+    assert dropped.blocks(5) == [2, 5, 6, 7]
+    assert receiver.engines[0].blocks[5].active[0]
+    assert not receiver.engines[0].blocks[5].warm[0]
+    assert_same_where_sent(plain, dropped)
+
+
+def test_user_disabled_in_the_set_after_a_drop():
+    sc = drop_scenario()
+    sc.disable(0, 0, 5)
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(0) == [2, 3, 4]
+    assert dropped.blocks(0) == [2]
+    assert not receiver.engines[0].blocks[5].active[0]
+    assert_same_where_sent(plain, dropped)
+
+
+def test_user_idle_in_a_dropped_block_alone_keeps_its_frame():
+    # Section 4.4 steps block m with cfg(m+1), which has the user enabled
+    # again, so the user keeps running where an undropped block 4 stops it.
+    sc = drop_scenario()
+    segment = sc.users[(0, 0)].segments[0]
+    sc.disable(0, 0, 4)
+    sc.user(0, 0, 5, sf=32, code=4321, beta=32, pilot_mask=0x3FF, frame=1, paths=segment.paths)
+    plain = run_drops(sc)[0]
+    dropped = run_drops(sc, [4])[0]
+    assert not plain.engines[0].blocks[5].active[0]
+    state = dropped.engines[0].blocks[5]
+    assert state.active[0] and not state.warm[0]
+    assert state.frame_block[0] == 4
+
+
+def test_two_drops_in_a_row_raise():
+    for dropped in ([3, 4], [(1, 6), (1, 5)], [0], [(0, -1)]):
+        with pytest.raises(ValueError):
+            em.Receiver(dropped=dropped)
+    assert em.Receiver(dropped=[3, 5, (1, 4), (2, 5)]).dropped == {(0, 3), (0, 5), (1, 4), (2, 5)}
+
+
+def test_drop_without_its_deadline_raises():
+    sc = drop_scenario(blocks=6)
+    sc.schedule()
+    ops = sc.check_program()
+    components, strobes, _, _ = sc.samples()
+    # Period 4 falls due at sample 262 of block 5, but the samples end before 496
+    end = 5 * em.BLOCK_LINES + 300
+    for dropped in ([4], [5]):
+        receiver = em.Receiver(dropped=dropped)
+        with pytest.raises(ValueError, match='%d after 0 core resets' % dropped[0]):
+            receiver.run(components[:end], strobes[:end], [list(op) for op in ops])
+    em.Receiver(dropped=[3]).run(components[:end], strobes[:end], [list(op) for op in ops])
+
+
+def test_core_reset_after_a_drop():
+    sc = drop_scenario(blocks=16)
+    reset = gc.user_quiet_line(8)
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.write(reset + ch.RESET_GUARD, em.ADDR_SOLVE, FLAT_SOLVE)
+    sc.read(reset - 70, em.ADDR_PERIOD_DROPS)
+    sc.read(reset, em.ADDR_PERIOD_DROPS)
+    sc.read(sc.lines - 10, em.ADDR_PERIOD_DROPS)
+    for (engine, local), user in list(sc.users.items()):
+        first = user.segments[0]
+        sc.user(engine, local, 9, sf=first.sf, code=first.code, beta=first.beta,
+                pilot_mask=0x3FF, paths=first.paths)
+    _, plain, _ = run_drops(sc)
+    _, dropped, ops = run_drops(sc, [3, (1, 3)])
+    for user in (0, 5):
+        assert plain.blocks(user, 0) == [2, 3, 4, 5]
+        assert dropped.blocks(user, 0) == [4, 5]
+        assert plain.blocks(user, 1) == [1, 2, 3, 4]
+        assert dropped.blocks(user, 1) == [1, 4]
+    assert_same_where_sent(plain, dropped)
+    assert [op[3] for op in ops if op[1] == em.OP_READ] == [1, 0, 1]
+
+
+def test_period_drops_counts_at_the_deadline():
+    receiver = em.Receiver(dropped=[2, 4, 6])
+    zero = np.zeros(2 * em.ANTENNAS, dtype=np.int64)
+    reads = {}
+    for line in range(8 * em.BLOCK_LINES):
+        receiver.sample(zero, line % em.BLOCK_LINES == 0)
+        reads[line] = receiver.read(em.ADDR_PERIOD_DROPS)
+        if line == 5 * em.BLOCK_LINES:
+            receiver.period_drops = em.DROP_COUNT_MAX - 1
+    deadline = 3 * em.BLOCK_LINES + em.DEADLINE_LINE
+    assert reads[deadline - 1] == 0 and reads[deadline] == 1
+    assert reads[5 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
+    assert reads[7 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
+    receiver.reset_core()
+    assert receiver.read(em.ADDR_PERIOD_DROPS) == 0
