@@ -76,26 +76,45 @@ def period_line(period):
     return (period + 1) * em.BLOCK_LINES + PERIOD_START
 
 
-def first_replaced_period(spacing, fingers, periods):
-    """First period that a later one replaces while it waits.
+def period_timeline(spacing, fingers, periods, length=None):
+    """(period, due, start, end, deadline) in cycles from the first strobe.
 
-    Period m falls due every 512 samples. Every period is taken to run the
-    two passes of the cycle budget."""
-    length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
-    end = 0
-    waiting = None
+    Every period is taken to run the two passes of the cycle budget. A
+    period that has not started by sample 496 of its next block is dropped
+    and gets no start or end."""
+    if length is None:
+        length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
+    rows = []
+    free = 0
     for period in range(periods):
-        due = period * em.BLOCK_LINES * spacing
-        if waiting is not None and end <= due:
-            end += length
-            waiting = None
-        if end <= due:
-            end = due + length
-        elif waiting is None:
-            waiting = period
+        due = period_line(period) * spacing
+        deadline = (period_line(period) + em.DEADLINE_LINE - PERIOD_START) * spacing
+        start = max(due, free)
+        if start > deadline:
+            rows.append((period, due, None, None, deadline))
         else:
-            return waiting
-    return None
+            free = start + length
+            rows.append((period, due, start, free, deadline))
+    return rows
+
+
+def dropped_periods(spacing, fingers, periods):
+    return [row[0] for row in period_timeline(spacing, fingers, periods) if row[2] is None]
+
+
+def overload_quiet_line(period, fingers=em.DEFAULT_FINGERS, spacing=OVERLOAD_SPACING):
+    """Middle of the gap that a dropped period leaves, as a sample line.
+
+    No period waits or runs between the end of the period before it and the
+    due time of the period after it."""
+    rows = period_timeline(spacing, fingers, period + 2)
+    if rows[period][2] is not None:
+        raise ValueError('period %d is not dropped at %d cycles a sample' % (period, spacing))
+    first = -(-rows[period - 1][3] // spacing) + QUIET_MARGIN
+    last = rows[period + 1][1] // spacing - QUIET_MARGIN
+    if first > last:
+        raise ValueError('no quiet line around dropped period %d' % period)
+    return (first + last) // 2
 
 
 def pass_b_line(period, fingers=em.DEFAULT_FINGERS):
@@ -401,40 +420,96 @@ def r5_slot():
     return sc
 
 
+def r5_users(sc, rng, start=1):
+    numbers = codes(rng, 3)
+    sc.user(0, 0, start, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
+            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
+    sc.user(2, 1, start, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
+            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
+    sc.user(0, 1, start, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
+
+    # Eight fingers on engine 1, the first at delay 0, which gives the longest drain tail
+    extra = codes(rng, 2)
+    sc.user(1, 0, start, sf=8, code=extra[0], beta=32, paths=paths(rng, (0, 6, 17, 40), 5.0))
+    sc.user(1, 1, start, sf=64, code=extra[1], beta=32,
+            paths=paths(rng, (100, 103, 130, 255), 5.0))
+
+
 @case
 def r5_rate():
     """The slot case with engine 1 full, for periods at sample spacings below 16 cycles."""
     sc = ch.Scenario('r5_rate', blocks=12, noise_power=2.0, seed=110)
-    rng = np.random.default_rng(10)
-    numbers = codes(rng, 3)
-    sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
-            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
-    sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
-            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
-    sc.user(0, 1, 1, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
-
-    # Eight fingers on engine 1, the first at delay 0, which gives the longest drain tail
-    extra = codes(rng, 2)
-    sc.user(1, 0, 1, sf=8, code=extra[0], beta=32, paths=paths(rng, (0, 6, 17, 40), 5.0))
-    sc.user(1, 1, 1, sf=64, code=extra[1], beta=32, paths=paths(rng, (100, 103, 130, 255), 5.0))
+    r5_users(sc, np.random.default_rng(10))
     sc.schedule()
     return sc
 
 
+def same_user(sc, key, block, **changes):
+    """A new segment of a user that keeps everything else, its frame included."""
+    old = sc.users[key].segment_at(block)
+    settings = dict(sf=old.sf, code=old.code, beta=old.beta, frame=old.frame, paths=old.paths,
+                    pilot_mask=old.pilot_mask, pilot_values=old.pilot_values,
+                    zshift=old.zshift, fingers=old.fingers, dpcch=old.dpcch)
+    settings.update(changes)
+    return sc.user(key[0], key[1], block, **settings)
+
+
 @case
 def r5_overload():
-    """r5_rate at 8 cycles a sample, where blocks come faster than a period runs.
+    """r5_rate at 8 cycles a sample, with frame starts, marks and releases where periods drop.
 
-    Once a waiting period m is replaced, the blocks from m-1 on are lost or
-    despread with stale code states (design review, finding Q11), so only the
-    symbols of the blocks before m-1 are expected."""
-    sc = r5_rate()
-    sc.name = 'r5_overload'
-    replaced = first_replaced_period(OVERLOAD_SPACING, sc.fingers, sc.blocks)
-    if replaced is None or replaced < 3:
-        raise ValueError('r5_overload: first replaced period %r leaves no block to compare' % replaced)
-    sc.overload_block = replaced - 1
+    At the cycle budget's period length every third period is dropped from
+    period 2 on. Each kind of change is therefore made at three blocks in a
+    row, so that one of them meets a dropped block m (m+1 for the releases)
+    whatever the phase. Blocks 18 to 23 carry no change, for a run that
+    returns to 16 cycles a sample. The expected words come from the replay
+    of the run's drops, so symbols.hex holds none."""
+    sc = ch.Scenario('r5_overload', blocks=24, noise_power=2.0, seed=110)
+    rng = np.random.default_rng(10)
+    r5_users(sc, rng)
+    numbers = codes(rng, 3)
+
+    # frame starts of new users
+    sc.user(2, 0, 6, sf=16, code=numbers[0], beta=32, paths=paths(rng, (12, 19, 160), 5.0))
+    sc.user(3, 0, 7, sf=32, code=numbers[1], beta=32, paths=paths(rng, (70, 99, 222), 5.0))
+    sc.user(3, 1, 8, sf=8, code=numbers[2], beta=32, paths=paths(rng, (44, 51, 65), 5.0))
+
+    # Marks at frame blocks 11 to 13, whose DPCCH symbols are pilots
+    same_user(sc, (0, 0), 12, beta=28)
+    same_user(sc, (1, 1), 13, beta=28)
+    same_user(sc, (2, 1), 14, beta=20)
+
+    # releases
+    sc.disable(0, 1, 15)
+    sc.disable(1, 0, 16)
+    sc.disable(3, 0, 17)
+
+    sc.schedule()
+    drops = dropped_periods(OVERLOAD_SPACING, sc.fingers, sc.blocks - 1)
+    for first, offset in ((6, 0), (12, 0), (15, 1)):
+        if not any(block - offset in drops for block in range(first, first + 3)):
+            raise ValueError('r5_overload: the changes at blocks %d to %d meet no drop'
+                             % (first, first + 2))
+    sc.overload_block = 0
     # The cycle table does not hold at this spacing (specification, section 3)
+    sc.period_bound = 0
+    return sc
+
+
+@case
+def overload_reset():
+    """r5_rate's users at 8 cycles a sample, a core reset in the gap after a drop, and drops again."""
+    sc = ch.Scenario('overload_reset', blocks=18, noise_power=2.0, seed=110)
+    r5_users(sc, np.random.default_rng(10))
+    reset = overload_quiet_line(5)
+    if reset // em.BLOCK_LINES != 7:
+        raise ValueError('overload_reset: reset at line %d is not in block 7' % reset)
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.read(reset, em.ADDR_BLOCK_COUNT)
+    sc.read(reset, em.ADDR_PERIOD_DROPS)
+    r5_users(sc, np.random.default_rng(10), start=8)
+    sc.schedule()
+    sc.overload_block = 0
     sc.period_bound = 0
     return sc
 
@@ -506,7 +581,7 @@ def main():
         directory = os.path.join(args.out, name)
         dump = {e: os.path.join(directory, 'engine%d' % e) for e in DUMPS.get(name, ())}
         receiver = write_case(sc, directory, dump)
-        print('%-13s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
+        print('%-14s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
               % (name, sc.blocks, sc.lines, len(sc.ops), len(receiver.symbols),
                  time.time() - start))
     print('all cases %.1f s' % (time.time() - total))

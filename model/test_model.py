@@ -12,12 +12,13 @@ os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
 import numpy as np  # noqa: E402
 import pytest       # noqa: E402
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 
-import channel as ch     # noqa: E402
-import eddy_model as em  # noqa: E402
-import gen_cases as gc   # noqa: E402
-import review as rv      # noqa: E402
+import channel as ch            # noqa: E402
+import eddy_model as em         # noqa: E402
+import gen_cases as gc          # noqa: E402
+import review as rv             # noqa: E402
 
 # =============================================================================
 # Rounding and saturation
@@ -354,13 +355,21 @@ def test_stalls_hold_block_3():
     assert gc.pass_b_line(4) < sc.ready_start < last_symbol
 
 
-def test_overload_replaces_a_period_only_below_the_block_rate():
-    assert gc.first_replaced_period(16, 8, 12) is None
-    assert gc.first_replaced_period(10, 8, 12) is None
-    assert gc.first_replaced_period(8, 8, 12) == 4
-    sc = gc.r5_overload()
-    assert sc.overload_block == 3
-    assert sc.period_bound == 0
+def test_overload_drops_a_period_only_below_the_block_rate():
+    assert gc.dropped_periods(16, 8, 40) == []
+    assert gc.dropped_periods(11, 8, 40) == []
+    assert gc.dropped_periods(10, 8, 13) == [12]
+    assert gc.dropped_periods(8, 8, 12) == [2, 5, 8, 11]
+    # Period 2 starts at 2 x 5,056 cycles after period 0, its deadline exactly
+    assert gc.period_timeline(8, 8, 3, length=5056)[2][2] == 16256
+    assert gc.period_timeline(8, 8, 3, length=5057)[2][2] is None
+    line = gc.overload_quiet_line(5)
+    assert gc.period_timeline(8, 8, 5)[4][3] < line * 8 < gc.period_line(6) * 8
+    with pytest.raises(ValueError):
+        gc.overload_quiet_line(4)
+    for name in ('r5_overload', 'overload_reset'):
+        sc = gc.CASES[name]()
+        assert sc.overload_block == 0 and sc.period_bound == 0
 
 
 # =============================================================================
@@ -616,3 +625,4 @@ def test_period_drops_counts_at_the_deadline():
     assert reads[7 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
     receiver.reset_core()
     assert receiver.read(em.ADDR_PERIOD_DROPS) == 0
+
