@@ -14,10 +14,12 @@ import pytest       # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, '..', 'scripts'))
 
 import channel as ch            # noqa: E402
 import eddy_model as em         # noqa: E402
 import gen_cases as gc          # noqa: E402
+import overload_replay as rp    # noqa: E402
 import review as rv             # noqa: E402
 
 # =============================================================================
@@ -626,3 +628,116 @@ def test_period_drops_counts_at_the_deadline():
     receiver.reset_core()
     assert receiver.read(em.ADDR_PERIOD_DROPS) == 0
 
+
+# =============================================================================
+# Overload replay
+# =============================================================================
+
+REPLAY_DROPS = [2, 5, 8]
+
+
+@pytest.fixture(scope='module')
+def replay_case(tmp_path_factory):
+    directory = str(tmp_path_factory.mktemp('overload'))
+    sc = drop_scenario()
+    sc.schedule()
+    gc.write_case(sc, directory)
+    rows = gc.period_timeline(8, sc.fingers, sc.blocks - 1)
+    assert [row[0] for row in rows if row[2] is None] == REPLAY_DROPS
+    lines = []
+    for period, due, start, end, deadline in rows:
+        lines.append('due %d %d' % (period, due))
+        if start is None:
+            lines.append('drop %d' % period)
+        else:
+            lines += ['start %d %d' % (period, start), 'end %d %d' % (period, end)]
+        lines.append('deadline %d %d' % (period, deadline))
+    words = rp.model_words(directory, REPLAY_DROPS)[0]
+    lines += ['symbol 0x%08x' % word for _, word in words]
+    return directory, lines
+
+
+def replay_failures(directory, lines, timing_required=False):
+    return rp.check(rp.parse(lines), directory, timing_required=timing_required,
+                    report=lambda text: None)
+
+
+def test_replay_passes_a_consistent_run(replay_case, tmp_path):
+    directory, lines = replay_case
+    assert sum(line.startswith('symbol') for line in lines) > 0
+    assert replay_failures(directory, lines, timing_required=True) == []
+    path = tmp_path / 'run.txt'
+    path.write_text('\n'.join(lines) + '\n')
+    assert rp.main([str(path), directory, '--timing']) == 0
+
+
+def changed_word(lines):
+    n = next(i for i, line in enumerate(lines) if line.startswith('symbol'))
+    return lines[:n] + ['symbol 0x%08x' % (int(lines[n].split()[1], 16) ^ 1)] + lines[n + 1:]
+
+
+def dropped_word(directory, lines):
+    """A word of block 4, which period 5 loses, put before its user's block 6."""
+    word = next(w for _, w in rp.model_words(directory, [])[0] if w >> 25 == 4)
+    user = (word >> 21) & 0xF
+    sent = [int(line.split()[1], 16) if line.startswith('symbol') else None for line in lines]
+    later = next(n for n, w in enumerate(sent)
+                 if w is not None and w >> 25 == 6 and (w >> 21) & 0xF == user)
+    return lines[:later] + ['symbol 0x%08x' % word] + lines[later:]
+
+
+def without(lines, text):
+    assert text in lines
+    return [line for line in lines if line != text]
+
+
+BAD_RUNS = {
+    'changed word': (changed_word, 'model 0x'),
+    'word of a dropped block': ('dropped', 'its block was dropped'),
+    'missing word': (lambda lines: lines[:-1], 'words sent, the model sends'),
+    'two drops in a row': (lambda lines: lines + ['drop 6'], 'both dropped'),
+    'short word': (lambda lines: lines + ['symbol 0x123'], 'does not parse'),
+    'drop in words': (lambda lines: lines + ['drop five'], 'does not parse'),
+    'due without cycle': (lambda lines: lines + ['due 9'], 'does not parse'),
+    'extra reset': (lambda lines: lines + ['reset'], 'core resets, the run lists'),
+    'dropped period started': (lambda lines: lines + ['start 5 28000'], 'started at 28000'),
+    'waiting period kept': (lambda lines: without(lines, 'drop 5'), 'was not dropped'),
+    'start before the end': (lambda lines: [line.replace('end 3 ', 'end 3 9') for line in lines],
+                             'before period 3 ended'),
+    'empty run': (lambda lines: [], 'words sent, the model sends'),
+}
+
+
+@pytest.mark.parametrize('name', sorted(BAD_RUNS))
+def test_replay_fails_on_a_bad_run(replay_case, name):
+    directory, lines = replay_case
+    change, message = BAD_RUNS[name]
+    bad = dropped_word(directory, lines) if change == 'dropped' else change(lines)
+    failures = replay_failures(directory, bad)
+    assert any(message in failure for failure in failures), failures
+
+
+def test_replay_fails_with_nothing_to_compare(tmp_path):
+    sc = ch.Scenario('idle', blocks=4)
+    sc.schedule()
+    gc.write_case(sc, str(tmp_path))
+    assert replay_failures(str(tmp_path), []) == [
+        'no symbol word to compare, neither sent nor in the model']
+
+
+def test_replay_rejects_a_reset_inside_a_period():
+    run = rp.parse(['due 1 100', 'start 1 120', 'end 1 5500', 'reset 5000', 'reset 9000'])
+    assert rp.check_drops(run) == [
+        'core reset at 5000 while period 1 after 0 core resets waits or runs, which the '
+        'model cannot replay']
+
+
+def test_replay_needs_timing_when_asked(replay_case, tmp_path):
+    directory, lines = replay_case
+    plain = [line for line in lines if line.split()[0] in ('drop', 'symbol')]
+    assert replay_failures(directory, plain) == []
+    assert replay_failures(directory, plain, timing_required=True) == [
+        'no due, start, end or deadline line in the run']
+    path = tmp_path / 'run.txt'
+    path.write_text('\n'.join(plain + ['symbol 0x1']) + '\n')
+    assert rp.main([str(path), directory]) == 1

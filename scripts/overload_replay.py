@@ -1,132 +1,301 @@
 #!/usr/bin/env python3
 # =============================================================================
 # overload_replay.py
-# Replays an overload run's symbols through the model
+# Holds an overload run's symbols and drops to the model
 # =============================================================================
+"""Hold the symbol words of an overload run to the reference model.
+
+The run file lists what the run did, one event a line in the order in which
+it happened. Numbers are decimal, and blank lines are ignored.
+
+  drop M              period M was dropped
+  symbol 0xXXXXXXXX   a word left the symbol port, eight hex digits
+  reset [CYCLE]       a core reset of the case's register program
+  due M CYCLE         period M fell due
+  start M CYCLE       pass A of period M started
+  end M CYCLE         pass B of period M ended
+  deadline M CYCLE    sample 496 of block M+1 was accepted
+
+Period and block numbers restart at 0 after every core reset, so every line
+belongs to the part of the run after the resets listed before it. The
+power-on reset is not listed. The model runs the case with the dropped
+periods, and every word sent must equal the model's, in order for each user.
+A word of block M-1 or M of a dropped period M fails on its own.
+
+The timing lines are optional. When any is present, a period must be dropped
+exactly when it has not started by its deadline (a start in the deadline's
+own cycle counts as started), no period may start before it falls due or
+before the period before it has ended, and a reset with a cycle must not
+fall while a period waits or runs. Two periods in a row are never dropped.
+Any line that does not parse fails the check.
+"""
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
 
 import eddy_model as em  # noqa: E402
 
-CODE_SLOTS = 4
+TIMING = ('due', 'start', 'end', 'deadline')
+NUMBER = re.compile(r'[0-9]+\Z')
+WORD = re.compile(r'0x[0-9a-fA-F]{8}\Z')
+SHOWN = 10
 
 
-class StaleCodeEngine(em.Engine):
-    """An engine whose code states come from four slots by block number.
+class Run:
+    """The events of one run file, split at its core resets."""
 
-    Pass A of period m loads the despread's code states from slot m mod 4,
-    writes them back there and stores them 256 chips on into slot m+1 mod 4.
-    A frame start loads them from the code number instead."""
+    def __init__(self):
+        self.resets = []
+        self.drops = []
+        self.symbols = []
+        self.timing = {}
+        self.errors = []
 
-    def reset(self):
-        super().reset()
-        self.code_slot = {}
-        self.opened = {}
+    @property
+    def segment(self):
+        return len(self.resets)
 
-    def open_block(self, block):
-        super().open_block(block)
-        state = self.blocks[block]
-        for user in range(self.users):
-            if not self.running[user]:
-                continue
-            if self.frame_block[user] == 0:
-                position = 0
-            else:
-                position = self.code_slot.get((block % CODE_SLOTS, user))
-                if position is None:
-                    raise ValueError('block %d of engine %d user %d reads a code slot never written'
-                                     % (block, self.index, user))
-            self.code_slot[(block % CODE_SLOTS, user)] = position
-            self.code_slot[((block + 1) % CODE_SLOTS, user)] = position + 1
-            s1, s2 = em.code_chips(self.frame_code[user])
-            chips = slice(em.CHIPS * position, em.CHIPS * (position + 1))
-            state.chips[user] = (s1[chips], s2[chips])
-            self.opened.setdefault(block, {})[user] = (self.frame_block[user], position)
+    def times(self, segment, kind):
+        return self.timing.get((segment, kind), {})
+
+    def has_timing(self):
+        return bool(self.timing)
 
 
-class OverloadReceiver(em.Receiver):
-    """The receiver with only the periods that ran."""
+def parse(lines):
+    run = Run()
+    for number, text in enumerate(lines, 1):
+        fields = text.split()
+        if not fields:
+            continue
+        kind, values = fields[0], fields[1:]
+        numbers = all(NUMBER.match(v) for v in values)
+        if kind == 'drop' and len(values) == 1 and numbers:
+            period = int(values[0])
+            if (run.segment, period) in run.drops:
+                run.errors.append('line %d: period %d dropped twice' % (number, period))
+            run.drops.append((run.segment, period))
+        elif kind == 'symbol' and len(values) == 1 and WORD.match(values[0]):
+            run.symbols.append((run.segment, int(values[0], 16)))
+        elif kind == 'reset' and len(values) <= 1 and numbers:
+            run.resets.append(int(values[0]) if values else None)
+        elif kind in TIMING and len(values) == 2 and numbers:
+            period, cycle = int(values[0]), int(values[1])
+            times = run.timing.setdefault((run.segment, kind), {})
+            if period in times:
+                run.errors.append('line %d: second %s line of period %d' % (number, kind, period))
+            times[period] = cycle
+        else:
+            run.errors.append('line %d does not parse: %r' % (number, text.rstrip('\n')))
+    return run
 
-    def __init__(self, periods, fingers=em.DEFAULT_FINGERS):
-        super().__init__(fingers)
-        self.ran = set(periods)
-        self.engines = [StaleCodeEngine(e, fingers, self.options) for e in range(em.ENGINES)]
-        self.reset_core()
 
-    def period(self, m):
-        if m in self.ran:
-            super().period(m)
+def read_run(path):
+    with open(path) as handle:
+        return parse(handle)
 
 
-def blocks_of(words):
+def where(segment):
+    return 'after %d core resets' % segment
+
+
+# =============================================================================
+# Drop rule
+# =============================================================================
+
+
+def check_drops(run, timing_required=False):
+    failures = []
+    drops = set(run.drops)
+    for segment, period in sorted(drops):
+        if period == 0:
+            failures.append('period 0 %s dropped, but it never waits' % where(segment))
+        if (segment, period + 1) in drops:
+            failures.append('periods %d and %d %s both dropped' % (period, period + 1, where(segment)))
+
+    if not run.has_timing():
+        if timing_required:
+            failures.append('no due, start, end or deadline line in the run')
+        return failures
+
+    for segment in range(run.segment + 1):
+        due = run.times(segment, 'due')
+        start = run.times(segment, 'start')
+        end = run.times(segment, 'end')
+        deadline = run.times(segment, 'deadline')
+        dropped = {period for s, period in drops if s == segment}
+        label = where(segment)
+
+        for period, cycle in sorted(deadline.items()):
+            started = period in start and start[period] <= cycle
+            if started and period in dropped:
+                failures.append('period %d %s started at %d, by its deadline at %d, but was dropped'
+                                % (period, label, start[period], cycle))
+            if not started and period not in dropped:
+                failures.append('period %d %s had not started by its deadline at %d, but was not dropped'
+                                % (period, label, cycle))
+        for period in sorted(dropped):
+            if period not in deadline:
+                failures.append('dropped period %d %s has no deadline line' % (period, label))
+            if period in start:
+                failures.append('dropped period %d %s started at %d' % (period, label, start[period]))
+
+        previous = None
+        for period, cycle in sorted(start.items()):
+            if period not in due:
+                failures.append('period %d %s started at %d without a due line' % (period, label, cycle))
+            elif cycle < due[period]:
+                failures.append('period %d %s started at %d before it fell due at %d'
+                                % (period, label, cycle, due[period]))
+            if previous is not None and end.get(previous, cycle + 1) > cycle:
+                failures.append('period %d %s started at %d before period %d ended'
+                                % (period, label, cycle, previous))
+            previous = period
+        for period in sorted(set(end) - set(start)):
+            failures.append('period %d %s ended without a start line' % (period, label))
+
+        if segment < len(run.resets) and run.resets[segment] is not None:
+            cycle = run.resets[segment]
+            for period, fell_due in sorted(due.items()):
+                if fell_due <= cycle and period not in dropped and end.get(period, cycle + 1) > cycle:
+                    failures.append('core reset at %d while period %d %s waits or runs, which the '
+                                    'model cannot replay' % (cycle, period, label))
+    return failures
+
+
+# =============================================================================
+# Symbol words
+# =============================================================================
+
+
+def numbered(words):
+    """(segment, user, block, word), each block the nearest to its user's last."""
+    last = {}
+    for segment, word in words:
+        user = (word >> 21) & 0xF
+        tag = word >> 25
+        key = (segment, user)
+        if key in last:
+            step = (tag - last[key]) % 128
+            block = last[key] + (step - 128 if step >= 64 else step)
+        else:
+            block = tag
+        last[key] = block
+        yield segment, user, block, word
+
+
+class Tagger:
+    """Observer that tags the model's words with the core resets before them."""
+
+    def __init__(self):
+        self.words = []
+
+    def __call__(self, receiver, *pass_fields):
+        for word in receiver.symbols[len(self.words):]:
+            self.words.append((receiver.core_resets, word))
+
+
+def model_words(case, drops, fingers=em.DEFAULT_FINGERS):
+    """Words of the case with the drops, and the read mismatches."""
+    _, lines, strobes, ops, _ = em.load_case(case)
+    tagger = Tagger()
+    receiver = em.Receiver(fingers, observer=tagger, dropped=drops)
+    mismatches = receiver.run(lines, strobes, ops)
+    resets = sum(op[1] in (em.OP_RESET_CORE, em.OP_RESET_BOTH) for op in ops)
+    return tagger.words, mismatches, resets
+
+
+def by_user(words):
     table = {}
-    for word in words:
-        table.setdefault(((word >> 21) & 0xF, word >> 25), []).append(word)
+    for segment, user, block, word in numbered(words):
+        table.setdefault((segment, user), []).append((block, word))
     return table
 
 
-def main():
-    parser = argparse.ArgumentParser(description='Replay the symbols of an overload run.')
-    parser.add_argument('log', help='bench log with the lines of scripts/overload_probe.sv')
-    parser.add_argument('case', help='case folder that the run used')
-    args = parser.parse_args()
+def compare(sent, expected, drops):
+    failures = []
+    lost = {}
+    for segment, period in drops:
+        lost.setdefault(segment, set()).update((period - 1, period))
+    for segment, user, block, word in numbered(sent):
+        if block in lost.get(segment, ()):
+            failures.append('symbol 0x%08x of user %d block %d %s left, but its block was dropped'
+                            % (word, user, block, where(segment)))
 
-    periods = []
-    sent = []
-    with open(args.log) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[:2] == ['PROBE', 'period']:
-                periods.append(int(fields[2]))
-            elif fields[:2] == ['PROBE', 'symbol']:
-                sent.append(int(fields[2], 16))
-    if not periods:
-        print('FAIL replay: no period in %s' % args.log)
+    got, want = by_user(sent), by_user(expected)
+    for key in sorted(set(got) | set(want)):
+        segment, user = key
+        a, b = got.get(key, []), want.get(key, [])
+        differ = [n for n in range(min(len(a), len(b))) if a[n][1] != b[n][1]]
+        for n in differ[:SHOWN]:
+            failures.append('user %d %s word %d: sent 0x%08x, model 0x%08x (block %d)'
+                            % (user, where(segment), n, a[n][1], b[n][1], b[n][0]))
+        if len(differ) > SHOWN:
+            failures.append('user %d %s: %d more words differ' % (user, where(segment), len(differ) - SHOWN))
+        if len(a) != len(b):
+            failures.append('user %d %s: %d words sent, the model sends %d'
+                            % (user, where(segment), len(a), len(b)))
+    return failures
+
+
+# =============================================================================
+# Command
+# =============================================================================
+
+
+def check(run, case, fingers=em.DEFAULT_FINGERS, timing_required=False, report=print):
+    failures = list(run.errors)
+    failures += check_drops(run, timing_required)
+    if not run.has_timing() and not timing_required:
+        report('no timing lines: the drop rule is checked for drops in a row only')
+
+    try:
+        expected, mismatches, resets = model_words(case, run.drops, fingers)
+    except (OSError, ValueError) as error:
+        return failures + ['model not run on %s: %s' % (case, error)]
+    if resets != len(run.resets):
+        failures.append('%s holds %d core resets, the run lists %d' % (case, resets, len(run.resets)))
+    for line, addr, want, got in mismatches:
+        failures.append('read at line %d address 0x%03x: file 0x%08x model 0x%08x' % (line, addr, want, got))
+    if not run.symbols and not expected:
+        failures.append('no symbol word to compare, neither sent nor in the model')
+    failures += compare(run.symbols, expected, run.drops)
+
+    for segment in range(run.segment + 1):
+        periods = sorted(period for s, period in run.drops if s == segment)
+        report('%s: dropped periods %s, %d words sent, model %d'
+               % (where(segment), ' '.join(map(str, periods)) or 'none',
+                  sum(s == segment for s, _ in run.symbols), sum(s == segment for s, _ in expected)))
+    return failures
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument('run', help='run file of drop, symbol, reset and timing lines')
+    parser.add_argument('case', help='case folder with samples.hex, regs.hex and params.hex')
+    parser.add_argument('--fingers', type=int, default=em.DEFAULT_FINGERS)
+    parser.add_argument('--timing', action='store_true',
+                        help='fail when the run file holds no timing line')
+    args = parser.parse_args(argv)
+
+    try:
+        run = read_run(args.run)
+    except OSError as error:
+        print('FAIL overload replay: %s' % error)
         return 1
-
-    _, lines, strobes, ops, _ = em.load_case(args.case)
-    last = (len(lines) - 1 - em.PERIOD_LINE) // em.BLOCK_LINES - 1
-    missing = [m for m in range(last + 1) if m not in periods]
-    replay = OverloadReceiver(periods)
-    replay.run(lines, strobes, [list(op) for op in ops])
-    plain = em.Receiver()
-    plain.run(lines, strobes, [list(op) for op in ops])
-
-    print('periods run %s, never run %s' % (' '.join(map(str, periods)), ' '.join(map(str, missing))))
-    for engine in replay.engines:
-        for block, users in sorted(engine.opened.items()):
-            print('engine %d block %2d ' % (engine.index, block) + ', '.join(
-                'user %d frame block %d code of frame block %d' % (user, frame, code)
-                for user, (frame, code) in sorted(users.items())))
-
-    got, want, nominal = blocks_of(sent), blocks_of(replay.symbols), blocks_of(plain.symbols)
-    signs_by_block = {}
-    for key in sorted(set(got) | set(want) | set(nominal)):
-        words = got.get(key, [])
-        plain_words = nominal.get(key, [])
-        signs = sum((a & 0x8000) == (b & 0x8000) for a, b in zip(words, plain_words))
-        total = signs_by_block.setdefault(key[1], [0, 0, 0])
-        total[0] += len(words)
-        total[1] += len(plain_words)
-        total[2] += signs
-        print('user %2d block %2d sent %2d of %2d, equal to the replay %2d, to the plain model %2d, '
-              'signs as the plain model %2d'
-              % (key[0], key[1], len(words), len(plain_words),
-                 sum(a == b for a, b in zip(words, want.get(key, []))),
-                 sum(a == b for a, b in zip(words, plain_words)), signs))
-
-    for block, (count, expected, signs) in sorted(signs_by_block.items()):
-        print('block %2d: %3d of %3d symbols sent, %3d signs as the plain model' % (block, count, expected, signs))
-
-    if em.per_user(sent) != em.per_user(replay.symbols):
-        print('FAIL replay: %d symbols sent, the replay gives %d and differs'
-              % (len(sent), len(replay.symbols)))
+    failures = check(run, args.case, args.fingers, args.timing)
+    for failure in failures:
+        print('FAIL %s' % failure)
+    if failures:
+        print('FAIL overload replay: %d of its checks failed' % len(failures))
         return 1
-    print('replay: PASS, all %d symbols bit-exact' % len(sent))
+    print('overload replay: PASS, %d words bit-exact, %d periods dropped'
+          % (len(run.symbols), len(run.drops)))
     return 0
 
 
