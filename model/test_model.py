@@ -732,6 +732,13 @@ def test_replay_rejects_a_reset_inside_a_period():
         'model cannot replay']
 
 
+def test_replay_takes_a_start_at_the_deadline_as_started():
+    timing = ['due 1 100', 'deadline 1 2020']
+    assert rp.check_drops(rp.parse(timing + ['start 1 2020', 'end 1 7000'])) == []
+    assert rp.check_drops(rp.parse(timing + ['start 1 2021', 'end 1 7000'])) == [
+        'period 1 after 0 core resets had not started by its deadline at 2020, but was not dropped']
+
+
 def test_replay_needs_timing_when_asked(replay_case, tmp_path):
     directory, lines = replay_case
     plain = [line for line in lines if line.split()[0] in ('drop', 'symbol')]
