@@ -90,7 +90,60 @@ broadcast terms 4 to 15                real and imaginary part of each upper
 shadow register read                   the defined fields, other bits 0
 estimate becomes valid                 at the end of a pass in which a stage
                                        of the user ran
+block m of a dropped period m          stepped with every field of cfg(m+1),
+                                       as section 4.4 states, also where
+                                       cfg(m) differs in ``enable``, frame
+                                       block or code number and rule 3 of
+                                       section 2.4 would keep cfg(m)
 =====================================  ========================================
+
+2.4 Dropped periods
+-------------------
+
+The model has no cycle timing, so it cannot tell which periods an overload
+drops (specification, section 2.4). The dropped periods are given to
+``Receiver`` as ``dropped``, and the model then applies the rules of the
+specification to them. Period numbers restart at 0 with the block count
+after every core reset, so a dropped period is named by a pair
+``(resets, period)``, where ``resets`` is the number of core resets before
+it. A bare period number stands for ``(0, period)``. Every
+``OP_RESET_CORE`` and ``OP_RESET_BOTH`` of the register program counts as a
+core reset, and the power-on reset does not. For example,
+``Receiver(dropped=[2, 5, (1, 2)])`` drops periods 2 and 5 and, after the
+first core reset, period 2 again.
+
+The model treats a dropped period m as listed in the following table.
+
+==================================  ===========================================
+Point                               Model
+==================================  ===========================================
+period m                            not run, block m never becomes valid
+respread of pass A of period k      valid only when blocks k-2 and k-1 are
+                                    both valid
+user state at period m+1            the update of section 4.4 for block m,
+                                    then for block m+1, both with cfg(m+1),
+                                    and the marks of cfg(m) with block m's
+weights of pass A of period m+1     from the covariance of pass B of period
+                                    m-1, the last pass that ran
+``PERIOD_DROPS``                    counts period m once sample 496 of block
+                                    m+1 is in, cleared by a core reset, held
+                                    at 4,095
+==================================  ===========================================
+
+The engine finds the drop itself, as the RTL does from ``ctl_period``. A
+pass A whose period is two above the previous one steps the frame state
+through the block between. ``Receiver`` raises ``ValueError`` for period 0,
+which never waits, and for two periods in a row. ``run`` raises it at the
+end for a dropped period whose sample 496 of block m+1 never came, which
+includes one that a core reset cleared while it waited.
+
+``scripts/overload_replay.py`` holds an overload run to the model. It reads
+a run file of the drops, the symbol words sent and the core resets, runs the
+case folder with those drops and compares every word in order for each
+user. A word of block m-1 or m of a dropped period m fails on its own. When
+the file also lists when each period fell due, started and ended and when
+its deadline passed, the drop rule itself is checked. The file format is
+given in the command's help.
 
 3 Channel
 =========
@@ -142,36 +195,52 @@ strobe, which opens block 0.
 The cases that ``gen_cases.py`` writes are listed in the following table.
 Every case uses ``FINGERS`` = 8 and only local users 0 and 1 of each engine,
 and the scenario rejects any other. Cycles are counted from the first sample
-to the end of the tail given in ``params.hex``.
+to the end of the tail given in ``params.hex``, at 8 cycles a sample for
+``r5_overload`` and ``overload_reset``. Their expected words depend on the
+drops of the run, so their ``symbols.hex`` holds none, and the words are
+checked by the replay (section 2.4). The generator predicts the drops from
+the cycle budget. Every third period from period 2 on is then dropped, which
+holds for any period length from 5,057 to 6,016 cycles at 8 cycles a
+sample.
 
-================  ======  =======  =======  ===========================================
-Case              Blocks  Symbols  Cycles   Content
-================  ======  =======  =======  ===========================================
-``workload``      10      942      88,016   8 users, two per engine with one at SF 8,
-                                            SF 8 to 256, four paths each, delays 0 to
-                                            255
-``config``        14      492      120,784  SF change within a frame, new code with a
-                                            frame start, finger moved between users,
-                                            SF change committed early in block 10 for
-                                            block 11, user release, ``SOLVE`` write
-``backpressure``  8       724      74,532   workload traffic with engine 3's users at
-                                            SF 8, ``sym_ready`` low for 2,900 cycles
-                                            from line 2,975
-``symbol_drop``   12      1,256    128,400  workload traffic, ``sym_ready`` low for
-                                            24,000 cycles from line 3,063
-``reset_core``    10      106      88,016   core reset at line 2,735, reads right
-                                            after it, users programmed again
-``reset_cfg``     8       208      71,632   controller reset at line 1,836, reads
-                                            right after it, SF change later
-``reset_min``     10      106      88,016   both resets, controller reset and core
-                                            reset, each for 4 cycles
-``r1_parity``     6       40       55,248   two users of opposite delay parity
-``r3_single``     6       16       55,248   one user without noise
-``r4_delays``     6       98       55,248   fingers 0 and 7 at delays 0 and 255
-``r5_slot``       12      80       104,400  a whole slot, TFCI and TPC bits of both
-                                            signs
-``eng_smoke``     6       66       55,248   the two users of engine 0 at SF 8 and 256
-================  ======  =======  =======  ===========================================
+====================  ======  =======  =======  ===========================================
+Case                  Blocks  Symbols  Cycles   Content
+====================  ======  =======  =======  ===========================================
+``workload``          10      942      88,016   8 users, two per engine with one at SF 8,
+                                                SF 8 to 256, four paths each, delays 0 to
+                                                255
+``config``            14      492      120,784  SF change within a frame, new code with a
+                                                frame start, finger moved between users,
+                                                SF change committed early in block 10 for
+                                                block 11, user release, ``SOLVE`` write
+``backpressure``      8       724      74,532   workload traffic with engine 3's users at
+                                                SF 8, ``sym_ready`` low for 2,900 cycles
+                                                from line 2,975
+``symbol_drop``       12      1,256    128,400  workload traffic, ``sym_ready`` low for
+                                                24,000 cycles from line 3,063
+``reset_core``        10      106      88,016   core reset at line 2,735, reads right
+                                                after it, users programmed again
+``reset_cfg``         8       208      71,632   controller reset at line 1,836, reads
+                                                right after it, SF change later
+``reset_min``         10      106      88,016   both resets, controller reset and core
+                                                reset, each for 4 cycles
+``r1_parity``         6       40       55,248   two users of opposite delay parity
+``r3_single``         6       16       55,248   one user without noise
+``r4_delays``         6       98       55,248   fingers 0 and 7 at delays 0 and 255
+``r5_slot``           12      80       104,400  a whole slot, TFCI and TPC bits of both
+                                                signs
+``r5_rate``           12      400      104,400  the slot case with engine 1's eight
+                                                fingers in use, for sample spacings
+                                                below 16 cycles
+``r5_overload``       24      0        104,400  r5_rate's users at 8 cycles a sample,
+                                                frame starts at blocks 6 to 8, marks at
+                                                12 to 14, releases at 15 to 17, no
+                                                change from block 18 on
+``overload_reset``    18      0        79,824   r5_rate's users at 8 cycles a sample,
+                                                core reset at line 3,739 after dropped
+                                                period 5, users programmed again
+``eng_smoke``         6       66       55,248   the two users of engine 0 at SF 8 and 256
+====================  ======  =======  =======  ===========================================
 
 5 Engine vectors
 ================
@@ -220,17 +289,19 @@ every drain and ``symbols.hex``.
 The commands are listed in the following table, with the times measured on
 one core of the project's machine.
 
-==============================================  ==================================  ======
-Command                                         Action                              Time
-==============================================  ==================================  ======
-``python3 model/gen_cases.py [NAME ...]``       write all cases or the named ones   2 s
-``python3 model/eddy_model.py CASE``            run a case folder and compare its   1 s
-                                                ``symbols.hex`` and reads
-``python3 model/eddy_model.py CASE --dump D``   also write engine vectors           1 s
-``python3 model/review.py``                     review demonstrations, exit 1 on a  3 s
-                                                failed bound
-``python3 -m pytest model/test_model.py``       unit tests (needs pytest)           1 s
-==============================================  ==================================  ======
+==================================================  ==================================  ======
+Command                                             Action                              Time
+==================================================  ==================================  ======
+``python3 model/gen_cases.py [NAME ...]``           write all cases or the named ones   2 s
+``python3 model/eddy_model.py CASE``                run a case folder and compare its   1 s
+                                                    ``symbols.hex`` and reads
+``python3 model/eddy_model.py CASE --dump D``       also write engine vectors           1 s
+``python3 model/review.py``                         review demonstrations, exit 1 on a  3 s
+                                                    failed bound
+``python3 scripts/overload_replay.py RUN CASE``     hold an overload run's words to     1 s
+                                                    the model with the run's drops
+``python3 -m pytest model/test_model.py``           unit tests (needs pytest)           4 s
+==================================================  ==================================  ======
 
 7 Review demonstrations
 =======================
@@ -274,8 +345,8 @@ The model leaves out everything that depends on cycle timing. It does not
 compute ``STATUS``, ``PERIOD_MAX``, ``PERIOD_LAST``, ``LATENCY_b`` or the
 engines' ``commit_pending`` and ``symbol_drop``, and it never drops symbols,
 so a case must keep ``sym_ready`` within the limit of the interface
-document. It assumes that no period is overrun, that ``SOLVE`` is written
-only away from pass starts, that no reset falls inside a period and that no
-shadow register is written between a ``COMMIT`` and the strobe that takes
-it. A controller reset has no effect on the model. Scan and the test modes
+document. Dropped periods are an input (section 2.4). It assumes that
+``SOLVE`` is written only away from pass starts, that no reset falls while a
+period waits or runs and that no shadow register is written between a
+``COMMIT`` and the strobe that takes it. A controller reset has no effect on the model. Scan and the test modes
 are not modelled.
