@@ -379,7 +379,7 @@ def test_overload_drops_a_period_only_below_the_block_rate():
 # =============================================================================
 
 # Without filter taps no change reaches the residual, and the largest loading
-# and shift make the inverse 32 I whatever the covariance. A block's symbols
+# and shift make the inverse 32 I at these signal levels. A block's symbols
 # then depend only on its own samples, state and decisions, so a run with a
 # drop can be held word for word to one without.
 FLAT = em.Options(taps={})
