@@ -26,9 +26,12 @@ module eng_cfg #(
   input  logic                        ctl_pass_start,
   input  logic                        ctl_pass_b,
   input  logic [11:0]                 set_block,
+  input  logic                        set_after_drop,
   output logic [1:0]                  set_slot,
   output logic                        set_valid,
   output logic [USERS-1:0]            set_mark,
+  output logic [USERS-1:0]            set_carry,
+  output logic [USERS-1:0]            set_drop_enable,
 
   // Copy of a committed set into the state SRAM
   output logic                        copy_req,
@@ -193,15 +196,26 @@ module eng_cfg #(
 
   // COMMIT copies the shadow set into the pending slot, which the next strobe
   // makes the new set. A strobe without a commit repeats the new set without
-  // its marks, so only the slot numbers, marks and valid bits move.
+  // its marks, so only the slot numbers, marks and valid bits move. A late
+  // period may start after the strobe of block m+2, so three sets wait.
   logic [3:0][63:0]     set_word;
   logic [1:0]           slot_new;
   logic [1:0]           slot_old;
+  logic [1:0]           slot_older;
   logic [1:0]           slot_pend;
+  logic [1:0]           slot_free;
   logic                 valid_new;
   logic                 valid_old;
+  logic                 valid_older;
   logic [USERS-1:0]     mark_new;
   logic [USERS-1:0]     mark_old;
+  logic [USERS-1:0]     mark_older;
+  logic [USERS-1:0]     mark_gone;
+  logic [USERS-1:0]     enable_new;
+  logic [USERS-1:0]     enable_old;
+  logic [USERS-1:0]     enable_older;
+  logic [USERS-1:0]     enable_gone;
+  logic [USERS-1:0]     enable_shadow;
   logic [11:0]          tag_new;
   logic                 copy_start;
   logic [1:0]           copy_word;
@@ -229,27 +243,49 @@ module eng_cfg #(
 
   always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_new  <= 2'd0;
-      slot_old  <= 2'd0;
-      slot_pend <= 2'd1;
-      valid_new <= 1'b0;
-      valid_old <= 1'b0;
-      mark_new  <= '0;
-      mark_old  <= '0;
-      tag_new   <= '0;
+      slot_new    <= 2'd0;
+      slot_old    <= 2'd0;
+      slot_older  <= 2'd0;
+      slot_pend   <= 2'd1;
+      valid_new   <= 1'b0;
+      valid_old   <= 1'b0;
+      valid_older <= 1'b0;
+      mark_new    <= '0;
+      mark_old    <= '0;
+      mark_older  <= '0;
+      mark_gone   <= '0;
+      enable_new   <= '0;
+      enable_old   <= '0;
+      enable_older <= '0;
+      enable_gone  <= '0;
+      tag_new     <= '0;
     end else begin
-      slot_old  <= slot_new;
-      valid_old <= valid_new;
-      mark_old  <= mark_new;
+      enable_old   <= enable_new;
+      enable_older <= enable_old;
+      enable_gone  <= enable_older;
+      slot_old    <= slot_new;
+      slot_older  <= slot_old;
+      valid_old   <= valid_new;
+      valid_older <= valid_old;
+      mark_old    <= mark_new;
+      mark_older  <= mark_old;
+      mark_gone   <= mark_older;
       tag_new   <= ctl_block;
       if (commit_pending) begin
         slot_new  <= slot_pend;
         slot_pend <= pend_next;
-        valid_new <= 1'b1;
-        mark_new  <= mark_acc;
+        valid_new  <= 1'b1;
+        mark_new   <= mark_acc;
+        enable_new <= enable_shadow;
       end else begin
         mark_new  <= '0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      enable_shadow[u] = sh_ctrl[u][15];
     end
   end
 
@@ -259,9 +295,20 @@ module eng_cfg #(
                       || (reg_addr[7:2] >= 6'd16 && reg_addr[7:2] < 6'(16 + USERS)));
   assign copy_start   = (wr && reg_addr == 8'h80) || (commit_pending && shadow_write && !ctl_strobe);
 
+  // After a strobe that takes a commit, the pending slot is one that none of
+  // the three waiting sets uses
+  always_comb begin
+    slot_free = 2'd3;
+    for (int n = 2; n >= 0; n--) begin
+      if (slot_pend != 2'(n) && slot_new != 2'(n) && slot_old != 2'(n)) begin
+        slot_free = 2'(n);
+      end
+    end
+  end
+
   // A COMMIT in the cycle of a strobe that takes the previous one copies into
   // the slot that the strobe leaves pending
-  assign pend_next = (ctl_strobe && commit_pending) ? 2'd3 - slot_pend - slot_new : slot_pend;
+  assign pend_next = (ctl_strobe && commit_pending) ? slot_free : slot_pend;
 
   // The copy runs in idle cycles too, from COMMIT until its last write
   logic copy_enable;
@@ -281,9 +328,11 @@ module eng_cfg #(
       copy_busy <= 1'b0;
       copy_word <= '0;
       copy_slot <= '0;
-      set_slot  <= '0;
-      set_valid <= 1'b0;
-      set_mark  <= '0;
+      set_slot        <= '0;
+      set_valid       <= 1'b0;
+      set_mark        <= '0;
+      set_carry       <= '0;
+      set_drop_enable <= '0;
     end else begin
       if (copy_start) begin
         copy_busy <= 1'b1;
@@ -297,14 +346,25 @@ module eng_cfg #(
       end
 
       if (ctl_pass_start && !ctl_pass_b) begin
+        // The marks of a dropped block's set are taken with the next one
         if (tag_new == set_block) begin
-          set_slot  <= slot_new;
-          set_valid <= valid_new;
-          set_mark  <= mark_new;
+          set_slot        <= slot_new;
+          set_valid       <= valid_new;
+          set_mark        <= mark_new | (set_after_drop ? mark_old : '0);
+          set_carry       <= set_after_drop ? mark_old : '0;
+          set_drop_enable <= enable_old;
+        end else if (tag_new - 12'd1 == set_block) begin
+          set_slot        <= slot_old;
+          set_valid       <= valid_old;
+          set_mark        <= mark_old | (set_after_drop ? mark_older : '0);
+          set_carry       <= set_after_drop ? mark_older : '0;
+          set_drop_enable <= enable_older;
         end else begin
-          set_slot  <= slot_old;
-          set_valid <= valid_old;
-          set_mark  <= mark_old;
+          set_slot        <= slot_older;
+          set_valid       <= valid_older;
+          set_mark        <= mark_older | (set_after_drop ? mark_gone : '0);
+          set_carry       <= set_after_drop ? mark_gone : '0;
+          set_drop_enable <= enable_gone;
         end
       end
     end

@@ -24,7 +24,10 @@ module eng_seq #(
 
   // Configuration of the block that stage 1 opens
   output logic [11:0]                 set_block,
+  output logic                        set_after_drop,
   input  logic [USERS-1:0]            set_mark,
+  input  logic [USERS-1:0]            set_carry,
+  input  logic [USERS-1:0]            set_drop_enable,
 
   // Preloaded words and the block record written back
   input  logic                        load_valid,
@@ -36,7 +39,10 @@ module eng_seq #(
   // Codes
   output logic [USERS-1:0]            init_load,
   output logic [1:0]                  desp_slot,
+  output logic [1:0]                  load_slot,
+  output logic                        load_hold,
   output logic                        desp_step,
+  output logic [USERS-1:0]            catch_step,
   output logic                        desp_store,
   output logic [1:0]                  store_slot,
   output logic [1:0]                  resp_slot,
@@ -162,7 +168,11 @@ module eng_seq #(
   logic [USERS-1:0]             n_valid;
   logic [USERS-1:0]             n_load;
   logic [USERS-1:0]             n_cleared;
+  logic [USERS-1:0]             n_catch;
   logic [USERS-1:0]             cleared;
+  logic [USERS-1:0]             catch_user;
+  logic [USERS-1:0]             need_pilot;
+  logic [USERS-1:0]             pilot_now;
 
   logic                         take_head;
   logic                         take_dec;
@@ -180,14 +190,49 @@ module eng_seq #(
   assign set_ctrl  = load_data[16*USERS-1:0];
   assign set_frame = load_data[32 +: 12*USERS];
 
+  // Block m-1 when the top dropped its period, with that block's own enable
+  // bit and this set's frame start
+  logic [USERS-1:0]             d_running;
+  logic [USERS-1:0][7:0]        d_block;
+  logic [USERS-1:0][3:0]        d_mod;
+  logic [USERS-1:0]             d_load;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      d_running[u] = running[u];
+      d_block[u]   = frame_block[u];
+      d_mod[u]     = frame_mod[u];
+      d_load[u]    = 1'b0;
+      if (after_drop) begin
+        if (!set_drop_enable[u]) begin
+          d_running[u] = 1'b0;
+        end else if (period - 12'd1 == set_frame[u]) begin
+          d_running[u] = 1'b1;
+          d_block[u]   = 8'd0;
+          d_mod[u]     = 4'd0;
+          d_load[u]    = 1'b1;
+        end else if (running[u] && frame_block[u] == 8'd149) begin
+          d_block[u] = 8'd0;
+          d_mod[u]   = 4'd0;
+          d_load[u]  = 1'b1;
+        end else if (running[u]) begin
+          d_block[u] = frame_block[u] + 8'd1;
+          d_mod[u]   = (frame_mod[u] == 4'd9) ? 4'd0 : frame_mod[u] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Block m
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
       n_running[u] = 1'b0;
-      n_block[u]   = frame_block[u];
-      n_mod[u]     = frame_mod[u];
-      n_valid[u]   = est_valid[u];
+      n_block[u]   = d_block[u];
+      n_mod[u]     = d_mod[u];
+      n_valid[u]   = est_valid[u] && d_running[u];
       n_load[u]    = 1'b0;
-      n_cleared[u] = 1'b0;
+      n_cleared[u] = after_drop && !d_running[u];
+      n_catch[u]   = 1'b0;
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;
@@ -196,15 +241,17 @@ module eng_seq #(
         n_block[u]   = 8'd0;
         n_mod[u]     = 4'd0;
         n_load[u]    = 1'b1;
-      end else if (running[u]) begin
+      end else if (d_running[u]) begin
         n_running[u] = 1'b1;
-        if (frame_block[u] == 8'd149) begin
+        if (d_block[u] == 8'd149) begin
           n_block[u] = 8'd0;
           n_mod[u]   = 4'd0;
           n_load[u]  = 1'b1;
         end else begin
-          n_block[u] = frame_block[u] + 8'd1;
-          n_mod[u]   = (frame_mod[u] == 4'd9) ? 4'd0 : frame_mod[u] + 4'd1;
+          n_block[u] = d_block[u] + 8'd1;
+          n_mod[u]   = (d_mod[u] == 4'd9) ? 4'd0 : d_mod[u] + 4'd1;
+          n_load[u]  = d_load[u];
+          n_catch[u] = after_drop;
         end
       end else begin
         n_valid[u]   = 1'b0;
@@ -223,6 +270,7 @@ module eng_seq #(
 
   logic        pass_b;
   logic [11:0] period;
+  logic        after_drop;
   logic        desp_valid;
   logic [1:0]  resp_block;
 
@@ -270,21 +318,27 @@ module eng_seq #(
     if (!rst_n) begin
       pass_b     <= 1'b0;
       period     <= '0;
+      after_drop <= 1'b0;
       desp_valid <= 1'b0;
       resp_valid <= 1'b0;
     end else begin
       pass_b     <= ctl_pass_b;
       period     <= ctl_period;
+      after_drop <= set_after_drop;
       desp_valid <= ctl_desp_valid;
       resp_valid <= ctl_resp_valid;
     end
   end
+
+  // The pass B before a pass A is of period m-2 when the top dropped m-1
+  assign set_after_drop = !ctl_pass_b && (ctl_period - period == 12'd2);
 
   assign stage2      = pass_b;
   assign resp_change = !pass_b;
   assign desp_block  = pass_b ? period - 12'd1 : period;
   assign resp_block  = pass_b ? period[1:0] : period[1:0] - 2'd2;
   assign desp_slot   = desp_block[1:0];
+  assign load_slot   = (after_drop && !pass_b) ? desp_slot - 2'd1 : desp_slot;
   assign resp_slot   = resp_block[1:0];
   assign store_slot  = 2'(period[1:0] + 2'd1);
 
@@ -686,6 +740,8 @@ module eng_seq #(
       est_valid   <= '0;
       cleared     <= '0;
       init_load   <= '0;
+      catch_user  <= '0;
+      need_pilot  <= '0;
     end else begin
       if (set_head) begin
         running     <= n_running;
@@ -694,6 +750,8 @@ module eng_seq #(
         est_valid   <= n_valid;
         cleared     <= n_cleared;
         init_load   <= n_load;
+        catch_user  <= n_catch;
+        need_pilot  <= (need_pilot & n_running) | set_carry;
       end else if (finish && desp_valid) begin
         for (int u = 0; u < USERS; u++) begin
           if (pass_b) begin
@@ -701,12 +759,51 @@ module eng_seq #(
               est_valid[u] <= 1'b1;
             end
           end else begin
-            if (d_rec.active[u]) begin
-              est_valid[u] <= 1'b1;
+            // After marks carried from a dropped block, only an estimate made
+            // at a pilot symbol makes the user warm
+            if (d_rec.active[u] && (!need_pilot[u] || pilot_now[u])) begin
+              est_valid[u]  <= 1'b1;
+              need_pilot[u] <= 1'b0;
             end
           end
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Code catch-up after a dropped period
+  // ---------------------------------------------------------------------------
+
+  // The code states read for the dropped block are stepped 256 chips, 8 a
+  // cycle, after the preload's frame starts. The write-back to the block's
+  // slot waits for the last step.
+  logic [5:0] catch_left;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_hold  <= 1'b0;
+      catch_left <= '0;
+    end else begin
+      if (ctl_pass_start) begin
+        load_hold  <= set_after_drop;
+        catch_left <= '0;
+      end else if (take_dec && load_hold) begin
+        catch_left <= 6'd32;
+      end else if (catch_left != '0) begin
+        catch_left <= catch_left - 6'd1;
+        if (catch_left == 6'd1) begin
+          load_hold <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign catch_step = (catch_left != '0) ? catch_user : '0;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      pilot_now[u] = d_rec.pmask[u][d_rec.nmod[u]];
     end
   end
 
