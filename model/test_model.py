@@ -12,12 +12,15 @@ os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
 import numpy as np  # noqa: E402
 import pytest       # noqa: E402
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, '..', 'scripts'))
 
-import channel as ch     # noqa: E402
-import eddy_model as em  # noqa: E402
-import gen_cases as gc   # noqa: E402
-import review as rv      # noqa: E402
+import channel as ch            # noqa: E402
+import eddy_model as em         # noqa: E402
+import gen_cases as gc          # noqa: E402
+import overload_replay as rp    # noqa: E402
+import review as rv             # noqa: E402
 
 # =============================================================================
 # Rounding and saturation
@@ -354,10 +357,394 @@ def test_stalls_hold_block_3():
     assert gc.pass_b_line(4) < sc.ready_start < last_symbol
 
 
-def test_overload_replaces_a_period_only_below_the_block_rate():
-    assert gc.first_replaced_period(16, 8, 12) is None
-    assert gc.first_replaced_period(10, 8, 12) is None
-    assert gc.first_replaced_period(8, 8, 12) == 4
-    sc = gc.r5_overload()
-    assert sc.overload_block == 3
-    assert sc.period_bound == 0
+def test_overload_drops_a_period_only_below_the_block_rate():
+    assert gc.dropped_periods(16, 8, 40) == []
+    assert gc.dropped_periods(11, 8, 40) == []
+    assert gc.dropped_periods(10, 8, 13) == [12]
+    assert gc.dropped_periods(8, 8, 12) == [2, 5, 8, 11]
+    # Period 2 starts at 2 x 5,056 cycles after period 0, its deadline exactly
+    assert gc.period_timeline(8, 8, 3, length=5056)[2][2] == 16256
+    assert gc.period_timeline(8, 8, 3, length=5057)[2][2] is None
+    line = gc.overload_quiet_line(5)
+    assert gc.period_timeline(8, 8, 5)[4][3] < line * 8 < gc.period_line(6) * 8
+    with pytest.raises(ValueError):
+        gc.overload_quiet_line(4)
+    for name in ('r5_overload', 'overload_reset'):
+        sc = gc.CASES[name]()
+        assert sc.overload_block == 0 and sc.period_bound == 0
+
+
+# =============================================================================
+# Dropped periods
+# =============================================================================
+
+# Without filter taps no change reaches the residual, and the largest loading
+# and shift make the inverse 32 I at these signal levels. A block's symbols
+# then depend only on its own samples, state and decisions, so a run with a
+# drop can be held word for word to one without.
+FLAT = em.Options(taps={})
+FLAT_SOLVE = 0x000F7FFF
+
+
+class Sent:
+    """Symbol words by (core resets, user, block, index), and every pass."""
+
+    def __init__(self):
+        self.words = {}
+        self.passes = []
+        self.seen = 0
+
+    def __call__(self, receiver, m, pass_b, desp_block, resp_block, resp_valid):
+        for word in receiver.symbols[self.seen:]:
+            key = (receiver.core_resets, (word >> 21) & 0xF, word >> 25, (word >> 16) & 0x1F)
+            self.words[key] = word
+        self.seen = len(receiver.symbols)
+        self.passes.append((receiver.core_resets, m, 'B' if pass_b else 'A', resp_valid))
+
+    def blocks(self, user, resets=0):
+        return sorted({k[2] for k in self.words if k[:2] == (resets, user)})
+
+
+def drop_scenario(blocks=10):
+    sc = ch.Scenario('drop', blocks=blocks, noise_power=0.5, seed=11)
+    rng = np.random.default_rng(11)
+    sc.user(0, 0, 1, sf=32, code=4321, beta=32, pilot_mask=0x3FF,
+            paths=gc.paths(rng, (5, 60, 131), 5.0))
+    sc.user(1, 1, 1, sf=64, code=8765, beta=24, pilot_mask=0x3FF,
+            paths=gc.paths(rng, (0, 255), 5.0))
+    return sc
+
+
+def run_drops(sc, dropped=(), options=FLAT):
+    if not getattr(sc, 'scheduled', False):
+        sc.schedule()
+        sc.write(40, em.ADDR_SOLVE, FLAT_SOLVE)
+        sc.scheduled = True
+    ops = [list(op) for op in sc.check_program()]
+    components, strobes, _, _ = sc.samples()
+    sent = Sent()
+    receiver = em.Receiver(sc.fingers, options=options, observer=sent, dropped=dropped)
+    receiver.run(components, strobes, ops)
+    return receiver, sent, ops
+
+
+def assert_same_where_sent(plain, dropped):
+    assert dropped.words
+    for key, word in dropped.words.items():
+        assert plain.words.get(key) == word, key
+
+
+def test_dropped_period_sends_nothing_of_its_two_blocks():
+    sc = drop_scenario()
+    _, plain = run_drops(sc)[:2]
+    _, dropped = run_drops(sc, [4])[:2]
+    for user in (0, 5):
+        assert plain.blocks(user) == [2, 3, 4, 5, 6, 7]
+        assert dropped.blocks(user) == [2, 5, 6, 7]
+    assert_same_where_sent(plain, dropped)
+    assert len(dropped.words) == len(plain.words) - 2 * (256 // 32 + 256 // 64)
+
+
+def test_pass_a_respreads_only_after_two_valid_blocks():
+    sent = run_drops(drop_scenario(), [4])[1]
+    passes = {(m, name): valid for _, m, name, valid in sent.passes}
+    assert (4, 'A') not in passes and (4, 'B') not in passes
+    assert [passes[(m, 'A')] for m in (3, 5, 6, 7)] == [True, False, False, True]
+    assert [passes[(m, 'B')] for m in (3, 5, 6, 7)] == [True] * 4
+
+
+def test_weights_after_a_drop_come_from_the_last_pass(monkeypatch):
+    solved = []
+    solve = em.solve
+
+    def recording(cov, load, rshift):
+        solved.append([row[:] for row in cov])
+        return solve(cov, load, rshift)
+
+    monkeypatch.setattr(em, 'solve', recording)
+    sc = drop_scenario()
+    sc.schedule()
+    covariances = {}
+    sent = Sent()
+
+    def observer(receiver, m, pass_b, *rest):
+        sent(receiver, m, pass_b, *rest)
+        covariances[(m, pass_b)] = receiver.cov
+
+    components, strobes, _, _ = sc.samples()
+    receiver = em.Receiver(sc.fingers, observer=observer, dropped=[4])
+    receiver.run(components, strobes, [list(op) for op in sc.check_program()])
+    order = [(m, name == 'B') for _, m, name, _ in sent.passes]
+    assert covariances[(3, True)] != em.zero_covariance()
+    assert solved[order.index((5, False))] == covariances[(3, True)]
+
+
+def test_frame_start_at_a_dropped_block():
+    sc = drop_scenario()
+    sc.user(2, 1, 4, sf=16, code=999, beta=32, pilot_mask=0x3FF,
+            paths=gc.paths(np.random.default_rng(12), (20, 44), 5.0))
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(9) == [5, 6, 7]
+    # Block 5 is the user's first that runs, so it only forms the estimate
+    assert dropped.blocks(9) == [6, 7]
+    assert receiver.engines[2].blocks[5].frame_block[1] == 1
+    assert_same_where_sent(plain, dropped)
+
+
+def frame_engine(code):
+    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
+    engine.write(em.LOCAL_USER + 0, (1 << 31) | (32 << 8) | 2)
+    engine.write(em.LOCAL_USER + 1, code)
+    engine.write(em.LOCAL_USER + 2, 0x3FF)
+    engine.write(em.LOCAL_USER + 3, 1)
+    engine.write(em.LOCAL_COMMIT, 0)
+    return engine
+
+
+@pytest.mark.parametrize('dropped_frame_block', [148, 149, 0])
+def test_frame_blocks_148_and_149_and_the_wrap_at_a_drop(dropped_frame_block):
+    old_code, new_code = 0x1234, 0xABCDE
+    # The frame starts at block 1, so block b has frame block (b - 1) mod 150
+    m = 1 + dropped_frame_block + (em.FRAME_BLOCKS if dropped_frame_block == 0 else 0)
+    engine = frame_engine(old_code)
+    for block in range(m + 4):
+        if block == m + 1:
+            # A new code number for block m+1, which takes effect at a frame start
+            engine.write(em.LOCAL_USER + 1, new_code)
+            engine.write(em.LOCAL_COMMIT, 0)
+        engine.strobe(block)
+        if 1 <= block and block - 1 != m:
+            engine.open_block(block - 1)
+    state = engine.blocks[m + 1]
+    frame_block = (m + 1 - 1) % em.FRAME_BLOCKS
+    assert state.frame_block[0] == frame_block == (dropped_frame_block + 1) % em.FRAME_BLOCKS
+    code = old_code if dropped_frame_block == 148 else new_code
+    s1, s2 = em.code_chips(code)
+    start = em.CHIPS * frame_block
+    assert np.array_equal(state.chips[0][0], s1[start:start + em.CHIPS])
+    assert np.array_equal(state.chips[0][1], s2[start:start + em.CHIPS])
+    assert engine.blocks[m + 2].frame_block[0] == (frame_block + 1) % em.FRAME_BLOCKS
+
+
+def test_marks_of_a_dropped_commit_clear_the_estimate():
+    sc = drop_scenario()
+    # The same settings written again, which marks the user
+    segment = sc.users[(0, 0)].segments[0]
+    sc.user(0, 0, 4, sf=32, code=4321, beta=32, pilot_mask=0x3FF, frame=1, paths=segment.paths)
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(0) == [2, 3, 5, 6, 7]
+    assert dropped.blocks(0) == [2, 6, 7]
+    assert dropped.blocks(5) == [2, 5, 6, 7]
+    assert receiver.engines[0].blocks[5].active[0]
+    assert not receiver.engines[0].blocks[5].warm[0]
+    assert_same_where_sent(plain, dropped)
+
+
+def test_user_disabled_in_the_set_after_a_drop():
+    sc = drop_scenario()
+    sc.disable(0, 0, 5)
+    _, plain = run_drops(sc)[:2]
+    receiver, dropped = run_drops(sc, [4])[:2]
+    assert plain.blocks(0) == [2, 3, 4]
+    assert dropped.blocks(0) == [2]
+    assert not receiver.engines[0].blocks[5].active[0]
+    assert_same_where_sent(plain, dropped)
+
+
+def test_user_idle_in_a_dropped_block_alone_keeps_its_frame():
+    # Section 4.4 steps block m with cfg(m+1), which has the user enabled
+    # again, so the user keeps running where an undropped block 4 stops it.
+    sc = drop_scenario()
+    segment = sc.users[(0, 0)].segments[0]
+    sc.disable(0, 0, 4)
+    sc.user(0, 0, 5, sf=32, code=4321, beta=32, pilot_mask=0x3FF, frame=1, paths=segment.paths)
+    plain = run_drops(sc)[0]
+    dropped = run_drops(sc, [4])[0]
+    assert not plain.engines[0].blocks[5].active[0]
+    state = dropped.engines[0].blocks[5]
+    assert state.active[0] and not state.warm[0]
+    assert state.frame_block[0] == 4
+
+
+def test_two_drops_in_a_row_raise():
+    for dropped in ([3, 4], [(1, 6), (1, 5)], [0], [(0, -1)]):
+        with pytest.raises(ValueError):
+            em.Receiver(dropped=dropped)
+    assert em.Receiver(dropped=[3, 5, (1, 4), (2, 5)]).dropped == {(0, 3), (0, 5), (1, 4), (2, 5)}
+
+
+def test_drop_without_its_deadline_raises():
+    sc = drop_scenario(blocks=6)
+    sc.schedule()
+    ops = sc.check_program()
+    components, strobes, _, _ = sc.samples()
+    # Period 4 falls due at sample 262 of block 5, but the samples end before 496
+    end = 5 * em.BLOCK_LINES + 300
+    for dropped in ([4], [5]):
+        receiver = em.Receiver(dropped=dropped)
+        with pytest.raises(ValueError, match='%d after 0 core resets' % dropped[0]):
+            receiver.run(components[:end], strobes[:end], [list(op) for op in ops])
+    em.Receiver(dropped=[3]).run(components[:end], strobes[:end], [list(op) for op in ops])
+
+
+def test_core_reset_after_a_drop():
+    sc = drop_scenario(blocks=16)
+    reset = gc.user_quiet_line(8)
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.write(reset + ch.RESET_GUARD, em.ADDR_SOLVE, FLAT_SOLVE)
+    sc.read(reset - 70, em.ADDR_PERIOD_DROPS)
+    sc.read(reset, em.ADDR_PERIOD_DROPS)
+    sc.read(sc.lines - 10, em.ADDR_PERIOD_DROPS)
+    for (engine, local), user in list(sc.users.items()):
+        first = user.segments[0]
+        sc.user(engine, local, 9, sf=first.sf, code=first.code, beta=first.beta,
+                pilot_mask=0x3FF, paths=first.paths)
+    _, plain, _ = run_drops(sc)
+    _, dropped, ops = run_drops(sc, [3, (1, 3)])
+    for user in (0, 5):
+        assert plain.blocks(user, 0) == [2, 3, 4, 5]
+        assert dropped.blocks(user, 0) == [4, 5]
+        assert plain.blocks(user, 1) == [1, 2, 3, 4]
+        assert dropped.blocks(user, 1) == [1, 4]
+    assert_same_where_sent(plain, dropped)
+    assert [op[3] for op in ops if op[1] == em.OP_READ] == [1, 0, 1]
+
+
+def test_period_drops_counts_at_the_deadline():
+    receiver = em.Receiver(dropped=[2, 4, 6])
+    zero = np.zeros(2 * em.ANTENNAS, dtype=np.int64)
+    reads = {}
+    for line in range(8 * em.BLOCK_LINES):
+        receiver.sample(zero, line % em.BLOCK_LINES == 0)
+        reads[line] = receiver.read(em.ADDR_PERIOD_DROPS)
+        if line == 5 * em.BLOCK_LINES:
+            receiver.period_drops = em.DROP_COUNT_MAX - 1
+    deadline = 3 * em.BLOCK_LINES + em.DEADLINE_LINE
+    assert reads[deadline - 1] == 0 and reads[deadline] == 1
+    assert reads[5 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
+    assert reads[7 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
+    receiver.reset_core()
+    assert receiver.read(em.ADDR_PERIOD_DROPS) == 0
+
+
+# =============================================================================
+# Overload replay
+# =============================================================================
+
+REPLAY_DROPS = [2, 5, 8]
+
+
+@pytest.fixture(scope='module')
+def replay_case(tmp_path_factory):
+    directory = str(tmp_path_factory.mktemp('overload'))
+    sc = drop_scenario()
+    sc.schedule()
+    gc.write_case(sc, directory)
+    rows = gc.period_timeline(8, sc.fingers, sc.blocks - 1)
+    assert [row[0] for row in rows if row[2] is None] == REPLAY_DROPS
+    lines = []
+    for period, due, start, end, deadline in rows:
+        lines.append('due %d %d' % (period, due))
+        if start is None:
+            lines.append('drop %d' % period)
+        else:
+            lines += ['start %d %d' % (period, start), 'end %d %d' % (period, end)]
+        lines.append('deadline %d %d' % (period, deadline))
+    words = rp.model_words(directory, REPLAY_DROPS)[0]
+    lines += ['symbol 0x%08x' % word for _, word in words]
+    return directory, lines
+
+
+def replay_failures(directory, lines, timing_required=False):
+    return rp.check(rp.parse(lines), directory, timing_required=timing_required,
+                    report=lambda text: None)
+
+
+def test_replay_passes_a_consistent_run(replay_case, tmp_path):
+    directory, lines = replay_case
+    assert sum(line.startswith('symbol') for line in lines) > 0
+    assert replay_failures(directory, lines, timing_required=True) == []
+    path = tmp_path / 'run.txt'
+    path.write_text('\n'.join(lines) + '\n')
+    assert rp.main([str(path), directory, '--timing']) == 0
+
+
+def changed_word(lines):
+    n = next(i for i, line in enumerate(lines) if line.startswith('symbol'))
+    return lines[:n] + ['symbol 0x%08x' % (int(lines[n].split()[1], 16) ^ 1)] + lines[n + 1:]
+
+
+def dropped_word(directory, lines):
+    """A word of block 4, which period 5 loses, put before its user's block 6."""
+    word = next(w for _, w in rp.model_words(directory, [])[0] if w >> 25 == 4)
+    user = (word >> 21) & 0xF
+    sent = [int(line.split()[1], 16) if line.startswith('symbol') else None for line in lines]
+    later = next(n for n, w in enumerate(sent)
+                 if w is not None and w >> 25 == 6 and (w >> 21) & 0xF == user)
+    return lines[:later] + ['symbol 0x%08x' % word] + lines[later:]
+
+
+def without(lines, text):
+    assert text in lines
+    return [line for line in lines if line != text]
+
+
+BAD_RUNS = {
+    'changed word': (changed_word, 'model 0x'),
+    'word of a dropped block': ('dropped', 'its block was dropped'),
+    'missing word': (lambda lines: lines[:-1], 'words sent, the model sends'),
+    'two drops in a row': (lambda lines: lines + ['drop 6'], 'both dropped'),
+    'short word': (lambda lines: lines + ['symbol 0x123'], 'does not parse'),
+    'drop in words': (lambda lines: lines + ['drop five'], 'does not parse'),
+    'due without cycle': (lambda lines: lines + ['due 9'], 'does not parse'),
+    'extra reset': (lambda lines: lines + ['reset'], 'core resets, the run lists'),
+    'dropped period started': (lambda lines: lines + ['start 5 28000'], 'started at 28000'),
+    'waiting period kept': (lambda lines: without(lines, 'drop 5'), 'was not dropped'),
+    'start before the end': (lambda lines: [line.replace('end 3 ', 'end 3 9') for line in lines],
+                             'before period 3 ended'),
+    'empty run': (lambda lines: [], 'words sent, the model sends'),
+}
+
+
+@pytest.mark.parametrize('name', sorted(BAD_RUNS))
+def test_replay_fails_on_a_bad_run(replay_case, name):
+    directory, lines = replay_case
+    change, message = BAD_RUNS[name]
+    bad = dropped_word(directory, lines) if change == 'dropped' else change(lines)
+    failures = replay_failures(directory, bad)
+    assert any(message in failure for failure in failures), failures
+
+
+def test_replay_fails_with_nothing_to_compare(tmp_path):
+    sc = ch.Scenario('idle', blocks=4)
+    sc.schedule()
+    gc.write_case(sc, str(tmp_path))
+    assert replay_failures(str(tmp_path), []) == [
+        'no symbol word to compare, neither sent nor in the model']
+
+
+def test_replay_rejects_a_reset_inside_a_period():
+    run = rp.parse(['due 1 100', 'start 1 120', 'end 1 5500', 'reset 5000', 'reset 9000'])
+    assert rp.check_drops(run) == [
+        'core reset at 5000 while period 1 after 0 core resets waits or runs, which the '
+        'model cannot replay']
+
+
+def test_replay_takes_a_start_at_the_deadline_as_started():
+    timing = ['due 1 100', 'deadline 1 2020']
+    assert rp.check_drops(rp.parse(timing + ['start 1 2020', 'end 1 7000'])) == []
+    assert rp.check_drops(rp.parse(timing + ['start 1 2021', 'end 1 7000'])) == [
+        'period 1 after 0 core resets had not started by its deadline at 2020, but was not dropped']
+
+
+def test_replay_needs_timing_when_asked(replay_case, tmp_path):
+    directory, lines = replay_case
+    plain = [line for line in lines if line.split()[0] in ('drop', 'symbol')]
+    assert replay_failures(directory, plain) == []
+    assert replay_failures(directory, plain, timing_required=True) == [
+        'no due, start, end or deadline line in the run']
+    path = tmp_path / 'run.txt'
+    path.write_text('\n'.join(plain + ['symbol 0x1']) + '\n')
+    assert rp.main([str(path), directory]) == 1
