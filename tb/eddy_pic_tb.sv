@@ -393,6 +393,8 @@ module eddy_pic_tb;
     reg_count    = params[1];
     symbol_count = params[2];
     tail_cycles  = params[3];
+    // The last period of an overload run can wait for the one before it to end
+    if (overload) tail_cycles += PERIOD_LIMIT;
     ready_mode   = params[4];
     stall_length = params[5];
     stall_line   = params[6];
