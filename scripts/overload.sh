@@ -42,64 +42,37 @@ fail() { echo "FAIL overload: $*"; exit 1; }
 # Cases
 # -----------------------------------------------------------------------------
 
-# The return case keeps 8 cycles a sample up to the start of block 7 of
-# r5_rate, after the deadline of period 4, and 16 cycles from there on
-rate_case=r5_rate
-return_case=r5_rate
-return_line=3584
-
-# The reset case is r5_rate cut after block 7, with a core reset at line
-# 3600, and then r5_rate again, register writes and all. The reset falls in
-# period 5, which follows the drop of period 4 and sends nothing, so that
-# the untimed model agrees with the cut period.
-reset_case=r5_rate_reset
-reset_line=3600
-reset_cut=4096
+# The return case keeps 8 cycles a sample up to the start of block 18 of
+# r5_overload, whose blocks from 18 on carry no register change, and 16
+# cycles from there on. The reset case's core reset falls in the period
+# after a drop, which despreads no stage 2 and sends nothing, so that the
+# untimed model agrees with the period that the reset cuts.
+return_line=9216
 
 runs=()
 for name in "${cases[@]}"; do
   case $name in
     rate)
-      for spacing in 8 9 10; do
-        [ $bad -eq 1 ] && [ $spacing -ne 8 ] && continue
-        runs+=("rate:+test=$rate_case +spacing=$spacing +overload")
-      done ;;
-    return) runs+=("return:+test=$return_case +spacing=8 +spacing_until=$return_line +overload") ;;
-    reset)  runs+=("reset:+test=$reset_case +spacing=8 +overload +cases=$out/cases") ;;
+      runs+=("rate:+test=r5_overload +spacing=8 +overload")
+      if [ $bad -eq 0 ]; then
+        runs+=("rate:+test=r5_overload +spacing=9 +overload"
+               "rate:+test=r5_overload +spacing=10 +overload"
+               "rate:+test=r5_rate +spacing=8 +overload")
+      fi ;;
+    return) runs+=("return:+test=r5_overload +spacing=8 +spacing_until=$return_line +overload") ;;
+    reset)  runs+=("reset:+test=overload_reset +spacing=8 +overload") ;;
   esac
 done
 
-replay=
-for script in scripts/overload_check.py scripts/overload_replay.py; do
-  [ -f "$script" ] && grep -q "deadline" "$script" && { replay=$script; break; }
+replay=scripts/overload_replay.py
+[ -f "$replay" ] || fail "missing $replay"
+for run in "${runs[@]}"; do
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "${run#*:}")
+  [ -s "tests/cases/$test/params.hex" ] || fail "missing case tests/cases/$test"
 done
-[ -n "$replay" ] || fail "no replay command that reads the timing lines"
-[ -s tests/cases/r5_rate/params.hex ] || fail "missing case tests/cases/r5_rate"
 
 rm -rf "$out"
-mkdir -p "$out/cases"
-python3 - tests/cases/r5_rate "$out/cases/$reset_case" "$reset_line" "$reset_cut" <<'EOF' \
-  || fail "reset case not written"
-import os, sys
-source, target = sys.argv[1], sys.argv[2]
-reset_line, cut = int(sys.argv[3]), int(sys.argv[4])
-read = lambda name: open(os.path.join(source, name)).read().split()
-params = [int(word, 16) for word in read('params.hex')]
-samples = read('samples.hex')
-regs = read('regs.hex')
-if len(samples) != params[0] or len(regs) != params[1] or cut > len(samples):
-    sys.exit('r5_rate does not hold the lines that its params.hex gives')
-shifted = ['%018x' % (int(op, 16) + (cut << 48)) for op in regs]
-reset = '%06x3000%08x' % (reset_line, 20)
-os.makedirs(target, exist_ok=True)
-lines = {'samples.hex': samples[:cut] + samples, 'regs.hex': regs + [reset] + shifted}
-params[0], params[1], params[2] = len(lines['samples.hex']), len(lines['regs.hex']), 0
-lines['params.hex'] = ['%08x' % value for value in params]
-# No symbol is expected, because the replay gives them
-lines['symbols.hex'] = []
-for name, words in lines.items():
-    open(os.path.join(target, name), 'w').write(''.join(word + '\n' for word in words))
-EOF
+mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # -----------------------------------------------------------------------------
@@ -152,8 +125,7 @@ check() {
   local name=$1 plusargs=$2 log=$3 probe=$4
   local test case_dir status drops counted resets replay_log problems=()
   test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$plusargs")
-  case_dir=$(sed -n 's/.*+cases=\([^ ]*\).*/\1/p' <<< "$plusargs")
-  case_dir=${case_dir:-tests/cases}/$test
+  case_dir=tests/cases/$test
   replay_log=${probe%.txt}.replay.log
 
   if ! grep -q '^BENCH PASS' "$log"; then
@@ -165,7 +137,7 @@ check() {
   [ -n "$status" ] && [ -n "$counted" ] || { echo "no STATUS or PERIOD_DROPS read"; return 1; }
   [ -s "$probe" ] || { echo "the probe printed nothing"; return 1; }
 
-  if ! python3 "$replay" "$case_dir" "$probe" > "$replay_log" 2>&1; then
+  if ! python3 "$replay" --timing "$probe" "$case_dir" > "$replay_log" 2>&1; then
     problems+=("replay: $(grep -m1 'FAIL' "$replay_log" || tail -1 "$replay_log")")
   fi
 
@@ -175,7 +147,7 @@ check() {
   resets=$(grep -c '^reset$' "$probe")
   (( (0x$status & 0xC) == 0x4 )) || problems+=("STATUS 0x$status, expected overrun set and fifo_overflow clear")
   [ "$counted" -eq "$drops" ] \
-    || problems+=("PERIOD_DROPS $counted, but the probe saw $drops drops since the last core reset")
+    || problems+=("PERIOD_DROPS $counted, but the probe counts $drops since the last core reset")
 
   case $name in
     rate)
@@ -183,14 +155,20 @@ check() {
         problems+=("no period dropped at 8 cycles a sample")
       fi ;;
     return)
-      local first last
+      # Every block from the first one whose samples all come 16 cycles apart
+      # must be sent, so no period from that block on may be dropped
+      local first block late
       first=$(grep -m1 -n '^1' "$case_dir/samples.hex" | cut -d: -f1)
-      last=$(awk -v first="$((first - 1))" -v until="$return_line" '
-        $1 == "drop" && first + 512 * ($2 + 2) + 256 >= until { print $2; exit }' "$probe")
+      block=$(( (return_line - first + 1 + 511) / 512 ))
+      late=$(awk -v block="$block" '$1 == "drop" && $2 >= block { print $2; exit }' "$probe")
       if ! grep -q '^drop ' "$probe"; then
         problems+=("no period dropped before the return to 16 cycles")
-      elif [ -n "$last" ]; then
-        problems+=("period $last dropped after the return to 16 cycles at sample line $return_line")
+      elif [ -n "$late" ]; then
+        problems+=("period $late dropped after the return to 16 cycles, which loses block $late")
+      fi
+      if ! awk '$1 == "due" { due[$2] = $3 } $1 == "start" { last = $2; start = $3 }
+                END { exit !(last != "" && start == due[last]) }' "$probe"; then
+        problems+=("the last period did not start when it fell due, so the return did not end the overload")
       fi ;;
     reset)
       local cut
