@@ -215,9 +215,10 @@ done
 # -----------------------------------------------------------------------------
 
 # Each run is first checked as it is and must pass. Then one drop is left
-# out, one symbol word is changed and PERIOD_DROPS is raised by one, and the
-# return case takes its return one block before its first drop. Each must
-# fail.
+# out, one symbol word is changed, PERIOD_DROPS is raised by one and STATUS
+# shows a lost sample. The return case also takes its return at the block
+# of its first drop, and its last period starts a cycle late. Each must
+# fail for its own reason.
 if [ $bad -eq 1 ]; then
   for run in "${runs[@]}"; do
     name=${run%%:*}
@@ -259,12 +260,20 @@ EOF
     awk '/^PERIOD_DROPS / { $2 = $2 + 1 } { print }' "$log" > "${log%.log}.drops_raised.log"
     alter "PERIOD_DROPS raised by one" "$probe" "${log%.log}.drops_raised.log" "PERIOD_DROPS"
 
+    sed 's/^STATUS 0x.*/STATUS 0x0000000c/' "$log" > "${log%.log}.overflow.log"
+    alter "STATUS.fifo_overflow set" "$probe" "${log%.log}.overflow.log" "fifo_overflow clear"
+
     if [ "$name" = return ]; then
       first_drop=$(awk '$1 == "drop" { print $2; exit }' "$probe")
       saved=$return_line
       return_line=$((512 * first_drop))
       alter "the return at sample line $return_line" "$probe" "$log" "after the return"
       return_line=$saved
+
+      awk '{ line[NR] = $0 } $1 == "start" { last = NR } END {
+             for (n = 1; n <= NR; n++) { if (n == last) { split(line[n], f); print f[1], f[2], f[3] + 1 } else print line[n] } }' \
+        "$probe" > "$altered.late_start.txt"
+      alter "the last period started a cycle late" "$altered.late_start.txt" "$log" "did not end the overload"
     fi
   done
 fi
