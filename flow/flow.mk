@@ -373,3 +373,30 @@ own-checks:
 	        echo "FAIL: $$script is missing or not executable"; exit 1; \
 	    fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Cells of one unit
+# ------------------------------------------------------------------------------
+
+# Each changed unit synthesized alone, from rtl/ or from an older release's
+# RTL unpacked into UNIT_RTL, gives a change's own cells without the layout's
+# repairs. The unit's clock is that of the level, and its ports are left free.
+UNIT_RTL  ?= rtl
+UNIT_OUT  ?= build/unit_cells
+UNIT_LIBS  = $(CELL_LIB) $(foreach m,$(ENGINE_SRAMS) $(TOP_SRAMS),$(SRAMS)/lib/$(m)_slow_1p08V_125C.lib)
+UNIT_LEFS  = $(CELL_LEF) $(foreach m,$(ENGINE_SRAMS) $(TOP_SRAMS),$(call sram_lef,$(m)))
+UNIT_FILES = $(patsubst rtl/%,$(UNIT_RTL)/%,$(sort $(ENGINE_RTL) $(filter-out rtl/eddy_pic.sv,$(TOP_RTL))))
+
+$(UNIT_OUT)/%/synth.v: constraints/unit_cells.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(UNIT_OUT)/$*
+	SYN_RTL="$(UNIT_FILES)" SYN_SDC=constraints/unit_cells.sdc SYN_LIBS="$(UNIT_LIBS)" \
+	SYN_LEFS="$(UNIT_LEFS)" SYN_TECH_LEF=$(TECH_LEF) SYN_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) $(SYNTH_SCRIPT) $* $(UNIT_OUT)/$* > $(UNIT_OUT)/$*/synth.log 2>&1 || { tail -20 $(UNIT_OUT)/$*/synth.log; exit 1; }
+
+UNITS ?= eng_seq eng_cfg eng_code eng_state top_seq top_cfg
+
+.PHONY: unit-cells
+unit-cells: $(foreach u,$(UNITS),$(UNIT_OUT)/$(u)/synth.v)
+	@for u in $(UNITS); do \
+	  grep -h 'cells,' $(UNIT_OUT)/$$u/synth.log | sed "s|^|$$u: |" || { echo "FAIL unit cells: no figure for $$u"; exit 1; }; \
+	done

@@ -346,14 +346,15 @@ module eng_cfg #(
       end
 
       if (ctl_pass_start && !ctl_pass_b) begin
-        // The marks of a dropped block's set are taken with the next one
+        // The marks of a dropped block's set are taken with the next one. The
+        // new set's block is that of the period, or one or two above it.
         if (tag_new == set_block) begin
           set_slot        <= slot_new;
           set_valid       <= valid_new;
           set_mark        <= mark_new | (set_after_drop ? mark_old : '0);
           set_carry       <= set_after_drop ? mark_old : '0;
           set_drop_enable <= enable_old;
-        end else if (tag_new - 12'd1 == set_block) begin
+        end else if (tag_new[1:0] - 2'd1 == set_block[1:0]) begin
           set_slot        <= slot_old;
           set_valid       <= valid_old;
           set_mark        <= mark_old | (set_after_drop ? mark_older : '0);

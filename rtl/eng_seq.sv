@@ -190,68 +190,62 @@ module eng_seq #(
   assign set_ctrl  = load_data[16*USERS-1:0];
   assign set_frame = load_data[32 +: 12*USERS];
 
-  // Block m-1 when the top dropped its period, with that block's own enable
-  // bit and this set's frame start
-  logic [USERS-1:0]             d_running;
-  logic [USERS-1:0][7:0]        d_block;
-  logic [USERS-1:0][3:0]        d_mod;
-  logic [USERS-1:0]             d_load;
+  // After a dropped period the frame steps two blocks, through block m-1.
+  // That block takes its own enable bits and this set's frame start.
+  logic [USERS-1:0]             start_now;
+  logic [USERS-1:0]             start_before;
+  logic [USERS-1:0]             run_before;
+  logic [7:0]                   step;
+
+  assign step = after_drop ? 8'd2 : 8'd1;
 
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
-      d_running[u] = running[u];
-      d_block[u]   = frame_block[u];
-      d_mod[u]     = frame_mod[u];
-      d_load[u]    = 1'b0;
-      if (after_drop) begin
-        if (!set_drop_enable[u]) begin
-          d_running[u] = 1'b0;
-        end else if (period - 12'd1 == set_frame[u]) begin
-          d_running[u] = 1'b1;
-          d_block[u]   = 8'd0;
-          d_mod[u]     = 4'd0;
-          d_load[u]    = 1'b1;
-        end else if (running[u] && frame_block[u] == 8'd149) begin
-          d_block[u] = 8'd0;
-          d_mod[u]   = 4'd0;
-          d_load[u]  = 1'b1;
-        end else if (running[u]) begin
-          d_block[u] = frame_block[u] + 8'd1;
-          d_mod[u]   = (frame_mod[u] == 4'd9) ? 4'd0 : frame_mod[u] + 4'd1;
-        end
-      end
+      start_now[u]    = (period == set_frame[u]);
+      start_before[u] = after_drop && set_drop_enable[u] && (period - 12'd1 == set_frame[u]);
+      run_before[u]   = running[u] && (!after_drop || set_drop_enable[u]);
     end
   end
 
-  // Block m
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
       n_running[u] = 1'b0;
-      n_block[u]   = d_block[u];
-      n_mod[u]     = d_mod[u];
-      n_valid[u]   = est_valid[u] && d_running[u];
+      n_block[u]   = frame_block[u];
+      n_mod[u]     = frame_mod[u];
+      n_valid[u]   = est_valid[u] && (run_before[u] || start_before[u]);
       n_load[u]    = 1'b0;
-      n_cleared[u] = after_drop && !d_running[u];
+      n_cleared[u] = after_drop && !run_before[u] && !start_before[u];
       n_catch[u]   = 1'b0;
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;
-      end else if (period == set_frame[u]) begin
+      end else if (start_now[u]) begin
         n_running[u] = 1'b1;
         n_block[u]   = 8'd0;
         n_mod[u]     = 4'd0;
         n_load[u]    = 1'b1;
-      end else if (d_running[u]) begin
+      end else if (start_before[u]) begin
         n_running[u] = 1'b1;
-        if (d_block[u] == 8'd149) begin
+        n_block[u]   = 8'd1;
+        n_mod[u]     = 4'd1;
+        n_load[u]    = 1'b1;
+        n_catch[u]   = 1'b1;
+      end else if (run_before[u]) begin
+        n_running[u] = 1'b1;
+        n_catch[u]   = after_drop;
+        if (frame_block[u] + step == 8'd150) begin
           n_block[u] = 8'd0;
           n_mod[u]   = 4'd0;
           n_load[u]  = 1'b1;
+          n_catch[u] = 1'b0;
+        end else if (frame_block[u] + step == 8'd151) begin
+          n_block[u] = 8'd1;
+          n_mod[u]   = 4'd1;
+          n_load[u]  = 1'b1;
         end else begin
-          n_block[u] = d_block[u] + 8'd1;
-          n_mod[u]   = (d_mod[u] == 4'd9) ? 4'd0 : d_mod[u] + 4'd1;
-          n_load[u]  = d_load[u];
-          n_catch[u] = after_drop;
+          n_block[u] = frame_block[u] + step;
+          n_mod[u]   = (frame_mod[u] + 4'(step) >= 4'd10) ? frame_mod[u] + 4'(step) - 4'd10
+                                                           : frame_mod[u] + 4'(step);
         end
       end else begin
         n_valid[u]   = 1'b0;
@@ -330,8 +324,9 @@ module eng_seq #(
     end
   end
 
-  // The pass B before a pass A is of period m-2 when the top dropped m-1
-  assign set_after_drop = !ctl_pass_b && (ctl_period - period == 12'd2);
+  // The pass B before a pass A is of period m-2 when the top dropped m-1.
+  // Periods differ by 0 (after a reset), 1 or 2, so two bits tell them apart.
+  assign set_after_drop = !ctl_pass_b && (ctl_period[1:0] - period[1:0] == 2'd2);
 
   assign stage2      = pass_b;
   assign resp_change = !pass_b;
