@@ -341,6 +341,7 @@ class Engine:
         self.frame_block = [0] * self.users
         self.frame_code = [0] * self.users
         self.est_valid = [False] * self.users
+        self.need_pilot = [False] * self.users
         self.epoch = [0] * self.users
         self.h_latest = np.zeros((self.fingers, ANTENNAS, 2), dtype=np.int64)
         self.h_source = [None] * self.fingers
@@ -391,10 +392,10 @@ class Engine:
 
     # User and frame state, before stage 1 of a block
 
-    def step_users(self, block, cfg, marks):
+    def step_users(self, block, enable, cfg, marks):
         for u in range(self.users):
             cleared = False
-            if not cfg.user_enable[u]:
+            if not enable[u]:
                 self.running[u] = False
                 cleared = True
             elif block % 4096 == cfg.frame[u]:
@@ -416,17 +417,23 @@ class Engine:
 
     def open_block(self, block):
         cfg = self.cfg_sets[block]
+        carried = 0
         if self.last_opened is not None:
             gap = (block - self.last_opened) % 4096
             if gap == 2:
-                # The frame steps through the dropped block with the new
-                # set, and the dropped set's marks still clear.
-                self.step_users(block - 1, cfg, self.cfg_sets[block - 1].marks)
+                # The dropped block keeps its own enable bits but takes the
+                # frame start and code number of the next set
+                dropped = self.cfg_sets[block - 1]
+                self.step_users(block - 1, dropped.user_enable, cfg, 0)
+                carried = dropped.marks
             elif gap != 1:
                 raise ValueError('engine %d: period %d follows period %d'
                                  % (self.index, block, self.last_opened))
         self.last_opened = block
-        self.step_users(block, cfg, cfg.marks)
+        self.step_users(block, cfg.user_enable, cfg, cfg.marks | carried)
+        for u in range(self.users):
+            carry = bool((carried >> u) & 1)
+            self.need_pilot[u] = (self.need_pilot[u] and self.running[u]) or carry
 
         state = BlockState(block, cfg, self.users)
         for u in range(self.users):
@@ -546,6 +553,13 @@ class Engine:
             for f in result.fingers:
                 self.h_latest[f] = result.h[f]
                 self.h_source[f] = (block, state.epoch[u])
+            # After marks carried from a dropped block only an estimate made
+            # at a pilot symbol makes the user warm
+            if stage == 1 and self.need_pilot[u]:
+                symbol = state.frame_block[u] % SLOT_SYMBOLS
+                if not (state.cfg.pilot_mask[u] >> symbol) & 1:
+                    continue
+                self.need_pilot[u] = False
             self.est_valid[u] = True
 
     # Respread into the ring

@@ -444,9 +444,11 @@ def r5_rate():
     return sc
 
 
-def same_user(sc, key, block, **changes):
-    """A new segment of a user that keeps everything else, its frame included."""
-    old = sc.users[key].segment_at(block)
+def same_user(sc, key, block, source=None, **changes):
+    """A new segment of a user that keeps everything else, its frame included.
+
+    The settings are those in force at block source, by default block."""
+    old = sc.users[key].segment_at(block if source is None else source)
     settings = dict(sf=old.sf, code=old.code, beta=old.beta, frame=old.frame, paths=old.paths,
                     pilot_mask=old.pilot_mask, pilot_values=old.pilot_values,
                     zshift=old.zshift, fingers=old.fingers, dpcch=old.dpcch)

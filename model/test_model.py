@@ -477,6 +477,9 @@ def test_weights_after_a_drop_come_from_the_last_pass(monkeypatch):
     order = [(m, name == 'B') for _, m, name, _ in sent.passes]
     assert covariances[(3, True)] != em.zero_covariance()
     assert solved[order.index((5, False))] == covariances[(3, True)]
+    # Pass A of period 6 respreads nothing, so pass B solves a zero covariance
+    assert covariances[(6, False)] == em.zero_covariance()
+    assert solved[order.index((6, True))] == em.zero_covariance()
 
 
 def test_frame_start_at_a_dropped_block():
@@ -553,19 +556,78 @@ def test_user_disabled_in_the_set_after_a_drop():
     assert_same_where_sent(plain, dropped)
 
 
-def test_user_idle_in_a_dropped_block_alone_keeps_its_frame():
-    # Section 4.4 steps block m with cfg(m+1), which has the user enabled
-    # again, so the user keeps running where an undropped block 4 stops it.
+def test_user_disabled_at_a_dropped_block_stays_idle():
+    # Block 4 is stepped with its own enable bit, so the user enabled again
+    # at block 5 without a frame start stays idle, as it would without a drop
     sc = drop_scenario()
-    segment = sc.users[(0, 0)].segments[0]
     sc.disable(0, 0, 4)
-    sc.user(0, 0, 5, sf=32, code=4321, beta=32, pilot_mask=0x3FF, frame=1, paths=segment.paths)
+    gc.same_user(sc, (0, 0), 5, source=3)
     plain = run_drops(sc)[0]
-    dropped = run_drops(sc, [4])[0]
+    receiver, dropped = run_drops(sc, [4])[:2]
     assert not plain.engines[0].blocks[5].active[0]
-    state = dropped.engines[0].blocks[5]
-    assert state.active[0] and not state.warm[0]
-    assert state.frame_block[0] == 4
+    assert not receiver.engines[0].blocks[5].active[0]
+    assert dropped.blocks(0) == [2]
+
+
+def pilot_scenario(mask, blocks=16):
+    sc = drop_scenario(blocks)
+    sc.users[(0, 0)].segments[0].pilot_mask = mask
+    return sc
+
+
+def test_marks_from_a_dropped_block_wait_for_a_pilot():
+    # Block b is frame block b-1, with pilots at symbols 0 to 5. The marks
+    # of block 7 reach block 8, symbol 7, so blocks 8 to 10 only form
+    # estimates and block 11, symbol 0, makes the user warm.
+    sc = pilot_scenario(0x03F)
+    gc.same_user(sc, (0, 0), 7)
+    states = []
+
+    def observer(receiver, m, pass_b, *rest):
+        sent(receiver, m, pass_b, *rest)
+        if not pass_b and 8 <= m <= 12:
+            engine = receiver.engines[0]
+            fingers = engine.blocks[m].cfg.fingers_of(0)
+            states.append((m, engine.blocks[m].warm[0], engine.est_valid[0],
+                           all(engine.h_source[f][0] == m for f in fingers)))
+
+    sent = Sent()
+    sc.schedule()
+    sc.write(40, em.ADDR_SOLVE, FLAT_SOLVE)
+    components, strobes, _, _ = sc.samples()
+    receiver = em.Receiver(sc.fingers, options=FLAT, observer=observer, dropped=[7])
+    receiver.run(components, strobes, [list(op) for op in sc.check_program()])
+    # The latest estimate is written in every stage 1, valid only from a pilot
+    assert states == [(8, False, False, True), (9, False, False, True), (10, False, False, True),
+                      (11, False, True, True), (12, True, True, True)]
+    assert sent.blocks(0) == [2, 3, 4, 5, 12, 13]
+    assert sent.blocks(5) == [2, 3, 4, 5, 8, 9, 10, 11, 12, 13]
+
+
+def test_idle_user_loses_the_wait_for_a_pilot():
+    # Symbols 0 and 4 are not pilots. The user marked at dropped block 4 is
+    # still cold when it is released at block 6, and the frame that starts
+    # at block 7 on symbol 0 makes it warm from block 8 on.
+    sc = pilot_scenario(0x3EE, blocks=12)
+    gc.same_user(sc, (0, 0), 4)
+    sc.disable(0, 0, 6)
+    gc.same_user(sc, (0, 0), 7, source=5, frame=7)
+    sent = run_drops(sc, [4])[1]
+    assert sent.blocks(0) == [2, 8, 9]
+
+
+def test_a_late_period_takes_its_own_set_of_three():
+    # Pass A of a late period starts after the strobe of block m+2
+    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
+    for block, beta in ((5, 20), (6, 30), (7, 40)):
+        engine.write(em.LOCAL_USER, (1 << 31) | (beta << 8) | 2)
+        engine.write(em.LOCAL_USER + 3, 5)
+        engine.write(em.LOCAL_COMMIT, 0)
+        engine.strobe(block)
+    engine.open_block(5)
+    assert engine.blocks[5].cfg.beta[0] == 20
+    engine.open_block(6)
+    assert engine.blocks[6].cfg.beta[0] == 30
 
 
 def test_two_drops_in_a_row_raise():
