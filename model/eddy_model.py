@@ -38,7 +38,7 @@ SOLVE_MASK       = 0x000F7FFF
 # Residual reads of period m end at half-chip 253 of block m + 1 and its
 # writes at 262, so the model runs the period once sample 262 is in.
 PERIOD_LINE      = 262
-DEADLINE_LINE    = 496
+DUE_LINE         = 256
 DROP_COUNT_MAX   = 4095
 
 # Pulse taps by half-chip offset, the opposite-phase taps at odd offsets
@@ -620,22 +620,27 @@ class Options:
         self.addback = addback
 
 
-def drop_pairs(dropped):
-    """Dropped periods as (core resets before the period, period) pairs.
+def period_pairs(periods, kind):
+    """Periods as (core resets before the period, period) pairs.
 
     A bare period number is taken to come before the first core reset."""
     pairs = set()
-    for item in dropped:
+    for item in periods:
         if isinstance(item, (int, np.integer)):
             resets, period = 0, int(item)
         else:
             resets, period = (int(v) for v in item)
         if resets < 0 or period < 0:
-            raise ValueError('dropped period %r is not a period' % (item,))
+            raise ValueError('%s period %r is not a period' % (kind, item))
         if period == 0:
-            raise ValueError('period 0 after %d core resets cannot be dropped, it never waits'
-                             % resets)
+            raise ValueError('period 0 after %d core resets cannot be %s, it never waits'
+                             % (resets, kind))
         pairs.add((resets, period))
+    return pairs
+
+
+def drop_pairs(dropped):
+    pairs = period_pairs(dropped, 'dropped')
     for resets, period in sorted(pairs):
         if (resets, period + 1) in pairs:
             raise ValueError('periods %d and %d after %d core resets are both dropped'
@@ -644,14 +649,25 @@ def drop_pairs(dropped):
 
 
 class Receiver:
-    """The eddy_pic top with four engines, run pass by pass."""
+    """The eddy_pic top with four engines, run pass by pass.
 
-    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None, dropped=()):
+    dropped lists the periods that an overload dropped, and cleared those
+    that were still waiting when a core reset came. Neither is run."""
+
+    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None, dropped=(),
+                 cleared=()):
         if not 8 <= fingers <= 14:
             raise ValueError('FINGERS must be 8 to 14')
         self.fingers = fingers
         self.dropped = drop_pairs(dropped)
-        self.deadlines_passed = set()
+        self.cleared = period_pairs(cleared, 'cleared')
+        both = self.dropped & self.cleared
+        if both:
+            raise ValueError('periods both dropped and cleared: %s' % sorted(both))
+        resets = [r for r, _ in self.cleared]
+        if len(resets) != len(set(resets)):
+            raise ValueError('a core reset can clear one waiting period only')
+        self.drops_counted = set()
         self.options = options or Options()
         self.observer = observer
         self.engines = [Engine(e, fingers, self.options) for e in range(ENGINES)]
@@ -663,11 +679,17 @@ class Receiver:
         self.origin_line = 0
         # The power-on reset is not counted
         self.core_resets = -1
+        self.last_due = None
         self.reset_core()
 
     # Resets and registers
 
     def reset_core(self):
+        for resets, period in self.cleared:
+            if resets == self.core_resets and period != self.last_due:
+                raise ValueError('period %d after %d core resets cannot be cleared by the next '
+                                 'core reset, because the last period due before it is %s'
+                                 % (period, resets, self.last_due))
         for engine in self.engines:
             engine.reset()
         self.solve_reg = SOLVE_RESET
@@ -679,6 +701,7 @@ class Receiver:
         self.cov = zero_covariance()
         self.core_resets += 1
         self.period_drops = 0
+        self.last_due = None
 
     def write(self, addr, data):
         addr &= 0xFFF
@@ -724,11 +747,15 @@ class Receiver:
         if self.block < 1:
             return
         due = (self.core_resets, self.block - 1)
-        if self.index == PERIOD_LINE and due not in self.dropped:
+        if self.index == DUE_LINE:
+            self.last_due = self.block - 1
+            # A period still waiting as the next one falls due is dropped
+            waiting = (self.core_resets, self.block - 2)
+            if waiting in self.dropped:
+                self.drops_counted.add(waiting)
+                self.period_drops = min(self.period_drops + 1, DROP_COUNT_MAX)
+        if self.index == PERIOD_LINE and due not in self.dropped and due not in self.cleared:
             self.period(self.block - 1)
-        if self.index == DEADLINE_LINE and due in self.dropped:
-            self.deadlines_passed.add(due)
-            self.period_drops = min(self.period_drops + 1, DROP_COUNT_MAX)
 
     def open(self, block):
         self.block_count = block & 0xFFF
@@ -823,11 +850,14 @@ class Receiver:
                         mismatches.append((op[0], addr, data, value))
                 elif kind in (OP_RESET_CORE, OP_RESET_BOTH):
                     self.reset_core()
-        missed = sorted(self.dropped - self.deadlines_passed)
+        missed = sorted(self.dropped - self.drops_counted)
         if missed:
-            raise ValueError('dropped periods never reached sample %d of their next block: %s'
-                             % (DEADLINE_LINE, ', '.join('%d after %d core resets' % (m, r)
-                                                         for r, m in missed)))
+            raise ValueError('dropped periods whose next period never fell due: %s'
+                             % ', '.join('%d after %d core resets' % (m, r) for r, m in missed))
+        unreset = sorted((r, m) for r, m in self.cleared if r >= self.core_resets)
+        if unreset:
+            raise ValueError('cleared periods that no core reset followed: %s'
+                             % ', '.join('%d after %d core resets' % (m, r) for r, m in unreset))
         return mismatches
 
     def attach_dump(self, directory, engine=0):

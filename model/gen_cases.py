@@ -25,6 +25,7 @@ CORE_CLOCK_LINE = 16          # core cycles per sample line
 TAIL_MARGIN = 2000            # cycles after the last period for the symbols
 PERIOD_START = 256            # period m starts with half-chip 256 of block m+1
 QUIET_MARGIN = 16             # lines kept clear at both ends of a gap between periods
+WAIT_LINES = 48               # lines from a period's due time to a reset while it waits
 OVERLOAD_SPACING = 8          # the interface's fastest sample spacing, in core cycles
 
 CASES = {}
@@ -77,44 +78,85 @@ def period_line(period):
 
 
 def period_timeline(spacing, fingers, periods, length=None):
-    """(period, due, start, end, deadline) in cycles from the first strobe.
+    """(period, due, start, end) in cycles from the first strobe.
 
     Every period is taken to run the two passes of the cycle budget. A
-    period that has not started by sample 496 of its next block is dropped
-    and gets no start or end."""
+    period still waiting when the next one falls due is dropped and gets no
+    start or end. When the running period ends in that same cycle, the newly
+    due period starts. The last period starts whenever the one before ends."""
     if length is None:
         length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
-    rows = []
+    rows = {}
     free = 0
-    for period in range(periods):
+    waiting = None
+    for period in range(periods + 1):
         due = period_line(period) * spacing
-        deadline = (period_line(period) + em.DEADLINE_LINE - PERIOD_START) * spacing
-        start = max(due, free)
-        if start > deadline:
-            rows.append((period, due, None, None, deadline))
+        if waiting is not None:
+            if free < due or period == periods:
+                rows[waiting] = (waiting, waiting_due, free, free + length)
+                free += length
+            else:
+                rows[waiting] = (waiting, waiting_due, None, None)
+            waiting = None
+        if period == periods:
+            break
+        if free <= due:
+            rows[period] = (period, due, due, due + length)
+            free = due + length
         else:
-            free = start + length
-            rows.append((period, due, start, free, deadline))
-    return rows
+            waiting, waiting_due = period, due
+    return [rows[period] for period in range(periods)]
 
 
 def dropped_periods(spacing, fingers, periods):
     return [row[0] for row in period_timeline(spacing, fingers, periods) if row[2] is None]
 
 
-def overload_quiet_line(period, fingers=em.DEFAULT_FINGERS, spacing=OVERLOAD_SPACING):
-    """Middle of the gap that a dropped period leaves, as a sample line.
+def late_periods(spacing, fingers, periods):
+    """Periods that start after the strobe of the block two above their own."""
+    return [row[0] for row in period_timeline(spacing, fingers, periods)
+            if row[2] is not None and row[2] > (row[0] + 2) * em.BLOCK_LINES * spacing]
 
-    No period waits or runs between the end of the period before it and the
-    due time of the period after it."""
-    rows = period_timeline(spacing, fingers, period + 2)
-    if rows[period][2] is not None:
-        raise ValueError('period %d is not dropped at %d cycles a sample' % (period, spacing))
-    first = -(-rows[period - 1][3] // spacing) + QUIET_MARGIN
-    last = rows[period + 1][1] // spacing - QUIET_MARGIN
-    if first > last:
-        raise ValueError('no quiet line around dropped period %d' % period)
-    return (first + last) // 2
+
+def overload_wait_line(period, fingers=em.DEFAULT_FINGERS, spacing=OVERLOAD_SPACING):
+    """A line at which a period waits and the one before it runs its pass A.
+
+    The line is WAIT_LINES after the period falls due, and the pass A of the
+    period before must still have QUIET_MARGIN lines to run after it."""
+    if period < 1:
+        raise ValueError('period %d never waits' % period)
+    rows = period_timeline(spacing, fingers, period + 1)
+    line = period_line(period) + WAIT_LINES
+    start = rows[period][2]
+    if start is not None and start <= (line + QUIET_MARGIN) * spacing:
+        raise ValueError('period %d does not wait at line %d' % (period, line))
+    before = rows[period - 1][2]
+    pass_cycles = max(despread_cycles(fingers), respread_cycles(fingers))
+    if before is None or (line + QUIET_MARGIN) * spacing > before + pass_cycles:
+        raise ValueError('period %d is not in its pass A at line %d' % (period - 1, line))
+    return line
+
+
+def drops_in(sc, spacing=OVERLOAD_SPACING):
+    """Predicted drops and periods that a core reset clears, as (core resets, period).
+
+    Only drops whose next period falls due within the samples are listed."""
+    starts = [0] + [(line // em.BLOCK_LINES + 1) * em.BLOCK_LINES for line, kind in sc.resets
+                    if kind in (em.OP_RESET_CORE, em.OP_RESET_BOTH)]
+    resets = [line for line, kind in sc.resets if kind in (em.OP_RESET_CORE, em.OP_RESET_BOTH)]
+    dropped, cleared = [], []
+    for segment, origin in enumerate(starts):
+        end = resets[segment] if segment < len(resets) else sc.lines
+        periods = (end - origin) // em.BLOCK_LINES + 1
+        rows = period_timeline(spacing, sc.fingers, periods)
+        for period, due, start, _ in rows:
+            next_due = origin + period_line(period + 1)
+            if start is None and next_due < end:
+                dropped.append((segment, period))
+            elif (segment < len(resets) and origin + period_line(period) <= end
+                  and (start is None or origin * spacing + start > end * spacing)):
+                cleared.append((segment, period))
+    return dropped, cleared
 
 
 def pass_b_line(period, fingers=em.DEFAULT_FINGERS):
@@ -456,42 +498,67 @@ def same_user(sc, key, block, source=None, **changes):
     return sc.user(key[0], key[1], block, **settings)
 
 
+def require(condition, sc, text):
+    if not condition:
+        raise ValueError('%s: %s' % (sc.name, text))
+
+
 @case
 def r5_overload():
-    """r5_rate at 8 cycles a sample, with frame starts, marks and releases where periods drop.
+    """r5_rate at 8 cycles a sample, with changes where the overload drops or delays periods.
 
-    At the cycle budget's period length every third period is dropped from
-    period 2 on. Each kind of change is therefore made at three blocks in a
-    row, so that one of them meets a dropped block m (m+1 for the releases)
-    whatever the phase. Blocks 18 to 23 carry no change, for a run that
-    returns to 16 cycles a sample. The expected words come from the replay
-    of the run's drops, so symbols.hex holds none."""
-    sc = ch.Scenario('r5_overload', blocks=24, noise_power=2.0, seed=110)
+    The frame start at block 4, the marks of block 17, the release at block
+    30, frame block 149 at block 150 and the wrap at block 163 fall on
+    blocks that the cycle budget's timeline drops and the RTL dropped too.
+    Periods 7 and 16 start after the strobe of block m+2 in both. The
+    timeline also drops block 8, which the RTL runs, and only the RTL drops
+    block 13. Nothing is written after block 31, so that a run can return to
+    16 cycles a sample. The expected words come from the replay of the run's
+    drops, so symbols.hex holds none."""
+    sc = ch.Scenario('r5_overload', blocks=168, noise_power=2.0, seed=110)
     rng = np.random.default_rng(10)
     r5_users(sc, rng)
-    numbers = codes(rng, 3)
+    numbers = codes(rng, 4)
 
-    # frame starts of new users
-    sc.user(2, 0, 6, sf=16, code=numbers[0], beta=32, paths=paths(rng, (12, 19, 160), 5.0))
-    sc.user(3, 0, 7, sf=32, code=numbers[1], beta=32, paths=paths(rng, (70, 99, 222), 5.0))
-    sc.user(3, 1, 8, sf=8, code=numbers[2], beta=32, paths=paths(rng, (44, 51, 65), 5.0))
+    # Engine 3's users, warm well before periods 7 and 16
+    sc.user(3, 1, 2, sf=8, code=numbers[2], beta=32, paths=paths(rng, (44, 51, 65), 5.0))
+    sc.user(3, 0, 3, sf=32, code=numbers[1], beta=32, paths=paths(rng, (70, 99, 222), 5.0))
 
-    # Marks at frame blocks 11 to 13, whose DPCCH symbols are pilots
-    same_user(sc, (0, 0), 12, beta=28)
-    same_user(sc, (1, 1), 13, beta=28)
-    same_user(sc, (2, 1), 14, beta=20)
+    # Frame start at dropped block 4, and a new code from block 13, whose
+    # frame wraps at dropped block 163
+    sc.user(2, 0, 4, sf=16, code=numbers[0], beta=32, paths=paths(rng, (12, 19, 160), 5.0))
+    same_user(sc, (2, 0), 13, code=numbers[3], frame=13)
 
-    # releases
-    sc.disable(0, 1, 15)
-    sc.disable(1, 0, 16)
-    sc.disable(3, 0, 17)
+    # Period 7 starts after the strobe of block 9, so it must take the set of
+    # block 7 and not this one. Block 8 is a pilot of the user.
+    same_user(sc, (3, 0), 8, zshift=6, beta=24)
+
+    # The same for period 16, but block 17 is dropped. The marks reach block
+    # 18, frame block 16, which is not a pilot, so the user stays cold until
+    # block 22. Its DPCCH bits there are -1, which an estimate made with
+    # zero weights decides as +1.
+    old = sc.users[(3, 1)].segment_at(17)
+    same_user(sc, (3, 1), 17, zshift=5, beta=40, dpcch={**old.dpcch, 16: -1, 17: -1, 18: -1})
+
+    # Released at dropped block 30 and enabled again with the old frame
+    # start, so the user stays idle
+    sc.disable(2, 1, 30)
+    same_user(sc, (2, 1), 31, source=29)
 
     sc.schedule()
-    drops = dropped_periods(OVERLOAD_SPACING, sc.fingers, sc.blocks - 1)
-    for first, offset in ((6, 0), (12, 0), (15, 1)):
-        if not any(block - offset in drops for block in range(first, first + 3)):
-            raise ValueError('r5_overload: the changes at blocks %d to %d meet no drop'
-                             % (first, first + 2))
+    sc.read(7 * em.BLOCK_LINES + 100, em.ADDR_PERIOD_DROPS)
+    sc.read(24 * em.BLOCK_LINES + 100, em.ADDR_PERIOD_DROPS)
+
+    periods = sc.blocks - 1
+    drops = dropped_periods(OVERLOAD_SPACING, sc.fingers, periods)
+    late = late_periods(OVERLOAD_SPACING, sc.fingers, periods)
+    for block in (4, 17, 30, 150, 163):
+        require(block in drops, sc, 'block %d is not dropped' % block)
+    for period in (7, 16):
+        require(period in late, sc, 'period %d does not start after the strobe of block %d'
+                % (period, period + 2))
+    frame = sc.users[(3, 1)].segment_at(17).frame
+    require(all((18 - frame) % 10 != s for s in range(6)), sc, 'block 18 is a pilot')
     sc.overload_block = 0
     # The cycle table does not hold at this spacing (specification, section 3)
     sc.period_bound = 0
@@ -500,17 +567,18 @@ def r5_overload():
 
 @case
 def overload_reset():
-    """r5_rate's users at 8 cycles a sample, a core reset in the gap after a drop, and drops again."""
-    sc = ch.Scenario('overload_reset', blocks=18, noise_power=2.0, seed=110)
+    """r5_rate's users at 8 cycles a sample, a core reset while period 8 waits, and drops again."""
+    sc = ch.Scenario('overload_reset', blocks=20, noise_power=2.0, seed=110)
     r5_users(sc, np.random.default_rng(10))
-    reset = overload_quiet_line(5)
-    if reset // em.BLOCK_LINES != 7:
-        raise ValueError('overload_reset: reset at line %d is not in block 7' % reset)
+    reset = overload_wait_line(8)
+    require(reset // em.BLOCK_LINES == 9, sc, 'reset at line %d is not in block 9' % reset)
     sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.read(reset - 70, em.ADDR_PERIOD_DROPS)
     sc.read(reset, em.ADDR_BLOCK_COUNT)
     sc.read(reset, em.ADDR_PERIOD_DROPS)
-    r5_users(sc, np.random.default_rng(10), start=8)
+    r5_users(sc, np.random.default_rng(10), start=11)
     sc.schedule()
+    sc.read(sc.lines - 10, em.ADDR_PERIOD_DROPS)
     sc.overload_block = 0
     sc.period_bound = 0
     return sc
@@ -529,7 +597,9 @@ def last_period_line(sc):
 def run_case(sc, dump=None):
     ops = [list(op) for op in sc.check_program()]
     components, strobes, truth, _ = sc.samples()
-    receiver = em.Receiver(sc.fingers)
+    # Only the reads of an overload case depend on its drops
+    dropped, cleared = drops_in(sc) if sc.overload_block is not None else ((), ())
+    receiver = em.Receiver(sc.fingers, dropped=dropped, cleared=cleared)
     for engine, directory in (dump or {}).items():
         receiver.attach_dump(directory, engine)
     mismatches = receiver.run(components, strobes, ops)
@@ -552,6 +622,10 @@ def write_case(sc, directory, dump=None, top=True):
             for line, kind, addr, data in ops]
     # A period takes at most 8,192 cycles, 512 sample lines.
     tail = max(0, last_period_line(sc) + em.BLOCK_LINES - sc.lines) * CORE_CLOCK_LINE + TAIL_MARGIN
+    if sc.overload_block is not None:
+        # Under overload the last period can wait for the one before, so
+        # both may run after the last sample
+        tail = 2 * em.BLOCK_LINES * CORE_CLOCK_LINE + TAIL_MARGIN
     if sc.ready_pattern:
         tail += sc.ready_low
     # PERIOD_MAX is held to the period of the cycle budget, two passes

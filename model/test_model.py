@@ -360,15 +360,29 @@ def test_stalls_hold_block_3():
 def test_overload_drops_a_period_only_below_the_block_rate():
     assert gc.dropped_periods(16, 8, 40) == []
     assert gc.dropped_periods(11, 8, 40) == []
-    assert gc.dropped_periods(10, 8, 13) == [12]
-    assert gc.dropped_periods(8, 8, 12) == [2, 5, 8, 11]
-    # Period 2 starts at 2 x 5,056 cycles after period 0, its deadline exactly
-    assert gc.period_timeline(8, 8, 3, length=5056)[2][2] == 16256
-    assert gc.period_timeline(8, 8, 3, length=5057)[2][2] is None
-    line = gc.overload_quiet_line(5)
-    assert gc.period_timeline(8, 8, 5)[4][3] < line * 8 < gc.period_line(6) * 8
-    with pytest.raises(ValueError):
-        gc.overload_quiet_line(4)
+    assert gc.dropped_periods(10, 8, 40) == [24]
+    assert gc.dropped_periods(8, 8, 23) == [4, 8, 12, 17, 21]
+    assert gc.late_periods(8, 8, 12) == [2, 3, 6, 7, 11]
+    # Period 0 ends in the cycle in which period 2 falls due, so period 1 is
+    # dropped and period 2 starts then
+    rows = gc.period_timeline(8, 8, 3, length=8192)
+    assert rows[1][2] is None and rows[2][2] == rows[2][1] == 14336
+    rows = gc.period_timeline(8, 8, 3, length=8191)
+    assert rows[1][2] == 14335 and rows[2][2] == 14335 + 8191
+
+
+def test_reset_line_falls_while_a_period_waits():
+    line = gc.overload_wait_line(8)
+    rows = gc.period_timeline(8, 8, 9)
+    assert rows[8][2] is None or rows[8][2] > (line + gc.QUIET_MARGIN) * 8
+    assert rows[7][2] < rows[8][1] < line * 8
+    assert (line + gc.QUIET_MARGIN) * 8 < rows[7][2] + gc.respread_cycles(8)
+    # Period 1 waits, but period 0 has left its pass A by then, and period 5
+    # waits behind dropped period 4
+    for period in (0, 1, 5):
+        with pytest.raises(ValueError):
+            gc.overload_wait_line(period)
+    assert gc.drops_in(gc.overload_reset()) == ([(0, 4), (1, 4)], [(0, 8)])
     for name in ('r5_overload', 'overload_reset'):
         sc = gc.CASES[name]()
         assert sc.overload_block == 0 and sc.period_bound == 0
@@ -415,7 +429,7 @@ def drop_scenario(blocks=10):
     return sc
 
 
-def run_drops(sc, dropped=(), options=FLAT):
+def run_drops(sc, dropped=(), options=FLAT, cleared=()):
     if not getattr(sc, 'scheduled', False):
         sc.schedule()
         sc.write(40, em.ADDR_SOLVE, FLAT_SOLVE)
@@ -423,7 +437,8 @@ def run_drops(sc, dropped=(), options=FLAT):
     ops = [list(op) for op in sc.check_program()]
     components, strobes, _, _ = sc.samples()
     sent = Sent()
-    receiver = em.Receiver(sc.fingers, options=options, observer=sent, dropped=dropped)
+    receiver = em.Receiver(sc.fingers, options=options, observer=sent, dropped=dropped,
+                           cleared=cleared)
     receiver.run(components, strobes, ops)
     return receiver, sent, ops
 
@@ -637,18 +652,18 @@ def test_two_drops_in_a_row_raise():
     assert em.Receiver(dropped=[3, 5, (1, 4), (2, 5)]).dropped == {(0, 3), (0, 5), (1, 4), (2, 5)}
 
 
-def test_drop_without_its_deadline_raises():
-    sc = drop_scenario(blocks=6)
+def test_drop_whose_next_period_never_falls_due_raises():
+    sc = drop_scenario(blocks=7)
     sc.schedule()
     ops = sc.check_program()
     components, strobes, _, _ = sc.samples()
-    # Period 4 falls due at sample 262 of block 5, but the samples end before 496
-    end = 5 * em.BLOCK_LINES + 300
+    # Period 4 is dropped as period 5 falls due, at sample 256 of block 6
+    end = 6 * em.BLOCK_LINES + em.DUE_LINE
     for dropped in ([4], [5]):
         receiver = em.Receiver(dropped=dropped)
         with pytest.raises(ValueError, match='%d after 0 core resets' % dropped[0]):
             receiver.run(components[:end], strobes[:end], [list(op) for op in ops])
-    em.Receiver(dropped=[3]).run(components[:end], strobes[:end], [list(op) for op in ops])
+    em.Receiver(dropped=[4]).run(components[:end + 1], strobes[:end + 1], [list(op) for op in ops])
 
 
 def test_core_reset_after_a_drop():
@@ -674,19 +689,44 @@ def test_core_reset_after_a_drop():
     assert [op[3] for op in ops if op[1] == em.OP_READ] == [1, 0, 1]
 
 
-def test_period_drops_counts_at_the_deadline():
+def test_core_reset_clears_a_waiting_period():
+    sc = drop_scenario(blocks=14)
+    # Period 6 fell due at sample 256 of block 7
+    reset = 7 * em.BLOCK_LINES + 300
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.write(reset + ch.RESET_GUARD, em.ADDR_SOLVE, FLAT_SOLVE)
+    sc.read(reset, em.ADDR_PERIOD_DROPS)
+    for (engine, local), user in list(sc.users.items()):
+        gc.same_user(sc, (engine, local), 9, source=1, frame=9)
+    _, plain, _ = run_drops(sc, [4])
+    _, cleared, ops = run_drops(sc, [4], cleared=[(0, 6)])
+    for user in (0, 5):
+        assert plain.blocks(user, 0) == [2, 5]
+        assert cleared.blocks(user, 0) == [2]
+        assert cleared.blocks(user, 1) == plain.blocks(user, 1) == [2, 3]
+    assert (0, 6, 'A', False) not in cleared.passes
+    assert [op[3] for op in ops if op[1] == em.OP_READ] == [0]
+    for bad in ([(0, 5)], [(0, 7)], [(1, 2)]):
+        with pytest.raises(ValueError):
+            run_drops(sc, [4], cleared=bad)
+    with pytest.raises(ValueError):
+        em.Receiver(dropped=[4], cleared=[4])
+
+
+def test_period_drops_counts_as_the_next_period_falls_due():
     receiver = em.Receiver(dropped=[2, 4, 6])
     zero = np.zeros(2 * em.ANTENNAS, dtype=np.int64)
     reads = {}
-    for line in range(8 * em.BLOCK_LINES):
+    for line in range(9 * em.BLOCK_LINES):
         receiver.sample(zero, line % em.BLOCK_LINES == 0)
         reads[line] = receiver.read(em.ADDR_PERIOD_DROPS)
         if line == 5 * em.BLOCK_LINES:
             receiver.period_drops = em.DROP_COUNT_MAX - 1
-    deadline = 3 * em.BLOCK_LINES + em.DEADLINE_LINE
-    assert reads[deadline - 1] == 0 and reads[deadline] == 1
-    assert reads[5 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
-    assert reads[7 * em.BLOCK_LINES + em.DEADLINE_LINE] == em.DROP_COUNT_MAX
+    # Period 3 falls due at sample 256 of block 4
+    due = 4 * em.BLOCK_LINES + em.DUE_LINE
+    assert reads[due - 1] == 0 and reads[due] == 1
+    assert reads[6 * em.BLOCK_LINES + em.DUE_LINE] == em.DROP_COUNT_MAX
+    assert reads[8 * em.BLOCK_LINES + em.DUE_LINE] == em.DROP_COUNT_MAX
     receiver.reset_core()
     assert receiver.read(em.ADDR_PERIOD_DROPS) == 0
 
@@ -695,25 +735,35 @@ def test_period_drops_counts_at_the_deadline():
 # Overload replay
 # =============================================================================
 
-REPLAY_DROPS = [2, 5, 8]
+REPLAY_DROPS = [4, 8]
+REPLAY_SPACING = 8
+
+
+def timing_lines(rows, dropped, reset=None):
+    """Run file lines of a timeline, up to a reset cycle if one is given."""
+    lines = []
+    for period, due, start, end in rows:
+        if reset is not None and due > reset:
+            break
+        lines.append('due %d %d' % (period, due))
+        if period in dropped:
+            lines.append('drop %d' % period)
+        elif start is not None and (reset is None or start <= reset):
+            lines.append('start %d %d' % (period, start))
+            if reset is None or end <= reset:
+                lines.append('end %d %d' % (period, end))
+    return lines
 
 
 @pytest.fixture(scope='module')
 def replay_case(tmp_path_factory):
     directory = str(tmp_path_factory.mktemp('overload'))
-    sc = drop_scenario()
+    sc = drop_scenario(blocks=11)
     sc.schedule()
     gc.write_case(sc, directory)
-    rows = gc.period_timeline(8, sc.fingers, sc.blocks - 1)
+    rows = gc.period_timeline(REPLAY_SPACING, sc.fingers, sc.blocks - 1)
     assert [row[0] for row in rows if row[2] is None] == REPLAY_DROPS
-    lines = []
-    for period, due, start, end, deadline in rows:
-        lines.append('due %d %d' % (period, due))
-        if start is None:
-            lines.append('drop %d' % period)
-        else:
-            lines += ['start %d %d' % (period, start), 'end %d %d' % (period, end)]
-        lines.append('deadline %d %d' % (period, deadline))
+    lines = timing_lines(rows, REPLAY_DROPS)
     words = rp.model_words(directory, REPLAY_DROPS)[0]
     lines += ['symbol 0x%08x' % word for _, word in words]
     return directory, lines
@@ -739,7 +789,7 @@ def changed_word(lines):
 
 
 def dropped_word(directory, lines):
-    """A word of block 4, which period 5 loses, put before its user's block 6."""
+    """A word of dropped block 4 put before its user's block 6."""
     word = next(w for _, w in rp.model_words(directory, [])[0] if w >> 25 == 4)
     user = (word >> 21) & 0xF
     sent = [int(line.split()[1], 16) if line.startswith('symbol') else None for line in lines]
@@ -753,17 +803,26 @@ def without(lines, text):
     return [line for line in lines if line != text]
 
 
+def start_moved(lines, period, cycle):
+    prefix = 'start %d ' % period
+    assert any(line.startswith(prefix) for line in lines)
+    return [prefix + str(cycle) if line.startswith(prefix) else line for line in lines]
+
+
 BAD_RUNS = {
     'changed word': (changed_word, 'model 0x'),
     'word of a dropped block': ('dropped', 'its block was dropped'),
     'missing word': (lambda lines: lines[:-1], 'words sent, the model sends'),
-    'two drops in a row': (lambda lines: lines + ['drop 6'], 'both dropped'),
+    'two drops in a row': (lambda lines: lines + ['drop 5'], 'both dropped'),
     'short word': (lambda lines: lines + ['symbol 0x123'], 'does not parse'),
     'drop in words': (lambda lines: lines + ['drop five'], 'does not parse'),
     'due without cycle': (lambda lines: lines + ['due 9'], 'does not parse'),
+    'deadline line': (lambda lines: lines + ['deadline 4 23000'], 'does not parse'),
     'extra reset': (lambda lines: lines + ['reset'], 'core resets, the run lists'),
-    'dropped period started': (lambda lines: lines + ['start 5 28000'], 'started at 28000'),
-    'waiting period kept': (lambda lines: without(lines, 'drop 5'), 'was not dropped'),
+    'dropped period started': (lambda lines: lines + ['start 4 28000'], 'started at 28000'),
+    'waiting period kept': (lambda lines: without(lines, 'drop 4'), 'was not dropped'),
+    'start as the next falls due': (lambda lines: start_moved(lines, 5, 30720),
+                                    'had not started when period 6 fell due at 30720'),
     'start before the end': (lambda lines: [line.replace('end 3 ', 'end 3 9') for line in lines],
                              'before period 3 ended'),
     'empty run': (lambda lines: [], 'words sent, the model sends'),
@@ -787,18 +846,71 @@ def test_replay_fails_with_nothing_to_compare(tmp_path):
         'no symbol word to compare, neither sent nor in the model']
 
 
-def test_replay_rejects_a_reset_inside_a_period():
-    run = rp.parse(['due 1 100', 'start 1 120', 'end 1 5500', 'reset 5000', 'reset 9000'])
-    assert rp.check_drops(run) == [
-        'core reset at 5000 while period 1 after 0 core resets waits or runs, which the '
-        'model cannot replay']
+def test_replay_takes_a_start_as_the_next_falls_due_as_a_drop():
+    timing = ['due 1 100', 'due 2 4196']
+    assert rp.check_drops(rp.parse(timing + ['start 1 4195', 'end 1 9000'])) == []
+    assert rp.check_drops(rp.parse(timing + ['drop 1', 'start 2 4196'])) == []
+    assert rp.check_drops(rp.parse(timing + ['start 1 4196', 'end 1 9000'])) == [
+        'period 1 after 0 core resets had not started when period 2 fell due at 4196, '
+        'but was not dropped']
 
 
-def test_replay_takes_a_start_at_the_deadline_as_started():
-    timing = ['due 1 100', 'deadline 1 2020']
-    assert rp.check_drops(rp.parse(timing + ['start 1 2020', 'end 1 7000'])) == []
-    assert rp.check_drops(rp.parse(timing + ['start 1 2021', 'end 1 7000'])) == [
-        'period 1 after 0 core resets had not started by its deadline at 2020, but was not dropped']
+@pytest.fixture(scope='module')
+def reset_case(tmp_path_factory):
+    """A core reset while period 7 waits and period 6 runs its pass B."""
+    directory = str(tmp_path_factory.mktemp('overload_reset'))
+    sc = drop_scenario(blocks=15)
+    reset = 8 * em.BLOCK_LINES + 464
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    for (engine, local), user in list(sc.users.items()):
+        gc.same_user(sc, (engine, local), 10, source=1, frame=10)
+    sc.schedule()
+    gc.write_case(sc, directory)
+    cycle = reset * REPLAY_SPACING
+    rows = gc.period_timeline(REPLAY_SPACING, sc.fingers, 8)
+    assert rows[6][2] + gc.respread_cycles(sc.fingers) < cycle < rows[6][3]
+    assert rows[7][1] < cycle < rows[7][2]
+    words = rp.model_words(directory, [4], cleared=[(0, 7)])[0]
+    # Each user sends the first half of block 5 before the reset
+    counts = {}
+    first = []
+    for segment, word in words:
+        if segment == 0 and word >> 25 == 5:
+            user = (word >> 21) & 0xF
+            counts[user] = counts.get(user, 0) + 1
+            if counts[user] > (256 // (64 if user else 32)) // 2:
+                continue
+        if segment == 0:
+            first.append('symbol 0x%08x' % word)
+    lines = timing_lines(rows, [4], cycle) + first + ['reset %d' % cycle]
+    lines += timing_lines(gc.period_timeline(REPLAY_SPACING, sc.fingers, 5), [])
+    lines += ['symbol 0x%08x' % word for segment, word in words if segment == 1]
+    return directory, lines
+
+
+def test_replay_takes_a_reset_while_a_period_waits(reset_case):
+    directory, lines = reset_case
+    assert 'start 6 32834' in lines and not any(line.startswith('end 6') for line in lines)
+    assert sum(line.startswith('symbol 0x0a') for line in lines) == 4 + 2
+    assert replay_failures(directory, lines, timing_required=True) == []
+
+
+RESET_RUNS = {
+    'reset without its cycle': (lambda lines: [line.split()[0] if line.startswith('reset')
+                                               else line for line in lines],
+                                'words sent, the model sends'),
+    'two periods waiting': (lambda lines: without(lines, 'start 6 32834'),
+                            'all wait at the core reset'),
+    'changed word before the reset': (changed_word, 'model 0x'),
+}
+
+
+@pytest.mark.parametrize('name', sorted(RESET_RUNS))
+def test_replay_fails_on_a_bad_reset_run(reset_case, name):
+    directory, lines = reset_case
+    change, message = RESET_RUNS[name]
+    failures = replay_failures(directory, change(lines))
+    assert any(message in failure for failure in failures), failures
 
 
 def test_replay_needs_timing_when_asked(replay_case, tmp_path):
@@ -806,7 +918,7 @@ def test_replay_needs_timing_when_asked(replay_case, tmp_path):
     plain = [line for line in lines if line.split()[0] in ('drop', 'symbol')]
     assert replay_failures(directory, plain) == []
     assert replay_failures(directory, plain, timing_required=True) == [
-        'no due, start, end or deadline line in the run']
+        'no due, start or end line in the run']
     path = tmp_path / 'run.txt'
     path.write_text('\n'.join(plain + ['symbol 0x1']) + '\n')
     assert rp.main([str(path), directory]) == 1

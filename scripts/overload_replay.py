@@ -14,7 +14,6 @@ it happened. Numbers are decimal, and blank lines are ignored.
   due M CYCLE         period M fell due
   start M CYCLE       pass A of period M started
   end M CYCLE         pass B of period M ended
-  deadline M CYCLE    sample 496 of block M+1 was accepted
 
 Period and block numbers restart at 0 after every core reset, so every line
 belongs to the part of the run after the resets listed before it. The
@@ -22,11 +21,14 @@ power-on reset is not listed. The model runs the case with the dropped
 periods, and every word sent must equal the model's, in order for each user.
 A word of block M-1 or M of a dropped period M fails on its own.
 
-The timing lines are optional. When any is present, a period must be dropped
-exactly when it has not started by its deadline (a start in the deadline's
-own cycle counts as started), no period may start before it falls due or
-before the period before it has ended, and a reset with a cycle must not
-fall while a period waits or runs. Two periods in a row are never dropped.
+The timing lines are optional. When any is present, period M must be
+dropped exactly when it has not started by the cycle in which period M+1
+falls due. A start in that cycle belongs to period M+1, which then starts in
+place of M. No period may start before it falls due or before the period
+before it has ended, and two periods in a row are never dropped. A reset
+with a cycle clears the period that waits then, which the model does not
+run either, and cuts the one that runs. The words of a cut period's pass B
+may stop early for each user, but those sent must be the model's first.
 Any line that does not parse fails the check.
 """
 
@@ -39,7 +41,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 
 import eddy_model as em  # noqa: E402
 
-TIMING = ('due', 'start', 'end', 'deadline')
+TIMING = ('due', 'start', 'end')
 NUMBER = re.compile(r'[0-9]+\Z')
 WORD = re.compile(r'0x[0-9a-fA-F]{8}\Z')
 SHOWN = 10
@@ -119,28 +121,31 @@ def check_drops(run, timing_required=False):
 
     if not run.has_timing():
         if timing_required:
-            failures.append('no due, start, end or deadline line in the run')
+            failures.append('no due, start or end line in the run')
         return failures
 
     for segment in range(run.segment + 1):
         due = run.times(segment, 'due')
         start = run.times(segment, 'start')
         end = run.times(segment, 'end')
-        deadline = run.times(segment, 'deadline')
         dropped = {period for s, period in drops if s == segment}
         label = where(segment)
 
-        for period, cycle in sorted(deadline.items()):
-            started = period in start and start[period] <= cycle
+        for period in sorted(due):
+            if period + 1 not in due:
+                continue
+            cycle = due[period + 1]
+            started = period in start and start[period] < cycle
             if started and period in dropped:
-                failures.append('period %d %s started at %d, by its deadline at %d, but was dropped'
-                                % (period, label, start[period], cycle))
+                failures.append('period %d %s started at %d, before period %d fell due at %d, '
+                                'but was dropped' % (period, label, start[period], period + 1, cycle))
             if not started and period not in dropped:
-                failures.append('period %d %s had not started by its deadline at %d, but was not dropped'
-                                % (period, label, cycle))
+                failures.append('period %d %s had not started when period %d fell due at %d, '
+                                'but was not dropped' % (period, label, period + 1, cycle))
         for period in sorted(dropped):
-            if period not in deadline:
-                failures.append('dropped period %d %s has no deadline line' % (period, label))
+            if period + 1 not in due:
+                failures.append('dropped period %d %s has no due line of period %d'
+                                % (period, label, period + 1))
             if period in start:
                 failures.append('dropped period %d %s started at %d' % (period, label, start[period]))
 
@@ -158,13 +163,30 @@ def check_drops(run, timing_required=False):
         for period in sorted(set(end) - set(start)):
             failures.append('period %d %s ended without a start line' % (period, label))
 
-        if segment < len(run.resets) and run.resets[segment] is not None:
-            cycle = run.resets[segment]
-            for period, fell_due in sorted(due.items()):
-                if fell_due <= cycle and period not in dropped and end.get(period, cycle + 1) > cycle:
-                    failures.append('core reset at %d while period %d %s waits or runs, which the '
-                                    'model cannot replay' % (cycle, period, label))
+        cleared, cut = at_reset(run, segment)
+        if len(cleared) > 1:
+            failures.append('periods %s %s all wait at the core reset, but only one can'
+                            % (' '.join(map(str, cleared)), label))
+        if len(cut) > 1:
+            failures.append('periods %s %s all run at the core reset, but only one can'
+                            % (' '.join(map(str, cut)), label))
     return failures
+
+
+def at_reset(run, segment):
+    """Periods that wait and periods that run when the core reset ending a segment comes."""
+    if segment >= len(run.resets) or run.resets[segment] is None:
+        return [], []
+    cycle = run.resets[segment]
+    due = run.times(segment, 'due')
+    start = run.times(segment, 'start')
+    end = run.times(segment, 'end')
+    dropped = {period for s, period in run.drops if s == segment}
+    cleared = [period for period, fell_due in sorted(due.items())
+               if fell_due <= cycle and period not in start and period not in dropped]
+    cut = [period for period, began in sorted(start.items())
+           if began <= cycle and end.get(period, cycle + 1) > cycle]
+    return cleared, cut
 
 
 # =============================================================================
@@ -199,11 +221,11 @@ class Tagger:
             self.words.append((receiver.core_resets, word))
 
 
-def model_words(case, drops, fingers=em.DEFAULT_FINGERS):
+def model_words(case, drops, fingers=em.DEFAULT_FINGERS, cleared=()):
     """Words of the case with the drops, and the read mismatches."""
     _, lines, strobes, ops, _ = em.load_case(case)
     tagger = Tagger()
-    receiver = em.Receiver(fingers, observer=tagger, dropped=drops)
+    receiver = em.Receiver(fingers, observer=tagger, dropped=drops, cleared=cleared)
     mismatches = receiver.run(lines, strobes, ops)
     resets = sum(op[1] in (em.OP_RESET_CORE, em.OP_RESET_BOTH) for op in ops)
     return tagger.words, mismatches, resets
@@ -216,7 +238,8 @@ def by_user(words):
     return table
 
 
-def compare(sent, expected, drops):
+def compare(sent, expected, drops, cut=()):
+    """cut lists (segment, block) pairs whose words may stop early."""
     failures = []
     lost = {}
     for segment, period in drops:
@@ -236,7 +259,8 @@ def compare(sent, expected, drops):
                             % (user, where(segment), n, a[n][1], b[n][1], b[n][0]))
         if len(differ) > SHOWN:
             failures.append('user %d %s: %d more words differ' % (user, where(segment), len(differ) - SHOWN))
-        if len(a) != len(b):
+        short = len(a) < len(b) and all((segment, block) in cut for block, _ in b[len(a):])
+        if len(a) != len(b) and not short:
             failures.append('user %d %s: %d words sent, the model sends %d'
                             % (user, where(segment), len(a), len(b)))
     return failures
@@ -253,8 +277,13 @@ def check(run, case, fingers=em.DEFAULT_FINGERS, timing_required=False, report=p
     if not run.has_timing() and not timing_required:
         report('no timing lines: the drop rule is checked for drops in a row only')
 
+    cleared, cut = [], set()
+    for segment in range(len(run.resets)):
+        waiting, running = at_reset(run, segment)
+        cleared += [(segment, period) for period in waiting]
+        cut.update((segment, period - 1) for period in running)
     try:
-        expected, mismatches, resets = model_words(case, run.drops, fingers)
+        expected, mismatches, resets = model_words(case, run.drops, fingers, cleared)
     except (OSError, ValueError) as error:
         return failures + ['model not run on %s: %s' % (case, error)]
     if resets != len(run.resets):
@@ -263,7 +292,7 @@ def check(run, case, fingers=em.DEFAULT_FINGERS, timing_required=False, report=p
         failures.append('read at line %d address 0x%03x: file 0x%08x model 0x%08x' % (line, addr, want, got))
     if not run.symbols and not expected:
         failures.append('no symbol word to compare, neither sent nor in the model')
-    failures += compare(run.symbols, expected, run.drops)
+    failures += compare(run.symbols, expected, run.drops, cut)
 
     for segment in range(run.segment + 1):
         periods = sorted(period for s, period in run.drops if s == segment)
@@ -276,7 +305,7 @@ def check(run, case, fingers=em.DEFAULT_FINGERS, timing_required=False, report=p
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument('run', help='run file of drop, symbol, reset and timing lines')
+    parser.add_argument('run', help='run file of drop, symbol, reset, due, start and end lines')
     parser.add_argument('case', help='case folder with samples.hex, regs.hex and params.hex')
     parser.add_argument('--fingers', type=int, default=em.DEFAULT_FINGERS)
     parser.add_argument('--timing', action='store_true',
