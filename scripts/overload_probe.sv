@@ -24,22 +24,23 @@ module overload_probe (
   longint cycle;
   bit     was_out;
   bit     started;
+  bit     own_due;
   int     position;
   int     block;
 
-  // A waiting period m is dropped as period m+1 falls due, with sample 256 of
-  // block m+2. The probe counts the samples itself, so that this deadline
-  // does not come from the count that the drop logic reads.
+  // The drop rule is checked against the due times, so the probe counts the
+  // samples itself and holds the due pulse of top_seq to sample 256
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (was_out) $display("OVERLOAD reset");
+      if (was_out) $display("OVERLOAD reset %0d", cycle);
       was_out  = 1'b0;
       started  = 1'b0;
       position = 0;
       block    = 0;
     end else begin
       was_out = 1'b1;
+      own_due = 1'b0;
 
       if (smp_valid && (started || smp_block)) begin
         if (!started) begin
@@ -51,8 +52,11 @@ module overload_probe (
         end else begin
           position++;
         end
-        if (block >= 2 && position == 256) $display("OVERLOAD deadline %0d %0d", block - 2, cycle);
+        own_due = (block >= 1 && position == 256);
       end
+      if (period_due !== own_due || (own_due && due_period != 12'(block - 1)))
+        $error("period %0d due at cycle %0d, but the probe counts sample %0d of block %0d", due_period,
+               cycle, position, block);
 
       if (period_due) $display("OVERLOAD due %0d %0d", due_period, cycle);
       if (start_a)    $display("OVERLOAD start %0d %0d", start_period, cycle);
