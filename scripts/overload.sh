@@ -42,12 +42,12 @@ fail() { echo "FAIL overload: $*"; exit 1; }
 # Cases
 # -----------------------------------------------------------------------------
 
-# The return case keeps 8 cycles a sample up to the start of block 18 of
-# r5_overload, whose blocks from 18 on carry no register change, and 16
-# cycles from there on. The reset case's core reset falls in the period
-# after a drop, which despreads no stage 2 and sends nothing, so that the
-# untimed model agrees with the period that the reset cuts.
-return_line=9216
+# r5_overload's reads of PERIOD_DROPS hold the drops at 8 cycles a sample
+# alone, so r5_rate, which reads none, takes the other spacings.
+#
+# The return case keeps 8 cycles a sample up to the start of block 32 of
+# r5_overload, after its last register write, and 16 cycles from there on
+return_line=16384
 
 runs=()
 for name in "${cases[@]}"; do
@@ -55,9 +55,7 @@ for name in "${cases[@]}"; do
     rate)
       runs+=("rate:+test=r5_overload +spacing=8 +overload")
       if [ $bad -eq 0 ]; then
-        runs+=("rate:+test=r5_overload +spacing=9 +overload"
-               "rate:+test=r5_overload +spacing=10 +overload"
-               "rate:+test=r5_rate +spacing=8 +overload")
+        for spacing in 8 9 10; do runs+=("rate:+test=r5_rate +spacing=$spacing +overload"); done
       fi ;;
     return) runs+=("return:+test=r5_overload +spacing=8 +spacing_until=$return_line +overload") ;;
     reset)  runs+=("reset:+test=overload_reset +spacing=8 +overload") ;;
@@ -144,7 +142,7 @@ check() {
   # Drops since the last core reset, which clears the count
   drops=$(awk '$1 == "reset" { n = 0 } $1 == "drop" { n++ } END { print n + 0 }' "$probe")
   [ "$drops" -le 4095 ] || drops=4095
-  resets=$(grep -c '^reset$' "$probe")
+  resets=$(grep -c '^reset' "$probe")
   (( (0x$status & 0xC) == 0x4 )) || problems+=("STATUS 0x$status, expected overrun set and fifo_overflow clear")
   [ "$counted" -eq "$drops" ] \
     || problems+=("PERIOD_DROPS $counted, but the probe counts $drops since the last core reset")
@@ -171,16 +169,20 @@ check() {
         problems+=("the last period did not start when it fell due, so the return did not end the overload")
       fi ;;
     reset)
-      local cut
-      cut=$(awk '$1 == "reset" { exit } $1 == "drop" { dropped[$2] = 1 } $1 == "start" { last = $2 }
-                 $1 == "end" && $2 == last { last = "" } END { print (last != "" && dropped[last - 1]) ? last : "" }' "$probe")
+      # The reset must come while a period waits, with drops before and after it
+      local waiting
+      waiting=$(awk '$1 == "due" { due[$2] = $3 } $1 == "start" { ran[$2] = 1 } $1 == "drop" { ran[$2] = 1 }
+                     $1 == "reset" { for (p in due) if (due[p] <= $2 && !ran[p]) print p; exit }' "$probe")
       if [ "$resets" -ne 1 ]; then
         problems+=("$resets core resets in the run, expected 1")
-      elif [ -z "$cut" ]; then
-        problems+=("the core reset did not fall in the period after a drop")
-      elif ! awk '$1 == "reset" { after = 1 } $1 == "drop" && after { found = 1 } END { exit !found }' "$probe"; then
-        problems+=("no period dropped after the core reset")
-      fi ;;
+      elif [ -z "$waiting" ]; then
+        problems+=("no period waited at the core reset")
+      fi
+      awk '$1 == "reset" { exit } $1 == "drop" { found = 1 } END { exit !found }' "$probe" \
+        || problems+=("no period dropped before the core reset")
+      awk '$1 == "reset" { after = 1 } $1 == "drop" && after { found = 1 } END { exit !found }' "$probe" \
+        || problems+=("no period dropped after the core reset")
+      ;;
   esac
 
   if [ ${#problems[@]} -gt 0 ]; then
