@@ -55,8 +55,8 @@ module overload_probe (
         own_due = (block >= 1 && position == 256);
       end
       if (period_due !== own_due || (own_due && due_period != 12'(block - 1)))
-        $error("period %0d due at cycle %0d, but the probe counts sample %0d of block %0d", due_period,
-               cycle, position, block);
+        $error("period_due %0b for period %0d at cycle %0d, where the probe counts sample %0d of block %0d",
+               period_due, due_period, cycle, position, block);
 
       if (period_due) $display("OVERLOAD due %0d %0d", due_period, cycle);
       if (start_a)    $display("OVERLOAD start %0d %0d", start_period, cycle);
