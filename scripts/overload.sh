@@ -126,13 +126,15 @@ check() {
   case_dir=tests/cases/$test
   replay_log=${probe%.txt}.replay.log
 
-  if ! grep -q '^BENCH PASS' "$log"; then
-    echo "$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' "$log" || echo 'no verdict')"
-    return 1
-  fi
+  # A bench that failed but reached its end is checked on, so that every
+  # failure shows
+  grep -q '^BENCH PASS' "$log" || problems+=("$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' "$log" || echo 'no verdict')")
   status=$(sed -n 's/^STATUS 0x\([0-9a-f]*\)$/\1/p' "$log")
   counted=$(sed -n 's/^PERIOD_DROPS \([0-9]*\)$/\1/p' "$log")
-  [ -n "$status" ] && [ -n "$counted" ] || { echo "no STATUS or PERIOD_DROPS read"; return 1; }
+  if [ -z "$status" ] || [ -z "$counted" ]; then
+    echo "${problems[0]:-no STATUS or PERIOD_DROPS read}"
+    return 1
+  fi
   [ -s "$probe" ] || { echo "the probe printed nothing"; return 1; }
 
   if ! python3 "$replay" --timing "$probe" "$case_dir" > "$replay_log" 2>&1; then
