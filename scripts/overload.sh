@@ -287,8 +287,8 @@ fi
 # -----------------------------------------------------------------------------
 
 # The netlists run the same plusargs from a random start, and their symbol
-# words, STATUS and PERIOD_DROPS must equal those of the RTL runs, which the
-# model checked
+# words, STATUS, PERIOD_DROPS and verdict must equal those of the RTL runs,
+# which the model checked
 if [ $netlist -eq 1 ]; then
   start=$SECONDS
   scripts/netlist_bench.sh --build-only --jobs "$jobs" --out "$out/netlist" > "$out/netlist_build.log" 2>&1 \
@@ -305,13 +305,14 @@ if [ $netlist -eq 1 ]; then
     plusargs=${run#*:}
     rtl_log=$(log_of "$out/rtl" "$plusargs")
     net_log=$(log_of "$out/netlist" "$plusargs")
-    ports() { grep '^SYMBOL \|^STATUS \|^PERIOD_DROPS ' "$1"; }
-    if ! grep -q '^BENCH PASS' "$net_log"; then
-      echo "netlist ${plusargs#+test=}: $(grep -m1 'BENCH FAIL\|%Error' "$net_log" || echo 'no verdict')"; status=1
+    ports() { grep '^SYMBOL \|^STATUS \|^PERIOD_DROPS \|^BENCH ' "$1"; }
+    if ! grep -q '^BENCH ' "$net_log"; then
+      echo "netlist ${plusargs#+test=}: $(grep -m1 '%Error\|%Fatal' "$net_log" || echo 'no verdict')"; status=1
     elif ! diff <(ports "$rtl_log") <(ports "$net_log") > "${net_log%.log}.diff"; then
       echo "netlist ${plusargs#+test=}: differs from the RTL, first $(grep -m1 '^[<>]' "${net_log%.log}.diff")"; status=1
     else
-      echo "netlist ${plusargs#+test=}: $(grep -c '^SYMBOL ' "$net_log") symbol words, STATUS and PERIOD_DROPS as the RTL"
+      echo "netlist ${plusargs#+test=}: $(grep -c '^SYMBOL ' "$net_log") symbol words, STATUS, PERIOD_DROPS" \
+        "and verdict as the RTL"
     fi
   done
 fi
