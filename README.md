@@ -102,7 +102,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, holds the committed cases to a fresh generation,
 and runs the four-state reset check. It runs the checks inside the design
 on the RTL: the top's and the engine's gate checkers, the strobe, state and
-pass-end probes, the register crossing probe and the overload run. Each is
+pass-end probes, the register crossing probe and the three overload cases. Each is
 a step of its own, and so is its deliberate miss, which must fail. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
@@ -141,6 +141,6 @@ failed steps. Other commands:
 | `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model (`--bad` on a set gate that needs the busy flag, which must fail) |
 | `scripts/crossing_probe.sh` | register writes at the crossing's fastest phase against a commit's copy, with a scan of every `cfg_clk` phase, checked through the symbols and read-backs of `tests/cases/crossing` (`--netlist` on the routed netlists; `--bad` on a copy stretched to about 32 cycles, which must fail) |
 | `scripts/mutant_check.sh PATCH RUN...` | bench runs on a copy of the RTL with a hand-made mutant from `tests/cases/mutants/`, which must fail (`--survives`: must pass) |
-| `scripts/overload.sh` | `r5_overload` at 8 cycles a sample, blocks before the first replaced period bit-exact and `STATUS.overrun` set (`--bad` must fail; `--account` replays every symbol of `r5_rate` through the model, run 045) |
+| `scripts/overload.sh [rate\|return\|reset]` | overload runs with the overload probe, every symbol word held to the model with the drops seen, and `STATUS` and `PERIOD_DROPS` checked: `r5_overload` at 8 cycles a sample and `r5_rate` at 8 to 10 (`rate`), a return to 16 cycles after block 31 (`return`) and a core reset while a period waits (`reset`); `--rtl DIR` on another RTL folder, `--netlist` compares the routed netlists' ports with the RTL runs, `--bad` must fail on altered inputs |
 | `tb/run_bench.sh --plusargs ARGS` | a bench run that `design.json` does not list, such as `+test=r5_rate +spacing=8` |
 | `scripts/mutant_ports.sh PATCH` | every bench run on the RTL and on a copy with a hand-made mutant from `tests/cases/mutants/`, comparing the outputs of the top and the engines in every cycle |
