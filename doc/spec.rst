@@ -211,9 +211,9 @@ rules decide which blocks are processed.
    then waits in its place, or starts at once if nothing runs.
 2. A dropped period m costs two blocks. Block m gets neither stage, and
    block m-1, whose stage 1 ran in period m-1, gets no stage 2. Neither sends
-   a symbol word. All other blocks are sent as without an overload, for
-   each user whole or not at all, as the symbol queue allows (interface,
-   section 1.2).
+   a symbol word. All other blocks are sent, for each user whole or not at
+   all, as the symbol queue allows (interface, section 1.2), with the values
+   that rules 4 and 5 give.
 3. Period m+1 processes block m+1 with the frame position, code states and
    configuration of block m+1 (section 4.4). Its pass A respreads nothing,
    because stage 2 of block m-1 never ran, and its pass B despreads nothing,
@@ -233,11 +233,14 @@ rules decide which blocks are processed.
    m+1, period m-1 would have to run from before period m falls due (or it
    is dropped itself) until period m+2 falls due. That is 1,024 samples, or
    8,192 cycles at the least spacing, longer than any period (section 3).
-7. A core reset clears a waiting period, the valid bits and the count. The
-   first strobe after it opens block 0, as after every core reset.
+7. A core reset clears a waiting period, the valid bits and the count, and
+   abandons the running period. Symbol words of its block that left before
+   the reset stay sent and the rest never leave, as at every core reset.
+   The first strobe after it opens block 0.
 
-At F = 8 one period in five is dropped at the least spacing, so three blocks
-in five are sent, and none is dropped from about 11 cycles a sample on. A
+At F = 8 about one period in 4.4 is dropped at the least spacing, so a
+little over half of the blocks are sent, and none is dropped from about 11
+cycles a sample on (run 048). A
 larger F would drop every second period at the least spacing and send no
 block, so the F = 13 of section 3 meets the block rate at the real rate
 only.
@@ -296,7 +299,7 @@ The table holds with samples at the real rate, one every 16 cycles.
 Sample writes take the top's bank slots ahead of the drain's residual
 reads, so samples that arrive faster lengthen the drain tail. At the
 8-cycle spacing that the interface allows, a period at F = 8 took up to
-5,390 cycles in run 042.
+5,390 cycles in run 042 and 5,396 in run 048.
 
 The design meets the block rate up to F = 13, with 38 cycles to spare at
 that size. At F = 14 the period would run 540 cycles over, so that size is
@@ -433,7 +436,8 @@ so a commit whose block was dropped still clears the estimates that it
 marks. Because the controller cannot choose block m+1 to be a pilot, a user
 marked in this way becomes warm only from an estimate made in a stage 1
 whose DPCCH symbol is a pilot (section 4.7), and stays active but not warm
-until then.
+until then. The estimates made meanwhile are still written as the latest.
+The wait also ends at a block after block m+1 in which the user is idle.
 
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
