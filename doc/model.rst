@@ -90,11 +90,12 @@ broadcast terms 4 to 15                real and imaginary part of each upper
 shadow register read                   the defined fields, other bits 0
 estimate becomes valid                 at the end of a pass in which a stage
                                        of the user ran
-block m of a dropped period m          stepped with every field of cfg(m+1),
-                                       as section 4.4 states, also where
-                                       cfg(m) differs in ``enable``, frame
-                                       block or code number and rule 3 of
-                                       section 2.4 would keep cfg(m)
+stage 1 of a user that waits for a     written as the latest estimate of its
+pilot (section 4.4)                    fingers, but the estimate stays invalid
+end of the wait for a pilot            an estimate at a pilot symbol, or a
+                                       block after m+1 in which the user is
+                                       idle. A user idle in block m+1 itself
+                                       still waits if it runs in block m+2.
 =====================================  ========================================
 
 2.4 Dropped periods
@@ -103,7 +104,9 @@ block m of a dropped period m          stepped with every field of cfg(m+1),
 The model has no cycle timing, so it cannot tell which periods an overload
 drops (specification, section 2.4). The dropped periods are given to
 ``Receiver`` as ``dropped``, and the model then applies the rules of the
-specification to them. Period numbers restart at 0 with the block count
+specification to them. The periods that a core reset clears while they wait
+are given as ``cleared`` in the same form. The model runs neither, and only
+a dropped period is counted. Period numbers restart at 0 with the block count
 after every core reset, so a dropped period is named by a pair
 ``(resets, period)``, where ``resets`` is the number of core resets before
 it. A bare period number stands for ``(0, period)``. Every
@@ -120,29 +123,39 @@ Point                               Model
 period m                            not run, block m never becomes valid
 respread of pass A of period k      valid only when blocks k-2 and k-1 are
                                     both valid
-user state at period m+1            the update of section 4.4 for block m,
-                                    then for block m+1, both with cfg(m+1),
-                                    and the marks of cfg(m) with block m's
+user state at period m+1            the update of section 4.4 for block m
+                                    with ``enable`` of cfg(m) and the frame
+                                    start and code number of cfg(m+1), then
+                                    for block m+1 with cfg(m+1)
+marks of cfg(m)                     taken with those of block m+1, and every
+                                    user so marked waits for a pilot
 weights of pass A of period m+1     from the covariance of pass B of period
                                     m-1, the last pass that ran
-``PERIOD_DROPS``                    counts period m once sample 496 of block
-                                    m+1 is in, cleared by a core reset, held
-                                    at 4,095
+weights of pass B of period m+2     from a covariance of 0, because pass A
+                                    of period m+2 respreads nothing
+configuration of a late period      cfg(m) of its own block, which the model
+                                    keeps for the last five strobes
+``PERIOD_DROPS``                    counts period m once sample 256 of block
+                                    m+2 is in, as period m+1 falls due,
+                                    cleared by a core reset, held at 4,095
 ==================================  ===========================================
 
 The engine finds the drop itself, as the RTL does from ``ctl_period``. A
 pass A whose period is two above the previous one steps the frame state
 through the block between. ``Receiver`` raises ``ValueError`` for period 0,
-which never waits, and for two periods in a row. ``run`` raises it at the
-end for a dropped period whose sample 496 of block m+1 never came, which
-includes one that a core reset cleared while it waited.
+which never waits, for two dropped periods in a row and for two cleared
+periods before one core reset. ``run`` raises it for a dropped period whose
+next period never fell due, and for a cleared period that was not the last
+to fall due before the next core reset.
 
 ``scripts/overload_replay.py`` holds an overload run to the model. It reads
 a run file of the drops, the symbol words sent and the core resets, runs the
 case folder with those drops and compares every word in order for each
 user. A word of block m-1 or m of a dropped period m fails on its own. When
-the file also lists when each period fell due, started and ended and when
-its deadline passed, the drop rule itself is checked. The file format is
+the file also lists when each period fell due, started and ended, the drop
+rule itself is checked. A core reset with a cycle then clears the period
+that waits, which the model is given as cleared, and cuts the one that
+runs, whose pass-B words may stop early for each user. The file format is
 given in the command's help.
 
 3 Channel
@@ -186,8 +199,11 @@ the middle of the gap between the end of one period and the start of the
 next. The generator takes the period's length from the cycle budget of the
 specification (section 3) and keeps 16 lines clear at both ends of the gap,
 which puts the reset at half-chip 175 of a block at F = 8. A size that leaves
-no such gap is rejected. The users are programmed again before the next
-strobe, which opens block 0.
+no such gap is rejected. ``overload_reset`` is the exception. Its reset
+comes 48 lines after period 8 falls due, while period 8 waits and period 7
+has at least 16 lines of its pass A to run. The users are programmed again
+before a later strobe, because the first strobe after the reset opens
+block 0.
 
 4.2 Case list
 -------------
@@ -198,10 +214,18 @@ and the scenario rejects any other. Cycles are counted from the first sample
 to the end of the tail given in ``params.hex``, at 8 cycles a sample for
 ``r5_overload`` and ``overload_reset``. Their expected words depend on the
 drops of the run, so their ``symbols.hex`` holds none, and the words are
-checked by the replay (section 2.4). The generator predicts the drops from
-the cycle budget. Every third period from period 2 on is then dropped, which
-holds for any period length from 5,057 to 6,016 cycles at 8 cycles a
-sample.
+checked by the replay (section 2.4). Their tail of 18,384 cycles lets the
+last period wait for the one before it and both run.
+
+The generator predicts the drops with the rule of section 2.4 of the
+specification and the cycle budget's period of 5,338 cycles. At 8 cycles a
+sample this drops periods 4, 8, 12, 17, 21, 25, 30 and so on, about one in
+4.4. In a Verilator run of ``r5_overload`` at 8 cycles a sample, the RTL's
+periods from period 2 on took 5,269 to 5,396 cycles, and it dropped periods
+4, 9, 13, 17, 21, 26, 30 and so on, 38 in all as the prediction does. The
+drops and late periods that the case's changes rely on are those that both
+give, and the generator checks the prediction for each. The
+``PERIOD_DROPS`` reads of both cases hold at 8 cycles a sample only.
 
 ====================  ======  =======  =======  ===========================================
 Case                  Blocks  Symbols  Cycles   Content
@@ -209,7 +233,7 @@ Case                  Blocks  Symbols  Cycles   Content
 ``workload``          10      942      88,016   8 users, two per engine with one at SF 8,
                                                 SF 8 to 256, four paths each, delays 0 to
                                                 255
-``config``            14      492      120,784  SF change within a frame, new code with a
+``config``            14      440      120,784  SF change within a frame, new code with a
                                                 frame start, finger moved between users,
                                                 SF change committed early in block 10 for
                                                 block 11, user release, ``SOLVE`` write
@@ -226,19 +250,24 @@ Case                  Blocks  Symbols  Cycles   Content
                                                 reset, each for 4 cycles
 ``r1_parity``         6       40       55,248   two users of opposite delay parity
 ``r3_single``         6       16       55,248   one user without noise
-``r4_delays``         6       98       55,248   fingers 0 and 7 at delays 0 and 255
-``r5_slot``           12      80       104,400  a whole slot, TFCI and TPC bits of both
+``r4_delays``         6       114      55,248   fingers 0 and 7 at delays 0 and 255
+``r5_slot``           12      112      104,400  a whole slot, TFCI and TPC bits of both
                                                 signs
 ``r5_rate``           12      400      104,400  the slot case with engine 1's eight
                                                 fingers in use, for sample spacings
                                                 below 16 cycles
-``r5_overload``       24      0        104,400  r5_rate's users at 8 cycles a sample,
-                                                frame starts at blocks 6 to 8, marks at
-                                                12 to 14, releases at 15 to 17, no
-                                                change from block 18 on
-``overload_reset``    18      0        79,824   r5_rate's users at 8 cycles a sample,
-                                                core reset at line 3,739 after dropped
-                                                period 5, users programmed again
+``r5_overload``       168     0        706,512  r5_rate's users at 8 cycles a sample, a
+                                                frame start at dropped block 4, changes
+                                                taken while late periods 7 and 16 wait,
+                                                marks of dropped block 17 before three
+                                                blocks without a pilot, a release at
+                                                dropped block 30 and an enable at block
+                                                31, frame block 149 at dropped block 150
+                                                and a wrap at dropped block 163, no
+                                                write after block 31
+``overload_reset``    20      0        100,304  r5_rate's users at 8 cycles a sample,
+                                                core reset at line 4,912 while period 8
+                                                waits, users programmed again
 ``eng_smoke``         6       66       55,248   the two users of engine 0 at SF 8 and 256
 ====================  ======  =======  =======  ===========================================
 
@@ -292,13 +321,13 @@ one core of the project's machine.
 ==================================================  ==================================  ======
 Command                                             Action                              Time
 ==================================================  ==================================  ======
-``python3 model/gen_cases.py [NAME ...]``           write all cases or the named ones   2 s
+``python3 model/gen_cases.py [NAME ...]``           write all cases or the named ones   6 s
 ``python3 model/eddy_model.py CASE``                run a case folder and compare its   1 s
                                                     ``symbols.hex`` and reads
 ``python3 model/eddy_model.py CASE --dump D``       also write engine vectors           1 s
 ``python3 model/review.py``                         review demonstrations, exit 1 on a  3 s
                                                     failed bound
-``python3 scripts/overload_replay.py RUN CASE``     hold an overload run's words to     1 s
+``python3 scripts/overload_replay.py RUN CASE``     hold an overload run's words to     5 s
                                                     the model with the run's drops
 ``python3 -m pytest model/test_model.py``           unit tests (needs pytest)           4 s
 ==================================================  ==================================  ======
@@ -345,8 +374,9 @@ The model leaves out everything that depends on cycle timing. It does not
 compute ``STATUS``, ``PERIOD_MAX``, ``PERIOD_LAST``, ``LATENCY_b`` or the
 engines' ``commit_pending`` and ``symbol_drop``, and it never drops symbols,
 so a case must keep ``sym_ready`` within the limit of the interface
-document. Dropped periods are an input (section 2.4). It assumes that
-``SOLVE`` is written only away from pass starts, that no reset falls while a
-period waits or runs and that no shadow register is written between a
-``COMMIT`` and the strobe that takes it. A controller reset has no effect on the model. Scan and the test modes
+document. Dropped and cleared periods are inputs (section 2.4). It assumes that
+``SOLVE`` is written only away from pass starts, that no shadow register is
+written between a ``COMMIT`` and the strobe that takes it, and that a period
+that a core reset cuts while it runs sends none but the first words of its
+pass B. A controller reset has no effect on the model. Scan and the test modes
 are not modelled.
