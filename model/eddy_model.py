@@ -38,6 +38,8 @@ SOLVE_MASK       = 0x000F7FFF
 # Residual reads of period m end at half-chip 253 of block m + 1 and its
 # writes at 262, so the model runs the period once sample 262 is in.
 PERIOD_LINE      = 262
+DUE_LINE         = 256
+DROP_COUNT_MAX   = 4095
 
 # Pulse taps by half-chip offset, the opposite-phase taps at odd offsets
 PULSE_TAPS = {0: 256, 1: 161, -1: 161, 3: -49, -3: -49,
@@ -45,12 +47,13 @@ PULSE_TAPS = {0: 256, 1: 161, -1: 161, 3: -49, -3: -49,
 EVEN_TAPS  = {0: 256}
 
 # Top register addresses
-ADDR_ID          = 0x000
-ADDR_SOLVE       = 0x001
-ADDR_BLOCK_COUNT = 0x002
-ADDR_STATUS      = 0x003
-ADDR_PERIOD_MAX  = 0x004
-ADDR_PERIOD_LAST = 0x005
+ADDR_ID           = 0x000
+ADDR_SOLVE        = 0x001
+ADDR_BLOCK_COUNT  = 0x002
+ADDR_STATUS       = 0x003
+ADDR_PERIOD_MAX   = 0x004
+ADDR_PERIOD_LAST  = 0x005
+ADDR_PERIOD_DROPS = 0x006
 
 # Engine local addresses
 LOCAL_FINGER     = 0x00
@@ -338,10 +341,12 @@ class Engine:
         self.frame_block = [0] * self.users
         self.frame_code = [0] * self.users
         self.est_valid = [False] * self.users
+        self.need_pilot = [False] * self.users
         self.epoch = [0] * self.users
         self.h_latest = np.zeros((self.fingers, ANTENNAS, 2), dtype=np.int64)
         self.h_source = [None] * self.fingers
         self.blocks = {}
+        self.last_opened = None
 
     # Register port
 
@@ -387,12 +392,10 @@ class Engine:
 
     # User and frame state, before stage 1 of a block
 
-    def open_block(self, block):
-        cfg = self.cfg_sets[block]
-        state = BlockState(block, cfg, self.users)
+    def step_users(self, block, enable, cfg, marks):
         for u in range(self.users):
             cleared = False
-            if not cfg.user_enable[u]:
+            if not enable[u]:
                 self.running[u] = False
                 cleared = True
             elif block % 4096 == cfg.frame[u]:
@@ -406,11 +409,34 @@ class Engine:
                     self.frame_code[u] = cfg.code[u]
             else:
                 cleared = True
-            if (cfg.marks >> u) & 1:
+            if (marks >> u) & 1:
                 cleared = True
             if cleared:
                 self.est_valid[u] = False
                 self.epoch[u] += 1
+
+    def open_block(self, block):
+        cfg = self.cfg_sets[block]
+        carried = 0
+        if self.last_opened is not None:
+            gap = (block - self.last_opened) % 4096
+            if gap == 2:
+                # The dropped block keeps its own enable bits but takes the
+                # frame start and code number of the next set
+                dropped = self.cfg_sets[block - 1]
+                self.step_users(block - 1, dropped.user_enable, cfg, 0)
+                carried = dropped.marks
+            elif gap != 1:
+                raise ValueError('engine %d: period %d follows period %d'
+                                 % (self.index, block, self.last_opened))
+        self.last_opened = block
+        self.step_users(block, cfg.user_enable, cfg, cfg.marks | carried)
+        for u in range(self.users):
+            carry = bool((carried >> u) & 1)
+            self.need_pilot[u] = (self.need_pilot[u] and self.running[u]) or carry
+
+        state = BlockState(block, cfg, self.users)
+        for u in range(self.users):
             state.active[u] = self.running[u]
             state.warm[u] = self.running[u] and self.est_valid[u]
             state.epoch[u] = self.epoch[u]
@@ -527,6 +553,13 @@ class Engine:
             for f in result.fingers:
                 self.h_latest[f] = result.h[f]
                 self.h_source[f] = (block, state.epoch[u])
+            # After marks carried from a dropped block only an estimate made
+            # at a pilot symbol makes the user warm
+            if stage == 1 and self.need_pilot[u]:
+                symbol = state.frame_block[u] % SLOT_SYMBOLS
+                if not (state.cfg.pilot_mask[u] >> symbol) & 1:
+                    continue
+                self.need_pilot[u] = False
             self.est_valid[u] = True
 
     # Respread into the ring
@@ -587,13 +620,54 @@ class Options:
         self.addback = addback
 
 
-class Receiver:
-    """The eddy_pic top with four engines, run pass by pass."""
+def period_pairs(periods, kind):
+    """Periods as (core resets before the period, period) pairs.
 
-    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None):
+    A bare period number is taken to come before the first core reset."""
+    pairs = set()
+    for item in periods:
+        if isinstance(item, (int, np.integer)):
+            resets, period = 0, int(item)
+        else:
+            resets, period = (int(v) for v in item)
+        if resets < 0 or period < 0:
+            raise ValueError('%s period %r is not a period' % (kind, item))
+        if period == 0:
+            raise ValueError('period 0 after %d core resets cannot be %s, it never waits'
+                             % (resets, kind))
+        pairs.add((resets, period))
+    return pairs
+
+
+def drop_pairs(dropped):
+    pairs = period_pairs(dropped, 'dropped')
+    for resets, period in sorted(pairs):
+        if (resets, period + 1) in pairs:
+            raise ValueError('periods %d and %d after %d core resets are both dropped'
+                             % (period, period + 1, resets))
+    return pairs
+
+
+class Receiver:
+    """The eddy_pic top with four engines, run pass by pass.
+
+    dropped lists the periods that an overload dropped, and cleared those
+    that were still waiting when a core reset came. Neither is run."""
+
+    def __init__(self, fingers=DEFAULT_FINGERS, options=None, observer=None, dropped=(),
+                 cleared=()):
         if not 8 <= fingers <= 14:
             raise ValueError('FINGERS must be 8 to 14')
         self.fingers = fingers
+        self.dropped = drop_pairs(dropped)
+        self.cleared = period_pairs(cleared, 'cleared')
+        both = self.dropped & self.cleared
+        if both:
+            raise ValueError('periods both dropped and cleared: %s' % sorted(both))
+        resets = [r for r, _ in self.cleared]
+        if len(resets) != len(set(resets)):
+            raise ValueError('a core reset can clear one waiting period only')
+        self.drops_counted = set()
         self.options = options or Options()
         self.observer = observer
         self.engines = [Engine(e, fingers, self.options) for e in range(ENGINES)]
@@ -603,11 +677,19 @@ class Receiver:
         self.pass_index = 0
         self.line = 0
         self.origin_line = 0
+        # The power-on reset is not counted
+        self.core_resets = -1
+        self.last_due = None
         self.reset_core()
 
     # Resets and registers
 
     def reset_core(self):
+        for resets, period in self.cleared:
+            if resets == self.core_resets and period != self.last_due:
+                raise ValueError('period %d after %d core resets cannot be cleared by the next '
+                                 'core reset, because the last period due before it is %s'
+                                 % (period, resets, self.last_due))
         for engine in self.engines:
             engine.reset()
         self.solve_reg = SOLVE_RESET
@@ -617,6 +699,9 @@ class Receiver:
         self.block_count = 0
         self.valid = set()
         self.cov = zero_covariance()
+        self.core_resets += 1
+        self.period_drops = 0
+        self.last_due = None
 
     def write(self, addr, data):
         addr &= 0xFFF
@@ -638,6 +723,8 @@ class Receiver:
             return self.solve_reg
         if addr == ADDR_BLOCK_COUNT:
             return self.block_count
+        if addr == ADDR_PERIOD_DROPS:
+            return self.period_drops
         return 0
 
     # Samples and blocks
@@ -657,7 +744,17 @@ class Receiver:
                 self.index = 0
                 self.open(self.block)
         self.bank[BLOCK_LINES * (self.block % BANK_BLOCKS) + self.index] = components
-        if self.index == PERIOD_LINE and self.block >= 1:
+        if self.block < 1:
+            return
+        due = (self.core_resets, self.block - 1)
+        if self.index == DUE_LINE:
+            self.last_due = self.block - 1
+            # A period still waiting as the next one falls due is dropped
+            waiting = (self.core_resets, self.block - 2)
+            if waiting in self.dropped:
+                self.drops_counted.add(waiting)
+                self.period_drops = min(self.period_drops + 1, DROP_COUNT_MAX)
+        if self.index == PERIOD_LINE and due not in self.dropped and due not in self.cleared:
             self.period(self.block - 1)
 
     def open(self, block):
@@ -682,7 +779,8 @@ class Receiver:
         desp_block, resp_block = (m - 1, m) if pass_b else (m, m - 2)
         desp_stage, resp_stage = (2, 1) if pass_b else (1, 2)
         desp_valid = desp_block in self.valid
-        resp_valid = resp_block in self.valid
+        # Stage 2 of block m-2 ran in period m-1
+        resp_valid = resp_block in self.valid and (pass_b or m - 1 in self.valid)
         load = self.solve_reg & 0x7FFF
         rshift = (self.solve_reg >> 16) & 0xF
         terms = broadcast_terms(solve(self.cov, load, rshift))
@@ -752,6 +850,14 @@ class Receiver:
                         mismatches.append((op[0], addr, data, value))
                 elif kind in (OP_RESET_CORE, OP_RESET_BOTH):
                     self.reset_core()
+        missed = sorted(self.dropped - self.drops_counted)
+        if missed:
+            raise ValueError('dropped periods whose next period never fell due: %s'
+                             % ', '.join('%d after %d core resets' % (m, r) for r, m in missed))
+        unreset = sorted((r, m) for r, m in self.cleared if r >= self.core_resets)
+        if unreset:
+            raise ValueError('cleared periods that no core reset followed: %s'
+                             % ', '.join('%d after %d core resets' % (m, r) for r, m in unreset))
         return mismatches
 
     def attach_dump(self, directory, engine=0):

@@ -25,6 +25,7 @@ CORE_CLOCK_LINE = 16          # core cycles per sample line
 TAIL_MARGIN = 2000            # cycles after the last period for the symbols
 PERIOD_START = 256            # period m starts with half-chip 256 of block m+1
 QUIET_MARGIN = 16             # lines kept clear at both ends of a gap between periods
+WAIT_LINES = 48               # lines from a period's due time to a reset while it waits
 OVERLOAD_SPACING = 8          # the interface's fastest sample spacing, in core cycles
 
 CASES = {}
@@ -76,26 +77,86 @@ def period_line(period):
     return (period + 1) * em.BLOCK_LINES + PERIOD_START
 
 
-def first_replaced_period(spacing, fingers, periods):
-    """First period that a later one replaces while it waits.
+def period_timeline(spacing, fingers, periods, length=None):
+    """(period, due, start, end) in cycles from the first strobe.
 
-    Period m falls due every 512 samples. Every period is taken to run the
-    two passes of the cycle budget."""
-    length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
-    end = 0
+    Every period is taken to run the two passes of the cycle budget. A
+    period still waiting when the next one falls due is dropped and gets no
+    start or end. When the running period ends in that same cycle, the newly
+    due period starts. The last period starts whenever the one before ends."""
+    if length is None:
+        length = 2 * max(despread_cycles(fingers), respread_cycles(fingers))
+    rows = {}
+    free = 0
     waiting = None
-    for period in range(periods):
-        due = period * em.BLOCK_LINES * spacing
-        if waiting is not None and end <= due:
-            end += length
+    for period in range(periods + 1):
+        due = period_line(period) * spacing
+        if waiting is not None:
+            if free < due or period == periods:
+                rows[waiting] = (waiting, waiting_due, free, free + length)
+                free += length
+            else:
+                rows[waiting] = (waiting, waiting_due, None, None)
             waiting = None
-        if end <= due:
-            end = due + length
-        elif waiting is None:
-            waiting = period
+        if period == periods:
+            break
+        if free <= due:
+            rows[period] = (period, due, due, due + length)
+            free = due + length
         else:
-            return waiting
-    return None
+            waiting, waiting_due = period, due
+    return [rows[period] for period in range(periods)]
+
+
+def dropped_periods(spacing, fingers, periods):
+    return [row[0] for row in period_timeline(spacing, fingers, periods) if row[2] is None]
+
+
+def late_periods(spacing, fingers, periods):
+    """Periods that start after the strobe of the block two above their own."""
+    return [row[0] for row in period_timeline(spacing, fingers, periods)
+            if row[2] is not None and row[2] > (row[0] + 2) * em.BLOCK_LINES * spacing]
+
+
+def overload_wait_line(period, fingers=em.DEFAULT_FINGERS, spacing=OVERLOAD_SPACING):
+    """A line at which a period waits and the one before it runs its pass A.
+
+    The line is WAIT_LINES after the period falls due, and the pass A of the
+    period before must still have QUIET_MARGIN lines to run after it."""
+    if period < 1:
+        raise ValueError('period %d never waits' % period)
+    rows = period_timeline(spacing, fingers, period + 1)
+    line = period_line(period) + WAIT_LINES
+    start = rows[period][2]
+    if start is not None and start <= (line + QUIET_MARGIN) * spacing:
+        raise ValueError('period %d does not wait at line %d' % (period, line))
+    before = rows[period - 1][2]
+    pass_cycles = max(despread_cycles(fingers), respread_cycles(fingers))
+    if before is None or (line + QUIET_MARGIN) * spacing > before + pass_cycles:
+        raise ValueError('period %d is not in its pass A at line %d' % (period - 1, line))
+    return line
+
+
+def drops_in(sc, spacing=OVERLOAD_SPACING):
+    """Predicted drops and periods that a core reset clears, as (core resets, period).
+
+    Only drops whose next period falls due within the samples are listed."""
+    starts = [0] + [(line // em.BLOCK_LINES + 1) * em.BLOCK_LINES for line, kind in sc.resets
+                    if kind in (em.OP_RESET_CORE, em.OP_RESET_BOTH)]
+    resets = [line for line, kind in sc.resets if kind in (em.OP_RESET_CORE, em.OP_RESET_BOTH)]
+    dropped, cleared = [], []
+    for segment, origin in enumerate(starts):
+        end = resets[segment] if segment < len(resets) else sc.lines
+        periods = (end - origin) // em.BLOCK_LINES + 1
+        rows = period_timeline(spacing, sc.fingers, periods)
+        for period, due, start, _ in rows:
+            next_due = origin + period_line(period + 1)
+            if start is None and next_due < end:
+                dropped.append((segment, period))
+            elif (segment < len(resets) and origin + period_line(period) <= end
+                  and (start is None or origin * spacing + start > end * spacing)):
+                cleared.append((segment, period))
+    return dropped, cleared
 
 
 def pass_b_line(period, fingers=em.DEFAULT_FINGERS):
@@ -401,40 +462,124 @@ def r5_slot():
     return sc
 
 
+def r5_users(sc, rng, start=1):
+    numbers = codes(rng, 3)
+    sc.user(0, 0, start, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
+            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
+    sc.user(2, 1, start, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
+            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
+    sc.user(0, 1, start, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
+
+    # Eight fingers on engine 1, the first at delay 0, which gives the longest drain tail
+    extra = codes(rng, 2)
+    sc.user(1, 0, start, sf=8, code=extra[0], beta=32, paths=paths(rng, (0, 6, 17, 40), 5.0))
+    sc.user(1, 1, start, sf=64, code=extra[1], beta=32,
+            paths=paths(rng, (100, 103, 130, 255), 5.0))
+
+
 @case
 def r5_rate():
     """The slot case with engine 1 full, for periods at sample spacings below 16 cycles."""
     sc = ch.Scenario('r5_rate', blocks=12, noise_power=2.0, seed=110)
-    rng = np.random.default_rng(10)
-    numbers = codes(rng, 3)
-    sc.user(0, 0, 1, sf=32, code=numbers[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0),
-            dpcch={6: -1, 7: 1, 8: -1, 9: 1})
-    sc.user(2, 1, 1, sf=128, code=numbers[1], beta=24, paths=paths(rng, (100, 105, 250), 5.0),
-            dpcch={6: 1, 7: -1, 8: 1, 9: -1})
-    sc.user(0, 1, 1, sf=64, code=numbers[2], beta=32, paths=paths(rng, (30,), 5.0))
-
-    # Eight fingers on engine 1, the first at delay 0, which gives the longest drain tail
-    extra = codes(rng, 2)
-    sc.user(1, 0, 1, sf=8, code=extra[0], beta=32, paths=paths(rng, (0, 6, 17, 40), 5.0))
-    sc.user(1, 1, 1, sf=64, code=extra[1], beta=32, paths=paths(rng, (100, 103, 130, 255), 5.0))
+    r5_users(sc, np.random.default_rng(10))
     sc.schedule()
     return sc
 
 
+def same_user(sc, key, block, source=None, **changes):
+    """A new segment of a user that keeps everything else, its frame included.
+
+    The settings are those in force at block source, by default block."""
+    old = sc.users[key].segment_at(block if source is None else source)
+    settings = dict(sf=old.sf, code=old.code, beta=old.beta, frame=old.frame, paths=old.paths,
+                    pilot_mask=old.pilot_mask, pilot_values=old.pilot_values,
+                    zshift=old.zshift, fingers=old.fingers, dpcch=old.dpcch)
+    settings.update(changes)
+    return sc.user(key[0], key[1], block, **settings)
+
+
+def require(condition, sc, text):
+    if not condition:
+        raise ValueError('%s: %s' % (sc.name, text))
+
+
 @case
 def r5_overload():
-    """r5_rate at 8 cycles a sample, where blocks come faster than a period runs.
+    """r5_rate at 8 cycles a sample, with changes where the overload drops or delays periods.
 
-    Once a waiting period m is replaced, the blocks from m-1 on are lost or
-    despread with stale code states (design review, finding Q11), so only the
-    symbols of the blocks before m-1 are expected."""
-    sc = r5_rate()
-    sc.name = 'r5_overload'
-    replaced = first_replaced_period(OVERLOAD_SPACING, sc.fingers, sc.blocks)
-    if replaced is None or replaced < 3:
-        raise ValueError('r5_overload: first replaced period %r leaves no block to compare' % replaced)
-    sc.overload_block = replaced - 1
+    The frame start at block 4, the marks of block 17, the release at block
+    30, frame block 149 at block 150 and the wrap at block 163 fall on
+    blocks that the cycle budget's timeline drops and the RTL dropped too.
+    Periods 7 and 16 start after the strobe of block m+2 in both. The
+    timeline also drops block 8, which the RTL runs, and only the RTL drops
+    block 13. Nothing is written after block 31, so that a run can return to
+    16 cycles a sample. The expected words come from the replay of the run's
+    drops, so symbols.hex holds none."""
+    sc = ch.Scenario('r5_overload', blocks=168, noise_power=2.0, seed=110)
+    rng = np.random.default_rng(10)
+    r5_users(sc, rng)
+    numbers = codes(rng, 4)
+
+    # Engine 3's users, warm well before periods 7 and 16
+    sc.user(3, 1, 2, sf=8, code=numbers[2], beta=32, paths=paths(rng, (44, 51, 65), 5.0))
+    sc.user(3, 0, 3, sf=32, code=numbers[1], beta=32, paths=paths(rng, (70, 99, 222), 5.0))
+
+    # Frame start at dropped block 4, and a new code from block 13, whose
+    # frame wraps at dropped block 163
+    sc.user(2, 0, 4, sf=16, code=numbers[0], beta=32, paths=paths(rng, (12, 19, 160), 5.0))
+    same_user(sc, (2, 0), 13, code=numbers[3], frame=13)
+
+    # Period 7 starts after the strobe of block 9, so it must take the set of
+    # block 7 and not this one. Block 8 is a pilot of the user.
+    same_user(sc, (3, 0), 8, zshift=6, beta=24)
+
+    # The same for period 16, but block 17 is dropped. The marks reach block
+    # 18, frame block 16, which is not a pilot, so the user stays cold until
+    # block 22. Its DPCCH bits there are -1, which an estimate made with
+    # zero weights decides as +1.
+    old = sc.users[(3, 1)].segment_at(17)
+    same_user(sc, (3, 1), 17, zshift=5, beta=40, dpcch={**old.dpcch, 16: -1, 17: -1, 18: -1})
+
+    # Released at dropped block 30 and enabled again with the old frame
+    # start, so the user stays idle
+    sc.disable(2, 1, 30)
+    same_user(sc, (2, 1), 31, source=29)
+
+    sc.schedule()
+    sc.read(7 * em.BLOCK_LINES + 100, em.ADDR_PERIOD_DROPS)
+    sc.read(24 * em.BLOCK_LINES + 100, em.ADDR_PERIOD_DROPS)
+
+    periods = sc.blocks - 1
+    drops = dropped_periods(OVERLOAD_SPACING, sc.fingers, periods)
+    late = late_periods(OVERLOAD_SPACING, sc.fingers, periods)
+    for block in (4, 17, 30, 150, 163):
+        require(block in drops, sc, 'block %d is not dropped' % block)
+    for period in (7, 16):
+        require(period in late, sc, 'period %d does not start after the strobe of block %d'
+                % (period, period + 2))
+    frame = sc.users[(3, 1)].segment_at(17).frame
+    require(all((18 - frame) % 10 != s for s in range(6)), sc, 'block 18 is a pilot')
+    sc.overload_block = 0
     # The cycle table does not hold at this spacing (specification, section 3)
+    sc.period_bound = 0
+    return sc
+
+
+@case
+def overload_reset():
+    """r5_rate's users at 8 cycles a sample, a core reset while period 8 waits, and drops again."""
+    sc = ch.Scenario('overload_reset', blocks=20, noise_power=2.0, seed=110)
+    r5_users(sc, np.random.default_rng(10))
+    reset = overload_wait_line(8)
+    require(reset // em.BLOCK_LINES == 9, sc, 'reset at line %d is not in block 9' % reset)
+    sc.reset(reset, em.OP_RESET_CORE, 20)
+    sc.read(reset - 70, em.ADDR_PERIOD_DROPS)
+    sc.read(reset, em.ADDR_BLOCK_COUNT)
+    sc.read(reset, em.ADDR_PERIOD_DROPS)
+    r5_users(sc, np.random.default_rng(10), start=11)
+    sc.schedule()
+    sc.read(sc.lines - 10, em.ADDR_PERIOD_DROPS)
+    sc.overload_block = 0
     sc.period_bound = 0
     return sc
 
@@ -452,7 +597,9 @@ def last_period_line(sc):
 def run_case(sc, dump=None):
     ops = [list(op) for op in sc.check_program()]
     components, strobes, truth, _ = sc.samples()
-    receiver = em.Receiver(sc.fingers)
+    # Only the reads of an overload case depend on its drops
+    dropped, cleared = drops_in(sc) if sc.overload_block is not None else ((), ())
+    receiver = em.Receiver(sc.fingers, dropped=dropped, cleared=cleared)
     for engine, directory in (dump or {}).items():
         receiver.attach_dump(directory, engine)
     mismatches = receiver.run(components, strobes, ops)
@@ -475,6 +622,10 @@ def write_case(sc, directory, dump=None, top=True):
             for line, kind, addr, data in ops]
     # A period takes at most 8,192 cycles, 512 sample lines.
     tail = max(0, last_period_line(sc) + em.BLOCK_LINES - sc.lines) * CORE_CLOCK_LINE + TAIL_MARGIN
+    if sc.overload_block is not None:
+        # Under overload the last period can wait for the one before, so
+        # both may run after the last sample
+        tail = 2 * em.BLOCK_LINES * CORE_CLOCK_LINE + TAIL_MARGIN
     if sc.ready_pattern:
         tail += sc.ready_low
     # PERIOD_MAX is held to the period of the cycle budget, two passes
@@ -506,7 +657,7 @@ def main():
         directory = os.path.join(args.out, name)
         dump = {e: os.path.join(directory, 'engine%d' % e) for e in DUMPS.get(name, ())}
         receiver = write_case(sc, directory, dump)
-        print('%-13s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
+        print('%-14s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
               % (name, sc.blocks, sc.lines, len(sc.ops), len(receiver.symbols),
                  time.time() - start))
     print('all cases %.1f s' % (time.time() - total))
