@@ -922,3 +922,29 @@ def test_replay_needs_timing_when_asked(replay_case, tmp_path):
     path = tmp_path / 'run.txt'
     path.write_text('\n'.join(plain + ['symbol 0x1']) + '\n')
     assert rp.main([str(path), directory]) == 1
+
+
+# =============================================================================
+# Frame start register against the block count
+# =============================================================================
+
+
+def test_frame_start_register_restarts_a_running_user_after_4096_blocks():
+    # The specification (section 4.4) tests USER_FRAME_u before "was running",
+    # so the block count coming round restarts a running user's frame at frame
+    # block 46 of its real frame (design review, finding Q29).
+    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
+    engine.write(em.LOCAL_USER + 0, 1 << 31)
+    engine.write(em.LOCAL_USER + 1, 0x123456)
+    engine.write(em.LOCAL_USER + 3, 10)
+    engine.write(em.LOCAL_COMMIT, 0)
+    seen = {}
+    for block in range(4096 + 12):
+        engine.strobe(block)
+        engine.open_block(block)
+        seen[block] = engine.frame_block[0]
+    assert seen[10] == 0
+    assert seen[10 + 150 * 27] == 0
+    assert seen[4095] == (4095 - 10) % em.FRAME_BLOCKS
+    assert (4096 + 10 - 10) % em.FRAME_BLOCKS == 46
+    assert seen[4096 + 10] == 0
