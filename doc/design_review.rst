@@ -624,7 +624,8 @@ mutant draw (section 3), each put into a copy of the RTL by hand, Q18
 from the draw with the engine kept out, and Q19 from the hand-off GDS
 (run 043). Release 1.1.2 added Q20 and Q21 from the specification of the
 reset phase and the period registers, Q22 from the analysis of Q11, and
-Q23 from sign-off's own proofs (runs 045 and 046). They are listed in the
+Q23 from sign-off's own proofs (runs 045 and 046). Release 1.2 fixes Q22
+(section 6). They are listed in the
 form of section 1.
 
 =====  ===============================================  ========  ==================================================  ==============================================
@@ -700,12 +701,12 @@ Q21    Keep 108 (Q18): a period runs before period 0,   minor     None to the RT
        and PERIOD_LAST and PERIOD_MAX read 4,913                  period 0 has ended (interface 1.4), and a period    108 fails before period 0, and a copy that
        before period 0 starts.                                    takes at least its despreads, F x 256 cycles each   halves both registers fails the least length
                                                                   (specification 3).
-Q22    Q11 analysed (run 045): r5_rate at 8 cycles a    serious   None in release 1.1.2, since no rule of the         scripts/overload.sh in CI (r5_overload at 8
-       sample replaces periods 4 and 9. Blocks 3, 4, 8            specification can state it. The next release is to  cycles: blocks 0 to 2 bit-exact, overrun set)
-       and 9 send nothing, and blocks 5 to 7 are sent             keep the frame position and code states by block    and its deliberate miss; --account replays all
-       whole but despread and respread with code                  number, or to raise the interface's least sample    200 symbols (run 045)
-       states four blocks old, because the engine                 spacing to 11 cycles, at which no period was
-       steps a user's frame position and code-state               replaced (run 045).
+Q22    Q11 analysed (run 045): r5_rate at 8 cycles a    serious   Release 1.2 fixes it at its cause. A dropped        ``scripts/overload.sh``: every symbol word of
+       sample replaces periods 4 and 9. Blocks 3, 4, 8            block's frame position and code states are stepped  ``r5_rate``, ``r5_overload`` and
+       and 9 send nothing, and blocks 5 to 7 are sent             through by the first pass A after it, so every      ``overload_reset`` at 8, 9 and 10 cycles and
+       whole but despread and respread with code                  block keeps those of its own number (2.4, 4.4,      after a return to 16 cycles equals the model's
+       states four blocks old, because the engine                 5.6, section 6). The interface keeps its 8-cycle    with the drops seen; each case fails on
+       steps a user's frame position and code-state               spacing.                                            release 1.1.2 (run 048)
        slot once a period and not once a block.
 Q23    Sign-off's mutant proofs at the top stop at 20   minor     None in the design. The top keeps patience 3, and   run 046; the tool row of signoff/pending
        CPU seconds, and its set-aside analysis at 82,             the project's own checks stand in:
@@ -714,3 +715,87 @@ Q23    Sign-off's mutant proofs at the top stop at 20   minor     None in the de
        survivor of the top is decided.                            scripts/mutant_check.sh --survives for top 27
                                                                   (section 3).
 =====  ===============================================  ========  ==================================================  ==============================================
+
+6 Review of the overload rule of release 1.2
+============================================
+
+Release 1.2 fixes finding Q22 at its cause. The overload rule of the
+specification (sections 2.4, 4.4, 4.9 and 5.6) went to two reviewers who
+had no part in it, each with the requirements and the changed sections
+only. The first reviewed a draft that dropped a waiting period at sample 496
+of the next block. That draft dropped one period in three at 8 cycles a
+sample, so the rule went back to dropping a waiting period when the next
+one falls due, which drops about one in 4.4 (run 048), and the engine
+gained a third waiting set. The second reviewer saw that rule. The faults
+that the two showed are listed below, merged where both found the same.
+Q36 and Q37 were found while the rule was written. Model tests are in
+``model/test_model.py``, and the overload cases run through
+``scripts/overload.sh`` on the RTL and the routed netlists.
+
+=====  ===============================================  ========  ==================================================  ==============================================
+ID     Failing case                                     Severity  Fix                                                 Covered by
+=====  ===============================================  ========  ==================================================  ==============================================
+Q24    A user's frame starts at the dropped block, by   serious   The dropped block's frame start loads the frame-    model tests ``test_frame_start_at_a_dropped_
+       ``USER_FRAME_u`` or after frame block 149, and             start state, which is stepped 256 chips for block   block`` and ``test_frame_blocks_148_and_149_
+       the draft's preload stepped the old frame's                m+1 (4.4, 5.6; ``eng_seq`` ``start_before``).       and_the_wrap_at_a_drop``; ``r5_overload``
+       state instead, so the whole frame was                                                                          (frame start at dropped block 4, frame block
+       despread with the wrong code.                                                                                  149 at dropped block 150) bit-exact
+Q25    A user released at the strobe of the dropped     moderate  The engine keeps each waiting set's ``enable``      ``test_user_disabled_at_a_dropped_block_
+       block and taken up again at the next, with a               bits in flops, and the dropped block takes its      stays_idle``; ``r5_overload`` (release at
+       later frame start, ran on with the old call's              own. ``USER_FRAME_u`` and the code number come      dropped block 30, taken up at 31) bit-exact
+       code, because the dropped block was updated                from cfg(m+1), as 4.4 states.
+       with cfg(m+1).
+Q26    A commit with marks taken at the strobe of a     moderate  The marks are carried to block m+1, and a user      ``test_marks_of_a_dropped_commit_clear_the_
+       dropped block clears the estimate at block                 marked so becomes warm only from a stage-1          estimate``, ``test_marks_from_a_dropped_
+       m+1, which may not be a pilot. The first                   estimate at a pilot (4.4; ``eng_seq``               block_wait_for_a_pilot``; ``r5_overload``
+       estimate, made with zero weights, can then                 ``need_pilot``, ``eng_cfg`` ``set_carry``).         (commit at dropped block 17, next three
+       have the wrong sign, and every symbol is                                                                       blocks without a pilot) bit-exact
+       inverted until the next pilot.
+Q27    Stage 2 of the block after a drop takes its      minor     None. Pass A of period m+2 respreads nothing, as    ``test_weights_after_a_drop_come_from_the_
+       weights from a covariance of 0, the diagonal               after a core reset, and section 2.4 (rule 5) now    last_pass`` (stage 1); the bit-exact overload
+       loading alone.                                             says so.                                            cases (stage 2)
+Q28    Rule 4 of 2.4 said that no change of block m-1   minor     Stated: the stage-1 change of block m-1 is          model's residual in the overload cases
+       reaches the residual, but its stage-1 change               respread in period m-1, before the drop.
+       was respread before the drop.
+Q29    A running user's frame restarts whenever the     serious   None in release 1.2, which changes only the         ``test_frame_start_register_restarts_a_
+       block count modulo 4,096 equals                            overload behaviour. Proposed for the next release:  running_user_after_4096_blocks`` shows the
+       ``USER_FRAME_u``: 4,096 blocks (273 ms at the              take the frame start only for a user that is not    restart as specified; no bench case runs
+       real rate) after its start, at frame block 46              running. Until then the controller must write       4,096 blocks
+       of its real frame. Present since release 1.0.              ``USER_FRAME_u`` again, with a commit at a pilot
+                                                                  block, before the count comes round.
+Q30    At F of 10 or more, samples every 8 cycles       minor     None: ``FINGERS`` is 8. Section 2.4 and interface   the F = 8 overload cases
+       drop every second period and no block is                   1.1 give the drop rate for F = 8 only.
+       sent.
+Q31    Section 2.2 (rule 1), 2.1 ("about 4,096          minor     Stated for faster samples. No bank address of       overload cases bit-exact at 8, 9 and 10
+       cycles"), the preload's length and                         block b+2 is touched by period b. The first pass A  cycles
+       ``ctl_done`` after an invalid despread did not             after a drop preloads 32 cycles longer.
+       hold under overload.
+Q32    The argument that two periods in a row are       minor     Corrected (rule 6): period m-1 would have to run    ``test_two_drops_in_a_row_raise``; no overload
+       never dropped named period m+1 where it meant              until period m+2 falls due, 8,192 cycles at the     run shows two in a row
+       m+2.                                                       least spacing.
+Q33    Four set slots suffice only while a period is    minor     Bound stated in 2.4; at F = 8 the longest period    ``r5_overload`` with a commit while late period
+       shorter than 768 sample spacings (6,144                    seen is 5,396 cycles (run 048).                     16 waits, bit-exact
+       cycles at 8 cycles a sample).
+Q34    A period that ends in the cycle in which the     minor     Stated in 2.4: the newly due period starts and the  ``test_replay_takes_a_start_as_the_next_falls_
+       next falls due while another waits could be                waiting one is dropped. ``STATUS.overrun`` is set   due_as_a_drop``; the replay's timing check on
+       read as a start or a drop, and whether                     at every due time while a period runs, and no       every overload run
+       ``STATUS.overrun`` is set again and queue room             queue room is reserved for block m.
+       reserved was open.
+Q35    A core reset in the middle of an overload:       minor     Stated (rule 7): the running period is abandoned,   ``overload_reset`` at 8, 9 and 10 cycles,
+       the running period's block can leave in part.              as at every core reset.                             bit-exact up to the reset
+Q36    A period that waits past the strobe of block     moderate  The engine keeps three waiting sets in four set     ``r5_overload`` (zshift and beta change at the
+       m+2 took cfg(m+1), because the engine kept                 slots (4.9, 5.6; ``eng_cfg`` ``slot_older``).       strobe of block 8 while late period 7 waits)
+       two waiting sets. Present in release 1.1.2,                                                                    bit-exact; a model that gives period 7 the
+       found while the rule was written.                                                                              set of block 8 differs from the RTL
+Q37    Pass A after a drop respread the stage-2         minor     Pass A's respread block counts as valid only when   ``test_pass_a_respreads_only_after_two_valid_
+       change of block m-1, whose stage 2 never ran,              blocks m-2 and m-1 both are (2.3; ``top_seq``).     blocks``; no port shows the residual, so the
+       from the decisions of an older pass (run                                                                       RTL is checked only through the symbols that
+       045). No symbol changed.                                                                                       follow
+=====  ===============================================  ========  ==================================================  ==============================================
+
+Both reviewers also worked through the following and found them sound: no
+code-state slot or configuration-set slot is written before it is read, the
+valid bits after a drop, frame blocks 148 and 149 at a drop, the outcome of
+a core reset in the middle of an overload, the residual and ring after a
+drop, and the impossibility of two drops in a row at F = 8 (2,802 cycles to
+spare at 8 cycles a sample).

@@ -182,22 +182,22 @@ whose local address is ``cfg_addr[7:0]``.
 The top's registers are listed in the following table. RW registers reset to
 the value shown. W1C bits are cleared by writing 1.
 
-=========  ===============  ====  ====================================================  ==========
-Address    Name             Type  Fields                                                Reset
-=========  ===============  ====  ====================================================  ==========
-``0x000``  ``ID``           RO    [31:16] 0xED1C, [15:8] FINGERS, [7:0] 1
-``0x001``  ``SOLVE``        RW    [14:0] ``load`` (diagonal loading), [19:16]           0x0006_0400
-                                  ``rshift`` (covariance shift)
-``0x002``  ``BLOCK_COUNT``  RO    [11:0] count of the block opened last                 0
-``0x003``  ``STATUS``       W1C   [0] ``strobe_off``, [1] ``strobe_missing``,           0
-                                  [2] ``overrun``, [3] ``fifo_overflow``
-``0x004``  ``PERIOD_MAX``   RO    [13:0] most cycles that one period's two passes       0
-                                  took since the core reset
-``0x005``  ``PERIOD_LAST``  RO    [13:0] cycles of the last complete period, from       0
-                                  pass A's start to pass B's end
-``0x006``  ``PERIOD_DROPS`` RO    [11:0] periods dropped since the core reset,          0
-                                  held at 4,095
-=========  ===============  ====  ====================================================  ==========
+=========  ================  ====  ====================================================  ===========
+Address    Name              Type  Fields                                                Reset
+=========  ================  ====  ====================================================  ===========
+``0x000``  ``ID``            RO    [31:16] 0xED1C, [15:8] FINGERS, [7:0] 1
+``0x001``  ``SOLVE``         RW    [14:0] ``load`` (diagonal loading), [19:16]           0x0006_0400
+                                   ``rshift`` (covariance shift)
+``0x002``  ``BLOCK_COUNT``   RO    [11:0] count of the block opened last                 0
+``0x003``  ``STATUS``        W1C   [0] ``strobe_off``, [1] ``strobe_missing``,           0
+                                   [2] ``overrun``, [3] ``fifo_overflow``
+``0x004``  ``PERIOD_MAX``    RO    [13:0] most cycles that one period's two passes       0
+                                   took since the core reset
+``0x005``  ``PERIOD_LAST``   RO    [13:0] cycles of the last complete period, from       0
+                                   pass A's start to pass B's end
+``0x006``  ``PERIOD_DROPS``  RO    [11:0] periods dropped since the core reset,          0
+                                   held at 4,095
+=========  ================  ====  ====================================================  ===========
 
 ``STATUS.overrun`` is set when a period falls due while the one before it
 still runs, and ``PERIOD_DROPS`` counts the periods that waited too long and
