@@ -225,6 +225,16 @@ the reason for each.
   across the edge on the merged layout, or the chip must put a diode at
   each input of the block, as the top does at the inputs of its engines.
 
+* The controller and the decoder. Samples may come every 8 cycles, but
+  below about 11 cycles whole blocks are dropped (Eddy-PIC specification,
+  section 2.4). ``PERIOD_DROPS`` counts the dropped periods, and the block
+  count in the symbol words shows the gap, so the decoder must take its
+  block numbers from the words and not count them. A running user's frame
+  restarts when the block count comes round to ``USER_FRAME_u``, 4,096
+  blocks after its start (design review, finding Q29), so the controller
+  must write ``USER_FRAME_u`` again, to a frame start of that user and with
+  a commit that takes effect at a pilot block, before then.
+
 6 What the top expects of the engine abstract
 =============================================
 
