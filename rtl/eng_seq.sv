@@ -155,6 +155,11 @@ module eng_seq #(
   logic [USERS-1:0][2:0]        x_sf;
   logic [USERS-1:0]             x_warm;
 
+  // Pass latch
+  logic                         pass_b;
+  logic [11:0]                  period;
+  logic                         after_drop;
+
   // User frame state
   logic [USERS-1:0]             running;
   logic [USERS-1:0][7:0]        frame_block;
@@ -262,9 +267,6 @@ module eng_seq #(
   // Pass latch and block views
   // ---------------------------------------------------------------------------
 
-  logic        pass_b;
-  logic [11:0] period;
-  logic        after_drop;
   logic        desp_valid;
   logic [1:0]  resp_block;
 
