@@ -123,6 +123,7 @@ class Scenario:
         self.ready_start = 0
         self.period_bound = 8192
         self.overload_block = None
+        self.drops = None
 
     @property
     def lines(self):

@@ -566,6 +566,22 @@ def r5_overload():
 
 
 @case
+def r5_drop():
+    """r5_rate at 8 cycles a sample with the drops of the RTL, for the bench's own runs.
+
+    Which periods are dropped follows from the design's cycle timing, which
+    the model does not hold. The RTL drops periods 4 and 9 (run 048), and
+    the expected words are the model's with those drops, so a change of the
+    period's length that moves a drop fails this case."""
+    sc = r5_rate()
+    sc.name = 'r5_drop'
+    sc.drops = [4, 9]
+    # The cycle table does not hold at this spacing (specification, section 3)
+    sc.period_bound = 0
+    return sc
+
+
+@case
 def overload_reset():
     """r5_rate's users at 8 cycles a sample, a core reset while period 8 waits, and drops again."""
     sc = ch.Scenario('overload_reset', blocks=20, noise_power=2.0, seed=110)
@@ -599,6 +615,8 @@ def run_case(sc, dump=None):
     components, strobes, truth, _ = sc.samples()
     # Only the reads of an overload case depend on its drops
     dropped, cleared = drops_in(sc) if sc.overload_block is not None else ((), ())
+    if sc.drops is not None:
+        dropped = sc.drops
     receiver = em.Receiver(sc.fingers, dropped=dropped, cleared=cleared)
     for engine, directory in (dump or {}).items():
         receiver.attach_dump(directory, engine)

@@ -162,6 +162,8 @@ module eddy_pic_tb;
   int    sample_spacing;
   int    spacing_until;
   bit    overload;
+  int    drops_expected;
+  bit    late_run;
   int    overload_symbols;
   int    due_line [2];
   int    due_span [2];
@@ -373,6 +375,11 @@ module eddy_pic_tb;
     if (!$value$plusargs("spacing_until=%d", spacing_until)) spacing_until = -1;
     overload         = $test$plusargs("overload");
     overload_symbols = 0;
+
+    // A run with +drops=N compares every word with a case written with the
+    // drops that the design makes at this spacing, and expects N of them
+    if (!$value$plusargs("drops=%d", drops_expected)) drops_expected = -1;
+    late_run = overload || drops_expected >= 0;
     if (sample_spacing < MIN_SPACING) begin
       fail($sformatf("sample spacing of %0d cycles is below the interface's limit of %0d", sample_spacing,
                      MIN_SPACING));
@@ -394,7 +401,7 @@ module eddy_pic_tb;
     symbol_count = params[2];
     tail_cycles  = params[3];
     // The last period of an overload run can wait for the one before it to end
-    if (overload) tail_cycles += PERIOD_LIMIT;
+    if (late_run) tail_cycles += PERIOD_LIMIT;
     ready_mode   = params[4];
     stall_length = params[5];
     stall_line   = params[6];
@@ -962,22 +969,22 @@ module eddy_pic_tb;
     reg_read(ADDR_STATUS, status);
     $display("STATUS 0x%08x", status);
     if (status[3] !== 1'b0) fail("STATUS.fifo_overflow is set: a sample was lost");
-    if (!overload && status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
-    if (overload) begin
-      $display("%0d symbols printed for the replay, none compared", overload_symbols);
-      if (status[2] !== 1'b1) fail("STATUS.overrun is clear in an overload run");
-    end
+    if (!late_run && status[2] !== 1'b0) fail("STATUS.overrun is set: a period started late");
+    if (overload) $display("%0d symbols printed for the replay, none compared", overload_symbols);
+    if (late_run && status[2] !== 1'b1) fail("STATUS.overrun is clear in an overload run");
 
     reg_read(ADDR_DROPS, drop_count);
     $display("PERIOD_DROPS %0d", drop_count);
-    if (!overload && drop_count !== 32'h0)
+    if (!late_run && drop_count !== 32'h0)
       fail($sformatf("PERIOD_DROPS is %0d: a period was dropped", drop_count));
+    if (drops_expected >= 0 && drop_count !== 32'(drops_expected))
+      fail($sformatf("PERIOD_DROPS is %0d, where the case's drops are %0d", drop_count, drops_expected));
 
     // Faster samples lengthen the period, so an overload run is held only to the block time
     reg_read(ADDR_PERIOD, period);
-    if (overload && period[13:0] > PERIOD_LIMIT)
+    if (late_run && period[13:0] > PERIOD_LIMIT)
       fail($sformatf("PERIOD_MAX is %0d, above the block time of %0d cycles", period[13:0], PERIOD_LIMIT));
-    else if (!overload && period_bound != 0 && period[13:0] > period_bound)
+    else if (!late_run && period_bound != 0 && period[13:0] > period_bound)
       fail($sformatf("PERIOD_MAX is %0d, above the bound of %0d", period[13:0], period_bound));
     if (drop_run && period[13:0] > PERIOD_LIMIT)
       fail($sformatf("PERIOD_MAX is %0d: the passes waited for the receiver", period[13:0]));
