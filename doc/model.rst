@@ -256,6 +256,9 @@ Case                  Blocks  Symbols  Cycles   Content
 ``r5_rate``           12      400      104,400  the slot case with engine 1's eight
                                                 fingers in use, for sample spacings
                                                 below 16 cycles
+``r5_drop``           12      200      55,248   r5_rate at 8 cycles a sample with the
+                                                RTL's drops of periods 4 and 9, written
+                                                into the case
 ``r5_overload``       168     0        706,512  r5_rate's users at 8 cycles a sample, a
                                                 frame start at dropped block 4, changes
                                                 taken while late periods 7 and 16 wait,
