@@ -53,7 +53,7 @@
     "seconds": 15,
     "instance": "dut.u_engine0",
     "plusargs": ["+test=workload", "+test=config", "+test=symbol_drop", "+test=r1_parity",
-                 "+test=r4_delays"]
+                 "+test=r4_delays", "+test=r5_drop +spacing=8 +drops=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/eddy_model.py",
