@@ -256,9 +256,11 @@ Case                  Blocks  Symbols  Cycles   Content
 ``r5_rate``           12      400      104,400  the slot case with engine 1's eight
                                                 fingers in use, for sample spacings
                                                 below 16 cycles
-``r5_drop``           12      200      55,248   r5_rate at 8 cycles a sample with the
+``r5_drop``           12      184      55,248   r5_rate at 8 cycles a sample with the
                                                 RTL's drops of periods 4 and 9, written
-                                                into the case
+                                                into the case, engine 0's user 0
+                                                released at block 2 and started again
+                                                at dropped block 4
 ``r5_overload``       168     0        706,512  r5_rate's users at 8 cycles a sample, a
                                                 frame start at dropped block 4, changes
                                                 taken while late periods 7 and 16 wait,

@@ -572,9 +572,14 @@ def r5_drop():
     Which periods are dropped follows from the design's cycle timing, which
     the model does not hold. The RTL drops periods 4 and 9 (run 048), and
     the expected words are the model's with those drops, so a change of the
-    period's length that moves a drop fails this case."""
-    sc = r5_rate()
-    sc.name = 'r5_drop'
+    period's length that moves a drop fails this case. Engine 0's user 0 is
+    released at block 2 and starts a new frame at dropped block 4, the case
+    that the engine's own sign-off bench must see."""
+    sc = ch.Scenario('r5_drop', blocks=12, noise_power=2.0, seed=110)
+    r5_users(sc, np.random.default_rng(10))
+    sc.disable(0, 0, 2)
+    same_user(sc, (0, 0), 3, source=1, frame=4)
+    sc.schedule()
     sc.drops = [4, 9]
     # The cycle table does not hold at this spacing (specification, section 3)
     sc.period_bound = 0
