@@ -73,8 +73,7 @@
       "+test=r1_parity",
       "+test=r3_single",
       "+test=r4_delays",
-      "+test=r5_slot +due_period=4",
-      "+test=r5_drop +spacing=8 +drops=2"
+      "+test=r5_slot +due_period=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,14 +4,16 @@
 # Runs the top-level testbench on a hand-mutated RTL copy
 # =============================================================================
 #
-# Usage: scripts/mutant_check.sh [--survives] [--jobs N] [--out DIR] PATCH RUN...
+# Usage: scripts/mutant_check.sh [--survives] [--jobs N] [--out DIR]
+#                                [--runs-from FILE] PATCH RUN...
 #
 # PATCH applies with patch -p1 to a copy of the repository's rtl/. A RUN is a
-# run of the bench in design.json, named by a word of its plusargs (for
-# example r5_slot), or "all". Every run is started twice, from the
-# simulator's own random state and from all ones, as the sign-off draw does.
-# By default every named run must fail on the mutant and pass on the clean
-# copy. With --survives every named run must pass on the mutant.
+# run of the bench in design.json, or in FILE (designs/eddy_engine.json for
+# the engine's own runs), named by a word of its plusargs (for example
+# r5_slot), or "all". Every run is started twice, from the simulator's own
+# random state and from all ones, as the sign-off draw does. By default every
+# named run must fail on the mutant and pass on the clean copy. With
+# --survives every named run must pass on the mutant.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -21,6 +23,7 @@ survives=0
 jobs=5
 out=build/mutants
 patch_file=
+runs_file=design.json
 selected=()
 
 while [ $# -gt 0 ]; do
@@ -28,7 +31,8 @@ while [ $# -gt 0 ]; do
     --survives) survives=1 ;;
     --jobs)     jobs=$2; shift ;;
     --out)      out=$2; shift ;;
-    -h|--help)  sed -n 7,15p "$0"; exit 0 ;;
+    --runs-from) runs_file=$2; shift ;;
+    -h|--help)  sed -n 7,18p "$0"; exit 0 ;;
     -*)         echo "unknown option $1" >&2; exit 2 ;;
     *)          if [ -z "$patch_file" ]; then patch_file=$1; else selected+=("$1"); fi ;;
   esac
@@ -36,7 +40,7 @@ while [ $# -gt 0 ]; do
 done
 
 if [ -z "$patch_file" ] || [ ${#selected[@]} -eq 0 ]; then
-  echo "usage: scripts/mutant_check.sh [--survives] [--jobs N] [--out DIR] PATCH RUN..." >&2
+  echo "usage: scripts/mutant_check.sh [--survives] [--jobs N] [--out DIR] [--runs-from FILE] PATCH RUN..." >&2
   exit 2
 fi
 if [ ! -f "$patch_file" ]; then
@@ -54,7 +58,8 @@ mkdir -p "$work"
 # Runs
 # -----------------------------------------------------------------------------
 
-mapfile -t all_runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ -f "$runs_file" ] || { echo "run list $runs_file is missing" >&2; exit 2; }
+mapfile -t all_runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$runs_file")
 runs=()
 for word in "${selected[@]}"; do
   found=0
