@@ -21,6 +21,8 @@ table, newest first. The GDS values are sha256 prefixes.
 =======  ===========  ============  ============  ====  ===========  ============
 Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
 =======  ===========  ============  ============  ====  ===========  ============
+1.2      ``c5ef8b5``  ``995d8f40``  ``6f3e0310``  048   SIGNOFF      SIGNOFF OPEN
+                                                        PASS         (mutants)
 1.1.2    ``eb2e2d6``  ``90a9d835``  ``c145addc``  047   SIGNOFF      SIGNOFF OPEN
                                                         PASS         (mutants)
 1.1.1    ``51cb1b4``  ``90a9d835``  ``c145addc``  044   SIGNOFF      SIGNOFF OPEN
@@ -33,7 +35,106 @@ Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
                                                         PASS
 =======  ===========  ============  ============  ====  ===========  ============
 
-1 Release 1.1.2
+1 Release 1.2
+=============
+
+Release 1.2 was built and signed off from commit ``c5ef8b5`` in a fresh
+clone (run 048). It fixes the overload finding Q22 at its cause. The RTL of
+``top_seq``, ``top_cfg``, ``eng_seq``, ``eng_cfg``, ``eng_state`` and
+``eng_code`` changed, and both GDS files are new, ``995d8f40`` for the
+engine and ``6f3e0310`` for the top. The outlines, the die, the floorplan,
+the pin plan, the engine's ports and the layout scripts are those of
+release 1.1.2. The commits after ``c5ef8b5`` change documents, records,
+the pictures and a mutant patch, none of them an input of sign-off or of a
+layout.
+
+1.1 Changes
+-----------
+
+The changes are the following:
+
+* The specification states the overload rule once (section 2.4). A period
+  still waiting when the next falls due is dropped, and blocks m-1 and m
+  send nothing. Every block that is sent keeps the frame position, code
+  states and configuration of its own number. The engine steps the frame
+  through a dropped block with that block's own enable bits, catches the
+  code states up by 256 chips from the dropped block's slot, keeps three
+  waiting sets in four slots, and carries a dropped set's marks, after
+  which a user becomes warm only at a pilot. The interface keeps its
+  8-cycle spacing.
+* ``PERIOD_DROPS`` (0x006) counts the dropped periods, and the block count
+  in the symbol words shows the gap (interface, section 2.1).
+* Two reviewers saw the rule before release, and their faults are findings
+  Q24 to Q37 of the design review, section 6. Four changed the RTL. Finding
+  Q29, a running user's frame restarted when the block count comes round
+  to ``USER_FRAME_u``, is older and left for the next release.
+* The model takes the dropped periods as an input, and
+  ``scripts/overload.sh`` holds the RTL and the routed netlists to it in
+  three cases at 8, 9 and 10 cycles a sample, after a return to 16 and
+  across a core reset. ``r5_drop`` compares every word in the bench and
+  fails on release 1.1.2.
+* Section 1.2 of the specification says what the cases' bound of 5,338
+  cycles holds and why it is tighter than the block time.
+
+1.2 Sign-off
+------------
+
+Sign-off and the own scripts ran at 8 threads in a fresh clone of
+``c5ef8b5`` with ``build`` a link to an empty folder. The draws at seeds 2
+and 3, the extra rules and the merged DRC ran in the working tree on the
+same RTL, bench and GDS files. The runs are listed in the following table
+(run 048).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS for the engine with 29 checks passing.
+                                                SIGNOFF OPEN for the top on its draw over all modules
+                                                alone, 24 of 30 at seed 0, with 29 checks passing and its
+                                                control draw at 14 of 20. Scan flush, reset check, flat
+                                                timing, clock slews and targets pass. 58.9 minutes.
+Release runs, ``--release``                     SIGNOFF PASS for the engine with 29 checks passing, in
+                                                14.7 minutes. The top's release run had not ended when
+                                                these notes were written (run 048).
+Extra rules, DRC alone                          PASS at both levels, 17.8 and 28.2 minutes.
+Overload cases                                  ``scripts/overload.sh`` PASS on the RTL and, with
+                                                ``--netlist``, on the routed netlists; it fails on release
+                                                1.1.2, and so does ``r5_drop``.
+Netlist bench                                   PASS on the routed netlists, all thirteen runs with
+                                                ``r5_drop``, 5,333 cycles a block, bank latency 5, spread
+                                                0. Its deliberate miss fails.
+Mutant draws at seeds 2 and 3                   Engine 26 and 25 of 30, 16 and 15 of 20.
+Hand-off views and read-back                    Read-back PASS, with model against flat within 8.8 ps of
+                                                50 ps. The damaged copies each fail.
+Merged DRC                                      PASS: no marker in the project's shapes, 32 in the kit's
+                                                SRAM cell set apart, 2.4 hours.
+``.ci/run``                                     26 passed, 0 failed, in a fresh clone of ``c5ef8b5`` with
+                                                an empty home folder, 52.5 minutes on 4 cores.
+Older releases rebuilt                          ``make layouts`` at ``eb2e2d6`` and ``80bac6f`` gives both
+                                                GDS files of each byte for byte.
+==============================================  ==========================================================
+
+1.3 Open items
+--------------
+
+The following stay open in release 1.2:
+
+* The top's draw over all modules catches 24 of 30 at seed 0 against a bar
+  of 26, the most that a port-level bench can reach. Sign-off's proofs
+  cannot decide any survivor at the top (design review, finding Q23), and
+  every survivor is one of release 1.1.2 with its own check.
+* The engine places 44,650 cells, 650 over the target of 44,000. Release
+  1.1 placed 44,131, and the overload fix adds 519 (run 048).
+* The engine's draw at seed 3 catches 25 of 30 against 26 (run 048).
+* A running user's frame restarts when the block count comes round to
+  ``USER_FRAME_u`` (finding Q29). The controller must write the register
+  again before then (Eddy-PIC integration notes, section 5).
+* The top's bench runs took 48 s in all, against sign-off's guidance of
+  40 s, and CI took 52.5 minutes on 4 cores, over the aim of 20.
+* LVS of the merged GDS was not run, and density and metal fill were not
+  checked.
+
+2 Release 1.1.2
 ===============
 
 Release 1.1.2 was built and signed off from commit ``eb2e2d6`` in a fresh
@@ -45,7 +146,7 @@ specification states what they check. The commits after ``eb2e2d6``
 change documents, records and CI's step runner, none of them an input of
 sign-off or of a layout.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Release 1.1.2 specifies the reset phase and the period registers at the
@@ -73,7 +174,7 @@ proofs. The changes are the following:
 * CI runs its steps side by side from a pool of cores (run 047).
 * The README was shortened, and the releases moved into this document.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -113,7 +214,7 @@ Release 1.1.1 rebuilt                           ``make layouts`` at ``51cb1b4`` 
                                                 for byte, in 5.9 minutes.
 ==============================================  ==========================================================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The following stay open in release 1.1.2:
@@ -139,7 +240,7 @@ The following stay open in release 1.1.2:
   checked. The kit's extra rules were not run again, because both GDS files
   are those of run 039.
 
-2 Release 1.1.1
+3 Release 1.1.1
 ===============
 
 Release 1.1.1 was built and signed off from commit ``51cb1b4`` in a fresh
@@ -150,7 +251,7 @@ release 1.1 is unchanged. The commits after ``51cb1b4`` change documents,
 records, the mutant patches, the merged DRC driver and the sample-rate
 script, none of them an input of sign-off or of a layout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.1.1 changes checks, views and records. The changes are the
@@ -175,7 +276,7 @@ following:
   review, section 3 and findings Q12 to Q18).
 * The sample rate at which the cycle table holds was measured (run 042).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -222,7 +323,7 @@ The top's release run wrote its power of 110.227 mW into
 ``runs/signoff.csv`` in place of the 110.225 mW of run 039. Every other
 figure equals that of release 1.1.
 
-2.3 Merged DRC
+3.3 Merged DRC
 --------------
 
 Sign-off's DRC of the top sees each engine only by its abstract.
@@ -247,7 +348,7 @@ and do not fail the check, and chip integration must waive them. The check
 does not cover the kit's extra rules, the antenna rules or the seal ring
 on the merged GDS.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following stay open in release 1.1.1:
@@ -278,7 +379,7 @@ The following stay open in release 1.1.1:
 Metal fill and density, the seal ring and the kit's checks over the merged
 chip stay with chip integration.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 was built and signed off from commit ``80bac6f`` in a fresh
@@ -293,7 +394,7 @@ the engine's timing views (run 040). The record of the release is commit
 files byte for byte in run 044. A fresh clone of ``4c76e6f`` also builds
 both byte for byte (run 040).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.1 recovers power and area and puts the timing margins on slew
@@ -324,7 +425,7 @@ The design review gained findings P1 to P5, and the independent review of
 the change Q1 to Q9, each with its check (Eddy-PIC design review,
 section 4).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -361,7 +462,7 @@ Older release rebuilt                           ``make layouts`` at ``52bc68c`` 
                                                 3.5 minutes.
 ==============================================  ==========================================================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The top's mutant draw stayed open, with 9 of its 14 seed-0 survivors in the
@@ -376,7 +477,7 @@ times 0.88 (run 039, section 39.12). Release 1.1.1 added the merged DRC
 Metal fill and density, the seal ring and the kit's checks over the merged
 chip stay with chip integration.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 was built and signed off from commit ``0638b5f`` in a fresh
@@ -387,7 +488,7 @@ for the top. The commits after ``0638b5f`` change only ``README.md`` and
 ``v1.0.1``), from which a clone rebuilt both GDS files byte for byte in
 runs 039 and 044.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.0.1 changes the bench and its cases, the hand-off read-back, the
@@ -412,7 +513,7 @@ locked limits and the records. The changes are the following:
   broken down by unit, with targets proposed for the next release
   (run 034). Nothing in the flow changed.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Every run was made at 8 threads in a fresh clone with an empty home folder,
@@ -439,7 +540,7 @@ Netlist bench                                   PASS on the routed netlists in 8
 The engine draws 32.74 mW and the top 184.17 mW with its four engines on
 the longer workload (run 035, section 35.2).
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The top's draw at seed 3 misses the bar over all mutants, with 23 of 30
@@ -448,7 +549,7 @@ changed and runs 026 and 030 passed them. The antenna probe of run 030 was
 not repeated. Metal fill and density, the seal ring and the kit's checks
 over the merged chip stay with chip integration, as at release 1.0.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit ``fd2c2d0``, which the hand-off manifest names as
@@ -460,7 +561,7 @@ levels in 3.1 minutes with both GDS files byte for byte those of runs 024
 and 025, and was then moved to ``fd2c2d0``, which changes only the bench
 and documents.
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Every run was made at 8 threads in a fresh clone with an empty home folder,
@@ -490,7 +591,7 @@ bench. The plain ``make signoff`` caught 14 of 20, exactly on the bar, and
 the release run and the extra-rules run caught 15 of 20. Over all mutants
 every run caught 26 of 30 (run 030, section 30.6).
 
-5.2 Closed and open
+6.2 Closed and open
 -------------------
 
 The release closes both levels' sign-off, the extra rules, flat timing and

@@ -108,3 +108,12 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 047,2026-12-25,eb2e2d6,eddy_pic,flat_timing,0.171,0.00,0.029,,,,,
 047,2026-12-25,eb2e2d6,eddy_engine,release,0.617,,0.029,,0,856088,51.7,44131
 047,2026-12-25,eb2e2d6,eddy_pic,release,0.146,,0.040,,0,1003684,85.1,59741
+048,2026-12-25,196d558,eddy_engine,final,0.241,0.00,0.072,1583,0,880508,52.7,46111
+048,2026-12-25,196d558,eddy_pic,final,0.118,0.00,0.070,,,1033283,85.3,62052
+048,2026-12-25,d1d7e55,eddy_engine,final,0.581,0.00,0.077,34,0,874317,52.5,45197
+048,2026-12-25,d1d7e55,eddy_pic,final,-0.159,-2.04,0.076,629,,1068643,85.6,63946
+048,2026-12-25,295ac0f,eddy_engine,final,0.525,0.00,0.075,6,0,862861,52.0,44650
+048,2026-12-25,295ac0f,eddy_pic,final,0.066,0.00,0.087,4,,1021304,85.2,61639
+048,2026-12-26,c5ef8b5,eddy_engine,signoff,0.585,,0.069,,0,862862,52.0,44650
+048,2026-12-26,c5ef8b5,eddy_pic,signoff,0.127,,0.086,,0,1021304,85.2,61639
+048,2026-12-26,c5ef8b5,eddy_pic,flat_timing,0.126,0.00,0.069,,,,,

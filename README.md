@@ -21,68 +21,74 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.1.2 was signed off from commit `eb2e2d6` in run 047. It has the
-design and both GDS files of releases 1.1 and 1.1.1, and its bench checks
-the reset phase and the period registers that the specification now
-states. Every release, with its commit, sign-off run and open items, is
-described in the Eddy-PIC release notes.
+Release 1.2 was signed off from commit `c5ef8b5` in run 048. It fixes the
+overload finding Q22 at its cause: when samples come faster than about 11
+cycles apart, a waiting period is dropped by the rule of the specification
+(section 2.4), and every block that is sent keeps the frame position, code
+states and configuration of its own number. Every release, with its
+commit, sign-off run and open items, is described in the Eddy-PIC release
+notes.
 
 - The engine ends SIGNOFF PASS. The top ends SIGNOFF OPEN on its mutant
-  draw over all modules alone, 23 of 30 at seed 0 against a bar of 26. Its
-  control draw meets its bar at 14 of 20 (run 047).
+  draw over all modules alone, 24 of 30 at seed 0 against a bar of 26, the
+  most that a port-level bench can reach. Its control draw meets its bar
+  at 14 of 20 (run 048).
 - The open row starts with `tool:`. Sign-off's mutant proofs at the top
-  stop at 20 CPU seconds at patience 3 and 10 alike, where the unchanged
-  top needs 498, so they decide no survivor. The project's own proof and
-  port comparisons stand in for top 3, 14, 19, 27 and 29, and top 17 and 31
-  differ only in cycles after a reset that no port-level test can aim at
-  (run 046; Eddy-PIC design review, findings Q20 and Q23).
-- The engine's 44,131 placed cells are 131 over the target of 44,000,
-  after three attempts (runs 038 and 039).
-- When samples come less than 11 cycles apart, a waiting period can be
-  replaced, and the blocks after it are sent with stale code states, a
-  finding for the next release (run 045; finding Q22).
-- The top's bench runs take 39 to 67 s in all by the load, against
-  sign-off's guidance of 40 s, and CI took 24.5 minutes on 8 cores against
-  its aim of 20 (run 047).
+  stop at 20 CPU seconds, so they decide no survivor. Each of the six
+  survivors is one of release 1.1.2, and the project's own proof and port
+  comparisons stand in for top 3, 14, 19 and 29, while top 17 and 31 differ
+  only in cycles after a reset that no port-level test can aim at
+  (Eddy-PIC design review, findings Q20 and Q23).
+- The engine places 44,650 cells against the target of 44,000. The
+  overload fix added 519, 226 of them in the changed units alone (run 048).
+- The engine's draws meet both bars at seeds 0 and 2, and miss the bar
+  over all mutants at seed 3 by one, 25 of 30 (run 048).
+- A running user's frame restarts when the block count comes round to
+  `USER_FRAME_u`, 4,096 blocks after its start, unless the controller
+  writes the register again (finding Q29, for the next release).
+- The top's bench runs take 48 s in all, against sign-off's guidance of
+  40 s, and CI took 52.5 minutes on 4 cores against its aim of 20
+  (run 048).
 - The merged GDS passes the kit's main DRC rules, with 32 off-grid pin
-  markers in the kit's SRAM cell for chip integration to waive (runs 043
-  and 047). LVS of the merged GDS, density and metal fill were not checked.
+  markers in the kit's SRAM cell for chip integration to waive. LVS of the
+  merged GDS, density and metal fill were not checked.
 
 ## Targets and results
 
 The targets are those of the Eddy-PIC specification, and the release 1.1
 targets of its section 1.2 are listed first. Each figure names its run and
-the commit at which the run was made (records in `runs/`). Releases 1.1.1
-and 1.1.2 have the design of release 1.1, and runs 044 and 047 reproduced
-every figure below that names them.
+the commit at which the run was made (records in `runs/`). Releases 1.1 to
+1.1.2 share one design, and release 1.2 changes the RTL of six units
+(run 048).
 
-| Target | Limit | Release 1.0.1 | Releases 1.1 to 1.1.2 | Runs and commits |
-|---|---|---|---|---|
-| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Engine flops | 8,200 | 9,252 | 8,091 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 034 on the layouts of `fd2c2d0`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Target | Limit | Release 1.0.1 | Releases 1.1 to 1.1.2 | Release 1.2 | Runs and commits |
+|---|---|---|---|---|---|
+| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 16.27 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 111.65 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 44,650 (missed) | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Engine flops | 8,200 | 9,252 | 8,091 | 8,122 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 862,862 um2 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
 
-The other requirements are listed in the following table, for releases 1.1
-to 1.1.2.
+The other requirements are listed in the following table for release 1.2
+(run 048 at `c5ef8b5`).
 
-| Target | Limit | Result | Runs and commits |
-|---|---|---|---|
-| Engine setup and hold slack, extracted | 0 | +0.617 ns, +0.029 ns | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Top setup and hold slack | 0 | +0.146 ns, +0.040 ns, also with the engine's fast view on the extraction times 0.88 | 039 `80bac6f`, 040 `9c9cc4e`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | at most 0.457 ns (039) and 0.176 ns (039, 044, 047) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels (039, 044, 047), with the extra rules too (039) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Engine utilization | 52% within 1 point | 51.7% routed | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Channels between engines | at most 40 um | 37.8 um | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.031%, 0.060%, 0.091% in all | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.171 ns (func, slow), +0.029 ns (fast) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.28 to 1.65 ns (fast) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.42 to 1.61, 3.38 to 4.08, 1.68 to 2.10 ns (slow) | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 675, top 8 of 934 and 1 of 85, all flushed on the routed netlists | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
-| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 76.7% (open), 70% | 039 `80bac6f`, 044 `51cb1b4` (top 65%), 047 `eb2e2d6` |
-| Coverage, lines and branches | 90% | top 99.3%, 98.4%; engine 99.1%, 97.7% | 039 `80bac6f`, 044 `51cb1b4`, 047 `eb2e2d6` |
+| Target | Limit | Result |
+|---|---|---|
+| Engine setup and hold slack, extracted | 0 | +0.585 ns, +0.069 ns |
+| Top setup and hold slack | 0 | +0.127 ns, +0.086 ns |
+| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | passed sign-off in every mode and corner; clock-tree pins at most 0.221 ns |
+| Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the kit's extra rules too |
+| Engine utilization | 52% within 1 point | 52.0% routed |
+| Channels between engines | at most 40 um | 37.8 um |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.025%, 0.060%, 0.085% in all |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.126 ns (func, slow), +0.069 ns (fast) |
+| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.29 to 1.63 ns (fast) |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.38 to 1.56, 3.39 to 4.08, 1.72 to 2.21 ns (slow) |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 677, top 8 of 936 and 1 of 85, all flushed on the routed netlists |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 80%; top 80% (open), 70% |
+| Coverage, lines and branches | 90% | top 98.4%, 97.2%; engine 98.7%, 97.2% |
+| Overload at 8, 9 and 10 cycles a sample, and after a return to 16 | every word sent equals the model's with the drops seen | every word of the three cases bit-exact on the RTL and the routed netlists |
 
 ## Required tools
 
@@ -107,7 +113,7 @@ a step of its own, and so is its deliberate miss, which must fail. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
 equivalence proof and floorplan check, and runs `signoff run --early` on
-both levels. All steps run side by side from a pool of `CI_CORES` cores
+both levels. All steps run side by side from a pool of `4` cores
 (by default all of them): two thirds for the top's sign-off, a quarter for
 the engine's, the flow on what is left, and the one-core steps as cores
 free up. A step that cannot run fails. It ends with a line of passed and
@@ -132,6 +138,7 @@ failed steps. Other commands:
 | `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
 | `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
 | `make check-merged-drc`, `make check-merged-drc-bad` | the kit's main DRC rules over the merged top GDS with the engines' layouts, and its deliberate miss (run 043) |
+| `make unit-cells` | each changed unit synthesized alone, to count a change's own cells (`UNIT_RTL` for an older release's RTL, run 048) |
 | `python3 scripts/record_signoff.py REPORT` | writes a run's figures into `runs/signoff.csv` |
 | `scripts/slew_report.sh` | data and clock-tree slews of both layouts, and the layout tool's slack against sign-off's (run 033) |
 | `scripts/unit_report.py`, `scripts/idle_probe.sh` | cells, flops, area and power by unit, and the engines' idle cycles in the workload (run 034) |
@@ -140,7 +147,7 @@ failed steps. Other commands:
 | `scripts/pass_end_stall.sh` | the locked runs `backpressure` and `symbol_drop` with a probe of symbol stalls across an engine's pass end (`--netlist` on the routed netlists; `--bad` runs the workload, which has none and must fail) |
 | `scripts/strobe_probe.sh` | the engines' set bookkeeping checked at every block strobe, busy or idle, with a core-reset case written from the model (`--bad` on a set gate that needs the busy flag, which must fail) |
 | `scripts/crossing_probe.sh` | register writes at the crossing's fastest phase against a commit's copy, with a scan of every `cfg_clk` phase, checked through the symbols and read-backs of `tests/cases/crossing` (`--netlist` on the routed netlists; `--bad` on a copy stretched to about 32 cycles, which must fail) |
-| `scripts/mutant_check.sh PATCH RUN...` | bench runs on a copy of the RTL with a hand-made mutant from `tests/cases/mutants/`, which must fail (`--survives`: must pass) |
+| `scripts/mutant_check.sh PATCH RUN...` | bench runs on a copy of the RTL with a hand-made mutant from `tests/cases/mutants/`, which must fail (`--survives`: must pass; `--runs-from designs/eddy_engine.json` for the engine's runs, such as `r5_drop`) |
 | `scripts/overload.sh [rate\|return\|reset]` | overload runs with the overload probe, every symbol word held to the model with the drops seen, and `STATUS` and `PERIOD_DROPS` checked: `r5_overload` at 8 cycles a sample and `r5_rate` at 8 to 10 (`rate`), a return to 16 cycles after block 31 (`return`) and a core reset while a period waits (`reset`); `--rtl DIR` on another RTL folder, `--netlist` compares the routed netlists' ports with the RTL runs, `--bad` must fail on altered inputs |
 | `tb/run_bench.sh --plusargs ARGS` | a bench run that `design.json` does not list, such as `+test=r5_rate +spacing=8` |
 | `scripts/mutant_ports.sh PATCH` | every bench run on the RTL and on a copy with a hand-made mutant from `tests/cases/mutants/`, comparing the outputs of the top and the engines in every cycle |
