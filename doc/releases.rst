@@ -94,8 +94,9 @@ Run                                             Result
                                                 control draw at 14 of 20. Scan flush, reset check, flat
                                                 timing, clock slews and targets pass. 58.9 minutes.
 Release runs, ``--release``                     SIGNOFF PASS for the engine with 29 checks passing, in
-                                                14.7 minutes. The top's release run had not ended when
-                                                these notes were written (run 048).
+                                                14.7 minutes. SIGNOFF FAIL for the top on its open draw
+                                                over all modules alone, with 29 checks passing, in 28.3
+                                                minutes.
 Extra rules, DRC alone                          PASS at both levels, 17.8 and 28.2 minutes.
 Overload cases                                  ``scripts/overload.sh`` PASS on the RTL and, with
                                                 ``--netlist``, on the routed netlists; it fails on release

@@ -255,11 +255,17 @@ in all.
 
 ``signoff run signoff/eddy_engine.toml --release``, with its own ``--out``
 in the clone of ``c5ef8b5``, ended ``SIGNOFF PASS eddy_engine: 29 passed``
-in 14.7 minutes, with ``release: true`` in its report. The top's release
-run, ``signoff run signoff/eddy_pic.toml --release``, was started after it
-and had not ended when this record was written. A release allows no open
-item, so it is expected to fail on the open draw over all modules, as in
-runs 039, 044 and 047. Neither release run runs the kit's extra rules on a
+in 14.7 minutes, with ``release: true`` in its report.
+``signoff run signoff/eddy_pic.toml --release`` followed it and ended in
+28.3 minutes with::
+
+    FAIL  mutants      1 of 2 items passed, 1686 s
+    SIGNOFF FAIL eddy_pic (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+A release allows no open item, so the top's open draw over all modules
+fails it, as in runs 039, 044 and 047, with the same 24 of 30, and its
+control draw passes. Every other check passed. The top's bench runs took
+51 s in all here. Neither release run runs the kit's extra rules on a
 design of over 10,000 cells.
 
 The kit's extra rules were run on both GDS files with ``signoff run

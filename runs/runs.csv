@@ -117,3 +117,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 048,2026-12-26,c5ef8b5,eddy_engine,signoff,0.585,,0.069,,0,862862,52.0,44650
 048,2026-12-26,c5ef8b5,eddy_pic,signoff,0.127,,0.086,,0,1021304,85.2,61639
 048,2026-12-26,c5ef8b5,eddy_pic,flat_timing,0.126,0.00,0.069,,,,,
+048,2026-12-26,c5ef8b5,eddy_engine,release,0.585,,0.069,,0,862862,52.0,44650
+048,2026-12-26,c5ef8b5,eddy_pic,release,0.127,,0.086,,0,1021304,85.2,61639
