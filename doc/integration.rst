@@ -127,8 +127,8 @@ Both together                     4 cycles of the slower clock    80 ns      160
 ================================  ==============================  =========  ============
 
 After a core reset, the first access may come in the next cycle. After
-``cfg_rst_n`` the register port takes no request for 3 ``cfg_clk`` cycles
-(Eddy-PIC interface, section 1.3). The controller must program the users
+``cfg_rst_n`` the register port takes no request before ``cfg_clk`` edge 6
+after ``cfg_rst_n`` rises (Eddy-PIC interface, section 1.4). The controller must program the users
 again after a core reset. In the capture and shift modes ``rst_n`` is timed
 as an input on ``clk``, so the tester must drive it in step with that
 clock.

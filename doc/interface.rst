@@ -58,13 +58,18 @@ Bits                    Field
 ``[16a+15 : 16a+8]``    quadrature component of antenna ``a``, signed
 ======================  ==============================================
 
-Every component is an 8-bit two's complement integer. Samples are taken only
-while the core is out of reset and only from the first ``smp_block`` after the
-reset onwards. The block timing is a flywheel started by that first strobe:
+Every component is an 8-bit two's complement integer. After a core reset,
+samples are taken from clk edge 3 (counted as in section 1.4), so a sample
+or strobe at edge 1 or 2 is ignored, and only from the first ``smp_block``
+onwards. The block timing is a flywheel started by that first strobe:
 a block is opened at every 512th accepted sample. A strobe at any other
 count is ignored for timing and sets ``STATUS.strobe_off``. A block that the
 flywheel opens without a strobe sets ``STATUS.strobe_missing``. Samples must
-arrive at least 8 cycles apart. Below about 11 cycles a period at F = 8
+arrive at least 8 and at most 64 cycles apart. The upper limit keeps the
+order of Eddy-PIC specification section 2.2 (rule 1): half-chips 257 to 262
+of block b+1 then arrive within 384 cycles of the start of period b, and
+the drain of pass B reaches them only after pass A, which takes at least
+2,048 cycles. Below about 11 cycles a period at F = 8
 takes longer than a block, and whole blocks are dropped by the rules of the
 Eddy-PIC specification, section 2.4.
 
@@ -73,7 +78,8 @@ Eddy-PIC specification, section 2.4.
 
 ``sym_valid`` and ``sym_ready`` form a valid/ready stream. A word moves in
 every cycle in which both are 1, and ``sym_data`` is held while ``sym_valid``
-is 1 and ``sym_ready`` is 0. The symbol word format is given in the
+is 1 and ``sym_ready`` is 0. Once ``sym_valid`` is 1, it stays 1 until its
+word moves or a core reset clears it (section 1.4). The symbol word format is given in the
 following table.
 
 ============  ==========================================================
@@ -154,9 +160,13 @@ timing after a reset is as follows.
   for an engine's register.
 * ``cfg_ack`` rises at the third ``cfg_clk`` edge after the core serves.
 
-These are the earliest edges, and the design meets them exactly in
-simulation. A synchronizer can resolve one cycle late, so ``cfg_ack`` may
-rise up to two ``cfg_clk`` cycles later. The rules hold for a request held
+These are the earliest edges, and after a reset the design meets them
+exactly in simulation. A synchronizer can resolve one cycle late, so
+``cfg_ack`` may rise up to two ``cfg_clk`` cycles later. A transfer is still
+being acknowledged until its acknowledge has returned low through the
+crossing, so a request raised as soon as ``cfg_ack`` is 0 is taken at the
+second, third or fourth ``cfg_clk`` edge after the edge at which ``cfg_ack``
+falls, by the phase of the clocks. The rules hold for a request held
 through the reset and for one raised in the first ``cfg_clk`` cycle after it.
 A request held through a core reset alone was taken before the reset ended,
 so it is served at clk edge 5 for a top register.
@@ -174,7 +184,8 @@ value that a read before it would have.
 
 The 12-bit address is decoded as follows. ``cfg_addr[11:10]`` = 0 selects the
 top's registers, and ``cfg_addr[11:10]`` = 1 selects engine ``cfg_addr[9:8]``,
-whose local address is ``cfg_addr[7:0]``.
+whose local address is ``cfg_addr[7:0]``. Bits outside a register's listed
+fields read as 0, and a read of ``COMMIT`` returns 0.
 
 2.1 Top registers
 -----------------
@@ -205,16 +216,33 @@ never ran. Each dropped period m costs the symbols of blocks m-1 and m, and
 the block count in the symbol words shows the gap (Eddy-PIC specification,
 section 2.4).
 
+A read returns the value that the register holds at the ``clk`` edge at
+which the core serves it (section 1.4). Counted from the ``clk`` edge t at
+which the sample port takes the sample that causes a change,
+``BLOCK_COUNT`` and ``PERIOD_DROPS`` change at edge t+1, so a read served at
+edge t+2 or later returns the new value. The ``STATUS`` bits are set at edge
+t+2 and read as set from edge t+3. ``PERIOD_LAST`` and ``PERIOD_MAX``
+change at the edge at which pass B ends and read the new value from the
+next edge. A ``STATUS`` bit that is set in the cycle of a write that clears
+it stays set.
+
 ``SOLVE`` is read by the solver at the start of every pass. A write takes effect
 at the next pass that starts at least 4 cycles after the core performs it.
+``rshift`` must keep R(i,i) / 2^``rshift`` at or below 16,383 for the
+strongest residual expected, or the loaded matrix is not positive definite
+and the weights are wrong (Eddy-PIC specification, section 4.12). The
+updated residual lies within ±127, so R(i,i) is at most 256 x 2 x 127^2 =
+8,258,048, and ``rshift`` 9 holds for every input. The reset value 6 holds
+while a residual component stays below about 45 rms (mean power 2,048).
 
 2.2 Engine registers
 --------------------
 
 Engine registers are shadow registers unless marked otherwise. A write
 changes only the shadow copy, which is also what a read returns. Writing
-``COMMIT`` marks the shadow set, and the next block strobe copies it into the
-set for the block that the strobe opens (section 4.9 of the specification).
+``COMMIT`` marks the shadow set, and the next block opening, by a strobe or by
+the flywheel, copies it into the set for the block that it opens (Eddy-PIC
+specification, section 4.9).
 F is ``FINGERS``, and u is a local user from 0 to F/4 - 1 (rounded down).
 
 =================  ================  ====  ================================================
@@ -228,16 +256,16 @@ Local address      Name              Type  Fields
 ``0x41 + 4u``      ``USER_CODE_u``   RW    [23:0] long scrambling code number
 ``0x42 + 4u``      ``USER_PILOT_u``  RW    [9:0] pilot mask, [25:16] pilot values
 ``0x43 + 4u``      ``USER_FRAME_u``  RW    [11:0] block count at which a frame starts
-``0x80``           ``COMMIT``        WO    any value: take the shadow set at the next strobe
+``0x80``           ``COMMIT``        WO    any value: take the shadow set at the next
+                                           block opening
 ``0x81``           ``STATUS``        RW    [0] ``commit_pending`` (RO), [1] ``symbol_drop``
                                            (W1C)
 ``0x90 + b``       ``LATENCY_b``     RO    [3:0] least and [11:8] most request-to-data
                                            distance seen on bank b, in cycles
 =================  ================  ====  ================================================
 
-All shadow registers reset to 0, and bits outside the listed fields read as
-0. ``LATENCY_b`` resets to 0xF in [3:0] and 0 in
-[11:8]. ``sf_code`` values 6 and 7 act as 5. A ``beta`` of 32 is a gain ratio
+All shadow registers reset to 0. ``LATENCY_b`` resets to 0xF in [3:0] and 0
+in [11:8]. ``sf_code`` values 6 and 7 act as 5. A ``beta`` of 32 is a gain ratio
 of 1.0. Bit i of the pilot mask is 1 when DPCCH symbol i of a slot is a pilot,
 and bit i of the pilot values gives that pilot (1 for +1, 0 for -1).
 

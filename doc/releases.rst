@@ -3,14 +3,14 @@ Eddy-PIC release notes
 ==========================
 
 A release of Eddy-PIC is the GDS of both levels, ``eddy_engine`` and
-``eddy_pic``, with their hand-off views, built and signed off from one
-commit. The repository carries no tags, so each release is named here by
-the commit of its sign-off run. ``make signoff`` followed by
-``make handoff`` builds the views into ``build/handoff``, one folder a
-level, with ``MANIFEST.txt`` naming each file, its checksum, the script
-that wrote it and the commit. ``scripts/check_handoff.sh`` reads them back.
-The Eddy-PIC floorplan note, the Eddy-PIC integration notes and the
-Eddy-PIC budgets go with them.
+``eddy_pic``, with their hand-off views, built from one commit and judged
+there by the sign-off command. The repository carries no tags, so each
+release is named here by the commit of its sign-off run. ``make signoff``
+followed by ``make handoff`` builds the views into ``build/handoff``, one
+folder a level, with ``MANIFEST.txt`` naming each file, its checksum, the
+script that wrote it and the commit. ``scripts/check_handoff.sh`` reads
+them back. The Eddy-PIC floorplan note, the Eddy-PIC integration notes and
+the Eddy-PIC budgets go with them.
 
 A level is signed off only when the sign-off command ends SIGNOFF PASS.
 SIGNOFF OPEN means that every check passed but those listed with their
@@ -38,15 +38,16 @@ Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
 1 Release 1.2
 =============
 
-Release 1.2 was built and signed off from commit ``c5ef8b5`` in a fresh
-clone (run 048). It fixes the overload finding Q22 at its cause. The RTL of
-``top_seq``, ``top_cfg``, ``eng_seq``, ``eng_cfg``, ``eng_state`` and
-``eng_code`` changed, and both GDS files are new, ``995d8f40`` for the
-engine and ``6f3e0310`` for the top. The outlines, the die, the floorplan,
-the pin plan, the engine's ports and the layout scripts are those of
-release 1.1.2. The commits after ``c5ef8b5`` change documents, records,
-the pictures and a mutant patch, none of them an input of sign-off or of a
-layout.
+Release 1.2 was built from commit ``c5ef8b5`` in a fresh clone (run 048),
+where its engine is signed off and its top is not, ending SIGNOFF OPEN on
+its mutant draw over all modules alone. It fixes the overload finding Q22
+at its cause. The RTL of ``top_seq``, ``top_cfg``, ``eng_seq``,
+``eng_cfg``, ``eng_state`` and ``eng_code`` changed, and both GDS files are
+new, ``995d8f40`` for the engine and ``6f3e0310`` for the top. The
+outlines, the die, the floorplan, the pin plan, the engine's ports and the
+layout scripts are those of release 1.1.2. The commits after ``c5ef8b5``
+change documents, records, the pictures and a mutant patch, none of them an
+input of sign-off or of a layout.
 
 1.1 Changes
 -----------
@@ -138,14 +139,15 @@ The following stay open in release 1.2:
 2 Release 1.1.2
 ===============
 
-Release 1.1.2 was built and signed off from commit ``eb2e2d6`` in a fresh
-clone (run 047). Its RTL, constraints and layout scripts are those of
-release 1.1.1, and both GDS files came out byte for byte those of runs 039
-and 044, ``90a9d835`` for the engine and ``c145addc`` for the top. The
-bench gained checks of the reset phase and the period registers, and the
-specification states what they check. The commits after ``eb2e2d6``
-change documents, records and CI's step runner, none of them an input of
-sign-off or of a layout.
+Release 1.1.2 was built from commit ``eb2e2d6`` in a fresh clone (run 047),
+where its engine is signed off and its top is not, ending SIGNOFF OPEN on
+its mutant draw over all modules alone. Its RTL, constraints and layout
+scripts are those of release 1.1.1, and both GDS files came out byte for
+byte those of runs 039 and 044, ``90a9d835`` for the engine and
+``c145addc`` for the top. The bench gained checks of the reset phase and
+the period registers, and the specification states what they check. The
+commits after ``eb2e2d6`` change documents, records and CI's step runner,
+none of them an input of sign-off or of a layout.
 
 2.1 Changes
 -----------
@@ -244,13 +246,14 @@ The following stay open in release 1.1.2:
 3 Release 1.1.1
 ===============
 
-Release 1.1.1 was built and signed off from commit ``51cb1b4`` in a fresh
-clone (run 044). Its RTL, constraints and layout scripts are those of
-release 1.1, and both GDS files came out byte for byte those of run 039,
-``90a9d835`` for the engine and ``c145addc`` for the top. The bench of
-release 1.1 is unchanged. The commits after ``51cb1b4`` change documents,
-records, the mutant patches, the merged DRC driver and the sample-rate
-script, none of them an input of sign-off or of a layout.
+Release 1.1.1 was built from commit ``51cb1b4`` in a fresh clone (run 044),
+where its engine is signed off and its top is not, ending SIGNOFF OPEN on
+its mutant draw over all modules alone. Its RTL, constraints and layout
+scripts are those of release 1.1, and both GDS files came out byte for byte
+those of run 039, ``90a9d835`` for the engine and ``c145addc`` for the top.
+The bench of release 1.1 is unchanged. The commits after ``51cb1b4`` change
+documents, records, the mutant patches, the merged DRC driver and the
+sample-rate script, none of them an input of sign-off or of a layout.
 
 3.1 Changes
 -----------
@@ -383,12 +386,13 @@ chip stay with chip integration.
 4 Release 1.1
 =============
 
-Release 1.1 was built and signed off from commit ``80bac6f`` in a fresh
-clone (run 039), with GDS files ``90a9d835`` for the engine and
-``c145addc`` for the top. The engine's release run and the hand-off views
-that passed their read-back were made at ``d291453``, which changes no
-layout input. The commits after ``80bac6f`` change documents and records,
-the hand-off read-back (``scripts/handoff_check.tcl`` and
+Release 1.1 was built from commit ``80bac6f`` in a fresh clone (run 039),
+where its engine is signed off and its top is not, ending SIGNOFF OPEN on
+its mutant draw over all modules alone, with GDS files ``90a9d835`` for the
+engine and ``c145addc`` for the top. The engine's release run and the
+hand-off views that passed their read-back were made at ``d291453``, which
+changes no layout input. The commits after ``80bac6f`` change documents and
+records, the hand-off read-back (``scripts/handoff_check.tcl`` and
 ``flow/handoff.mk``), a row of the project's own in ``signoff/pending`` and
 the engine's timing views (run 040). The record of the release is commit
 ``d029a82`` (the local tag ``v1.1``), from which a clone rebuilt both GDS

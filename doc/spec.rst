@@ -194,8 +194,8 @@ block of pass B is block m, valid when period m runs. The respread block of
 pass A is block m-2, which counts as valid only when blocks m-2 and m-1 are
 both valid, because its stage 2 ran in period m-1. A pass whose respread
 block is not valid respreads nothing and drains zeros. The top takes its 384
-beats, writes no bank word and leaves a covariance of 0, so that a sample of
--128 is never changed by an update of 0. After a core reset the first strobe
+beats, writes no bank word and leaves a covariance of 0, so that a pass that
+respreads nothing changes no sample. After a core reset the first strobe
 opens block 0, so period 0 is the first that runs.
 
 2.4 Overload
@@ -541,20 +541,21 @@ ring is empty at the start of each pass.
 4.9 Configuration
 -----------------
 
-Register writes change shadow registers. Writing ``COMMIT`` marks the set
-and moves the marks made since the previous ``COMMIT`` into it, and the next
-strobe copies the shadow set into cfg(n) for the block n that the strobe
-opens. Without a commit, cfg(n) equals cfg(n-1) and carries no marks. The
-controller must not write a shadow register between ``COMMIT`` and the
-strobe that takes it. After a core
+Register writes change shadow registers. Writing ``COMMIT`` marks the
+shadow set, and the next block opening, by a strobe or by the flywheel,
+copies it into cfg(n) for the block n that it opens, with the marks made
+since the previous block that took a commit. Marks accumulate until the
+block opening that takes a commit, so a second ``COMMIT`` before it keeps
+the marks of the first. Without a commit, cfg(n) equals cfg(n-1) and
+carries no marks. The controller must not write a shadow register between
+``COMMIT`` and the block opening that takes it. After a core
 reset every set is 0, so all users are idle. cfg(n) is first used by stage 1
 of block n, in period n, about 1.5 blocks after its strobe. A period that
 waits (section 2.4) starts up to 2.5 blocks after that strobe, so the engine
 holds up to three waiting sets. cfg(n) is then kept with block n's state and
 used for its stage 2 and both respreads. A write to ``USER_*_u`` marks user
 u. A write to ``FINGER_f`` marks the users that the finger's shadow register
-names just before and just after the write. A set carries the marks made
-since the previous commit. The first estimate after a mark is made with zero
+names just before and just after the write. The first estimate after a mark is made with zero
 weights, so a commit that marks a user must take effect at a block whose
 DPCCH symbol is a pilot.
 
@@ -616,7 +617,8 @@ B = 2^20 times the identity.
     X(i,l) = sat(rnd(B(i,l) r(i), 30), 16)                    per component
 
 Row k of M and B is not changed in step k, so the rows i of one step may be
-done in any order. The broadcast sends XI(i,i) and the upper terms X(i,l),
+done in any order. How ``rshift`` must be chosen is given with ``SOLVE`` in
+the Eddy-PIC interface, section 2.1. The broadcast sends XI(i,i) and the upper terms X(i,l),
 i < l (interface, section 3.2). Until a covariance exists the solver sees R =
 0, so the weights come from the diagonal loading alone.
 

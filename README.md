@@ -21,7 +21,8 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.2 was signed off from commit `c5ef8b5` in run 048. It fixes the
+Release 1.2 was built from commit `c5ef8b5` in run 048. Its engine is
+signed off and its top is not: the top ends SIGNOFF OPEN. It fixes the
 overload finding Q22 at its cause: when samples come faster than about 11
 cycles apart, a waiting period is dropped by the rule of the specification
 (section 2.4), and every block that is sent keeps the frame position, code
