@@ -24,4 +24,9 @@ for arg in "$@"; do
   esac
 done
 
+# THREADS caps the simulation and build threads, as in tools.mk
+if [ -n "${THREADS:-}" ]; then
+  extra+=(--threads "$THREADS" --build-threads "$THREADS")
+fi
+
 exec poppy sim -f "$sources" --top "$top" --timescale 1ns/1ps --seed "$seed" "${extra[@]}" "$@"
