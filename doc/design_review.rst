@@ -757,12 +757,15 @@ Q27    Stage 2 of the block after a drop takes its      minor     None. Pass A o
 Q28    Rule 4 of 2.4 said that no change of block m-1   minor     Stated: the stage-1 change of block m-1 is          model's residual in the overload cases
        reaches the residual, but its stage-1 change               respread in period m-1, before the drop.
        was respread before the drop.
-Q29    A running user's frame restarts whenever the     serious   None in release 1.2, which changes only the         ``test_frame_start_register_restarts_a_
-       block count modulo 4,096 equals                            overload behaviour. Proposed for the next release:  running_user_after_4096_blocks`` shows the
-       ``USER_FRAME_u``: 4,096 blocks (273 ms at the              take the frame start only for a user that is not    restart as specified; no bench case runs
-       real rate) after its start, at frame block 46              running. Until then the controller must write       4,096 blocks
-       of its real frame. Present since release 1.0.              ``USER_FRAME_u`` again, with a commit at a pilot
-                                                                  block, before the count comes round.
+Q29    A running user's frame restarts whenever the     serious   ``eng_seq`` steps a running user before it tests    model tests ``test_running_user_keeps_its_
+       block count modulo 4,096 equals                            ``USER_FRAME_u``, so the register starts a frame    frame_as_the_block_count_comes_round``,
+       ``USER_FRAME_u``: 4,096 blocks (273 ms at the              only for a user that was idle at b-1 (4.4). The     ``test_frame_moves_only_after_the_user_is_
+       real rate) after its start, at frame block 46              controller moves a running user's frame by          idle_for_a_block`` and ``test_frame_start_
+       of its real frame. Present since release 1.0.              disabling it for a block first (interface 2.2).     register_against_a_running_user_and_a_drop``;
+                                                                                                                      ``scripts/frame_wrap.sh``, one user over 4,120
+                                                                                                                      blocks from its frame start at block 10,
+                                                                                                                      bit-exact (release 1.2's RTL fails it from
+                                                                                                                      block 4,106)
 Q30    At F of 10 or more, samples every 8 cycles       minor     None: ``FINGERS`` is 8. Section 2.4 and interface   the F = 8 overload cases
        drop every second period and no block is                   1.1 give the drop rate for F = 8 only.
        sent.

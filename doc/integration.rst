@@ -229,11 +229,7 @@ the reason for each.
   below about 11 cycles whole blocks are dropped (Eddy-PIC specification,
   section 2.4). ``PERIOD_DROPS`` counts the dropped periods, and the block
   count in the symbol words shows the gap, so the decoder must take its
-  block numbers from the words and not count them. A running user's frame
-  restarts when the block count comes round to ``USER_FRAME_u``, 4,096
-  blocks after its start (design review, finding Q29), so the controller
-  must write ``USER_FRAME_u`` again, to a frame start of that user and with
-  a commit that takes effect at a pilot block, before then.
+  block numbers from the words and not count them.
 
 6 What the top expects of the engine abstract
 =============================================

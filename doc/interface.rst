@@ -255,7 +255,8 @@ Local address      Name              Type  Fields
                                            [31] ``enable``
 ``0x41 + 4u``      ``USER_CODE_u``   RW    [23:0] long scrambling code number
 ``0x42 + 4u``      ``USER_PILOT_u``  RW    [9:0] pilot mask, [25:16] pilot values
-``0x43 + 4u``      ``USER_FRAME_u``  RW    [11:0] block count at which a frame starts
+``0x43 + 4u``      ``USER_FRAME_u``  RW    [11:0] block count at which an idle user's
+                                           frame starts
 ``0x80``           ``COMMIT``        WO    any value: take the shadow set at the next
                                            block opening
 ``0x81``           ``STATUS``        RW    [0] ``commit_pending`` (RO), [1] ``symbol_drop``
@@ -268,6 +269,11 @@ All shadow registers reset to 0. ``LATENCY_b`` resets to 0xF in [3:0] and 0
 in [11:8]. ``sf_code`` values 6 and 7 act as 5. A ``beta`` of 32 is a gain ratio
 of 1.0. Bit i of the pilot mask is 1 when DPCCH symbol i of a slot is a pilot,
 and bit i of the pilot values gives that pilot (1 for +1, 0 for -1).
+
+A running user keeps its frame whatever ``USER_FRAME_u`` holds, and a new
+``USER_CODE_u`` takes effect at its next frame start. To move the frame, the
+controller disables the user for at least one block and then enables it
+again with the new ``USER_FRAME_u`` (Eddy-PIC specification, section 4.4).
 
 3 Engine ports
 ==============

@@ -176,7 +176,10 @@ component is rounded and clipped to [-128, 127]. Every case has its own NumPy
 seed.
 
 The transmitter follows the receiver's frame rules, so a segment that keeps
-the frame start continues the code, and a new frame start reloads it.
+the frame start continues the code, and a new frame start reloads it. A new
+frame start of a user that the receiver still runs raises ``ValueError``,
+because the receiver would step past it. A block with the user disabled or
+a core reset must come before it.
 
 4 Cases
 =======
@@ -233,8 +236,9 @@ Case                  Blocks  Symbols  Cycles   Content
 ``workload``          10      942      88,016   8 users, two per engine with one at SF 8,
                                                 SF 8 to 256, four paths each, delays 0 to
                                                 255
-``config``            14      440      120,784  SF change within a frame, new code with a
-                                                frame start, finger moved between users,
+``config``            14      408      120,784  SF change within a frame, new code with a
+                                                frame start after a block with the user
+                                                disabled, finger moved between users,
                                                 SF change committed early in block 10 for
                                                 block 11, user release, ``SOLVE`` write
 ``backpressure``      8       724      74,532   workload traffic with engine 3's users at
@@ -267,14 +271,24 @@ Case                  Blocks  Symbols  Cycles   Content
                                                 marks of dropped block 17 before three
                                                 blocks without a pilot, a release at
                                                 dropped block 30 and an enable at block
-                                                31, frame block 149 at dropped block 150
-                                                and a wrap at dropped block 163, no
-                                                write after block 31
+                                                31, frame block 149 at dropped block 150,
+                                                a new code's frame start at block 13
+                                                after a block with the user disabled and
+                                                its wrap at dropped block 163, no write
+                                                after block 31
 ``overload_reset``    20      0        100,304  r5_rate's users at 8 cycles a sample,
                                                 core reset at line 4,912 while period 8
                                                 waits, users programmed again
 ``eng_smoke``         6       66       55,248   the two users of engine 0 at SF 8 and 256
 ====================  ======  =======  =======  ===========================================
+
+``frame_wrap`` is written only when it is named, and then as the vectors of
+engine 0 alone (section 5), because its samples exceed what the top
+testbench holds. It runs one user at SF 32 over 4,120 blocks from its frame
+start at block 10, so that the block count reads ``USER_FRAME_0`` again at
+block 4,106 while the user is at frame block 46. Its 8,238 passes take
+about 700 MB, and ``scripts/frame_wrap.sh`` writes them into the build
+folder and runs the engine testbench on them.
 
 5 Engine vectors
 ================
@@ -327,6 +341,7 @@ one core of the project's machine.
 Command                                             Action                              Time
 ==================================================  ==================================  ======
 ``python3 model/gen_cases.py [NAME ...]``           write all cases or the named ones   6 s
+``python3 model/gen_cases.py --out D frame_wrap``   write the long case's vectors       40 s
 ``python3 model/eddy_model.py CASE``                run a case folder and compare its   1 s
                                                     ``symbols.hex`` and reads
 ``python3 model/eddy_model.py CASE --dump D``       also write engine vectors           1 s

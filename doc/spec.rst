@@ -417,13 +417,17 @@ and at the start of pass A of period b, the engine updates the user's frame
 state.
 
 * If ``enable`` of u in cfg(b) is 0, u is idle, and its estimate is cleared.
-* Otherwise, if b mod 4096 equals ``USER_FRAME_u`` in cfg(b), u runs with
-  frame block 0, and X and Y are loaded as at a frame start.
 * Otherwise, if u was running at b-1, its frame block steps by one. At 150
   it returns to 0 with X and Y loaded as at a frame start. Between frame
   starts the code continues, so block b starts at the state in which block
   b-1 ended.
+* Otherwise, if b mod 4096 equals ``USER_FRAME_u`` in cfg(b), u runs with
+  frame block 0, and X and Y are loaded as at a frame start.
 * Otherwise u stays idle.
+
+A running user's frame therefore starts again only after frame block 149,
+whatever the block count reads, and ``USER_FRAME_u`` acts only on a user
+that was idle at b-1.
 
 A dropped block (section 2.4) is never despread, but the frame state steps
 through it. At the start of pass A of period m+1 after a dropped period m,

@@ -277,18 +277,31 @@ class Scenario:
         chips_total = self.blocks * em.CHIPS
         streams = {}
         truth = {}
+        # First blocks after core resets, from which the receiver holds every user idle
+        origins = {line // em.BLOCK_LINES + 1 for line, kind in self.resets
+                   if kind in (em.OP_RESET_CORE, em.OP_RESET_BOTH)}
         for key, user in sorted(self.users.items()):
             running = False
+            received = False
             frame_block = 0
             frame_code = 0
             per_segment = {}
             for block in range(self.blocks):
                 segment = user.segment_at(block)
+                if block in origins:
+                    received = False
                 if segment is None or not segment.enable:
-                    running = False
+                    running = received = False
                     continue
                 if block == segment.frame:
+                    # The receiver steps a running user past USER_FRAME_u, so
+                    # its frame moves only after a block with the user disabled
+                    if received and frame_block != em.FRAME_BLOCKS - 1:
+                        raise ValueError('%s: engine %d user %d gets a frame start at block %d '
+                                         'while it runs, at frame block %d'
+                                         % (self.name, key[0], key[1], block, frame_block + 1))
                     running, frame_block, frame_code = True, 0, segment.code
+                    received = True
                 elif running:
                     frame_block += 1
                     if frame_block == em.FRAME_BLOCKS:

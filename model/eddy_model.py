@@ -398,15 +398,15 @@ class Engine:
             if not enable[u]:
                 self.running[u] = False
                 cleared = True
-            elif block % 4096 == cfg.frame[u]:
-                self.running[u] = True
-                self.frame_block[u] = 0
-                self.frame_code[u] = cfg.code[u]
             elif self.running[u]:
                 self.frame_block[u] += 1
                 if self.frame_block[u] == FRAME_BLOCKS:
                     self.frame_block[u] = 0
                     self.frame_code[u] = cfg.code[u]
+            elif block % 4096 == cfg.frame[u]:
+                self.running[u] = True
+                self.frame_block[u] = 0
+                self.frame_code[u] = cfg.code[u]
             else:
                 cleared = True
             if (marks >> u) & 1:

@@ -255,7 +255,9 @@ def config(blocks=14):
     # SF change within the frame
     sc.user(0, 0, 4, sf=32, code=numbers[0], beta=32, frame=1, paths=e0u0)
 
-    # new code with a frame start
+    # New code with a frame start. A running user keeps its frame, so the
+    # user is disabled for block 5 first.
+    sc.disable(1, 0, 5)
     sc.user(1, 0, 6, sf=8, code=numbers[6], beta=40, paths=e1u0)
 
     # New delays on every finger of a running user. The stage-2 estimates of
@@ -524,10 +526,13 @@ def r5_overload():
     sc.user(3, 1, 2, sf=8, code=numbers[2], beta=32, paths=paths(rng, (44, 51, 65), 5.0))
     sc.user(3, 0, 3, sf=32, code=numbers[1], beta=32, paths=paths(rng, (70, 99, 222), 5.0))
 
-    # Frame start at dropped block 4, and a new code from block 13, whose
-    # frame wraps at dropped block 163
+    # Frame start at dropped block 4. Disabled for block 12, the user starts
+    # a new code's frame at block 13, which wraps at dropped block 163. The
+    # timeline drops block 12 and the RTL block 13, so each steps the frame
+    # state through one of the two.
     sc.user(2, 0, 4, sf=16, code=numbers[0], beta=32, paths=paths(rng, (12, 19, 160), 5.0))
-    same_user(sc, (2, 0), 13, code=numbers[3], frame=13)
+    sc.disable(2, 0, 12)
+    same_user(sc, (2, 0), 13, source=11, code=numbers[3], frame=13)
 
     # Period 7 starts after the strobe of block 9, so it must take the set of
     # block 7 and not this one. Block 8 is a pilot of the user.
@@ -606,6 +611,31 @@ def overload_reset():
 
 
 # =============================================================================
+# Long cases
+# =============================================================================
+
+# Too large to keep in the repository, so only written when named, as engine
+# vectors alone. The top bench holds at most 256 blocks of samples.
+LONG_CASES = {}
+
+
+def long_case(function):
+    LONG_CASES[function.__name__] = function
+    return function
+
+
+@long_case
+def frame_wrap(blocks=4120):
+    """One user from its frame start at block 10 past block 4,106, where the count is 10 again."""
+    sc = ch.Scenario('frame_wrap', blocks=blocks, noise_power=2.0, seed=113)
+    rng = np.random.default_rng(13)
+    sc.user(0, 0, 10, sf=32, code=codes(rng, 1)[0], beta=32, paths=paths(rng, (8, 40, 77), 5.0))
+    sc.schedule()
+    require(blocks >= 4096 + 10 + 6, sc, 'fewer than four stage-2 blocks after block 4,106')
+    return sc
+
+
+# =============================================================================
 # Writer
 # =============================================================================
 
@@ -662,24 +692,29 @@ def write_case(sc, directory, dump=None, top=True):
     return receiver
 
 
-DUMPS = {'eng_smoke': (0,), 'workload': (0,)}
+DUMPS = {'eng_smoke': (0,), 'workload': (0,), 'frame_wrap': (0,)}
 TOP_CASES = ['workload', 'config', 'backpressure', 'symbol_drop', 'reset_core', 'reset_cfg',
              'reset_min', 'r1_parity', 'r3_single', 'r4_delays', 'r5_slot']
 
 
 def main():
     parser = argparse.ArgumentParser(description='Generate the case folders.')
-    parser.add_argument('names', nargs='*', help='cases to write (default all)')
+    parser.add_argument('names', nargs='*',
+                        help='cases to write (default all but the long ones: %s)'
+                        % ', '.join(LONG_CASES))
     parser.add_argument('--out', default=CASES_DIR)
     args = parser.parse_args()
     names = args.names or list(CASES)
+    unknown = [name for name in names if name not in CASES and name not in LONG_CASES]
+    if unknown:
+        parser.error('no case %s' % ', '.join(unknown))
     total = time.time()
     for name in names:
         start = time.time()
-        sc = CASES[name]()
+        sc = CASES[name]() if name in CASES else LONG_CASES[name]()
         directory = os.path.join(args.out, name)
         dump = {e: os.path.join(directory, 'engine%d' % e) for e in DUMPS.get(name, ())}
-        receiver = write_case(sc, directory, dump)
+        receiver = write_case(sc, directory, dump, top=name in CASES)
         print('%-14s %2d blocks %5d lines %4d ops %5d symbols %5.1f s'
               % (name, sc.blocks, sc.lines, len(sc.ops), len(receiver.symbols),
                  time.time() - start))

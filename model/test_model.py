@@ -929,22 +929,131 @@ def test_replay_needs_timing_when_asked(replay_case, tmp_path):
 # =============================================================================
 
 
-def test_frame_start_register_restarts_a_running_user_after_4096_blocks():
-    # The specification (section 4.4) tests USER_FRAME_u before "was running",
-    # so the block count coming round restarts a running user's frame at frame
-    # block 46 of its real frame (design review, finding Q29).
-    engine = em.Engine(0, em.DEFAULT_FINGERS, em.Options())
-    engine.write(em.LOCAL_USER + 0, 1 << 31)
-    engine.write(em.LOCAL_USER + 1, 0x123456)
-    engine.write(em.LOCAL_USER + 3, 10)
+def user_engine():
+    return em.Engine(0, em.DEFAULT_FINGERS, em.Options())
+
+
+def program_user(engine, enable, code, frame):
+    engine.write(em.LOCAL_USER + 0, ((1 << 31) | (32 << 8) | 2) if enable else 0)
+    engine.write(em.LOCAL_USER + 1, code)
+    engine.write(em.LOCAL_USER + 3, frame)
     engine.write(em.LOCAL_COMMIT, 0)
+
+
+def frame_of(engine, block):
+    """Frame block and code chips of user 0 in a block, None while idle."""
+    state = engine.blocks[block]
+    if not state.active[0]:
+        return None
+    return state.frame_block[0], state.chips[0]
+
+
+def code_at(code, frame_block):
+    s1, s2 = em.code_chips(code)
+    start = em.CHIPS * frame_block
+    return s1[start:start + em.CHIPS], s2[start:start + em.CHIPS]
+
+
+def same_frame(seen, frame_block, code):
+    if seen is None or seen[0] != frame_block:
+        return False
+    return all(np.array_equal(a, b) for a, b in zip(seen[1], code_at(code, frame_block)))
+
+
+def test_running_user_keeps_its_frame_as_the_block_count_comes_round():
+    code = 0x123456
+    engine = user_engine()
+    program_user(engine, True, code, 10)
     seen = {}
-    for block in range(4096 + 12):
+    for block in range(4096 + 160):
         engine.strobe(block)
         engine.open_block(block)
-        seen[block] = engine.frame_block[0]
-    assert seen[10] == 0
-    assert seen[10 + 150 * 27] == 0
-    assert seen[4095] == (4095 - 10) % em.FRAME_BLOCKS
-    assert (4096 + 10 - 10) % em.FRAME_BLOCKS == 46
-    assert seen[4096 + 10] == 0
+        if block in (10, 4095, 4096 + 10, 4096 + 11, 10 + 150 * 28):
+            seen[block] = frame_of(engine, block)
+    assert same_frame(seen[10], 0, code)
+    assert same_frame(seen[4095], (4095 - 10) % em.FRAME_BLOCKS, code)
+    assert same_frame(seen[4096 + 10], 46, code)
+    assert same_frame(seen[4096 + 11], 47, code)
+    assert same_frame(seen[10 + 150 * 28], 0, code)
+
+
+def test_frame_moves_only_after_the_user_is_idle_for_a_block():
+    # A new frame start and code written to a running user leave its frame
+    # alone, and the code changes at the frame's own end. Disabled for one
+    # block, the user takes the new frame start at the next.
+    codes = (0x1234, 0xABCDE, 0x5A5A5)
+    engine = user_engine()
+    program_user(engine, True, codes[0], 10)
+    seen = {}
+    for block in range(405):
+        if block == 300:
+            program_user(engine, True, codes[1], 300)
+        elif block == 400:
+            program_user(engine, False, codes[1], 300)
+        elif block == 401:
+            program_user(engine, True, codes[2], 401)
+        engine.strobe(block)
+        engine.open_block(block)
+        seen[block] = frame_of(engine, block)
+    assert same_frame(seen[300], 140, codes[0])
+    assert same_frame(seen[309], 149, codes[0])
+    assert same_frame(seen[310], 0, codes[1])
+    assert same_frame(seen[399], 89, codes[1])
+    assert seen[400] is None
+    assert same_frame(seen[401], 0, codes[2])
+    assert same_frame(seen[404], 3, codes[2])
+
+
+# Frame block of user 0 in block 21 when block 20 is dropped or not, by
+# whether the user ran in block 19 (frame block 17), whether cfg(20) enables
+# it and the block that USER_FRAME_u names in cfg(20) and cfg(21)
+THROUGH_A_DROP = {
+    (True, True, 20): 19,     (True, True, 21): 19,     (True, True, None): 19,
+    (True, False, 20): None,  (True, False, 21): 0,     (True, False, None): None,
+    (False, True, 20): 1,     (False, True, 21): 0,     (False, True, None): None,
+    (False, False, 20): None, (False, False, 21): 0,    (False, False, None): None,
+}
+
+
+@pytest.mark.parametrize('dropped', [False, True])
+@pytest.mark.parametrize('ran, enabled, frame', list(THROUGH_A_DROP))
+def test_frame_start_register_against_a_running_user_and_a_drop(ran, enabled, frame, dropped):
+    m = 20
+    old_code, new_code = 0x1234, 0xABCDE
+    frame_register = 3000 if frame is None else frame
+    engine = user_engine()
+    program_user(engine, ran, old_code, 2)
+    for block in range(m + 4):
+        if block in (m, m + 1):
+            program_user(engine, enabled or block == m + 1, new_code, frame_register)
+        engine.strobe(block)
+        if block >= 1 and not (dropped and block - 1 == m):
+            engine.open_block(block - 1)
+    expected = THROUGH_A_DROP[(ran, enabled, frame)]
+    if expected is None:
+        assert frame_of(engine, m + 1) is None
+        return
+    code = old_code if ran and enabled else new_code
+    assert same_frame(frame_of(engine, m + 1), expected, code)
+    assert same_frame(frame_of(engine, m + 2), expected + 1, code)
+
+
+def moved_frame(idle_block=None, reset_line=None):
+    sc = ch.Scenario('moved', blocks=8)
+    path = [ch.Path(10, [4.0, 4.0, 4.0, 4.0])]
+    sc.user(0, 0, 1, sf=64, code=0x1234, paths=path)
+    if idle_block is not None:
+        sc.disable(0, 0, idle_block)
+    if reset_line is not None:
+        sc.reset(reset_line, em.OP_RESET_CORE, 20)
+    sc.user(0, 0, 5, sf=64, code=0x5678, paths=path)
+    return sc
+
+
+def test_transmitter_refuses_a_frame_start_of_a_running_user():
+    with pytest.raises(ValueError, match='frame start at block 5 while it runs'):
+        moved_frame().transmit(np.random.default_rng(1))
+    for sc in (moved_frame(idle_block=4), moved_frame(reset_line=4 * em.BLOCK_LINES + 175)):
+        _, truth = sc.transmit(np.random.default_rng(1))
+        assert truth[((0, 0), 5)]['frame_block'] == 0
+        assert truth[((0, 0), 6)]['frame_block'] == 1

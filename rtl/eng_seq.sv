@@ -221,20 +221,11 @@ module eng_seq #(
       n_load[u]    = 1'b0;
       n_cleared[u] = after_drop && !run_before[u] && !start_before[u];
       n_catch[u]   = 1'b0;
+      // A running user steps ahead of any frame start, so the 12-bit block
+      // count coming round to USER_FRAME_u never restarts its frame
       if (!set_ctrl[u][15]) begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;
-      end else if (start_now[u]) begin
-        n_running[u] = 1'b1;
-        n_block[u]   = 8'd0;
-        n_mod[u]     = 4'd0;
-        n_load[u]    = 1'b1;
-      end else if (start_before[u]) begin
-        n_running[u] = 1'b1;
-        n_block[u]   = 8'd1;
-        n_mod[u]     = 4'd1;
-        n_load[u]    = 1'b1;
-        n_catch[u]   = 1'b1;
       end else if (run_before[u]) begin
         n_running[u] = 1'b1;
         n_catch[u]   = after_drop;
@@ -252,6 +243,17 @@ module eng_seq #(
           n_mod[u]   = (frame_mod[u] + 4'(step) >= 4'd10) ? frame_mod[u] + 4'(step) - 4'd10
                                                            : frame_mod[u] + 4'(step);
         end
+      end else if (start_before[u]) begin
+        n_running[u] = 1'b1;
+        n_block[u]   = 8'd1;
+        n_mod[u]     = 4'd1;
+        n_load[u]    = 1'b1;
+        n_catch[u]   = 1'b1;
+      end else if (start_now[u]) begin
+        n_running[u] = 1'b1;
+        n_block[u]   = 8'd0;
+        n_mod[u]     = 4'd0;
+        n_load[u]    = 1'b1;
       end else begin
         n_valid[u]   = 1'b0;
         n_cleared[u] = 1'b1;

@@ -103,7 +103,7 @@ steps=(model_tests cases_current reset_xcheck reset_xcheck_bad
        gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
        pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
        engine_gate_checks_bad overload_rate overload_return overload_reset overload_bad
-       signoff_engine signoff_top flow_engine early_engine synth_top early_top)
+       frame_wrap signoff_engine signoff_top flow_engine early_engine synth_top early_top)
 
 # ------------------------------------------------------------------------------
 # Sign-off: lock, design and bench at both levels
@@ -155,6 +155,7 @@ take "$flow_cores"
   launch overload_return        1 scripts/overload.sh --jobs 1 return
   launch overload_reset         1 scripts/overload.sh --jobs 1 reset
   launch overload_bad           1 scripts/overload.sh --jobs 1 --bad
+  launch frame_wrap             1 scripts/frame_wrap.sh --jobs 1
   wait
 
   # Each build leaves 150 MB of precompiled headers that nothing reads again.

@@ -8,8 +8,8 @@
 module engine_tb;
 
   localparam int     FINGERS    = 8;
-  localparam int     MAX_EVENTS = 8192;
-  localparam int     MAX_SYMS   = 8192;
+  localparam int     MAX_EVENTS = 1 << 18;
+  localparam int     MAX_SYMS   = 1 << 16;
   localparam logic [1:0] ENGINE = 2'd0;
 
   // ---------------------------------------------------------------------------
@@ -110,6 +110,7 @@ module engine_tb;
   int           n_syms;
   int           pass_index;
   int           errors;
+  int           max_errors;
   longint       cycle;
 
   function automatic int count_lines(string path);
@@ -131,7 +132,7 @@ module engine_tb;
   endfunction
 
   task automatic fail(string message);
-    if (errors == 0) begin
+    if (errors < max_errors) begin
       $display("FAIL %s", message);
     end
     errors++;
@@ -168,6 +169,7 @@ module engine_tb;
   int beats;
   int beat_base;
   int beat;
+  int drain_failed = -1;
 
   assign beat = beats - beat_base;
 
@@ -176,7 +178,8 @@ module engine_tb;
     if (regen_valid === 1'b1 && regen_ready) begin
       if (beat >= 384) begin
         fail($sformatf("pass %0d extra drain beat", pass_index));
-      end else if (regen_data !== {drain[2*beat+1], drain[2*beat]}) begin
+      end else if (regen_data !== {drain[2*beat+1], drain[2*beat]} && drain_failed != pass_index) begin
+        drain_failed <= pass_index;
         if (regen_data[63:0] !== drain[2*beat]) begin
           fail($sformatf("pass %0d drain position %0d got %016x expected %016x", pass_index,
                          2*beat, regen_data[63:0], drain[2*beat]));
@@ -273,6 +276,10 @@ module engine_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    // More than one error only to see what follows the first
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
     errors         = 0;
     cycle          = 0;
     pass_index     = 0;
@@ -308,6 +315,10 @@ module engine_tb;
       $display("FAIL vectors not found in %s", case_dir);
       $finish;
     end
+    if (n_events > MAX_EVENTS || n_syms > MAX_SYMS) begin
+      $display("FAIL %0d events and %0d symbols, more than the testbench holds", n_events, n_syms);
+      $finish;
+    end
     $readmemh({case_dir, "/events.hex"}, events, 0, n_events - 1);
     if (n_syms > 0) begin
       $readmemh({case_dir, "/symbols.hex"}, expect_sym, 0, n_syms - 1);
@@ -326,7 +337,7 @@ module engine_tb;
     rst_n = 1'b1;
     repeat (2) tick();
 
-    for (int e = 0; e < n_events && errors == 0; e++) begin
+    for (int e = 0; e < n_events && errors < max_errors; e++) begin
       ev = events[e];
       case (ev[127:124])
         4'd1: begin
@@ -401,7 +412,7 @@ module engine_tb;
     end
 
     timeout = 0;
-    while (sym_seen < n_syms && timeout < 20000 && errors == 0) begin
+    while (sym_seen < n_syms && timeout < 20000 && errors < max_errors) begin
       tick();
       timeout++;
     end
