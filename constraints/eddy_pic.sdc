@@ -154,9 +154,11 @@ if {$mode eq "func"} {
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
     set_false_path -hold -from [get_clocks clk] -to $ack_sync
 
-    # Address, write data and read data are held stable while the handshake
-    # crosses, and are taken two synchronizer cycles later at the earliest.
-    # The bound of one core period keeps that margin.
+    # Address, write data and read data are loaded only under the handshake
+    # and have no reset, so they hold while the other side can take them, a
+    # reset of either side included. They are taken two synchronizer cycles
+    # after loading at the earliest, and the bound of one core period keeps
+    # that margin.
     set cfg_hold  [get_cells -hierarchical {*u_cfg.hold_we* *u_cfg.hold_addr* *u_cfg.hold_wdata*}]
     set core_read [get_cells -hierarchical {*u_cfg.core_rdata*}]
     set_max_delay 8.0 -ignore_clock_latency -from $cfg_hold -to [get_clocks clk]
@@ -164,9 +166,9 @@ if {$mode eq "func"} {
     set_max_delay 8.0 -ignore_clock_latency -from $core_read -to [get_clocks cfg_clk]
     set_false_path -hold -from $core_read -to [get_clocks cfg_clk]
 
-    # Both resets assert asynchronously and reach only their own reset
-    # synchronizer in this mode, whose two stages absorb the release. The
-    # bound keeps the assertion within one period of the domain's clock.
+    # Each reset pin reaches only the first stage of its own synchronizer in
+    # this mode, which takes both the assertion and the release on the
+    # domain's clock. The bound keeps the pin within one period of that clock.
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
     set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]

@@ -802,3 +802,40 @@ valid bits after a drop, frame blocks 148 and 149 at a drop, the outcome of
 a core reset in the middle of an overload, the residual and ring after a
 drop, and the impossibility of two drops in a row at F = 8 (2,802 cycles to
 spare at 8 cycles a sample).
+
+7 Resets at the ports
+=====================
+
+The faults below were found after release 1.2 in the resets of the register
+port and the symbol port. Each is a case in which a reset clears a register
+that a side outside that reset is taking, so that the side sees a mixture of
+the value and zeros. Release 1.2.1 takes both reset pins through
+synchronizers at the assertion too, clears the port registers at a clock
+edge, and keeps the crossing words free of any reset (Eddy-PIC interface,
+section 1.4).
+
+=====  ===============================================  ========  ==================================================  ==============================================
+ID     Failing case                                     Severity  Fix                                                 Covered by
+=====  ===============================================  ========  ==================================================  ==============================================
+Q38    A controller reset 1.0 ns before the core takes  serious   The held word (``hold_we``, ``hold_addr``,          ``scripts/crossing_cut.sh``: the crossing with
+       a ``COMMIT`` of engine 1 cleared the held word             ``hold_wdata``) has no reset, so it holds while     unequal delays, ``cfg_rst_n`` swept across the
+       while ``req_seen`` was still high. With 2.0 ns             the core may take it.                               take edge in 0.1 ns steps; release 1.2 writes
+       on the write bit and engine select and 0.3 ns                                                                  engine 1's ``FINGER_0`` at 17 points
+       on the rest, engine 1 got a write of 0 to
+       ``FINGER_0``, a register never addressed.
+Q39    A core reset cleared ``core_rdata`` while        moderate  The read word has no reset.                         ``scripts/crossing_cut.sh``: ``rst_n`` swept
+       ``cfg_clk`` could take it into ``cfg_rdata``,                                                                  across the edge that takes ``cfg_rdata``;
+       so a read returned a mixture of the value and                                                                  release 1.2 returns mixed words at 66 of 91
+       zeros.                                                                                                         points a register
+Q40    A core reset cleared ``sym_valid`` and the 32    serious   Both reset pins are taken on their own clock at     ``scripts/reset_cuts.sh``: 24 symbol cuts at
+       bits of ``sym_data`` at the pin's time, toward             the assertion, and the symbol port, ``cfg_ack``     24 phases of the ``clk`` cycle, 480 core and
+       a decoder that the reset does not reset. The               and ``cfg_rdata`` are cleared one edge after the    80 controller cuts; the bench's reset runs
+       decoder could take valid with a partly cleared             synchronized reset asserts, from clk edge A3 and    check that the ports change only at edges.
+       word or go metastable. ``cfg_ack`` and                     cfg_clk edge C3.                                    Release 1.2 fails all 24 symbol cuts
+       ``cfg_rdata`` did the same toward the
+       controller.
+Q41    Until cfg_clk edge C2 of a controller reset the  minor     Stated in interface 1.4: a request held into the    the 80 controller cuts of
+       port still works, so it may take a request that            reset may be performed, and an acknowledge on its   ``scripts/reset_cuts.sh`` (11 acknowledged
+       the controller holds into the reset, and an                way may rise at C1 or C2.                           within the reset); no simulation takes a new
+       acknowledge may rise after ``cfg_req`` fell.                                                                   request at C1 or C2
+=====  ===============================================  ========  ==================================================  ==============================================

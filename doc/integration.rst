@@ -113,9 +113,10 @@ two-stage synchronizer (Eddy-PIC specification, section 6.1).
 ========
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port's ``cfg_clk``
-side. Both are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own clock domain, so the chip may drive them
-from any source in the functional mode. The minimum lengths are listed in
+side. Both are active low and are taken, at the assertion as well as at the
+release, by a two-stage synchronizer on their own clock, so the chip may
+drive them from any source in the functional mode, and the block's outputs
+change only at clock edges. Each clock must run while its reset is low. The minimum lengths are listed in
 the following table (Eddy-PIC specification, section 6.2).
 
 ================================  ==============================  =========  ============
@@ -128,10 +129,10 @@ Both together                     4 cycles of the slower clock    80 ns      160
 
 After a core reset, the first access may come in the next cycle. After
 ``cfg_rst_n`` the register port takes no request before ``cfg_clk`` edge 6
-after ``cfg_rst_n`` rises (Eddy-PIC interface, section 1.4). The controller must program the users
-again after a core reset. In the capture and shift modes ``rst_n`` is timed
-as an input on ``clk``, so the tester must drive it in step with that
-clock.
+after ``cfg_rst_n`` rises (Eddy-PIC interface, section 1.4). The controller
+must program the users again after a core reset. In the capture and shift
+modes ``rst_n`` is timed as an input on ``clk``, so the tester must drive
+it in step with that clock.
 
 Inside the block, the top synchronizes the core reset once more for each
 engine, so that the long wire from the core reset ends at two flops and

@@ -17,7 +17,7 @@ at which the pin is placed.
 Port                    Dir    Width   Side       Function
 ======================  =====  ======  =========  ==========================================
 ``clk``                 in     1       south      core clock, 122.88 MHz
-``rst_n``               in     1       south      core reset, active low, asynchronous assert
+``rst_n``               in     1       south      core reset, active low, taken on ``clk``
 ``cfg_clk``             in     1       south      controller clock, 50 MHz, asynchronous
 ``cfg_rst_n``           in     1       south      controller-side reset, active low
 ``smp_data``            in     64      west       one half-chip sample word
@@ -117,36 +117,53 @@ are ignored. What a reset does to a transfer is given in section 1.4.
 1.4 Resets
 ----------
 
-The core reset ``rst_n`` and the controller reset ``cfg_rst_n`` are asserted
-asynchronously and released through two-stage synchronizers, ``rst_n`` on
-``clk`` and ``cfg_rst_n`` on ``cfg_clk``. Edges below are counted from the
-release at the pin: clk edge n is the n-th rising edge of ``clk`` after
-``rst_n`` rises, and cfg_clk edge n that of ``cfg_clk`` after ``cfg_rst_n``
-rises. The top's core logic leaves reset at clk edge 2 and the engines at
-clk edge 4. The minimum lengths are given in the Eddy-PIC specification,
-section 6.2.
+The core reset ``rst_n`` and the controller reset ``cfg_rst_n`` are taken by
+two-stage synchronizers on their own clock, ``rst_n`` on ``clk`` and
+``cfg_rst_n`` on ``cfg_clk``, at the assertion as well as at the release.
+Every register of the block therefore changes only at a clock edge, and
+each clock must run while its reset is low. Edges of an assertion are
+counted from the fall at the pin: clk edge A1 is the first rising edge of
+``clk`` after ``rst_n`` falls, and cfg_clk edge C1 that of ``cfg_clk`` after
+``cfg_rst_n`` falls. Edges of a release are counted from the rise at the
+pin: clk edge n is the n-th rising edge of ``clk`` after ``rst_n`` rises,
+and cfg_clk edge n that of ``cfg_clk`` after ``cfg_rst_n`` rises. The core
+logic and the engines enter reset at clk edge A2 and the register port's
+``cfg_clk`` side at cfg_clk edge C2. The top's core logic leaves reset at
+clk edge 2 and the engines at clk edge 4. A synchronizer can take a fall or
+a rise one edge late, which moves every edge that follows from it by one.
+The minimum lengths are given in the Eddy-PIC specification, section 6.2.
 
 The outputs in each cycle of a reset, and from its end until the first
-transfer of their port, are listed in the following table. A value holds
-from the assertion at the pin, because the synchronizers assert at once.
+transfer of their port, are listed in the following table.
 
 ===============  ==============================  ==============================  ==============================
 Output           Core reset alone                Controller reset alone          Both resets
 ===============  ==============================  ==============================  ==============================
-``sym_valid``    0 until the first symbol word   unchanged                       0 until the first symbol word
+``sym_valid``    0 from clk edge A3 until the    unchanged                       0 from clk edge A3 until the
+                 first symbol word after the                                     first symbol word after the
+                 reset                                                           reset
+``sym_data``     0 from clk edge A3 until the    unchanged                       0 from clk edge A3 until the
+                 first symbol word after the                                     first symbol word after the
+                 reset                                                           reset
+``cfg_ack``      0 from the fifth ``cfg_clk``    0 from cfg_clk edge C3 until    0 from cfg_clk edge C3 until
+                 edge after ``rst_n`` falls      the first acknowledge after     the first acknowledge after
+                 until the first acknowledge     the reset                       the reset
                  after the reset
-``sym_data``     0 until the first symbol word   unchanged                       0 until the first symbol word
-                 after the reset
-``cfg_ack``      0 from the fourth ``cfg_clk``   0 until the first acknowledge   0 until the first acknowledge
-                 edge after the assertion until  after the reset
-                 the first acknowledge after
-                 the reset
-``cfg_rdata``    unchanged until the first       0 until the first acknowledge   0 until the first acknowledge
-                 acknowledge after the reset     after the reset                 after the reset
+``cfg_rdata``    unchanged until the first       0 from cfg_clk edge C3 until    0 from cfg_clk edge C3 until
+                 acknowledge after the reset     the first acknowledge after     the first acknowledge after
+                                                 the reset                       the reset
 ===============  ==============================  ==============================  ==============================
 
-A read cut by a core reset may return 0, and a transfer cut by
-``cfg_rst_n`` may or may not have been performed.
+The fifth edge assumes a controller that lowers ``cfg_req`` at the first
+``cfg_clk`` edge at which it sees ``cfg_ack``. A symbol word that moves at
+clk edge A3 or earlier is whole and counts as sent. Until cfg_clk edge C2
+the register port still works, so it may take a request that the
+controller holds into a controller reset, and an acknowledge already on its
+way may rise at C1 or C2. A read cut by a core reset returns the register's
+value from before the reset, or from after it where the core serves the
+request again once the reset has ended. A transfer cut by ``cfg_rst_n`` may
+or may not have been performed, and no register other than the one
+addressed is written.
 
 No port takes a transfer while the logic behind it is in reset. The sample
 port accepts nothing while the core is in reset, and the register port's

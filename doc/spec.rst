@@ -821,9 +821,13 @@ the pipelines are gated in idle cycles (section 6.4).
 6.2 Resets
 ----------
 
-``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer in their own domain. The top
-sends the synchronized core reset to the engines.
+``rst_n`` and ``cfg_rst_n`` are active low. Each is taken by a two-stage
+synchronizer on its own clock, at the assertion as well as at the release,
+so that every register changes only at a clock edge. The symbol port and
+the register port's ``cfg_ack`` and ``cfg_rdata`` are cleared at a clock
+edge after the synchronized reset asserts, because their receivers may be
+outside the reset, and the register crossing's held words have no reset.
+The top sends the synchronized core reset to the engines.
 
 A core reset alone clears every core register: the flywheel, block count,
 valid bits, the written bits of the block state held in the state SRAM (so

@@ -39,19 +39,27 @@ module eddy_pic (
 
   logic core_rst_n;
   logic ctrl_rst_n;
+  logic core_sync_n;
+  logic ctrl_sync_n;
 
-  eddy_reset_sync u_core_reset (
+  eddy_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_sync_n (core_sync_n)
   );
 
-  eddy_reset_sync u_cfg_reset (
+  eddy_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_cfg_reset (
     .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ctrl_rst_n)
+    .rst_in_n   (cfg_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ctrl_rst_n),
+    .rst_sync_n (ctrl_sync_n)
   );
 
   // One more synchronizer at each engine's port, so that the core reset
@@ -62,9 +70,10 @@ module eddy_pic (
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine_reset
     eddy_reset_sync u_reset (
       .clk       (clk),
-      .rst_in_n  (core_rst_n),
-      .test_mode (test_mode),
-      .rst_out_n (engine_rst_n[engine])
+      .rst_in_n   (core_rst_n),
+      .test_mode  (test_mode),
+      .rst_out_n  (engine_rst_n[engine]),
+      .rst_sync_n ()
     );
   end
 
@@ -472,14 +481,15 @@ module eddy_pic (
   // ---------------------------------------------------------------------------
 
   top_sym u_sym (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .eng_valid (eng_sym_valid),
-    .eng_data  (eng_sym_data),
-    .eng_ready (eng_sym_ready),
-    .sym_valid (sym_valid),
-    .sym_data  (sym_data),
-    .sym_ready (sym_ready)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_sync_n),
+    .eng_valid  (eng_sym_valid),
+    .eng_data   (eng_sym_data),
+    .eng_ready  (eng_sym_ready),
+    .sym_valid  (sym_valid),
+    .sym_data   (sym_data),
+    .sym_ready  (sym_ready)
   );
 
   top_cfg #(
@@ -487,6 +497,7 @@ module eddy_pic (
   ) u_cfg (
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (ctrl_rst_n),
+    .cfg_port_rst_n     (ctrl_sync_n),
     .cfg_req            (cfg_req),
     .cfg_we             (cfg_we),
     .cfg_addr           (cfg_addr),

@@ -8,6 +8,7 @@ module top_cfg #(
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
+  input  logic             cfg_port_rst_n,
   input  logic             cfg_req,
   input  logic             cfg_we,
   input  logic [11:0]      cfg_addr,
@@ -61,29 +62,41 @@ module top_cfg #(
   // The synchronizer reads 0 until it has refilled after a controller reset
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      settle     <= 2'd0;
-      cross_req  <= 1'b0;
-      cfg_ack    <= 1'b0;
-      cfg_rdata  <= 32'd0;
-      hold_we    <= 1'b0;
-      hold_addr  <= 12'd0;
-      hold_wdata <= 32'd0;
+      settle    <= 2'd0;
+      cross_req <= 1'b0;
     end else begin
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
       if (!cross_req && !cfg_ack && cfg_req && !ack_seen && settle == 2'd3) begin
-        cross_req  <= 1'b1;
-        hold_we    <= cfg_we;
-        hold_addr  <= cfg_addr;
-        hold_wdata <= cfg_wdata;
+        cross_req <= 1'b1;
       end else if (cross_req && ack_seen) begin
         cross_req <= 1'b0;
-        cfg_ack   <= 1'b1;
-        cfg_rdata <= core_rdata;
-      end else if (cfg_ack && !cfg_req) begin
-        cfg_ack <= 1'b0;
       end
+    end
+  end
+
+  // The held word has no reset, because the core may still take it for a
+  // few cycles after a controller reset has cleared the request
+  always_ff @(posedge cfg_clk) begin
+    if (!cross_req && !cfg_ack && cfg_req && !ack_seen && settle == 2'd3) begin
+      hold_we    <= cfg_we;
+      hold_addr  <= cfg_addr;
+      hold_wdata <= cfg_wdata;
+    end
+  end
+
+  // The controller is outside the controller reset, so the acknowledge and
+  // the read word are cleared at a cfg_clk edge
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_port_rst_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
+    end else if (cross_req && ack_seen) begin
+      cfg_ack   <= 1'b1;
+      cfg_rdata <= core_rdata;
+    end else if (cfg_ack && !cfg_req) begin
+      cfg_ack <= 1'b0;
     end
   end
 
@@ -202,15 +215,15 @@ module top_cfg #(
   // Read word
   eddy_clock_gate u_rdata_gate (
     .clk       (clk),
-    .enable    (take_request | take_ack | ~rst_n),
+    .enable    (take_request | take_ack),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= 32'd0;
-    end else if (take_ack) begin
+  // The read word has no reset, because cfg_clk may take it at the edge at
+  // which a core reset asserts
+  always_ff @(posedge rdata_clk) begin
+    if (take_ack) begin
       core_rdata <= reg_rdata[engine_busy];
     end else if (take_request && !is_engine) begin
       core_rdata <= is_top ? top_rdata : 32'd0;

@@ -6,6 +6,7 @@
 module top_sym (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic [3:0]       eng_valid,
   input  logic [3:0][31:0] eng_data,
   output logic [3:0]       eng_ready,
@@ -55,23 +56,43 @@ module top_sym (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_valid <= 1'b0;
-      fill      <= 2'd0;
-      last     <= 2'd3;
-      sym_data <= 32'd0;
-      held     <= 32'd0;
+      fill <= 2'd0;
+      last <= 2'd3;
+      held <= 32'd0;
     end else begin
       if (take) begin
         last <= pick;
       end
-      fill      <= fill_next;
+      fill <= fill_next;
+      case ({take, leave})
+        2'b10: begin
+          if (fill != 2'd0) begin
+            held <= eng_data[pick];
+          end
+        end
+        2'b11: begin
+          if (fill != 2'd1) begin
+            held <= eng_data[pick];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The decoder is outside the core reset, so the port is cleared at a clock
+  // edge, one cycle after the synchronized reset asserts
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      sym_valid <= 1'b0;
+      sym_data  <= 32'd0;
+    end else begin
       sym_valid <= (fill_next != 2'd0);
       case ({take, leave})
         2'b10: begin
           if (fill == 2'd0) begin
             sym_data <= eng_data[pick];
-          end else begin
-            held <= eng_data[pick];
           end
         end
         2'b01: begin
@@ -82,7 +103,6 @@ module top_sym (
             sym_data <= eng_data[pick];
           end else begin
             sym_data <= held;
-            held     <= eng_data[pick];
           end
         end
         default: begin

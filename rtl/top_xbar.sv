@@ -146,17 +146,20 @@ module top_xbar (
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The reset is unknown for two cycles at power-up, until its synchronizer
+  // has taken the assertion, so the checks wait for a known release
+
   for (genvar b = 0; b < 8; b++) begin : g_check
-    a_one_owner: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({eng_hit[b], smp_hit[b], wr_hit[b], rd_hit[b]}));
   end
 
   for (genvar e = 0; e < 4; e++) begin : g_slot
-    a_engine_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    a_engine_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       req_valid[e] |-> (req_addr[e][3:1] == 3'(slot + 3'(2 * e))));
   end
 
-  a_top_parity: assert property (@(posedge clk) disable iff (!rst_n)
+  a_top_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((!smp_valid || smp_addr[1] == slot[0]) &&
      (!wr_valid || wr_addr[1] == slot[0]) &&
      (!rd_valid || rd_addr[1] == slot[0])));

@@ -100,7 +100,8 @@ report() {
 
 # Reported in this order, whatever the order they run in
 steps=(model_tests cases_current reset_xcheck reset_xcheck_bad
-       gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad pass_end_stall
+       gate_checks gate_checks_bad strobe_probe crossing_probe crossing_probe_bad crossing_cut
+       crossing_cut_bad reset_cuts reset_cuts_bad pass_end_stall
        pass_end_stall_bad strobe_probe_bad state_probe state_probe_bad engine_gate_checks
        engine_gate_checks_bad overload_rate overload_return overload_reset overload_bad
        frame_wrap signoff_engine signoff_top flow_engine early_engine synth_top early_top)
@@ -140,6 +141,8 @@ take "$flow_cores"
   launch reset_xcheck           1 scripts/reset_xcheck.sh good
   launch reset_xcheck_bad       1 scripts/reset_xcheck.sh bad
   launch gate_checks            1 tb/run_gate_checks.sh --good --jobs 1
+  launch crossing_cut           1 env JOBS=1 scripts/crossing_cut.sh
+  launch crossing_cut_bad       1 env JOBS=1 scripts/crossing_cut.sh --bad
   launch strobe_probe           1 env JOBS=1 scripts/strobe_probe.sh
   launch pass_end_stall         1 env JOBS=1 scripts/pass_end_stall.sh
   launch strobe_probe_bad       1 env JOBS=1 scripts/strobe_probe.sh --bad
@@ -149,6 +152,8 @@ take "$flow_cores"
   launch state_probe_bad        1 env JOBS=1 scripts/state_probe.sh --bad
   launch crossing_probe         1 env JOBS=1 scripts/crossing_probe.sh
   launch crossing_probe_bad     1 env JOBS=1 scripts/crossing_probe.sh --bad
+  launch reset_cuts             1 scripts/reset_cuts.sh --jobs 1
+  launch reset_cuts_bad         1 scripts/reset_cuts.sh --jobs 1 --bad
   launch engine_gate_checks     1 env JOBS=1 tb/run_engine_tb.sh
   launch engine_gate_checks_bad 1 env JOBS=1 tb/run_engine_tb.sh --bad
   launch overload_rate          1 scripts/overload.sh --jobs 1 rate

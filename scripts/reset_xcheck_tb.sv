@@ -201,12 +201,13 @@ module reset_xcheck_tb;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
 
-    // The reset has acted once both clocks have had an edge under it
-    @(posedge cfg_clk);
+    // The reset has acted once both clocks have had three edges under it,
+    // two in its synchronizer and one at the output registers
+    repeat (3) @(posedge cfg_clk);
     @(posedge clk);
     #0.1 checking = 1'b1;
 
-    repeat (RESET_CYCLES - 1) @(posedge cfg_clk);
+    repeat (RESET_CYCLES - 3) @(posedge cfg_clk);
     @(negedge cfg_clk);
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;

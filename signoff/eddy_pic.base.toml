@@ -71,7 +71,7 @@ max_slew_ns = 0.5
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain"
+reason = "asserted and released through a two-stage synchronizer on its own clock, whose first stage alone reads the pin"
 
 # In the test modes the tester drives both resets past the synchronizers
 [[crossing]]
@@ -88,17 +88,19 @@ to     = ["*stage1*"]
 reason = "register request into clk and acknowledge into cfg_clk, each through a two-stage synchronizer"
 
 # The register port's word is held in cfg_clk while the request crosses, and
-# the read word in clk while the acknowledge crosses back
+# the read word in clk while the acknowledge crosses back. Neither has a
+# reset, so a reset of the holding side cannot change a word that the other
+# side is taking.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.hold_we", "u_cfg.hold_addr", "u_cfg.hold_wdata"]
-reason = "set with cross_req and held until the acknowledge returns; clk reads them only on the synchronized request"
+reason = "loaded only as cross_req rises and never reset, so they hold for as long as clk can take them on the synchronized request, up to three clk cycles after a controller reset clears cross_req"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.core_rdata"]
 to     = ["u_cfg.cfg_rdata"]
-reason = "held in clk while the acknowledge crosses; cfg_clk takes it only on the synchronized acknowledge"
+reason = "loaded in clk as the acknowledge is raised and never reset, so it holds for as long as cfg_clk can take it on the synchronized acknowledge, a core reset included"
 
 # ------------------------------------------------------------------------------
 # Scan

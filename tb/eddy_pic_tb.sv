@@ -69,6 +69,25 @@ module eddy_pic_tb;
   localparam int          REG_KINDS      = 7;
   localparam int          KIND_DROPS     = 7;
 
+  // The bench asserts a reset or raises a request between clock edges, an
+  // odd number of picoseconds after an edge, so that no edge of either clock
+  // meets it and the edges that follow are counted without a race
+  localparam real         PHASE_SKEW_NS  = 1.013;
+  localparam real         EDGE_STEP_NS   = 0.001;
+
+  // Port clear and reset cuts
+  localparam int          PORT_CLEAR     = 3;
+  localparam int          ACK_CLEAR      = 5;
+  localparam real         PIN_WINDOW_NS  = 0.5;
+  localparam int          CORE_CUTS      = 48;
+  localparam int          CFG_CUTS       = 40;
+  localparam int          CUT_KINDS      = 5;
+  localparam int          CORE_CUT_SPAN  = 48;
+  localparam int          CFG_CUT_SPAN   = 16;
+  localparam int          CUT_RESET      = 16;
+  localparam int          CUT_SPACING    = 12;
+  localparam int          CUT_EXTRA      = 8;
+
   // Fill values that no case line can hold, to find short files
   localparam logic [31:0] NO_PARAM       = 32'hFFFF_FFFF;
   localparam logic [67:0] NO_SAMPLE      = {4'hF, 64'h0};
@@ -159,6 +178,9 @@ module eddy_pic_tb;
   bit    figures;
   bit    drop_run;
   int    due_period;
+  int    symbol_cuts;
+  int    core_cut_count;
+  int    cfg_cut_count;
   int    sample_spacing;
   int    spacing_until;
   bit    overload;
@@ -188,7 +210,6 @@ module eddy_pic_tb;
   int          symbols_seen;
   bit          read_pending;
   bit          request_in_reset;
-  int          core_reset_edges;
   bit          flags_checked;
   bit          due_checked;
   bit          periods_checked;
@@ -210,6 +231,44 @@ module eddy_pic_tb;
   bit          phase_acked;
   realtime     ack_rise_time;
   int          phase_trials;
+
+  // Port values in a reset
+  bit          edge_watch;
+  realtime     clk_rise_time;
+  realtime     cfg_rise_time;
+  realtime     core_fall_time;
+  realtime     cfg_fall_time;
+  bit          core_window;
+  bit          cfg_window;
+  int          core_edge;
+  int          cfg_edge;
+  int          core_clear;
+  int          cfg_clear;
+  int          core_cleared;
+  int          cfg_cleared;
+  bit          sym_quiet;
+  bit          cfg_quiet;
+  logic        sym_valid_before;
+  logic        sym_ready_before;
+  logic [31:0] sym_data_before;
+  logic        cfg_ack_before;
+  logic [31:0] cfg_rdata_before;
+  int          core_cfg_edge;
+  int          ack_last_edge;
+  int          ack_rise_edge;
+
+  // Cut trials
+  int unsigned cut_state;
+  int          cut_ready;
+  bit          cut_replay;
+  bit          cut_fired;
+  bit          replay_done;
+  bit          writes_done;
+  int          replay_lines;
+  int          replay_end;
+  int          cut_moved;
+  logic [31:0] first_symbols [USERS][$];
+  int          cut_index     [USERS];
 
   // Period lengths that PERIOD_LAST gave in the workload, one per period
   int          periods_read;
@@ -294,7 +353,6 @@ module eddy_pic_tb;
     symbols_seen     = 0;
     read_pending     = 1'b0;
     request_in_reset = 1'b0;
-    core_reset_edges = 0;
     flags_checked    = 1'b0;
     due_checked      = 1'b0;
     periods_checked  = 1'b0;
@@ -318,6 +376,19 @@ module eddy_pic_tb;
     late_complete    = 0;
     foreach (block_taken[user]) block_taken[user] = 0;
     foreach (drops[engine]) drops[engine] = 0;
+    edge_watch       = 1'b0;
+    clk_rise_time    = 0;
+    cfg_rise_time    = 0;
+    core_window      = 1'b0;
+    cfg_window       = 1'b0;
+    sym_quiet        = 1'b0;
+    cfg_quiet        = 1'b0;
+    core_cfg_edge    = 0;
+    ack_last_edge    = -1;
+    ack_rise_edge    = -1;
+    cut_ready        = -1;
+    cut_replay       = 1'b0;
+    cut_fired        = 1'b0;
 
     load_case();
 
@@ -336,12 +407,16 @@ module eddy_pic_tb;
     // the reset synchronizers, so that every asynchronous clear in the design
     // sees a falling edge from a random start state, as a level would clear
     // it at power-up. test_mode returns to 0 while the resets are still low.
+    // The synchronizers hold their start value until they take the assertion
+    // on their own clocks, so the ports are judged from edge 3 of each clock,
+    // as in any other reset.
     test_mode = 1'b1;
     #0.5;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     #0.5;
-    test_mode = 1'b0;
+    test_mode  = 1'b0;
+    edge_watch = 1'b1;
 
     repeat (min_reset ? MIN_RESET : RESET_CYCLES) @(posedge cfg_clk);
     armed = 1'b1;
@@ -361,6 +436,10 @@ module eddy_pic_tb;
     cut_sweep      = $test$plusargs("cut_sweep");
     min_reset      = $test$plusargs("min_reset");
     pending_access = $test$plusargs("pending_access");
+    if (!$value$plusargs("symbol_cuts=%d", symbol_cuts)) symbol_cuts = 0;
+    if (!$value$plusargs("core_cuts=%d", core_cut_count)) core_cut_count = (test_name == "reset_core") ? CORE_CUTS : 0;
+    if (!$value$plusargs("cfg_cuts=%d", cfg_cut_count)) cfg_cut_count = (test_name == "reset_cfg") ? CFG_CUTS : 0;
+    cut_state      = 32'h9E37_79B9 ^ 32'(seed);
     figures        = (test_name == "workload");
     reset_phase    = (test_name.substr(0, 5) == "reset_");
     if (!$value$plusargs("due_period=%d", due_period)) due_period = -1;
@@ -431,10 +510,17 @@ module eddy_pic_tb;
     for (int line = 0; line < symbol_count; line++) begin
       expected[symbols[line][24:21]].push_back(symbols[line]);
       expected_line[symbols[line][24:21]].push_back(line);
+      first_symbols[symbols[line][24:21]].push_back(symbols[line]);
     end
 
+    // The symbol cuts replay the case up to its first reset
+    replay_end = sample_count;
+    for (int line = reg_count - 1; line >= 0; line--)
+      if (regs[line][47:44] >= OP_CORE_RESET) replay_end = regs[line][71:48];
+
     cycle_limit = 2 * (longint'(LEAD_CYCLES) + longint'(SAMPLE_SPACING) * sample_count + tail_cycles)
-                + 100_000 + 4_000 * longint'(reg_count);
+                + 100_000 + 4_000 * longint'(reg_count)
+                + longint'(symbol_cuts) * 2 * (longint'(LEAD_CYCLES) + longint'(CUT_SPACING) * replay_end);
     $display("case %s: %0d samples, %0d register operations, %0d symbols, clk %.3f ns",
              test_name, sample_count, reg_count, symbol_count, clk_period_ns);
 
@@ -588,17 +674,21 @@ module eddy_pic_tb;
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    case (ready_mode)
-      1:       sym_ready <= ($urandom_range(3) != 0);
-      2:       sym_ready <= (stall_left == 0);
-      default: sym_ready <= 1'b1;
-    endcase
+    if (cut_ready >= 0) begin
+      sym_ready <= cut_ready[0];
+    end else begin
+      case (ready_mode)
+        1:       sym_ready <= ($urandom_range(3) != 0);
+        2:       sym_ready <= (stall_left == 0);
+        default: sym_ready <= 1'b1;
+      endcase
+    end
     if (stall_left > 0) stall_left <= stall_left - 1;
     if (stall_left == 1) stall_over <= 1'b1;
   end
 
   always @(posedge clk) begin
-    if (armed && sym_valid && sym_ready) begin
+    if (armed && sym_valid && sym_ready && !cut_replay) begin
       if (drop_run) check_block_symbol(sym_data);
       else          check_symbol(sym_data);
       if (stall_over && !drop_run && robin_words < ROBIN_WORDS) count_robin(sym_data[24:23]);
@@ -797,7 +887,8 @@ module eddy_pic_tb;
   task automatic core_reset(int length);
     logic [31:0] data;
     @(posedge clk);
-    rst_n <= 1'b0;
+    #(PHASE_SKEW_NS);
+    rst_n = 1'b0;
     if (pending_access && length >= PENDING_RESET) begin
       fork
         repeat (length) @(posedge clk);
@@ -823,7 +914,8 @@ module eddy_pic_tb;
 
   task automatic cfg_reset(int length);
     @(posedge cfg_clk);
-    cfg_rst_n <= 1'b0;
+    #(PHASE_SKEW_NS);
+    cfg_rst_n = 1'b0;
     repeat (length) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
     @(posedge cfg_clk);
@@ -833,8 +925,9 @@ module eddy_pic_tb;
   // Both are held for the given count of cfg_clk cycles, the slower clock
   task automatic both_resets(int length);
     @(posedge cfg_clk);
-    rst_n     <= 1'b0;
-    cfg_rst_n <= 1'b0;
+    #(PHASE_SKEW_NS);
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
     repeat (length) @(posedge cfg_clk);
     rst_n     <= 1'b1;
     cfg_rst_n <= 1'b1;
@@ -879,8 +972,9 @@ module eddy_pic_tb;
       1:       $display("controller reset at offset %0d, acknowledged", offset);
       default: $display("controller reset at offset %0d, transfer complete", offset);
     endcase
-    cfg_rst_n <= 1'b0;
-    cfg_req   <= 1'b0;
+    #(PHASE_SKEW_NS);
+    cfg_rst_n    = 1'b0;
+    cfg_req      = 1'b0;
     read_pending = 1'b0;
     repeat (MIN_RESET) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
@@ -1021,6 +1115,9 @@ module eddy_pic_tb;
     $display("%0d symbols checked in %0d cycles", symbols_seen, cycle);
 
     if (reset_phase) reset_phase_trials();
+    if (core_cut_count > 0) core_cuts();
+    if (cfg_cut_count > 0) cfg_cuts();
+    if (symbol_cuts > 0) symbol_cut_trials();
     if (figures) register_sweep();
     finish_run();
   endtask
@@ -1118,7 +1215,8 @@ module eddy_pic_tb;
     reg_compare(ADDR_SOLVE, ~SOLVE_RESET & SOLVE_FIELDS, "after the sweep");
 
     @(posedge clk);
-    rst_n <= 1'b0;
+    #(PHASE_SKEW_NS);
+    rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge cfg_clk);
@@ -1327,12 +1425,6 @@ module eddy_pic_tb;
   // Reset phase
   // ---------------------------------------------------------------------------
 
-  // The trials change the resets and the request between clock edges, an odd
-  // number of picoseconds after an edge, so that no edge of either clock
-  // meets them and the edges that follow are counted without a race
-  localparam real PHASE_SKEW_NS = 1.013;
-  localparam real EDGE_STEP_NS  = 0.001;
-
   localparam int RESET_CORE = 0;
   localparam int RESET_CFG  = 1;
   localparam int RESET_BOTH = 2;
@@ -1532,22 +1624,491 @@ module eddy_pic_tb;
     phase_acked   = 1'b1;
   end
 
-  // The symbol port stays idle and at 0 from a core reset's assertion, and
-  // the read word holds through a core reset and clears in a controller reset
+  // The read word holds through a core reset alone
+  always @(posedge cfg_clk) begin
+    if (phase_watch && !phase_acked && !phase_cfg && cfg_rdata !== phase_rdata)
+      fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x in a core reset", phase_rdata, cfg_rdata));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset cuts
+  // ---------------------------------------------------------------------------
+
+  // Draws of the cut trials come from their own seeded generator, so that the
+  // bench's other random stimulus stays as it was
+  function automatic int cut_random(int range);
+    cut_state ^= cut_state << 13;
+    cut_state ^= cut_state >> 17;
+    cut_state ^= cut_state << 5;
+    return int'(cut_state % 32'(range));
+  endfunction
+
+  // One phase in each of count equal parts of the cycle, in shuffled order,
+  // the last part's within PIN_WINDOW_NS of the next edge. Each is an odd
+  // number of picoseconds after the edge, so that no edge of either clock
+  // meets the fall.
+  task automatic cut_phases(int count, int period_ps, output int phases[$]);
+    int order[$];
+    int other;
+    int swap;
+    int low;
+    int high;
+    int pick;
+
+    phases.delete();
+    for (int part = 0; part < count; part++) order.push_back(part);
+    for (int n = count - 1; n > 0; n--) begin
+      other        = cut_random(n + 1);
+      swap         = order[n];
+      order[n]     = order[other];
+      order[other] = swap;
+    end
+    foreach (order[n]) begin
+      low  = order[n] * period_ps / count;
+      high = (order[n] + 1) * period_ps / count - 1;
+      if (order[n] == count - 1 && low < period_ps - int'(PIN_WINDOW_NS * 1000.0))
+        low = period_ps - int'(PIN_WINDOW_NS * 1000.0);
+      if (low < 1) low = 1;
+      pick = low + cut_random(high - low + 1);
+      if (pick % 2 == 0) pick = (pick < high) ? pick + 1 : pick - 1;
+      phases.push_back(pick);
+    end
+  endtask
+
+  function automatic string cut_label(int kind);
+    case (kind)
+      0:       return "read of ID";
+      1:       return "read of SOLVE";
+      2:       return "write of SOLVE";
+      3:       return "read of a finger register";
+      default: return "write of a finger register";
+    endcase
+  endfunction
+
+  // Kinds 1 to 4 first give their register a value of the trial's own, which
+  // kinds 2 and 4 then overwrite with its inverse. The read leaves the value
+  // in cfg_rdata, so that a clear of the read word shows.
+  task automatic cut_setup(int kind, int trial, output logic [11:0] addr, output logic write,
+                           output logic [31:0] data, output logic [31:0] value,
+                           output logic [31:0] fresh, output logic [31:0] reset_value);
+    logic [31:0] fields;
+    logic [31:0] pattern;
+
+    write       = (kind == 2 || kind == 4);
+    addr        = (kind == 0) ? ADDR_ID : (kind <= 2) ? ADDR_SOLVE : engine_addr(trial % ENGINES, trial % FINGERS);
+    fields      = (kind == 0) ? 32'hFFFF_FFFF : (kind <= 2) ? SOLVE_FIELDS : shadow_fields(trial % FINGERS);
+    reset_value = (kind == 0) ? ID_VALUE : (kind <= 2) ? SOLVE_RESET : 32'h0;
+    pattern     = shadow_pattern(trial % ENGINES, 32 + trial, trial % 2);
+    data        = write ? ~pattern : pattern;
+    fresh       = data & fields;
+    if (kind != 0) reg_write(addr, pattern);
+    reg_read(addr, value);
+  endtask
+
+  // A core reset falls at the trial's phase of the clk cycle, the trial's
+  // number of clk edges into a transfer, and the controller carries the
+  // handshake on. A read returns the value before the reset or the reset
+  // value, and a write leaves the one or the other.
+  task automatic core_cut(int trial, int phase_ps);
+    logic [11:0] addr;
+    logic        write;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] fresh;
+    logic [31:0] reset_value;
+    logic [31:0] rdata;
+    logic [31:0] back;
+    int          kind;
+    int          offset;
+    string       outcome;
+
+    kind   = (trial + trial / CORE_CUT_SPAN) % CUT_KINDS;
+    offset = trial % CORE_CUT_SPAN;
+    cut_setup(kind, trial, addr, write, data, value, fresh, reset_value);
+    @(posedge cfg_clk);
+    fork
+      transfer(write, addr, data, rdata);
+      begin
+        repeat (offset) @(posedge clk);
+        #(phase_ps * 0.001);
+        rst_n = 1'b0;
+        repeat (CUT_RESET) @(posedge clk);
+        #(PHASE_SKEW_NS);
+        rst_n = 1'b1;
+      end
+    join
+
+    if (write) begin
+      reg_read(addr, back);
+      outcome = $sformatf("register 0x%08x", back);
+      if (back !== reset_value && back !== fresh)
+        fail($sformatf("core cut %0d: %s of 0x%08x to 0x%03x left 0x%08x, expected 0x%08x or its reset value 0x%08x",
+                       trial, cut_label(kind), data, addr, back, fresh, reset_value));
+    end else begin
+      outcome = $sformatf("read 0x%08x", rdata);
+      if (rdata !== value && rdata !== reset_value)
+        fail($sformatf("core cut %0d: %s at 0x%03x returned 0x%08x, expected 0x%08x or its reset value 0x%08x",
+                       trial, cut_label(kind), addr, rdata, value, reset_value));
+    end
+    $display("%s, %s", $sformatf("core cut %0d: %s at 0x%03x, rst_n fell %0d clk edges in, %.3f ns after the edge",
+                                 trial, cut_label(kind), addr, offset, phase_ps * 0.001),
+             $sformatf("cleared after clk edge %0d, cfg_ack rose after cfg_clk edge %0d and was last high after edge %0d, %s",
+                       core_cleared, ack_rise_edge, ack_last_edge, outcome));
+  endtask
+
+  task automatic core_cuts();
+    int phases[$];
+    int latest;
+    int rise;
+    latest = -1;
+    rise   = -1;
+    cut_phases(core_cut_count, int'(clk_period_ns * 1000.0 + 0.5), phases);
+    foreach (phases[trial]) begin
+      core_cut(trial, phases[trial]);
+      if (ack_last_edge > latest) latest = ack_last_edge;
+      if (ack_rise_edge > rise) rise = ack_rise_edge;
+    end
+    $display("core cuts: %0d trials, cfg_ack rose at the latest after cfg_clk edge %0d of a core reset and was 0 from edge %0d",
+             core_cut_count, rise, latest + 1);
+  endtask
+
+  // A controller reset falls at the trial's phase of the cfg_clk cycle, a
+  // random number of cfg_clk edges into a transfer, and the controller drops
+  // the request with it. An acknowledge already returning may still come at
+  // edge 1 or 2 of the reset and must then carry the whole read word.
+  task automatic cfg_cut(int trial, int phase_ps);
+    logic [11:0] addr;
+    logic        write;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] fresh;
+    logic [31:0] reset_value;
+    logic [31:0] back;
+    int          kind;
+    int          offset;
+    int          length;
+    int          stage;
+    int          late;
+
+    kind   = trial % CUT_KINDS;
+    cut_setup(kind, trial, addr, write, data, value, fresh, reset_value);
+    offset = cut_random(CFG_CUT_SPAN);
+    length = MIN_RESET + trial % 5;
+
+    wait (!bus_busy);
+    bus_busy = 1'b1;
+    @(posedge cfg_clk);
+    cfg_we       <= write;
+    cfg_addr     <= addr;
+    cfg_wdata    <= data;
+    cfg_req      <= 1'b1;
+    read_pending  = !write;
+    stage         = 0;
+    for (int step = 0; step < offset; step++) begin
+      @(posedge cfg_clk);
+      if (stage == 0 && cfg_ack) begin
+        if (!write && cfg_rdata !== value)
+          fail($sformatf("cfg cut %0d: %s at 0x%03x returned 0x%08x, expected 0x%08x", trial, cut_label(kind), addr,
+                         cfg_rdata, value));
+        cfg_req <= 1'b0;
+        stage = 1;
+      end else if (stage == 1 && !cfg_ack) begin
+        stage = 2;
+      end
+    end
+
+    #(phase_ps * 0.001);
+    cfg_rst_n    = 1'b0;
+    cfg_req      = 1'b0;
+    read_pending = 1'b0;
+    late         = 0;
+    for (int edge_count = 1; edge_count <= length; edge_count++) begin
+      @(posedge cfg_clk);
+      if (stage == 0 && cfg_ack === 1'b1) begin
+        late = edge_count;
+        stage = 1;
+        if (!write && cfg_rdata !== value)
+          fail($sformatf("cfg cut %0d: %s at 0x%03x acknowledged at cfg_clk edge %0d of the reset with 0x%08x, expected 0x%08x",
+                         trial, cut_label(kind), addr, edge_count, cfg_rdata, value));
+      end
+    end
+    #(PHASE_SKEW_NS);
+    cfg_rst_n = 1'b1;
+    bus_busy  = 1'b0;
+
+    reg_read(addr, back);
+    if (back !== value && !(write && back === fresh))
+      fail($sformatf("cfg cut %0d: 0x%03x reads 0x%08x after a %s cut by a controller reset, expected 0x%08x%s",
+                     trial, addr, back, cut_label(kind), value, write ? $sformatf(" or 0x%08x", fresh) : ""));
+    $display("%s, %s, %s", $sformatf("cfg cut %0d: %s at 0x%03x, cfg_rst_n fell %0d cfg_clk edges in, %.3f ns after the edge",
+                                     trial, cut_label(kind), addr, offset, phase_ps * 0.001),
+             stage == 2 ? "complete" : late != 0 ? $sformatf("acknowledged at edge %0d of the reset", late) :
+             stage == 1 ? "acknowledged" : "pending",
+             $sformatf("cleared after cfg_clk edge %0d, register 0x%08x", cfg_cleared, back));
+  endtask
+
+  task automatic cfg_cuts();
+    int phases[$];
+    cut_phases(cfg_cut_count, int'(CFG_PERIOD_NS * 1000.0 + 0.5), phases);
+    foreach (phases[trial]) cfg_cut(trial, phases[trial]);
+    $display("cfg cuts: %0d trials", cfg_cut_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core resets across symbol words
+  // ---------------------------------------------------------------------------
+
+  // After each core reset the case is replayed from its first line, with its
+  // register writes up to its own first reset. The next core reset falls
+  // within its first symbols, while sym_valid is 1, with sym_ready held at
+  // the trial's level. Samples come at the interface's fastest spacing until
+  // period 1 falls due, and at CUT_SPACING cycles from there on, so that no
+  // period overruns and the symbols are those of the case.
+  task automatic replay_samples();
+    int first_line;
+    int spacing;
+    first_line = 0;
+    while (first_line < replay_end && !samples[first_line][64]) first_line++;
+    repeat (LEAD_CYCLES) @(posedge clk);
+    for (int line = 0; line < replay_end && !cut_fired; line++) begin
+      smp_valid <= 1'b1;
+      smp_block <= samples[line][64];
+      smp_data  <= samples[line][63:0];
+      @(posedge clk);
+      replay_lines = line + 1;
+      spacing      = (line < first_line + 2 * BLOCK_LINES + PERIOD_LINE) ? MIN_SPACING : CUT_SPACING;
+      for (int gap = 1; gap < spacing && !cut_fired; gap++) begin
+        smp_valid <= 1'b0;
+        smp_block <= 1'($urandom);
+        smp_data  <= {$urandom, $urandom};
+        @(posedge clk);
+      end
+    end
+    smp_valid   <= 1'b0;
+    replay_done  = 1'b1;
+  endtask
+
+  task automatic replay_writes();
+    logic [71:0] op;
+    for (int line = 0; line < reg_count && regs[line][47:44] < OP_CORE_RESET; line++) begin
+      op = regs[line];
+      if (op[47:44] != OP_WRITE) continue;
+      wait (replay_lines > op[71:48] || replay_done || cut_fired);
+      @(posedge cfg_clk);
+      if (replay_done || cut_fired) break;
+      reg_write(op[43:32], op[31:0]);
+    end
+    writes_done = 1'b1;
+  endtask
+
+  task automatic symbol_cut(int trial, int ready, int phase_ps);
+    int          extra;
+    logic [31:0] word;
+
+    foreach (cut_index[user]) cut_index[user] = 0;
+    cut_moved    = 0;
+    cut_fired    = 1'b0;
+    replay_done  = 1'b0;
+    writes_done  = 1'b0;
+    replay_lines = 0;
+    cut_ready    = ready;
+    cut_replay   = 1'b1;
+    extra        = cut_random(CUT_EXTRA);
+
+    @(posedge clk);
+    #(PHASE_SKEW_NS);
+    rst_n = 1'b1;
+    fork
+      replay_samples();
+      replay_writes();
+    join_none
+
+    forever begin
+      @(posedge clk);
+      #(phase_ps * 0.001);
+      if (replay_done) begin
+        fail($sformatf("symbol cut %0d: no symbol left the design in %0d replayed sample lines", trial, replay_end));
+        finish_run();
+      end
+      if (sym_valid === 1'b1 && !bus_busy) begin
+        if (extra == 0) break;
+        extra--;
+      end
+    end
+    word      = sym_data;
+    rst_n     = 1'b0;
+    cut_fired = 1'b1;
+    wait (replay_done && writes_done);
+    repeat (RESET_CYCLES + trial % 5) @(posedge clk);
+    $display("%s, %s", $sformatf("symbol cut %0d: rst_n fell %.3f ns after a clk edge with sym_ready %0d", trial,
+                                 phase_ps * 0.001, cut_ready),
+             $sformatf("word 0x%08x on the port, %0d words moved, cleared after clk edge %0d", word, cut_moved,
+                       core_cleared));
+  endtask
+
+  // Each level of sym_ready takes its own phases across the whole cycle
+  task automatic symbol_cut_trials();
+    int held[$];
+    int moving[$];
+    if (symbol_count == 0) begin
+      fail("the case holds no symbols for the symbol cuts");
+      finish_run();
+    end
+    cut_phases(symbol_cuts / 2, int'(clk_period_ns * 1000.0 + 0.5), held);
+    cut_phases(symbol_cuts - symbol_cuts / 2, int'(clk_period_ns * 1000.0 + 0.5), moving);
+    @(posedge clk);
+    #(PHASE_SKEW_NS);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    for (int trial = 0; trial < symbol_cuts; trial++) begin
+      if (trial % 2 == 0 && held.size() != 0) symbol_cut(trial, 0, held.pop_front());
+      else                                    symbol_cut(trial, 1, moving.pop_front());
+    end
+    @(posedge clk);
+    #(PHASE_SKEW_NS);
+    rst_n      = 1'b1;
+    cut_replay = 1'b0;
+    cut_ready  = -1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    $display("symbol cuts: %0d trials", symbol_cuts);
+  endtask
+
+  // Every word offered in a replay must be its user's next symbol of the case
   always @(posedge clk) begin
-    if (phase_watch && phase_core && (sym_valid !== 1'b0 || sym_data !== 32'h0))
-      fail($sformatf("sym_valid %b, sym_data 0x%08x in the %s phase, expected 0", sym_valid, sym_data,
-                     phase_cfg ? "both-reset" : "core reset"));
+    int user;
+    if (cut_replay && sym_valid === 1'b1) begin
+      user = int'(sym_data[24:21]);
+      if (cut_index[user] >= first_symbols[user].size()) begin
+        fail($sformatf("symbol 0x%08x of user %0d in a replay was not expected", sym_data, user));
+      end else if (sym_data !== first_symbols[user][cut_index[user]]) begin
+        fail($sformatf("symbol 0x%08x of user %0d in a replay is not a word that the design sent, expected 0x%08x",
+                       sym_data, user, first_symbols[user][cut_index[user]]));
+      end else if (sym_ready === 1'b1) begin
+        cut_index[user]++;
+        cut_moved++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port values in a reset
+  // ---------------------------------------------------------------------------
+
+  // Edges are counted from the fall at the pin, edge 1 being the first rising
+  // edge of the port's own clock after it. The synchronizer takes the
+  // assertion at edge 1, so the port registers are 0 from edge 3 until the
+  // first word after the reset, and before that hold or move words as in
+  // any other cycle. A fall within PIN_WINDOW_NS of edge 1 may be taken at
+  // edge 2. The ports change only at their own clock's rising edges.
+  always @(posedge clk)     clk_rise_time = $realtime;
+  always @(posedge cfg_clk) cfg_rise_time = $realtime;
+
+  initial forever begin
+    @(sym_valid or sym_data);
+    if (edge_watch && $realtime != clk_rise_time)
+      fail($sformatf("sym_valid %b, sym_data 0x%08x changed %.3f ns after a clk edge", sym_valid, sym_data,
+                     $realtime - clk_rise_time));
+  end
+
+  initial forever begin
+    @(cfg_ack or cfg_rdata);
+    if (edge_watch && $realtime != cfg_rise_time)
+      fail($sformatf("cfg_ack %b, cfg_rdata 0x%08x changed %.3f ns after a cfg_clk edge", cfg_ack, cfg_rdata,
+                     $realtime - cfg_rise_time));
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_window    = 1'b1;
+    core_edge      = 0;
+    core_clear     = PORT_CLEAR;
+    core_cleared   = -1;
+    sym_quiet      = 1'b0;
+    core_cfg_edge  = 0;
+    ack_last_edge  = -1;
+    ack_rise_edge  = -1;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    cfg_fall_time = $realtime;
+    cfg_window    = 1'b1;
+    cfg_edge      = 0;
+    cfg_clear     = PORT_CLEAR;
+    cfg_cleared   = -1;
+    cfg_quiet     = 1'b0;
+  end
+
+  // Each edge sees the values from after the edge before it
+  always @(posedge clk) begin
+    if (core_window) begin
+      core_edge++;
+      if (core_edge == 1 && $realtime - core_fall_time <= PIN_WINDOW_NS) core_clear = PORT_CLEAR + 1;
+      if (core_edge > core_clear || (core_edge > PORT_CLEAR && sym_valid === 1'b0 && sym_data === 32'h0)) begin
+        if (sym_valid !== 1'b0 || sym_data !== 32'h0)
+          fail($sformatf("sym_valid %b, sym_data 0x%08x after clk edge %0d of a core reset, expected 0", sym_valid,
+                         sym_data, core_edge - 1));
+        core_window  = 1'b0;
+        core_cleared = core_edge - 1;
+        sym_quiet    = 1'b1;
+      end else if (armed && sym_valid_before === 1'b1 && sym_ready_before === 1'b0
+                   && (sym_valid !== 1'b1 || sym_data !== sym_data_before)) begin
+        fail($sformatf("sym_valid %b, sym_data 0x%08x after clk edge %0d of a core reset, where 0x%08x waited for sym_ready",
+                       sym_valid, sym_data, core_edge - 1, sym_data_before));
+      end
+    end else if (sym_quiet) begin
+      if (sym_valid === 1'b1 && rst_n === 1'b0)
+        fail("sym_valid rose while rst_n was low");
+      else if (sym_valid === 1'b1)
+        sym_quiet = 1'b0;
+      else if (sym_data !== 32'h0)
+        fail($sformatf("sym_data is 0x%08x before the first word after a core reset", sym_data));
+    end
+    sym_valid_before = sym_valid;
+    sym_ready_before = sym_ready;
+    sym_data_before  = sym_data;
   end
 
   always @(posedge cfg_clk) begin
-    if (phase_watch && !phase_acked) begin
-      if (phase_cfg && cfg_rdata !== 32'h0)
-        fail($sformatf("cfg_rdata is 0x%08x after a controller reset, before any read", cfg_rdata));
-      else if (!phase_cfg && cfg_rdata !== phase_rdata)
-        fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x in a core reset", phase_rdata, cfg_rdata));
+    if (cfg_window) begin
+      cfg_edge++;
+      if (cfg_edge == 1 && $realtime - cfg_fall_time <= PIN_WINDOW_NS) cfg_clear = PORT_CLEAR + 1;
+      if (cfg_edge > cfg_clear || (cfg_edge > PORT_CLEAR && cfg_ack === 1'b0 && cfg_rdata === 32'h0)) begin
+        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)
+          fail($sformatf("cfg_ack %b, cfg_rdata 0x%08x after cfg_clk edge %0d of a controller reset, expected 0",
+                         cfg_ack, cfg_rdata, cfg_edge - 1));
+        cfg_window  = 1'b0;
+        cfg_cleared = cfg_edge - 1;
+        cfg_quiet   = 1'b1;
+      end else if (armed && cfg_rdata !== cfg_rdata_before && !(cfg_ack === 1'b1 && cfg_ack_before === 1'b0)) begin
+        fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x without an acknowledge after cfg_clk edge %0d of a controller reset",
+                       cfg_rdata_before, cfg_rdata, cfg_edge - 1));
+      end
+    end else if (cfg_quiet) begin
+      if (cfg_ack === 1'b1 && cfg_rst_n === 1'b0)
+        fail("cfg_ack rose while cfg_rst_n was low");
+      else if (cfg_ack === 1'b1)
+        cfg_quiet = 1'b0;
+      else if (cfg_rdata !== 32'h0)
+        fail($sformatf("cfg_rdata is 0x%08x before the first acknowledge after a controller reset", cfg_rdata));
     end
+
+    // An acknowledge that the core raised before its reset took effect may
+    // still cross, and the handshake lowers it by cfg_clk edge ACK_CLEAR of
+    // a core reset, one edge later where the core reset came an edge late
+    if (rst_n === 1'b0) begin
+      core_cfg_edge++;
+      if (cfg_ack === 1'b1) ack_last_edge = core_cfg_edge - 1;
+      if (cfg_ack === 1'b1 && cfg_ack_before === 1'b0) ack_rise_edge = core_cfg_edge - 1;
+      if (armed && cfg_ack === 1'b1 && core_cfg_edge - 1 >= ACK_CLEAR + core_clear - PORT_CLEAR)
+        fail($sformatf("cfg_ack is high after cfg_clk edge %0d of a core reset", core_cfg_edge - 1));
+      if (armed && cfg_ack === 1'b1 && request_in_reset)
+        fail("a request raised during a core reset was acknowledged before the reset ended");
+    end
+
+    cfg_ack_before   = cfg_ack;
+    cfg_rdata_before = cfg_rdata;
   end
+
 
   // ---------------------------------------------------------------------------
   // Protocol checks
@@ -1557,14 +2118,6 @@ module eddy_pic_tb;
   assert property (@(posedge clk) disable iff (!armed || !rst_n)
                    sym_valid && !sym_ready |=> sym_valid && $stable(sym_data))
     else fail("sym_data or sym_valid changed while sym_ready was low");
-
-  // No symbol during a core reset
-  assert property (@(posedge clk) disable iff (!armed) !rst_n |-> !sym_valid)
-    else fail("sym_valid is high during a core reset");
-
-  // No acknowledge during a controller reset
-  assert property (@(posedge cfg_clk) disable iff (!armed) !cfg_rst_n |-> !cfg_ack)
-    else fail("cfg_ack is high while cfg_rst_n is low");
 
   // Four-phase order
   assert property (@(posedge cfg_clk) disable iff (!armed || !cfg_rst_n) $rose(cfg_ack) |-> cfg_req)
@@ -1577,16 +2130,5 @@ module eddy_pic_tb;
   assert property (@(posedge cfg_clk) disable iff (!armed || !cfg_rst_n)
                    cfg_ack && $past(cfg_ack) && read_pending |-> $stable(cfg_rdata))
     else fail("cfg_rdata changed while cfg_ack was high");
-
-  // The acknowledge returns through two synchronizer stages and a register
-  // after a core reset asserts, so it is judged from the fourth cfg_clk edge.
-  always @(posedge cfg_clk) begin
-    if (!rst_n) core_reset_edges <= core_reset_edges + 1;
-    else        core_reset_edges <= 0;
-    if (armed && cfg_ack && core_reset_edges >= 4)
-      fail("cfg_ack is high while the core is in reset");
-    if (armed && cfg_ack && request_in_reset && !rst_n)
-      fail("a request raised during a core reset was acknowledged before the reset ended");
-  end
 
 endmodule

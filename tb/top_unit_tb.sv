@@ -482,6 +482,7 @@ module top_unit_tb;
   ) u_cfg (
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (ctrl_rst_n),
+    .cfg_port_rst_n     (ctrl_rst_n),
     .cfg_req            (cfg_req),
     .cfg_we             (cfg_we),
     .cfg_addr           (cfg_addr),
