@@ -180,7 +180,10 @@ pin edges facing a channel of 120.43 um, in which the ring's read-add-write
 pipeline is placed. The east end of the pair lies 200.03 um from the core's
 east edge. That strip carries the ports' wires and the drain to
 ``regen_*``. The state SRAM stands at 45% of the core's height, 60.42 um
-off the core's west edge. Every register whose D input an SRAM output drives
+off the core's west edge. That strip is the channel for the wires round the
+SRAM's west end, so a soft blockage keeps global placement out of it, from
+30 um below the SRAM to 30 um above it; legalizing and repair may still use
+it. Every register whose D input an SRAM output drives
 is placed under that pin, just outside the keep-out, before the design is
 repaired, because the SRAMs' read data leaves little of the cycle at the
 slow corner.

@@ -25,15 +25,16 @@ repair_design
 share_sram_ties [insts_of_master RM_IHPSG13_*]
 
 # The SRAM data registers moved after global placement, so the paths around
-# them are repaired again. Hold waits for the clock tree.
-repair_timing -setup
+# them are repaired again. Only failing paths are changed: a full pass
+# resizes thousands of cells on paths that met. Hold waits for the clock tree.
+repair_timing -setup -few_cells
 
 detailed_placement
 improve_placement
 
 # Improvement moves cells by wire length alone, so the worst paths get one
 # more repair on the legal placement.
-repair_timing -setup
+repair_timing -setup -few_cells
 detailed_placement
 check_placement -verbose
 

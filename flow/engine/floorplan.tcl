@@ -62,6 +62,17 @@ foreach inst [insts_of_master RM_IHPSG13_*] { $inst setPlacementStatus FIRM }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The strip between the core's west edge and the state SRAM is the channel
+# for the wires round the SRAM's west end, and global routing overflowed
+# there once global placement had filled it with logic. A soft blockage
+# keeps global placement out of it; legalizing and repair may still use it.
+lassign [master_size $state] state_w state_h
+set dbu [[[block] getTech] getDbUnitsPerMicron]
+set strip [odb::dbBlockage_create [block] \
+    [expr {round($core_lx * $dbu)}] [expr {round(($state_y - $strip_margin) * $dbu)}] \
+    [expr {round($state_x * $dbu)}] [expr {round(($state_y + $state_h + $strip_margin) * $dbu)}]]
+$strip setSoft
+
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------

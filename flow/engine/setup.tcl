@@ -40,6 +40,7 @@ set die_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
 set sram_channel  120.0
 set ring_port_gap 200.0
 set state_inset   60.0
+set strip_margin  30.0
 set state_height  0.45
 set macro_halo    10.0
 
