@@ -446,8 +446,8 @@ The wait also ends at a block after block m+1 in which the user is idle.
 A user is active in block b when it runs. It is warm in block b when it is
 active and its estimate is valid at the start of block b's stage 1. The
 estimate of u becomes valid at the end of a pass in which a stage of u ran.
-A stage-2 result of a block opened before the user's last clear changes
-neither the latest estimate nor its validity. The estimate is cleared at a
+A stage-2 result of a block numbered below the block at which the user was
+last cleared changes neither the latest estimate nor its validity. The estimate is cleared at a
 core reset, while u is idle, and at a block whose configuration marks u
 (section 4.9). A finger takes part in block b
 when its ``enable`` is 1 in cfg(b) and its ``user`` is active in b. For a
