@@ -22,6 +22,16 @@ set before_setup [sta::worst_slack -max]
 set before_hold  [sta::worst_slack -min]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $before_setup $before_hold]
 
+# The flat timing of both levels counts the port budgets from the mean clock
+# arrival over every register, the engines' included, about 0.53 ns earlier
+# than the top's own mean. The outputs on clk are repaired against budgets
+# that much tighter, and the constraints are read again before the figures.
+foreach name {core_outside symbol_budget symbol_out core_test test_out} {
+    if {![info exists ::$name]} { error "the constraints left no $name for the output repair" }
+}
+set_output_delay {*}$::core_outside -max [expr {$::symbol_budget + $flat_port_margin}] $::symbol_out
+set_output_delay {*}$::core_outside -max [expr {$::core_test + $flat_port_margin}] $::test_out
+
 # Data edges to the repair's own limit, tighter than the SDC's
 set_max_transition $eco_data_slew [current_design]
 set_max_transition -data_path $eco_data_slew [all_clocks]

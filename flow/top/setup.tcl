@@ -129,6 +129,7 @@ set eco_data_slew    0.45
 set eco_cap_margin   5
 set eco_rounds       6
 set long_wire_buffer sg13g2_buf_8
+set flat_port_margin 0.60
 
 # ------------------------------------------------------------------------------
 # Port and chain rules
