@@ -100,6 +100,27 @@ proc split_long_wires {limit buffer_cell} {
 
 read_extraction eco_left
 global_route -start_incremental
+
+# A clock net that the router took round a detour can leave its loads' edges
+# over the limit: one ran 1,862 um for pins 743 um apart, and four leaf
+# buffers took edges of 0.32 ns. Each clock net with a load edge over the
+# tree's aim is routed again from scratch.
+set rerouted 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne ""} { set worst [expr {max($worst, [worst_pin_slew $pin])}] }
+    }
+    if {$worst * 1e9 > $clock_slew_aim} {
+        odb::dbWire_destroy [$net getWire]
+        puts [format "clock net %s routed again, load edge %.3f ns" [$net getName] [expr {$worst * 1e9}]]
+        incr rerouted
+    }
+}
+puts "clock nets routed again: $rerouted"
 set placed {}
 foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
