@@ -22,11 +22,11 @@ eddy_pic,core_area_um2,1.41773e+07
 eddy_pic,die_area_um2,1.42925e+07
 eddy_pic,excepted_endpoints,282
 eddy_pic,exceptions,18
-eddy_pic,hold_slack_ns,0.075624
+eddy_pic,hold_slack_ns,0.075379
 eddy_pic,max_delays_ns,28
 eddy_pic,period_ns,8.138
-eddy_pic,power_mw,112.543
-eddy_pic,setup_slack_ns,0.350978
+eddy_pic,power_mw,112.51
+eddy_pic,setup_slack_ns,0.368807
 eddy_pic,synth_cells,37323
 eddy_pic,timed_endpoints,72084
-eddy_pic,wire_length_um,6.45619e+06
+eddy_pic,wire_length_um,6.45343e+06
