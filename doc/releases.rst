@@ -21,6 +21,8 @@ table, newest first. The GDS values are sha256 prefixes.
 =======  ===========  ============  ============  ====  ===========  ============
 Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
 =======  ===========  ============  ============  ====  ===========  ============
+1.2.1    ``3c5d1dd``  ``edc572a2``  ``fae5de92``  049   SIGNOFF      SIGNOFF OPEN
+                                                        PASS         (mutants)
 1.2      ``c5ef8b5``  ``995d8f40``  ``6f3e0310``  048   SIGNOFF      SIGNOFF OPEN
                                                         PASS         (mutants)
 1.1.2    ``eb2e2d6``  ``90a9d835``  ``c145addc``  047   SIGNOFF      SIGNOFF OPEN
@@ -35,7 +37,108 @@ Release  Commit       Engine GDS    Top GDS       Run   Engine       Top
                                                         PASS
 =======  ===========  ============  ============  ====  ===========  ============
 
-1 Release 1.2
+1 Release 1.2.1
+===============
+
+Release 1.2.1 was built from commit ``3c5d1dd`` in a fresh clone (run
+049), where its engine is signed off and its top is not, ending SIGNOFF
+OPEN on its mutant draw over all modules alone. It mends three faults of
+release 1.2 at their cause. The RTL of ``eddy_reset_sync``, ``eddy_pic``,
+``top_cfg``, ``top_sym`` and ``eng_seq`` changed (and the assertions of
+``top_xbar``), and both GDS files are new, ``edc572a2`` for the engine and
+``fae5de92`` for the top. The outlines, the die, the floorplan, the pin plan
+and the engine's ports are those of release 1.2. The engine's layout keeps
+global placement out of the strip west of its state SRAM, and the top gives
+each tie its own cell, repairs its outputs on ``clk`` against the mean
+clock arrival over both levels' registers, and routes again in its ECO each
+clock net with a load edge over the tree's aim.
+
+1.1 Changes
+-----------
+
+The changes are the following:
+
+* A controller reset no longer clears the register crossing's held word,
+  nor a core reset the core's read word, so a write cut by a reset is
+  performed whole or not at all, and a read returns a whole word. Before,
+  a ``COMMIT`` could reach an engine as a write of 0 to ``FINGER_0``
+  (design review, findings Q38 and Q39).
+* Both reset pins are taken on their own clock at the assertion as well as
+  at the release, and the symbol port, ``cfg_ack`` and ``cfg_rdata`` clear
+  at a clock edge, from clk edge A3 and cfg_clk edge C3. The ports change
+  only at edges, so the decoder and the controller see whole words or none
+  (finding Q40). The clocks must run while their reset is low, and the
+  interface (section 1.4) gives every output from the edge of the
+  assertion.
+* A running user's frame no longer restarts when the block count comes
+  round to ``USER_FRAME_u`` (finding Q29). ``USER_FRAME_u`` starts a frame
+  only for a user that was idle in the block before, so the controller
+  moves a running user's frame by disabling it for a block first
+  (interface, section 2.2). The integration notes' workaround is gone.
+* The interface and the specification state the rules that a reader could
+  not find: how ``rshift`` must be chosen, the greatest sample spacing (64
+  cycles), the first sample after a core reset, the edge at which each
+  status and period register changes, and the reads of ``COMMIT`` and of
+  bits outside a field, among others.
+* ``scripts/crossing_cut.sh``, ``scripts/reset_cuts.sh`` and
+  ``scripts/frame_wrap.sh`` fail on release 1.2 and pass now. The first two
+  and the frame case are CI steps.
+
+1.2 Sign-off
+------------
+
+Sign-off and the own scripts ran at 8 threads in a fresh clone of
+``3c5d1dd`` with ``build`` a link to an empty folder. The extra rules, the
+hand-off views and the merged DRC ran in a working tree on the same RTL and
+GDS files. The runs are listed in the following table (run 049).
+
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``make signoff``                                SIGNOFF PASS for the engine with 29 checks passing.
+                                                SIGNOFF OPEN for the top on its draw over all modules
+                                                alone, 25 of 30 at seed 0, with 29 checks passing and its
+                                                control draw at 14 of 20. Scan flush, reset check, flat
+                                                timing, clock slews and targets pass. 56.0 minutes.
+Release runs, ``--release``                     SIGNOFF PASS for the engine with 29 checks passing, in
+                                                14.5 minutes. SIGNOFF FAIL for the top on its open draw
+                                                over all modules alone, with 29 checks passing, in 28.4
+                                                minutes.
+Extra rules, DRC alone                          PASS at both levels, 52.4 and 69.0 minutes on a loaded
+                                                machine.
+Crossing cuts, reset cuts, frame case           PASS on the RTL; each fails on release 1.2.
+Overload cases                                  ``scripts/overload.sh`` PASS on the RTL and, with
+                                                ``--netlist``, on the routed netlists.
+Netlist bench                                   PASS on the routed netlists, all twelve runs, 5,333
+                                                cycles a block, bank latency 5, spread 0. Its deliberate
+                                                miss fails.
+Hand-off views and read-back                    Read-back PASS, with model against flat within 9.9 ps of
+                                                50 ps.
+Merged DRC                                      Not ended when these notes were written (run 049,
+                                                section 49.10).
+``.ci/run``                                     31 passed, 0 failed, in a fresh clone of ``d8523b7`` with
+                                                an empty home folder, 44.3 minutes on 4 cores.
+==============================================  ==========================================================
+
+1.3 Open items
+--------------
+
+The following stay open in release 1.2.1:
+
+* The top's draw over all modules catches 25 of 30 at seed 0 against a bar
+  of 26, the most that a port-level bench can reach. Sign-off's proofs
+  cannot decide any survivor at the top (design review, finding Q23), and
+  every survivor is one of releases 1.1.2 and 1.2 with its own check.
+* The engine places 45,053 cells, 1,053 over the target of 44,000. Release
+  1.1 placed 44,131, release 1.2 added 519 and this release 403 (run 049).
+* The engine's draws at seeds 2 and 3 were not run on this RTL. At release
+  1.2 the seed-3 draw caught 25 of 30 against 26.
+* CI took 44.3 minutes on 4 cores, over the aim of 20.
+* The merged DRC of this release's GDS had not ended when these notes were
+  written. LVS of the merged GDS was not run, and density and metal fill
+  were not checked.
+
+2 Release 1.2
 =============
 
 Release 1.2 was built from commit ``c5ef8b5`` in a fresh clone (run 048),
@@ -49,7 +152,7 @@ layout scripts are those of release 1.1.2. The commits after ``c5ef8b5``
 change documents, records, the pictures and a mutant patch, none of them an
 input of sign-off or of a layout.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are the following:
@@ -77,7 +180,7 @@ The changes are the following:
 * Section 1.2 of the specification says what the cases' bound of 5,338
   cycles holds and why it is tighter than the block time.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -116,7 +219,7 @@ Older releases rebuilt                          ``make layouts`` at ``eb2e2d6`` 
                                                 GDS files of each byte for byte.
 ==============================================  ==========================================================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The following stay open in release 1.2:
@@ -136,7 +239,7 @@ The following stay open in release 1.2:
 * LVS of the merged GDS was not run, and density and metal fill were not
   checked.
 
-2 Release 1.1.2
+3 Release 1.1.2
 ===============
 
 Release 1.1.2 was built from commit ``eb2e2d6`` in a fresh clone (run 047),
@@ -149,7 +252,7 @@ the period registers, and the specification states what they check. The
 commits after ``eb2e2d6`` change documents, records and CI's step runner,
 none of them an input of sign-off or of a layout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.1.2 specifies the reset phase and the period registers at the
@@ -177,7 +280,7 @@ proofs. The changes are the following:
 * CI runs its steps side by side from a pool of cores (run 047).
 * The README was shortened, and the releases moved into this document.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -217,7 +320,7 @@ Release 1.1.1 rebuilt                           ``make layouts`` at ``51cb1b4`` 
                                                 for byte, in 5.9 minutes.
 ==============================================  ==========================================================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The following stay open in release 1.1.2:
@@ -243,7 +346,7 @@ The following stay open in release 1.1.2:
   checked. The kit's extra rules were not run again, because both GDS files
   are those of run 039.
 
-3 Release 1.1.1
+4 Release 1.1.1
 ===============
 
 Release 1.1.1 was built from commit ``51cb1b4`` in a fresh clone (run 044),
@@ -255,7 +358,7 @@ The bench of release 1.1 is unchanged. The commits after ``51cb1b4`` change
 documents, records, the mutant patches, the merged DRC driver and the
 sample-rate script, none of them an input of sign-off or of a layout.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.1.1 changes checks, views and records. The changes are the
@@ -272,7 +375,7 @@ following:
   fastest phase against a commit's copy (Eddy-PIC design review, finding
   Q3).
 * ``make check-merged-drc`` runs the kit's main DRC rules over the merged
-  top GDS (section 2.3 and run 043).
+  top GDS (section 4.3 and run 043).
 * Every survivor of the top's seed-0 mutant draw, and four of the draw that
   keeps the engine out, was put into a copy of the RTL by hand
   (``tests/cases/mutants``), run through the bench, and either proved
@@ -280,7 +383,7 @@ following:
   review, section 3 and findings Q12 to Q18).
 * The sample rate at which the cycle table holds was measured (run 042).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -327,7 +430,7 @@ The top's release run wrote its power of 110.227 mW into
 ``runs/signoff.csv`` in place of the 110.225 mW of run 039. Every other
 figure equals that of release 1.1.
 
-3.3 Merged DRC
+4.3 Merged DRC
 --------------
 
 Sign-off's DRC of the top sees each engine only by its abstract.
@@ -352,7 +455,7 @@ and do not fail the check, and chip integration must waive them. The check
 does not cover the kit's extra rules, the antenna rules or the seal ring
 on the merged GDS.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following stay open in release 1.1.1:
@@ -383,7 +486,7 @@ The following stay open in release 1.1.1:
 Metal fill and density, the seal ring and the kit's checks over the merged
 chip stay with chip integration.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 was built from commit ``80bac6f`` in a fresh clone (run 039),
@@ -399,7 +502,7 @@ the engine's timing views (run 040). The record of the release is commit
 files byte for byte in run 044. A fresh clone of ``4c76e6f`` also builds
 both byte for byte (run 040).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 recovers power and area and puts the timing margins on slew
@@ -430,7 +533,7 @@ The design review gained findings P1 to P5, and the independent review of
 the change Q1 to Q9, each with its check (Eddy-PIC design review,
 section 4).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Sign-off and the own scripts ran at 8 threads in a fresh clone of
@@ -467,7 +570,7 @@ Older release rebuilt                           ``make layouts`` at ``52bc68c`` 
                                                 3.5 minutes.
 ==============================================  ==========================================================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The top's mutant draw stayed open, with 9 of its 14 seed-0 survivors in the
@@ -482,7 +585,7 @@ times 0.88 (run 039, section 39.12). Release 1.1.1 added the merged DRC
 Metal fill and density, the seal ring and the kit's checks over the merged
 chip stay with chip integration.
 
-5 Release 1.0.1
+6 Release 1.0.1
 ===============
 
 Release 1.0.1 was built and signed off from commit ``0638b5f`` in a fresh
@@ -493,7 +596,7 @@ for the top. The commits after ``0638b5f`` change only ``README.md`` and
 ``v1.0.1``), from which a clone rebuilt both GDS files byte for byte in
 runs 039 and 044.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.0.1 changes the bench and its cases, the hand-off read-back, the
@@ -518,7 +621,7 @@ locked limits and the records. The changes are the following:
   broken down by unit, with targets proposed for the next release
   (run 034). Nothing in the flow changed.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Every run was made at 8 threads in a fresh clone with an empty home folder,
@@ -545,7 +648,7 @@ Netlist bench                                   PASS on the routed netlists in 8
 The engine draws 32.74 mW and the top 184.17 mW with its four engines on
 the longer workload (run 035, section 35.2).
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The top's draw at seed 3 misses the bar over all mutants, with 23 of 30
@@ -554,7 +657,7 @@ changed and runs 026 and 030 passed them. The antenna probe of run 030 was
 not repeated. Metal fill and density, the seal ring and the kit's checks
 over the merged chip stay with chip integration, as at release 1.0.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``fd2c2d0``, which the hand-off manifest names as
@@ -566,7 +669,7 @@ levels in 3.1 minutes with both GDS files byte for byte those of runs 024
 and 025, and was then moved to ``fd2c2d0``, which changes only the bench
 and documents.
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 Every run was made at 8 threads in a fresh clone with an empty home folder,
@@ -596,7 +699,7 @@ bench. The plain ``make signoff`` caught 14 of 20, exactly on the bar, and
 the release run and the extra-rules run caught 15 of 20. Over all mutants
 every run caught 26 of 30 (run 030, section 30.6).
 
-6.2 Closed and open
+7.2 Closed and open
 -------------------
 
 The release closes both levels' sign-off, the extra rules, flat timing and

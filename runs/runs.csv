@@ -119,3 +119,16 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct
 048,2026-12-26,c5ef8b5,eddy_pic,flat_timing,0.126,0.00,0.069,,,,,
 048,2026-12-26,c5ef8b5,eddy_engine,release,0.585,,0.069,,0,862862,52.0,44650
 048,2026-12-26,c5ef8b5,eddy_pic,release,0.127,,0.086,,0,1021304,85.2,61639
+049,2026-12-26,71b5c57,eddy_engine,final,-0.066,-0.07,0.072,2631,0,888697,53.1,46522
+049,2026-12-26,71b5c57,eddy_pic,final,0.060,0.00,0.092,,,1031626,85.3,62523
+049,2026-12-26,71b5c57,eddy_engine,final,-0.055,-0.06,0.051,1602,0,867401,52.2,45068
+049,2026-12-26,71b5c57,eddy_pic,final,-0.130,-0.13,0.085,143,,1054692,85.5,63474
+049,2026-12-26,07ccf6e,eddy_engine,final,0.473,0.00,0.079,0,0,867640,52.2,45053
+049,2026-12-26,07ccf6e,eddy_pic,final,0.084,0.00,0.093,295,,1031065,85.3,62455
+049,2026-12-26,dfbdf9a,eddy_pic,final,0.156,0.00,0.093,295,,1029053,85.3,62352
+049,2026-12-26,e48cb50,eddy_pic,final,0.189,0.00,0.089,295,,1029053,85.3,62352
+049,2026-12-26,3c5d1dd,eddy_engine,signoff,0.501,,0.090,,0,867641,52.2,45053
+049,2026-12-26,3c5d1dd,eddy_pic,signoff,0.369,,0.075,,0,1029053,85.3,62352
+049,2026-12-26,3c5d1dd,eddy_pic,flat_timing,0.368,0.00,0.072,,,,,
+049,2026-12-26,3c5d1dd,eddy_engine,release,0.501,,0.090,,0,867641,52.2,45053
+049,2026-12-26,3c5d1dd,eddy_pic,release,0.369,,0.075,,0,1029053,85.3,62352

@@ -21,75 +21,76 @@ something has a record in `runs/`.
 
 ## Status
 
-Release 1.2 was built from commit `c5ef8b5` in run 048. Its engine is
-signed off and its top is not: the top ends SIGNOFF OPEN. It fixes the
-overload finding Q22 at its cause: when samples come faster than about 11
-cycles apart, a waiting period is dropped by the rule of the specification
-(section 2.4), and every block that is sent keeps the frame position, code
-states and configuration of its own number. Every release, with its
-commit, sign-off run and open items, is described in the Eddy-PIC release
-notes.
+Release 1.2.1 was built from commit `3c5d1dd` in run 049. Its engine is
+signed off, and its top is not: the top ends SIGNOFF OPEN. The release
+mends three faults of release 1.2 at their cause. A reset no longer clears
+a register-crossing word that the other side may be taking, so a write cut
+by a controller reset can no longer reach a register that was never
+addressed. Both reset pins are taken on their own clock at the assertion
+too, so the symbol and register ports change only at clock edges. A running
+user's frame no longer restarts when the block count comes round to
+`USER_FRAME_u`. Every release, with its commit, sign-off run and open
+items, is described in the Eddy-PIC release notes.
 
 - The engine ends SIGNOFF PASS. The top ends SIGNOFF OPEN on its mutant
-  draw over all modules alone, 24 of 30 at seed 0 against a bar of 26, the
+  draw over all modules alone, 25 of 30 at seed 0 against a bar of 26, the
   most that a port-level bench can reach. Its control draw meets its bar
-  at 14 of 20 (run 048).
+  at 14 of 20 (run 049).
 - The open row starts with `tool:`. Sign-off's mutant proofs at the top
-  stop at 20 CPU seconds, so they decide no survivor. Each of the six
-  survivors is one of release 1.1.2, and the project's own proof and port
-  comparisons stand in for top 3, 14, 19 and 29, while top 17 and 31 differ
-  only in cycles after a reset that no port-level test can aim at
+  stop at 20 CPU seconds, so they decide no survivor. Each of the five
+  survivors is one of releases 1.1.2 and 1.2, and the project's own proof
+  and port comparisons stand in for top 3, 14, 18 and 29, while top 31
+  differs only in cycles after a reset that no port-level test can aim at
   (Eddy-PIC design review, findings Q20 and Q23).
-- The engine places 44,650 cells against the target of 44,000. The
-  overload fix added 519, 226 of them in the changed units alone (run 048).
-- The engine's draws meet both bars at seeds 0 and 2, and miss the bar
-  over all mutants at seed 3 by one, 25 of 30 (run 048).
-- A running user's frame restarts when the block count comes round to
-  `USER_FRAME_u`, 4,096 blocks after its start, unless the controller
-  writes the register again (finding Q29, for the next release).
-- The top's bench runs take 48 s in all, against sign-off's guidance of
-  40 s, and CI took 52.5 minutes on 4 cores against its aim of 20
-  (run 048).
-- The merged GDS passes the kit's main DRC rules, with 32 off-grid pin
-  markers in the kit's SRAM cell for chip integration to waive. LVS of the
-  merged GDS, density and metal fill were not checked.
+- The engine places 45,053 cells against the target of 44,000. The
+  overload fix of release 1.2 added 519 and this release 403, 12 of them
+  in the changed unit alone (run 049).
+- Both clocks must now run while their reset is low (Eddy-PIC interface,
+  section 1.4).
+- CI took 44.3 minutes on 4 cores against its aim of 20 (run 049).
+- The merged GDS of release 1.2 passed the kit's main DRC rules, with 32
+  off-grid pin markers in the kit's SRAM cell for chip integration to
+  waive (run 048). The run on this release's GDS had not ended when the
+  record was written. LVS of the merged GDS, density and metal fill were
+  not checked.
 
 ## Targets and results
 
 The targets are those of the Eddy-PIC specification, and the release 1.1
 targets of its section 1.2 are listed first. Each figure names its run and
 the commit at which the run was made (records in `runs/`). Releases 1.1 to
-1.1.2 share one design, and release 1.2 changes the RTL of six units
-(run 048).
+1.1.2 share one design, release 1.2 changes the RTL of six units (run 048),
+and release 1.2.1 that of five (run 049).
 
-| Target | Limit | Release 1.0.1 | Releases 1.1 to 1.1.2 | Release 1.2 | Runs and commits |
-|---|---|---|---|---|---|
-| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 16.27 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
-| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 111.65 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
-| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 44,650 (missed) | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
-| Engine flops | 8,200 | 9,252 | 8,091 | 8,122 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
-| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 862,862 um2 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5` |
-| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5` |
+| Target | Limit | Release 1.0.1 | Releases 1.1 to 1.1.2 | Release 1.2 | Release 1.2.1 | Runs and commits |
+|---|---|---|---|---|---|---|
+| Engine power, typical, workload | 24 mW | 32.74 mW | 16.16 mW | 16.27 mW | 16.73 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
+| Top power with four engines | 150 mW | 184.17 mW | 110.23 mW | 111.65 mW | 112.51 mW | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
+| Engine cells placed, without fill | 44,000 | 46,924 | 44,131 (missed) | 44,650 (missed) | 45,053 (missed) | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
+| Engine flops | 8,200 | 9,252 | 8,091 | 8,122 | 8,122 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
+| Engine cell area, without fill and SRAMs | 870,000 um2 | 944,473 um2 | 856,088 um2 | 862,862 um2 | 867,641 um2 | 034 on the layouts of `fd2c2d0`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
+| Block cycles, bank latency, spread | 8,192; equal, at most 8; 0 | 5,324, 5, 0 | 5,333, 5, 0 | 5,333, 5, 0, RTL and routed netlists | 5,333, 5, 0, RTL and routed netlists | 035 `0638b5f`, 047 `eb2e2d6`, 048 `c5ef8b5`, 049 `3c5d1dd` |
 
-The other requirements are listed in the following table for release 1.2
-(run 048 at `c5ef8b5`).
+The other requirements are listed in the following table for release 1.2.1
+(run 049 at `3c5d1dd`).
 
 | Target | Limit | Result |
 |---|---|---|
-| Engine setup and hold slack, extracted | 0 | +0.585 ns, +0.069 ns |
-| Top setup and hold slack | 0 | +0.127 ns, +0.086 ns |
-| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | passed sign-off in every mode and corner; clock-tree pins at most 0.221 ns |
+| Engine setup and hold slack, extracted | 0 | +0.501 ns, +0.090 ns |
+| Top setup and hold slack | 0 | +0.369 ns, +0.075 ns |
+| Data and clock slew, every mode and corner | 0.5 ns, 0.25 ns | passed sign-off in every mode and corner; clock-tree pins at most 0.192 ns |
 | Router violations, DRC, LVS, antennas | 0 | 0 and passed at both levels, with the kit's extra rules too |
-| Engine utilization | 52% within 1 point | 52.0% routed |
+| Engine utilization | 52% within 1 point | 52.2% routed |
 | Channels between engines | at most 40 um | 37.8 um |
-| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.025%, 0.060%, 0.085% in all |
-| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.126 ns (func, slow), +0.069 ns (fast) |
-| Insertion delay through both levels | 5.1 ns | 3.10 to 4.08 ns (slow), 1.29 to 1.63 ns (fast) |
-| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.38 to 1.56, 3.39 to 4.08, 1.72 to 2.21 ns (slow) |
-| Scan chains | about 1,000 flops, flushed | engine 12 of 677, top 8 of 936 and 1 of 85, all flushed on the routed netlists |
-| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 80%; top 80% (open), 70% |
-| Coverage, lines and branches | 90% | top 98.4%, 97.2%; engine 98.7%, 97.2% |
+| Static IR drop | 1.5% engine, 1.2% top, 3% in all | 0.021%, 0.047%, 0.068% in all |
+| Flat setup and hold slack, both levels extracted, all modes | 0 | +0.368 ns (func, slow), +0.072 ns (fast) |
+| Insertion delay through both levels | 5.1 ns | 2.80 to 3.77 ns (slow), 1.18 to 1.51 ns (fast) |
+| Insertion delay, top trunk, top registers and banks, inside the engine | 1.8, 4.6, 2.8 ns | 1.05 to 1.19, 3.12 to 3.77, 1.75 to 2.20 ns (slow) |
+| Scan chains | about 1,000 flops, flushed | engine 12 of 675 to 677, top of 85 to 936, all flushed on the routed netlists |
+| Mutants, all and control, seed 0 | 85% of 30, 70% of 20 | engine 96.7%, 85%; top 83.3% (open), 70% |
+| Coverage, lines and branches | 90% | top 98.3%, 97.1%; engine 98.7%, 97.2% |
 | Overload at 8, 9 and 10 cycles a sample, and after a return to 16 | every word sent equals the model's with the drops seen | every word of the three cases bit-exact on the RTL and the routed netlists |
+| Each reset alone, in mid-traffic, at any phase of its clock | the ports change only at edges; a cut transfer is performed whole or not at all | reset cuts and crossing cuts pass on the RTL; both fail on release 1.2 |
 
 ## Required tools
 
@@ -109,8 +110,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, holds the committed cases to a fresh generation,
 and runs the four-state reset check. It runs the checks inside the design
 on the RTL: the top's and the engine's gate checkers, the strobe, state and
-pass-end probes, the register crossing probe and the three overload cases. Each is
-a step of its own, and so is its deliberate miss, which must fail. It runs
+pass-end probes, the register crossing probe, the crossing and reset cuts,
+the three overload cases and the frame case past the block count's wrap.
+Each is a step of its own, and so is its deliberate miss, which must fail. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes the engine through synthesis and global placement with its
 equivalence proof and floorplan check, and runs `signoff run --early` on
@@ -137,6 +139,8 @@ failed steps. Other commands:
 | `make ci-flow` | the CI part of the flow |
 | `signoff run signoff/NAME.extra.toml --out build/signoff/NAME.extra` | a whole run with the kit's extra rules, on the GDS to be released |
 | `scripts/netlist_bench.sh` | the bench on the routed netlists of both levels (`--bad` adds a deliberate miss) |
+| `scripts/crossing_cut.sh`, `scripts/reset_cuts.sh` | resets swept across the register crossing's take edges with unequal delays, and cut at every phase of the clock cycle at the ports (`--bad` for each deliberate miss, `--rtl DIR` for another tree) |
+| `scripts/frame_wrap.sh` | one user over 4,120 blocks on the engine bench, past the block count's wrap (`--rtl DIR` for another tree) |
 | `make handoff`, `make check-handoff-bad` | the hand-off views of both levels and their read-back, and its deliberate miss |
 | `make check-merged-drc`, `make check-merged-drc-bad` | the kit's main DRC rules over the merged top GDS with the engines' layouts, and its deliberate miss (run 043) |
 | `make unit-cells` | each changed unit synthesized alone, to count a change's own cells (`UNIT_RTL` for an older release's RTL, run 048) |
