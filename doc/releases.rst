@@ -114,8 +114,8 @@ Netlist bench                                   PASS on the routed netlists, all
                                                 miss fails.
 Hand-off views and read-back                    Read-back PASS, with model against flat within 9.9 ps of
                                                 50 ps.
-Merged DRC                                      Not ended when these notes were written (run 049,
-                                                section 49.10).
+Merged DRC                                      PASS: no marker in the project's shapes, 32 in the kit's
+                                                SRAM cell set apart, 2.3 hours.
 ``.ci/run``                                     31 passed, 0 failed, in a fresh clone of ``d8523b7`` with
                                                 an empty home folder, 44.3 minutes on 4 cores.
 ==============================================  ==========================================================
@@ -134,9 +134,8 @@ The following stay open in release 1.2.1:
 * The engine's draws at seeds 2 and 3 were not run on this RTL. At release
   1.2 the seed-3 draw caught 25 of 30 against 26.
 * CI took 44.3 minutes on 4 cores, over the aim of 20.
-* The merged DRC of this release's GDS had not ended when these notes were
-  written. LVS of the merged GDS was not run, and density and metal fill
-  were not checked.
+* LVS of the merged GDS was not run, and density and metal fill were not
+  checked.
 
 2 Release 1.2
 =============

@@ -320,12 +320,16 @@ each damaged copy (LEFs, GDS, SPEF and SDC) as it should.
 49.10 Merged DRC
 ================
 
-``make check-merged-drc`` ran on the top's GDS of this release
+``make check-merged-drc`` ran once in full on the top's GDS of this release
 (``fae5de92``) with ``MERGED_DRC_THREADS=3`` and
-``MERGED_DRC_TIMEOUT=14400``, in the working tree on the same GDS files.
-It had not ended when this record was written. Release 1.2's GDS passed the
-same check (run 048). Two earlier runs on the GDS of the third and fourth
-layouts were stopped when those layouts were replaced.
+``MERGED_DRC_TIMEOUT=14400``, in the working tree on the same GDS files::
+
+    MERGED DRC PASS: 590 rules, 0 markers, 32 in the kit's cells, 8347 s
+
+The 32 markers in the kit's SRAM cell are those of run 043. Two earlier
+runs on the GDS of the third and fourth layouts were stopped when those
+layouts were replaced. The damaged copy was not run again, since its driver
+is unchanged since run 043.
 
 49.11 CI
 ========

@@ -48,11 +48,9 @@ items, is described in the Eddy-PIC release notes.
 - Both clocks must now run while their reset is low (Eddy-PIC interface,
   section 1.4).
 - CI took 44.3 minutes on 4 cores against its aim of 20 (run 049).
-- The merged GDS of release 1.2 passed the kit's main DRC rules, with 32
-  off-grid pin markers in the kit's SRAM cell for chip integration to
-  waive (run 048). The run on this release's GDS had not ended when the
-  record was written. LVS of the merged GDS, density and metal fill were
-  not checked.
+- The merged GDS passes the kit's main DRC rules, with 32 off-grid pin
+  markers in the kit's SRAM cell for chip integration to waive (run 049).
+  LVS of the merged GDS, density and metal fill were not checked.
 
 ## Targets and results
 
